@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the
+plan. Each finding below gives the failing case they worked through, its severity, the change made, and the test or
+run that covers it. Bench runs are named by their ``+test`` argument. A second review of the plan added DR-13 to
+DR-16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With bank offsets 0, 2, 4, 6 the owned banks of a cycle share one parity, so a read of two consecutive banks
+       always meets an owned bank. A cycle model gave 100 Gb/s for 256 B packets at equal latencies.
+     - critical
+     - The read scheduler reads any two of the next four cells in release order whose banks are free, and a 4-cell
+       reorder buffer restores the order.
+     - Bench ``equal256`` and ``workload`` (``FIGURE release_gbps``)
+   * - DR-2
+     - Spill had no room report and a 300 Gb/s port. With ``spill_tready`` low for 7 cycles the 2-cell queues
+       overflowed in mid-packet and packets left merged and marked good. A stalled late read also stalled release.
+     - critical
+     - Room is reported per source; a packet is taken only with room at its first cell; a packet cut later ends with
+       ``tlast`` and the error bit; late reads never wait for spill.
+     - Bench ``spill``
+   * - DR-3
+     - Reservations in cells, resized at once: after a cut and a raise the planes held 2,536 cells against 2,048, and an
+       ungranted page request overflowed a plane that cannot be stalled.
+     - critical
+     - Reservations in whole pages, raised only out of free pages, so bookings with spares never exceed the buffer.
+     - Bench ``reservation``
+   * - DR-4
+     - A bad packet crossing pages 5, 9 and 17 was rewound to page 5; the partition forgot page 9, the chain broke and
+       stale bytes were released.
+     - critical
+     - The partition remembers the pages its packet entered and writes them again in order after a rewind.
+     - Bench ``errors`` (bad packets across pages)
+   * - DR-5
+     - ``slot_bank`` and ``cell_plan`` had one cycle of lead across a port registered on both sides, so a read met a
+       write on one bank.
+     - major
+     - ``slot_bank`` three cycles ahead, ``cell_plan`` two cycles ahead.
+     - Every bench run (an assertion that no bank is read and written in one cycle)
+   * - DR-6
+     - A plane reset alone reset the write pointer while the read pointer stayed; the core read stale entries.
+     - critical
+     - The synchronized plane reset also resets the read side, its synchronizers and the packer, and the plane side
+       waits for an acknowledgment; the minimum reset length covers the round trip.
+     - Bench ``plane_reset``
+   * - DR-7
+     - After a core reset alone, or a gap of 512 PSNs, every packet fell outside the window, every queue stayed empty
+       and E was stuck.
+     - critical
+     - E is unset after reset; packets ahead of the window are reported; the first report sets E, and rule 4 with empty
+       queues jumps to the nearest report; configuration can set E.
+     - Bench ``stuck_e`` and ``core_reset``
+   * - DR-8
+     - A spilled packet with a corrupt header queued its spill mark at its start with a wrong PSN, breaking the order
+       that rule 3 relies on.
+     - major
+     - Descriptors and spill marks are written at a good packet's end only, and the header length is enforced as
+       cells are written.
+     - Bench ``errors``
+   * - DR-9
+     - The crossbar's clock window: the farthest pair has about 80 ps of setup slack at SS, the nearest pairs miss the
+       SRAM's hold at FF by 32 ps on 2,048 bits at zero skew.
+     - critical
+     - Bank clocks about 55 ps ahead of the partition output registers, recomputed from the placed design.
+     - Placed and routed timing of the top at SS and FF
+   * - DR-10
+     - Hold buffers at the top came to 17 to 43% of its cell area against 10%.
+     - critical
+     - DR-9 removes the near-pair term; scan chains are stitched in clock-arrival order; the share is measured on the
+       real top.
+     - Hold-buffer share report of each level
+   * - DR-11
+     - The top's units need about 30,000 cells against the requirements' 19,000.
+     - major
+     - The plan budgets about 30,000 and sizes the floorplan from the first synthesis.
+     - First synthesis counts in ``runs/``
+   * - DR-12
+     - 1,080 cell-bus wires cross the die's middle on M6 over the bank row, which keeps about 844 tracks after the stock
+       power pairs and the router's layer adjustment.
+     - major
+     - Few M6 power pairs over the bank row, at most about 850 bus wires there, the rest in the south channel.
+     - The top's first global route and its congestion map
+   * - DR-13
+     - A reservation cut booked a plane's free pages to another plane while the cut plane's admitted 4096 B packet
+       still had to request them; the free list ran empty mid-packet.
+     - critical
+     - A cut stays counted against the buffer for 16 cycles, then as the plane's own report of pages held and still
+       promised (``resv_held``), until that falls within the new booking.
+     - Bench ``reservation``; reference model test of the case
+   * - DR-14
+     - A long jump of E (rule 4 with empty queues, or a write of E) left an admitted packet's descriptor in flight;
+       its 10-bit PSN then read as ahead (E = 100, PSN 300, jump to 1124: seen as 200 ahead and released as 1324).
+     - critical
+     - A long jump drains first: admission stops, the head waits for every partition's ``desc_pend`` to fall and the
+       descriptor path to empty, and a write of E pops the queued descriptors as late.
+     - Bench ``stuck_e``; Murphi pipeline model; reference model test
+   * - DR-15
+     - Late packets read from the buffer were cut on the spill port even with ``spill_tready`` always high, because the
+       reads did not wait for room in the 2-cell queue.
+     - major
+     - Late reads are issued only against free places of the buffer's spill queue, and a late packet is cut only after
+       ``spill_tready`` has stayed low for SPILL_TIMEOUT cycles.
+     - Bench ``spill`` (a late 1024 B packet leaves whole)
+   * - DR-16
+     - An ahead report at the first cell carried the PSN of payload taken for a header after a core reset (0x400000),
+       set E, and sent all later traffic to spill as late.
+     - critical
+     - Ahead reports are sent only at a good packet's end; after a reset the plane side drops beats up to the next
+       packet boundary.
+     - Bench ``core_reset`` and ``stuck_e``

@@ -1,0 +1,240 @@
+Amur-RLB implementation plan
+============================
+
+Amur-RLB is the receive landing buffer of one 400 Gb/s host port. The packets of a message arrive sprayed over four
+100 Gb/s network planes, each plane in order but with its own latency. The block checks every packet, lands it in a
+shared 64 KB cell buffer and releases the packets to host DMA in sequence order. Packets that arrive after their turn,
+or that find no room, leave on the spill port for host memory. There is one block per host port, two per NIC.
+
+The block is built in ASAP7 at two levels. ``rlb_plane`` is the plane partition, hardened once and placed four times.
+``amur_rlb`` is the top, with eight 256x256 bank SRAMs and four 256x34 descriptor SRAMs. What you see at the ports and
+registers is specified in the interface document; this plan gives the structure, clocking, floorplan, budgets and test
+approach, and derives the main sizes and margins.
+
+Clocks and modes
+----------------
+
+===============================  =========  ==========  ====================  ===================================
+Clock                            Period     Shift       Uncertainty (setup)   Source
+===============================  =========  ==========  ====================  ===================================
+``core_clk``                     853 ps     10 ns       26 ps                 NIC PLL, 1.5 times the plane rate
+``plane0_clk`` to ``plane3_clk`` 1280 ps    10 ns       38 ps                 Forwarded by each plane's MAC
+===============================  =========  ==========  ====================  ===================================
+
+Hold uncertainty is 8 ps on every clock. The plane clocks are asynchronous to the core and to each other, so every
+transfer between them goes through a synchronizer or the plane's asynchronous FIFO. The two modes are ``func`` and
+``shift``. In ``shift`` the tester drives ``scan_en`` high and runs every clock at 100 MHz.
+
+Timing is signed off for setup at SS (0.63 V, 100 C) and for hold at SS, TT and FF, in both modes, with 5% on-chip
+variation on cells and nets and 10% on the SRAMs, which have only a typical view.
+
+Rates
+-----
+
+One plane delivers 128 bits per plane cycle, so a 256-bit cell takes two plane cycles, which is 2.56 ns or 3.0 core
+cycles. Four planes at line rate therefore write 4/3 = 1.33 cells per core cycle, and the release must read as many.
+With eight single-port banks the bank load is 2 x 1.33 / 8 = 33% (44% with six banks).
+
+The release port moves 512 bits per core cycle, which is 600 Gb/s. A packet of L bytes takes ceil(L/64) beats, so the
+port carries 400 Gb/s for every packet of 128 bytes or more. A 65-byte packet takes two beats for 65 bytes, which is
+305 Gb/s. The sustained workload therefore uses packets of 128 to 4096 bytes.
+
+The spill port moves one cell per core cycle (300 Gb/s). It serves five sources, the four planes and the buffer's late
+packets, so spill is best effort: a packet that finds no room at its first cell is dropped whole and counted.
+
+Bank rotation and reads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Writes never collide because each plane owns one bank per cycle: plane p owns bank (t + o_p) mod N in core cycle t,
+with o_p = floor(p N / 4). For N = 8 the offsets are 0, 2, 4 and 6, so the four owned banks of a cycle share one
+parity. A read of two consecutive banks would always meet an owned bank, so the read scheduler instead reads any two of
+the next four cells in release order whose banks are not written in that cycle. It knows which owned banks are
+really written from ``cell_plan``, which each partition sends two cycles ahead. A 4-cell reorder buffer puts the cells
+back in order. A cycle model of this rule gives 1.99 cells per cycle at N = 8 and 1.94 at N = 6, against the 1.33
+needed.
+
+Buffer and reservations
+-----------------------
+
+The buffer holds 256 rows of N cells (2,048 cells, 64 KB at N = 8). It is managed in 64 pages of four rows across all
+banks. A plane owns a chain of pages and writes its cells to consecutive addresses, so they are striped over the banks
+and every bank sees one plane's writes in turn.
+
+An early plane's packets must wait in the buffer for the late planes, so its reservation grows with its lead. A lead
+of 1 us is 1,172 core cycles, in which one plane delivers 12.5 KB, which is 391 cells or 12.2 pages. A plane also
+needs room for one whole packet in flight (4096 bytes, 128 cells, up to 5 pages across page boundaries) and its spare.
+
+The estimator gives each plane R(p) = 4 + floor(48 w(p) / W) pages, with w(p) its lead in cycles plus 256. The
+table shows the result for leads spread evenly over 1 us, which the sustained workload uses:
+
+=====  ===========  ====  ====  =========================  ======
+Plane  Lead (cyc)   w     R     Needed (lead + packet)     Margin
+=====  ===========  ====  ====  =========================  ======
+0      1,172        1428  24    12.2 + 6 = 18.2            5.8
+1      781          1037  18    8.1 + 6 = 14.1             3.9
+2      391          647   13    4.1 + 6 = 10.1             2.9
+3      0            256   7     0 + 6 = 6                  1
+=====  ===========  ====  ====  =========================  ======
+
+With equal leads every plane gets 16 pages. The bookings of all planes, spares included, never exceed 64 pages, so
+every page request is granted. A cut keeps the old booking counted until the plane's own report of the pages that it
+holds and may still request falls within the new one.
+
+Plane partition ``rlb_plane``
+-----------------------------
+
+=================  =========  ==================================================================================
+Unit               Clock      Function
+=================  =========  ==================================================================================
+``rlb_rx_input``   plane      Input register of the 147 plane signals at the south pins, packet boundary tracking
+``rlb_crc32``      plane      CRC-32 of 128 bits per cycle with tkeep on the last beat, in two pipeline stages
+``rlb_parse``      plane      Header fields, length and tkeep checks, packet type
+``rlb_cdc_fifo``   both       8-entry asynchronous FIFO of beats with status, Gray pointers, 2-flop synchronizers
+``rlb_cell_pack``  core       Two beats per cell, a packet starting at a new cell
+``rlb_admit``      core       Window, reservation and descriptor checks, cell addresses, page requests
+``rlb_cell_queue`` core       4-cell queue in front of the output register, waiting for the bank slot
+=================  =========  ==================================================================================
+
+The core side reads one beat per core cycle whenever the FIFO holds one. Beats arrive at 2/3 of a beat per core cycle,
+so the FIFO stays nearly empty. The longest wait for a bank slot is N - 1 = 7 cycles, in which at most three cells
+arrive, so the 4-cell queue never stops the FIFO in normal operation.
+
+Top ``amur_rlb``
+----------------
+
+==================== ===========================================================================================
+Unit                 Function
+==================== ===========================================================================================
+``rlb_crossbar``     Per bank, the write of the plane that owns the bank's slot, or the read address
+``rlb_bank_ram``     Wrapper of one ``fakeram7_256x256`` bank (8 instances)
+``rlb_page_alloc``   Free page list, each plane's page chain, grants, frees and bookings
+``rlb_desc_queue``   Wrapper of ``fakeram7_256x34`` with a 2-entry prefetch and a bypass for an empty queue (4)
+``rlb_release_head`` Compare, select and advance in one cycle, the skip rules, the drain, the release order queue
+``rlb_read_sched``   Two reads per cycle out of the next four cells in release order, and the late reader
+``rlb_release_out``  4-cell reorder buffer, beat assembly, 4-beat output queue, ``rel_*`` output register
+``rlb_spill``        Per-source 2-cell queues, room reports, round-robin by cell, ``spill_*`` output register
+``rlb_skew_est``     Marker time stamps, plane offsets, reservation targets with a sequential divider
+``rlb_config``       Configuration packets from plane 0, registers and counters, responses
+==================== ===========================================================================================
+
+Pipeline from partition to release
+----------------------------------
+
+The requirements bound the trip from a packet's last cell in the partition output register to its first cell at the
+release port at 11 core cycles without conflict. The plan spends eight and keeps three for long wires found at
+placement.
+
+=====  ===========================================================================
+Cycle  Stage
+=====  ===========================================================================
+0      Last cell in the ``cell_*`` output register, descriptor in the ``desc_*`` register
+1      Last cell written to its bank; descriptor in the top's input register
+2      Descriptor in the plane's prefetch (bypass of an empty queue)
+3      Head selects it and advances E; release order register
+4      Read scheduler drives the first two cell reads to the bank pins
+5      Bank data through the 8:1 select into the reorder buffer
+6      Beat assembly into the output queue
+7      ``rel_*`` output register drives the port
+=====  ===========================================================================
+
+The head-advance loop (compare, select, advance) closes in one cycle because it compares 10-bit PSNs against E and
+selects one-hot among four queue heads.
+
+Crossbar clock window
+~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar is one register stage, from the partition output register through the bank's write select to the SRAM
+pins. The farthest pair (plane 3 to bank 0) has about 470 um of wire and an estimated 80 ps of setup slack at SS at
+zero skew. The nearest pairs (each plane to the two banks above it) have under 100 um and miss the SRAM's 55 ps hold
+at FF by about 32 ps at zero skew, on 2,048 bits. The bank clocks are therefore planned about 55 ps (within 20 ps)
+ahead of the partition output registers. The bank read path (about 240 ps clock to output, 200 ps of wire and 80 ps of
+select) can spare it. The offset is computed again from the placed design and set with the clock tree, and hold
+buffers cover only what the window cannot.
+
+Floorplan
+---------
+
+A channel is any gap between two hard objects (partitions and SRAMs), and every channel is at most 12 um wide.
+
+``rlb_plane`` is 3:2 wide, sized so that its routed cells fill 58% of the core, with routing on M1 to M6. Data flows
+from south to north. The plane pins and ``plane_clk`` are on the south edge in bit order, and the core-side buses with
+``core_clk`` on the north edge. The plane domain fills the southern half, the FIFO lies across the middle, and the
+core logic and output registers lie along the north edge.
+
+``amur_rlb`` is built in bands from south to north, with routing on M1 to M7:
+
+===============  ==========  =================================================================================
+Band             Height      Contents
+===============  ==========  =================================================================================
+South            partition   ``u_plane0`` to ``u_plane3`` from west to east, all R0, 12 um apart
+Channel          12 um       Cell buses turning east and west
+Bank row         84 um       Banks 0 to 3, two columns of two stacked descriptor SRAMs, banks 4 to 7, all MX,
+                             each with a 12 um channel on its pin edge for its write select and address registers
+North            about 30 um Head, read scheduler, release assembly, spill, skew estimator, configuration
+===============  ==========  =================================================================================
+
+The plane ports sit on the die's south edge abutting each partition's pins. ``rel_*``, ``core_clk`` and
+``core_rst_n`` sit at the center of the north edge and ``spill_*`` at the north-east corner. In MX a bank's write data
+pins face south toward the partitions and its read data pins face north toward the release logic. The four cell buses
+(1,080 wires) all cross the middle of the die. They run east and west on M6 over the bank row, where the SRAMs block
+only M1 to M4. The row has 1,312 M6 tracks, so the power grid keeps only a few M6 pairs there, at most about 850 bus
+wires use that M6, and the rest, with the descriptor buses, use M4 and M6 in the south channel. The first global route
+of the top confirms this before detailed routing.
+
+Clock trees
+-----------
+
+The core clock enters at the north edge. It reaches each partition's ``core_clk`` pin early by the partition's own
+insertion delay, so that partition registers, top registers and SRAM clock pins meet within 80 ps inside a level and
+100 ps across levels, with at most 600 ps of insertion. The bank clocks run about 55 ps ahead of the partition output
+registers (see the crossbar window). Each plane clock goes straight from its south port into its partition, with at
+most 350 ps of insertion and 80 ps of skew.
+
+Power
+-----
+
+The partition's grid runs on M1 to M6 with its pins on M6. The top adds M5 straps over each SRAM, joined to its M4
+supply pins, and M7 straps across the die, joined to the partitions' M6 straps. The static drop limit of 3% is shared
+as 1% in the partition and 2% at the top, because the drops add. The SRAMs are taken at 6 mW each (256x256) and
+1.5 mW each (256x34), 54 mW in all. The top is fed at the points where the chip's grid would reach its M7 straps, not
+over their whole length.
+
+Test
+----
+
+Every register but those in reset synchronizers is a scan flop (SDFH, which has only QN, so chains invert). Clock
+gates are ICG cells behind a wrapper, with their test enable on ``scan_en``. No chain crosses a clock tree, so no
+lockup latch is needed, and no chain ends on a synchronizer's first stage.
+
+=========  ===================================================
+Chains     Contents
+=========  ===================================================
+0 to 3     Plane-domain registers of ``u_plane0`` to ``u_plane3``
+4 to 7     Core-domain registers of ``u_plane0`` to ``u_plane3``
+8 to 11    Top registers, in clock-arrival order
+=========  ===================================================
+
+Sizes
+-----
+
+=============  ==========================  ======================================
+Level          Cells (estimate)            SRAMs
+=============  ==========================  ======================================
+``rlb_plane``  20,000, placed four times   none
+``amur_rlb``   about 30,000                8 x fakeram7_256x256, 4 x fakeram7_256x34
+=============  ==========================  ======================================
+
+The top's own count exceeds the requirements' estimate of 19,000, because its queues and output registers alone hold
+about 8,500 flip-flops and its selects and repeaters about 16,000 cells more. The bank count N moves size most. After
+the first synthesis of both levels N is set, between 6 and 8, to bring the total nearest 99,000 cells, and this table
+takes the counts.
+
+Verification
+------------
+
+The interface document and a Python reference model come first. The release head's ordering rules, and the pipeline
+that reads E late, are model-checked in Murphi (``make model``). The self-checking top-level testbench is written from
+the interface document alone. Its workload run drives all four planes at line rate, with plane latencies offset by up
+to 1 us and packets of 128 to 4096 bytes, and prints ``FIGURE release_gbps``, which must reach 396. Other runs cover
+resets alone and together, errors, spill, reservations, the stuck-E cases, markers and configuration. The partition
+is tested where it stands in the top (``dut.u_plane0``).
