@@ -1,0 +1,121 @@
+// Plane cell queue
+module rlb_cell_queue #(
+  parameter int N_BANKS = 8
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         q_valid,
+  input  logic [1:0]   q_kind,
+  input  logic         q_last,
+  input  logic [10:0]  q_aux,
+  input  logic [255:0] q_data,
+  output logic         q_ready,
+
+  input  logic [2:0]   slot_q,
+
+  output logic [1:0]   cell_kind,
+  output logic         cell_last,
+  output logic [10:0]  cell_aux,
+  output logic [255:0] cell_data,
+  output logic         cell_plan
+);
+
+  localparam logic [1:0] KIND_IDLE = 2'd0;
+  localparam logic [1:0] KIND_BANK = 2'd1;
+
+  logic [1:0]   entry_kind [4];
+  logic         entry_last [4];
+  logic [10:0]  entry_aux [4];
+  logic [255:0] entry_data [4];
+
+  // Pointers carry a wrap bit so that full and empty differ
+  logic [2:0]   write_pointer;
+  logic [2:0]   commit_pointer;
+  logic [2:0]   read_pointer;
+  logic [1:0]   commit_stage;
+  logic [2:0]   next_bank;
+  logic         push;
+  logic         commit;
+  logic         send;
+  logic [1:0]   commit_kind;
+  logic [2:0]   commit_bank;
+
+  assign q_ready = (write_pointer ^ read_pointer) != 3'b100;
+  assign push = q_valid && q_ready;
+
+  // Store pushed cells
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_kind[write_pointer[1:0]] <= q_kind;
+      entry_last[write_pointer[1:0]] <= q_last;
+      entry_aux[write_pointer[1:0]] <= q_aux;
+      entry_data[write_pointer[1:0]] <= q_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= 3'd0;
+    end else if (push) begin
+      write_pointer <= write_pointer + 3'd1;
+    end
+  end
+
+  // Find the bank owned three cycles from now
+  assign next_bank = (slot_q == 3'(N_BANKS - 1)) ? 3'd0 : slot_q + 3'd1;
+
+  // Commit the oldest waiting cell when its slot comes round
+  assign commit_kind = entry_kind[commit_pointer[1:0]];
+  assign commit_bank = entry_aux[commit_pointer[1:0]][2:0];
+  assign commit = (commit_pointer != write_pointer)
+                  && (commit_kind != KIND_BANK || commit_bank == next_bank);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_pointer <= 3'd0;
+      commit_stage <= 2'b00;
+      cell_plan <= 1'b0;
+    end else begin
+      if (commit) begin
+        commit_pointer <= commit_pointer + 3'd1;
+      end
+      commit_stage <= {commit_stage[0], commit};
+      cell_plan <= commit && commit_kind == KIND_BANK;
+    end
+  end
+
+  // Send a committed cell two cycles after its plan
+  assign send = commit_stage[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer <= 3'd0;
+    end else if (send) begin
+      read_pointer <= read_pointer + 3'd1;
+    end
+  end
+
+  // Drive the output register, idle between cells
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cell_kind <= KIND_IDLE;
+      cell_last <= 1'b0;
+      cell_aux <= 11'd0;
+    end else if (send) begin
+      cell_kind <= entry_kind[read_pointer[1:0]];
+      cell_last <= entry_last[read_pointer[1:0]];
+      cell_aux <= entry_aux[read_pointer[1:0]];
+    end else begin
+      cell_kind <= KIND_IDLE;
+      cell_last <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      cell_data <= entry_data[read_pointer[1:0]];
+    end
+  end
+
+endmodule

@@ -1,0 +1,183 @@
+// Cell queue testbench
+module rlb_cell_queue_tb;
+
+  localparam int N_BANKS = 8;
+  localparam int CELLS = 20000;
+  localparam int PLANE = 1;
+  localparam int OFFSET = PLANE * N_BANKS / 4;
+
+  logic         clk = 1'b0;
+  logic         rst = 1'b1;
+  logic         q_valid = 1'b0;
+  logic [1:0]   q_kind = 2'd0;
+  logic         q_last = 1'b0;
+  logic [10:0]  q_aux = 11'd0;
+  logic [255:0] q_data = '0;
+  logic         q_ready;
+  logic [2:0]   slot_q;
+  logic [1:0]   cell_kind;
+  logic         cell_last;
+  logic [10:0]  cell_aux;
+  logic [255:0] cell_data;
+  logic         cell_plan;
+
+  rlb_cell_queue #(.N_BANKS(N_BANKS)) dut (.*);
+
+  always #5 clk = !clk;
+
+  // Model the top's slot counter and the partition's input register.
+  // Cycle t owns bank (s + OFFSET) mod N, and slot_q names cycle t + 2.
+  int cycle = 0;
+  int slot_count = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    slot_count <= rst ? 0 : (slot_count + 1) % N_BANKS;
+  end
+
+  function automatic int owned_bank(input int count);
+    return (count + OFFSET) % N_BANKS;
+  endfunction
+
+  assign slot_q = 3'(owned_bank(slot_count + 2));
+
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic         last;
+    logic [10:0]  aux;
+    logic [255:0] data;
+  } entry_t;
+
+  entry_t expected [$];
+  int     plan_at [$];
+  int     errors = 0;
+  int     sent = 0;
+  int     pushed = 0;
+  int     longest_wait = 0;
+  int     push_cycle [$];
+  int     plan_count = 0;
+
+  // Push cells: runs of bank writes at consecutive banks, spill and configuration
+  initial begin
+    int next_bank;
+    int run;
+    int kind;
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    $display("rlb_cell_queue_tb: pushing %0d cells at N_BANKS %0d", CELLS, N_BANKS);
+    next_bank = $urandom_range(N_BANKS - 1);
+    while (pushed < CELLS) begin
+      kind = $urandom_range(9) < 7 ? 1 : $urandom_range(2, 3);
+      run = $urandom_range(1, 8);
+      if ($urandom_range(3) == 0) begin
+        next_bank = $urandom_range(N_BANKS - 1);
+      end
+      for (int i = 0; i < run && pushed < CELLS; i++) begin
+        entry_t entry;
+        entry.kind = 2'(kind);
+        entry.last = i == run - 1;
+        entry.data = {8{$urandom}};
+        if (kind == 1) begin
+          entry.aux = {8'($urandom), 3'(next_bank)};
+          next_bank = (next_bank + 1) % N_BANKS;
+        end else begin
+          entry.aux = 11'($urandom);
+        end
+        repeat ($urandom_range(4) == 0 ? $urandom_range(1, 12) : $urandom_range(0, 1)) @(negedge clk);
+        q_valid = 1'b1;
+        q_kind = entry.kind;
+        q_last = entry.last;
+        q_aux = entry.aux;
+        q_data = entry.data;
+        while (!q_ready) begin
+          @(negedge clk);
+        end
+        expected.push_back(entry);
+        push_cycle.push_back(cycle);
+        pushed++;
+        @(negedge clk);
+        q_valid = 1'b0;
+        if (pushed % 5000 == 0) begin
+          $display("rlb_cell_queue_tb: %0d cells pushed, %0d sent", pushed, sent);
+        end
+      end
+    end
+    repeat (40) @(negedge clk);
+    if (expected.size() != 0) begin
+      $display("ERROR: %0d cells never left", expected.size());
+      errors++;
+    end
+    if (plan_at.size() != 0) begin
+      $display("ERROR: %0d plans without a bank write", plan_at.size());
+      errors++;
+    end
+    if (longest_wait > N_BANKS + 16) begin
+      $display("ERROR: a cell waited %0d cycles", longest_wait);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("PASS rlb_cell_queue_tb: %0d cells, %0d bank writes planned, longest stay %0d cycles",
+               sent, plan_count, longest_wait);
+    end else begin
+      $display("FAIL rlb_cell_queue_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Check order, slots and plans at the output register
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (cell_plan) begin
+        plan_at.push_back(cycle + 2);
+        plan_count++;
+      end
+      if (cell_kind == 2'd0 && cell_last) begin
+        $display("ERROR: cell_last while idle at cycle %0d", cycle);
+        errors++;
+      end
+      if (cell_kind == 2'd1) begin
+        if (plan_at.size() == 0 || plan_at[0] != cycle) begin
+          $display("ERROR: bank write at cycle %0d without a plan two cycles before", cycle);
+          errors++;
+        end else begin
+          void'(plan_at.pop_front());
+        end
+        if (int'(cell_aux[2:0]) != owned_bank(slot_count)) begin
+          $display("ERROR: bank %0d written in the slot of bank %0d at cycle %0d",
+                   cell_aux[2:0], owned_bank(slot_count), cycle);
+          errors++;
+        end
+      end else if (plan_at.size() != 0 && plan_at[0] == cycle) begin
+        $display("ERROR: plan at cycle %0d without a bank write", cycle);
+        errors++;
+        void'(plan_at.pop_front());
+      end
+      if (cell_kind != 2'd0) begin
+        entry_t want;
+        int waited;
+        sent++;
+        if (expected.size() == 0) begin
+          $display("ERROR: unexpected cell at cycle %0d", cycle);
+          errors++;
+        end else begin
+          want = expected.pop_front();
+          waited = cycle - push_cycle.pop_front();
+          if (waited > longest_wait) begin
+            longest_wait = waited;
+          end
+          if (cell_kind !== want.kind || cell_last !== want.last || cell_aux !== want.aux
+              || cell_data !== want.data) begin
+            $display("ERROR: cell %0d differs at cycle %0d: kind %0d/%0d aux %h/%h",
+                     sent, cycle, cell_kind, want.kind, cell_aux, want.aux);
+            errors++;
+          end
+        end
+      end
+      if (errors > 10) begin
+        $display("FAIL rlb_cell_queue_tb: too many errors");
+        $finish;
+      end
+    end
+  end
+
+endmodule
