@@ -1,0 +1,293 @@
+#!/usr/bin/env python3
+# Amur-RLB trace check against the reference model
+
+import argparse
+import os
+import sys
+from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rlb_model as model  # noqa: E402
+
+CELL_BYTES = model.CELL_BYTES
+
+
+class TraceError(Exception):
+    pass
+
+
+class Trace:
+    def __init__(self):
+        self.inputs = []
+        self.releases = []
+        self.spills = []
+        self.responses = []
+        self.stimulus = []
+        self.end_ns = None
+
+
+def parse_hex(text, number):
+    if len(text) % 2 or not text:
+        raise TraceError("line %d: odd or empty hex field" % number)
+    try:
+        return bytes.fromhex(text)
+    except ValueError:
+        raise TraceError("line %d: bad hex field" % number) from None
+
+
+def parse_time(text, number):
+    try:
+        value = float(text)
+    except ValueError:
+        raise TraceError("line %d: bad time %r" % (number, text)) from None
+    if value < 0:
+        raise TraceError("line %d: negative time" % number)
+    return value
+
+
+def parse_bit(text, number):
+    if text not in ("0", "1"):
+        raise TraceError("line %d: bad bit %r" % (number, text))
+    return int(text)
+
+
+def parse_line(trace, fields, number):
+    kind = fields[1] if len(fields) > 1 else ""
+    if kind == "IN":
+        if len(fields) not in (5, 6) or fields[2] not in ("0", "1", "2", "3"):
+            raise TraceError("line %d: TRACE IN needs <plane> <time_ns> <hex> [tkeep|gap]" % number)
+        fault = fields[5] if len(fields) == 6 else ""
+        if fault not in ("", "tkeep", "gap"):
+            raise TraceError("line %d: unknown fault %r" % (number, fault))
+        trace.inputs.append((int(fields[2]), parse_time(fields[3], number), parse_hex(fields[4], number), fault))
+    elif kind == "REL":
+        if len(fields) != 4:
+            raise TraceError("line %d: TRACE REL needs <time_ns> <hex>" % number)
+        trace.releases.append((parse_time(fields[2], number), parse_hex(fields[3], number)))
+    elif kind == "SPILL":
+        if len(fields) != 7 or fields[2] not in ("0", "1", "2", "3", "4"):
+            raise TraceError("line %d: TRACE SPILL needs <tid> <late> <error> <time_ns> <hex>" % number)
+        trace.spills.append((int(fields[2]), parse_bit(fields[3], number), parse_bit(fields[4], number),
+                             parse_time(fields[5], number), parse_hex(fields[6], number)))
+    elif kind == "CFG":
+        parse_cfg(trace, fields[2:], number)
+    else:
+        raise TraceError("line %d: unknown trace kind %r" % (number, kind))
+
+
+def parse_cfg(trace, fields, number):
+    key = fields[0] if fields else ""
+    if key == "response" and len(fields) == 3:
+        data = parse_hex(fields[2], number)
+        if len(data) != 32:
+            raise TraceError("line %d: a response has 32 bytes" % number)
+        trace.responses.append((parse_time(fields[1], number), data))
+    elif key in ("rel_tready", "spill_tready") and len(fields) == 3:
+        cycle = model.ns_to_cycle(parse_time(fields[1], number))
+        trace.stimulus.append((cycle, key, parse_bit(fields[2], number)))
+    elif key == "reset" and len(fields) == 4 and fields[1] in ("core", "plane0", "plane1", "plane2", "plane3"):
+        start = parse_time(fields[2], number)
+        end = parse_time(fields[3], number)
+        if end < start:
+            raise TraceError("line %d: reset ends before it starts" % number)
+        trace.stimulus.append((model.ns_to_cycle(start), "reset", fields[1], model.ns_to_cycle(end)))
+    elif key == "end" and len(fields) == 2:
+        if trace.end_ns is not None:
+            raise TraceError("line %d: second end line" % number)
+        trace.end_ns = parse_time(fields[1], number)
+    else:
+        raise TraceError("line %d: bad TRACE CFG line" % number)
+
+
+def parse_trace(lines):
+    trace = Trace()
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if "TRACE" not in fields:
+            continue
+        fields = fields[fields.index("TRACE"):]
+        if trace.end_ns is not None:
+            raise TraceError("line %d: trace line after the end line" % number)
+        parse_line(trace, fields, number)
+    if trace.end_ns is None:
+        raise TraceError("no TRACE CFG end line, so the log is incomplete")
+    if not trace.inputs:
+        raise TraceError("no TRACE IN lines")
+
+    # Keep each plane in time order without overlapping packets
+    last = {}
+    for plane, time_ns, data, _ in trace.inputs:
+        beats = max(1, -(-len(data) // model.BEAT_BYTES))
+        first_ns = time_ns - (beats - 1) * model.PLANE_PERIOD_NS
+        if first_ns < last.get(plane, -1e30) + model.PLANE_PERIOD_NS - 0.01:
+            raise TraceError("plane %d packet at %.3f ns overlaps the one before" % (plane, time_ns))
+        last[plane] = time_ns
+    return trace
+
+
+class ObservedResolver(model.NominalResolver):
+    def __init__(self, trace):
+        self.released = Counter(data for _, data in trace.releases)
+        self.whole = {}
+        self.prefixes = []
+        for tid, late, error, _, data in trace.spills:
+            self.whole.setdefault(data, (tid, late, error))
+            if error:
+                self.prefixes.append((data, tid, late))
+
+    def fate(self, packet):
+        if self.released.get(packet.data):
+            return ("released",)
+        if packet.data in self.whole:
+            return ("spill",) + self.whole[packet.data]
+        for data, tid, late in self.prefixes:
+            if packet.data.startswith(data) and tid in (packet.plane, model.BUFFER_SOURCE):
+                return ("spill", tid, late, 1)
+        return ("absent",)
+
+    def admission(self, packet, outcomes):
+        fate = self.fate(packet)
+        options = [dict(outcome) for outcome in outcomes]
+        for index, option in enumerate(options):
+            if fate[0] == "released" and option["decision"] == "admit":
+                return outcomes[index]
+            if fate[0] == "spill" and fate[1] == model.BUFFER_SOURCE and option["decision"] == "admit":
+                return outcomes[index]
+            if fate[0] == "spill" and fate[1] == packet.plane and option["decision"] == "spill" \
+                    and int(option["late"]) == fate[2]:
+                return outcomes[index]
+        if fate[0] == "absent":
+            for wanted in ("drop", "admit"):
+                for index, option in enumerate(options):
+                    if option["decision"] == wanted:
+                        return outcomes[index]
+        return outcomes[0]
+
+    def early_arrivals(self, candidates):
+        chosen = [d for d in candidates if not d.mark and self.fate(d.packet)[0] == "released"]
+        if not chosen:
+            return []
+        latest = max(d.arrive for d in chosen)
+        return [d for d in candidates if d in chosen or (d.mark and d.arrive <= latest)]
+
+
+def describe(data):
+    if len(data) < 16:
+        return "%d bytes" % len(data)
+    packet = model.Packet(0, 0, 0.0, data)
+    return "%s PSN %d, %d bytes" % (packet.kind, packet.psn, len(data))
+
+
+def compare_sequence(name, expected, observed, due_cycle, match, failures):
+    for index, item in enumerate(observed):
+        if index >= len(expected):
+            failures.append("%s %d: unexpected %s" % (name, index, describe(item[1])))
+            return
+        if not match(expected[index], item):
+            failures.append("%s %d: expected %s, observed %s" % (name, index, describe(expected[index].data),
+                                                                  describe(item[1])))
+            return
+    for record in expected[len(observed):]:
+        if model.ns_to_cycle(record.time_ns) <= due_cycle:
+            failures.append("%s %d: missing %s" % (name, len(observed), describe(record.data)))
+            return
+
+
+def check(trace, timing=None, verbose=True):
+    def say(text):
+        if verbose:
+            print("check_trace: " + text, flush=True)
+
+    timing = timing or model.Timing()
+    say("%d inputs, %d releases, %d spills, %d responses" % (len(trace.inputs), len(trace.releases),
+                                                              len(trace.spills), len(trace.responses)))
+    packets = model.model_packets(trace.inputs)
+    result = model.RlbModel(packets, timing, ObservedResolver(trace), trace.stimulus).run()
+    say("model released %d, spilled %d, answered %d" % (len(result.released), len(result.spilled),
+                                                        len(result.responses)))
+
+    failures = ["model invariant at cycle %d: %s" % violation for violation in result.violations[:5]]
+    due = model.ns_to_cycle(trace.end_ns) - 4 * timing.margin_cycles
+    arrival = {packet.data: packet.time_ns for packet in packets}
+
+    # Compare the release stream
+    compare_sequence("release", result.released, [(t, d) for t, d in trace.releases], due,
+                     lambda record, item: record.data == item[1], failures)
+    for time_ns, data in trace.releases:
+        if data in arrival and time_ns < arrival[data]:
+            failures.append("release of %s before its arrival" % describe(data))
+            break
+
+    # Compare each spill source in order
+    expected = defaultdict(list)
+    observed = defaultdict(list)
+    for record in result.spilled:
+        expected[record.tid].append(record)
+    for tid, late, error, time_ns, data in trace.spills:
+        observed[tid].append((time_ns, data, late, error))
+
+    def spill_match(record, item):
+        _, data, late, error = item
+        if late != record.late:
+            return False
+        if record.contested and error:
+            return record.packet.data.startswith(data) and (len(data) % CELL_BYTES == 0 or data == record.data)
+        return error == record.error and data == record.data
+
+    for tid in range(model.PLANES + 1):
+        compare_sequence("spill tid %d" % tid, expected[tid], observed[tid], due, spill_match, failures)
+
+    # Compare configuration responses
+    responses = [(t, d) for t, d in trace.responses]
+    for index, (time_ns, data) in enumerate(responses):
+        if index >= len(result.responses):
+            failures.append("response %d: unexpected" % index)
+            break
+        record = result.responses[index]
+        if data[:20] != record.data[:20] or data[24:] != record.data[24:]:
+            failures.append("response %d: expected %s, observed %s" % (index, record.data.hex(), data.hex()))
+            break
+        value = int.from_bytes(data[20:24], "little")
+        accepted = record.accepted_values
+        if accepted and accepted[0] == "timed":
+            allowed = result.timed_values(accepted[1], accepted[2])
+        else:
+            allowed = set(accepted) or {int.from_bytes(record.data[20:24], "little")}
+        if value not in allowed:
+            failures.append("response %d: register value 0x%08x outside %s" % (index, value, sorted(allowed)[:8]))
+            break
+        if time_ns < record.request_time_ns:
+            failures.append("response %d: leaves before its request" % index)
+            break
+    for record in result.responses[len(responses):]:
+        if model.ns_to_cycle(record.time_ns) <= due:
+            failures.append("response %d: missing" % len(responses))
+            break
+
+    for failure in failures:
+        say("FAIL " + failure)
+    say("PASS" if not failures else "FAIL, %d disagreements" % len(failures))
+    return failures
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Compare a testbench trace with the reference model.")
+    parser.add_argument("log", help="testbench log with TRACE lines")
+    parser.add_argument("--margin", type=int, default=model.Timing().margin_cycles,
+                        help="core cycles of timing freedom around each decision")
+    parser.add_argument("--ingress", type=int, default=model.Timing().ingress_cycles,
+                        help="core cycles from a beat at the plane input to its cell at admission")
+    arguments = parser.parse_args(argv)
+    try:
+        with open(arguments.log, encoding="utf-8", errors="strict") as handle:
+            trace = parse_trace(handle)
+    except (OSError, UnicodeDecodeError, TraceError) as error:
+        print("check_trace: FAIL %s" % error, flush=True)
+        return 1
+    timing = model.Timing(ingress_cycles=arguments.ingress, margin_cycles=arguments.margin)
+    return 1 if check(trace, timing) else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1292 @@
+# Amur-RLB release and spill reference model
+
+import heapq
+import math
+import zlib
+from collections import deque
+from dataclasses import dataclass, field
+
+CORE_PERIOD_NS = 0.853
+PLANE_PERIOD_NS = 1.28
+PLANES = 4
+PSN_MOD = 1 << 24
+PSN_HALF = 1 << 23
+WINDOW = 512
+PAGES = 64
+BANKS = 8
+CELLS_PER_PAGE = 4 * BANKS
+CELL_BYTES = 32
+BEAT_BYTES = 16
+RELEASE_BEAT_BYTES = 64
+DESC_ENTRIES = 256
+DESC_FREE_MIN = 4
+LATE_QUEUE_PACKETS = 4
+SPILL_QUEUE_CELLS = 2
+BUFFER_SOURCE = 4
+MIN_LENGTH = 20
+MAX_LENGTH = 4096
+CONFIG_LENGTH = 32
+MAX_RESPONSES = 2
+CUT_HOLD_CYCLES = 16
+DRAIN_CYCLES = 8
+MIN_TIMEOUT = 64
+
+TYPE_DATA = 0
+TYPE_MARKER = 1
+TYPE_CONFIG = 2
+
+REG_ID = 0x0000
+REG_CTRL = 0x0004
+REG_EXPECT = 0x0008
+REG_TIMEOUT = 0x000C
+REG_SPILL_TIMEOUT = 0x0010
+REG_RESV_FIXED = 0x0014
+REG_RESV_NOW = 0x0018
+REG_MARKER = 0x001C
+REG_OFFSET = 0x0020
+REG_PLANE_COUNTERS = 0x0040
+REG_GLOBAL_COUNTERS = 0x0080
+
+ID_VALUE = 0x524C4201
+PLANE_COUNTER_NAMES = ("ADMIT", "SPILL", "DROP", "ERROR")
+GLOBAL_COUNTER_NAMES = ("RELEASED", "LATE_SPILLED", "LATE_FREED", "SPILL_CUT", "CFG_DROPPED", "MARKS_PASSED")
+
+STATUS_DONE = 0
+STATUS_ADDRESS = 1
+STATUS_OPCODE = 2
+STATUS_REFUSED = 3
+
+
+def ns_to_cycle(time_ns):
+    return math.ceil(round(time_ns / CORE_PERIOD_NS, 6))
+
+
+def cycle_to_ns(cycle):
+    return round(cycle * CORE_PERIOD_NS, 3)
+
+
+def psn_distance(psn, expected):
+    return (psn - expected) % PSN_MOD
+
+
+def short_distance(psn, expected):
+    return (psn - expected) % 1024
+
+
+def classify_distance(distance):
+    if distance < WINDOW:
+        return "window"
+    if distance < PSN_HALF:
+        return "ahead"
+    return "behind"
+
+
+# Packet building
+
+def build_header(ptype, length, psn, marker=0, flags=0, message=0, offset=0):
+    header = bytearray(16)
+    header[0] = (ptype & 0xF) | ((flags & 0xF) << 4)
+    header[1:3] = (length & 0xFFFF).to_bytes(2, "little")
+    header[3:6] = (psn % PSN_MOD).to_bytes(3, "little")
+    header[6] = marker & 0xFF
+    header[8:12] = (message & 0xFFFFFFFF).to_bytes(4, "little")
+    header[12:16] = (offset & 0xFFFFFFFF).to_bytes(4, "little")
+    return bytes(header)
+
+
+def append_crc(body):
+    return bytes(body) + zlib.crc32(bytes(body)).to_bytes(4, "little")
+
+
+def build_packet(psn, length, ptype=TYPE_DATA, marker=0, seed=None, message=0, offset=0):
+    seed = psn if seed is None else seed
+    header = build_header(ptype, length, psn, marker, message=message, offset=offset)
+    payload = bytes((seed * 131 + i * 7 + (i >> 8)) & 0xFF for i in range(length - 20))
+    return append_crc(header + payload)
+
+
+def build_marker(number, psn=0, length=64):
+    return build_packet(psn, length, ptype=TYPE_MARKER, marker=number)
+
+
+def build_config(opcode, address, data=0, tag=0, psn=0):
+    command = bytearray(12)
+    command[0] = opcode & 0xFF
+    command[2:4] = (address & 0xFFFF).to_bytes(2, "little")
+    command[4:8] = (data & 0xFFFFFFFF).to_bytes(4, "little")
+    command[8:12] = (tag & 0xFFFFFFFF).to_bytes(4, "little")
+    return append_crc(build_header(TYPE_CONFIG, CONFIG_LENGTH, psn) + bytes(command))
+
+
+# Packet checks
+
+@dataclass
+class Packet:
+    index: int
+    plane: int
+    time_ns: float
+    data: bytes
+    fault: str = ""
+    kind: str = "data"
+    psn: int = 0
+    marker: int = 0
+    header_length: int = 0
+    good: bool = True
+    reason: str = ""
+    cells: int = 1
+    fate: str = ""
+    fate_detail: str = ""
+    start_cell: int = 0
+
+    def __post_init__(self):
+        self.parse()
+
+    def parse(self):
+        data = self.data
+        arrived = len(data)
+        reasons = []
+        if arrived >= 16:
+            ptype = data[0] & 0xF
+            self.header_length = int.from_bytes(data[1:3], "little")
+            self.psn = int.from_bytes(data[3:6], "little")
+            self.marker = data[6]
+            self.kind = {TYPE_DATA: "data", TYPE_MARKER: "marker", TYPE_CONFIG: "config"}.get(ptype, "invalid")
+        else:
+            self.kind = "invalid"
+            self.header_length = 0
+
+        # Check in the order of the error list
+        if self.fault == "tkeep":
+            reasons.append("tkeep")
+        if self.fault == "gap":
+            reasons.append("gap")
+        if arrived < MIN_LENGTH or self.header_length < MIN_LENGTH:
+            reasons.append("runt")
+        if arrived > MAX_LENGTH or self.header_length > MAX_LENGTH:
+            reasons.append("oversize")
+        if arrived != self.header_length:
+            reasons.append("length")
+        if self.kind == "invalid":
+            reasons.append("type")
+        if self.kind == "config" and arrived != CONFIG_LENGTH:
+            reasons.append("type")
+        if arrived < 4 or zlib.crc32(data[:-4]) != int.from_bytes(data[-4:], "little"):
+            reasons.append("crc")
+        self.good = not reasons
+        self.reason = ",".join(reasons)
+
+        # Cells are capped by the header length
+        header_cells = max(1, math.ceil(min(max(self.header_length, 1), MAX_LENGTH) / CELL_BYTES))
+        self.cells = min(max(1, math.ceil(arrived / CELL_BYTES)), header_cells)
+
+    @property
+    def beats(self):
+        return max(1, math.ceil(len(self.data) / BEAT_BYTES))
+
+    @property
+    def written_bytes(self):
+        return self.data[: self.cells * CELL_BYTES]
+
+
+# Beat framing at a plane input
+
+def frame_plane_beats(beats, reset_cycles=()):
+    """Turn per-plane-cycle beats (valid, data, keep, last) into packets."""
+    resets = set(reset_cycles)
+    packets = []
+    current = None
+    previous_open = False
+    skipping = False
+    for cycle, (valid, data, keep, last) in enumerate(beats):
+        if cycle in resets:
+            current = None
+            skipping = True
+            previous_open = valid and not last
+            continue
+
+        # Drop the rest of a packet already under way at reset release
+        if skipping:
+            if valid and previous_open:
+                previous_open = not last
+                continue
+            skipping = False
+
+        if not valid:
+            if current is not None:
+                packets.append((bytes(current["data"]), "gap", current["cycle"]))
+                current = None
+            previous_open = False
+            continue
+
+        if current is None:
+            current = {"data": bytearray(), "fault": "", "cycle": cycle}
+        count = 0
+        while count < BEAT_BYTES and (keep >> count) & 1:
+            count += 1
+        if (keep >> count) != 0 or (not last and count != BEAT_BYTES) or count == 0:
+            current["fault"] = "tkeep"
+        current["data"] += bytes(data[:count])
+        current["cycle"] = cycle
+        if last:
+            packets.append((bytes(current["data"]), current["fault"], cycle))
+            current = None
+        previous_open = not last
+    return packets
+
+
+# Model timing
+
+@dataclass
+class Timing:
+    ingress_cycles: int = 20
+    e_lag_cycles: int = 3
+    descriptor_cycles: int = 3
+    report_cycles: int = 2
+    release_start_cycles: int = 4
+    config_cycles: int = 4
+    late_read_cycles: int = 2
+    margin_cycles: int = 8
+
+
+class History:
+    def __init__(self, value):
+        self.times = [-(1 << 40)]
+        self.values = [value]
+
+    def set(self, time, value):
+        if value == self.values[-1]:
+            return
+        if self.times[-1] == time:
+            self.values[-1] = value
+            if len(self.values) > 1 and self.values[-2] == value:
+                self.times.pop()
+                self.values.pop()
+            return
+        self.times.append(time)
+        self.values.append(value)
+
+    def at(self, time):
+        low, high = 0, len(self.times) - 1
+        while low < high:
+            middle = (low + high + 1) // 2
+            if self.times[middle] <= time:
+                low = middle
+            else:
+                high = middle - 1
+        return self.values[low]
+
+    def since(self, time):
+        low, high = 0, len(self.times) - 1
+        while low < high:
+            middle = (low + high + 1) // 2
+            if self.times[middle] <= time:
+                low = middle
+            else:
+                high = middle - 1
+        return self.times[low]
+
+    def between(self, start, end):
+        found = [self.at(start)]
+        for time, value in zip(self.times, self.values):
+            if start < time <= end and value not in found:
+                found.append(value)
+        return found
+
+
+@dataclass
+class SpillRecord:
+    tid: int
+    late: int
+    error: int
+    data: bytes
+    time_ns: float
+    packet: object = None
+    contested: bool = False
+
+
+@dataclass
+class ReleaseRecord:
+    data: bytes
+    time_ns: float
+    packet: object = None
+    response: bool = False
+    request_time_ns: float = 0.0
+    accepted_values: tuple = ()
+
+
+@dataclass
+class Descriptor:
+    plane: int
+    psn: int
+    mark: bool
+    packet: object
+    arrive: int
+
+
+@dataclass
+class SpillCell:
+    packet: object
+    index: int
+    data: bytes
+    last: bool
+    error: bool
+    late: bool
+
+
+class NominalResolver:
+    def admission(self, packet, outcomes):
+        return outcomes[0]
+
+    def early_arrivals(self, candidates):
+        return []
+
+
+class PlaneState:
+    def __init__(self):
+        self.write = 0
+        self.live = deque()
+        self.queue = deque()
+        self.path = deque()
+        self.pending = 0
+        self.current = None
+        self.resv = 16
+        self.count = 16
+        self.target = 16
+        self.cut_time = None
+        self.spill_queue = deque()
+        self.spill_close = None
+        self.spill_packet = None
+
+    def free_pointer(self):
+        for start, cells, freed in self.live:
+            if not freed:
+                return start
+        return self.write
+
+    def held(self, write=None):
+        write = self.write if write is None else write
+        free = self.free_pointer()
+        return max(write - 1, free) // CELLS_PER_PAGE - free // CELLS_PER_PAGE + 2
+
+    def free_cells(self, start):
+        for entry in self.live:
+            if entry[0] == start:
+                entry[2] = True
+        while self.live and self.live[0][2]:
+            self.live.popleft()
+
+
+class RlbModel:
+    def __init__(self, packets, timing=None, resolver=None, stimulus=()):
+        self.timing = timing or Timing()
+        self.resolver = resolver or NominalResolver()
+        self.packets = list(packets)
+        self.stimulus = sorted(stimulus, key=lambda item: item[0])
+        self.reset_state(0)
+        self.released = []
+        self.responses = []
+        self.spilled = []
+        self.violations = []
+        self.counter_log = []
+        self.register_log = []
+        self.e_log = []
+        self.events = []
+        self.sequence = 0
+
+    # State after a core reset
+
+    def reset_state(self, time):
+        self.planes = [PlaneState() for _ in range(PLANES)]
+        self.e_set = False
+        self.e = 0
+        self.e_changed = time
+        self.head_valid = History((False, 0))
+        self.ahead_reports = []
+        self.drain = None
+        self.counters = {name + str(p): 0 for name in PLANE_COUNTER_NAMES for p in range(PLANES)}
+        self.counters.update({name: 0 for name in GLOBAL_COUNTER_NAMES})
+        self.registers = {
+            REG_CTRL: 0x0000000F,
+            REG_TIMEOUT: 2048,
+            REG_SPILL_TIMEOUT: 256,
+            REG_RESV_FIXED: 0x10101010,
+        }
+        self.marker_value = 0
+        self.offsets = [0] * PLANES
+        self.round = None
+        self.late_queue = deque()
+        self.late_source = None
+        self.release_queue = deque()
+        self.release_current = None
+        self.pending_responses = deque()
+        self.spill_rr = 0
+        self.spill_assembly = {}
+        self.spill_low_cycles = 0
+        self.raise_rotation = 0
+        self.reset_until = time
+        self.incoming_reports = []
+        self.epoch = getattr(self, "epoch", 0) + 1
+        self.held_history = [History(2) for _ in range(PLANES)]
+        self.resv_history = [History(16) for _ in range(PLANES)]
+        self.desc_history = [History(0) for _ in range(PLANES)]
+        self.spill_room_history = [History(True) for _ in range(PLANES)]
+
+    # Event queue
+
+    def schedule(self, time, kind, *payload):
+        self.sequence += 1
+        heapq.heappush(self.events, (time, self.sequence, kind, payload))
+
+    def count(self, name, time):
+        self.counters[name] = (self.counters[name] + 1) & 0xFFFF
+        self.counter_log.append((time, name, self.counters[name]))
+
+    def log_register(self, time):
+        entry = (self.read_register_raw(REG_RESV_NOW), tuple(self.offsets), self.read_register_raw(REG_EXPECT),
+                 self.read_register_raw(REG_MARKER))
+        if not self.register_log or self.register_log[-1][1:] != entry:
+            self.register_log.append((time,) + entry)
+
+    def enabled(self, plane):
+        return (self.registers[REG_CTRL] >> plane) & 1 == 1
+
+    def timeout(self):
+        return max(self.registers[REG_TIMEOUT] & 0xFFFF, MIN_TIMEOUT)
+
+    def set_e(self, value, time):
+        self.e = value % PSN_MOD
+        self.e_set = True
+        self.e_changed = time
+        self.ahead_reports = []
+        self.e_log.append((time, self.e))
+
+    def update_head_valid(self, time):
+        self.head_valid.set(time, (self.e_set and self.drain is None, self.e))
+
+    # Packet timeline
+
+    def cell_time(self, packet, index):
+        beat = min(2 * index + 1, packet.beats - 1)
+        beat_ns = packet.time_ns - (packet.beats - 1 - beat) * PLANE_PERIOD_NS
+        return ns_to_cycle(beat_ns) + self.timing.ingress_cycles
+
+    def first_beat_cycle(self, packet):
+        return ns_to_cycle(packet.time_ns - (packet.beats - 1) * PLANE_PERIOD_NS)
+
+    def run(self, end_cycle=None):
+        for packet in self.packets:
+            self.schedule(self.cell_time(packet, 0), "first", packet)
+        for item in self.stimulus:
+            delay = 0 if item[1] != "reset" or item[2] == "core" else self.timing.ingress_cycles
+            self.schedule(item[0] + delay, "stimulus", item)
+        self.rel_ready = History(True)
+        self.spill_ready = History(True)
+        for item in self.stimulus:
+            if item[1] == "rel_tready":
+                self.rel_ready.set(item[0], bool(item[2]))
+            elif item[1] == "spill_tready":
+                self.spill_ready.set(item[0], bool(item[2]))
+        self.resets = [item for item in self.stimulus if item[1] == "reset"]
+
+        # Stop a run whose ports stay stalled after the last stimulus
+        quiet = max([event[0] for event in self.events] + [0]) + 20000
+        time = 0
+        limit = end_cycle if end_cycle is not None else 1 << 40
+        while time <= limit:
+            if self.events:
+                quiet = max(quiet, self.events[-1][0] + 20000, self.events[0][0] + 20000)
+            if time > quiet:
+                break
+            while self.events and self.events[0][0] <= time:
+                _, _, kind, payload = heapq.heappop(self.events)
+                getattr(self, "on_" + kind)(time, *payload)
+            self.head_step(time)
+            self.booking_step(time)
+            self.release_step(time)
+            self.spill_step(time)
+            self.record(time)
+            self.check_invariants(time)
+            if self.busy():
+                time += 1
+                continue
+            upcoming = [self.events[0][0]] if self.events else []
+            if self.e_set and self.drain is None:
+                upcoming.append(self.e_changed + self.timeout())
+            upcoming = [value for value in upcoming if value > time]
+            if not upcoming:
+                break
+            time = min(upcoming) if end_cycle is None else min(min(upcoming), limit + 1)
+        for packet in self.packets:
+            if not packet.fate:
+                packet.fate = "pending"
+        return self
+
+    def busy(self):
+        if self.drain is not None or self.late_queue or self.late_source or self.release_queue:
+            return True
+        if self.release_current or self.pending_responses:
+            return True
+        for plane in self.planes:
+            if plane.queue or plane.path or plane.spill_queue or plane.spill_close or plane.cut_time is not None:
+                return True
+            if plane.target != plane.resv:
+                return True
+        return False
+
+    def record(self, time):
+        for p, plane in enumerate(self.planes):
+            self.held_history[p].set(time, plane.held())
+            self.resv_history[p].set(time, plane.resv)
+            self.desc_history[p].set(time, len(plane.queue) + len(plane.path) + plane.pending)
+            self.spill_room_history[p].set(time, self.spill_room(p))
+        self.update_head_valid(time)
+
+    def check_invariants(self, time):
+        held = [plane.held() for plane in self.planes]
+        counts = [plane.count for plane in self.planes]
+        if sum(held) > PAGES:
+            self.violations.append((time, "pages held %d exceed the buffer" % sum(held)))
+        if sum(counts) > PAGES:
+            self.violations.append((time, "booked counts %d exceed the buffer" % sum(counts)))
+        for p in range(PLANES):
+            if held[p] > counts[p]:
+                self.violations.append((time, "plane %d holds %d pages against a count of %d, "
+                                        "so a page request is ungranted" % (p, held[p], counts[p])))
+
+    # Stimulus
+
+    def on_stimulus(self, time, item):
+        if item[1] == "reset":
+            _, _, domain, end = item
+            if domain == "core":
+                self.core_reset(time, end)
+            else:
+                self.plane_reset(int(domain[-1]), time, end)
+
+    def in_reset(self, plane, start_cycle, end_cycle):
+        for item in self.resets:
+            if item[2] in ("core", "plane%d" % plane) and item[0] <= end_cycle and item[3] >= start_cycle:
+                return item
+        return None
+
+    def core_reset(self, time, end):
+        released, responses, spilled = self.released, self.responses, self.spilled
+        counter_log, register_log, e_log = self.counter_log, self.register_log, self.e_log
+        for plane in self.planes:
+            for entry in list(plane.queue) + list(plane.path):
+                if entry.packet is not None and not entry.packet.fate.startswith("cut"):
+                    entry.packet.fate = "lost"
+        for descriptor in list(self.late_queue) + list(self.release_queue):
+            descriptor.packet.fate = "lost"
+        if self.release_current:
+            self.release_current["packet"].fate = "lost"
+        if self.late_source:
+            self.late_source["packet"].fate = "lost"
+        self.reset_state(time)
+        self.reset_until = end
+        self.released, self.responses, self.spilled = released, responses, spilled
+        self.counter_log, self.register_log, self.e_log = counter_log, register_log, e_log
+        self.counter_log.append((time, "reset", 0))
+
+    def plane_reset(self, p, time, end):
+        plane = self.planes[p]
+        current = plane.current
+        if current is not None:
+            self.cut_packet(current, time)
+        plane.current = None
+
+    def cut_packet(self, state, time):
+        packet = state["packet"]
+        plane = self.planes[packet.plane]
+        packet.fate = "cut"
+        if state["decision"] == "admit":
+            plane.write = state["start"]
+            plane.live = deque(entry for entry in plane.live if entry[0] != state["start"])
+        elif state["decision"] == "spill":
+            self.close_spill(packet, state, time, error=True)
+        if state["pending"]:
+            plane.pending -= 1
+        state["cut"] = True
+
+    # Partition: first cell
+
+    def on_first(self, time, packet):
+        p = packet.plane
+        plane = self.planes[p]
+        # Drop a packet whose first cell meets a reset
+        first_cell_beat = ns_to_cycle(packet.time_ns - (packet.beats - 1 - min(1, packet.beats - 1)) * PLANE_PERIOD_NS)
+        reset = self.in_reset(p, self.first_beat_cycle(packet), ns_to_cycle(packet.time_ns))
+        if time < self.reset_until or (reset is not None and first_cell_beat >= reset[0]):
+            packet.fate = "reset_dropped"
+            return
+
+        state = {"packet": packet, "decision": "discard", "start": plane.write, "late": False,
+                 "mark": False, "report": False, "pending": False, "cut": False, "epoch": self.epoch}
+        if packet.kind == "data" and len(packet.data) >= 16:
+            state.update(self.admission(time, packet))
+        plane.current = state
+        decision = state["decision"]
+
+        # Book the first-cell outcome
+        if decision == "admit":
+            packet.start_cell = plane.write
+            plane.live.append([plane.write, packet.cells, False])
+            plane.write += packet.cells
+            self.count("ADMIT%d" % p, time)
+        elif decision == "spill":
+            self.count("SPILL%d" % p, time)
+            plane.spill_packet = state
+        elif decision == "drop":
+            self.count("DROP%d" % p, time)
+        if state["pending"]:
+            plane.pending += 1
+
+        for index in range(packet.cells):
+            cell_time = self.cell_time(packet, index)
+            if decision == "spill":
+                self.schedule(cell_time, "spill_cell", state, index)
+        state["end"] = self.cell_time(packet, packet.cells - 1)
+        self.schedule(state["end"], "end", state)
+
+    def stale(self, state):
+        if state["epoch"] == self.epoch:
+            return False
+        if state["packet"].fate in ("", "admitted", "spilled"):
+            state["packet"].fate = "lost"
+        return True
+
+    def admission(self, time, packet):
+        p = packet.plane
+        plane = self.planes[p]
+        margin = self.timing.margin_cycles
+        seen = time - self.timing.e_lag_cycles
+        nominal_head = self.head_valid.at(seen)
+        heads = [nominal_head] + [value for value in self.head_valid.between(seen - margin, time)
+                                  if value != nominal_head]
+        held_end = plane.held(plane.write + packet.cells)
+        resv_values = self.resv_history[p].between(time - margin, time)
+        held_values = self.held_history[p].between(time - margin, time)
+        page_rooms = [held_end <= plane.resv]
+        for resv in resv_values:
+            for held in held_values:
+                room = held + (held_end - plane.held()) <= resv
+                if room not in page_rooms:
+                    page_rooms.append(room)
+        desc_rooms = [DESC_ENTRIES - len(plane.queue) - len(plane.path) - plane.pending >= DESC_FREE_MIN]
+        for used in self.desc_history[p].between(time - margin, time):
+            room = DESC_ENTRIES - used >= DESC_FREE_MIN
+            if room not in desc_rooms:
+                desc_rooms.append(room)
+        spill_rooms = [self.spill_room(p)]
+        for room in self.spill_room_history[p].between(time - margin, time):
+            if room not in spill_rooms:
+                spill_rooms.append(room)
+
+        outcomes = []
+        for head in heads:
+            for page_room in page_rooms:
+                for desc_room in desc_rooms:
+                    for spill_room in spill_rooms:
+                        outcome = self.admission_outcome(packet, head, page_room, desc_room, spill_room)
+                        if outcome not in outcomes:
+                            outcomes.append(outcome)
+        chosen = self.resolver.admission(packet, outcomes) if len(outcomes) > 1 else outcomes[0]
+        return dict(chosen)
+
+    def admission_outcome(self, packet, head, page_room, desc_room, spill_room):
+        valid, expected = head
+        if not valid:
+            verdict = {"class": "closed", "report": True}
+        else:
+            verdict = {"class": classify_distance(psn_distance(packet.psn, expected)), "report": False}
+            verdict["report"] = verdict["class"] == "ahead"
+        outcome = {"decision": "spill" if spill_room else "drop", "late": False, "mark": False,
+                   "pending": False, "report": verdict["report"], "class": verdict["class"]}
+        if verdict["class"] == "window":
+            outcome["pending"] = True
+            if page_room and desc_room:
+                outcome["decision"] = "admit"
+            else:
+                outcome["mark"] = desc_room
+        elif verdict["class"] == "behind":
+            outcome["late"] = True
+        return tuple(sorted(outcome.items()))
+
+    # Partition: packet end
+
+    def on_end(self, time, state):
+        packet = state["packet"]
+        p = packet.plane
+        plane = self.planes[p]
+        if self.stale(state) or state["cut"] or state.get("done"):
+            return
+        plane.current = None
+        if state["pending"]:
+            plane.pending -= 1
+
+        if not packet.good:
+            self.count("ERROR%d" % p, time)
+            packet.fate = "error"
+            packet.fate_detail = packet.reason
+            if state["decision"] == "admit":
+                plane.write = state["start"]
+                plane.live = deque(entry for entry in plane.live if entry[0] != state["start"])
+            elif state["decision"] == "spill":
+                packet.fate = "error_spilled"
+            return
+
+        if packet.kind == "marker":
+            packet.fate = "consumed"
+            self.schedule(time + self.timing.report_cycles, "marker_report", p, packet.marker, self.epoch)
+            return
+        if packet.kind == "config":
+            if p == 0 and len(self.pending_responses) + self.config_in_flight() < MAX_RESPONSES:
+                packet.fate = "config"
+                self.schedule(time + self.timing.config_cycles, "config", packet, self.epoch)
+            else:
+                packet.fate = "config_dropped"
+                self.count("CFG_DROPPED", time)
+            return
+
+        if state["decision"] == "admit":
+            packet.fate = "admitted"
+            plane.path.append(Descriptor(p, packet.psn, False, packet, time + self.timing.descriptor_cycles))
+        elif state["decision"] == "spill":
+            packet.fate = "spilled"
+        elif state["decision"] == "drop":
+            packet.fate = "dropped"
+        if state["mark"]:
+            plane.path.append(Descriptor(p, packet.psn, True, packet, time + self.timing.descriptor_cycles))
+        if state["report"]:
+            self.schedule(time + self.timing.report_cycles, "ahead_report", p, packet.psn, self.epoch)
+
+    def config_in_flight(self):
+        return sum(1 for event in self.events if event[2] == "config")
+
+    # Head
+
+    def on_ahead_report(self, time, p, psn, epoch):
+        if epoch != self.epoch or time < self.reset_until:
+            return
+        self.incoming_reports.append((time, p, psn))
+
+    def head_step(self, time):
+        if time < self.reset_until:
+            return
+        for plane in self.planes:
+            while plane.path and plane.path[0].arrive <= time:
+                plane.queue.append(plane.path.popleft())
+
+        # Take reports of this cycle, the lowest plane first
+        reports = sorted(self.incoming_reports, key=lambda report: report[1])
+        self.incoming_reports = []
+        if reports and not self.e_set:
+            self.set_e(reports[0][2], time)
+            reports = reports[1:]
+        self.ahead_reports.extend(reports)
+
+        if self.drain is not None:
+            if self.drain_step(time):
+                return
+        if not self.e_set:
+            return
+
+        if self.apply_rules(time):
+            return
+
+        # Rule 4
+        if self.drain is None and time - self.e_changed >= self.timeout():
+            horizon = time + self.timing.margin_cycles
+            candidates = [(d.arrive, p, d) for p, plane in enumerate(self.planes) for d in plane.path
+                          if d.arrive <= horizon]
+
+            # Offer packets that end within the margin as well
+            for p, plane in enumerate(self.planes):
+                state = plane.current
+                if state and state["decision"] == "admit" and state["packet"].good and not state["cut"] \
+                        and state["end"] + self.timing.descriptor_cycles <= horizon:
+                    descriptor = Descriptor(p, state["packet"].psn, False, state["packet"],
+                                            state["end"] + self.timing.descriptor_cycles)
+                    descriptor.state = state
+                    candidates.append((descriptor.arrive, p, descriptor))
+            for descriptor in self.resolver.early_arrivals([entry[2] for entry in sorted(candidates)]):
+                plane = self.planes[descriptor.plane]
+                state = getattr(descriptor, "state", None)
+                if state is not None:
+                    state["done"] = True
+                    plane.current = None
+                    plane.pending -= 1
+                    descriptor.packet.fate = "admitted"
+                else:
+                    plane.path.remove(descriptor)
+                plane.queue.append(descriptor)
+            if candidates and self.apply_rules(time):
+                return
+            nearest = self.nearest_queued()
+            if nearest is not None:
+                self.set_e(self.full_psn(nearest), time)
+            elif self.ahead_reports:
+                self.drain = {"kind": "jump", "start": time, "old": self.e}
+                self.update_head_valid(time)
+
+    def full_psn(self, descriptor):
+        return (self.e + short_distance(descriptor.psn, self.e)) % PSN_MOD
+
+    def nearest_queued(self):
+        best = None
+        for plane in self.planes:
+            if plane.queue:
+                head = plane.queue[0]
+                distance = short_distance(head.psn, self.e)
+                if best is None or distance < best[0]:
+                    best = (distance, head)
+        return None if best is None else best[1]
+
+    def apply_rules(self, time):
+        heads = [(p, plane.queue[0]) for p, plane in enumerate(self.planes) if plane.queue]
+
+        # Rule 1
+        for p, head in heads:
+            if short_distance(head.psn, self.e) >= 512:
+                self.pop_late(p, time)
+                return True
+
+        # Rule 2
+        for p, head in heads:
+            if short_distance(head.psn, self.e) == 0:
+                self.planes[p].queue.popleft()
+                if head.mark:
+                    self.count("MARKS_PASSED", time)
+                else:
+                    self.release(head, time)
+                self.set_e(self.e + 1, time)
+                return True
+
+        # Rule 3
+        enabled = [p for p in range(PLANES) if self.enabled(p)]
+        if enabled and all(self.planes[p].queue for p in enabled):
+            best = min(enabled, key=lambda p: (short_distance(self.planes[p].queue[0].psn, self.e), p))
+            self.set_e(self.full_psn(self.planes[best].queue[0]), time)
+            return True
+        return False
+
+    def drain_step(self, time):
+        drain = self.drain
+        if time - drain["start"] < DRAIN_CYCLES:
+            return False
+        if any(plane.pending or plane.path for plane in self.planes):
+            return False
+        if drain["kind"] == "jump":
+            nearest = self.nearest_queued()
+            if nearest is not None:
+                self.set_e(self.full_psn(nearest), time)
+            elif self.ahead_reports:
+                report = min(self.ahead_reports, key=lambda r: (psn_distance(r[2], self.e), r[1]))
+                self.set_e(report[2], time)
+            self.drain = None
+            self.update_head_valid(time)
+            return True
+
+        # Pop queued descriptors as late before the written E
+        for p, plane in enumerate(self.planes):
+            if plane.queue:
+                self.pop_late(p, time)
+                return True
+        self.set_e(drain["value"], time)
+        self.drain = None
+        self.update_head_valid(time)
+        self.finish_config(drain["command"], time)
+        return True
+
+    def pop_late(self, p, time):
+        plane = self.planes[p]
+        descriptor = plane.queue.popleft()
+        if descriptor.mark:
+            return
+        packet = descriptor.packet
+        if len(self.late_queue) + (1 if self.late_source else 0) < LATE_QUEUE_PACKETS:
+            packet.fate = "late_spilled"
+            self.late_queue.append(descriptor)
+            self.count("LATE_SPILLED", time)
+        else:
+            packet.fate = "late_freed"
+            plane.free_cells(packet.start_cell)
+            self.count("LATE_FREED", time)
+
+    def release(self, descriptor, time):
+        descriptor.packet.fate = "released"
+        self.release_queue.append({"packet": descriptor.packet, "ready": time + self.timing.release_start_cycles,
+                                   "beats": math.ceil(len(descriptor.packet.data) / RELEASE_BEAT_BYTES),
+                                   "sent": 0})
+        self.count("RELEASED", time)
+
+    # Release port
+
+    def release_step(self, time):
+        if time < self.reset_until or not self.rel_ready.at(time):
+            return
+        if self.release_current is None and self.pending_responses:
+            response = self.pending_responses[0]
+            if response["ready"] <= time:
+                self.pending_responses.popleft()
+                self.responses.append(ReleaseRecord(response["data"], cycle_to_ns(time), None, True,
+                                                    response["request_ns"], response["accepted"]))
+                return
+        if self.release_current is None and self.release_queue and self.release_queue[0]["ready"] <= time:
+            self.release_current = self.release_queue.popleft()
+        current = self.release_current
+        if current is None:
+            return
+        current["sent"] += 1
+        if current["sent"] == current["beats"]:
+            packet = current["packet"]
+            self.released.append(ReleaseRecord(packet.data, cycle_to_ns(time), packet))
+            plane = self.planes[packet.plane]
+            plane.free_cells(packet.start_cell)
+            self.release_current = None
+
+    # Spill port
+
+    def spill_room(self, p):
+        plane = self.planes[p]
+        return len(plane.spill_queue) < SPILL_QUEUE_CELLS and plane.spill_close is None
+
+    def on_spill_cell(self, time, state, index):
+        packet = state["packet"]
+        plane = self.planes[packet.plane]
+        if self.stale(state) or state["cut"] or state.get("closed"):
+            return
+        last = index == packet.cells - 1
+        data = packet.written_bytes[index * CELL_BYTES:(index + 1) * CELL_BYTES]
+        error = last and not packet.good
+        cell = SpillCell(packet, index, data, last, error, state["late"])
+        if len(plane.spill_queue) < SPILL_QUEUE_CELLS and plane.spill_close is None:
+            plane.spill_queue.append(cell)
+            if last:
+                state["closed"] = True
+            return
+
+        # Close the packet on the cell that found no room
+        cell.last = True
+        cell.error = True
+        plane.spill_close = cell
+        state["closed"] = True
+        state["cut_by_room"] = True
+        self.count("SPILL_CUT", time)
+
+    def close_spill(self, packet, state, time, error):
+        plane = self.planes[packet.plane]
+        if state.get("closed"):
+            return
+        state["closed"] = True
+        if plane.spill_queue and plane.spill_queue[-1].packet is packet:
+            plane.spill_queue[-1].last = True
+            plane.spill_queue[-1].error = error
+        else:
+            index = max((cell.index for cell in plane.spill_queue if cell.packet is packet), default=-1) + 1
+            data = packet.written_bytes[index * CELL_BYTES:(index + 1) * CELL_BYTES] or packet.data[:CELL_BYTES]
+            plane.spill_close = SpillCell(packet, index, data, True, error, state["late"])
+
+    def spill_step(self, time):
+        if time < self.reset_until:
+            return
+        ready = self.spill_ready.at(time)
+
+        # Read late packets into the buffer source
+        source = self.late_source
+        if source is None and self.late_queue:
+            descriptor = self.late_queue.popleft()
+            source = self.late_source = {"packet": descriptor.packet, "read": 0, "queue": deque(),
+                                         "ready": time + self.timing.late_read_cycles, "done": False}
+        if source is not None and not source["done"] and source["ready"] <= time:
+            packet = source["packet"]
+            if len(source["queue"]) < SPILL_QUEUE_CELLS and source["read"] < packet.cells:
+                index = source["read"]
+                data = packet.data[index * CELL_BYTES:(index + 1) * CELL_BYTES]
+                last = index == packet.cells - 1
+                source["queue"].append(SpillCell(packet, index, data, last, False, True))
+                source["read"] += 1
+                if last:
+                    source["done"] = True
+                    self.planes[packet.plane].free_cells(packet.start_cell)
+
+        # Cut a late packet held too long
+        self.spill_low_cycles = 0 if ready else time - max(self.spill_ready.since(time), self.reset_until) + 1
+        spill_timeout = self.registers[REG_SPILL_TIMEOUT] & 0xFFFF
+        if source is not None and source["read"] > 0 and not source["done"] and self.spill_low_cycles >= spill_timeout:
+            packet = source["packet"]
+            if source["queue"]:
+                source["queue"][-1].last = True
+                source["queue"][-1].error = True
+            else:
+                index = source["read"]
+                data = packet.data[index * CELL_BYTES:(index + 1) * CELL_BYTES]
+                source["queue"].append(SpillCell(packet, index, data, True, True, True))
+            source["done"] = True
+            source["cut"] = True
+            self.planes[packet.plane].free_cells(packet.start_cell)
+            self.count("SPILL_CUT", time)
+
+        # Send one cell round-robin
+        if ready:
+            for step in range(PLANES + 1):
+                tid = (self.spill_rr + step) % (PLANES + 1)
+                cell = self.take_spill_cell(tid)
+                if cell is None:
+                    continue
+                self.spill_rr = (tid + 1) % (PLANES + 1)
+                self.emit_spill_cell(tid, cell, time)
+                break
+
+        if source is not None and source["done"] and not source["queue"]:
+            self.late_source = None
+
+    def take_spill_cell(self, tid):
+        if tid == BUFFER_SOURCE:
+            if self.late_source and self.late_source["queue"]:
+                return self.late_source["queue"].popleft()
+            return None
+        plane = self.planes[tid]
+        if plane.spill_queue:
+            return plane.spill_queue.popleft()
+        if plane.spill_close is not None:
+            cell, plane.spill_close = plane.spill_close, None
+            return cell
+        return None
+
+    def emit_spill_cell(self, tid, cell, time):
+        assembly = self.spill_assembly.setdefault(tid, {"data": bytearray(), "contested": False})
+        assembly["data"] += cell.data
+        assembly["contested"] = assembly["contested"] or self.spill_contested(time)
+        if cell.last:
+            record = SpillRecord(tid, int(cell.late), int(cell.error), bytes(assembly["data"]), cycle_to_ns(time),
+                                 cell.packet, assembly["contested"])
+            self.spilled.append(record)
+            del self.spill_assembly[tid]
+
+    def spill_contested(self, time):
+        active = sum(1 for plane in self.planes if plane.spill_queue or plane.spill_close)
+        active += 1 if self.late_source else 0
+        return active > 1 or not self.spill_ready.at(time)
+
+    # Reservations
+
+    def booking_step(self, time):
+        if time < self.reset_until:
+            return
+        for plane in self.planes:
+            if plane.target < plane.resv:
+                plane.resv = plane.target
+                plane.cut_time = time
+            if plane.cut_time is not None:
+                if time - plane.cut_time >= CUT_HOLD_CYCLES:
+                    held = plane.held(plane.write)
+                    if held <= plane.resv:
+                        plane.count = plane.resv
+                        plane.cut_time = None
+                    else:
+                        plane.count = max(plane.resv, held)
+
+        # Raise one plane a cycle out of uncovered pages
+        for step in range(PLANES):
+            p = (self.raise_rotation + step) % PLANES
+            plane = self.planes[p]
+            if plane.target > plane.resv and plane.cut_time is None:
+                if PAGES - sum(other.count for other in self.planes) >= 1:
+                    plane.resv += 1
+                    plane.count = max(plane.count, plane.resv)
+                    self.raise_rotation = (p + 1) % PLANES
+                    break
+        self.log_register(time)
+
+    def set_targets(self, targets):
+        for plane, target in zip(self.planes, targets):
+            plane.target = target
+
+    def fixed_targets(self):
+        value = self.registers[REG_RESV_FIXED]
+        return [(value >> (8 * p)) & 0x7F for p in range(PLANES)]
+
+    # Skew estimator
+
+    def on_marker_report(self, time, p, number, epoch):
+        if epoch != self.epoch or time < self.reset_until:
+            return
+        current = self.round
+        if current is None:
+            self.round = {"number": number, "times": {p: time}}
+        elif number == current["number"] and p not in current["times"]:
+            current["times"][p] = time
+        elif p in current["times"] and number != current["number"]:
+            self.round = {"number": number, "times": {p: time}}
+        else:
+            return
+        enabled = [plane for plane in range(PLANES) if self.enabled(plane)]
+        times = self.round["times"]
+        if not enabled or not all(plane in times for plane in enabled):
+            return
+        earliest = min(times[plane] for plane in enabled)
+        latest = max(times[plane] for plane in enabled)
+        for plane in range(PLANES):
+            if plane in enabled:
+                self.offsets[plane] = (times[plane] - earliest) & 0xFFFF
+        self.marker_value = (1 << 31) | self.round["number"]
+        weights = {plane: min(latest - times[plane], 4095) + 256 for plane in enabled}
+        total = sum(weights.values())
+        self.estimated = [4 + (48 * weights[plane]) // total if plane in enabled else 4 for plane in range(PLANES)]
+        self.round = None
+        if not (self.registers[REG_CTRL] >> 4) & 1:
+            self.set_targets(self.estimated)
+
+    # Configuration
+
+    def on_config(self, time, packet, epoch):
+        if epoch != self.epoch or time < self.reset_until:
+            return
+        data = packet.data
+        opcode = data[16]
+        address = int.from_bytes(data[18:20], "little")
+        value = int.from_bytes(data[20:24], "little")
+        command = {"packet": packet, "opcode": opcode, "address": address, "value": value, "status": STATUS_DONE}
+        if opcode == 1 and address == REG_EXPECT:
+            if self.drain is not None:
+                self.schedule(time + 1, "config", packet, epoch)
+                return
+            self.drain = {"kind": "write", "start": time, "old": self.e, "value": value & 0xFFFFFF,
+                          "command": command}
+            self.update_head_valid(time)
+            return
+        if opcode == 1:
+            command["status"] = self.write_register(address, value, time)
+        elif opcode != 0:
+            command["status"] = STATUS_OPCODE
+        elif not self.readable(address):
+            command["status"] = STATUS_ADDRESS
+        self.finish_config(command, time)
+
+    def finish_config(self, command, time):
+        address = command["address"]
+        result = self.read_register_raw(address) if self.readable(address) else 0
+        if command["status"] == STATUS_OPCODE:
+            result = 0
+        response = bytearray(command["packet"].data[:28])
+        response[20:24] = result.to_bytes(4, "little")
+        response += bytes([command["status"], 0, 0, 0])
+        accepted = self.accepted_values(address, result, time, command["status"])
+        self.pending_responses.append({"data": bytes(response), "ready": time,
+                                       "request_ns": command["packet"].time_ns, "accepted": accepted})
+
+    def accepted_values(self, address, result, time, status):
+        if status != STATUS_DONE and status != STATUS_REFUSED:
+            return (result,)
+        if address in self.counter_addresses() or address in (REG_RESV_NOW, REG_MARKER) or \
+                REG_OFFSET <= address < REG_OFFSET + 4 * PLANES:
+            return ("timed", address, time)
+        return (result,)
+
+    def counter_addresses(self):
+        addresses = {REG_PLANE_COUNTERS + 16 * p + 4 * k for p in range(PLANES) for k in range(4)}
+        addresses |= {REG_GLOBAL_COUNTERS + 4 * k for k in range(len(GLOBAL_COUNTER_NAMES))}
+        return addresses
+
+    def readable(self, address):
+        if address in (REG_ID, REG_CTRL, REG_EXPECT, REG_TIMEOUT, REG_SPILL_TIMEOUT, REG_RESV_FIXED,
+                       REG_RESV_NOW, REG_MARKER):
+            return True
+        if REG_OFFSET <= address < REG_OFFSET + 4 * PLANES and address % 4 == 0:
+            return True
+        return address in self.counter_addresses()
+
+    def counter_name(self, address):
+        if REG_PLANE_COUNTERS <= address < REG_GLOBAL_COUNTERS:
+            offset = address - REG_PLANE_COUNTERS
+            return PLANE_COUNTER_NAMES[(offset % 16) // 4] + str(offset // 16)
+        return GLOBAL_COUNTER_NAMES[(address - REG_GLOBAL_COUNTERS) // 4]
+
+    def read_register_raw(self, address):
+        if address == REG_ID:
+            return ID_VALUE
+        if address == REG_EXPECT:
+            return (self.e & 0xFFFFFF) | ((1 << 31) if self.e_set else 0)
+        if address == REG_RESV_NOW:
+            return sum(plane.resv << (8 * p) for p, plane in enumerate(self.planes))
+        if address == REG_MARKER:
+            return self.marker_value
+        if REG_OFFSET <= address < REG_OFFSET + 4 * PLANES:
+            return self.offsets[(address - REG_OFFSET) // 4]
+        if address in self.counter_addresses():
+            return self.counters[self.counter_name(address)]
+        return self.registers.get(address, 0)
+
+    def write_register(self, address, value, time):
+        if address == REG_CTRL:
+            self.registers[REG_CTRL] = value & 0x1F
+            self.apply_reservation_mode()
+            return STATUS_DONE
+        if address in (REG_TIMEOUT, REG_SPILL_TIMEOUT):
+            self.registers[address] = value & 0xFFFF
+            return STATUS_DONE
+        if address == REG_RESV_FIXED:
+            fields = [(value >> (8 * p)) & 0x7F for p in range(PLANES)]
+            if sum(fields) > PAGES:
+                return STATUS_REFUSED
+            self.registers[REG_RESV_FIXED] = sum(field << (8 * p) for p, field in enumerate(fields))
+            self.apply_reservation_mode()
+            return STATUS_DONE
+        return STATUS_ADDRESS
+
+    def apply_reservation_mode(self):
+        if (self.registers[REG_CTRL] >> 4) & 1:
+            self.set_targets(self.fixed_targets())
+        elif hasattr(self, "estimated"):
+            self.set_targets(self.estimated)
+        else:
+            self.set_targets([16] * PLANES)
+
+    # Counters at a time, for readback with timing freedom
+
+    def counter_at(self, name, time):
+        value = 0
+        for entry_time, entry_name, entry_value in self.counter_log:
+            if entry_time > time:
+                break
+            if entry_name == "reset":
+                value = 0
+            elif entry_name == name:
+                value = entry_value
+        return value
+
+    def timed_values(self, address, time):
+        margin = self.timing.margin_cycles
+        values = set()
+        if address in self.counter_addresses():
+            name = self.counter_name(address)
+            low = self.counter_at(name, time - margin)
+            high = self.counter_at(name, time + margin)
+            values.update(range(low, high + 1) if high >= low else range(low, high + 0x10001))
+            return {value & 0xFFFF for value in values}
+        for entry in self.register_log:
+            if time - margin <= entry[0] <= time + margin:
+                if address == REG_RESV_NOW:
+                    values.add(entry[1])
+                elif address == REG_MARKER:
+                    values.add(entry[4])
+                else:
+                    offset = entry[2][(address - REG_OFFSET) // 4]
+                    values.update(range(max(0, offset - margin), offset + margin + 1))
+        return values
+
+
+def model_packets(entries):
+    """entries: (plane, time_ns, data[, fault]) tuples in input order."""
+    packets = []
+    for index, entry in enumerate(entries):
+        plane, time_ns, data = entry[:3]
+        fault = entry[3] if len(entry) > 3 else ""
+        packets.append(Packet(index, plane, time_ns, bytes(data), fault))
+    return packets
+
+
+def run_model(entries, timing=None, resolver=None, stimulus=()):
+    model = RlbModel(model_packets(entries), timing, resolver, stimulus)
+    return model.run()

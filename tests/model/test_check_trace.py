@@ -1,0 +1,156 @@
+# Trace checker against good and bad testbench logs
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+import check_trace
+import rlb_model as m
+from helpers import packet, read, trace_lines, write
+
+CHECKER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model", "check_trace.py")
+
+
+def scenario():
+    entries = [write(10.0, m.REG_EXPECT, 0, tag=1), write(20.0, m.REG_TIMEOUT, 100, tag=2)]
+    for index in range(24):
+        if index == 9:
+            continue
+        entries.append(packet(index % 4, 200.0 + 25.0 * index, index, 128 + 64 * (index % 5)))
+    entries += [packet(1, 1500.0, 9, 256), packet(3, 1600.0, 7000, 512), read(1700.0, 0x0080, tag=3)]
+    return sorted(entries, key=lambda entry: entry[1])
+
+
+@pytest.fixture(scope="module")
+def good_lines():
+    entries = scenario()
+    result = m.run_model(entries)
+    assert len(result.released) == 23 and len(result.spilled) == 2
+    return trace_lines(entries, result, shift_ns=3.0)
+
+
+def run_checker(tmp_path, lines, name="bench.log"):
+    log = tmp_path / name
+    log.write_text("\n".join(lines) + "\n")
+    return check_trace.main([str(log)])
+
+
+def rel_indices(lines):
+    return [index for index, line in enumerate(lines) if line.startswith("TRACE REL")]
+
+
+def test_good_trace_passes(tmp_path, good_lines):
+    assert run_checker(tmp_path, good_lines) == 0
+
+
+def test_good_trace_passes_as_a_process(tmp_path, good_lines):
+    log = tmp_path / "bench.log"
+    log.write_text("\n".join(good_lines) + "\n")
+    done = subprocess.run([sys.executable, CHECKER, str(log)], capture_output=True, text=True)
+    print(done.stdout)
+    assert done.returncode == 0 and "PASS" in done.stdout
+
+
+def test_swapped_release_order_fails(tmp_path, good_lines):
+    lines = list(good_lines)
+    first, second = rel_indices(lines)[4:6]
+    lines[first], lines[second] = lines[second], lines[first]
+    assert run_checker(tmp_path, lines) == 1
+
+
+def test_corrupted_byte_fails(tmp_path, good_lines):
+    lines = list(good_lines)
+    index = rel_indices(lines)[7]
+    fields = lines[index].split()
+    data = bytearray.fromhex(fields[3])
+    data[50] ^= 0x01
+    fields[3] = data.hex()
+    lines[index] = " ".join(fields)
+    assert run_checker(tmp_path, lines) == 1
+
+
+def test_duplicated_packet_fails(tmp_path, good_lines):
+    lines = list(good_lines)
+    index = rel_indices(lines)[3]
+    lines.insert(index + 1, lines[index])
+    assert run_checker(tmp_path, lines) == 1
+
+
+def test_missing_packet_fails(tmp_path, good_lines):
+    lines = list(good_lines)
+    del lines[rel_indices(lines)[10]]
+    assert run_checker(tmp_path, lines) == 1
+
+
+def test_missing_spill_fails(tmp_path, good_lines):
+    lines = [line for line in good_lines if not line.startswith("TRACE SPILL 3")]
+    assert run_checker(tmp_path, lines) == 1
+
+
+def test_wrong_spill_bits_fail(tmp_path, good_lines):
+    lines = [line.replace("TRACE SPILL 1 1 0", "TRACE SPILL 1 0 0") for line in good_lines]
+    assert run_checker(tmp_path, lines) == 1
+
+
+def test_wrong_response_fails(tmp_path, good_lines):
+    lines = list(good_lines)
+    index = [i for i, line in enumerate(lines) if line.startswith("TRACE CFG response")][-1]
+    fields = lines[index].split()
+    data = bytearray.fromhex(fields[4])
+    data[20] ^= 0x40
+    fields[4] = data.hex()
+    lines[index] = " ".join(fields)
+    assert run_checker(tmp_path, lines) == 1
+
+
+@pytest.mark.parametrize("line", [
+    "TRACE REL 12.5",
+    "TRACE IN 4 10.0 00",
+    "TRACE SPILL 1 2 0 10.0 00",
+    "TRACE REL 10.0 0g",
+    "TRACE CFG speed 10",
+    "TRACE DONE",
+])
+def test_unparsed_line_fails(tmp_path, good_lines, line):
+    lines = list(good_lines)
+    lines.insert(5, line)
+    assert run_checker(tmp_path, lines) == 1
+
+
+def test_missing_end_fails(tmp_path, good_lines):
+    lines = [line for line in good_lines if not line.startswith("TRACE CFG end")]
+    assert run_checker(tmp_path, lines) == 1
+
+
+def test_empty_log_fails(tmp_path):
+    assert run_checker(tmp_path, ["bench: nothing ran"]) == 1
+
+
+def test_bad_trace_fails_as_a_process(tmp_path, good_lines):
+    lines = list(good_lines)
+    del lines[rel_indices(lines)[0]]
+    log = tmp_path / "bench.log"
+    log.write_text("\n".join(lines) + "\n")
+    done = subprocess.run([sys.executable, CHECKER, str(log)], capture_output=True, text=True)
+    print(done.stdout)
+    assert done.returncode == 1 and "FAIL" in done.stdout
+
+
+def test_timeout_race_accepts_either_order(tmp_path):
+    print("PSN 1 reaches the head a few cycles before the timeout in the design and after it in the model")
+    base = [write(10.0, m.REG_EXPECT, 0), write(20.0, m.REG_TIMEOUT, 200)]
+    base += [packet(0, 200.0, 0), packet(2, 230.0, 2)]
+    accepted = 0
+    for step in range(-40, 41):
+        time_ns = 371.0 + step * m.CORE_PERIOD_NS
+        entries = sorted(base + [packet(1, time_ns, 1)], key=lambda entry: entry[1])
+        early = sorted(base + [packet(1, time_ns - 4 * m.CORE_PERIOD_NS, 1)], key=lambda entry: entry[1])
+        nominal = m.run_model(entries)
+        design = m.run_model(early)
+        if [r.data for r in design.released] != [r.data for r in nominal.released]:
+            assert run_checker(tmp_path, trace_lines(entries, design), "race%d.log" % step) == 0
+            assert run_checker(tmp_path, trace_lines(entries, nominal), "nominal%d.log" % step) == 0
+            accepted += 1
+    assert accepted >= 1

@@ -1,0 +1,140 @@
+# Skew estimator and configuration in the reference model
+
+import rlb_model as m
+from helpers import config, packet, read, run, write
+
+
+def marker(plane, time_ns, number):
+    return (plane, time_ns, m.build_marker(number))
+
+
+def targets(times, enabled=(0, 1, 2, 3)):
+    latest = max(times[p] for p in enabled)
+    weights = {p: min(latest - times[p], 4095) + 256 for p in enabled}
+    total = sum(weights.values())
+    return [4 + 48 * weights[p] // total if p in enabled else 4 for p in range(4)]
+
+
+def resv_now(result):
+    value = result.read_register_raw(m.REG_RESV_NOW)
+    return [(value >> (8 * p)) & 0x7F for p in range(4)]
+
+
+def test_equal_offsets_give_sixteen_pages():
+    entries = [marker(p, 300.0, 9) for p in range(4)]
+    result = run(entries)
+    assert result.offsets == [0, 0, 0, 0]
+    assert result.marker_value == (1 << 31) | 9
+    assert resv_now(result) == [16, 16, 16, 16]
+
+
+def test_skew_formula_and_offsets():
+    print("markers arrive 0, 400, 1000 and 2500 ns after plane 0's")
+    arrival_ns = [300.0, 700.0, 1300.0, 2800.0]
+    entries = [marker(p, arrival_ns[p], 3) for p in range(4)]
+    result = run(entries)
+    cycles = [m.ns_to_cycle(t) for t in arrival_ns]
+    assert result.offsets == [c - min(cycles) for c in cycles]
+    assert resv_now(result) == targets(cycles)
+    assert sum(resv_now(result)) <= m.PAGES
+
+
+def test_skew_lead_is_capped():
+    arrival_ns = [300.0, 300.0, 300.0, 9000.0]
+    entries = [marker(p, arrival_ns[p], 4) for p in range(4)]
+    result = run(entries)
+    cycles = [m.ns_to_cycle(t) for t in arrival_ns]
+    assert resv_now(result) == targets(cycles)
+    assert resv_now(result)[3] == 4 + 48 * 256 // (3 * (4095 + 256) + 256)
+
+
+def test_round_abandoned_by_new_number():
+    print("plane 0 reports marker 5 and then marker 6 before the round completes")
+    entries = [marker(0, 300.0, 5), marker(1, 310.0, 5), marker(0, 600.0, 6)]
+    entries += [marker(p, 700.0 + 100.0 * p, 6) for p in (1, 2, 3)]
+    entries += [marker(2, 1500.0, 5)]
+    result = run(entries)
+    cycles = [m.ns_to_cycle(t) for t in (600.0, 800.0, 900.0, 1000.0)]
+    assert result.marker_value == (1 << 31) | 6
+    assert result.offsets == [c - min(cycles) for c in cycles]
+
+
+def test_disabled_plane_left_out_of_markers():
+    entries = [write(10.0, m.REG_CTRL, 0x7)]
+    entries += [marker(p, 300.0 + 100.0 * p, 2) for p in range(3)]
+    result = run(entries)
+    cycles = {p: m.ns_to_cycle(300.0 + 100.0 * p) for p in range(3)}
+    assert resv_now(result) == targets(cycles, enabled=(0, 1, 2))
+
+
+def test_fixed_reservations_override_estimate():
+    entries = [write(10.0, m.REG_RESV_FIXED, 0x08101018), write(20.0, m.REG_CTRL, 0x1F)]
+    entries += [marker(p, 300.0 + 400.0 * p, 1) for p in range(4)]
+    result = run(entries)
+    assert resv_now(result) == [0x18, 0x10, 0x10, 0x08]
+
+
+def response_fields(record):
+    data = record.data
+    return {"value": int.from_bytes(data[20:24], "little"), "status": data[28],
+            "tag": int.from_bytes(data[24:28], "little")}
+
+
+def test_config_commands_and_responses():
+    print("reading and writing the configuration registers")
+    entries = [
+        read(10.0, m.REG_ID, tag=1),
+        write(40.0, m.REG_TIMEOUT, 0x12345, tag=2),
+        read(70.0, m.REG_TIMEOUT, tag=3),
+        write(100.0, m.REG_ID, 5, tag=4),
+        read(130.0, 0x0200, tag=5),
+        config(160.0, 7, m.REG_CTRL, 0, tag=6),
+        write(190.0, m.REG_RESV_FIXED, 0x20202020, tag=7),
+        read(220.0, m.REG_RESV_FIXED, tag=8),
+        read(250.0, m.REG_EXPECT, tag=9),
+    ]
+    result = run(entries)
+    fields = [response_fields(record) for record in result.responses]
+    assert [field["tag"] for field in fields] == list(range(1, 10))
+    assert fields[0] == {"value": m.ID_VALUE, "status": 0, "tag": 1}
+    assert fields[1]["value"] == 0x2345 and fields[2]["value"] == 0x2345
+    assert fields[3]["status"] == m.STATUS_ADDRESS
+    assert fields[4]["status"] == m.STATUS_ADDRESS
+    assert fields[5]["status"] == m.STATUS_OPCODE
+    assert fields[6]["status"] == m.STATUS_REFUSED and fields[7]["value"] == 0x10101010
+    assert fields[8]["value"] == 0
+    for record in result.responses:
+        assert len(record.data) == 32 and record.data[29:] == bytes(3)
+
+
+def test_config_on_other_planes_dropped():
+    entries = [(2, 10.0, m.build_config(0, m.REG_ID, 0, 1))]
+    result = run(entries)
+    assert result.responses == []
+    assert result.counters["CFG_DROPPED"] == 1
+
+
+def test_third_waiting_response_dropped():
+    print("rel_tready is low while three commands arrive")
+    entries = [read(10.0 + 30.0 * k, m.REG_ID, tag=k) for k in range(3)]
+    result = run(entries, stimulus=[(0, "rel_tready", 0), (1000, "rel_tready", 1)])
+    assert [response_fields(record)["tag"] for record in result.responses] == [0, 1]
+    assert result.counters["CFG_DROPPED"] == 1
+
+
+def test_response_between_packets():
+    entries = [write(10.0, m.REG_EXPECT, 0)]
+    entries += [packet(1, 600.0, 0, 4096), packet(2, 620.0, 1, 4096), read(610.0, m.REG_ID, tag=3)]
+    result = run(entries)
+    response = [record for record in result.responses if response_fields(record)["tag"] == 3][0]
+    for record in result.released:
+        beats = -(-len(record.data) // 64)
+        start_ns = record.time_ns - (beats - 1) * m.CORE_PERIOD_NS
+        assert not start_ns <= response.time_ns <= record.time_ns
+
+
+def test_counter_readback():
+    entries = [write(10.0, m.REG_EXPECT, 0), packet(1, 300.0, 0), packet(1, 400.0, 5000)]
+    entries += [read(800.0, 0x0040 + 16, tag=1), read(830.0, 0x0044 + 16, tag=2), read(860.0, 0x0080, tag=3)]
+    result = run(entries)
+    assert [response_fields(record)["value"] for record in result.responses[1:]] == [1, 1, 1]
