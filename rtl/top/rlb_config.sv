@@ -1,0 +1,376 @@
+// Configuration registers
+module rlb_config (
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          cfg_valid,
+  input  logic [1:0]    cfg_plane,
+  // Bytes 28 to 31 hold the packet CRC, which the partition has checked
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [255:0]  cfg_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic          cfg_error,
+
+  output logic [3:0]    plane_en,
+  output logic          fixed_en,
+  output logic [27:0]   resv_fixed,
+  output logic [15:0]   timeout,
+  output logic [15:0]   spill_timeout,
+  output logic          e_write,
+  output logic [23:0]   e_value,
+  input  logic          e_write_done,
+
+  input  logic [23:0]   e_now,
+  input  logic          e_set,
+  input  logic [27:0]   resv_now,
+  input  logic [7:0]    marker_id,
+  input  logic          marker_ok,
+  input  logic [63:0]   offset,
+
+  input  logic [3:0]    evt_admit,
+  input  logic [3:0]    evt_spill,
+  input  logic [3:0]    evt_drop,
+  input  logic [3:0]    evt_error,
+  input  logic          evt_released,
+  input  logic          evt_late_spilled,
+  input  logic          evt_late_freed,
+  input  logic [1:0]    evt_spill_cut,
+  input  logic          evt_marks_passed,
+
+  output logic          resp_valid,
+  output logic [255:0]  resp_data,
+  input  logic          resp_take
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h524C_4201;
+
+  localparam logic [1:0] DONE = 2'd0;
+  localparam logic [1:0] BAD_ADDRESS = 2'd1;
+  localparam logic [1:0] BAD_OPCODE = 2'd2;
+  localparam logic [1:0] REFUSED = 2'd3;
+
+  // Word numbers of the register map (address / 4)
+  localparam logic [5:0] WORD_ID = 6'd0;
+  localparam logic [5:0] WORD_CTRL = 6'd1;
+  localparam logic [5:0] WORD_EXPECT = 6'd2;
+  localparam logic [5:0] WORD_TIMEOUT = 6'd3;
+  localparam logic [5:0] WORD_SPILL_TIMEOUT = 6'd4;
+  localparam logic [5:0] WORD_RESV_FIXED = 6'd5;
+  localparam logic [5:0] WORD_RESV_NOW = 6'd6;
+  localparam logic [5:0] WORD_MARKER = 6'd7;
+  localparam logic [5:0] WORD_RELEASED = 6'd32;
+  localparam logic [5:0] WORD_LATE_SPILLED = 6'd33;
+  localparam logic [5:0] WORD_LATE_FREED = 6'd34;
+  localparam logic [5:0] WORD_SPILL_CUT = 6'd35;
+  localparam logic [5:0] WORD_CFG_DROPPED = 6'd36;
+  localparam logic [5:0] WORD_MARKS_PASSED = 6'd37;
+
+  // Writable registers
+  logic [15:0]  timeout_written;
+
+  // Counters
+  logic [15:0]  count_admit [4];
+  logic [15:0]  count_spill [4];
+  logic [15:0]  count_drop [4];
+  logic [15:0]  count_error [4];
+  logic [15:0]  count_released;
+  logic [15:0]  count_late_spilled;
+  logic [15:0]  count_late_freed;
+  logic [15:0]  count_spill_cut;
+  logic [15:0]  count_cfg_dropped;
+  logic [15:0]  count_marks_passed;
+
+  // Response slots
+  logic [223:0] slot_data [2];
+  logic [1:0]   slot_status [2];
+  logic [1:0]   slot_used;
+  logic [1:0]   slot_ready;
+  logic [1:0]   slot_waiting;
+  logic [1:0]   slot_issued;
+  logic [1:0]   slot_valued;
+  logic         write_slot;
+  logic         read_slot;
+
+  // Command pipeline
+  logic         accept;
+  logic         drop;
+  logic         decode_valid;
+  logic         decode_slot;
+  logic [7:0]   decode_opcode;
+  logic [15:0]  decode_address;
+  logic [30:0]  decode_data;
+  logic         answer_valid;
+  logic         answer_slot;
+  logic [1:0]   answer_status;
+  logic [5:0]   answer_word;
+  logic         answer_known;
+  logic         answer_expect;
+  logic [23:0]  answer_expect_value;
+
+  // Take plane 0 commands while a slot is free
+  assign accept = cfg_valid && !cfg_error && cfg_plane == 2'd0 && slot_used != 2'b11;
+  assign drop = cfg_valid && !cfg_error && !accept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decode_valid <= 1'b0;
+    end else begin
+      decode_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      decode_slot <= write_slot;
+      decode_opcode <= cfg_data[135:128];
+      decode_address <= cfg_data[159:144];
+      decode_data <= cfg_data[190:160];
+    end
+  end
+
+  // Decode the address and check the command
+  logic [5:0]   word;
+  logic         known;
+  logic         writable;
+  logic         write;
+  logic [8:0]   fixed_total;
+  logic [1:0]   status;
+
+  assign word = decode_address[7:2];
+  assign known = decode_address[15:8] == 8'd0 && decode_address[1:0] == 2'd0
+                 && (word < 6'd12 || (word >= 6'd16 && word <= WORD_MARKS_PASSED));
+  assign writable = word >= WORD_CTRL && word <= WORD_RESV_FIXED;
+  assign fixed_total = {2'b00, decode_data[6:0]} + {2'b00, decode_data[14:8]}
+                     + {2'b00, decode_data[22:16]} + {2'b00, decode_data[30:24]};
+
+  always_comb begin
+    if (decode_opcode > 8'd1) begin
+      status = BAD_OPCODE;
+    end else if (!known || (decode_opcode == 8'd1 && !writable)) begin
+      status = BAD_ADDRESS;
+    end else if (decode_opcode == 8'd1 && word == WORD_RESV_FIXED && fixed_total > 9'd64) begin
+      status = REFUSED;
+    end else begin
+      status = DONE;
+    end
+  end
+
+  assign write = decode_valid && decode_opcode == 8'd1 && status == DONE;
+
+  // Apply writes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plane_en <= 4'hF;
+      fixed_en <= 1'b0;
+      timeout_written <= 16'd2048;
+      timeout <= 16'd2048;
+      spill_timeout <= 16'd256;
+      resv_fixed <= {4{7'd16}};
+    end else if (write) begin
+      case (word)
+        WORD_CTRL: begin
+          plane_en <= decode_data[3:0];
+          fixed_en <= decode_data[4];
+        end
+        WORD_TIMEOUT: begin
+          timeout_written <= decode_data[15:0];
+          timeout <= (decode_data[15:0] < 16'd64) ? 16'd64 : decode_data[15:0];
+        end
+        WORD_SPILL_TIMEOUT: begin
+          spill_timeout <= decode_data[15:0];
+        end
+        WORD_RESV_FIXED: begin
+          resv_fixed <= {decode_data[30:24], decode_data[22:16], decode_data[14:8], decode_data[6:0]};
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= decode_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_valid) begin
+      answer_slot <= decode_slot;
+      answer_status <= status;
+      answer_word <= word;
+      answer_known <= known;
+      answer_expect <= write && word == WORD_EXPECT;
+      answer_expect_value <= decode_data[23:0];
+    end
+  end
+
+  // Read the register after the command
+  logic [31:0]  value;
+  logic [31:0]  register_value;
+
+  always_comb begin
+    register_value = 32'd0;
+    case (answer_word)
+      WORD_ID: register_value = BLOCK_ID;
+      WORD_CTRL: register_value = {27'd0, fixed_en, plane_en};
+      WORD_EXPECT: register_value = {e_set, 7'd0, e_now};
+      WORD_TIMEOUT: register_value = {16'd0, timeout_written};
+      WORD_SPILL_TIMEOUT: register_value = {16'd0, spill_timeout};
+      WORD_RESV_FIXED: register_value = {1'b0, resv_fixed[27:21], 1'b0, resv_fixed[20:14],
+                                         1'b0, resv_fixed[13:7], 1'b0, resv_fixed[6:0]};
+      WORD_RESV_NOW: register_value = {1'b0, resv_now[27:21], 1'b0, resv_now[20:14],
+                                       1'b0, resv_now[13:7], 1'b0, resv_now[6:0]};
+      WORD_MARKER: register_value = {marker_ok, 23'd0, marker_id};
+      WORD_RELEASED: register_value = {16'd0, count_released};
+      WORD_LATE_SPILLED: register_value = {16'd0, count_late_spilled};
+      WORD_LATE_FREED: register_value = {16'd0, count_late_freed};
+      WORD_SPILL_CUT: register_value = {16'd0, count_spill_cut};
+      WORD_CFG_DROPPED: register_value = {16'd0, count_cfg_dropped};
+      WORD_MARKS_PASSED: register_value = {16'd0, count_marks_passed};
+      default: begin
+        if (answer_word[5:2] == 4'd2) begin
+          register_value = {16'd0, offset[16*answer_word[1:0] +: 16]};
+        end else if (answer_word[5:4] == 2'd1) begin
+          case (answer_word[1:0])
+            2'd0: register_value = {16'd0, count_admit[answer_word[3:2]]};
+            2'd1: register_value = {16'd0, count_spill[answer_word[3:2]]};
+            2'd2: register_value = {16'd0, count_drop[answer_word[3:2]]};
+            default: register_value = {16'd0, count_error[answer_word[3:2]]};
+          endcase
+        end
+      end
+    endcase
+  end
+
+  // Report a written E as set, because the head sets it after the drain
+  always_comb begin
+    if (answer_expect) begin
+      value = {1'b1, 7'd0, answer_expect_value};
+    end else if (answer_known) begin
+      value = register_value;
+    end else begin
+      value = 32'd0;
+    end
+  end
+
+  // Build responses in their slots
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      slot_data[write_slot] <= cfg_data[223:0];
+    end
+    if (answer_valid) begin
+      slot_data[answer_slot][191:160] <= value;
+      slot_status[answer_slot] <= answer_status;
+    end
+  end
+
+  logic [1:0]   waiting_issued;
+  logic         issue;
+  logic         issue_slot;
+
+  assign waiting_issued = slot_waiting & slot_issued;
+
+  // Send the oldest waiting write of E to the head, one at a time
+  always_comb begin
+    issue = 1'b0;
+    issue_slot = read_slot;
+    if (waiting_issued == 2'b00) begin
+      if (slot_waiting[read_slot] && slot_valued[read_slot]) begin
+        issue = 1'b1;
+      end else if (slot_waiting[!read_slot] && slot_valued[!read_slot]) begin
+        issue = 1'b1;
+        issue_slot = !read_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e_write <= 1'b0;
+      e_value <= 24'd0;
+    end else begin
+      e_write <= issue;
+      if (issue) begin
+        e_value <= slot_data[issue_slot][183:160];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_used <= 2'b00;
+      slot_ready <= 2'b00;
+      slot_waiting <= 2'b00;
+      slot_issued <= 2'b00;
+      slot_valued <= 2'b00;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+    end else begin
+      if (accept) begin
+        slot_used[write_slot] <= 1'b1;
+        write_slot <= !write_slot;
+      end
+      if (decode_valid) begin
+        slot_waiting[decode_slot] <= write && word == WORD_EXPECT;
+        slot_valued[decode_slot] <= 1'b0;
+      end
+      if (answer_valid) begin
+        slot_valued[answer_slot] <= 1'b1;
+        slot_ready[answer_slot] <= !answer_expect;
+      end
+      if (issue) begin
+        slot_issued[issue_slot] <= 1'b1;
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (e_write_done && waiting_issued[s]) begin
+          slot_waiting[s] <= 1'b0;
+          slot_issued[s] <= 1'b0;
+          slot_ready[s] <= 1'b1;
+        end
+      end
+      if (resp_valid && resp_take) begin
+        slot_used[read_slot] <= 1'b0;
+        slot_ready[read_slot] <= 1'b0;
+        read_slot <= !read_slot;
+      end
+    end
+  end
+
+  assign resp_valid = slot_ready[read_slot];
+  assign resp_data = {24'd0, 6'd0, slot_status[read_slot], slot_data[read_slot]};
+
+  // Count events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int p = 0; p < 4; p++) begin
+        count_admit[p] <= 16'd0;
+        count_spill[p] <= 16'd0;
+        count_drop[p] <= 16'd0;
+        count_error[p] <= 16'd0;
+      end
+      count_released <= 16'd0;
+      count_late_spilled <= 16'd0;
+      count_late_freed <= 16'd0;
+      count_spill_cut <= 16'd0;
+      count_cfg_dropped <= 16'd0;
+      count_marks_passed <= 16'd0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        count_admit[p] <= count_admit[p] + {15'd0, evt_admit[p]};
+        count_spill[p] <= count_spill[p] + {15'd0, evt_spill[p]};
+        count_drop[p] <= count_drop[p] + {15'd0, evt_drop[p]};
+        count_error[p] <= count_error[p] + {15'd0, evt_error[p]};
+      end
+      count_released <= count_released + {15'd0, evt_released};
+      count_late_spilled <= count_late_spilled + {15'd0, evt_late_spilled};
+      count_late_freed <= count_late_freed + {15'd0, evt_late_freed};
+      count_spill_cut <= count_spill_cut + {14'd0, evt_spill_cut};
+      count_cfg_dropped <= count_cfg_dropped + {15'd0, drop};
+      count_marks_passed <= count_marks_passed + {15'd0, evt_marks_passed};
+    end
+  end
+
+endmodule
