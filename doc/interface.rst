@@ -62,7 +62,8 @@ design: ``core_rst_n`` and ``plane0_rst_n`` to ``plane3_rst_n``.
 Top ports
 ---------
 
-All outputs leave a register. Inputs are registered before any logic.
+All outputs leave a register. Inputs are registered before any logic, except ``rel_tready`` and ``spill_tready``,
+which load their stream's output register directly as AXI4-Stream requires and are timed against their budgets.
 
 =========================  =====  ====================  ==========================================================
 Port                       Dir    Clock                 Meaning
@@ -291,9 +292,11 @@ Reservations and the skew estimator
 A plane may hold only as many pages as are booked to it. The buffer has 64 pages; each plane holds its current page
 and one spare at all times, and asks for a new spare as it enters a new page.
 
-The skew estimator stamps each marker report on arrival with a free-running core-cycle count. The first report after a
-completed round starts a round for that marker number; a report of another number from a plane that already reported
-this round abandons the round and starts one for the new number; other reports are ignored. When every enabled plane has
+The skew estimator stamps each marker report on arrival, counting core cycles from the start of the round (saturating
+at 65,535). The first report after a completed round starts a round for that marker number. A report of a newer number
+(1 to 127 ahead, modulo 256) from any plane abandons the round and starts one for the new number, so a plane that
+missed a marker cannot stop later rounds. A first report of the round's number from a plane records its arrival. Other
+reports are ignored, and so are those of disabled planes. Reports of one cycle are taken in plane order. When every enabled plane has
 reported the round's number, OFFSETp = t_p - min t, and, unless CTRL[4] is 1, each enabled plane's target becomes
 
     R(p) = 4 + floor(48 * w(p) / W),  w(p) = min(max t - t_p, 4095) + 256,  W = sum of w over enabled planes

@@ -52,6 +52,13 @@ module rlb_skew_est (
   logic [5:0]  share [4];
   logic [6:0]  computed [4];
 
+  // Marker numbers 1 to 127 ahead, modulo 256, are newer
+  function automatic logic is_newer(input logic [7:0] id, input logic [7:0] reference);
+    logic [7:0] distance;
+    distance = id - reference;
+    return distance != 8'd0 && !distance[7];
+  endfunction
+
   // Apply the reports of one cycle in plane order
   // Every id is compared with the round and with each lower plane's id in
   // parallel, so the plane-order chain below is one bit wide.
@@ -60,6 +67,8 @@ module rlb_skew_est (
   logic       active_now;
   logic [3:0] same_round;
   logic [3:0] same_as [4];
+  logic [3:0] newer_round;
+  logic [3:0] newer_as [4];
   logic [3:0] starts;
   logic [3:0] records;
   logic [3:0] reported_next;
@@ -73,8 +82,10 @@ module rlb_skew_est (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       same_round[p] = mark_id[8*p +: 8] == round_id;
+      newer_round[p] = is_newer(mark_id[8*p +: 8], round_id);
       for (int j = 0; j < 4; j++) begin
         same_as[j][p] = mark_id[8*p +: 8] == mark_id[8*j +: 8];
+        newer_as[j][p] = is_newer(mark_id[8*p +: 8], mark_id[8*j +: 8]);
       end
     end
   end
@@ -84,6 +95,7 @@ module rlb_skew_est (
     logic       started;
     logic [1:0] starter;
     logic       same_id;
+    logic       newer_id;
     active = active_now;
     started = 1'b0;
     starter = 2'd0;
@@ -93,8 +105,9 @@ module rlb_skew_est (
     round_id_next = round_id;
     for (int p = 0; p < 4; p++) begin
       same_id = started ? same_as[starter][p] : same_round[p];
+      newer_id = started ? newer_as[starter][p] : newer_round[p];
       if (report[p]) begin
-        if (!active || (!same_id && reported_next[p])) begin
+        if (!active || newer_id) begin
           starts[p] = 1'b1;
           started = 1'b1;
           starter = 2'(p);

@@ -86,6 +86,13 @@ module rlb_skew_est_tb;
     rounds_completed++;
   endtask
 
+  // Marker numbers 1 to 127 ahead are newer
+  function automatic bit newer(logic [7:0] id, logic [7:0] reference);
+    logic [7:0] distance;
+    distance = id - reference;
+    return distance != 8'd0 && !distance[7];
+  endfunction
+
   // Apply one cycle of reports in plane order
   task automatic model_cycle(logic [3:0] valid, logic [31:0] id);
     if (model_active && ((model_reported | ~plane_en) == 4'hF) && ((model_reported & plane_en) != 4'h0)) begin
@@ -93,7 +100,7 @@ module rlb_skew_est_tb;
     end
     for (int p = 0; p < 4; p++) begin
       if (valid[p] && plane_en[p]) begin
-        if (!model_active || (id[8*p +: 8] != model_round && model_reported[p])) begin
+        if (!model_active || newer(id[8*p +: 8], model_round)) begin
           model_active = 1'b1;
           model_round = id[8*p +: 8];
           model_reported = 4'd0;
@@ -259,6 +266,9 @@ module rlb_skew_est_tb;
     marker_round(8'd112, skew, 4'hF);
     settle_and_compare("earliest plane missed a marker");
     $display("  rounds after a missed marker on the earliest plane: last complete %0d", expect_marker);
+    if (expect_marker != 8'd112) begin
+      fail("rounds stopped completing after the earliest plane missed a marker");
+    end
 
     $display("phase disabled plane");
     set_enable(4'b1011);

@@ -1,0 +1,3 @@
+# Amur-RLB
+
+include flow/flow.mk

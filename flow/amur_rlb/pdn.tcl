@@ -1,0 +1,43 @@
+# amur_rlb power grid
+
+source flow/open.tcl
+source flow/checks.tcl
+open_stage 3_scan
+
+# Join supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails on M1 and M2, straps on M5 and M7, and few M6 straps
+# M6 straps stand 21.6 um apart, so that most M6 tracks stay with the cell buses.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Space the V6 cuts 78 nm apart, because pdngen's default pitch breaks the via spacing rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Strap each SRAM on M5 over its M4 supply pins and reach the M7 straps through four M6 pairs
+# M5 and M7 both run north to south, so only M6 can join them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $ram_names -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 21.0 -offset 5.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Land the M7 straps on the partitions' M6 pins
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells rlb_plane
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+check_supplies
+save_stage 4_pdn

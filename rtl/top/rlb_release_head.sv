@@ -1,0 +1,485 @@
+// Release head
+module rlb_release_head (
+  input  logic            clk,
+  input  logic            rst,
+
+  input  logic [3:0]      queue_valid,
+  input  logic [4*34-1:0] queue_data,
+  input  logic [3:0]      queue_empty,
+  input  logic [3:0]      queue_path_busy,
+  output logic [3:0]      pop,
+
+  input  logic [3:0]      desc_pend,
+  input  logic [3:0]      ahead_valid,
+  input  logic [4*24-1:0] ahead_psn,
+
+  input  logic [3:0]      plane_en,
+  input  logic [15:0]     timeout,
+  input  logic            e_write,
+  input  logic [23:0]     e_value,
+  output logic            e_write_done,
+  output logic [23:0]     e_now,
+  output logic            e_set,
+
+  output logic [23:0]     head_psn,
+  output logic            head_valid,
+
+  output logic            rq_valid,
+  output logic [1:0]      rq_plane,
+  output logic [10:0]     rq_start,
+  output logic [11:0]     rq_length,
+  input  logic            rq_pop,
+
+  output logic            late_push,
+  output logic [1:0]      late_plane,
+  output logic [10:0]     late_start,
+  output logic [11:0]     late_length,
+  input  logic            late_room,
+
+  output logic            order_valid,
+  output logic [1:0]      order_plane,
+  output logic [1:0]      order_stream,
+  output logic [7:0]      order_cells,
+  input  logic            order_room,
+
+  output logic            evt_released,
+  output logic            evt_late_spilled,
+  output logic            evt_late_freed,
+  output logic            evt_marks_passed
+);
+
+  localparam logic [2:0] MODE_NORMAL = 3'd0;
+  localparam logic [2:0] MODE_JUMP_MIN = 3'd1;
+  localparam logic [2:0] MODE_JUMP_ADD = 3'd2;
+  localparam logic [2:0] MODE_DRAIN = 3'd3;
+  localparam logic [2:0] MODE_CFG_DRAIN = 3'd4;
+  localparam logic [2:0] MODE_CFG_FLUSH = 3'd5;
+  localparam logic [2:0] MODE_JUMP_PAIR = 3'd6;
+
+  localparam logic [1:0] STREAM_RELEASE = 2'd0;
+  localparam logic [1:0] STREAM_LATE = 2'd1;
+  localparam logic [1:0] STREAM_FREE = 2'd2;
+
+  logic [2:0]  mode;
+  logic [23:0] expected;
+  logic        expected_set;
+  logic [13:0] upper_next;
+  logic [23:0] advanced;
+  logic [10:0] jump_sum;
+  logic [23:0] jumped;
+  logic [15:0] timer;
+  logic        expired;
+  logic [3:0]  drain_count;
+  logic        cfg_pending;
+  logic [23:0] cfg_value;
+
+  logic [3:0]  pend_q;
+  logic [3:0]  ahead_valid_q;
+  logic [23:0] ahead_psn_q [4];
+
+  logic [9:0]  distance [4];
+  logic [3:0]  equal;
+  logic [3:0]  behind;
+  logic [9:0]  distance_q [4];
+  logic [3:0]  distance_valid_q;
+  logic [1:0]  pair_valid;
+  logic [9:0]  pair_distance [2];
+  logic [9:0]  jump_distance;
+
+  logic        rules_on;
+  logic        rule_late;
+  logic        rule_equal;
+  logic        rule_all_ahead;
+  logic        rule_timeout_queued;
+  logic        start_drain;
+  logic        flush_pop;
+  logic [3:0]  late_pick;
+  logic [3:0]  equal_pick;
+  logic [3:0]  flush_pick;
+  logic        stall;
+  logic        drain_done;
+  logic        expected_change;
+
+  logic [33:0] popped;
+  logic        popped_mark;
+  logic [1:0]  popped_plane;
+  logic [6:0]  order_length;
+  logic        late_pop;
+  logic        release_pop;
+
+  logic [2:0]  rq_count;
+  logic [1:0]  rq_read;
+  logic [1:0]  rq_write;
+  logic [1:0]  rq_plane_q [4];
+  logic [10:0] rq_start_q [4];
+  logic [11:0] rq_length_q [4];
+
+  logic [3:0]  best1_valid;
+  logic [3:0]  best1_ahead;
+  logic [23:0] best1_distance [4];
+  logic [23:0] best1_psn [4];
+  logic [1:0]  best2_valid;
+  logic [23:0] best2_distance [2];
+  logic [23:0] best2_psn [2];
+  logic        best3_valid;
+  logic [23:0] best3_distance;
+  logic [23:0] best3_psn;
+  logic        best_valid;
+  logic [23:0] best_distance;
+  logic [23:0] best_psn;
+
+  logic        first_report;
+  logic [23:0] first_psn;
+
+  // Register the partition reports
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pend_q <= 4'd0;
+      ahead_valid_q <= 4'd0;
+    end else begin
+      pend_q <= desc_pend;
+      ahead_valid_q <= ahead_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (ahead_valid[p]) begin
+        ahead_psn_q[p] <= ahead_psn[24*p +: 24];
+      end
+    end
+  end
+
+  // Compare every queue head with E
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      distance[p] = queue_data[34*p+23 +: 10] - expected[9:0];
+      equal[p] = queue_valid[p] && queue_data[34*p+23 +: 10] == expected[9:0];
+      behind[p] = queue_valid[p] && distance[p][9];
+    end
+  end
+
+  assign stall = rq_count[2] || !order_room;
+  assign rules_on = expected_set && !stall && !cfg_pending && (mode == MODE_NORMAL || mode == MODE_DRAIN);
+  assign rule_late = rules_on && behind != 4'd0;
+  assign rule_equal = rules_on && behind == 4'd0 && equal != 4'd0;
+  assign rule_all_ahead = rules_on && behind == 4'd0 && equal == 4'd0 && queue_valid != 4'd0
+                          && (queue_valid | ~plane_en) == 4'hf;
+  assign rule_timeout_queued = rules_on && behind == 4'd0 && equal == 4'd0 && queue_valid != 4'd0
+                               && !rule_all_ahead && expired;
+  assign start_drain = mode == MODE_NORMAL && expected_set && !cfg_pending && expired && queue_empty == 4'hf
+                       && best_valid;
+  assign flush_pop = mode == MODE_CFG_FLUSH && !stall && queue_valid != 4'd0;
+
+  // Pick the lowest plane that fits
+  always_comb begin
+    late_pick = behind & ~(behind - 4'd1);
+    equal_pick = equal & ~(equal - 4'd1);
+    flush_pick = queue_valid & ~(queue_valid - 4'd1);
+    if (rule_late) begin
+      pop = late_pick;
+    end else if (rule_equal) begin
+      pop = equal_pick;
+    end else if (flush_pop) begin
+      pop = flush_pick;
+    end else begin
+      pop = 4'd0;
+    end
+  end
+
+  always_comb begin
+    popped = 34'd0;
+    popped_plane = 2'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (pop[p]) begin
+        popped = popped | queue_data[34*p +: 34];
+        popped_plane = popped_plane | 2'(p);
+      end
+    end
+  end
+
+  assign popped_mark = popped[33];
+  assign late_pop = rule_late || flush_pop;
+  assign release_pop = rule_equal && !popped_mark;
+
+  // Wait for the descriptor path to empty
+  assign drain_done = drain_count == 4'd9 && pend_q == 4'd0 && queue_path_busy == 4'd0;
+
+  // Track the nearest PSN reported ahead since E changed
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      best1_ahead[p] = best1_valid[p] && best1_distance[p] != 24'd0 && !best1_distance[p][23];
+    end
+  end
+
+  assign expected_change = rule_equal || mode == MODE_JUMP_ADD
+                           || (mode == MODE_DRAIN && drain_done && queue_empty == 4'hf)
+                           || (mode == MODE_CFG_FLUSH && queue_empty == 4'hf && !flush_pop)
+                           || first_report;
+
+  always_ff @(posedge clk) begin
+    if (rst || expected_change) begin
+      best1_valid <= 4'd0;
+      best2_valid <= 2'd0;
+      best3_valid <= 1'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        best1_distance[p] <= ahead_psn_q[p] - expected;
+        best1_psn[p] <= ahead_psn_q[p];
+        best1_valid[p] <= ahead_valid_q[p] && expected_set;
+      end
+      for (int k = 0; k < 2; k++) begin
+        best2_valid[k] <= best1_ahead[2*k] || best1_ahead[2*k+1];
+        if (best1_ahead[2*k] && (!best1_ahead[2*k+1] || best1_distance[2*k] <= best1_distance[2*k+1])) begin
+          best2_distance[k] <= best1_distance[2*k];
+          best2_psn[k] <= best1_psn[2*k];
+        end else begin
+          best2_distance[k] <= best1_distance[2*k+1];
+          best2_psn[k] <= best1_psn[2*k+1];
+        end
+      end
+      best3_valid <= best2_valid != 2'd0;
+      if (best2_valid[0] && (!best2_valid[1] || best2_distance[0] <= best2_distance[1])) begin
+        best3_distance <= best2_distance[0];
+        best3_psn <= best2_psn[0];
+      end else begin
+        best3_distance <= best2_distance[1];
+        best3_psn <= best2_psn[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || expected_change) begin
+      best_valid <= 1'b0;
+      best_distance <= 24'd0;
+      best_psn <= 24'd0;
+    end else if (best3_valid && (!best_valid || best3_distance < best_distance)) begin
+      best_valid <= 1'b1;
+      best_distance <= best3_distance;
+      best_psn <= best3_psn;
+    end
+  end
+
+  // Set E from the first report after reset
+  always_comb begin
+    first_report = mode == MODE_NORMAL && !expected_set && !cfg_pending && ahead_valid_q != 4'd0;
+    first_psn = ahead_psn_q[3];
+    for (int p = 2; p >= 0; p--) begin
+      if (ahead_valid_q[p]) begin
+        first_psn = ahead_psn_q[p];
+      end
+    end
+  end
+
+  // Find the nearest queue head for a jump
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      distance_q[p] <= distance[p];
+    end
+    distance_valid_q <= queue_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (mode == MODE_JUMP_PAIR) begin
+      for (int k = 0; k < 2; k++) begin
+        pair_valid[k] <= distance_valid_q[2*k] || distance_valid_q[2*k+1];
+        if (distance_valid_q[2*k] && (!distance_valid_q[2*k+1] || distance_q[2*k] <= distance_q[2*k+1])) begin
+          pair_distance[k] <= distance_q[2*k];
+        end else begin
+          pair_distance[k] <= distance_q[2*k+1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mode == MODE_JUMP_MIN) begin
+      if (pair_valid[0] && (!pair_valid[1] || pair_distance[0] <= pair_distance[1])) begin
+        jump_distance <= pair_distance[0];
+      end else begin
+        jump_distance <= pair_distance[1];
+      end
+    end
+  end
+
+  // Add to E in its low ten bits and carry into a precomputed upper part
+  assign advanced = (expected[9:0] == 10'h3ff) ? {upper_next, 10'd0} : {expected[23:10], expected[9:0] + 10'd1};
+  assign jump_sum = {1'b0, expected[9:0]} + {1'b0, jump_distance};
+  assign jumped = {jump_sum[10] ? upper_next : expected[23:10], jump_sum[9:0]};
+
+  // Step the head state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode <= MODE_NORMAL;
+      expected <= 24'd0;
+      upper_next <= 14'd1;
+      expected_set <= 1'b0;
+      timer <= 16'd0;
+      expired <= 1'b0;
+      drain_count <= 4'd0;
+      cfg_pending <= 1'b0;
+      cfg_value <= 24'd0;
+      e_write_done <= 1'b0;
+    end else begin
+      e_write_done <= 1'b0;
+
+      if (e_write) begin
+        cfg_pending <= 1'b1;
+        cfg_value <= e_value;
+      end
+
+      if (expected_change || !expected_set) begin
+        timer <= 16'd0;
+      end else if (timer != 16'hffff) begin
+        timer <= timer + 16'd1;
+      end
+      expired <= !expected_change && timer >= ((timeout < 16'd64) ? 16'd64 : timeout);
+
+      if (mode == MODE_DRAIN || mode == MODE_CFG_DRAIN) begin
+        if (drain_count != 4'd9) begin
+          drain_count <= drain_count + 4'd1;
+        end
+      end else begin
+        drain_count <= 4'd0;
+      end
+
+      case (mode)
+        MODE_NORMAL, MODE_DRAIN: begin
+          if (cfg_pending) begin
+            mode <= MODE_CFG_DRAIN;
+          end else if (rule_equal) begin
+            expected <= advanced;
+            if (expected[9:0] == 10'h3ff) begin
+              upper_next <= upper_next + 14'd1;
+            end
+            mode <= MODE_NORMAL;
+          end else if (rule_all_ahead || rule_timeout_queued) begin
+            mode <= MODE_JUMP_PAIR;
+          end else if (first_report) begin
+            expected <= first_psn;
+            upper_next <= first_psn[23:10] + 14'd1;
+            expected_set <= 1'b1;
+          end else if (start_drain) begin
+            mode <= MODE_DRAIN;
+          end else if (mode == MODE_DRAIN && drain_done) begin
+            mode <= MODE_NORMAL;
+            if (queue_empty == 4'hf) begin
+              expected <= best_psn;
+              upper_next <= best_psn[23:10] + 14'd1;
+            end
+          end
+        end
+        MODE_JUMP_PAIR: begin
+          mode <= MODE_JUMP_MIN;
+        end
+        MODE_JUMP_MIN: begin
+          mode <= MODE_JUMP_ADD;
+        end
+        MODE_JUMP_ADD: begin
+          expected <= jumped;
+          if (jump_sum[10]) begin
+            upper_next <= upper_next + 14'd1;
+          end
+          mode <= MODE_NORMAL;
+        end
+        MODE_CFG_DRAIN: begin
+          if (drain_done) begin
+            mode <= MODE_CFG_FLUSH;
+          end
+        end
+        default: begin
+          if (queue_empty == 4'hf && !flush_pop) begin
+            expected <= cfg_value;
+            upper_next <= cfg_value[23:10] + 14'd1;
+            expected_set <= 1'b1;
+            cfg_pending <= 1'b0;
+            e_write_done <= 1'b1;
+            mode <= MODE_NORMAL;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign order_cells = {1'b0, order_length} + 8'd1;
+  assign e_now = expected;
+  assign e_set = expected_set;
+
+  // Broadcast E to the partitions
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_psn <= 24'd0;
+      head_valid <= 1'b0;
+    end else begin
+      head_psn <= expected;
+      head_valid <= expected_set && mode != MODE_DRAIN && mode != MODE_CFG_DRAIN && mode != MODE_CFG_FLUSH
+                    && !cfg_pending;
+    end
+  end
+
+  // Queue released packets in order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rq_count <= 3'd0;
+      rq_read <= 2'd0;
+      rq_write <= 2'd0;
+    end else begin
+      if (release_pop) begin
+        rq_write <= rq_write + 2'd1;
+      end
+      if (rq_pop) begin
+        rq_read <= rq_read + 2'd1;
+      end
+      rq_count <= rq_count + {2'b00, release_pop} - {2'b00, rq_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_pop) begin
+      rq_plane_q[rq_write] <= popped_plane;
+      rq_start_q[rq_write] <= popped[22:12];
+      rq_length_q[rq_write] <= popped[11:0];
+    end
+  end
+
+  assign rq_valid = rq_count != 3'd0;
+  assign rq_plane = rq_plane_q[rq_read];
+  assign rq_start = rq_start_q[rq_read];
+  assign rq_length = rq_length_q[rq_read];
+
+  // Send late packets to spill or free them, a cycle after the pop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_push <= 1'b0;
+      order_valid <= 1'b0;
+    end else begin
+      late_push <= late_pop && !popped_mark && late_room;
+      order_valid <= (late_pop || rule_equal) && !popped_mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_plane <= popped_plane;
+    late_start <= popped[22:12];
+    late_length <= popped[11:0];
+    order_plane <= popped_plane;
+    order_stream <= rule_equal ? STREAM_RELEASE : late_room ? STREAM_LATE : STREAM_FREE;
+    order_length <= popped[11:5];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evt_released <= 1'b0;
+      evt_late_spilled <= 1'b0;
+      evt_late_freed <= 1'b0;
+      evt_marks_passed <= 1'b0;
+    end else begin
+      evt_released <= release_pop;
+      evt_late_spilled <= late_push;
+      evt_late_freed <= late_pop && !popped_mark && !late_room;
+      evt_marks_passed <= rule_equal && popped_mark;
+    end
+  end
+
+endmodule

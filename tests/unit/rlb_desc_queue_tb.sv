@@ -1,0 +1,142 @@
+// Descriptor queue unit test
+`timescale 1ns/1ps
+module rlb_desc_queue_tb;
+
+  logic        clk = 1'b0;
+  logic        rst = 1'b1;
+  logic        desc_valid = 1'b0;
+  logic [33:0] desc_data = '0;
+  logic        desc_free;
+  logic        pop = 1'b0;
+  logic        head_valid;
+  logic [33:0] head_data;
+  logic        empty;
+  logic        path_busy;
+
+  rlb_desc_queue dut (
+    .clk        (clk),
+    .rst        (rst),
+    .desc_valid (desc_valid),
+    .desc_data  (desc_data),
+    .desc_free  (desc_free),
+    .pop        (pop),
+    .head_valid (head_valid),
+    .head_data  (head_data),
+    .empty      (empty),
+    .path_busy  (path_busy)
+  );
+
+  always #1 clk = ~clk;
+
+  int          errors = 0;
+  logic [33:0] expected [$];
+  int          sent = 0;
+  int          taken = 0;
+
+  task automatic check_pop();
+    if (head_valid && pop) begin
+      if (expected.size() == 0 || head_data != expected[0]) begin
+        $display("FAIL pop %0d: got %h", taken, head_data);
+        errors++;
+      end
+      if (expected.size() != 0) void'(expected.pop_front());
+      taken++;
+    end
+  endtask
+
+  initial begin
+    repeat (3) @(posedge clk);
+    #0.1;
+    rst = 1'b0;
+    #0.1;
+    @(posedge clk);
+    #0.1;
+
+    // Bypass an empty queue: head two cycles after the port
+    desc_valid = 1'b1;
+    desc_data = 34'h1_2345_6789;
+    expected.push_back(desc_data);
+    @(posedge clk);
+    #0.1;
+    desc_valid = 1'b0;
+    if (head_valid) begin
+      $display("FAIL bypass: head after one cycle");
+      errors++;
+    end
+    @(posedge clk);
+    #0.1;
+    if (!head_valid || head_data != 34'h1_2345_6789) begin
+      $display("FAIL bypass: no head after two cycles");
+      errors++;
+    end
+    pop = 1'b1;
+    check_pop();
+    @(posedge clk);
+    #0.1;
+    pop = 1'b0;
+
+    // Fill until desc_free falls, honouring it two cycles late as a partition would
+    for (int cycle = 0; cycle < 1200; cycle++) begin
+      desc_valid = (cycle % 2 == 0) && desc_free && cycle < 1100;
+      desc_data = 34'($urandom) ^ {sent[1:0], 32'd0};
+      if (desc_valid) begin
+        expected.push_back(desc_data);
+        sent++;
+      end
+      pop = 1'b0;
+      @(negedge clk);
+      if (expected.size() > 258) begin
+        $display("FAIL fill: %0d entries queued", expected.size());
+        errors++;
+      end
+      @(posedge clk);
+      #0.1;
+    end
+    desc_valid = 1'b0;
+    $display("filled %0d entries, desc_free %b", expected.size(), desc_free);
+    if (desc_free || expected.size() < 250) begin
+      $display("FAIL fill: desc_free %b with %0d entries", desc_free, expected.size());
+      errors++;
+    end
+
+    // Drain with random pops and pushes, checking order
+    for (int cycle = 0; cycle < 6000; cycle++) begin
+      desc_valid = (cycle % 2 == 0) && desc_free && ($urandom % 3 == 0);
+      desc_data = 34'($urandom);
+      if (desc_valid) begin
+        expected.push_back(desc_data);
+        sent++;
+      end
+      pop = head_valid && ($urandom % 4 != 0);
+      check_pop();
+      @(posedge clk);
+      #0.1;
+    end
+    desc_valid = 1'b0;
+    while (head_valid || !empty) begin
+      pop = head_valid;
+      check_pop();
+      @(posedge clk);
+      #0.1;
+    end
+    pop = 1'b0;
+    if (expected.size() != 0) begin
+      $display("FAIL drain: %0d entries lost", expected.size());
+      errors++;
+    end
+    $display("%0d descriptors in, %0d out", sent + 1, taken);
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $display("FAIL watchdog");
+    $finish;
+  end
+
+endmodule
