@@ -1,0 +1,1546 @@
+// Amur-RLB top-level testbench
+
+`timescale 1ns / 1ps
+
+module amur_rlb_tb;
+  import rlb_tb_pkg::*;
+
+  bench state;
+
+
+  // DUT ports
+  logic core_clk;
+  logic core_rst_n;
+  logic plane_clk [4];
+  logic plane_rst_n [4];
+  logic [127:0] plane_tdata [4];
+  logic [15:0] plane_tkeep [4];
+  logic plane_tlast [4];
+  logic plane_tvalid [4];
+  logic [511:0] rel_tdata;
+  logic [63:0] rel_tkeep;
+  logic rel_tlast;
+  logic [0:0] rel_tuser;
+  logic rel_tvalid;
+  logic rel_tready;
+  logic [255:0] spill_tdata;
+  logic [31:0] spill_tkeep;
+  logic spill_tlast;
+  logic [2:0] spill_tid;
+  logic [1:0] spill_tuser;
+  logic spill_tvalid;
+  logic spill_tready;
+  logic scan_en;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+
+  amur_rlb dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .plane0_clk    (plane_clk[0]),
+    .plane0_rst_n  (plane_rst_n[0]),
+    .plane0_tdata  (plane_tdata[0]),
+    .plane0_tkeep  (plane_tkeep[0]),
+    .plane0_tlast  (plane_tlast[0]),
+    .plane0_tvalid (plane_tvalid[0]),
+    .plane1_clk    (plane_clk[1]),
+    .plane1_rst_n  (plane_rst_n[1]),
+    .plane1_tdata  (plane_tdata[1]),
+    .plane1_tkeep  (plane_tkeep[1]),
+    .plane1_tlast  (plane_tlast[1]),
+    .plane1_tvalid (plane_tvalid[1]),
+    .plane2_clk    (plane_clk[2]),
+    .plane2_rst_n  (plane_rst_n[2]),
+    .plane2_tdata  (plane_tdata[2]),
+    .plane2_tkeep  (plane_tkeep[2]),
+    .plane2_tlast  (plane_tlast[2]),
+    .plane2_tvalid (plane_tvalid[2]),
+    .plane3_clk    (plane_clk[3]),
+    .plane3_rst_n  (plane_rst_n[3]),
+    .plane3_tdata  (plane_tdata[3]),
+    .plane3_tkeep  (plane_tkeep[3]),
+    .plane3_tlast  (plane_tlast[3]),
+    .plane3_tvalid (plane_tvalid[3]),
+    .rel_tdata     (rel_tdata),
+    .rel_tkeep     (rel_tkeep),
+    .rel_tlast     (rel_tlast),
+    .rel_tuser     (rel_tuser),
+    .rel_tvalid    (rel_tvalid),
+    .rel_tready    (rel_tready),
+    .spill_tdata   (spill_tdata),
+    .spill_tkeep   (spill_tkeep),
+    .spill_tlast   (spill_tlast),
+    .spill_tid     (spill_tid),
+    .spill_tuser   (spill_tuser),
+    .spill_tvalid  (spill_tvalid),
+    .spill_tready  (spill_tready),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  bit judging;
+  real watchdog_ns;
+  // Stop a run that hangs
+  initial begin
+    #1;
+    wait (watchdog_ns > 0);
+    #(watchdog_ns);
+    state.fail($sformatf("watchdog: %s still running after %0.0f ns", state.test_name, watchdog_ns));
+    state.finish_run();
+  end
+  // Clocks
+  // Place every edge from absolute time so the period stays exact on average
+  task automatic run_core_clock();
+    longint edge_count;
+    edge_count = 0;
+    forever begin
+      edge_count++;
+      #(edge_count * state.core_period / 2.0 - $realtime);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  task automatic run_plane_clock(int p);
+    longint edge_count;
+    edge_count = 0;
+    #(state.plane_phase[p]);
+    forever begin
+      edge_count++;
+      #(state.plane_phase[p] + edge_count * state.plane_period[p] / 2.0 - $realtime);
+      plane_clk[p] = ~plane_clk[p];
+    end
+  endtask
+
+  task automatic wait_queues();
+    while (!state.queues_empty())
+      @(posedge core_clk);
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  for (genvar p = 0; p < 4; p++) begin : g_plane
+    always @(posedge plane_clk[p]) begin
+      beat_t b;
+      if (state.on_wire[p].valid && state.on_wire[p].frame_id >= 0)
+        state.sample_beat(p, state.on_wire[p], plane_rst_n[p] == 0 || core_rst_n == 0);
+      b = state.beats[p].size() != 0 ? state.beats[p].pop_front() : state.idle_beat();
+      state.on_wire[p] = b;
+      plane_tvalid[p] <= b.valid;
+      plane_tlast[p] <= b.valid ? b.last : state.noise.next() % 2 == 1;
+      plane_tdata[p] <= b.valid ? b.data : {state.noise.next(), state.noise.next(), state.noise.next(), state.noise.next()};
+      plane_tkeep[p] <= b.valid ? b.keep : 16'(state.noise.next());
+      if (b.action != 0)
+        start_action(p, b.action, b.phase);
+    end
+  end
+  // Resets
+  task automatic reset_begin(int p, int action);
+    if (action == ACT_PLANE || action == ACT_BOTH) begin
+      plane_rst_n[p] = 0;
+      state.plane_resets[p]++;
+      state.mark_recent(p);
+    end
+    if (action == ACT_CORE || action == ACT_BOTH) begin
+      core_rst_n = 0;
+      state.core_reset_begin();
+    end
+  endtask
+
+  task automatic reset_end(int p, int action);
+    if (action == ACT_PLANE || action == ACT_BOTH)
+      plane_rst_n[p] = 1;
+    if (action == ACT_CORE || action == ACT_BOTH)
+      core_rst_n = 1;
+  endtask
+
+  // Hold a reset for its minimum length from a point inside the plane cycle
+  task automatic start_action(int p, int action, real phase);
+    fork
+      begin
+        #(phase * state.plane_period[p]);
+        reset_begin(p, action);
+        #(RESET_NS);
+        reset_end(p, action);
+      end
+    join_none
+  endtask
+
+  int rel_ready_pct;
+  int spill_ready_pct;
+  // Host side: ready patterns
+  always @(posedge core_clk) begin
+    rel_tready <= rel_ready_pct >= 100 ? 1'b1 : rel_ready_pct <= 0 ? 1'b0 : state.noise.chance(rel_ready_pct);
+    spill_tready <= spill_ready_pct >= 100 ? 1'b1 : spill_ready_pct <= 0 ? 1'b0 : state.noise.chance(spill_ready_pct);
+  end
+  task automatic cfg_wait(cfg_cmd c, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!c.done && !c.lost && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!c.done && !c.lost)
+      state.fail($sformatf("no response to configuration command tag %0d (address 0x%02h)", c.tag,
+                     state.frames[c.frame_id].get_le(18, 2)));
+  endtask
+
+  task automatic cfg_send(cfg_cmd c);
+    state.push_frame(c.plane, state.frames[c.frame_id]);
+  endtask
+
+  // Space commands so that at most one response waits at a time
+  task automatic reg_read(int address, output bit [31:0] value);
+    cfg_cmd c;
+    c = state.cfg_make(0, 0, address, 32'h0);
+    c.expect_status = 0;
+    cfg_send(c);
+    state.push_idle(0, 12);
+    cfg_wait(c);
+    value = c.value;
+  endtask
+
+  task automatic reg_check(int address, bit [31:0] expected, bit [31:0] mask, string name);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (((value ^ expected) & mask) != 0)
+      state.fail($sformatf("%s reads 0x%08h, expected 0x%08h (mask 0x%08h)", name, value, expected, mask));
+  endtask
+
+  task automatic reg_write(int address, bit [31:0] value, int expect_status = 0);
+    cfg_cmd c;
+    c = state.cfg_make(0, 1, address, value);
+    c.expect_status = expect_status;
+    c.expect_mask = state.field_mask(address);
+    c.expect_value = address == REG_EXPECT ? (value | 32'h8000_0000) : value;
+    if (expect_status != 0)
+      c.expect_mask = 0;
+    if (address == REG_EXPECT && expect_status == 0) begin
+      state.e_write_pending = 1;
+      state.e_write_value = int'(value) & PSN_MASK;
+    end
+    cfg_send(c);
+    state.push_idle(0, 12);
+    cfg_wait(c, address == REG_EXPECT ? 60000 : 20000);
+    if (c.done && c.status == 0)
+      case (address)
+        REG_CTRL: state.model_ctrl = value;
+        REG_TIMEOUT: state.model_timeout = value;
+        REG_SPILL_TIMEOUT: state.model_spill_timeout = value;
+        REG_RESV_FIXED: state.model_resv_fixed = value;
+        default: ;
+      endcase
+  endtask
+
+  bit core_low_before;
+  bit rel_hold;
+  bit [511:0] rel_hold_data;
+  bit [63:0] rel_hold_keep;
+  bit rel_hold_last;
+  bit rel_hold_user;
+  bit spill_hold;
+  bit [255:0] spill_hold_data;
+  bit [31:0] spill_hold_keep;
+  bit [2:0] spill_hold_tid;
+  bit [1:0] spill_hold_user;
+  bit spill_hold_last;
+  always @(posedge core_clk) begin
+    state.core_cycle++;
+    if (judging) begin
+      if (core_rst_n == 0) begin
+        if (core_low_before && (rel_tvalid !== 1'b0 || spill_tvalid !== 1'b0))
+          state.fail($sformatf("rel_tvalid %b, spill_tvalid %b during core reset", rel_tvalid, spill_tvalid));
+        rel_hold = 0;
+        spill_hold = 0;
+      end else begin
+        if ($isunknown({rel_tdata, rel_tkeep, rel_tlast, rel_tuser, rel_tvalid, spill_tdata, spill_tkeep,
+                        spill_tlast, spill_tid, spill_tuser, spill_tvalid, scan_out}))
+          state.fail("unknown value on an output after reset");
+        // Release stream
+        if (rel_hold && (rel_tvalid !== 1'b1 || rel_tdata != rel_hold_data || rel_tkeep != rel_hold_keep ||
+                         rel_tlast != rel_hold_last || rel_tuser[0] != rel_hold_user))
+          state.fail("release stream changed while rel_tvalid waited for rel_tready");
+        if (rel_tvalid && rel_tready)
+          state.take_release_beat(rel_tdata, rel_tkeep, rel_tlast, rel_tuser[0]);
+        rel_hold = rel_tvalid && !rel_tready;
+        rel_hold_data = rel_tdata;
+        rel_hold_keep = rel_tkeep;
+        rel_hold_last = rel_tlast;
+        rel_hold_user = rel_tuser[0];
+        // Spill stream
+        if (spill_hold && (spill_tvalid !== 1'b1 || spill_tdata != spill_hold_data || spill_tkeep != spill_hold_keep ||
+                           spill_tlast != spill_hold_last || spill_tid != spill_hold_tid ||
+                           spill_tuser != spill_hold_user))
+          state.fail("spill stream changed while spill_tvalid waited for spill_tready");
+        state.spill_low_run = spill_tready ? 0 : state.spill_low_run + 1;
+        if (state.sp_active[4] && state.spill_low_run > state.sp_low_max[4])
+          state.sp_low_max[4] = state.spill_low_run;
+        if (spill_tvalid && spill_tready)
+          state.take_spill_transfer(spill_tdata, spill_tkeep, spill_tlast, spill_tid, spill_tuser);
+        spill_hold = spill_tvalid && !spill_tready;
+        spill_hold_data = spill_tdata;
+        spill_hold_keep = spill_tkeep;
+        spill_hold_last = spill_tlast;
+        spill_hold_tid = spill_tid;
+        spill_hold_user = spill_tuser;
+      end
+    end
+    core_low_before = core_rst_n == 0;
+  end
+  task automatic settle(int quiet, int limit = 200000);
+    longint start;
+    start = state.core_cycle;
+    wait_queues();
+    while (!(state.core_cycle - state.last_activity >= quiet && state.streams_idle())) begin
+      @(posedge core_clk);
+      if (state.core_cycle - start > limit) begin
+        state.fail($sformatf("traffic did not settle within %0d core cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Read every counter back and hold it against the frames sent since the last core reset
+  task automatic final_checks(string label);
+    bit [31:0] admit [4];
+    bit [31:0] spilled [4];
+    bit [31:0] dropped [4];
+    bit [31:0] bad [4];
+    bit [31:0] released;
+    bit [31:0] late_spilled;
+    bit [31:0] late_freed;
+    bit [31:0] spill_cut;
+    bit [31:0] cfg_dropped;
+    bit [31:0] marks;
+    int good_data [4];
+    int bad_all [4];
+    int bad_typed [4];
+    int hit [4];
+    int spill_all [4];
+    int spill_typed [4];
+    int none_good;
+    int cut_good;
+    int bad_spilled;
+    int cfg_other;
+    int late_clean;
+    int sum_bad_typed;
+    int sum_hit;
+    int admit_sum;
+    int drop_sum;
+    int low;
+    int high;
+    settle(state.quiet_cycles());
+    state.note($sformatf("%s: reading counters", label));
+    for (int p = 0; p < 4; p++) begin
+      reg_read(REG_ADMIT + 16 * p, admit[p]);
+      reg_read(REG_SPILL + 16 * p, spilled[p]);
+      reg_read(REG_DROP + 16 * p, dropped[p]);
+      reg_read(REG_ERROR + 16 * p, bad[p]);
+    end
+    reg_read(REG_RELEASED, released);
+    reg_read(REG_LATE_SPILLED, late_spilled);
+    reg_read(REG_LATE_FREED, late_freed);
+    reg_read(REG_SPILL_CUT, spill_cut);
+    reg_read(REG_CFG_DROPPED, cfg_dropped);
+    reg_read(REG_MARKS_PASSED, marks);
+
+    none_good = 0;
+    cut_good = 0;
+    bad_spilled = 0;
+    cfg_other = 0;
+    late_clean = 0;
+    for (int p = 0; p < 4; p++) begin
+      good_data[p] = 0;
+      bad_all[p] = 0;
+      bad_typed[p] = 0;
+      hit[p] = 0;
+      spill_all[p] = 0;
+      spill_typed[p] = 0;
+    end
+    foreach (state.frames[i]) begin
+      frame f;
+      int p;
+      f = state.frames[i];
+      p = f.plane;
+      if (!f.sampled || f.epoch != state.epoch)
+        continue;
+      if (f.outcome == OUT_SPILLING)
+        state.fail($sformatf("%s: its spill never ended", f.describe()));
+      if (f.out_source >= 0 && f.out_source < 4 && f.outcome != OUT_RELEASED) begin
+        spill_all[f.out_source]++;
+        if (f.kind == TYPE_DATA)
+          spill_typed[f.out_source]++;
+      end
+      if (f.affected) begin
+        hit[p]++;
+        continue;
+      end
+      if (f.good) begin
+        if (f.kind == TYPE_DATA) begin
+          good_data[p]++;
+          if (f.outcome == OUT_NONE)
+            none_good++;
+          if (f.outcome == OUT_CUT)
+            cut_good++;
+          if (f.outcome == OUT_SPILLED && f.out_source < 4 && !f.out_late)
+            late_clean++;
+          if (f.expect_release && f.outcome != OUT_RELEASED)
+            state.fail($sformatf("%s was not released (outcome %0d, source %0d)", f.describe(), f.outcome, f.out_source));
+          if (f.expect_late && !(f.outcome == OUT_SPILLED && f.out_late))
+            state.fail($sformatf("%s, sent behind E, did not leave whole on spill with the late bit (outcome %0d)",
+                           f.describe(), f.outcome));
+        end
+        if (f.kind == TYPE_CONFIG && p != 0)
+          cfg_other++;
+      end else begin
+        bad_all[p]++;
+        if (f.kind == TYPE_DATA)
+          bad_typed[p]++;
+        if (f.outcome == OUT_BAD)
+          bad_spilled++;
+      end
+    end
+    foreach (state.cfg_by_tag[tag]) begin
+      cfg_cmd c;
+      c = state.cfg_by_tag[tag];
+      if (c.plane == 0 && !c.done && !c.lost && !c.may_drop && !c.must_drop && state.frames[c.frame_id].sampled &&
+          !state.frames[c.frame_id].affected)
+        state.fail($sformatf("configuration command tag %0d got no response", tag));
+    end
+
+    sum_bad_typed = 0;
+    sum_hit = 0;
+    admit_sum = 0;
+    drop_sum = 0;
+    for (int p = 0; p < 4; p++) begin
+      sum_bad_typed += bad_typed[p];
+      sum_hit += hit[p];
+      admit_sum += int'(admit[p][15:0]);
+      drop_sum += int'(dropped[p][15:0]);
+      if (int'(bad[p][15:0]) < bad_all[p] || int'(bad[p][15:0]) > bad_all[p] + hit[p])
+        state.fail($sformatf("ERROR%0d is %0d, bad frames sent %0d (%0d more cut by resets)", p, bad[p][15:0], bad_all[p],
+                       hit[p]));
+      if (int'(spilled[p][15:0]) < spill_typed[p] || int'(spilled[p][15:0]) > spill_all[p])
+        state.fail($sformatf("SPILL%0d is %0d, packets seen on spill source %0d: %0d", p, spilled[p][15:0], p,
+                       spill_typed[p]));
+      low = good_data[p];
+      high = good_data[p] + bad_typed[p] + hit[p];
+      if (int'(admit[p][15:0] + spilled[p][15:0] + dropped[p][15:0]) < low ||
+          int'(admit[p][15:0] + spilled[p][15:0] + dropped[p][15:0]) > high)
+        state.fail($sformatf("ADMIT%0d + SPILL%0d + DROP%0d = %0d, good data frames %0d (at most %0d with bad ones)", p, p,
+                       p, admit[p][15:0] + spilled[p][15:0] + dropped[p][15:0], low, high));
+    end
+    if (released[15:0] != 16'(state.epoch_released))
+      state.fail($sformatf("RELEASED is %0d, packets released %0d", released[15:0], state.epoch_released));
+    if (late_spilled[15:0] != 16'(state.epoch_late_spilled))
+      state.fail($sformatf("LATE_SPILLED is %0d, late packets seen on spill %0d", late_spilled[15:0], state.epoch_late_spilled));
+    low = state.epoch_released + state.epoch_late_spilled + int'(late_freed[15:0]);
+    if (admit_sum < low || admit_sum > low + sum_bad_typed + sum_hit)
+      state.fail($sformatf("ADMIT total %0d, released + late + LATE_FREED = %0d", admit_sum, low));
+    if (drop_sum + int'(late_freed[15:0]) < none_good ||
+        drop_sum + int'(late_freed[15:0]) > none_good + sum_bad_typed + sum_hit)
+      state.fail($sformatf("%0d good data frames never left, but DROP total %0d + LATE_FREED %0d = %0d", none_good,
+                     drop_sum, late_freed[15:0], drop_sum + int'(late_freed[15:0])));
+    if (int'(spill_cut[15:0]) < cut_good || int'(spill_cut[15:0]) > cut_good + bad_spilled + sum_hit)
+      state.fail($sformatf("SPILL_CUT is %0d, good packets seen cut %0d", spill_cut[15:0], cut_good));
+    if (int'(cfg_dropped[15:0]) != cfg_other + state.cfg_overflow_drops)
+      state.fail($sformatf("CFG_DROPPED is %0d, expected %0d", cfg_dropped[15:0], cfg_other + state.cfg_overflow_drops));
+    if (int'(marks[15:0]) > late_clean + cut_good + none_good + sum_hit)
+      state.fail($sformatf("MARKS_PASSED is %0d, above the %0d packets that could leave a mark", marks[15:0],
+                     late_clean + cut_good + none_good));
+    state.note($sformatf("%s: released %0d, late spilled %0d, late freed %0d, dropped %0d, cut %0d, never left %0d",
+                   label, state.epoch_released, state.epoch_late_spilled, late_freed[15:0], drop_sum, spill_cut[15:0],
+                   none_good));
+  endtask
+
+  // Expected offsets and reservations of the last complete marker round
+  task automatic check_marker_round(int marker_id, int ids [4], bit [3:0] enabled);
+    bit [31:0] value;
+    real first;
+    int offset [4];
+    int expected [4];
+    int weight [4];
+    int total;
+    int latest;
+    bit [31:0] want;
+    reg_check(REG_MARKER, 32'h8000_0000 | marker_id, 32'h8000_00FF, "MARKER");
+    first = 1.0e12;
+    for (int p = 0; p < 4; p++)
+      if (enabled[p] && state.frames[ids[p]].t_last < first)
+        first = state.frames[ids[p]].t_last;
+    latest = 0;
+    for (int p = 0; p < 4; p++)
+      if (enabled[p]) begin
+        reg_read(REG_OFFSET + 4 * p, value);
+        offset[p] = int'(value[15:0]);
+        expected[p] = int'((state.frames[ids[p]].t_last - first) / state.core_period);
+        if (offset[p] < expected[p] - 4 || offset[p] > expected[p] + 4)
+          state.fail($sformatf("OFFSET%0d is %0d core cycles, marker arrivals give %0d", p, offset[p], expected[p]));
+        if (offset[p] > latest)
+          latest = offset[p];
+      end
+    total = 0;
+    for (int p = 0; p < 4; p++)
+      if (enabled[p]) begin
+        weight[p] = (latest - offset[p] > 4095 ? 4095 : latest - offset[p]) + 256;
+        total += weight[p];
+      end
+    want = 0;
+    for (int p = 0; p < 4; p++)
+      want[8*p +: 7] = enabled[p] ? 7'(4 + 48 * weight[p] / total) : 7'd4;
+    repeat (400) @(posedge core_clk);
+    reg_check(REG_RESV_NOW, want, 32'h7F7F_7F7F, "RESV_NOW after the marker round");
+    state.note($sformatf("marker round %0d: offsets %0d %0d %0d %0d, reservations 0x%08h", marker_id, offset[0], offset[1],
+                   offset[2], offset[3], want));
+  endtask
+
+  task automatic start_traffic_base(int psn);
+    reg_write(REG_EXPECT, 32'(psn));
+  endtask
+
+  // Tests
+
+  int next_psn;
+
+  // Four planes at line rate with skewed latencies; measures the release rate
+  task automatic test_workload();
+    int latest;
+    int ids [4];
+    int gap;
+    int segment [4];
+    longint bytes;
+    real gbps;
+    next_psn = (1 << 24) - 150;
+    reg_write(REG_TIMEOUT, 4000);
+    start_traffic_base(next_psn);
+    state.latency_beats[0] = 0;
+    state.latency_beats[1] = state.ns_to_beats(1000.0);
+    state.latency_beats[2] = state.ns_to_beats(state.rng.fraction() * 1000.0);
+    state.latency_beats[3] = state.ns_to_beats(state.rng.fraction() * 1000.0);
+    state.latency_beats.shuffle();
+    latest = 0;
+    for (int p = 0; p < 4; p++)
+      if (state.latency_beats[p] > state.latency_beats[latest])
+        latest = p;
+    state.note($sformatf("latencies %0d %0d %0d %0d plane cycles", state.latency_beats[0], state.latency_beats[1], state.latency_beats[2],
+                   state.latency_beats[3]));
+
+    // Markers at one sender time, then data once the reservations follow them
+    gap = state.ns_to_beats(1300.0);
+    segment[0] = gap;
+    segment[1] = gap + state.ns_to_beats(700.0);
+    segment[2] = segment[1] + state.ns_to_beats(7000.0);
+    segment[3] = segment[2] + state.ns_to_beats(300.0);
+    for (int p = 0; p < 4; p++) begin
+      slot_t s;
+      s = state.blank_slot(p, state.latency_beats[p], 32);
+      s.kind = TYPE_MARKER;
+      s.marker_id = 1;
+      s.psn = 0;
+      s.mark = 10 + p;
+      state.slots.push_back(s);
+      state.fill_exact(p, state.latency_beats[p] + segment[0], state.latency_beats[p] + segment[1], p == latest, 1);
+      state.fill_exact(p, state.latency_beats[p] + segment[1], state.latency_beats[p] + segment[2], p == latest, 2);
+      state.fill_exact(p, state.latency_beats[p] + segment[2], state.latency_beats[p] + segment[3], 0, -1);
+    end
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    state.note("streaming four planes at line rate");
+    wait_queues();
+    settle(500);
+    gbps = state.measure_gbps(1, 2, bytes);
+    state.note($sformatf("steady window: %0d bytes between the two sender alignment points", bytes));
+    $display("FIGURE release_gbps %0.2f", gbps);
+    if (gbps < 396.0)
+      state.fail($sformatf("release rate %0.2f Gb/s is below 396 Gb/s", gbps));
+    foreach (ids[p])
+      ids[p] = state.marked_frame[10 + p];
+    check_marker_round(1, ids, 4'hF);
+    final_checks("workload");
+    for (int p = 0; p < 4; p++)
+      foreach (state.plane_frames[p][k])
+        if (state.frames[state.plane_frames[p][k]].out_source >= 0 && state.frames[state.plane_frames[p][k]].outcome != OUT_RELEASED)
+          state.fail($sformatf("%s left on spill in the workload", state.frames[state.plane_frames[p][k]].describe()));
+  endtask
+
+  // Equal latencies, 256 B packets at line rate
+  task automatic test_equal256();
+    longint bytes;
+    real gbps;
+    int count;
+    next_psn = state.rng.range(0, PSN_MASK);
+    start_traffic_base(next_psn);
+    foreach (state.latency_beats[p])
+      state.latency_beats[p] = 0;
+    count = 240;
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < count; k++) begin
+        slot_t s;
+        s = state.blank_slot(p, 16 * k, 256);
+        s.expect_release = 1;
+        if (p == 3 && k == 40)
+          s.mark = 1;
+        if (p == 3 && k == count - 10)
+          s.mark = 2;
+        state.slots.push_back(s);
+      end
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    state.note("streaming 256 B packets on four planes");
+    settle(500);
+    gbps = state.measure_gbps(1, 2, bytes);
+    state.note($sformatf("equal256 release rate %0.2f Gb/s over %0d bytes", gbps, bytes));
+    if (gbps < 396.0)
+      state.fail($sformatf("equal256 release rate %0.2f Gb/s is below 396 Gb/s", gbps));
+    final_checks("equal256");
+  endtask
+
+  // Plane resets alone, at minimum length, with an access in the first cycle after each
+  task automatic test_plane_reset();
+    int repeats;
+    reg_write(REG_TIMEOUT, 512);
+    next_psn = state.rng.range(0, PSN_MASK);
+    start_traffic_base(next_psn);
+    repeats = 8;
+    for (int p = 0; p < 4; p++)
+      state.latency_beats[p] = state.rng.range(0, 16);
+    for (int p = 0; p < 4; p++) begin
+      int position;
+      int rep;
+      position = state.latency_beats[p];
+      rep = 0;
+      while (rep < repeats || position < state.latency_beats[p] + 240 * repeats + 200) begin
+        int length;
+        int count;
+        position += state.rng.range(0, 10);
+        length = state.rng.range(64, 1024);
+        count = state.beats_for(length);
+        if (rep < repeats && position >= state.latency_beats[p] + 60 + 240 * rep + 60 * p) begin
+          int variant;
+          int flag;
+          slot_t s;
+          variant = (rep + p) % 3;
+          s = state.blank_slot(p, position, length);
+          if (variant == 0) begin
+            // Reset inside a packet that ends before the reset does
+            if (count < 2) begin
+              length = 64;
+              count = 4;
+              s.length = 64;
+            end
+            flag = position + count - 1 - state.rng.range(0, count - 2 < 15 ? count - 2 : 15);
+            state.slots.push_back(s);
+            position = flag + 16;
+          end else if (variant == 1) begin
+            // Reset a few cycles after a packet's last beat, while it crosses the FIFO
+            flag = position + count - 1 + (rep / 3 + p) % 8;
+            state.slots.push_back(s);
+            position = flag + 16;
+          end else begin
+            // Packet runs past the reset; its later beats are headers of fake packets
+            length = state.rng.range(600, 1024);
+            count = state.beats_for(length);
+            s.length = length;
+            flag = position + state.rng.range(1, count - 18);
+            s.forge_from = flag - position + 1;
+            state.slots.push_back(s);
+            position += count;
+          end
+          state.plan_action(p, flag, ACT_PLANE, 0.05 + 0.85 * state.rng.fraction());
+          state.plan_data(p, position, state.rng.range(64, 512), 1);
+          position += state.beats_for(state.slots[$].length);
+          rep++;
+        end else begin
+          state.plan_data(p, position, length, 1);
+          position += count;
+        end
+      end
+    end
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    state.note("plane resets in mid-traffic");
+    final_checks("plane_reset");
+    for (int p = 0; p < 4; p++)
+      if (state.plane_resets[p] != repeats)
+        state.fail($sformatf("plane %0d was reset %0d times, planned %0d", p, state.plane_resets[p], repeats));
+  endtask
+
+  // Core reset alone and with plane resets, then the first report sets E
+  task automatic test_core_reset();
+    for (int rep = 0; rep < 4; rep++) begin
+      int flag;
+      int first;
+      int access;
+      frame f;
+      cfg_cmd c;
+      bit [31:0] value;
+      reg_write(REG_TIMEOUT, 256);
+      next_psn = state.rng.range(0, PSN_MASK);
+      start_traffic_base(next_psn);
+      rel_ready_pct = 70;
+      spill_ready_pct = 80;
+
+      // Traffic that the reset cuts at a random point
+      flag = state.rng.range(300, 560);
+      for (int p = 0; p < 4; p++) begin
+        state.latency_beats[p] = state.rng.range(0, 30);
+        void'(state.fill_random(p, state.latency_beats[p], flag + 8, 64, 2048, 80, 0));
+      end
+      next_psn = state.assign_psns(next_psn);
+      state.plan_action(0, flag, rep < 2 ? ACT_CORE : ACT_BOTH, 0.05 + 0.2 * state.rng.fraction());
+      if (rep == 3)
+        for (int p = 1; p < 4; p++) begin
+          state.plan_action(p, flag + 1, ACT_PLANE, 0.6 + 0.3 * state.rng.fraction());
+          c = state.cfg_make(p, 0, REG_ID, 0);
+          state.plan_existing(p, flag + 17, c.frame_id);
+        end
+      first = next_psn ^ 24'h5A_5A5A;
+      if (rep == 0) begin
+        c = state.cfg_make(0, 0, REG_EXPECT, 0);
+        c.expect_status = 0;
+        c.expect_mask = 32'h8000_0000;
+        c.expect_value = 0;
+        state.plan_existing(0, flag + 16, c.frame_id);
+        access = flag + 19;
+      end else
+        access = flag + 16;
+      begin
+        slot_t s;
+        s = state.blank_slot(0, access, state.rng.range(64, 700));
+        s.psn = first;
+        s.expect_ahead = 1;
+        s.mark = 20;
+        state.slots.push_back(s);
+      end
+      state.emit_plan();
+      state.note($sformatf("core reset %0d (%s) in mid-traffic", rep, rep < 2 ? "alone" : "with plane resets"));
+      wait_queues();
+      rel_ready_pct = 100;
+      spill_ready_pct = 100;
+      if (rep == 0)
+        cfg_wait(c);
+      repeat (200) @(posedge core_clk);
+      f = state.frames[state.marked_frame[20]];
+      reg_check(REG_EXPECT, 32'h8000_0000 | first, 32'h80FF_FFFF, "EXPECT after the first report");
+      if (!(f.outcome == OUT_SPILLED && f.out_source == 0 && !f.out_late))
+        state.fail($sformatf("%s, the first packet after the core reset, did not leave whole on spill (outcome %0d)",
+                       f.describe(), f.outcome));
+      if (rep == 0) begin
+        reg_check(REG_ID, ID_VALUE, '1, "ID");
+        reg_check(REG_CTRL, 32'h0000_000F, 32'h0000_001F, "CTRL after core reset");
+        reg_check(REG_TIMEOUT, 2048, 32'h0000_FFFF, "TIMEOUT after core reset");
+        reg_check(REG_SPILL_TIMEOUT, 256, 32'h0000_FFFF, "SPILL_TIMEOUT after core reset");
+        reg_check(REG_RESV_FIXED, 32'h1010_1010, 32'h7F7F_7F7F, "RESV_FIXED after core reset");
+        reg_check(REG_RESV_NOW, 32'h1010_1010, 32'h7F7F_7F7F, "RESV_NOW after core reset");
+        reg_check(REG_MARKER, 0, 32'h8000_0000, "MARKER after core reset");
+      end
+
+      // Traffic after the reset resumes in order
+      next_psn = psn_add(first, 1);
+      for (int p = 0; p < 4; p++)
+        void'(state.fill_random(p, 0, 300, 64, 1024, 70, 1));
+      next_psn = state.assign_psns(next_psn);
+      state.emit_plan();
+      final_checks($sformatf("core_reset %0d", rep));
+    end
+    if (state.core_resets != 4)
+      state.fail($sformatf("%0d core resets took place, planned 4", state.core_resets));
+  endtask
+
+  // Bad packets, admitted and spilled, and the packets after them
+  task automatic test_errors();
+    int base;
+    int plane;
+    reg_write(REG_TIMEOUT, 512);
+    next_psn = state.rng.range(0, PSN_MASK);
+    start_traffic_base(next_psn);
+    base = next_psn;
+
+    // Admitted: every fault on the next expected PSN, then the good packet
+    for (int fault = 1; fault < FAULT_COUNT; fault++) begin
+      slot_t s;
+      plane = fault % 4;
+      s = state.blank_slot(plane, 0, fault % 2 == 0 ? 4096 : state.rng.range(40, 2100));
+      s.fault = fault;
+      s.psn = next_psn;
+      if (fault == FAULT_RUNT_ARRIVED || fault == FAULT_OVER_ARRIVED)
+        s.length = 256;
+      state.slots.push_back(s);
+      state.plan_data(plane, 260, state.rng.range(1000, 4096), 1, next_psn);
+      state.plan_data(plane, 520, state.rng.range(20, 300), 1, psn_add(next_psn, 1));
+      next_psn = psn_add(next_psn, 2);
+      state.emit_plan();
+      wait_queues();
+      repeat (100) @(posedge core_clk);
+    end
+    state.note("admitted bad packets done");
+
+    // A gap inside a packet ends it; the rest arrives as a second frame
+    begin
+      frame first;
+      frame rest;
+      int length;
+      length = 1500;
+      first = state.new_frame(2);
+      first.build(TYPE_DATA, length, next_psn, 0, state.rng);
+      rest = state.new_frame(2);
+      rest.data = new[length - 640];
+      foreach (rest.data[i])
+        rest.data[i] = first.data[640 + i];
+      first.data = new[640] (first.data);
+      first.gap_end = 1;
+      first.default_keep();
+      first.classify();
+      rest.default_keep();
+      rest.classify();
+      state.push_frame(2, first);
+      state.push_idle(2, 1);
+      state.push_frame(2, rest);
+      state.push_idle(2, 20);
+      state.plan_data(2, 0, 700, 1, next_psn);
+      next_psn = psn_add(next_psn, 1);
+      state.emit_plan();
+      wait_queues();
+    end
+
+    // Spilled: the same faults behind E, then ahead of the window
+    for (int fault = 1; fault < FAULT_COUNT; fault++) begin
+      slot_t s;
+      plane = (fault + 1) % 4;
+      s = state.blank_slot(plane, 0, fault % 2 == 1 ? 4096 : state.rng.range(40, 2100));
+      s.fault = fault;
+      s.psn = psn_add(base, fault % 8);
+      if (fault == FAULT_RUNT_ARRIVED || fault == FAULT_OVER_ARRIVED)
+        s.length = 256;
+      state.slots.push_back(s);
+      s = state.blank_slot(plane, 400, 1024);
+      s.fault = fault;
+      s.psn = psn_add(next_psn, 2000 + fault);
+      if (fault == FAULT_RUNT_ARRIVED || fault == FAULT_OVER_ARRIVED)
+        s.length = 256;
+      state.slots.push_back(s);
+      s = state.blank_slot(plane, 800, state.rng.range(20, 1500));
+      s.psn = psn_add(base, 10);
+      s.expect_late = 1;
+      state.slots.push_back(s);
+      state.emit_plan();
+      wait_queues();
+      repeat (100) @(posedge core_clk);
+    end
+    repeat (1200) @(posedge core_clk);
+    state.note("spilled bad packets done");
+
+    // E must not have moved to a bad packet's PSN: the next PSNs still release
+    for (int p = 0; p < 4; p++)
+      void'(state.fill_random(p, 0, 400, 20, 4096, 90, 1));
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+
+    // A corrupted header among packets spilled in the window for lack of room
+    wait_queues();
+    settle(300);
+    rel_ready_pct = 0;
+    for (int p = 0; p < 4; p++)
+      void'(state.fill_random(p, 0, 1500, 1024, 2048, 100, 0));
+    next_psn = state.assign_psns(next_psn);
+    begin
+      slot_t s;
+      s = state.blank_slot(1, 1600, 2048);
+      s.psn = psn_add(next_psn, 3);
+      s.fault = FAULT_PSN_CORRUPT;
+      state.slots.push_back(s);
+      state.plan_data(1, 1800, 512, 0, next_psn);
+      state.plan_data(2, 1800, 512, 0, psn_add(next_psn, 1));
+      state.plan_data(3, 1800, 512, 0, psn_add(next_psn, 2));
+      state.plan_data(0, 1800, 512, 0, psn_add(next_psn, 3));
+      next_psn = psn_add(next_psn, 4);
+    end
+    state.emit_plan();
+    wait_queues();
+    repeat (300) @(posedge core_clk);
+    rel_ready_pct = 100;
+    for (int p = 0; p < 4; p++)
+      void'(state.fill_random(p, 0, 200, 64, 512, 80, 1));
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    final_checks("errors");
+  endtask
+
+  // Spill under host stalls, late packets and the spill timeout
+  task automatic test_spill();
+    int dup;
+    frame f;
+    int id;
+    reg_write(REG_TIMEOUT, 256);
+    reg_write(REG_SPILL_TIMEOUT, 100);
+    next_psn = state.rng.range(0, PSN_MASK);
+    start_traffic_base(next_psn);
+
+    // Release stalled while four planes run at line rate; then spill stalled too
+    rel_ready_pct = 0;
+    spill_ready_pct = 100;
+    for (int p = 0; p < 4; p++) begin
+      state.latency_beats[p] = state.rng.range(0, 100);
+      void'(state.fill_random(p, state.latency_beats[p], state.latency_beats[p] + 2800, 256, 4096, 100, 0));
+    end
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    state.note("release stalled, planes at line rate");
+    while (state.beats[0].size() > 800)
+      @(posedge core_clk);
+    spill_ready_pct = 0;
+    state.note("spill stalled as well");
+    wait_queues();
+    repeat (300) @(posedge core_clk);
+    spill_ready_pct = 60;
+    rel_ready_pct = 100;
+    settle(state.quiet_cycles());
+    spill_ready_pct = 100;
+    state.note("stalls released");
+
+    // Late packets from the planes, one and then two at a time
+    for (int p = 0; p < 4; p++) begin
+      slot_t s;
+      s = state.blank_slot(p, 0, 1024);
+      s.psn = psn_add(next_psn, -300 - p);
+      s.expect_late = 1;
+      state.slots.push_back(s);
+      state.emit_plan();
+      wait_queues();
+      repeat (60) @(posedge core_clk);
+    end
+    for (int p = 0; p < 4; p += 2) begin
+      slot_t s;
+      s = state.blank_slot(p, 0, 1024);
+      s.psn = psn_add(next_psn, -310 - p);
+      s.expect_late = 1;
+      state.slots.push_back(s);
+      s = state.blank_slot(p + 1, 0, 1024);
+      s.psn = psn_add(next_psn, -320 - p);
+      s.expect_late = 1;
+      state.slots.push_back(s);
+      state.emit_plan();
+      wait_queues();
+      repeat (60) @(posedge core_clk);
+    end
+    state.note("late packets from the planes done");
+
+    // Move E to a known value
+    settle(state.quiet_cycles());
+    next_psn = psn_add(next_psn, 600);
+    start_traffic_base(next_psn);
+
+    // Two copies of one PSN: the lower plane releases, the other is read back late
+    for (int round = 0; round < 2; round++) begin
+      slot_t s;
+      s = state.blank_slot(0, 0, 2048);
+      s.psn = psn_add(next_psn, 1);
+      s.expect_release = 1;
+      state.slots.push_back(s);
+      s = state.blank_slot(1, 0, round == 0 ? 2048 : 4096);
+      s.psn = psn_add(next_psn, 1);
+      s.mark = 30 + round;
+      state.slots.push_back(s);
+      state.plan_data(2, 400, 256, 1, next_psn);
+      state.plan_data(2, 500, 256, 1, psn_add(next_psn, 2));
+      next_psn = psn_add(next_psn, 3);
+      state.emit_plan();
+      if (round == 0) begin
+        // Short stalls below SPILL_TIMEOUT must not cut it
+        state.note("late read back with stalls shorter than SPILL_TIMEOUT");
+        while (!state.sp_active[4] && !state.queues_empty())
+          @(posedge core_clk);
+        while (!state.sp_active[4])
+          @(posedge core_clk);
+        while (state.sp_active[4]) begin
+          spill_ready_pct = 0;
+          repeat (80) @(posedge core_clk);
+          spill_ready_pct = 100;
+          repeat (3) @(posedge core_clk);
+        end
+      end else begin
+        state.note("late read back with a stall longer than SPILL_TIMEOUT");
+        while (!state.sp_active[4])
+          @(posedge core_clk);
+        spill_ready_pct = 0;
+        repeat (300) @(posedge core_clk);
+        spill_ready_pct = 100;
+      end
+      settle(300);
+      id = state.marked_frame[30 + round];
+      f = state.frames[id];
+      if (round == 0 && !(f.outcome == OUT_SPILLED && f.out_source == 4))
+        state.fail($sformatf("%s, the second copy, did not leave whole as late from the buffer (outcome %0d, source %0d)",
+                       f.describe(), f.outcome, f.out_source));
+      if (round == 1 && !(f.outcome == OUT_CUT && f.out_source == 4))
+        state.fail($sformatf("%s was not cut after the stall beyond SPILL_TIMEOUT (outcome %0d, source %0d)",
+                       f.describe(), f.outcome, f.out_source));
+    end
+    final_checks("spill");
+  endtask
+
+  // Reservation changes by markers while release is stalled
+  task automatic test_reservation();
+    int ids [4];
+    int start [4];
+    reg_write(REG_TIMEOUT, 4000);
+    next_psn = state.rng.range(0, PSN_MASK);
+    start_traffic_base(next_psn);
+    rel_ready_pct = 0;
+
+    // Marker arrivals: plane 0 first, then 3, 1 and 2 about a microsecond later
+    start[0] = 40;
+    start[3] = 40 + state.ns_to_beats(853.0);
+    start[1] = 40 + state.ns_to_beats(896.0);
+    start[2] = 40 + state.ns_to_beats(938.0);
+    foreach (state.latency_beats[p])
+      state.latency_beats[p] = 0;
+    for (int p = 0; p < 4; p++) begin
+      slot_t s;
+      s = state.blank_slot(p, start[p], 32);
+      s.kind = TYPE_MARKER;
+      s.marker_id = 3;
+      s.psn = 0;
+      s.mark = 40 + p;
+      state.slots.push_back(s);
+    end
+    void'(state.fill_random(0, 0, 38, 1024, 1024, 100, 0));
+    void'(state.fill_random(0, 44, 1600, 512, 2048, 100, 0));
+    void'(state.fill_random(1, 0, start[1] - 2, 512, 2048, 70, 0));
+    void'(state.fill_random(2, 0, start[2] - 2, 512, 2048, 70, 0));
+    void'(state.fill_random(3, 0, start[3] - 70, 1024, 1024, 50, 0));
+
+    // The 4096 B packet on plane 3 is being written when its reservation is cut
+    state.plan_data(3, start[3] + 2, 4096, 1);
+    void'(state.fill_random(1, start[1] + 2, 1600, 512, 2048, 100, 0));
+    void'(state.fill_random(2, start[2] + 2, 1600, 512, 2048, 100, 0));
+    void'(state.fill_random(3, start[3] + 260, 1600, 256, 1024, 100, 0));
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    state.note("release stalled while markers move the reservations");
+    wait_queues();
+    repeat (500) @(posedge core_clk);
+    rel_ready_pct = 100;
+    settle(state.quiet_cycles());
+    foreach (ids[p])
+      ids[p] = state.marked_frame[40 + p];
+    check_marker_round(3, ids, 4'hF);
+
+    // Release stalled again, now with the new reservations
+    rel_ready_pct = 0;
+    for (int p = 0; p < 4; p++)
+      void'(state.fill_random(p, 0, 1200, 1024, 4096, 100, 0));
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    wait_queues();
+    rel_ready_pct = 100;
+
+    // Equal arrivals again
+    settle(state.quiet_cycles());
+    for (int p = 0; p < 4; p++) begin
+      slot_t s;
+      s = state.blank_slot(p, 0, 32);
+      s.kind = TYPE_MARKER;
+      s.marker_id = 4;
+      s.psn = 0;
+      s.mark = 40 + p;
+      state.slots.push_back(s);
+      void'(state.fill_random(p, 4, 600, 128, 2048, 90, 1));
+    end
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    settle(state.quiet_cycles());
+    foreach (ids[p])
+      ids[p] = state.marked_frame[40 + p];
+    check_marker_round(4, ids, 4'hF);
+    final_checks("reservation");
+  endtask
+
+  // E stuck cases, long jumps and writes of E
+  task automatic test_stuck_e();
+    frame f;
+    bit [31:0] value;
+    int base;
+    reg_write(REG_TIMEOUT, 256);
+
+    // After reset E is unset: the first report sets it and release follows
+    base = state.rng.range(0, PSN_MASK);
+    next_psn = base;
+    for (int p = 0; p < 4; p++) begin
+      int position;
+      position = state.fill_random(p, 0, 200, 64, 1024, 80, 0);
+      void'(state.fill_random(p, position + 100, position + 400, 64, 1024, 80, 1));
+    end
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    state.note("traffic with E unset");
+    settle(state.quiet_cycles());
+
+    // A gap of more than 512 PSNs
+    next_psn = psn_add(next_psn, 600 + state.rng.range(0, 100));
+    for (int p = 0; p < 4; p++) begin
+      int position;
+      position = state.fill_random(p, 0, 150, 64, 1024, 80, 0);
+      void'(state.fill_random(p, position + 200, position + 500, 64, 1024, 80, 1));
+    end
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    state.note("traffic after a gap of more than 512 PSNs");
+    settle(state.quiet_cycles());
+
+    // E = 100; plane 0 brings 300 (4096 B) while plane 1 reports 1124 ahead
+    start_traffic_base(100);
+    repeat (100) @(posedge core_clk);
+    begin
+      slot_t s;
+      s = state.blank_slot(0, 0, 4096);
+      s.psn = 300;
+      s.expect_release = 1;
+      state.slots.push_back(s);
+      s = state.blank_slot(1, 40, 64);
+      s.psn = 1124;
+      s.expect_ahead = 1;
+      state.slots.push_back(s);
+      state.plan_data(0, 400, 256, 1, 301);
+      state.plan_data(1, 400, 256, 1, 302);
+      state.plan_data(2, 420, 256, 1, 303);
+    end
+    state.emit_plan();
+    state.note("long jump with a descriptor in flight");
+    settle(state.quiet_cycles());
+    reg_check(REG_EXPECT, 32'h8000_0000 | 304, 32'h80FF_FFFF, "EXPECT after the in-flight descriptor case");
+
+    // A write of E while descriptors wait in the queues
+    reg_write(REG_TIMEOUT, 8000);
+    for (int k = 0; k < 6; k++) begin
+      slot_t s;
+      s = state.blank_slot(k % 2, 100 * (k / 2), 512);
+      s.psn = 306 + k;
+      state.slots.push_back(s);
+    end
+    state.emit_plan();
+    wait_queues();
+    repeat (200) @(posedge core_clk);
+    reg_write(REG_EXPECT, 900);
+    for (int p = 0; p < 4; p++)
+      void'(state.fill_random(p, 0, 200, 64, 1024, 80, 1));
+    next_psn = state.assign_psns(900);
+    state.emit_plan();
+    settle(state.quiet_cycles());
+    for (int k = 0; k < 6; k++)
+      foreach (state.psn_index[306 + k][j]) begin
+        f = state.frames[state.psn_index[306 + k][j]];
+        if (f.outcome == OUT_RELEASED)
+          state.fail($sformatf("%s released after E was written past it", f.describe()));
+        if (f.outcome != OUT_NONE && f.out_source != 4)
+          state.fail($sformatf("%s left from source %0d, not as late from the buffer", f.describe(), f.out_source));
+      end
+    final_checks("stuck_e before the mid-packet core resets");
+
+    // Core reset inside a packet whose later beats look like headers
+    for (int rep = 0; rep < 2; rep++) begin
+      slot_t s;
+      int first;
+      reg_write(REG_TIMEOUT, 256);
+      next_psn = state.rng.range(0, PSN_MASK);
+      start_traffic_base(next_psn);
+      s = state.blank_slot(0, 0, 1024);
+      s.psn = next_psn;
+      s.forge_from = 6;
+      state.slots.push_back(s);
+      state.plan_action(0, 5, rep == 0 ? ACT_CORE : ACT_BOTH, 0.1 + 0.8 * state.rng.fraction());
+      first = psn_add(next_psn, 40000);
+      s = state.blank_slot(0, 64, 300);
+      s.psn = first;
+      s.expect_ahead = 1;
+      s.mark = 50;
+      state.slots.push_back(s);
+      state.emit_plan();
+      state.note($sformatf("core reset inside a packet (%s)", rep == 0 ? "alone" : "with the plane reset"));
+      wait_queues();
+      repeat (200) @(posedge core_clk);
+      reg_check(REG_EXPECT, 32'h8000_0000 | first, 32'h80FF_FFFF, "EXPECT after a reset inside a packet");
+      f = state.frames[state.marked_frame[50]];
+      if (!(f.outcome == OUT_SPILLED && f.out_source == 0))
+        state.fail($sformatf("%s, the first packet after the reset, did not leave whole on spill", f.describe()));
+      next_psn = psn_add(first, 1);
+      for (int p = 0; p < 4; p++)
+        void'(state.fill_random(p, 0, 200, 64, 1024, 80, 1));
+      next_psn = state.assign_psns(next_psn);
+      state.emit_plan();
+      final_checks($sformatf("stuck_e reset inside a packet %0d", rep));
+    end
+  endtask
+
+  // Registers, statuses, dropped commands and marker rounds
+  task automatic test_config();
+    cfg_cmd c;
+    cfg_cmd pending [$];
+    bit [31:0] value;
+    int ids [4];
+    int delay [4];
+    int read_only [7];
+    int unknown [6];
+    int opcodes [5];
+
+    // Reset values
+    state.note("register reset values");
+    reg_check(REG_ID, ID_VALUE, '1, "ID");
+    reg_check(REG_CTRL, 32'h0000_000F, 32'h0000_001F, "CTRL");
+    reg_check(REG_EXPECT, 0, 32'h8000_0000, "EXPECT");
+    reg_check(REG_TIMEOUT, 2048, 32'h0000_FFFF, "TIMEOUT");
+    reg_check(REG_SPILL_TIMEOUT, 256, 32'h0000_FFFF, "SPILL_TIMEOUT");
+    reg_check(REG_RESV_FIXED, 32'h1010_1010, 32'h7F7F_7F7F, "RESV_FIXED");
+    reg_check(REG_RESV_NOW, 32'h1010_1010, 32'h7F7F_7F7F, "RESV_NOW");
+    reg_check(REG_MARKER, 0, 32'h8000_00FF, "MARKER");
+    for (int p = 0; p < 4; p++) begin
+      reg_check(REG_OFFSET + 4 * p, 0, 32'h0000_FFFF, $sformatf("OFFSET%0d", p));
+      reg_check(REG_ADMIT + 16 * p, 0, 32'h0000_FFFF, $sformatf("ADMIT%0d", p));
+      reg_check(REG_SPILL + 16 * p, 0, 32'h0000_FFFF, $sformatf("SPILL%0d", p));
+      reg_check(REG_DROP + 16 * p, 0, 32'h0000_FFFF, $sformatf("DROP%0d", p));
+      reg_check(REG_ERROR + 16 * p, 0, 32'h0000_FFFF, $sformatf("ERROR%0d", p));
+    end
+    for (int a = REG_RELEASED; a <= REG_MARKS_PASSED; a += 4)
+      reg_check(a, 0, 32'h0000_FFFF, $sformatf("counter 0x%02h", a));
+
+    // Writes and read-back
+    state.note("register writes");
+    reg_write(REG_TIMEOUT, 100);
+    reg_check(REG_TIMEOUT, 100, 32'h0000_FFFF, "TIMEOUT");
+    reg_write(REG_TIMEOUT, 10);
+    reg_check(REG_TIMEOUT, 10, 32'h0000_FFFF, "TIMEOUT");
+    reg_write(REG_SPILL_TIMEOUT, 300);
+    reg_check(REG_SPILL_TIMEOUT, 300, 32'h0000_FFFF, "SPILL_TIMEOUT");
+    reg_write(REG_EXPECT, 32'h00AB_CDEF);
+    reg_check(REG_EXPECT, 32'h80AB_CDEF, 32'h80FF_FFFF, "EXPECT");
+    reg_write(REG_TIMEOUT, 2048);
+
+    // Statuses: read-only, unknown address, unknown opcode, refused total
+    state.note("command statuses");
+    read_only = '{REG_ID, REG_RESV_NOW, REG_MARKER, REG_OFFSET, REG_ADMIT, REG_RELEASED, REG_MARKS_PASSED};
+    foreach (read_only[k])
+      reg_write(read_only[k], 32'h1234_5678, 1);
+    reg_check(REG_ID, ID_VALUE, '1, "ID after a refused write");
+    unknown = '{'h98, 'h9C, 'h3C, 'h02, 'h100, 'hFFFC};
+    foreach (unknown[k]) begin
+      int address;
+      address = unknown[k];
+      c = state.cfg_make(0, 0, address, 0);
+      c.expect_status = 1;
+      cfg_send(c);
+      state.push_idle(0, 12);
+      cfg_wait(c);
+      c = state.cfg_make(0, 1, address, 32'hFFFF_FFFF);
+      c.expect_status = 1;
+      cfg_send(c);
+      state.push_idle(0, 12);
+      cfg_wait(c);
+    end
+    opcodes = '{2, 3, 7, 128, 255};
+    foreach (opcodes[k]) begin
+      c = state.cfg_make(0, opcodes[k], REG_CTRL, 32'h0);
+      c.expect_status = 2;
+      cfg_send(c);
+      state.push_idle(0, 12);
+      cfg_wait(c);
+    end
+    reg_check(REG_CTRL, 32'h0000_000F, 32'h0000_001F, "CTRL after unknown opcodes");
+    reg_write(REG_RESV_FIXED, 32'h2020_2020, 3);
+    reg_write(REG_RESV_FIXED, 32'h1111_1120, 3);
+    reg_check(REG_RESV_FIXED, 32'h1010_1010, 32'h7F7F_7F7F, "RESV_FIXED after a refused write");
+    c = state.cfg_make(0, 0, REG_ID, 0, 8'hA5);
+    c.expect_status = 0;
+    c.expect_value = ID_VALUE;
+    c.expect_mask = '1;
+    cfg_send(c);
+    state.push_idle(0, 12);
+    cfg_wait(c);
+
+    // Fixed reservations
+    state.note("fixed reservations");
+    reg_write(REG_RESV_FIXED, 32'h0810_0C18);
+    reg_write(REG_CTRL, 32'h0000_001F);
+    repeat (300) @(posedge core_clk);
+    reg_check(REG_RESV_NOW, 32'h0810_0C18, 32'h7F7F_7F7F, "RESV_NOW with fixed reservations");
+    reg_write(REG_CTRL, 32'h0000_000F);
+    repeat (300) @(posedge core_clk);
+    reg_check(REG_RESV_NOW, 32'h1010_1010, 32'h7F7F_7F7F, "RESV_NOW back to the estimator");
+
+    // Commands on other planes are dropped and counted
+    state.note("commands on planes 1 to 3");
+    for (int p = 1; p < 4; p++) begin
+      c = state.cfg_make(p, 1, REG_TIMEOUT, 77);
+      cfg_send(c);
+    end
+    wait_queues();
+    repeat (200) @(posedge core_clk);
+    reg_check(REG_TIMEOUT, 2048, 32'h0000_FFFF, "TIMEOUT after commands on other planes");
+
+    // With two responses waiting, further commands are dropped
+    state.note("commands while two responses wait");
+    rel_ready_pct = 0;
+    for (int k = 0; k < 4; k++) begin
+      c = state.cfg_make(0, 0, REG_ID, 0);
+      c.expect_status = 0;
+      c.expect_value = ID_VALUE;
+      c.expect_mask = '1;
+      if (k >= 2)
+        c.must_drop = 1;
+      pending.push_back(c);
+      cfg_send(c);
+      state.push_idle(0, 60);
+    end
+    wait_queues();
+    repeat (200) @(posedge core_clk);
+    rel_ready_pct = 100;
+    cfg_wait(pending[0]);
+    cfg_wait(pending[1]);
+    state.cfg_overflow_drops += 2;
+    repeat (100) @(posedge core_clk);
+
+    // Responses leave between packets of live traffic
+    state.note("commands among data packets");
+    next_psn = state.rng.range(0, PSN_MASK);
+    start_traffic_base(next_psn);
+    for (int p = 0; p < 4; p++)
+      void'(state.fill_random(p, 0, 600, 64, 2048, 90, 1));
+    for (int k = 0; k < 8; k++) begin
+      c = state.cfg_make(0, 0, REG_CTRL, 0);
+      c.expect_status = 0;
+      c.expect_value = 32'hF;
+      c.expect_mask = 32'h1F;
+      state.plan_existing(0, 610 + 40 * k, c.frame_id);
+    end
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    settle(state.quiet_cycles());
+
+    // Marker round with skewed arrivals
+    state.note("marker rounds");
+    delay = '{300, 0, 800, 150};
+    for (int p = 0; p < 4; p++)
+      state.plan_marker(p, state.ns_to_beats(delay[p]), 5);
+    state.emit_plan();
+    for (int p = 0; p < 4; p++)
+      ids[p] = state.plane_frames[p][$];
+    settle(200);
+    check_marker_round(5, ids, 4'hF);
+
+    // Marker 6 missing on plane 3; marker 7 abandons its round
+    for (int p = 0; p < 3; p++)
+      state.plan_marker(p, 0, 6);
+    state.emit_plan();
+    settle(200);
+    reg_check(REG_MARKER, 32'h8000_0005, 32'h8000_00FF, "MARKER after a missing marker");
+    delay = '{0, 400, 200, 600};
+    for (int p = 0; p < 4; p++)
+      state.plan_marker(p, state.ns_to_beats(delay[p]), 7);
+    state.emit_plan();
+    for (int p = 0; p < 4; p++)
+      ids[p] = state.plane_frames[p][$];
+    settle(200);
+    check_marker_round(7, ids, 4'hF);
+
+    // Plane 3 disabled: the round closes without it
+    reg_write(REG_CTRL, 32'h0000_0007);
+    delay = '{500, 100, 0, 0};
+    for (int p = 0; p < 3; p++)
+      state.plan_marker(p, state.ns_to_beats(delay[p]), 9);
+    state.emit_plan();
+    for (int p = 0; p < 4; p++)
+      ids[p] = state.plane_frames[p][$];
+    settle(200);
+    check_marker_round(9, ids, 4'h7);
+    reg_write(REG_CTRL, 32'h0000_000F);
+
+    // One plane far behind: the weight saturates
+    delay = '{0, 0, 4000, 0};
+    for (int p = 0; p < 4; p++)
+      state.plan_marker(p, state.ns_to_beats(delay[p]), 11);
+    state.emit_plan();
+    for (int p = 0; p < 4; p++)
+      ids[p] = state.plane_frames[p][$];
+    settle(200);
+    check_marker_round(11, ids, 4'hF);
+    final_checks("config");
+  endtask
+
+  // Random mix of everything
+  task automatic test_random();
+    int phases;
+    int ends [4];
+    reg_write(REG_TIMEOUT, 32'(state.rng.range(128, 600)));
+    reg_write(REG_SPILL_TIMEOUT, 32'(state.rng.range(64, 300)));
+    next_psn = state.rng.range(0, PSN_MASK);
+    start_traffic_base(next_psn);
+    state.set_latencies(state.rng.fraction() * 1000.0);
+    phases = 6;
+    for (int phase = 0; phase < phases; phase++) begin
+      int length_low;
+      int length_high;
+      int load;
+      length_low = state.rng.chance(30) ? 20 : 128;
+      length_high = state.rng.chance(50) ? 1500 : 4096;
+      load = state.rng.range(40, 100);
+      for (int p = 0; p < 4; p++) begin
+        int position;
+        position = state.latency_beats[p];
+        ends[p] = position;
+        while (position < state.latency_beats[p] + 900) begin
+          slot_t s;
+          int length;
+          length = state.rng.range(length_low, length_high);
+          s = state.blank_slot(p, position, length);
+          if (state.rng.chance(4))
+            s.fault = state.rng.range(1, FAULT_COUNT - 1);
+          if (state.rng.chance(3))
+            s.psn = psn_add(next_psn, -state.rng.range(0, 40));
+          state.slots.push_back(s);
+          position += state.beats_for(length) + (load < 100 ? state.rng.range(0, 2 * state.beats_for(length) * (100 - load) / load) : 0);
+          ends[p] = position;
+        end
+      end
+      if (state.rng.chance(50))
+        for (int p = 0; p < 4; p++)
+          state.plan_marker(p, ends[p] + 2, 20 + phase);
+      if (state.rng.chance(40)) begin
+        int p;
+        p = state.rng.range(0, 3);
+        state.plan_action(p, state.latency_beats[p] + state.rng.range(50, 850), ACT_PLANE, 0.05 + 0.9 * state.rng.fraction());
+      end
+      next_psn = state.assign_psns(next_psn);
+      state.emit_plan();
+      rel_ready_pct = state.rng.chance(30) ? 100 : state.rng.range(0, 100);
+      spill_ready_pct = state.rng.chance(50) ? 100 : state.rng.range(20, 100);
+      state.note($sformatf("random phase %0d: lengths %0d to %0d, load %0d%%, rel_tready %0d%%, spill_tready %0d%%", phase,
+                     length_low, length_high, load, rel_ready_pct, spill_ready_pct));
+      while (state.beats[0].size() > 200)
+        @(posedge core_clk);
+      begin
+        bit [31:0] value;
+        cfg_cmd c;
+        c = state.cfg_make(0, 0, REG_CTRL, 0);
+        c.expect_status = 0;
+        c.expect_value = 32'hF;
+        c.expect_mask = 32'h1F;
+        cfg_send(c);
+      end
+    end
+    wait_queues();
+    rel_ready_pct = 100;
+    spill_ready_pct = 100;
+    final_checks("random");
+  endtask
+
+  // Start
+
+  initial begin
+    real period_ns;
+    state = new();
+    state.errors = 0;
+    state.finished = 0;
+    state.core_cycle = 0;
+    judging = 0;
+    state.epoch = 0;
+    state.core_resets = 0;
+    watchdog_ns = 0;
+    state.last_activity = 0;
+    state.rel_beat_count = 0;
+    state.order_valid = 0;
+    state.e_write_pending = 0;
+    state.epoch_released = 0;
+    state.epoch_late_spilled = 0;
+    state.responses_seen = 0;
+    state.cfg_next_tag = 1000;
+    state.cfg_serial = 0;
+    state.cfg_last_serial = -1;
+    state.cfg_overflow_drops = 0;
+    state.spill_low_run = 0;
+    rel_hold = 0;
+    spill_hold = 0;
+    core_low_before = 0;
+    for (int s = 0; s < 5; s++) begin
+      state.sp_active[s] = 0;
+      state.sp_frame[s] = -1;
+      state.sp_cell[s] = 0;
+      state.sp_late[s] = 0;
+      state.sp_low_max[s] = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      state.sp_last_id[p] = -1;
+      state.plane_resets[p] = 0;
+      state.latency_beats[p] = 0;
+      state.on_wire[p] = state.idle_beat();
+    end
+    state.model_reset();
+
+    if (!$value$plusargs("test=%s", state.test_name))
+      state.test_name = "workload";
+    if (!$value$plusargs("seed=%d", state.seed))
+      state.seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.853;
+    state.core_period = period_ns;
+    state.rng = new(64'(state.seed) * 64'd1000003 + 64'(state.test_name.len()) * 64'd7919 + 64'(state.test_name[0]));
+    state.noise = new(64'(state.seed) + 64'd77);
+
+    // Clocks, resets and idle inputs
+    core_clk = 0;
+    core_rst_n = 0;
+    rel_tready = 0;
+    spill_tready = 0;
+    rel_ready_pct = 100;
+    spill_ready_pct = 100;
+    scan_en = 0;
+    scan_in = '0;
+    for (int p = 0; p < 4; p++) begin
+      plane_clk[p] = 0;
+      plane_rst_n[p] = 0;
+      plane_tvalid[p] = 0;
+      plane_tlast[p] = 0;
+      plane_tdata[p] = '0;
+      plane_tkeep[p] = '0;
+      state.plane_period[p] = PLANE_PERIOD * (1.0 + (state.rng.fraction() * 10.0 - 5.0) * 1.0e-6);
+      state.plane_phase[p] = state.rng.fraction() * PLANE_PERIOD;
+    end
+    $display("%s seed %0d: core period %0.3f ns, plane periods %0.7f %0.7f %0.7f %0.7f ns", state.test_name, state.seed,
+             state.core_period, state.plane_period[0], state.plane_period[1], state.plane_period[2], state.plane_period[3]);
+    fork
+      run_core_clock();
+      run_plane_clock(0);
+      run_plane_clock(1);
+      run_plane_clock(2);
+      run_plane_clock(3);
+    join_none
+
+    case (state.test_name)
+      "workload": watchdog_ns = 40000;
+      "random": watchdog_ns = 60000;
+      default: watchdog_ns = 50000;
+    endcase
+
+    // Power-on reset, then let every reset synchronizer settle
+    #(40.0 + state.rng.fraction() * 3.0);
+    core_rst_n = 1;
+    for (int p = 0; p < 4; p++)
+      plane_rst_n[p] = 1;
+    repeat (2) @(posedge core_clk);
+    judging = 1;
+    repeat (60) @(posedge core_clk);
+
+    case (state.test_name)
+      "workload": test_workload();
+      "equal256": test_equal256();
+      "plane_reset": test_plane_reset();
+      "core_reset": test_core_reset();
+      "errors": test_errors();
+      "spill": test_spill();
+      "reservation": test_reservation();
+      "stuck_e": test_stuck_e();
+      "config": test_config();
+      "random": test_random();
+      default: state.fail($sformatf("unknown test %s", state.test_name));
+    endcase
+    state.finish_run();
+  end
+
+endmodule
