@@ -54,10 +54,15 @@ design: ``core_rst_n`` and ``plane0_rst_n`` to ``plane3_rst_n``.
 * While its logic is in reset, no port accepts a transfer: plane beats are dropped, ``rel_tready`` and
   ``spill_tready`` are ignored, and ``rel_tvalid`` and ``spill_tvalid`` are 0 from the first core clock edge of a core
   reset.
-* After the plane side leaves reset it accepts a beat as the first beat of a packet only if ``rx_tvalid`` was low, or
-  ``rx_tlast`` high, in the plane cycle before it. A packet already under way when the reset ended is dropped up to and
-  including its ``tlast`` beat, and is not counted. The first packet that starts in the first cycle after the reset
-  ends is accepted.
+* The plane side's reset ends RESET_END = 16 plane cycles after the later of ``planeP_rst_n`` and ``core_rst_n``
+  rises (the reset handshake takes up to 12 of them). A packet whose first beat arrives in that cycle or later is
+  accepted. The plane side accepts a beat as the first beat of a packet only if ``rx_tvalid`` was low, or ``rx_tlast``
+  high, in the plane cycle before it, so a packet already under way when the reset ended is dropped up to and including
+  its ``tlast`` beat, and is not counted.
+* A packet cut by a plane reset after its first cell reached the core side is counted in ERROR. A packet dropped by the
+  plane side before that is not counted.
+* The core logic's reset ends 4 core cycles after ``core_rst_n`` rises; ``rel_tready`` and ``spill_tready`` are
+  honoured from that cycle.
 
 Top ports
 ---------
@@ -129,8 +134,8 @@ A packet is bad, and is discarded, if any of these holds:
 * oversize: more than 4096 bytes arrived, or the header length is above 4096.
 * length mismatch: the bytes that arrived differ from the header length.
 * tkeep: a beat other than the last has a zero in ``tkeep``, or the last beat's ``tkeep`` is not contiguous from bit 0.
-* gap: ``tvalid`` fell inside the packet. The beats so far are ended as a bad packet, and the next valid beat starts a
-  new packet.
+* gap: ``tvalid`` fell inside the packet. The beats so far are ended as a bad packet, and the rest of the packet is
+  dropped up to and including its ``tlast`` beat.
 * type: the type code is not 0, 1 or 2, or a configuration packet is not exactly 32 bytes.
 
 Bad packets are counted in the plane's ERROR counter. An admitted bad packet is rewound and leaves no descriptor. A bad
@@ -228,12 +233,13 @@ transfers of different sources interleave and each source's cells keep their ord
 
 * A plane source takes a packet only if its queue had room when the packet's first cell arrived, and reports that room
   to its partition (``spill_room``). A plane cannot be stalled, so when a later cell of the packet finds the queue full
-  the rest of the packet is lost: the source ends it with a transfer that has ``tlast`` and the error bit (its data and
-  ``tkeep`` are those of the cell that found no room) and counts SPILL_CUT.
+  the rest of the packet is lost: the newest queued cell of the packet becomes its last transfer, with ``tlast`` and the
+  error bit, the cell that found no room and all later cells are dropped, and SPILL_CUT counts one. A packet whose first
+  cell finds no room (``spill_room`` arrives a few cycles late) is dropped whole without a transfer.
 * The buffer source reads a late packet's cells only into free places of its own queue, so ``spill_tready`` low only
   delays it. Only when ``spill_tready`` has stayed low for SPILL_TIMEOUT consecutive cycles while the source holds a
-  packet in progress does it end that packet with an errored ``tlast`` transfer and free the rest of its cells
-  (SPILL_CUT).
+  packet in progress does it end that packet with an errored ``tlast`` transfer, whose ``tkeep`` is 0, and free the
+  rest of its cells (SPILL_CUT).
 * Late reads never delay release reads.
 * ``spill_tuser[0]`` is 1 on every transfer of a late packet (late at admission or by rule 1). ``spill_tuser[1]`` is 1
   only on the last transfer of a packet that was bad or was cut.
@@ -242,7 +248,10 @@ Configuration
 -------------
 
 A configuration packet (type 2, exactly 32 bytes) carries one command in bytes 16 to 27. Only plane 0's are executed.
-Those on other planes, and those that arrive while two responses wait, are dropped and counted (CFG_DROPPED).
+Those on other planes are dropped and counted (CFG_DROPPED). The configuration unit holds two responses that the release
+output has not yet taken; a packet that arrives while it holds two is dropped and counted too. The release output takes
+a response at a packet boundary when it has room for one beat, and can hold up to four beats, so with ``rel_tready``
+held low between two and six commands in a row are answered.
 
 ===========  ======================================================================
 Bytes        Field
@@ -299,10 +308,14 @@ missed a marker cannot stop later rounds. A first report of the round's number f
 reports are ignored, and so are those of disabled planes. Reports of one cycle are taken in plane order. When every enabled plane has
 reported the round's number, OFFSETp = t_p - min t, and, unless CTRL[4] is 1, each enabled plane's target becomes
 
-    R(p) = 4 + floor(48 * w(p) / W),  w(p) = min(max t - t_p, 4095) + 256,  W = sum of w over enabled planes
+    R(p) = 12 + floor(16 * w(p) / W),  w(p) = min(max t - t_p, 4095),  W = sum of w over enabled planes
 
-and a disabled plane's target is 4. An early plane waits longest for the others, so it gets the larger share, and equal
-offsets give 16 pages each. With CTRL[4] set the targets are RESV_FIXED. Targets after a core reset are 16 each.
+with R(p) = 16 for every enabled plane when W is 0. Twelve pages cover a plane's own needs with packets of up to
+4096 bytes back to back: the spare, the page being filled, the up to five pages of the packet being written and those
+of the previous packet until it is released. The other 16 pages follow the leads.
+
+and a disabled plane's target is 12. An early plane waits longest for the others, so it gets the larger share, and
+equal offsets give 16 pages each. With CTRL[4] set the targets are RESV_FIXED. Targets after a core reset are 16 each.
 
 The top books pages to a plane (``resv_pages``, readable in RESV_NOW) so that no page request can go ungranted:
 

@@ -64,17 +64,21 @@ An early plane's packets must wait in the buffer for the late planes, so its res
 of 1 us is 1,172 core cycles, in which one plane delivers 12.5 KB, which is 391 cells or 12.2 pages. A plane also
 needs room for one whole packet in flight (4096 bytes, 128 cells, up to 5 pages across page boundaries) and its spare.
 
-The estimator gives each plane R(p) = 4 + floor(48 w(p) / W) pages, with w(p) its lead in cycles plus 256. The
-table shows the result for leads spread evenly over 1 us, which the sustained workload uses:
+Each plane needs twelve pages for itself with packets of up to 4096 bytes back to back: the spare, the page being
+filled, up to five pages of the packet being written and up to five of the previous packet until it is released. The
+estimator gives each plane R(p) = 12 + floor(16 w(p) / W) pages, with w(p) its lead in cycles and W the sum of the
+leads, so the remaining 16 pages follow the leads. The table shows the result for leads spread evenly over 1 us, which
+the sustained workload uses. An early plane's previous packets are part of its waiting data, so it needs its lead
+plus six pages.
 
-=====  ===========  ====  ====  =========================  ======
-Plane  Lead (cyc)   w     R     Needed (lead + packet)     Margin
-=====  ===========  ====  ====  =========================  ======
-0      1,172        1428  24    12.2 + 6 = 18.2            5.8
-1      781          1037  18    8.1 + 6 = 14.1             3.9
-2      391          647   13    4.1 + 6 = 10.1             2.9
-3      0            256   7     0 + 6 = 6                  1
-=====  ===========  ====  ====  =========================  ======
+=====  ===========  ====  =========================  ======
+Plane  Lead (cyc)   R     Needed                     Margin
+=====  ===========  ====  =========================  ======
+0      1,172        20    12.2 + 6 = 18.2            1.8
+1      781          17    8.1 + 6 = 14.1             2.9
+2      391          14    4.1 + 6 = 10.1             3.9
+3      0            12    12                         0
+=====  ===========  ====  =========================  ======
 
 With equal leads every plane gets 16 pages. The bookings of all planes, spares included, never exceed 64 pages, so
 every page request is granted. A cut keeps the old booking counted until the plane's own report of the pages that it

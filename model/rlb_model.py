@@ -1117,7 +1117,7 @@ class RlbModel:
             self.round = {"number": number, "times": {p: time}}
         elif number == current["number"] and p not in current["times"]:
             current["times"][p] = time
-        elif p in current["times"] and number != current["number"]:
+        elif 0 < (number - current["number"]) % 256 < 128:
             self.round = {"number": number, "times": {p: time}}
         else:
             return
@@ -1131,9 +1131,10 @@ class RlbModel:
             if plane in enabled:
                 self.offsets[plane] = (times[plane] - earliest) & 0xFFFF
         self.marker_value = (1 << 31) | self.round["number"]
-        weights = {plane: min(latest - times[plane], 4095) + 256 for plane in enabled}
+        weights = {plane: min(latest - times[plane], 4095) for plane in enabled}
         total = sum(weights.values())
-        self.estimated = [4 + (48 * weights[plane]) // total if plane in enabled else 4 for plane in range(PLANES)]
+        self.estimated = [(12 + (16 * weights[plane]) // total if total else 16) if plane in enabled else 12
+                          for plane in range(PLANES)]
         self.round = None
         if not (self.registers[REG_CTRL] >> 4) & 1:
             self.set_targets(self.estimated)

@@ -20,3 +20,24 @@ name = "fakeram7_256x256"
 
 [[macro]]
 name = "fakeram7_256x34"
+
+# Port budgets beyond the locked ones
+[[timing.port]]
+name = "rel_tready"
+input_ns = [0.060, 0.341]
+
+[[timing.port]]
+name = "spill_tready"
+input_ns = [0.060, 0.470]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.040, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.040, 0.430]
+output_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -13,3 +13,24 @@ sdc = ["constraints/rlb_plane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rlb_plane.shift.sdc"]
+
+# Port budgets of the partition, against the clock of each port's domain
+[[timing.port]]
+name = "rx_t*"
+input_ns = [0.060, 0.512]
+
+[[timing.port]]
+name = "cell_*"
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.040, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.040, 0.430]
+output_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -41,6 +41,7 @@ module rlb_skew_est (
   logic [15:0] earliest;
   logic [15:0] latest;
   logic [12:0] weight [4];
+  logic [3:0]  weight_en;
   logic [17:0] numerator [1:3];
   logic [14:0] total;
   logic [1:0]  divide_plane;
@@ -260,26 +261,27 @@ module rlb_skew_est (
 
   always_ff @(posedge clk) begin
     if (step == WEIGHT && !pending) begin
+      weight_en <= snapshot_en;
       for (int p = 0; p < 4; p++) begin
         if (!snapshot_en[p]) begin
           weight[p] <= 13'd0;
         end else if (lag[p] > 16'd4095) begin
-          weight[p] <= 13'd4351;
+          weight[p] <= 13'd4095;
         end else begin
-          weight[p] <= lag[p][12:0] + 13'd256;
+          weight[p] <= lag[p][12:0];
         end
       end
     end
   end
 
-  // Sum the weights and scale each by 48
+  // Sum the weights and scale each by 16
   assign total_next = {2'b00, weight[0]} + {2'b00, weight[1]} + {2'b00, weight[2]} + {2'b00, weight[3]};
 
   always_ff @(posedge clk) begin
     if (step == TOTAL) begin
       total <= total_next;
       for (int p = 1; p < 4; p++) begin
-        numerator[p] <= {weight[p], 5'd0} + {1'b0, weight[p], 4'd0};
+        numerator[p] <= {1'b0, weight[p], 4'd0};
       end
     end
   end
@@ -302,7 +304,7 @@ module rlb_skew_est (
   // Shift the divisor down one place a step and reload it for each plane
   always_ff @(posedge clk) begin
     if (step == TOTAL) begin
-      remainder <= {weight[0], 5'd0} + {1'b0, weight[0], 4'd0};
+      remainder <= {1'b0, weight[0], 4'd0};
       divisor <= {total_next, 5'd0};
     end else if (step == DIVIDE) begin
       if (divide_bit == 3'd0) begin
@@ -347,7 +349,13 @@ module rlb_skew_est (
       end
     end else if (step == DIVIDE && divide_plane == 2'd3 && divide_bit == 3'd0 && !fixed_en) begin
       for (int p = 0; p < 4; p++) begin
-        computed[p] <= (weight[p] != 13'd0) ? 7'd4 + {1'b0, final_share[p]} : 7'd4;
+        if (!weight_en[p]) begin
+          computed[p] <= 7'd12;
+        end else if (total == 15'd0) begin
+          computed[p] <= 7'd16;
+        end else begin
+          computed[p] <= 7'd12 + {1'b0, final_share[p]};
+        end
       end
     end
   end

@@ -10,9 +10,9 @@ def marker(plane, time_ns, number):
 
 def targets(times, enabled=(0, 1, 2, 3)):
     latest = max(times[p] for p in enabled)
-    weights = {p: min(latest - times[p], 4095) + 256 for p in enabled}
+    weights = {p: min(latest - times[p], 4095) for p in enabled}
     total = sum(weights.values())
-    return [4 + 48 * weights[p] // total if p in enabled else 4 for p in range(4)]
+    return [(12 + 16 * weights[p] // total if total else 16) if p in enabled else 12 for p in range(4)]
 
 
 def resv_now(result):
@@ -45,7 +45,7 @@ def test_skew_lead_is_capped():
     result = run(entries)
     cycles = [m.ns_to_cycle(t) for t in arrival_ns]
     assert resv_now(result) == targets(cycles)
-    assert resv_now(result)[3] == 4 + 48 * 256 // (3 * (4095 + 256) + 256)
+    assert resv_now(result)[3] == 12
 
 
 def test_round_abandoned_by_new_number():
@@ -138,3 +138,13 @@ def test_counter_readback():
     entries += [read(800.0, 0x0040 + 16, tag=1), read(830.0, 0x0044 + 16, tag=2), read(860.0, 0x0080, tag=3)]
     result = run(entries)
     assert [response_fields(record)["value"] for record in result.responses[1:]] == [1, 1, 1]
+
+
+def test_missed_marker_on_the_earliest_plane_does_not_stop_rounds():
+    print("plane 0 is earliest and misses marker 10; marker 11 must still complete a round")
+    entries = [marker(p, 300.0 + 100.0 * p, 10) for p in (1, 2, 3)]
+    entries += [marker(p, 2000.0 + 100.0 * p, 11) for p in range(4)]
+    result = run(entries)
+    assert result.marker_value == (1 << 31) | 11
+    cycles = [m.ns_to_cycle(2000.0 + 100.0 * p) for p in range(4)]
+    assert result.offsets == [c - cycles[0] for c in cycles]
