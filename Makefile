@@ -1,3 +1,6 @@
 # Amur-RLB
 
+.DEFAULT_GOAL := test
+
 include flow/flow.mk
+include tests.mk

@@ -113,10 +113,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings/amur_rlb.tcl",
+    "config": "flow/settings/amur_rlb/design.tcl",
     "sdc": [
-      "constraints/amur_rlb.func.sdc",
-      "constraints/amur_rlb.shift.sdc"
+      "constraints/amur_rlb.func.sdc"
     ]
   },
   "goal": {

@@ -84,10 +84,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings/rlb_plane.tcl",
+    "config": "flow/settings/rlb_plane/design.tcl",
     "sdc": [
-      "constraints/rlb_plane.func.sdc",
-      "constraints/rlb_plane.shift.sdc"
+      "constraints/rlb_plane.func.sdc"
     ]
   },
   "goal": {
