@@ -118,3 +118,16 @@ DR-16.
      - Ahead reports are sent only at a good packet's end; after a reset the plane side drops beats up to the next
        packet boundary.
      - Bench ``core_reset`` and ``stuck_e``
+   * - DR-17
+     - Found by the Murphi ordering model: rule 4 jumped to a queued PSN twice while a 4096 B packet admitted at
+       E = 0 was still arriving (E reached 701), so its descriptor, (0 - 701) mod 1024 = 323, read as ahead.
+     - critical
+     - Partitions report the PSN of their admitted packet still arriving (``desc_pend_psn``), and rule 4 jumps no
+       further than the nearest of those and the queue heads.
+     - Murphi models (the drain variant); bench case to be added; the RTL does not report ``desc_pend_psn`` yet
+   * - DR-18
+     - Found by the Murphi ordering model: an ahead report that had become late by the time it arrived was the only
+       report held, and a long jump moved E back to it; a later packet was released out of order.
+     - major
+     - The head keeps a report only while it lies ahead of E.
+     - Murphi models; release head unit bench

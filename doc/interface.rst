@@ -191,8 +191,10 @@ d = (PSN[9:0] - E[9:0]) mod 1024 is equal for d = 0, ahead for 0 < d < 512 and b
 2. A queue head equal to E is popped and E advances by one. A packet is released; a spill mark is only passed
    (MARKS_PASSED).
 3. If every enabled plane has a queue head and all lie ahead of E, E jumps to the nearest of them.
-4. If E has waited TIMEOUT core cycles since it last changed, E jumps to the nearest queued PSN, or, with every queue
-   empty, to the nearest PSN reported ahead since E last changed (a long jump, below).
+4. If E has waited TIMEOUT core cycles since it last changed, E jumps to the nearest PSN among the queue heads and
+   the packets that partitions have admitted but not yet described (``desc_pend`` with ``desc_pend_psn``). With none
+   of those, it jumps to the nearest PSN reported ahead since E last changed (a long jump, below). A jump to an
+   admitted packet still arriving makes E wait for it, and rule 2 releases it when its descriptor arrives.
 
 Where several queues fit rule 1 in one cycle, the lowest plane goes first and the others wait. Where two queue heads
 both equal E, the lowest plane is released and the other becomes late. Nearest means the smallest d, and among equals
@@ -205,17 +207,21 @@ Long jumps and writes of E
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A descriptor carries only PSN[9:0], so it must never meet an E that moved more than 511 past the E it was admitted
-under. Rules 2 and 3 and rule 4 with a queued PSN keep to that. A jump to a reported ahead PSN, and a configuration
-write of E, go through a drain:
+under. Rule 2 moves E by one. Rule 3 jumps to a queue head of every plane, and a plane's admitted packet still
+arriving lies beyond its own queue head. Rule 4 jumps no further than the nearest admitted packet still arriving;
+packets admitted in the few cycles before the jump that the head cannot see yet lie in the same window as the queued
+PSN it jumps to. Ahead reports are kept only while they lie ahead of E (0 < d < 2^23 on 24 bits), so E never moves
+back. A jump to a reported ahead PSN, and a configuration write of E, go through a drain:
 
 1. The head sets ``head_valid`` to 0, so the partitions admit nothing from then on. Every good data packet is then
    reported ahead and spilled or dropped.
-2. It waits until ``head_valid`` has been 0 for 8 cycles and every partition's ``desc_pend`` is 0, and the descriptor
+2. For a rule-4 jump, it waits until ``head_valid`` has been 0 for 8 cycles, which covers the broadcast and the
+   reports. For a configuration write, it also waits until every partition's ``desc_pend`` is 0 and the descriptor
    path into the queues is empty.
-3. For a rule-4 jump: if a queue holds a descriptor, rule 4 jumps to the nearest queued PSN; otherwise E takes the
-   nearest PSN reported ahead since E last changed, reports during the drain included, as judged against the old E.
-   For a configuration write: every queued descriptor is popped as late (rule 1, in plane order), and E then takes the
-   written value.
+3. For a rule-4 jump: if a queue holds a descriptor or a partition reports an admitted packet, rule 4 jumps to the
+   nearest of those; otherwise E takes the nearest PSN reported ahead, reports during the drain included, as judged
+   against the old E. For a configuration write: every queued descriptor is popped as late (rule 1, in plane order),
+   and E then takes the written value.
 4. ``head_valid`` returns to 1.
 
 Release stream
@@ -293,7 +299,8 @@ Address     Name             Access  Reset           Contents
 ==========  ===============  ======  ==============  ============================================================
 
 Counters are 16 bits wide, read in [15:0], and wrap. The plane enable leaves a disabled plane's traffic as it is, and
-only takes it out of rule 3 and out of marker collection.
+only takes it out of rule 3 and out of marker collection, so disable only a plane that carries no traffic: rule 3 may
+jump past its packets, which then leave as late.
 
 Reservations and the skew estimator
 -----------------------------------
@@ -355,6 +362,7 @@ Port                   Dir    Meaning
 ``desc_data[33:0]``    out    [33] spill mark, [32:23] PSN[9:0], [22:12] start cell address, [11:0] length - 1
 ``desc_free``          in     The plane's descriptor path has at least 4 free entries
 ``desc_pend``          out    An admitted or in-window packet is in progress without its descriptor or mark yet
+``desc_pend_psn[9:0]`` out    PSN[9:0] of that packet, valid with ``desc_pend``
 ``page_req``           out    One pulse: a new spare page is wanted
 ``page_valid``         in     One pulse: ``page_id`` is granted; grants come in request order within 8 cycles
 ``page_id[5:0]``       in     The granted page
