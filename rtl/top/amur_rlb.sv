@@ -99,6 +99,8 @@ module amur_rlb #(
   logic [N_BANKS*8-1:0]   ram_addr;
   logic [N_BANKS*256-1:0] ram_wdata;
   logic [N_BANKS*256-1:0] ram_rdata;
+  logic [1:0]             issue_valid;
+  logic [2*4-1:0]         issue_slot;
   logic [2*3-1:0]         lane_bank;
   logic [2*256-1:0]       lane_data;
   logic [1:0]             lane_valid;
@@ -627,6 +629,8 @@ module amur_rlb #(
     .rob_base    (rob_base),
     .read_en     (read_en),
     .read_row    (read_row),
+    .issue_valid (issue_valid),
+    .issue_slot  (issue_slot),
     .lane_bank   (lane_bank),
     .lane_valid  (lane_valid),
     .lane_seq    (lane_seq),
@@ -648,6 +652,9 @@ module amur_rlb #(
   rlb_release_out u_release_out (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
+    .issue_valid  (issue_valid),
+    .issue_slot   (issue_slot),
     .lane_valid   (lane_valid),
     .lane_seq     (lane_seq),
     .lane_last    (lane_last),
@@ -671,6 +678,7 @@ module amur_rlb #(
   rlb_cell_route u_cell_route (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .cell_kind (cell_kind),
     .cell_last (cell_last),
     .cell_aux  (cell_aux),
@@ -691,6 +699,7 @@ module amur_rlb #(
   rlb_spill u_spill (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .src_valid     (src_valid),
     .src_data      (src_data),
     .src_bytes     (src_bytes),
@@ -737,6 +746,7 @@ module amur_rlb #(
   rlb_config u_config (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_plane        (cfg_plane),
     .cfg_data         (cfg_data),

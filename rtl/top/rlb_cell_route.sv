@@ -2,6 +2,7 @@
 module rlb_cell_route (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic [4*2-1:0]   cell_kind,
   input  logic [3:0]       cell_last,
@@ -29,7 +30,7 @@ module rlb_cell_route (
   logic [3:0]   config_held;
   logic [3:0]   config_take;
   logic [3:0]   config_error;
-  logic [255:0] config_data [4];
+  logic [3:0]   data_clock;
 
   // Register spill cells
   always_ff @(posedge clk) begin
@@ -42,10 +43,27 @@ module rlb_cell_route (
     end
   end
 
+  // Register spill and configuration cell data, both kinds having bit 1 of the kind set
+  for (genvar p = 0; p < 4; p++) begin : g_data
+    rlb_icg u_gate (
+      .clk     (clk),
+      .en      (cell_kind[2*p+1]),
+      .test_en (scan_en),
+      .gclk    (data_clock[p])
+    );
+
+    logic [255:0] data;
+
+    always_ff @(posedge data_clock[p]) begin
+      data <= cell_data[256*p +: 256];
+    end
+
+    assign src_data[256*p +: 256] = data;
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (cell_kind[2*p +: 2] == KIND_SPILL) begin
-        src_data[256*p +: 256] <= cell_data[256*p +: 256];
         src_bytes[5*p +: 5] <= cell_aux[11*p +: 5];
         src_last[p] <= cell_last[p];
         src_error[p] <= cell_aux[11*p+5];
@@ -70,6 +88,8 @@ module rlb_cell_route (
   assign src_first = ~in_packet;
 
   // Hold configuration cells until the configuration unit takes them
+  // Only plane 0 commands are executed, and plane 0 goes first, so its cell is taken while the
+  // input register still holds it. The other planes keep only their flags for the drop count.
   always_comb begin
     config_take = config_held & ~(config_held - 4'd1);
   end
@@ -91,7 +111,6 @@ module rlb_cell_route (
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (cell_kind[2*p +: 2] == KIND_CONFIG) begin
-        config_data[p] <= cell_data[256*p +: 256];
         config_error[p] <= cell_aux[11*p+5];
       end
     end
@@ -100,12 +119,11 @@ module rlb_cell_route (
   always_comb begin
     cfg_valid = config_held != 4'd0;
     cfg_plane = 2'd0;
-    cfg_data = config_data[0];
+    cfg_data = src_data[255:0];
     cfg_error = config_error[0];
     for (int p = 3; p >= 0; p--) begin
       if (config_take[p]) begin
         cfg_plane = 2'(p);
-        cfg_data = config_data[p];
         cfg_error = config_error[p];
       end
     end

@@ -2,6 +2,7 @@
 module rlb_config (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   input  logic          cfg_valid,
   input  logic [1:0]    cfg_plane,
@@ -81,7 +82,7 @@ module rlb_config (
   logic [15:0]  count_marks_passed;
 
   // Response slots
-  logic [223:0] slot_data [2];
+  logic [1:0][223:0] slot_data;
   logic [1:0]   slot_status [2];
   logic [1:0]   slot_used;
   logic [1:0]   slot_ready;
@@ -257,12 +258,45 @@ module rlb_config (
   end
 
   // Build responses in their slots
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      slot_data[write_slot] <= cfg_data[223:0];
+  // The request bytes load at acceptance and the value field again at the answer, each group on its own clock gate.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic request_clock;
+    logic value_clock;
+
+    rlb_icg u_request_gate (
+      .clk     (clk),
+      .en      (accept && write_slot == 1'(s)),
+      .test_en (scan_en),
+      .gclk    (request_clock)
+    );
+
+    rlb_icg u_value_gate (
+      .clk     (clk),
+      .en      ((accept && write_slot == 1'(s)) || (answer_valid && answer_slot == 1'(s))),
+      .test_en (scan_en),
+      .gclk    (value_clock)
+    );
+
+    logic [191:0] request;
+    logic [31:0]  field;
+
+    always_ff @(posedge request_clock) begin
+      request <= {cfg_data[223:192], cfg_data[159:0]};
     end
+
+    always_ff @(posedge value_clock) begin
+      if (answer_valid && answer_slot == 1'(s)) begin
+        field <= value;
+      end else begin
+        field <= cfg_data[191:160];
+      end
+    end
+
+    assign slot_data[s] = {request[191:160], field, request[159:0]};
+  end
+
+  always_ff @(posedge clk) begin
     if (answer_valid) begin
-      slot_data[answer_slot][191:160] <= value;
       slot_status[answer_slot] <= answer_status;
     end
   end

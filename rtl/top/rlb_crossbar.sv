@@ -28,6 +28,8 @@ module rlb_crossbar #(
   logic [2:0]         own_next [4];
   logic [3:0]         select_d [N_BANKS];
   logic [3:0]         select_q [N_BANKS];
+  logic [3:0]         pair_select [4];
+  logic [255:0]       pair_data [4];
 
   // Register the write plans
   always_ff @(posedge clk) begin
@@ -55,6 +57,30 @@ module rlb_crossbar #(
     end
   end
 
+  // Select the plane of each bank pair one cycle ahead
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 4; k++) begin
+        pair_select[k] <= 4'd0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          pair_select[k][p] <= own_next[p][2:1] == 2'(k);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pair_data[k] = 256'd0;
+      for (int p = 0; p < 4; p++) begin
+        pair_data[k] = pair_data[k] | ({256{pair_select[k][p]}} & cell_data[256*p +: 256]);
+      end
+    end
+  end
+
   // Select the writing plane of each bank one cycle ahead
   for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
     logic [7:0]   write_row;
@@ -77,10 +103,21 @@ module rlb_crossbar #(
     // Merge the owner's cell onto the bank pins
     always_comb begin
       write_row = 8'd0;
-      write_data = 256'd0;
       for (int p = 0; p < 4; p++) begin
         write_row = write_row | ({8{select_q[b][p]}} & cell_aux[11*p+3 +: 8]);
-        write_data = write_data | ({256{select_q[b][p]}} & cell_data[256*p +: 256]);
+      end
+    end
+
+    // With eight banks, banks 2k and 2k+1 have the same owner in turn and are never written in
+    // one cycle, so they share one select of the write data.
+    if (N_BANKS == 8) begin : g_pair
+      assign write_data = pair_data[b/2];
+    end else begin : g_single
+      always_comb begin
+        write_data = 256'd0;
+        for (int p = 0; p < 4; p++) begin
+          write_data = write_data | ({256{select_q[b][p]}} & cell_data[256*p +: 256]);
+        end
       end
     end
 
@@ -100,11 +137,10 @@ module rlb_crossbar #(
   // Select the read data of each lane
   for (genvar l = 0; l < 2; l++) begin : g_lane
     always_comb begin
-      lane_data[256*l +: 256] = ram_rdata[0 +: 256];
-      for (int b = 1; b < N_BANKS; b++) begin
-        if (lane_bank[3*l +: 3] == 3'(b)) begin
-          lane_data[256*l +: 256] = ram_rdata[256*b +: 256];
-        end
+      lane_data[256*l +: 256] = 256'd0;
+      for (int b = 0; b < N_BANKS; b++) begin
+        lane_data[256*l +: 256] = lane_data[256*l +: 256]
+                                  | ({256{lane_bank[3*l +: 3] == 3'(b)}} & ram_rdata[256*b +: 256]);
       end
     end
   end

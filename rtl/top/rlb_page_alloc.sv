@@ -30,11 +30,13 @@ module rlb_page_alloc #(
   localparam logic [1:0] STREAM_RELEASE = 2'd0;
   localparam logic [1:0] STREAM_LATE = 2'd1;
 
-  // Free page list
-  logic [5:0]  free_list [64];
-  logic [5:0]  free_head;
-  logic [5:0]  free_tail;
-  logic [6:0]  free_count;
+  // Free pages and the next one to grant
+  logic [63:0] free_map;
+  logic        candidate_valid;
+  logic [5:0]  candidate;
+  logic [63:0] remaining;
+  logic [2:0]  group_low [8];
+  logic [2:0]  lowest_group;
 
   // Page chains
   logic [5:0]  next_page [64];
@@ -48,11 +50,8 @@ module rlb_page_alloc #(
   logic [1:0]  pending [4];
   logic [1:0]  grant_pointer;
   logic [3:0]  grant;
-  logic [1:0]  grant_count;
-  logic [1:0]  grant_rank [4];
-  logic [5:0]  grant_page [2];
-  logic [1:0]  link_valid;
-  logic [5:0]  link_tail [2];
+  logic        granting;
+  logic [1:0]  grant_plane;
 
   // Consumption order
   logic [1:0]  order_stream_q [4][8];
@@ -67,6 +66,9 @@ module rlb_page_alloc #(
   logic [1:0]  report [4];
   logic [3:0]  page_free;
   logic [5:0]  freed_page;
+  logic        free_valid_q;
+  logic [1:0]  free_plane_q;
+  logic [5:0]  freed_page_q;
 
   // Booking
   logic [6:0]  held_q [4];
@@ -94,27 +96,22 @@ module rlb_page_alloc #(
     end
   end
 
-  // Pick up to two planes with waiting requests
+  // Grant one waiting plane a cycle in rotation
   always_comb begin
     logic [1:0] plane;
     grant = 4'd0;
-    grant_count = 2'd0;
-    for (int p = 0; p < 4; p++) begin
-      grant_rank[p] = 2'd0;
-    end
-    for (int k = 0; k < 4; k++) begin
+    grant_plane = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
       plane = grant_pointer + 2'(k);
-      if (pending[plane] != 2'd0 && grant_count < 2'd2 && {5'd0, grant_count} < free_count) begin
-        grant[plane] = 1'b1;
-        grant_rank[plane] = grant_count;
-        grant_count = grant_count + 2'd1;
+      if (pending[plane] != 2'd0) begin
+        grant = 4'd0;
+        grant[plane] = candidate_valid;
+        grant_plane = plane;
       end
     end
   end
 
-  // Read the two pages at the head of the free list
-  assign grant_page[0] = free_list[free_head];
-  assign grant_page[1] = free_list[free_head + 6'd1];
+  assign granting = grant != 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,12 +132,53 @@ module rlb_page_alloc #(
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (grant[p]) begin
-        page_id[6*p +: 6] <= grant_page[grant_rank[p][0]];
+        page_id[6*p +: 6] <= candidate;
       end
     end
   end
 
-  // Link granted pages onto each chain
+  // Find the lowest free page that this cycle's grant leaves
+  // A page freed in this cycle joins the search a cycle later.
+  always_comb begin
+    remaining = free_map;
+    if (granting) begin
+      remaining[candidate] = 1'b0;
+    end
+  end
+
+  // Search in eight groups of eight pages to keep the encoder shallow
+  always_comb begin
+    lowest_group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      group_low[g] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (remaining[8*g+i]) begin
+          group_low[g] = 3'(i);
+        end
+      end
+      if (remaining[8*g +: 8] != 8'd0) begin
+        lowest_group = 3'(g);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map <= {64{1'b1}};
+      candidate_valid <= 1'b1;
+      candidate <= 6'd0;
+    end else begin
+      for (int i = 0; i < 64; i++) begin
+        if ((granting && candidate == 6'(i)) || (free_valid_q && freed_page_q == 6'(i))) begin
+          free_map[i] <= free_valid_q && freed_page_q == 6'(i);
+        end
+      end
+      candidate_valid <= remaining != 64'd0;
+      candidate <= {lowest_group, group_low[lowest_group]};
+    end
+  end
+
+  // Link granted pages onto each chain, and step a chain's head a cycle after its page is freed
   always_ff @(posedge clk) begin
     if (rst) begin
       chain_valid <= 4'd0;
@@ -151,38 +189,22 @@ module rlb_page_alloc #(
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (grant[p]) begin
-          chain_tail[p] <= grant_page[grant_rank[p][0]];
+          chain_tail[p] <= candidate;
           chain_valid[p] <= 1'b1;
           if (!chain_valid[p]) begin
-            chain_head[p] <= grant_page[grant_rank[p][0]];
+            chain_head[p] <= candidate;
           end
         end
-        if (page_free[p]) begin
-          chain_head[p] <= next_page[chain_head[p]];
-        end
-      end
-    end
-  end
-
-  // Link through two write ports, one for each grant of the cycle
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      link_valid[k] = 1'b0;
-      link_tail[k] = chain_tail[0];
-      for (int p = 3; p >= 0; p--) begin
-        if (grant[p] && chain_valid[p] && grant_rank[p][0] == k[0]) begin
-          link_valid[k] = 1'b1;
-          link_tail[k] = chain_tail[p];
+        if (free_valid_q && free_plane_q == 2'(p)) begin
+          chain_head[p] <= next_page[freed_page_q];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (link_valid[k]) begin
-        next_page[link_tail[k]] <= grant_page[k];
-      end
+    if (granting && chain_valid[grant_plane]) begin
+      next_page[chain_tail[grant_plane]] <= candidate;
     end
   end
 
@@ -267,7 +289,7 @@ module rlb_page_alloc #(
     end
   end
 
-  // Return freed pages to the list
+  // Return freed pages to the free map a cycle later
   always_comb begin
     freed_page = chain_head[0];
     for (int p = 3; p >= 0; p--) begin
@@ -279,26 +301,20 @@ module rlb_page_alloc #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < 64; i++) begin
-        free_list[i] <= 6'(i);
-      end
-      free_head <= 6'd0;
-      free_tail <= 6'd0;
-      free_count <= 7'd64;
+      free_valid_q <= 1'b0;
+      free_plane_q <= 2'd0;
+      freed_page_q <= 6'd0;
     end else begin
-      if (page_free != 4'd0) begin
-        free_list[free_tail] <= freed_page;
-      end
-      free_head <= free_head + 6'(grant_count);
-      free_tail <= free_tail + {5'd0, page_free != 4'd0};
-      free_count <= free_count - 7'(grant_count) + {6'd0, page_free != 4'd0};
+      free_valid_q <= page_free != 4'd0;
+      free_plane_q <= page_free[1] ? 2'd1 : page_free[2] ? 2'd2 : page_free[3] ? 2'd3 : 2'd0;
+      freed_page_q <= freed_page;
     end
   end
 
   // Check the free list and the bookings
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ({5'd0, grant_count} <= free_count);
+      assert (!(granting && !free_map[candidate]));
       assert (counted_sum <= 7'd64);
       for (int p = 0; p < 4; p++) begin
         assert (!(order_valid && order_plane == 2'(p) && order_count[p] == 4'd8));

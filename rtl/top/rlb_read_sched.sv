@@ -26,6 +26,8 @@ module rlb_read_sched #(
   output logic [N_BANKS-1:0]   read_en,
   output logic [N_BANKS*8-1:0] read_row,
 
+  output logic [1:0]           issue_valid,
+  output logic [2*4-1:0]       issue_slot,
   output logic [2*3-1:0]       lane_bank,
   output logic [1:0]           lane_valid,
   output logic [2*5-1:0]       lane_seq,
@@ -69,6 +71,7 @@ module rlb_read_sched #(
   logic [10:0] step_one;
   logic [10:0] step_two;
   logic [1:0]  emit;
+  logic [4:0]  seq_after;
   cell_t       emitted [2];
 
   // Window of cells in release order, the first four of them candidates
@@ -148,13 +151,20 @@ module rlb_read_sched #(
 
   assign rq_pop = !generate_active && rq_valid && emit != 2'd0;
 
+  // Start every packet at an even position, so that its beats fill whole rows of the reorder buffer
+  assign seq_after = generate_seq + {3'd0, emit};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       generate_active <= 1'b0;
       generate_seq <= 5'd0;
     end else if (emit != 2'd0) begin
       generate_active <= source_left >= {5'd0, emit};
-      generate_seq <= generate_seq + {3'd0, emit};
+      if (source_left >= {5'd0, emit}) begin
+        generate_seq <= seq_after;
+      end else begin
+        generate_seq <= seq_after + {4'd0, seq_after[0]};
+      end
     end
   end
 
@@ -363,6 +373,8 @@ module rlb_read_sched #(
   end
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
+    assign issue_valid[l] = issue_valid_q[l];
+    assign issue_slot[4*l +: 4] = issue_cell_q[l].seq[3:0];
     assign lane_bank[3*l +: 3] = data_cell_q[l].address[2:0];
     assign lane_valid[l] = data_valid_q[l];
     assign lane_seq[5*l +: 5] = data_cell_q[l].seq;

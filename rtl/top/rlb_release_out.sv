@@ -1,126 +1,108 @@
-// Release reorder and output
+// Release reorder buffer and output
 module rlb_release_out (
-  input  logic           clk,
-  input  logic           rst,
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
 
-  input  logic [1:0]     lane_valid,
-  input  logic [2*5-1:0] lane_seq,
-  input  logic [1:0]     lane_last,
-  input  logic [2*5-1:0] lane_bytes,
-  input  logic [2*2-1:0] lane_plane,
+  input  logic [1:0]       issue_valid,
+  input  logic [2*4-1:0]   issue_slot,
+  input  logic [1:0]       lane_valid,
+  input  logic [2*5-1:0]   lane_seq,
+  input  logic [1:0]       lane_last,
+  input  logic [2*5-1:0]   lane_bytes,
+  input  logic [2*2-1:0]   lane_plane,
   input  logic [2*256-1:0] lane_data,
-  output logic [4:0]     rob_base,
-  output logic [3:0]     release_done,
+  output logic [4:0]       rob_base,
+  output logic [3:0]       release_done,
 
-  input  logic           resp_valid,
-  input  logic [255:0]   resp_data,
-  output logic           resp_take,
+  input  logic             resp_valid,
+  input  logic [255:0]     resp_data,
+  output logic             resp_take,
 
-  output logic [511:0]   rel_tdata,
-  output logic [63:0]    rel_tkeep,
-  output logic           rel_tlast,
-  output logic [0:0]     rel_tuser,
-  output logic           rel_tvalid,
-  input  logic           rel_tready
+  output logic [511:0]     rel_tdata,
+  output logic [63:0]      rel_tkeep,
+  output logic             rel_tlast,
+  output logic [0:0]       rel_tuser,
+  output logic             rel_tvalid,
+  input  logic             rel_tready
 );
 
-  typedef struct packed {
-    logic [511:0] data;
-    logic [63:0]  keep;
-    logic         last;
-    logic         user;
-  } beat_t;
-
-  // Reorder buffer
+  // The buffer holds 16 cell positions as eight rows of two. Every packet starts at an even
+  // position, so the lower half of a beat is always the even cell of a row and the upper half
+  // the odd one, and the buffer doubles as the output queue.
   logic [15:0]  slot_valid;
-  logic [255:0] slot_data [16];
+  logic [15:0]  slot_load;
+  logic [15:0]  slot_upper;
+  logic [15:0]  slot_lower;
+  logic [15:0]  slot_clock;
+  logic [15:0][255:0] slot_data;
   logic [15:0]  slot_last;
-  logic [4:0]   slot_bytes [16];
-  logic [1:0]   slot_plane [16];
-  logic [3:0]   head_slot;
-  logic [3:0]   pair_slot;
+  logic [15:0][4:0] slot_bytes;
+  logic [15:0][1:0] slot_plane;
 
   // Beat assembly
+  logic [7:0]   head_row;
+  logic [255:0] low_data;
+  logic [255:0] high_data;
+  logic [4:0]   low_bytes;
+  logic [4:0]   high_bytes;
+  logic [1:0]   low_plane;
+  logic [1:0]   high_plane;
+  logic         low_valid;
+  logic         high_valid;
+  logic         low_last;
+  logic         high_last;
+  logic [31:0]  low_keep;
+  logic [31:0]  high_keep;
+  logic         beat_ready;
   logic         in_packet;
-  logic         cell_beat;
-  logic         response_beat;
-  logic         assemble;
-  logic         single;
-  beat_t        beat;
-  logic [31:0]  first_keep;
-  logic [31:0]  second_keep;
-
-  // Output queue
-  beat_t        queue [4];
-  logic [1:0]   queue_read;
-  logic [1:0]   queue_write;
-  logic [2:0]   queue_count;
-  logic         queue_pop;
   logic         output_load;
+  logic         response_beat;
+  logic         cell_beat;
+  logic         output_enable;
+  logic         output_clock;
 
-  // Land read data in the slot of its sequence number
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
-      if (lane_valid[l]) begin
-        slot_data[lane_seq[5*l +: 4]] <= lane_data[256*l +: 256];
-        slot_last[lane_seq[5*l +: 4]] <= lane_last[l];
-        slot_bytes[lane_seq[5*l +: 4]] <= lane_bytes[5*l +: 5];
-        slot_plane[lane_seq[5*l +: 4]] <= lane_plane[2*l +: 2];
-      end
-    end
-  end
-
-  // Take one or two cells in order when the queue has room
-  assign head_slot = rob_base[3:0];
-  assign pair_slot = rob_base[3:0] + 4'd1;
-  assign single = slot_last[head_slot];
-  assign response_beat = !in_packet && resp_valid && !queue_count[2];
-  assign cell_beat = !response_beat && !queue_count[2] && slot_valid[head_slot]
-                     && (single || slot_valid[pair_slot]);
-  assign assemble = response_beat || cell_beat;
-  assign resp_take = response_beat;
-
-  assign first_keep = 32'hffff_ffff >> (5'd31 - slot_bytes[head_slot]);
-  assign second_keep = 32'hffff_ffff >> (5'd31 - slot_bytes[pair_slot]);
-
-  always_comb begin
-    if (response_beat) begin
-      beat = '{data: {256'd0, resp_data}, keep: {32'd0, 32'hffff_ffff}, last: 1'b1, user: 1'b1};
-    end else if (single) begin
-      beat = '{data: {slot_data[pair_slot], slot_data[head_slot]}, keep: {32'd0, first_keep},
-               last: 1'b1, user: 1'b0};
-    end else begin
-      beat = '{data: {slot_data[pair_slot], slot_data[head_slot]},
-               keep: {slot_last[pair_slot] ? second_keep : 32'hffff_ffff, 32'hffff_ffff},
-               last: slot_last[pair_slot], user: 1'b0};
-    end
-  end
-
+  // Decode the landing positions a cycle ahead of the data
+  // Lane 1 wins a position that both lanes name, which the scheduler never does.
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid <= 16'd0;
-      rob_base <= 5'd0;
-      in_packet <= 1'b0;
-      release_done <= 4'd0;
+      slot_load <= 16'd0;
+      slot_upper <= 16'd0;
+      slot_lower <= 16'd0;
     end else begin
-      release_done <= 4'd0;
-      if (cell_beat) begin
-        slot_valid[head_slot] <= 1'b0;
-        if (!single) begin
-          slot_valid[pair_slot] <= 1'b0;
-        end
-        rob_base <= rob_base + (single ? 5'd1 : 5'd2);
-        in_packet <= !beat.last;
-        if (beat.last) begin
-          release_done[single ? slot_plane[head_slot] : slot_plane[pair_slot]] <= 1'b1;
-        end
-      end
-      for (int l = 0; l < 2; l++) begin
-        if (lane_valid[l]) begin
-          slot_valid[lane_seq[5*l +: 4]] <= 1'b1;
-        end
+      for (int s = 0; s < 16; s++) begin
+        slot_load[s] <= (issue_valid[0] && issue_slot[3:0] == 4'(s)) || (issue_valid[1] && issue_slot[7:4] == 4'(s));
+        slot_upper[s] <= issue_valid[1] && issue_slot[7:4] == 4'(s);
+        slot_lower[s] <= !(issue_valid[1] && issue_slot[7:4] == 4'(s));
       end
     end
+  end
+
+  // Land read data in the position of its sequence number
+  for (genvar s = 0; s < 16; s++) begin : g_slot
+    rlb_icg u_gate (
+      .clk     (clk),
+      .en      (slot_load[s]),
+      .test_en (scan_en),
+      .gclk    (slot_clock[s])
+    );
+
+    logic [255:0] data;
+    logic         last;
+    logic [4:0]   bytes;
+    logic [1:0]   plane;
+
+    always_ff @(posedge slot_clock[s]) begin
+      data <= ({256{slot_upper[s]}} & lane_data[511:256]) | ({256{slot_lower[s]}} & lane_data[255:0]);
+      last <= (slot_upper[s] && lane_last[1]) || (slot_lower[s] && lane_last[0]);
+      bytes <= ({5{slot_upper[s]}} & lane_bytes[9:5]) | ({5{slot_lower[s]}} & lane_bytes[4:0]);
+      plane <= ({2{slot_upper[s]}} & lane_plane[3:2]) | ({2{slot_lower[s]}} & lane_plane[1:0]);
+    end
+
+    assign slot_data[s] = data;
+    assign slot_last[s] = last;
+    assign slot_bytes[s] = bytes;
+    assign slot_plane[s] = plane;
   end
 
   // Check that no landing cell overwrites a waiting one
@@ -132,49 +114,111 @@ module rlb_release_out (
     end
   end
 
-  // Queue beats in front of the output register
-  assign output_load = !rel_tvalid || rel_tready;
-  assign queue_pop = output_load && queue_count != 3'd0;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_read <= 2'd0;
-      queue_write <= 2'd0;
-      queue_count <= 3'd0;
-    end else begin
-      if (assemble && !(output_load && queue_count == 3'd0)) begin
-        queue_write <= queue_write + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
-      end
-      queue_count <= queue_count + {2'd0, assemble && !(output_load && queue_count == 3'd0)}
-                     - {2'd0, queue_pop};
+  // Offer the head row as one beat
+  always_comb begin
+    low_data = '0;
+    high_data = '0;
+    low_bytes = '0;
+    high_bytes = '0;
+    low_plane = '0;
+    high_plane = '0;
+    low_last = 1'b0;
+    high_last = 1'b0;
+    low_valid = 1'b0;
+    high_valid = 1'b0;
+    for (int r = 0; r < 8; r++) begin
+      low_data = low_data | ({256{head_row[r]}} & slot_data[2*r]);
+      high_data = high_data | ({256{head_row[r]}} & slot_data[2*r+1]);
+      low_bytes = low_bytes | ({5{head_row[r]}} & slot_bytes[2*r]);
+      high_bytes = high_bytes | ({5{head_row[r]}} & slot_bytes[2*r+1]);
+      low_plane = low_plane | ({2{head_row[r]}} & slot_plane[2*r]);
+      high_plane = high_plane | ({2{head_row[r]}} & slot_plane[2*r+1]);
+      low_last = low_last | (head_row[r] & slot_last[2*r]);
+      high_last = high_last | (head_row[r] & slot_last[2*r+1]);
+      low_valid = low_valid | (head_row[r] & slot_valid[2*r]);
+      high_valid = high_valid | (head_row[r] & slot_valid[2*r+1]);
     end
   end
 
+  assign beat_ready = low_valid && (low_last || high_valid);
+  assign low_keep = 32'hffff_ffff >> (5'd31 - low_bytes);
+  assign high_keep = 32'hffff_ffff >> (5'd31 - high_bytes);
+
+  // Send a waiting response first at a packet boundary
+  assign output_load = !rel_tvalid || rel_tready;
+  assign response_beat = output_load && !in_packet && resp_valid;
+  assign cell_beat = output_load && !response_beat && beat_ready;
+  assign output_enable = response_beat || cell_beat;
+  assign resp_take = response_beat;
+
   always_ff @(posedge clk) begin
-    if (assemble) begin
-      queue[queue_write] <= beat;
+    if (rst) begin
+      slot_valid <= 16'd0;
+      rob_base <= 5'd0;
+      head_row <= 8'd1;
+      in_packet <= 1'b0;
+      release_done <= 4'd0;
+    end else begin
+      release_done <= 4'd0;
+      if (cell_beat) begin
+        for (int r = 0; r < 8; r++) begin
+          if (head_row[r]) begin
+            slot_valid[2*r] <= 1'b0;
+            slot_valid[2*r+1] <= 1'b0;
+          end
+        end
+        rob_base <= rob_base + 5'd2;
+        head_row <= {head_row[6:0], head_row[7]};
+        in_packet <= !low_last && !high_last;
+        if (low_last) begin
+          release_done[low_plane] <= 1'b1;
+        end else if (high_last) begin
+          release_done[high_plane] <= 1'b1;
+        end
+      end
+      for (int s = 0; s < 16; s++) begin
+        if (slot_load[s]) begin
+          slot_valid[s] <= 1'b1;
+        end
+      end
     end
   end
 
   // Drive the release port
+  // The upper half of a response beat carries whatever the buffer holds, because its tkeep is 0.
   always_ff @(posedge clk) begin
     if (rst) begin
       rel_tvalid <= 1'b0;
     end else if (output_load) begin
-      rel_tvalid <= queue_count != 3'd0 || assemble;
+      rel_tvalid <= output_enable;
     end
   end
 
+  rlb_icg u_output_gate (
+    .clk     (clk),
+    .en      (output_enable),
+    .test_en (scan_en),
+    .gclk    (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    rel_tdata[511:256] <= high_data;
+    rel_tdata[255:0] <= response_beat ? resp_data : low_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      if (queue_count != 3'd0) begin
-        {rel_tdata, rel_tkeep, rel_tlast, rel_tuser} <= queue[queue_read];
-      end else if (assemble) begin
-        {rel_tdata, rel_tkeep, rel_tlast, rel_tuser} <= beat;
-      end
+    if (rst) begin
+      rel_tkeep <= 64'd0;
+      rel_tlast <= 1'b0;
+      rel_tuser <= 1'b0;
+    end else if (response_beat) begin
+      rel_tkeep <= {32'd0, 32'hffff_ffff};
+      rel_tlast <= 1'b1;
+      rel_tuser <= 1'b1;
+    end else if (cell_beat) begin
+      rel_tkeep <= {low_last ? 32'd0 : high_last ? high_keep : 32'hffff_ffff, low_last ? low_keep : 32'hffff_ffff};
+      rel_tlast <= low_last || high_last;
+      rel_tuser <= 1'b0;
     end
   end
 

@@ -2,6 +2,7 @@
 module rlb_spill (
   input  logic           clk,
   input  logic           rst,
+  input  logic           scan_en,
 
   input  logic [3:0]     src_valid,
   input  logic [1023:0]  src_data,
@@ -38,12 +39,14 @@ module rlb_spill (
   localparam int BUFFER = 4;
 
   // Plane queues, two cells each
-  logic [255:0] plane_data [4][2];
-  logic [4:0]   plane_bytes [4][2];
-  logic         plane_last [4][2];
-  logic         plane_error [4][2];
-  logic         plane_late [4][2];
-  logic         plane_cut [4][2];
+  logic [3:0][1:0][255:0] plane_data;
+  logic [3:0][1:0][4:0] plane_bytes;
+  logic [3:0][1:0] plane_last;
+  logic [3:0][1:0] plane_error;
+  logic [3:0][1:0] plane_late;
+  logic [3:0][1:0] plane_cut;
+  logic [3:0][1:0] plane_load;
+  logic [3:0][1:0] plane_clock;
   logic [3:0]   plane_write_pointer;
   logic [3:0]   plane_read_pointer;
   logic [1:0]   plane_count [4];
@@ -51,10 +54,11 @@ module rlb_spill (
   logic [3:0]   plane_dropping;
 
   // Buffer queue, two cells
-  logic [255:0] buffer_data [2];
-  logic [4:0]   buffer_bytes [2];
-  logic         buffer_last [2];
-  logic         buffer_close [2];
+  logic [1:0][255:0] buffer_data;
+  logic [1:0][4:0] buffer_bytes;
+  logic [1:0]   buffer_last;
+  logic [1:0]   buffer_close;
+  logic [1:0]   buffer_clock;
   logic         buffer_write_pointer;
   logic         buffer_read_pointer;
   logic [1:0]   buffer_count;
@@ -72,7 +76,7 @@ module rlb_spill (
   logic [2:0]   last_grant;
   logic         take;
 
-  logic [255:0] head_data [SOURCES];
+  logic [SOURCES-1:0][1:0] pick;
   logic [4:0]   head_bytes [SOURCES];
   logic         head_last [SOURCES];
   logic         head_error [SOURCES];
@@ -91,6 +95,8 @@ module rlb_spill (
   logic [2:0]   next_id;
 
   logic         skid_valid;
+  logic         skid_clock;
+  logic         out_clock;
   logic [255:0] skid_data;
   logic [31:0]  skid_keep;
   logic         skid_last;
@@ -137,17 +143,39 @@ module rlb_spill (
   end
 
   // Store plane cells
-  // A cell that finds the queue full replaces the newest queued cell, which
-  // belongs to the same packet, and closes the packet with the error bit.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (plane_push[p] || plane_overwrite[p]) begin
-        plane_data[p][plane_write_pointer[p] ^ plane_overwrite[p]] <= src_data[256*p +: 256];
-        plane_bytes[p][plane_write_pointer[p] ^ plane_overwrite[p]] <= src_bytes[5*p +: 5];
-        plane_last[p][plane_write_pointer[p] ^ plane_overwrite[p]] <= src_last[p] || plane_overwrite[p];
-        plane_error[p][plane_write_pointer[p] ^ plane_overwrite[p]] <= src_error[p] || plane_overwrite[p];
-        plane_late[p][plane_write_pointer[p] ^ plane_overwrite[p]] <= src_late[p];
-        plane_cut[p][plane_write_pointer[p] ^ plane_overwrite[p]] <= plane_overwrite[p];
+  // A cell that finds the queue full turns the newest queued cell, which belongs to the same
+  // packet, into the packet's last transfer with the error bit, and is itself dropped.
+  for (genvar p = 0; p < 4; p++) begin : g_plane
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      assign plane_load[p][e] = plane_push[p] && plane_write_pointer[p] == 1'(e);
+
+      rlb_icg u_gate (
+        .clk     (clk),
+        .en      (plane_load[p][e]),
+        .test_en (scan_en),
+        .gclk    (plane_clock[p][e])
+      );
+
+      logic [255:0] data;
+
+      always_ff @(posedge plane_clock[p][e]) begin
+        data <= src_data[256*p +: 256];
+      end
+
+      assign plane_data[p][e] = data;
+
+      always_ff @(posedge clk) begin
+        if (plane_load[p][e]) begin
+          plane_bytes[p][e] <= src_bytes[5*p +: 5];
+          plane_last[p][e] <= src_last[p];
+          plane_error[p][e] <= src_error[p];
+          plane_late[p][e] <= src_late[p];
+          plane_cut[p][e] <= 1'b0;
+        end else if (plane_overwrite[p] && plane_write_pointer[p] != 1'(e)) begin
+          plane_last[p][e] <= 1'b1;
+          plane_error[p][e] <= 1'b1;
+          plane_cut[p][e] <= 1'b1;
+        end
       end
     end
   end
@@ -245,20 +273,36 @@ module rlb_spill (
   end
 
   // Store buffer cells and closing transfers
-  always_ff @(posedge clk) begin
-    if (buf_valid || close_push) begin
-      buffer_data[buffer_write_pointer] <= buf_data;
-      buffer_bytes[buffer_write_pointer] <= buf_bytes;
-      buffer_last[buffer_write_pointer] <= buf_last || close_push;
-      buffer_close[buffer_write_pointer] <= close_push;
+  for (genvar e = 0; e < 2; e++) begin : g_buffer
+    rlb_icg u_gate (
+      .clk     (clk),
+      .en      ((buf_valid || close_push) && buffer_write_pointer == 1'(e)),
+      .test_en (scan_en),
+      .gclk    (buffer_clock[e])
+    );
+
+    logic [255:0] data;
+    logic [4:0]   bytes;
+    logic         last;
+    logic         close;
+
+    always_ff @(posedge buffer_clock[e]) begin
+      data <= buf_data;
+      bytes <= buf_bytes;
+      last <= buf_last || close_push;
+      close <= close_push;
     end
+
+    assign buffer_data[e] = data;
+    assign buffer_bytes[e] = bytes;
+    assign buffer_last[e] = last;
+    assign buffer_close[e] = close;
   end
 
   // Present each queue head
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       request[p] = plane_count[p] != 2'd0;
-      head_data[p] = plane_data[p][plane_read_pointer[p]];
       head_bytes[p] = plane_bytes[p][plane_read_pointer[p]];
       head_last[p] = plane_last[p][plane_read_pointer[p]];
       head_error[p] = plane_error[p][plane_read_pointer[p]];
@@ -267,7 +311,6 @@ module rlb_spill (
       head_null[p] = 1'b0;
     end
     request[BUFFER] = buffer_count != 2'd0;
-    head_data[BUFFER] = buffer_data[buffer_read_pointer];
     head_bytes[BUFFER] = buffer_bytes[buffer_read_pointer];
     head_last[BUFFER] = buffer_last[buffer_read_pointer];
     head_error[BUFFER] = buffer_close[buffer_read_pointer];
@@ -316,9 +359,16 @@ module rlb_spill (
     next_late = 1'b0;
     next_cut = 1'b0;
     next_id = 3'd0;
+    for (int p = 0; p < 4; p++) begin
+      pick[p][0] = grant[p] && !plane_read_pointer[p];
+      pick[p][1] = grant[p] && plane_read_pointer[p];
+      next_data = next_data | ({256{pick[p][0]}} & plane_data[p][0]) | ({256{pick[p][1]}} & plane_data[p][1]);
+    end
+    pick[BUFFER][0] = grant[BUFFER] && !buffer_read_pointer;
+    pick[BUFFER][1] = grant[BUFFER] && buffer_read_pointer;
+    next_data = next_data | ({256{pick[BUFFER][0]}} & buffer_data[0]) | ({256{pick[BUFFER][1]}} & buffer_data[1]);
     for (int s = 0; s < SOURCES; s++) begin
       if (grant[s]) begin
-        next_data = next_data | head_data[s];
         next_bytes = next_bytes | head_bytes[s];
         next_null = next_null | head_null[s];
         next_last = next_last | head_last[s];
@@ -359,10 +409,15 @@ module rlb_spill (
   end
 
   // Load the skid register on every take, so that it needs no spill_tready
-  always_ff @(posedge clk) begin
-    if (take) begin
-      skid_data <= next_data;
-    end
+  rlb_icg u_skid_gate (
+    .clk     (clk),
+    .en      (take),
+    .test_en (scan_en),
+    .gclk    (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= next_data;
   end
 
   always_ff @(posedge clk) begin
@@ -379,14 +434,15 @@ module rlb_spill (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      if (skid_valid) begin
-        spill_tdata <= skid_data;
-      end else if (take) begin
-        spill_tdata <= next_data;
-      end
-    end
+  rlb_icg u_out_gate (
+    .clk     (clk),
+    .en      (out_load && (skid_valid || take)),
+    .test_en (scan_en),
+    .gclk    (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    spill_tdata <= skid_valid ? skid_data : next_data;
   end
 
   always_ff @(posedge clk) begin

@@ -35,6 +35,8 @@ module rlb_config_tb;
   logic [255:0]  resp_data;
   logic          resp_take = 1'b0;
 
+  logic          scan_en = 1'b0;
+
   rlb_config dut (.*);
 
   always #0.5 clk = ~clk;

@@ -6,6 +6,9 @@ module rlb_release_out_tb;
 
   logic           clk = 1'b0;
   logic           rst = 1'b1;
+  logic           scan_en = 1'b0;
+  logic [1:0]     issue_valid = 2'd0;
+  logic [2*4-1:0] issue_slot = '0;
   logic [1:0]     lane_valid = 2'd0;
   logic [2*5-1:0] lane_seq = '0;
   logic [1:0]     lane_last = 2'd0;
@@ -27,6 +30,9 @@ module rlb_release_out_tb;
   rlb_release_out dut (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
+    .issue_valid  (issue_valid),
+    .issue_slot   (issue_slot),
     .lane_valid   (lane_valid),
     .lane_seq     (lane_seq),
     .lane_last    (lane_last),
@@ -53,6 +59,7 @@ module rlb_release_out_tb;
   bit           cell_last [CELLS];
   int           cell_bytes [CELLS];
   int           cell_plane [CELLS];
+  int           cell_position [CELLS];
   bit           delivered [CELLS];
   int           cell_count = 0;
   int           next_out = 0;
@@ -110,8 +117,11 @@ module rlb_release_out_tb;
   initial begin
     int psn;
     int base;
+    int position;
+    int picks [2];
 
-    // Make packets of 1 to 9 cells over four planes
+    // Make packets of 1 to 9 cells over four planes, each starting at an even position
+    position = 0;
     while (cell_count < CELLS - 20) begin
       int length;
       int plane;
@@ -123,9 +133,12 @@ module rlb_release_out_tb;
         cell_last[cell_count] = k == (length + 31) / 32 - 1;
         cell_bytes[cell_count] = cell_last[cell_count] ? (length - 1) % 32 + 1 : 32;
         cell_plane[cell_count] = plane;
+        cell_position[cell_count] = position;
+        position++;
         delivered[cell_count] = 1'b0;
         cell_count++;
       end
+      position += position % 2;
     end
 
     repeat (3) @(posedge clk);
@@ -133,23 +146,34 @@ module rlb_release_out_tb;
     rst = 1'b0;
 
     // Land two cells a cycle in any order within the window, with responses and a stalling port
+    // Positions are announced a cycle ahead of the data, as the read scheduler does.
     base = 0;
-    while (next_out < cell_count) begin
+    picks = '{-1, -1};
+    while (next_out < cell_count || picks[0] >= 0 || picks[1] >= 0) begin
       int picked;
-      picked = 0;
       lane_valid = 2'd0;
+      for (int l = 0; l < 2; l++) begin
+        if (picks[l] >= 0) begin
+          lane_valid[l] = 1'b1;
+          lane_seq[5*l +: 5] = 5'(cell_position[picks[l]]);
+          lane_last[l] = cell_last[picks[l]];
+          lane_bytes[5*l +: 5] = 5'(cell_bytes[picks[l]] - 1);
+          lane_plane[2*l +: 2] = 2'(cell_plane[picks[l]]);
+          lane_data[256*l +: 256] = cell_data[picks[l]];
+        end
+      end
+      picked = 0;
+      picks = '{-1, -1};
+      issue_valid = 2'd0;
       base = next_out;
       for (int k = 0; k < 24 && picked < 2; k++) begin
         int c;
         c = base + ($urandom % 16);
-        if (c < cell_count && !delivered[c] && 5'(c) - rob_base < 5'd16) begin
+        if (c < cell_count && !delivered[c] && 5'(cell_position[c]) - rob_base < 5'd16) begin
           delivered[c] = 1'b1;
-          lane_valid[picked] = 1'b1;
-          lane_seq[5*picked +: 5] = 5'(c);
-          lane_last[picked] = cell_last[c];
-          lane_bytes[5*picked +: 5] = 5'(cell_bytes[c] - 1);
-          lane_plane[2*picked +: 2] = 2'(cell_plane[c]);
-          lane_data[256*picked +: 256] = cell_data[c];
+          picks[picked] = c;
+          issue_valid[picked] = 1'b1;
+          issue_slot[4*picked +: 4] = 4'(cell_position[c]);
           picked++;
         end
       end
