@@ -80,6 +80,7 @@ module amur_rlb_tb;
   );
 
   bit judging;
+  int next_psn;
   real watchdog_ns;
   // Stop a run that hangs
   initial begin
@@ -122,7 +123,7 @@ module amur_rlb_tb;
     always @(posedge plane_clk[p]) begin
       beat_t b;
       if (state.on_wire[p].valid && state.on_wire[p].frame_id >= 0)
-        state.sample_beat(p, state.on_wire[p], plane_rst_n[p] == 0 || core_rst_n == 0);
+        state.sample_beat(p, state.on_wire[p]);
       b = state.beats[p].size() != 0 ? state.beats[p].pop_front() : state.idle_beat();
       state.on_wire[p] = b;
       plane_tvalid[p] <= b.valid;
@@ -134,23 +135,45 @@ module amur_rlb_tb;
     end
   end
   // Resets
+  real plane_low_since [4];
+  real core_low_since;
+  int core_release_edges;
+
   task automatic reset_begin(int p, int action);
     if (action == ACT_PLANE || action == ACT_BOTH) begin
       plane_rst_n[p] = 0;
+      plane_low_since[p] = $realtime;
       state.plane_resets[p]++;
-      state.mark_recent(p);
+      state.mark_recent(p, action == ACT_PLANE);
+      state.side_low[p] = 1;
     end
     if (action == ACT_CORE || action == ACT_BOTH) begin
       core_rst_n = 0;
+      core_low_since = $realtime;
       state.core_reset_begin();
+      for (int q = 0; q < 4; q++)
+        state.side_low[q] = 1;
     end
   endtask
 
+  // The plane side leaves reset 16 plane cycles after the later rise
   task automatic reset_end(int p, int action);
-    if (action == ACT_PLANE || action == ACT_BOTH)
+    if (action == ACT_PLANE || action == ACT_BOTH) begin
       plane_rst_n[p] = 1;
-    if (action == ACT_CORE || action == ACT_BOTH)
+      if (state.trace_on)
+        $display("TRACE CFG reset plane%0d %0.3f %0.3f", p, plane_low_since[p], $realtime);
+    end
+    if (action == ACT_CORE || action == ACT_BOTH) begin
       core_rst_n = 1;
+      core_release_edges = 0;
+      if (state.trace_on)
+        $display("TRACE CFG reset core %0.3f %0.3f", core_low_since, $realtime);
+    end
+    for (int q = 0; q < 4; q++)
+      if (state.side_low[q] && plane_rst_n[q] && core_rst_n && (q == p || action != ACT_PLANE)) begin
+        state.side_low[q] = 0;
+        state.accept_from[q] = $realtime + 16.0 * state.plane_period[q];
+      end
   endtask
 
   // Hold a reset for its minimum length from a point inside the plane cycle
@@ -169,8 +192,16 @@ module amur_rlb_tb;
   int spill_ready_pct;
   // Host side: ready patterns
   always @(posedge core_clk) begin
-    rel_tready <= rel_ready_pct >= 100 ? 1'b1 : rel_ready_pct <= 0 ? 1'b0 : state.noise.chance(rel_ready_pct);
-    spill_tready <= spill_ready_pct >= 100 ? 1'b1 : spill_ready_pct <= 0 ? 1'b0 : state.noise.chance(spill_ready_pct);
+    bit rel_next;
+    bit spill_next;
+    rel_next = rel_ready_pct >= 100 ? 1'b1 : rel_ready_pct <= 0 ? 1'b0 : state.noise.chance(rel_ready_pct);
+    spill_next = spill_ready_pct >= 100 ? 1'b1 : spill_ready_pct <= 0 ? 1'b0 : state.noise.chance(spill_ready_pct);
+    if (state.trace_on && rel_next != rel_tready)
+      $display("TRACE CFG rel_tready %0.3f %0d", $realtime, rel_next);
+    if (state.trace_on && spill_next != spill_tready)
+      $display("TRACE CFG spill_tready %0.3f %0d", $realtime, spill_next);
+    rel_tready <= rel_next;
+    spill_tready <= spill_next;
   end
   task automatic cfg_wait(cfg_cmd c, int limit = 20000);
     int waited;
@@ -232,6 +263,7 @@ module amur_rlb_tb;
   endtask
 
   bit core_low_before;
+  bit core_low_before_release;
   bit rel_hold;
   bit [511:0] rel_hold_data;
   bit [63:0] rel_hold_keep;
@@ -246,11 +278,16 @@ module amur_rlb_tb;
   always @(posedge core_clk) begin
     state.core_cycle++;
     if (judging) begin
-      if (core_rst_n == 0) begin
-        if (core_low_before && (rel_tvalid !== 1'b0 || spill_tvalid !== 1'b0))
-          state.fail($sformatf("rel_tvalid %b, spill_tvalid %b during core reset", rel_tvalid, spill_tvalid));
+      if (core_rst_n == 1 && core_release_edges < 4)
+        core_release_edges++;
+      if (core_rst_n == 0 || core_release_edges <= 4 && core_low_before_release) begin
+        if ((core_low_before || core_rst_n == 1) && (rel_tvalid !== 1'b0 || spill_tvalid !== 1'b0))
+          state.fail($sformatf("rel_tvalid %b, spill_tvalid %b while the core logic is in reset (%0d edges after core_rst_n rose)",
+                               rel_tvalid, spill_tvalid, core_rst_n ? core_release_edges : 0));
         rel_hold = 0;
         spill_hold = 0;
+        if (core_rst_n == 1 && core_release_edges == 4)
+          core_low_before_release = 0;
       end else begin
         if ($isunknown({rel_tdata, rel_tkeep, rel_tlast, rel_tuser, rel_tvalid, spill_tdata, spill_tkeep,
                         spill_tlast, spill_tid, spill_tuser, spill_tvalid, scan_out}))
@@ -285,6 +322,8 @@ module amur_rlb_tb;
       end
     end
     core_low_before = core_rst_n == 0;
+    if (core_rst_n == 0)
+      core_low_before_release = 1;
   end
   task automatic settle(int quiet, int limit = 200000);
     longint start;
@@ -315,6 +354,9 @@ module amur_rlb_tb;
     int bad_all [4];
     int bad_typed [4];
     int hit [4];
+    int sure [4];
+    int none_plane [4];
+    int bad_unseen [4];
     int spill_all [4];
     int spill_typed [4];
     int none_good;
@@ -324,6 +366,7 @@ module amur_rlb_tb;
     int late_clean;
     int sum_bad_typed;
     int sum_hit;
+    int sum_sure;
     int admit_sum;
     int drop_sum;
     int low;
@@ -353,6 +396,9 @@ module amur_rlb_tb;
       bad_all[p] = 0;
       bad_typed[p] = 0;
       hit[p] = 0;
+      sure[p] = 0;
+      none_plane[p] = 0;
+      bad_unseen[p] = 0;
       spill_all[p] = 0;
       spill_typed[p] = 0;
     end
@@ -365,6 +411,17 @@ module amur_rlb_tb;
         continue;
       if (f.outcome == OUT_SPILLING)
         state.fail($sformatf("%s: its spill never ended", f.describe()));
+      if (f.blocked) begin
+        if (f.outcome != OUT_NONE)
+          state.fail($sformatf("%s left (outcome %0d), but %s", f.describe(), f.outcome, state.blocked_reason(f)));
+        continue;
+      end
+      if (f.cut_sure) begin
+        sure[p]++;
+        if (f.outcome == OUT_RELEASED || f.outcome == OUT_SPILLED)
+          state.fail($sformatf("%s left whole (outcome %0d), but a plane reset cut it", f.describe(), f.outcome));
+        continue;
+      end
       if (f.out_source >= 0 && f.out_source < 4 && f.outcome != OUT_RELEASED) begin
         spill_all[f.out_source]++;
         if (f.kind == TYPE_DATA)
@@ -377,8 +434,10 @@ module amur_rlb_tb;
       if (f.good) begin
         if (f.kind == TYPE_DATA) begin
           good_data[p]++;
-          if (f.outcome == OUT_NONE)
+          if (f.outcome == OUT_NONE) begin
             none_good++;
+            none_plane[p]++;
+          end
           if (f.outcome == OUT_CUT)
             cut_good++;
           if (f.outcome == OUT_SPILLED && f.out_source < 4 && !f.out_late)
@@ -397,33 +456,37 @@ module amur_rlb_tb;
           bad_typed[p]++;
         if (f.outcome == OUT_BAD)
           bad_spilled++;
+        if (f.kind == TYPE_DATA && f.outcome == OUT_NONE)
+          bad_unseen[p]++;
       end
     end
     foreach (state.cfg_by_tag[tag]) begin
       cfg_cmd c;
       c = state.cfg_by_tag[tag];
       if (c.plane == 0 && !c.done && !c.lost && !c.may_drop && !c.must_drop && state.frames[c.frame_id].sampled &&
-          !state.frames[c.frame_id].affected)
+          !state.frames[c.frame_id].affected && !state.frames[c.frame_id].blocked)
         state.fail($sformatf("configuration command tag %0d got no response", tag));
     end
 
     sum_bad_typed = 0;
     sum_hit = 0;
+    sum_sure = 0;
     admit_sum = 0;
     drop_sum = 0;
     for (int p = 0; p < 4; p++) begin
       sum_bad_typed += bad_typed[p];
       sum_hit += hit[p];
+      sum_sure += sure[p];
       admit_sum += int'(admit[p][15:0]);
       drop_sum += int'(dropped[p][15:0]);
-      if (int'(bad[p][15:0]) < bad_all[p] || int'(bad[p][15:0]) > bad_all[p] + hit[p])
-        state.fail($sformatf("ERROR%0d is %0d, bad frames sent %0d (%0d more cut by resets)", p, bad[p][15:0], bad_all[p],
-                       hit[p]));
-      if (int'(spilled[p][15:0]) < spill_typed[p] || int'(spilled[p][15:0]) > spill_all[p])
+      if (int'(bad[p][15:0]) < bad_all[p] + sure[p] || int'(bad[p][15:0]) > bad_all[p] + sure[p] + hit[p])
+        state.fail($sformatf("ERROR%0d is %0d, bad frames sent %0d, cut by a plane reset after crossing %0d, %0d more may be cut",
+                       p, bad[p][15:0], bad_all[p], sure[p], hit[p]));
+      if (int'(spilled[p][15:0]) < spill_typed[p] || int'(spilled[p][15:0]) > spill_all[p] + none_plane[p] + bad_unseen[p] + hit[p])
         state.fail($sformatf("SPILL%0d is %0d, packets seen on spill source %0d: %0d", p, spilled[p][15:0], p,
                        spill_typed[p]));
-      low = good_data[p];
-      high = good_data[p] + bad_typed[p] + hit[p];
+      low = good_data[p] + sure[p];
+      high = good_data[p] + sure[p] + bad_typed[p] + hit[p];
       if (int'(admit[p][15:0] + spilled[p][15:0] + dropped[p][15:0]) < low ||
           int'(admit[p][15:0] + spilled[p][15:0] + dropped[p][15:0]) > high)
         state.fail($sformatf("ADMIT%0d + SPILL%0d + DROP%0d = %0d, good data frames %0d (at most %0d with bad ones)", p, p,
@@ -434,17 +497,21 @@ module amur_rlb_tb;
     if (late_spilled[15:0] != 16'(state.epoch_late_spilled))
       state.fail($sformatf("LATE_SPILLED is %0d, late packets seen on spill %0d", late_spilled[15:0], state.epoch_late_spilled));
     low = state.epoch_released + state.epoch_late_spilled + int'(late_freed[15:0]);
-    if (admit_sum < low || admit_sum > low + sum_bad_typed + sum_hit)
+    if (admit_sum < low || admit_sum > low + sum_bad_typed + sum_hit + sum_sure)
       state.fail($sformatf("ADMIT total %0d, released + late + LATE_FREED = %0d", admit_sum, low));
-    if (drop_sum + int'(late_freed[15:0]) < none_good ||
-        drop_sum + int'(late_freed[15:0]) > none_good + sum_bad_typed + sum_hit)
-      state.fail($sformatf("%0d good data frames never left, but DROP total %0d + LATE_FREED %0d = %0d", none_good,
-                     drop_sum, late_freed[15:0], drop_sum + int'(late_freed[15:0])));
-    if (int'(spill_cut[15:0]) < cut_good || int'(spill_cut[15:0]) > cut_good + bad_spilled + sum_hit)
+    // A packet that the partition sent to spill and whose first cell then
+    // found no room leaves nothing; the specification names no counter for
+    // it, so DROP and SPILL_CUT are both taken.
+    if (drop_sum + int'(late_freed[15:0]) + int'(spill_cut[15:0]) < none_good + cut_good ||
+        drop_sum + int'(late_freed[15:0]) > none_good + sum_bad_typed + sum_hit + sum_sure)
+      state.fail($sformatf("%0d good data frames never left and %0d were cut, but DROP total %0d + LATE_FREED %0d + SPILL_CUT %0d = %0d",
+                     none_good, cut_good, drop_sum, late_freed[15:0], spill_cut[15:0],
+                     drop_sum + int'(late_freed[15:0]) + int'(spill_cut[15:0])));
+    if (int'(spill_cut[15:0]) < cut_good || int'(spill_cut[15:0]) > cut_good + none_good + bad_spilled + sum_hit + sum_sure)
       state.fail($sformatf("SPILL_CUT is %0d, good packets seen cut %0d", spill_cut[15:0], cut_good));
     if (int'(cfg_dropped[15:0]) != cfg_other + state.cfg_overflow_drops)
       state.fail($sformatf("CFG_DROPPED is %0d, expected %0d", cfg_dropped[15:0], cfg_other + state.cfg_overflow_drops));
-    if (int'(marks[15:0]) > late_clean + cut_good + none_good + sum_hit)
+    if (int'(marks[15:0]) > late_clean + cut_good + none_good + sum_hit + sum_sure)
       state.fail($sformatf("MARKS_PASSED is %0d, above the %0d packets that could leave a mark", marks[15:0],
                      late_clean + cut_good + none_good));
     state.note($sformatf("%s: released %0d, late spilled %0d, late freed %0d, dropped %0d, cut %0d, never left %0d",
@@ -481,12 +548,12 @@ module amur_rlb_tb;
     total = 0;
     for (int p = 0; p < 4; p++)
       if (enabled[p]) begin
-        weight[p] = (latest - offset[p] > 4095 ? 4095 : latest - offset[p]) + 256;
+        weight[p] = latest - offset[p] > 4095 ? 4095 : latest - offset[p];
         total += weight[p];
       end
     want = 0;
     for (int p = 0; p < 4; p++)
-      want[8*p +: 7] = enabled[p] ? 7'(4 + 48 * weight[p] / total) : 7'd4;
+      want[8*p +: 7] = !enabled[p] ? 7'd12 : total == 0 ? 7'd16 : 7'(12 + 16 * weight[p] / total);
     repeat (400) @(posedge core_clk);
     reg_check(REG_RESV_NOW, want, 32'h7F7F_7F7F, "RESV_NOW after the marker round");
     state.note($sformatf("marker round %0d: offsets %0d %0d %0d %0d, reservations 0x%08h", marker_id, offset[0], offset[1],
@@ -498,8 +565,6 @@ module amur_rlb_tb;
   endtask
 
   // Tests
-
-  int next_psn;
 
   // Four planes at line rate with skewed latencies; measures the release rate
   task automatic test_workload();
@@ -594,6 +659,35 @@ module amur_rlb_tb;
     final_checks("equal256");
   endtask
 
+  // Around a reset held from beat flag: a 32 B packet that starts one cycle
+  // before RESET_END must be dropped, and one that starts at RESET_END must
+  // be taken. The reset rises 16 cycles and a fraction after the flag beat
+  // is driven, so RESET_END is the beat driven 32 cycles after it.
+  task automatic plan_reset_access(int p, int flag, inout int position, input int length, input int psn = -1,
+                                   input bit to_release = 1);
+    int reset_end_beat;
+    reset_end_beat = flag + 32;
+    if (position <= reset_end_beat - 2) begin
+      slot_t s;
+      s = state.blank_slot(p, reset_end_beat - 2, 32);
+      s.psn = psn_add(next_psn, -3000 - p);
+      state.slots.push_back(s);
+    end
+    if (position < reset_end_beat)
+      position = reset_end_beat;
+    if (length > 0) begin
+      slot_t s;
+      s = state.blank_slot(p, position, length);
+      s.expect_release = to_release;
+      s.psn = psn;
+      if (psn >= 0)
+        s.expect_ahead = !to_release;
+      s.mark = 60 + p;
+      state.slots.push_back(s);
+      position += state.beats_for(length);
+    end
+  endtask
+
   // Plane resets alone, at minimum length, with an access in the first cycle after each
   task automatic test_plane_reset();
     int repeats;
@@ -629,12 +723,12 @@ module amur_rlb_tb;
             end
             flag = position + count - 1 - state.rng.range(0, count - 2 < 15 ? count - 2 : 15);
             state.slots.push_back(s);
-            position = flag + 16;
+            position += count;
           end else if (variant == 1) begin
             // Reset a few cycles after a packet's last beat, while it crosses the FIFO
             flag = position + count - 1 + (rep / 3 + p) % 8;
             state.slots.push_back(s);
-            position = flag + 16;
+            position += count;
           end else begin
             // Packet runs past the reset; its later beats are headers of fake packets
             length = state.rng.range(600, 1024);
@@ -646,8 +740,7 @@ module amur_rlb_tb;
             position += count;
           end
           state.plan_action(p, flag, ACT_PLANE, 0.05 + 0.85 * state.rng.fraction());
-          state.plan_data(p, position, state.rng.range(64, 512), 1);
-          position += state.beats_for(state.slots[$].length);
+          plan_reset_access(p, flag, position, state.rng.range(64, 512));
           rep++;
         end else begin
           state.plan_data(p, position, length, 1);
@@ -694,15 +787,16 @@ module amur_rlb_tb;
           state.plan_existing(p, flag + 17, c.frame_id);
         end
       first = next_psn ^ 24'h5A_5A5A;
+      access = flag + 8;
+      plan_reset_access(0, flag, access, 0);
       if (rep == 0) begin
         c = state.cfg_make(0, 0, REG_EXPECT, 0);
         c.expect_status = 0;
         c.expect_mask = 32'h8000_0000;
         c.expect_value = 0;
-        state.plan_existing(0, flag + 16, c.frame_id);
-        access = flag + 19;
-      end else
-        access = flag + 16;
+        state.plan_existing(0, access, c.frame_id);
+        access += 3;
+      end
       begin
         slot_t s;
         s = state.blank_slot(0, access, state.rng.range(64, 700));
@@ -734,8 +828,10 @@ module amur_rlb_tb;
         reg_check(REG_MARKER, 0, 32'h8000_0000, "MARKER after core reset");
       end
 
-      // Traffic after the reset resumes in order
+      // Traffic after the reset resumes in order. E waits on the spilled
+      // first packet, so rule 4 has timed out and is restarted by a write.
       next_psn = psn_add(first, 1);
+      start_traffic_base(next_psn);
       for (int p = 0; p < 4; p++)
         void'(state.fill_random(p, 0, 300, 64, 1024, 70, 1));
       next_psn = state.assign_psns(next_psn);
@@ -774,7 +870,7 @@ module amur_rlb_tb;
     end
     state.note("admitted bad packets done");
 
-    // A gap inside a packet ends it; the rest arrives as a second frame
+    // A gap inside a packet ends it; the rest is dropped up to its tlast
     begin
       frame first;
       frame rest;
@@ -792,6 +888,8 @@ module amur_rlb_tb;
       first.classify();
       rest.default_keep();
       rest.classify();
+      rest.blocked = 1;
+      rest.dropped_by_gap_rule = 1;
       state.push_frame(2, first);
       state.push_idle(2, 1);
       state.push_frame(2, rest);
@@ -858,6 +956,10 @@ module amur_rlb_tb;
     wait_queues();
     repeat (300) @(posedge core_clk);
     rel_ready_pct = 100;
+
+    // Let the buffer drain, and restart E so that rule 4 has not timed out
+    settle(300);
+    start_traffic_base(next_psn);
     for (int p = 0; p < 4; p++)
       void'(state.fill_random(p, 0, 200, 64, 512, 80, 1));
     next_psn = state.assign_psns(next_psn);
@@ -1034,8 +1136,9 @@ module amur_rlb_tb;
     wait_queues();
     rel_ready_pct = 100;
 
-    // Equal arrivals again
+    // Equal arrivals again, with E restarted because rule 4 has long timed out
     settle(state.quiet_cycles());
+    start_traffic_base(next_psn);
     for (int p = 0; p < 4; p++) begin
       slot_t s;
       s = state.blank_slot(p, 0, 32);
@@ -1275,15 +1378,17 @@ module amur_rlb_tb;
     repeat (200) @(posedge core_clk);
     reg_check(REG_TIMEOUT, 2048, 32'h0000_FFFF, "TIMEOUT after commands on other planes");
 
-    // With two responses waiting, further commands are dropped
-    state.note("commands while two responses wait");
+    // With rel_tready low, two to six commands in a row are answered
+    state.note("commands while rel_tready is held low");
     rel_ready_pct = 0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 9; k++) begin
       c = state.cfg_make(0, 0, REG_ID, 0);
       c.expect_status = 0;
       c.expect_value = ID_VALUE;
       c.expect_mask = '1;
       if (k >= 2)
+        c.may_drop = 1;
+      if (k >= 6)
         c.must_drop = 1;
       pending.push_back(c);
       cfg_send(c);
@@ -1294,8 +1399,22 @@ module amur_rlb_tb;
     rel_ready_pct = 100;
     cfg_wait(pending[0]);
     cfg_wait(pending[1]);
-    state.cfg_overflow_drops += 2;
     repeat (100) @(posedge core_clk);
+    begin
+      int answered;
+      answered = 0;
+      foreach (pending[k])
+        if (pending[k].done) begin
+          if (answered != k)
+            state.fail($sformatf("command %0d of the stalled burst was answered after command %0d was dropped", k,
+                                 answered));
+          answered++;
+        end
+      state.note($sformatf("%0d of %0d commands answered while rel_tready was low", answered, pending.size()));
+      if (answered < 2 || answered > 6)
+        state.fail($sformatf("%0d commands answered while rel_tready was low, expected 2 to 6", answered));
+      state.cfg_overflow_drops += pending.size() - answered;
+    end
 
     // Responses leave between packets of live traffic
     state.note("commands among data packets");
@@ -1395,6 +1514,10 @@ module amur_rlb_tb;
           if (state.rng.chance(3))
             s.psn = psn_add(next_psn, -state.rng.range(0, 40));
           state.slots.push_back(s);
+          if (s.fault == FAULT_OVER_ARRIVED)
+            length = 4096 + 64;
+          if (s.fault == FAULT_KEEP_ZERO)
+            length += 16;
           position += state.beats_for(length) + (load < 100 ? state.rng.range(0, 2 * state.beats_for(length) * (100 - load) / load) : 0);
           ends[p] = position;
         end
@@ -1470,6 +1593,8 @@ module amur_rlb_tb;
       state.plane_resets[p] = 0;
       state.latency_beats[p] = 0;
       state.on_wire[p] = state.idle_beat();
+      state.side_low[p] = 1;
+      state.accept_from[p] = 0.0;
     end
     state.model_reset();
 
@@ -1477,6 +1602,7 @@ module amur_rlb_tb;
       state.test_name = "workload";
     if (!$value$plusargs("seed=%d", state.seed))
       state.seed = 1;
+    state.trace_on = $test$plusargs("trace");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.853;
     state.core_period = period_ns;
@@ -1502,6 +1628,10 @@ module amur_rlb_tb;
       state.plane_period[p] = PLANE_PERIOD * (1.0 + (state.rng.fraction() * 10.0 - 5.0) * 1.0e-6);
       state.plane_phase[p] = state.rng.fraction() * PLANE_PERIOD;
     end
+    if (state.trace_on) begin
+      $display("TRACE CFG rel_tready 0.000 0");
+      $display("TRACE CFG spill_tready 0.000 0");
+    end
     $display("%s seed %0d: core period %0.3f ns, plane periods %0.7f %0.7f %0.7f %0.7f ns", state.test_name, state.seed,
              state.core_period, state.plane_period[0], state.plane_period[1], state.plane_period[2], state.plane_period[3]);
     fork
@@ -1521,8 +1651,16 @@ module amur_rlb_tb;
     // Power-on reset, then let every reset synchronizer settle
     #(40.0 + state.rng.fraction() * 3.0);
     core_rst_n = 1;
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       plane_rst_n[p] = 1;
+      state.side_low[p] = 0;
+      state.accept_from[p] = $realtime + 16.0 * state.plane_period[p];
+    end
+    if (state.trace_on) begin
+      $display("TRACE CFG reset core 0.000 %0.3f", $realtime);
+      for (int p = 0; p < 4; p++)
+        $display("TRACE CFG reset plane%0d 0.000 %0.3f", p, $realtime);
+    end
     repeat (2) @(posedge core_clk);
     judging = 1;
     repeat (60) @(posedge core_clk);

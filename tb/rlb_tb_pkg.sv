@@ -198,6 +198,9 @@ package rlb_tb_pkg;
     int epoch;
     bit sampled;
     bit affected;
+    bit blocked;
+    real reset_end;
+    bit cut_sure;
     int outcome;
     int out_source;
     bit out_late;
@@ -219,6 +222,8 @@ package rlb_tb_pkg;
       epoch = 0;
       sampled = 0;
       affected = 0;
+      blocked = 0;
+      cut_sure = 0;
       outcome = OUT_NONE;
       out_source = -1;
       out_late = 0;
@@ -439,12 +444,15 @@ package rlb_tb_pkg;
     prng noise;
     int errors;
     bit finished;
+    bit trace_on;
     longint core_cycle;
     // Run control
     function void finish_run();
       if (finished)
         return;
       finished = 1;
+      if (trace_on)
+        $display("TRACE CFG end %0.3f", $realtime);
       if (errors == 0) begin
         $display("[%0.1f ns] %s done", $realtime, test_name);
         $display("BENCH PASS");
@@ -740,7 +748,7 @@ package rlb_tb_pkg;
           frame f;
           s = slots[order[k]];
           if (s.start < position)
-            $display("BENCH FAIL plan overlap on plane %0d at beat %0d", p, s.start);
+            fail($sformatf("plan overlap on plane %0d at beat %0d", p, s.start));
           push_idle(p, s.start - position);
           position = s.start > position ? s.start : position;
           f = slot_frame(s);
@@ -770,29 +778,92 @@ package rlb_tb_pkg;
       return 1;
     endfunction
 
+    // Plane side reset state: low while either reset pin is low, then
+    // RESET_END = 16 plane cycles after the later rise
+    bit side_low [4];
+    real accept_from [4];
+
+    // Judge a first beat against RESET_END. The edge one plane cycle before
+    // RESET_END may go either way, because the count can start at the rise
+    // or at the first edge after it.
+    function int start_verdict(int p, real t);
+      if (side_low[p] || t < accept_from[p] - plane_period[p] - 0.001)
+        return 0;
+      if (t < accept_from[p] - 0.001)
+        return 1;
+      return 2;
+    endfunction
+
+    function string blocked_reason(frame f);
+      if (f.dropped_by_gap_rule)
+        return "it is the rest of a packet cut by a gap";
+      if (f.reset_end < 0)
+        return $sformatf("its first beat came at %0.3f ns with a reset pin low", f.t_first);
+      return $sformatf("its first beat came at %0.3f ns, %0.2f plane cycles before RESET_END at %0.3f ns", f.t_first,
+                       (f.reset_end - f.t_first) / plane_period[f.plane], f.reset_end);
+    endfunction
+
     // Record the beat that this plane edge samples
-    function void sample_beat(int p, beat_t b, bit in_reset);
+    function void sample_beat(int p, beat_t b);
       frame f;
+      int verdict;
       f = frames[b.frame_id];
+      verdict = start_verdict(p, $realtime);
       if (!f.sampled) begin
         f.sampled = 1;
         f.epoch = epoch;
         f.t_first = $realtime;
-      end
-      if (in_reset)
+        f.reset_end = side_low[p] ? -1.0 : accept_from[p];
+        if (verdict == 0)
+          f.blocked = 1;
+        else if (verdict == 1)
+          f.affected = 1;
+      end else if (verdict != 2 && !f.blocked)
         f.affected = 1;
       if (b.index == f.keep.size() - 1)
         f.t_last = $realtime;
+      if (trace_on && b.index == f.keep.size() - 1 && !f.dropped_by_gap_rule)
+        trace_input(f);
     endfunction
 
-    // Frames that a plane reset may cut: in progress, or ended within the guard
-    function void mark_recent(int p);
+    // Frames that a plane reset may cut: in progress, or ended within the
+    // guard. One in progress whose first cell crossed well before the reset
+    // is surely cut after reaching the core side, so ERROR must count it.
+    function void mark_recent(int p, bit plane_only);
       for (int k = plane_frames[p].size() - 1; k >= 0 && k >= plane_frames[p].size() - 8; k--) begin
         frame f;
         f = frames[plane_frames[p][k]];
-        if (f.sampled && (f.t_last == 0 || f.t_last >= $realtime - GUARD_NS))
+        if (!f.sampled || f.blocked)
+          continue;
+        if (plane_only && f.t_last == 0 && f.keep.size() >= 2 && f.kind == TYPE_DATA &&
+            f.t_first + plane_period[p] <= $realtime - GUARD_NS)
+          f.cut_sure = 1;
+        else if (f.t_last == 0 || f.t_last >= $realtime - GUARD_NS)
           f.affected = 1;
       end
+    endfunction
+
+    // Trace lines for the reference model
+    function string hex_bytes(byte unsigned data [$]);
+      string text;
+      text = "";
+      foreach (data[i])
+        text = {text, $sformatf("%02h", data[i])};
+      return text;
+    endfunction
+
+    function void trace_input(frame f);
+      byte unsigned kept [$];
+      bit keep_fault;
+      keep_fault = f.fault == FAULT_KEEP_MIDDLE || f.fault == FAULT_KEEP_HOLE || f.fault == FAULT_KEEP_ZERO;
+      foreach (f.keep[i])
+        for (int j = 0; j < 16; j++)
+          if (f.keep[i][j] && 16 * i + j < f.data.size())
+            kept.push_back(f.data[16 * i + j]);
+      if (kept.size() == 0)
+        return;
+      $display("TRACE IN %0d %0.3f %s%s", f.plane, $realtime, hex_bytes(kept),
+               f.gap_end ? " gap" : keep_fault ? " tkeep" : "");
     endfunction
 
     bit [31:0] model_ctrl;
@@ -861,6 +932,7 @@ package rlb_tb_pkg;
     bit e_write_pending;
     int e_write_value;
     bit sp_active [5];
+    string sp_hex [5];
     int sp_frame [5];
     int sp_cell [5];
     bit sp_late [5];
@@ -889,7 +961,7 @@ package rlb_tb_pkg;
       epoch_late_spilled = 0;
       model_reset();
       for (int p = 0; p < 4; p++)
-        mark_recent(p);
+        mark_recent(p, 0);
     endfunction
 
     // Check a finished release packet against the frames sent
@@ -923,6 +995,8 @@ package rlb_tb_pkg;
         end
       if (found < 0) begin
         string detail;
+        if (trace_on)
+          $display("TRACE REL %0.3f %s", $realtime, hex_bytes(rel_bytes));
         detail = "no good frame with this PSN was sent";
         if (psn_index.exists(psn))
           foreach (psn_index[psn][k]) begin
@@ -943,8 +1017,14 @@ package rlb_tb_pkg;
         return;
       end
       f = frames[found];
+      if (trace_on)
+        $display("TRACE REL %0.3f %s", $realtime, hex_bytes(rel_bytes));
       if (f.epoch != epoch)
         fail($sformatf("%s released although a core reset cleared the buffer", f.describe()));
+      if (f.blocked)
+        fail($sformatf("%s released, but %s", f.describe(), blocked_reason(f)));
+      if (f.cut_sure)
+        fail($sformatf("%s released whole, but a plane reset cut it", f.describe()));
       if (order_valid) begin
         int d;
         d = psn_dist(psn, last_psn);
@@ -969,6 +1049,12 @@ package rlb_tb_pkg;
       cfg_cmd c;
       foreach (bytes[i])
         bytes[i] = data[8*i +: 8];
+      if (trace_on) begin
+        byte unsigned listed [$];
+        foreach (bytes[i])
+          listed.push_back(bytes[i]);
+        $display("TRACE CFG response %0.3f %s", $realtime, hex_bytes(listed));
+      end
       tag = int'(bytes[24]) | (int'(bytes[25]) << 8) | (int'(bytes[26]) << 16) | (int'(bytes[27]) << 24);
       responses_seen++;
       if (!cfg_by_tag.exists(tag)) begin
@@ -980,6 +1066,8 @@ package rlb_tb_pkg;
         fail($sformatf("response to configuration command tag %0d, which must be dropped", tag));
       if (c.lost)
         fail($sformatf("response to configuration command tag %0d after a core reset", tag));
+      if (frames[c.frame_id].blocked)
+        fail($sformatf("response to configuration command tag %0d, which arrived before the plane side left reset", tag));
       if (c.done)
         fail($sformatf("second response to configuration command tag %0d", tag));
       for (int i = 0; i < 28; i++)
@@ -1092,6 +1180,7 @@ package rlb_tb_pkg;
         int id;
         id = match_spill(source, spill_tdata, spill_tkeep);
         sp_active[source] = 1;
+        sp_hex[source] = "";
         sp_cell[source] = 0;
         sp_late[source] = late;
         sp_low_max[source] = 0;
@@ -1111,11 +1200,19 @@ package rlb_tb_pkg;
             fail($sformatf("%s read back from the buffer as late", f.describe()));
           if (f.epoch != epoch)
             fail($sformatf("%s spilled although a core reset came after it", f.describe()));
+          if (f.blocked)
+            fail($sformatf("%s left on spill, but %s", f.describe(), blocked_reason(f)));
         end
       end else if (late != sp_late[source])
         fail($sformatf("late bit changed inside a spilled packet (source %0d)", source));
       if (source == 4 && !late)
         fail("buffer spill transfer without the late bit");
+      if (source == 4 && error && spill_tkeep != 0)
+        fail($sformatf("buffer source closes a cut late packet with spill_tkeep 0x%08h, not 0", spill_tkeep));
+      if (trace_on)
+        for (int j = 0; j < 32; j++)
+          if (spill_tkeep[j])
+            sp_hex[source] = {sp_hex[source], $sformatf("%02h", spill_tdata[8*j +: 8])};
       if (sp_frame[source] >= 0) begin
         f = frames[sp_frame[source]];
         cell_index = sp_cell[source];
@@ -1124,7 +1221,7 @@ package rlb_tb_pkg;
           want_keep = need >= 32 ? 32'hFFFF_FFFF : need > 0 ? 32'((64'h1 << need) - 1) : 32'h0;
           if (need <= 0)
             fail($sformatf("%s: spill transfer %0d past the packet's end", f.describe(), cell_index));
-          else if (!(error && source == 4)) begin
+          else if (!(error && (source == 4 || f.affected || f.cut_sure))) begin
             if (spill_tkeep != want_keep)
               fail($sformatf("%s: spill transfer %0d (error %0d) tkeep 0x%08h, expected 0x%08h", f.describe(),
                              cell_index, error, spill_tkeep,
@@ -1155,6 +1252,8 @@ package rlb_tb_pkg;
           fail($sformatf("%s is ahead of E but spilled with the late bit", f.describe()));
       end
       sp_cell[source]++;
+      if (spill_tlast && trace_on)
+        $display("TRACE SPILL %0d %0d %0d %0.3f %s", source, late, error, $realtime, sp_hex[source]);
       if (spill_tlast) begin
         if (sp_frame[source] >= 0) begin
           f = frames[sp_frame[source]];
