@@ -66,15 +66,15 @@ needs room for one whole packet in flight (4096 bytes, 128 cells, up to 5 pages 
 
 Each plane needs twelve pages for itself with packets of up to 4096 bytes back to back: the spare, the page being
 filled, up to five pages of the packet being written and up to five of the previous packet until it is released. The
-estimator gives each plane R(p) = 12 + floor(16 w(p) / W) pages, with w(p) its lead in cycles and W the sum of the
-leads, so the remaining 16 pages follow the leads. The table shows the result for leads spread evenly over 1 us, which
+estimator gives each plane R(p) = 12 + floor(16 w(p) / W) pages, with w(p) its lead in cycles plus 64 and W the sum
+of the w(p), so the remaining 16 pages follow the leads and a few cycles of marker jitter move little. The table shows the result for leads spread evenly over 1 us, which
 the sustained workload uses. An early plane's previous packets are part of its waiting data, so it needs its lead
 plus six pages.
 
 =====  ===========  ====  =========================  ======
 Plane  Lead (cyc)   R     Needed                     Margin
 =====  ===========  ====  =========================  ======
-0      1,172        20    12.2 + 6 = 18.2            1.8
+0      1,172        19    12.2 + 6 = 18.2            0.8
 1      781          17    8.1 + 6 = 14.1             2.9
 2      391          14    4.1 + 6 = 10.1             3.9
 3      0            12    12                         0

@@ -548,7 +548,7 @@ module amur_rlb_tb;
     total = 0;
     for (int p = 0; p < 4; p++)
       if (enabled[p]) begin
-        weight[p] = latest - offset[p] > 4095 ? 4095 : latest - offset[p];
+        weight[p] = (latest - offset[p] > 4095 ? 4095 : latest - offset[p]) + 64;
         total += weight[p];
       end
     want = 0;

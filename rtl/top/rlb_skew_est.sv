@@ -266,9 +266,9 @@ module rlb_skew_est (
         if (!snapshot_en[p]) begin
           weight[p] <= 13'd0;
         end else if (lag[p] > 16'd4095) begin
-          weight[p] <= 13'd4095;
+          weight[p] <= 13'd4159;
         end else begin
-          weight[p] <= lag[p][12:0];
+          weight[p] <= lag[p][12:0] + 13'd64;
         end
       end
     end

@@ -62,7 +62,7 @@ module rlb_skew_est_tb;
     total = 0;
     for (int p = 0; p < 4; p++) begin
       expect_offset[p] = plane_en[p] ? model_arrival[p] - first : 0;
-      weight[p] = plane_en[p] ? ((last - model_arrival[p]) > 4095 ? 4095 : last - model_arrival[p]) : 0;
+      weight[p] = plane_en[p] ? ((last - model_arrival[p]) > 4095 ? 4095 : last - model_arrival[p]) + 64 : 0;
       total += weight[p];
     end
     if (!fixed_en) begin
