@@ -221,17 +221,19 @@ Chains     Contents
 Sizes
 -----
 
-=============  ==========================  ======================================
-Level          Cells (estimate)            SRAMs
-=============  ==========================  ======================================
-``rlb_plane``  20,000, placed four times   none
-``amur_rlb``   about 30,000                8 x fakeram7_256x256, 4 x fakeram7_256x34
-=============  ==========================  ======================================
+=============  ==================================  ======================================
+Level          Cells at synthesis                  SRAMs
+=============  ==================================  ======================================
+``rlb_plane``  18,818, placed four times           none
+``amur_rlb``   52,046 (14,188 flip-flops)          8 x fakeram7_256x256, 4 x fakeram7_256x34
+Total          127,318
+=============  ==================================  ======================================
 
-The top's own count exceeds the requirements' estimate of 19,000, because its queues and output registers alone hold
-about 8,500 flip-flops and its selects and repeaters about 16,000 cells more. The bank count N moves size most. After
-the first synthesis of both levels N is set, between 6 and 8, to bring the total nearest 99,000 cells, and this table
-takes the counts.
+The top's own count exceeds the requirements' estimate of 19,000 and the plan's 30,000. Its reorder buffer, spill
+queues, cell registers and output registers hold about 11,000 of its flip-flops, and the crossbar's write selects and
+the two 8:1 read selects about 6,000 cells. The bank count N was meant to bring the total nearest 99,000 cells, but
+six banks give the same top count as eight (the bank pairs' shared write select needs eight), so N stays 8. The
+counts come from the synthesis record in the runs folder.
 
 Verification
 ------------

@@ -39,3 +39,21 @@ the size check allows. Its 17,668 flip-flops against the planned 8,500 explain m
 selects around them. The floorplan sizes its north band from this count, so the die grows with it.
 
 The bank count was not changed from 8 by this synthesis.
+
+Bank count
+----------
+
+The top was synthesized again after its restructuring (commit 3b323a0), at N = 8 and at N = 6, with the same
+script and the partition as a black box. The N = 6 copy of the RTL differs only in the default of ``N_BANKS``.
+
+======  ============  ==========================================
+N       Top cells     Total with four partitions of 18,818
+======  ============  ==========================================
+8       52,046        127,318
+6       52,115        127,387
+======  ============  ==========================================
+
+Six banks save the two SRAM write selects but lose the shared select of bank pairs, which only eight banks allow, so
+the top does not shrink. Eight banks give the total nearest 99,000 cells and keep the 64 KB buffer, so N stays 8.
+The total is 29% above the requirements' estimate; the top's 52,046 cells are 37% above the specification's 38,000
+and within the 1.5 times that the size check allows.
