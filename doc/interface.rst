@@ -61,8 +61,10 @@ design: ``core_rst_n`` and ``plane0_rst_n`` to ``plane3_rst_n``.
   its ``tlast`` beat, and is not counted.
 * A packet cut by a plane reset after its first cell reached the core side is counted in ERROR. A packet dropped by the
   plane side before that is not counted.
-* The core logic's reset ends 4 core cycles after ``core_rst_n`` rises; ``rel_tready`` and ``spill_tready`` are
-  honoured from that cycle.
+* The core logic leaves reset at the third core clock edge after ``core_rst_n`` rises, or the fourth when its
+  synchronizer resolves late; ``rel_tvalid`` and ``spill_tvalid`` stay 0 and the ready inputs are ignored until then.
+  RESET_END likewise moves one plane cycle later when the plane-domain synchronizer resolves late.
+* "Reached the core side" above means that the packet's first cell passed the admission decision.
 
 Top ports
 ---------
@@ -191,10 +193,11 @@ d = (PSN[9:0] - E[9:0]) mod 1024 is equal for d = 0, ahead for 0 < d < 512 and b
 2. A queue head equal to E is popped and E advances by one. A packet is released; a spill mark is only passed
    (MARKS_PASSED).
 3. If every enabled plane has a queue head and all lie ahead of E, E jumps to the nearest of them.
-4. If E has waited TIMEOUT core cycles since it last changed, E jumps to the nearest PSN among the queue heads and
-   the packets that partitions have admitted but not yet described (``desc_pend`` with ``desc_pend_psn``). With none
-   of those, it jumps to the nearest PSN reported ahead since E last changed (a long jump, below). A jump to an
-   admitted packet still arriving makes E wait for it, and rule 2 releases it when its descriptor arrives.
+4. If E has waited TIMEOUT core cycles since it last changed, the head drains (below) and E then jumps to the nearest
+   PSN, at or ahead of E, among the queue heads and the packets that partitions have admitted but not yet described
+   (``desc_pend`` with ``desc_pend_psn``). With none of those, it jumps to the nearest PSN reported ahead since E last
+   changed. A jump to an admitted packet still arriving makes E wait for it, and rule 2 releases it when its
+   descriptor arrives. While a partition reports a packet equal to E, rule 4 does not act.
 
 Where several queues fit rule 1 in one cycle, the lowest plane goes first and the others wait. Where two queue heads
 both equal E, the lowest plane is released and the other becomes late. Nearest means the smallest d, and among equals
@@ -208,21 +211,26 @@ Long jumps and writes of E
 
 A descriptor carries only PSN[9:0], so it must never meet an E that moved more than 511 past the E it was admitted
 under. Rule 2 moves E by one. Rule 3 jumps to a queue head of every plane, and a plane's admitted packet still
-arriving lies beyond its own queue head. Rule 4 jumps no further than the nearest admitted packet still arriving;
-packets admitted in the few cycles before the jump that the head cannot see yet lie in the same window as the queued
-PSN it jumps to. Ahead reports are kept only while they lie ahead of E (0 < d < 2^23 on 24 bits), so E never moves
-back. A jump to a reported ahead PSN, and a configuration write of E, go through a drain:
+arriving lies beyond its own queue head. Rule 4 drains first, so that every admitted packet is visible to the head
+when it chooses, and then jumps no further than the nearest of them. Without the drain a packet admitted in the cycle
+of the jump could be passed unseen and later read as ahead (found by the pipeline model). Ahead reports are kept only
+while they lie ahead of E (0 < d < 2^23 on 24 bits), so E never moves back. Rule-4 jumps and configuration writes of E
+go through a drain:
 
 1. The head sets ``head_valid`` to 0, so the partitions admit nothing from then on. Every good data packet is then
    reported ahead and spilled or dropped.
 2. For a rule-4 jump, it waits until ``head_valid`` has been 0 for 8 cycles, which covers the broadcast and the
-   reports. For a configuration write, it also waits until every partition's ``desc_pend`` is 0 and the descriptor
-   path into the queues is empty.
-3. For a rule-4 jump: if a queue holds a descriptor or a partition reports an admitted packet, rule 4 jumps to the
-   nearest of those; otherwise E takes the nearest PSN reported ahead, reports during the drain included, as judged
-   against the old E. For a configuration write: every queued descriptor is popped as late (rule 1, in plane order),
-   and E then takes the written value.
-4. ``head_valid`` returns to 1.
+   reports, and until every queue that holds a descriptor shows it at its head. For a configuration write, it also
+   waits until every partition's ``desc_pend`` is 0 and the descriptor path into the queues is empty. Rules 1 to 3
+   keep running during a rule-4 drain, and a change of E by them ends the drain without a jump.
+3. For a rule-4 jump: if a queue holds a descriptor or a partition reports an admitted packet, E jumps to the nearest
+   of those at or ahead of E; otherwise E takes the nearest PSN reported ahead, reports during the drain included, as
+   judged against the old E. For a configuration write: every queued descriptor is popped as late (rule 1, in plane
+   order), and E then takes the written value.
+4. ``head_valid`` returns to 1 once E has its new value.
+
+A packet whose first cell arrives while ``head_valid`` is 0 is not admitted, so a drain costs the packets that start
+in its 8 to 12 cycles a trip to the spill port, and leaves their PSNs for a later rule to pass.
 
 Release stream
 --------------
@@ -363,7 +371,7 @@ Port                   Dir    Meaning
 ``desc_data[33:0]``    out    [33] spill mark, [32:23] PSN[9:0], [22:12] start cell address, [11:0] length - 1
 ``desc_free``          in     The plane's descriptor path has at least 4 free entries
 ``desc_pend``          out    An admitted or in-window packet is in progress without its descriptor or mark yet
-``desc_pend_psn[9:0]`` out    PSN[9:0] of that packet, valid with ``desc_pend``
+``desc_pend_psn[9:0]`` out    PSN[9:0] of the oldest such packet, descriptor or mark, valid with ``desc_pend``
 ``page_req``           out    One pulse: a new spare page is wanted
 ``page_valid``         in     One pulse: ``page_id`` is granted; grants come in request order within 8 cycles
 ``page_id[5:0]``       in     The granted page

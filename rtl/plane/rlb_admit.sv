@@ -34,6 +34,7 @@ module rlb_admit #(
   output logic         desc_valid,
   output logic [33:0]  desc_data,
   output logic         desc_pend,
+  output logic [9:0]   desc_pend_psn,
   output logic         page_req,
   output logic [6:0]   resv_held,
   output logic         ahead_valid,
@@ -693,12 +694,20 @@ module rlb_admit #(
       desc_valid <= 1'b0;
       desc_data <= 34'd0;
       desc_pend <= 1'b0;
+      desc_pend_psn <= 10'd0;
     end else begin
       desc_valid <= pending_pop;
       if (pending_pop) begin
         desc_data <= pending_data[0];
       end
       desc_pend <= (busy && packet_window) || pending_count != 2'd0;
+
+      // Report the oldest packet still without its descriptor
+      if (pending_count != 2'd0) begin
+        desc_pend_psn <= pending_data[0][32:23];
+      end else begin
+        desc_pend_psn <= packet_psn[9:0];
+      end
     end
   end
 

@@ -33,6 +33,7 @@ module rlb_cell_queue #(
   logic [2:0]   write_pointer;
   logic [2:0]   commit_pointer;
   logic [2:0]   read_pointer;
+  logic [3:0][1:0] read_select;
   logic [1:0]   commit_stage;
   logic [2:0]   next_bank;
   logic         push;
@@ -96,6 +97,19 @@ module rlb_cell_queue #(
     end
   end
 
+  // Keep a copy of the read index for each quarter of the cell. The select
+  // of 270 output bits would otherwise load the full check's pointer with a
+  // buffer tree that sets the partition's worst path.
+  for (genvar k = 0; k < 4; k++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_select[k] <= 2'd0;
+      end else if (send) begin
+        read_select[k] <= read_select[k] + 2'd1;
+      end
+    end
+  end
+
   // Drive the output register, idle between cells
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,18 +117,20 @@ module rlb_cell_queue #(
       cell_last <= 1'b0;
       cell_aux <= 11'd0;
     end else if (send) begin
-      cell_kind <= entry_kind[read_pointer[1:0]];
-      cell_last <= entry_last[read_pointer[1:0]];
-      cell_aux <= entry_aux[read_pointer[1:0]];
+      cell_kind <= entry_kind[read_select[0]];
+      cell_last <= entry_last[read_select[0]];
+      cell_aux <= entry_aux[read_select[0]];
     end else begin
       cell_kind <= KIND_IDLE;
       cell_last <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      cell_data <= entry_data[read_pointer[1:0]];
+  for (genvar k = 0; k < 4; k++) begin : g_data
+    always_ff @(posedge clk) begin
+      if (send) begin
+        cell_data[64*k +: 64] <= entry_data[read_select[k]][64*k +: 64];
+      end
     end
   end
 

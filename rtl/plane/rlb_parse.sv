@@ -27,6 +27,7 @@ module rlb_parse (
   // Packet state
   logic         in_packet;
   logic         dropping;
+  logic         skipping;
   logic [8:0]   beat_count;
   logic [7:0]   final_index;
   logic [15:0]  final_keep;
@@ -72,7 +73,7 @@ module rlb_parse (
   end
 
   // Classify the beat
-  assign start = in_valid && !in_packet && !dropping;
+  assign start = in_valid && !in_packet && !dropping && !skipping;
   assign extend = in_valid && in_packet;
   assign cut = extend && beat_count == MAX_BEATS;
   assign gap = in_packet && !in_valid;
@@ -102,17 +103,25 @@ module rlb_parse (
     end
   end
 
+  // Track packet boundaries. A packet under way when the reset ends is
+  // dropped up to its tlast or the next idle cycle, whichever comes first. The
+  // rest of a packet cut at a gap or at the beat limit is dropped up to its
+  // tlast beat, idle cycles included.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_packet <= 1'b0;
       dropping <= in_valid && !in_last;
+      skipping <= 1'b0;
+    end else if (skipping) begin
+      skipping <= !(in_valid && in_last);
     end else if (dropping) begin
       dropping <= in_valid && !in_last;
     end else if (in_valid) begin
       in_packet <= !ends;
-      dropping <= cut && !in_last;
+      skipping <= cut && !in_last;
     end else begin
       in_packet <= 1'b0;
+      skipping <= in_packet;
     end
   end
 

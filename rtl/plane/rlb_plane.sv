@@ -22,6 +22,7 @@ module rlb_plane #(
   output logic [33:0]  desc_data,
   input  logic         desc_free,
   output logic         desc_pend,
+  output logic [9:0]   desc_pend_psn,
 
   output logic         page_req,
   input  logic         page_valid,
@@ -51,6 +52,7 @@ module rlb_plane #(
 );
 
   localparam int BEAT_WIDTH = 136;
+  localparam logic [3:0] RELEASE_COUNT_END = 4'd12;
 
   // Resets
   logic         core_rst;
@@ -61,6 +63,7 @@ module rlb_plane #(
   logic         core_hold;
   logic         hold_rst;
   logic         core_ack;
+  logic [3:0]   release_count;
   logic         side_rst_early;
   logic         plane_side_rst;
 
@@ -160,12 +163,25 @@ module rlb_plane #(
     .q   (core_ack)
   );
 
-  // Hold the plane side until the read side is out of reset. The two
-  // registers clear the write pointer at least two plane cycles after a reset
-  // input falls, which is later than the read side enters reset even when it
-  // misses its first core edge, so the read side never samples the jump.
+  // Count the plane cycles since the later reset input rose
   always_ff @(posedge plane_clk) begin
-    side_rst_early <= hold_rst || !core_ack;
+    if (hold_rst) begin
+      release_count <= 4'd0;
+    end else if (release_count != RELEASE_COUNT_END) begin
+      release_count <= release_count + 4'd1;
+    end
+  end
+
+  // Hold the plane side until the read side is out of reset and the count is
+  // done. Counting plane edges from the later reset rise, hold_rst falls at
+  // edge 2, the count ends at edge 14 and the plane side leaves reset at edge
+  // 16, so the beat sampled at edge 16 is the first that may start a packet.
+  // The acknowledgment comes by edge 6, so the count alone sets the end. The
+  // two registers also clear the write pointer at least two plane cycles after
+  // a reset input falls, later than the read side enters reset, so the read
+  // side never samples the jump.
+  always_ff @(posedge plane_clk) begin
+    side_rst_early <= hold_rst || !core_ack || release_count != RELEASE_COUNT_END;
     plane_side_rst <= side_rst_early;
   end
 
@@ -302,6 +318,7 @@ module rlb_plane #(
     .desc_valid  (desc_valid),
     .desc_data   (desc_data),
     .desc_pend   (desc_pend),
+    .desc_pend_psn (desc_pend_psn),
     .page_req    (page_req),
     .resv_held   (resv_held),
     .ahead_valid (ahead_valid),

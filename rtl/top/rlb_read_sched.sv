@@ -37,6 +37,7 @@ module rlb_read_sched #(
   input  logic [255:0]         late_data,
 
   output logic [1:0]           buf_reserve,
+  output logic                 buf_final,
   input  logic [1:0]           buf_credit,
   output logic                 buf_valid,
   output logic [255:0]         buf_data,
@@ -283,6 +284,7 @@ module rlb_read_sched #(
                       && !bank_busy[late_address[2:0]]
                       && !(first_valid && first_cell.address[2:0] == late_address[2:0]);
   assign buf_reserve = {1'b0, late_issue};
+  assign buf_final = late_left == 8'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin

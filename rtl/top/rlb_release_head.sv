@@ -10,6 +10,7 @@ module rlb_release_head (
   output logic [3:0]      pop,
 
   input  logic [3:0]      desc_pend,
+  input  logic [4*10-1:0] desc_pend_psn,
   input  logic [3:0]      ahead_valid,
   input  logic [4*24-1:0] ahead_psn,
 
@@ -55,6 +56,7 @@ module rlb_release_head (
   localparam logic [2:0] MODE_CFG_DRAIN = 3'd4;
   localparam logic [2:0] MODE_CFG_FLUSH = 3'd5;
   localparam logic [2:0] MODE_JUMP_PAIR = 3'd6;
+  localparam logic [2:0] MODE_JUMP_QUAD = 3'd7;
 
   localparam logic [1:0] STREAM_RELEASE = 2'd0;
   localparam logic [1:0] STREAM_LATE = 2'd1;
@@ -70,10 +72,16 @@ module rlb_release_head (
   logic [15:0] timer;
   logic        expired;
   logic [3:0]  drain_count;
+  logic        drain_jump;
   logic        cfg_pending;
   logic [23:0] cfg_value;
 
   logic [3:0]  pend_q;
+  logic [9:0]  pend_psn_q [4];
+  logic [9:0]  pend_distance [4];
+  logic [3:0]  pend_ahead;
+  logic [3:0]  pend_equal;
+  logic        hidden;
   logic [3:0]  ahead_valid_q;
   logic [23:0] ahead_psn_q [4];
 
@@ -82,6 +90,10 @@ module rlb_release_head (
   logic [3:0]  behind;
   logic [9:0]  distance_q [4];
   logic [3:0]  distance_valid_q;
+  logic [9:0]  pend_distance_q [4];
+  logic [3:0]  pend_valid_q;
+  logic [3:0]  plane_valid;
+  logic [9:0]  plane_distance [4];
   logic [1:0]  pair_valid;
   logic [9:0]  pair_distance [2];
   logic [9:0]  jump_distance;
@@ -90,7 +102,8 @@ module rlb_release_head (
   logic        rule_late;
   logic        rule_equal;
   logic        rule_all_ahead;
-  logic        rule_timeout_queued;
+  logic        rule_timeout_short;
+  logic        short_target;
   logic        start_drain;
   logic        flush_pop;
   logic [3:0]  late_pick;
@@ -98,7 +111,9 @@ module rlb_release_head (
   logic [3:0]  flush_pick;
   logic        stall;
   logic        drain_done;
+  logic        cfg_drain_done;
   logic        expected_change;
+  logic        changed;
 
   logic [33:0] popped;
   logic        popped_mark;
@@ -147,6 +162,7 @@ module rlb_release_head (
       if (ahead_valid[p]) begin
         ahead_psn_q[p] <= ahead_psn[24*p +: 24];
       end
+      pend_psn_q[p] <= desc_pend_psn[10*p +: 10];
     end
   end
 
@@ -159,16 +175,32 @@ module rlb_release_head (
     end
   end
 
+  // Compare every packet still arriving with E
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pend_distance[p] = pend_psn_q[p] - expected[9:0];
+      pend_ahead[p] = pend_q[p] && !pend_distance[p][9];
+      pend_equal[p] = pend_q[p] && pend_distance[p] == 10'd0;
+    end
+  end
+
+  // Wait while a queue holds a descriptor that its head does not show yet
+  assign hidden = (~queue_valid & ~queue_empty) != 4'd0;
+  assign short_target = queue_valid != 4'd0 || pend_ahead != 4'd0;
+
   assign stall = rq_count[2] || !order_room;
   assign rules_on = expected_set && !stall && !cfg_pending && (mode == MODE_NORMAL || mode == MODE_DRAIN);
   assign rule_late = rules_on && behind != 4'd0;
   assign rule_equal = rules_on && behind == 4'd0 && equal != 4'd0;
   assign rule_all_ahead = rules_on && behind == 4'd0 && equal == 4'd0 && queue_valid != 4'd0
                           && (queue_valid | ~plane_en) == 4'hf;
-  assign rule_timeout_queued = rules_on && behind == 4'd0 && equal == 4'd0 && queue_valid != 4'd0
-                               && !rule_all_ahead && expired;
-  assign start_drain = mode == MODE_NORMAL && expected_set && !cfg_pending && expired && queue_empty == 4'hf
-                       && best_valid;
+  // E already waits for a packet still arriving when one equals it
+  assign rule_timeout_short = rules_on && mode == MODE_NORMAL && behind == 4'd0 && equal == 4'd0
+                              && !rule_all_ahead && expired && !hidden && short_target && pend_equal == 4'd0;
+  // Every rule-4 jump drains first, so that a packet admitted just before it is seen
+  assign start_drain = rule_timeout_short
+                       || (mode == MODE_NORMAL && expected_set && !cfg_pending && expired && queue_empty == 4'hf
+                           && pend_q == 4'd0 && best_valid);
   assign flush_pop = mode == MODE_CFG_FLUSH && !stall && queue_valid != 4'd0;
 
   // Pick the lowest plane that fits
@@ -202,8 +234,9 @@ module rlb_release_head (
   assign late_pop = rule_late || flush_pop;
   assign release_pop = rule_equal && !popped_mark;
 
-  // Wait for the descriptor path to empty
-  assign drain_done = drain_count == 4'd9 && pend_q == 4'd0 && queue_path_busy == 4'd0;
+  // End a drain after eight cycles of head_valid low, a write of E only with the descriptor path empty
+  assign drain_done = drain_count == 4'd9 && !hidden && behind == 4'd0 && equal == 4'd0;
+  assign cfg_drain_done = drain_count == 4'd9 && pend_q == 4'd0 && queue_path_busy == 4'd0;
 
   // Track the nearest PSN reported ahead since E changed
   always_comb begin
@@ -213,49 +246,71 @@ module rlb_release_head (
   end
 
   assign expected_change = rule_equal || mode == MODE_JUMP_ADD
-                           || (mode == MODE_DRAIN && drain_done && queue_empty == 4'hf)
+                           || (mode == MODE_DRAIN && !cfg_pending && !rule_all_ahead && drain_done && !short_target
+                               && pend_q == 4'd0 && best_valid)
                            || (mode == MODE_CFG_FLUSH && queue_empty == 4'hf && !flush_pop)
                            || first_report;
 
+  // Drop the stages judged against the old E a cycle after it changes. Only
+  // the valid bits are cleared, from a register, to keep the change out of
+  // the enables of the whole tree. The first stage reloads every cycle.
   always_ff @(posedge clk) begin
-    if (rst || expected_change) begin
+    if (rst) begin
+      changed <= 1'b0;
+    end else begin
+      changed <= expected_change;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       best1_valid <= 4'd0;
       best2_valid <= 2'd0;
       best3_valid <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        best1_distance[p] <= ahead_psn_q[p] - expected;
-        best1_psn[p] <= ahead_psn_q[p];
         best1_valid[p] <= ahead_valid_q[p] && expected_set;
       end
       for (int k = 0; k < 2; k++) begin
-        best2_valid[k] <= best1_ahead[2*k] || best1_ahead[2*k+1];
-        if (best1_ahead[2*k] && (!best1_ahead[2*k+1] || best1_distance[2*k] <= best1_distance[2*k+1])) begin
-          best2_distance[k] <= best1_distance[2*k];
-          best2_psn[k] <= best1_psn[2*k];
-        end else begin
-          best2_distance[k] <= best1_distance[2*k+1];
-          best2_psn[k] <= best1_psn[2*k+1];
-        end
+        best2_valid[k] <= !changed && (best1_ahead[2*k] || best1_ahead[2*k+1]);
       end
-      best3_valid <= best2_valid != 2'd0;
-      if (best2_valid[0] && (!best2_valid[1] || best2_distance[0] <= best2_distance[1])) begin
-        best3_distance <= best2_distance[0];
-        best3_psn <= best2_psn[0];
-      end else begin
-        best3_distance <= best2_distance[1];
-        best3_psn <= best2_psn[1];
-      end
+      best3_valid <= !changed && best2_valid != 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || expected_change) begin
+    for (int p = 0; p < 4; p++) begin
+      best1_distance[p] <= ahead_psn_q[p] - expected;
+      best1_psn[p] <= ahead_psn_q[p];
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (best1_ahead[2*k] && (!best1_ahead[2*k+1] || best1_distance[2*k] <= best1_distance[2*k+1])) begin
+        best2_distance[k] <= best1_distance[2*k];
+        best2_psn[k] <= best1_psn[2*k];
+      end else begin
+        best2_distance[k] <= best1_distance[2*k+1];
+        best2_psn[k] <= best1_psn[2*k+1];
+      end
+    end
+    if (best2_valid[0] && (!best2_valid[1] || best2_distance[0] <= best2_distance[1])) begin
+      best3_distance <= best2_distance[0];
+      best3_psn <= best2_psn[0];
+    end else begin
+      best3_distance <= best2_distance[1];
+      best3_psn <= best2_psn[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || changed) begin
       best_valid <= 1'b0;
-      best_distance <= 24'd0;
-      best_psn <= 24'd0;
-    end else if (best3_valid && (!best_valid || best3_distance < best_distance)) begin
+    end else if (best3_valid) begin
       best_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (best3_valid && (!best_valid || best3_distance < best_distance)) begin
       best_distance <= best3_distance;
       best_psn <= best3_psn;
     end
@@ -276,18 +331,33 @@ module rlb_release_head (
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       distance_q[p] <= distance[p];
+      pend_distance_q[p] <= pend_distance[p];
     end
-    distance_valid_q <= queue_valid;
+    distance_valid_q <= queue_valid & ~behind;
+    pend_valid_q <= rule_all_ahead ? 4'd0 : pend_ahead;
+  end
+
+  always_ff @(posedge clk) begin
+    if (mode == MODE_JUMP_QUAD) begin
+      for (int p = 0; p < 4; p++) begin
+        plane_valid[p] <= distance_valid_q[p] || pend_valid_q[p];
+        if (distance_valid_q[p] && (!pend_valid_q[p] || distance_q[p] <= pend_distance_q[p])) begin
+          plane_distance[p] <= distance_q[p];
+        end else begin
+          plane_distance[p] <= pend_distance_q[p];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (mode == MODE_JUMP_PAIR) begin
       for (int k = 0; k < 2; k++) begin
-        pair_valid[k] <= distance_valid_q[2*k] || distance_valid_q[2*k+1];
-        if (distance_valid_q[2*k] && (!distance_valid_q[2*k+1] || distance_q[2*k] <= distance_q[2*k+1])) begin
-          pair_distance[k] <= distance_q[2*k];
+        pair_valid[k] <= plane_valid[2*k] || plane_valid[2*k+1];
+        if (plane_valid[2*k] && (!plane_valid[2*k+1] || plane_distance[2*k] <= plane_distance[2*k+1])) begin
+          pair_distance[k] <= plane_distance[2*k];
         end else begin
-          pair_distance[k] <= distance_q[2*k+1];
+          pair_distance[k] <= plane_distance[2*k+1];
         end
       end
     end
@@ -354,8 +424,8 @@ module rlb_release_head (
               upper_next <= upper_next + 14'd1;
             end
             mode <= MODE_NORMAL;
-          end else if (rule_all_ahead || rule_timeout_queued) begin
-            mode <= MODE_JUMP_PAIR;
+          end else if (rule_all_ahead) begin
+            mode <= MODE_JUMP_QUAD;
           end else if (first_report) begin
             expected <= first_psn;
             upper_next <= first_psn[23:10] + 14'd1;
@@ -363,12 +433,20 @@ module rlb_release_head (
           end else if (start_drain) begin
             mode <= MODE_DRAIN;
           end else if (mode == MODE_DRAIN && drain_done) begin
-            mode <= MODE_NORMAL;
-            if (queue_empty == 4'hf) begin
-              expected <= best_psn;
-              upper_next <= best_psn[23:10] + 14'd1;
+            // Choose again, since packets may have been queued or admitted during the drain
+            if (short_target) begin
+              mode <= MODE_JUMP_QUAD;
+            end else begin
+              mode <= MODE_NORMAL;
+              if (pend_q == 4'd0 && best_valid) begin
+                expected <= best_psn;
+                upper_next <= best_psn[23:10] + 14'd1;
+              end
             end
           end
+        end
+        MODE_JUMP_QUAD: begin
+          mode <= MODE_JUMP_PAIR;
         end
         MODE_JUMP_PAIR: begin
           mode <= MODE_JUMP_MIN;
@@ -384,7 +462,7 @@ module rlb_release_head (
           mode <= MODE_NORMAL;
         end
         MODE_CFG_DRAIN: begin
-          if (drain_done) begin
+          if (cfg_drain_done) begin
             mode <= MODE_CFG_FLUSH;
           end
         end
@@ -407,6 +485,18 @@ module rlb_release_head (
   assign e_set = expected_set;
 
   // Broadcast E to the partitions
+  // Keep admission closed until a jump chosen at the end of a drain has landed
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_jump <= 1'b0;
+    end else if (mode == MODE_DRAIN && !cfg_pending && !rule_equal && !rule_all_ahead && !first_report && drain_done
+                 && short_target) begin
+      drain_jump <= 1'b1;
+    end else if (mode == MODE_JUMP_ADD || mode == MODE_NORMAL) begin
+      drain_jump <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_psn <= 24'd0;
@@ -414,7 +504,7 @@ module rlb_release_head (
     end else begin
       head_psn <= expected;
       head_valid <= expected_set && mode != MODE_DRAIN && mode != MODE_CFG_DRAIN && mode != MODE_CFG_FLUSH
-                    && !cfg_pending;
+                    && !drain_jump && !cfg_pending;
     end
   end
 

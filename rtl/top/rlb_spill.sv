@@ -14,6 +14,7 @@ module rlb_spill (
   output logic [3:0]     spill_room,
 
   input  logic [1:0]     buf_reserve,
+  input  logic           buf_final,
   output logic [1:0]     buf_credit,
   input  logic           buf_valid,
   input  logic [255:0]   buf_data,
@@ -207,6 +208,9 @@ module rlb_spill (
   logic [1:0]   buffer_count_next;
   logic [1:0]   outstanding_next;
   logic         close_pending_next;
+  logic         final_read;
+  logic         final_seen;
+  logic         cut_cancel;
   logic [2:0]   committed;
 
   assign buffer_room = buffer_count != 2'd2 || pop[BUFFER];
@@ -214,11 +218,27 @@ module rlb_spill (
   assign buffer_count_next = buffer_count - {1'b0, pop[BUFFER]} + {1'b0, buf_valid || close_push};
   assign outstanding_next = outstanding + buf_reserve - {1'b0, buf_valid};
 
-  // Count cycles of spill_tready low while a late packet is read
-  assign low_run = !ready_seen && buf_active && !close_pending && !buf_cut;
+  // Note that every read of the packet has been issued
+  assign final_read = buf_reserve != 2'd0 && buf_final;
+
+  always_ff @(posedge clk) begin
+    if (rst || !buf_active) begin
+      final_seen <= 1'b0;
+    end else if (final_read) begin
+      final_seen <= 1'b1;
+    end
+  end
+
+  // Count cycles of spill_tready low while a late packet is read. A
+  // SPILL_TIMEOUT of 0 acts as 1, so the cut comes on the first low cycle.
+  assign low_run = !ready_seen && buf_active && !final_seen && !close_pending && !buf_cut;
   assign low_count_next = (low_count == 16'hFFFF) ? low_count : low_count + 16'd1;
   assign cut_now = low_run && low_count_next >= spill_timeout;
-  assign close_pending_next = cut_now || (close_pending && !close_push);
+
+  // Withdraw a cut whose packet had its last read issued by the cut cycle,
+  // since its cells all reach the queue and nothing is lost
+  assign cut_cancel = buf_cut && (final_seen || final_read);
+  assign close_pending_next = cut_now || (close_pending && !close_push && !cut_cancel);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -49,6 +49,7 @@ module rlb_admit_tb;
   logic         desc_valid;
   logic [33:0]  desc_data;
   logic         desc_pend;
+  logic [9:0]   desc_pend_psn;
   logic         page_req;
   logic [6:0]   resv_held;
   logic         ahead_valid;
@@ -76,7 +77,7 @@ module rlb_admit_tb;
     .cell_valid, .cell_data, .cell_first, .cell_last, .cell_bytes, .cell_bad, .cell_ready,
     .q_valid, .q_kind, .q_last, .q_aux, .q_data, .q_ready, .last_sent(out_last),
     .desc_free, .page_valid, .page_id, .free_cells, .resv_pages, .head_psn, .head_valid, .spill_room,
-    .desc_valid, .desc_data, .desc_pend, .page_req, .resv_held, .ahead_valid, .ahead_psn,
+    .desc_valid, .desc_data, .desc_pend, .desc_pend_psn, .page_req, .resv_held, .ahead_valid, .ahead_psn,
     .mark_valid, .mark_id, .evt_admit, .evt_spill, .evt_drop, .evt_error
   );
 
@@ -140,6 +141,7 @@ module rlb_admit_tb;
   int error_events = 0;
   int error_expected = 0;
   int cuts = 0;
+  int early_cuts = 0;
   int requests = 0;
   int rewinds_seen = 0;
   int refused_in_window = 0;
@@ -374,6 +376,10 @@ module rlb_admit_tb;
       end
       if (desc_valid) begin
         check_descriptor(desc_data);
+        if (!desc_pend || desc_pend_psn !== desc_data[32:23]) begin
+          fail($sformatf("descriptor of PSN %h written while desc_pend %b reports %h", desc_data[32:23], desc_pend,
+                         desc_pend_psn));
+        end
       end
       if (ahead_valid) begin
         aheads++;
@@ -596,7 +602,7 @@ module rlb_admit_tb;
     serial_next++;
   endtask
 
-  task automatic send_packet(input int serial, input int cut_at);
+  task automatic send_packet(input int serial, input int cut_at, input bit cut_early = 1'b0);
     int beats;
     int length;
     beats = packets[serial].beats.size();
@@ -613,7 +619,7 @@ module rlb_admit_tb;
     end
     for (int b = 0; b < beats; b++) begin
       if (b == cut_at) begin
-        cut_packet(serial);
+        cut_packet(serial, cut_early);
         return;
       end
       while ($urandom_range(2) == 0) begin
@@ -634,15 +640,40 @@ module rlb_admit_tb;
     beat_valid = 1'b0;
   endtask
 
-  // Cut a packet after its decision, as a plane reset does
-  task automatic cut_packet(input int serial);
+  // Cut a packet as a plane reset does, after its decision or at once. Only a
+  // packet whose first cell was decided counts as an error. A decision is
+  // reported a cycle after it is taken, so an early cut is judged two cycles
+  // after it starts, when no decision can follow. An early cut waits for the
+  // previous packet to pass, which it would cut as well.
+  task automatic cut_packet(input int serial, input bit early);
+    bit was_write;
     beat_valid = 1'b0;
-    while (last_decided != serial) begin
-      @(negedge clk);
-    end
-    repeat ($urandom_range(0, 6)) @(negedge clk);
-    if (!packets[serial].bad) begin
-      error_expected++;
+    if (early) begin
+      repeat ($urandom_range(0, 3)) @(negedge clk);
+      while (u_admit.busy && last_decided != serial) begin
+        @(negedge clk);
+      end
+      was_write = u_admit.packet_write;
+      packets[serial].cut = 1'b1;
+      plane_cut = 1'b1;
+      repeat (2) @(negedge clk);
+      if (last_decided != serial && packets[serial].bad) begin
+        error_expected--;
+      end else if (last_decided == serial && !packets[serial].bad) begin
+        error_expected++;
+      end
+      if (last_decided != serial) begin
+        early_cuts++;
+      end
+    end else begin
+      while (last_decided != serial) begin
+        @(negedge clk);
+      end
+      repeat ($urandom_range(0, 6)) @(negedge clk);
+      if (!packets[serial].bad) begin
+        error_expected++;
+      end
+      was_write = u_admit.packet_write;
     end
     packets[serial].cut = 1'b1;
     foreach (expect_desc[i]) begin
@@ -655,11 +686,11 @@ module rlb_admit_tb;
         expect_ahead.delete(i);
       end
     end
-    if (u_admit.packet_write) begin
+    if (was_write) begin
       rewinds_seen++;
     end
     plane_cut = 1'b1;
-    repeat (16) @(negedge clk);
+    repeat (early ? 14 : 16) @(negedge clk);
     plane_cut = 1'b0;
     cuts++;
   endtask
@@ -781,7 +812,10 @@ module rlb_admit_tb;
         made++;
       end
       if (phase != 2 && stream.size() != 0) begin
-        fifo.push_back(stream.pop_front());
+        // Copy the head, then delete it. Verilator 5.046 returns zero when
+        // pop_front takes the last element of a queue of wide packed values.
+        fifo.push_back(stream[0]);
+        stream.delete(0);
       end
       phase = (phase + 1) % 3;
       if (fifo.size() > deepest) begin
@@ -847,6 +881,8 @@ module rlb_admit_tb;
       if (packets[serial].kind == 0 && beats >= 3 && packets[serial].header_length >= 20
           && packets[serial].header_length <= 4096 && $urandom_range(30) == 0) begin
         send_packet(serial, $urandom_range(2, beats - 1));
+      end else if (packets[serial].kind == 0 && beats >= 2 && $urandom_range(30) == 0) begin
+        send_packet(serial, $urandom_range(1, beats - 1 < 4 ? beats - 1 : 4), 1'b1);
       end else begin
         send_packet(serial, -1);
       end
@@ -884,7 +920,14 @@ module rlb_admit_tb;
              aheads, markers, configs, error_events, error_expected);
     $display("rlb_admit_tb: %0d page requests, at most %0d pages held, %0d refused in the window",
              requests, largest_held, refused_in_window);
-    $display("rlb_admit_tb: %0d cuts, %0d of them rewinds", cuts, rewinds_seen);
+    $display("rlb_admit_tb: %0d cuts, %0d of them rewinds, %0d before the first cell was decided", cuts, rewinds_seen,
+             early_cuts);
+    if (error_events != error_expected) begin
+      fail($sformatf("%0d error events, %0d expected", error_events, error_expected));
+    end
+    if (early_cuts == 0) begin
+      fail("no packet was cut before its first cell was decided");
+    end
     if (errors == 0) begin
       $display("PASS rlb_admit_tb");
     end else begin

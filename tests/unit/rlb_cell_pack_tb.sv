@@ -129,7 +129,10 @@ module rlb_cell_pack_tb;
         $display("ERROR: unexpected cell at %0t", $time);
         errors++;
       end else begin
-        want = expected.pop_front();
+        // Copy the head, then delete it. Verilator 5.046 returns zero when
+        // pop_front takes the last element of a queue of wide packed values.
+        want = expected[0];
+        expected.delete(0);
         if (cell_data[127:0] !== want.low || (want.two_beats && cell_data[255:128] !== want.high)
             || cell_first !== want.first || cell_last !== want.last || cell_bytes !== want.bytes
             || cell_bad !== want.bad) begin

@@ -160,7 +160,10 @@ module rlb_cell_queue_tb;
           $display("ERROR: unexpected cell at cycle %0d", cycle);
           errors++;
         end else begin
-          want = expected.pop_front();
+          // Copy the head, then delete it. Verilator 5.046 returns zero when
+          // pop_front takes the last element of a queue of wide packed values.
+          want = expected[0];
+          expected.delete(0);
           waited = cycle - push_cycle.pop_front();
           if (waited > longest_wait) begin
             longest_wait = waited;

@@ -6,6 +6,7 @@ module rlb_plane_tb;
   localparam int RESET_MIN = 20480;
   localparam int EPISODES = 30;
   localparam int SHIFT_EPISODES = 6;
+  localparam int RESET_END = 16;
 
   typedef struct packed {
     logic [127:0] data;
@@ -39,6 +40,7 @@ module rlb_plane_tb;
   logic         desc_valid;
   logic [33:0]  desc_data;
   logic         desc_pend;
+  logic [9:0]   desc_pend_psn;
   logic         page_req;
   logic         page_valid = 1'b0;
   logic [5:0]   page_id = '0;
@@ -72,6 +74,7 @@ module rlb_plane_tb;
     .desc_data   (desc_data),
     .desc_free   (1'b1),
     .desc_pend   (desc_pend),
+    .desc_pend_psn (desc_pend_psn),
     .page_req    (page_req),
     .page_valid  (page_valid),
     .page_id     (page_id),
@@ -107,8 +110,13 @@ module rlb_plane_tb;
   int  core_low = 426;
   int  reset_min = RESET_MIN;
 
+  int  core_stretch = 0;
+  longint core_rise_time = 0;
+
+  // Keep plane edges on even picoseconds and reset edges on odd ones, so that
+  // no reset input changes at a plane edge
   initial begin
-    #($urandom_range(0, 1279));
+    #(2 * $urandom_range(0, 639));
     forever #(plane_half) plane_clk = ~plane_clk;
   end
 
@@ -116,8 +124,22 @@ module rlb_plane_tb;
     forever begin
       #(core_high) core_clk = 1'b1;
       #(core_low) core_clk = 1'b0;
+      if (core_stretch != 0) begin
+        #(core_stretch);
+        core_stretch = 0;
+      end
     end
   end
+
+  always @(posedge core_clk) begin
+    core_rise_time = $time;
+  end
+
+  task automatic odd_time();
+    if ($time % 2 == 0) begin
+      #1;
+    end
+  endtask
 
   task automatic fail(string text);
     failures++;
@@ -188,6 +210,7 @@ module rlb_plane_tb;
     int type_code;
     logic [31:0] crc;
     int beats;
+    int base;
     cycle_t cycle;
 
     kind = $urandom_range(0, 11);
@@ -239,6 +262,7 @@ module rlb_plane_tb;
     end
 
     beats = (length + 15) / 16;
+    base = drive.size();
     for (int b = 0; b < beats; b++) begin
       cycle.valid = 1'b1;
       cycle.last = b == beats - 1;
@@ -254,12 +278,12 @@ module rlb_plane_tb;
       case ($urandom_range(0, 2))
         0: drive[drive.size() - 1].keep = 16'd0;
         1: drive[drive.size() - 1].keep = drive[drive.size() - 1].keep ^ 16'h0001;
-        default: if (beats > 1) drive[$urandom_range(0, beats - 2)].keep[$urandom_range(0, 15)] = 1'b0;
+        default: if (beats > 1) drive[base + $urandom_range(0, beats - 2)].keep[$urandom_range(0, 15)] = 1'b0;
       endcase
     end
     if (kind == 9 && beats > 1) begin
       cycle = '0;
-      drive.insert($urandom_range(1, beats - 1), cycle);
+      drive.insert(base + $urandom_range(1, beats - 1), cycle);
     end
 
     // Idle cycles or back-to-back
@@ -268,17 +292,22 @@ module rlb_plane_tb;
     end
   endtask
 
-  // Drive the plane pins. Before an aligned release, place the chosen beat
-  // in the last reset cycle and a new first beat in the first cycle after it.
+  int  since_rise = 0;
+  int  low_edges = 0;
+
+  // Drive the plane pins. Before an aligned release, leave edge 14 idle,
+  // place the chosen beat at edge 15, the last reset cycle, and start a new
+  // packet at edge 16, the first cycle after it.
   int align_variant = 0;
   bit align_armed = 1'b0;
 
   always @(negedge plane_clk) begin
     cycle_t cycle;
-    if (align_release && dut.core_ack && dut.side_rst_early && !dut.hold_rst && !align_armed) begin
+    if (align_release && since_rise == RESET_END - 3 && !align_armed) begin
       drive.delete();
       align_armed = 1'b1;
       align_variant = $urandom_range(0, 2);
+      drive.push_back('0);
       cycle = '0;
       cycle.valid = align_variant != 0;
       cycle.last = align_variant == 1;
@@ -291,7 +320,10 @@ module rlb_plane_tb;
       make_packet();
     end
     if (drive.size() != 0) begin
-      cycle = drive.pop_front();
+      // Copy the head, then delete it. Verilator 5.046 returns zero when
+      // pop_front takes the last element of a queue of wide packed values.
+      cycle = drive[0];
+      drive.delete(0);
     end else begin
       cycle = '0;
     end
@@ -305,6 +337,7 @@ module rlb_plane_tb;
   cycle_t      held;
   bit          open_packet = 1'b0;
   bit          skipping = 1'b0;
+  bit          skip_to_last = 1'b0;
   int          beat_count = 0;
   beat_t       pending;
   bit          pending_valid = 1'b0;
@@ -362,9 +395,23 @@ module rlb_plane_tb;
     open_packet = 1'b0;
   endtask
 
+  // Count plane edges since the later reset input rose, 1 at the first edge
+  // after it. The plane side enters reset at the third edge with a reset
+  // input low and leaves it after edge RESET_END, so the beat sampled at that
+  // edge is the first that may start a packet.
+  bit          model_rst = 1'b1;
+
   always @(posedge plane_clk) begin
     bit side_rst;
-    side_rst = dut.plane_side_rst;
+    if (!plane_rst_n || !core_rst_n) begin
+      since_rise = 0;
+      low_edges++;
+    end else begin
+      since_rise++;
+      low_edges = 0;
+    end
+    model_rst = low_edges >= 3 || (low_edges == 0 && since_rise <= RESET_END);
+    side_rst = model_rst;
     first_after_reset = side_rst_before && !side_rst;
     side_rst_before = side_rst;
 
@@ -372,6 +419,9 @@ module rlb_plane_tb;
       open_packet = 1'b0;
       pending_valid = 1'b0;
       skipping = held.valid && !held.last;
+      skip_to_last = 1'b0;
+    end else if (skip_to_last) begin
+      skip_to_last = !(held.valid && held.last);
     end else if (skipping) begin
       skipping = held.valid && !held.last;
     end else if (held.valid) begin
@@ -395,12 +445,13 @@ module rlb_plane_tb;
       pending_valid = 1'b1;
       if (beat_count == 257) begin
         close_packet(1'b1);
-        skipping = !held.last;
+        skip_to_last = !held.last;
       end else if (held.last) begin
         close_packet(1'b0);
       end
     end else if (open_packet) begin
       close_packet(1'b1);
+      skip_to_last = 1'b1;
     end
 
     held.valid = rx_tvalid;
@@ -434,7 +485,10 @@ module rlb_plane_tb;
       if (expected.size() == 0) begin
         fail("unexpected beat");
       end else begin
-        want = expected.pop_front();
+        // Copy the head, then delete it. Verilator 5.046 returns zero when
+        // pop_front takes the last element of a queue of wide packed values.
+        want = expected[0];
+        expected.delete(0);
         if (seen !== want) begin
           fail($sformatf("beat %0d: first %b last %b bytes %0d bad %b, expected first %b last %b bytes %0d bad %b%s",
                          beats_seen, seen.first, seen.last, seen.bytes, seen.bad,
@@ -452,17 +506,22 @@ module rlb_plane_tb;
   end
 
   // Check the reset handshake: the plane side follows either reset within three
-  // plane cycles and leaves reset only after the read side has. The registers
+  // plane cycles, leaves reset only after the read side has, and leaves it
+  // exactly at edge RESET_END after the later reset input rose. The registers
   // start random, so the first three plane edges are not judged.
   int  raw_low_cycles = 0;
+  int  raw_high_cycles = 0;
   bit  plane_side_before = 1'b0;
   int  plane_edges = 0;
+  int  release_checks = 0;
 
   always @(posedge plane_clk) begin
     if (!plane_rst_n || !core_rst_n) begin
       raw_low_cycles++;
+      raw_high_cycles = 0;
     end else begin
       raw_low_cycles = 0;
+      raw_high_cycles++;
     end
     if (raw_low_cycles > 3 && !dut.plane_side_rst) begin
       fail("plane side out of reset while a reset input is low");
@@ -470,6 +529,19 @@ module rlb_plane_tb;
     plane_edges++;
     if (plane_edges > 3 && plane_side_before && !dut.plane_side_rst && dut.read_rst) begin
       fail("plane side left reset before the read side");
+    end
+    if (plane_edges > 3 && raw_high_cycles >= 1 && raw_high_cycles <= RESET_END + 1) begin
+      if (dut.plane_side_rst && raw_high_cycles > RESET_END) begin
+        fail($sformatf("plane side still in reset at edge %0d after the later reset rose, expected out after edge %0d",
+                       raw_high_cycles, RESET_END));
+      end
+      if (!dut.plane_side_rst && raw_high_cycles <= RESET_END) begin
+        fail($sformatf("plane side out of reset at edge %0d after the later reset rose, expected in until edge %0d",
+                       raw_high_cycles, RESET_END));
+      end
+      if (raw_high_cycles == RESET_END + 1) begin
+        release_checks++;
+      end
     end
     plane_side_before = dut.plane_side_rst;
   end
@@ -495,20 +567,89 @@ module rlb_plane_tb;
 
     $display("power-up reset from random state");
     #1;
+    odd_time();
     plane_rst_n = 1'b0;
+    odd_time();
     core_rst_n = 1'b0;
     #($urandom_range(RESET_MIN, 2 * RESET_MIN));
     fork
       begin
         #($urandom_range(0, 3000));
+        odd_time();
         plane_rst_n = 1'b1;
       end
       begin
         #($urandom_range(0, 3000));
+        odd_time();
         core_rst_n = 1'b1;
       end
     join
     wait_for_plane_side();
+
+    // Release the resets at every phase of both clocks: eight plane phases,
+    // eight core phases, plane or core reset alone, or both with either one
+    // later, and check the end at edge RESET_END with a packet aligned to it
+    $display("release sweep over the clock phases");
+    for (int sweep = 0; sweep < 256; sweep++) begin
+      int  plane_phase;
+      int  core_phase;
+      int  kind;
+      int  hold;
+      int  early;
+      int  now_phase;
+      int  starts_before;
+      longint rise;
+      kind = sweep % 4;
+      plane_phase = 1 + 160 * ((sweep / 4) % 8);
+      core_phase = 1 + 106 * (sweep / 32);
+      hold = kind < 2 ? RESET_MIN : 2 * RESET_MIN;
+      early = 2 * $urandom_range(1, 1500);
+      #($urandom_range(100000, 200000));
+      align_release = 1'b1;
+      align_armed = 1'b0;
+      starts_before = aligned_starts;
+      seed_beats = beats_seen;
+      @(posedge plane_clk);
+      rise = $time + plane_phase + hold;
+      now_phase = int'((rise - core_rise_time) % 853);
+      core_stretch = (now_phase - core_phase + 853) % 853;
+      #(plane_phase);
+      if (kind != 1) begin
+        plane_rst_n = 1'b0;
+      end
+      if (kind != 0) begin
+        core_rst_n = 1'b0;
+      end
+      if (kind == 2) begin
+        #(hold - early);
+        core_rst_n = 1'b1;
+        #(early);
+        plane_rst_n = 1'b1;
+      end else if (kind == 3) begin
+        #(hold - early);
+        plane_rst_n = 1'b1;
+        #(early);
+        core_rst_n = 1'b1;
+      end else begin
+        #(hold);
+        plane_rst_n = 1'b1;
+        core_rst_n = 1'b1;
+      end
+      if ((($time - core_rise_time) % 853) != core_phase) begin
+        fail($sformatf("sweep %0d: reset rose at core phase %0d ps, planned %0d", sweep, ($time - core_rise_time) % 853,
+                       core_phase));
+      end
+      wait_for_plane_side();
+      #(80 * 2 * PLANE_HALF);
+      align_release = 1'b0;
+      if (align_variant != 2 && aligned_starts == starts_before) begin
+        fail($sformatf("sweep %0d: no packet started at edge %0d", sweep, RESET_END));
+      end
+      if (align_variant != 2 && beats_seen == seed_beats) begin
+        fail($sformatf("sweep %0d: no beat delivered after the reset", sweep));
+      end
+    end
+    $display("release sweep done, %0d plane-side releases checked", release_checks);
 
     for (int episode = 0; episode < EPISODES; episode++) begin
       // Run the last episodes with the shift-mode clocks, both at 10 ns
@@ -530,13 +671,17 @@ module rlb_plane_tb;
                length, $time, align_release ? ", packet at release" : "");
       case (episode_kind)
         0: begin
+          odd_time();
           plane_rst_n = 1'b0;
           #(length);
+          odd_time();
           plane_rst_n = 1'b1;
         end
         1: begin
+          odd_time();
           core_rst_n = 1'b0;
           #(length);
+          odd_time();
           core_rst_n = 1'b1;
         end
         default: begin
@@ -544,14 +689,18 @@ module rlb_plane_tb;
           second = $urandom_range(reset_min, 2 * reset_min);
           fork
             begin
+              odd_time();
               plane_rst_n = 1'b0;
               #(length);
+              odd_time();
               plane_rst_n = 1'b1;
             end
             begin
               #(offset);
+              odd_time();
               core_rst_n = 1'b0;
               #(second);
+              odd_time();
               core_rst_n = 1'b1;
             end
           join

@@ -10,6 +10,7 @@ module rlb_release_head_tb;
   logic [3:0]      queue_path_busy = 4'd0;
   logic [3:0]      pop;
   logic [3:0]      desc_pend = 4'd0;
+  logic [4*10-1:0] desc_pend_psn = '0;
   logic [3:0]      ahead_valid = 4'd0;
   logic [4*24-1:0] ahead_psn = '0;
   logic [3:0]      plane_en = 4'hf;
@@ -48,6 +49,7 @@ module rlb_release_head_tb;
     .queue_path_busy  (queue_path_busy),
     .pop              (pop),
     .desc_pend        (desc_pend),
+    .desc_pend_psn    (desc_pend_psn),
     .ahead_valid      (ahead_valid),
     .ahead_psn        (ahead_psn),
     .plane_en         (plane_en),
@@ -137,6 +139,14 @@ module rlb_release_head_tb;
     end
     @(negedge clk);
     ahead_valid = 4'd0;
+  endtask
+
+  // Queue a packet once the broadcast E puts it in the window, as its partition would
+  task automatic admit_when_in_window(input int plane, input int psn);
+    do begin
+      @(negedge clk);
+    end while (!head_valid || 24'(24'(psn) - head_psn) >= 24'd512);
+    add(plane, psn);
   endtask
 
   task automatic settle(input int cycles);
@@ -254,20 +264,28 @@ module rlb_release_head_tb;
     expect_events("rule 4 queued", '{"release p2 1100"});
     expect_e("rule 4 queued", 1101);
 
-    // Rule 4 with empty queues: drain, then the nearest report against the old E
+    // A packet still arriving behind E holds off the long jump
     desc_pend = 4'b0100;
+    desc_pend_psn[20 +: 10] = 10'(1050);
     psn = '{1900, 1700, 0, 0};
     report_ahead(4'b0011, psn);
     psn = '{0, 0, 0, 1600};
     report_ahead(4'b1000, psn);
     settle(70);
+    if (!head_valid) begin
+      $display("FAIL long jump: drain started with a packet still arriving");
+      errors++;
+    end
+    expect_e("long jump waits for the packet", 1101);
+
+    // Rule 4 with nothing queued or arriving: drain, then the nearest report against the old E
+    desc_pend = 4'd0;
+    settle(4);
     if (head_valid) begin
       $display("FAIL drain: admission still open");
       errors++;
     end
-    expect_e("drain waits for desc_pend", 1101);
-    desc_pend = 4'd0;
-    settle(14);
+    settle(10);
     expect_e("drain", 1600);
     if (!head_valid) begin
       $display("FAIL drain: admission not reopened");
@@ -302,6 +320,53 @@ module rlb_release_head_tb;
     settle(10);
     expect_events("wrap", '{"late p3 510", "release p0 1022", "release p1 1023", "release p2 1024"});
     expect_e("wrap", 24'h000401);
+
+    // Rule 4 waits for a packet admitted at E and still arriving, ahead of queued 300 and 700
+    @(negedge clk);
+    e_write = 1'b1;
+    e_value = 24'd0;
+    @(negedge clk);
+    e_write = 1'b0;
+    settle(20);
+    expect_events("write 0", '{"written 0"});
+    desc_pend = 4'b0001;
+    desc_pend_psn[0 +: 10] = 10'd0;
+    add(1, 300);
+    fork
+      admit_when_in_window(2, 700);
+    join_none
+    settle(160);
+    expect_events("arriving packet before two timeouts", '{});
+    expect_e("arriving packet before two timeouts", 0);
+    desc_pend = 4'd0;
+    add(0, 0);
+    settle(200);
+    expect_events("arriving packet first", '{"release p0 0", "release p1 300", "release p2 700"});
+    expect_e("arriving packet first", 701);
+
+    // Rule 4 jumps to a packet still arriving when it is nearer than every queue head
+    desc_pend = 4'b1000;
+    desc_pend_psn[30 +: 10] = 10'd750;
+    settle(2);
+    add(1, 800);
+    settle(90);
+    expect_e("jump to an arriving packet", 750);
+    expect_events("jump to an arriving packet", '{});
+    desc_pend = 4'd0;
+    add(3, 750);
+    settle(90);
+    expect_events("arriving packet released", '{"release p3 750", "release p1 800"});
+    expect_e("arriving packet released", 801);
+
+    // A report that lies behind E is dropped, so no long jump follows
+    psn = '{0, 0, 0, 790};
+    report_ahead(4'b1000, psn);
+    settle(100);
+    expect_e("stale report", 801);
+    if (!head_valid) begin
+      $display("FAIL stale report: drain started");
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("PASS");

@@ -16,6 +16,7 @@ module rlb_spill_tb;
   logic [3:0]     src_late;
   logic [3:0]     spill_room;
   logic [1:0]     buf_reserve;
+  logic           buf_final;
   logic [1:0]     buf_credit;
   logic           buf_valid;
   logic [255:0]   buf_data;
@@ -199,6 +200,7 @@ module rlb_spill_tb;
 
     // Issue late reads against the credit
     buf_reserve = 2'd0;
+    buf_final = 1'b0;
     if (!rst && buffer_busy && buf_cut) begin
       // The reader may still issue reads in the cycle of the cut pulse
       reads = $urandom_range(1) == 1 ? int'(buf_credit) : 0;
@@ -215,7 +217,9 @@ module rlb_spill_tb;
       end
       reads_in_cut_cycle += reads;
       buf_reserve = 2'(reads);
-      buffer_was_cut[buffer_started - 1] = 1'b1;
+      // Reads that complete the packet in the cut cycle withdraw the cut
+      buf_final = buffer_reads[buffer_started - 1] == buffer_length[buffer_started - 1];
+      buffer_was_cut[buffer_started - 1] = !buf_final;
       buffer_busy = 1'b0;
     end else if (!rst) begin
       if (buffer_enable && !buffer_busy && buffer_started < MAX_PACKETS && $urandom_range(3) == 0) begin
@@ -241,7 +245,8 @@ module rlb_spill_tb;
           buffer_reads[packet]++;
         end
         buf_reserve = 2'(reads);
-        if (buffer_reads[packet] == buffer_length[packet]) begin
+        buf_final = buffer_reads[packet] == buffer_length[packet];
+        if (buf_final) begin
           buffer_busy = 1'b0;
         end
       end
