@@ -13,13 +13,15 @@ const
   BAD_PACKETS: 1;
 
   TIMEOUT_JUMP: true;
+  USE_PENDING: true;
+  DRAIN_EVERY_JUMP: true;
+  PATH_VISIBLE: true;
   DRAIN_LONG_JUMP: true;
   DRAIN_WRITE: true;
-  DRAIN_QUEUED_JUMP: true;
   REPORTS_AHEAD_ONLY: true;
   CONFIG_WRITE: true;
   START_SET: false;
-  CHECK_BEHIND: true;
+  CHECK_LATE: true;
 
 type
   plane_t: 0..PLANES-1;
@@ -32,6 +34,10 @@ type
   verdict_t: enum { ADMIT, MARK, SPILL, REPORT };
   fate_t: enum { UNSENT, WIRE, ARRIVING, QUEUED, DONE };
   drain_t: enum { OPEN, CLOSING };
+
+  -- What the head knows of a packet in flight. PASSED means that E jumped
+  -- past the packet before the head could see it.
+  view_t: enum { UNSEEN, SEEN, PASSED };
 
   entry_t: record
     mark: boolean;
@@ -50,6 +56,7 @@ var
   losses_left: 0..LOSSES;
   bad_left: 0..BAD_PACKETS;
   fate: array [psn_t] of fate_t;
+  view: array [psn_t] of view_t;
 
   wire: array [plane_t] of array [wire_index_t] of psn_t;
   wire_count: array [plane_t] of 0..WIRE_DEPTH;
@@ -94,13 +101,13 @@ end;
 
 -- Check the short compare against the full PSN
 
-procedure check_short(entry: entry_t);
+procedure check_short(psn: psn_t);
 var
   truth: -FULL..FULL;
   d: 0..SHORT-1;
 begin
-  truth := entry.psn - e;
-  d := short_distance(entry.psn, e);
+  truth := psn - e;
+  d := short_distance(psn, e);
   if truth = 0 then
     assert d = 0 "short PSN misread: equal read as other";
   elsif truth > 0 & truth < WINDOW then
@@ -108,14 +115,66 @@ begin
   elsif truth < 0 & truth >= -WINDOW then
     assert d >= WINDOW "short PSN misread: behind read as other";
   elsif truth < 0 then
-    error "short PSN misread: descriptor more than a window behind E";
+    error "short PSN misread: PSN more than a window behind E";
   else
-    error "short PSN misread: descriptor beyond the window";
+    error "short PSN misread: PSN beyond the window";
   end;
 end;
 
+-- Packets in flight between admission and the queue
+
+function pending(p: plane_t): boolean;
+begin
+  return part[p].busy & (part[p].verdict = ADMIT | part[p].verdict = MARK);
+end;
+
+function in_flight(n: psn_t): boolean;
+begin
+  for p: plane_t do
+    if pending(p) & part[p].psn = n then
+      return true;
+    end;
+    for i: slot_t do
+      if i < path_count[p] then
+        if path[p][i].psn = n then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function all_seen(): boolean;
+begin
+  for n: psn_t do
+    if view[n] = UNSEEN & in_flight(n) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- Move E, and record every packet that the jump passes
+
 procedure set_e(value: e_t);
 begin
+  if CHECK_LATE & e_set & !isundefined(e) then
+    for n: psn_t do
+      if n >= e & n < value & fate[n] != DONE then
+        if view[n] = SEEN & (fate[n] = QUEUED | fate[n] = ARRIVING) then
+          for p: plane_t do
+            if part[p].busy & part[p].psn = n then
+              assert part[p].verdict != ADMIT "E passed an admitted packet that the head had seen";
+            end;
+          end;
+          assert fate[n] != QUEUED "E passed an admitted packet that the head had seen";
+        elsif view[n] = UNSEEN then
+          view[n] := PASSED;
+        end;
+      end;
+    end;
+  end;
   if drain = OPEN & !isundefined(e) then
     e_before := e;
   else
@@ -128,6 +187,7 @@ end;
 
 procedure pop(p: plane_t);
 begin
+  view[queue[p][0].psn] := UNSEEN;
   for i: slot_t do
     if i + 1 < queue_count[p] then
       queue[p][i] := queue[p][i + 1];
@@ -211,18 +271,15 @@ begin
   return true;
 end;
 
-function any_queued(): boolean;
+function rules_fit(): boolean;
 begin
-  for p: plane_t do
-    if queue_count[p] > 0 then
-      return true;
-    end;
-  end;
-  return false;
+  return e_set & (behind_plane() < PLANES | equal_plane() < PLANES | every_plane_has_head());
 end;
 
--- Nearest queue head, as the head computes it from the short PSN
-function nearest_queued(): e_t;
+-- Nearest short distance among the queue heads and the packets in flight
+-- that the head has seen, or SHORT with none. A PSN in flight behind E is
+-- left out, because its packet is already late.
+function nearest(with_pending: boolean): 0..SHORT;
 var
   best: 0..SHORT;
   d: 0..SHORT-1;
@@ -230,49 +287,56 @@ begin
   best := SHORT;
   for p: plane_t do
     if queue_count[p] > 0 then
+      check_short(queue[p][0].psn);
       d := short_distance(queue[p][0].psn, e);
       if d < best then
         best := d;
       end;
     end;
+    if with_pending & pending(p) then
+      if view[part[p].psn] != UNSEEN then
+        check_short(part[p].psn);
+        d := short_distance(part[p].psn, e);
+        if d < WINDOW & d < best then
+          best := d;
+        end;
+      end;
+    end;
+    if with_pending & PATH_VISIBLE then
+      for i: slot_t do
+        if i < path_count[p] then
+          if view[path[p][i].psn] != UNSEEN then
+            check_short(path[p][i].psn);
+            d := short_distance(path[p][i].psn, e);
+            if d < WINDOW & d < best then
+              best := d;
+            end;
+          end;
+        end;
+      end;
+    end;
   end;
-  return e + best;
-end;
-
-function rules_fit(): boolean;
-begin
-  return e_set & (behind_plane() < PLANES | equal_plane() < PLANES | every_plane_has_head());
+  return best;
 end;
 
 function drained(): boolean;
 begin
   for p: plane_t do
-    if part[p].seen_valid | path_count[p] > 0 then
-      return false;
-    end;
-    if part[p].busy & (part[p].verdict = ADMIT | part[p].verdict = MARK) then
+    if part[p].seen_valid | path_count[p] > 0 | pending(p) then
       return false;
     end;
   end;
   return true;
 end;
 
-procedure jump_queued();
-var
-  target: e_t;
-  found: boolean;
+function partitions_closed(): boolean;
 begin
-  target := nearest_queued();
-  found := false;
   for p: plane_t do
-    if queue_count[p] > 0 then
-      if queue[p][0].psn = target then
-        found := true;
-      end;
+    if part[p].seen_valid then
+      return false;
     end;
   end;
-  assert found "jump target is not a queued PSN";
-  set_e(target);
+  return true;
 end;
 
 -- Head takes an ahead report
@@ -304,6 +368,7 @@ begin
   bad_left := BAD_PACKETS;
   for n: psn_t do
     fate[n] := UNSENT;
+    view[n] := UNSEEN;
   end;
   for p: plane_t do
     undefine wire[p];
@@ -382,6 +447,34 @@ ruleset p: plane_t do
   end;
 end;
 
+-- Head sees desc_pend_psn of a packet in flight. With a drain before every
+-- jump the head always waits for it, so it counts as seen from the start.
+
+ruleset p: plane_t do
+  rule "report desc_pend"
+    pending(p) & view[part[p].psn] = UNSEEN
+  ==>
+  begin
+    view[part[p].psn] := SEEN;
+  end;
+end;
+
+-- Partitions catch up with E and every desc_pend reaches the head. The
+-- timeout is at least 64 cycles and both lags are a few, so this always
+-- comes before rule 4, which waits for e_before to be undefined.
+
+rule "catch up"
+  !isundefined(e_before)
+==>
+begin
+  for p: plane_t do
+    if pending(p) & view[part[p].psn] = UNSEEN then
+      view[part[p].psn] := SEEN;
+    end;
+  end;
+  undefine e_before;
+end;
+
 -- Partition admits at the first cell
 
 -- A stale copy of E lags by one change of E.
@@ -428,6 +521,9 @@ ruleset p: plane_t; room: boolean; stale: boolean do
       else
         part[p].verdict := MARK;
       end;
+      if DRAIN_EVERY_JUMP & pending(p) & view[psn] = UNSEEN then
+        view[psn] := SEEN;
+      end;
     end;
   end;
 end;
@@ -445,10 +541,14 @@ ruleset p: plane_t; good: boolean do
     if !good then
       bad_left := bad_left - 1;
       fate[psn] := DONE;
+      view[psn] := UNSEEN;
     else
       switch part[p].verdict
       case ADMIT, MARK:
         assert path_count[p] + queue_count[p] < SLOTS "descriptor written without a free slot";
+        if view[psn] = UNSEEN then
+          view[psn] := SEEN;
+        end;
         path[p][path_count[p]].mark := part[p].verdict = MARK;
         path[p][path_count[p]].psn := psn;
         path_count[p] := path_count[p] + 1;
@@ -460,8 +560,10 @@ ruleset p: plane_t; good: boolean do
       case REPORT:
         take_report(psn);
         fate[psn] := DONE;
+        view[psn] := UNSEEN;
       case SPILL:
         fate[psn] := DONE;
+        view[psn] := UNSEEN;
       end;
     end;
     part[p].busy := false;
@@ -481,6 +583,9 @@ ruleset p: plane_t do
     assert queue_count[p] < SLOTS "descriptor queue overflow";
     queue[p][queue_count[p]] := path[p][0];
     queue_count[p] := queue_count[p] + 1;
+    if view[path[p][0].psn] = UNSEEN then
+      view[path[p][0].psn] := SEEN;
+    end;
     for i: slot_t do
       if i + 1 < path_count[p] then
         path[p][i] := path[p][i + 1];
@@ -501,7 +606,7 @@ var
   p: plane_t;
 begin
   p := behind_plane();
-  check_short(queue[p][0]);
+  check_short(queue[p][0].psn);
   pop_late(p);
 end;
 
@@ -516,7 +621,7 @@ var
 begin
   p := equal_plane();
   entry := queue[p][0];
-  check_short(entry);
+  check_short(entry.psn);
   if !entry.mark then
     release(entry.psn);
   end;
@@ -530,31 +635,28 @@ rule "rule 3 jump"
   e_set & behind_plane() = PLANES & equal_plane() = PLANES & every_plane_has_head()
 ==>
 begin
-  for p: plane_t do
-    check_short(queue[p][0]);
-  end;
-  jump_queued();
+  set_e(e + nearest(false));
 end;
 
--- Rule 4: E has waited for the timeout
+-- Rule 4: E has waited for the timeout. A nearest distance of 0 is a
+-- packet at E still arriving, and E goes on waiting for it.
 
 rule "rule 4 timeout"
-  TIMEOUT_JUMP & e_set & drain = OPEN & !rules_fit() & (any_queued() | report_held)
+  TIMEOUT_JUMP & e_set & drain = OPEN & isundefined(e_before) & !rules_fit()
+  & ((nearest(USE_PENDING) > 0 & nearest(USE_PENDING) < SHORT) | (nearest(USE_PENDING) = SHORT & report_held))
 ==>
+var
+  d: 0..SHORT;
 begin
-  for p: plane_t do
-    if queue_count[p] > 0 then
-      check_short(queue[p][0]);
-    end;
-  end;
-  if any_queued() & !DRAIN_QUEUED_JUMP then
-    jump_queued();
-  elsif !any_queued() & !DRAIN_LONG_JUMP then
-    set_e(report);
-  else
+  d := nearest(USE_PENDING);
+  if d < SHORT & !DRAIN_EVERY_JUMP then
+    set_e(e + d);
+  elsif d < SHORT | DRAIN_LONG_JUMP then
     drain := CLOSING;
     drain_write := false;
     drain_e := e;
+  else
+    set_e(report);
   end;
 end;
 
@@ -576,52 +678,73 @@ ruleset value: psn_t do
           pop_late(p);
         end;
       end;
+      e_set := false;
       set_e(value);
+      e_set := true;
       released_any := false;
       undefine last_released;
     end;
   end;
 end;
 
--- Drain ends once no admitted packet is without its descriptor
+-- Drain of a jump: once every partition has closed admission and every
+-- packet admitted before has reached the head, choose again
 
-rule "drain done"
-  drain = CLOSING & drained() & !(rules_fit() & !drain_write)
+rule "jump after drain"
+  drain = CLOSING & !drain_write & partitions_closed() & all_seen() & !rules_fit()
+==>
+var
+  d: 0..SHORT;
+begin
+  if e = drain_e then
+    d := nearest(USE_PENDING);
+    if d < SHORT then
+      if d > 0 then
+        set_e(e + d);
+      end;
+    elsif report_held then
+      set_e(report);
+    end;
+  end;
+  undefine drain_e;
+  drain := OPEN;
+end;
+
+-- Write of E: once no admitted packet is without its descriptor
+
+rule "write done"
+  drain = CLOSING & drain_write & drained()
 ==>
 begin
-  if drain_write then
-    for p: plane_t do
-      while queue_count[p] > 0 do
-        pop_late(p);
-      end;
+  for p: plane_t do
+    while queue_count[p] > 0 do
+      pop_late(p);
     end;
-    set_e(write_value);
-    undefine write_value;
-    drain_write := false;
-    released_any := false;
-    undefine last_released;
-  elsif e != drain_e then
-    -- E moved during the drain, so the timeout no longer holds
-  elsif any_queued() then
-    for p: plane_t do
-      if queue_count[p] > 0 then
-        check_short(queue[p][0]);
-      end;
-    end;
-    jump_queued();
-  elsif report_held then
-    set_e(report);
   end;
+  e_set := false;
+  set_e(write_value);
+  e_set := true;
+  undefine write_value;
+
+  -- Forget the packets that E passed, because E may have moved back
+  for n: psn_t do
+    if view[n] = PASSED then
+      view[n] := UNSEEN;
+    end;
+  end;
+  drain_write := false;
+  released_any := false;
+  undefine last_released;
   undefine drain_e;
   drain := OPEN;
 end;
 
 -- Properties
 
-invariant "admitted descriptors are never behind E"
-  CHECK_BEHIND & e_set -> forall p: plane_t do
+invariant "admitted descriptors are behind E only if E passed them unseen"
+  CHECK_LATE & e_set -> forall p: plane_t do
     forall i: slot_t do
-      i < queue_count[p] -> (queue[p][i].mark | queue[p][i].psn >= e | drain_write)
+      i < queue_count[p] -> (queue[p][i].mark | queue[p][i].psn >= e | view[queue[p][i].psn] = PASSED)
     end
   end;
 

@@ -5,18 +5,21 @@ const
   WINDOW: 2;
   SHORT: 4;
   FULL: 16;
-  LAST: 5;
+  LAST: 4;
   GAP: 3;
   LOSSES: 1;
   BROADCAST: 3;
   HOLD: 8;
   PREFETCH: 2;
   CAPACITY: 3;
+  QUIET: 5;
 
+  USE_PENDING: true;
+  DRAIN_EVERY_JUMP: true;
   DRAIN_LONG_JUMP: true;
-  DRAIN_QUEUED_JUMP: true;
   VALID_WITH_E: true;
-  WAIT_PATH: true;
+  PEND_OVERLAP: true;
+  CHECK_LATE: true;
 
 type
   plane_t: 0..PLANES-1;
@@ -57,11 +60,11 @@ type
     psn: psn_t;
     verdict: verdict_t;
     desc: slot_t;
-    pend: boolean;
+    pend: report_t;
     ahead: report_t;
     -- top input registers
     desc_in: slot_t;
-    pend_in: boolean;
+    pend_in: report_t;
     ahead_in: report_t;
     -- descriptor queue
     store: array [store_t] of entry_t;
@@ -82,6 +85,7 @@ var
   draining: boolean;
   drain_e: e_t;
   hold: 0..HOLD;
+  quiet: 0..QUIET;
   report_held: boolean;
   report: psn_t;
   broadcast: array [stage_t] of broadcast_t;
@@ -115,13 +119,13 @@ begin
   end;
 end;
 
-procedure check_short(entry: entry_t);
+procedure check_short_psn(psn: psn_t);
 var
   truth: -FULL..FULL;
   d: 0..SHORT-1;
 begin
-  truth := entry.psn - e;
-  d := short_distance(entry.psn, e);
+  truth := psn - e;
+  d := short_distance(psn, e);
   if truth = 0 then
     assert d = 0 "short PSN misread: equal read as other";
   elsif truth > 0 & truth < WINDOW then
@@ -133,6 +137,11 @@ begin
   else
     error "short PSN misread: descriptor beyond the window";
   end;
+end;
+
+procedure check_short(entry: entry_t);
+begin
+  check_short_psn(entry.psn);
 end;
 
 function outstanding(p: plane_t): 0..8;
@@ -147,17 +156,10 @@ begin
   return n;
 end;
 
-function any_queued(): boolean;
-begin
-  for p: plane_t do
-    if plane[p].prefetch_count > 0 | plane[p].store_count > 0 | plane[p].read.valid then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
-function nearest_queued(): e_t;
+-- Nearest short distance among the prefetch heads and, with with_pending,
+-- the desc_pend_psn inputs, or SHORT with none. A PSN in flight behind E is
+-- left out.
+function nearest(with_pending: boolean): 0..SHORT;
 var
   best: 0..SHORT;
   d: 0..SHORT-1;
@@ -169,18 +171,30 @@ begin
       d := short_distance(plane[p].prefetch[0].psn, e);
       if d < best then best := d; end;
     end;
+    if with_pending & plane[p].pend_in.valid then
+      check_short_psn(plane[p].pend_in.psn);
+      d := short_distance(plane[p].pend_in.psn, e);
+      if d < WINDOW & d < best then best := d; end;
+    end;
   end;
-  assert best < SHORT "jump with no visible queue head";
-  return e + best;
+  return best;
+end;
+
+-- A queue whose memory holds descriptors while its prefetch is empty hides
+-- its head, so rule 4 waits for the read.
+function queue_hidden(): boolean;
+begin
+  for p: plane_t do
+    if plane[p].prefetch_count = 0 & (plane[p].store_count > 0 | plane[p].read.valid) then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function drained(): boolean;
 begin
-  if hold < HOLD then return false; end;
-  for p: plane_t do
-    if plane[p].pend_in | (WAIT_PATH & plane[p].desc_in.valid) then return false; end;
-  end;
-  return true;
+  return hold >= HOLD & !queue_hidden();
 end;
 
 procedure release(entry: entry_t);
@@ -229,12 +243,14 @@ begin
     undefine plane[p].verdict;
     plane[p].desc.valid := false;
     undefine plane[p].desc.entry;
-    plane[p].pend := false;
+    plane[p].pend.valid := false;
+    undefine plane[p].pend.psn;
     plane[p].ahead.valid := false;
     undefine plane[p].ahead.psn;
     plane[p].desc_in.valid := false;
     undefine plane[p].desc_in.entry;
-    plane[p].pend_in := false;
+    plane[p].pend_in.valid := false;
+    undefine plane[p].pend_in.psn;
     plane[p].ahead_in.valid := false;
     undefine plane[p].ahead_in.psn;
     undefine plane[p].store;
@@ -252,6 +268,7 @@ begin
   draining := false;
   undefine drain_e;
   hold := 0;
+  quiet := QUIET;
   report_held := false;
   undefine report;
   for s: stage_t do
@@ -312,6 +329,8 @@ ruleset a0: action_t; a1: action_t; timeout: boolean do
     all_ahead: boolean;
     new_e: e_t;
     start_drain: boolean;
+    acted: boolean;
+    best: 0..SHORT;
     seen: broadcast_t;
     d: 0..FULL-1;
     landing: slot_t;
@@ -325,6 +344,7 @@ ruleset a0: action_t; a1: action_t; timeout: boolean do
     old_valid := head_valid;
     new_e := e;
     start_drain := false;
+    acted := false;
     for p: plane_t do pop[p] := false; end;
 
     -- Head: take reports from the input registers
@@ -365,7 +385,7 @@ ruleset a0: action_t; a1: action_t; timeout: boolean do
         if plane[p].prefetch_count = 0 then all_ahead := false; end;
       end;
       if all_ahead then
-        new_e := nearest_queued();
+        new_e := e + nearest(false);
         fit := true;
       end;
     end;
@@ -373,25 +393,30 @@ ruleset a0: action_t; a1: action_t; timeout: boolean do
     -- Head: drain in progress
     if !fit & draining & drained() then
       if e = drain_e then
-        if any_queued() then
-          new_e := nearest_queued();
+        best := nearest(USE_PENDING);
+        if best < SHORT then
+          new_e := e + best;
         elsif report_held then
           new_e := report;
         end;
       end;
       draining := false;
       fit := true;
+      acted := true;
     end;
 
-    -- Head: rule 4
-    if !fit & !draining & timeout & (any_queued() | report_held)
-       then
-      if any_queued() & !DRAIN_QUEUED_JUMP then
-        new_e := nearest_queued();
-      elsif !any_queued() & !DRAIN_LONG_JUMP then
-        new_e := report;
-      else
+    -- Head: rule 4, which waits while a pending PSN equals E
+    if !fit & !draining & timeout & quiet = QUIET & !queue_hidden() then
+      best := nearest(USE_PENDING);
+      if best < SHORT & best > 0 & !DRAIN_EVERY_JUMP then
+        new_e := e + best;
+        acted := true;
+      elsif (best < SHORT & best > 0) | (best = SHORT & report_held & DRAIN_LONG_JUMP) then
         start_drain := true;
+        acted := true;
+      elsif best = SHORT & report_held then
+        new_e := report;
+        acted := true;
       end;
     end;
 
@@ -509,7 +534,18 @@ ruleset a0: action_t; a1: action_t; timeout: boolean do
         undefine plane[p].psn;
         undefine plane[p].verdict;
       end;
-      plane[p].pend := plane[p].busy & (plane[p].verdict = ADMIT | plane[p].verdict = MARK);
+      -- desc_pend stays high while the descriptor is in desc_*, as the
+      -- partition's pending queue still counts it there
+      if PEND_OVERLAP & plane[p].desc.valid then
+        plane[p].pend.valid := true;
+        plane[p].pend.psn := plane[p].desc.entry.psn;
+      elsif plane[p].busy & (plane[p].verdict = ADMIT | plane[p].verdict = MARK) then
+        plane[p].pend.valid := true;
+        plane[p].pend.psn := plane[p].psn;
+      else
+        plane[p].pend.valid := false;
+        undefine plane[p].pend.psn;
+      end;
     end;
 
     -- Broadcast stages
@@ -523,6 +559,11 @@ ruleset a0: action_t; a1: action_t; timeout: boolean do
     if new_e != e then
       report_held := false;
       undefine report;
+    end;
+    if new_e != e | acted then
+      quiet := 0;
+    elsif quiet < QUIET then
+      quiet := quiet + 1;
     end;
     e := new_e;
     if start_drain then
@@ -544,7 +585,7 @@ end;
 -- Properties
 
 invariant "admitted descriptors are never behind E"
-  forall p: plane_t do
+  CHECK_LATE -> forall p: plane_t do
     forall i: prefetch_t do
       i < plane[p].prefetch_count -> (plane[p].prefetch[i].mark | plane[p].prefetch[i].psn >= e)
     end

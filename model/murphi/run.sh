@@ -4,7 +4,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out="$root/build/murphi"
+out="$root/build/${MODEL_OUT:-murphi}"
 threads=${THREADS:-4}
 limit=${MODEL_TIMEOUT:-300}
 failures=0
@@ -82,33 +82,44 @@ check() {
   fi
 }
 
-# Ordering model, fixed design
+# Ordering model, design with a drain before every rule-4 jump
 check order_loss release_order pass START_SET=true CONFIG_WRITE=false BAD_PACKETS=0
 check order_bad_crc release_order pass START_SET=true CONFIG_WRITE=false LOSSES=1
 check order_start_write release_order pass LAST=5 LOSSES=1 BAD_PACKETS=0
 
+# Ordering model, rule 4 as the specification states it (no drain before a
+# jump to a queued or pending PSN)
+misread="short PSN misread"
+check order_undrained_jump release_order "$misread" \
+  START_SET=true CONFIG_WRITE=false BAD_PACKETS=0 DRAIN_EVERY_JUMP=false
+
 # Ordering model, each fix undone
 check order_no_timeout release_order 'every queue empties" violated' \
   START_SET=true CONFIG_WRITE=false BAD_PACKETS=0 TIMEOUT_JUMP=false
-check order_long_jump_undrained release_order "short PSN misread" \
-  START_SET=true CONFIG_WRITE=false BAD_PACKETS=0 DRAIN_LONG_JUMP=false CHECK_BEHIND=false
-check order_queued_jump_undrained release_order "short PSN misread" \
-  START_SET=true CONFIG_WRITE=false BAD_PACKETS=0 DRAIN_QUEUED_JUMP=false CHECK_BEHIND=false
+check order_pending_ignored release_order "$misread" \
+  START_SET=true CONFIG_WRITE=false BAD_PACKETS=0 DRAIN_EVERY_JUMP=false USE_PENDING=false CHECK_LATE=false
+check order_long_jump_undrained release_order "$misread" \
+  START_SET=true CONFIG_WRITE=false BAD_PACKETS=0 DRAIN_LONG_JUMP=false DRAIN_EVERY_JUMP=false CHECK_LATE=false
+check order_path_hidden release_order "E passed an admitted packet that the head had seen" \
+  START_SET=true CONFIG_WRITE=false BAD_PACKETS=0 PATH_VISIBLE=false
 check order_behind_report release_order "release out of PSN order" \
   START_SET=true CONFIG_WRITE=false BAD_PACKETS=0 REPORTS_AHEAD_ONLY=false
-check order_write_undrained release_order "short PSN misread" \
-  LAST=5 LOSSES=1 BAD_PACKETS=0 DRAIN_WRITE=false CHECK_BEHIND=false
+check order_write_undrained release_order "$misread" \
+  LAST=5 LOSSES=1 BAD_PACKETS=0 DRAIN_WRITE=false CHECK_LATE=false
 
-# Pipeline model, fixed design
-check pipeline release_pipeline pass
+# Pipeline model, design with a drain before every rule-4 jump. The drain
+# covers both lags, so the timeout may expire in any cycle.
+check pipeline release_pipeline pass QUIET=0
+
+# Pipeline model, rule 4 as the specification states it
+check pipeline_undrained_jump release_pipeline "$misread" DRAIN_EVERY_JUMP=false CHECK_LATE=false
 
 # Pipeline model, each fix undone
 behind="admitted descriptors are never behind E"
-check pipeline_long_jump_undrained release_pipeline "$behind" DRAIN_LONG_JUMP=false
-check pipeline_queued_jump_undrained release_pipeline "$behind" DRAIN_QUEUED_JUMP=false
-check pipeline_valid_before_e release_pipeline "$behind" VALID_WITH_E=false
-check pipeline_path_ignored release_pipeline "$behind" WAIT_PATH=false
-check pipeline_short_hold release_pipeline "$behind" HOLD=2
+check pipeline_pending_ignored release_pipeline "$misread" QUIET=0 USE_PENDING=false CHECK_LATE=false
+check pipeline_valid_before_e release_pipeline "$behind" QUIET=0 VALID_WITH_E=false
+check pipeline_pend_early release_pipeline "$behind" QUIET=0 PEND_OVERLAP=false
+check pipeline_short_hold release_pipeline "$behind" QUIET=0 HOLD=2
 
 if [ "$failures" -ne 0 ]; then
   echo "model: $failures check(s) failed"
