@@ -192,9 +192,7 @@ module amur_rlb #(
   );
 
   // Plane partitions
-  rlb_plane #(
-    .N_BANKS (N_BANKS)
-  ) u_plane0 (
+  rlb_plane u_plane0 (
     .plane_clk     (plane0_clk),
     .plane_rst_n   (plane0_rst_n),
     .rx_tdata      (plane0_tdata),
@@ -236,9 +234,7 @@ module amur_rlb #(
     .scan_out      ({scan_out[4], scan_out[0]})
   );
 
-  rlb_plane #(
-    .N_BANKS (N_BANKS)
-  ) u_plane1 (
+  rlb_plane u_plane1 (
     .plane_clk     (plane1_clk),
     .plane_rst_n   (plane1_rst_n),
     .rx_tdata      (plane1_tdata),
@@ -280,9 +276,7 @@ module amur_rlb #(
     .scan_out      ({scan_out[5], scan_out[1]})
   );
 
-  rlb_plane #(
-    .N_BANKS (N_BANKS)
-  ) u_plane2 (
+  rlb_plane u_plane2 (
     .plane_clk     (plane2_clk),
     .plane_rst_n   (plane2_rst_n),
     .rx_tdata      (plane2_tdata),
@@ -324,9 +318,7 @@ module amur_rlb #(
     .scan_out      ({scan_out[6], scan_out[2]})
   );
 
-  rlb_plane #(
-    .N_BANKS (N_BANKS)
-  ) u_plane3 (
+  rlb_plane u_plane3 (
     .plane_clk     (plane3_clk),
     .plane_rst_n   (plane3_rst_n),
     .rx_tdata      (plane3_tdata),
