@@ -323,14 +323,14 @@ missed a marker cannot stop later rounds. A first report of the round's number f
 reports are ignored, and so are those of disabled planes. Reports of one cycle are taken in plane order. When every enabled plane has
 reported the round's number, OFFSETp = t_p - min t, and, unless CTRL[4] is 1, each enabled plane's target becomes
 
-    R(p) = 12 + floor(16 * w(p) / W),  w(p) = min(max t - t_p, 4095) + 64,  W = sum of w over enabled planes
+    R(p) = 10 + floor(24 * w(p) / W),  w(p) = min(max t - t_p, 4095) + 128,  W = sum of w over enabled planes
 
-Twelve pages cover a plane's own needs with packets of up to 4096 bytes back to back: the spare, the page being
-filled, the up to five pages of the packet being written and those of the previous packet until it is released. The
-other 16 pages follow the leads. The 64 cycles added to each lead keep a few cycles of marker jitter from moving the
-whole shared part to one plane.
+Ten pages cover the latest plane's own needs with packets of up to 4096 bytes back to back: the spare and the five
+pages of the previous packet until it is released, and the four new pages of the packet being written. The other 24
+pages follow the leads, since an early plane also holds its lead's worth of data. The 128 cycles added to each lead
+keep a few cycles of marker jitter from moving the whole shared part to one plane.
 
-and a disabled plane's target is 12. An early plane waits longest for the others, so it gets the larger share, and
+and a disabled plane's target is 10. An early plane waits longest for the others, so it gets the larger share, and
 equal offsets give 16 pages each. With CTRL[4] set the targets are RESV_FIXED. Targets after a core reset are 16 each.
 
 The top books pages to a plane (``resv_pages``, readable in RESV_NOW) so that no page request can go ungranted:

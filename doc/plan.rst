@@ -64,20 +64,21 @@ An early plane's packets must wait in the buffer for the late planes, so its res
 of 1 us is 1,172 core cycles, in which one plane delivers 12.5 KB, which is 391 cells or 12.2 pages. A plane also
 needs room for one whole packet in flight (4096 bytes, 128 cells, up to 5 pages across page boundaries) and its spare.
 
-Each plane needs twelve pages for itself with packets of up to 4096 bytes back to back: the spare, the page being
-filled, up to five pages of the packet being written and up to five of the previous packet until it is released. The
-estimator gives each plane R(p) = 12 + floor(16 w(p) / W) pages, with w(p) its lead in cycles plus 64 and W the sum
-of the w(p), so the remaining 16 pages follow the leads and a few cycles of marker jitter move little. The table shows the result for leads spread evenly over 1 us, which
-the sustained workload uses. An early plane's previous packets are part of its waiting data, so it needs its lead
-plus six pages.
+The latest plane needs ten pages for itself with packets of up to 4096 bytes back to back. When a packet's first
+cell is admitted, the previous packet (up to five pages, the last one partly filled) has not been released yet, the
+spare is held, and the new packet will enter up to four more pages, each time taking the spare and asking for
+another. An early plane also holds its lead's worth of data, one partial page and the packet being written, so it
+needs its lead plus seven pages. The estimator gives each plane R(p) = 10 + floor(24 w(p) / W) pages, with w(p) its
+lead in cycles plus 128 and W the sum of the w(p), so the remaining 24 pages follow the leads and a few cycles of
+marker jitter move little. The table shows the result for leads spread evenly over 1 us.
 
 =====  ===========  ====  =========================  ======
 Plane  Lead (cyc)   R     Needed                     Margin
 =====  ===========  ====  =========================  ======
-0      1,172        19    12.2 + 6 = 18.2            0.8
-1      781          17    8.1 + 6 = 14.1             2.9
-2      391          14    4.1 + 6 = 10.1             3.9
-3      0            12    12                         0
+0      1,172        20    12.2 + 7 = 19.2            0.8
+1      781          17    8.1 + 7 = 15.1             1.9
+2      391          14    4.1 + 7 = 11.1             2.9
+3      0            11    10                         1
 =====  ===========  ====  =========================  ======
 
 With equal leads every plane gets 16 pages. The bookings of all planes, spares included, never exceed 64 pages, so

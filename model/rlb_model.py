@@ -1131,9 +1131,9 @@ class RlbModel:
             if plane in enabled:
                 self.offsets[plane] = (times[plane] - earliest) & 0xFFFF
         self.marker_value = (1 << 31) | self.round["number"]
-        weights = {plane: min(latest - times[plane], 4095) + 64 for plane in enabled}
+        weights = {plane: min(latest - times[plane], 4095) + 128 for plane in enabled}
         total = sum(weights.values())
-        self.estimated = [(12 + (16 * weights[plane]) // total if total else 16) if plane in enabled else 12
+        self.estimated = [(10 + (24 * weights[plane]) // total if total else 16) if plane in enabled else 10
                           for plane in range(PLANES)]
         self.round = None
         if not (self.registers[REG_CTRL] >> 4) & 1:

@@ -548,12 +548,12 @@ module amur_rlb_tb;
     total = 0;
     for (int p = 0; p < 4; p++)
       if (enabled[p]) begin
-        weight[p] = (latest - offset[p] > 4095 ? 4095 : latest - offset[p]) + 64;
+        weight[p] = (latest - offset[p] > 4095 ? 4095 : latest - offset[p]) + 128;
         total += weight[p];
       end
     want = 0;
     for (int p = 0; p < 4; p++)
-      want[8*p +: 7] = !enabled[p] ? 7'd12 : total == 0 ? 7'd16 : 7'(12 + 16 * weight[p] / total);
+      want[8*p +: 7] = !enabled[p] ? 7'd10 : total == 0 ? 7'd16 : 7'(10 + 24 * weight[p] / total);
     repeat (400) @(posedge core_clk);
     reg_check(REG_RESV_NOW, want, 32'h7F7F_7F7F, "RESV_NOW after the marker round");
     state.note($sformatf("marker round %0d: offsets %0d %0d %0d %0d, reservations 0x%08h", marker_id, offset[0], offset[1],

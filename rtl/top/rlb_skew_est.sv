@@ -266,22 +266,22 @@ module rlb_skew_est (
         if (!snapshot_en[p]) begin
           weight[p] <= 13'd0;
         end else if (lag[p] > 16'd4095) begin
-          weight[p] <= 13'd4159;
+          weight[p] <= 13'd4223;
         end else begin
-          weight[p] <= lag[p][12:0] + 13'd64;
+          weight[p] <= lag[p][12:0] + 13'd128;
         end
       end
     end
   end
 
-  // Sum the weights and scale each by 16
+  // Sum the weights and scale each by 24
   assign total_next = {2'b00, weight[0]} + {2'b00, weight[1]} + {2'b00, weight[2]} + {2'b00, weight[3]};
 
   always_ff @(posedge clk) begin
     if (step == TOTAL) begin
       total <= total_next;
       for (int p = 1; p < 4; p++) begin
-        numerator[p] <= {1'b0, weight[p], 4'd0};
+        numerator[p] <= {1'b0, weight[p], 4'd0} + {2'b00, weight[p], 3'd0};
       end
     end
   end
@@ -304,7 +304,7 @@ module rlb_skew_est (
   // Shift the divisor down one place a step and reload it for each plane
   always_ff @(posedge clk) begin
     if (step == TOTAL) begin
-      remainder <= {1'b0, weight[0], 4'd0};
+      remainder <= {1'b0, weight[0], 4'd0} + {2'b00, weight[0], 3'd0};
       divisor <= {total_next, 5'd0};
     end else if (step == DIVIDE) begin
       if (divide_bit == 3'd0) begin
@@ -350,11 +350,11 @@ module rlb_skew_est (
     end else if (step == DIVIDE && divide_plane == 2'd3 && divide_bit == 3'd0 && !fixed_en) begin
       for (int p = 0; p < 4; p++) begin
         if (!weight_en[p]) begin
-          computed[p] <= 7'd12;
+          computed[p] <= 7'd10;
         end else if (total == 15'd0) begin
           computed[p] <= 7'd16;
         end else begin
-          computed[p] <= 7'd12 + {1'b0, final_share[p]};
+          computed[p] <= 7'd10 + {1'b0, final_share[p]};
         end
       end
     end

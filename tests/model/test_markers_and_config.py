@@ -10,9 +10,9 @@ def marker(plane, time_ns, number):
 
 def targets(times, enabled=(0, 1, 2, 3)):
     latest = max(times[p] for p in enabled)
-    weights = {p: min(latest - times[p], 4095) + 64 for p in enabled}
+    weights = {p: min(latest - times[p], 4095) + 128 for p in enabled}
     total = sum(weights.values())
-    return [(12 + 16 * weights[p] // total if total else 16) if p in enabled else 12 for p in range(4)]
+    return [(10 + 24 * weights[p] // total if total else 16) if p in enabled else 10 for p in range(4)]
 
 
 def resv_now(result):
@@ -45,7 +45,7 @@ def test_skew_lead_is_capped():
     result = run(entries)
     cycles = [m.ns_to_cycle(t) for t in arrival_ns]
     assert resv_now(result) == targets(cycles)
-    assert resv_now(result)[3] == 12 + 16 * 64 // (3 * (4095 + 64) + 64)
+    assert resv_now(result)[3] == 10 + 24 * 128 // (3 * (4095 + 128) + 128)
 
 
 def test_round_abandoned_by_new_number():

@@ -62,12 +62,12 @@ module rlb_skew_est_tb;
     total = 0;
     for (int p = 0; p < 4; p++) begin
       expect_offset[p] = plane_en[p] ? model_arrival[p] - first : 0;
-      weight[p] = plane_en[p] ? ((last - model_arrival[p]) > 4095 ? 4095 : last - model_arrival[p]) + 64 : 0;
+      weight[p] = plane_en[p] ? ((last - model_arrival[p]) > 4095 ? 4095 : last - model_arrival[p]) + 128 : 0;
       total += weight[p];
     end
     if (!fixed_en) begin
       for (int p = 0; p < 4; p++) begin
-        computed_target[p] = !plane_en[p] ? 12 : (total == 0 ? 16 : 12 + (16 * weight[p]) / total);
+        computed_target[p] = !plane_en[p] ? 10 : (total == 0 ? 16 : 10 + (24 * weight[p]) / total);
       end
     end
     history_offset.push_back(expect_offset[0] | (expect_offset[1] << 16));
