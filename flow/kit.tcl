@@ -33,3 +33,13 @@ set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set ram_names {fakeram7_256x256 fakeram7_256x34}
+
+# Read a level's settings, one file per stage
+# Every stage sees them all, but make reruns a stage only for its own file, so a stage reads only its own
+# settings, the design's and those of earlier stages.
+proc read_settings {level} {
+  foreach stage {design synth floorplan gplace place groute views} {
+    set file flow/settings/$level/$stage.tcl
+    if {[file exists $file]} { uplevel #0 [list source $file] }
+  }
+}

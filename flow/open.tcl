@@ -1,7 +1,7 @@
 # Design and views for an OpenROAD stage
 
 source flow/kit.tcl
-source flow/settings/$::env(LEVEL).tcl
+read_settings $::env(LEVEL)
 set out $::env(BUILD_DIR)
 set_thread_count 4
 
@@ -11,11 +11,13 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach name $macro_libs { read_lef $platform/lef/$name.lef }
 foreach name $black_boxes { read_lef $::env(BLOCK_DIR)/$name.lef }
 
-# Read the slow-corner timing views
+# Read the timing views of one corner, the slow one unless named
+# Only one corner is loaded in a session, because a partition view written with several takes the slow one's delays.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 suppress_message STA 1212
-foreach lib [kit_libs SS {LVT RVT SLVT}] { read_liberty $lib }
+foreach lib [kit_libs $corner {LVT RVT SLVT}] { read_liberty $lib }
 foreach name $macro_libs { read_liberty $platform/lib/NLDM/$name.lib }
-foreach name $black_boxes { read_liberty $::env(BLOCK_DIR)/${name}_ss.lib }
+foreach name $black_boxes { read_liberty $::env(BLOCK_DIR)/${name}_[string tolower $corner].lib }
 
 # Open the netlist or the previous stage
 proc open_stage {stage} {

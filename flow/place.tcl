@@ -1,31 +1,20 @@
-# Placement
+# Design repair, legalization and setup repair
 
 source flow/open.tcl
 source flow/checks.tcl
-source flow/scan_stitch.tcl
-open_stage 4_pdn
+open_stage 5_1_gplace
 source $platform/setRC.tcl
 read_sdc_strict $::env(SDC_FILE)
 
 # Keep cells without scan twins or with poor pin access out of repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFL* SDFL* DHL* DLL* ASYNC* *SRAM*}
-
-# Place globally
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-global_placement -density $place_density -pad_left 1 -pad_right 1
-check_macros
-check_supplies 0
-if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "global_place"} {
-  check_endpoints
-  puts "stage: stopped after global placement"
-  exit
-}
 
-# Stitch the chains in placement order
-stitch_chains $chains $out/synth.sync.txt
-
-# Repair wires, slews and loads
+# Repair wires, slews, loads and fanout
+# The fanout limit makes the repair build buffer trees, because slew repair alone strings the buffers of a wide
+# select into one chain of up to 45 stages.
 estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 
 # Legalize
@@ -33,9 +22,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Repair setup
+# Report before setup repair
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -skip_pin_swap -max_passes 4 -max_utilization 70 -repair_tns $repair_tns
+set report_stage 5_2_repair
+source flow/report_timing.tcl
+
+# Repair setup
+repair_timing -setup -setup_margin 0 -skip_pin_swap -max_passes 4 -max_utilization $repair_max_utilization -repair_tns $repair_tns
 detailed_placement
 check_placement -verbose
 
@@ -48,4 +41,5 @@ save_stage 5_place
 
 # Report
 estimate_parasitics -placement
+set report_stage 5_place
 source flow/report_timing.tcl

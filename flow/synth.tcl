@@ -2,7 +2,7 @@
 
 yosys -import
 source flow/kit.tcl
-source flow/settings/$::env(LEVEL).tcl
+read_settings $::env(LEVEL)
 set out $::env(BUILD_DIR)
 
 # Read the libraries

@@ -4,7 +4,7 @@
 
 set ::env(BUILD_DIR) [file dirname $::env(ODB)]
 source flow/kit.tcl
-source flow/settings/$::env(LEVEL).tcl
+read_settings $::env(LEVEL)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach name $macro_libs { read_lef $platform/lef/$name.lef }

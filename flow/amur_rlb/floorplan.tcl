@@ -113,6 +113,20 @@ foreach plane $planes {
   }
 }
 
+# Put each partition's core-side chain ports on the north edge straight above its pins
+# In the middle of the edge with the release ports, the far partitions' chains ran 300 um of wire.
+foreach plane $planes {
+  foreach iterm [$plane getITerms] {
+    if {![regexp {^scan_(in|out)\[1\]$} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} continue
+    set port [[lindex [$net getBTerms] 0] getName]
+    set box [$iterm getBBox]
+    set centre [expr {[um [expr {[$box xMin] + [$box xMax]}]] / 2}]
+    place_pin -pin_name $port -layer M5 -location [list $centre $die_height] -pin_size {0.024 0.084} -force_to_die_boundary
+  }
+}
+
 # Put release and the core clock at the middle of the north edge, spill at its east corner
 set north_ports {}
 set spill_ports {}

@@ -5,15 +5,16 @@ open_stage 5_place
 source $platform/setRC.tcl
 read_sdc $::env(SDC_FILE)
 
-# Route globally on M2 to M7
-# M2 and M3 lose more capacity to the cells' pins and the rails; M6 keeps most of its tracks for the cell buses.
+# Route globally
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-$max_layer 0.15
-global_route -congestion_iterations 50 -congestion_report_file $out/6_groute_congestion.rpt -verbose
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file delete -force $out/6_groute_congestion.rpt
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $out/6_groute_congestion.rpt \
+  -skip_large_fanout_nets $skip_fanout -allow_congestion -verbose
 
-# Count the wires that cross the bank row on M6
+# Find the bank row
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_low 1e12
@@ -24,24 +25,89 @@ foreach inst [$block getInsts] {
   set row_low [expr {min($row_low, [$box yMin])}]
   set row_high [expr {max($row_high, [$box yMax])}]
 }
-set layers {}
+
+# Mark the cell-bus nets: those driven by a partition's cell pins, and the buffered nets behind them
+set bus_nets {}
+set pending {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rlb_plane"} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^cell_(kind|last|aux|data|plan)} [[$iterm getMTerm] getName]]} continue
+    if {[$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+  }
+}
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $bus_nets [$net getName]]} continue
+  dict set bus_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+}
+
+# Count the nets that run east-west over the bank row, per layer, for the cell buses and for all nets
+set all_layers {}
+set bus_layers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set seen {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    if {[$box yMin] >= $row_high || [$box yMax] <= $row_low || [$box dx] < [$box dy]} continue
+    if {[$box yMin] >= $row_high || [$box yMax] <= $row_low || [$box dx] <= [$box dy]} continue
     dict set seen [[$guide getLayer] getName] 1
   }
-  foreach layer [dict keys $seen] { dict incr layers $layer }
+  foreach layer [dict keys $seen] {
+    dict incr all_layers $layer
+    if {[dict exists $bus_nets [$net getName]]} { dict incr bus_layers $layer }
+  }
 }
-puts "groute: nets running east-west over the bank row ([format %.1f [expr {double($row_low) / $dbu}]] to [format %.1f [expr {double($row_high) / $dbu}]] um): $layers"
+puts [format "groute: bank row %.1f to %.1f um; %d cell-bus nets" [expr {double($row_low) / $dbu}] [expr {double($row_high) / $dbu}] [dict size $bus_nets]]
+puts "groute: cell-bus nets east-west over the bank row by layer: [lsort -stride 2 $bus_layers]"
+puts "groute: all nets east-west over the bank row by layer: [lsort -stride 2 $all_layers]"
 
-# Save the congestion map
-save_image -resolution 0.25 -display_option {{Heat Maps/Routing Congestion} true} $out/6_groute_congestion.png
-puts "groute: congestion map in $out/6_groute_congestion.png"
+# Count the cell-bus wires that cross the middle of each bank on M6, which is the track demand there
+set cuts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+  set box [$inst getBBox]
+  dict set cuts [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set worst_cut 0
+foreach {name cut} $cuts {
+  set crossing 0
+  foreach net_name [dict keys $bus_nets] {
+    foreach guide [[$block findNet $net_name] getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getName] ne "M6" || [$box yMin] >= $row_high || [$box yMax] <= $row_low} continue
+      if {[$box xMin] <= $cut && [$box xMax] > $cut} {
+        incr crossing
+        break
+      }
+    }
+  }
+  puts "groute: cell-bus wires on M6 across [string map {\\ ""} $name]: $crossing"
+  set worst_cut [expr {max($worst_cut, $crossing)}]
+}
+puts "groute: most cell-bus wires on M6 across one bank $worst_cut (limit $bank_row_m6_limit)"
+
+# Save the layout and the congestion map
+save_image -width 800 $out/6_groute_layout.png
+gui::dump_heatmap Routing $out/6_groute_congestion.csv
+save_image -width 800 -display_option {{Heat Maps/Routing Congestion} true} $out/6_groute_congestion.png
+puts "groute: layout and congestion map in $out/6_groute_layout.png and $out/6_groute_congestion.png"
 
 # Timing with global-route parasitics
 estimate_parasitics -global_routing
+set report_stage 6_groute
 source flow/report_timing.tcl
+
+# Stop on overflow once the maps and reports are written, and keep no checkpoint then
+if {[file exists $out/6_groute_congestion.rpt] && [file size $out/6_groute_congestion.rpt] > 0} {
+  utl::error FLW 30 "global route left overflow, listed in $out/6_groute_congestion.rpt"
+}
+puts "check: global route without overflow"
 save_stage 6_groute

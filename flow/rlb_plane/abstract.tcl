@@ -3,12 +3,20 @@
 source flow/open.tcl
 open_stage $::env(STAGE)
 source $platform/setRC.tcl
+
+# Read the constraints without the input driver
+# write_timing_model counts a driving cell on the clock port into every arc, so the views are written without one.
+set timing_view 1
 read_sdc $::env(SDC_FILE)
-
-# Write the abstract with every routing layer it uses blocked
-write_abstract_lef -bloat_occupied_layers $out/rlb_plane.lef
-
-# Write the slow-corner timing model from estimated wires
 estimate_parasitics -placement
-write_timing_model -library_name rlb_plane_ss -cell_name rlb_plane $out/rlb_plane_ss.lib
-puts "abstract: wrote $out/rlb_plane.lef and $out/rlb_plane_ss.lib"
+
+# Write the abstract once, from the slow-corner session, with every routing layer it uses blocked
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/rlb_plane.lef
+  puts "abstract: wrote $out/rlb_plane.lef"
+}
+
+# Write the timing model of this corner from estimated wires
+set view $out/rlb_plane_[string tolower $corner].lib
+write_timing_model -library_name rlb_plane_[string tolower $corner] -cell_name rlb_plane $view
+puts "abstract: wrote $view"

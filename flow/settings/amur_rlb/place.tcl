@@ -1,0 +1,11 @@
+# amur_rlb placement repair
+
+# Largest fanout left by design repair
+set max_fanout 24
+
+# Setup repair: share of violating endpoints worked on
+set repair_tns 10
+
+# Largest share of the core that repair may fill, hard objects included
+# The partitions and SRAMs alone take 65% of the top's core.
+set repair_max_utilization 90

@@ -1,0 +1,5 @@
+# rlb_plane synthesis
+
+set rtl_dirs {rtl/lib rtl/plane}
+set keep_hierarchy {}
+set synth_period 853

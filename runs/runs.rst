@@ -1,0 +1,18 @@
+Runs
+====
+
+Every run below is at SS with estimated wires and ideal clocks unless its record says otherwise. WNS and TNS are
+``core_clk`` setup, and hold, overflow and DRC are given once a run reaches the stage that measures them.
+
+=========  =======  ==============================  ========  ========  =======  ========  =======  ==========  =======================
+Level      RTL      Stage reached                   WNS (ps)  TNS (ns)  Hold     Overflow  DRC      Area (um2)  Record
+=========  =======  ==============================  ========  ========  =======  ========  =======  ==========  =======================
+rlb_plane  354d346  placement, setup repair         -6.7      -0.04     not run  not run   not run  3,369       plane_first_place.rst
+amur_rlb   7a6aca2  setup repair, stopped           -2,417    -11,483   not run  not run   not run  not kept    top_place_diagnosis.rst
+amur_rlb   7a6aca2  design repair, old views        -2,422    -11,396   not run  not run   not run  18,328      top_place_diagnosis.rst
+amur_rlb   cab2258  design repair, fanout limit 24  -1,165    -6,651    not run  not run   not run  17,681      top_place_diagnosis.rst
+rlb_plane  354d346  placement, setup repair         -3.8      -0.02     not run  not run   not run  3,367       top_place_diagnosis.rst
+rlb_plane  354d346  global placement (CI)           -7,486    not kept  not run  not run   not run  3,167       ci_plane.rst
+amur_rlb   b573001  placement, setup repair         -480.9    -640.6    not run  not run   not run  11,325      top_place_groute.rst
+amur_rlb   b573001  global route, overflow          -785.5    -1,416    not run  108,135   not run  11,325      top_place_groute.rst
+=========  =======  ==============================  ========  ========  =======  ========  =======  ==========  =======================
