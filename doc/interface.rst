@@ -176,8 +176,11 @@ last has ``rel_tkeep`` all ones, the last has the low ((length - 1) mod 64) + 1 
 in ceil(length/32) transfers, with ``spill_tkeep`` set for the cell's bytes, ``spill_tid`` naming the source and
 ``spill_tlast`` on the last transfer.
 
-With four planes at line rate, packets of 128 to 4096 bytes and plane latencies that differ by up to 1 us, every packet
-is admitted and released in order, and the release stream carries at least 396 Gb/s. From a packet's last cell in the
+With four planes at line rate, packets of 128 to 4096 bytes and plane latencies spread over 1 us (one plane 1 us
+ahead of the latest, the others between), every packet is admitted and released in order, and the release stream
+carries at least 396 Gb/s. An early plane holds its lead's worth of data (12.5 KB per microsecond) and about seven
+pages more, so when the leads add up to much more than 2 us the early planes' long packets can find their
+reservation full and leave on the spill port. From a packet's last cell in the
 partition output register to its first cell on the release port takes at most 11 core cycles when nothing else
 competes.
 

@@ -907,6 +907,10 @@ module amur_rlb_tb;
       s = state.blank_slot(plane, 0, fault % 2 == 1 ? 4096 : state.rng.range(40, 2100));
       s.fault = fault;
       s.psn = psn_add(base, fault % 8);
+      // Keep the corrupted PSN behind E too. Once E has waited TIMEOUT, rule 4
+      // may jump to an admitted packet before its CRC is known.
+      if (fault == FAULT_PSN_CORRUPT)
+        s.psn = psn_add(base, -300);
       if (fault == FAULT_RUNT_ARRIVED || fault == FAULT_OVER_ARRIVED)
         s.length = 256;
       state.slots.push_back(s);
@@ -1026,8 +1030,12 @@ module amur_rlb_tb;
     end
     state.note("late packets from the planes done");
 
-    // Move E to a known value
+    // Move E to a known value. TIMEOUT is raised first because the packet
+    // equal to E comes 400 plane cycles after the two copies, and the first
+    // round's read back takes a few microseconds. Rule 4 would otherwise jump
+    // to the copies.
     settle(state.quiet_cycles());
+    reg_write(REG_TIMEOUT, 20000);
     next_psn = psn_add(next_psn, 600);
     start_traffic_base(next_psn);
 
@@ -1077,6 +1085,7 @@ module amur_rlb_tb;
         state.fail($sformatf("%s was not cut after the stall beyond SPILL_TIMEOUT (outcome %0d, source %0d)",
                        f.describe(), f.outcome, f.out_source));
     end
+    reg_write(REG_TIMEOUT, 256);
     final_checks("spill");
   endtask
 

@@ -482,6 +482,7 @@ package rlb_tb_pkg;
     real plane_phase [4];
     frame frames [$];
     int plane_frames [4][$];
+    int plane_started [4][$];
     int psn_index [int][$];
     int epoch;
     slot_t slots [$];
@@ -811,6 +812,7 @@ package rlb_tb_pkg;
       verdict = start_verdict(p, $realtime);
       if (!f.sampled) begin
         f.sampled = 1;
+        plane_started[p].push_back(f.id);
         f.epoch = epoch;
         f.t_first = $realtime;
         f.reset_end = side_low[p] ? -1.0 : accept_from[p];
@@ -829,16 +831,21 @@ package rlb_tb_pkg;
     // Frames that a plane reset may cut: in progress, or ended within the
     // guard. One in progress whose first cell crossed well before the reset
     // is surely cut after reaching the core side, so ERROR must count it.
+    // The plan creates every frame ahead of the run, so walk the frames this
+    // plane has started, newest first, and stop at the first one that ended
+    // before the guard.
     function void mark_recent(int p, bit plane_only);
-      for (int k = plane_frames[p].size() - 1; k >= 0 && k >= plane_frames[p].size() - 8; k--) begin
+      for (int k = plane_started[p].size() - 1; k >= 0; k--) begin
         frame f;
-        f = frames[plane_frames[p][k]];
-        if (!f.sampled || f.blocked)
+        f = frames[plane_started[p][k]];
+        if (f.t_last != 0 && f.t_last < $realtime - GUARD_NS)
+          break;
+        if (f.blocked)
           continue;
         if (plane_only && f.t_last == 0 && f.keep.size() >= 2 && f.kind == TYPE_DATA &&
             f.t_first + plane_period[p] <= $realtime - GUARD_NS)
           f.cut_sure = 1;
-        else if (f.t_last == 0 || f.t_last >= $realtime - GUARD_NS)
+        else
           f.affected = 1;
       end
     endfunction
@@ -1305,12 +1312,14 @@ package rlb_tb_pkg;
     endfunction
 
     // Fill [from, to) of one plane with back-to-back frames of 128 to 4096 B.
-    // With end_short the last frame is 128 B, so that it is the last to start.
+    // A measured segment ends in 256 beats of 128 B frames on every plane, so
+    // the backlog on the release stream at the marked frame is short and alike
+    // at both ends of the window. With end_short the last one carries the mark.
     function void fill_exact(int p, int from, int to, bit end_short, int mark);
       int position;
       int limit;
       position = from;
-      limit = end_short ? to - 8 : to;
+      limit = mark >= 0 ? to - 256 : to;
       while (position < limit) begin
         int rest;
         int count;
@@ -1325,11 +1334,14 @@ package rlb_tb_pkg;
         plan_data(p, position, count == 8 ? 128 : 16 * count - rng.range(0, 15), 1);
         position += count;
       end
-      if (end_short) begin
+
+      // Close the segment with short packets
+      for (position = limit; position < to; position += 8) begin
         slot_t s;
-        s = blank_slot(p, to - 8, 128);
+        s = blank_slot(p, position, 128);
         s.expect_release = 1;
-        s.mark = mark;
+        if (end_short && position + 8 >= to)
+          s.mark = mark;
         slots.push_back(s);
       end
     endfunction
@@ -1367,7 +1379,7 @@ package rlb_tb_pkg;
       span = psn_dist(b.psn, a.psn);
       bytes = 0;
       foreach (frames[i])
-        if (frames[i].kind == TYPE_DATA && frames[i].good && frames[i].epoch == epoch) begin
+        if (frames[i].kind == TYPE_DATA && frames[i].outcome == OUT_RELEASED && frames[i].epoch == epoch) begin
           int d;
           d = psn_dist(frames[i].psn, a.psn);
           if (d > 0 && d <= span)
