@@ -36,7 +36,7 @@ set_output_delay {*}$core_arrival -max 640 $cell_bus
 set_output_delay {*}$core_arrival -min 0 $cell_bus
 
 # Core interface, outputs to the top's registers
-set to_top [get_ports {desc_valid desc_data[*] desc_pend page_req resv_held[*] ahead_valid ahead_psn[*] mark_valid mark_id[*] evt_admit evt_spill evt_drop evt_error}]
+set to_top [get_ports {desc_valid desc_data[*] desc_pend desc_pend_psn[*] page_req resv_held[*] ahead_valid ahead_psn[*] mark_valid mark_id[*] evt_admit evt_spill evt_drop evt_error}]
 set_output_delay {*}$core_arrival -max 430 $to_top
 set_output_delay {*}$core_arrival -min 0 $to_top
 
