@@ -109,7 +109,8 @@
   "model": "model/rlb_model.py",
   "macros": [
     "fakeram7_256x256",
-    "fakeram7_256x34"
+    "fakeram7_256x34",
+    "rlb_plane"
   ],
   "platform": "asap7",
   "flow": {

@@ -37,7 +37,21 @@ output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "*"
+modes = ["func"]
 input_ns = [0.040, 0.430]
 output_ns = [0.0, 0.430]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# In shift mode the tester's budgets are those of the functional ports, at a 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.060, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The hardened partition; its views come from the partition's own flow
+[[macro]]
+name = "rlb_plane"
