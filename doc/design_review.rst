@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the
-plan. Each finding below gives the failing case they worked through, its severity, the change made, and the test or
-run that covers it. Bench runs are named by their ``+test`` argument. A second review of the plan added DR-13 to
-DR-16.
+The plan was reviewed against the requirements before design work. Each finding below gives its failing case, its
+severity, the change made, and the test or run that covers it. Bench runs are named by their ``+test`` argument. A
+second review of the plan added DR-13 to DR-16, and the Murphi models of the release head found DR-17 and DR-18.
 
 .. list-table::
    :header-rows: 1
