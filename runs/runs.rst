@@ -14,5 +14,9 @@ amur_rlb   cab2258  design repair, fanout limit 24  -1,165    -6,651    not run 
 rlb_plane  354d346  placement, setup repair         -3.8      -0.02     not run  not run   not run  3,367       top_place_diagnosis.rst
 rlb_plane  354d346  global placement (CI)           -7,486    not kept  not run  not run   not run  3,167       ci_plane.rst
 amur_rlb   b573001  placement, setup repair         -480.9    -640.6    not run  not run   not run  11,325      top_place_groute.rst
+rlb_plane  a5a9999  placement, setup repair         -5.5      not kept  not run  not run   not run  3,405       this table
 amur_rlb   b573001  global route, overflow          -785.5    -1,416    not run  108,135   not run  11,325      top_place_groute.rst
 =========  =======  ==============================  ========  ========  =======  ========  =======  ==========  =======================
+
+The last partition row is ``make place-plane`` on the partition RTL of a5a9999 (gap rule, reset count, copied read
+index, ``desc_pend_psn``): 20,569 cells, 54.9% of the core, ``plane_clk`` +326.3 ps, SLVT 0.1%. Its TNS was not kept.

@@ -25,12 +25,12 @@ constraints. Placed timing is at SS with ideal clocks and estimated wires.
 | Bench runs passing (sign-off `bench`) | all 12 | 12 of 12 | sign-off `bench` on RTL 4e4f0a4, bench b1f5712 |
 | Partition cells at synthesis | 40,000 planned, at most 60,000 | 18,818 | `runs/synth_counts.rst`, 354d346 |
 | Top cells at synthesis | 38,000 planned, at most 57,000 | 52,046 | `runs/synth_counts.rst`, 3b323a0 |
-| Placed setup WNS, partition core_clk / plane_clk (SS, ideal clocks) | no worse than -43 / -64 ps at placement; 0 at sign-off | -3.8 / +344 ps | `runs/top_place_diagnosis.rst`, 354d346 |
+| Placed setup WNS, partition core_clk / plane_clk (SS, ideal clocks) | no worse than -43 / -64 ps at placement; 0 at sign-off | -5.5 / +326.3 ps | `make place-plane`, partition RTL a5a9999 (`runs/runs.rst`) |
 | Placed setup WNS, top core_clk / plane clocks (SS, ideal clocks) | no worse than -43 / -64 ps at placement; 0 at sign-off | -480.9 / +268 ps | `runs/top_place_groute.rst`, b573001 |
 | Top global route overflow | 0 | 108,135 | `runs/top_place_groute.rst`, b573001 |
 | Cell-bus wires on M6 over one bank | about 850 | 511 | `runs/top_place_groute.rst`, b573001 |
-| Partition aspect and utilization after placement | 3:2, 58% final | 3:2, 54.4% | `runs/plane_first_place.rst`, 354d346 |
-| SLVT share, partition / top (placed) | at most 28% | 0.8% / 2.7% | same runs |
+| Partition aspect and utilization after placement | 3:2, 58% final | 3:2, 54.9% | `make place-plane`, partition RTL a5a9999 |
+| SLVT share, partition / top (placed) | at most 28% | 0.1% / 2.7% | a5a9999 / b573001 placements |
 | Hold at SS, TT, FF, both modes | slack at least 0 | not run | |
 | Hold buffers, partition / top | under 8% / 10% of cell area | not run | |
 | Core insertion, skew within / across levels | 600 ps, 80 / 100 ps | not run | |
