@@ -49,8 +49,9 @@ constraints. Placed timing is at SS with ideal clocks and estimated wires.
   need the floorplan's routing plan.
 - The clock trees, hold, routing, GDS and every sign-off check after `bench` are not run yet: the first full pass is
   the next step.
-- Mutation testing, coverage and gate-level simulation have not been run; CI will run mutants once the bench has
-  passed on a landed commit.
+- Mutants: CI runs them, and 21 of 30 drawn over all modules are caught (70% against 85%); the control-logic draw
+  passes. The miss stands in `signoff/pending` with the survivors named, and each needs a better bench test.
+  Coverage and gate-level simulation have not been run.
 - The top is 37% over the specification's planned 38,000 cells (52,046), within the 1.5 times that the size check
   allows; the total of 127,318 cells is 29% above the requirements' estimate. Six banks give no smaller top.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
@@ -70,7 +71,7 @@ You need the installed tools of the ASAP7 flow machine: Yosys (with `read_slang`
 Verilator, Icarus Verilog, Python 3 with pytest, the `signoff` command (the project's sign-off, which this repository
 does not contain), and `rumur` for the Murphi models. `.ci/run` installs pytest if it is missing.
 
-Test command: `make test`. It runs the sign-off checks `lock`, `design` and `bench` on the top (which also tests the
+Test command: `make test`. It runs the sign-off checks `lock`, `design`, `bench` and `mutants` on the top (which also tests the
 partition where it stands, as `dut.u_plane0`), the reference model's tests, the partition's flow through global
 placement with the flow's own stops and the floorplan check, and `signoff run --early` on both levels. `.ci/run`
 calls it.
