@@ -4,3 +4,4 @@
 
 include flow/flow.mk
 include tests.mk
+include checks.mk
