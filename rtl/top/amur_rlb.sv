@@ -51,7 +51,22 @@ module amur_rlb #(
 );
 
   logic                   clk;
+
+  // Core reset, one copy per unit and one for the glue here
   logic                   rst;
+  logic                   rst_crossbar;
+  logic                   rst_queue0;
+  logic                   rst_queue1;
+  logic                   rst_queue2;
+  logic                   rst_queue3;
+  logic                   rst_head;
+  logic                   rst_page_alloc;
+  logic                   rst_read_sched;
+  logic                   rst_release_out;
+  logic                   rst_cell_route;
+  logic                   rst_spill;
+  logic                   rst_skew_est;
+  logic                   rst_config;
 
   // Partition ports
   logic [4*2-1:0]         cell_kind;
@@ -185,10 +200,13 @@ module amur_rlb #(
 
   assign clk = core_clk;
 
-  rlb_reset_sync u_core_reset (
+  rlb_reset_sync #(
+    .COPIES (14)
+  ) u_core_reset (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .rst   (rst)
+    .rst   ({rst_config, rst_skew_est, rst_spill, rst_cell_route, rst_release_out, rst_read_sched, rst_page_alloc,
+             rst_head, rst_queue3, rst_queue2, rst_queue1, rst_queue0, rst_crossbar, rst})
   );
 
   // Plane partitions
@@ -392,7 +410,7 @@ module amur_rlb #(
     .N_BANKS (N_BANKS)
   ) u_crossbar (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_crossbar),
     .cell_plan (cell_plan),
     .cell_aux  (cell_aux),
     .cell_data (cell_data),
@@ -488,7 +506,7 @@ module amur_rlb #(
   // Descriptor queues
   rlb_desc_queue u_descq_0 (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_queue0),
     .desc_valid (desc_valid[0]),
     .desc_data  (desc_data[33:0]),
     .desc_free  (desc_free[0]),
@@ -501,7 +519,7 @@ module amur_rlb #(
 
   rlb_desc_queue u_descq_1 (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_queue1),
     .desc_valid (desc_valid[1]),
     .desc_data  (desc_data[67:34]),
     .desc_free  (desc_free[1]),
@@ -514,7 +532,7 @@ module amur_rlb #(
 
   rlb_desc_queue u_descq_2 (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_queue2),
     .desc_valid (desc_valid[2]),
     .desc_data  (desc_data[101:68]),
     .desc_free  (desc_free[2]),
@@ -527,7 +545,7 @@ module amur_rlb #(
 
   rlb_desc_queue u_descq_3 (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_queue3),
     .desc_valid (desc_valid[3]),
     .desc_data  (desc_data[135:102]),
     .desc_free  (desc_free[3]),
@@ -541,7 +559,7 @@ module amur_rlb #(
   // Release head
   rlb_release_head u_head (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (rst_head),
     .queue_valid      (queue_valid),
     .queue_data       (queue_data),
     .queue_empty      (queue_empty),
@@ -586,7 +604,7 @@ module amur_rlb #(
     .N_BANKS (N_BANKS)
   ) u_page_alloc (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_page_alloc),
     .page_req     (page_req),
     .page_valid   (page_valid),
     .page_id      (page_id),
@@ -610,7 +628,7 @@ module amur_rlb #(
     .N_BANKS (N_BANKS)
   ) u_read_sched (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_read_sched),
     .rq_valid    (rq_valid),
     .rq_plane    (rq_plane),
     .rq_start    (rq_start),
@@ -651,7 +669,7 @@ module amur_rlb #(
   // Release output
   rlb_release_out u_release_out (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_release_out),
     .scan_en      (scan_en),
     .issue_valid  (issue_valid),
     .issue_slot   (issue_slot),
@@ -677,7 +695,7 @@ module amur_rlb #(
   // Spill and configuration cells
   rlb_cell_route u_cell_route (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_cell_route),
     .scan_en   (scan_en),
     .cell_kind (cell_kind),
     .cell_last (cell_last),
@@ -698,7 +716,7 @@ module amur_rlb #(
 
   rlb_spill u_spill (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_spill),
     .scan_en       (scan_en),
     .src_valid     (src_valid),
     .src_data      (src_data),
@@ -731,7 +749,7 @@ module amur_rlb #(
   // Skew estimator
   rlb_skew_est u_skew_est (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_skew_est),
     .mark_valid (mark_valid_q),
     .mark_id    (mark_id_q),
     .plane_en   (plane_en),
@@ -746,7 +764,7 @@ module amur_rlb #(
   // Configuration registers
   rlb_config u_config (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (rst_config),
     .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_plane        (cfg_plane),

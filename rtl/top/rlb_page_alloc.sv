@@ -82,14 +82,18 @@ module rlb_page_alloc #(
   logic [1:0]  raise_pointer;
 
   // Register the partition requests and reports
+  // The request register runs through reset, because a partition leaves reset
+  // up to two cycles before the top and sends its first request at once.
+  always_ff @(posedge clk) begin
+    request_q <= page_req;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_q <= 4'd0;
       for (int p = 0; p < 4; p++) begin
         held_q[p] <= 7'd0;
       end
     end else begin
-      request_q <= page_req;
       for (int p = 0; p < 4; p++) begin
         held_q[p] <= resv_held[7*p +: 7];
       end
