@@ -97,8 +97,13 @@ module rlb_config (
   logic         drop;
   logic         decode_valid;
   logic         decode_slot;
-  logic [7:0]   decode_opcode;
-  logic [15:0]  decode_address;
+  logic         decode_read;
+  logic         decode_write;
+  logic [5:0]   decode_word;
+  logic         decode_known;
+  logic         decode_writable;
+  logic         decode_over;
+  logic         decode_short;
   logic [30:0]  decode_data;
   logic         answer_valid;
   logic         answer_slot;
@@ -120,43 +125,55 @@ module rlb_config (
     end
   end
 
+  // Check the command as it is taken
+  // The address, opcode and reservation total are judged from the cell itself, so that the
+  // write enables need only the registered results.
+  logic [7:0]   opcode;
+  logic [15:0]  address;
+  logic [5:0]   address_word;
+  logic [8:0]   fixed_total;
+
+  assign opcode = cfg_data[135:128];
+  assign address = cfg_data[159:144];
+  assign address_word = address[7:2];
+  assign fixed_total = {2'b00, cfg_data[166:160]} + {2'b00, cfg_data[174:168]}
+                     + {2'b00, cfg_data[182:176]} + {2'b00, cfg_data[190:184]};
+
   always_ff @(posedge clk) begin
     if (accept) begin
       decode_slot <= write_slot;
-      decode_opcode <= cfg_data[135:128];
-      decode_address <= cfg_data[159:144];
+      decode_read <= opcode == 8'd0;
+      decode_write <= opcode == 8'd1;
+      decode_word <= address_word;
+      decode_known <= address[15:8] == 8'd0 && address[1:0] == 2'd0
+                      && (address_word < 6'd12 || (address_word >= 6'd16 && address_word <= WORD_MARKS_PASSED));
+      decode_writable <= address_word >= WORD_CTRL && address_word <= WORD_RESV_FIXED;
+      decode_over <= fixed_total > 9'd64;
+      decode_short <= cfg_data[175:166] == 10'd0;
       decode_data <= cfg_data[190:160];
     end
   end
 
-  // Decode the address and check the command
+  // Form the status
   logic [5:0]   word;
-  logic         known;
-  logic         writable;
   logic         write;
-  logic [8:0]   fixed_total;
   logic [1:0]   status;
 
-  assign word = decode_address[7:2];
-  assign known = decode_address[15:8] == 8'd0 && decode_address[1:0] == 2'd0
-                 && (word < 6'd12 || (word >= 6'd16 && word <= WORD_MARKS_PASSED));
-  assign writable = word >= WORD_CTRL && word <= WORD_RESV_FIXED;
-  assign fixed_total = {2'b00, decode_data[6:0]} + {2'b00, decode_data[14:8]}
-                     + {2'b00, decode_data[22:16]} + {2'b00, decode_data[30:24]};
+  assign word = decode_word;
 
   always_comb begin
-    if (decode_opcode > 8'd1) begin
+    if (!decode_read && !decode_write) begin
       status = BAD_OPCODE;
-    end else if (!known || (decode_opcode == 8'd1 && !writable)) begin
+    end else if (!decode_known || (decode_write && !decode_writable)) begin
       status = BAD_ADDRESS;
-    end else if (decode_opcode == 8'd1 && word == WORD_RESV_FIXED && fixed_total > 9'd64) begin
+    end else if (decode_write && word == WORD_RESV_FIXED && decode_over) begin
       status = REFUSED;
     end else begin
       status = DONE;
     end
   end
 
-  assign write = decode_valid && decode_opcode == 8'd1 && status == DONE;
+  assign write = decode_valid && decode_write && status == DONE;
 
   // Apply writes
   always_ff @(posedge clk) begin
@@ -175,7 +192,7 @@ module rlb_config (
         end
         WORD_TIMEOUT: begin
           timeout_written <= decode_data[15:0];
-          timeout <= (decode_data[15:0] < 16'd64) ? 16'd64 : decode_data[15:0];
+          timeout <= decode_short ? 16'd64 : decode_data[15:0];
         end
         WORD_SPILL_TIMEOUT: begin
           spill_timeout <= decode_data[15:0];
@@ -202,7 +219,7 @@ module rlb_config (
       answer_slot <= decode_slot;
       answer_status <= status;
       answer_word <= word;
-      answer_known <= known;
+      answer_known <= decode_known;
       answer_expect <= write && word == WORD_EXPECT;
       answer_expect_value <= decode_data[23:0];
     end
@@ -374,7 +391,28 @@ module rlb_config (
   end
 
   assign resp_valid = slot_ready[read_slot];
-  assign resp_data = {24'd0, 6'd0, slot_status[read_slot], slot_data[read_slot]};
+
+  // Select the response with a copy of the read slot for every 64 bits
+  // The copies are kept apart because each drives its own part of the 256-bit select.
+  logic [3:0]   read_copy;
+  logic [255:0] slot_line [2];
+
+  for (genvar g = 0; g < 4; g++) begin : g_read_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_copy[g] <= 1'b0;
+      end else if (resp_valid && resp_take) begin
+        read_copy[g] <= !read_copy[g];
+      end
+    end
+
+    assign resp_data[64*g +: 64] = read_copy[g] ? slot_line[1][64*g +: 64] : slot_line[0][64*g +: 64];
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_line
+    assign slot_line[s] = {24'd0, 6'd0, slot_status[s], slot_data[s]};
+  end
 
   // Count events
   always_ff @(posedge clk) begin
@@ -393,17 +431,37 @@ module rlb_config (
       count_marks_passed <= 16'd0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        count_admit[p] <= count_admit[p] + {15'd0, evt_admit[p]};
-        count_spill[p] <= count_spill[p] + {15'd0, evt_spill[p]};
-        count_drop[p] <= count_drop[p] + {15'd0, evt_drop[p]};
-        count_error[p] <= count_error[p] + {15'd0, evt_error[p]};
+        if (evt_admit[p]) begin
+          count_admit[p] <= count_admit[p] + 16'd1;
+        end
+        if (evt_spill[p]) begin
+          count_spill[p] <= count_spill[p] + 16'd1;
+        end
+        if (evt_drop[p]) begin
+          count_drop[p] <= count_drop[p] + 16'd1;
+        end
+        if (evt_error[p]) begin
+          count_error[p] <= count_error[p] + 16'd1;
+        end
       end
-      count_released <= count_released + {15'd0, evt_released};
-      count_late_spilled <= count_late_spilled + {15'd0, evt_late_spilled};
-      count_late_freed <= count_late_freed + {15'd0, evt_late_freed};
-      count_spill_cut <= count_spill_cut + {14'd0, evt_spill_cut};
-      count_cfg_dropped <= count_cfg_dropped + {15'd0, drop};
-      count_marks_passed <= count_marks_passed + {15'd0, evt_marks_passed};
+      if (evt_released) begin
+        count_released <= count_released + 16'd1;
+      end
+      if (evt_late_spilled) begin
+        count_late_spilled <= count_late_spilled + 16'd1;
+      end
+      if (evt_late_freed) begin
+        count_late_freed <= count_late_freed + 16'd1;
+      end
+      if (evt_spill_cut != 2'd0) begin
+        count_spill_cut <= count_spill_cut + {14'd0, evt_spill_cut};
+      end
+      if (drop) begin
+        count_cfg_dropped <= count_cfg_dropped + 16'd1;
+      end
+      if (evt_marks_passed) begin
+        count_marks_passed <= count_marks_passed + 16'd1;
+      end
     end
   end
 

@@ -15,24 +15,40 @@ module rlb_skew_est (
   output logic         marker_ok
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     SPREAD_PAIRS,
     SPREAD,
+    LAG,
     WEIGHT,
+    SUMS,
     TOTAL,
-    DIVIDE
+    LOAD,
+    SUBTRACT,
+    APPLY,
+    BOOK
   } step_t;
+
+  // Registered reports
+  logic [3:0]  enabled;
+  logic [3:0]  report;
+  logic [7:0]  report_id [4];
+  logic [3:0]  same_as [4];
+  logic [3:0]  newer_as [4];
+  logic [3:0]  same_candidate [5];
+  logic [3:0]  newer_candidate [5];
 
   // Round state
   logic        round_active;
   logic [7:0]  round_id;
+  logic [4:0]  round_source;
   logic [3:0]  reported;
   logic [15:0] round_age;
   logic [15:0] arrival [4];
 
   // Completed round and its weights
-  logic [15:0] snapshot [4];
+  logic [15:0] snapshot_low [4];
+  logic [15:0] snapshot_high [4];
   logic [3:0]  snapshot_en;
   logic        pending;
   step_t       step;
@@ -40,17 +56,23 @@ module rlb_skew_est (
   logic [15:0] high_pair [2];
   logic [15:0] earliest;
   logic [15:0] latest;
+  logic [15:0] lag [4];
+  logic [15:0] lead [4];
   logic [12:0] weight [4];
   logic [3:0]  weight_en;
-  logic [17:0] numerator [1:3];
+  logic [13:0] pair_total [2];
+  logic [16:0] numerator [4];
   logic [14:0] total;
   logic [1:0]  divide_plane;
   logic [2:0]  divide_bit;
-  logic [17:0] remainder;
-  logic [19:0] divisor;
-  logic [14:0] total_next;
-  logic [5:1]  quotient;
-  logic [5:0]  share [4];
+  logic [16:0] remainder;
+  logic [18:0] divisor;
+  // Bits 18 and 17 of a difference that fits are zero, so only the sign and the low bits are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [19:0] difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:1]  quotient;
+  logic [4:0]  share [4];
   logic [6:0]  computed [4];
 
   // Marker numbers 1 to 127 ahead, modulo 256, are newer
@@ -60,34 +82,54 @@ module rlb_skew_est (
     return distance != 8'd0 && !distance[7];
   endfunction
 
+  // Register the reports with their comparisons
+  // Each id is compared with the others of its cycle, with the round, and with the ids
+  // being applied now, one of which may become the round's number at this edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enabled <= 4'h0;
+      report <= 4'd0;
+    end else begin
+      enabled <= plane_en;
+      report <= mark_valid & enabled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      report_id[p] <= mark_id[8*p +: 8];
+      same_candidate[4][p] <= mark_id[8*p +: 8] == round_id;
+      newer_candidate[4][p] <= is_newer(mark_id[8*p +: 8], round_id);
+      for (int j = 0; j < 4; j++) begin
+        same_as[j][p] <= mark_id[8*p +: 8] == mark_id[8*j +: 8];
+        newer_as[j][p] <= is_newer(mark_id[8*p +: 8], mark_id[8*j +: 8]);
+        same_candidate[j][p] <= mark_id[8*p +: 8] == report_id[j];
+        newer_candidate[j][p] <= is_newer(mark_id[8*p +: 8], report_id[j]);
+      end
+    end
+  end
+
   // Apply the reports of one cycle in plane order
-  // Every id is compared with the round and with each lower plane's id in
-  // parallel, so the plane-order chain below is one bit wide.
-  logic [3:0] report;
   logic       complete;
   logic       active_now;
   logic [3:0] same_round;
-  logic [3:0] same_as [4];
   logic [3:0] newer_round;
-  logic [3:0] newer_as [4];
   logic [3:0] starts;
   logic [3:0] records;
   logic [3:0] reported_next;
   logic [7:0] round_id_next;
+  logic [4:0] round_source_next;
   logic       any_start;
 
-  assign report = mark_valid & plane_en;
-  assign complete = round_active && ((reported | ~plane_en) == 4'hF) && ((reported & plane_en) != 4'h0);
+  assign complete = round_active && ((reported | ~enabled) == 4'hF) && ((reported & enabled) != 4'h0);
   assign active_now = round_active && !complete;
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      same_round[p] = mark_id[8*p +: 8] == round_id;
-      newer_round[p] = is_newer(mark_id[8*p +: 8], round_id);
-      for (int j = 0; j < 4; j++) begin
-        same_as[j][p] = mark_id[8*p +: 8] == mark_id[8*j +: 8];
-        newer_as[j][p] = is_newer(mark_id[8*p +: 8], mark_id[8*j +: 8]);
-      end
+    same_round = 4'd0;
+    newer_round = 4'd0;
+    for (int k = 0; k < 5; k++) begin
+      same_round = same_round | (same_candidate[k] & {4{round_source[k]}});
+      newer_round = newer_round | (newer_candidate[k] & {4{round_source[k]}});
     end
   end
 
@@ -104,6 +146,7 @@ module rlb_skew_est (
     records = 4'd0;
     reported_next = reported;
     round_id_next = round_id;
+    round_source_next = 5'b10000;
     for (int p = 0; p < 4; p++) begin
       same_id = started ? same_as[starter][p] : same_round[p];
       newer_id = started ? newer_as[starter][p] : newer_round[p];
@@ -115,7 +158,9 @@ module rlb_skew_est (
           active = 1'b1;
           reported_next = 4'd0;
           reported_next[p] = 1'b1;
-          round_id_next = mark_id[8*p +: 8];
+          round_id_next = report_id[p];
+          round_source_next = 5'd0;
+          round_source_next[p] = 1'b1;
         end else if (same_id && !reported_next[p]) begin
           records[p] = 1'b1;
           reported_next[p] = 1'b1;
@@ -129,10 +174,12 @@ module rlb_skew_est (
     if (rst) begin
       round_active <= 1'b0;
       round_id <= 8'd0;
+      round_source <= 5'b10000;
       reported <= 4'd0;
       round_age <= 16'd0;
     end else begin
       round_active <= active_now || report != 4'd0;
+      round_source <= round_source_next;
       if (report != 4'd0) begin
         reported <= reported_next;
         round_id <= round_id_next;
@@ -157,6 +204,7 @@ module rlb_skew_est (
   end
 
   // Keep the completed round
+  // Disabled planes are kept out of the earliest and latest arrival here.
   always_ff @(posedge clk) begin
     if (rst) begin
       marker_id <= 8'd0;
@@ -165,14 +213,15 @@ module rlb_skew_est (
     end else if (complete) begin
       marker_id <= round_id;
       marker_ok <= 1'b1;
-      snapshot_en <= plane_en;
+      snapshot_en <= enabled;
     end
   end
 
   always_ff @(posedge clk) begin
     if (complete) begin
       for (int p = 0; p < 4; p++) begin
-        snapshot[p] <= arrival[p];
+        snapshot_low[p] <= enabled[p] ? arrival[p] : 16'hFFFF;
+        snapshot_high[p] <= enabled[p] ? arrival[p] : 16'h0000;
       end
     end
   end
@@ -181,22 +230,9 @@ module rlb_skew_est (
   // A round that completes while the snapshot is still being read restarts
   // the sequence, and one that completes later waits for the division.
   // Disabled planes carry weight 0 from here on.
-  logic [15:0] low_candidate [4];
-  logic [15:0] high_candidate [4];
-  logic [15:0] lag [4];
-  logic        fits;
-  logic [17:0] difference;
+  logic fits;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      low_candidate[p] = snapshot_en[p] ? snapshot[p] : 16'hFFFF;
-      high_candidate[p] = snapshot_en[p] ? snapshot[p] : 16'h0000;
-      lag[p] = latest - snapshot[p];
-    end
-  end
-
-  assign fits = {2'b00, remainder} >= divisor;
-  assign difference = remainder - divisor[17:0];
+  assign fits = !difference[19];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,18 +250,37 @@ module rlb_skew_est (
           step <= SPREAD;
         end
         SPREAD: begin
+          step <= LAG;
+        end
+        LAG: begin
           step <= WEIGHT;
         end
         WEIGHT: begin
-          step <= pending ? SPREAD_PAIRS : TOTAL;
+          step <= pending ? SPREAD_PAIRS : SUMS;
+        end
+        SUMS: begin
+          step <= TOTAL;
         end
         TOTAL: begin
-          step <= DIVIDE;
+          step <= LOAD;
         end
-        DIVIDE: begin
-          if (divide_plane == 2'd3 && divide_bit == 3'd0) begin
-            step <= pending ? SPREAD_PAIRS : IDLE;
+        LOAD: begin
+          step <= SUBTRACT;
+        end
+        SUBTRACT: begin
+          step <= APPLY;
+        end
+        APPLY: begin
+          if (divide_bit != 3'd0) begin
+            step <= SUBTRACT;
+          end else if (divide_plane != 2'd3) begin
+            step <= LOAD;
+          end else begin
+            step <= BOOK;
           end
+        end
+        BOOK: begin
+          step <= pending ? SPREAD_PAIRS : IDLE;
         end
         default: begin
           step <= IDLE;
@@ -238,13 +293,23 @@ module rlb_skew_est (
   always_ff @(posedge clk) begin
     if (step == SPREAD_PAIRS) begin
       for (int k = 0; k < 2; k++) begin
-        low_pair[k] <= (low_candidate[2*k] < low_candidate[2*k+1]) ? low_candidate[2*k] : low_candidate[2*k+1];
-        high_pair[k] <= (high_candidate[2*k] > high_candidate[2*k+1]) ? high_candidate[2*k] : high_candidate[2*k+1];
+        low_pair[k] <= (snapshot_low[2*k] < snapshot_low[2*k+1]) ? snapshot_low[2*k] : snapshot_low[2*k+1];
+        high_pair[k] <= (snapshot_high[2*k] > snapshot_high[2*k+1]) ? snapshot_high[2*k] : snapshot_high[2*k+1];
       end
     end
     if (step == SPREAD) begin
       earliest <= (low_pair[0] < low_pair[1]) ? low_pair[0] : low_pair[1];
       latest <= (high_pair[0] > high_pair[1]) ? high_pair[0] : high_pair[1];
+    end
+  end
+
+  // Take each plane's lead on the earliest and lag behind the latest
+  always_ff @(posedge clk) begin
+    if (step == LAG) begin
+      for (int p = 0; p < 4; p++) begin
+        lag[p] <= latest - snapshot_low[p];
+        lead[p] <= snapshot_low[p] - earliest;
+      end
     end
   end
 
@@ -254,7 +319,7 @@ module rlb_skew_est (
       offset <= 64'd0;
     end else if (step == WEIGHT && !pending) begin
       for (int p = 0; p < 4; p++) begin
-        offset[16*p +: 16] <= snapshot_en[p] ? snapshot[p] - earliest : 16'd0;
+        offset[16*p +: 16] <= snapshot_en[p] ? lead[p] : 16'd0;
       end
     end
   end
@@ -275,86 +340,79 @@ module rlb_skew_est (
   end
 
   // Sum the weights and scale each by 24
-  assign total_next = {2'b00, weight[0]} + {2'b00, weight[1]} + {2'b00, weight[2]} + {2'b00, weight[3]};
-
   always_ff @(posedge clk) begin
-    if (step == TOTAL) begin
-      total <= total_next;
-      for (int p = 1; p < 4; p++) begin
-        numerator[p] <= {1'b0, weight[p], 4'd0} + {2'b00, weight[p], 3'd0};
+    if (step == SUMS) begin
+      for (int k = 0; k < 2; k++) begin
+        pair_total[k] <= {1'b0, weight[2*k]} + {1'b0, weight[2*k+1]};
       end
+      for (int p = 0; p < 4; p++) begin
+        numerator[p] <= {weight[p], 4'd0} + {1'b0, weight[p], 3'd0};
+      end
+    end
+    if (step == TOTAL) begin
+      total <= {1'b0, pair_total[0]} + {1'b0, pair_total[1]};
     end
   end
 
-  // Divide one quotient bit a cycle, plane by plane
+  // Divide one quotient bit every two cycles, plane by plane
+  // A share is at most 24, so five quotient bits cover it. The subtraction
+  // is registered before the remainder takes it, to keep each cycle short.
   always_ff @(posedge clk) begin
     if (step == TOTAL) begin
       divide_plane <= 2'd0;
-      divide_bit <= 3'd5;
-    end else if (step == DIVIDE) begin
+    end else if (step == LOAD) begin
+      divide_bit <= 3'd4;
+    end else if (step == APPLY) begin
       if (divide_bit == 3'd0) begin
         divide_plane <= divide_plane + 2'd1;
-        divide_bit <= 3'd5;
       end else begin
         divide_bit <= divide_bit - 3'd1;
       end
     end
   end
 
-  // Shift the divisor down one place a step and reload it for each plane
   always_ff @(posedge clk) begin
-    if (step == TOTAL) begin
-      remainder <= {1'b0, weight[0], 4'd0} + {2'b00, weight[0], 3'd0};
-      divisor <= {total_next, 5'd0};
-    end else if (step == DIVIDE) begin
-      if (divide_bit == 3'd0) begin
-        if (divide_plane != 2'd3) begin
-          remainder <= numerator[divide_plane + 2'd1];
-        end
-        divisor <= {total, 5'd0};
-      end else begin
-        remainder <= fits ? difference : remainder;
-        divisor <= {1'b0, divisor[19:1]};
+    if (step == LOAD) begin
+      remainder <= numerator[divide_plane];
+      divisor <= {total, 4'd0};
+    end else if (step == APPLY) begin
+      if (fits) begin
+        remainder <= difference[16:0];
       end
+      divisor <= {1'b0, divisor[18:1]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step == DIVIDE) begin
+    if (step == SUBTRACT) begin
+      difference <= {3'b000, remainder} - {1'b0, divisor};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step == APPLY) begin
       if (divide_bit == 3'd0) begin
         share[divide_plane] <= {quotient, fits};
-        quotient <= 5'd0;
       end else begin
         quotient[divide_bit] <= fits;
       end
-    end else begin
-      quotient <= 5'd0;
     end
   end
 
   // Book the new targets once all four shares are known
-  logic [5:0] final_share [4];
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      final_share[p] = share[p];
-    end
-    final_share[3] = {quotient, fits};
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int p = 0; p < 4; p++) begin
         computed[p] <= 7'd16;
       end
-    end else if (step == DIVIDE && divide_plane == 2'd3 && divide_bit == 3'd0 && !fixed_en) begin
+    end else if (step == BOOK && !fixed_en) begin
       for (int p = 0; p < 4; p++) begin
         if (!weight_en[p]) begin
           computed[p] <= 7'd10;
         end else if (total == 15'd0) begin
           computed[p] <= 7'd16;
         end else begin
-          computed[p] <= 7'd10 + {1'b0, final_share[p]};
+          computed[p] <= 7'd10 + {2'b00, share[p]};
         end
       end
     end

@@ -190,8 +190,9 @@ module rlb_skew_est_tb;
   endtask
 
   // Settle, then compare the outputs with the model
+  // A round that completes during a division waits for it, so the targets can take about 110 cycles.
   task automatic settle_and_compare(string where);
-    idle(60);
+    idle(120);
     compare(where);
   endtask
 
