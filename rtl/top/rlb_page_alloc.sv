@@ -34,9 +34,7 @@ module rlb_page_alloc #(
   logic [63:0] free_map;
   logic        candidate_valid;
   logic [5:0]  candidate;
-  logic [63:0] remaining;
-  logic [2:0]  group_low [8];
-  logic [2:0]  lowest_group;
+  logic [63:0] candidate_mask;
 
   // Page chains
   logic [5:0]  next_page [64];
@@ -56,12 +54,11 @@ module rlb_page_alloc #(
   // Consumption order
   logic [1:0]  order_stream_q [4][8];
   logic [7:0]  order_cells_q [4][8];
-  logic [2:0]  order_read [4];
-  logic [2:0]  order_write [4];
   logic [3:0]  order_count [4];
   logic [3:0]  release_waiting [4];
   logic [3:0]  late_waiting [4];
   logic [3:0]  credit;
+  logic [7:0]  credited [4];
   logic [10:0] backlog [4];
   logic [1:0]  report [4];
   logic [3:0]  page_free;
@@ -76,10 +73,9 @@ module rlb_page_alloc #(
   logic [6:0]  counted [4];
   logic [4:0]  hold [4];
   logic [6:0]  counted_sum;
-  logic [6:0]  uncovered;
-  logic [6:0]  last_raise;
-  logic [6:0]  available;
-  logic [1:0]  raise_pointer;
+  logic [6:0]  room [4];
+  logic [2:0]  raise_step;
+  logic [3:0]  raise_turn;
 
   // Register the partition requests and reports
   // The request register runs through reset, because a partition leaves reset
@@ -115,7 +111,9 @@ module rlb_page_alloc #(
     end
   end
 
-  assign granting = grant != 4'd0;
+  // Some plane is granted whenever one waits, so the search need not wait for the rotation
+  assign granting = candidate_valid && (pending[0] != 2'd0 || pending[1] != 2'd0
+                                        || pending[2] != 2'd0 || pending[3] != 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -141,29 +139,72 @@ module rlb_page_alloc #(
     end
   end
 
-  // Find the lowest free page that this cycle's grant leaves
+  // Find the lowest free page, with and without this cycle's grant
+  // Both searches run on registered state, so the grant only picks one at the end.
   // A page freed in this cycle joins the search a cycle later.
-  always_comb begin
-    remaining = free_map;
-    if (granting) begin
-      remaining[candidate] = 1'b0;
-    end
-  end
-
-  // Search in eight groups of eight pages to keep the encoder shallow
-  always_comb begin
-    lowest_group = 3'd0;
+  function automatic logic [6:0] lowest_page(input logic [63:0] pages);
+    logic [2:0] group;
+    logic [2:0] index [8];
+    logic       found;
+    group = 3'd0;
+    found = 1'b0;
     for (int g = 7; g >= 0; g--) begin
-      group_low[g] = 3'd0;
+      index[g] = 3'd0;
       for (int i = 7; i >= 0; i--) begin
-        if (remaining[8*g+i]) begin
-          group_low[g] = 3'(i);
+        if (pages[8*g+i]) begin
+          index[g] = 3'(i);
         end
       end
-      if (remaining[8*g +: 8] != 8'd0) begin
-        lowest_group = 3'(g);
+      if (pages[8*g +: 8] != 8'd0) begin
+        group = 3'(g);
+        found = 1'b1;
       end
     end
+    return {found, group, index[group]};
+  endfunction
+
+  function automatic logic [63:0] lowest_mask(input logic [63:0] pages);
+    logic [7:0]  group_any;
+    logic [7:0]  group_first;
+    logic [63:0] mask;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = pages[8*g +: 8] != 8'd0;
+    end
+    for (int g = 0; g < 8; g++) begin
+      group_first[g] = group_any[g];
+      for (int h = 0; h < g; h++) begin
+        if (group_any[h]) begin
+          group_first[g] = 1'b0;
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        mask[8*g+i] = group_first[g] && pages[8*g+i];
+        for (int j = 0; j < i; j++) begin
+          if (pages[8*g+j]) begin
+            mask[8*g+i] = 1'b0;
+          end
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  logic [63:0] remaining;
+  logic [6:0]  lowest_kept;
+  logic [6:0]  lowest_left;
+  logic [63:0] mask_kept;
+  logic [63:0] mask_left;
+  logic [63:0] returned;
+
+  assign remaining = free_map & ~candidate_mask;
+  assign lowest_kept = lowest_page(free_map);
+  assign lowest_left = lowest_page(remaining);
+  assign mask_kept = lowest_mask(free_map);
+  assign mask_left = lowest_mask(remaining);
+
+  always_comb begin
+    returned = 64'd0;
+    returned[freed_page_q] = free_valid_q;
   end
 
   always_ff @(posedge clk) begin
@@ -171,14 +212,18 @@ module rlb_page_alloc #(
       free_map <= {64{1'b1}};
       candidate_valid <= 1'b1;
       candidate <= 6'd0;
+      candidate_mask <= 64'd1;
     end else begin
-      for (int i = 0; i < 64; i++) begin
-        if ((granting && candidate == 6'(i)) || (free_valid_q && freed_page_q == 6'(i))) begin
-          free_map[i] <= free_valid_q && freed_page_q == 6'(i);
-        end
+      free_map <= (granting ? remaining : free_map) | returned;
+      if (granting) begin
+        candidate_valid <= lowest_left[6];
+        candidate <= lowest_left[5:0];
+        candidate_mask <= mask_left;
+      end else begin
+        candidate_valid <= lowest_kept[6];
+        candidate <= lowest_kept[5:0];
+        candidate_mask <= mask_kept;
       end
-      candidate_valid <= remaining != 64'd0;
-      candidate <= {lowest_group, group_low[lowest_group]};
     end
   end
 
@@ -206,9 +251,29 @@ module rlb_page_alloc #(
     end
   end
 
+  // Write each link a cycle after its grant
+  // A link is read only once the plane has entered the granted page, which is
+  // many cycles after the grant.
+  logic       link_valid;
+  logic [5:0] link_page;
+  logic [5:0] link_next;
+
   always_ff @(posedge clk) begin
-    if (granting && chain_valid[grant_plane]) begin
-      next_page[chain_tail[grant_plane]] <= candidate;
+    if (rst) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= granting && chain_valid[grant_plane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_page <= chain_tail[grant_plane];
+    link_next <= candidate;
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_valid) begin
+      next_page[link_page] <= link_next;
     end
   end
 
@@ -217,11 +282,29 @@ module rlb_page_alloc #(
   end
 
   // Keep each plane's pops in chain order
+  // The order list shifts down as its oldest entry is credited, so the oldest
+  // entry always sits in place 0 and the credit needs no read select.
+  logic [3:0] push;
+
+  for (genvar p = 0; p < 4; p++) begin : g_push
+    assign push[p] = order_valid && order_plane == 2'(p);
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (order_valid && order_plane == 2'(p)) begin
-        order_stream_q[p][order_write[p]] <= order_stream;
-        order_cells_q[p][order_write[p]] <= order_cells;
+      for (int i = 0; i < 8; i++) begin
+        if (credit[p]) begin
+          if (push[p] && order_count[p] == 4'(i + 1)) begin
+            order_stream_q[p][i] <= order_stream;
+            order_cells_q[p][i] <= order_cells;
+          end else if (i < 7) begin
+            order_stream_q[p][i] <= order_stream_q[p][i + 1];
+            order_cells_q[p][i] <= order_cells_q[p][i + 1];
+          end
+        end else if (push[p] && order_count[p] == 4'(i)) begin
+          order_stream_q[p][i] <= order_stream;
+          order_cells_q[p][i] <= order_cells;
+        end
       end
     end
   end
@@ -229,7 +312,7 @@ module rlb_page_alloc #(
   always_comb begin
     logic [1:0] stream;
     for (int p = 0; p < 4; p++) begin
-      stream = order_stream_q[p][order_read[p]];
+      stream = order_stream_q[p][0];
       credit[p] = order_count[p] != 4'd0
                   && (stream == STREAM_RELEASE ? release_waiting[p] != 4'd0
                       : stream == STREAM_LATE ? late_waiting[p] != 4'd0 : 1'b1);
@@ -242,47 +325,57 @@ module rlb_page_alloc #(
 
   // Credit whole packets in chain order and report two cells a cycle
   // Free one page a cycle and hold back the reports of other planes that would end one
+  // A credited packet's cells join the backlog a cycle later, which keeps the credit
+  // decision apart from the backlog arithmetic.
   always_comb begin
     logic [1:0] wanted;
+    logic       ends;
     logic       freeing;
     freeing = 1'b0;
     for (int p = 0; p < 4; p++) begin
-      wanted = (backlog[p] >= 11'd2) ? 2'd2 : backlog[p][1:0];
-      page_free[p] = !freeing && {4'd0, position[p]} + {8'd0, wanted} >= 10'(PAGE_CELLS);
-      report[p] = (freeing && {4'd0, position[p]} + {8'd0, wanted} >= 10'(PAGE_CELLS)) ? 2'd0 : wanted;
-      freeing = freeing || page_free[p];
+      wanted = (backlog[p][10:1] != 10'd0) ? 2'd2 : backlog[p][1:0];
+      ends = (position[p] == 6'(PAGE_CELLS - 1) && wanted != 2'd0)
+             || (position[p] == 6'(PAGE_CELLS - 2) && wanted == 2'd2);
+      page_free[p] = !freeing && ends;
+      report[p] = (freeing && ends) ? 2'd0 : wanted;
+      freeing = freeing || ends;
     end
   end
 
+  function automatic logic [3:0] step_count(input logic [3:0] count, input logic up, input logic down);
+    case ({up, down})
+      2'b10: return count + 4'd1;
+      2'b01: return count - 4'd1;
+      default: return count;
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
-    logic [1:0] stream;
+    logic [1:0]  stream;
+    logic [10:0] sum;
     if (rst) begin
       for (int p = 0; p < 4; p++) begin
-        order_read[p] <= 3'd0;
-        order_write[p] <= 3'd0;
         order_count[p] <= 4'd0;
         release_waiting[p] <= 4'd0;
         late_waiting[p] <= 4'd0;
+        credited[p] <= 8'd0;
         backlog[p] <= 11'd0;
         position[p] <= 6'd0;
       end
       free_cells <= 8'd0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        stream = order_stream_q[p][order_read[p]];
-        if (order_valid && order_plane == 2'(p)) begin
-          order_write[p] <= order_write[p] + 3'd1;
-        end
-        if (credit[p]) begin
-          order_read[p] <= order_read[p] + 3'd1;
-        end
-        order_count[p] <= order_count[p] + {3'd0, order_valid && order_plane == 2'(p)} - {3'd0, credit[p]};
-        release_waiting[p] <= release_waiting[p] + {3'd0, release_done[p]}
-                              - {3'd0, credit[p] && stream == STREAM_RELEASE};
-        late_waiting[p] <= late_waiting[p] + {3'd0, late_done[p]}
-                           - {3'd0, credit[p] && stream == STREAM_LATE};
-        backlog[p] <= backlog[p] + (credit[p] ? {3'd0, order_cells_q[p][order_read[p]]} : 11'd0)
-                      - {9'd0, report[p]};
+        stream = order_stream_q[p][0];
+        order_count[p] <= step_count(order_count[p], push[p], credit[p]);
+        release_waiting[p] <= step_count(release_waiting[p], release_done[p], credit[p] && stream == STREAM_RELEASE);
+        late_waiting[p] <= step_count(late_waiting[p], late_done[p], credit[p] && stream == STREAM_LATE);
+        credited[p] <= credit[p] ? order_cells_q[p][0] : 8'd0;
+        sum = backlog[p] + {3'd0, credited[p]};
+        case (report[p])
+          2'd1: backlog[p] <= sum - 11'd1;
+          2'd2: backlog[p] <= sum - 11'd2;
+          default: backlog[p] <= sum;
+        endcase
         if (page_free[p]) begin
           position[p] <= position[p] + {4'd0, report[p]} - 6'(PAGE_CELLS);
         end else begin
@@ -331,46 +424,56 @@ module rlb_page_alloc #(
     counted_sum = counted[0] + counted[1] + counted[2] + counted[3];
   end
 
-  assign available = (uncovered > last_raise) ? uncovered - last_raise : 7'd0;
+  // Keep each plane's room, the pages that no other plane's count covers
+  // Raises take every second cycle, so the room seen in a raise cycle already
+  // holds the previous raise, and counts only fall in the cycle between.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      room[p] <= 7'd64 + counted[p] - counted_sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      raise_step <= 3'd0;
+      raise_turn <= 4'd0;
+    end else begin
+      raise_step <= raise_step + 3'd1;
+      for (int p = 0; p < 4; p++) begin
+        raise_turn[p] <= raise_step == 3'(2 * p);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     logic [6:0] wanted;
-    logic [6:0] raised;
-    logic [6:0] floor;
+    logic       raise;
+    logic       above_held;
+    logic       above_booked;
     if (rst) begin
       for (int p = 0; p < 4; p++) begin
         booked[p] <= 7'd16;
         counted[p] <= 7'd16;
         hold[p] <= 5'd0;
       end
-      uncovered <= 7'd0;
-      last_raise <= 7'd0;
-      raise_pointer <= 2'd0;
     end else begin
-      uncovered <= 7'd64 - counted_sum;
-      raise_pointer <= raise_pointer + 2'd1;
-      last_raise <= 7'd0;
       for (int p = 0; p < 4; p++) begin
         wanted = target[7*p +: 7];
-        if (wanted > counted[p] && wanted - counted[p] > available) begin
-          raised = counted[p] + available;
-        end else begin
-          raised = wanted;
-        end
-        floor = (held_q[p] > booked[p]) ? held_q[p] : booked[p];
+        raise = raise_turn[p] && wanted > booked[p] && room[p] > booked[p];
+        above_held = counted[p] > held_q[p];
+        above_booked = counted[p] > booked[p];
         if (wanted < booked[p]) begin
           booked[p] <= wanted;
           hold[p] <= 5'd16;
-        end else if (wanted > booked[p] && raise_pointer == 2'(p) && raised > booked[p]) begin
-          booked[p] <= raised;
-          if (raised > counted[p]) begin
-            counted[p] <= raised;
-            last_raise <= raised - counted[p];
+        end else if (raise) begin
+          booked[p] <= (wanted > room[p]) ? room[p] : wanted;
+          if (wanted > counted[p] && room[p] > counted[p]) begin
+            counted[p] <= (wanted > room[p]) ? room[p] : wanted;
           end
         end else if (hold[p] != 5'd0) begin
           hold[p] <= hold[p] - 5'd1;
-        end else if (counted[p] > floor) begin
-          counted[p] <= floor;
+        end else if (above_held && above_booked) begin
+          counted[p] <= (held_q[p] > booked[p]) ? held_q[p] : booked[p];
         end
       end
     end

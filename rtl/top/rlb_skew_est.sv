@@ -19,12 +19,14 @@ module rlb_skew_est (
     IDLE,
     SPREAD_PAIRS,
     SPREAD,
-    LAG,
+    LAG_LOW,
+    LAG_HIGH,
     WEIGHT,
     SUMS,
     TOTAL,
     LOAD,
-    SUBTRACT,
+    SUBTRACT_LOW,
+    SUBTRACT_HIGH,
     APPLY,
     BOOK
   } step_t;
@@ -52,10 +54,12 @@ module rlb_skew_est (
   logic [3:0]  snapshot_en;
   logic        pending;
   step_t       step;
-  logic [15:0] low_pair [2];
-  logic [15:0] high_pair [2];
+  logic [5:0]  low_order;
+  logic [5:0]  high_order;
   logic [15:0] earliest;
   logic [15:0] latest;
+  logic [3:0]  lag_borrow;
+  logic [3:0]  lead_borrow;
   logic [15:0] lag [4];
   logic [15:0] lead [4];
   logic [12:0] weight [4];
@@ -67,9 +71,10 @@ module rlb_skew_est (
   logic [2:0]  divide_bit;
   logic [16:0] remainder;
   logic [18:0] divisor;
-  // Bits 18 and 17 of a difference that fits are zero, so only the sign and the low bits are used
+  logic [10:0] difference_low;
+  // Bits 8 and 7 of a difference that fits are zero, so only the sign and the low bits are used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [19:0] difference;
+  logic [9:0]  difference_high;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:1]  quotient;
   logic [4:0]  share [4];
@@ -82,6 +87,26 @@ module rlb_skew_est (
     return distance != 8'd0 && !distance[7];
   endfunction
 
+  // Index of the pair i < j among the six pairs of four planes
+  function automatic int pair_index(input int i, input int j);
+    return (i == 0) ? j - 1 : (i == 1) ? j + 1 : 5;
+  endfunction
+
+  // Plane i wins when it is ordered before every higher plane and after no lower one
+  function automatic logic wins(input logic [5:0] order, input int i);
+    logic result;
+    result = 1'b1;
+    for (int j = 0; j < 4; j++) begin
+      if (j > i && !order[pair_index(i, j)]) begin
+        result = 1'b0;
+      end
+      if (j < i && order[pair_index(j, i)]) begin
+        result = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
   // Register the reports with their comparisons
   // Each id is compared with the others of its cycle, with the round, and with the ids
   // being applied now, one of which may become the round's number at this edge.
@@ -91,7 +116,7 @@ module rlb_skew_est (
       report <= 4'd0;
     end else begin
       enabled <= plane_en;
-      report <= mark_valid & enabled;
+      report <= mark_valid & plane_en;
     end
   end
 
@@ -110,16 +135,22 @@ module rlb_skew_est (
   end
 
   // Apply the reports of one cycle in plane order
+  // The first report that opens a round depends on the round state. The later
+  // starts and records of the cycle depend only on the registered comparisons,
+  // so they are worked out for every possible first start at once.
   logic       complete;
   logic       active_now;
   logic [3:0] same_round;
   logic [3:0] newer_round;
-  logic [3:0] starts;
+  logic [3:0] opens;
+  logic [3:0] first;
+  logic [3:0] last_from [4];
+  logic [3:0] kept_from [4];
+  logic       any_start;
+  logic [3:0] last;
   logic [3:0] records;
   logic [3:0] reported_next;
   logic [7:0] round_id_next;
-  logic [4:0] round_source_next;
-  logic       any_start;
 
   assign complete = round_active && ((reported | ~enabled) == 4'hF) && ((reported & enabled) != 4'h0);
   assign active_now = round_active && !complete;
@@ -133,41 +164,60 @@ module rlb_skew_est (
     end
   end
 
+  assign opens = report & ({4{!active_now}} | newer_round);
+
   always_comb begin
-    logic       active;
-    logic       started;
+    first = 4'd0;
+    for (int p = 3; p >= 0; p--) begin
+      if (opens[p]) begin
+        first = 4'd0;
+        first[p] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
     logic [1:0] starter;
-    logic       same_id;
-    logic       newer_id;
-    active = active_now;
-    started = 1'b0;
-    starter = 2'd0;
-    starts = 4'd0;
-    records = 4'd0;
-    reported_next = reported;
-    round_id_next = round_id;
-    round_source_next = 5'b10000;
-    for (int p = 0; p < 4; p++) begin
-      same_id = started ? same_as[starter][p] : same_round[p];
-      newer_id = started ? newer_as[starter][p] : newer_round[p];
-      if (report[p]) begin
-        if (!active || newer_id) begin
-          starts[p] = 1'b1;
-          started = 1'b1;
+    for (int f = 0; f < 4; f++) begin
+      starter = 2'(f);
+      for (int p = f + 1; p < 4; p++) begin
+        if (report[p] && newer_as[starter][p]) begin
           starter = 2'(p);
-          active = 1'b1;
-          reported_next = 4'd0;
-          reported_next[p] = 1'b1;
-          round_id_next = report_id[p];
-          round_source_next = 5'd0;
-          round_source_next[p] = 1'b1;
-        end else if (same_id && !reported_next[p]) begin
-          records[p] = 1'b1;
-          reported_next[p] = 1'b1;
+        end
+      end
+      last_from[f] = 4'd0;
+      last_from[f][starter] = 1'b1;
+      kept_from[f] = last_from[f];
+      for (int p = f + 1; p < 4; p++) begin
+        if (2'(p) > starter && report[p] && same_as[starter][p]) begin
+          kept_from[f][p] = 1'b1;
         end
       end
     end
-    any_start = started;
+  end
+
+  assign any_start = opens != 4'd0;
+  assign records = report & same_round & ~reported;
+
+  always_comb begin
+    last = 4'd0;
+    reported_next = reported | records;
+    if (any_start) begin
+      reported_next = 4'd0;
+      for (int f = 0; f < 4; f++) begin
+        if (first[f]) begin
+          last = last_from[f];
+          reported_next = kept_from[f];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    round_id_next = 8'd0;
+    for (int p = 0; p < 4; p++) begin
+      round_id_next = round_id_next | (report_id[p] & {8{last[p]}});
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -179,10 +229,12 @@ module rlb_skew_est (
       round_age <= 16'd0;
     end else begin
       round_active <= active_now || report != 4'd0;
-      round_source <= round_source_next;
+      round_source <= any_start ? {1'b0, last} : 5'b10000;
+      if (any_start) begin
+        round_id <= round_id_next;
+      end
       if (report != 4'd0) begin
         reported <= reported_next;
-        round_id <= round_id_next;
       end
       if (any_start) begin
         round_age <= 16'd1;
@@ -197,7 +249,7 @@ module rlb_skew_est (
   // gives the largest offset instead of a wrapped one.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (starts[p] || records[p]) begin
+      if (any_start ? reported_next[p] : records[p]) begin
         arrival[p] <= any_start ? 16'd0 : round_age;
       end
     end
@@ -232,7 +284,7 @@ module rlb_skew_est (
   // Disabled planes carry weight 0 from here on.
   logic fits;
 
-  assign fits = !difference[19];
+  assign fits = !difference_high[9];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -250,9 +302,12 @@ module rlb_skew_est (
           step <= SPREAD;
         end
         SPREAD: begin
-          step <= LAG;
+          step <= LAG_LOW;
         end
-        LAG: begin
+        LAG_LOW: begin
+          step <= LAG_HIGH;
+        end
+        LAG_HIGH: begin
           step <= WEIGHT;
         end
         WEIGHT: begin
@@ -265,14 +320,17 @@ module rlb_skew_est (
           step <= LOAD;
         end
         LOAD: begin
-          step <= SUBTRACT;
+          step <= SUBTRACT_LOW;
         end
-        SUBTRACT: begin
+        SUBTRACT_LOW: begin
+          step <= SUBTRACT_HIGH;
+        end
+        SUBTRACT_HIGH: begin
           step <= APPLY;
         end
         APPLY: begin
           if (divide_bit != 3'd0) begin
-            step <= SUBTRACT;
+            step <= SUBTRACT_LOW;
           end else if (divide_plane != 2'd3) begin
             step <= LOAD;
           end else begin
@@ -290,25 +348,49 @@ module rlb_skew_est (
   end
 
   // Find the earliest and latest arrival
+  // Every pair is compared in one step and the winners are selected in the next.
+  // Among equal arrivals the lowest plane is taken.
   always_ff @(posedge clk) begin
     if (step == SPREAD_PAIRS) begin
-      for (int k = 0; k < 2; k++) begin
-        low_pair[k] <= (snapshot_low[2*k] < snapshot_low[2*k+1]) ? snapshot_low[2*k] : snapshot_low[2*k+1];
-        high_pair[k] <= (snapshot_high[2*k] > snapshot_high[2*k+1]) ? snapshot_high[2*k] : snapshot_high[2*k+1];
+      for (int i = 0; i < 4; i++) begin
+        for (int j = i + 1; j < 4; j++) begin
+          low_order[pair_index(i, j)] <= snapshot_low[i] <= snapshot_low[j];
+          high_order[pair_index(i, j)] <= snapshot_high[i] >= snapshot_high[j];
+        end
       end
     end
     if (step == SPREAD) begin
-      earliest <= (low_pair[0] < low_pair[1]) ? low_pair[0] : low_pair[1];
-      latest <= (high_pair[0] > high_pair[1]) ? high_pair[0] : high_pair[1];
+      earliest <= 16'd0;
+      latest <= 16'd0;
+      for (int i = 0; i < 4; i++) begin
+        if (wins(low_order, i)) begin
+          earliest <= snapshot_low[i];
+        end
+        if (wins(high_order, i)) begin
+          latest <= snapshot_high[i];
+        end
+      end
     end
   end
 
-  // Take each plane's lead on the earliest and lag behind the latest
+  // Take each plane's lead on the earliest and lag behind the latest, a byte a step
   always_ff @(posedge clk) begin
-    if (step == LAG) begin
+    logic [8:0] low_lag;
+    logic [8:0] low_lead;
+    if (step == LAG_LOW) begin
       for (int p = 0; p < 4; p++) begin
-        lag[p] <= latest - snapshot_low[p];
-        lead[p] <= snapshot_low[p] - earliest;
+        low_lag = {1'b0, latest[7:0]} - {1'b0, snapshot_low[p][7:0]};
+        low_lead = {1'b0, snapshot_low[p][7:0]} - {1'b0, earliest[7:0]};
+        lag[p][7:0] <= low_lag[7:0];
+        lag_borrow[p] <= low_lag[8];
+        lead[p][7:0] <= low_lead[7:0];
+        lead_borrow[p] <= low_lead[8];
+      end
+    end
+    if (step == LAG_HIGH) begin
+      for (int p = 0; p < 4; p++) begin
+        lag[p][15:8] <= latest[15:8] - snapshot_low[p][15:8] - {7'd0, lag_borrow[p]};
+        lead[p][15:8] <= snapshot_low[p][15:8] - earliest[15:8] - {7'd0, lead_borrow[p]};
       end
     end
   end
@@ -354,9 +436,9 @@ module rlb_skew_est (
     end
   end
 
-  // Divide one quotient bit every two cycles, plane by plane
+  // Divide one quotient bit every three cycles, plane by plane
   // A share is at most 24, so five quotient bits cover it. The subtraction
-  // is registered before the remainder takes it, to keep each cycle short.
+  // takes two steps of ten bits before the remainder takes it, to keep each cycle short.
   always_ff @(posedge clk) begin
     if (step == TOTAL) begin
       divide_plane <= 2'd0;
@@ -377,15 +459,18 @@ module rlb_skew_est (
       divisor <= {total, 4'd0};
     end else if (step == APPLY) begin
       if (fits) begin
-        remainder <= difference[16:0];
+        remainder <= {difference_high[6:0], difference_low[9:0]};
       end
       divisor <= {1'b0, divisor[18:1]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step == SUBTRACT) begin
-      difference <= {3'b000, remainder} - {1'b0, divisor};
+    if (step == SUBTRACT_LOW) begin
+      difference_low <= {1'b0, remainder[9:0]} - {1'b0, divisor[9:0]};
+    end
+    if (step == SUBTRACT_HIGH) begin
+      difference_high <= {3'b000, remainder[16:10]} - {1'b0, divisor[18:10]} - {9'd0, difference_low[10]};
     end
   end
 

@@ -190,9 +190,9 @@ module rlb_skew_est_tb;
   endtask
 
   // Settle, then compare the outputs with the model
-  // A round that completes during a division waits for it, so the targets can take about 110 cycles.
+  // A round that completes during a division waits for it, so the targets can take about 150 cycles.
   task automatic settle_and_compare(string where);
-    idle(120);
+    idle(200);
     compare(where);
   endtask
 
