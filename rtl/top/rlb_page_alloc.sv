@@ -61,6 +61,7 @@ module rlb_page_alloc #(
   logic [7:0]  credited [4];
   logic [10:0] backlog [4];
   logic [1:0]  report [4];
+  logic [1:0]  report_q [4];
   logic [3:0]  page_free;
   logic [5:0]  freed_page;
   logic        free_valid_q;
@@ -325,15 +326,18 @@ module rlb_page_alloc #(
 
   // Credit whole packets in chain order and report two cells a cycle
   // Free one page a cycle and hold back the reports of other planes that would end one
-  // A credited packet's cells join the backlog a cycle later, which keeps the credit
-  // decision apart from the backlog arithmetic.
+  // A credited packet's cells join the backlog a cycle later, and reported cells leave it
+  // a cycle later, so that neither decision waits for the backlog arithmetic. The cells
+  // reported last cycle are taken off the low bits before the next report is chosen.
   always_comb begin
+    logic [3:0] low;
     logic [1:0] wanted;
     logic       ends;
     logic       freeing;
     freeing = 1'b0;
     for (int p = 0; p < 4; p++) begin
-      wanted = (backlog[p][10:1] != 10'd0) ? 2'd2 : backlog[p][1:0];
+      low = {1'b0, backlog[p][2:0]} - {2'b00, report_q[p]};
+      wanted = (backlog[p][10:3] != 8'd0 || low[3:1] != 3'd0) ? 2'd2 : low[1:0];
       ends = (position[p] == 6'(PAGE_CELLS - 1) && wanted != 2'd0)
              || (position[p] == 6'(PAGE_CELLS - 2) && wanted == 2'd2);
       page_free[p] = !freeing && ends;
@@ -352,13 +356,13 @@ module rlb_page_alloc #(
 
   always_ff @(posedge clk) begin
     logic [1:0]  stream;
-    logic [10:0] sum;
     if (rst) begin
       for (int p = 0; p < 4; p++) begin
         order_count[p] <= 4'd0;
         release_waiting[p] <= 4'd0;
         late_waiting[p] <= 4'd0;
         credited[p] <= 8'd0;
+        report_q[p] <= 2'd0;
         backlog[p] <= 11'd0;
         position[p] <= 6'd0;
       end
@@ -370,12 +374,8 @@ module rlb_page_alloc #(
         release_waiting[p] <= step_count(release_waiting[p], release_done[p], credit[p] && stream == STREAM_RELEASE);
         late_waiting[p] <= step_count(late_waiting[p], late_done[p], credit[p] && stream == STREAM_LATE);
         credited[p] <= credit[p] ? order_cells_q[p][0] : 8'd0;
-        sum = backlog[p] + {3'd0, credited[p]};
-        case (report[p])
-          2'd1: backlog[p] <= sum - 11'd1;
-          2'd2: backlog[p] <= sum - 11'd2;
-          default: backlog[p] <= sum;
-        endcase
+        report_q[p] <= report[p];
+        backlog[p] <= backlog[p] + {3'd0, credited[p]} - {9'd0, report_q[p]};
         if (page_free[p]) begin
           position[p] <= position[p] + {4'd0, report[p]} - 6'(PAGE_CELLS);
         end else begin

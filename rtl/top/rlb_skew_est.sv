@@ -246,34 +246,60 @@ module rlb_skew_est (
 
   // Stamp arrivals in cycles since the round began
   // The count saturates, so a round that waits longer than 65,535 cycles
-  // gives the largest offset instead of a wrapped one.
+  // gives the largest offset instead of a wrapped one. The stamps are written
+  // a cycle after the decision, which keeps the decision's fanout small.
+  logic [3:0]  stamp_write;
+  logic [15:0] stamp;
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      stamp_write <= 4'd0;
+    end else begin
+      stamp_write <= any_start ? reported_next : records;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stamp <= any_start ? 16'd0 : round_age;
     for (int p = 0; p < 4; p++) begin
-      if (any_start ? reported_next[p] : records[p]) begin
-        arrival[p] <= any_start ? 16'd0 : round_age;
+      if (stamp_write[p]) begin
+        arrival[p] <= stamp;
       end
     end
   end
 
   // Keep the completed round
+  // The round is taken a cycle after completion, once its last stamp is written.
   // Disabled planes are kept out of the earliest and latest arrival here.
+  logic       taking;
+  logic [3:0] taking_en;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       marker_id <= 8'd0;
       marker_ok <= 1'b0;
+      taking <= 1'b0;
       snapshot_en <= 4'd0;
-    end else if (complete) begin
-      marker_id <= round_id;
-      marker_ok <= 1'b1;
-      snapshot_en <= enabled;
+    end else begin
+      taking <= complete;
+      if (complete) begin
+        marker_id <= round_id;
+        marker_ok <= 1'b1;
+      end
+      if (taking) begin
+        snapshot_en <= taking_en;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (complete) begin
+      taking_en <= enabled;
+    end
+    if (taking) begin
       for (int p = 0; p < 4; p++) begin
-        snapshot_low[p] <= enabled[p] ? arrival[p] : 16'hFFFF;
-        snapshot_high[p] <= enabled[p] ? arrival[p] : 16'h0000;
+        snapshot_low[p] <= taking_en[p] ? arrival[p] : 16'hFFFF;
+        snapshot_high[p] <= taking_en[p] ? arrival[p] : 16'h0000;
       end
     end
   end
@@ -291,7 +317,7 @@ module rlb_skew_est (
       step <= IDLE;
       pending <= 1'b0;
     end else begin
-      pending <= complete || (pending && step != SPREAD_PAIRS);
+      pending <= taking || (pending && step != SPREAD_PAIRS);
       case (step)
         IDLE: begin
           if (pending) begin
