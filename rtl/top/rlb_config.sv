@@ -104,6 +104,7 @@ module rlb_config (
   logic         decode_writable;
   logic         decode_over;
   logic         decode_short;
+  logic [3:0]   decode_set;
   logic [30:0]  decode_data;
   logic         answer_valid;
   logic         answer_slot;
@@ -132,12 +133,25 @@ module rlb_config (
   logic [15:0]  address;
   logic [5:0]   address_word;
   logic [8:0]   fixed_total;
+  logic         plain;
 
   assign opcode = cfg_data[135:128];
   assign address = cfg_data[159:144];
   assign address_word = address[7:2];
   assign fixed_total = {2'b00, cfg_data[166:160]} + {2'b00, cfg_data[174:168]}
                      + {2'b00, cfg_data[182:176]} + {2'b00, cfg_data[190:184]};
+
+  // Write strobes of the writable registers, one each
+  assign plain = opcode == 8'd1 && address[15:8] == 8'd0 && address[1:0] == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      decode_set[0] <= plain && address_word == WORD_CTRL;
+      decode_set[1] <= plain && address_word == WORD_TIMEOUT;
+      decode_set[2] <= plain && address_word == WORD_SPILL_TIMEOUT;
+      decode_set[3] <= plain && address_word == WORD_RESV_FIXED && fixed_total <= 9'd64;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -184,25 +198,21 @@ module rlb_config (
       timeout <= 16'd2048;
       spill_timeout <= 16'd256;
       resv_fixed <= {4{7'd16}};
-    end else if (write) begin
-      case (word)
-        WORD_CTRL: begin
-          plane_en <= decode_data[3:0];
-          fixed_en <= decode_data[4];
-        end
-        WORD_TIMEOUT: begin
-          timeout_written <= decode_data[15:0];
-          timeout <= decode_short ? 16'd64 : decode_data[15:0];
-        end
-        WORD_SPILL_TIMEOUT: begin
-          spill_timeout <= decode_data[15:0];
-        end
-        WORD_RESV_FIXED: begin
-          resv_fixed <= {decode_data[30:24], decode_data[22:16], decode_data[14:8], decode_data[6:0]};
-        end
-        default: begin
-        end
-      endcase
+    end else if (decode_valid) begin
+      if (decode_set[0]) begin
+        plane_en <= decode_data[3:0];
+        fixed_en <= decode_data[4];
+      end
+      if (decode_set[1]) begin
+        timeout_written <= decode_data[15:0];
+        timeout <= decode_short ? 16'd64 : decode_data[15:0];
+      end
+      if (decode_set[2]) begin
+        spill_timeout <= decode_data[15:0];
+      end
+      if (decode_set[3]) begin
+        resv_fixed <= {decode_data[30:24], decode_data[22:16], decode_data[14:8], decode_data[6:0]};
+      end
     end
   end
 
