@@ -61,9 +61,11 @@ design: ``core_rst_n`` and ``plane0_rst_n`` to ``plane3_rst_n``.
   its ``tlast`` beat, and is not counted.
 * A packet cut by a plane reset after its first cell reached the core side is counted in ERROR. A packet dropped by the
   plane side before that is not counted.
-* The core logic leaves reset at the third core clock edge after ``core_rst_n`` rises, or the fourth when its
-  synchronizer resolves late; ``rel_tvalid`` and ``spill_tvalid`` stay 0 and the ready inputs are ignored until then.
-  RESET_END likewise moves one plane cycle later when the plane-domain synchronizer resolves late.
+* The top's core logic leaves reset at the fourth core clock edge after ``core_rst_n`` rises, or the fifth when its
+  synchronizer resolves late, and every unit of the top leaves at the same edge. The core side of each partition leaves
+  reset one edge earlier, at the third or fourth. ``rel_tvalid`` and ``spill_tvalid`` stay 0 and the ready inputs are
+  ignored until the top has left reset. RESET_END likewise moves one plane cycle later when the plane-domain
+  synchronizer resolves late.
 * "Reached the core side" above means that the packet's first cell passed the admission decision.
 
 Top ports
@@ -336,12 +338,17 @@ keep a few cycles of marker jitter from moving the whole shared part to one plan
 and a disabled plane's target is 10. An early plane waits longest for the others, so it gets the larger share, and
 equal offsets give 16 pages each. With CTRL[4] set the targets are RESV_FIXED. Targets after a core reset are 16 each.
 
+MARKER and OFFSETp change within 10 core cycles of the report that completes a round, and the targets within 80. A
+round that completes while the previous round's targets are being computed waits for them, so its targets can take up
+to 160 cycles.
+
 The top books pages to a plane (``resv_pages``, readable in RESV_NOW) so that no page request can go ungranted:
 
 * A cut takes effect on ``resv_pages`` at once. The top still counts the old booking against the buffer for 16 cycles,
   and then counts the larger of the new booking and the plane's own report ``resv_held`` (pages held plus pages that its
   admitted packet may still request), until the plane is back within the new booking.
-* A raise is granted only out of pages that no plane's count covers, in steps, one plane a cycle in rotation.
+* A raise is granted only out of pages that no plane's count covers, in steps, one plane every second cycle in
+  rotation.
 * The counts of all planes never exceed 64.
 
 A packet is admitted only if, with no page freed meanwhile, the pages its plane would hold at the packet's end, spare
