@@ -92,7 +92,8 @@ module amur_rlb #(
   logic [3:0]             evt_error_q;
 
   // Banks
-  logic [N_BANKS-1:0]     bank_busy;
+  logic [3:0]             write_plan;
+  logic [N_BANKS*4-1:0]   write_owner;
   logic [N_BANKS-1:0]     read_en;
   logic [N_BANKS*8-1:0]   read_row;
   logic [N_BANKS-1:0]     ram_ce;
@@ -102,7 +103,7 @@ module amur_rlb #(
   logic [N_BANKS*256-1:0] ram_rdata;
   logic [1:0]             issue_valid;
   logic [2*4-1:0]         issue_slot;
-  logic [2*3-1:0]         lane_bank;
+  logic [2*N_BANKS-1:0]   lane_select;
   logic [2*256-1:0]       lane_data;
   logic [1:0]             lane_valid;
   logic [2*5-1:0]         lane_seq;
@@ -397,7 +398,8 @@ module amur_rlb #(
     .cell_aux  (cell_aux),
     .cell_data (cell_data),
     .slot_bank (slot_bank),
-    .bank_busy (bank_busy),
+    .write_plan (write_plan),
+    .write_owner (write_owner),
     .read_en   (read_en),
     .read_row  (read_row),
     .ram_ce    (ram_ce),
@@ -405,7 +407,7 @@ module amur_rlb #(
     .ram_addr  (ram_addr),
     .ram_wdata (ram_wdata),
     .ram_rdata (ram_rdata),
-    .lane_bank (lane_bank),
+    .lane_select (lane_select),
     .lane_data (lane_data)
   );
 
@@ -624,13 +626,14 @@ module amur_rlb #(
     .late_done   (late_done),
     .lookup_page (lookup_page),
     .lookup_next (lookup_next),
-    .bank_busy   (bank_busy),
+    .write_plan  (write_plan),
+    .write_owner (write_owner),
     .rob_base    (rob_base),
     .read_en     (read_en),
     .read_row    (read_row),
     .issue_valid (issue_valid),
     .issue_slot  (issue_slot),
-    .lane_bank   (lane_bank),
+    .lane_select (lane_select),
     .lane_valid  (lane_valid),
     .lane_seq    (lane_seq),
     .lane_last   (lane_last),

@@ -10,7 +10,8 @@ module rlb_crossbar #(
   input  logic [4*256-1:0]       cell_data,
   output logic [4*3-1:0]         slot_bank,
 
-  output logic [N_BANKS-1:0]     bank_busy,
+  output logic [3:0]             write_plan,
+  output logic [N_BANKS*4-1:0]   write_owner,
   input  logic [N_BANKS-1:0]     read_en,
   input  logic [N_BANKS*8-1:0]   read_row,
 
@@ -20,16 +21,18 @@ module rlb_crossbar #(
   output logic [N_BANKS*256-1:0] ram_wdata,
   input  logic [N_BANKS*256-1:0] ram_rdata,
 
-  input  logic [2*3-1:0]         lane_bank,
+  input  logic [2*N_BANKS-1:0]   lane_select,
   output logic [2*256-1:0]       lane_data
 );
 
+  localparam int WEST = N_BANKS / 2;
+  localparam int COPIES = 4;
+  localparam int PART = 256 / COPIES;
+
   logic [3:0]         plan_q;
-  logic [2:0]         own_next [4];
+  logic [N_BANKS-1:0] own_next [4];
   logic [3:0]         select_d [N_BANKS];
   logic [3:0]         select_q [N_BANKS];
-  logic [3:0]         pair_select [4];
-  logic [255:0]       pair_data [4];
 
   // Register the write plans
   always_ff @(posedge clk) begin
@@ -41,9 +44,10 @@ module rlb_crossbar #(
   end
 
   // Step the bank rotation
+  // own_next holds, one-hot, the bank that each plane owns in the next cycle.
   for (genvar p = 0; p < 4; p++) begin : g_plane
     localparam int OFFSET = p * N_BANKS / 4;
-    localparam logic [2:0] OWN_RESET = 3'((1 + OFFSET) % N_BANKS);
+    localparam logic [N_BANKS-1:0] OWN_RESET = N_BANKS'(1) << ((1 + OFFSET) % N_BANKS);
     localparam logic [2:0] SLOT_RESET = 3'((3 + OFFSET) % N_BANKS);
 
     always_ff @(posedge clk) begin
@@ -51,32 +55,43 @@ module rlb_crossbar #(
         own_next[p] <= OWN_RESET;
         slot_bank[3*p +: 3] <= SLOT_RESET;
       end else begin
-        own_next[p] <= (own_next[p] == 3'(N_BANKS - 1)) ? 3'd0 : own_next[p] + 3'd1;
+        own_next[p] <= {own_next[p][N_BANKS-2:0], own_next[p][N_BANKS-1]};
         slot_bank[3*p +: 3] <= (slot_bank[3*p +: 3] == 3'(N_BANKS - 1)) ? 3'd0 : slot_bank[3*p +: 3] + 3'd1;
       end
     end
-  end
 
-  // Select the plane of each bank pair one cycle ahead
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int k = 0; k < 4; k++) begin
-        pair_select[k] <= 4'd0;
-      end
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        for (int p = 0; p < 4; p++) begin
-          pair_select[k][p] <= own_next[p][2:1] == 2'(k);
-        end
-      end
+    for (genvar b = 0; b < N_BANKS; b++) begin : g_owner
+      assign write_owner[4*b + p] = own_next[p][b];
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      pair_data[k] = 256'd0;
-      for (int p = 0; p < 4; p++) begin
-        pair_data[k] = pair_data[k] | ({256{pair_select[k][p]}} & cell_data[256*p +: 256]);
+  assign write_plan = plan_q;
+
+  // Select the plane of each bank pair one cycle ahead
+  if (N_BANKS == 8) begin : g_pairs
+    logic [3:0]   pair_select [4];
+    logic [255:0] pair_data [4];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int k = 0; k < 4; k++) begin
+          pair_select[k] <= 4'd0;
+        end
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          for (int p = 0; p < 4; p++) begin
+            pair_select[k][p] <= own_next[p][2*k] || own_next[p][2*k+1];
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        pair_data[k] = 256'd0;
+        for (int p = 0; p < 4; p++) begin
+          pair_data[k] = pair_data[k] | ({256{pair_select[k][p]}} & cell_data[256*p +: 256]);
+        end
       end
     end
   end
@@ -87,10 +102,8 @@ module rlb_crossbar #(
     logic [255:0] write_data;
 
     for (genvar p = 0; p < 4; p++) begin : g_owner
-      assign select_d[b][p] = plan_q[p] && own_next[p] == 3'(b);
+      assign select_d[b][p] = plan_q[p] && own_next[p][b];
     end
-
-    assign bank_busy[b] = |select_d[b];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -111,7 +124,7 @@ module rlb_crossbar #(
     // With eight banks, banks 2k and 2k+1 have the same owner in turn and are never written in
     // one cycle, so they share one select of the write data.
     if (N_BANKS == 8) begin : g_pair
-      assign write_data = pair_data[b/2];
+      assign write_data = g_pairs.pair_data[b/2];
     end else begin : g_single
       always_comb begin
         write_data = 256'd0;
@@ -134,15 +147,50 @@ module rlb_crossbar #(
     assign ram_wdata[256*b +: 256] = write_data;
   end
 
-  // Select the read data of each lane
-  for (genvar l = 0; l < 2; l++) begin : g_lane
-    always_comb begin
-      lane_data[256*l +: 256] = 256'd0;
-      for (int b = 0; b < N_BANKS; b++) begin
-        lane_data[256*l +: 256] = lane_data[256*l +: 256]
-                                  | ({256{lane_bank[3*l +: 3] == 3'(b)}} & ram_rdata[256*b +: 256]);
+  // Gate each bank's read data onto the lanes
+  // The lane selects are registered per bank and per 64 bits, so that each bank's gate sits at
+  // its own pins. Banks 0 to N/2-1 chain eastward and the others westward to the middle of the
+  // row, so only the two lanes run along the row.
+  logic [COPIES-1:0] select_copy [2][N_BANKS];
+  logic [255:0]      gated [2][N_BANKS];
+  logic [255:0]      west_chain [2];
+  logic [255:0]      east_chain [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < 2; l++) begin
+        for (int b = 0; b < N_BANKS; b++) begin
+          select_copy[l][b] <= '0;
+        end
+      end
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        for (int b = 0; b < N_BANKS; b++) begin
+          select_copy[l][b] <= {COPIES{lane_select[N_BANKS*l + b]}};
+        end
       end
     end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    for (genvar b = 0; b < N_BANKS; b++) begin : g_gate
+      for (genvar c = 0; c < COPIES; c++) begin : g_part
+        assign gated[l][b][PART*c +: PART] = {PART{select_copy[l][b][c]}} & ram_rdata[256*b + PART*c +: PART];
+      end
+    end
+
+    always_comb begin
+      west_chain[l] = '0;
+      for (int b = 0; b < WEST; b++) begin
+        west_chain[l] = west_chain[l] | gated[l][b];
+      end
+      east_chain[l] = '0;
+      for (int b = N_BANKS - 1; b >= WEST; b--) begin
+        east_chain[l] = east_chain[l] | gated[l][b];
+      end
+    end
+
+    assign lane_data[256*l +: 256] = west_chain[l] | east_chain[l];
   end
 
 endmodule

@@ -21,14 +21,15 @@ module rlb_read_sched #(
   output logic [2*6-1:0]       lookup_page,
   input  logic [2*6-1:0]       lookup_next,
 
-  input  logic [N_BANKS-1:0]   bank_busy,
+  input  logic [3:0]           write_plan,
+  input  logic [N_BANKS*4-1:0] write_owner,
   input  logic [4:0]           rob_base,
   output logic [N_BANKS-1:0]   read_en,
   output logic [N_BANKS*8-1:0] read_row,
 
   output logic [1:0]           issue_valid,
   output logic [2*4-1:0]       issue_slot,
-  output logic [2*3-1:0]       lane_bank,
+  output logic [2*N_BANKS-1:0] lane_select,
   output logic [1:0]           lane_valid,
   output logic [2*5-1:0]       lane_seq,
   output logic [1:0]           lane_last,
@@ -48,6 +49,7 @@ module rlb_read_sched #(
 );
 
   localparam int ROB_CELLS = 16;
+  localparam int SIZE = 6;
 
   typedef struct packed {
     logic [1:0]  plane;
@@ -57,35 +59,106 @@ module rlb_read_sched #(
     logic [4:0]  bytes;
   } cell_t;
 
+  typedef logic [N_BANKS-1:0] banks_t;
+
+  function automatic banks_t bank_bit(input logic [2:0] bank);
+    return banks_t'(1) << bank;
+  endfunction
+
+  function automatic banks_t rotate(input banks_t banks, input int steps);
+    banks_t result;
+    for (int b = 0; b < N_BANKS; b++) begin
+      result[(b + steps) % N_BANKS] = banks[b];
+    end
+    return result;
+  endfunction
+
+  // Next row of the page, or row 0 of the following page
+  function automatic logic [7:0] next_row(input logic [7:0] row, input logic [5:0] next_page);
+    if (row[1:0] != 2'd3) begin
+      return {row[7:2], row[1:0] + 2'd1};
+    end else begin
+      return {next_page, 2'd0};
+    end
+  endfunction
+
+  function automatic logic [10:0] step_one(input logic [10:0] address, input logic [5:0] next_page);
+    if (address[2:0] < 3'(N_BANKS - 1)) begin
+      return {address[10:3], address[2:0] + 3'd1};
+    end else begin
+      return {next_row(address[10:3], next_page), 3'd0};
+    end
+  endfunction
+
+  function automatic logic [10:0] step_two(input logic [10:0] address, input logic [5:0] next_page);
+    if (address[2:0] < 3'(N_BANKS - 2)) begin
+      return {address[10:3], address[2:0] + 3'd2};
+    end else begin
+      return {next_row(address[10:3], next_page), address[2:0] - 3'(N_BANKS - 2)};
+    end
+  endfunction
+
+  // Owner of each bank in the cycle after next: the rotation steps one bank a cycle
+  function automatic logic [3:0] owner_ahead(input banks_t banks, input logic [N_BANKS*4-1:0] owner);
+    logic [3:0] result;
+    result = 4'd0;
+    for (int b = 0; b < N_BANKS; b++) begin
+      result = result | ({4{banks[b]}} & owner[4*((b + N_BANKS - 1) % N_BANKS) +: 4]);
+    end
+    return result;
+  endfunction
+
+  function automatic logic seq_room(input logic [4:0] seq, input logic [4:0] base);
+    return (seq - base) < 5'(ROB_CELLS);
+  endfunction
+
   // Generator
   logic        generate_active;
   logic [1:0]  generate_plane;
   logic [10:0] generate_address;
+  banks_t      generate_bank;
   logic [6:0]  generate_left;
   logic [4:0]  generate_low;
   logic [4:0]  generate_seq;
+  logic [5:0]  generate_next_page;
   logic        source_valid;
+  logic        source_two;
   logic [1:0]  source_plane;
-  logic [10:0] source_address;
   logic [6:0]  source_left;
   logic [4:0]  source_low;
-  logic [10:0] step_one;
-  logic [10:0] step_two;
   logic [1:0]  emit;
   logic [4:0]  seq_after;
   cell_t       emitted [2];
+  banks_t      emitted_bank [2];
 
-  // Window of cells in release order, the first four of them candidates
-  cell_t       window [6];
-  logic [5:0]  window_valid;
+  // Window of cells in release order
+  // Cells picked in one cycle stay a cycle longer marked done, and are removed by the next
+  // cycle's compaction, so that the wide shift depends only on registers.
+  cell_t       window [SIZE];
+  banks_t      window_bank [SIZE];
+  logic [3:0]  window_owner [SIZE];
+  logic [SIZE-1:0] window_room;
+  logic [SIZE-1:0] window_valid;
+  logic [SIZE-1:0] window_done;
   logic [2:0]  window_count;
-  logic [3:0]  candidate;
-  logic [3:0]  pick_first;
-  logic [3:0]  pick_second;
+  logic [2:0]  done_count;
+  logic [2:0]  kept;
+  logic [2:0]  free_places;
+  logic [2:0]  position [SIZE];
+
+  // Picks
+  logic [SIZE-1:0] busy;
+  logic [SIZE-1:0] leading;
+  logic [SIZE-1:0] candidate;
+  logic [SIZE-1:0] pick_first;
+  logic [SIZE-1:0] pick_second;
+  logic [SIZE-1:0] second_ok;
   logic        first_valid;
   logic        second_valid;
   cell_t       first_cell;
   cell_t       second_cell;
+  banks_t      first_bank;
+  banks_t      second_bank;
 
   // Late reader
   logic [1:0]  late_plane_q [4];
@@ -97,57 +170,82 @@ module rlb_read_sched #(
   logic        late_active;
   logic [1:0]  late_cursor_plane;
   logic [10:0] late_address;
+  banks_t      late_bank;
+  logic [5:0]  late_next_page;
   logic [7:0]  late_left;
   logic [4:0]  late_low;
   logic [1:0]  late_flight;
   logic        late_load;
+  logic        late_ready;
+  logic        late_busy;
+  logic        late_clash;
   logic        late_issue;
-  logic [10:0] late_step;
+  cell_t       late_cell;
 
   // Lane stages
   logic        issue_late_q;
   logic        issue_valid_q [2];
   cell_t       issue_cell_q [2];
+  banks_t      issue_bank_q [2];
   logic        data_late_q;
   logic        data_valid_q [2];
   cell_t       data_cell_q [2];
 
-  function automatic logic [10:0] step_address(input logic [10:0] address, input logic [5:0] next_page);
-    if (address[2:0] != 3'(N_BANKS - 1)) begin
-      return {address[10:3], address[2:0] + 3'd1};
-    end else if (address[4:3] != 2'd3) begin
-      return {address[10:3] + 8'd1, 3'd0};
-    end else begin
-      return {next_page, 5'd0};
-    end
-  endfunction
-
   // Expand released packets into cells
+  // A packet's first cycle emits a second cell only inside the start page, because the next
+  // page is looked up from registers and is known from the following cycle on.
   assign source_valid = generate_active || rq_valid;
   assign source_plane = generate_active ? generate_plane : rq_plane;
-  assign source_address = generate_active ? generate_address : rq_start;
   assign source_left = generate_active ? generate_left : rq_length[11:5];
   assign source_low = generate_active ? generate_low : rq_length[4:0];
+  assign source_two = generate_active || rq_start[2:0] != 3'(N_BANKS - 1) || rq_start[4:3] != 2'd3;
 
-  assign lookup_page[0 +: 6] = source_address[10:5];
-  assign step_one = step_address(source_address, lookup_next[0 +: 6]);
-  assign step_two = step_address(step_one, lookup_next[0 +: 6]);
+  assign lookup_page[0 +: 6] = generate_active ? generate_address[10:5] : rq_start[10:5];
 
   always_comb begin
-    if (!source_valid || window_count == 3'd6) begin
+    if (generate_active) begin
+      emitted[0].address = step_one(generate_address, generate_next_page);
+      emitted[1].address = step_two(generate_address, generate_next_page);
+      emitted_bank[0] = rotate(generate_bank, 1);
+      emitted_bank[1] = rotate(generate_bank, 2);
+    end else begin
+      emitted[0].address = rq_start;
+      emitted[1].address = step_one(rq_start, rq_start[10:5]);
+      emitted_bank[0] = bank_bit(rq_start[2:0]);
+      emitted_bank[1] = rotate(bank_bit(rq_start[2:0]), 1);
+    end
+    emitted[0].plane = source_plane;
+    emitted[0].seq = generate_seq;
+    emitted[0].last = source_left == 7'd0;
+    emitted[0].bytes = (source_left == 7'd0) ? source_low : 5'd31;
+    emitted[1].plane = source_plane;
+    emitted[1].seq = generate_seq + 5'd1;
+    emitted[1].last = source_left == 7'd1;
+    emitted[1].bytes = (source_left == 7'd1) ? source_low : 5'd31;
+  end
+
+  // Count the places left after this cycle's compaction
+  always_comb begin
+    logic [2:0] removed;
+    removed = 3'd0;
+    for (int i = 0; i < SIZE; i++) begin
+      position[i] = 3'(i) - removed;
+      removed = removed + {2'd0, window_done[i]};
+    end
+    done_count = removed;
+  end
+
+  assign kept = window_count - done_count;
+  assign free_places = 3'(SIZE) - kept;
+
+  always_comb begin
+    if (!source_valid || free_places == 3'd0) begin
       emit = 2'd0;
-    end else if (window_count == 3'd5 || source_left == 7'd0) begin
+    end else if (free_places == 3'd1 || source_left == 7'd0 || !source_two) begin
       emit = 2'd1;
     end else begin
       emit = 2'd2;
     end
-  end
-
-  always_comb begin
-    emitted[0] = '{plane: source_plane, address: source_address, seq: generate_seq,
-                   last: source_left == 7'd0, bytes: (source_left == 7'd0) ? source_low : 5'd31};
-    emitted[1] = '{plane: source_plane, address: step_one, seq: generate_seq + 5'd1,
-                   last: source_left == 7'd1, bytes: (source_left == 7'd1) ? source_low : 5'd31};
   end
 
   assign rq_pop = !generate_active && rq_valid && emit != 2'd0;
@@ -170,80 +268,93 @@ module rlb_read_sched #(
   end
 
   always_ff @(posedge clk) begin
+    generate_next_page <= lookup_next[0 +: 6];
     if (emit != 2'd0) begin
       generate_plane <= source_plane;
-      generate_address <= (emit == 2'd1) ? step_one : step_two;
       generate_left <= source_left - {5'd0, emit};
       generate_low <= source_low;
+      generate_address <= emit[1] ? emitted[1].address : emitted[0].address;
+      generate_bank <= emit[1] ? emitted_bank[1] : emitted_bank[0];
     end
   end
 
-  // Pick two cells of the window whose banks are free
+  // Pick two of the first four cells not yet read whose banks are free
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      candidate[i] = window_valid[i] && !bank_busy[window[i].address[2:0]]
-                     && (window[i].seq - rob_base) < 5'(ROB_CELLS);
+    logic [2:0] ahead;
+    ahead = 3'd0;
+    for (int i = 0; i < SIZE; i++) begin
+      busy[i] = |(window_owner[i] & write_plan);
+      leading[i] = ahead < 3'd4;
+      ahead = ahead + {2'd0, !window_done[i]};
+      candidate[i] = window_valid[i] && !window_done[i] && leading[i] && window_room[i] && !busy[i];
     end
-    pick_first = candidate & ~(candidate - 4'd1);
-    pick_second = 4'd0;
-    first_cell = window[0];
-    for (int i = 3; i >= 0; i--) begin
-      if (pick_first[i]) begin
-        first_cell = window[i];
-      end
-    end
+
+    pick_first = candidate & ~(candidate - SIZE'(1));
+
     // Compare banks pairwise so that the second pick need not wait for the first cell's bank
-    for (int j = 3; j >= 1; j--) begin
-      logic other_bank;
-      other_bank = 1'b0;
+    for (int j = 0; j < SIZE; j++) begin
+      second_ok[j] = 1'b0;
       for (int i = 0; i < j; i++) begin
-        other_bank = other_bank || (pick_first[i] && window[i].address[2:0] != window[j].address[2:0]);
+        second_ok[j] = second_ok[j] || (pick_first[i] && (window_bank[i] & window_bank[j]) == '0);
       end
-      if (candidate[j] && other_bank) begin
-        pick_second = 4'd0;
-        pick_second[j] = 1'b1;
-      end
+      second_ok[j] = second_ok[j] && candidate[j];
     end
-    second_cell = window[0];
-    for (int i = 3; i >= 0; i--) begin
-      if (pick_second[i]) begin
-        second_cell = window[i];
+    pick_second = second_ok & ~(second_ok - SIZE'(1));
+
+    first_cell = '0;
+    second_cell = '0;
+    first_bank = '0;
+    second_bank = '0;
+    for (int i = 0; i < SIZE; i++) begin
+      first_cell = first_cell | ({$bits(cell_t){pick_first[i]}} & window[i]);
+      second_cell = second_cell | ({$bits(cell_t){pick_second[i]}} & window[i]);
+      first_bank = first_bank | ({N_BANKS{pick_first[i]}} & window_bank[i]);
+      second_bank = second_bank | ({N_BANKS{pick_second[i]}} & window_bank[i]);
+    end
+  end
+
+  assign first_valid = pick_first != '0;
+  assign second_valid = pick_second != '0;
+
+  // Close up the window, mark this cycle's picks done and append the new cells
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SIZE; k++) begin
+      for (int i = 0; i < SIZE; i++) begin
+        if (window_valid[i] && !window_done[i] && position[i] == 3'(k)) begin
+          window[k] <= window[i];
+          window_bank[k] <= window_bank[i];
+          window_owner[k] <= owner_ahead(window_bank[i], write_owner);
+          window_room[k] <= seq_room(window[i].seq, rob_base);
+        end
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (emit > 2'(e) && kept + 3'(e) == 3'(k)) begin
+          window[k] <= emitted[e];
+          window_bank[k] <= emitted_bank[e];
+          window_owner[k] <= owner_ahead(emitted_bank[e], write_owner);
+          window_room[k] <= seq_room(emitted[e].seq, rob_base);
+        end
       end
     end
   end
 
-  assign first_valid = pick_first != 4'd0;
-  assign second_valid = pick_second != 4'd0;
-
-  // Close up the window and append the new cells
   always_ff @(posedge clk) begin
-    logic [5:0] keep;
-    logic [2:0] kept;
-    keep = window_valid & {2'b11, ~pick_first & ~pick_second};
-    kept = 3'd0;
-    for (int i = 0; i < 6; i++) begin
-      if (keep[i]) begin
-        window[kept] <= window[i];
-        kept = kept + 3'd1;
-      end
-    end
-    for (int k = 0; k < 2; k++) begin
-      if (emit > 2'(k)) begin
-        window[kept + 3'(k)] <= emitted[k];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [2:0] filled;
+    logic [SIZE-1:0] picked;
     if (rst) begin
-      window_valid <= 6'd0;
+      window_valid <= '0;
+      window_done <= '0;
       window_count <= 3'd0;
     end else begin
-      filled = window_count - {2'd0, first_valid} - {2'd0, second_valid} + {1'b0, emit};
-      window_count <= filled;
-      for (int i = 0; i < 6; i++) begin
-        window_valid[i] <= 3'(i) < filled;
+      picked = '0;
+      for (int i = 0; i < SIZE; i++) begin
+        if (window_valid[i] && !window_done[i]) begin
+          picked[position[i]] = pick_first[i] || pick_second[i];
+        end
+      end
+      window_done <= picked;
+      window_count <= kept + {1'b0, emit};
+      for (int k = 0; k < SIZE; k++) begin
+        window_valid[k] <= 3'(k) < kept + {1'b0, emit};
       end
     end
   end
@@ -278,13 +389,25 @@ module rlb_read_sched #(
   end
 
   // Read late cells in slots that release reads leave free
-  assign lookup_page[6 +: 6] = late_address[10:5];
-  assign late_step = step_address(late_address, lookup_next[6 +: 6]);
-  assign late_issue = late_active && !buf_cut && !second_valid && buf_credit != 2'd0
-                      && !bank_busy[late_address[2:0]]
-                      && !(first_valid && first_cell.address[2:0] == late_address[2:0]);
-  assign buf_reserve = {1'b0, late_issue};
-  assign buf_final = late_left == 8'd1;
+  // The spill unit learns of a read a cycle after it is issued (buf_reserve), so its credit
+  // does not yet count the read of the last cycle.
+  assign lookup_page[6 +: 6] = late_load ? late_start_q[late_read][10:5] : late_address[10:5];
+  assign late_ready = late_active && !buf_cut && buf_credit > {1'b0, issue_late_q};
+
+  always_comb begin
+    logic [3:0] owner;
+    owner = 4'd0;
+    late_clash = 1'b0;
+    for (int b = 0; b < N_BANKS; b++) begin
+      owner = owner | ({4{late_bank[b]}} & write_owner[4*b +: 4]);
+    end
+    late_busy = |(owner & write_plan);
+    for (int i = 0; i < SIZE; i++) begin
+      late_clash = late_clash || (pick_first[i] && (window_bank[i] & late_bank) != '0);
+    end
+  end
+
+  assign late_issue = late_ready && !late_busy && !second_valid && !late_clash;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -305,39 +428,38 @@ module rlb_read_sched #(
   end
 
   always_ff @(posedge clk) begin
+    late_next_page <= lookup_next[6 +: 6];
     if (late_load) begin
       late_cursor_plane <= late_plane_q[late_read];
       late_address <= late_start_q[late_read];
+      late_bank <= bank_bit(late_start_q[late_read][2:0]);
       late_left <= {1'b0, late_length_q[late_read][11:5]} + 8'd1;
       late_low <= late_length_q[late_read][4:0];
     end else if (late_issue) begin
-      late_address <= late_step;
+      late_address <= step_one(late_address, late_next_page);
+      late_bank <= rotate(late_bank, 1);
       late_left <= late_left - 8'd1;
     end
   end
+
+  assign late_cell = '{plane: late_cursor_plane, address: late_address, seq: 5'd0,
+                       last: late_left == 8'd1, bytes: (late_left == 8'd1) ? late_low : 5'd31};
 
   // Drive the bank read pins
   always_ff @(posedge clk) begin
     if (rst) begin
       read_en <= '0;
     end else begin
-      for (int b = 0; b < N_BANKS; b++) begin
-        read_en[b] <= (first_valid && first_cell.address[2:0] == 3'(b))
-                      || (second_valid && second_cell.address[2:0] == 3'(b))
-                      || (late_issue && late_address[2:0] == 3'(b));
-      end
+      read_en <= ({N_BANKS{first_valid}} & first_bank) | ({N_BANKS{second_valid}} & second_bank)
+                 | ({N_BANKS{late_issue}} & late_bank);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < N_BANKS; b++) begin
-      if (first_valid && first_cell.address[2:0] == 3'(b)) begin
-        read_row[8*b +: 8] <= first_cell.address[10:3];
-      end else if (second_valid && second_cell.address[2:0] == 3'(b)) begin
-        read_row[8*b +: 8] <= second_cell.address[10:3];
-      end else if (late_issue && late_address[2:0] == 3'(b)) begin
-        read_row[8*b +: 8] <= late_address[10:3];
-      end
+      read_row[8*b +: 8] <= ({8{first_bank[b]}} & first_cell.address[10:3])
+                            | ({8{second_bank[b]}} & second_cell.address[10:3])
+                            | ({8{late_bank[b] && !first_bank[b] && !second_bank[b]}} & late_address[10:3]);
     end
   end
 
@@ -364,20 +486,24 @@ module rlb_read_sched #(
 
   always_ff @(posedge clk) begin
     issue_cell_q[0] <= first_cell;
+    issue_bank_q[0] <= first_bank;
     if (second_valid) begin
       issue_cell_q[1] <= second_cell;
+      issue_bank_q[1] <= second_bank;
     end else begin
-      issue_cell_q[1] <= '{plane: late_cursor_plane, address: late_address, seq: 5'd0,
-                           last: late_left == 8'd1, bytes: (late_left == 8'd1) ? late_low : 5'd31};
+      issue_cell_q[1] <= late_cell;
+      issue_bank_q[1] <= late_bank;
     end
     data_cell_q[0] <= issue_cell_q[0];
     data_cell_q[1] <= issue_cell_q[1];
   end
 
+  assign lane_select[0 +: N_BANKS] = {N_BANKS{issue_valid_q[0]}} & issue_bank_q[0];
+  assign lane_select[N_BANKS +: N_BANKS] = {N_BANKS{issue_valid_q[1] || issue_late_q}} & issue_bank_q[1];
+
   for (genvar l = 0; l < 2; l++) begin : g_lane
     assign issue_valid[l] = issue_valid_q[l];
     assign issue_slot[4*l +: 4] = issue_cell_q[l].seq[3:0];
-    assign lane_bank[3*l +: 3] = data_cell_q[l].address[2:0];
     assign lane_valid[l] = data_valid_q[l];
     assign lane_seq[5*l +: 5] = data_cell_q[l].seq;
     assign lane_last[l] = data_cell_q[l].last;
@@ -386,10 +512,14 @@ module rlb_read_sched #(
   end
 
   // Hand late cells to the spill unit
+  assign buf_reserve = {1'b0, issue_late_q};
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      buf_final <= 1'b0;
       buf_valid <= 1'b0;
     end else begin
+      buf_final <= late_issue && late_left == 8'd1;
       buf_valid <= data_late_q;
     end
   end

@@ -27,13 +27,16 @@ module rlb_release_out (
   input  logic             rel_tready
 );
 
+  // Wide selects take their select from a register copy per 64 bits
+  localparam int PARTS = 4;
+  localparam int PART = 256 / PARTS;
+
   // The buffer holds 16 cell positions as eight rows of two. Every packet starts at an even
   // position, so the lower half of a beat is always the even cell of a row and the upper half
   // the odd one, and the buffer doubles as the output queue.
   logic [15:0]  slot_valid;
   logic [15:0]  slot_load;
-  logic [15:0]  slot_upper;
-  logic [15:0]  slot_lower;
+  logic [15:0][PARTS-1:0] slot_upper;
   logic [15:0]  slot_clock;
   logic [15:0][255:0] slot_data;
   logic [15:0]  slot_last;
@@ -42,6 +45,7 @@ module rlb_release_out (
 
   // Beat assembly
   logic [7:0]   head_row;
+  logic [7:0]   head_copy [2*PARTS];
   logic [255:0] low_data;
   logic [255:0] high_data;
   logic [4:0]   low_bytes;
@@ -56,10 +60,27 @@ module rlb_release_out (
   logic [31:0]  high_keep;
   logic         beat_ready;
   logic         in_packet;
-  logic         output_load;
+
+  // Response held for the output
+  logic         resp_held;
+  logic [255:0] resp_copy;
+  logic         resp_clock;
+
+  // Output stage
+  logic         response_wait;
   logic         response_beat;
   logic         cell_beat;
-  logic         output_enable;
+  logic         take;
+  logic [511:0] beat_data;
+  logic [63:0]  beat_keep;
+  logic         beat_last;
+  logic         skid_valid;
+  logic         skid_clock;
+  logic [511:0] skid_data;
+  logic [63:0]  skid_keep;
+  logic         skid_last;
+  logic         skid_user;
+  logic         output_load;
   logic         output_clock;
 
   // Decode the landing positions a cycle ahead of the data
@@ -67,13 +88,11 @@ module rlb_release_out (
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_load <= 16'd0;
-      slot_upper <= 16'd0;
-      slot_lower <= 16'd0;
+      slot_upper <= '0;
     end else begin
       for (int s = 0; s < 16; s++) begin
         slot_load[s] <= (issue_valid[0] && issue_slot[3:0] == 4'(s)) || (issue_valid[1] && issue_slot[7:4] == 4'(s));
-        slot_upper[s] <= issue_valid[1] && issue_slot[7:4] == 4'(s);
-        slot_lower[s] <= !(issue_valid[1] && issue_slot[7:4] == 4'(s));
+        slot_upper[s] <= {PARTS{issue_valid[1] && issue_slot[7:4] == 4'(s)}};
       end
     end
   end
@@ -92,11 +111,16 @@ module rlb_release_out (
     logic [4:0]   bytes;
     logic [1:0]   plane;
 
+    for (genvar c = 0; c < PARTS; c++) begin : g_part
+      always_ff @(posedge slot_clock[s]) begin
+        data[PART*c +: PART] <= slot_upper[s][c] ? lane_data[256 + PART*c +: PART] : lane_data[PART*c +: PART];
+      end
+    end
+
     always_ff @(posedge slot_clock[s]) begin
-      data <= ({256{slot_upper[s]}} & lane_data[511:256]) | ({256{slot_lower[s]}} & lane_data[255:0]);
-      last <= (slot_upper[s] && lane_last[1]) || (slot_lower[s] && lane_last[0]);
-      bytes <= ({5{slot_upper[s]}} & lane_bytes[9:5]) | ({5{slot_lower[s]}} & lane_bytes[4:0]);
-      plane <= ({2{slot_upper[s]}} & lane_plane[3:2]) | ({2{slot_lower[s]}} & lane_plane[1:0]);
+      last <= slot_upper[s][0] ? lane_last[1] : lane_last[0];
+      bytes <= slot_upper[s][0] ? lane_bytes[9:5] : lane_bytes[4:0];
+      plane <= slot_upper[s][0] ? lane_plane[3:2] : lane_plane[1:0];
     end
 
     assign slot_data[s] = data;
@@ -127,8 +151,11 @@ module rlb_release_out (
     low_valid = 1'b0;
     high_valid = 1'b0;
     for (int r = 0; r < 8; r++) begin
-      low_data = low_data | ({256{head_row[r]}} & slot_data[2*r]);
-      high_data = high_data | ({256{head_row[r]}} & slot_data[2*r+1]);
+      for (int c = 0; c < PARTS; c++) begin
+        low_data[PART*c +: PART] = low_data[PART*c +: PART] | ({PART{head_copy[c][r]}} & slot_data[2*r][PART*c +: PART]);
+        high_data[PART*c +: PART] = high_data[PART*c +: PART]
+                                    | ({PART{head_copy[PARTS+c][r]}} & slot_data[2*r+1][PART*c +: PART]);
+      end
       low_bytes = low_bytes | ({5{head_row[r]}} & slot_bytes[2*r]);
       high_bytes = high_bytes | ({5{head_row[r]}} & slot_bytes[2*r+1]);
       low_plane = low_plane | ({2{head_row[r]}} & slot_plane[2*r]);
@@ -140,22 +167,57 @@ module rlb_release_out (
     end
   end
 
+  // Every cell but a packet's last carries 32 bytes, so its keep is all ones
   assign beat_ready = low_valid && (low_last || high_valid);
   assign low_keep = 32'hffff_ffff >> (5'd31 - low_bytes);
-  assign high_keep = 32'hffff_ffff >> (5'd31 - high_bytes);
+  assign high_keep = low_last ? 32'd0 : 32'hffff_ffff >> (5'd31 - high_bytes);
 
-  // Send a waiting response first at a packet boundary
-  assign output_load = !rel_tvalid || rel_tready;
-  assign response_beat = output_load && !in_packet && resp_valid;
-  assign cell_beat = output_load && !response_beat && beat_ready;
-  assign output_enable = response_beat || cell_beat;
+  // Hold the waiting response in a register of its own
+  // The configuration unit keeps its copy until resp_take, so its count of waiting responses
+  // does not change.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resp_held <= 1'b0;
+    end else if (resp_take) begin
+      resp_held <= 1'b0;
+    end else if (resp_valid) begin
+      resp_held <= 1'b1;
+    end
+  end
+
+  rlb_icg u_response_gate (
+    .clk     (clk),
+    .en      (resp_valid && !resp_held),
+    .test_en (scan_en),
+    .gclk    (resp_clock)
+  );
+
+  always_ff @(posedge resp_clock) begin
+    resp_copy <= resp_data;
+  end
+
+  // Take a beat into the output stage from registered state alone
+  // A waiting response stops the packets at their next boundary and goes out once the output
+  // register is empty, so it never waits in the skid register and at most one response is
+  // held past the configuration unit.
+  assign response_wait = resp_held && !in_packet;
+  assign response_beat = response_wait && !rel_tvalid;
+  assign cell_beat = !response_wait && !skid_valid && beat_ready;
+  assign take = response_beat || cell_beat;
   assign resp_take = response_beat;
+
+  assign beat_data = {high_data, response_beat ? resp_copy : low_data};
+  assign beat_keep = response_beat ? {32'd0, 32'hffff_ffff} : {high_keep, low_keep};
+  assign beat_last = response_beat || low_last || high_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= 16'd0;
       rob_base <= 5'd0;
       head_row <= 8'd1;
+      for (int c = 0; c < 2 * PARTS; c++) begin
+        head_copy[c] <= 8'd1;
+      end
       in_packet <= 1'b0;
       release_done <= 4'd0;
     end else begin
@@ -169,6 +231,9 @@ module rlb_release_out (
         end
         rob_base <= rob_base + 5'd2;
         head_row <= {head_row[6:0], head_row[7]};
+        for (int c = 0; c < 2 * PARTS; c++) begin
+          head_copy[c] <= {head_copy[c][6:0], head_copy[c][7]};
+        end
         in_packet <= !low_last && !high_last;
         if (low_last) begin
           release_done[low_plane] <= 1'b1;
@@ -184,26 +249,63 @@ module rlb_release_out (
     end
   end
 
+  // Keep a taken beat that the port cannot accept yet
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else if (output_load) begin
+      skid_valid <= 1'b0;
+    end else if (take) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  rlb_icg u_skid_gate (
+    .clk     (clk),
+    .en      (take),
+    .test_en (scan_en),
+    .gclk    (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= beat_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_keep <= 64'd0;
+      skid_last <= 1'b0;
+      skid_user <= 1'b0;
+    end else if (take) begin
+      skid_keep <= beat_keep;
+      skid_last <= beat_last;
+      skid_user <= response_beat;
+    end
+  end
+
   // Drive the release port
-  // The upper half of a response beat carries whatever the buffer holds, because its tkeep is 0.
+  // rel_tready reaches only the output register's load and the skid flag, as AXI4-Stream needs
+  // it in the same cycle. The upper half of a response beat carries whatever the buffer holds,
+  // because its tkeep is 0.
+  assign output_load = !rel_tvalid || rel_tready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rel_tvalid <= 1'b0;
     end else if (output_load) begin
-      rel_tvalid <= output_enable;
+      rel_tvalid <= skid_valid || take;
     end
   end
 
   rlb_icg u_output_gate (
     .clk     (clk),
-    .en      (output_enable),
+    .en      (output_load && (skid_valid || take)),
     .test_en (scan_en),
     .gclk    (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    rel_tdata[511:256] <= high_data;
-    rel_tdata[255:0] <= response_beat ? resp_data : low_data;
+    rel_tdata <= skid_valid ? skid_data : beat_data;
   end
 
   always_ff @(posedge clk) begin
@@ -211,14 +313,10 @@ module rlb_release_out (
       rel_tkeep <= 64'd0;
       rel_tlast <= 1'b0;
       rel_tuser <= 1'b0;
-    end else if (response_beat) begin
-      rel_tkeep <= {32'd0, 32'hffff_ffff};
-      rel_tlast <= 1'b1;
-      rel_tuser <= 1'b1;
-    end else if (cell_beat) begin
-      rel_tkeep <= {low_last ? 32'd0 : high_last ? high_keep : 32'hffff_ffff, low_last ? low_keep : 32'hffff_ffff};
-      rel_tlast <= low_last || high_last;
-      rel_tuser <= 1'b0;
+    end else if (output_load && (skid_valid || take)) begin
+      rel_tkeep <= skid_valid ? skid_keep : beat_keep;
+      rel_tlast <= skid_valid ? skid_last : beat_last;
+      rel_tuser <= skid_valid ? skid_user : response_beat;
     end
   end
 

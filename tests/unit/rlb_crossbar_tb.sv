@@ -10,7 +10,8 @@ module rlb_crossbar_tb;
   logic [4*11-1:0]  cell_aux = '0;
   logic [4*256-1:0] cell_data = '0;
   logic [4*3-1:0]   slot_bank;
-  logic [N-1:0]     bank_busy;
+  logic [3:0]       write_plan;
+  logic [N*4-1:0]   write_owner;
   logic [N-1:0]     read_en = '0;
   logic [N*8-1:0]   read_row = '0;
   logic [N-1:0]     ram_ce;
@@ -18,7 +19,7 @@ module rlb_crossbar_tb;
   logic [N*8-1:0]   ram_addr;
   logic [N*256-1:0] ram_wdata;
   logic [N*256-1:0] ram_rdata = '0;
-  logic [2*3-1:0]   lane_bank = '0;
+  logic [2*N-1:0]   lane_select = '0;
   logic [2*256-1:0] lane_data;
 
   rlb_crossbar #(
@@ -30,7 +31,8 @@ module rlb_crossbar_tb;
     .cell_aux  (cell_aux),
     .cell_data (cell_data),
     .slot_bank (slot_bank),
-    .bank_busy (bank_busy),
+    .write_plan  (write_plan),
+    .write_owner (write_owner),
     .read_en   (read_en),
     .read_row  (read_row),
     .ram_ce    (ram_ce),
@@ -38,7 +40,7 @@ module rlb_crossbar_tb;
     .ram_addr  (ram_addr),
     .ram_wdata (ram_wdata),
     .ram_rdata (ram_rdata),
-    .lane_bank (lane_bank),
+    .lane_select (lane_select),
     .lane_data (lane_data)
   );
 
@@ -122,24 +124,34 @@ module rlb_crossbar_tb;
 
       // Plan reads of the next cycle around its writes
       for (int b = 0; b < N; b++) begin
-        next_read[b] = !bank_busy[b] && ($urandom % 2 == 0);
+        next_read[b] = (write_plan & write_owner[4*b +: 4]) == 4'd0 && ($urandom % 2 == 0);
         next_row[8*b +: 8] = 8'($urandom);
       end
       @(posedge clk);
       #0.1;
     end
 
-    // Check the read select of each lane
+    // Check the read select of each lane, registered a cycle after its bank is named
     for (int b = 0; b < N; b++) begin
       ram_rdata[256*b +: 256] = {8{32'(b * 1000 + 7)}};
     end
     for (int b = 0; b < N; b++) begin
-      lane_bank = {3'(N - 1 - b), 3'(b)};
+      lane_select = '0;
+      lane_select[b] = 1'b1;
+      lane_select[N + N - 1 - b] = 1'b1;
+      @(posedge clk);
       #0.1;
+      lane_select = '0;
       if (lane_data[255:0] != ram_rdata[256*b +: 256] || lane_data[511:256] != ram_rdata[256*(N-1-b) +: 256]) begin
         $display("FAIL lane select of bank %0d", b);
         errors++;
       end
+    end
+    @(posedge clk);
+    #0.1;
+    if (lane_data != '0) begin
+      $display("FAIL lanes not idle without a select");
+      errors++;
     end
 
     $display("%0d writes and %0d reads checked", writes, reads);
