@@ -126,8 +126,11 @@ module rlb_read_sched #(
   logic [1:0]  source_plane;
   logic [6:0]  source_left;
   logic [4:0]  source_low;
+  logic        source_more;
+  logic        source_plenty;
+  logic        emit_two;
+  logic        emit_one;
   logic [1:0]  emit;
-  logic [4:0]  seq_after;
   cell_t       emitted [2];
   banks_t      emitted_bank [2];
 
@@ -141,9 +144,8 @@ module rlb_read_sched #(
   logic [SIZE-1:0] window_valid;
   logic [SIZE-1:0] window_done;
   logic [2:0]  window_count;
-  logic [2:0]  done_count;
+  logic [1:0]  done_count;
   logic [2:0]  kept;
-  logic [2:0]  free_places;
   logic [2:0]  position [SIZE];
 
   // Picks
@@ -176,6 +178,9 @@ module rlb_read_sched #(
   logic [4:0]  late_low;
   logic [1:0]  late_flight;
   logic        late_load;
+  logic [10:0] cursor_address;
+  banks_t      cursor_bank;
+  logic        cursor_last;
   logic        late_ready;
   logic        late_busy;
   logic        late_clash;
@@ -232,49 +237,42 @@ module rlb_read_sched #(
       position[i] = 3'(i) - removed;
       removed = removed + {2'd0, window_done[i]};
     end
-    done_count = removed;
   end
 
-  assign kept = window_count - done_count;
-  assign free_places = 3'(SIZE) - kept;
+  assign kept = window_count - {1'b0, done_count};
 
-  always_comb begin
-    if (!source_valid || free_places == 3'd0) begin
-      emit = 2'd0;
-    end else if (free_places == 3'd1 || source_left == 7'd0 || !source_two) begin
-      emit = 2'd1;
-    end else begin
-      emit = 2'd2;
-    end
-  end
+  // Decide the cells emitted this cycle from flags of registers
+  assign source_more = generate_active ? generate_left != 7'd0 : rq_length[11:5] != 7'd0;
+  assign source_plenty = generate_active ? generate_left[6:1] != 6'd0 : rq_length[11:6] != 6'd0;
+  assign emit_two = source_valid && kept < 3'(SIZE - 1) && source_more && source_two;
+  assign emit_one = source_valid && kept < 3'(SIZE);
+  assign emit = emit_two ? 2'd2 : emit_one ? 2'd1 : 2'd0;
 
-  assign rq_pop = !generate_active && rq_valid && emit != 2'd0;
+  assign rq_pop = !generate_active && rq_valid && emit_one;
 
   // Start every packet at an even position, so that its beats fill whole rows of the reorder buffer
-  assign seq_after = generate_seq + {3'd0, emit};
-
   always_ff @(posedge clk) begin
     if (rst) begin
       generate_active <= 1'b0;
       generate_seq <= 5'd0;
-    end else if (emit != 2'd0) begin
-      generate_active <= source_left >= {5'd0, emit};
-      if (source_left >= {5'd0, emit}) begin
-        generate_seq <= seq_after;
+    end else if (emit_one) begin
+      generate_active <= emit_two ? source_plenty : source_more;
+      if (emit_two ? source_plenty : source_more) begin
+        generate_seq <= generate_seq + {3'd0, emit};
       end else begin
-        generate_seq <= seq_after + {4'd0, seq_after[0]};
+        generate_seq <= (generate_seq + {3'd0, emit} + 5'd1) & 5'b11110;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     generate_next_page <= lookup_next[0 +: 6];
-    if (emit != 2'd0) begin
+    if (emit_one) begin
       generate_plane <= source_plane;
       generate_left <= source_left - {5'd0, emit};
       generate_low <= source_low;
-      generate_address <= emit[1] ? emitted[1].address : emitted[0].address;
-      generate_bank <= emit[1] ? emitted_bank[1] : emitted_bank[0];
+      generate_address <= emit_two ? emitted[1].address : emitted[0].address;
+      generate_bank <= emit_two ? emitted_bank[1] : emitted_bank[0];
     end
   end
 
@@ -317,9 +315,11 @@ module rlb_read_sched #(
   assign second_valid = pick_second != '0;
 
   // Close up the window, mark this cycle's picks done and append the new cells
+  // The new cells are written behind the kept ones whether or not they are emitted, so the
+  // selects depend on registers only.
   always_ff @(posedge clk) begin
     for (int k = 0; k < SIZE; k++) begin
-      for (int i = 0; i < SIZE; i++) begin
+      for (int i = k; i < SIZE && i <= k + 2; i++) begin
         if (window_valid[i] && !window_done[i] && position[i] == 3'(k)) begin
           window[k] <= window[i];
           window_bank[k] <= window_bank[i];
@@ -328,7 +328,7 @@ module rlb_read_sched #(
         end
       end
       for (int e = 0; e < 2; e++) begin
-        if (emit > 2'(e) && kept + 3'(e) == 3'(k)) begin
+        if (kept + 3'(e) == 3'(k)) begin
           window[k] <= emitted[e];
           window_bank[k] <= emitted_bank[e];
           window_owner[k] <= owner_ahead(emitted_bank[e], write_owner);
@@ -344,6 +344,7 @@ module rlb_read_sched #(
       window_valid <= '0;
       window_done <= '0;
       window_count <= 3'd0;
+      done_count <= 2'd0;
     end else begin
       picked = '0;
       for (int i = 0; i < SIZE; i++) begin
@@ -352,6 +353,7 @@ module rlb_read_sched #(
         end
       end
       window_done <= picked;
+      done_count <= {1'b0, first_valid} + {1'b0, second_valid};
       window_count <= kept + {1'b0, emit};
       for (int k = 0; k < SIZE; k++) begin
         window_valid[k] <= 3'(k) < kept + {1'b0, emit};
@@ -389,9 +391,14 @@ module rlb_read_sched #(
   end
 
   // Read late cells in slots that release reads leave free
-  // The spill unit learns of a read a cycle after it is issued (buf_reserve), so its credit
-  // does not yet count the read of the last cycle.
-  assign lookup_page[6 +: 6] = late_load ? late_start_q[late_read][10:5] : late_address[10:5];
+  // The cursor registers take a read a cycle after it is issued, so late_issue loads few
+  // registers. The spill unit likewise learns of a read a cycle after it is issued
+  // (buf_reserve), so its credit does not yet count the read of the last cycle.
+  assign cursor_address = issue_late_q ? step_one(late_address, late_next_page) : late_address;
+  assign cursor_bank = issue_late_q ? rotate(late_bank, 1) : late_bank;
+  assign cursor_last = issue_late_q ? late_left == 8'd2 : late_left == 8'd1;
+
+  assign lookup_page[6 +: 6] = late_load ? late_start_q[late_read][10:5] : cursor_address[10:5];
   assign late_ready = late_active && !buf_cut && buf_credit > {1'b0, issue_late_q};
 
   always_comb begin
@@ -399,11 +406,11 @@ module rlb_read_sched #(
     owner = 4'd0;
     late_clash = 1'b0;
     for (int b = 0; b < N_BANKS; b++) begin
-      owner = owner | ({4{late_bank[b]}} & write_owner[4*b +: 4]);
+      owner = owner | ({4{cursor_bank[b]}} & write_owner[4*b +: 4]);
     end
     late_busy = |(owner & write_plan);
     for (int i = 0; i < SIZE; i++) begin
-      late_clash = late_clash || (pick_first[i] && (window_bank[i] & late_bank) != '0);
+      late_clash = late_clash || (pick_first[i] && (window_bank[i] & cursor_bank) != '0);
     end
   end
 
@@ -420,7 +427,7 @@ module rlb_read_sched #(
       end else if (late_active && buf_cut) begin
         late_active <= 1'b0;
         late_done[late_cursor_plane] <= 1'b1;
-      end else if (late_issue && late_left == 8'd1) begin
+      end else if (late_issue && cursor_last) begin
         late_active <= 1'b0;
         late_done[late_cursor_plane] <= 1'b1;
       end
@@ -435,15 +442,15 @@ module rlb_read_sched #(
       late_bank <= bank_bit(late_start_q[late_read][2:0]);
       late_left <= {1'b0, late_length_q[late_read][11:5]} + 8'd1;
       late_low <= late_length_q[late_read][4:0];
-    end else if (late_issue) begin
-      late_address <= step_one(late_address, late_next_page);
-      late_bank <= rotate(late_bank, 1);
+    end else if (issue_late_q) begin
+      late_address <= cursor_address;
+      late_bank <= cursor_bank;
       late_left <= late_left - 8'd1;
     end
   end
 
-  assign late_cell = '{plane: late_cursor_plane, address: late_address, seq: 5'd0,
-                       last: late_left == 8'd1, bytes: (late_left == 8'd1) ? late_low : 5'd31};
+  assign late_cell = '{plane: late_cursor_plane, address: cursor_address, seq: 5'd0,
+                       last: cursor_last, bytes: cursor_last ? late_low : 5'd31};
 
   // Drive the bank read pins
   always_ff @(posedge clk) begin
@@ -451,7 +458,7 @@ module rlb_read_sched #(
       read_en <= '0;
     end else begin
       read_en <= ({N_BANKS{first_valid}} & first_bank) | ({N_BANKS{second_valid}} & second_bank)
-                 | ({N_BANKS{late_issue}} & late_bank);
+                 | ({N_BANKS{late_issue}} & cursor_bank);
     end
   end
 
@@ -459,7 +466,7 @@ module rlb_read_sched #(
     for (int b = 0; b < N_BANKS; b++) begin
       read_row[8*b +: 8] <= ({8{first_bank[b]}} & first_cell.address[10:3])
                             | ({8{second_bank[b]}} & second_cell.address[10:3])
-                            | ({8{late_bank[b] && !first_bank[b] && !second_bank[b]}} & late_address[10:3]);
+                            | ({8{cursor_bank[b] && !first_bank[b] && !second_bank[b]}} & cursor_address[10:3]);
     end
   end
 
@@ -492,7 +499,7 @@ module rlb_read_sched #(
       issue_bank_q[1] <= second_bank;
     end else begin
       issue_cell_q[1] <= late_cell;
-      issue_bank_q[1] <= late_bank;
+      issue_bank_q[1] <= cursor_bank;
     end
     data_cell_q[0] <= issue_cell_q[0];
     data_cell_q[1] <= issue_cell_q[1];
@@ -519,7 +526,7 @@ module rlb_read_sched #(
       buf_final <= 1'b0;
       buf_valid <= 1'b0;
     end else begin
-      buf_final <= late_issue && late_left == 8'd1;
+      buf_final <= late_issue && cursor_last;
       buf_valid <= data_late_q;
     end
   end

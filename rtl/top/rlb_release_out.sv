@@ -63,6 +63,9 @@ module rlb_release_out (
 
   // Response held for the output
   logic         resp_held;
+  logic         resp_held_next;
+  logic         in_packet_next;
+  logic [PARTS-1:0] response_select;
   logic [255:0] resp_copy;
   logic         resp_clock;
 
@@ -75,6 +78,7 @@ module rlb_release_out (
   logic [63:0]  beat_keep;
   logic         beat_last;
   logic         skid_valid;
+  logic [2*PARTS-1:0] skid_select;
   logic         skid_clock;
   logic [511:0] skid_data;
   logic [63:0]  skid_keep;
@@ -175,13 +179,18 @@ module rlb_release_out (
   // Hold the waiting response in a register of its own
   // The configuration unit keeps its copy until resp_take, so its count of waiting responses
   // does not change.
+  assign resp_held_next = !resp_take && (resp_valid || resp_held);
+  assign in_packet_next = cell_beat ? !low_last && !high_last : in_packet;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       resp_held <= 1'b0;
-    end else if (resp_take) begin
-      resp_held <= 1'b0;
-    end else if (resp_valid) begin
-      resp_held <= 1'b1;
+      response_wait <= 1'b0;
+      response_select <= '0;
+    end else begin
+      resp_held <= resp_held_next;
+      response_wait <= resp_held_next && !in_packet_next;
+      response_select <= {PARTS{resp_held_next && !in_packet_next}};
     end
   end
 
@@ -200,13 +209,19 @@ module rlb_release_out (
   // A waiting response stops the packets at their next boundary and goes out once the output
   // register is empty, so it never waits in the skid register and at most one response is
   // held past the configuration unit.
-  assign response_wait = resp_held && !in_packet;
   assign response_beat = response_wait && !rel_tvalid;
   assign cell_beat = !response_wait && !skid_valid && beat_ready;
   assign take = response_beat || cell_beat;
   assign resp_take = response_beat;
 
-  assign beat_data = {high_data, response_beat ? resp_copy : low_data};
+  // A cell beat never leaves while a response waits, so the response select can be the wait flag
+  always_comb begin
+    beat_data[511:256] = high_data;
+    for (int c = 0; c < PARTS; c++) begin
+      beat_data[PART*c +: PART] = response_select[c] ? resp_copy[PART*c +: PART] : low_data[PART*c +: PART];
+    end
+  end
+
   assign beat_keep = response_beat ? {32'd0, 32'hffff_ffff} : {high_keep, low_keep};
   assign beat_last = response_beat || low_last || high_last;
 
@@ -221,6 +236,7 @@ module rlb_release_out (
       in_packet <= 1'b0;
       release_done <= 4'd0;
     end else begin
+      in_packet <= in_packet_next;
       release_done <= 4'd0;
       if (cell_beat) begin
         for (int r = 0; r < 8; r++) begin
@@ -234,7 +250,6 @@ module rlb_release_out (
         for (int c = 0; c < 2 * PARTS; c++) begin
           head_copy[c] <= {head_copy[c][6:0], head_copy[c][7]};
         end
-        in_packet <= !low_last && !high_last;
         if (low_last) begin
           release_done[low_plane] <= 1'b1;
         end else if (high_last) begin
@@ -253,10 +268,13 @@ module rlb_release_out (
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
+      skid_select <= '0;
     end else if (output_load) begin
       skid_valid <= 1'b0;
+      skid_select <= '0;
     end else if (take) begin
       skid_valid <= 1'b1;
+      skid_select <= '1;
     end
   end
 
@@ -305,7 +323,9 @@ module rlb_release_out (
   );
 
   always_ff @(posedge output_clock) begin
-    rel_tdata <= skid_valid ? skid_data : beat_data;
+    for (int c = 0; c < 2 * PARTS; c++) begin
+      rel_tdata[PART*c +: PART] <= skid_select[c] ? skid_data[PART*c +: PART] : beat_data[PART*c +: PART];
+    end
   end
 
   always_ff @(posedge clk) begin
