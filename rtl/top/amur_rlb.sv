@@ -94,8 +94,8 @@ module amur_rlb #(
   // Banks
   logic [3:0]             write_plan;
   logic [N_BANKS*4-1:0]   write_owner;
-  logic [N_BANKS-1:0]     read_en;
-  logic [N_BANKS*8-1:0]   read_row;
+  logic [2*N_BANKS-1:0]   read_bank;
+  logic [2*8-1:0]         read_row;
   logic [N_BANKS-1:0]     ram_ce;
   logic [N_BANKS-1:0]     ram_we;
   logic [N_BANKS*8-1:0]   ram_addr;
@@ -103,7 +103,6 @@ module amur_rlb #(
   logic [N_BANKS*256-1:0] ram_rdata;
   logic [1:0]             issue_valid;
   logic [2*4-1:0]         issue_slot;
-  logic [2*N_BANKS-1:0]   lane_select;
   logic [2*256-1:0]       lane_data;
   logic [1:0]             lane_valid;
   logic [2*5-1:0]         lane_seq;
@@ -400,14 +399,13 @@ module amur_rlb #(
     .slot_bank (slot_bank),
     .write_plan (write_plan),
     .write_owner (write_owner),
-    .read_en   (read_en),
+    .read_bank (read_bank),
     .read_row  (read_row),
     .ram_ce    (ram_ce),
     .ram_we    (ram_we),
     .ram_addr  (ram_addr),
     .ram_wdata (ram_wdata),
     .ram_rdata (ram_rdata),
-    .lane_select (lane_select),
     .lane_data (lane_data)
   );
 
@@ -629,11 +627,10 @@ module amur_rlb #(
     .write_plan  (write_plan),
     .write_owner (write_owner),
     .rob_base    (rob_base),
-    .read_en     (read_en),
+    .read_bank   (read_bank),
     .read_row    (read_row),
     .issue_valid (issue_valid),
     .issue_slot  (issue_slot),
-    .lane_select (lane_select),
     .lane_valid  (lane_valid),
     .lane_seq    (lane_seq),
     .lane_last   (lane_last),

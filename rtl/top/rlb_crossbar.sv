@@ -12,8 +12,8 @@ module rlb_crossbar #(
 
   output logic [3:0]             write_plan,
   output logic [N_BANKS*4-1:0]   write_owner,
-  input  logic [N_BANKS-1:0]     read_en,
-  input  logic [N_BANKS*8-1:0]   read_row,
+  input  logic [2*N_BANKS-1:0]   read_bank,
+  input  logic [2*8-1:0]         read_row,
 
   output logic [N_BANKS-1:0]     ram_ce,
   output logic [N_BANKS-1:0]     ram_we,
@@ -21,7 +21,6 @@ module rlb_crossbar #(
   output logic [N_BANKS*256-1:0] ram_wdata,
   input  logic [N_BANKS*256-1:0] ram_rdata,
 
-  input  logic [2*N_BANKS-1:0]   lane_select,
   output logic [2*256-1:0]       lane_data
 );
 
@@ -97,9 +96,15 @@ module rlb_crossbar #(
   end
 
   // Select the writing plane of each bank one cycle ahead
+  // A read comes on one of two lanes, each naming its bank one-hot and its row.
   for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
     logic [7:0]   write_row;
     logic [255:0] write_data;
+    logic         read_en;
+    logic [7:0]   read_address;
+
+    assign read_en = read_bank[b] || read_bank[N_BANKS + b];
+    assign read_address = ({8{read_bank[b]}} & read_row[7:0]) | ({8{read_bank[N_BANKS + b]}} & read_row[15:8]);
 
     for (genvar p = 0; p < 4; p++) begin : g_owner
       assign select_d[b][p] = plan_q[p] && own_next[p][b];
@@ -137,36 +142,37 @@ module rlb_crossbar #(
     // Check that reads avoid the bank being written
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert (!(|select_q[b] && read_en[b]));
+        assert (!(|select_q[b] && read_en));
+        assert (!(read_bank[b] && read_bank[N_BANKS + b]));
       end
     end
 
     assign ram_we[b] = |select_q[b];
-    assign ram_ce[b] = |select_q[b] || read_en[b];
-    assign ram_addr[8*b +: 8] = (|select_q[b]) ? write_row : read_row[8*b +: 8];
+    assign ram_ce[b] = |select_q[b] || read_en;
+    assign ram_addr[8*b +: 8] = (|select_q[b]) ? write_row : read_address;
     assign ram_wdata[256*b +: 256] = write_data;
   end
 
   // Gate each bank's read data onto the lanes
-  // The lane selects are registered per bank and per 64 bits, so that each bank's gate sits at
-  // its own pins. Banks 0 to N/2-1 chain eastward and the others westward to the middle of the
+  // The lane selects are registered per bank and per 64 bits from the access cycle's lane
+  // banks, so that each bank's gate sits at its own pins. Banks 0 to N/2-1 chain eastward and the others westward to the middle of the
   // row, so only the two lanes run along the row.
   logic [COPIES-1:0] select_copy [2][N_BANKS];
   logic [255:0]      gated [2][N_BANKS];
   logic [255:0]      west_chain [2];
   logic [255:0]      east_chain [2];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int l = 0; l < 2; l++) begin
-        for (int b = 0; b < N_BANKS; b++) begin
-          select_copy[l][b] <= '0;
-        end
-      end
-    end else begin
-      for (int l = 0; l < 2; l++) begin
-        for (int b = 0; b < N_BANKS; b++) begin
-          select_copy[l][b] <= {COPIES{lane_select[N_BANKS*l + b]}};
+  // Keep every select copy as a flop of its own, which synthesis would otherwise merge
+  for (genvar l = 0; l < 2; l++) begin : g_select
+    for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
+      for (genvar c = 0; c < COPIES; c++) begin : g_copy
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            select_copy[l][b][c] <= 1'b0;
+          end else begin
+            select_copy[l][b][c] <= read_bank[N_BANKS*l + b];
+          end
         end
       end
     end

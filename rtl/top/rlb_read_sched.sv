@@ -24,12 +24,11 @@ module rlb_read_sched #(
   input  logic [3:0]           write_plan,
   input  logic [N_BANKS*4-1:0] write_owner,
   input  logic [4:0]           rob_base,
-  output logic [N_BANKS-1:0]   read_en,
-  output logic [N_BANKS*8-1:0] read_row,
+  output logic [2*N_BANKS-1:0] read_bank,
+  output logic [2*8-1:0]       read_row,
 
   output logic [1:0]           issue_valid,
   output logic [2*4-1:0]       issue_slot,
-  output logic [2*N_BANKS-1:0] lane_select,
   output logic [1:0]           lane_valid,
   output logic [2*5-1:0]       lane_seq,
   output logic [1:0]           lane_last,
@@ -192,6 +191,8 @@ module rlb_read_sched #(
   logic        issue_valid_q [2];
   cell_t       issue_cell_q [2];
   banks_t      issue_bank_q [2];
+  cell_t       issue_late_cell_q;
+  banks_t      issue_late_bank_q;
   logic        data_late_q;
   logic        data_valid_q [2];
   cell_t       data_cell_q [2];
@@ -277,13 +278,12 @@ module rlb_read_sched #(
   end
 
   // Pick two of the first four cells not yet read whose banks are free
+  // Last cycle's picks lie in the first four places, so places 4 and 5 lead only behind them
+  assign leading = {done_count[1], done_count != 2'd0, 4'b1111};
+
   always_comb begin
-    logic [2:0] ahead;
-    ahead = 3'd0;
     for (int i = 0; i < SIZE; i++) begin
       busy[i] = |(window_owner[i] & write_plan);
-      leading[i] = ahead < 3'd4;
-      ahead = ahead + {2'd0, !window_done[i]};
       candidate[i] = window_valid[i] && !window_done[i] && leading[i] && window_room[i] && !busy[i];
     end
 
@@ -452,25 +452,8 @@ module rlb_read_sched #(
   assign late_cell = '{plane: late_cursor_plane, address: cursor_address, seq: 5'd0,
                        last: cursor_last, bytes: cursor_last ? late_low : 5'd31};
 
-  // Drive the bank read pins
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_en <= '0;
-    end else begin
-      read_en <= ({N_BANKS{first_valid}} & first_bank) | ({N_BANKS{second_valid}} & second_bank)
-                 | ({N_BANKS{late_issue}} & cursor_bank);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < N_BANKS; b++) begin
-      read_row[8*b +: 8] <= ({8{first_bank[b]}} & first_cell.address[10:3])
-                            | ({8{second_bank[b]}} & second_cell.address[10:3])
-                            | ({8{cursor_bank[b] && !first_bank[b] && !second_bank[b]}} & cursor_address[10:3]);
-    end
-  end
-
   // Carry lane tags to the read data
+  // The second lane carries either the second pick or a late read, never both.
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid_q[0] <= 1'b0;
@@ -494,19 +477,20 @@ module rlb_read_sched #(
   always_ff @(posedge clk) begin
     issue_cell_q[0] <= first_cell;
     issue_bank_q[0] <= first_bank;
-    if (second_valid) begin
-      issue_cell_q[1] <= second_cell;
-      issue_bank_q[1] <= second_bank;
-    end else begin
-      issue_cell_q[1] <= late_cell;
-      issue_bank_q[1] <= cursor_bank;
-    end
+    issue_cell_q[1] <= second_cell;
+    issue_bank_q[1] <= second_bank;
+    issue_late_cell_q <= late_cell;
+    issue_late_bank_q <= cursor_bank;
     data_cell_q[0] <= issue_cell_q[0];
-    data_cell_q[1] <= issue_cell_q[1];
+    data_cell_q[1] <= issue_late_q ? issue_late_cell_q : issue_cell_q[1];
   end
 
-  assign lane_select[0 +: N_BANKS] = {N_BANKS{issue_valid_q[0]}} & issue_bank_q[0];
-  assign lane_select[N_BANKS +: N_BANKS] = {N_BANKS{issue_valid_q[1] || issue_late_q}} & issue_bank_q[1];
+  // Name the banks and rows to read in the access cycle
+  assign read_bank[0 +: N_BANKS] = {N_BANKS{issue_valid_q[0]}} & issue_bank_q[0];
+  assign read_bank[N_BANKS +: N_BANKS] = ({N_BANKS{issue_valid_q[1]}} & issue_bank_q[1])
+                                         | ({N_BANKS{issue_late_q}} & issue_late_bank_q);
+  assign read_row[0 +: 8] = issue_cell_q[0].address[10:3];
+  assign read_row[8 +: 8] = issue_late_q ? issue_late_cell_q.address[10:3] : issue_cell_q[1].address[10:3];
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     assign issue_valid[l] = issue_valid_q[l];

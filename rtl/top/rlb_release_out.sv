@@ -92,11 +92,23 @@ module rlb_release_out (
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_load <= 16'd0;
-      slot_upper <= '0;
     end else begin
       for (int s = 0; s < 16; s++) begin
         slot_load[s] <= (issue_valid[0] && issue_slot[3:0] == 4'(s)) || (issue_valid[1] && issue_slot[7:4] == 4'(s));
-        slot_upper[s] <= {PARTS{issue_valid[1] && issue_slot[7:4] == 4'(s)}};
+      end
+    end
+  end
+
+  // Keep every select copy as a flop of its own, which synthesis would otherwise merge
+  for (genvar s = 0; s < 16; s++) begin : g_upper
+    for (genvar c = 0; c < PARTS; c++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          slot_upper[s][c] <= 1'b0;
+        end else begin
+          slot_upper[s][c] <= issue_valid[1] && issue_slot[7:4] == 4'(s);
+        end
       end
     end
   end
@@ -186,11 +198,20 @@ module rlb_release_out (
     if (rst) begin
       resp_held <= 1'b0;
       response_wait <= 1'b0;
-      response_select <= '0;
     end else begin
       resp_held <= resp_held_next;
       response_wait <= resp_held_next && !in_packet_next;
-      response_select <= {PARTS{resp_held_next && !in_packet_next}};
+    end
+  end
+
+  for (genvar c = 0; c < PARTS; c++) begin : g_response_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        response_select[c] <= 1'b0;
+      end else begin
+        response_select[c] <= resp_held_next && !in_packet_next;
+      end
     end
   end
 
@@ -268,13 +289,23 @@ module rlb_release_out (
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
-      skid_select <= '0;
     end else if (output_load) begin
       skid_valid <= 1'b0;
-      skid_select <= '0;
     end else if (take) begin
       skid_valid <= 1'b1;
-      skid_select <= '1;
+    end
+  end
+
+  for (genvar c = 0; c < 2 * PARTS; c++) begin : g_skid_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        skid_select[c] <= 1'b0;
+      end else if (output_load) begin
+        skid_select[c] <= 1'b0;
+      end else if (take) begin
+        skid_select[c] <= 1'b1;
+      end
     end
   end
 

@@ -12,14 +12,13 @@ module rlb_crossbar_tb;
   logic [4*3-1:0]   slot_bank;
   logic [3:0]       write_plan;
   logic [N*4-1:0]   write_owner;
-  logic [N-1:0]     read_en = '0;
-  logic [N*8-1:0]   read_row = '0;
+  logic [2*N-1:0]   read_bank = '0;
+  logic [2*8-1:0]   read_row = '0;
   logic [N-1:0]     ram_ce;
   logic [N-1:0]     ram_we;
   logic [N*8-1:0]   ram_addr;
   logic [N*256-1:0] ram_wdata;
   logic [N*256-1:0] ram_rdata = '0;
-  logic [2*N-1:0]   lane_select = '0;
   logic [2*256-1:0] lane_data;
 
   rlb_crossbar #(
@@ -33,14 +32,13 @@ module rlb_crossbar_tb;
     .slot_bank (slot_bank),
     .write_plan  (write_plan),
     .write_owner (write_owner),
-    .read_en   (read_en),
+    .read_bank (read_bank),
     .read_row  (read_row),
     .ram_ce    (ram_ce),
     .ram_we    (ram_we),
     .ram_addr  (ram_addr),
     .ram_wdata (ram_wdata),
     .ram_rdata (ram_rdata),
-    .lane_select (lane_select),
     .lane_data (lane_data)
   );
 
@@ -51,8 +49,8 @@ module rlb_crossbar_tb;
   int     writes = 0;
   int     reads = 0;
   logic [3:0] plan_history [$];
-  logic [N-1:0]   next_read = '0;
-  logic [N*8-1:0] next_row = '0;
+  logic [2*N-1:0] next_bank = '0;
+  logic [2*8-1:0] next_row = '0;
   int     slot_history [4][$];
 
   function automatic int owned(input int plane, input int cycle);
@@ -75,7 +73,7 @@ module rlb_crossbar_tb;
       end
       plan_history.push_back(cell_plan);
       cell_plan = 4'($urandom);
-      read_en = next_read;
+      read_bank = next_bank;
       read_row = next_row;
       @(negedge clk);
 
@@ -115,33 +113,48 @@ module rlb_crossbar_tb;
           $display("FAIL cycle %0d: bank %0d written without a plan", t, b);
           errors++;
         end
-        if (read_en[b] && (ram_we[b] || !ram_ce[b] || ram_addr[8*b +: 8] != read_row[8*b +: 8])) begin
-          $display("FAIL cycle %0d: read of bank %0d lost", t, b);
+        for (int l = 0; l < 2; l++) begin
+          if (read_bank[N*l + b] && (ram_we[b] || !ram_ce[b] || ram_addr[8*b +: 8] != read_row[8*l +: 8])) begin
+            $display("FAIL cycle %0d: lane %0d read of bank %0d lost", t, l, b);
+            errors++;
+          end
+          reads += int'(read_bank[N*l + b]);
+        end
+        if (!written[b] && !read_bank[b] && !read_bank[N + b] && ram_ce[b]) begin
+          $display("FAIL cycle %0d: bank %0d enabled without an access", t, b);
           errors++;
         end
-        reads += int'(read_en[b]);
       end
 
-      // Plan reads of the next cycle around its writes
-      for (int b = 0; b < N; b++) begin
-        next_read[b] = (write_plan & write_owner[4*b +: 4]) == 4'd0 && ($urandom % 2 == 0);
-        next_row[8*b +: 8] = 8'($urandom);
+      // Plan up to two reads of the next cycle around its writes
+      next_bank = '0;
+      for (int l = 0; l < 2; l++) begin
+        int b;
+        b = $urandom % N;
+        if ((write_plan & write_owner[4*b +: 4]) == 4'd0 && next_bank[b] == 1'b0 && ($urandom % 4 != 0)) begin
+          next_bank[N*l + b] = 1'b1;
+        end
+        next_row[8*l +: 8] = 8'($urandom);
       end
       @(posedge clk);
       #0.1;
     end
 
     // Check the read select of each lane, registered a cycle after its bank is named
+    cell_plan = 4'd0;
+    read_bank = '0;
+    repeat (3) @(posedge clk);
+    #0.1;
     for (int b = 0; b < N; b++) begin
       ram_rdata[256*b +: 256] = {8{32'(b * 1000 + 7)}};
     end
     for (int b = 0; b < N; b++) begin
-      lane_select = '0;
-      lane_select[b] = 1'b1;
-      lane_select[N + N - 1 - b] = 1'b1;
+      read_bank = '0;
+      read_bank[b] = 1'b1;
+      read_bank[N + N - 1 - b] = 1'b1;
       @(posedge clk);
       #0.1;
-      lane_select = '0;
+      read_bank = '0;
       if (lane_data[255:0] != ram_rdata[256*b +: 256] || lane_data[511:256] != ram_rdata[256*(N-1-b) +: 256]) begin
         $display("FAIL lane select of bank %0d", b);
         errors++;
