@@ -113,6 +113,10 @@ module rlb_read_sched #(
 
   // Generator
   logic        generate_active;
+  logic        generate_fresh;
+  logic [1:0]  generate_copy;
+  logic        page_last;
+  logic        page_near;
   logic [1:0]  generate_plane;
   logic [10:0] generate_address;
   banks_t      generate_bank;
@@ -142,9 +146,9 @@ module rlb_read_sched #(
   logic [SIZE-1:0] window_room;
   logic [SIZE-1:0] window_valid;
   logic [SIZE-1:0] window_done;
-  logic [2:0]  window_count;
   logic [1:0]  done_count;
-  logic [2:0]  kept;
+  logic [SIZE-1:0] kept;
+  logic [SIZE-1:0] append [2];
   logic [2:0]  position [SIZE];
 
   // Picks
@@ -198,25 +202,31 @@ module rlb_read_sched #(
   cell_t       data_cell_q [2];
 
   // Expand released packets into cells
-  // A packet's first cycle emits a second cell only inside the start page, because the next
-  // page is looked up from registers and is known from the following cycle on.
-  assign source_valid = generate_active || rq_valid;
+  // The next page is looked up from the generator's own address, so in the cycle after a
+  // packet is taken its cells must stay inside the start page.
+  assign lookup_page[0 +: 6] = generate_address[10:5];
+  assign page_last = generate_address[2:0] == 3'(N_BANKS - 1) && generate_address[4:3] == 2'd3;
+  assign page_near = generate_address[2:0] == 3'(N_BANKS - 2) && generate_address[4:3] == 2'd3;
+
+  assign source_valid = generate_active ? !(generate_fresh && page_last) : rq_valid;
   assign source_plane = generate_active ? generate_plane : rq_plane;
   assign source_left = generate_active ? generate_left : rq_length[11:5];
   assign source_low = generate_active ? generate_low : rq_length[4:0];
-  assign source_two = generate_active || rq_start[2:0] != 3'(N_BANKS - 1) || rq_start[4:3] != 2'd3;
-
-  assign lookup_page[0 +: 6] = generate_active ? generate_address[10:5] : rq_start[10:5];
+  assign source_two = generate_active ? !(generate_fresh && page_near)
+                                      : rq_start[2:0] != 3'(N_BANKS - 1) || rq_start[4:3] != 2'd3;
 
   always_comb begin
-    if (generate_active) begin
+    if (generate_copy[0]) begin
       emitted[0].address = step_one(generate_address, generate_next_page);
       emitted[1].address = step_two(generate_address, generate_next_page);
-      emitted_bank[0] = rotate(generate_bank, 1);
-      emitted_bank[1] = rotate(generate_bank, 2);
     end else begin
       emitted[0].address = rq_start;
       emitted[1].address = step_one(rq_start, rq_start[10:5]);
+    end
+    if (generate_copy[1]) begin
+      emitted_bank[0] = rotate(generate_bank, 1);
+      emitted_bank[1] = rotate(generate_bank, 2);
+    end else begin
       emitted_bank[0] = bank_bit(rq_start[2:0]);
       emitted_bank[1] = rotate(bank_bit(rq_start[2:0]), 1);
     end
@@ -230,7 +240,7 @@ module rlb_read_sched #(
     emitted[1].bytes = (source_left == 7'd1) ? source_low : 5'd31;
   end
 
-  // Count the places left after this cycle's compaction
+  // Count the places kept by this cycle's compaction, as a thermometer
   always_comb begin
     logic [2:0] removed;
     removed = 3'd0;
@@ -238,15 +248,21 @@ module rlb_read_sched #(
       position[i] = 3'(i) - removed;
       removed = removed + {2'd0, window_done[i]};
     end
+    for (int k = 0; k < SIZE; k++) begin
+      kept[k] = done_count[1] ? (k + 2 < SIZE && window_valid[(k + 2) % SIZE])
+                : done_count[0] ? (k + 1 < SIZE && window_valid[(k + 1) % SIZE]) : window_valid[k];
+    end
+    for (int k = 0; k < SIZE; k++) begin
+      append[0][k] = (k == 0 || kept[(k + SIZE - 1) % SIZE]) && !kept[k];
+      append[1][k] = k > 0 && append[0][(k + SIZE - 1) % SIZE];
+    end
   end
-
-  assign kept = window_count - {1'b0, done_count};
 
   // Decide the cells emitted this cycle from flags of registers
   assign source_more = generate_active ? generate_left != 7'd0 : rq_length[11:5] != 7'd0;
   assign source_plenty = generate_active ? generate_left[6:1] != 6'd0 : rq_length[11:6] != 6'd0;
-  assign emit_two = source_valid && kept < 3'(SIZE - 1) && source_more && source_two;
-  assign emit_one = source_valid && kept < 3'(SIZE);
+  assign emit_two = source_valid && !kept[SIZE-2] && source_more && source_two;
+  assign emit_one = source_valid && !kept[SIZE-1];
   assign emit = emit_two ? 2'd2 : emit_one ? 2'd1 : 2'd0;
 
   assign rq_pop = !generate_active && rq_valid && emit_one;
@@ -255,13 +271,29 @@ module rlb_read_sched #(
   always_ff @(posedge clk) begin
     if (rst) begin
       generate_active <= 1'b0;
+      generate_fresh <= 1'b0;
       generate_seq <= 5'd0;
-    end else if (emit_one) begin
-      generate_active <= emit_two ? source_plenty : source_more;
-      if (emit_two ? source_plenty : source_more) begin
-        generate_seq <= generate_seq + {3'd0, emit};
-      end else begin
-        generate_seq <= (generate_seq + {3'd0, emit} + 5'd1) & 5'b11110;
+    end else begin
+      generate_fresh <= emit_one && !generate_active;
+      if (emit_one) begin
+        generate_active <= emit_two ? source_plenty : source_more;
+        if (emit_two ? source_plenty : source_more) begin
+          generate_seq <= generate_seq + {3'd0, emit};
+        end else begin
+          generate_seq <= (generate_seq + {3'd0, emit} + 5'd1) & 5'b11110;
+        end
+      end
+    end
+  end
+
+  // Keep each select copy as a flop of its own, which synthesis would otherwise merge
+  for (genvar c = 0; c < 2; c++) begin : g_generate_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        generate_copy[c] <= 1'b0;
+      end else if (emit_one) begin
+        generate_copy[c] <= emit_two ? source_plenty : source_more;
       end
     end
   end
@@ -328,7 +360,7 @@ module rlb_read_sched #(
         end
       end
       for (int e = 0; e < 2; e++) begin
-        if (kept + 3'(e) == 3'(k)) begin
+        if (append[e][k]) begin
           window[k] <= emitted[e];
           window_bank[k] <= emitted_bank[e];
           window_owner[k] <= owner_ahead(emitted_bank[e], write_owner);
@@ -343,7 +375,6 @@ module rlb_read_sched #(
     if (rst) begin
       window_valid <= '0;
       window_done <= '0;
-      window_count <= 3'd0;
       done_count <= 2'd0;
     end else begin
       picked = '0;
@@ -354,10 +385,7 @@ module rlb_read_sched #(
       end
       window_done <= picked;
       done_count <= {1'b0, first_valid} + {1'b0, second_valid};
-      window_count <= kept + {1'b0, emit};
-      for (int k = 0; k < SIZE; k++) begin
-        window_valid[k] <= 3'(k) < kept + {1'b0, emit};
-      end
+      window_valid <= kept | ({SIZE{emit_one}} & append[0]) | ({SIZE{emit_two}} & append[1]);
     end
   end
 
