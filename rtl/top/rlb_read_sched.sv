@@ -130,10 +130,15 @@ module rlb_read_sched #(
   logic [6:0]  source_left;
   logic [4:0]  source_low;
   logic        source_more;
+  logic [4:0]  seq_one;
+  logic [4:0]  seq_two;
+  logic [4:0]  seq_one_even;
+  logic [4:0]  seq_two_even;
+  logic [6:0]  left_one;
+  logic [6:0]  left_two;
   logic        source_plenty;
   logic        emit_two;
   logic        emit_one;
-  logic [1:0]  emit;
   cell_t       emitted [2];
   banks_t      emitted_bank [2];
 
@@ -258,12 +263,19 @@ module rlb_read_sched #(
     end
   end
 
+  // Form the generator's next values beside the emit decision
+  assign seq_one = generate_seq + 5'd1;
+  assign seq_two = generate_seq + 5'd2;
+  assign seq_one_even = {generate_seq[4:1] + 4'd1, 1'b0};
+  assign seq_two_even = {generate_seq[4:1] + {3'd0, generate_seq[0]} + 4'd1, 1'b0};
+  assign left_one = source_left - 7'd1;
+  assign left_two = source_left - 7'd2;
+
   // Decide the cells emitted this cycle from flags of registers
   assign source_more = generate_active ? generate_left != 7'd0 : rq_length[11:5] != 7'd0;
   assign source_plenty = generate_active ? generate_left[6:1] != 6'd0 : rq_length[11:6] != 6'd0;
   assign emit_two = source_valid && !kept[SIZE-2] && source_more && source_two;
   assign emit_one = source_valid && !kept[SIZE-1];
-  assign emit = emit_two ? 2'd2 : emit_one ? 2'd1 : 2'd0;
 
   assign rq_pop = !generate_active && rq_valid && emit_one;
 
@@ -275,13 +287,12 @@ module rlb_read_sched #(
       generate_seq <= 5'd0;
     end else begin
       generate_fresh <= emit_one && !generate_active;
-      if (emit_one) begin
-        generate_active <= emit_two ? source_plenty : source_more;
-        if (emit_two ? source_plenty : source_more) begin
-          generate_seq <= generate_seq + {3'd0, emit};
-        end else begin
-          generate_seq <= (generate_seq + {3'd0, emit} + 5'd1) & 5'b11110;
-        end
+      if (emit_two) begin
+        generate_active <= source_plenty;
+        generate_seq <= source_plenty ? seq_two : seq_two_even;
+      end else if (emit_one) begin
+        generate_active <= source_more;
+        generate_seq <= source_more ? seq_one : seq_one_even;
       end
     end
   end
@@ -302,7 +313,7 @@ module rlb_read_sched #(
     generate_next_page <= lookup_next[0 +: 6];
     if (emit_one) begin
       generate_plane <= source_plane;
-      generate_left <= source_left - {5'd0, emit};
+      generate_left <= emit_two ? left_two : left_one;
       generate_low <= source_low;
       generate_address <= emit_two ? emitted[1].address : emitted[0].address;
       generate_bank <= emit_two ? emitted_bank[1] : emitted_bank[0];

@@ -86,6 +86,7 @@ module rlb_release_out (
   logic         skid_user;
   logic         output_load;
   logic         output_clock;
+  logic         control_clock;
 
   // Decode the landing positions a cycle ahead of the data
   // Lane 1 wins a position that both lanes name, which the scheduler never does.
@@ -320,16 +321,10 @@ module rlb_release_out (
     skid_data <= beat_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_keep <= 64'd0;
-      skid_last <= 1'b0;
-      skid_user <= 1'b0;
-    end else if (take) begin
-      skid_keep <= beat_keep;
-      skid_last <= beat_last;
-      skid_user <= response_beat;
-    end
+  always_ff @(posedge skid_clock) begin
+    skid_keep <= beat_keep;
+    skid_last <= beat_last;
+    skid_user <= response_beat;
   end
 
   // Drive the release port
@@ -359,13 +354,23 @@ module rlb_release_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clear the port's control fields in reset through their own clock gate
+  rlb_icg u_control_gate (
+    .clk     (clk),
+    .en      (rst || (output_load && (skid_valid || take))),
+    .test_en (scan_en),
+    .gclk    (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
     if (rst) begin
       rel_tkeep <= 64'd0;
       rel_tlast <= 1'b0;
       rel_tuser <= 1'b0;
-    end else if (output_load && (skid_valid || take)) begin
-      rel_tkeep <= skid_valid ? skid_keep : beat_keep;
+    end else begin
+      for (int c = 0; c < 2 * PARTS; c++) begin
+        rel_tkeep[8*c +: 8] <= skid_select[c] ? skid_keep[8*c +: 8] : beat_keep[8*c +: 8];
+      end
       rel_tlast <= skid_valid ? skid_last : beat_last;
       rel_tuser <= skid_valid ? skid_user : response_beat;
     end
