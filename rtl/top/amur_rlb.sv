@@ -107,9 +107,10 @@ module amur_rlb #(
   logic [3:0]             evt_error_q;
 
   // Banks
-  logic [N_BANKS-1:0]     bank_busy;
-  logic [N_BANKS-1:0]     read_en;
-  logic [N_BANKS*8-1:0]   read_row;
+  logic [3:0]             write_plan;
+  logic [N_BANKS*4-1:0]   write_owner;
+  logic [2*N_BANKS-1:0]   read_bank;
+  logic [2*8-1:0]         read_row;
   logic [N_BANKS-1:0]     ram_ce;
   logic [N_BANKS-1:0]     ram_we;
   logic [N_BANKS*8-1:0]   ram_addr;
@@ -117,7 +118,6 @@ module amur_rlb #(
   logic [N_BANKS*256-1:0] ram_rdata;
   logic [1:0]             issue_valid;
   logic [2*4-1:0]         issue_slot;
-  logic [2*3-1:0]         lane_bank;
   logic [2*256-1:0]       lane_data;
   logic [1:0]             lane_valid;
   logic [2*5-1:0]         lane_seq;
@@ -415,15 +415,15 @@ module amur_rlb #(
     .cell_aux  (cell_aux),
     .cell_data (cell_data),
     .slot_bank (slot_bank),
-    .bank_busy (bank_busy),
-    .read_en   (read_en),
+    .write_plan (write_plan),
+    .write_owner (write_owner),
+    .read_bank (read_bank),
     .read_row  (read_row),
     .ram_ce    (ram_ce),
     .ram_we    (ram_we),
     .ram_addr  (ram_addr),
     .ram_wdata (ram_wdata),
     .ram_rdata (ram_rdata),
-    .lane_bank (lane_bank),
     .lane_data (lane_data)
   );
 
@@ -642,13 +642,13 @@ module amur_rlb #(
     .late_done   (late_done),
     .lookup_page (lookup_page),
     .lookup_next (lookup_next),
-    .bank_busy   (bank_busy),
+    .write_plan  (write_plan),
+    .write_owner (write_owner),
     .rob_base    (rob_base),
-    .read_en     (read_en),
+    .read_bank   (read_bank),
     .read_row    (read_row),
     .issue_valid (issue_valid),
     .issue_slot  (issue_slot),
-    .lane_bank   (lane_bank),
     .lane_valid  (lane_valid),
     .lane_seq    (lane_seq),
     .lane_last   (lane_last),
