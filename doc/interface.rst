@@ -269,7 +269,7 @@ Configuration
 A configuration packet (type 2, exactly 32 bytes) carries one command in bytes 16 to 27. Only plane 0's are executed.
 Those on other planes are dropped and counted (CFG_DROPPED). The configuration unit holds two responses that the release
 output has not yet taken; a packet that arrives while it holds two is dropped and counted too. The release output takes
-a response into its output register at a packet boundary, so with ``rel_tready`` held low three commands in a row are
+a response into its empty output register at a packet boundary, so with ``rel_tready`` held low three commands in a row are
 answered (two waiting and one in the output register) and later ones are dropped until a response leaves.
 
 ===========  ======================================================================

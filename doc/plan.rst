@@ -137,7 +137,7 @@ Cycle  Stage
 2      Descriptor in the plane's prefetch (bypass of an empty queue)
 3      Head selects it and advances E; release order register
 4      Read scheduler drives the first two cell reads to the bank pins
-5      Bank data through the 8:1 select into the reorder buffer
+5      Bank data through each bank's lane gate and the lane chain into the reorder buffer
 6      Beat assembly into the output queue
 7      ``rel_*`` output register drives the port
 =====  ===========================================================================
@@ -180,7 +180,9 @@ North            about 30 um Head, read scheduler, release assembly, spill, skew
 
 The plane ports sit on the die's south edge abutting each partition's pins. ``rel_*``, ``core_clk`` and
 ``core_rst_n`` sit at the center of the north edge and ``spill_*`` at the north-east corner. In MX a bank's write data
-pins face south toward the partitions and its read data pins face north toward the release logic. The four cell buses
+pins face south toward the partitions and its read data pins face north toward the release logic. Each bank's read
+data is gated by a registered lane select at its pins and ORed into two 256-bit lanes that pass from bank to bank toward
+the middle of the row, so only the two lanes run along the row. The four cell buses
 (1,080 wires) all cross the middle of the die. They run east and west on M6 over the bank row, where the SRAMs block
 only M1 to M4. The row has 1,312 M6 tracks, so the power grid keeps only a few M6 pairs there, at most about 850 bus
 wires use that M6, and the rest, with the descriptor buses, use M4 and M6 in the south channel. The first global route
@@ -232,7 +234,7 @@ Total          127,318
 
 The top's own count exceeds the requirements' estimate of 19,000 and the plan's 30,000. Its reorder buffer, spill
 queues, cell registers and output registers hold about 11,000 of its flip-flops, and the crossbar's write selects and
-the two 8:1 read selects about 6,000 cells. The bank count N was meant to bring the total nearest 99,000 cells, but
+the two read lane chains about 6,000 cells. The bank count N was meant to bring the total nearest 99,000 cells, but
 six banks give the same top count as eight (the bank pairs' shared write select needs eight), so N stays 8. The
 counts come from the synthesis record in the runs folder.
 
