@@ -38,53 +38,62 @@ module rlb_spill (
 
   localparam int SOURCES = 5;
   localparam int BUFFER = 4;
+  localparam int QUARTERS = 4;
+  localparam int LANES = QUARTERS + 1;
+  localparam int CONTROL = QUARTERS;
 
-  // Plane queues, two cells each
-  logic [3:0][1:0][255:0] plane_data;
-  logic [3:0][1:0][4:0] plane_bytes;
-  logic [3:0][1:0] plane_last;
-  logic [3:0][1:0] plane_error;
-  logic [3:0][1:0] plane_late;
-  logic [3:0][1:0] plane_cut;
+  // Source queues, two cells each, the buffer's last
+  logic [SOURCES-1:0][1:0][255:0] entry_data;
+  logic [SOURCES-1:0][1:0][4:0] entry_bytes;
+  logic [SOURCES-1:0][1:0] entry_last;
+  logic [SOURCES-1:0][1:0] entry_error;
+  logic [SOURCES-1:0][1:0] entry_late;
+  logic [SOURCES-1:0][1:0] entry_cut;
+  logic [SOURCES-1:0][1:0] entry_null;
+  logic [SOURCES-1:0] read_pointer;
+
+  // Plane queues
   logic [3:0][1:0] plane_load;
   logic [3:0][1:0] plane_clock;
   logic [3:0]   plane_write_pointer;
-  logic [3:0]   plane_read_pointer;
   logic [1:0]   plane_count [4];
   logic [3:0]   plane_taking;
-  logic [3:0]   plane_dropping;
+  logic [3:0]   arriving;
+  logic [3:0]   plane_push;
+  logic [3:0]   plane_overwrite;
+  logic [1:0]   plane_count_next [4];
 
-  // Buffer queue, two cells
-  logic [1:0][255:0] buffer_data;
-  logic [1:0][4:0] buffer_bytes;
-  logic [1:0]   buffer_last;
-  logic [1:0]   buffer_close;
+  // Buffer queue
   logic [1:0]   buffer_clock;
   logic         buffer_write_pointer;
-  logic         buffer_read_pointer;
   logic [1:0]   buffer_count;
   logic [1:0]   outstanding;
+  logic [2:0]   held;
   logic         close_pending;
   logic [1:0]   close_wait;
-  logic [15:0]  low_count;
+  logic [15:0]  low_left;
+  logic         low_expire;
   logic         ready_seen;
+  logic         final_seen;
 
-  // Arbiter and output stage
+  // Arbiter
   logic [SOURCES-1:0] request;
-  logic [SOURCES-1:0] above_last;
+  logic [SOURCES-1:0] request_kept;
+  logic [SOURCES-1:0] request_popped;
   logic [SOURCES-1:0] grant;
   logic [SOURCES-1:0] pop;
-  logic [2:0]   last_grant;
+  logic         queued;
   logic         take;
 
-  logic [SOURCES-1:0][1:0] pick;
-  logic [4:0]   head_bytes [SOURCES];
-  logic         head_last [SOURCES];
-  logic         head_error [SOURCES];
-  logic         head_late [SOURCES];
-  logic         head_cut [SOURCES];
-  logic         head_null [SOURCES];
+  // Lanes: four data quarters and the control lane, each with its own copy of the arbiter state
+  logic [LANES-1:0] lane_take;
+  logic [LANES-1:0] skid_full;
+  logic [LANES-1:0][SOURCES-1:0][1:0] lane_select;
+  logic [LANES-1:0][SOURCES-1:0] lane_grant;
+  logic [LANES-1:0][SOURCES-1:0] lane_last;
+  logic [LANES-1:0] skid_clock;
 
+  // Output stage
   logic [255:0] next_data;
   logic [4:0]   next_bytes;
   logic         next_null;
@@ -94,50 +103,66 @@ module rlb_spill (
   logic         next_late;
   logic         next_cut;
   logic [2:0]   next_id;
-
-  logic         skid_valid;
-  logic         skid_clock;
-  logic         out_clock;
   logic [255:0] skid_data;
   logic [31:0]  skid_keep;
   logic         skid_last;
   logic [2:0]   skid_id;
   logic [1:0]   skid_user;
+  logic         has_data;
   logic         out_load;
+  logic         out_clock;
+
+  // First requesting source after the one served last
+  function automatic logic [SOURCES-1:0] round_robin(input logic [SOURCES-1:0] want,
+                                                     input logic [SOURCES-1:0] after);
+    logic [SOURCES-1:0] above;
+    logic [SOURCES-1:0] upper;
+    logic [SOURCES-1:0] chosen;
+    above[0] = 1'b0;
+    for (int s = 1; s < SOURCES; s++) begin
+      above[s] = above[s-1] || after[s-1];
+    end
+    upper = want & above;
+    chosen = '0;
+    for (int s = SOURCES - 1; s >= 0; s--) begin
+      if (want[s]) begin
+        chosen = '0;
+        chosen[s] = 1'b1;
+      end
+    end
+    for (int s = SOURCES - 1; s >= 0; s--) begin
+      if (upper[s]) begin
+        chosen = '0;
+        chosen[s] = 1'b1;
+      end
+    end
+    return chosen;
+  endfunction
+
+  // Places left of two
+  function automatic logic [1:0] credit_of(input logic [2:0] places);
+    return (places >= 3'd2) ? 2'd0 : 2'd2 - places[1:0];
+  endfunction
 
   // Plane source control
-  logic [3:0]   plane_room;
-  logic [3:0]   plane_push;
-  logic [3:0]   plane_overwrite;
-  logic [1:0]   plane_count_next [4];
+  assign arriving = src_valid & (src_first | plane_taking);
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      plane_room[p] = plane_count[p] != 2'd2 || pop[p];
-      plane_push[p] = 1'b0;
-      plane_overwrite[p] = 1'b0;
-      if (src_valid[p]) begin
-        if (src_first[p]) begin
-          plane_push[p] = plane_room[p];
-        end else if (plane_taking[p]) begin
-          plane_push[p] = plane_room[p];
-          plane_overwrite[p] = !plane_room[p];
-        end
-      end
+      plane_push[p] = arriving[p] && (!plane_count[p][1] || pop[p]);
+      plane_overwrite[p] = src_valid[p] && !src_first[p] && plane_taking[p] && plane_count[p][1] && !pop[p];
       plane_count_next[p] = plane_count[p] - {1'b0, pop[p]} + {1'b0, plane_push[p]};
     end
   end
 
-  // Track each plane packet: taken, or dropped to its last cell
+  // Track each plane packet that the queue took
   always_ff @(posedge clk) begin
     if (rst) begin
       plane_taking <= 4'd0;
-      plane_dropping <= 4'd0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (src_valid[p] && (src_first[p] || plane_taking[p] || plane_dropping[p])) begin
+        if (arriving[p]) begin
           plane_taking[p] <= plane_push[p] && !src_last[p];
-          plane_dropping[p] <= !plane_push[p] && !src_last[p];
         end
       end
     end
@@ -163,19 +188,20 @@ module rlb_spill (
         data <= src_data[256*p +: 256];
       end
 
-      assign plane_data[p][e] = data;
+      assign entry_data[p][e] = data;
+      assign entry_null[p][e] = 1'b0;
 
       always_ff @(posedge clk) begin
         if (plane_load[p][e]) begin
-          plane_bytes[p][e] <= src_bytes[5*p +: 5];
-          plane_last[p][e] <= src_last[p];
-          plane_error[p][e] <= src_error[p];
-          plane_late[p][e] <= src_late[p];
-          plane_cut[p][e] <= 1'b0;
+          entry_bytes[p][e] <= src_bytes[5*p +: 5];
+          entry_last[p][e] <= src_last[p];
+          entry_error[p][e] <= src_error[p];
+          entry_late[p][e] <= src_late[p];
+          entry_cut[p][e] <= 1'b0;
         end else if (plane_overwrite[p] && plane_write_pointer[p] != 1'(e)) begin
-          plane_last[p][e] <= 1'b1;
-          plane_error[p][e] <= 1'b1;
-          plane_cut[p][e] <= 1'b1;
+          entry_last[p][e] <= 1'b1;
+          entry_error[p][e] <= 1'b1;
+          entry_cut[p][e] <= 1'b1;
         end
       end
     end
@@ -184,14 +210,12 @@ module rlb_spill (
   always_ff @(posedge clk) begin
     if (rst) begin
       plane_write_pointer <= 4'd0;
-      plane_read_pointer <= 4'd0;
       spill_room <= 4'd0;
       for (int p = 0; p < 4; p++) begin
         plane_count[p] <= 2'd0;
       end
     end else begin
       plane_write_pointer <= plane_write_pointer ^ plane_push;
-      plane_read_pointer <= plane_read_pointer ^ pop[3:0];
       for (int p = 0; p < 4; p++) begin
         plane_count[p] <= plane_count_next[p];
         spill_room[p] <= plane_count_next[p] != 2'd2;
@@ -201,21 +225,25 @@ module rlb_spill (
 
   // Buffer source control
   logic         buffer_room;
+  logic         close_ready;
   logic         close_push;
+  logic         buffer_push;
   logic         cut_now;
   logic         low_run;
-  logic [15:0]  low_count_next;
-  logic [1:0]   buffer_count_next;
   logic [1:0]   outstanding_next;
-  logic         close_pending_next;
+  logic [2:0]   held_base;
+  logic         cancel_open;
+  logic [2:0]   held_next;
+  logic [2:0][2:0] held_open;
+  logic [2:0][2:0] held_final;
+  logic [1:0]   credit_next;
   logic         final_read;
-  logic         final_seen;
   logic         cut_cancel;
-  logic [2:0]   committed;
 
-  assign buffer_room = buffer_count != 2'd2 || pop[BUFFER];
-  assign close_push = close_pending && !buf_cut && close_wait == 2'd0 && !buf_valid && buffer_room;
-  assign buffer_count_next = buffer_count - {1'b0, pop[BUFFER]} + {1'b0, buf_valid || close_push};
+  assign buffer_room = !buffer_count[1] || pop[BUFFER];
+  assign close_ready = close_pending && !buf_cut && close_wait == 2'd0 && !buf_valid;
+  assign close_push = close_ready && buffer_room;
+  assign buffer_push = buf_valid || close_push;
   assign outstanding_next = outstanding + buf_reserve - {1'b0, buf_valid};
 
   // Note that every read of the packet has been issued
@@ -229,32 +257,35 @@ module rlb_spill (
     end
   end
 
-  // Count cycles of spill_tready low while a late packet is read. A
-  // SPILL_TIMEOUT of 0 acts as 1, so the cut comes on the first low cycle.
+  // Count down the cycles of spill_tready low while a late packet is read
+  // The count is loaded from SPILL_TIMEOUT whenever no run is in progress, and the compare with one is
+  // made a cycle ahead. A SPILL_TIMEOUT of 0 acts as 1, so the cut comes on the first low cycle.
   assign low_run = !ready_seen && buf_active && !final_seen && !close_pending && !buf_cut;
-  assign low_count_next = (low_count == 16'hFFFF) ? low_count : low_count + 16'd1;
-  assign cut_now = low_run && low_count_next >= spill_timeout;
+  assign cut_now = low_run && low_expire;
 
-  // Withdraw a cut whose packet had its last read issued by the cut cycle,
-  // since its cells all reach the queue and nothing is lost
-  assign cut_cancel = buf_cut && (final_seen || final_read);
-  assign close_pending_next = cut_now || (close_pending && !close_push && !cut_cancel);
+  always_ff @(posedge clk) begin
+    if (rst || !low_run || cut_now) begin
+      low_left <= spill_timeout;
+      low_expire <= spill_timeout <= 16'd1;
+    end else begin
+      low_left <= low_left - 16'd1;
+      low_expire <= low_left <= 16'd2;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_seen <= 1'b0;
-      low_count <= 16'd0;
       buf_cut <= 1'b0;
     end else begin
       ready_seen <= spill_tready;
       buf_cut <= cut_now;
-      if (low_run && !cut_now) begin
-        low_count <= low_count_next;
-      end else begin
-        low_count <= 16'd0;
-      end
     end
   end
+
+  // Withdraw a cut whose packet had its last read issued by the cut cycle,
+  // since its cells all reach the queue and nothing is lost
+  assign cut_cancel = buf_cut && (final_seen || final_read);
 
   // Place the closing transfer after every cell read before the cut
   // Reads issued in the cycle of buf_cut still belong to the cut packet,
@@ -264,7 +295,7 @@ module rlb_spill (
       close_pending <= 1'b0;
       close_wait <= 2'd0;
     end else begin
-      close_pending <= close_pending_next;
+      close_pending <= cut_now || (close_pending && !close_push && !cut_cancel);
       if (cut_now) begin
         close_wait <= outstanding_next;
       end else if (close_pending) begin
@@ -273,22 +304,49 @@ module rlb_spill (
     end
   end
 
-  // Offer only places that no read or closing transfer holds
-  assign committed = {1'b0, buffer_count_next} + {1'b0, outstanding_next} + {2'b0, close_pending_next};
+  // Offer only places that no cell, read or closing transfer holds
+  // The places held are kept as one sum, formed for each read count and final flag ahead of the
+  // reader's signals, which then only select.
+  assign held_base = held + {2'b0, cut_now} - {2'b0, pop[BUFFER]};
+  assign cancel_open = buf_cut && final_seen;
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      held_open[r] = held_base + 3'(r) - {2'b0, cancel_open};
+      held_final[r] = held_base + 3'(r) - {2'b0, buf_cut};
+    end
+    if (buf_reserve == 2'd0) begin
+      held_next = held_open[0];
+    end else if (buf_final) begin
+      held_next = held_final[buf_reserve[1] ? 2 : 1];
+    end else begin
+      held_next = held_open[buf_reserve[1] ? 2 : 1];
+    end
+  end
+
+  always_comb begin
+    if (buf_reserve == 2'd0) begin
+      credit_next = credit_of(held_open[0]);
+    end else if (buf_final) begin
+      credit_next = credit_of(held_final[buf_reserve[1] ? 2 : 1]);
+    end else begin
+      credit_next = credit_of(held_open[buf_reserve[1] ? 2 : 1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= 2'd0;
+      held <= 3'd0;
       buffer_count <= 2'd0;
       buffer_write_pointer <= 1'b0;
-      buffer_read_pointer <= 1'b0;
       buf_credit <= 2'd0;
     end else begin
       outstanding <= outstanding_next;
-      buffer_count <= buffer_count_next;
-      buffer_write_pointer <= buffer_write_pointer ^ (buf_valid || close_push);
-      buffer_read_pointer <= buffer_read_pointer ^ pop[BUFFER];
-      buf_credit <= (committed >= 3'd2) ? 2'd0 : 2'd2 - committed[1:0];
+      held <= held_next;
+      buffer_count <= buffer_count - {1'b0, pop[BUFFER]} + {1'b0, buffer_push};
+      buffer_write_pointer <= buffer_write_pointer ^ buffer_push;
+      buf_credit <= credit_next;
     end
   end
 
@@ -296,7 +354,7 @@ module rlb_spill (
   for (genvar e = 0; e < 2; e++) begin : g_buffer
     rlb_icg u_gate (
       .clk     (clk),
-      .en      ((buf_valid || close_push) && buffer_write_pointer == 1'(e)),
+      .en      (buffer_push && buffer_write_pointer == 1'(e)),
       .test_en (scan_en),
       .gclk    (buffer_clock[e])
     );
@@ -313,91 +371,119 @@ module rlb_spill (
       close <= close_push;
     end
 
-    assign buffer_data[e] = data;
-    assign buffer_bytes[e] = bytes;
-    assign buffer_last[e] = last;
-    assign buffer_close[e] = close;
+    assign entry_data[BUFFER][e] = data;
+    assign entry_bytes[BUFFER][e] = bytes;
+    assign entry_last[BUFFER][e] = last;
+    assign entry_error[BUFFER][e] = close;
+    assign entry_late[BUFFER][e] = 1'b1;
+    assign entry_cut[BUFFER][e] = close;
+    assign entry_null[BUFFER][e] = close;
   end
 
-  // Present each queue head
+  // Requests of the next cycle, if the source is popped in this one and if not
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       request[p] = plane_count[p] != 2'd0;
-      head_bytes[p] = plane_bytes[p][plane_read_pointer[p]];
-      head_last[p] = plane_last[p][plane_read_pointer[p]];
-      head_error[p] = plane_error[p][plane_read_pointer[p]];
-      head_late[p] = plane_late[p][plane_read_pointer[p]];
-      head_cut[p] = plane_cut[p][plane_read_pointer[p]];
-      head_null[p] = 1'b0;
+      request_kept[p] = plane_count[p] != 2'd0 || arriving[p];
+      request_popped[p] = plane_count[p][1] || arriving[p];
     end
     request[BUFFER] = buffer_count != 2'd0;
-    head_bytes[BUFFER] = buffer_bytes[buffer_read_pointer];
-    head_last[BUFFER] = buffer_last[buffer_read_pointer];
-    head_error[BUFFER] = buffer_close[buffer_read_pointer];
-    head_late[BUFFER] = 1'b1;
-    head_cut[BUFFER] = buffer_close[buffer_read_pointer];
-    head_null[BUFFER] = buffer_close[buffer_read_pointer];
+    request_kept[BUFFER] = buffer_count != 2'd0 || buf_valid || (close_ready && !buffer_count[1]);
+    request_popped[BUFFER] = buffer_count[1] || buf_valid || close_ready;
   end
 
-  // Pick the next source after the last one served
-  always_comb begin
-    logic [SOURCES-1:0] upper;
-    for (int s = 0; s < SOURCES; s++) begin
-      above_last[s] = 3'(s) > last_grant;
+  // Pop the granted source
+  // Each lane holds the grant of this cycle as a one-hot select of the queue entry, computed in the
+  // cycle before for both outcomes of that cycle's take. A lane's copy loads only its own quarter of
+  // the select, and the control lane drives the queues.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [SOURCES-1:0] stepped_request;
+    logic [SOURCES-1:0] hold_grant;
+    logic [SOURCES-1:0] step_grant;
+    logic [SOURCES-1:0][1:0] hold_select;
+    logic [SOURCES-1:0][1:0] step_select;
+
+    assign lane_take[l] = !skid_full[l] && queued;
+
+    for (genvar s = 0; s < SOURCES; s++) begin : g_grant
+      assign lane_grant[l][s] = lane_select[l][s] != 2'b00;
     end
-    upper = request & above_last;
-    grant = '0;
-    if (upper != '0) begin
-      grant = upper & (~upper + 1'b1);
-    end else begin
-      grant = request & (~request + 1'b1);
+
+    always_comb begin
+      for (int s = 0; s < SOURCES; s++) begin
+        stepped_request[s] = lane_grant[l][s] ? request_popped[s] : request_kept[s];
+      end
+      hold_grant = round_robin(request_kept, lane_last[l]);
+      step_grant = round_robin(stepped_request, lane_grant[l]);
+      for (int s = 0; s < SOURCES; s++) begin
+        hold_select[s][0] = hold_grant[s] && !read_pointer[s];
+        hold_select[s][1] = hold_grant[s] && read_pointer[s];
+        step_select[s][0] = step_grant[s] && read_pointer[s] == lane_grant[l][s];
+        step_select[s][1] = step_grant[s] && read_pointer[s] != lane_grant[l][s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_last[l] <= SOURCES'(1 << BUFFER);
+        lane_select[l] <= '0;
+      end else if (lane_take[l]) begin
+        lane_last[l] <= lane_grant[l];
+        lane_select[l] <= step_select;
+      end else begin
+        lane_select[l] <= hold_select;
+      end
     end
   end
 
-  assign take = !skid_valid && request != '0;
+  assign grant = lane_grant[CONTROL];
+  assign take = lane_take[CONTROL];
   assign pop = take ? grant : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_grant <= 3'(BUFFER);
-    end else if (take) begin
+      queued <= 1'b0;
+      read_pointer <= '0;
+    end else begin
+      queued <= take ? ((request_popped & grant) | (request_kept & ~grant)) != '0 : request_kept != '0;
+      read_pointer <= read_pointer ^ pop;
+    end
+  end
+
+  // Select the granted head, a quarter of the data by each lane
+  always_comb begin
+    next_data = '0;
+    for (int q = 0; q < QUARTERS; q++) begin
       for (int s = 0; s < SOURCES; s++) begin
-        if (grant[s]) begin
-          last_grant <= 3'(s);
+        for (int e = 0; e < 2; e++) begin
+          next_data[64*q +: 64] = next_data[64*q +: 64] | ({64{lane_select[q][s][e]}} & entry_data[s][e][64*q +: 64]);
         end
       end
     end
   end
 
-  // Select the granted head
   always_comb begin
-    next_data = '0;
     next_bytes = '0;
     next_null = 1'b0;
     next_last = 1'b0;
     next_error = 1'b0;
     next_late = 1'b0;
     next_cut = 1'b0;
-    next_id = 3'd0;
-    for (int p = 0; p < 4; p++) begin
-      pick[p][0] = grant[p] && !plane_read_pointer[p];
-      pick[p][1] = grant[p] && plane_read_pointer[p];
-      next_data = next_data | ({256{pick[p][0]}} & plane_data[p][0]) | ({256{pick[p][1]}} & plane_data[p][1]);
-    end
-    pick[BUFFER][0] = grant[BUFFER] && !buffer_read_pointer;
-    pick[BUFFER][1] = grant[BUFFER] && buffer_read_pointer;
-    next_data = next_data | ({256{pick[BUFFER][0]}} & buffer_data[0]) | ({256{pick[BUFFER][1]}} & buffer_data[1]);
     for (int s = 0; s < SOURCES; s++) begin
-      if (grant[s]) begin
-        next_bytes = next_bytes | head_bytes[s];
-        next_null = next_null | head_null[s];
-        next_last = next_last | head_last[s];
-        next_error = next_error | head_error[s];
-        next_late = next_late | head_late[s];
-        next_cut = next_cut | head_cut[s];
-        next_id = next_id | 3'(s);
+      for (int e = 0; e < 2; e++) begin
+        if (lane_select[CONTROL][s][e]) begin
+          next_bytes = next_bytes | entry_bytes[s][e];
+          next_null = next_null | entry_null[s][e];
+          next_last = next_last | entry_last[s][e];
+          next_error = next_error | entry_error[s][e];
+          next_late = next_late | entry_late[s][e];
+          next_cut = next_cut | entry_cut[s][e];
+        end
       end
     end
+    next_id[0] = grant[1] || grant[3];
+    next_id[1] = grant[2] || grant[3];
+    next_id[2] = grant[BUFFER];
     for (int i = 0; i < 32; i++) begin
       next_keep[i] = !next_null && 5'(i) <= next_bytes;
     end
@@ -412,85 +498,91 @@ module rlb_spill (
     end
   end
 
+  // Load each skid quarter on its own lane's take, so that it needs no spill_tready
+  for (genvar l = 0; l < LANES; l++) begin : g_skid
+    rlb_icg u_gate (
+      .clk     (clk),
+      .en      (lane_take[l]),
+      .test_en (scan_en),
+      .gclk    (skid_clock[l])
+    );
+  end
+
+  for (genvar q = 0; q < QUARTERS; q++) begin : g_skid_data
+    always_ff @(posedge skid_clock[q]) begin
+      skid_data[64*q +: 64] <= next_data[64*q +: 64];
+    end
+  end
+
+  always_ff @(posedge skid_clock[CONTROL]) begin
+    skid_keep <= next_keep;
+    skid_last <= next_last;
+    skid_id <= next_id;
+    skid_user <= {next_error && next_last, next_late};
+  end
+
   // Hold the output register while spill_tready is low
-  // AXI needs spill_tready at the output register's load enable in the same
-  // cycle, so it reaches only that enable and skid_valid. The queues and the
-  // arbiter work from registered state alone.
+  // AXI needs spill_tready at the output register's load enable in the same cycle, so it reaches
+  // only the output clock gate, spill_tvalid and the skid flags. The queues and the arbiter work
+  // from registered state alone.
+  assign has_data = skid_full[CONTROL] || queued;
   assign out_load = !spill_tvalid || spill_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_valid <= 1'b0;
-    end else if (out_load) begin
-      skid_valid <= 1'b0;
-    end else if (take) begin
-      skid_valid <= 1'b1;
-    end
-  end
-
-  // Load the skid register on every take, so that it needs no spill_tready
-  rlb_icg u_skid_gate (
-    .clk     (clk),
-    .en      (take),
-    .test_en (scan_en),
-    .gclk    (skid_clock)
-  );
-
-  always_ff @(posedge skid_clock) begin
-    skid_data <= next_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_keep <= 32'd0;
-      skid_last <= 1'b0;
-      skid_id <= 3'd0;
-      skid_user <= 2'd0;
-    end else if (take) begin
-      skid_keep <= next_keep;
-      skid_last <= next_last;
-      skid_id <= next_id;
-      skid_user <= {next_error && next_last, next_late};
+      skid_full <= '0;
+      spill_tvalid <= 1'b0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        skid_full[l] <= !out_load && (skid_full[l] || queued);
+      end
+      if (out_load) begin
+        spill_tvalid <= has_data;
+      end
     end
   end
 
   rlb_icg u_out_gate (
     .clk     (clk),
-    .en      (out_load && (skid_valid || take)),
+    .en      (rst || (out_load && has_data)),
     .test_en (scan_en),
     .gclk    (out_clock)
   );
 
-  always_ff @(posedge out_clock) begin
-    spill_tdata <= skid_valid ? skid_data : next_data;
+  for (genvar q = 0; q < QUARTERS; q++) begin : g_out_data
+    always_ff @(posedge out_clock) begin
+      spill_tdata[64*q +: 64] <= skid_full[q] ? skid_data[64*q +: 64] : next_data[64*q +: 64];
+    end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clock) begin
     if (rst) begin
-      spill_tvalid <= 1'b0;
       spill_tkeep <= 32'd0;
       spill_tlast <= 1'b0;
       spill_tid <= 3'd0;
       spill_tuser <= 2'd0;
-    end else if (out_load) begin
-      spill_tvalid <= skid_valid || take;
-      if (skid_valid) begin
-        spill_tkeep <= skid_keep;
-        spill_tlast <= skid_last;
-        spill_tid <= skid_id;
-        spill_tuser <= skid_user;
-      end else if (take) begin
-        spill_tkeep <= next_keep;
-        spill_tlast <= next_last;
-        spill_tid <= next_id;
-        spill_tuser <= {next_error && next_last, next_late};
-      end
+    end else if (skid_full[CONTROL]) begin
+      spill_tkeep <= skid_keep;
+      spill_tlast <= skid_last;
+      spill_tid <= skid_id;
+      spill_tuser <= skid_user;
+    end else begin
+      spill_tkeep <= next_keep;
+      spill_tlast <= next_last;
+      spill_tid <= next_id;
+      spill_tuser <= {next_error && next_last, next_late};
     end
   end
 
-  // Check the reader against its credit
+  // Check the precomputed grant, its copies and the credit count
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (grant == round_robin(request, lane_last[CONTROL]));
+      assert (queued == (request != '0));
+      for (int l = 0; l < QUARTERS; l++) begin
+        assert (lane_select[l] == lane_select[CONTROL] && lane_last[l] == lane_last[CONTROL] && skid_full[l] == skid_full[CONTROL]);
+      end
+      assert (held == {1'b0, buffer_count} + {1'b0, outstanding} + {2'b0, close_pending});
       assert (!(buf_valid && buffer_count == 2'd2 && !pop[BUFFER]));
       assert ({1'b0, outstanding} + {1'b0, buf_reserve} >= {2'b0, buf_valid});
     end
