@@ -42,7 +42,7 @@ module rlb_spill (
   localparam int LANES = QUARTERS + 1;
   localparam int CONTROL = QUARTERS;
 
-  // Source queues, two cells each, the buffer's last
+  // Source queues of two cells, the buffer last
   logic [SOURCES-1:0][1:0][255:0] entry_data;
   logic [SOURCES-1:0][1:0][4:0] entry_bytes;
   logic [SOURCES-1:0][1:0] entry_last;
@@ -71,8 +71,8 @@ module rlb_spill (
   logic [2:0]   held;
   logic         close_pending;
   logic [1:0]   close_wait;
-  logic [15:0]  low_left;
-  logic         low_expire;
+  logic [15:0]  low_count;
+  logic         low_reach;
   logic         ready_seen;
   logic         final_seen;
 
@@ -139,7 +139,7 @@ module rlb_spill (
     return chosen;
   endfunction
 
-  // Places left of two
+  // Count the free places of two
   function automatic logic [1:0] credit_of(input logic [2:0] places);
     return (places >= 3'd2) ? 2'd0 : 2'd2 - places[1:0];
   endfunction
@@ -257,19 +257,21 @@ module rlb_spill (
     end
   end
 
-  // Count down the cycles of spill_tready low while a late packet is read
-  // The count is loaded from SPILL_TIMEOUT whenever no run is in progress, and the compare with one is
-  // made a cycle ahead. A SPILL_TIMEOUT of 0 acts as 1, so the cut comes on the first low cycle.
+  // Count cycles of spill_tready low while a late packet is read
+  // The compare with SPILL_TIMEOUT is made a cycle ahead, so a new value applies one cycle late.
+  // A SPILL_TIMEOUT of 0 acts as 1, so the cut comes on the first low cycle.
   assign low_run = !ready_seen && buf_active && !final_seen && !close_pending && !buf_cut;
-  assign cut_now = low_run && low_expire;
+  assign cut_now = low_run && low_reach;
 
   always_ff @(posedge clk) begin
     if (rst || !low_run || cut_now) begin
-      low_left <= spill_timeout;
-      low_expire <= spill_timeout <= 16'd1;
+      low_count <= 16'd0;
+      low_reach <= spill_timeout <= 16'd1;
     end else begin
-      low_left <= low_left - 16'd1;
-      low_expire <= low_left <= 16'd2;
+      if (low_count != 16'hFFFF) begin
+        low_count <= low_count + 16'd1;
+      end
+      low_reach <= {1'b0, low_count} + 17'd2 >= {1'b0, spill_timeout};
     end
   end
 
