@@ -72,6 +72,7 @@ module rlb_spill (
   logic         close_pending;
   logic [1:0]   close_wait;
   logic [15:0]  low_count;
+  logic [15:0]  low_limit;
   logic         low_reach;
   logic         ready_seen;
   logic         final_seen;
@@ -258,10 +259,19 @@ module rlb_spill (
   end
 
   // Count cycles of spill_tready low while a late packet is read
-  // The compare with SPILL_TIMEOUT is made a cycle ahead, so a new value applies one cycle late.
-  // A SPILL_TIMEOUT of 0 acts as 1, so the cut comes on the first low cycle.
+  // The compare with SPILL_TIMEOUT is made a cycle ahead, against a limit two below it that is
+  // registered in the cycle before, so a new value applies two cycles late. A SPILL_TIMEOUT of 0
+  // acts as 1, so the cut comes on the first low cycle.
   assign low_run = !ready_seen && buf_active && !final_seen && !close_pending && !buf_cut;
   assign cut_now = low_run && low_reach;
+
+  always_ff @(posedge clk) begin
+    if (spill_timeout > 16'd2) begin
+      low_limit <= spill_timeout - 16'd2;
+    end else begin
+      low_limit <= 16'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || !low_run || cut_now) begin
@@ -271,7 +281,7 @@ module rlb_spill (
       if (low_count != 16'hFFFF) begin
         low_count <= low_count + 16'd1;
       end
-      low_reach <= {1'b0, low_count} + 17'd2 >= {1'b0, spill_timeout};
+      low_reach <= low_count >= low_limit;
     end
   end
 
