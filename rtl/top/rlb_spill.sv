@@ -43,13 +43,13 @@ module rlb_spill (
   localparam int CONTROL = QUARTERS;
 
   // Source queues of two cells, the buffer last
-  logic [SOURCES-1:0][1:0][255:0] entry_data;
-  logic [SOURCES-1:0][1:0][4:0] entry_bytes;
-  logic [SOURCES-1:0][1:0] entry_last;
-  logic [SOURCES-1:0][1:0] entry_error;
-  logic [SOURCES-1:0][1:0] entry_late;
-  logic [SOURCES-1:0][1:0] entry_cut;
-  logic [SOURCES-1:0][1:0] entry_null;
+  logic [255:0] entry_data [SOURCES][2];
+  logic [4:0]   entry_bytes [SOURCES][2];
+  logic         entry_last [SOURCES][2];
+  logic         entry_error [SOURCES][2];
+  logic         entry_late [SOURCES][2];
+  logic         entry_cut [SOURCES][2];
+  logic         entry_null [SOURCES][2];
   logic [SOURCES-1:0] read_pointer;
 
   // Plane queues
@@ -86,12 +86,13 @@ module rlb_spill (
   logic         queued;
   logic         take;
 
-  // Lanes: four data quarters and the control lane, each with its own copy of the arbiter state
+  // Lanes of the four data quarters and the control lane
   logic [LANES-1:0] lane_take;
   logic [LANES-1:0] skid_full;
-  logic [LANES-1:0][SOURCES-1:0][1:0] lane_select;
-  logic [LANES-1:0][SOURCES-1:0] lane_grant;
-  logic [LANES-1:0][SOURCES-1:0] lane_last;
+  logic [SOURCES-1:0] lane_low [LANES];
+  logic [SOURCES-1:0] lane_high [LANES];
+  logic [SOURCES-1:0] lane_grant [LANES];
+  logic [SOURCES-1:0] lane_last [LANES];
   logic [LANES-1:0] skid_clock;
 
   // Output stage
@@ -184,27 +185,37 @@ module rlb_spill (
       );
 
       logic [255:0] data;
+      logic [4:0]   bytes;
+      logic         last;
+      logic         error;
+      logic         late;
+      logic         cut;
 
       always_ff @(posedge plane_clock[p][e]) begin
         data <= src_data[256*p +: 256];
       end
 
-      assign entry_data[p][e] = data;
-      assign entry_null[p][e] = 1'b0;
-
       always_ff @(posedge clk) begin
         if (plane_load[p][e]) begin
-          entry_bytes[p][e] <= src_bytes[5*p +: 5];
-          entry_last[p][e] <= src_last[p];
-          entry_error[p][e] <= src_error[p];
-          entry_late[p][e] <= src_late[p];
-          entry_cut[p][e] <= 1'b0;
+          bytes <= src_bytes[5*p +: 5];
+          last <= src_last[p];
+          error <= src_error[p];
+          late <= src_late[p];
+          cut <= 1'b0;
         end else if (plane_overwrite[p] && plane_write_pointer[p] != 1'(e)) begin
-          entry_last[p][e] <= 1'b1;
-          entry_error[p][e] <= 1'b1;
-          entry_cut[p][e] <= 1'b1;
+          last <= 1'b1;
+          error <= 1'b1;
+          cut <= 1'b1;
         end
       end
+
+      assign entry_data[p][e] = data;
+      assign entry_bytes[p][e] = bytes;
+      assign entry_last[p][e] = last;
+      assign entry_error[p][e] = error;
+      assign entry_late[p][e] = late;
+      assign entry_cut[p][e] = cut;
+      assign entry_null[p][e] = 1'b0;
     end
   end
 
@@ -392,7 +403,7 @@ module rlb_spill (
     assign entry_null[BUFFER][e] = close;
   end
 
-  // Requests of the next cycle, if the source is popped in this one and if not
+  // Form the next cycle's requests, with and without a pop in this one
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       request[p] = plane_count[p] != 2'd0;
@@ -404,46 +415,35 @@ module rlb_spill (
     request_popped[BUFFER] = buffer_count[1] || buf_valid || close_ready;
   end
 
-  // Pop the granted source
-  // Each lane holds the grant of this cycle as a one-hot select of the queue entry, computed in the
-  // cycle before for both outcomes of that cycle's take. A lane's copy loads only its own quarter of
-  // the select, and the control lane drives the queues.
+  // Precompute the grant in each lane
+  // A cycle's grant is registered in the cycle before, for both outcomes of that cycle's take, as a
+  // one-hot select of the queue entry. Each data quarter and the control lane keep their own copy of
+  // the arbiter state, so that no select register loads more than a quarter of the cell.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [SOURCES-1:0] stepped_request;
+    logic [SOURCES-1:0] stepped_pointer;
     logic [SOURCES-1:0] hold_grant;
     logic [SOURCES-1:0] step_grant;
-    logic [SOURCES-1:0][1:0] hold_select;
-    logic [SOURCES-1:0][1:0] step_select;
 
     assign lane_take[l] = !skid_full[l] && queued;
-
-    for (genvar s = 0; s < SOURCES; s++) begin : g_grant
-      assign lane_grant[l][s] = lane_select[l][s] != 2'b00;
-    end
-
-    always_comb begin
-      for (int s = 0; s < SOURCES; s++) begin
-        stepped_request[s] = lane_grant[l][s] ? request_popped[s] : request_kept[s];
-      end
-      hold_grant = round_robin(request_kept, lane_last[l]);
-      step_grant = round_robin(stepped_request, lane_grant[l]);
-      for (int s = 0; s < SOURCES; s++) begin
-        hold_select[s][0] = hold_grant[s] && !read_pointer[s];
-        hold_select[s][1] = hold_grant[s] && read_pointer[s];
-        step_select[s][0] = step_grant[s] && read_pointer[s] == lane_grant[l][s];
-        step_select[s][1] = step_grant[s] && read_pointer[s] != lane_grant[l][s];
-      end
-    end
+    assign lane_grant[l] = lane_low[l] | lane_high[l];
+    assign stepped_request = (request_popped & lane_grant[l]) | (request_kept & ~lane_grant[l]);
+    assign stepped_pointer = read_pointer ^ lane_grant[l];
+    assign hold_grant = round_robin(request_kept, lane_last[l]);
+    assign step_grant = round_robin(stepped_request, lane_grant[l]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         lane_last[l] <= SOURCES'(1 << BUFFER);
-        lane_select[l] <= '0;
+        lane_low[l] <= '0;
+        lane_high[l] <= '0;
       end else if (lane_take[l]) begin
         lane_last[l] <= lane_grant[l];
-        lane_select[l] <= step_select;
+        lane_low[l] <= step_grant & ~stepped_pointer;
+        lane_high[l] <= step_grant & stepped_pointer;
       end else begin
-        lane_select[l] <= hold_select;
+        lane_low[l] <= hold_grant & ~read_pointer;
+        lane_high[l] <= hold_grant & read_pointer;
       end
     end
   end
@@ -467,9 +467,8 @@ module rlb_spill (
     next_data = '0;
     for (int q = 0; q < QUARTERS; q++) begin
       for (int s = 0; s < SOURCES; s++) begin
-        for (int e = 0; e < 2; e++) begin
-          next_data[64*q +: 64] = next_data[64*q +: 64] | ({64{lane_select[q][s][e]}} & entry_data[s][e][64*q +: 64]);
-        end
+        next_data[64*q +: 64] = next_data[64*q +: 64] | ({64{lane_low[q][s]}} & entry_data[s][0][64*q +: 64])
+                                | ({64{lane_high[q][s]}} & entry_data[s][1][64*q +: 64]);
       end
     end
   end
@@ -483,7 +482,7 @@ module rlb_spill (
     next_cut = 1'b0;
     for (int s = 0; s < SOURCES; s++) begin
       for (int e = 0; e < 2; e++) begin
-        if (lane_select[CONTROL][s][e]) begin
+        if (e == 0 ? lane_low[CONTROL][s] : lane_high[CONTROL][s]) begin
           next_bytes = next_bytes | entry_bytes[s][e];
           next_null = next_null | entry_null[s][e];
           next_last = next_last | entry_last[s][e];
@@ -592,7 +591,8 @@ module rlb_spill (
       assert (grant == round_robin(request, lane_last[CONTROL]));
       assert (queued == (request != '0));
       for (int l = 0; l < QUARTERS; l++) begin
-        assert (lane_select[l] == lane_select[CONTROL] && lane_last[l] == lane_last[CONTROL] && skid_full[l] == skid_full[CONTROL]);
+        assert (lane_low[l] == lane_low[CONTROL] && lane_high[l] == lane_high[CONTROL]);
+        assert (lane_last[l] == lane_last[CONTROL] && skid_full[l] == skid_full[CONTROL]);
       end
       assert (held == {1'b0, buffer_count} + {1'b0, outstanding} + {2'b0, close_pending});
       assert (!(buf_valid && buffer_count == 2'd2 && !pop[BUFFER]));
