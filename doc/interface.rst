@@ -258,7 +258,8 @@ transfers of different sources interleave and each source's cells keep their ord
 * The buffer source reads a late packet's cells only into free places of its own queue, so ``spill_tready`` low only
   delays it. Only when ``spill_tready`` has stayed low for SPILL_TIMEOUT consecutive cycles while the source holds a
   packet in progress does it end that packet with an errored ``tlast`` transfer, whose ``tkeep`` is 0, and free the
-  rest of its cells (SPILL_CUT).
+  rest of its cells (SPILL_CUT). A new SPILL_TIMEOUT value applies to the cut at most two cycles after the register
+  takes it.
 * Late reads never delay release reads.
 * ``spill_tuser[0]`` is 1 on every transfer of a late packet (late at admission or by rule 1). ``spill_tuser[1]`` is 1
   only on the last transfer of a packet that was bad or was cut.
