@@ -656,6 +656,21 @@ module amur_rlb_tb;
     state.note($sformatf("equal256 release rate %0.2f Gb/s over %0d bytes", gbps, bytes));
     if (gbps < 396.0)
       state.fail($sformatf("equal256 release rate %0.2f Gb/s is below 396 Gb/s", gbps));
+
+    // Queue 240 descriptors on plane 0 behind a missing PSN. Its queue of 256
+    // keeps at least 4 entries free, so every packet is admitted and released.
+    // The 32 B packets come at the packet rate of 128 B ones at line rate.
+    reg_write(REG_TIMEOUT, 8000);
+    begin
+      int missing;
+      missing = next_psn;
+      for (int k = 0; k < 240; k++)
+        state.plan_data(0, 8 * k, 32, 1, psn_add(missing, 1 + k));
+      state.plan_data(1, 1940, 256, 1, missing);
+      next_psn = psn_add(missing, 241);
+    end
+    state.emit_plan();
+    state.note("240 descriptors wait in the queue of plane 0");
     final_checks("equal256");
   endtask
 
@@ -763,6 +778,7 @@ module amur_rlb_tb;
       int flag;
       int first;
       int access;
+      int first_plane;
       frame f;
       cfg_cmd c;
       bit [31:0] value;
@@ -797,9 +813,12 @@ module amur_rlb_tb;
         state.plan_existing(0, access, c.frame_id);
         access += 3;
       end
+      // Plane 3 brings the first packet after the second reset. Its beats
+      // start 16 beats late because plane 0 may still hold idle beats.
+      first_plane = rep == 1 ? 3 : 0;
       begin
         slot_t s;
-        s = state.blank_slot(0, access, state.rng.range(64, 700));
+        s = state.blank_slot(first_plane, first_plane == 0 ? access : access + 16, state.rng.range(64, 700));
         s.psn = first;
         s.expect_ahead = 1;
         s.mark = 20;
@@ -815,7 +834,7 @@ module amur_rlb_tb;
       repeat (200) @(posedge core_clk);
       f = state.frames[state.marked_frame[20]];
       reg_check(REG_EXPECT, 32'h8000_0000 | first, 32'h80FF_FFFF, "EXPECT after the first report");
-      if (!(f.outcome == OUT_SPILLED && f.out_source == 0 && !f.out_late))
+      if (!(f.outcome == OUT_SPILLED && f.out_source == first_plane && !f.out_late))
         state.fail($sformatf("%s, the first packet after the core reset, did not leave whole on spill (outcome %0d)",
                        f.describe(), f.outcome));
       if (rep == 0) begin
@@ -1089,12 +1108,95 @@ module amur_rlb_tb;
     final_checks("spill");
   endtask
 
+  // Fill every booking to its last page with the release stalled, then
+  // release. Each 1024 B packet fills one page from a page-aligned write
+  // position, so the fifteenth packet of a plane leaves it holding its 16
+  // pages, spare included, and all 64 pages of the buffer are in use. The
+  // short packets behind find no room and spill, and every page request must
+  // still be granted in time.
+  task automatic fill_buffer_once(int round);
+    rel_ready_pct = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 15; k++)
+        state.plan_data(p, 64 * k, 1024, 1);
+      for (int k = 0; k < 8; k++)
+        state.plan_data(p, 960 + 16 * k, 128, 0);
+    end
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    state.note($sformatf("release stalled while all 64 pages fill (round %0d)", round));
+    wait_queues();
+    repeat (200) @(posedge core_clk);
+    rel_ready_pct = 100;
+    settle(600);
+  endtask
+
+  // Cut planes 2 and 3 by a marker round once their 4096 B packets have
+  // filled the buffer. The pages that they still hold stay counted, so planes
+  // 0 and 1 get no raise before the release resumes. A second round then
+  // raises planes 2 and 3 within what they hold.
+  task automatic cut_while_full();
+    int ids [4];
+    rel_ready_pct = 0;
+    for (int p = 0; p < 4; p++) begin
+      slot_t s;
+      int from;
+      bit early;
+      early = p < 2;
+      s = state.blank_slot(p, early ? 256 : 962, 32);
+      s.kind = TYPE_MARKER;
+      s.marker_id = 30;
+      s.psn = 0;
+      state.slots.push_back(s);
+      s = state.blank_slot(p, early ? 1092 : 1225, 32);
+      s.kind = TYPE_MARKER;
+      s.marker_id = 31;
+      s.psn = 0;
+      s.mark = 70 + p;
+      state.slots.push_back(s);
+      if (early) begin
+        for (int k = 0; k < 15; k++)
+          state.plan_data(p, k < 4 ? 64 * k : 2 + 64 * k, 1024, 1);
+        for (int k = 0; k < 2; k++)
+          state.plan_data(p, 962 + 64 * k, 1024, 0);
+        for (int k = 0; k < 8; k++)
+          state.plan_data(p, 1094 + 64 * k, 1024, 0);
+      end else begin
+        for (int k = 0; k < 11; k++)
+          state.plan_data(p, 64 * k, 1024, 1);
+        state.plan_data(p, 704, 4096, 1);
+        for (from = 970; from + 8 <= 1225; from += 16)
+          state.plan_data(p, from, 128, 0);
+        for (from = 1227; from < 1600; from += 16)
+          state.plan_data(p, from, 128, 0);
+      end
+    end
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    state.note("release stalled while marker rounds cut and raise the bookings of a full buffer");
+    wait_queues();
+    repeat (200) @(posedge core_clk);
+    rel_ready_pct = 100;
+    settle(600);
+    foreach (ids[p])
+      ids[p] = state.marked_frame[70 + p];
+    check_marker_round(31, ids, 4'hF);
+  endtask
+
   // Reservation changes by markers while release is stalled
   task automatic test_reservation();
     int ids [4];
     int start [4];
-    reg_write(REG_TIMEOUT, 4000);
     next_psn = state.rng.range(0, PSN_MASK);
+
+    // Hold E through the long stalls below, so that rule 4 never drains
+    reg_write(REG_TIMEOUT, 30000);
+    start_traffic_base(next_psn);
+    for (int round = 0; round < 2; round++)
+      fill_buffer_once(round);
+    cut_while_full();
+
+    reg_write(REG_TIMEOUT, 4000);
     start_traffic_base(next_psn);
     rel_ready_pct = 0;
 
@@ -1489,6 +1591,22 @@ module amur_rlb_tb;
       ids[p] = state.plane_frames[p][$];
     settle(200);
     check_marker_round(11, ids, 4'hF);
+
+    // A round waits for plane q, whose report of a newer number comes first
+    for (int q = 1; q < 4; q++) begin
+      for (int p = 0; p < 4; p++)
+        if (p != q)
+          state.plan_marker(p, 0, 10 + 2 * q);
+      state.emit_plan();
+      settle(200);
+      for (int p = 0; p < 4; p++)
+        state.plan_marker(p, p == q ? 0 : state.ns_to_beats(300.0), 11 + 2 * q);
+      state.emit_plan();
+      for (int p = 0; p < 4; p++)
+        ids[p] = state.plane_frames[p][$];
+      settle(200);
+      check_marker_round(11 + 2 * q, ids, 4'hF);
+    end
     final_checks("config");
   endtask
 
@@ -1654,6 +1772,7 @@ module amur_rlb_tb;
     case (state.test_name)
       "workload": watchdog_ns = 40000;
       "random": watchdog_ns = 60000;
+      "reservation": watchdog_ns = 90000;
       default: watchdog_ns = 50000;
     endcase
 
