@@ -1131,56 +1131,79 @@ module amur_rlb_tb;
     settle(600);
   endtask
 
-  // Cut planes 2 and 3 by a marker round once their 4096 B packets have
-  // filled the buffer. The pages that they still hold stay counted, so planes
-  // 0 and 1 get no raise before the release resumes. A second round then
-  // raises planes 2 and 3 within what they hold.
-  task automatic cut_while_full();
+  // Cut the late planes by a marker round once their 4096 B packets have
+  // filled their bookings, with the release stalled. The pages that they
+  // still hold stay counted, so the early planes get no raise out of them
+  // before the release resumes. A second round then raises the late planes
+  // within what they hold. Every plane starts from a page-aligned write
+  // position, the early planes fill their bookings with 1024 B packets, and
+  // later packets of the early planes come with 1024 B as well, so that a
+  // plane given pages that are not free waits on a full page.
+  task automatic cut_while_full(bit [3:0] early_set, int first_marker);
     int ids [4];
+    int booked [4];
+    int a_late;
+    int a_early;
+    int b_early;
+    int b_late;
+    bit [31:0] value;
+    reg_read(REG_RESV_NOW, value);
+    a_late = 0;
+    for (int p = 0; p < 4; p++) begin
+      booked[p] = int'(value[8*p +: 7]);
+      if (!early_set[p] && 64 * (booked[p] - 1) + 2 > a_late)
+        a_late = 64 * (booked[p] - 1) + 2;
+    end
+
+    // Leads of about 1050 and 200 core cycles
+    a_early = 64 * ((a_late - 706) / 64);
+    b_early = a_late + 130;
+    b_late = b_early + 133;
     rel_ready_pct = 0;
     for (int p = 0; p < 4; p++) begin
       slot_t s;
       int from;
       bit early;
-      early = p < 2;
-      s = state.blank_slot(p, early ? 256 : 962, 32);
+      early = early_set[p];
+      s = state.blank_slot(p, early ? a_early : a_late, 32);
       s.kind = TYPE_MARKER;
-      s.marker_id = 30;
+      s.marker_id = first_marker;
       s.psn = 0;
       state.slots.push_back(s);
-      s = state.blank_slot(p, early ? 1092 : 1225, 32);
+      s = state.blank_slot(p, early ? b_early : b_late, 32);
       s.kind = TYPE_MARKER;
-      s.marker_id = 31;
+      s.marker_id = first_marker + 1;
       s.psn = 0;
       s.mark = 70 + p;
       state.slots.push_back(s);
       if (early) begin
-        for (int k = 0; k < 15; k++)
-          state.plan_data(p, k < 4 ? 64 * k : 2 + 64 * k, 1024, 1);
-        for (int k = 0; k < 2; k++)
-          state.plan_data(p, 962 + 64 * k, 1024, 0);
+        for (int k = 0; k < booked[p] - 1; k++)
+          state.plan_data(p, 64 * k < a_early ? 64 * k : 2 + 64 * k, 1024, 1);
+        for (from = 64 * (booked[p] - 1) + 2; from + 64 <= b_early; from += 64)
+          state.plan_data(p, from, 1024, 0);
         for (int k = 0; k < 8; k++)
-          state.plan_data(p, 1094 + 64 * k, 1024, 0);
+          state.plan_data(p, b_early + 2 + 64 * k, 1024, 0);
       end else begin
-        for (int k = 0; k < 11; k++)
+        for (int k = 0; k < booked[p] - 5; k++)
           state.plan_data(p, 64 * k, 1024, 1);
-        state.plan_data(p, 704, 4096, 1);
-        for (from = 970; from + 8 <= 1225; from += 16)
+        state.plan_data(p, 64 * (booked[p] - 5), 4096, 1);
+        for (from = a_late + 8; from + 8 <= b_late; from += 16)
           state.plan_data(p, from, 128, 0);
-        for (from = 1227; from < 1600; from += 16)
+        for (from = b_late + 2; from < b_late + 375; from += 16)
           state.plan_data(p, from, 128, 0);
       end
     end
     next_psn = state.assign_psns(next_psn);
     state.emit_plan();
-    state.note("release stalled while marker rounds cut and raise the bookings of a full buffer");
+    state.note($sformatf("release stalled while marker rounds %0d and %0d cut and raise the bookings of a full buffer",
+                         first_marker, first_marker + 1));
     wait_queues();
     repeat (200) @(posedge core_clk);
     rel_ready_pct = 100;
     settle(600);
     foreach (ids[p])
       ids[p] = state.marked_frame[70 + p];
-    check_marker_round(31, ids, 4'hF);
+    check_marker_round(first_marker + 1, ids, 4'hF);
   endtask
 
   // Reservation changes by markers while release is stalled
@@ -1194,7 +1217,8 @@ module amur_rlb_tb;
     start_traffic_base(next_psn);
     for (int round = 0; round < 2; round++)
       fill_buffer_once(round);
-    cut_while_full();
+    cut_while_full(4'b0011, 30);
+    cut_while_full(4'b1100, 32);
 
     reg_write(REG_TIMEOUT, 4000);
     start_traffic_base(next_psn);
