@@ -1132,13 +1132,11 @@ module amur_rlb_tb;
   endtask
 
   // Cut the late planes by a marker round once their 4096 B packets have
-  // filled their bookings, with the release stalled. The pages that they
-  // still hold stay counted, so the early planes get no raise out of them
-  // before the release resumes. A second round then raises the late planes
-  // within what they hold. Every plane starts from a page-aligned write
-  // position, the early planes fill their bookings with 1024 B packets, and
-  // later packets of the early planes come with 1024 B as well, so that a
-  // plane given pages that are not free waits on a full page.
+  // filled their bookings, with the release stalled, then raise them within
+  // what they hold. Their held pages stay counted, so the early planes get
+  // no raise before the release resumes. All packets that can be admitted
+  // are whole pages, so a plane booked beyond the free pages waits on a full
+  // page and its input overflows.
   task automatic cut_while_full(bit [3:0] early_set, int first_marker);
     int ids [4];
     int booked [4];
