@@ -130,3 +130,11 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
      - major
      - The head keeps a report only while it lies ahead of E.
      - Murphi models; release head unit bench
+   * - DR-19
+     - Found by the bench's reservation case with a cut during a 4096 B packet: the partition counted a page request
+       in ``pages_made`` one cycle before its held count, so ``resv_held`` read one page low for a cycle. The top took
+       that value as the plane being back within its cut booking, booked the page to another plane, and a plane's
+       FIFO overflowed.
+     - critical
+     - The request is counted into ``pages_made`` in the same cycle as the held count.
+     - Bench ``reservation`` (cut while the late planes' long packets still request pages)

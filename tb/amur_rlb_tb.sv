@@ -1149,13 +1149,13 @@ module amur_rlb_tb;
     a_late = 0;
     for (int p = 0; p < 4; p++) begin
       booked[p] = int'(value[8*p +: 7]);
-      if (!early_set[p] && 64 * (booked[p] - 1) + 2 > a_late)
-        a_late = 64 * (booked[p] - 1) + 2;
+      if (!early_set[p] && 64 * (booked[p] - 5) > a_late)
+        a_late = 64 * (booked[p] - 5);
     end
 
     // Leads of about 1050 and 200 core cycles
     a_early = 64 * ((a_late - 706) / 64);
-    b_early = a_late + 130;
+    b_early = a_late + 386;
     b_late = b_early + 133;
     rel_ready_pct = 0;
     for (int p = 0; p < 4; p++) begin
@@ -1184,8 +1184,8 @@ module amur_rlb_tb;
       end else begin
         for (int k = 0; k < booked[p] - 5; k++)
           state.plan_data(p, 64 * k, 1024, 1);
-        state.plan_data(p, 64 * (booked[p] - 5), 4096, 1);
-        for (from = a_late + 8; from + 8 <= b_late; from += 16)
+        state.plan_data(p, 64 * (booked[p] - 5) + 2, 4096, 1);
+        for (from = a_late + 264; from + 8 <= b_late; from += 16)
           state.plan_data(p, from, 128, 0);
         for (from = b_late + 2; from < b_late + 375; from += 16)
           state.plan_data(p, from, 128, 0);

@@ -596,6 +596,7 @@ module rlb_admit #(
   logic [3:0]  pages_total;
   logic [3:0]  pages_made;
   logic [3:0]  pages_left;
+  logic        request_in_packet;
 
   always_ff @(posedge clk) begin
     if (step && current_first) begin
@@ -620,9 +621,13 @@ module rlb_admit #(
       span_valid <= 1'b0;
       pages_total <= 4'd0;
       pages_made <= 4'd0;
+      request_in_packet <= 1'b0;
       resv_held <= 7'd2;
     end else begin
       span_valid <= step && current_first && admit_now && !current_last;
+
+      // Count a request one cycle late, in the same cycle as held, so that resv_held never dips
+      request_in_packet <= step && request_page && !current_last && !rewind;
       if (rewind || (step && current_last)) begin
         pages_total <= 4'd0;
         pages_made <= 4'd0;
@@ -630,7 +635,7 @@ module rlb_admit #(
         if (span_valid && packet_write) begin
           pages_total <= pages_entered + 4'd1 > span_ahead ? pages_entered + 4'd1 - span_ahead : 4'd0;
         end
-        if (step && request_page) begin
+        if (request_in_packet) begin
           pages_made <= pages_made + 4'd1;
         end
       end
