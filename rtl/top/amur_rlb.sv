@@ -115,6 +115,8 @@ module amur_rlb #(
   logic [3:0]             queue_pop;
   logic [3:0]             queue_valid;
   logic [4*34-1:0]        queue_data;
+  logic [3:0]             queue_equal;
+  logic [3:0]             queue_behind;
   logic [3:0]             queue_empty;
   logic [3:0]             queue_path_busy;
   logic                   rq_valid;
@@ -170,6 +172,8 @@ module amur_rlb #(
   logic [23:0]            e_value;
   logic                   e_write_done;
   logic [23:0]            e_now;
+  logic [9:0]             e_next;
+  logic                   e_advance;
   logic                   e_set;
   logic [4*7-1:0]         target;
   logic [4*16-1:0]        offset;
@@ -487,55 +491,75 @@ module amur_rlb #(
 
   // Descriptor queues
   rlb_desc_queue u_descq_0 (
-    .clk        (clk),
-    .rst        (rst),
-    .desc_valid (desc_valid[0]),
-    .desc_data  (desc_data[33:0]),
-    .desc_free  (desc_free[0]),
-    .pop        (queue_pop[0]),
-    .head_valid (queue_valid[0]),
-    .head_data  (queue_data[33:0]),
-    .empty      (queue_empty[0]),
-    .path_busy  (queue_path_busy[0])
+    .clk           (clk),
+    .rst           (rst),
+    .desc_valid    (desc_valid[0]),
+    .desc_data     (desc_data[33:0]),
+    .desc_free     (desc_free[0]),
+    .expected      (e_now[9:0]),
+    .expected_next (e_next),
+    .advance       (e_advance),
+    .pop           (queue_pop[0]),
+    .head_valid    (queue_valid[0]),
+    .head_data     (queue_data[33:0]),
+    .head_equal    (queue_equal[0]),
+    .head_behind   (queue_behind[0]),
+    .empty         (queue_empty[0]),
+    .path_busy     (queue_path_busy[0])
   );
 
   rlb_desc_queue u_descq_1 (
-    .clk        (clk),
-    .rst        (rst),
-    .desc_valid (desc_valid[1]),
-    .desc_data  (desc_data[67:34]),
-    .desc_free  (desc_free[1]),
-    .pop        (queue_pop[1]),
-    .head_valid (queue_valid[1]),
-    .head_data  (queue_data[67:34]),
-    .empty      (queue_empty[1]),
-    .path_busy  (queue_path_busy[1])
+    .clk           (clk),
+    .rst           (rst),
+    .desc_valid    (desc_valid[1]),
+    .desc_data     (desc_data[67:34]),
+    .desc_free     (desc_free[1]),
+    .expected      (e_now[9:0]),
+    .expected_next (e_next),
+    .advance       (e_advance),
+    .pop           (queue_pop[1]),
+    .head_valid    (queue_valid[1]),
+    .head_data     (queue_data[67:34]),
+    .head_equal    (queue_equal[1]),
+    .head_behind   (queue_behind[1]),
+    .empty         (queue_empty[1]),
+    .path_busy     (queue_path_busy[1])
   );
 
   rlb_desc_queue u_descq_2 (
-    .clk        (clk),
-    .rst        (rst),
-    .desc_valid (desc_valid[2]),
-    .desc_data  (desc_data[101:68]),
-    .desc_free  (desc_free[2]),
-    .pop        (queue_pop[2]),
-    .head_valid (queue_valid[2]),
-    .head_data  (queue_data[101:68]),
-    .empty      (queue_empty[2]),
-    .path_busy  (queue_path_busy[2])
+    .clk           (clk),
+    .rst           (rst),
+    .desc_valid    (desc_valid[2]),
+    .desc_data     (desc_data[101:68]),
+    .desc_free     (desc_free[2]),
+    .expected      (e_now[9:0]),
+    .expected_next (e_next),
+    .advance       (e_advance),
+    .pop           (queue_pop[2]),
+    .head_valid    (queue_valid[2]),
+    .head_data     (queue_data[101:68]),
+    .head_equal    (queue_equal[2]),
+    .head_behind   (queue_behind[2]),
+    .empty         (queue_empty[2]),
+    .path_busy     (queue_path_busy[2])
   );
 
   rlb_desc_queue u_descq_3 (
-    .clk        (clk),
-    .rst        (rst),
-    .desc_valid (desc_valid[3]),
-    .desc_data  (desc_data[135:102]),
-    .desc_free  (desc_free[3]),
-    .pop        (queue_pop[3]),
-    .head_valid (queue_valid[3]),
-    .head_data  (queue_data[135:102]),
-    .empty      (queue_empty[3]),
-    .path_busy  (queue_path_busy[3])
+    .clk           (clk),
+    .rst           (rst),
+    .desc_valid    (desc_valid[3]),
+    .desc_data     (desc_data[135:102]),
+    .desc_free     (desc_free[3]),
+    .expected      (e_now[9:0]),
+    .expected_next (e_next),
+    .advance       (e_advance),
+    .pop           (queue_pop[3]),
+    .head_valid    (queue_valid[3]),
+    .head_data     (queue_data[135:102]),
+    .head_equal    (queue_equal[3]),
+    .head_behind   (queue_behind[3]),
+    .empty         (queue_empty[3]),
+    .path_busy     (queue_path_busy[3])
   );
 
   // Release head
@@ -544,6 +568,8 @@ module amur_rlb #(
     .rst              (rst),
     .queue_valid      (queue_valid),
     .queue_data       (queue_data),
+    .queue_equal      (queue_equal),
+    .queue_behind     (queue_behind),
     .queue_empty      (queue_empty),
     .queue_path_busy  (queue_path_busy),
     .pop              (queue_pop),
@@ -557,6 +583,8 @@ module amur_rlb #(
     .e_value          (e_value),
     .e_write_done     (e_write_done),
     .e_now            (e_now),
+    .e_next           (e_next),
+    .e_advance        (e_advance),
     .e_set            (e_set),
     .head_psn         (head_psn),
     .head_valid       (head_valid),

@@ -7,9 +7,14 @@ module rlb_desc_queue (
   input  logic [33:0] desc_data,
   output logic        desc_free,
 
+  input  logic [9:0]  expected,
+  input  logic [9:0]  expected_next,
+  input  logic        advance,
   input  logic        pop,
   output logic        head_valid,
   output logic [33:0] head_data,
+  output logic        head_equal,
+  output logic        head_behind,
   output logic        empty,
   output logic        path_busy
 );
@@ -22,6 +27,9 @@ module rlb_desc_queue (
   logic        read_pending;
   logic [33:0] prefetch [2];
   logic [1:0]  prefetch_count;
+  logic        read_slot;
+  logic        write_slot;
+  logic        fill_from_input;
   logic        bypass;
   logic        ram_write;
   logic        ram_read;
@@ -29,6 +37,14 @@ module rlb_desc_queue (
   logic [33:0] fill_data;
   logic [33:0] ram_rdata;
   logic [9:0]  occupancy;
+
+  logic        stay_valid;
+  logic        pop_valid;
+  logic [1:0]  slot_judged [2][2];
+  logic [1:0]  fill_judged [2];
+  logic [1:0]  stay_judged [2];
+  logic [1:0]  pop_judged [2];
+  logic [1:0]  judged;
 
   // Register the partition's descriptor
   always_ff @(posedge clk) begin
@@ -77,29 +93,95 @@ module rlb_desc_queue (
     end
   end
 
-  // Fill the prefetch from the bypass or the RAM
+  // Select the fill source from a register of its own, to keep the wide select off the control path
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_from_input <= 1'b1;
+    end else begin
+      fill_from_input <= !ram_read;
+    end
+  end
+
+  // Fill the prefetch from the bypass or the RAM, which are never both active
+  // A fill never meets a full prefetch, because both wait for a free place.
+  // The two places form a ring, so that a pop moves only the read slot.
   assign fill = bypass || read_pending;
-  assign fill_data = read_pending ? ram_rdata : input_data;
+  assign fill_data = fill_from_input ? input_data : ram_rdata;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prefetch_count <= 2'd0;
+      read_slot <= 1'b0;
+      write_slot <= 1'b0;
     end else begin
       prefetch_count <= prefetch_count + {1'b0, fill} - {1'b0, pop};
+      read_slot <= read_slot ^ pop;
+      write_slot <= write_slot ^ fill;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      prefetch[0] <= prefetch[1];
-    end
     if (fill) begin
-      prefetch[prefetch_count[0] ^ pop] <= fill_data;
+      prefetch[write_slot] <= fill_data;
+    end
+  end
+
+  // Check that a fill finds a free place and a pop a head
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(fill && prefetch_count == 2'd2));
+      assert (!(pop && prefetch_count == 2'd0));
+    end
+  end
+
+  // Judge every candidate for the next head against E and E + 1
+  function automatic logic [1:0] judge(input logic [9:0] head_psn, input logic [9:0] psn);
+    return {head_psn == psn, 10'(head_psn - psn) >= 10'd512};
+  endfunction
+
+  assign stay_valid = prefetch_count != 2'd0 || fill;
+  assign pop_valid = prefetch_count[1] || fill;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_judged[s][0] = judge(prefetch[s][32:23], expected);
+      slot_judged[s][1] = judge(prefetch[s][32:23], expected_next);
+    end
+    if (fill_from_input) begin
+      fill_judged[0] = judge(input_data[32:23], expected);
+      fill_judged[1] = judge(input_data[32:23], expected_next);
+    end else begin
+      fill_judged[0] = judge(ram_rdata[32:23], expected);
+      fill_judged[1] = judge(ram_rdata[32:23], expected_next);
+    end
+    for (int k = 0; k < 2; k++) begin
+      stay_judged[k] = (prefetch_count != 2'd0) ? slot_judged[read_slot][k] : fill_judged[k];
+      pop_judged[k] = prefetch_count[1] ? slot_judged[!read_slot][k] : fill_judged[k];
+    end
+  end
+
+  // Select the next head's result with the head's late pop and advance
+  always_comb begin
+    case ({pop, advance})
+      2'b00: judged = stay_valid ? stay_judged[0] : 2'b00;
+      2'b01: judged = stay_valid ? stay_judged[1] : 2'b00;
+      2'b10: judged = pop_valid ? pop_judged[0] : 2'b00;
+      default: judged = pop_valid ? pop_judged[1] : 2'b00;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_equal <= 1'b0;
+      head_behind <= 1'b0;
+    end else begin
+      head_equal <= judged[1];
+      head_behind <= judged[0];
     end
   end
 
   assign head_valid = prefetch_count != 2'd0;
-  assign head_data = prefetch[0];
+  assign head_data = prefetch[read_slot];
   assign empty = !input_valid && stored == 9'd0 && !read_pending && prefetch_count == 2'd0;
   assign path_busy = input_valid;
 

@@ -5,6 +5,8 @@ module rlb_release_head (
 
   input  logic [3:0]      queue_valid,
   input  logic [4*34-1:0] queue_data,
+  input  logic [3:0]      queue_equal,
+  input  logic [3:0]      queue_behind,
   input  logic [3:0]      queue_empty,
   input  logic [3:0]      queue_path_busy,
   output logic [3:0]      pop,
@@ -20,6 +22,8 @@ module rlb_release_head (
   input  logic [23:0]     e_value,
   output logic            e_write_done,
   output logic [23:0]     e_now,
+  output logic [9:0]      e_next,
+  output logic            e_advance,
   output logic            e_set,
 
   output logic [23:0]     head_psn,
@@ -49,26 +53,29 @@ module rlb_release_head (
   output logic            evt_marks_passed
 );
 
-  localparam logic [2:0] MODE_NORMAL = 3'd0;
-  localparam logic [2:0] MODE_JUMP_MIN = 3'd1;
-  localparam logic [2:0] MODE_JUMP_ADD = 3'd2;
-  localparam logic [2:0] MODE_DRAIN = 3'd3;
-  localparam logic [2:0] MODE_CFG_DRAIN = 3'd4;
-  localparam logic [2:0] MODE_CFG_FLUSH = 3'd5;
-  localparam logic [2:0] MODE_JUMP_PAIR = 3'd6;
-  localparam logic [2:0] MODE_JUMP_QUAD = 3'd7;
+  localparam logic [3:0] MODE_NORMAL = 4'd0;
+  localparam logic [3:0] MODE_JUMP_MIN = 4'd1;
+  localparam logic [3:0] MODE_JUMP_ADD = 4'd2;
+  localparam logic [3:0] MODE_DRAIN = 4'd3;
+  localparam logic [3:0] MODE_CFG_DRAIN = 4'd4;
+  localparam logic [3:0] MODE_CFG_FLUSH = 4'd5;
+  localparam logic [3:0] MODE_JUMP_PAIR = 4'd6;
+  localparam logic [3:0] MODE_JUMP_QUAD = 4'd7;
+  localparam logic [3:0] MODE_JUMP_LOAD = 4'd8;
 
   localparam logic [1:0] STREAM_RELEASE = 2'd0;
   localparam logic [1:0] STREAM_LATE = 2'd1;
   localparam logic [1:0] STREAM_FREE = 2'd2;
 
-  logic [2:0]  mode;
+  logic [3:0]  mode;
   logic [23:0] expected;
-  logic        expected_set;
+  logic [9:0]  expected_next;
   logic [13:0] upper_next;
+  logic        expected_set;
+  logic        stale;
   logic [23:0] advanced;
   logic [10:0] jump_sum;
-  logic [23:0] jumped;
+  logic [23:0] jump_target;
   logic [15:0] timer;
   logic        expired;
   logic [3:0]  drain_count;
@@ -78,7 +85,9 @@ module rlb_release_head (
 
   logic [3:0]  pend_q;
   logic [9:0]  pend_psn_q [4];
+  logic [3:0]  pend_live;
   logic [9:0]  pend_distance [4];
+  logic        pend_none;
   logic [3:0]  pend_ahead;
   logic [3:0]  pend_equal;
   logic        hidden;
@@ -105,19 +114,24 @@ module rlb_release_head (
   logic        rule_timeout_short;
   logic        short_target;
   logic        start_drain;
+  logic        flush_mode;
   logic        flush_pop;
   logic [3:0]  late_pick;
   logic [3:0]  equal_pick;
   logic [3:0]  flush_pick;
+  logic [3:0]  data_pick;
   logic        stall;
   logic        drain_done;
   logic        cfg_drain_done;
   logic        expected_change;
   logic        changed;
+  logic        changed_late;
 
   logic [33:0] popped;
   logic        popped_mark;
   logic [1:0]  popped_plane;
+  logic [33:0] release_data;
+  logic [1:0]  release_plane;
   logic [6:0]  order_length;
   logic        late_pop;
   logic        release_pop;
@@ -129,6 +143,7 @@ module rlb_release_head (
   logic [10:0] rq_start_q [4];
   logic [11:0] rq_length_q [4];
 
+  logic [23:0] report_base;
   logic [3:0]  best1_valid;
   logic [3:0]  best1_ahead;
   logic [23:0] best1_distance [4];
@@ -166,30 +181,50 @@ module rlb_release_head (
     end
   end
 
-  // Compare every queue head with E
+  // Take each queue's judgement of its head, made a cycle ahead against E and E + 1
+  assign equal = queue_equal;
+  assign behind = queue_behind;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       distance[p] = queue_data[34*p+23 +: 10] - expected[9:0];
-      equal[p] = queue_valid[p] && queue_data[34*p+23 +: 10] == expected[9:0];
-      behind[p] = queue_valid[p] && distance[p][9];
     end
   end
 
-  // Compare every packet still arriving with E
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      pend_distance[p] = pend_psn_q[p] - expected[9:0];
-      pend_ahead[p] = pend_q[p] && !pend_distance[p][9];
-      pend_equal[p] = pend_q[p] && pend_distance[p] == 10'd0;
+  // Compare every packet still arriving with E, a cycle behind the reports
+  // Rule 4 acts only on an E that has stood for the timeout, so the extra
+  // cycle only delays the reports, and a packet counts as arriving while
+  // either stage still shows it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pend_live <= 4'd0;
+    end else begin
+      pend_live <= pend_q;
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      pend_distance[p] <= pend_psn_q[p] - expected[9:0];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pend_ahead[p] = pend_live[p] && !pend_distance[p][9];
+      pend_equal[p] = pend_live[p] && pend_distance[p] == 10'd0;
+    end
+  end
+
+  assign pend_none = (pend_q | pend_live) == 4'd0;
 
   // Wait while a queue holds a descriptor that its head does not show yet
   assign hidden = (~queue_valid & ~queue_empty) != 4'd0;
   assign short_target = queue_valid != 4'd0 || pend_ahead != 4'd0;
 
+  // Hold the rules for a cycle after E is loaded, while the queues judge their heads again
   assign stall = rq_count[2] || !order_room;
-  assign rules_on = expected_set && !stall && !cfg_pending && (mode == MODE_NORMAL || mode == MODE_DRAIN);
+  assign rules_on = expected_set && !stale && !stall && !cfg_pending && (mode == MODE_NORMAL || mode == MODE_DRAIN);
   assign rule_late = rules_on && behind != 4'd0;
   assign rule_equal = rules_on && behind == 4'd0 && equal != 4'd0;
   assign rule_all_ahead = rules_on && behind == 4'd0 && equal == 4'd0 && queue_valid != 4'd0
@@ -199,9 +234,10 @@ module rlb_release_head (
                               && !rule_all_ahead && expired && !hidden && short_target && pend_equal == 4'd0;
   // Every rule-4 jump drains first, so that a packet admitted just before it is seen
   assign start_drain = rule_timeout_short
-                       || (mode == MODE_NORMAL && expected_set && !cfg_pending && expired && queue_empty == 4'hf
-                           && pend_q == 4'd0 && best_valid);
-  assign flush_pop = mode == MODE_CFG_FLUSH && !stall && queue_valid != 4'd0;
+                       || (mode == MODE_NORMAL && expected_set && !stale && !cfg_pending && expired
+                           && queue_empty == 4'hf && pend_none && best_valid);
+  assign flush_mode = mode == MODE_CFG_FLUSH;
+  assign flush_pop = flush_mode && !stall && queue_valid != 4'd0;
 
   // Pick the lowest plane that fits
   always_comb begin
@@ -219,24 +255,41 @@ module rlb_release_head (
     end
   end
 
+  // Select the data of a pop from the queue judgements alone, without the rule enables
+  always_comb begin
+    if (flush_mode) begin
+      data_pick = flush_pick;
+    end else if (behind != 4'd0) begin
+      data_pick = late_pick;
+    end else begin
+      data_pick = equal_pick;
+    end
+  end
+
   always_comb begin
     popped = 34'd0;
     popped_plane = 2'd0;
+    release_data = 34'd0;
+    release_plane = 2'd0;
     for (int p = 0; p < 4; p++) begin
-      if (pop[p]) begin
+      if (data_pick[p]) begin
         popped = popped | queue_data[34*p +: 34];
         popped_plane = popped_plane | 2'(p);
+      end
+      if (equal_pick[p]) begin
+        release_data = release_data | queue_data[34*p +: 34];
+        release_plane = release_plane | 2'(p);
       end
     end
   end
 
-  assign popped_mark = popped[33];
+  assign popped_mark = (pop & {queue_data[135], queue_data[101], queue_data[67], queue_data[33]}) != 4'd0;
   assign late_pop = rule_late || flush_pop;
   assign release_pop = rule_equal && !popped_mark;
 
   // End a drain after eight cycles of head_valid low, a write of E only with the descriptor path empty
   assign drain_done = drain_count == 4'd9 && !hidden && behind == 4'd0 && equal == 4'd0;
-  assign cfg_drain_done = drain_count == 4'd9 && pend_q == 4'd0 && queue_path_busy == 4'd0;
+  assign cfg_drain_done = drain_count == 4'd9 && pend_none && queue_path_busy == 4'd0;
 
   // Track the nearest PSN reported ahead since E changed
   always_comb begin
@@ -245,21 +298,28 @@ module rlb_release_head (
     end
   end
 
-  assign expected_change = rule_equal || mode == MODE_JUMP_ADD
+  assign expected_change = rule_equal || mode == MODE_JUMP_LOAD
                            || (mode == MODE_DRAIN && !cfg_pending && !rule_all_ahead && drain_done && !short_target
-                               && pend_q == 4'd0 && best_valid)
+                               && pend_none && best_valid)
                            || (mode == MODE_CFG_FLUSH && queue_empty == 4'hf && !flush_pop)
                            || first_report;
 
-  // Drop the stages judged against the old E a cycle after it changes. Only
-  // the valid bits are cleared, from a register, to keep the change out of
-  // the enables of the whole tree. The first stage reloads every cycle.
+  // Drop the stages judged against the old E for two cycles after it changes,
+  // since the reports are judged against a copy of E a cycle late. Only the
+  // valid bits are cleared, from registers, to keep the change out of the
+  // enables of the whole tree. The first stage reloads every cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       changed <= 1'b0;
+      changed_late <= 1'b0;
     end else begin
       changed <= expected_change;
+      changed_late <= changed;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    report_base <= expected;
   end
 
   always_ff @(posedge clk) begin
@@ -272,15 +332,15 @@ module rlb_release_head (
         best1_valid[p] <= ahead_valid_q[p] && expected_set;
       end
       for (int k = 0; k < 2; k++) begin
-        best2_valid[k] <= !changed && (best1_ahead[2*k] || best1_ahead[2*k+1]);
+        best2_valid[k] <= !changed && !changed_late && (best1_ahead[2*k] || best1_ahead[2*k+1]);
       end
-      best3_valid <= !changed && best2_valid != 2'd0;
+      best3_valid <= !changed && !changed_late && best2_valid != 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      best1_distance[p] <= ahead_psn_q[p] - expected;
+      best1_distance[p] <= ahead_psn_q[p] - report_base;
       best1_psn[p] <= ahead_psn_q[p];
     end
     for (int k = 0; k < 2; k++) begin
@@ -373,18 +433,40 @@ module rlb_release_head (
     end
   end
 
-  // Add to E in its low ten bits and carry into a precomputed upper part
-  assign advanced = (expected[9:0] == 10'h3ff) ? {upper_next, 10'd0} : {expected[23:10], expected[9:0] + 10'd1};
+  // Add the jump to E in its low ten bits and carry into the precomputed upper part
   assign jump_sum = {1'b0, expected[9:0]} + {1'b0, jump_distance};
-  assign jumped = {jump_sum[10] ? upper_next : expected[23:10], jump_sum[9:0]};
+
+  always_ff @(posedge clk) begin
+    if (mode == MODE_JUMP_ADD) begin
+      jump_target <= {jump_sum[10] ? upper_next : expected[23:10], jump_sum[9:0]};
+    end
+  end
+
+  // Keep E + 1 and the upper part plus one, valid from the cycle after a load
+  assign advanced = {(expected[9:0] == 10'h3ff) ? upper_next : expected[23:10], expected_next};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expected_next <= 10'd1;
+      upper_next <= 14'd1;
+    end else if (rule_equal) begin
+      expected_next <= expected_next + 10'd1;
+      if (expected[9:0] == 10'h3ff) begin
+        upper_next <= upper_next + 14'd1;
+      end
+    end else begin
+      expected_next <= expected[9:0] + 10'd1;
+      upper_next <= expected[23:10] + 14'd1;
+    end
+  end
 
   // Step the head state
   always_ff @(posedge clk) begin
     if (rst) begin
       mode <= MODE_NORMAL;
       expected <= 24'd0;
-      upper_next <= 14'd1;
       expected_set <= 1'b0;
+      stale <= 1'b0;
       timer <= 16'd0;
       expired <= 1'b0;
       drain_count <= 4'd0;
@@ -393,6 +475,7 @@ module rlb_release_head (
       e_write_done <= 1'b0;
     end else begin
       e_write_done <= 1'b0;
+      stale <= 1'b0;
 
       if (e_write) begin
         cfg_pending <= 1'b1;
@@ -420,16 +503,13 @@ module rlb_release_head (
             mode <= MODE_CFG_DRAIN;
           end else if (rule_equal) begin
             expected <= advanced;
-            if (expected[9:0] == 10'h3ff) begin
-              upper_next <= upper_next + 14'd1;
-            end
             mode <= MODE_NORMAL;
           end else if (rule_all_ahead) begin
             mode <= MODE_JUMP_QUAD;
           end else if (first_report) begin
             expected <= first_psn;
-            upper_next <= first_psn[23:10] + 14'd1;
             expected_set <= 1'b1;
+            stale <= 1'b1;
           end else if (start_drain) begin
             mode <= MODE_DRAIN;
           end else if (mode == MODE_DRAIN && drain_done) begin
@@ -438,9 +518,9 @@ module rlb_release_head (
               mode <= MODE_JUMP_QUAD;
             end else begin
               mode <= MODE_NORMAL;
-              if (pend_q == 4'd0 && best_valid) begin
+              if (pend_none && best_valid) begin
                 expected <= best_psn;
-                upper_next <= best_psn[23:10] + 14'd1;
+                stale <= 1'b1;
               end
             end
           end
@@ -455,10 +535,11 @@ module rlb_release_head (
           mode <= MODE_JUMP_ADD;
         end
         MODE_JUMP_ADD: begin
-          expected <= jumped;
-          if (jump_sum[10]) begin
-            upper_next <= upper_next + 14'd1;
-          end
+          mode <= MODE_JUMP_LOAD;
+        end
+        MODE_JUMP_LOAD: begin
+          expected <= jump_target;
+          stale <= 1'b1;
           mode <= MODE_NORMAL;
         end
         MODE_CFG_DRAIN: begin
@@ -469,8 +550,8 @@ module rlb_release_head (
         default: begin
           if (queue_empty == 4'hf && !flush_pop) begin
             expected <= cfg_value;
-            upper_next <= cfg_value[23:10] + 14'd1;
             expected_set <= 1'b1;
+            stale <= 1'b1;
             cfg_pending <= 1'b0;
             e_write_done <= 1'b1;
             mode <= MODE_NORMAL;
@@ -482,6 +563,8 @@ module rlb_release_head (
 
   assign order_cells = {1'b0, order_length} + 8'd1;
   assign e_now = expected;
+  assign e_next = expected_next;
+  assign e_advance = rule_equal;
   assign e_set = expected_set;
 
   // Broadcast E to the partitions
@@ -492,7 +575,7 @@ module rlb_release_head (
     end else if (mode == MODE_DRAIN && !cfg_pending && !rule_equal && !rule_all_ahead && !first_report && drain_done
                  && short_target) begin
       drain_jump <= 1'b1;
-    end else if (mode == MODE_JUMP_ADD || mode == MODE_NORMAL) begin
+    end else if (mode == MODE_JUMP_LOAD || mode == MODE_NORMAL) begin
       drain_jump <= 1'b0;
     end
   end
@@ -525,11 +608,14 @@ module rlb_release_head (
     end
   end
 
+  // Write the free entry whenever a head equals E, so that the enables come from registers only
   always_ff @(posedge clk) begin
-    if (release_pop) begin
-      rq_plane_q[rq_write] <= popped_plane;
-      rq_start_q[rq_write] <= popped[22:12];
-      rq_length_q[rq_write] <= popped[11:0];
+    for (int i = 0; i < 4; i++) begin
+      if (rq_write == 2'(i) && !rq_count[2] && equal != 4'd0) begin
+        rq_plane_q[i] <= release_plane;
+        rq_start_q[i] <= release_data[22:12];
+        rq_length_q[i] <= release_data[11:0];
+      end
     end
   end
 

@@ -6,6 +6,8 @@ module rlb_release_head_tb;
   logic            rst = 1'b1;
   logic [3:0]      queue_valid;
   logic [4*34-1:0] queue_data;
+  logic [3:0]      queue_equal;
+  logic [3:0]      queue_behind;
   logic [3:0]      queue_empty;
   logic [3:0]      queue_path_busy = 4'd0;
   logic [3:0]      pop;
@@ -19,6 +21,8 @@ module rlb_release_head_tb;
   logic [23:0]     e_value = 24'd0;
   logic            e_write_done;
   logic [23:0]     e_now;
+  logic [9:0]      e_next;
+  logic            e_advance;
   logic            e_set;
   logic [23:0]     head_psn;
   logic            head_valid;
@@ -45,6 +49,8 @@ module rlb_release_head_tb;
     .rst              (rst),
     .queue_valid      (queue_valid),
     .queue_data       (queue_data),
+    .queue_equal      (queue_equal),
+    .queue_behind     (queue_behind),
     .queue_empty      (queue_empty),
     .queue_path_busy  (queue_path_busy),
     .pop              (pop),
@@ -58,6 +64,8 @@ module rlb_release_head_tb;
     .e_value          (e_value),
     .e_write_done     (e_write_done),
     .e_now            (e_now),
+    .e_next           (e_next),
+    .e_advance        (e_advance),
     .e_set            (e_set),
     .head_psn         (head_psn),
     .head_valid       (head_valid),
@@ -91,20 +99,48 @@ module rlb_release_head_tb;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      queue_valid[p] = queue[p].size() != 0;
       queue_empty[p] = queue[p].size() == 0;
-      queue_data[34*p +: 34] = (queue[p].size() != 0) ? queue[p][0] : 34'd0;
+    end
+  end
+
+  // Show each queue's head a clock edge after it arrives, judged against the E that the head will hold then
+  function automatic logic [1:0] judge(input logic [33:0] entry, input logic [9:0] psn);
+    logic [9:0] distance;
+    distance = entry[32:23] - psn;
+    return {entry[32:23] == psn, distance[9]};
+  endfunction
+
+  always @(posedge clk) begin
+    logic [9:0] judged_psn;
+    logic [1:0] judged;
+    judged_psn = e_advance ? e_next : e_now[9:0];
+    for (int p = 0; p < 4; p++) begin
+      if (!rst && pop[p]) begin
+        if (!queue_valid[p]) begin
+          $display("FAIL pop of an empty queue %0d", p);
+          errors++;
+        end
+        void'(queue[p].pop_front());
+      end
+      judged = (queue[p].size() != 0) ? judge(queue[p][0], judged_psn) : 2'b00;
+      queue_valid[p] <= queue[p].size() != 0;
+      queue_data[34*p +: 34] <= (queue[p].size() != 0) ? queue[p][0] : 34'd0;
+      queue_equal[p] <= judged[1];
+      queue_behind[p] <= judged[0];
+    end
+  end
+
+  // Check the queues' view of E + 1 whenever the head may advance
+  always @(posedge clk) begin
+    if (!rst && e_advance && e_next != e_now[9:0] + 10'd1) begin
+      $display("FAIL advance: E + 1 given as %0d with E %0d", e_next, e_now);
+      errors++;
     end
   end
 
   // Record what the head does
   always @(posedge clk) begin
     if (!rst) begin
-      for (int p = 0; p < 4; p++) begin
-        if (pop[p]) begin
-          void'(queue[p].pop_front());
-        end
-      end
       if (rq_valid) begin
         events.push_back($sformatf("release p%0d %0d", rq_plane, rq_start));
       end
