@@ -172,7 +172,8 @@ module amur_rlb #(
   logic [23:0]            e_value;
   logic                   e_write_done;
   logic [23:0]            e_now;
-  logic [9:0]             e_next;
+  logic [2*10-1:0]        e_low;
+  logic [2*10-1:0]        e_low_next;
   logic                   e_advance;
   logic                   e_set;
   logic [4*7-1:0]         target;
@@ -496,8 +497,8 @@ module amur_rlb #(
     .desc_valid    (desc_valid[0]),
     .desc_data     (desc_data[33:0]),
     .desc_free     (desc_free[0]),
-    .expected      (e_now[9:0]),
-    .expected_next (e_next),
+    .expected      (e_low[9:0]),
+    .expected_next (e_low_next[9:0]),
     .advance       (e_advance),
     .pop           (queue_pop[0]),
     .head_valid    (queue_valid[0]),
@@ -514,8 +515,8 @@ module amur_rlb #(
     .desc_valid    (desc_valid[1]),
     .desc_data     (desc_data[67:34]),
     .desc_free     (desc_free[1]),
-    .expected      (e_now[9:0]),
-    .expected_next (e_next),
+    .expected      (e_low[9:0]),
+    .expected_next (e_low_next[9:0]),
     .advance       (e_advance),
     .pop           (queue_pop[1]),
     .head_valid    (queue_valid[1]),
@@ -532,8 +533,8 @@ module amur_rlb #(
     .desc_valid    (desc_valid[2]),
     .desc_data     (desc_data[101:68]),
     .desc_free     (desc_free[2]),
-    .expected      (e_now[9:0]),
-    .expected_next (e_next),
+    .expected      (e_low[19:10]),
+    .expected_next (e_low_next[19:10]),
     .advance       (e_advance),
     .pop           (queue_pop[2]),
     .head_valid    (queue_valid[2]),
@@ -550,8 +551,8 @@ module amur_rlb #(
     .desc_valid    (desc_valid[3]),
     .desc_data     (desc_data[135:102]),
     .desc_free     (desc_free[3]),
-    .expected      (e_now[9:0]),
-    .expected_next (e_next),
+    .expected      (e_low[19:10]),
+    .expected_next (e_low_next[19:10]),
     .advance       (e_advance),
     .pop           (queue_pop[3]),
     .head_valid    (queue_valid[3]),
@@ -583,7 +584,8 @@ module amur_rlb #(
     .e_value          (e_value),
     .e_write_done     (e_write_done),
     .e_now            (e_now),
-    .e_next           (e_next),
+    .e_low            (e_low),
+    .e_low_next       (e_low_next),
     .e_advance        (e_advance),
     .e_set            (e_set),
     .head_psn         (head_psn),

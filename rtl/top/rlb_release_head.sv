@@ -22,7 +22,8 @@ module rlb_release_head (
   input  logic [23:0]     e_value,
   output logic            e_write_done,
   output logic [23:0]     e_now,
-  output logic [9:0]      e_next,
+  output logic [2*10-1:0] e_low,
+  output logic [2*10-1:0] e_low_next,
   output logic            e_advance,
   output logic            e_set,
 
@@ -70,8 +71,12 @@ module rlb_release_head (
   logic [3:0]  mode;
   logic [23:0] expected;
   logic [9:0]  expected_next;
+  logic [9:0]  follow [2];
+  logic [9:0]  follow_next;
   logic [13:0] upper_next;
+  logic [13:0] upper_hold;
   logic        expected_set;
+  logic [1:0]  stale_count;
   logic        stale;
   logic [23:0] advanced;
   logic [10:0] jump_sum;
@@ -154,7 +159,13 @@ module rlb_release_head (
   logic        best3_valid;
   logic [23:0] best3_distance;
   logic [23:0] best3_psn;
+  logic [1:0]  below_best;
+  logic [1:0]  below_last;
+  logic        best3_below_best;
+  logic        best3_below_last;
   logic        best_valid;
+  logic        best_take;
+  logic        best_took;
   logic [23:0] best_distance;
   logic [23:0] best_psn;
 
@@ -222,7 +233,9 @@ module rlb_release_head (
   assign hidden = (~queue_valid & ~queue_empty) != 4'd0;
   assign short_target = queue_valid != 4'd0 || pend_ahead != 4'd0;
 
-  // Hold the rules for a cycle after E is loaded, while the queues judge their heads again
+  // Hold the rules for three cycles after E is loaded, while the copies of E
+  // for the queues follow it and the queues judge their heads again
+  assign stale = stale_count != 2'd0;
   assign stall = rq_count[2] || !order_room;
   assign rules_on = expected_set && !stale && !stall && !cfg_pending && (mode == MODE_NORMAL || mode == MODE_DRAIN);
   assign rule_late = rules_on && behind != 4'd0;
@@ -355,11 +368,26 @@ module rlb_release_head (
     if (best2_valid[0] && (!best2_valid[1] || best2_distance[0] <= best2_distance[1])) begin
       best3_distance <= best2_distance[0];
       best3_psn <= best2_psn[0];
+      best3_below_best <= below_best[0];
+      best3_below_last <= below_last[0];
     end else begin
       best3_distance <= best2_distance[1];
       best3_psn <= best2_psn[1];
+      best3_below_best <= below_best[1];
+      best3_below_last <= below_last[1];
     end
   end
+
+  // Compare each candidate a stage early with the nearest so far and with the
+  // candidate before it, which becomes the nearest when it is taken
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      below_best[k] = best2_distance[k] < best_distance;
+      below_last[k] = best2_distance[k] < best3_distance;
+    end
+  end
+
+  assign best_take = best3_valid && (!best_valid || (best_took ? best3_below_last : best3_below_best));
 
   always_ff @(posedge clk) begin
     if (rst || changed) begin
@@ -370,7 +398,15 @@ module rlb_release_head (
   end
 
   always_ff @(posedge clk) begin
-    if (best3_valid && (!best_valid || best3_distance < best_distance)) begin
+    if (rst) begin
+      best_took <= 1'b0;
+    end else begin
+      best_took <= best_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (best_take) begin
       best_distance <= best3_distance;
       best_psn <= best3_psn;
     end
@@ -444,6 +480,7 @@ module rlb_release_head (
 
   // Keep E + 1 and the upper part plus one, valid from the cycle after a load
   assign advanced = {(expected[9:0] == 10'h3ff) ? upper_next : expected[23:10], expected_next};
+  assign upper_hold = (expected[9:0] == 10'h3ff) ? upper_next + 14'd1 : upper_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -451,12 +488,28 @@ module rlb_release_head (
       upper_next <= 14'd1;
     end else if (rule_equal) begin
       expected_next <= expected_next + 10'd1;
-      if (expected[9:0] == 10'h3ff) begin
-        upper_next <= upper_next + 14'd1;
-      end
+      upper_next <= upper_hold;
     end else begin
       expected_next <= expected[9:0] + 10'd1;
       upper_next <= expected[23:10] + 14'd1;
+    end
+  end
+
+  // Follow E for the queues in two copies, the second from the first, so that
+  // each drives only two queues. Both are exact from the third cycle after a load.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      follow[0] <= 10'd0;
+      follow[1] <= 10'd0;
+      follow_next <= 10'd1;
+    end else if (rule_equal) begin
+      follow[0] <= expected_next;
+      follow[1] <= expected_next;
+      follow_next <= follow_next + 10'd1;
+    end else begin
+      follow[0] <= expected[9:0];
+      follow[1] <= follow[0];
+      follow_next <= follow[1] + 10'd1;
     end
   end
 
@@ -466,7 +519,7 @@ module rlb_release_head (
       mode <= MODE_NORMAL;
       expected <= 24'd0;
       expected_set <= 1'b0;
-      stale <= 1'b0;
+      stale_count <= 2'd0;
       timer <= 16'd0;
       expired <= 1'b0;
       drain_count <= 4'd0;
@@ -475,7 +528,9 @@ module rlb_release_head (
       e_write_done <= 1'b0;
     end else begin
       e_write_done <= 1'b0;
-      stale <= 1'b0;
+      if (stale) begin
+        stale_count <= stale_count - 2'd1;
+      end
 
       if (e_write) begin
         cfg_pending <= 1'b1;
@@ -509,7 +564,7 @@ module rlb_release_head (
           end else if (first_report) begin
             expected <= first_psn;
             expected_set <= 1'b1;
-            stale <= 1'b1;
+            stale_count <= 2'd3;
           end else if (start_drain) begin
             mode <= MODE_DRAIN;
           end else if (mode == MODE_DRAIN && drain_done) begin
@@ -520,7 +575,7 @@ module rlb_release_head (
               mode <= MODE_NORMAL;
               if (pend_none && best_valid) begin
                 expected <= best_psn;
-                stale <= 1'b1;
+                stale_count <= 2'd3;
               end
             end
           end
@@ -539,7 +594,7 @@ module rlb_release_head (
         end
         MODE_JUMP_LOAD: begin
           expected <= jump_target;
-          stale <= 1'b1;
+          stale_count <= 2'd3;
           mode <= MODE_NORMAL;
         end
         MODE_CFG_DRAIN: begin
@@ -551,7 +606,7 @@ module rlb_release_head (
           if (queue_empty == 4'hf && !flush_pop) begin
             expected <= cfg_value;
             expected_set <= 1'b1;
-            stale <= 1'b1;
+            stale_count <= 2'd3;
             cfg_pending <= 1'b0;
             e_write_done <= 1'b1;
             mode <= MODE_NORMAL;
@@ -563,7 +618,8 @@ module rlb_release_head (
 
   assign order_cells = {1'b0, order_length} + 8'd1;
   assign e_now = expected;
-  assign e_next = expected_next;
+  assign e_low = {follow[1], follow[0]};
+  assign e_low_next = {follow_next, expected_next};
   assign e_advance = rule_equal;
   assign e_set = expected_set;
 

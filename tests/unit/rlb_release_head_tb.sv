@@ -21,7 +21,8 @@ module rlb_release_head_tb;
   logic [23:0]     e_value = 24'd0;
   logic            e_write_done;
   logic [23:0]     e_now;
-  logic [9:0]      e_next;
+  logic [2*10-1:0] e_low;
+  logic [2*10-1:0] e_low_next;
   logic            e_advance;
   logic            e_set;
   logic [23:0]     head_psn;
@@ -64,7 +65,8 @@ module rlb_release_head_tb;
     .e_value          (e_value),
     .e_write_done     (e_write_done),
     .e_now            (e_now),
-    .e_next           (e_next),
+    .e_low            (e_low),
+    .e_low_next       (e_low_next),
     .e_advance        (e_advance),
     .e_set            (e_set),
     .head_psn         (head_psn),
@@ -113,8 +115,8 @@ module rlb_release_head_tb;
   always @(posedge clk) begin
     logic [9:0] judged_psn;
     logic [1:0] judged;
-    judged_psn = e_advance ? e_next : e_now[9:0];
     for (int p = 0; p < 4; p++) begin
+      judged_psn = e_advance ? e_low_next[10*(p/2) +: 10] : e_low[10*(p/2) +: 10];
       if (!rst && pop[p]) begin
         if (!queue_valid[p]) begin
           $display("FAIL pop of an empty queue %0d", p);
@@ -130,11 +132,14 @@ module rlb_release_head_tb;
     end
   end
 
-  // Check the queues' view of E + 1 whenever the head may advance
+  // Check the queues' copies of E and E + 1 whenever the head advances
   always @(posedge clk) begin
-    if (!rst && e_advance && e_next != e_now[9:0] + 10'd1) begin
-      $display("FAIL advance: E + 1 given as %0d with E %0d", e_next, e_now);
-      errors++;
+    for (int k = 0; k < 2; k++) begin
+      if (!rst && e_advance && (e_low[10*k +: 10] != e_now[9:0] || e_low_next[10*k +: 10] != e_now[9:0] + 10'd1)) begin
+        $display("FAIL advance: copy %0d of E is %0d and of E + 1 %0d, with E %0d",
+                 k, e_low[10*k +: 10], e_low_next[10*k +: 10], e_now);
+        errors++;
+      end
     end
   end
 
@@ -269,7 +274,7 @@ module rlb_release_head_tb;
     add(1, 1007);
     add(2, 1007);
     add(3, 1300);
-    settle(12);
+    settle(16);
     expect_events("rule 3", '{"release p1 1007", "late p2 1007"});
     expect_e("rule 3", 1008);
     queue[0].delete();
@@ -280,7 +285,7 @@ module rlb_release_head_tb;
     add(0, 1020);
     add(1, 1030);
     add(3, 1040);
-    settle(12);
+    settle(16);
     expect_events("rule 3 disabled plane", '{"release p0 1020"});
     expect_e("rule 3 disabled plane", 1021);
     plane_en = 4'hf;
@@ -296,7 +301,7 @@ module rlb_release_head_tb;
       $display("FAIL rule 4: jumped before the timeout");
       errors++;
     end
-    settle(40);
+    settle(50);
     expect_events("rule 4 queued", '{"release p2 1100"});
     expect_e("rule 4 queued", 1101);
 
