@@ -24,6 +24,7 @@ module rlb_desc_queue (
   logic [7:0]  write_pointer;
   logic [7:0]  read_pointer;
   logic [8:0]  stored;
+  logic        stored_none;
   logic        read_pending;
   logic [33:0] prefetch [2];
   logic [1:0]  prefetch_count;
@@ -62,9 +63,9 @@ module rlb_desc_queue (
   end
 
   // Choose bypass, RAM write or RAM read
-  assign bypass = input_valid && stored == 9'd0 && !read_pending && prefetch_count != 2'd2;
+  assign bypass = input_valid && stored_none && !read_pending && prefetch_count != 2'd2;
   assign ram_write = input_valid && !bypass;
-  assign ram_read = !ram_write && stored != 9'd0 && ({1'b0, prefetch_count} + {2'b00, read_pending}) <= 3'd1;
+  assign ram_read = !ram_write && !stored_none && ({1'b0, prefetch_count} + {2'b00, read_pending}) <= 3'd1;
 
   fakeram7_256x34 u_ram (
     .clk     (clk),
@@ -80,6 +81,7 @@ module rlb_desc_queue (
       write_pointer <= 8'd0;
       read_pointer <= 8'd0;
       stored <= 9'd0;
+      stored_none <= 1'b1;
       read_pending <= 1'b0;
     end else begin
       if (ram_write) begin
@@ -89,6 +91,7 @@ module rlb_desc_queue (
         read_pointer <= read_pointer + 8'd1;
       end
       stored <= stored + {8'd0, ram_write} - {8'd0, ram_read};
+      stored_none <= (stored_none && !ram_write) || (stored == 9'd1 && ram_read);
       read_pending <= ram_read;
     end
   end
@@ -126,11 +129,12 @@ module rlb_desc_queue (
     end
   end
 
-  // Check that a fill finds a free place and a pop a head
+  // Check that a fill finds a free place, a pop finds a head and the count agrees
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(fill && prefetch_count == 2'd2));
       assert (!(pop && prefetch_count == 2'd0));
+      assert (stored_none == (stored == 9'd0));
     end
   end
 
@@ -182,7 +186,7 @@ module rlb_desc_queue (
 
   assign head_valid = prefetch_count != 2'd0;
   assign head_data = prefetch[read_slot];
-  assign empty = !input_valid && stored == 9'd0 && !read_pending && prefetch_count == 2'd0;
+  assign empty = !input_valid && stored_none && !read_pending && prefetch_count == 2'd0;
   assign path_busy = input_valid;
 
   // Report room for four more descriptors

@@ -73,8 +73,17 @@ module rlb_release_head (
   logic [9:0]  expected_next;
   logic [9:0]  follow [2];
   logic [9:0]  follow_next;
+  logic [9:0]  step_next;
+  logic [9:0]  fresh_next;
+  logic [9:0]  follow_step;
+  logic [9:0]  follow_fresh;
   logic [13:0] upper_next;
-  logic [13:0] upper_hold;
+  logic [13:0] upper_after;
+  logic        load_best;
+  logic        load_jump;
+  logic        load_config;
+  logic        load;
+  logic [23:0] load_value;
   logic        expected_set;
   logic [1:0]  stale_count;
   logic        stale;
@@ -129,8 +138,9 @@ module rlb_release_head (
   logic        drain_done;
   logic        cfg_drain_done;
   logic        expected_change;
+  logic [2:0]  changed_history;
   logic        changed;
-  logic        changed_late;
+  logic        flush;
 
   logic [33:0] popped;
   logic        popped_mark;
@@ -149,6 +159,9 @@ module rlb_release_head (
   logic [11:0] rq_length_q [4];
 
   logic [23:0] report_base;
+  logic [3:0]  best0_valid;
+  logic [12:0] best0_low [4];
+  logic [23:0] best0_psn [4];
   logic [3:0]  best1_valid;
   logic [3:0]  best1_ahead;
   logic [23:0] best1_distance [4];
@@ -311,25 +324,23 @@ module rlb_release_head (
     end
   end
 
-  assign expected_change = rule_equal || mode == MODE_JUMP_LOAD
-                           || (mode == MODE_DRAIN && !cfg_pending && !rule_all_ahead && drain_done && !short_target
-                               && pend_none && best_valid)
-                           || (mode == MODE_CFG_FLUSH && queue_empty == 4'hf && !flush_pop)
-                           || first_report;
+  assign expected_change = rule_equal || load;
 
-  // Drop the stages judged against the old E for two cycles after it changes,
-  // since the reports are judged against a copy of E a cycle late. Only the
-  // valid bits are cleared, from registers, to keep the change out of the
-  // enables of the whole tree. The first stage reloads every cycle.
+  // Drop the stages judged against the old E for three cycles after it
+  // changes, since the reports are judged in two steps against a copy of E a
+  // cycle late. Only the valid bits are cleared, from registers, to keep the
+  // change out of the enables of the whole tree. The first stages reload
+  // every cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      changed <= 1'b0;
-      changed_late <= 1'b0;
+      changed_history <= 3'd0;
     end else begin
-      changed <= expected_change;
-      changed_late <= changed;
+      changed_history <= {changed_history[1:0], expected_change};
     end
   end
+
+  assign changed = changed_history[0];
+  assign flush = changed_history != 3'd0;
 
   always_ff @(posedge clk) begin
     report_base <= expected;
@@ -337,24 +348,29 @@ module rlb_release_head (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      best0_valid <= 4'd0;
       best1_valid <= 4'd0;
       best2_valid <= 2'd0;
       best3_valid <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        best1_valid[p] <= ahead_valid_q[p] && expected_set;
+        best0_valid[p] <= ahead_valid_q[p] && expected_set;
       end
+      best1_valid <= best0_valid;
       for (int k = 0; k < 2; k++) begin
-        best2_valid[k] <= !changed && !changed_late && (best1_ahead[2*k] || best1_ahead[2*k+1]);
+        best2_valid[k] <= !flush && (best1_ahead[2*k] || best1_ahead[2*k+1]);
       end
-      best3_valid <= !changed && !changed_late && best2_valid != 2'd0;
+      best3_valid <= !flush && best2_valid != 2'd0;
     end
   end
 
+  // Subtract E from each report in two steps, the low half with its borrow first
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      best1_distance[p] <= ahead_psn_q[p] - report_base;
-      best1_psn[p] <= ahead_psn_q[p];
+      best0_low[p] <= {1'b0, ahead_psn_q[p][11:0]} - {1'b0, report_base[11:0]};
+      best0_psn[p] <= ahead_psn_q[p];
+      best1_distance[p] <= {best0_psn[p][23:12] - report_base[23:12] - {11'd0, best0_low[p][12]}, best0_low[p][11:0]};
+      best1_psn[p] <= best0_psn[p];
     end
     for (int k = 0; k < 2; k++) begin
       if (best1_ahead[2*k] && (!best1_ahead[2*k+1] || best1_distance[2*k] <= best1_distance[2*k+1])) begin
@@ -478,38 +494,74 @@ module rlb_release_head (
     end
   end
 
-  // Keep E + 1 and the upper part plus one, valid from the cycle after a load
+  // Load E from one source at a time, none of which waits for rule 2
+  assign load_best = mode == MODE_DRAIN && !cfg_pending && drain_done && !short_target && pend_none && best_valid;
+  assign load_jump = mode == MODE_JUMP_LOAD;
+  assign load_config = mode == MODE_CFG_FLUSH && queue_empty == 4'hf && !flush_pop;
+  assign load = first_report || load_best || load_jump || load_config;
+
+  always_comb begin
+    load_value = 24'd0;
+    if (first_report) load_value = load_value | first_psn;
+    if (load_best) load_value = load_value | best_psn;
+    if (load_jump) load_value = load_value | jump_target;
+    if (load_config) load_value = load_value | cfg_value;
+  end
+
+  // Advance E with rule 2 as the last select
   assign advanced = {(expected[9:0] == 10'h3ff) ? upper_next : expected[23:10], expected_next};
-  assign upper_hold = (expected[9:0] == 10'h3ff) ? upper_next + 14'd1 : upper_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expected <= 24'd0;
+    end else if (rule_equal) begin
+      expected <= advanced;
+    end else if (load) begin
+      expected <= load_value;
+    end
+  end
+
+  // Keep E + 1 and the upper part plus one and two, valid from the third cycle after a load
+  // Select between the finished sums bit by bit, so that synthesis does not
+  // share one adder and put the late rule-2 select in front of it.
+  assign step_next = expected_next + 10'd1;
+  assign fresh_next = expected[9:0] + 10'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       expected_next <= 10'd1;
       upper_next <= 14'd1;
-    end else if (rule_equal) begin
-      expected_next <= expected_next + 10'd1;
-      upper_next <= upper_hold;
+      upper_after <= 14'd2;
     end else begin
-      expected_next <= expected[9:0] + 10'd1;
-      upper_next <= expected[23:10] + 14'd1;
+      expected_next <= (step_next & {10{rule_equal}}) | (fresh_next & {10{!rule_equal}});
+      if (rule_equal && expected[9:0] == 10'h3ff) begin
+        upper_next <= upper_after;
+      end else begin
+        upper_next <= expected[23:10] + 14'd1;
+      end
+      upper_after <= upper_next + 14'd1;
     end
   end
 
   // Follow E for the queues in two copies, the second from the first, so that
   // each drives only two queues. Both are exact from the third cycle after a load.
+  assign follow_step = follow_next + 10'd1;
+  assign follow_fresh = follow[1] + 10'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       follow[0] <= 10'd0;
       follow[1] <= 10'd0;
       follow_next <= 10'd1;
-    end else if (rule_equal) begin
-      follow[0] <= expected_next;
-      follow[1] <= expected_next;
-      follow_next <= follow_next + 10'd1;
     end else begin
-      follow[0] <= expected[9:0];
-      follow[1] <= follow[0];
-      follow_next <= follow[1] + 10'd1;
+      follow_next <= (follow_step & {10{rule_equal}}) | (follow_fresh & {10{!rule_equal}});
+      if (rule_equal) begin
+        follow[0] <= expected_next;
+        follow[1] <= expected_next;
+      end else begin
+        follow[0] <= expected[9:0];
+        follow[1] <= follow[0];
+      end
     end
   end
 
@@ -517,7 +569,6 @@ module rlb_release_head (
   always_ff @(posedge clk) begin
     if (rst) begin
       mode <= MODE_NORMAL;
-      expected <= 24'd0;
       expected_set <= 1'b0;
       stale_count <= 2'd0;
       timer <= 16'd0;
@@ -528,7 +579,9 @@ module rlb_release_head (
       e_write_done <= 1'b0;
     end else begin
       e_write_done <= 1'b0;
-      if (stale) begin
+      if (load) begin
+        stale_count <= 2'd3;
+      end else if (stale) begin
         stale_count <= stale_count - 2'd1;
       end
 
@@ -537,12 +590,13 @@ module rlb_release_head (
         cfg_value <= e_value;
       end
 
-      if (expected_change || !expected_set) begin
+      // Restart the wait a cycle after E changes, from the registered change
+      if (changed || !expected_set) begin
         timer <= 16'd0;
       end else if (timer != 16'hffff) begin
         timer <= timer + 16'd1;
       end
-      expired <= !expected_change && timer >= ((timeout < 16'd64) ? 16'd64 : timeout);
+      expired <= !expected_change && !changed && timer >= ((timeout < 16'd64) ? 16'd64 : timeout);
 
       if (mode == MODE_DRAIN || mode == MODE_CFG_DRAIN) begin
         if (drain_count != 4'd9) begin
@@ -557,14 +611,11 @@ module rlb_release_head (
           if (cfg_pending) begin
             mode <= MODE_CFG_DRAIN;
           end else if (rule_equal) begin
-            expected <= advanced;
             mode <= MODE_NORMAL;
           end else if (rule_all_ahead) begin
             mode <= MODE_JUMP_QUAD;
           end else if (first_report) begin
-            expected <= first_psn;
             expected_set <= 1'b1;
-            stale_count <= 2'd3;
           end else if (start_drain) begin
             mode <= MODE_DRAIN;
           end else if (mode == MODE_DRAIN && drain_done) begin
@@ -573,10 +624,6 @@ module rlb_release_head (
               mode <= MODE_JUMP_QUAD;
             end else begin
               mode <= MODE_NORMAL;
-              if (pend_none && best_valid) begin
-                expected <= best_psn;
-                stale_count <= 2'd3;
-              end
             end
           end
         end
@@ -593,8 +640,6 @@ module rlb_release_head (
           mode <= MODE_JUMP_LOAD;
         end
         MODE_JUMP_LOAD: begin
-          expected <= jump_target;
-          stale_count <= 2'd3;
           mode <= MODE_NORMAL;
         end
         MODE_CFG_DRAIN: begin
@@ -602,15 +647,16 @@ module rlb_release_head (
             mode <= MODE_CFG_FLUSH;
           end
         end
-        default: begin
-          if (queue_empty == 4'hf && !flush_pop) begin
-            expected <= cfg_value;
+        MODE_CFG_FLUSH: begin
+          if (load_config) begin
             expected_set <= 1'b1;
-            stale_count <= 2'd3;
             cfg_pending <= 1'b0;
             e_write_done <= 1'b1;
             mode <= MODE_NORMAL;
           end
+        end
+        default: begin
+          mode <= MODE_NORMAL;
         end
       endcase
     end
