@@ -117,7 +117,6 @@ module amur_rlb #(
   logic [4*34-1:0]        queue_data;
   logic [3:0]             queue_equal;
   logic [3:0]             queue_behind;
-  logic [4*10-1:0]        queue_distance;
   logic [3:0]             queue_empty;
   logic [3:0]             queue_path_busy;
   logic                   rq_valid;
@@ -506,7 +505,6 @@ module amur_rlb #(
     .head_data     (queue_data[33:0]),
     .head_equal    (queue_equal[0]),
     .head_behind   (queue_behind[0]),
-    .head_distance (queue_distance[9:0]),
     .empty         (queue_empty[0]),
     .path_busy     (queue_path_busy[0])
   );
@@ -525,7 +523,6 @@ module amur_rlb #(
     .head_data     (queue_data[67:34]),
     .head_equal    (queue_equal[1]),
     .head_behind   (queue_behind[1]),
-    .head_distance (queue_distance[19:10]),
     .empty         (queue_empty[1]),
     .path_busy     (queue_path_busy[1])
   );
@@ -544,7 +541,6 @@ module amur_rlb #(
     .head_data     (queue_data[101:68]),
     .head_equal    (queue_equal[2]),
     .head_behind   (queue_behind[2]),
-    .head_distance (queue_distance[29:20]),
     .empty         (queue_empty[2]),
     .path_busy     (queue_path_busy[2])
   );
@@ -563,7 +559,6 @@ module amur_rlb #(
     .head_data     (queue_data[135:102]),
     .head_equal    (queue_equal[3]),
     .head_behind   (queue_behind[3]),
-    .head_distance (queue_distance[39:30]),
     .empty         (queue_empty[3]),
     .path_busy     (queue_path_busy[3])
   );
@@ -576,7 +571,6 @@ module amur_rlb #(
     .queue_data       (queue_data),
     .queue_equal      (queue_equal),
     .queue_behind     (queue_behind),
-    .queue_distance   (queue_distance),
     .queue_empty      (queue_empty),
     .queue_path_busy  (queue_path_busy),
     .pop              (queue_pop),

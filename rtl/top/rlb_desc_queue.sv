@@ -15,7 +15,6 @@ module rlb_desc_queue (
   output logic [33:0] head_data,
   output logic        head_equal,
   output logic        head_behind,
-  output logic [9:0]  head_distance,
   output logic        empty,
   output logic        path_busy
 );
@@ -42,12 +41,11 @@ module rlb_desc_queue (
 
   logic        stay_valid;
   logic        pop_valid;
-  logic [10:0] slot_judged [2][2];
-  logic [10:0] fill_judged [2];
-  logic [10:0] stay_judged [2];
-  logic [10:0] pop_judged [2];
-  logic [10:0] judged;
-  logic        judged_valid;
+  logic [1:0]  slot_judged [2][2];
+  logic [1:0]  fill_judged [2];
+  logic [1:0]  stay_judged [2];
+  logic [1:0]  pop_judged [2];
+  logic [1:0]  judged;
 
   // Register the partition's descriptor
   always_ff @(posedge clk) begin
@@ -140,9 +138,9 @@ module rlb_desc_queue (
     end
   end
 
-  // Judge every candidate for the next head against E and E + 1: equal, and the distance ahead
-  function automatic logic [10:0] judge(input logic [9:0] head_psn, input logic [9:0] psn);
-    return {head_psn == psn, head_psn - psn};
+  // Judge every candidate for the next head against E and E + 1
+  function automatic logic [1:0] judge(input logic [9:0] head_psn, input logic [9:0] psn);
+    return {head_psn == psn, 10'(head_psn - psn) >= 10'd512};
   endfunction
 
   assign stay_valid = prefetch_count != 2'd0 || fill;
@@ -169,12 +167,11 @@ module rlb_desc_queue (
   // Select the next head's result with the head's late pop and advance
   always_comb begin
     case ({pop, advance})
-      2'b00: judged = stay_judged[0];
-      2'b01: judged = stay_judged[1];
-      2'b10: judged = pop_judged[0];
-      default: judged = pop_judged[1];
+      2'b00: judged = stay_valid ? stay_judged[0] : 2'b00;
+      2'b01: judged = stay_valid ? stay_judged[1] : 2'b00;
+      2'b10: judged = pop_valid ? pop_judged[0] : 2'b00;
+      default: judged = pop_valid ? pop_judged[1] : 2'b00;
     endcase
-    judged_valid = pop ? pop_valid : stay_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -182,13 +179,9 @@ module rlb_desc_queue (
       head_equal <= 1'b0;
       head_behind <= 1'b0;
     end else begin
-      head_equal <= judged_valid && judged[10];
-      head_behind <= judged_valid && judged[9];
+      head_equal <= judged[1];
+      head_behind <= judged[0];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    head_distance <= judged[9:0];
   end
 
   assign head_valid = prefetch_count != 2'd0;

@@ -7,7 +7,6 @@ module rlb_release_head (
   input  logic [4*34-1:0] queue_data,
   input  logic [3:0]      queue_equal,
   input  logic [3:0]      queue_behind,
-  input  logic [4*10-1:0] queue_distance,
   input  logic [3:0]      queue_empty,
   input  logic [3:0]      queue_path_busy,
   output logic [3:0]      pop,
@@ -212,7 +211,7 @@ module rlb_release_head (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      distance[p] = queue_distance[10*p +: 10];
+      distance[p] = queue_data[34*p+23 +: 10] - expected[9:0];
     end
   end
 

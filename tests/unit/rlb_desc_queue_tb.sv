@@ -16,7 +16,6 @@ module rlb_desc_queue_tb;
   logic [33:0] head_data;
   logic        head_equal;
   logic        head_behind;
-  logic [9:0]  head_distance;
   logic        empty;
   logic        path_busy;
 
@@ -34,7 +33,6 @@ module rlb_desc_queue_tb;
     .head_data     (head_data),
     .head_equal    (head_equal),
     .head_behind   (head_behind),
-    .head_distance (head_distance),
     .empty      (empty),
     .path_busy  (path_busy)
   );
@@ -66,10 +64,9 @@ module rlb_desc_queue_tb;
     distance = head_data[32:23] - expected_psn;
     if (!rst && !stale) begin
       if (head_equal !== (head_valid && head_data[32:23] == expected_psn)
-          || head_behind !== (head_valid && distance[9])
-          || (head_valid && head_distance !== distance)) begin
-        $display("FAIL judge: head %0d valid %b against E %0d gave equal %b behind %b distance %0d",
-                 head_data[32:23], head_valid, expected_psn, head_equal, head_behind, head_distance);
+          || head_behind !== (head_valid && distance[9])) begin
+        $display("FAIL judge: head %0d valid %b against E %0d gave equal %b behind %b",
+                 head_data[32:23], head_valid, expected_psn, head_equal, head_behind);
         errors++;
       end
       if (head_valid) begin

@@ -8,7 +8,6 @@ module rlb_release_head_tb;
   logic [4*34-1:0] queue_data;
   logic [3:0]      queue_equal;
   logic [3:0]      queue_behind;
-  logic [4*10-1:0] queue_distance;
   logic [3:0]      queue_empty;
   logic [3:0]      queue_path_busy = 4'd0;
   logic [3:0]      pop;
@@ -53,7 +52,6 @@ module rlb_release_head_tb;
     .queue_data       (queue_data),
     .queue_equal      (queue_equal),
     .queue_behind     (queue_behind),
-    .queue_distance   (queue_distance),
     .queue_empty      (queue_empty),
     .queue_path_busy  (queue_path_busy),
     .pop              (pop),
@@ -131,7 +129,6 @@ module rlb_release_head_tb;
       queue_data[34*p +: 34] <= (queue[p].size() != 0) ? queue[p][0] : 34'd0;
       queue_equal[p] <= judged[1];
       queue_behind[p] <= judged[0];
-      queue_distance[10*p +: 10] <= (queue[p].size() != 0) ? queue[p][0][32:23] - judged_psn : 10'd0;
     end
   end
 
