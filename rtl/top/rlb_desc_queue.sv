@@ -25,6 +25,7 @@ module rlb_desc_queue (
   logic [7:0]  read_pointer;
   logic [8:0]  stored;
   logic        stored_none;
+  logic        idle;
   logic        read_pending;
   logic [33:0] prefetch [2];
   logic [1:0]  prefetch_count;
@@ -135,6 +136,7 @@ module rlb_desc_queue (
       assert (!(fill && prefetch_count == 2'd2));
       assert (!(pop && prefetch_count == 2'd0));
       assert (stored_none == (stored == 9'd0));
+      assert (idle == (stored_none && !read_pending && prefetch_count == 2'd0));
     end
   end
 
@@ -184,9 +186,19 @@ module rlb_desc_queue (
     end
   end
 
+  // Register whether the RAM, its read and the prefetch will all be empty
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= stored_none && !ram_write && !ram_read && !fill
+              && (prefetch_count == 2'd0 || (prefetch_count == 2'd1 && pop));
+    end
+  end
+
   assign head_valid = prefetch_count != 2'd0;
   assign head_data = prefetch[read_slot];
-  assign empty = !input_valid && stored_none && !read_pending && prefetch_count == 2'd0;
+  assign empty = idle && !input_valid;
   assign path_busy = input_valid;
 
   // Report room for four more descriptors
