@@ -309,7 +309,7 @@ module rlb_release_head (
     end
   end
 
-  assign popped_mark = (pop & {queue_data[135], queue_data[101], queue_data[67], queue_data[33]}) != 4'd0;
+  assign popped_mark = (data_pick & {queue_data[135], queue_data[101], queue_data[67], queue_data[33]}) != 4'd0;
   assign late_pop = rule_late || flush_pop;
   assign release_pop = rule_equal && !popped_mark;
 
