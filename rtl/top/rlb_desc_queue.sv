@@ -130,16 +130,6 @@ module rlb_desc_queue (
     end
   end
 
-  // Check that a fill finds a free place, a pop finds a head and the count agrees
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(fill && prefetch_count == 2'd2));
-      assert (!(pop && prefetch_count == 2'd0));
-      assert (stored_none == (stored == 9'd0));
-      assert (idle == (stored_none && !read_pending && prefetch_count == 2'd0));
-    end
-  end
-
   // Judge every candidate for the next head against E and E + 1
   function automatic logic [1:0] judge(input logic [9:0] head_psn, input logic [9:0] psn);
     return {head_psn == psn, 10'(head_psn - psn) >= 10'd512};

@@ -58,6 +58,21 @@ module rlb_desc_queue_tb;
     stale <= reload;
   end
 
+  // Check the queue's own bookkeeping: a fill finds a free place, and the flags agree with the counts
+  always @(negedge clk) begin
+    if (!rst) begin
+      if (dut.fill && dut.prefetch_count == 2'd2) begin
+        $display("FAIL fill into a full prefetch");
+        errors++;
+      end
+      if (dut.stored_none != (dut.stored == 9'd0)
+          || dut.idle != (dut.stored_none && !dut.read_pending && dut.prefetch_count == 2'd0)) begin
+        $display("FAIL flags: stored %0d none %b, idle %b", dut.stored, dut.stored_none, dut.idle);
+        errors++;
+      end
+    end
+  end
+
   // Check the head's judgement against E in every cycle after the first one of a load
   always @(negedge clk) begin
     logic [9:0] distance;
