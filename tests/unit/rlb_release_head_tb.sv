@@ -6,6 +6,8 @@ module rlb_release_head_tb;
   logic            rst = 1'b1;
   logic [3:0]      queue_valid;
   logic [4*34-1:0] queue_data;
+  logic [3:0]      queue_equal;
+  logic [3:0]      queue_behind;
   logic [3:0]      queue_empty;
   logic [3:0]      queue_path_busy = 4'd0;
   logic [3:0]      pop;
@@ -19,6 +21,9 @@ module rlb_release_head_tb;
   logic [23:0]     e_value = 24'd0;
   logic            e_write_done;
   logic [23:0]     e_now;
+  logic [2*10-1:0] e_low;
+  logic [2*10-1:0] e_low_next;
+  logic            e_advance;
   logic            e_set;
   logic [23:0]     head_psn;
   logic            head_valid;
@@ -45,6 +50,8 @@ module rlb_release_head_tb;
     .rst              (rst),
     .queue_valid      (queue_valid),
     .queue_data       (queue_data),
+    .queue_equal      (queue_equal),
+    .queue_behind     (queue_behind),
     .queue_empty      (queue_empty),
     .queue_path_busy  (queue_path_busy),
     .pop              (pop),
@@ -58,6 +65,9 @@ module rlb_release_head_tb;
     .e_value          (e_value),
     .e_write_done     (e_write_done),
     .e_now            (e_now),
+    .e_low            (e_low),
+    .e_low_next       (e_low_next),
+    .e_advance        (e_advance),
     .e_set            (e_set),
     .head_psn         (head_psn),
     .head_valid       (head_valid),
@@ -91,20 +101,51 @@ module rlb_release_head_tb;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      queue_valid[p] = queue[p].size() != 0;
       queue_empty[p] = queue[p].size() == 0;
-      queue_data[34*p +: 34] = (queue[p].size() != 0) ? queue[p][0] : 34'd0;
+    end
+  end
+
+  // Show each queue's head a clock edge after it arrives, judged against the E that the head will hold then
+  function automatic logic [1:0] judge(input logic [33:0] entry, input logic [9:0] psn);
+    logic [9:0] distance;
+    distance = entry[32:23] - psn;
+    return {entry[32:23] == psn, distance[9]};
+  endfunction
+
+  always @(posedge clk) begin
+    logic [9:0] judged_psn;
+    logic [1:0] judged;
+    for (int p = 0; p < 4; p++) begin
+      judged_psn = e_advance ? e_low_next[10*(p/2) +: 10] : e_low[10*(p/2) +: 10];
+      if (!rst && pop[p]) begin
+        if (!queue_valid[p]) begin
+          $display("FAIL pop of an empty queue %0d", p);
+          errors++;
+        end
+        void'(queue[p].pop_front());
+      end
+      judged = (queue[p].size() != 0) ? judge(queue[p][0], judged_psn) : 2'b00;
+      queue_valid[p] <= queue[p].size() != 0;
+      queue_data[34*p +: 34] <= (queue[p].size() != 0) ? queue[p][0] : 34'd0;
+      queue_equal[p] <= judged[1];
+      queue_behind[p] <= judged[0];
+    end
+  end
+
+  // Check the queues' copies of E and E + 1 whenever the head advances
+  always @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (!rst && e_advance && (e_low[10*k +: 10] != e_now[9:0] || e_low_next[10*k +: 10] != e_now[9:0] + 10'd1)) begin
+        $display("FAIL advance: copy %0d of E is %0d and of E + 1 %0d, with E %0d",
+                 k, e_low[10*k +: 10], e_low_next[10*k +: 10], e_now);
+        errors++;
+      end
     end
   end
 
   // Record what the head does
   always @(posedge clk) begin
     if (!rst) begin
-      for (int p = 0; p < 4; p++) begin
-        if (pop[p]) begin
-          void'(queue[p].pop_front());
-        end
-      end
       if (rq_valid) begin
         events.push_back($sformatf("release p%0d %0d", rq_plane, rq_start));
       end
@@ -233,7 +274,7 @@ module rlb_release_head_tb;
     add(1, 1007);
     add(2, 1007);
     add(3, 1300);
-    settle(12);
+    settle(16);
     expect_events("rule 3", '{"release p1 1007", "late p2 1007"});
     expect_e("rule 3", 1008);
     queue[0].delete();
@@ -244,7 +285,7 @@ module rlb_release_head_tb;
     add(0, 1020);
     add(1, 1030);
     add(3, 1040);
-    settle(12);
+    settle(16);
     expect_events("rule 3 disabled plane", '{"release p0 1020"});
     expect_e("rule 3 disabled plane", 1021);
     plane_en = 4'hf;
@@ -260,7 +301,7 @@ module rlb_release_head_tb;
       $display("FAIL rule 4: jumped before the timeout");
       errors++;
     end
-    settle(40);
+    settle(50);
     expect_events("rule 4 queued", '{"release p2 1100"});
     expect_e("rule 4 queued", 1101);
 
