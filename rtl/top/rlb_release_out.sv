@@ -37,6 +37,7 @@ module rlb_release_out (
   logic [15:0]  slot_valid;
   logic [15:0]  slot_load;
   logic [15:0][PARTS-1:0] slot_upper;
+  logic [15:0][PARTS-1:0] slot_lower;
   logic [15:0]  slot_clock;
   logic [15:0][255:0] slot_data;
   logic [15:0]  slot_last;
@@ -45,7 +46,9 @@ module rlb_release_out (
 
   // Beat assembly
   logic [7:0]   head_row;
-  logic [7:0]   head_copy [2*PARTS];
+  logic [7:0]   head_next;
+  logic [7:0]   low_copy [PARTS];
+  logic [7:0]   high_copy [PARTS];
   logic [255:0] low_data;
   logic [255:0] high_data;
   logic [4:0]   low_bytes;
@@ -60,31 +63,16 @@ module rlb_release_out (
   logic [31:0]  high_keep;
   logic         beat_ready;
   logic         in_packet;
-
-  // Response held for the output
-  logic         resp_held;
-  logic         resp_held_next;
   logic         in_packet_next;
-  logic [PARTS-1:0] response_select;
-  logic [255:0] resp_copy;
-  logic         resp_clock;
 
   // Output stage
   logic         response_wait;
+  logic [PARTS-1:0] response_select;
+  logic         response_next;
   logic         response_beat;
   logic         cell_beat;
-  logic         take;
-  logic [511:0] beat_data;
-  logic [63:0]  beat_keep;
-  logic         beat_last;
-  logic         skid_valid;
-  logic [2*PARTS-1:0] skid_select;
-  logic         skid_clock;
-  logic [511:0] skid_data;
-  logic [63:0]  skid_keep;
-  logic         skid_last;
-  logic         skid_user;
   logic         output_load;
+  logic         output_enable;
   logic         output_clock;
   logic         control_clock;
 
@@ -100,15 +88,18 @@ module rlb_release_out (
     end
   end
 
-  // Keep every select copy as a flop of its own, which synthesis would otherwise merge
-  for (genvar s = 0; s < 16; s++) begin : g_upper
+  // Keep every lane select copy as a flop of its own, which synthesis would otherwise merge
+  // Both polarities are registered so that each landing bit is a single AND-OR of the two lanes.
+  for (genvar s = 0; s < 16; s++) begin : g_lane_select
     for (genvar c = 0; c < PARTS; c++) begin : g_copy
       (* keep *)
       always_ff @(posedge clk) begin
         if (rst) begin
           slot_upper[s][c] <= 1'b0;
+          slot_lower[s][c] <= 1'b0;
         end else begin
           slot_upper[s][c] <= issue_valid[1] && issue_slot[7:4] == 4'(s);
+          slot_lower[s][c] <= !(issue_valid[1] && issue_slot[7:4] == 4'(s));
         end
       end
     end
@@ -130,14 +121,15 @@ module rlb_release_out (
 
     for (genvar c = 0; c < PARTS; c++) begin : g_part
       always_ff @(posedge slot_clock[s]) begin
-        data[PART*c +: PART] <= slot_upper[s][c] ? lane_data[256 + PART*c +: PART] : lane_data[PART*c +: PART];
+        data[PART*c +: PART] <= ({PART{slot_upper[s][c]}} & lane_data[256 + PART*c +: PART])
+                                | ({PART{slot_lower[s][c]}} & lane_data[PART*c +: PART]);
       end
     end
 
     always_ff @(posedge slot_clock[s]) begin
-      last <= slot_upper[s][0] ? lane_last[1] : lane_last[0];
-      bytes <= slot_upper[s][0] ? lane_bytes[9:5] : lane_bytes[4:0];
-      plane <= slot_upper[s][0] ? lane_plane[3:2] : lane_plane[1:0];
+      last <= (slot_upper[s][0] && lane_last[1]) || (slot_lower[s][0] && lane_last[0]);
+      bytes <= ({5{slot_upper[s][0]}} & lane_bytes[9:5]) | ({5{slot_lower[s][0]}} & lane_bytes[4:0]);
+      plane <= ({2{slot_upper[s][0]}} & lane_plane[3:2]) | ({2{slot_lower[s][0]}} & lane_plane[1:0]);
     end
 
     assign slot_data[s] = data;
@@ -155,9 +147,11 @@ module rlb_release_out (
     end
   end
 
-  // Offer the head row as one beat
+  // Offer the head row, or the waiting response in the lower half, as one beat
   always_comb begin
-    low_data = '0;
+    for (int c = 0; c < PARTS; c++) begin
+      low_data[PART*c +: PART] = {PART{response_select[c]}} & resp_data[PART*c +: PART];
+    end
     high_data = '0;
     low_bytes = '0;
     high_bytes = '0;
@@ -169,9 +163,8 @@ module rlb_release_out (
     high_valid = 1'b0;
     for (int r = 0; r < 8; r++) begin
       for (int c = 0; c < PARTS; c++) begin
-        low_data[PART*c +: PART] = low_data[PART*c +: PART] | ({PART{head_copy[c][r]}} & slot_data[2*r][PART*c +: PART]);
-        high_data[PART*c +: PART] = high_data[PART*c +: PART]
-                                    | ({PART{head_copy[PARTS+c][r]}} & slot_data[2*r+1][PART*c +: PART]);
+        low_data[PART*c +: PART] = low_data[PART*c +: PART] | ({PART{low_copy[c][r]}} & slot_data[2*r][PART*c +: PART]);
+        high_data[PART*c +: PART] = high_data[PART*c +: PART] | ({PART{high_copy[c][r]}} & slot_data[2*r+1][PART*c +: PART]);
       end
       low_bytes = low_bytes | ({5{head_row[r]}} & slot_bytes[2*r]);
       high_bytes = high_bytes | ({5{head_row[r]}} & slot_bytes[2*r+1]);
@@ -189,76 +182,60 @@ module rlb_release_out (
   assign low_keep = 32'hffff_ffff >> (5'd31 - low_bytes);
   assign high_keep = low_last ? 32'd0 : 32'hffff_ffff >> (5'd31 - high_bytes);
 
-  // Hold the waiting response in a register of its own
-  // The configuration unit keeps its copy until resp_take, so its count of waiting responses
-  // does not change.
-  assign resp_held_next = !resp_take && (resp_valid || resp_held);
+  // Choose the next beat from registered state
+  // A waiting response stops the packets at their next boundary and is taken only into an empty
+  // output register, so resp_take does not depend on rel_tready, which reaches only the output
+  // register's load, the head pointers and a few flags.
+  assign output_load = !rel_tvalid || rel_tready;
+  assign response_beat = response_wait && !rel_tvalid;
+  assign cell_beat = output_load && !response_wait && beat_ready;
+  assign output_enable = response_beat || cell_beat;
+  assign resp_take = response_beat;
+
+  // Point the selects at the beat after the one now loading
+  // The configuration unit holds resp_data until resp_take, so the response needs no copy here.
   assign in_packet_next = cell_beat ? !low_last && !high_last : in_packet;
+  assign response_next = resp_valid && !response_beat && !in_packet_next;
+  assign head_next = cell_beat ? {head_row[6:0], head_row[7]} : head_row;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      resp_held <= 1'b0;
+      in_packet <= 1'b0;
       response_wait <= 1'b0;
+      head_row <= 8'd1;
     end else begin
-      resp_held <= resp_held_next;
-      response_wait <= resp_held_next && !in_packet_next;
+      in_packet <= in_packet_next;
+      response_wait <= response_next;
+      head_row <= head_next;
     end
   end
 
-  for (genvar c = 0; c < PARTS; c++) begin : g_response_copy
+  // Keep the select copies apart, one per 64 bits of each half
+  // The lower half's copies are 0 while the response is next, so the response joins their AND-OR.
+  for (genvar c = 0; c < PARTS; c++) begin : g_select_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
         response_select[c] <= 1'b0;
+        low_copy[c] <= 8'd1;
+        high_copy[c] <= 8'd1;
       end else begin
-        response_select[c] <= resp_held_next && !in_packet_next;
+        response_select[c] <= response_next;
+        low_copy[c] <= response_next ? 8'd0 : head_next;
+        if (cell_beat) begin
+          high_copy[c] <= {high_copy[c][6:0], high_copy[c][7]};
+        end
       end
     end
   end
 
-  rlb_icg u_response_gate (
-    .clk     (clk),
-    .en      (resp_valid && !resp_held),
-    .test_en (scan_en),
-    .gclk    (resp_clock)
-  );
-
-  always_ff @(posedge resp_clock) begin
-    resp_copy <= resp_data;
-  end
-
-  // Take a beat into the output stage from registered state alone
-  // A waiting response stops the packets at their next boundary and goes out once the output
-  // register is empty, so it never waits in the skid register and at most one response is
-  // held past the configuration unit.
-  assign response_beat = response_wait && !rel_tvalid;
-  assign cell_beat = !response_wait && !skid_valid && beat_ready;
-  assign take = response_beat || cell_beat;
-  assign resp_take = response_beat;
-
-  // A cell beat never leaves while a response waits, so the response select can be the wait flag
-  always_comb begin
-    beat_data[511:256] = high_data;
-    for (int c = 0; c < PARTS; c++) begin
-      beat_data[PART*c +: PART] = response_select[c] ? resp_copy[PART*c +: PART] : low_data[PART*c +: PART];
-    end
-  end
-
-  assign beat_keep = response_beat ? {32'd0, 32'hffff_ffff} : {high_keep, low_keep};
-  assign beat_last = response_beat || low_last || high_last;
-
+  // Free the head row as it leaves for the output register
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= 16'd0;
       rob_base <= 5'd0;
-      head_row <= 8'd1;
-      for (int c = 0; c < 2 * PARTS; c++) begin
-        head_copy[c] <= 8'd1;
-      end
-      in_packet <= 1'b0;
       release_done <= 4'd0;
     end else begin
-      in_packet <= in_packet_next;
       release_done <= 4'd0;
       if (cell_beat) begin
         for (int r = 0; r < 8; r++) begin
@@ -268,10 +245,6 @@ module rlb_release_out (
           end
         end
         rob_base <= rob_base + 5'd2;
-        head_row <= {head_row[6:0], head_row[7]};
-        for (int c = 0; c < 2 * PARTS; c++) begin
-          head_copy[c] <= {head_copy[c][6:0], head_copy[c][7]};
-        end
         if (low_last) begin
           release_done[low_plane] <= 1'b1;
         end else if (high_last) begin
@@ -286,78 +259,31 @@ module rlb_release_out (
     end
   end
 
-  // Keep a taken beat that the port cannot accept yet
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_valid <= 1'b0;
-    end else if (output_load) begin
-      skid_valid <= 1'b0;
-    end else if (take) begin
-      skid_valid <= 1'b1;
-    end
-  end
-
-  for (genvar c = 0; c < 2 * PARTS; c++) begin : g_skid_copy
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        skid_select[c] <= 1'b0;
-      end else if (output_load) begin
-        skid_select[c] <= 1'b0;
-      end else if (take) begin
-        skid_select[c] <= 1'b1;
-      end
-    end
-  end
-
-  rlb_icg u_skid_gate (
-    .clk     (clk),
-    .en      (take),
-    .test_en (scan_en),
-    .gclk    (skid_clock)
-  );
-
-  always_ff @(posedge skid_clock) begin
-    skid_data <= beat_data;
-  end
-
-  always_ff @(posedge skid_clock) begin
-    skid_keep <= beat_keep;
-    skid_last <= beat_last;
-    skid_user <= response_beat;
-  end
-
   // Drive the release port
-  // rel_tready reaches only the output register's load and the skid flag, as AXI4-Stream needs
-  // it in the same cycle. The upper half of a response beat carries whatever the buffer holds,
-  // because its tkeep is 0.
-  assign output_load = !rel_tvalid || rel_tready;
-
+  // The upper half of a response beat carries whatever the buffer holds, because its tkeep is 0.
   always_ff @(posedge clk) begin
     if (rst) begin
       rel_tvalid <= 1'b0;
     end else if (output_load) begin
-      rel_tvalid <= skid_valid || take;
+      rel_tvalid <= output_enable;
     end
   end
 
   rlb_icg u_output_gate (
     .clk     (clk),
-    .en      (output_load && (skid_valid || take)),
+    .en      (output_enable),
     .test_en (scan_en),
     .gclk    (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    for (int c = 0; c < 2 * PARTS; c++) begin
-      rel_tdata[PART*c +: PART] <= skid_select[c] ? skid_data[PART*c +: PART] : beat_data[PART*c +: PART];
-    end
+    rel_tdata <= {high_data, low_data};
   end
 
   // Clear the port's control fields in reset through their own clock gate
   rlb_icg u_control_gate (
     .clk     (clk),
-    .en      (rst || (output_load && (skid_valid || take))),
+    .en      (rst || output_enable),
     .test_en (scan_en),
     .gclk    (control_clock)
   );
@@ -368,11 +294,9 @@ module rlb_release_out (
       rel_tlast <= 1'b0;
       rel_tuser <= 1'b0;
     end else begin
-      for (int c = 0; c < 2 * PARTS; c++) begin
-        rel_tkeep[8*c +: 8] <= skid_select[c] ? skid_keep[8*c +: 8] : beat_keep[8*c +: 8];
-      end
-      rel_tlast <= skid_valid ? skid_last : beat_last;
-      rel_tuser <= skid_valid ? skid_user : response_beat;
+      rel_tkeep <= response_wait ? {32'd0, 32'hffff_ffff} : {high_keep, low_keep};
+      rel_tlast <= response_wait || low_last || high_last;
+      rel_tuser <= response_wait;
     end
   end
 
