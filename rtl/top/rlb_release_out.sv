@@ -47,8 +47,8 @@ module rlb_release_out (
   // Beat assembly
   logic [7:0]   head_row;
   logic [7:0]   head_next;
-  logic [7:0]   low_copy [PARTS];
-  logic [7:0]   high_copy [PARTS];
+  logic [PARTS-1:0][7:0] low_copy;
+  logic [PARTS-1:0][7:0] high_copy;
   logic [255:0] low_data;
   logic [255:0] high_data;
   logic [4:0]   low_bytes;
@@ -194,37 +194,58 @@ module rlb_release_out (
 
   // Point the selects at the beat after the one now loading
   // The configuration unit holds resp_data until resp_take, so the response needs no copy here.
+  // The wait stays set for the cycle after a take, in which the output register is full, so that
+  // a second response that the configuration unit shows then still goes ahead of the next packet.
   assign in_packet_next = cell_beat ? !low_last && !high_last : in_packet;
-  assign response_next = resp_valid && !response_beat && !in_packet_next;
+  assign response_next = response_beat || (resp_valid && !in_packet_next);
   assign head_next = cell_beat ? {head_row[6:0], head_row[7]} : head_row;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_packet <= 1'b0;
-      response_wait <= 1'b0;
       head_row <= 8'd1;
     end else begin
       in_packet <= in_packet_next;
-      response_wait <= response_next;
       head_row <= head_next;
     end
   end
 
-  // Keep the select copies apart, one per 64 bits of each half
+  // Keep the wait flag and every select copy as flops of their own
   // The lower half's copies are 0 while the response is next, so the response joins their AND-OR.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_wait <= 1'b0;
+    end else begin
+      response_wait <= response_next;
+    end
+  end
+
   for (genvar c = 0; c < PARTS; c++) begin : g_select_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
         response_select[c] <= 1'b0;
-        low_copy[c] <= 8'd1;
-        high_copy[c] <= 8'd1;
       end else begin
         response_select[c] <= response_next;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        low_copy[c] <= 8'd1;
+      end else begin
         low_copy[c] <= response_next ? 8'd0 : head_next;
-        if (cell_beat) begin
-          high_copy[c] <= {high_copy[c][6:0], high_copy[c][7]};
-        end
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        high_copy[c] <= 8'd1;
+      end else if (cell_beat) begin
+        high_copy[c] <= {high_copy[c][6:0], high_copy[c][7]};
       end
     end
   end

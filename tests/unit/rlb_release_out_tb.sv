@@ -70,6 +70,52 @@ module rlb_release_out_tb;
   int           done_count [4] = '{default: 0};
   int           done_expected [4] = '{default: 0};
   logic [255:0] response_queue [$];
+  logic [255:0] held [$];
+  int           commands = 0;
+  int           dropped = 0;
+
+  // Port history for the stream rules
+  bit           stalled = 1'b0;
+  logic [511:0] stalled_data;
+  logic [63:0]  stalled_keep;
+  logic [1:0]   stalled_flags;
+  bit           loaded = 1'b0;
+  bit           load_boundary = 1'b1;
+  bit           valid_before = 1'b0;
+  bit           take_before = 1'b0;
+  bit           valid_last = 1'b0;
+  bit           take_last = 1'b0;
+
+  // Check the stream rules at the port
+  // A beat held with rel_tready low must not change. A packet may not start in a beat loaded while
+  // a response has been waiting since the cycle before.
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (stalled && (!rel_tvalid || rel_tdata != stalled_data || rel_tkeep != stalled_keep
+                      || {rel_tlast, rel_tuser[0]} != stalled_flags)) begin
+        $display("FAIL beat changed while stalled");
+        errors++;
+      end
+      if (loaded && rel_tvalid) begin
+        if (!rel_tuser[0]) begin
+          if (load_boundary && valid_before && !take_before) begin
+            $display("FAIL packet started ahead of a waiting response");
+            errors++;
+          end
+          load_boundary = rel_tlast;
+        end
+      end
+      stalled = rel_tvalid && !rel_tready;
+      stalled_data = rel_tdata;
+      stalled_keep = rel_tkeep;
+      stalled_flags = {rel_tlast, rel_tuser[0]};
+      loaded = !rel_tvalid || rel_tready;
+      valid_before = valid_last;
+      take_before = take_last;
+      valid_last = resp_valid;
+      take_last = resp_take;
+    end
+  end
 
   // Check every beat against the cells in order
   always @(posedge clk) begin
@@ -113,6 +159,31 @@ module rlb_release_out_tb;
       end
     end
   end
+
+  // Hold up to two responses until taken, as the configuration unit does
+  task automatic command();
+    commands++;
+    if (held.size() < 2) begin
+      held.push_back({8{$urandom}});
+      responses_sent++;
+    end else begin
+      dropped++;
+    end
+    resp_valid = 1'b1;
+    resp_data = held[0];
+  endtask
+
+  task automatic cycle();
+    bit taking;
+    taking = resp_take;
+    @(posedge clk);
+    #0.1;
+    if (taking) begin
+      void'(held.pop_front());
+    end
+    resp_valid = held.size() != 0;
+    resp_data = resp_valid ? held[0] : '0;
+  endtask
 
   initial begin
     int psn;
@@ -178,21 +249,35 @@ module rlb_release_out_tb;
         end
       end
       rel_tready = ($urandom % 4) != 0;
-      if (!resp_valid && responses_sent < 40 && ($urandom % 50) == 0) begin
-        resp_valid = 1'b1;
-        resp_data = {8{$urandom}};
-        responses_sent++;
+      if (responses_sent < 60 && ($urandom % 30) == 0) begin
+        command();
       end
-      @(posedge clk);
-      #0.1;
-      if (resp_take) resp_valid = 1'b0;
+      cycle();
     end
     lane_valid = 2'd0;
     rel_tready = 1'b1;
-    repeat (200) @(posedge clk);
-    #0.1;
+    repeat (200) cycle();
     if (resp_valid) begin
       $display("FAIL a response was never sent");
+      errors++;
+    end
+
+    // Offer four commands with rel_tready low: three are answered, the fourth is dropped
+    $display("four commands with rel_tready low");
+    rel_tready = 1'b0;
+    dropped = 0;
+    for (int k = 0; k < 4; k++) begin
+      command();
+      repeat (6) cycle();
+    end
+    if (dropped != 1 || held.size() != 2 || !rel_tvalid || !rel_tuser[0]) begin
+      $display("FAIL %0d dropped, %0d held, rel_tvalid %b rel_tuser %b", dropped, held.size(), rel_tvalid, rel_tuser[0]);
+      errors++;
+    end
+    rel_tready = 1'b1;
+    repeat (20) cycle();
+    if (responses_seen != responses_sent || resp_valid) begin
+      $display("FAIL %0d of %0d responses sent", responses_seen, responses_sent);
       errors++;
     end
     for (int p = 0; p < 4; p++) begin
