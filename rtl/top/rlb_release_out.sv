@@ -46,7 +46,6 @@ module rlb_release_out (
 
   // Beat assembly
   logic [7:0]   head_row;
-  logic [7:0]   head_next;
   logic [PARTS-1:0][7:0] low_copy;
   logic [PARTS-1:0][7:0] high_copy;
   logic [255:0] low_data;
@@ -63,11 +62,18 @@ module rlb_release_out (
   logic [31:0]  high_keep;
   logic         beat_ready;
   logic         in_packet;
-  logic         in_packet_next;
+  logic         cell_ready;
+  logic [7:0]   head_step;
+  logic         packet_step;
+  logic [4:0]   base_step;
+  logic [3:0]   done_step;
+  logic [15:0]  valid_step;
 
   // Output stage
   logic         response_wait;
   logic [PARTS-1:0] response_select;
+  logic         response_step;
+  logic         response_hold;
   logic         response_next;
   logic         response_beat;
   logic         cell_beat;
@@ -184,29 +190,52 @@ module rlb_release_out (
 
   // Choose the next beat from registered state
   // A waiting response stops the packets at their next boundary and is taken only into an empty
-  // output register, so resp_take does not depend on rel_tready, which reaches only the output
-  // register's load, the head pointers and a few flags.
+  // output register, so resp_take does not depend on rel_tready.
+  assign cell_ready = !response_wait && beat_ready;
   assign output_load = !rel_tvalid || rel_tready;
   assign response_beat = response_wait && !rel_tvalid;
-  assign cell_beat = output_load && !response_wait && beat_ready;
+  assign cell_beat = output_load && cell_ready;
   assign output_enable = response_beat || cell_beat;
   assign resp_take = response_beat;
 
-  // Point the selects at the beat after the one now loading
-  // The configuration unit holds resp_data until resp_take, so the response needs no copy here.
+  // Form every pointer's next value for a load and for a hold
+  // rel_tready arrives late, so it only picks between the two through output_load.
   // The wait stays set for the cycle after a take, in which the output register is full, so that
   // a second response that the configuration unit shows then still goes ahead of the next packet.
-  assign in_packet_next = cell_beat ? !low_last && !high_last : in_packet;
-  assign response_next = response_beat || (resp_valid && !in_packet_next);
-  assign head_next = cell_beat ? {head_row[6:0], head_row[7]} : head_row;
+  // The configuration unit holds resp_data until resp_take, so the response needs no copy here.
+  assign head_step = cell_ready ? {head_row[6:0], head_row[7]} : head_row;
+  assign packet_step = cell_ready ? !low_last && !high_last : in_packet;
+  assign response_step = response_beat || (resp_valid && !packet_step);
+  assign response_hold = response_beat || (resp_valid && !in_packet);
+  assign response_next = output_load ? response_step : response_hold;
+  assign base_step = cell_ready ? rob_base + 5'd2 : rob_base;
+
+  always_comb begin
+    done_step = 4'd0;
+    if (cell_ready && low_last) begin
+      done_step[low_plane] = 1'b1;
+    end else if (cell_ready && high_last) begin
+      done_step[high_plane] = 1'b1;
+    end
+    for (int r = 0; r < 8; r++) begin
+      valid_step[2*r] = slot_valid[2*r] && !(cell_ready && head_row[r]);
+      valid_step[2*r+1] = slot_valid[2*r+1] && !(cell_ready && head_row[r]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_packet <= 1'b0;
       head_row <= 8'd1;
+      rob_base <= 5'd0;
+      release_done <= 4'd0;
+      slot_valid <= 16'd0;
     end else begin
-      in_packet <= in_packet_next;
-      head_row <= head_next;
+      in_packet <= output_load ? packet_step : in_packet;
+      head_row <= output_load ? head_step : head_row;
+      rob_base <= output_load ? base_step : rob_base;
+      release_done <= output_load ? done_step : 4'd0;
+      slot_valid <= slot_load | (output_load ? valid_step : slot_valid);
     end
   end
 
@@ -222,6 +251,14 @@ module rlb_release_out (
   end
 
   for (genvar c = 0; c < PARTS; c++) begin : g_select_copy
+    logic [7:0] low_step;
+    logic [7:0] low_hold;
+    logic [7:0] high_step;
+
+    assign low_step = response_step ? 8'd0 : head_step;
+    assign low_hold = response_hold ? 8'd0 : head_row;
+    assign high_step = cell_ready ? {high_copy[c][6:0], high_copy[c][7]} : high_copy[c];
+
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -236,7 +273,7 @@ module rlb_release_out (
       if (rst) begin
         low_copy[c] <= 8'd1;
       end else begin
-        low_copy[c] <= response_next ? 8'd0 : head_next;
+        low_copy[c] <= output_load ? low_step : low_hold;
       end
     end
 
@@ -244,38 +281,8 @@ module rlb_release_out (
     always_ff @(posedge clk) begin
       if (rst) begin
         high_copy[c] <= 8'd1;
-      end else if (cell_beat) begin
-        high_copy[c] <= {high_copy[c][6:0], high_copy[c][7]};
-      end
-    end
-  end
-
-  // Free the head row as it leaves for the output register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_valid <= 16'd0;
-      rob_base <= 5'd0;
-      release_done <= 4'd0;
-    end else begin
-      release_done <= 4'd0;
-      if (cell_beat) begin
-        for (int r = 0; r < 8; r++) begin
-          if (head_row[r]) begin
-            slot_valid[2*r] <= 1'b0;
-            slot_valid[2*r+1] <= 1'b0;
-          end
-        end
-        rob_base <= rob_base + 5'd2;
-        if (low_last) begin
-          release_done[low_plane] <= 1'b1;
-        end else if (high_last) begin
-          release_done[high_plane] <= 1'b1;
-        end
-      end
-      for (int s = 0; s < 16; s++) begin
-        if (slot_load[s]) begin
-          slot_valid[s] <= 1'b1;
-        end
+      end else if (output_load) begin
+        high_copy[c] <= high_step;
       end
     end
   end
