@@ -198,7 +198,7 @@ d = (PSN[9:0] - E[9:0]) mod 1024 is equal for d = 0, ahead for 0 < d < 512 and b
 2. A queue head equal to E is popped and E advances by one. A packet is released; a spill mark is only passed
    (MARKS_PASSED).
 3. If every enabled plane has a queue head and all lie ahead of E, E jumps to the nearest of them.
-4. If E has waited TIMEOUT core cycles since it last changed, the head drains (below) and E then jumps to the nearest
+4. If E has waited at least TIMEOUT core cycles since it last changed, the head drains (below) and E then jumps to the nearest
    PSN, at or ahead of E, among the queue heads and the packets that partitions have admitted but not yet described
    (``desc_pend`` with ``desc_pend_psn``). With none of those, it jumps to the nearest PSN reported ahead since E last
    changed. A jump to an admitted packet still arriving makes E wait for it, and rule 2 releases it when its
@@ -271,7 +271,9 @@ A configuration packet (type 2, exactly 32 bytes) carries one command in bytes 1
 Those on other planes are dropped and counted (CFG_DROPPED). The configuration unit holds two responses that the release
 output has not yet taken; a packet that arrives while it holds two is dropped and counted too. The release output takes
 a response into its empty output register at a packet boundary, so with ``rel_tready`` held low three commands in a row are
-answered (two waiting and one in the output register) and later ones are dropped until a response leaves.
+answered (two waiting and one in the output register) and later ones are dropped until a response leaves. Because a
+response is taken only into an empty output register, each response can leave the release stream idle for up to two
+cycles while ``rel_tready`` is high.
 
 ===========  ======================================================================
 Bytes        Field

@@ -113,7 +113,8 @@ Unit                 Function
 ``rlb_crossbar``     Per bank, the write of the plane that owns the bank's slot, or the read address
 ``rlb_bank_ram``     Wrapper of one ``fakeram7_256x256`` bank (8 instances)
 ``rlb_page_alloc``   Free page list, each plane's page chain, grants, frees and bookings
-``rlb_desc_queue``   Wrapper of ``fakeram7_256x34`` with a 2-entry prefetch and a bypass for an empty queue (4)
+``rlb_desc_queue``   Wrapper of ``fakeram7_256x34`` with a 2-entry prefetch, a bypass for an empty queue, and the
+                     comparison of its next head with E and E + 1 (4)
 ``rlb_release_head`` Compare, select and advance in one cycle, the skip rules, the drain, the release order queue
 ``rlb_read_sched``   Two reads per cycle out of the next four cells in release order, and the late reader
 ``rlb_release_out``  4-cell reorder buffer, beat assembly, 4-beat output queue, ``rel_*`` output register
@@ -142,8 +143,10 @@ Cycle  Stage
 7      ``rel_*`` output register drives the port
 =====  ===========================================================================
 
-The head-advance loop (compare, select, advance) closes in one cycle because it compares 10-bit PSNs against E and
-selects one-hot among four queue heads.
+The head-advance loop (compare, select, advance) closes in one cycle because each descriptor queue compares its next
+head with E and E + 1 a cycle ahead and registers the result, and the head selects one-hot among the four registered
+results. After E is loaded by a jump, by the first ahead report or by a write of EXPECT, the rules wait three cycles
+while the queues compare their heads with the new E.
 
 Crossbar clock window
 ~~~~~~~~~~~~~~~~~~~~~
