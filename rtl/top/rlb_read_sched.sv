@@ -49,6 +49,7 @@ module rlb_read_sched #(
 
   localparam int ROB_CELLS = 16;
   localparam int SIZE = 6;
+  localparam int PAGE_CELLS = 4 * N_BANKS;
 
   typedef struct packed {
     logic [1:0]  plane;
@@ -97,6 +98,11 @@ module rlb_read_sched #(
     end
   endfunction
 
+  // Whether a cell address lies at the given place of its page
+  function automatic logic at_place(input logic [4:0] address, input int place);
+    return address[4:3] == 2'(place / N_BANKS) && address[2:0] == 3'(place % N_BANKS);
+  endfunction
+
   // Owner of each bank in the cycle after next: the rotation steps one bank a cycle
   function automatic logic [3:0] owner_ahead(input banks_t banks, input logic [N_BANKS*4-1:0] owner);
     logic [3:0] result;
@@ -111,12 +117,42 @@ module rlb_read_sched #(
     return (seq - base) < 5'(ROB_CELLS);
   endfunction
 
+  // Lowest candidate
+  function automatic logic [SIZE-1:0] first_of(input logic [SIZE-1:0] candidate);
+    logic [SIZE-1:0] result;
+    for (int j = 0; j < SIZE; j++) begin
+      result[j] = candidate[j];
+      for (int m = 0; m < j; m++) begin
+        result[j] = result[j] && !candidate[m];
+      end
+    end
+    return result;
+  endfunction
+
+  // Lowest candidate above the first whose bank differs from the first's
+  function automatic logic [SIZE-1:0] second_of(input logic [SIZE-1:0] candidate, input logic [SIZE-1:0] first,
+                                               input logic [SIZE*SIZE-1:0] apart);
+    logic [SIZE-1:0] result;
+    logic            term;
+    for (int j = 0; j < SIZE; j++) begin
+      result[j] = 1'b0;
+      for (int f = 0; f < j; f++) begin
+        term = first[f] && apart[SIZE*f + j];
+        for (int m = f + 1; m < j; m++) begin
+          term = term && !(candidate[m] && apart[SIZE*f + m]);
+        end
+        result[j] = result[j] || term;
+      end
+      result[j] = result[j] && candidate[j];
+    end
+    return result;
+  endfunction
+
   // Generator
   logic        generate_active;
-  logic        generate_fresh;
   logic [1:0]  generate_copy;
-  logic        page_last;
-  logic        page_near;
+  logic        generate_stop;
+  logic        generate_single;
   logic [1:0]  generate_plane;
   logic [10:0] generate_address;
   banks_t      generate_bank;
@@ -124,19 +160,22 @@ module rlb_read_sched #(
   logic [4:0]  generate_low;
   logic [4:0]  generate_seq;
   logic [5:0]  generate_next_page;
+  logic        request_more;
+  logic        request_plenty;
+  logic        request_two;
   logic        source_valid;
   logic        source_two;
+  logic        source_more;
+  logic        source_plenty;
   logic [1:0]  source_plane;
   logic [6:0]  source_left;
   logic [4:0]  source_low;
-  logic        source_more;
   logic [4:0]  seq_one;
   logic [4:0]  seq_two;
   logic [4:0]  seq_one_even;
   logic [4:0]  seq_two_even;
   logic [6:0]  left_one;
   logic [6:0]  left_two;
-  logic        source_plenty;
   logic        emit_two;
   logic        emit_one;
   cell_t       emitted [2];
@@ -148,21 +187,30 @@ module rlb_read_sched #(
   cell_t       window [SIZE];
   banks_t      window_bank [SIZE];
   logic [3:0]  window_owner [SIZE];
-  logic [SIZE-1:0] window_room;
   logic [SIZE-1:0] window_valid;
   logic [SIZE-1:0] window_done;
+  logic [SIZE-1:0] eligible [2];
   logic [1:0]  done_count;
   logic [SIZE-1:0] kept;
   logic [SIZE-1:0] append [2];
-  logic [2:0]  position [SIZE];
+  logic [2:0]  move [SIZE];
+  cell_t       window_next [SIZE];
+  banks_t      bank_next [SIZE];
+  logic [3:0]  owner_next [SIZE];
+  logic [SIZE-1:0] room_next;
+  logic [SIZE-1:0] valid_next;
+  logic [SIZE-1:0] picked;
+  logic [SIZE-1:0] leading_next;
 
   // Picks
   logic [SIZE-1:0] busy;
-  logic [SIZE-1:0] leading;
-  logic [SIZE-1:0] candidate;
+  logic [SIZE-1:0] candidate [2];
+  logic [SIZE*SIZE-1:0] apart;
+  logic [SIZE-1:0] later_apart;
   logic [SIZE-1:0] pick_first;
   logic [SIZE-1:0] pick_second;
-  logic [SIZE-1:0] second_ok;
+  logic [SIZE-1:0] select_first;
+  logic [SIZE-1:0] select_second;
   logic        first_valid;
   logic        second_valid;
   cell_t       first_cell;
@@ -174,24 +222,28 @@ module rlb_read_sched #(
   logic [1:0]  late_plane_q [4];
   logic [10:0] late_start_q [4];
   logic [11:0] late_length_q [4];
-  logic [1:0]  late_read;
-  logic [1:0]  late_write;
   logic [2:0]  late_count;
   logic        late_active;
   logic [1:0]  late_cursor_plane;
   logic [10:0] late_address;
   banks_t      late_bank;
   logic [5:0]  late_next_page;
+  logic [5:0]  late_after_page;
   logic [7:0]  late_left;
   logic [4:0]  late_low;
   logic [1:0]  late_flight;
   logic        late_load;
+  logic        late_crossing;
   logic [10:0] cursor_address;
   banks_t      cursor_bank;
   logic        cursor_last;
   logic        late_ready;
   logic        late_busy;
-  logic        late_clash;
+  logic [SIZE-1:0] late_clash;
+  logic        late_blocked;
+  logic        late_ending;
+  logic [1:0]  flight_kept;
+  logic [1:0]  flight_added;
   logic        late_issue;
   cell_t       late_cell;
 
@@ -208,30 +260,31 @@ module rlb_read_sched #(
 
   // Expand released packets into cells
   // The next page is looked up from the generator's own address, so in the cycle after a
-  // packet is taken its cells must stay inside the start page.
+  // packet is taken its cells must stay inside the start page (generate_stop and
+  // generate_single, set from the request's start address).
   assign lookup_page[0 +: 6] = generate_address[10:5];
-  assign page_last = generate_address[2:0] == 3'(N_BANKS - 1) && generate_address[4:3] == 2'd3;
-  assign page_near = generate_address[2:0] == 3'(N_BANKS - 2) && generate_address[4:3] == 2'd3;
 
-  assign source_valid = generate_active ? !(generate_fresh && page_last) : rq_valid;
-  assign source_plane = generate_active ? generate_plane : rq_plane;
-  assign source_left = generate_active ? generate_left : rq_length[11:5];
-  assign source_low = generate_active ? generate_low : rq_length[4:0];
-  assign source_two = generate_active ? !(generate_fresh && page_near)
-                                      : rq_start[2:0] != 3'(N_BANKS - 1) || rq_start[4:3] != 2'd3;
+  assign request_more = rq_length[11:5] != 7'd0;
+  assign request_plenty = rq_length[11:6] != 6'd0;
+  assign request_two = !at_place(rq_start[4:0], PAGE_CELLS - 1);
+
+  assign source_valid = generate_active ? !generate_stop : rq_valid;
+  assign source_two = generate_active ? !generate_single : request_two;
+  assign source_more = generate_active ? generate_left != 7'd0 : request_more;
+  assign source_plenty = generate_active ? generate_left[6:1] != 6'd0 : request_plenty;
+  assign source_plane = generate_copy[1] ? generate_plane : rq_plane;
+  assign source_left = generate_copy[1] ? generate_left : rq_length[11:5];
+  assign source_low = generate_copy[1] ? generate_low : rq_length[4:0];
 
   always_comb begin
     if (generate_copy[0]) begin
       emitted[0].address = step_one(generate_address, generate_next_page);
       emitted[1].address = step_two(generate_address, generate_next_page);
-    end else begin
-      emitted[0].address = rq_start;
-      emitted[1].address = step_one(rq_start, rq_start[10:5]);
-    end
-    if (generate_copy[1]) begin
       emitted_bank[0] = rotate(generate_bank, 1);
       emitted_bank[1] = rotate(generate_bank, 2);
     end else begin
+      emitted[0].address = rq_start;
+      emitted[1].address = step_one(rq_start, rq_start[10:5]);
       emitted_bank[0] = bank_bit(rq_start[2:0]);
       emitted_bank[1] = rotate(bank_bit(rq_start[2:0]), 1);
     end
@@ -247,12 +300,6 @@ module rlb_read_sched #(
 
   // Count the places kept by this cycle's compaction, as a thermometer
   always_comb begin
-    logic [2:0] removed;
-    removed = 3'd0;
-    for (int i = 0; i < SIZE; i++) begin
-      position[i] = 3'(i) - removed;
-      removed = removed + {2'd0, window_done[i]};
-    end
     for (int k = 0; k < SIZE; k++) begin
       kept[k] = done_count[1] ? (k + 2 < SIZE && window_valid[(k + 2) % SIZE])
                 : done_count[0] ? (k + 1 < SIZE && window_valid[(k + 1) % SIZE]) : window_valid[k];
@@ -264,29 +311,33 @@ module rlb_read_sched #(
   end
 
   // Form the generator's next values beside the emit decision
+  // The counts of a new request are formed from the request itself, so that its fields
+  // reach the emit decision through no arithmetic.
   assign seq_one = generate_seq + 5'd1;
   assign seq_two = generate_seq + 5'd2;
   assign seq_one_even = {generate_seq[4:1] + 4'd1, 1'b0};
   assign seq_two_even = {generate_seq[4:1] + {3'd0, generate_seq[0]} + 4'd1, 1'b0};
-  assign left_one = source_left - 7'd1;
-  assign left_two = source_left - 7'd2;
+  assign left_one = generate_active ? generate_left - 7'd1 : rq_length[11:5] - 7'd1;
+  assign left_two = generate_active ? generate_left - 7'd2 : rq_length[11:5] - 7'd2;
 
   // Decide the cells emitted this cycle from flags of registers
-  assign source_more = generate_active ? generate_left != 7'd0 : rq_length[11:5] != 7'd0;
-  assign source_plenty = generate_active ? generate_left[6:1] != 6'd0 : rq_length[11:6] != 6'd0;
   assign emit_two = source_valid && !kept[SIZE-2] && source_more && source_two;
   assign emit_one = source_valid && !kept[SIZE-1];
 
-  assign rq_pop = !generate_active && rq_valid && emit_one;
+  assign rq_pop = !generate_active && rq_valid && !kept[SIZE-1];
 
   // Start every packet at an even position, so that its beats fill whole rows of the reorder buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       generate_active <= 1'b0;
-      generate_fresh <= 1'b0;
+      generate_stop <= 1'b0;
+      generate_single <= 1'b0;
       generate_seq <= 5'd0;
     end else begin
-      generate_fresh <= emit_one && !generate_active;
+      generate_stop <= emit_one && !generate_active
+                       && (emit_two ? at_place(rq_start[4:0], PAGE_CELLS - 2) : at_place(rq_start[4:0], PAGE_CELLS - 1));
+      generate_single <= emit_one && !generate_active
+                         && (emit_two ? at_place(rq_start[4:0], PAGE_CELLS - 3) : at_place(rq_start[4:0], PAGE_CELLS - 2));
       if (emit_two) begin
         generate_active <= source_plenty;
         generate_seq <= source_plenty ? seq_two : seq_two_even;
@@ -321,110 +372,151 @@ module rlb_read_sched #(
   end
 
   // Pick two of the first four cells not yet read whose banks are free
-  // Last cycle's picks lie in the first four places, so places 4 and 5 lead only behind them
-  assign leading = {done_count[1], done_count != 2'd0, 4'b1111};
-
+  // Each place's eligibility (valid, not done, among the first four not done, reorder room)
+  // is registered, so only the write plan and the bank comparisons remain in the pick. A
+  // second copy of the eligibility drives the wide cell selects, to keep their load off the
+  // pick decision.
   always_comb begin
     for (int i = 0; i < SIZE; i++) begin
       busy[i] = |(window_owner[i] & write_plan);
-      candidate[i] = window_valid[i] && !window_done[i] && leading[i] && window_room[i] && !busy[i];
-    end
-
-    pick_first = candidate & ~(candidate - SIZE'(1));
-
-    // Compare banks pairwise so that the second pick need not wait for the first cell's bank
-    for (int j = 0; j < SIZE; j++) begin
-      second_ok[j] = 1'b0;
-      for (int i = 0; i < j; i++) begin
-        second_ok[j] = second_ok[j] || (pick_first[i] && (window_bank[i] & window_bank[j]) == '0);
+      for (int j = 0; j < SIZE; j++) begin
+        apart[SIZE*i + j] = (window_bank[i] & window_bank[j]) == '0;
       end
-      second_ok[j] = second_ok[j] && candidate[j];
     end
-    pick_second = second_ok & ~(second_ok - SIZE'(1));
+    for (int c = 0; c < 2; c++) begin
+      candidate[c] = eligible[c] & ~busy;
+    end
+
+    pick_first = first_of(candidate[0]);
+    pick_second = second_of(candidate[0], pick_first, apart);
+    select_first = first_of(candidate[1]);
+    select_second = second_of(candidate[1], select_first, apart);
+
+    // Tell whether any candidate above each place has a bank apart from it
+    for (int f = 0; f < SIZE; f++) begin
+      later_apart[f] = 1'b0;
+      for (int j = f + 1; j < SIZE; j++) begin
+        later_apart[f] = later_apart[f] || (candidate[0][j] && apart[SIZE*f + j]);
+      end
+    end
 
     first_cell = '0;
     second_cell = '0;
     first_bank = '0;
     second_bank = '0;
     for (int i = 0; i < SIZE; i++) begin
-      first_cell = first_cell | ({$bits(cell_t){pick_first[i]}} & window[i]);
-      second_cell = second_cell | ({$bits(cell_t){pick_second[i]}} & window[i]);
-      first_bank = first_bank | ({N_BANKS{pick_first[i]}} & window_bank[i]);
-      second_bank = second_bank | ({N_BANKS{pick_second[i]}} & window_bank[i]);
+      first_cell = first_cell | ({$bits(cell_t){select_first[i]}} & window[i]);
+      second_cell = second_cell | ({$bits(cell_t){select_second[i]}} & window[i]);
+      first_bank = first_bank | ({N_BANKS{select_first[i]}} & window_bank[i]);
+      second_bank = second_bank | ({N_BANKS{select_second[i]}} & window_bank[i]);
     end
   end
 
-  assign first_valid = pick_first != '0;
-  assign second_valid = pick_second != '0;
+  assign first_valid = candidate[0] != '0;
+  assign second_valid = (pick_first & later_apart) != '0;
 
   // Close up the window, mark this cycle's picks done and append the new cells
-  // The new cells are written behind the kept ones whether or not they are emitted, so the
-  // selects depend on registers only.
-  always_ff @(posedge clk) begin
+  // Place k takes the cell at k + d when exactly d cells below that one are done. The new
+  // cells are written behind the kept ones whether or not they are emitted, so the selects
+  // depend on registers only.
+  always_comb begin
+    logic [2:0] removed;
     for (int k = 0; k < SIZE; k++) begin
-      for (int i = k; i < SIZE && i <= k + 2; i++) begin
-        if (window_valid[i] && !window_done[i] && position[i] == 3'(k)) begin
-          window[k] <= window[i];
-          window_bank[k] <= window_bank[i];
-          window_owner[k] <= owner_ahead(window_bank[i], write_owner);
-          window_room[k] <= seq_room(window[i].seq, rob_base);
+      move[k] = 3'd0;
+    end
+    removed = 3'd0;
+    for (int i = 0; i < SIZE; i++) begin
+      for (int d = 0; d < 3; d++) begin
+        if (i >= d) begin
+          move[i - d][d] = window_valid[i] && !window_done[i] && removed == 3'(d);
+        end
+      end
+      removed = removed + {2'd0, window_done[i]};
+    end
+
+    for (int k = 0; k < SIZE; k++) begin
+      window_next[k] = '0;
+      bank_next[k] = '0;
+      owner_next[k] = '0;
+      room_next[k] = 1'b0;
+      picked[k] = 1'b0;
+      for (int d = 0; d < 3; d++) begin
+        if (k + d < SIZE) begin
+          window_next[k] = window_next[k] | ({$bits(cell_t){move[k][d]}} & window[k + d]);
+          bank_next[k] = bank_next[k] | ({N_BANKS{move[k][d]}} & window_bank[k + d]);
+          owner_next[k] = owner_next[k] | ({4{move[k][d]}} & owner_ahead(window_bank[k + d], write_owner));
+          room_next[k] = room_next[k] | (move[k][d] && seq_room(window[k + d].seq, rob_base));
+          picked[k] = picked[k] | (move[k][d] && (pick_first[k + d] || pick_second[k + d]));
         end
       end
       for (int e = 0; e < 2; e++) begin
-        if (append[e][k]) begin
-          window[k] <= emitted[e];
-          window_bank[k] <= emitted_bank[e];
-          window_owner[k] <= owner_ahead(emitted_bank[e], write_owner);
-          window_room[k] <= seq_room(emitted[e].seq, rob_base);
-        end
+        window_next[k] = window_next[k] | ({$bits(cell_t){append[e][k]}} & emitted[e]);
+        bank_next[k] = bank_next[k] | ({N_BANKS{append[e][k]}} & emitted_bank[e]);
+        owner_next[k] = owner_next[k] | ({4{append[e][k]}} & owner_ahead(emitted_bank[e], write_owner));
+        room_next[k] = room_next[k] | (append[e][k] && seq_room(emitted[e].seq, rob_base));
       end
+    end
+
+    valid_next = kept | ({SIZE{emit_one}} & append[0]) | ({SIZE{emit_two}} & append[1]);
+    leading_next = {second_valid, first_valid, 4'b1111};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SIZE; k++) begin
+      window[k] <= window_next[k];
+      window_bank[k] <= bank_next[k];
+      window_owner[k] <= owner_next[k];
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [SIZE-1:0] picked;
     if (rst) begin
       window_valid <= '0;
       window_done <= '0;
       done_count <= 2'd0;
     end else begin
-      picked = '0;
-      for (int i = 0; i < SIZE; i++) begin
-        if (window_valid[i] && !window_done[i]) begin
-          picked[position[i]] = pick_first[i] || pick_second[i];
-        end
-      end
       window_done <= picked;
-      done_count <= {1'b0, first_valid} + {1'b0, second_valid};
-      window_valid <= kept | ({SIZE{emit_one}} & append[0]) | ({SIZE{emit_two}} & append[1]);
+      done_count <= {second_valid, first_valid && !second_valid};
+      window_valid <= valid_next;
+    end
+  end
+
+  // Keep each eligibility copy as flops of its own, which synthesis would otherwise merge
+  for (genvar c = 0; c < 2; c++) begin : g_eligible
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        eligible[c] <= '0;
+      end else begin
+        eligible[c] <= valid_next & room_next & leading_next & ~picked;
+      end
     end
   end
 
   // Queue late packets, keeping a place for the push that the head registered last cycle
   assign late_room = late_count < 3'd3;
 
+  assign late_load = !late_active && late_flight == 2'd0 && late_count != 3'd0;
+
+  // Shift the queue down as the oldest packet is loaded, so that it always sits in place 0
   always_ff @(posedge clk) begin
-    if (late_push) begin
-      late_plane_q[late_write] <= late_plane;
-      late_start_q[late_write] <= late_start;
-      late_length_q[late_write] <= late_length;
+    for (int i = 0; i < 4; i++) begin
+      if (late_push && late_count - {2'd0, late_load} == 3'(i)) begin
+        late_plane_q[i] <= late_plane;
+        late_start_q[i] <= late_start;
+        late_length_q[i] <= late_length;
+      end else if (late_load && i < 3) begin
+        late_plane_q[i] <= late_plane_q[(i + 1) % 4];
+        late_start_q[i] <= late_start_q[(i + 1) % 4];
+        late_length_q[i] <= late_length_q[(i + 1) % 4];
+      end
     end
   end
 
-  assign late_load = !late_active && late_flight == 2'd0 && late_count != 3'd0;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      late_read <= 2'd0;
-      late_write <= 2'd0;
       late_count <= 3'd0;
     end else begin
-      if (late_push) begin
-        late_write <= late_write + 2'd1;
-      end
-      if (late_load) begin
-        late_read <= late_read + 2'd1;
-      end
       late_count <= late_count + {2'd0, late_push} - {2'd0, late_load};
     end
   end
@@ -437,50 +529,53 @@ module rlb_read_sched #(
   assign cursor_bank = issue_late_q ? rotate(late_bank, 1) : late_bank;
   assign cursor_last = issue_late_q ? late_left == 8'd2 : late_left == 8'd1;
 
-  assign lookup_page[6 +: 6] = late_load ? late_start_q[late_read][10:5] : cursor_address[10:5];
+  // Look up the page after the cursor's next page while reading, and the start page's next
+  // page while idle, so that the lookup address comes from registers. The cursor leaves a
+  // page at most once every PAGE_CELLS reads, long before the next crossing needs the lookup.
+  assign lookup_page[6 +: 6] = late_active ? late_next_page : late_start_q[0][10:5];
+  assign late_crossing = issue_late_q && at_place(late_address[4:0], PAGE_CELLS - 1);
   assign late_ready = late_active && !buf_cut && buf_credit > {1'b0, issue_late_q};
 
+  // Leave the slot to a late read only if the first pick leaves no second pick and no clash
   always_comb begin
     logic [3:0] owner;
     owner = 4'd0;
-    late_clash = 1'b0;
     for (int b = 0; b < N_BANKS; b++) begin
       owner = owner | ({4{cursor_bank[b]}} & write_owner[4*b +: 4]);
     end
     late_busy = |(owner & write_plan);
     for (int i = 0; i < SIZE; i++) begin
-      late_clash = late_clash || (pick_first[i] && (window_bank[i] & cursor_bank) != '0);
+      late_clash[i] = (window_bank[i] & cursor_bank) != '0;
     end
   end
 
-  assign late_issue = late_ready && !late_busy && !second_valid && !late_clash;
+  assign late_blocked = (pick_first & (later_apart | late_clash)) != '0;
+  assign late_issue = late_ready && !late_busy && !late_blocked;
+  assign late_ending = (late_active && buf_cut) || (late_issue && cursor_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       late_active <= 1'b0;
       late_done <= 4'd0;
     end else begin
-      late_done <= 4'd0;
-      if (late_load) begin
-        late_active <= 1'b1;
-      end else if (late_active && buf_cut) begin
-        late_active <= 1'b0;
-        late_done[late_cursor_plane] <= 1'b1;
-      end else if (late_issue && cursor_last) begin
-        late_active <= 1'b0;
-        late_done[late_cursor_plane] <= 1'b1;
-      end
+      late_active <= late_load || (late_active && !late_ending);
+      late_done <= late_ending ? 4'd1 << late_cursor_plane : 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    late_next_page <= lookup_next[6 +: 6];
+    late_after_page <= lookup_next[6 +: 6];
     if (late_load) begin
-      late_cursor_plane <= late_plane_q[late_read];
-      late_address <= late_start_q[late_read];
-      late_bank <= bank_bit(late_start_q[late_read][2:0]);
-      late_left <= {1'b0, late_length_q[late_read][11:5]} + 8'd1;
-      late_low <= late_length_q[late_read][4:0];
+      late_next_page <= lookup_next[6 +: 6];
+    end else if (late_crossing) begin
+      late_next_page <= late_after_page;
+    end
+    if (late_load) begin
+      late_cursor_plane <= late_plane_q[0];
+      late_address <= late_start_q[0];
+      late_bank <= bank_bit(late_start_q[0][2:0]);
+      late_left <= {1'b0, late_length_q[0][11:5]} + 8'd1;
+      late_low <= late_length_q[0][4:0];
     end else if (issue_late_q) begin
       late_address <= cursor_address;
       late_bank <= cursor_bank;
@@ -490,6 +585,10 @@ module rlb_read_sched #(
 
   assign late_cell = '{plane: late_cursor_plane, address: cursor_address, seq: 5'd0,
                        last: cursor_last, bytes: cursor_last ? late_low : 5'd31};
+
+  // Count late reads in flight, with the issue choosing between two sums formed beforehand
+  assign flight_kept = late_flight - {1'b0, buf_valid};
+  assign flight_added = late_flight + 2'd1 - {1'b0, buf_valid};
 
   // Carry lane tags to the read data
   // The second lane carries either the second pick or a late read, never both.
@@ -509,7 +608,7 @@ module rlb_read_sched #(
       data_valid_q[0] <= issue_valid_q[0];
       data_valid_q[1] <= issue_valid_q[1];
       data_late_q <= issue_late_q;
-      late_flight <= late_flight + {1'b0, late_issue} - {1'b0, buf_valid};
+      late_flight <= late_issue ? flight_added : flight_kept;
     end
   end
 
