@@ -160,11 +160,12 @@ module rlb_read_sched #(
   logic [4:0]  generate_low;
   logic [4:0]  generate_seq;
   logic [5:0]  generate_next_page;
-  logic        request_more;
-  logic        request_plenty;
-  logic        request_two;
+  (* keep *) logic request_more;
+  (* keep *) logic request_plenty;
+  (* keep *) logic request_double;
+  logic        source_double;
+  logic        two_room;
   logic        source_valid;
-  logic        source_two;
   logic        source_more;
   logic        source_plenty;
   logic [1:0]  source_plane;
@@ -266,10 +267,10 @@ module rlb_read_sched #(
 
   assign request_more = rq_length[11:5] != 7'd0;
   assign request_plenty = rq_length[11:6] != 6'd0;
-  assign request_two = !at_place(rq_start[4:0], PAGE_CELLS - 1);
+  assign request_double = request_more && !at_place(rq_start[4:0], PAGE_CELLS - 1);
 
   assign source_valid = generate_active ? !generate_stop : rq_valid;
-  assign source_two = generate_active ? !generate_single : request_two;
+  assign source_double = generate_active ? generate_left != 7'd0 && !generate_single : request_double;
   assign source_more = generate_active ? generate_left != 7'd0 : request_more;
   assign source_plenty = generate_active ? generate_left[6:1] != 6'd0 : request_plenty;
   assign source_plane = generate_copy[1] ? generate_plane : rq_plane;
@@ -321,7 +322,10 @@ module rlb_read_sched #(
   assign left_two = generate_active ? generate_left - 7'd2 : rq_length[11:5] - 7'd2;
 
   // Decide the cells emitted this cycle from flags of registers
-  assign emit_two = source_valid && !kept[SIZE-2] && source_more && source_two;
+  // A new request's fields arrive late through the head's queue select, so its only say in
+  // the decision is source_double, kept as a net of its own and applied last.
+  assign two_room = source_valid && !kept[SIZE-2];
+  assign emit_two = two_room && source_double;
   assign emit_one = source_valid && !kept[SIZE-1];
 
   assign rq_pop = !generate_active && rq_valid && !kept[SIZE-1];
