@@ -187,7 +187,7 @@ module rlb_read_sched #(
   // cycle's compaction, so that the wide shift depends only on registers.
   cell_t       window [SIZE];
   banks_t      window_bank [SIZE];
-  logic [3:0]  window_owner [SIZE];
+  logic [3:0]  window_owner [2][SIZE];
   logic [SIZE-1:0] window_valid;
   logic [SIZE-1:0] window_done;
   logic [SIZE-1:0] eligible [2];
@@ -204,7 +204,7 @@ module rlb_read_sched #(
   logic [SIZE-1:0] leading_next;
 
   // Picks
-  logic [SIZE-1:0] busy;
+  logic [SIZE-1:0] busy [2];
   logic [SIZE-1:0] candidate [2];
   logic [SIZE*SIZE-1:0] apart;
   logic [SIZE-1:0] later_apart;
@@ -378,17 +378,19 @@ module rlb_read_sched #(
   // Pick two of the first four cells not yet read whose banks are free
   // Each place's eligibility (valid, not done, among the first four not done, reorder room)
   // is registered, so only the write plan and the bank comparisons remain in the pick. A
-  // second copy of the eligibility drives the wide cell selects, to keep their load off the
-  // pick decision.
+  // second copy of the eligibility and owners drives the wide cell selects, to keep their
+  // load off the pick decision.
   always_comb begin
     for (int i = 0; i < SIZE; i++) begin
-      busy[i] = |(window_owner[i] & write_plan);
+      for (int c = 0; c < 2; c++) begin
+        busy[c][i] = |(window_owner[c][i] & write_plan);
+      end
       for (int j = 0; j < SIZE; j++) begin
         apart[SIZE*i + j] = (window_bank[i] & window_bank[j]) == '0;
       end
     end
     for (int c = 0; c < 2; c++) begin
-      candidate[c] = eligible[c] & ~busy;
+      candidate[c] = eligible[c] & ~busy[c];
     end
 
     pick_first = first_of(candidate[0]);
@@ -469,7 +471,16 @@ module rlb_read_sched #(
     for (int k = 0; k < SIZE; k++) begin
       window[k] <= window_next[k];
       window_bank[k] <= bank_next[k];
-      window_owner[k] <= owner_next[k];
+    end
+  end
+
+  // Keep each owner copy as flops of its own, one for the pick decision and one for the selects
+  for (genvar c = 0; c < 2; c++) begin : g_owner
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < SIZE; k++) begin
+        window_owner[c][k] <= owner_next[k];
+      end
     end
   end
 
