@@ -136,16 +136,23 @@ if {$::env(LEVEL) eq "amur_rlb"} {
       judge [expr {[$inst getOrient] eq "R0" && [$box yMin] == [$core yMin]}] "$name in R0 on the south edge of the core"
       continue
     }
-    judge [expr {[$inst getOrient] eq "MX"}] "$name in MX"
+    set orient [$inst getOrient]
+    judge [expr {$orient in {MX R180}}] "$name in MX or R180 ($orient)"
 
-    # The pin edge (west) must face a channel of about 12 um, to the next object or the core's edge
-    set gap [um [expr {[$box xMin] - [$core xMin]}]]
+    # The pin edge (west in MX, east in R180) must face a channel of about 12 um, to the next object or the core's edge
+    set east [expr {$orient eq "R180"}]
+    set gap [um [expr {$east ? [$core xMax] - [$box xMax] : [$box xMin] - [$core xMin]}]]
     set neighbour 0
     foreach other $hard {
       set them [$other getBBox]
-      if {$other eq $inst || [$them yMax] <= [$box yMin] || [$them yMin] >= [$box yMax] || [$them xMax] > [$box xMin]} continue
-      set gap [expr {min($gap, [um [expr {[$box xMin] - [$them xMax]}]])}]
-      set neighbour 1
+      if {$other eq $inst || [$them yMax] <= [$box yMin] || [$them yMin] >= [$box yMax]} continue
+      if {$east && [$them xMin] >= [$box xMax]} {
+        set gap [expr {min($gap, [um [expr {[$them xMin] - [$box xMax]}]])}]
+        set neighbour 1
+      } elseif {!$east && [$them xMax] <= [$box xMin]} {
+        set gap [expr {min($gap, [um [expr {[$box xMin] - [$them xMax]}]])}]
+        set neighbour 1
+      }
     }
     judge [expr {$gap >= $channel - 0.1 && ($gap <= $channel + 0.01 || !$neighbour)}] [format "%s pin edge faces a %.2f um channel" $name $gap]
   }

@@ -46,21 +46,26 @@ foreach inst [$block getInsts] {
 }
 set final_area [expr {($cell_area + $flops * (0.3645 - 0.2916)) * (1 + $repair_growth)}]
 
-# Lay out the bank row from west to east, each SRAM behind a channel on its pin side
-set row_objects {}
-set half [expr {[llength $banks] / 2}]
-foreach bank [lrange $banks 0 [expr {$half - 1}]] { lappend row_objects [list $bank] }
-lappend row_objects [lrange $queues 0 1] [lrange $queues 2 3]
-foreach bank [lrange $banks $half end] { lappend row_objects [list $bank] }
+# Lay out the bank row from west to east as pairs of columns that face one channel with their pin edges
+# Banks 2k and 2k+1 share one write select, so each pair takes it in the channel between them. The west column
+# of a pair stands in R180 and the east one in MX, which keeps the write data pins to the south and the read data
+# pins to the north in both. The descriptor queues pair up the same way in the middle of the row.
+set pairs {}
+for {set index 0} {$index < [llength $banks]} {incr index 2} {
+  lappend pairs [list [list [lindex $banks $index]] [list [lindex $banks [expr {$index + 1}]]]]
+}
+set pairs [linsert $pairs [expr {[llength $pairs] / 2}] [list [lrange $queues 0 1] [lrange $queues 2 3]]]
+proc column_width {column} { return [um [[[lindex $column 0] getMaster] getWidth]] }
 set row_width 0.0
-foreach column $row_objects {
-  set row_width [expr {$row_width + $channel + [um [[[lindex $column 0] getMaster] getWidth]]}]
+foreach pair $pairs {
+  lassign $pair west east
+  set row_width [expr {$row_width + [column_width $west] + $channel + [column_width $east]}]
 }
 
 # Size the die from the wider band and the north band from the top's cells
 set south_width [expr {4 * $plane_width + 3 * $channel}]
-set core_width [expr {ceil(max($south_width, $row_width + $channel) / 0.054) * 0.054}]
-set channel_area [expr {$core_width * $channel + 3 * $channel * $plane_height + [llength $row_objects] * $channel * $bank_height}]
+set core_width [expr {ceil(max($south_width, $row_width) / 0.054) * 0.054}]
+set channel_area [expr {$core_width * $channel + 3 * $channel * $plane_height + ($core_width - $row_width) * $bank_height}]
 set north_height [expr {max($north_min, ($final_area / $top_utilization - $channel_area) / $core_width)}]
 set core_height [expr {$plane_height + $channel + $bank_height + $north_height}]
 set core_height [expr {ceil($core_height / 0.54) * 0.54}]
@@ -84,17 +89,42 @@ foreach plane $planes {
   set x [expr {$x + $plane_width + $gap}]
 }
 
-# Place the bank row in MX with the pin edge west
+# Place the bank row, the pairs abutting back to back
+# The row is centred, so the free ends of the row (west and east of it) join the north band.
 set row_y [expr {$core_margin + $plane_height + $gap}]
-set x [expr {$core_margin + ($core_width - $row_width) / 2}]
-foreach column $row_objects {
-  set x [expr {$x + $gap}]
-  set y $row_y
-  foreach inst $column {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX
-    set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+set row_x [expr {$core_margin + ($core_width - $row_width) / 2}]
+set x $row_x
+foreach pair $pairs {
+  lassign $pair west east
+  foreach column [list $west $east] orientation {R180 MX} {
+    set y $row_y
+    foreach inst $column {
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+      set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+    }
+    set x [expr {$x + [column_width $column]}]
+    if {$orientation eq "R180"} { set x [expr {$x + $gap}] }
   }
-  set x [expr {$x + [um [[[lindex $column 0] getMaster] getWidth]]}]
+}
+set row_top [expr {$row_y + $bank_height}]
+
+# Keep global placement off the read side of each pin channel, which the read data of both banks leave through
+# The lower side stays open for the pair's write select, which drives both banks' write data pins across the channel.
+foreach pair $pairs {
+  lassign $pair west east
+  set x_low [um [[[lindex $west 0] getBBox] xMax]]
+  set x_high [um [[[lindex $east 0] getBBox] xMin]]
+  create_blockage -region [list $x_low [expr {$row_y + $write_side}] $x_high $row_top] -soft
+}
+
+# Keep global placement out of the south channel, which the partitions' buses cross, and out of the gaps
+# between the partitions, which only lead to the partitions' side edges where no pin is
+# The legalizer may still put repair buffers there. With partial blockages (-max_density) in the channels instead,
+# legalization had not ended after 30 minutes.
+set plane_top [expr {$core_margin + $plane_height}]
+create_blockage -region [list $core_margin $plane_top [expr {$core_margin + $core_width}] $row_y] -soft
+foreach west [lrange $planes 0 end-1] east [lrange $planes 1 end] {
+  create_blockage -region [list [um [[$west getBBox] xMax]] $core_margin [um [[$east getBBox] xMin]] $plane_top] -soft
 }
 
 # Put each plane's top ports right below the partition's pins
@@ -144,7 +174,7 @@ set_io_pin_constraint -region "top:[expr {$die_width - 90}]-*" -group -order -pi
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Insert taps and end caps clear of the hard objects
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 1.08 -halo_width_y 1.08
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo -halo_width_y $halo
 
 check_endpoints
 check_macros

@@ -94,6 +94,59 @@ foreach {name cut} $cuts {
 }
 puts "groute: most cell-bus wires on M6 across one bank $worst_cut (limit $bank_row_m6_limit)"
 
+# Share the reported overflow out over the nets of each congested cell, by kind of net and by band
+# The read data of the banks is counted apart, because the read select is to become a chain along the row.
+set kinds {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    set name [string map {"\\" ""} [$net getName]]
+    if {[string match fakeram7_* $master] && [string match rd_out* $pin]} {
+      dict set kinds $name "read data"
+    } elseif {[string match fakeram7_* $master] && [string match wd_in* $pin]} {
+      dict set kinds $name "write data"
+    } elseif {$master eq "rlb_plane" && [$iterm isOutputSignal]} {
+      dict set kinds $name "partition outputs"
+    } elseif {$master eq "rlb_plane"} {
+      dict set kinds $name "partition inputs"
+    }
+  }
+}
+set plane_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rlb_plane"} { set plane_top [expr {max($plane_top, [[$inst getBBox] yMax])}] }
+}
+set by_kind {}
+set by_band {}
+set text ""
+if {[file exists $out/6_groute_congestion.rpt]} {
+  set report [open $out/6_groute_congestion.rpt]
+  set text [read $report]
+  close $report
+}
+foreach {all srcs overflow y_low y_high} [regexp -all -inline {srcs:([^\n]*)\n\s*comment: capacity:\d+ usage:\d+ overflow:(\d+)\n\s*bbox = \([\d.]+, ([\d.]+)\) - \([\d.]+, ([\d.]+)\)} $text] {
+  set y [expr {($y_low + $y_high) / 2 * $dbu}]
+  set band [expr {$y < $plane_top ? "partitions" : $y < $row_low ? "south channel" : $y < $row_high ? "bank row" : "north band"}]
+  dict set by_band $band [expr {[dict exists $by_band $band] ? [dict get $by_band $band] + $overflow : $overflow}]
+  set names [lmap src $srcs {string map {"net:" "" "\\" ""} $src}]
+  foreach name $names {
+    if {[dict exists $kinds $name]} {
+      set kind [dict get $kinds $name]
+    } elseif {[regexp {^(net|split)\d+$} $name]} {
+      set kind "repair buffers"
+    } else {
+      set kind "top logic"
+    }
+    set share [expr {double($overflow) / [llength $names]}]
+    dict set by_kind $kind [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] + $share : $share}]
+  }
+}
+puts "groute: reported overflow by band: [join [lmap {band value} $by_band {format "%s %d" $band $value}] {, }]"
+puts "groute: reported overflow by net: [join [lmap {kind value} $by_kind {format "%s %.0f" $kind $value}] {, }]"
+
 # Save the layout and the congestion map
 save_image -width 800 $out/6_groute_layout.png
 gui::dump_heatmap Routing $out/6_groute_congestion.csv
