@@ -108,57 +108,8 @@ foreach pair $pairs {
 }
 set row_top [expr {$row_y + $bank_height}]
 
-# Collect the logic that serves only the given SRAMs: the drivers of their input pins and the gates behind them,
-# up to the registers and the partitions' pins
-proc private_cone {rams depth} {
-  set cone {}
-  set frontier {}
-  foreach ram $rams {
-    foreach iterm [$ram getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} continue
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver ne "NULL"} { lappend frontier [$driver getInst] }
-    }
-  }
-  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
-    set next {}
-    foreach inst $frontier {
-      set master [$inst getMaster]
-      if {[dict exists $cone [$inst getName]] || [$master isBlock] || [$master isSequential]} continue
-      dict set cone [$inst getName] $inst
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver ne "NULL"} { lappend next [$driver getInst] }
-      }
-    }
-    set frontier $next
-  }
-
-  # Drop every gate that also feeds logic outside the cone
-  set changed 1
-  while {$changed} {
-    set changed 0
-    dict for {name inst} $cone {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-          set other [$load getInst]
-          if {$load eq $iterm || $other in $rams || [dict exists $cone [$other getName]]} continue
-          dict unset cone $name
-          set changed 1
-          break
-        }
-        if {!$changed} continue
-        break
-      }
-    }
-  }
-  return [dict values $cone]
-}
-
 # Keep global placement off the read side of each pin channel, which the read data of both banks leave through
-# The write side below holds the pair's write select and its repair buffers.
+# The lower side stays open for the pair's write select, which drives both banks' write data pins across the channel.
 foreach pair $pairs {
   lassign $pair west east
   set x_low [um [[[lindex $west 0] getBBox] xMax]]
@@ -224,96 +175,6 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Insert taps and end caps clear of the hard objects
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo -halo_width_y $halo
-
-# Place each pair's write select in its pin channel, every gate level with the SRAM pins that it drives
-# Left to global placement, the select of a pair spread up to 190 um toward the middle of the die, and its 256
-# outputs crossed the row. The gates are fixed here, so that the rest is placed around them.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set taps {}
-foreach inst [$block getInsts] {
-  if {[string match TAPCELL* [[$inst getMaster] getName]]} { lappend taps [$inst getBBox] }
-}
-foreach pair $pairs {
-  lassign $pair west east
-  set rams [concat $west $east]
-  set members [private_cone $rams $cone_depth]
-  set x_low [[[lindex $west 0] getBBox] xMax]
-  set x_high [[[lindex $east 0] getBBox] xMin]
-  set channel_taps [lsort -integer -index 0 [lmap tap $taps {
-    if {[$tap xMax] <= $x_low || [$tap xMin] >= $x_high} continue
-    list [$tap xMin] [$tap xMax] [$tap yMin] [$tap yMax]
-  }]]
-
-  # Take each gate's height from the pins that it drives, then from its loads, one level at a time
-  set member_names {}
-  foreach inst $members { dict set member_names [$inst getName] 1 }
-  set heights {}
-  foreach ram $rams {
-    foreach iterm [$ram getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![dict exists $member_names [[$driver getInst] getName]]} continue
-      lassign [$iterm getAvgXY] found x y
-      dict lappend heights [[$driver getInst] getName] $y
-    }
-  }
-  for {set level 0} {$level < $cone_depth} {incr level} {
-    foreach inst $members {
-      if {![dict exists $heights [$inst getName]]} continue
-      set y [expr {[tcl::mathop::+ {*}[dict get $heights [$inst getName]]] / [llength [dict get $heights [$inst getName]]]}]
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set name [[$driver getInst] getName]
-        if {[dict exists $member_names $name] && ![dict exists $heights $name]} { dict set pending $name $y }
-      }
-    }
-    if {[info exists pending]} {
-      dict for {name y} $pending { dict lappend heights $name $y }
-      unset pending
-    }
-  }
-  set order {}
-  foreach inst $members {
-    set list [expr {[dict exists $heights [$inst getName]] ? [dict get $heights [$inst getName]] : [list [expr {round($row_y * $dbu)}]]}]
-    lappend order [list [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] $inst]
-  }
-
-  # Fill the channel's rows from their west end, a site apart, nearest row first
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] < $x_low || [$box xMax] > $x_high} continue
-    dict set rows [$box yMin] [list $row [$box xMin] [$box xMax]]
-  }
-  set row_heights [lsort -integer [dict keys $rows]]
-  set placed 0
-  foreach item [lsort -real -index 0 $order] {
-    lassign $item target inst
-    set width [[$inst getMaster] getWidth]
-    set candidates [lsort -real -index 0 [lmap height $row_heights { list [expr {abs($height - $target)}] $height }]]
-    foreach candidate [lrange $candidates 0 40] {
-      set row_y_dbu [lindex $candidate 1]
-      lassign [dict get $rows $row_y_dbu] row cursor end
-      set height [[$row getSite] getHeight]
-      foreach tap $channel_taps {
-        lassign $tap tap_low tap_high tap_bottom tap_top
-        if {$tap_bottom < $row_y_dbu + $height && $tap_top > $row_y_dbu && $tap_low < $cursor + $width && $tap_high > $cursor} {
-          set cursor [expr {$tap_high + $site_width}]
-        }
-      }
-      if {$cursor + $width > $end} continue
-      $inst setOrient [$row getOrient]
-      $inst setLocation $cursor $row_y_dbu
-      $inst setPlacementStatus FIRM
-      dict set rows $row_y_dbu [list $row [expr {$cursor + $width + $site_width}] $end]
-      incr placed
-      break
-    }
-  }
-  puts "floorplan: [[lindex $west 0] getName] pair select, $placed of [llength $members] gates placed in its channel"
-}
 
 check_endpoints
 check_macros

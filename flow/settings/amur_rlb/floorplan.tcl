@@ -16,6 +16,3 @@ set north_min 55.0
 # Height of the write side of each pin channel, above the row's south edge
 # The write data pins of an SRAM in MX or R180 end 44.3 um above its south edge.
 set write_side 48.0
-
-# Levels of logic behind the SRAM inputs that are placed with each pair's write select
-set cone_depth 4
