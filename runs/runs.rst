@@ -17,6 +17,7 @@ amur_rlb   b573001  placement, setup repair         -480.9    -640.6    not run 
 rlb_plane  a5a9999  placement, setup repair         -5.5      not kept  not run  not run   not run  3,405       this table
 amur_rlb   b573001  global route, overflow          -785.5    -1,416    not run  108,135   not run  11,325      top_place_groute.rst
 amur_rlb   dd9c88a  global route, overflow          -820.4    -2,281    not run  38,753    not run  11,749      top_pairs_groute.rst
+amur_rlb   dd9c88a  global route, overflow          -1,186.6  -2,093    not run  84,018    not run  11,976      top_pairs_groute.rst
 =========  =======  ==============================  ========  ========  =======  ========  =======  ==========  =======================
 
 The last partition row is ``make place-plane`` on the partition RTL of a5a9999 (gap rule, reset count, copied read

@@ -74,11 +74,25 @@ of those lie over the bank row, where the select nets of 256 to 512 loads and th
 The read data of the banks carries 7%, which is the share that a read select chained along the row would remove.
 The cell buses stay within the plan's M6 budget (at most 478 wires across one bank).
 
-Global placement still pulled each pair's write select away from its channel: the drivers of bank 0's write data
-spread from x = 87 to 272 um, up to 190 um from the pins, so 1,024 write data wires ran east and west over the
-row. The placement now in the floorplan script fixes each pair's select (580 gates, 74 um2) in the write side of
-its channel, every gate level with the pins it drives. After it, the drivers of bank 0's write data stand within
-1 um of x = 79.4 um. That run had not reached global route when this record was written.
+Global placement still pulls each pair's write select away from its channel: the drivers of bank 0's write data
+spread from x = 87 to 272 um, up to 190 um from the pins, so write data wires run east and west over the row. A
+second run placed and fixed each pair's select (580 gates, 74 um2) in the write side of its channel at the
+floorplan, every gate level with the pins that it drives. The placement was legal and the drivers stood within 1 um
+of the channel, but the route got worse:
+
+.. code-block:: text
+
+   M2 14592  M3 6857  M4 22118  M5 4566  M6 32852  M7 3033  Total 84018
+   groute: most cell-bus wires on M6 across one bank 798 (limit 850)
+   groute: reported overflow by band: bank row 26055, partitions 5682, south channel 2316, north band 570
+   groute: reported overflow by net: repair buffers 23661, read data 1199, top logic 5259, partition inputs 2284,
+           partition outputs 1983, write data 237
+
+With the selects fixed, every cell bus has to reach all four pair channels along the row, and design repair
+strings the buses' buffer trees over it. The write data share fell from 517 to 237, but the cell-bus wires on M6
+across one bank rose from 478 to 798 and the repair buffers' share from 13,120 to 23,661. Placed ``core_clk`` went
+from -527.6 to -732.5 ps and routed from -820.4 to -1,186.6 ps. The fixed placement was therefore taken out again,
+and the first run stands.
 
 ====================================  ===========  ===========
 Timing (core_clk)                     First route  Bank pairs
@@ -99,7 +113,7 @@ are ``top -> u_release_out`` (3,895 endpoints, -820.4 ps) and the spill unit.
 Not checked
 -----------
 
-The run with the fixed write selects was not routed. The floorplan check passes every partition, pin-side,
+The floorplan check passes every partition, pin-side,
 orientation and channel rule on this placement, but three of the top's chains (``scan_in[8]``, ``[9]`` and ``[11]``)
 read as broken, because design repair put more than one buffer between the last flop and ``scan_out`` and the check
 follows only one. Hold, the clock tree, the fast and typical corners and the shift mode were not run. The images are
