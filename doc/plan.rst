@@ -176,20 +176,26 @@ Band             Height      Contents
 ===============  ==========  =================================================================================
 South            partition   ``u_plane0`` to ``u_plane3`` from west to east, all R0, 12 um apart
 Channel          12 um       Cell buses turning east and west
-Bank row         84 um       Banks 0 to 3, two columns of two stacked descriptor SRAMs, banks 4 to 7, all MX,
-                             each with a 12 um channel on its pin edge for its write select and address registers
-North            about 30 um Head, read scheduler, release assembly, spill, skew estimator, configuration
+Bank row         84 um       Banks in pairs (0 and 1, 2 and 3, then two pairs of descriptor SRAMs, then 4 and 5,
+                             6 and 7), each pair facing one 12 um pin channel that holds its shared write select and
+                             address registers: the west SRAM of a pair in R180, the east one in MX
+North            55 um       Head, read scheduler, release assembly, spill, skew estimator, configuration
 ===============  ==========  =================================================================================
 
 The plane ports sit on the die's south edge abutting each partition's pins. ``rel_*``, ``core_clk`` and
-``core_rst_n`` sit at the center of the north edge and ``spill_*`` at the north-east corner. In MX a bank's write data
-pins face south toward the partitions and its read data pins face north toward the release logic. Each bank's read
-data is gated by a registered lane select at its pins and ORed into two 256-bit lanes that pass from bank to bank toward
-the middle of the row, so only the two lanes run along the row. The four cell buses
-(1,080 wires) all cross the middle of the die. They run east and west on M6 over the bank row, where the SRAMs block
-only M1 to M4. The row has 1,312 M6 tracks, so the power grid keeps only a few M6 pairs there, at most about 850 bus
-wires use that M6, and the rest, with the descriptor buses, use M4 and M6 in the south channel. The first global route
-of the top confirms this before detailed routing.
+``core_rst_n`` sit at the center of the north edge and ``spill_*`` at the north-east corner. Every pin of
+``fakeram7_256x256`` lies on one edge of the macro (its west edge in R0 and MX), so the banks cannot face their write
+pins south and their read pins north. Instead, two banks turn their pin edges toward one shared channel, where the write
+pins of both sit in the south half and the read pins in the north half, and bit i of the pair's write select reaches
+both banks' ``wd_in[i]`` at the same height. The pairs stand back to back with no channel between them, so the row
+has five pin channels and is about 344 um wide. Each bank's read data is gated by a registered lane select at its pins
+and ORed into two 256-bit lanes that pass from bank to bank toward the middle of the row, so only the two lanes run
+along the row. The four cell buses (1,080 wires) all cross the middle of the die. They run east and west on M6 over
+the bank row, where the SRAMs block only M1 to M4. The row has 1,312 M6 tracks, so the power grid keeps only about 44
+of them, at most about 850 bus wires use that M6, and the rest, with the descriptor buses, use M4 and M6 in the south
+channel. Soft placement blockages keep the top's logic out of the south channel, the gaps between the partitions and
+the read side of each pin channel during global placement. The first global route of the top confirms this before
+detailed routing.
 
 Clock trees
 -----------
