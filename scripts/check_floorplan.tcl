@@ -222,6 +222,19 @@ proc next_scan {net} {
   }
   return $found
 }
+# Whether a net reaches a port through any number of buffers and inverters
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port]} { return 1 }
+    }
+  }
+  return 0
+}
 set on_chain {}
 foreach chain $chains {
   lassign $chain scan_in scan_out root
@@ -234,18 +247,7 @@ foreach chain $chains {
     set next [next_scan $net]
     if {[llength $next] != 1} {
       if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq $scan_out} break
-      set found 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              foreach bterm [[$output getNet] getBTerms] { if {[$bterm getName] eq $scan_out} { set found 1 } }
-            }
-          }
-        }
-      }
+      set found [reaches_port $net $scan_out]
       if {$found} break
       set broken "[llength $next] scan loads after [expr {$last eq "" ? $scan_in : [plain [$last getName]]}]"
       break
