@@ -780,6 +780,7 @@ module amur_rlb #(
   rlb_skew_est u_skew_est (
     .clk        (clk),
     .rst        (rst_skew_est),
+    .scan_en    (scan_en),
     .mark_valid (mark_valid_q),
     .mark_id    (mark_id_q),
     .plane_en   (plane_en),

@@ -2,6 +2,7 @@
 module rlb_skew_est (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [3:0]   mark_valid,
   input  logic [31:0]  mark_id,
@@ -14,22 +15,6 @@ module rlb_skew_est (
   output logic [7:0]   marker_id,
   output logic         marker_ok
 );
-
-  typedef enum logic [3:0] {
-    IDLE,
-    SPREAD_PAIRS,
-    SPREAD,
-    LAG_LOW,
-    LAG_HIGH,
-    WEIGHT,
-    SUMS,
-    TOTAL,
-    LOAD,
-    SUBTRACT_LOW,
-    SUBTRACT_HIGH,
-    APPLY,
-    BOOK
-  } step_t;
 
   // Registered reports
   logic [3:0]  enabled;
@@ -48,63 +33,11 @@ module rlb_skew_est (
   logic [15:0] round_age;
   logic [15:0] arrival [4];
 
-  // Completed round and its weights
-  logic [15:0] snapshot_low [4];
-  logic [15:0] snapshot_high [4];
-  logic [3:0]  snapshot_en;
-  logic        pending;
-  step_t       step;
-  logic [5:0]  low_order;
-  logic [5:0]  high_order;
-  logic [15:0] earliest;
-  logic [15:0] latest;
-  logic [3:0]  lag_borrow;
-  logic [3:0]  lead_borrow;
-  logic [15:0] lag [4];
-  logic [15:0] lead [4];
-  logic [12:0] weight [4];
-  logic [3:0]  weight_en;
-  logic [13:0] pair_total [2];
-  logic [16:0] numerator [4];
-  logic [14:0] total;
-  logic [1:0]  divide_plane;
-  logic [2:0]  divide_bit;
-  logic [16:0] remainder;
-  logic [18:0] divisor;
-  logic [10:0] difference_low;
-  // Bits 8 and 7 of a difference that fits are zero, so only the sign and the low bits are used
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]  difference_high;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [4:1]  quotient;
-  logic [4:0]  share [4];
-  logic [6:0]  computed [4];
-
   // Marker numbers 1 to 127 ahead, modulo 256, are newer
   function automatic logic is_newer(input logic [7:0] id, input logic [7:0] reference);
     logic [7:0] distance;
     distance = id - reference;
     return distance != 8'd0 && !distance[7];
-  endfunction
-
-  // Index of the pair i < j among the six pairs of four planes
-  function automatic int pair_index(input int i, input int j);
-    return (i == 0) ? j - 1 : (i == 1) ? j + 1 : 5;
-  endfunction
-
-  // Plane i wins when it is ordered before every higher plane and after no lower one
-  function automatic logic wins(input logic [5:0] order, input int i);
-    logic result;
-    result = 1'b1;
-    for (int j = 0; j < 4; j++) begin
-      if (j > i && !order[pair_index(i, j)]) begin
-        result = 1'b0;
-      end
-      if (j < i && order[pair_index(j, i)]) begin
-        result = 1'b0;
-      end
-    end
-    return result;
   endfunction
 
   // Register the reports with their comparisons
@@ -270,24 +203,20 @@ module rlb_skew_est (
 
   // Keep the completed round
   // The round is taken a cycle after completion, once its last stamp is written.
-  // Disabled planes are kept out of the earliest and latest arrival here.
   logic       taking;
   logic [3:0] taking_en;
+  logic [3:0] snapshot_en;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       marker_id <= 8'd0;
       marker_ok <= 1'b0;
       taking <= 1'b0;
-      snapshot_en <= 4'd0;
     end else begin
       taking <= complete;
       if (complete) begin
         marker_id <= round_id;
         marker_ok <= 1'b1;
-      end
-      if (taking) begin
-        snapshot_en <= taking_en;
       end
     end
   end
@@ -297,234 +226,287 @@ module rlb_skew_est (
       taking_en <= enabled;
     end
     if (taking) begin
-      for (int p = 0; p < 4; p++) begin
-        snapshot_low[p] <= taking_en[p] ? arrival[p] : 16'hFFFF;
-        snapshot_high[p] <= taking_en[p] ? arrival[p] : 16'h0000;
+      snapshot_en <= taking_en;
+    end
+  end
+
+  // Sequence the arithmetic
+  // One adder serves every pass, one operation in two cycles (low and high half). The passes
+  // find the earliest arrival, turn the arrivals into offsets, find the largest offset, form
+  // the weights, sum them, and divide 24 * w by W for each plane, a quotient bit an operation.
+  // A round taken before the offsets are published restarts the passes. One taken later
+  // waits until the targets are booked, because the sum and the division use the weights only.
+  typedef enum logic [2:0] {
+    IDLE,
+    EARLIEST,
+    OFFSET,
+    SPREAD,
+    WEIGHT,
+    TOTAL,
+    DIVIDE,
+    BOOK
+  } pass_t;
+
+  pass_t       pass;
+  logic        pending;
+  logic        high_half;
+  logic [1:0]  plane;
+  logic [2:0]  stage;
+  logic        operation_done;
+  logic        pass_done;
+  logic        restart;
+  logic        early_pass;
+
+  assign early_pass = pass == IDLE || pass == EARLIEST || pass == OFFSET || pass == SPREAD || pass == WEIGHT;
+  assign restart = early_pass && (taking || pending);
+  assign operation_done = high_half && pass != IDLE && pass != BOOK;
+  assign pass_done = operation_done && plane == 2'd3 && (pass != DIVIDE || stage == 3'd5);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass <= IDLE;
+      pending <= 1'b0;
+      high_half <= 1'b0;
+      plane <= 2'd0;
+      stage <= 3'd0;
+    end else begin
+      pending <= !restart && (taking || pending);
+      high_half <= !restart && pass != IDLE && pass != BOOK && !high_half;
+      if (restart) begin
+        pass <= EARLIEST;
+        plane <= 2'd0;
+        stage <= 3'd0;
+      end else if (pass == BOOK) begin
+        pass <= IDLE;
+      end else if (operation_done) begin
+        if (pass != DIVIDE || stage == 3'd5) begin
+          plane <= plane + 2'd1;
+          stage <= 3'd0;
+        end else begin
+          stage <= stage + 3'd1;
+        end
+        if (pass_done) begin
+          pass <= pass_t'(pass + 3'd1);
+        end
       end
     end
   end
 
-  // Sequence the offsets, weights and shares
-  // A round that completes while the snapshot is still being read restarts
-  // the sequence, and one that completes later waits for the division.
-  // Disabled planes carry weight 0 from here on.
-  logic fits;
+  // Working registers
+  // The arrivals rotate through a ring whose head is the current plane, and so do the weights.
+  logic [15:0] ring [4];
+  logic [12:0] weight [4];
+  logic [16:0] work;
+  logic [14:0] total;
+  logic [3:0]  quotient;
+  logic [4:0]  share [4];
+  logic        plane_en_now;
 
-  assign fits = !difference_high[9];
+  assign plane_en_now = snapshot_en[plane];
+
+  // Select the operands and add in two halves
+  logic [16:0] operand_a;
+  logic [16:0] operand_b;
+  logic        subtract;
+  logic [9:0]  low_sum;
+  logic [8:0]  high_sum;
+  logic [16:0] result;
+  logic        carry;
+
+  always_comb begin
+    operand_a = {1'b0, ring[0]};
+    operand_b = work;
+    subtract = 1'b1;
+    case (pass)
+      WEIGHT: begin
+        operand_a = work;
+        operand_b = {1'b0, ring[0]};
+      end
+      TOTAL: begin
+        operand_a = {2'b00, total};
+        operand_b = {4'd0, weight[0]};
+        subtract = 1'b0;
+      end
+      DIVIDE: begin
+        if (stage == 3'd0) begin
+          operand_a = {3'd0, weight[0], 1'b0};
+          operand_b = {4'd0, weight[0]};
+          subtract = 1'b0;
+        end else begin
+          operand_a = work;
+          operand_b = {1'b0, total, 1'b0};
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      step <= IDLE;
-      pending <= 1'b0;
-    end else begin
-      pending <= taking || (pending && step != SPREAD_PAIRS);
-      case (step)
-        IDLE: begin
-          if (pending) begin
-            step <= SPREAD_PAIRS;
-          end
+    low_sum <= {1'b0, operand_a[8:0]} + {1'b0, operand_b[8:0] ^ {9{subtract}}} + {9'd0, subtract};
+  end
+
+  assign high_sum = {1'b0, operand_a[16:9]} + {1'b0, operand_b[16:9] ^ {8{subtract}}} + {8'd0, low_sum[9]};
+  assign result = {high_sum[7:0], low_sum[8:0]};
+  // For a subtraction the carry is set when operand_a is not below operand_b
+  assign carry = high_sum[8];
+
+  // Rotate the ring, loading the arrivals when a round is taken
+  logic        ring_step;
+  logic        ring_clock;
+  logic [15:0] ring_tail;
+
+  assign ring_step = operation_done && (pass == EARLIEST || pass == OFFSET || pass == SPREAD || pass == WEIGHT);
+  assign ring_tail = (pass == OFFSET) ? (plane_en_now ? result[15:0] : 16'd0) : ring[0];
+
+  rlb_icg u_ring_gate (
+    .clk     (clk),
+    .en      (taking || ring_step),
+    .test_en (scan_en),
+    .gclk    (ring_clock)
+  );
+
+  always_ff @(posedge ring_clock) begin
+    for (int p = 0; p < 3; p++) begin
+      ring[p] <= taking ? arrival[p] : ring[p+1];
+    end
+    ring[3] <= taking ? arrival[3] : ring_tail;
+  end
+
+  // Track the earliest arrival, then the largest offset, then the remainder
+  logic        work_load;
+  logic        work_clock;
+  logic [16:0] work_next;
+
+  always_comb begin
+    work_load = 1'b0;
+    work_next = {1'b0, ring[0]};
+    if (restart) begin
+      work_load = 1'b1;
+      work_next = 17'h0FFFF;
+    end else if (operation_done) begin
+      case (pass)
+        EARLIEST: begin
+          work_load = plane_en_now && !carry;
         end
-        SPREAD_PAIRS: begin
-          step <= SPREAD;
+        OFFSET: begin
+          work_load = plane == 2'd3;
+          work_next = 17'd0;
         end
         SPREAD: begin
-          step <= LAG_LOW;
+          work_load = carry;
         end
-        LAG_LOW: begin
-          step <= LAG_HIGH;
-        end
-        LAG_HIGH: begin
-          step <= WEIGHT;
-        end
-        WEIGHT: begin
-          step <= pending ? SPREAD_PAIRS : SUMS;
-        end
-        SUMS: begin
-          step <= TOTAL;
-        end
-        TOTAL: begin
-          step <= LOAD;
-        end
-        LOAD: begin
-          step <= SUBTRACT_LOW;
-        end
-        SUBTRACT_LOW: begin
-          step <= SUBTRACT_HIGH;
-        end
-        SUBTRACT_HIGH: begin
-          step <= APPLY;
-        end
-        APPLY: begin
-          if (divide_bit != 3'd0) begin
-            step <= SUBTRACT_LOW;
-          end else if (divide_plane != 2'd3) begin
-            step <= LOAD;
+        DIVIDE: begin
+          work_load = 1'b1;
+          if (stage == 3'd0) begin
+            work_next = result;
+          end else if (carry) begin
+            work_next = {result[15:0], 1'b0};
           end else begin
-            step <= BOOK;
+            work_next = {work[15:0], 1'b0};
           end
         end
-        BOOK: begin
-          step <= pending ? SPREAD_PAIRS : IDLE;
-        end
         default: begin
-          step <= IDLE;
         end
       endcase
     end
   end
 
-  // Find the earliest and latest arrival
-  // Every pair is compared in one step and the winners are selected in the next.
-  // Among equal arrivals the lowest plane is taken.
+  rlb_icg u_work_gate (
+    .clk     (clk),
+    .en      (work_load),
+    .test_en (scan_en),
+    .gclk    (work_clock)
+  );
+
+  always_ff @(posedge work_clock) begin
+    work <= work_next;
+  end
+
+  // Form each weight from the lag behind the latest plane
+  logic        weight_step;
+  logic        weight_clock;
+  logic [12:0] weight_tail;
+
+  assign weight_step = operation_done && (pass == WEIGHT || pass == TOTAL || (pass == DIVIDE && stage == 3'd5));
+
+  always_comb begin
+    if (pass != WEIGHT) begin
+      weight_tail = weight[0];
+    end else if (!plane_en_now) begin
+      weight_tail = 13'd0;
+    end else if (result[15:12] != 4'd0) begin
+      weight_tail = 13'd4223;
+    end else begin
+      weight_tail = {{1'b0, result[11:7]} + 6'd1, result[6:0]};
+    end
+  end
+
+  rlb_icg u_weight_gate (
+    .clk     (clk),
+    .en      (weight_step),
+    .test_en (scan_en),
+    .gclk    (weight_clock)
+  );
+
+  always_ff @(posedge weight_clock) begin
+    for (int p = 0; p < 3; p++) begin
+      weight[p] <= weight[p+1];
+    end
+    weight[3] <= weight_tail;
+  end
+
+  // Sum the weights
   always_ff @(posedge clk) begin
-    if (step == SPREAD_PAIRS) begin
-      for (int i = 0; i < 4; i++) begin
-        for (int j = i + 1; j < 4; j++) begin
-          low_order[pair_index(i, j)] <= snapshot_low[i] <= snapshot_low[j];
-          high_order[pair_index(i, j)] <= snapshot_high[i] >= snapshot_high[j];
+    if (pass == WEIGHT && pass_done) begin
+      total <= 15'd0;
+    end else if (pass == TOTAL && operation_done) begin
+      total <= result[14:0];
+    end
+  end
+
+  // Shift in the quotient bits and then the share
+  always_ff @(posedge clk) begin
+    if (pass == DIVIDE && operation_done && stage != 3'd0) begin
+      quotient <= {quotient[2:0], carry};
+      if (stage == 3'd5) begin
+        for (int p = 0; p < 3; p++) begin
+          share[p] <= share[p+1];
         end
-      end
-    end
-    if (step == SPREAD) begin
-      earliest <= 16'd0;
-      latest <= 16'd0;
-      for (int i = 0; i < 4; i++) begin
-        if (wins(low_order, i)) begin
-          earliest <= snapshot_low[i];
-        end
-        if (wins(high_order, i)) begin
-          latest <= snapshot_high[i];
-        end
+        share[3] <= {quotient, carry};
       end
     end
   end
 
-  // Take each plane's lead on the earliest and lag behind the latest, a byte a step
-  always_ff @(posedge clk) begin
-    logic [8:0] low_lag;
-    logic [8:0] low_lead;
-    if (step == LAG_LOW) begin
-      for (int p = 0; p < 4; p++) begin
-        low_lag = {1'b0, latest[7:0]} - {1'b0, snapshot_low[p][7:0]};
-        low_lead = {1'b0, snapshot_low[p][7:0]} - {1'b0, earliest[7:0]};
-        lag[p][7:0] <= low_lag[7:0];
-        lag_borrow[p] <= low_lag[8];
-        lead[p][7:0] <= low_lead[7:0];
-        lead_borrow[p] <= low_lead[8];
-      end
-    end
-    if (step == LAG_HIGH) begin
-      for (int p = 0; p < 4; p++) begin
-        lag[p][15:8] <= latest[15:8] - snapshot_low[p][15:8] - {7'd0, lag_borrow[p]};
-        lead[p][15:8] <= snapshot_low[p][15:8] - earliest[15:8] - {7'd0, lead_borrow[p]};
-      end
-    end
-  end
+  // Publish the offsets with the last weight
+  // The ring steps at the same edge, so plane p is read one place up.
+  logic offset_clock;
 
-  // Publish offsets and form the weights
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      offset <= 64'd0;
-    end else if (step == WEIGHT && !pending) begin
-      for (int p = 0; p < 4; p++) begin
-        offset[16*p +: 16] <= snapshot_en[p] ? lead[p] : 16'd0;
-      end
-    end
-  end
+  rlb_icg u_offset_gate (
+    .clk     (clk),
+    .en      (rst || (pass == WEIGHT && pass_done && !taking)),
+    .test_en (scan_en),
+    .gclk    (offset_clock)
+  );
 
-  always_ff @(posedge clk) begin
-    if (step == WEIGHT && !pending) begin
-      weight_en <= snapshot_en;
-      for (int p = 0; p < 4; p++) begin
-        if (!snapshot_en[p]) begin
-          weight[p] <= 13'd0;
-        end else if (lag[p] > 16'd4095) begin
-          weight[p] <= 13'd4223;
-        end else begin
-          weight[p] <= lag[p][12:0] + 13'd128;
-        end
-      end
-    end
-  end
-
-  // Sum the weights and scale each by 24
-  always_ff @(posedge clk) begin
-    if (step == SUMS) begin
-      for (int k = 0; k < 2; k++) begin
-        pair_total[k] <= {1'b0, weight[2*k]} + {1'b0, weight[2*k+1]};
-      end
-      for (int p = 0; p < 4; p++) begin
-        numerator[p] <= {weight[p], 4'd0} + {1'b0, weight[p], 3'd0};
-      end
-    end
-    if (step == TOTAL) begin
-      total <= {1'b0, pair_total[0]} + {1'b0, pair_total[1]};
-    end
-  end
-
-  // Divide one quotient bit every three cycles, plane by plane
-  // A share is at most 24, so five quotient bits cover it. The subtraction
-  // takes two steps of ten bits before the remainder takes it, to keep each cycle short.
-  always_ff @(posedge clk) begin
-    if (step == TOTAL) begin
-      divide_plane <= 2'd0;
-    end else if (step == LOAD) begin
-      divide_bit <= 3'd4;
-    end else if (step == APPLY) begin
-      if (divide_bit == 3'd0) begin
-        divide_plane <= divide_plane + 2'd1;
-      end else begin
-        divide_bit <= divide_bit - 3'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step == LOAD) begin
-      remainder <= numerator[divide_plane];
-      divisor <= {total, 4'd0};
-    end else if (step == APPLY) begin
-      if (fits) begin
-        remainder <= {difference_high[6:0], difference_low[9:0]};
-      end
-      divisor <= {1'b0, divisor[18:1]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step == SUBTRACT_LOW) begin
-      difference_low <= {1'b0, remainder[9:0]} - {1'b0, divisor[9:0]};
-    end
-    if (step == SUBTRACT_HIGH) begin
-      difference_high <= {3'b000, remainder[16:10]} - {1'b0, divisor[18:10]} - {9'd0, difference_low[10]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step == APPLY) begin
-      if (divide_bit == 3'd0) begin
-        share[divide_plane] <= {quotient, fits};
-      end else begin
-        quotient[divide_bit] <= fits;
-      end
+  always_ff @(posedge offset_clock) begin
+    for (int p = 0; p < 4; p++) begin
+      offset[16*p +: 16] <= rst ? 16'd0 : ring[(p + 1) % 4];
     end
   end
 
   // Book the new targets once all four shares are known
+  // A disabled plane has weight 0 and so a share of 0.
+  logic [6:0] computed [4];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int p = 0; p < 4; p++) begin
         computed[p] <= 7'd16;
       end
-    end else if (step == BOOK && !fixed_en) begin
+    end else if (pass == BOOK && !fixed_en) begin
       for (int p = 0; p < 4; p++) begin
-        if (!weight_en[p]) begin
-          computed[p] <= 7'd10;
-        end else if (total == 15'd0) begin
-          computed[p] <= 7'd16;
-        end else begin
-          computed[p] <= 7'd10 + {2'b00, share[p]};
-        end
+        computed[p] <= 7'd10 + {2'b00, share[p]};
       end
     end
   end

@@ -4,6 +4,7 @@ module rlb_skew_est_tb;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         scan_en = 1'b0;
   logic [3:0]   mark_valid = '0;
   logic [31:0]  mark_id = '0;
   logic [3:0]   plane_en = 4'hF;
