@@ -59,27 +59,18 @@ module rlb_config (
   localparam logic [5:0] WORD_RESV_FIXED = 6'd5;
   localparam logic [5:0] WORD_RESV_NOW = 6'd6;
   localparam logic [5:0] WORD_MARKER = 6'd7;
-  localparam logic [5:0] WORD_RELEASED = 6'd32;
-  localparam logic [5:0] WORD_LATE_SPILLED = 6'd33;
-  localparam logic [5:0] WORD_LATE_FREED = 6'd34;
-  localparam logic [5:0] WORD_SPILL_CUT = 6'd35;
-  localparam logic [5:0] WORD_CFG_DROPPED = 6'd36;
   localparam logic [5:0] WORD_MARKS_PASSED = 6'd37;
 
   // Writable registers
   logic [15:0]  timeout_written;
 
-  // Counters
-  logic [15:0]  count_admit [4];
-  logic [15:0]  count_spill [4];
-  logic [15:0]  count_drop [4];
-  logic [15:0]  count_error [4];
-  logic [15:0]  count_released;
-  logic [15:0]  count_late_spilled;
-  logic [15:0]  count_late_freed;
-  logic [15:0]  count_spill_cut;
-  logic [15:0]  count_cfg_dropped;
-  logic [15:0]  count_marks_passed;
+  // Counters, the plane counters first in register order
+  localparam int COUNTERS = 22;
+  localparam int SPILL_CUT_COUNTER = 19;
+
+  logic [COUNTERS-1:0][15:0] count;
+  logic [1:0]   count_step [COUNTERS];
+  logic [COUNTERS-1:0] carry_pending;
 
   // Response slots
   logic [1:0][223:0] slot_data;
@@ -238,6 +229,10 @@ module rlb_config (
   // Read the register after the command
   logic [31:0]  value;
   logic [31:0]  register_value;
+  logic [4:0]   counter_index;
+
+  // Words 16 to 31 hold the plane counters and words 32 up the others
+  assign counter_index = {answer_word[5], answer_word[3:0]};
 
   always_comb begin
     register_value = 32'd0;
@@ -252,22 +247,12 @@ module rlb_config (
       WORD_RESV_NOW: register_value = {1'b0, resv_now[27:21], 1'b0, resv_now[20:14],
                                        1'b0, resv_now[13:7], 1'b0, resv_now[6:0]};
       WORD_MARKER: register_value = {marker_ok, 23'd0, marker_id};
-      WORD_RELEASED: register_value = {16'd0, count_released};
-      WORD_LATE_SPILLED: register_value = {16'd0, count_late_spilled};
-      WORD_LATE_FREED: register_value = {16'd0, count_late_freed};
-      WORD_SPILL_CUT: register_value = {16'd0, count_spill_cut};
-      WORD_CFG_DROPPED: register_value = {16'd0, count_cfg_dropped};
-      WORD_MARKS_PASSED: register_value = {16'd0, count_marks_passed};
       default: begin
         if (answer_word[5:2] == 4'd2) begin
           register_value = {16'd0, offset[16*answer_word[1:0] +: 16]};
-        end else if (answer_word[5:4] == 2'd1) begin
-          case (answer_word[1:0])
-            2'd0: register_value = {16'd0, count_admit[answer_word[3:2]]};
-            2'd1: register_value = {16'd0, count_spill[answer_word[3:2]]};
-            2'd2: register_value = {16'd0, count_drop[answer_word[3:2]]};
-            default: register_value = {16'd0, count_error[answer_word[3:2]]};
-          endcase
+        end else if (counter_index < 5'(COUNTERS)) begin
+          register_value = {16'd0, count[counter_index][15:6] + {9'd0, carry_pending[counter_index]},
+                            count[counter_index][5:0]};
         end
       end
     endcase
@@ -425,54 +410,90 @@ module rlb_config (
   end
 
   // Count events
+  // Each counter loads only on its own events or reset, through its own clock gate.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      count_step[4*p] = {1'b0, evt_admit[p]};
+      count_step[4*p+1] = {1'b0, evt_spill[p]};
+      count_step[4*p+2] = {1'b0, evt_drop[p]};
+      count_step[4*p+3] = {1'b0, evt_error[p]};
+    end
+    count_step[16] = {1'b0, evt_released};
+    count_step[17] = {1'b0, evt_late_spilled};
+    count_step[18] = {1'b0, evt_late_freed};
+    count_step[SPILL_CUT_COUNTER] = evt_spill_cut;
+    count_step[20] = {1'b0, drop};
+    count_step[21] = {1'b0, evt_marks_passed};
+  end
+
+  // Keep six low bits per counter and step the high bits through one shared incrementer
+  // A carry out of the low bits waits in carry_pending until the service ring reaches its
+  // counter, at most 22 cycles later. Carries of one counter are at least 22 cycles apart,
+  // because no counter gains more than three a cycle, so one pending bit is enough. A read adds
+  // the pending carry, so it always returns the exact count.
+  logic [COUNTERS-1:0] service;
+  logic [COUNTERS-1:0] carry_out;
+  logic [COUNTERS-1:0][9:0] count_high;
+  logic [9:0]   service_high;
+  logic [9:0]   stepped_high;
+
+  always_comb begin
+    service_high = 10'd0;
+    for (int c = 0; c < COUNTERS; c++) begin
+      service_high = service_high | (count_high[c] & {10{service[c]}});
+    end
+  end
+
+  assign stepped_high = rst ? 10'd0 : service_high + 10'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int p = 0; p < 4; p++) begin
-        count_admit[p] <= 16'd0;
-        count_spill[p] <= 16'd0;
-        count_drop[p] <= 16'd0;
-        count_error[p] <= 16'd0;
-      end
-      count_released <= 16'd0;
-      count_late_spilled <= 16'd0;
-      count_late_freed <= 16'd0;
-      count_spill_cut <= 16'd0;
-      count_cfg_dropped <= 16'd0;
-      count_marks_passed <= 16'd0;
+      service <= COUNTERS'(1);
+      carry_pending <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (evt_admit[p]) begin
-          count_admit[p] <= count_admit[p] + 16'd1;
-        end
-        if (evt_spill[p]) begin
-          count_spill[p] <= count_spill[p] + 16'd1;
-        end
-        if (evt_drop[p]) begin
-          count_drop[p] <= count_drop[p] + 16'd1;
-        end
-        if (evt_error[p]) begin
-          count_error[p] <= count_error[p] + 16'd1;
-        end
-      end
-      if (evt_released) begin
-        count_released <= count_released + 16'd1;
-      end
-      if (evt_late_spilled) begin
-        count_late_spilled <= count_late_spilled + 16'd1;
-      end
-      if (evt_late_freed) begin
-        count_late_freed <= count_late_freed + 16'd1;
-      end
-      if (evt_spill_cut != 2'd0) begin
-        count_spill_cut <= count_spill_cut + {14'd0, evt_spill_cut};
-      end
-      if (drop) begin
-        count_cfg_dropped <= count_cfg_dropped + 16'd1;
-      end
-      if (evt_marks_passed) begin
-        count_marks_passed <= count_marks_passed + 16'd1;
+      service <= {service[COUNTERS-2:0], service[COUNTERS-1]};
+      carry_pending <= (carry_pending & ~service) | carry_out;
+    end
+  end
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    logic       low_clock;
+    logic       high_clock;
+    logic [5:0] low;
+    logic [9:0] high;
+    logic [6:0] low_next;
+
+    assign low_next = {1'b0, low} + {5'd0, count_step[c]};
+    assign carry_out[c] = low_next[6];
+
+    rlb_icg u_low_gate (
+      .clk     (clk),
+      .en      (rst || count_step[c] != 2'd0),
+      .test_en (scan_en),
+      .gclk    (low_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      if (rst) begin
+        low <= 6'd0;
+      end else begin
+        low <= low_next[5:0];
       end
     end
+
+    rlb_icg u_high_gate (
+      .clk     (clk),
+      .en      (rst || (service[c] && carry_pending[c])),
+      .test_en (scan_en),
+      .gclk    (high_clock)
+    );
+
+    always_ff @(posedge high_clock) begin
+      high <= stepped_high;
+    end
+
+    assign count_high[c] = high;
+    assign count[c] = {high, low};
   end
 
 endmodule
