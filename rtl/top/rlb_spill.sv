@@ -38,9 +38,9 @@ module rlb_spill (
 
   localparam int SOURCES = 5;
   localparam int BUFFER = 4;
-  localparam int QUARTERS = 4;
-  localparam int LANES = QUARTERS + 1;
-  localparam int CONTROL = QUARTERS;
+  localparam int HALVES = 2;
+  localparam int LANES = HALVES + 1;
+  localparam int CONTROL = HALVES;
 
   // Source queues of two cells, the buffer last
   logic [255:0] entry_data [SOURCES][2];
@@ -86,7 +86,7 @@ module rlb_spill (
   logic         queued;
   logic         take;
 
-  // Lanes of the four data quarters and the control lane
+  // Lanes of the two data halves and the control lane
   logic [LANES-1:0] lane_take;
   logic [LANES-1:0] skid_full;
   logic [SOURCES-1:0] lane_low [LANES];
@@ -417,8 +417,8 @@ module rlb_spill (
 
   // Precompute the grant in each lane
   // A cycle's grant is registered in the cycle before, for both outcomes of that cycle's take, as a
-  // one-hot select of the queue entry. Each data quarter and the control lane keep their own copy of
-  // the arbiter state, so that no select register loads more than a quarter of the cell.
+  // one-hot select of the queue entry. Each data half and the control lane keep their own copy of
+  // the arbiter state, so that no select register loads more than half of the cell.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [SOURCES-1:0] stepped_request;
     logic [SOURCES-1:0] stepped_pointer;
@@ -462,13 +462,13 @@ module rlb_spill (
     end
   end
 
-  // Select the granted head, a quarter of the data by each lane
+  // Select the granted head, half of the data by each lane
   always_comb begin
     next_data = '0;
-    for (int q = 0; q < QUARTERS; q++) begin
+    for (int q = 0; q < HALVES; q++) begin
       for (int s = 0; s < SOURCES; s++) begin
-        next_data[64*q +: 64] = next_data[64*q +: 64] | ({64{lane_low[q][s]}} & entry_data[s][0][64*q +: 64])
-                                | ({64{lane_high[q][s]}} & entry_data[s][1][64*q +: 64]);
+        next_data[128*q +: 128] = next_data[128*q +: 128] | ({128{lane_low[q][s]}} & entry_data[s][0][128*q +: 128])
+                                | ({128{lane_high[q][s]}} & entry_data[s][1][128*q +: 128]);
       end
     end
   end
@@ -509,7 +509,7 @@ module rlb_spill (
     end
   end
 
-  // Load each skid quarter on its own lane's take, so that it needs no spill_tready
+  // Load each skid half on its own lane's take, so that it needs no spill_tready
   for (genvar l = 0; l < LANES; l++) begin : g_skid
     rlb_icg u_gate (
       .clk     (clk),
@@ -519,9 +519,9 @@ module rlb_spill (
     );
   end
 
-  for (genvar q = 0; q < QUARTERS; q++) begin : g_skid_data
+  for (genvar q = 0; q < HALVES; q++) begin : g_skid_data
     always_ff @(posedge skid_clock[q]) begin
-      skid_data[64*q +: 64] <= next_data[64*q +: 64];
+      skid_data[128*q +: 128] <= next_data[128*q +: 128];
     end
   end
 
@@ -560,9 +560,9 @@ module rlb_spill (
     .gclk    (out_clock)
   );
 
-  for (genvar q = 0; q < QUARTERS; q++) begin : g_out_data
+  for (genvar q = 0; q < HALVES; q++) begin : g_out_data
     always_ff @(posedge out_clock) begin
-      spill_tdata[64*q +: 64] <= skid_full[q] ? skid_data[64*q +: 64] : next_data[64*q +: 64];
+      spill_tdata[128*q +: 128] <= skid_full[q] ? skid_data[128*q +: 128] : next_data[128*q +: 128];
     end
   end
 
@@ -590,7 +590,7 @@ module rlb_spill (
     if (!rst) begin
       assert (grant == round_robin(request, lane_last[CONTROL]));
       assert (queued == (request != '0));
-      for (int l = 0; l < QUARTERS; l++) begin
+      for (int l = 0; l < HALVES; l++) begin
         assert (lane_low[l] == lane_low[CONTROL] && lane_high[l] == lane_high[CONTROL]);
         assert (lane_last[l] == lane_last[CONTROL] && skid_full[l] == skid_full[CONTROL]);
       end
