@@ -230,9 +230,31 @@ module rlb_config (
   logic [31:0]  value;
   logic [31:0]  register_value;
   logic [4:0]   counter_index;
+  logic [15:0]  counter_read;
 
-  // Words 16 to 31 hold the plane counters and words 32 up the others
-  assign counter_index = {answer_word[5], answer_word[3:0]};
+  // Read the addressed counter a cycle ahead, and add its pending carry at the answer
+  // Words 16 to 31 hold the plane counters and words 32 up the others.
+  assign counter_index = {word[5], word[3:0]};
+
+  logic [9:0]   read_high;
+  logic [6:0]   read_low;
+  logic         read_pending;
+
+  // Add this cycle's events, so that the value is the count after the edge
+  always_ff @(posedge clk) begin
+    if (decode_valid) begin
+      read_high <= 10'd0;
+      read_low <= 7'd0;
+      read_pending <= 1'b0;
+      if (counter_index < 5'(COUNTERS)) begin
+        read_high <= count[counter_index][15:6];
+        read_low <= {1'b0, count[counter_index][5:0]} + {5'd0, count_step[counter_index]};
+        read_pending <= carry_pending[counter_index];
+      end
+    end
+  end
+
+  assign counter_read = {read_high + {9'd0, read_pending} + {9'd0, read_low[6]}, read_low[5:0]};
 
   always_comb begin
     register_value = 32'd0;
@@ -250,9 +272,8 @@ module rlb_config (
       default: begin
         if (answer_word[5:2] == 4'd2) begin
           register_value = {16'd0, offset[16*answer_word[1:0] +: 16]};
-        end else if (counter_index < 5'(COUNTERS)) begin
-          register_value = {16'd0, count[counter_index][15:6] + {9'd0, carry_pending[counter_index]},
-                            count[counter_index][5:0]};
+        end else begin
+          register_value = {16'd0, counter_read};
         end
       end
     endcase

@@ -248,10 +248,13 @@ module rlb_skew_est (
   } pass_t;
 
   pass_t       pass;
+  pass_t       pass_next;
   logic        pending;
   logic        high_half;
   logic [1:0]  plane;
+  logic [1:0]  plane_next;
   logic [2:0]  stage;
+  logic [2:0]  stage_next;
   logic        operation_done;
   logic        pass_done;
   logic        restart;
@@ -259,8 +262,31 @@ module rlb_skew_est (
 
   assign early_pass = pass == IDLE || pass == EARLIEST || pass == OFFSET || pass == SPREAD || pass == WEIGHT;
   assign restart = early_pass && (taking || pending);
-  assign operation_done = high_half && pass != IDLE && pass != BOOK;
+  assign operation_done = high_half;
   assign pass_done = operation_done && plane == 2'd3 && (pass != DIVIDE || stage == 3'd5);
+
+  always_comb begin
+    pass_next = pass;
+    plane_next = plane;
+    stage_next = stage;
+    if (restart) begin
+      pass_next = EARLIEST;
+      plane_next = 2'd0;
+      stage_next = 3'd0;
+    end else if (pass == BOOK) begin
+      pass_next = IDLE;
+    end else if (operation_done) begin
+      if (pass != DIVIDE || stage == 3'd5) begin
+        plane_next = plane + 2'd1;
+        stage_next = 3'd0;
+      end else begin
+        stage_next = stage + 3'd1;
+      end
+      if (pass_done) begin
+        pass_next = pass_t'(pass + 3'd1);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -272,24 +298,39 @@ module rlb_skew_est (
     end else begin
       pending <= !restart && (taking || pending);
       high_half <= !restart && pass != IDLE && pass != BOOK && !high_half;
-      if (restart) begin
-        pass <= EARLIEST;
-        plane <= 2'd0;
-        stage <= 3'd0;
-      end else if (pass == BOOK) begin
-        pass <= IDLE;
-      end else if (operation_done) begin
-        if (pass != DIVIDE || stage == 3'd5) begin
-          plane <= plane + 2'd1;
-          stage <= 3'd0;
-        end else begin
-          stage <= stage + 3'd1;
-        end
-        if (pass_done) begin
-          pass <= pass_t'(pass + 3'd1);
-        end
-      end
+      pass <= pass_next;
+      plane <= plane_next;
+      stage <= stage_next;
     end
+  end
+
+  // Decode the operand selects for the next operation
+  logic a_ring;
+  logic a_work;
+  logic a_total;
+  logic a_double;
+  logic b_work;
+  logic b_ring;
+  logic b_weight;
+  logic b_divisor;
+  logic subtract;
+  logic in_earliest;
+  logic in_offset_last;
+  logic in_spread;
+
+  always_ff @(posedge clk) begin
+    a_ring <= pass_next == EARLIEST || pass_next == OFFSET || pass_next == SPREAD;
+    a_work <= pass_next == WEIGHT || (pass_next == DIVIDE && stage_next != 3'd0);
+    a_total <= pass_next == TOTAL;
+    a_double <= pass_next == DIVIDE && stage_next == 3'd0;
+    b_work <= pass_next == EARLIEST || pass_next == OFFSET || pass_next == SPREAD;
+    b_ring <= pass_next == WEIGHT;
+    b_weight <= pass_next == TOTAL || (pass_next == DIVIDE && stage_next == 3'd0);
+    b_divisor <= pass_next == DIVIDE && stage_next != 3'd0;
+    subtract <= !(pass_next == TOTAL || (pass_next == DIVIDE && stage_next == 3'd0));
+    in_earliest <= pass_next == EARLIEST;
+    in_offset_last <= pass_next == OFFSET && plane_next == 2'd3;
+    in_spread <= pass_next == SPREAD;
   end
 
   // Working registers
@@ -305,48 +346,28 @@ module rlb_skew_est (
   assign plane_en_now = snapshot_en[plane];
 
   // Select the operands and add in two halves
+  // The low half registers its sum and the operands' high halves, so the high half starts from registers.
   logic [16:0] operand_a;
   logic [16:0] operand_b;
-  logic        subtract;
   logic [9:0]  low_sum;
+  logic [7:0]  high_a;
+  logic [7:0]  high_b;
   logic [8:0]  high_sum;
   logic [16:0] result;
   logic        carry;
 
-  always_comb begin
-    operand_a = {1'b0, ring[0]};
-    operand_b = work;
-    subtract = 1'b1;
-    case (pass)
-      WEIGHT: begin
-        operand_a = work;
-        operand_b = {1'b0, ring[0]};
-      end
-      TOTAL: begin
-        operand_a = {2'b00, total};
-        operand_b = {4'd0, weight[0]};
-        subtract = 1'b0;
-      end
-      DIVIDE: begin
-        if (stage == 3'd0) begin
-          operand_a = {3'd0, weight[0], 1'b0};
-          operand_b = {4'd0, weight[0]};
-          subtract = 1'b0;
-        end else begin
-          operand_a = work;
-          operand_b = {1'b0, total, 1'b0};
-        end
-      end
-      default: begin
-      end
-    endcase
-  end
+  assign operand_a = ({17{a_ring}} & {1'b0, ring[0]}) | ({17{a_work}} & work) | ({17{a_total}} & {2'b00, total})
+                   | ({17{a_double}} & {3'd0, weight[0], 1'b0});
+  assign operand_b = (({17{b_work}} & work) | ({17{b_ring}} & {1'b0, ring[0]}) | ({17{b_weight}} & {4'd0, weight[0]})
+                   | ({17{b_divisor}} & {1'b0, total, 1'b0})) ^ {17{subtract}};
 
   always_ff @(posedge clk) begin
-    low_sum <= {1'b0, operand_a[8:0]} + {1'b0, operand_b[8:0] ^ {9{subtract}}} + {9'd0, subtract};
+    low_sum <= {1'b0, operand_a[8:0]} + {1'b0, operand_b[8:0]} + {9'd0, subtract};
+    high_a <= operand_a[16:9];
+    high_b <= operand_b[16:9];
   end
 
-  assign high_sum = {1'b0, operand_a[16:9]} + {1'b0, operand_b[16:9] ^ {8{subtract}}} + {8'd0, low_sum[9]};
+  assign high_sum = {1'b0, high_a} + {1'b0, high_b} + {8'd0, low_sum[9]};
   assign result = {high_sum[7:0], low_sum[8:0]};
   // For a subtraction the carry is set when operand_a is not below operand_b
   assign carry = high_sum[8];
@@ -385,30 +406,24 @@ module rlb_skew_est (
       work_load = 1'b1;
       work_next = 17'h0FFFF;
     end else if (operation_done) begin
-      case (pass)
-        EARLIEST: begin
-          work_load = plane_en_now && !carry;
-        end
-        OFFSET: begin
-          work_load = plane == 2'd3;
-          work_next = 17'd0;
-        end
-        SPREAD: begin
-          work_load = carry;
-        end
-        DIVIDE: begin
-          work_load = 1'b1;
-          if (stage == 3'd0) begin
-            work_next = result;
-          end else if (carry) begin
-            work_next = {result[15:0], 1'b0};
-          end else begin
-            work_next = {work[15:0], 1'b0};
-          end
-        end
-        default: begin
-        end
-      endcase
+      if (in_earliest) begin
+        work_load = plane_en_now && !carry;
+      end
+      if (in_offset_last) begin
+        work_load = 1'b1;
+        work_next = 17'd0;
+      end
+      if (in_spread) begin
+        work_load = carry;
+      end
+      if (a_double) begin
+        work_load = 1'b1;
+        work_next = result;
+      end
+      if (b_divisor) begin
+        work_load = 1'b1;
+        work_next = carry ? {result[15:0], 1'b0} : {work[15:0], 1'b0};
+      end
     end
   end
 
