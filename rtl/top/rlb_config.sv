@@ -71,6 +71,7 @@ module rlb_config (
   logic [COUNTERS-1:0][15:0] count;
   logic [1:0]   count_step [COUNTERS];
   logic [COUNTERS-1:0] carry_pending;
+  logic [COUNTERS-1:0] counter_select;
 
   // Response slots
   logic [1:0][223:0] slot_data;
@@ -141,6 +142,13 @@ module rlb_config (
       decode_set[1] <= plain && address_word == WORD_TIMEOUT;
       decode_set[2] <= plain && address_word == WORD_SPILL_TIMEOUT;
       decode_set[3] <= plain && address_word == WORD_RESV_FIXED && fixed_total <= 9'd64;
+    end
+  end
+
+  // Words 16 to 31 hold the plane counters and words 32 up the others
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      counter_select[c] <= address_word == 6'(16 + c);
     end
   end
 
@@ -229,28 +237,35 @@ module rlb_config (
   // Read the register after the command
   logic [31:0]  value;
   logic [31:0]  register_value;
-  logic [4:0]   counter_index;
   logic [15:0]  counter_read;
 
   // Read the addressed counter a cycle ahead, and add its pending carry at the answer
-  // Words 16 to 31 hold the plane counters and words 32 up the others.
-  assign counter_index = {word[5], word[3:0]};
-
+  // The counter is picked by a one-hot select registered from the command itself.
   logic [9:0]   read_high;
   logic [6:0]   read_low;
   logic         read_pending;
 
+  logic [15:0]  selected_count;
+  logic [1:0]   selected_step;
+  logic         selected_pending;
+
+  always_comb begin
+    selected_count = 16'd0;
+    selected_step = 2'd0;
+    selected_pending = 1'b0;
+    for (int c = 0; c < COUNTERS; c++) begin
+      selected_count = selected_count | (count[c] & {16{counter_select[c]}});
+      selected_step = selected_step | (count_step[c] & {2{counter_select[c]}});
+      selected_pending = selected_pending | (carry_pending[c] & counter_select[c]);
+    end
+  end
+
   // Add this cycle's events, so that the value is the count after the edge
   always_ff @(posedge clk) begin
     if (decode_valid) begin
-      read_high <= 10'd0;
-      read_low <= 7'd0;
-      read_pending <= 1'b0;
-      if (counter_index < 5'(COUNTERS)) begin
-        read_high <= count[counter_index][15:6];
-        read_low <= {1'b0, count[counter_index][5:0]} + {5'd0, count_step[counter_index]};
-        read_pending <= carry_pending[counter_index];
-      end
+      read_high <= selected_count[15:6];
+      read_pending <= selected_pending;
+      read_low <= {1'b0, selected_count[5:0]} + {5'd0, selected_step};
     end
   end
 
