@@ -341,9 +341,9 @@ keep a few cycles of marker jitter from moving the whole shared part to one plan
 and a disabled plane's target is 10. An early plane waits longest for the others, so it gets the larger share, and
 equal offsets give 16 pages each. With CTRL[4] set the targets are RESV_FIXED. Targets after a core reset are 16 each.
 
-MARKER and OFFSETp change within 10 core cycles of the report that completes a round, and the targets within 80. A
-round that completes while the previous round's targets are being computed waits for them, so its targets can take up
-to 160 cycles.
+MARKER changes within 10 core cycles of the report that completes a round, OFFSETp within 40 and the targets within
+100. A round that completes while the previous round's targets are being computed waits for them, so its offsets can
+take up to 100 cycles and its targets up to 160.
 
 The top books pages to a plane (``resv_pages``, readable in RESV_NOW) so that no page request can go ungranted:
 
