@@ -106,6 +106,10 @@ Port                       Dir    Clock                 Meaning
 The release and spill streams follow AXI4-Stream: a transfer takes place in a cycle in which valid and ready are both
 1, and once valid is 1 the data and valid hold until that cycle.
 
+The control outputs of both streams are 0 from the first core clock edge of a core reset until the stream first sets
+its valid: ``rel_tkeep``, ``rel_tlast`` and ``rel_tuser`` on the release port, and ``spill_tkeep``, ``spill_tlast``,
+``spill_tid`` and ``spill_tuser`` on the spill port.
+
 Packet format
 -------------
 

@@ -264,6 +264,8 @@ module amur_rlb_tb;
 
   bit core_low_before;
   bit core_low_before_release;
+  bit rel_offered;
+  bit spill_offered;
   bit rel_hold;
   bit [511:0] rel_hold_data;
   bit [63:0] rel_hold_keep;
@@ -278,6 +280,20 @@ module amur_rlb_tb;
   always @(posedge core_clk) begin
     state.core_cycle++;
     if (judging) begin
+      // Check the control outputs for 0 until each stream first offers a transfer after a core reset
+      if (core_low_before || core_rst_n == 1) begin
+        if (!rel_offered && rel_tvalid !== 1'b1 && {rel_tkeep, rel_tlast, rel_tuser} !== '0)
+          state.fail($sformatf("rel_tkeep 0x%016h, rel_tlast %b, rel_tuser %b before the first release beat after a core reset",
+                               rel_tkeep, rel_tlast, rel_tuser));
+        if (!spill_offered && spill_tvalid !== 1'b1 && {spill_tkeep, spill_tlast, spill_tid, spill_tuser} !== '0)
+          state.fail($sformatf("spill_tkeep 0x%08h, spill_tlast %b, spill_tid %0d, spill_tuser %b before the first spill transfer after a core reset",
+                               spill_tkeep, spill_tlast, spill_tid, spill_tuser));
+      end
+      if (rel_tvalid === 1'b1)
+        rel_offered = 1;
+      if (spill_tvalid === 1'b1)
+        spill_offered = 1;
+
       if (core_rst_n == 1 && core_release_edges < 4)
         core_release_edges++;
       if (core_rst_n == 0 || core_release_edges <= 4 && core_low_before_release) begin
@@ -322,8 +338,11 @@ module amur_rlb_tb;
       end
     end
     core_low_before = core_rst_n == 0;
-    if (core_rst_n == 0)
+    if (core_rst_n == 0) begin
       core_low_before_release = 1;
+      rel_offered = 0;
+      spill_offered = 0;
+    end
   end
   task automatic settle(int quiet, int limit = 200000);
     longint start;
@@ -565,6 +584,14 @@ module amur_rlb_tb;
   endtask
 
   // Tests
+
+  // Partition behaviour that no port shows, and so no test covers:
+  // admission discards a cell that is neither a packet's first nor inside a
+  // packet, which only a packer leaving reset with a cell or an overflowed
+  // input FIFO could make. The second of two descriptors waiting in a
+  // partition ends at most seven cells behind the first one's last cell, so
+  // bit 8 of its length field is 0, and a later send target for it delays it
+  // only until a last cell already queued has left.
 
   // Four planes at line rate with skewed latencies; measures the release rate
   task automatic test_workload();
@@ -1104,6 +1131,22 @@ module amur_rlb_tb;
         state.fail($sformatf("%s was not cut after the stall beyond SPILL_TIMEOUT (outcome %0d, source %0d)",
                        f.describe(), f.outcome, f.out_source));
     end
+
+    // Late read back and late planes at once, with short spill stalls. Each
+    // PSN comes on planes 0 and 1 together, so one copy is read back late.
+    spill_ready_pct = 75;
+    for (int k = 0; k < 12; k++) begin
+      state.plan_data(0, 40 * k, 512, 0, psn_add(next_psn, k));
+      state.plan_data(1, 40 * k, 512, 0, psn_add(next_psn, k));
+    end
+    for (int p = 2; p < 4; p++)
+      for (int k = 0; k < 16; k++)
+        state.plan_data(p, 30 * k, 256, 0, psn_add(next_psn, -400 - 20 * p - k));
+    next_psn = psn_add(next_psn, 12);
+    state.emit_plan();
+    state.note("late read back beside late planes");
+    settle(300);
+    spill_ready_pct = 100;
     reg_write(REG_TIMEOUT, 256);
     final_checks("spill");
   endtask
@@ -1204,6 +1247,93 @@ module amur_rlb_tb;
     check_marker_round(first_marker + 1, ids, 4'hF);
   endtask
 
+  // Cut plane 0 from 16 to 2 pages by a write of RESV_FIXED, with a 4096 B
+  // packet on plane 0 at a sweep of offsets behind the command, and raise
+  // plane 2 by 9 and plane 3 by 5 out of what is left. E waits on a missing
+  // PSN, so no page is freed meanwhile. A packet admitted in the last cycles
+  // before the cut reaches the plane still takes up to five more pages, and
+  // the raises must leave them counted. The offsets reach well past the cut
+  // so that a longer pipeline still crosses it.
+  task automatic cut_sweep();
+    bit [31:0] value;
+    bit [31:0] marks_before;
+    int missing;
+    int admitted;
+    int plane2_first;
+    missing = psn_add(next_psn, 1000);
+    reg_write(REG_TIMEOUT, 30000);
+    start_traffic_base(missing);
+    reg_write(REG_RESV_FIXED, 32'h1010_1010);
+    reg_write(REG_CTRL, 32'h0000_001F);
+    reg_check(REG_RESV_NOW, 32'h1010_1010, 32'h7F7F_7F7F, "RESV_NOW before the cut sweep");
+    reg_read(REG_MARKS_PASSED, marks_before);
+    admitted = 0;
+    plane2_first = 0;
+    for (int trial = 0; trial < 32; trial++) begin
+      cfg_cmd c;
+      slot_t s;
+      frame f;
+      int booked [4];
+      int need;
+      string verdict;
+
+      // Send the cut and the packet behind it
+      c = state.cfg_make(0, 1, REG_RESV_FIXED, 32'h1519_1002);
+      c.expect_status = 0;
+      c.expect_value = 32'h1519_1002;
+      c.expect_mask = 32'h7F7F_7F7F;
+      state.plan_existing(0, 0, c.frame_id);
+      s = state.blank_slot(0, 2 + trial, 4096);
+      s.psn = psn_add(missing, 1);
+      s.mark = 80;
+      state.slots.push_back(s);
+      state.emit_plan();
+      cfg_wait(c);
+      wait_queues();
+      repeat (100) @(posedge core_clk);
+      reg_read(REG_RESV_NOW, value);
+
+      // Release the missing PSN and see whether the packet was admitted
+      state.plan_data(1, 0, 256, 1, missing);
+      state.emit_plan();
+      settle(300);
+      f = state.frames[state.marked_frame[80]];
+      need = f.outcome == OUT_RELEASED ? 5 : 2;
+      admitted += f.outcome == OUT_RELEASED;
+      for (int p = 0; p < 4; p++)
+        booked[p] = int'(value[8*p +: 7]);
+      plane2_first += f.outcome == OUT_RELEASED && booked[2] == 25;
+      verdict = f.outcome == OUT_RELEASED ? "admitted" : "not admitted";
+      state.note($sformatf("cut sweep offset %0d: packet %s, bookings %0d %0d %0d %0d", 2 + trial, verdict, booked[0],
+                           booked[1], booked[2], booked[3]));
+      if (booked[0] != 2 || booked[1] != 16 || booked[2] > 25 || booked[3] > 21 || booked[2] < 16 || booked[3] < 16)
+        state.fail($sformatf("RESV_NOW 0x%08h after the cut, targets 0x15191002", value));
+      if (need == 2 && (booked[2] != 25 || booked[3] != 21))
+        state.fail($sformatf("RESV_NOW 0x%08h after the cut, although plane 0 is within its booking of 2 pages", value));
+      if (booked[1] + booked[2] + booked[3] > 64 - need)
+        state.fail($sformatf("planes 1 to 3 are booked %0d pages while plane 0 holds or may request %0d (offset %0d)",
+                             booked[1] + booked[2] + booked[3], need, 2 + trial));
+
+      // Undo the cut once the pages are free
+      state.model_resv_fixed = 32'h1519_1002;
+      reg_write(REG_RESV_FIXED, 32'h1010_1010);
+      repeat (50) @(posedge core_clk);
+      reg_check(REG_RESV_NOW, 32'h1010_1010, 32'h7F7F_7F7F, "RESV_NOW after the cut is undone");
+      missing = psn_add(missing, 2);
+    end
+    state.note($sformatf("cut sweep: %0d of 32 packets admitted, %0d of them with plane 2 raised first", admitted,
+                         plane2_first));
+    if (admitted == 0 || admitted == 32)
+      state.fail($sformatf("cut sweep admitted %0d of 32 packets, so it did not cross the cut", admitted));
+
+    // Every packet not admitted left a spill mark, which E passed
+    reg_check(REG_MARKS_PASSED, marks_before + 32'(32 - admitted), 32'h0000_FFFF, "MARKS_PASSED after the cut sweep");
+    reg_check(REG_EXPECT, 32'h8000_0000 | missing, 32'h80FF_FFFF, "EXPECT after the cut sweep");
+    next_psn = missing;
+    reg_write(REG_CTRL, 32'h0000_000F);
+    reg_write(REG_TIMEOUT, 4000);
+  endtask
+
   // Reservation changes by markers while release is stalled
   task automatic test_reservation();
     int ids [4];
@@ -1288,6 +1418,7 @@ module amur_rlb_tb;
     foreach (ids[p])
       ids[p] = state.marked_frame[40 + p];
     check_marker_round(4, ids, 4'hF);
+    cut_sweep();
     final_checks("reservation");
   endtask
 
@@ -1629,6 +1760,21 @@ module amur_rlb_tb;
       settle(200);
       check_marker_round(11 + 2 * q, ids, 4'hF);
     end
+
+    // The number of the round just completed opens a new round, first on
+    // planes 0, 1 and 2 in turn while the later planes still show it
+    for (int first = 0; first < 3; first++) begin
+      delay = '{0, 300, 600, 150};
+      delay[first] = 0;
+      delay[0] = first == 0 ? 0 : 450;
+      for (int p = 0; p < 4; p++)
+        state.plan_marker(p, state.ns_to_beats(delay[p]), 17);
+      state.emit_plan();
+      for (int p = 0; p < 4; p++)
+        ids[p] = state.plane_frames[p][$];
+      settle(200);
+      check_marker_round(17, ids, 4'hF);
+    end
     final_checks("config");
   endtask
 
@@ -1730,6 +1876,8 @@ module amur_rlb_tb;
     rel_hold = 0;
     spill_hold = 0;
     core_low_before = 0;
+    rel_offered = 0;
+    spill_offered = 0;
     for (int s = 0; s < 5; s++) begin
       state.sp_active[s] = 0;
       state.sp_frame[s] = -1;
@@ -1794,7 +1942,7 @@ module amur_rlb_tb;
     case (state.test_name)
       "workload": watchdog_ns = 40000;
       "random": watchdog_ns = 60000;
-      "reservation": watchdog_ns = 90000;
+      "reservation": watchdog_ns = 120000;
       default: watchdog_ns = 50000;
     endcase
 
