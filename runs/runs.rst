@@ -18,7 +18,15 @@ rlb_plane  a5a9999  placement, setup repair         -5.5      not kept  not run 
 amur_rlb   b573001  global route, overflow          -785.5    -1,416    not run  108,135   not run  11,325      top_place_groute.rst
 amur_rlb   dd9c88a  global route, overflow          -820.4    -2,281    not run  38,753    not run  11,749      top_pairs_groute.rst
 amur_rlb   dd9c88a  global route, overflow          -1,186.6  -2,093    not run  84,018    not run  11,976      top_pairs_groute.rst
+amur_rlb   dd9c88a  placement, setup repair         -530.2    -636.5    not run  not run   not run  11,465      top_rtl_timing.rst
+amur_rlb   aeb558f  placement, setup repair         -283.2    not kept  not run  not run   not run  12,178      top_rtl_timing.rst
+amur_rlb   96dc5d3  placement, setup repair         -4.8      -0.03     not run  not run   not run  12,139      top_rtl_timing.rst
+rlb_plane  36d852b  placement, setup repair         -4.5      -0.05     not run  not run   not run  3,402       this table
+amur_rlb   96dc5d3  placement, bank pairs           -187.2    -41.4     not run  not run   not run  12,491      top_rtl_groute.rst
+amur_rlb   96dc5d3  global route, bank pairs        -702.5    not kept  not run  43,241    not run  12,491      top_rtl_groute.rst
 =========  =======  ==============================  ========  ========  =======  ========  =======  ==========  =======================
 
-The last partition row is ``make place-plane`` on the partition RTL of a5a9999 (gap rule, reset count, copied read
+The partition row of a5a9999 is ``make place-plane`` on that partition RTL (gap rule, reset count, copied read
 index, ``desc_pend_psn``): 20,569 cells, 54.9% of the core, ``plane_clk`` +326.3 ps, SLVT 0.1%. Its TNS was not kept.
+The partition row of 36d852b is the same target after the fix of DR-19 in ``rlb_admit``: 20,395 cells, 54.9% of the
+core, ``plane_clk`` +336.6 ps, SLVT 0.1%.
