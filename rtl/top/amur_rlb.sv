@@ -101,6 +101,8 @@ module amur_rlb #(
   // Registered reports
   logic [3:0]             mark_valid_q;
   logic [4*8-1:0]         mark_id_q;
+  logic [3:0]             mark_valid_near;
+  logic [4*8-1:0]         mark_id_near;
   logic [3:0]             evt_admit_q;
   logic [3:0]             evt_spill_q;
   logic [3:0]             evt_drop_q;
@@ -172,6 +174,7 @@ module amur_rlb #(
   logic                   buf_cut;
   logic                   buf_active;
   logic                   evt_spill_cut;
+  logic                   evt_spill_cut_near;
 
   // Configuration and reservations
   logic                   cfg_valid;
@@ -408,6 +411,20 @@ module amur_rlb #(
         mark_id_q[8*p +: 8] <= mark_id[8*p +: 8];
       end
     end
+  end
+
+  // Carry the marker reports across the die in a second stage next to the skew estimator
+  // Every plane's report is delayed alike, so the offsets between planes are unchanged.
+  always_ff @(posedge clk) begin
+    if (rst_skew_est) begin
+      mark_valid_near <= 4'd0;
+    end else begin
+      mark_valid_near <= mark_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_id_near <= mark_id_q;
   end
 
   // Bank crossbar and banks
@@ -776,13 +793,22 @@ module amur_rlb #(
     .evt_spill_cut (evt_spill_cut)
   );
 
+  // Carry the cut event to the configuration unit in a flop next to it
+  always_ff @(posedge clk) begin
+    if (rst_config) begin
+      evt_spill_cut_near <= 1'b0;
+    end else begin
+      evt_spill_cut_near <= evt_spill_cut;
+    end
+  end
+
   // Skew estimator
   rlb_skew_est u_skew_est (
     .clk        (clk),
     .rst        (rst_skew_est),
     .scan_en    (scan_en),
-    .mark_valid (mark_valid_q),
-    .mark_id    (mark_id_q),
+    .mark_valid (mark_valid_near),
+    .mark_id    (mark_id_near),
     .plane_en   (plane_en),
     .fixed_en   (fixed_en),
     .resv_fixed (resv_fixed),
@@ -822,7 +848,7 @@ module amur_rlb #(
     .evt_released     (evt_released),
     .evt_late_spilled (evt_late_spilled),
     .evt_late_freed   (evt_late_freed),
-    .evt_spill_cut    ({1'b0, evt_spill_cut}),
+    .evt_spill_cut    ({1'b0, evt_spill_cut_near}),
     .evt_marks_passed (evt_marks_passed),
     .resp_valid       (resp_valid),
     .resp_data        (resp_data),

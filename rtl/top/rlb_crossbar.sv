@@ -196,7 +196,10 @@ module rlb_crossbar #(
       end
     end
 
-    assign lane_data[256*l +: 256] = west_chain[l] | east_chain[l];
+    // Register the lanes where the two chains meet, because the reorder buffer and the spill unit lie far north
+    always_ff @(posedge clk) begin
+      lane_data[256*l +: 256] <= west_chain[l] | east_chain[l];
+    end
   end
 
 endmodule

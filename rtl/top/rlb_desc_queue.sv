@@ -39,6 +39,8 @@ module rlb_desc_queue (
   logic [33:0] fill_data;
   logic [33:0] ram_rdata;
   logic [9:0]  occupancy;
+  logic [9:0]  expected_q;
+  logic [9:0]  expected_next_q;
 
   logic        stay_valid;
   logic        pop_valid;
@@ -49,11 +51,21 @@ module rlb_desc_queue (
   logic [1:0]  judged;
 
   // Register the partition's descriptor
+  // The head's copy of the valid flag is a flop of its own, so that the queue's copy stays at the queue.
   always_ff @(posedge clk) begin
     if (rst) begin
       input_valid <= 1'b0;
     end else begin
       input_valid <= desc_valid;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      path_busy <= 1'b0;
+    end else begin
+      path_busy <= desc_valid;
     end
   end
 
@@ -130,6 +142,23 @@ module rlb_desc_queue (
     end
   end
 
+  // Follow E and E + 1 next to the compares
+  // The head's copies cross the die, so they only load these flops. An advance steps them here,
+  // and any other cycle takes the head's copies, which makes them exact from the second cycle after
+  // a load of E.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expected_q <= 10'd0;
+      expected_next_q <= 10'd1;
+    end else if (advance) begin
+      expected_q <= expected_next_q;
+      expected_next_q <= expected_next_q + 10'd1;
+    end else begin
+      expected_q <= expected;
+      expected_next_q <= expected_next;
+    end
+  end
+
   // Judge every candidate for the next head against E and E + 1
   function automatic logic [1:0] judge(input logic [9:0] head_psn, input logic [9:0] psn);
     return {head_psn == psn, 10'(head_psn - psn) >= 10'd512};
@@ -140,15 +169,15 @@ module rlb_desc_queue (
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      slot_judged[s][0] = judge(prefetch[s][32:23], expected);
-      slot_judged[s][1] = judge(prefetch[s][32:23], expected_next);
+      slot_judged[s][0] = judge(prefetch[s][32:23], expected_q);
+      slot_judged[s][1] = judge(prefetch[s][32:23], expected_next_q);
     end
     if (fill_from_input) begin
-      fill_judged[0] = judge(input_data[32:23], expected);
-      fill_judged[1] = judge(input_data[32:23], expected_next);
+      fill_judged[0] = judge(input_data[32:23], expected_q);
+      fill_judged[1] = judge(input_data[32:23], expected_next_q);
     end else begin
-      fill_judged[0] = judge(ram_rdata[32:23], expected);
-      fill_judged[1] = judge(ram_rdata[32:23], expected_next);
+      fill_judged[0] = judge(ram_rdata[32:23], expected_q);
+      fill_judged[1] = judge(ram_rdata[32:23], expected_next_q);
     end
     for (int k = 0; k < 2; k++) begin
       stay_judged[k] = (prefetch_count != 2'd0) ? slot_judged[read_slot][k] : fill_judged[k];
@@ -189,7 +218,6 @@ module rlb_desc_queue (
   assign head_valid = prefetch_count != 2'd0;
   assign head_data = prefetch[read_slot];
   assign empty = idle && !input_valid;
-  assign path_busy = input_valid;
 
   // Report room for four more descriptors
   assign occupancy = {1'b0, stored} + {8'd0, prefetch_count} + {9'd0, read_pending} + {9'd0, input_valid};

@@ -69,6 +69,7 @@ module rlb_page_alloc #(
   logic [5:0]  freed_page_q;
 
   // Booking
+  logic [6:0]  target_q [4];
   logic [6:0]  held_q [4];
   logic [6:0]  booked [4];
   logic [6:0]  counted [4];
@@ -419,6 +420,19 @@ module rlb_page_alloc #(
     end
   end
 
+  // Take the skew estimator's targets into flops next to the booking logic
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int p = 0; p < 4; p++) begin
+        target_q[p] <= 7'd16;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        target_q[p] <= target[7*p +: 7];
+      end
+    end
+  end
+
   // Count booked pages against the buffer
   always_comb begin
     counted_sum = counted[0] + counted[1] + counted[2] + counted[3];
@@ -458,7 +472,7 @@ module rlb_page_alloc #(
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        wanted = target[7*p +: 7];
+        wanted = target_q[p];
         raise = raise_turn[p] && wanted > booked[p] && room[p] > booked[p];
         above_held = counted[p] > held_q[p];
         above_booked = counted[p] > booked[p];

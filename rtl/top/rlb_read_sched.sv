@@ -258,6 +258,8 @@ module rlb_read_sched #(
   logic        data_late_q;
   logic        data_valid_q [2];
   cell_t       data_cell_q [2];
+  logic        land_valid_q [2];
+  cell_t       land_cell_q [2];
 
   // Expand released packets into cells
   // The next page is looked up from the generator's own address, so in the cycle after a
@@ -615,6 +617,8 @@ module rlb_read_sched #(
       data_valid_q[0] <= 1'b0;
       data_valid_q[1] <= 1'b0;
       data_late_q <= 1'b0;
+      land_valid_q[0] <= 1'b0;
+      land_valid_q[1] <= 1'b0;
       late_flight <= 2'd0;
     end else begin
       issue_valid_q[0] <= first_valid;
@@ -623,6 +627,8 @@ module rlb_read_sched #(
       data_valid_q[0] <= issue_valid_q[0];
       data_valid_q[1] <= issue_valid_q[1];
       data_late_q <= issue_late_q;
+      land_valid_q[0] <= data_valid_q[0];
+      land_valid_q[1] <= data_valid_q[1];
       late_flight <= late_issue ? flight_added : flight_kept;
     end
   end
@@ -636,6 +642,8 @@ module rlb_read_sched #(
     issue_late_bank_q <= cursor_bank;
     data_cell_q[0] <= issue_cell_q[0];
     data_cell_q[1] <= issue_late_q ? issue_late_cell_q : issue_cell_q[1];
+    land_cell_q[0] <= data_cell_q[0];
+    land_cell_q[1] <= data_cell_q[1];
   end
 
   // Name the banks and rows to read in the access cycle
@@ -645,14 +653,15 @@ module rlb_read_sched #(
   assign read_row[0 +: 8] = issue_cell_q[0].address[10:3];
   assign read_row[8 +: 8] = issue_late_q ? issue_late_cell_q.address[10:3] : issue_cell_q[1].address[10:3];
 
+  // Name each landing a cycle ahead of its data, which the crossbar registers once in the middle of the row
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    assign issue_valid[l] = issue_valid_q[l];
-    assign issue_slot[4*l +: 4] = issue_cell_q[l].seq[3:0];
-    assign lane_valid[l] = data_valid_q[l];
-    assign lane_seq[5*l +: 5] = data_cell_q[l].seq;
-    assign lane_last[l] = data_cell_q[l].last;
-    assign lane_bytes[5*l +: 5] = data_cell_q[l].bytes;
-    assign lane_plane[2*l +: 2] = data_cell_q[l].plane;
+    assign issue_valid[l] = data_valid_q[l];
+    assign issue_slot[4*l +: 4] = data_cell_q[l].seq[3:0];
+    assign lane_valid[l] = land_valid_q[l];
+    assign lane_seq[5*l +: 5] = land_cell_q[l].seq;
+    assign lane_last[l] = land_cell_q[l].last;
+    assign lane_bytes[5*l +: 5] = land_cell_q[l].bytes;
+    assign lane_plane[2*l +: 2] = land_cell_q[l].plane;
   end
 
   // Hand late cells to the spill unit
@@ -670,11 +679,14 @@ module rlb_read_sched #(
 
   always_ff @(posedge clk) begin
     if (data_late_q) begin
-      buf_data <= late_data;
       buf_bytes <= data_cell_q[1].bytes;
       buf_last <= data_cell_q[1].last;
     end
   end
+
+  // The crossbar's lane register holds a late cell in the cycle of buf_valid, so the spill unit takes
+  // it from there
+  assign buf_data = late_data;
 
   assign buf_active = late_active || late_flight != 2'd0;
 

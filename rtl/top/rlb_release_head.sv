@@ -72,11 +72,9 @@ module rlb_release_head (
   logic [23:0] expected;
   logic [9:0]  expected_next;
   logic [9:0]  follow [2];
-  logic [9:0]  follow_next;
+  logic [9:0]  follow_next [2];
   logic [9:0]  step_next;
   logic [9:0]  fresh_next;
-  logic [9:0]  follow_step;
-  logic [9:0]  follow_fresh;
   logic [13:0] upper_next;
   logic [13:0] upper_after;
   logic        load_best;
@@ -543,24 +541,18 @@ module rlb_release_head (
     end
   end
 
-  // Follow E for the queues in two copies, the second from the first, so that
-  // each drives only two queues. Both are exact from the third cycle after a load.
-  assign follow_step = follow_next + 10'd1;
-  assign follow_fresh = follow[1] + 10'd1;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      follow[0] <= 10'd0;
-      follow[1] <= 10'd0;
-      follow_next <= 10'd1;
-    end else begin
-      follow_next <= (follow_step & {10{rule_equal}}) | (follow_fresh & {10{!rule_equal}});
-      if (rule_equal) begin
-        follow[0] <= expected_next;
-        follow[1] <= expected_next;
+  // Copy E and E + 1 for the queues, one copy per pair of queues
+  // Each queue follows these in flops of its own, so the copies are exact from the first cycle
+  // after a load and the queues' own from the second.
+  for (genvar k = 0; k < 2; k++) begin : g_follow
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        follow[k] <= 10'd0;
+        follow_next[k] <= 10'd1;
       end else begin
-        follow[0] <= expected[9:0];
-        follow[1] <= follow[0];
+        follow[k] <= rule_equal ? expected_next : expected[9:0];
+        follow_next[k] <= (step_next & {10{rule_equal}}) | (fresh_next & {10{!rule_equal}});
       end
     end
   end
@@ -665,7 +657,7 @@ module rlb_release_head (
   assign order_cells = {1'b0, order_length} + 8'd1;
   assign e_now = expected;
   assign e_low = {follow[1], follow[0]};
-  assign e_low_next = {follow_next, expected_next};
+  assign e_low_next = {follow_next[1], follow_next[0]};
   assign e_advance = rule_equal;
   assign e_set = expected_set;
 

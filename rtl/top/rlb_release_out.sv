@@ -46,6 +46,7 @@ module rlb_release_out (
 
   // Beat assembly
   logic [7:0]   head_row;
+  logic [7:0]   head_control;
   logic [PARTS-1:0][7:0] low_copy;
   logic [PARTS-1:0][7:0] high_copy;
   logic [255:0] low_data;
@@ -176,10 +177,10 @@ module rlb_release_out (
       high_bytes = high_bytes | ({5{head_row[r]}} & slot_bytes[2*r+1]);
       low_plane = low_plane | ({2{head_row[r]}} & slot_plane[2*r]);
       high_plane = high_plane | ({2{head_row[r]}} & slot_plane[2*r+1]);
-      low_last = low_last | (head_row[r] & slot_last[2*r]);
-      high_last = high_last | (head_row[r] & slot_last[2*r+1]);
-      low_valid = low_valid | (head_row[r] & slot_valid[2*r]);
-      high_valid = high_valid | (head_row[r] & slot_valid[2*r+1]);
+      low_last = low_last | (head_control[r] & slot_last[2*r]);
+      high_last = high_last | (head_control[r] & slot_last[2*r+1]);
+      low_valid = low_valid | (head_control[r] & slot_valid[2*r]);
+      high_valid = high_valid | (head_control[r] & slot_valid[2*r+1]);
     end
   end
 
@@ -218,8 +219,8 @@ module rlb_release_out (
       done_step[high_plane] = 1'b1;
     end
     for (int r = 0; r < 8; r++) begin
-      valid_step[2*r] = slot_valid[2*r] && !(cell_ready && head_row[r]);
-      valid_step[2*r+1] = slot_valid[2*r+1] && !(cell_ready && head_row[r]);
+      valid_step[2*r] = slot_valid[2*r] && !(cell_ready && head_control[r]);
+      valid_step[2*r+1] = slot_valid[2*r+1] && !(cell_ready && head_control[r]);
     end
   end
 
@@ -236,6 +237,16 @@ module rlb_release_out (
       rob_base <= output_load ? base_step : rob_base;
       release_done <= output_load ? done_step : 4'd0;
       slot_valid <= slot_load | (output_load ? valid_step : slot_valid);
+    end
+  end
+
+  // Keep a copy of the head row for the beat's valid and last flags, apart from the wide selects
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_control <= 8'd1;
+    end else if (output_load && cell_ready) begin
+      head_control <= {head_control[6:0], head_control[7]};
     end
   end
 

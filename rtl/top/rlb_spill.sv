@@ -243,11 +243,13 @@ module rlb_spill (
   logic         cut_now;
   logic         low_run;
   logic [1:0]   outstanding_next;
-  logic [2:0]   held_base;
+  logic [1:0][2:0] held_base;
   logic         cancel_open;
   logic [2:0]   held_next;
-  logic [2:0][2:0] held_open;
-  logic [2:0][2:0] held_final;
+  logic [1:0][2:0][2:0] held_open;
+  logic [1:0][2:0][2:0] held_final;
+  logic [1:0][2:0] held_choice;
+  logic [1:0][1:0] credit_choice;
   logic [1:0]   credit_next;
   logic         final_read;
   logic         cut_cancel;
@@ -329,32 +331,28 @@ module rlb_spill (
 
   // Offer only places that no cell, read or closing transfer holds
   // The places held are kept as one sum, formed for each read count and final flag ahead of the
-  // reader's signals, which then only select.
-  assign held_base = held + {2'b0, cut_now} - {2'b0, pop[BUFFER]};
+  // reader's signals, which then only select. Both sums are formed with and without a cut, because
+  // the cut follows spill_tready through the timeout compare and arrives last.
   assign cancel_open = buf_cut && final_seen;
 
   always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      held_open[r] = held_base + 3'(r) - {2'b0, cancel_open};
-      held_final[r] = held_base + 3'(r) - {2'b0, buf_cut};
+    for (int c = 0; c < 2; c++) begin
+      held_base[c] = held + 3'(c) - {2'b0, pop[BUFFER]};
+      for (int r = 0; r < 3; r++) begin
+        held_open[c][r] = held_base[c] + 3'(r) - {2'b0, cancel_open};
+        held_final[c][r] = held_base[c] + 3'(r) - {2'b0, buf_cut};
+      end
+      if (buf_reserve == 2'd0) begin
+        held_choice[c] = held_open[c][0];
+      end else if (buf_final) begin
+        held_choice[c] = held_final[c][buf_reserve[1] ? 2 : 1];
+      end else begin
+        held_choice[c] = held_open[c][buf_reserve[1] ? 2 : 1];
+      end
+      credit_choice[c] = credit_of(held_choice[c]);
     end
-    if (buf_reserve == 2'd0) begin
-      held_next = held_open[0];
-    end else if (buf_final) begin
-      held_next = held_final[buf_reserve[1] ? 2 : 1];
-    end else begin
-      held_next = held_open[buf_reserve[1] ? 2 : 1];
-    end
-  end
-
-  always_comb begin
-    if (buf_reserve == 2'd0) begin
-      credit_next = credit_of(held_open[0]);
-    end else if (buf_final) begin
-      credit_next = credit_of(held_final[buf_reserve[1] ? 2 : 1]);
-    end else begin
-      credit_next = credit_of(held_open[buf_reserve[1] ? 2 : 1]);
-    end
+    held_next = held_choice[cut_now];
+    credit_next = credit_choice[cut_now];
   end
 
   always_ff @(posedge clk) begin

@@ -140,7 +140,8 @@ module rlb_crossbar_tb;
       #0.1;
     end
 
-    // Check the read select of each lane, registered a cycle after its bank is named
+    // Check the read select of each lane, registered a cycle after its bank is named, and the lanes
+    // registered a cycle after that
     cell_plan = 4'd0;
     read_bank = '0;
     repeat (3) @(posedge clk);
@@ -155,12 +156,14 @@ module rlb_crossbar_tb;
       @(posedge clk);
       #0.1;
       read_bank = '0;
+      @(posedge clk);
+      #0.1;
       if (lane_data[255:0] != ram_rdata[256*b +: 256] || lane_data[511:256] != ram_rdata[256*(N-1-b) +: 256]) begin
         $display("FAIL lane select of bank %0d", b);
         errors++;
       end
     end
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     #0.1;
     if (lane_data != '0) begin
       $display("FAIL lanes not idle without a select");

@@ -44,18 +44,21 @@ module rlb_desc_queue_tb;
   int          sent = 0;
   int          taken = 0;
   bit          stale = 1'b1;
+  bit          reloaded = 1'b1;
   int          judged_equal = 0;
   int          judged_behind = 0;
   int          judged_ahead = 0;
 
-  // Step E as a head would: by one with a pop, or by a load that leaves the judgement stale for a cycle
+  // Step E as a head would: by one with a pop, or by a load that leaves the judgement stale for
+  // two cycles, while the queue's own copy of E follows
   always @(posedge clk) begin
     if (advance) begin
       expected_psn <= expected_psn + 10'd1;
     end else if (reload) begin
       expected_psn <= reload_value;
     end
-    stale <= reload;
+    reloaded <= reload;
+    stale <= reload || reloaded;
   end
 
   // Check the queue's own bookkeeping: a fill finds a free place, and the flags agree with the counts
