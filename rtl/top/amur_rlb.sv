@@ -202,6 +202,10 @@ module amur_rlb #(
   logic                   evt_late_spilled;
   logic                   evt_late_freed;
   logic                   evt_marks_passed;
+  logic                   evt_released_near;
+  logic                   evt_late_spilled_near;
+  logic                   evt_late_freed_near;
+  logic                   evt_marks_passed_near;
   logic                   resp_valid;
   logic [255:0]           resp_data;
   logic                   resp_take;
@@ -793,12 +797,20 @@ module amur_rlb #(
     .evt_spill_cut (evt_spill_cut)
   );
 
-  // Carry the cut event to the configuration unit in a flop next to it
+  // Carry the head's and the cut events to the configuration unit in flops next to it
   always_ff @(posedge clk) begin
     if (rst_config) begin
       evt_spill_cut_near <= 1'b0;
+      evt_released_near <= 1'b0;
+      evt_late_spilled_near <= 1'b0;
+      evt_late_freed_near <= 1'b0;
+      evt_marks_passed_near <= 1'b0;
     end else begin
       evt_spill_cut_near <= evt_spill_cut;
+      evt_released_near <= evt_released;
+      evt_late_spilled_near <= evt_late_spilled;
+      evt_late_freed_near <= evt_late_freed;
+      evt_marks_passed_near <= evt_marks_passed;
     end
   end
 
@@ -845,11 +857,11 @@ module amur_rlb #(
     .evt_spill        (evt_spill_q),
     .evt_drop         (evt_drop_q),
     .evt_error        (evt_error_q),
-    .evt_released     (evt_released),
-    .evt_late_spilled (evt_late_spilled),
-    .evt_late_freed   (evt_late_freed),
+    .evt_released     (evt_released_near),
+    .evt_late_spilled (evt_late_spilled_near),
+    .evt_late_freed   (evt_late_freed_near),
     .evt_spill_cut    ({1'b0, evt_spill_cut_near}),
-    .evt_marks_passed (evt_marks_passed),
+    .evt_marks_passed (evt_marks_passed_near),
     .resp_valid       (resp_valid),
     .resp_data        (resp_data),
     .resp_take        (resp_take)

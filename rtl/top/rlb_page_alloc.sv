@@ -441,9 +441,10 @@ module rlb_page_alloc #(
   // Keep each plane's room, the pages that no other plane's count covers
   // Raises take every second cycle, so the room seen in a raise cycle already
   // holds the previous raise, and counts only fall in the cycle between.
+  // Each room sums the other three counts itself, so that no shared sum lies between the planes.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      room[p] <= 7'd64 + counted[p] - counted_sum;
+      room[p] <= 7'd64 - (counted[(p + 1) % 4] + counted[(p + 2) % 4] + counted[(p + 3) % 4]);
     end
   end
 
