@@ -20,6 +20,8 @@ PLANE_SDC := constraints/rlb_plane.func.sdc constraints/rlb_plane.ports.sdc /opt
 TOP_SDC := constraints/amur_rlb.func.sdc constraints/amur_rlb.ports.sdc /opt/signoff/sdc.tcl
 PLANE_SET := flow/settings/rlb_plane
 TOP_SET := flow/settings/amur_rlb
+# The paired bank floorplan, or floorplan_single.tcl for one bank behind each pin channel
+TOP_FLOORPLAN ?= flow/amur_rlb/floorplan.tcl
 PLANE_VIEWS := $(PLANE_DIR)/rlb_plane.lef $(PLANE_DIR)/rlb_plane_ss.lib
 
 .PHONY: synth-plane gplace-plane place-plane views-plane ci-plane synth-top place-top groute-top FORCE
@@ -112,10 +114,10 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 	grep -A3 "cells$$" $(TOP_DIR)/synth.stat | head -4
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(PLANE_VIEWS) FORCE
-	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/synth.v $(PLANE_VIEWS) flow/amur_rlb/floorplan.tcl $(FLOW_COMMON) $(TOP_SET)/design.tcl $(TOP_SET)/floorplan.tcl $(TOP_SDC)
+	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/synth.v $(PLANE_VIEWS) $(TOP_FLOORPLAN) $(FLOW_COMMON) $(TOP_SET)/design.tcl $(TOP_SET)/floorplan.tcl $(TOP_SDC)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.stamp
-	$(call openroad_stage,$(TOP_ENV),flow/amur_rlb/floorplan.tcl,$(TOP_DIR)/2_floorplan)
+	$(call openroad_stage,$(TOP_ENV),$(TOP_FLOORPLAN),$(TOP_DIR)/2_floorplan)
 	grep "^floorplan:\|^check:" $(TOP_DIR)/2_floorplan.log
 
 $(TOP_DIR)/scan.stamp: $(TOP_DIR)/2_floorplan.odb FORCE

@@ -13,6 +13,9 @@ set repair_growth 0.12
 set top_utilization 0.55
 set north_min 55.0
 
+# North band of the single-bank floorplan (TOP_FLOORPLAN=flow/amur_rlb/floorplan_single.tcl)
+set single_north_min 30.0
+
 # Height of the write side of each pin channel, above the row's south edge
 # The write data pins of an SRAM in MX or R180 end 44.3 um above its south edge.
 set write_side 48.0
