@@ -3,4 +3,5 @@
 .DEFAULT_GOAL := test
 
 include flow/flow.mk
+include flow/finish.mk
 include tests.mk
