@@ -85,9 +85,9 @@ $(PLANE_DIR)/final.gds: $(PLANE_DIR)/gds.stamp
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	  --output $(PLANE_DIR)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(PLANE_DIR)
 	klayout -zz -rd design_name=rlb_plane -rd in_def=$(PLANE_DIR)/final.def -rd in_files="$(KIT_GDS)" \
-	  -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(PLANE_DIR)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(PLANE_DIR)/final.tmp.gds -rd tech_file=$(PLANE_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PLANE_DIR)/gds.log 2>&1 || (tail -20 $(PLANE_DIR)/gds.log; exit 1)
-	mv -f $@.tmp $@
+	mv -f $(PLANE_DIR)/final.tmp.gds $@
 	grep "ERROR\|All LEF cells\|No orphan" $(PLANE_DIR)/gds.log
 
 # Routed timing in both modes

@@ -39,6 +39,7 @@ proc report_corner_slack {} {
       [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
       [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
   }
+  puts "timing: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
 }
 
 # Report the share of standard-cell area in hold buffers and of cells in SLVT

@@ -6,6 +6,20 @@ synth = "build/rlb_plane/synth.v"
 odb = "build/rlb_plane/final.odb"
 gds = "build/rlb_plane/final.gds"
 
+# SRAMs of the top, which the bench instantiates around the partition
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+# Scan flops are swapped in and stitched by the flow, after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop but the reset synchronisers' for a scan flop and stitches the chains after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rlb_plane.func.sdc"]

@@ -22,8 +22,14 @@ report_corner_slack
 # logic behind it. Clock ports and scan_en, which is constant in each mode, keep their direct connections.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# Repair slews and loads left by the tree, then setup, then hold
+# Repair slews and loads left by the tree, lifting the mode's case analysis on scan_en meanwhile
+# Repair passes over a net held constant, and scan_en reaches every scan flop, so it would keep a single net
+# with a slew of over 100 ns.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup, then hold
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes 4 -repair_tns 100 -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10 -max_utilization $repair_max_utilization
 
