@@ -3,5 +3,6 @@
 .DEFAULT_GOAL := test
 
 include flow/flow.mk
+include flow/finish.mk
 include tests.mk
 include checks.mk
