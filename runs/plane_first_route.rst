@@ -1,7 +1,7 @@
 rlb_plane first route and sign-off
 ==================================
 
-The placed partition (``make place-plane``, 54.9% of the core) was taken through the clock trees, repair after the
+The placed partition (``make place-plane`` on the partition RTL of dd9c88a, 54.9% of the core) was taken through the clock trees, repair after the
 trees, global route, detailed route, antenna check, filler, the ECO stage and GDS with ``make final-plane``, and its
 routed views were written with ``make handoff-plane``. Repair after the trees and in the ECO stage works at SS and FF
 in one session, with the port budgets read again against each tree's mean arrival. Sign-off was then run in full on
@@ -116,3 +116,6 @@ Not checked
 Only placement, grid, equiv, lvs, routing, electrical, slack, clocks and drc were run on the second database, and
 all nine passed (SIGNOFF PARTIAL). Its ``rtl``, crossings, gate simulation, mutants, power and drop were not run
 again.
+
+This pass used the partition RTL of dd9c88a. The later fix of DR-19 (``rlb_admit``, 36d852b) changes the partition,
+so its routed views must be built again before the top uses them.

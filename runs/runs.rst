@@ -24,6 +24,7 @@ amur_rlb   96dc5d3  placement, setup repair         -4.8      -0.03     not run 
 rlb_plane  36d852b  placement, setup repair         -4.5      -0.05     not run  not run   not run  3,402       this table
 amur_rlb   96dc5d3  placement, bank pairs           -187.2    -41.4     not run  not run   not run  12,491      top_rtl_groute.rst
 amur_rlb   96dc5d3  global route, bank pairs        -702.5    not kept  not run  43,241    not run  12,491      top_rtl_groute.rst
+rlb_plane  dd9c88a  GDS, full sign-off (FAIL)       +2.4      0         +6.9 FF  0         0        3,612       plane_first_route.rst
 =========  =======  ==============================  ========  ========  =======  ========  =======  ==========  =======================
 
 The partition row of a5a9999 is ``make place-plane`` on that partition RTL (gap rule, reset count, copied read
