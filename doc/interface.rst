@@ -262,7 +262,7 @@ transfers of different sources interleave and each source's cells keep their ord
 * The buffer source reads a late packet's cells only into free places of its own queue, so ``spill_tready`` low only
   delays it. Only when ``spill_tready`` has stayed low for SPILL_TIMEOUT consecutive cycles while the source holds a
   packet in progress does it end that packet with an errored ``tlast`` transfer, whose ``tkeep`` is 0, and free the
-  rest of its cells (SPILL_CUT). A new SPILL_TIMEOUT value applies to the cut at most two cycles after the register
+  rest of its cells (SPILL_CUT). The data of that closing transfer is undefined. A new SPILL_TIMEOUT value applies to the cut at most two cycles after the register
   takes it.
 * Late reads never delay release reads.
 * ``spill_tuser[0]`` is 1 on every transfer of a late packet (late at admission or by rule 1). ``spill_tuser[1]`` is 1
@@ -345,9 +345,9 @@ keep a few cycles of marker jitter from moving the whole shared part to one plan
 and a disabled plane's target is 10. An early plane waits longest for the others, so it gets the larger share, and
 equal offsets give 16 pages each. With CTRL[4] set the targets are RESV_FIXED. Targets after a core reset are 16 each.
 
-MARKER changes within 10 core cycles of the report that completes a round, OFFSETp within 40 and the targets within
-100. A round that completes while the previous round's targets are being computed waits for them, so its offsets can
-take up to 100 cycles and its targets up to 160.
+MARKER changes within 11 core cycles of the report that completes a round, OFFSETp within 41 and the targets within
+101. A round that completes while the previous round's targets are being computed waits for them, so its offsets can
+take up to 101 cycles and its targets up to 161.
 
 The top books pages to a plane (``resv_pages``, readable in RESV_NOW) so that no page request can go ungranted:
 

@@ -113,8 +113,8 @@ Unit                 Function
 ``rlb_crossbar``     Per bank, the write of the plane that owns the bank's slot, or the read address
 ``rlb_bank_ram``     Wrapper of one ``fakeram7_256x256`` bank (8 instances)
 ``rlb_page_alloc``   Free page list, each plane's page chain, grants, frees and bookings
-``rlb_desc_queue``   Wrapper of ``fakeram7_256x34`` with a 2-entry prefetch, a bypass for an empty queue, and the
-                     comparison of its next head with E and E + 1 (4)
+``rlb_desc_queue``   Wrapper of ``fakeram7_256x34`` with a 2-entry prefetch, a bypass for an empty queue, its own
+                     copy of E and E + 1, and the comparison of its next head with them (4)
 ``rlb_release_head`` Compare, select and advance in one cycle, the skip rules, the drain, the release order queue
 ``rlb_read_sched``   Two reads per cycle out of the next four cells in release order, and the late reader
 ``rlb_release_out``  4-cell reorder buffer, beat assembly, 4-beat output queue, ``rel_*`` output register
@@ -127,7 +127,7 @@ Pipeline from partition to release
 ----------------------------------
 
 The requirements bound the trip from a packet's last cell in the partition output register to its first cell at the
-release port at 11 core cycles without conflict. The plan spends eight and keeps three for long wires found at
+release port at 11 core cycles without conflict. The plan spends nine and keeps two for long wires found at
 placement.
 
 =====  ===========================================================================
@@ -138,15 +138,16 @@ Cycle  Stage
 2      Descriptor in the plane's prefetch (bypass of an empty queue)
 3      Head selects it and advances E; release order register
 4      Read scheduler drives the first two cell reads to the bank pins
-5      Bank data through each bank's lane gate and the lane chain into the reorder buffer
-6      Beat assembly into the output queue
-7      ``rel_*`` output register drives the port
+5      Bank data through each bank's lane gate and the lane chain into the lane register in the middle of the row
+6      Lane register into the reorder buffer
+7      Beat assembly into the output queue
+8      ``rel_*`` output register drives the port
 =====  ===========================================================================
 
 The head-advance loop (compare, select, advance) closes in one cycle because each descriptor queue compares its next
 head with E and E + 1 a cycle ahead and registers the result, and the head selects one-hot among the four registered
 results. After E is loaded by a jump, by the first ahead report or by a write of EXPECT, the rules wait three cycles
-while the queues compare their heads with the new E.
+while the queues' copies take the new E and the queues compare their heads with it.
 
 Crossbar clock window
 ~~~~~~~~~~~~~~~~~~~~~
@@ -176,26 +177,29 @@ Band             Height      Contents
 ===============  ==========  =================================================================================
 South            partition   ``u_plane0`` to ``u_plane3`` from west to east, all R0, 12 um apart
 Channel          12 um       Cell buses turning east and west
-Bank row         84 um       Banks in pairs (0 and 1, 2 and 3, then two pairs of descriptor SRAMs, then 4 and 5,
-                             6 and 7), each pair facing one 12 um pin channel that holds its shared write select and
-                             address registers: the west SRAM of a pair in R180, the east one in MX
-North            55 um       Head, read scheduler, release assembly, spill, skew estimator, configuration
+Bank row         84 um       Banks 0 to 3, two columns of two stacked descriptor SRAMs, banks 4 to 7, all MX,
+                             each with a 12 um channel on its pin edge for its write select and address registers
+North            about 30 um Head, read scheduler, release assembly, spill, skew estimator, configuration
 ===============  ==========  =================================================================================
 
 The plane ports sit on the die's south edge abutting each partition's pins. ``rel_*``, ``core_clk`` and
 ``core_rst_n`` sit at the center of the north edge and ``spill_*`` at the north-east corner. Every pin of
-``fakeram7_256x256`` lies on one edge of the macro (its west edge in R0 and MX), so the banks cannot face their write
-pins south and their read pins north. Instead, two banks turn their pin edges toward one shared channel, where the write
-pins of both sit in the south half and the read pins in the north half, and bit i of the pair's write select reaches
-both banks' ``wd_in[i]`` at the same height. The pairs stand back to back with no channel between them, so the row
-has five pin channels and is about 344 um wide. Each bank's read data is gated by a registered lane select at its pins
-and ORed into two 256-bit lanes that pass from bank to bank toward the middle of the row, so only the two lanes run
-along the row. The four cell buses (1,080 wires) all cross the middle of the die. They run east and west on M6 over
-the bank row, where the SRAMs block only M1 to M4. The row has 1,312 M6 tracks, so the power grid keeps only about 44
-of them, at most about 850 bus wires use that M6, and the rest, with the descriptor buses, use M4 and M6 in the south
-channel. Soft placement blockages keep the top's logic out of the south channel, the gaps between the partitions and
-the read side of each pin channel during global placement. The first global route of the top confirms this before
-detailed routing.
+``fakeram7_256x256`` lies on one edge of the macro (its west edge in R0 and MX), so a bank cannot face its write pins
+south and its read pins north. Its write and read data both leave through the channel on its pin edge. Each bank's
+read data is gated there by a registered lane select and ORed into two 256-bit lanes that pass from bank to bank
+toward the middle of the row, where both lanes are registered, so only the two lanes run along the row. The four cell
+buses (1,080 wires) all cross the middle of the die. They run east and west on M6 over the bank row, where the SRAMs
+block only M1 to M4. The row has 1,312 M6 tracks, and the power grid keeps only about 44 of them, so at most about 850
+bus wires use that M6, and the rest, with the descriptor buses, use M4 and M6 in the south channel.
+
+A paired bank row is the alternative floorplan (``TOP_FLOORPLAN=flow/amur_rlb/floorplan.tcl``). Banks 2k and 2k+1
+share one write select, so each pair turns its pin edges toward one shared 12 um channel: the west SRAM of a pair
+stands in R180 and the east one in MX, which keeps both banks' write pins in the south half of the pin edge and their
+read pins in the north half, and bit i of the pair's select reaches both banks' ``wd_in[i]`` at the same height. The
+pairs stand back to back, so the row has five pin channels and is about 344 um wide, and the north band is held at
+55 um. Soft placement blockages keep the top's logic out of the south channel, the gaps between the partitions and
+the read side of each pin channel during global placement. This row halves the global route overflow of the
+single-bank row, but the top does not yet meet its placed timing on it, so the single-bank row is the default.
 
 Clock trees
 -----------

@@ -20,8 +20,9 @@ PLANE_SDC := constraints/rlb_plane.func.sdc constraints/rlb_plane.ports.sdc /opt
 TOP_SDC := constraints/amur_rlb.func.sdc constraints/amur_rlb.ports.sdc /opt/signoff/sdc.tcl
 PLANE_SET := flow/settings/rlb_plane
 TOP_SET := flow/settings/amur_rlb
-# The paired bank floorplan, or floorplan_single.tcl for one bank behind each pin channel
-TOP_FLOORPLAN ?= flow/amur_rlb/floorplan.tcl
+# One bank behind each pin channel, which meets the placed timing target, or floorplan.tcl for the paired bank row,
+# which halves the global route overflow but not yet the timing
+TOP_FLOORPLAN ?= flow/amur_rlb/floorplan_single.tcl
 PLANE_VIEWS := $(PLANE_DIR)/rlb_plane.lef $(PLANE_DIR)/rlb_plane_ss.lib
 
 .PHONY: synth-plane gplace-plane place-plane views-plane ci-plane synth-top place-top groute-top FORCE

@@ -72,6 +72,29 @@ in the release output, per-bank lane gates, register copies), against the size b
 cells alone), which brought the top to 55,843. The margin under the bar is small, and work to shrink the skew
 estimator, configuration and spill units follows.
 
+Final RTL on both floorplans
+----------------------------
+
+The paired bank floorplan (``runs/top_rtl_groute.rst``) placed the RTL of 96dc5d3 at -187.2 ps, because some
+registers then sat far from their loads. Follower and pipeline registers next to the far loads were added (each
+descriptor queue's own E copies, a second marker-number register by the skew estimator, both read lanes registered in
+the middle of the row, local copies in the page allocator, release output and spill unit), and the RTL of 1e7596e
+(53,210 cells at synthesis) was placed on both floorplans, each in a build folder of its own, on 4 threads.
+
+==================  ============  ========  ===========  ==========  =========================================
+Floorplan           Placed WNS    TNS (ns)  Cells after  Area (um2)  Worst group
+                    (ps)                    placement
+==================  ============  ========  ===========  ==========  =========================================
+Single banks        -4.8          -0.07     65,640       11,747.7    crossbar write select to bank 7 (325 um)
+Bank pairs          -366.3        -126.7    73,806       13,117.1    descriptor queue 2's own logic
+==================  ============  ========  ===========  ==========  =========================================
+
+On the paired floorplan an intermediate commit of the same work (af69417) placed at -88.1 ps; at 1e7596e global
+placement's wirelength rose from 1.08 to 1.72 M um late in its iterations, and the failing paths (a queue's own data
+with 1,000 um of wire, the page allocator's reset net) lie mostly in logic that the last commit did not touch. The
+cause was not found in this round. The single-bank floorplan is therefore the flow's default
+(``TOP_FLOORPLAN``), and it meets the placed target on the final RTL with the plane clocks at +405.7 ps or better.
+
 Not checked
 -----------
 

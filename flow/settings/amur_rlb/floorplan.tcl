@@ -13,7 +13,7 @@ set repair_growth 0.12
 set top_utilization 0.55
 set north_min 55.0
 
-# North band of the single-bank floorplan (TOP_FLOORPLAN=flow/amur_rlb/floorplan_single.tcl)
+# North band of the single-bank floorplan (flow/amur_rlb/floorplan_single.tcl, the default)
 set single_north_min 30.0
 
 # Height of the write side of each pin channel, above the row's south edge
