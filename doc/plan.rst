@@ -198,8 +198,8 @@ stands in R180 and the east one in MX, which keeps both banks' write pins in the
 read pins in the north half, and bit i of the pair's select reaches both banks' ``wd_in[i]`` at the same height. The
 pairs stand back to back, so the row has five pin channels and is about 344 um wide, and the north band is held at
 55 um. Soft placement blockages keep the top's logic out of the south channel, the gaps between the partitions and
-the read side of each pin channel during global placement. This row halves the global route overflow of the
-single-bank row, but the top does not yet meet its placed timing on it, so the single-bank row is the default.
+the read side of each pin channel during global placement. This row brings the global route overflow to less than half
+of the single-bank row's, but the top does not yet meet its placed timing on it, so the single-bank row is the default.
 
 Clock trees
 -----------

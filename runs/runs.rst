@@ -27,6 +27,7 @@ amur_rlb   96dc5d3  global route, bank pairs        -702.5    not kept  not run 
 rlb_plane  dd9c88a  GDS, full sign-off (FAIL)       +2.4      0         +6.9 FF  0         0        3,612       plane_first_route.rst
 amur_rlb   1e7596e  placement, single banks         -4.8      -0.07     not run  not run   not run  11,748      top_rtl_timing.rst
 amur_rlb   1e7596e  placement, bank pairs           -366.3    -126.7    not run  not run   not run  13,117      top_rtl_timing.rst
+amur_rlb   1e7596e  global route, single banks      -665.9    -145.3    not run  106,679   not run  11,748      top_final_groute.rst
 =========  =======  ==============================  ========  ========  =======  ========  =======  ==========  =======================
 
 The partition row of a5a9999 is ``make place-plane`` on that partition RTL (gap rule, reset count, copied read

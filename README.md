@@ -8,9 +8,9 @@ Four plane partitions (`rlb_plane`, hardened once) sit under the top (`amur_rlb`
 descriptor queues, the release head, the read scheduler, the spill unit, the skew estimator and the configuration
 unit. The core runs at 853 ps and the planes at 1280 ps.
 
-![Top after global route: four partitions in the south band, eight banks in pairs and four descriptor queues in the bank row](runs/top_rtl_groute_layout.png)
+![Top after global route: four partitions in the south band, eight banks and four descriptor queues in the bank row](runs/top_final_groute_layout.png)
 
-The top after global route on the alternative paired bank floorplan (96dc5d3, `runs/top_rtl_groute_layout.png`),
+The top after global route on the default single-bank floorplan (1e7596e, `runs/top_final_groute_layout.png`),
 before clock trees and detailed routing.
 
 ## Status
@@ -35,8 +35,8 @@ estimated wires.
 | Placed setup WNS, top core_clk / plane clocks (SS, ideal clocks) | no worse than -43 / -64 ps at placement | -4.8 / +405.7 ps | `make place-top`, 1e7596e, single-bank floorplan (`runs/top_rtl_timing.rst`) |
 | Routed setup / hold, partition (sign-off, func) | slack at least 0 | +2.4 ps SS / +6.9 ps FF | `runs/plane_first_route.rst`, partition RTL of dd9c88a |
 | Partition DRC and LVS | clean | 0 violations, LVS passes | `runs/plane_first_route.rst`, dd9c88a |
-| Top global route overflow | 0 | 43,241 (bank pairs, 96dc5d3); single banks see open items | `runs/top_rtl_groute.rst` |
-| Cell-bus wires on M6 over one bank | about 850 | 594 | `runs/top_rtl_groute.rst`, 96dc5d3 |
+| Top global route overflow | 0 | 106,679 (single banks, 1e7596e); 43,241 (bank pairs, 96dc5d3) | `runs/top_final_groute.rst`, `runs/top_rtl_groute.rst` |
+| Cell-bus wires on M6 over one bank | about 850 | 512 (single banks) / 594 (bank pairs) | `runs/top_final_groute.rst`, 1e7596e / `runs/top_rtl_groute.rst`, 96dc5d3 |
 | Partition aspect and utilization | 3:2, 58% final | 3:2, 58.7% after routing | `runs/plane_first_route.rst`, dd9c88a |
 | SLVT share, partition / top | at most 28% | 0.5% (routed) / 1.8% (placed) | dd9c88a partition route / 1e7596e top placement |
 | Hold buffers, partition / top | under 8% / 10% of cell area | 0.43% / not run | `runs/plane_first_route.rst` |
@@ -52,7 +52,8 @@ estimated wires.
 - The top's global route overflows. On the paired bank floorplan it overflows by 43,241: the read data now leaves each
   bank through lane gates and two chained lanes (902 of the overflow), and the cell buses are within DR-12's M6 budget,
   but the buffer trees of the wide select nets (14,102) and the top's own logic crowd the bank row and the north band.
-  The single-bank floorplan, the default because it meets the placed timing, has not been routed on the current RTL.
+  The default single-bank floorplan, which meets the placed timing, overflows by 106,679 on the final RTL
+  (`runs/top_final_groute.rst`).
 - The paired bank floorplan misses placed timing (-366.3 ps on the final RTL, -88.1 ps on an intermediate commit);
   the cause of the late wirelength growth in its global placement was not found. It changes the plan's "SRAMs in MX":
   the west SRAM of each pair stands in R180 (`doc/plan.rst`, Floorplan).
