@@ -28,7 +28,7 @@ estimated wires.
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | `make test` (sign-off `bench`), 9811802 |
 | Bench runs passing (sign-off `bench`) | all 12 | 12 of 12 | `make test`, 9811802 |
 | Mutants caught, all modules / control logic | 85% / 70% | 27 of 30 (3 more proved equivalent) / 19 of 20 | `make test` (sign-off `mutants`), 9811802 |
-| RTL coverage, lines / branches | 90% | 99.5% / 98.2% | sign-off `coverage`, dd9c88a (not run on the current RTL) |
+| RTL coverage, lines / branches | 90% | 99.6% / 99.1% | sign-off `coverage`, f6735d2 |
 | Partition cells at synthesis | 40,000 planned, at most 60,000 | 19,194 | `make place-plane`, 36d852b |
 | Top cells at synthesis | 38,000 planned, at most 57,000 | 53,210 | `make place-top`, 1e7596e (`runs/top_rtl_timing.rst`) |
 | Placed setup WNS, partition core_clk / plane_clk (SS, ideal clocks) | no worse than -43 / -64 ps at placement | -4.5 / +336.6 ps | `make place-plane`, 36d852b (`runs/runs.rst`) |
