@@ -28,7 +28,7 @@ check-figures:
 	@mkdir -p $(CHECK_DIR)
 	LEVEL=rlb_plane ODB=$(FINAL_PLANE).odb SPEF=$(FINAL_PLANE).spef REPORT=$(CHECK_DIR)/rlb_plane.figures.txt \
 	  $(OPENROAD) scripts/level_figures.tcl > $(CHECK_DIR)/rlb_plane.figures.log 2>&1 || (grep "level_figures" $(CHECK_DIR)/rlb_plane.figures.log; exit 1)
-	LEVEL=amur_rlb ODB=$(FINAL_TOP).odb SPEF=$(FINAL_TOP).spef REPORT=$(CHECK_DIR)/amur_rlb.figures.txt \
+	LEVEL=amur_rlb ODB=$(FINAL_TOP).odb SPEF=$(FINAL_TOP).spef BLOCK_DIR=build/rlb_plane/views REPORT=$(CHECK_DIR)/amur_rlb.figures.txt \
 	  $(OPENROAD) scripts/level_figures.tcl > $(CHECK_DIR)/amur_rlb.figures.log 2>&1 || (grep "level_figures" $(CHECK_DIR)/amur_rlb.figures.log; exit 1)
 	cat $(CHECK_DIR)/rlb_plane.figures.txt $(CHECK_DIR)/amur_rlb.figures.txt
 

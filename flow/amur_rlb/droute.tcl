@@ -1,0 +1,20 @@
+# amur_rlb detailed route
+
+set stage route
+source flow/open_corners.tcl
+open_stage 7_groute
+
+# Route in detail on the global route's guides
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+detailed_route \
+  -droute_end_iter $droute_end_iteration -output_drc $out/8_droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Count what the router left
+set violations 0
+if {[file exists $out/8_droute_drc.rpt]} {
+  set report [open $out/8_droute_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "droute: $violations violations left after at most $droute_end_iteration passes"
+save_stage 8_droute

@@ -1,0 +1,92 @@
+# amur_rlb ECO on the routed database
+
+set stage finish
+source flow/open_corners.tcl
+source flow/checks.tcl
+source flow/report_clocks.tcl
+open_stage 10_fill
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+foreach corner $corners { read_spef -corner $corner $out/10_fill.spef }
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_dont_use $repair_dont_use
+
+# Find what is left to repair with the extracted wires
+proc count_misses {} {
+  set misses [dict create setup 0 hold 0]
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    if {[sta::worst_slack_scene $scene max] < 0} { dict incr misses setup }
+    if {[sta::worst_slack_scene $scene min] < 0} { dict incr misses hold }
+  }
+  dict set misses slew [sta::max_slew_violation_count]
+  dict set misses capacitance [sta::max_capacitance_violation_count]
+  return $misses
+}
+report_corner_slack
+set misses [count_misses]
+puts "eco: before, corners missing setup [dict get $misses setup], hold [dict get $misses hold]; slew [dict get $misses slew], capacitance [dict get $misses capacitance] pins"
+
+if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+  puts "eco: nothing to repair"
+  save_stage 11_eco
+  exit
+}
+
+# Note each cell's master and place, to find the nets that the repair touches
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair in the gaps of the filler
+remove_fillers
+global_route -start_incremental
+# Lift the mode's case analysis on scan_en while repairing slews and loads
+# Repair passes over a net held constant, and scan_en reaches every scan flop.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes 4 -repair_tns $repair_tns -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10 -max_utilization $repair_max_utilization
+detailed_placement
+check_placement -verbose
+report_corner_slack
+
+# Unroute every net on a new, resized or moved cell
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets rerouted"
+
+# Route the changes and fill again
+global_route -end_incremental -allow_congestion
+detailed_route \
+  -droute_end_iter $droute_end_iteration -output_drc $out/11_eco_drc.rpt -verbose 1
+set violations 0
+if {[file exists $out/11_eco_drc.rpt]} {
+  set report [open $out/11_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "eco: $violations routing violations left"
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+check_supplies
+check_endpoints
+report_cell_shares
+save_stage 11_eco

@@ -1,0 +1,111 @@
+# amur_rlb global route and repair
+
+set stage route
+source flow/open_corners.tcl
+source flow/checks.tcl
+source flow/report_clocks.tcl
+open_stage 6_cts
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_dont_use $repair_dont_use
+
+# Outline, pins and blockages of a master, one line per shape
+proc master_shapes {master} {
+  set shapes [list "size [$master getWidth] [$master getHeight]"]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes "pin [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes "blockage [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  return [lsort $shapes]
+}
+
+# Stop unless each partition in the database has the shapes of its routed abstract
+# read_db replaces the views read before it, so the database keeps the abstract that the floorplan was made with,
+# and the routed one is compared in a database of its own.
+set routed_db [odb::dbDatabase_create]
+odb::read_lef $routed_db $tech_lef
+foreach name $black_boxes {
+  set routed [[odb::read_lef $routed_db $::env(BLOCK_DIR)/$name.lef] findMaster $name]
+  set placed [[ord::get_db] findMaster $name]
+  if {$routed eq "NULL" || $placed eq "NULL"} { utl::error FLW 50 "$name is missing from the database or from $::env(BLOCK_DIR)/$name.lef" }
+  set routed_shapes [master_shapes $routed]
+  set placed_shapes [master_shapes $placed]
+  if {$routed_shapes ne $placed_shapes} {
+    set only_routed {}
+    foreach shape $routed_shapes { if {$shape ni $placed_shapes} { lappend only_routed $shape } }
+    set only_placed {}
+    foreach shape $placed_shapes { if {$shape ni $routed_shapes} { lappend only_placed $shape } }
+    utl::error FLW 51 "$name differs from $::env(BLOCK_DIR)/$name.lef, so the top must be placed again:\
+      [llength $only_routed] shapes only in the routed abstract (first: [lindex $only_routed 0]),\
+      [llength $only_placed] only in the database (first: [lindex $only_placed 0])"
+  }
+  puts "check: $name in the database equals $::env(BLOCK_DIR)/$name.lef ([llength $routed_shapes] shapes)"
+}
+odb::dbDatabase_destroy $routed_db
+
+# Print the router's total overflow from the congestion table that it has just written
+proc report_overflow {text when} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $text -> horizontal vertical total]} {
+    utl::error FLW 52 "no congestion table in the router's output $when"
+  }
+  if {$total > 0} {
+    puts "groute: OVERFLOW $total $when (largest $horizontal horizontal, $vertical vertical), listed in $::congestion_file"
+  } else {
+    puts "groute: no overflow $when"
+  }
+  return $total
+}
+
+# Route globally, going on through overflow
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+set congestion_file $out/7_groute_congestion.rpt
+file delete -force $congestion_file
+utl::teeStringBegin
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_file -allow_congestion -verbose
+report_overflow [utl::teeStringEnd] "after the first route"
+estimate_parasitics -global_routing
+report_corner_slack
+
+# Repair with the routed wire estimate, then route the changes
+# Lift the mode's case analysis on scan_en while repairing slews and loads
+# Repair passes over a net held constant, and scan_en reaches every scan flop.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes 4 -repair_tns $repair_tns -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10 -max_utilization $repair_max_utilization
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion -verbose
+set overflow [report_overflow [utl::teeStringEnd] "after repair"]
+global_connect
+check_supplies
+
+# Save the layout and the congestion map
+save_image -width 800 $out/7_groute_layout.png
+gui::dump_heatmap Routing $out/7_groute_congestion.csv
+save_image -width 800 -display_option {{Heat Maps/Routing Congestion} true} $out/7_groute_congestion.png
+puts "groute: layout and congestion map in $out/7_groute_layout.png and $out/7_groute_congestion.png"
+
+estimate_parasitics -global_routing
+check_endpoints
+report_clock_trees $clock_limits 0
+report_corner_slack
+report_cell_shares
+save_stage 7_groute
+
+set report_stage 7_groute
+source flow/report_timing.tcl
