@@ -1,5 +1,32 @@
 # Top clock trees
+# The top reads the partition's routed views, whose clock pins carry the partition's own insertion.
+TOP_VIEWS := $(PLANE_DIR)/views/rlb_plane.lef $(PLANE_DIR)/views/rlb_plane_ss.lib $(PLANE_DIR)/views/rlb_plane_tt.lib \
+  $(PLANE_DIR)/views/rlb_plane_ff.lib
+TOP_LATE := flow/open_corners.tcl flow/kit.tcl flow/checks.tcl flow/report_clocks.tcl $(TOP_SET)/design.tcl \
+  $(TOP_SET)/place.tcl $(TOP_VIEWS)
+TOP_LATE_ENV := LEVEL=amur_rlb BUILD_DIR=$(TOP_DIR) BLOCK_DIR=$(PLANE_DIR)/views SDC_FILE=constraints/amur_rlb.func.sdc \
+  SHIFT_SDC_FILE=constraints/amur_rlb.shift.sdc
+TOP_BOTH_SDC := $(TOP_SDC) constraints/amur_rlb.shift.sdc
 
+.PHONY: cts-top
+
+cts-top: $(TOP_DIR)/6_cts.odb
+
+# Stock trees with the partitions as macro sinks, then the SRAM clock pins hung on the register tree
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/5_place.odb $(TOP_VIEWS) FORCE
+	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/5_place.odb flow/amur_rlb/cts.tcl $(TOP_LATE) $(TOP_SET)/cts.tcl $(TOP_SDC)
+
+$(TOP_DIR)/6_1_cts.odb: $(TOP_DIR)/cts.stamp
+	$(call openroad_stage,$(TOP_LATE_ENV),flow/amur_rlb/cts.tcl,$(TOP_DIR)/6_1_cts)
+	grep "^clock:\|^timing:\|^cells:" $(TOP_DIR)/6_1_cts.log
+
+# Repair in both modes against the port budgets that the trees set
+$(TOP_DIR)/cts_repair.stamp: $(TOP_DIR)/6_1_cts.odb FORCE
+	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/6_1_cts.odb flow/amur_rlb/cts_repair.tcl flow/report_timing.tcl $(TOP_LATE) $(TOP_SET)/cts.tcl $(TOP_BOTH_SDC)
+
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/cts_repair.stamp
+	$(call openroad_stage,$(TOP_LATE_ENV),flow/amur_rlb/cts_repair.tcl,$(TOP_DIR)/6_cts)
+	grep "^check:\|^clock:\|^timing:\|^cells:" $(TOP_DIR)/6_cts.log
 
 # Top routing
 # The stages after placement read the partition's routed views. The floorplan and placement were made with the
@@ -118,3 +145,8 @@ $(TOP_DIR)/views/amur_rlb.v $(TOP_DIR)/views/amur_rlb.spef &: $(TOP_DIR)/handoff
 $(TOP_DIR)/views/amur_rlb.gds: $(TOP_DIR)/final.gds
 	@mkdir -p $(TOP_DIR)/views
 	cp $(TOP_DIR)/final.gds $@
+
+# Supply feed points for the top's sign-off configuration, from its power grid
+.PHONY: feed-points
+feed-points: $(TOP_DIR)/4_pdn.odb
+	ODB=$(TOP_DIR)/4_pdn.odb $(OPENROAD) scripts/feed_points.tcl | sed -n '/^\[power\]/,$$p'

@@ -23,8 +23,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Space the V6 cuts 78 nm apart, because pdngen's default pitch breaks the via spacing rule.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Space the V6 cuts 0.34 um apart along the strap and 80 nm across it, because pdngen's default arrays, and a
+# 78 nm pitch, leave the cuts closer than the kit's V6 spacing rule allows.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Strap each SRAM on M5 over its M4 supply pins and reach the M7 straps through four M6 pairs
 # M5 and M7 both run north to south, so only M6 can join them.
@@ -33,11 +34,11 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 21.0 -offset 5.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Land the M7 straps on the partitions' M6 pins
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells rlb_plane
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

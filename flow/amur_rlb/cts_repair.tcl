@@ -1,0 +1,66 @@
+# amur_rlb timing repair after the clock trees
+
+set stage cts
+source flow/open_corners.tcl
+source flow/checks.tcl
+source flow/report_clocks.tcl
+open_stage 6_1_cts
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Read the constraints again with the trees built
+# The port budgets now count from the core tree's mean arrival at its registers.
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_dont_use $repair_dont_use
+estimate_parasitics -placement
+report_corner_slack
+
+# Buffer the ports
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Repair slews, loads and fanout, lifting the mode's case analysis on scan_en meanwhile
+# Repair passes over a net held constant, and scan_en reaches every scan flop and clock gate.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup, then hold, at SS and FF
+# The delay cells, barred with the other narrow cells for their pin access, are freed for hold alone.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes 4 -repair_tns 100 -max_utilization $repair_max_utilization
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
+
+# Repair hold in shift mode
+# The timer passes no clock through a gate whose test enable is held high, so the gated registers' shift paths
+# are repaired in the functional mode above, where their SI pins are timed on the same tree.
+read_sdc_strict $::env(SHIFT_SDC_FILE)
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
+set_dont_use $hold_cells
+read_sdc_strict $::env(SDC_FILE)
+
+# Legalize and join the new cells to the supplies
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+check_endpoints
+
+# Report both modes
+estimate_parasitics -placement
+report_clock_trees $clock_limits 0
+puts "timing: func mode"
+report_corner_slack
+read_sdc_strict $::env(SHIFT_SDC_FILE)
+puts "timing: shift mode"
+report_corner_slack
+read_sdc_strict $::env(SDC_FILE)
+report_cell_shares
+save_stage 6_cts
+
+# Report the slow corner's worst paths
+set report_stage 6_cts
+source flow/report_timing.tcl

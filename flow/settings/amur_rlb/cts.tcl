@@ -1,0 +1,47 @@
+# amur_rlb clock trees and repair after them
+
+# Tree buffers, all LVT like the flops
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set sink_cluster_size 20
+set sink_cluster_diameter 40
+
+# Bank clocks ahead of the partition output registers, at SS, in ps
+set bank_offset 55.0
+set bank_tolerance 12.0
+set bank_rounds 4
+
+# SRAM clock buffer and its reach along the tree
+# The delays per um of wire and per buffer start the estimate of each SRAM pin's arrival, and each round
+# corrects them by what the pin got.
+set bank_buffer BUFx12_ASAP7_75t_L
+set bank_reach 100.0
+set bank_wire_delay 1.0
+set bank_stage_delay 20.0
+
+# Limits of the specification for each tree, in ps
+set clock_limits {
+  core_clk {insertion 600 skew 80}
+  plane0_clk {insertion 350 skew 80}
+  plane1_clk {insertion 350 skew 80}
+  plane2_clk {insertion 350 skew 80}
+  plane3_clk {insertion 350 skew 80}
+}
+
+# Buffer between each port and its logic
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Repair margins in ps
+# Sign-off extracts the routed wires, which the placement estimate misses by a few ps either way.
+set setup_margin 10
+set hold_margin 10
+
+# Cells left out of repair: no scan twin, poor pin access, or reserved for the tree and test
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFL* SDFL* DHL* DLL* ASYNC* *SRAM*}
+
+# Largest number of hold buffers that one repair may add, in percent of the cells
+# The top's register skew reaches 140 ps at SS, and the first repair stopped at 10% with hold still missed.
+set hold_buffer_percent 20
+
+# Delay cells freed for hold repair alone
+set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
