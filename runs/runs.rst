@@ -31,6 +31,7 @@ amur_rlb   1e7596e  global route, single banks      -665.9    -145.3    not run 
 rlb_plane  36d852b  GDS, full sign-off (FAIL)       +1.4      0         +7.5 FF  0         0        3,607       plane_second_route.rst
 amur_rlb   27d7fa3  global route, four-entry list   -376.4    not kept  not run  29,097    not run  12,014      top_floorplan_rounds.rst
 amur_rlb   158967f  global route                    -409.3    not kept  not run  20,989    not run  12,192      top_pass4_groute.rst
+rlb_plane  158967f  GDS, full sign-off (PASS)       +6.5      0         +6.8 FF  0         0        3,765       plane_signoff_pass.rst
 =========  =======  ==============================  ========  ========  =======  ========  =======  ==========  =======================
 
 The partition row of a5a9999 is ``make place-plane`` on that partition RTL (gap rule, reset count, copied read
