@@ -248,9 +248,9 @@ Sizes
 =============  ==================================  ======================================
 Level          Cells at synthesis                  SRAMs
 =============  ==================================  ======================================
-``rlb_plane``  18,818, placed four times           none
-``amur_rlb``   52,046 (14,188 flip-flops)          8 x fakeram7_256x256, 4 x fakeram7_256x34
-Total          127,318
+``rlb_plane``  19,993, placed four times           none
+``amur_rlb``   55,702                              8 x fakeram7_256x256, 4 x fakeram7_256x34
+Total          135,674
 =============  ==================================  ======================================
 
 The top's own count exceeds the requirements' estimate of 19,000 and the plan's 30,000. Its reorder buffer, spill
@@ -268,3 +268,18 @@ the interface document alone. Its workload run drives all four planes at line ra
 to 1 us and packets of 128 to 4096 bytes, and prints ``FIGURE release_gbps``, which must reach 396. Other runs cover
 resets alone and together, errors, spill, reservations, the stuck-E cases, markers and configuration. The partition
 is tested where it stands in the top (``dut.u_plane0``).
+
+RTL freeze
+----------
+
+The RTL is frozen at its state of commit 158967f (the fix of DR-20). At that RTL the partition passes the full
+sign-off, and the top's testbench reaches 99.6% of lines and 99.1% of branches with no exclusion. From here a change
+of function is made as an ECO: the frozen RTL and scripts stay as they are, the change is a patch in ``eco/`` that
+make applies to a copy, and a script edits the routed database. The die outlines at this RTL are the following.
+
+=============  ===================  ==========  ============================================
+Level          Die (um)             Area (um2)  Basis
+=============  ===================  ==========  ============================================
+``rlb_plane``  101.034 x 68.04      6,874       3:2 core sized for 58% after routing
+``amur_rlb``   442.31 x 226.26      100,077     Bank row of single banks, 60 um north band
+=============  ===================  ==========  ============================================

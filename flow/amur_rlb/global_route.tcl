@@ -63,6 +63,18 @@ proc report_overflow {text when} {
   return $total
 }
 
+# Take the clock tree's non-default rules off its nets
+# With them the router, on finding overflow, drops the rule from one clock net at a time and routes again, which
+# on the top ran for more than ten minutes a net.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "groute: non-default rule taken off $ndr_nets clock nets"
+
 # Route globally, going on through overflow
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 foreach {layer adjustment} $layer_adjustments {
