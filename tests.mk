@@ -10,10 +10,10 @@ CI_DIR := build/ci
 test: test-function test-model test-plane-flow test-early
 	@echo "test: every step passed"
 
-# Sign-off lock, design, bench and mutants on the top, which also tests the partition where it stands
+# Sign-off lock, design, bench, mutants and coverage on the top, which also tests the partition where it stands
 test-function:
 	signoff lock
-	signoff run signoff/amur_rlb.toml --only lock,design,bench,mutants --out $(CI_DIR)/amur_rlb.function -j $(SIGNOFF_CORES)
+	signoff run signoff/amur_rlb.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/amur_rlb.function -j $(SIGNOFF_CORES)
 
 # The reference model and its trace checker
 test-model:

@@ -2,6 +2,7 @@
 
 set stage route
 source flow/open_corners.tcl
+set_thread_count $route_threads
 open_stage 8_droute
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 

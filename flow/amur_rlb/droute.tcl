@@ -2,6 +2,7 @@
 
 set stage route
 source flow/open_corners.tcl
+set_thread_count $route_threads
 open_stage 7_groute
 
 # Route in detail on the global route's guides

@@ -2,6 +2,7 @@
 
 set stage finish
 source flow/open_corners.tcl
+set_thread_count $route_threads
 source flow/checks.tcl
 source flow/report_clocks.tcl
 open_stage 10_fill

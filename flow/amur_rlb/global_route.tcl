@@ -2,6 +2,7 @@
 
 set stage route
 source flow/open_corners.tcl
+set_thread_count $route_threads
 source flow/checks.tcl
 source flow/report_clocks.tcl
 open_stage 6_cts
