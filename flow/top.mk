@@ -14,7 +14,8 @@ cts-top: $(TOP_DIR)/6_cts.odb
 
 # Stock trees with the partitions as macro sinks, then the SRAM clock pins hung on the register tree
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/5_place.odb $(TOP_VIEWS) FORCE
-	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/5_place.odb flow/amur_rlb/cts.tcl $(TOP_LATE) $(TOP_SET)/cts.tcl $(TOP_SDC)
+	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/5_place.odb flow/amur_rlb/cts.tcl flow/amur_rlb/clock_balance.tcl flow/amur_rlb/scan_restitch.tcl \
+	  flow/scan_stitch.tcl $(TOP_SET)/gplace.tcl $(TOP_LATE) $(TOP_SET)/cts.tcl $(TOP_SDC)
 
 $(TOP_DIR)/6_1_cts.odb: $(TOP_DIR)/cts.stamp
 	$(call openroad_stage,$(TOP_LATE_ENV),flow/amur_rlb/cts.tcl,$(TOP_DIR)/6_1_cts)

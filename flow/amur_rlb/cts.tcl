@@ -196,6 +196,13 @@ for {set round 1} {$round <= $bank_rounds} {incr round} {
   if {$worst <= $bank_tolerance} break
 }
 
+# Balance the register tree's leaves around their mean arrival
+source flow/amur_rlb/clock_balance.tcl
+
+# Restitch the top's scan chains in clock-arrival order
+source flow/scan_stitch.tcl
+source flow/amur_rlb/scan_restitch.tcl
+
 # Legalize and join the new cells to the supplies
 detailed_placement
 check_placement -verbose

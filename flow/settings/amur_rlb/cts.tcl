@@ -19,6 +19,17 @@ set bank_reach 100.0
 set bank_wire_delay 1.0
 set bank_stage_delay 20.0
 
+# Leaf balancing: the window around the mean leaf arrival at SS, the delay of one added stage, both in ps
+# The stock tree left leaves from 430 to 570 ps at SS, the gated ones early and a few far ones late.
+set balance_buffer BUFx8_ASAP7_75t_L
+set balance_window 70.0
+set balance_stage_delay 20.0
+set balance_rounds 4
+
+# Scan restitching: arrival step in ps within which leaves are taken in any order, and band height in um
+set restitch_step 20.0
+set restitch_band 40.0
+
 # Limits of the specification for each tree, in ps
 set clock_limits {
   core_clk {insertion 600 skew 80}
