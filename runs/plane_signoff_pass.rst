@@ -39,4 +39,27 @@ Notes of the sign-off run
 - ``ir`` fed each supply over its 13 pin shapes on M6, with ideal supplies, so the top's own drop comes on top.
 - ``crossings`` did not search mode ``shift``.
 
+Own checks on the same final database
+-------------------------------------
+
+The project's own checks ran on the partition's final netlist and parasitics (the partition's parts of
+``make own-checks``, run one by one, since the top has no final database yet).
+
+.. code-block:: text
+
+   reset: PASS, control outputs known in all 400 cycles after reset
+   scan: PASS, chain 0 shifts through 1663 flops, inverted
+   scan: PASS, chain 1 shifts through 3236 flops
+   PASS core_clk insertion 152.3 to 160.6 ps over 3240 sinks (at most 600)
+   PASS core_clk skew 8.4 ps (at most 80)
+   PASS plane_clk insertion 130.1 to 143.5 ps over 1667 sinks (at most 350)
+   PASS plane_clk skew 13.4 ps (at most 80)
+   PASS hold buffers 219, 16.0 um2, 0.42% of standard-cell area 3764.7 um2 (under 8%)
+   PASS SLVT 138 of 22591 cells, 0.61% (at most 28%)
+   PASS core shape 1.501 (target 1.50)
+   PASS routed utilization 58.2% (target 58%, within 1 point)
+
+The outline check also passed its pin, layer and chain items. Flat timing and the skew across levels need the top's
+final database and were not run.
+
 Picture of the final layout: ``runs/plane_third_route_layout.png``.
