@@ -20,6 +20,43 @@ report_corner_slack
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Take the port buffers off again where a port joins a partition pin alone
+# The plane and scan ports abut the partitions' pins, and the partitions buffer them inside. A buffer outside the
+# partition routes its two wires over the partition's blocked layers, which overflowed the top's global route.
+set block [ord::get_db_block]
+set unbuffered 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {[llength [$in_net getBTerms]]} {
+    set loads [lsearch -all -inline -not [lmap iterm [$out_net getITerms] { expr {[$iterm isOutputSignal] ? "" : $iterm} }] ""]
+    if {![llength $loads] || [llength [$out_net getBTerms]]} continue
+    set to_blocks 1
+    foreach iterm $loads { if {![[[$iterm getInst] getMaster] isBlock]} { set to_blocks 0 } }
+    if {!$to_blocks} continue
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbNet_destroy $out_net
+  } else {
+    set driver [$in_net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock] || [$in_net getITermCount] != 2} continue
+    set bterms [$out_net getBTerms]
+    odb::dbInst_destroy $inst
+    foreach bterm $bterms {
+      $bterm disconnect
+      $bterm connect $in_net
+    }
+    odb::dbNet_destroy $out_net
+  }
+  incr unbuffered
+}
+puts "cells: $unbuffered port buffers beside partition pins taken off again"
+estimate_parasitics -placement
+
 # Repair slews, loads and fanout, lifting the mode's case analysis on scan_en meanwhile
 # Repair passes over a net held constant, and scan_en reaches every scan flop and clock gate.
 unset_case_analysis [get_ports scan_en]

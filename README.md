@@ -8,54 +8,58 @@ Four plane partitions (`rlb_plane`, hardened once) sit under the top (`amur_rlb`
 descriptor queues, the release head, the read scheduler, the spill unit, the skew estimator and the configuration
 unit. The core runs at 853 ps and the planes at 1280 ps.
 
-![Top after global route: four partitions in the south band, eight banks and four descriptor queues in the bank row](runs/top_pass4_groute_layout.png)
+![The partition rlb_plane after routing and sign-off: 101.0 by 68.0 um](runs/plane_third_route_layout.png)
 
-The top after global route on the default single-bank floorplan (158967f, `runs/top_pass4_groute_layout.png`),
-before clock trees and detailed routing.
+The partition `rlb_plane` as signed off (RTL of 158967f, `runs/plane_signoff_pass.rst`). The top's latest layout
+picture is in `runs/` with its run record.
 
 ## Status
 
-Not signed off. The specification, the Python and Murphi models, the full-size RTL and the testbench are in place.
-This round found and fixed a partition fault that lost beats with short packets at line rate (DR-20), so the RTL is
-not frozen yet. The partition has been taken to GDS and through the full sign-off again (`runs/plane_second_route.rst`
-on its previous RTL), and then once more to GDS on the current RTL, whose sign-off run is still to come. The top meets its placed setup target at SS (-15.6 ps against -43 ps), and its
-global route overflow fell from 106,679 to 20,989 through placement blockages, routability-driven placement and kept
-links in the read lanes (`runs/top_floorplan_rounds.rst`, `runs/top_pass4_groute.rst`), but it still overflows, so
-the top has no clock tree, routing or GDS yet. Placed timing is at SS with ideal clocks and estimated wires.
+Not signed off. The partition passes the full sign-off (SIGNOFF PASS, 26 checks) and the project's own checks on the
+RTL of 158967f, at which the RTL is frozen (coverage 99.6% of lines and 99.1% of branches). The top has clock trees
+and hold repair in both modes, but its global route overflows, so it has no detailed routing, GDS or sign-off run yet
+(`runs/top_first_cts.rst`). Top figures below are from the flow's own reports, with placement or global-route wires.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, 158967f |
-| Bench runs passing (sign-off `bench`) | all 12 | 12 of 12 | sign-off `bench`, 158967f |
-| Mutants caught, all modules / control logic | 85% / 70% | 27 of 30 (3 more proved equivalent) / 20 of 20 | sign-off `mutants` on the top, 158967f |
-| RTL coverage, lines / branches | 90% | 99.6% / 99.1% | sign-off `coverage`, f6735d2 |
-| Partition cells at synthesis | 40,000 planned, at most 60,000 | 19,993 | `make place-plane`, 158967f |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `runs/plane_signoff_pass.rst`, RTL 158967f, flow fd1ca95 |
+| Top sign-off | SIGNOFF PASS | not run (no routed top) | |
+| Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, RTL 158967f |
+| Bench runs passing (sign-off `bench` on the top) | all | 19 of 19 items | CI run of `make test`, 3f0b883 |
+| Mutants caught, top / partition | 85% all, 70% control | pass on both (3 and 2 survivors) | top: CI run of `make test`, 3f0b883; partition: `runs/plane_signoff_pass.rst` |
+| RTL coverage, lines / branches | 90% | 99.6% / 99.1% | sign-off `coverage` on the top, RTL 158967f |
+| Partition cells at synthesis | 40,000 planned, at most 60,000 | 19,993 | partition sign-off `size` |
 | Top cells at synthesis | 38,000 planned, at most 57,000 | 55,702 | `make place-top`, 158967f |
-| Placed setup WNS, partition core_clk (SS, ideal clocks) | no worse than -43 ps at placement | -23.8 ps | `make place-plane`, 158967f |
-| Placed setup WNS, top core_clk / plane clocks (SS, ideal clocks) | no worse than -43 / -64 ps at placement | -15.6 / +346.5 ps | `make place-top`, 158967f (`runs/top_pass4_groute.rst`) |
-| Routed setup / hold, partition (sign-off, func) | slack at least 0 | +3.7 ps SS / +6.8 ps FF (flow, extracted); sign-off +1.4 / +7.5 ps on 36d852b | `make final-plane`, 158967f; `runs/plane_second_route.rst` |
-| Partition DRC and LVS | clean | router 0 violations (158967f); sign-off DRC and LVS pass on 36d852b | `runs/plane_second_route.rst` |
-| Top global route overflow | 0 | 20,989 | `runs/top_pass4_groute.rst`, 158967f |
-| Cell-bus wires on M6 over one bank | about 850 | 473 | `runs/top_pass4_groute.rst`, 158967f |
-| Partition aspect and utilization | 3:2, 58% final | 3:2, 57.8% at global route (158967f); 58.6% routed on 36d852b | flow report, 158967f (not signed off); `runs/plane_second_route.rst` |
-| SLVT share, partition / top | at most 28% | 0.6% / 1.1% (placed) | flow report, 158967f (not signed off) / 158967f top placement |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 0.42% / not run | flow report, 158967f (not signed off) |
-| Core insertion and skew, partition | 600 ps, 80 ps | 158.3 to 166.0 ps at SS, 7.7 ps | flow report, 158967f (not signed off), global-route wires |
-| Plane insertion and skew, partition | 350 ps, 80 ps | 136.4 to 150.8 ps at SS, 14.5 ps | flow report, 158967f (not signed off), global-route wires |
-| Core skew across levels | 100 ps | not run | |
-| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | partition: pass on its final netlist of 36d852b; top: pass on its placed netlist of dd9c88a | `runs/plane_second_route.rst`, `runs/own_checks.rst` |
+| Routed setup / hold, partition | slack at least 0 | +6.5 ps / +6.8 ps | `runs/plane_signoff_pass.rst` |
+| Partition DRC and LVS | clean | pass | `runs/plane_signoff_pass.rst` |
+| Partition aspect and utilization | 3:2, 58% | 1.501, 58.2% routed | own check, `runs/plane_signoff_pass.rst` |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 0.42% / 1.83% (2,368 buffers) | own check / flow report after the tree, 2798fd7 (`runs/top_first_cts.rst`) |
+| SLVT share, partition / top | at most 28% | 0.61% / 2.3% | own check / flow report after the tree |
+| Core insertion and skew, partition | 600 ps, 80 ps | 152.3 to 160.6 ps, 8.4 ps | own check, `runs/plane_signoff_pass.rst` |
+| Plane insertion and skew, partition | 350 ps, 80 ps | 130.1 to 143.5 ps, 13.4 ps | own check, `runs/plane_signoff_pass.rst` |
+| Core insertion and skew, top registers (SS) | 600 ps, 80 ps | 440.4 to 559.9 ps, 119.5 ps (FF 91.5 ps) | flow report after the tree, `runs/top_first_cts.rst` |
+| Bank clocks ahead of the partition registers (SS) | 55 ps, within 20 | -73.8 to 95.5 ps | flow report after the tree, `runs/top_first_cts.rst` |
+| Top setup / hold after the tree (func, placement wires) | slack at least 0 | SS setup -128.9 ps (3 gating checks), FF hold +4.5 ps; shift hold +9.5 ps | `runs/top_first_cts.rst` |
+| Top global route overflow | 0 | PASS2_OVERFLOW | `runs/top_first_cts.rst` |
+| Core skew across levels | 100 ps | not run (flat timing needs the routed top) | |
+| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | partition: pass on its final netlist; top: pass on its placed netlist of dd9c88a | `runs/plane_signoff_pass.rst`, `runs/own_checks.rst` |
 | Top channels | at most 12 um | 12 um (floorplan check) | `make place-top` |
-| Static IR drop, partition / top | 1% / 2% | passes sign-off (36d852b) / not run | `runs/plane_second_route.rst` |
+| Static IR drop, partition / top | 1% / 2% | pass / not run | `runs/plane_signoff_pass.rst` |
 
 ## Open items
 
-- The top's global route overflows by 20,989 (`runs/top_pass4_groute.rst`), all of it horizontal: M6 over the SRAMs,
-  the only horizontal layer there, is full where the cell buses, the repair trees of the wide selects and the write
-  data that two banks share all cross the row. The top's clock trees, hold repair, routing, GDS and every sign-off
-  check after `mutants` are not run, and the scripts for those stages are not yet in the repository.
-- The paired bank floorplan overflows more than the default one with the same placement settings (31,167 against
-  27,958) and places 125 ps worse.
-- RTL freeze is not declared: this round changed the partition's admission (DR-20) and the top's `desc_free` level.
+- The top's global route overflows (PASS2_OVERFLOW after the tree and hold repair, `runs/top_first_cts.rst`). The
+  tree's hold buffers crowd M2 to M4 among the flops, and M6 over the SRAMs is full where the cell buses, the repair
+  trees of the wide selects and the write data that two banks share cross the bank row. The top's detailed routing,
+  antenna repair, fill, ECO, GDS, views, sign-off run and flat timing are scripted (`make final-top handoff-top`,
+  `make signoff`) but have not run.
+- The top's register tree spans 120 ps at SS after leaf balancing (limit 80 ps): the stock builder reaches clock
+  gates about 200 ps before their registers and balances gated against free branches coarsely. The gating checks of
+  the spill buffers and of the release output gate miss setup by up to 62 ps for the same reason.
+- Only half of the SRAM clock pins come within the plan's 35 to 75 ps ahead of the partition registers: no tree net
+  near the west banks and the descriptor SRAMs arrives early enough, and the leaf balancing moves an SRAM's hang
+  buffer along with the leaf's registers when it delays a leaf.
+- RTL freeze is declared at 158967f, so further function changes go through an ECO patch.
 - The partition's unit bench (`tests/unit/rlb_admit_tb.sv`, outside `make test`) stalls after 4,000 of its 6,000
   random packets with the eight-entry descriptor list: it waits for the decision of a packet with a bad header that
   it cuts early, which the partition takes without an event. The bench's wait, not the partition, is the suspect; it
@@ -63,9 +67,6 @@ the top has no clock tree, routing or GDS yet. Placed timing is at SS with ideal
 - With some arrangements of the workload's plane latencies (spread 781 ns), an early or middle plane's long packet
   finds its reservation full and leaves on the spill port, and the release stream carries 393.9 to 395.5 Gb/s
   (DR-21). The bench draws its arrangement from its own seed, at which the goal is met.
-- Mutants at the partition's own draw now pass (29 of 30 and 19 of 20, sign-off `mutants` on the merged bench of
-  this round, in a branch run); the survivors are a reset value seen only in a cell the top ignores and a cut
-  synchronizer's reset, both without an effect at the ports.
 - The top is at 55,702 cells against the size bar of 57,000 (1.5 times the planned 38,000), 2.9 times the
   requirements' estimate of 19,000 for the top.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
@@ -81,15 +82,18 @@ You need the installed tools of the ASAP7 flow machine: Yosys (with `read_slang`
 Verilator, Icarus Verilog, Python 3 with pytest, the `signoff` command (the project's sign-off, which this repository
 does not contain), and `rumur` for the Murphi models. `.ci/run` installs pytest if it is missing.
 
-Test command: `make test`. It runs the sign-off checks `lock`, `design`, `bench` and `mutants` on the top (which also tests the
+Test command: `make test`. It runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` on the top (which also tests the
 partition where it stands, as `dut.u_plane0`), the reference model's tests, the partition's flow through global
 placement with the flow's own stops and the floorplan check, and `signoff run --early` on both levels. `.ci/run`
 calls it.
 
 Other targets: `make model` (Murphi models, outside CI, about ten minutes), `make place-plane`, `make place-top`,
-`make groute-top` (the top's floorplan is chosen by `TOP_FLOORPLAN`), `make final-plane` and `make handoff-plane`
-(the partition to GDS and its routed views), `make signoff-plane`, and `make own-checks` (the project's own netlist
-checks on both levels' final views). Each flow stage reruns only when the content of its inputs changes.
+`make groute-top` (a diagnostic global route of the placed top; its floorplan is chosen by `TOP_FLOORPLAN`),
+`make final-plane` and `make handoff-plane` (the partition to GDS and its routed views), `make signoff-plane`,
+`make cts-top`, `make route-top`, `make final-top` and `make handoff-top` (the top from its clock trees to GDS and
+views), `make feed-points` (the supply feed points of the top's sign-off configuration, from its power grid),
+`make own-checks` (the project's own checks on both levels' final views), and `make signoff`, which rebuilds both
+levels to GDS, runs the sign-off command on each and then the own checks. Each flow stage reruns only when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
