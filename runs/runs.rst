@@ -4,35 +4,43 @@ Runs
 Every run below is at SS with estimated wires and ideal clocks unless its record says otherwise. WNS and TNS are
 ``core_clk`` setup, and hold, overflow and DRC are given once a run reaches the stage that measures them.
 
-=========  =======  ==============================  ========  ========  =======  ========  =======  ==========  =======================
-Level      RTL      Stage reached                   WNS (ps)  TNS (ns)  Hold     Overflow  DRC      Area (um2)  Record
-=========  =======  ==============================  ========  ========  =======  ========  =======  ==========  =======================
-rlb_plane  354d346  placement, setup repair         -6.7      -0.04     not run  not run   not run  3,369       plane_first_place.rst
-amur_rlb   7a6aca2  setup repair, stopped           -2,417    -11,483   not run  not run   not run  not kept    top_place_diagnosis.rst
-amur_rlb   7a6aca2  design repair, old views        -2,422    -11,396   not run  not run   not run  18,328      top_place_diagnosis.rst
-amur_rlb   cab2258  design repair, fanout limit 24  -1,165    -6,651    not run  not run   not run  17,681      top_place_diagnosis.rst
-rlb_plane  354d346  placement, setup repair         -3.8      -0.02     not run  not run   not run  3,367       top_place_diagnosis.rst
-rlb_plane  354d346  global placement (CI)           -7,486    not kept  not run  not run   not run  3,167       ci_plane.rst
-amur_rlb   b573001  placement, setup repair         -480.9    -640.6    not run  not run   not run  11,325      top_place_groute.rst
-rlb_plane  a5a9999  placement, setup repair         -5.5      not kept  not run  not run   not run  3,405       this table
-amur_rlb   b573001  global route, overflow          -785.5    -1,416    not run  108,135   not run  11,325      top_place_groute.rst
-amur_rlb   dd9c88a  global route, overflow          -820.4    -2,281    not run  38,753    not run  11,749      top_pairs_groute.rst
-amur_rlb   dd9c88a  global route, overflow          -1,186.6  -2,093    not run  84,018    not run  11,976      top_pairs_groute.rst
-amur_rlb   dd9c88a  placement, setup repair         -530.2    -636.5    not run  not run   not run  11,465      top_rtl_timing.rst
-amur_rlb   aeb558f  placement, setup repair         -283.2    not kept  not run  not run   not run  12,178      top_rtl_timing.rst
-amur_rlb   96dc5d3  placement, setup repair         -4.8      -0.03     not run  not run   not run  12,139      top_rtl_timing.rst
-rlb_plane  36d852b  placement, setup repair         -4.5      -0.05     not run  not run   not run  3,402       this table
-amur_rlb   96dc5d3  placement, bank pairs           -187.2    -41.4     not run  not run   not run  12,491      top_rtl_groute.rst
-amur_rlb   96dc5d3  global route, bank pairs        -702.5    not kept  not run  43,241    not run  12,491      top_rtl_groute.rst
-rlb_plane  dd9c88a  GDS, full sign-off (FAIL)       +2.4      0         +6.9 FF  0         0        3,612       plane_first_route.rst
-amur_rlb   1e7596e  placement, single banks         -4.8      -0.07     not run  not run   not run  11,748      top_rtl_timing.rst
-amur_rlb   1e7596e  placement, bank pairs           -366.3    -126.7    not run  not run   not run  13,117      top_rtl_timing.rst
-amur_rlb   1e7596e  global route, single banks      -665.9    -145.3    not run  106,679   not run  11,748      top_final_groute.rst
-rlb_plane  36d852b  GDS, full sign-off (FAIL)       +1.4      0         +7.5 FF  0         0        3,607       plane_second_route.rst
-amur_rlb   27d7fa3  global route, four-entry list   -376.4    not kept  not run  29,097    not run  12,014      top_floorplan_rounds.rst
-amur_rlb   158967f  global route                    -409.3    not kept  not run  20,989    not run  12,192      top_pass4_groute.rst
-rlb_plane  158967f  GDS, full sign-off (PASS)       +6.5      0         +6.8 FF  0         0        3,765       plane_signoff_pass.rst
-=========  =======  ==============================  ========  ========  =======  ========  =======  ==========  =======================
+=========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
+Level      RTL      Stage reached                   WNS (ps)  TNS (ns)  Hold      Overflow  DRC      Area (um2)  Record
+=========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
+rlb_plane  354d346  placement, setup repair         -6.7      -0.04     not run   not run   not run  3,369       plane_first_place.rst
+amur_rlb   7a6aca2  setup repair, stopped           -2,417    -11,483   not run   not run   not run  not kept    top_place_diagnosis.rst
+amur_rlb   7a6aca2  design repair, old views        -2,422    -11,396   not run   not run   not run  18,328      top_place_diagnosis.rst
+amur_rlb   cab2258  design repair, fanout limit 24  -1,165    -6,651    not run   not run   not run  17,681      top_place_diagnosis.rst
+rlb_plane  354d346  placement, setup repair         -3.8      -0.02     not run   not run   not run  3,367       top_place_diagnosis.rst
+rlb_plane  354d346  global placement (CI)           -7,486    not kept  not run   not run   not run  3,167       ci_plane.rst
+amur_rlb   b573001  placement, setup repair         -480.9    -640.6    not run   not run   not run  11,325      top_place_groute.rst
+rlb_plane  a5a9999  placement, setup repair         -5.5      not kept  not run   not run   not run  3,405       this table
+amur_rlb   b573001  global route, overflow          -785.5    -1,416    not run   108,135   not run  11,325      top_place_groute.rst
+amur_rlb   dd9c88a  global route, overflow          -820.4    -2,281    not run   38,753    not run  11,749      top_pairs_groute.rst
+amur_rlb   dd9c88a  global route, overflow          -1,186.6  -2,093    not run   84,018    not run  11,976      top_pairs_groute.rst
+amur_rlb   dd9c88a  placement, setup repair         -530.2    -636.5    not run   not run   not run  11,465      top_rtl_timing.rst
+amur_rlb   aeb558f  placement, setup repair         -283.2    not kept  not run   not run   not run  12,178      top_rtl_timing.rst
+amur_rlb   96dc5d3  placement, setup repair         -4.8      -0.03     not run   not run   not run  12,139      top_rtl_timing.rst
+rlb_plane  36d852b  placement, setup repair         -4.5      -0.05     not run   not run   not run  3,402       this table
+amur_rlb   96dc5d3  placement, bank pairs           -187.2    -41.4     not run   not run   not run  12,491      top_rtl_groute.rst
+amur_rlb   96dc5d3  global route, bank pairs        -702.5    not kept  not run   43,241    not run  12,491      top_rtl_groute.rst
+rlb_plane  dd9c88a  GDS, full sign-off (FAIL)       +2.4      0         +6.9 FF   0         0        3,612       plane_first_route.rst
+amur_rlb   1e7596e  placement, single banks         -4.8      -0.07     not run   not run   not run  11,748      top_rtl_timing.rst
+amur_rlb   1e7596e  placement, bank pairs           -366.3    -126.7    not run   not run   not run  13,117      top_rtl_timing.rst
+amur_rlb   1e7596e  global route, single banks      -665.9    -145.3    not run   106,679   not run  11,748      top_final_groute.rst
+rlb_plane  36d852b  GDS, full sign-off (FAIL)       +1.4      0         +7.5 FF   0         0        3,607       plane_second_route.rst
+amur_rlb   27d7fa3  global route, four-entry list   -376.4    not kept  not run   29,097    not run  12,014      top_floorplan_rounds.rst
+amur_rlb   158967f  global route                    -409.3    not kept  not run   20,989    not run  12,192      top_pass4_groute.rst
+rlb_plane  158967f  GDS, full sign-off (PASS)       +6.5      0         +6.8 FF   0         0        3,765       plane_signoff_pass.rst
+amur_rlb   158967f  clock tree, repair (pass 1)     -62.1     -0.17     -20.3 FF  not run   not run  13,892      top_first_cts.rst
+amur_rlb   158967f  global route, stopped (pass 1)  -515.0    -519      -236.7    146,857   not run  13,892      top_first_cts.rst
+amur_rlb   158967f  clock tree, repair (pass 2)     -128.9    -0.32     +4.5 FF   not run   not run  13,186      top_first_cts.rst
+amur_rlb   158967f  global route, stopped (pass 2)  -402.3    -376      -370.9    149,800   not run  13,186      top_first_cts.rst
+=========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
+
+The top's rows of 158967f come after its clock tree, with propagated clocks; the global route rows are taken
+before the route stage's own repair, which was stopped. The partition's sign-off row is the sign-off command's
+figures on extracted wires.
 
 The partition row of a5a9999 is ``make place-plane`` on that partition RTL (gap rule, reset count, copied read
 index, ``desc_pend_psn``): 20,569 cells, 54.9% of the core, ``plane_clk`` +326.3 ps, SLVT 0.1%. Its TNS was not kept.
