@@ -36,6 +36,7 @@ amur_rlb   158967f  clock tree, repair (pass 1)     -62.1     -0.17     -20.3 FF
 amur_rlb   158967f  global route, stopped (pass 1)  -515.0    -519      -236.7    146,857   not run  13,892      top_first_cts.rst
 amur_rlb   158967f  clock tree, repair (pass 2)     -128.9    -0.32     +4.5 FF   not run   not run  13,186      top_first_cts.rst
 amur_rlb   158967f  global route, stopped (pass 2)  -402.3    -376      -370.9    149,800   not run  13,186      top_first_cts.rst
+amur_rlb   158967f  global route, stopped (pass 3)  -405.3    -375      -202.3    147,450   not run  13,124      top_first_cts.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The top's rows of 158967f come after its clock tree, with propagated clocks; the global route rows are taken

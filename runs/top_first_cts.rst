@@ -138,3 +138,23 @@ layers. Before the tree, in ``runs/top_pass4_groute.rst``, those ports reached t
 
 Fix for pass 3: the port buffers are taken off again where a port joins only partition pins (604 of them). The
 stage was stopped in its repair.
+
+Pass 3: port buffers taken off at the partition pins (5e129ff)
+--------------------------------------------------------------
+
+The repair after the tree ended as in pass 2 (func SS setup -128.9 ps, FF hold +4.5 ps, 2,368 hold buffers,
+77,013 cells), with 604 port buffers taken off again. Global route did not change:
+
+.. code-block:: text
+
+   M2              847641        405784           47.87%            10 /  1 / 54555
+   M4             1453079        654915           45.07%             9 /  1 / 42103
+   Total          8200237       3241631           39.53%            27 / 20 / 147450
+   timing: SS  setup  -405.3 ps, TNS -374759.3 ps, hold  -181.4 ps
+
+The diagnosis of pass 2 was therefore incomplete. Edges of no capacity still carry 38,642 of the 43,743 units that
+the report lists, and the plane inputs themselves (``planeN_tdata``, 13,797 edge entries) are among their nets
+although they now join port and pin directly. The diagnostic route of the placed design, which overflowed by 20,989,
+differs from this stage in running no ``pin_access`` before the router, so the access points that the detailed
+router chose on the partitions' pins are the next suspect. That has not been tested. The stage was stopped in its
+repair, and the top has no detailed route, GDS or sign-off run.

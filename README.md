@@ -40,7 +40,7 @@ and hold repair in both modes, but its global route overflows, so it has no deta
 | Core insertion and skew, top registers (SS) | 600 ps, 80 ps | 440.4 to 559.9 ps, 119.5 ps (FF 91.5 ps) | flow report after the tree, `runs/top_first_cts.rst` |
 | Bank clocks ahead of the partition registers (SS) | 55 ps, within 20 | -73.8 to 95.5 ps | flow report after the tree, `runs/top_first_cts.rst` |
 | Top setup / hold after the tree (func, placement wires) | slack at least 0 | SS setup -128.9 ps (3 gating checks), FF hold +4.5 ps; shift hold +9.5 ps | `runs/top_first_cts.rst` |
-| Top global route overflow | 0 | 149,800 after the tree (20,989 before it) | `runs/top_first_cts.rst`, 2798fd7 (`runs/top_pass4_groute.rst`, 158967f) |
+| Top global route overflow | 0 | 147,450 after the tree (20,989 before it) | `runs/top_first_cts.rst`, 5e129ff (`runs/top_pass4_groute.rst`, 158967f) |
 | Core skew across levels | 100 ps | not run (flat timing needs the routed top) | |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | partition: pass on its final netlist; top: pass on its placed netlist of dd9c88a | `runs/plane_signoff_pass.rst`, `runs/own_checks.rst` |
 | Top channels | at most 12 um | 12 um (floorplan check) | `make place-top` |
@@ -48,13 +48,13 @@ and hold repair in both modes, but its global route overflows, so it has no deta
 
 ## Open items
 
-- The top's global route overflows (149,800 after the tree and hold repair, `runs/top_first_cts.rst`), nearly all
-  over the partitions, where the repair after the tree had buffered the plane inputs beside the partitions' pins.
-  Those buffers are now taken off again (5e129ff), which has not yet been routed. Before the tree the overflow was
-  20,989, on M6 over the SRAMs, where the cell buses, the repair trees of the wide selects and the write data that
-  two banks share cross the bank row. The top's detailed routing,
-  antenna repair, fill, ECO, GDS, views, sign-off run and flat timing are scripted (`make final-top handoff-top`,
-  `make signoff`) but have not run.
+- The top's global route overflows (147,450 after the tree and hold repair, `runs/top_first_cts.rst`), nearly all
+  on edges of no capacity over the partitions, and the plane inputs that join ports and partition pins directly are
+  among the nets there. Taking the port buffers off those nets (5e129ff) changed nothing. The stage, unlike the
+  diagnostic route of the placed design (20,989, on M6 over the SRAMs), runs the detailed router's pin access
+  first; whether its access points on the partition pins cause the overflow is not yet tested. The top's detailed
+  routing, antenna repair, fill, ECO, GDS, views, sign-off run and flat timing are scripted (`make final-top
+  handoff-top`, `make signoff`) but have not run.
 - The top's register tree spans 120 ps at SS after leaf balancing (limit 80 ps): the stock builder reaches clock
   gates about 200 ps before their registers and balances gated against free branches coarsely. The gating checks of
   the spill buffers and of the release output gate miss setup by up to 62 ps for the same reason.
