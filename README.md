@@ -11,7 +11,7 @@ unit. The core runs at 853 ps and the planes at 1280 ps.
 ![The partition rlb_plane after routing and sign-off: 101.0 by 68.0 um](runs/plane_third_route_layout.png)
 
 The partition `rlb_plane` as signed off (RTL of 158967f, `runs/plane_signoff_pass.rst`). The top's latest layout
-picture is in `runs/` with its run record.
+picture, after global route before the clock tree, is `runs/top_pass4_groute_layout.png`.
 
 ## Status
 
@@ -55,9 +55,9 @@ and hold repair in both modes, but its global route overflows, so it has no deta
   first; whether its access points on the partition pins cause the overflow is not yet tested. The top's detailed
   routing, antenna repair, fill, ECO, GDS, views, sign-off run and flat timing are scripted (`make final-top
   handoff-top`, `make signoff`) but have not run.
-- The top's register tree spans 120 ps at SS after leaf balancing (limit 80 ps): the stock builder reaches clock
+- The top's register tree spans 119.5 ps at SS after leaf balancing (limit 80 ps): the stock builder reaches clock
   gates about 200 ps before their registers and balances gated against free branches coarsely. The gating checks of
-  the spill buffers and of the release output gate miss setup by up to 62 ps for the same reason.
+  the spill buffers and of the release output gate miss setup by up to 129 ps for the same reason.
 - Only half of the SRAM clock pins come within the plan's 35 to 75 ps ahead of the partition registers: no tree net
   near the west banks and the descriptor SRAMs arrives early enough, and the leaf balancing moves an SRAM's hang
   buffer along with the leaf's registers when it delays a leaf.
