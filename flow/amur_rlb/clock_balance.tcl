@@ -19,57 +19,152 @@ proc driving_buffer {net} {
   return $inst
 }
 
+# The clock gate above a net, through buffers, or nothing
+proc gating_cell {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return $inst }
+    if {![string match BUF* $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# The buffer or clock gate that drives a tree cell's clock input, or nothing
+proc clock_parent {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set parent [$driver getInst]
+  if {![regexp {^(BUF|ICG)} [[$parent getMaster] getName]]} { return "" }
+  return $parent
+}
+
+# A chain of balance buffers after a net at a place, returning the net that its last buffer drives
+proc delay_chain {net stages location} {
+  global block balance_buffer balance_count
+  set master [[ord::get_db] findMaster $balance_buffer]
+  lassign $location x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    incr balance_count
+    set inst [odb::dbInst_create $block $master clkbalance_$balance_count]
+    set output [odb::dbNet_create $block clkbalance_net_$balance_count]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net $output
+  }
+  return $net
+}
+
 # Move the branches outside the skew window toward it
-# A late leaf's buffer moves up one level of the tree, to the net that drives its own driver. An early leaf gets
-# buffers in series after its driver, one for each stage delay that it lies below the window.
+# A late branch's buffer moves up one level of the tree, to the net that drives its own driver. An early leaf gets
+# buffers in series after its driver, one for each stage delay that it lies below the window, and a clock gate
+# whose leaves are all early gets the stages that they share on its clock input.
 set balance_count 0
 proc balance_round {low high} {
-  global block balance_buffer balance_stage_delay balance_count
+  global block balance_buffer balance_stage_delay balance_count balance_max_loads
   set late {}
   set early {}
-  dict for {name arrival} [leaf_arrivals] {
-    set leaf_buffer [driving_buffer [$block findNet $name]]
-    if {$leaf_buffer eq ""} continue
-    if {$arrival > $high} { lappend late $leaf_buffer }
-    if {$arrival < $low} { lappend early [list $name $leaf_buffer [expr {int(ceil(($low - $arrival) / $balance_stage_delay))}]] }
+  set leaves [leaf_arrivals]
+  dict for {name arrival} $leaves {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf_buffer [driving_buffer $net]
+    if {$arrival > $high && $leaf_buffer ne ""} { lappend late $leaf_buffer }
+    if {$arrival < $low} { lappend early [list $name [$driver getInst] [expr {int(ceil(($low - $arrival) / $balance_stage_delay))}]] }
   }
 
-  # Delay the early leaves: each stage is a buffer beside the leaf's driver that takes over all its loads
-  set master [[ord::get_db] findMaster $balance_buffer]
+  # Delay a clock gate whose leaves are all early by the stages that the least early of them needs
+  # The stages go on the gate's clock input, so the gate's enable check gains the same time as its registers.
+  set gate_leaves {}
+  dict for {name arrival} $leaves {
+    set gate [gating_cell [$block findNet $name]]
+    if {$gate ne ""} { dict lappend gate_leaves [$gate getName] $name }
+  }
+  set early_stages {}
   foreach item $early {
     lassign $item name leaf_buffer stages
-    lassign [$leaf_buffer getLocation] x y
-    set net [$block findNet $name]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      incr balance_count
-      set inst [odb::dbInst_create $block $master clkbalance_$balance_count]
-      set output [odb::dbNet_create $block clkbalance_net_$balance_count]
-      $output setSigType CLOCK
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        $iterm disconnect
-        $iterm connect $output
-      }
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $output
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      set net $output
-    }
+    dict set early_stages $name $stages
+  }
+  set gates_delayed 0
+  dict for {gate_name names} $gate_leaves {
+    set stages [tcl::mathfunc::min {*}[lmap name $names {
+      expr {[dict exists $early_stages $name] ? [dict get $early_stages $name] : 0}
+    }]]
+    if {$stages == 0} continue
+    set gate [$block findInst $gate_name]
+    set input [$gate findITerm CLK]
+    set net [$input getNet]
+    $input disconnect
+    set net [delay_chain $net $stages [$gate getLocation]]
+    $input connect $net
+    incr gates_delayed
+    foreach name $names { dict set early_stages $name [expr {[dict get $early_stages $name] - $stages}] }
   }
 
-  # Raise the late leaves
-  set raised 0
+  # Delay the early leaves: each stage is a buffer beside the leaf's driver that takes over its register loads
+  foreach item $early {
+    lassign $item name leaf_buffer stages
+    set stages [dict get $early_stages $name]
+    if {$stages <= 0} continue
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    foreach iterm $loads { $iterm disconnect }
+    set output [delay_chain $net $stages [$leaf_buffer getLocation]]
+    foreach iterm $loads { $iterm connect $output }
+  }
+
+  # Raise the late branches
+  # A late leaf's buffer climbs while every leaf below the next buffer up is late too, so that a late branch moves
+  # up whole, and moves up one level unless the net it lands on already has balance_max_loads loads.
+  set below {}
+  dict for {name arrival} $leaves {
+    set inst [[[$block findNet $name] getFirstOutput] getInst]
+    while {[set inst [clock_parent $inst]] ne ""} { dict lappend below [$inst getName] $name }
+  }
+  set late_names {}
+  dict for {name arrival} $leaves {
+    if {$arrival > $high} { dict set late_names $name 1 }
+  }
+  set branches {}
   foreach leaf_buffer $late {
-    set parent [driving_buffer [[$leaf_buffer findITerm A] getNet]]
-    if {$parent eq ""} continue
-    set input [$leaf_buffer findITerm A]
+    set branch $leaf_buffer
+    while {1} {
+      set parent [clock_parent $branch]
+      if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]] || [clock_parent $parent] eq ""} break
+      set all_late 1
+      foreach name [dict get $below [$parent getName]] {
+        if {![dict exists $late_names $name]} { set all_late 0 }
+      }
+      if {!$all_late} break
+      set branch $parent
+    }
+    dict set branches [$branch getName] $branch
+  }
+  set raised 0
+  foreach branch [dict values $branches] {
+    set parent [clock_parent $branch]
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
     set grandparent_net [[$parent findITerm A] getNet]
+    if {[llength [$grandparent_net getITerms]] > $balance_max_loads} continue
+    set input [$branch findITerm A]
     $input disconnect
     $input connect $grandparent_net
     incr raised
   }
-  return [list $raised [llength $early]]
+  return [list $raised [llength $early] $gates_delayed]
 }
 
 # Balance in rounds around the registers' mean arrival
@@ -79,9 +174,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set low [expr {$mean - $balance_window / 2.0}]
   set high [expr {$mean + $balance_window / 2.0}]
-  lassign [balance_round $low $high] raised lowered
-  puts [format "clock: balance round %d, leaves %.1f to %.1f ps around %.1f, %d raised, %d delayed" $round \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $raised $lowered]
+  lassign [balance_round $low $high] raised lowered gates
+  puts [format "clock: balance round %d, leaves %.1f to %.1f ps around %.1f, %d raised, %d delayed (%d at their clock gate)" \
+    $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $raised $lowered $gates]
   detailed_placement
   if {$raised + $lowered == 0} break
 }

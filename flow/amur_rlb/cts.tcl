@@ -98,6 +98,10 @@ proc partition_arrivals {} {
   return [dict map {corner times} $sums { expr {[tcl::mathop::+ {*}$times] / double([llength $times])} }]
 }
 
+# Balance the register tree's leaves around their mean arrival
+# The SRAMs hang on the balanced tree, so that balancing moves no SRAM pin with a leaf's registers.
+source flow/amur_rlb/clock_balance.tcl
+
 # Core tree nets below a buffer, from the port down to the clock gates, with their driver's arrival and place
 set taps {}
 set pending [list [[$block findBTerm core_clk] getNet]]
@@ -118,43 +122,57 @@ while {[llength $pending]} {
 }
 puts "clock: [llength $taps] core tree nets to hang the SRAMs on"
 
-# Hang one SRAM pin through its own buffer on the tree net that comes nearest its target
-# The buffer stands a tenth of the way from the tap to the pin and drives the rest of the wire.
+# Hang one SRAM pin through its own buffers on the tree net that comes nearest its target
+# The first buffer stands a tenth of the way from the tap to the pin, so that the tap's net gains little wire. A tap
+# that comes too early gets further buffers in series, up to bank_max_stages in all, spread evenly from there to
+# nine tenths of the way, so that none drives a long wire alone.
 set bank_count 0
 proc hang_bank {iterm target bias} {
-  global taps block dbu bank_buffer bank_reach bank_wire_delay bank_stage_delay bank_count
+  global taps block dbu bank_buffer bank_reach bank_wire_delay bank_stage_delay bank_count bank_max_stages
   lassign [iterm_xy $iterm] x y
   set best ""
   foreach tap $taps {
     lassign $tap net arrival tx ty
     set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
     if {$distance > $bank_reach} continue
-    set estimate [expr {$arrival + $bank_wire_delay * $distance + $bank_stage_delay + $bias}]
+    set base [expr {$arrival + $bank_wire_delay * $distance + $bias}]
+    set stages [expr {max(1, min($bank_max_stages, round(($target - $base) / $bank_stage_delay)))}]
+    set estimate [expr {$base + $stages * $bank_stage_delay}]
     set miss [expr {abs($estimate - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $tx $ty $estimate $distance] }
+    if {$best eq "" || $miss < [lindex $best 0] - 1.0 || ($miss < [lindex $best 0] + 1.0 && $stages < [lindex $best 6])} {
+      set best [list $miss $net $tx $ty $estimate $distance $stages]
+    }
   }
   if {$best eq ""} { utl::error FLW 62 "no core tree net within $bank_reach um of [iterm_name $iterm]" }
-  lassign $best miss net tx ty estimate distance
-  set name bankclk_[incr bank_count]
-  puts [format "clock: %s on %s, tap at %.1f ps and %.1f um, estimate %.1f ps" [iterm_name $iterm] [$net getName] \
-    [expr {$estimate - $bias - $bank_wire_delay * $distance - $bank_stage_delay}] $distance $estimate]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $bank_buffer] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
-  $inst setLocation [expr {int($tx + 0.1 * ($x - $tx))}] [expr {int($ty + 0.1 * ($y - $ty))}]
-  $inst setPlacementStatus PLACED
-  $iterm connect $output
-  return [list $inst $output $estimate]
+  lassign $best miss net tx ty estimate distance stages
+  puts [format "clock: %s on %s, tap at %.1f ps and %.1f um, %d buffers, estimate %.1f ps" [iterm_name $iterm] \
+    [$net getName] [expr {$estimate - $bias - $bank_wire_delay * $distance - $stages * $bank_stage_delay}] $distance \
+    $stages $estimate]
+  set cells {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name bankclk_[incr bank_count]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $bank_buffer] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    set fraction [expr {$stages == 1 ? 0.1 : 0.1 + 0.8 * $stage / ($stages - 1)}]
+    $inst setLocation [expr {int($tx + $fraction * ($x - $tx))}] [expr {int($ty + $fraction * ($y - $ty))}]
+    $inst setPlacementStatus PLACED
+    lappend cells $inst $output
+    set net $output
+  }
+  $iterm connect $net
+  return [list $cells $estimate]
 }
 
-# Take a hung SRAM pin off its buffer again
+# Take a hung SRAM pin off its buffers again
 proc unhang_bank {iterm hung} {
-  lassign $hung inst output
   $iterm disconnect
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  foreach {inst output} [lindex $hung 0] {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
 }
 
 # Hang the SRAMs at the bank offset ahead of the partition registers, correcting the estimate each round
@@ -185,7 +203,7 @@ for {set round 1} {$round <= $bank_rounds} {incr round} {
     set iterm [lindex $item 0]
     set name [iterm_name $iterm]
     set got [dict get [arrival_ps $name] SS]
-    set estimate [lindex [dict get $hung $name cells] 2]
+    set estimate [lindex [dict get $hung $name cells] 1]
     set miss [expr {$got - $target}]
     puts [format "clock: %s at %.1f ps, estimate %.1f" $name $got $estimate]
     dict set biases $name [expr {[dict get $biases $name] + $got - $estimate}]
@@ -195,9 +213,6 @@ for {set round 1} {$round <= $bank_rounds} {incr round} {
   puts [format "clock: round %d, worst SRAM pin %.1f ps from its target" $round $worst]
   if {$worst <= $bank_tolerance} break
 }
-
-# Balance the register tree's leaves around their mean arrival
-source flow/amur_rlb/clock_balance.tcl
 
 # Restitch the top's scan chains in clock-arrival order
 source flow/scan_stitch.tcl

@@ -64,6 +64,35 @@ proc report_overflow {text when} {
   return $total
 }
 
+# Share each overflowing edge of the router's report out over its nets, and print the nets with the largest
+# shares, with their kind and pin count and the part of their share on edges of no capacity
+proc report_overflow_nets {when {count 15}} {
+  set handle [open $::congestion_file]
+  set text [read $handle]
+  close $handle
+  set shares {}
+  set blocked {}
+  set edges 0
+  foreach {all srcs capacity overflow} [regexp -all -inline {srcs:([^\n]*)\n\s*comment: capacity:(\d+) usage:\d+ overflow:(\d+)} $text] {
+    incr edges
+    set names [lmap src [regexp -all -inline {\S+} $srcs] {string range $src 4 end}]
+    foreach name $names {
+      set share [expr {double($overflow) / [llength $names]}]
+      dict set shares $name [expr {[dict exists $shares $name] ? [dict get $shares $name] + $share : $share}]
+      if {$capacity == 0} { dict set blocked $name [expr {[dict exists $blocked $name] ? [dict get $blocked $name] + $share : $share}] }
+    }
+  }
+  if {$edges == 0} { return }
+  set block [ord::get_db_block]
+  foreach {name share} [lrange [lsort -stride 2 -index 1 -real -decreasing $shares] 0 [expr {2 * $count - 1}]] {
+    set net [$block findNet $name]
+    set kind [expr {$net eq "NULL" ? "unknown" : [$net getSigType]}]
+    set pins [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set none [expr {[dict exists $blocked $name] ? [dict get $blocked $name] : 0.0}]
+    puts [format "groute: overflow share %s: %s, %s, %d pins, %.1f (%.1f on edges of no capacity)" $when $name $kind $pins $share $none]
+  }
+}
+
 # Take the clock tree's non-default rules off its nets
 # With them the router, on finding overflow, drops the rule from one clock net at a time and routes again, which
 # on the top ran for more than ten minutes a net.
@@ -86,7 +115,7 @@ set congestion_file $out/7_groute_congestion.rpt
 file delete -force $congestion_file
 utl::teeStringBegin
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_file -allow_congestion -verbose
-report_overflow [utl::teeStringEnd] "after the first route"
+if {[report_overflow [utl::teeStringEnd] "after the first route"] > 0} { report_overflow_nets "after the first route" }
 estimate_parasitics -global_routing
 report_corner_slack
 
@@ -104,6 +133,7 @@ check_placement -verbose
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion -verbose
 set overflow [report_overflow [utl::teeStringEnd] "after repair"]
+if {$overflow > 0} { report_overflow_nets "after repair" }
 global_connect
 check_supplies
 

@@ -15,9 +15,11 @@ set bank_rounds 4
 # The delays per um of wire and per buffer start the estimate of each SRAM pin's arrival, and each round
 # corrects them by what the pin got.
 set bank_buffer BUFx12_ASAP7_75t_L
-set bank_reach 100.0
+set bank_reach 200.0
 set bank_wire_delay 1.0
 set bank_stage_delay 20.0
+# Most buffers in series between a tap and an SRAM pin, so that an early tap near the pin can serve
+set bank_max_stages 6
 
 # Leaf balancing: the window around the mean leaf arrival at SS, the delay of one added stage, both in ps
 # The stock tree left leaves from 430 to 570 ps at SS, the gated ones early and a few far ones late.
@@ -25,6 +27,9 @@ set balance_buffer BUFx8_ASAP7_75t_L
 set balance_window 70.0
 set balance_stage_delay 20.0
 set balance_rounds 4
+# Most loads on a net that a late branch may be raised onto: the first trial raised leaves one by one onto a net
+# that then drove 19 leaf buffers, whose slow edge made every leaf below it late
+set balance_max_loads 12
 
 # Scan restitching: arrival step in ps within which leaves are taken in any order, and band height in um
 set restitch_step 20.0
