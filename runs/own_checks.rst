@@ -8,17 +8,17 @@ without taps and fillers, and simulated in Icarus Verilog with the kit's RVT cel
 made from them at run time by ``scripts/gate_models.sh``, with a 10 ps flop output delay so that a zero-delay
 clock tree can't race the data).
 
-=========================================  ==========  ===================================================  ========
-Check                                      Level       Result                                               Time
-=========================================  ==========  ===================================================  ========
-Four-state reset, control outputs known    rlb_plane   PASS, 400 of 400 core cycles after reset              15 s
-Same, resets never asserted (bad input)    rlb_plane   FAIL, unknown in 400 of 400 cycles                    15 s
-Scan shift through every chain             rlb_plane   PASS, chains of 1,663 and 3,005 flops, inverted       4 min
-Same, length 1,662 expected (bad input)    rlb_plane   FAIL, chain 0 shifts through 1,663 flops              4 min
-Four-state reset, control outputs known    amur_rlb    PASS, 400 of 400 core cycles after reset              2 min
-Scan shift through every chain             amur_rlb    PASS, 12 chains (4 x 1,663, 4 x 3,005, 4 x 3,581)     39 min
-Insertion, skew, hold buffers, SLVT        rlb_plane   FAIL (no clock tree: insertion 2,349 ps, unbuffered)  1 min
-=========================================  ==========  ===================================================  ========
+=========================================  ==========  =======================================================  ========
+Check                                      Level       Result                                                   Time
+=========================================  ==========  =======================================================  ========
+Four-state reset, control outputs known    rlb_plane   PASS, 400 of 400 core cycles after reset                 15 s
+Same, resets never asserted (bad input)    rlb_plane   FAIL, unknown in 400 of 400 cycles                       15 s
+Scan shift through every chain             rlb_plane   PASS, chains of 1,663 and 3,005 flops, inverted          4 min
+Same, length 1,662 expected (bad input)    rlb_plane   FAIL, chain 0 shifts through 1,663 flops                 4 min
+Four-state reset, control outputs known    amur_rlb    PASS, 400 of 400 core cycles after reset                 2 min
+Scan shift through every chain             amur_rlb    PASS, 12 chains (4 x 1,663, 4 x 3,005, 4 x 3,581)        39 min
+Insertion, skew, hold buffers, SLVT        rlb_plane   FAIL (no clock tree: insertion 2,349 ps, unbuffered)     1 min
+=========================================  ==========  =======================================================  ========
 
 Every chain inverts, because each ``SDFHx1`` passes its scan input on inverted and every chain has an odd length.
 The shift bench drives all clocks at 100 MHz in phase, which is sound because no chain crosses clocks.

@@ -16,14 +16,14 @@ The table gives the flow's report at global route of the second build. Sign-off 
 extracted wires, measured a largest skew of 13.4 ps and a mean arrival at SS of 146 ps (``core_clk``) and 125 ps
 (``plane_clk``).
 
-==========  ======  =====  ================  ===========  =========  ==================
-Clock       Sinks   Corner Insertion (ps)    Skew (ps)    Limit      Buffers
-==========  ======  =====  ================  ===========  =========  ==================
-core_clk    3,009   SS     160 to 172        12           600 / 80   34 BUFx12, 235 BUFx8
-core_clk    3,009   FF     92 to 101         9                       (both trees)
-plane_clk   1,667   SS     134 to 147        13           350 / 80
-plane_clk   1,667   FF     76 to 88          12
-==========  ======  =====  ================  ===========  =========  ==================
+==========  ======  ======  ================  ===========  =========  ====================
+Clock       Sinks   Corner  Insertion (ps)    Skew (ps)    Limit      Buffers
+==========  ======  ======  ================  ===========  =========  ====================
+core_clk    3,009   SS      160 to 172        12           600 / 80   34 BUFx12, 235 BUFx8
+core_clk    3,009   FF      92 to 101         9                       (both trees)
+plane_clk   1,667   SS      134 to 147        13           350 / 80
+plane_clk   1,667   FF      76 to 88          12
+==========  ======  ======  ================  ===========  =========  ====================
 
 The largest clock-pin slew at TT is 40 ps against 60, and every port register lies within 7 ps of its clock's mean
 arrival.
@@ -55,13 +55,13 @@ Timing and cells
 
 Sign-off on the first routed database, with extracted wires and 5% derates (ps):
 
-=====  =========  ==========  =========  ==========
-Corner Setup func Hold func   Setup shift Hold shift
-=====  =========  ==========  =========  ==========
-SS     +11.6      +30.6       +574.7     +30.6
-TT     +66.1      +17.3       +660.8     +17.3
-FF     +95.2      +9.9        +708.1     +9.9
-=====  =========  ==========  =========  ==========
+======  ==========  ==========  ===========  ==========
+Corner  Setup func  Hold func   Setup shift  Hold shift
+======  ==========  ==========  ===========  ==========
+SS      +11.6       +30.6       +574.7       +30.6
+TT      +66.1       +17.3       +660.8       +17.3
+FF      +95.2       +9.9        +708.1       +9.9
+======  ==========  ==========  ===========  ==========
 
 Sign-off on the second database, after the ``scan_en`` tree, gave +2.4 ps of setup at SS (+61.3 at TT, +93.1 at
 FF) and +6.9 ps of hold at FF (+14.9 at TT, +28.1 at SS) in the functional mode, a largest clock skew of 12.2 ps,
