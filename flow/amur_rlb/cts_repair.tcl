@@ -55,6 +55,25 @@ foreach inst [$block getInsts] {
   incr unbuffered
 }
 puts "cells: $unbuffered port buffers beside partition pins taken off again"
+
+# Keep repair off the nets that join ports to partition pins alone
+# The plane and scan ports abut the partitions' south pins, and the top has no rows between them. A hold buffer on
+# such a net lands in the nearest channel, up to 60 um away, and its wires run back over the partition's blocked
+# layers: the first global routes after the tree overflowed by about 147,000 for that alone. The partitions hold
+# their inputs against the plane clock at their own registers, not at the port; the hold that this leaves at the
+# top is listed as open. The flag stays on the nets in the later stages.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || ![llength [$net getBTerms]] || ![llength [$net getITerms]]} continue
+  set blocks_only 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} { set blocks_only 0 }
+  }
+  if {!$blocks_only} continue
+  $net setDoNotTouch 1
+  incr kept
+}
+puts "cells: $kept nets that join ports to partition pins alone kept from repair"
 estimate_parasitics -placement
 
 # Repair slews, loads and fanout, lifting the mode's case analysis on scan_en meanwhile
