@@ -115,25 +115,36 @@ set congestion_file $out/7_groute_congestion.rpt
 file delete -force $congestion_file
 utl::teeStringBegin
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_file -allow_congestion -verbose
-if {[report_overflow [utl::teeStringEnd] "after the first route"] > 0} { report_overflow_nets "after the first route" }
+set overflow [report_overflow [utl::teeStringEnd] "after the first route"]
+if {$overflow > 0} { report_overflow_nets "after the first route" }
 estimate_parasitics -global_routing
 report_corner_slack
+set report_stage 7_1_groute
+source flow/report_timing.tcl
+report_checks -path_delay min -format end -group_path_count 12
 
 # Repair with the routed wire estimate, then route the changes
-# Lift the mode's case analysis on scan_en while repairing slews and loads
-# Repair passes over a net held constant, and scan_en reaches every scan flop.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes 4 -repair_tns $repair_tns -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion -verbose
-set overflow [report_overflow [utl::teeStringEnd] "after repair"]
-if {$overflow > 0} { report_overflow_nets "after repair" }
+# With overflow the estimate takes the detours of nets, clock nets among them, through blocked edges, which the
+# detailed router will not draw: repair then buffers misses that are not there, so it waits for the ECO stage's
+# extracted wires.
+if {$overflow > 0} {
+  puts "groute: repair skipped, since the route overflows; the ECO stage repairs on the extracted wires"
+} else {
+  # Lift the mode's case analysis on scan_en while repairing slews and loads
+  # Repair passes over a net held constant, and scan_en reaches every scan flop.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes 4 -repair_tns $repair_tns -max_utilization $repair_max_utilization
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion -verbose
+  set overflow [report_overflow [utl::teeStringEnd] "after repair"]
+  if {$overflow > 0} { report_overflow_nets "after repair" }
+}
 global_connect
 check_supplies
 
