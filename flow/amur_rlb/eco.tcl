@@ -35,6 +35,24 @@ if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
   exit
 }
 
+# Repair waits for a clean route
+# With violations left, the extracted wires are not yet the final ones, and routing the repair's nets again would
+# route every violation again as well.
+set route_violations 0
+foreach name {8_droute_drc.rpt 9_antenna_drc.rpt} {
+  if {![file exists $out/$name]} continue
+  set report [open $out/$name]
+  set route_violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+if {$route_violations > 0} {
+  puts "eco: repair skipped, since the route has $route_violations violations"
+  check_endpoints
+  report_cell_shares
+  save_stage 11_eco
+  exit
+}
+
 # Note each cell's master and place, to find the nets that the repair touches
 set block [ord::get_db_block]
 set before {}
