@@ -54,7 +54,7 @@ $(TOP_DIR)/7_groute.odb: $(TOP_DIR)/global_route.stamp
 	grep "^check:\|^groute:\|^timing:\|^cells:" $(TOP_DIR)/7_groute.log
 
 $(TOP_DIR)/droute.stamp: $(TOP_DIR)/7_groute.odb FORCE
-	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/7_groute.odb flow/amur_rlb/droute.tcl $(TOP_ROUTE_COMMON) $(TOP_SET)/route.tcl
+	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/7_groute.odb flow/amur_rlb/droute.tcl $(TOP_ROUTE_COMMON) $(TOP_SET)/route.tcl $(TOP_SET)/droute.tcl
 
 $(TOP_DIR)/8_droute.odb: $(TOP_DIR)/droute.stamp
 	$(call openroad_stage,$(TOP_ROUTE_ENV),flow/amur_rlb/droute.tcl,$(TOP_DIR)/8_droute)

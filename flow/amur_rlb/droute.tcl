@@ -4,11 +4,13 @@ set stage route
 source flow/open_corners.tcl
 set_thread_count $route_threads
 open_stage 7_groute
+source flow/settings/amur_rlb/droute.tcl
 
-# Route in detail on the global route's guides
+# Route in detail on the global route's guides, dropping an earlier run's report
+file delete -force $out/8_droute_drc.rpt
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 detailed_route \
-  -droute_end_iter $droute_end_iteration -output_drc $out/8_droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $droute_passes -output_drc $out/8_droute_drc.rpt -verbose 1
 
 # Count what the router left
 set violations 0
@@ -17,5 +19,5 @@ if {[file exists $out/8_droute_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
 }
-puts "droute: $violations violations left after at most $droute_end_iteration passes"
+puts "droute: $violations violations left after at most $droute_passes passes"
 save_stage 8_droute
