@@ -16,10 +16,18 @@ source /opt/signoff/sdc.tcl
 
 # Plane interface
 # The MAC abuts the south edge and launches from the forwarded plane clock.
+# At the top the plane clock has no registers of its own, so its ports' budgets count from the clock's edge at the
+# port, ahead of this partition's registers by their whole insertion. The hold side therefore counts from the port:
+# the least input delay is taken back by the latest mean insertion of any corner (0 before the tree).
 set plane_arrival [at_mean_arrival plane_clk]
+set plane_insertion 0.0
+lassign [::clock_arrival::measure plane_clk] plane_name plane_pins plane_means
+foreach corner [dict keys $plane_means] {
+  set plane_insertion [expr {max($plane_insertion, [mean_clock_arrival plane_clk $corner])}]
+}
 set rx_ports [get_ports {rx_tdata[*] rx_tkeep[*] rx_tlast rx_tvalid}]
 set_input_delay {*}$plane_arrival -max 512 $rx_ports
-set_input_delay {*}$plane_arrival -min 60 $rx_ports
+set_input_delay {*}$plane_arrival -min [expr {60 - $plane_insertion}] $rx_ports
 
 # Core interface, inputs from the top's registers
 # The top keeps half the period for its clock-to-output and the wire to the north edge.
@@ -43,7 +51,7 @@ set_output_delay {*}$core_arrival -min 0 $to_top
 # Scan ports
 # Chain 0 shifts on plane_clk and chain 1 on core_clk.
 set_input_delay {*}$plane_arrival -max 400 [get_ports {scan_in[0]}]
-set_input_delay {*}$plane_arrival -min 40 [get_ports {scan_in[0]}]
+set_input_delay {*}$plane_arrival -min [expr {40 - $plane_insertion}] [get_ports {scan_in[0]}]
 set_output_delay {*}$plane_arrival -max 400 [get_ports {scan_out[0]}]
 set_output_delay {*}$plane_arrival -min 0 [get_ports {scan_out[0]}]
 set_input_delay {*}$core_arrival -max 400 [get_ports {scan_in[1]}]
