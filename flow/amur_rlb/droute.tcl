@@ -19,5 +19,5 @@ if {[file exists $out/8_droute_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
 }
-puts "droute: $violations violations left after at most $droute_passes passes"
+puts "droute: $violations violations left after the passes up to $droute_passes"
 save_stage 8_droute

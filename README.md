@@ -10,57 +10,68 @@ unit. The core runs at 853 ps and the planes at 1280 ps.
 
 ![The partition rlb_plane after routing and sign-off: 101.0 by 68.0 um](runs/plane_third_route_layout.png)
 
-The partition `rlb_plane` as signed off (RTL of 158967f, `runs/plane_signoff_pass.rst`). The top's latest layout
-picture, after global route before the clock tree, is `runs/top_pass4_groute_layout.png`.
+The partition `rlb_plane` as signed off with its plane-side hold budgets counted from the port (RTL of 158967f,
+`runs/plane_port_hold.rst`). The top's layout after its first detailed route, as signed off (FAIL) in
+`runs/top_second_pass.rst`, is `runs/top_second_pass_layout.png`, and its congestion map
+`runs/top_second_pass_congestion.png`.
 
 ## Status
 
 Not signed off. The partition passes the full sign-off (SIGNOFF PASS, 26 checks) and the project's own checks on the
-RTL of 158967f, at which the RTL is frozen (coverage 99.6% of lines and 99.1% of branches). The top has clock trees
-and hold repair in both modes, but its global route overflows, so it has no detailed routing, GDS or sign-off run yet
-(`runs/top_first_cts.rst`). Top figures below are from the flow's own reports, with placement or global-route wires.
+RTL of 158967f, at which the RTL is frozen (coverage 99.6% of lines and 99.1% of branches). The top has been taken
+through clock trees, global route (overflow 25,240), two passes of detailed routing (16,846 violations left), fill,
+GDS and views, and signed off in full in both modes: SIGNOFF FAIL, with DRC, LVS (439 shorts), slack, electrical and
+the checks listed in `signoff/pending` missed (`runs/top_second_pass.rst`). That top was built on the partition of
+the previous budgets (sign-off `runs/plane_signoff_pass.rst`); the partition of HEAD holds its plane inputs itself,
+and the top has not yet been placed on it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `runs/plane_signoff_pass.rst`, RTL 158967f, flow fd1ca95 |
-| Top sign-off | SIGNOFF PASS | not run (no routed top) | |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `runs/plane_port_hold.rst`, bc4a16c |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (see `signoff/pending`) | `runs/top_second_pass.rst`, flow c49ae78 |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, RTL 158967f |
-| Bench runs passing (sign-off `bench` on the top) | all | 19 of 19 items | CI run of `make test`, 3f0b883 |
-| Mutants caught, top / partition | 85% all, 70% control | pass on both (3 and 2 survivors) | top: CI run of `make test`, 3f0b883; partition: `runs/plane_signoff_pass.rst` |
+| Bench runs passing (sign-off `bench` on the top) | all | 19 of 19 items | top sign-off, `runs/top_second_pass.rst` |
+| Mutants caught, top / partition | 85% all, 70% control | pass on both | top and partition sign-off runs above |
 | RTL coverage, lines / branches | 90% | 99.6% / 99.1% | sign-off `coverage` on the top, RTL 158967f |
 | Partition cells at synthesis | 40,000 planned, at most 60,000 | 19,993 | partition sign-off `size` |
 | Top cells at synthesis | 38,000 planned, at most 57,000 | 55,702 | `make place-top`, 158967f |
-| Routed setup / hold, partition | slack at least 0 | +6.5 ps / +6.8 ps | `runs/plane_signoff_pass.rst` |
-| Partition DRC and LVS | clean | pass | `runs/plane_signoff_pass.rst` |
-| Partition aspect and utilization | 3:2, 58% | 1.501, 58.2% routed | own check, `runs/plane_signoff_pass.rst` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 0.42% / 1.83% (2,368 buffers) | own check / flow report after the tree, 2798fd7 (`runs/top_first_cts.rst`) |
-| SLVT share, partition / top | at most 28% | 0.61% / 2.3% | own check / flow report after the tree |
+| Routed setup / hold, partition | slack at least 0 | +7.3 ps / +6.4 ps | `runs/plane_port_hold.rst` |
+| Routed setup / hold, top (SS func) | slack at least 0 | -640.8 ps / -304.4 ps | top sign-off, `runs/top_second_pass.rst` |
+| Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
+| Top DRC and LVS | clean | fail: 16,846 router violations left, 439 shorts | `runs/top_second_pass.rst` |
+| Partition aspect and utilization | 3:2, 58% | 1.501, 58.2% routed (58.6% with the new budgets, own check not rerun) | own check, `runs/plane_signoff_pass.rst` |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 0.42% / 1.55% (1,981 buffers) | own check on the final views, `runs/top_second_pass.rst` |
+| SLVT share, partition / top | at most 28% | 0.61% / 3.42% | own check on the final views |
 | Core insertion and skew, partition | 600 ps, 80 ps | 152.3 to 160.6 ps, 8.4 ps | own check, `runs/plane_signoff_pass.rst` |
 | Plane insertion and skew, partition | 350 ps, 80 ps | 130.1 to 143.5 ps, 13.4 ps | own check, `runs/plane_signoff_pass.rst` |
-| Core insertion and skew, top registers (SS) | 600 ps, 80 ps | 440.4 to 559.9 ps, 119.5 ps (FF 91.5 ps) | flow report after the tree, `runs/top_first_cts.rst` |
-| Bank clocks ahead of the partition registers (SS) | 55 ps, within 20 | -73.8 to 95.5 ps | flow report after the tree, `runs/top_first_cts.rst` |
-| Top setup / hold after the tree (func, placement wires) | slack at least 0 | SS setup -128.9 ps (3 gating checks), FF hold +4.5 ps; shift hold +9.5 ps | `runs/top_first_cts.rst` |
-| Top global route overflow | 0 | 147,450 after the tree (20,989 before it) | `runs/top_first_cts.rst`, 5e129ff (`runs/top_pass4_groute.rst`, 158967f) |
-| Core skew across levels | 100 ps | not run (flat timing needs the routed top) | |
-| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | partition: pass on its final netlist; top: pass on its placed netlist of dd9c88a | `runs/plane_signoff_pass.rst`, `runs/own_checks.rst` |
-| Top channels | at most 12 um | 12 um (floorplan check) | `make place-top` |
-| Static IR drop, partition / top | 1% / 2% | pass / not run | `runs/plane_signoff_pass.rst` |
+| Core insertion and skew, top registers (SS) | 600 ps, 80 ps | 459.5 to 562.4 ps, 102.8 ps after the tree (FF 70.7 ps); 465.1 to 950.6 ps, 485.5 ps routed | flow report, 81df34e; own check on the final views |
+| Bank clocks ahead of the partition registers (SS) | 55 ps, within 20 | -34.0 to 166.1 ps | flow report after the tree, 7b97897 |
+| Top global route overflow | 0 | 25,240 after the tree (21,101 before it) | `runs/top_second_pass.rst`, 0c6a966 |
+| Core skew across levels | 100 ps | 389.8 to 485.5 ps (func), FAIL at every corner | own flat timing, `runs/top_second_pass.rst` |
+| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists | own checks, `runs/top_second_pass.rst` |
+| Top channels | at most 12 um | 12 um | own floorplan check on the final database |
+| Static IR drop, partition / top | 1% / 2% | pass / IR_RESULT | `runs/plane_port_hold.rst`, top sign-off |
 
 ## Open items
 
-- The top's global route overflows (147,450 after the tree and hold repair, `runs/top_first_cts.rst`), nearly all
-  on edges of no capacity over the partitions, and the plane inputs that join ports and partition pins directly are
-  among the nets there. Taking the port buffers off those nets (5e129ff) changed nothing. The stage, unlike the
-  diagnostic route of the placed design (20,989, on M6 over the SRAMs), runs the detailed router's pin access
-  first; whether its access points on the partition pins cause the overflow is not yet tested. The top's detailed
-  routing, antenna repair, fill, ECO, GDS, views, sign-off run and flat timing are scripted (`make final-top
-  handoff-top`, `make signoff`) but have not run.
-- The top's register tree spans 119.5 ps at SS after leaf balancing (limit 80 ps): the stock builder reaches clock
-  gates about 200 ps before their registers and balances gated against free branches coarsely. The gating checks of
-  the spill buffers and of the release output gate miss setup by up to 129 ps for the same reason.
-- Only half of the SRAM clock pins come within the plan's 35 to 75 ps ahead of the partition registers: no tree net
-  near the west banks and the descriptor SRAMs arrives early enough, and the leaf balancing moves an SRAM's hang
-  buffer along with the leaf's registers when it delays a leaf.
+- The top's global route overflows by 25,240 after its tree (`runs/top_second_pass.rst`): horizontal demand
+  across the bank row, where the SRAMs leave only M6 to horizontal wires, and long nets from the top's logic to
+  the partitions' north pins across it. Clock nets are among them, so the routed tree spans 465 to 951 ps at SS.
+  The detailed route was bounded to two passes and left 16,846 violations (439 shorts in LVS); the antenna repair
+  and the ECO's repair wait for a clean route and did not run. The floorplan of the bank row has to change before
+  the top can close.
+- Hold buffers on the plane inputs had caused the earlier overflow of about 147,000: the top's repair now keeps
+  the nets that join ports to partition pins alone. The partition now holds its plane inputs against the port's
+  edge (`runs/plane_port_hold.rst`, SIGNOFF PASS); the top has not been rebuilt on that partition, so the routed
+  top still misses hold there (-71.9 ps at SS in the flat timing).
+- The top's register tree spans 102.8 ps at SS after balancing (limit 80; FF 70.7 ps). The spill buffers' gating
+  check misses setup by 57.1 ps after the tree.
+- The SRAM clock pins come -34.0 to 166.1 ps ahead of the partition registers (target 55 within 20): the hang's
+  estimate of long wires is poor, and each round picks another tap.
+- The flat timing across levels (`scripts/flat_timing.tcl`) reports core-to-plane paths as failing by up to
+  -798.5 ps: it reads the top's SDC alone, without the partition's bounds on its clock crossings, so those paths
+  are timed as synchronous. In shift mode it reports the skew across levels as infinite, since registers behind a
+  clock gate whose test enable is held get no clock there. Both are faults of the own check, not yet mended.
 - RTL freeze is declared at 158967f, so further function changes go through an ECO patch.
 - The partition's unit bench (`tests/unit/rlb_admit_tb.sv`, outside `make test`) stalls after 4,000 of its 6,000
   random packets with the eight-entry descriptor list: it waits for the decision of a packet with a bad header that
