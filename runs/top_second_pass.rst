@@ -1,5 +1,5 @@
 amur_rlb second pass: clock tree, routing, GDS and sign-off
-==========================================================
+===========================================================
 
 Both levels were rebuilt from a clean checkout on the RTL of 158967f: the partition with ``make final-plane
 handoff-plane`` (the flow's figures equal those of ``runs/plane_signoff_pass.rst``: SS setup +3.7 ps, FF hold
@@ -121,3 +121,70 @@ Cut Short                230
 
 By layer, M6 holds 4,626 of them, M2 2,730, M3 2,655 and M4 2,418. The antenna check found no net over the
 ratio (the kit's LEF has no antenna rules). The antenna repair and the ECO's repair now wait for a clean route.
+
+Fill, ECO, final database, GDS and views
+----------------------------------------
+
+The ECO stage extracted the filled layout and found both corners missing setup and hold, 2,037 pins over their
+slew limit and 9 over their capacitance limit, and left them, since the route still has violations:
+
+.. code-block:: text
+
+   timing: SS  setup  -640.8 ps, TNS -624271.3 ps, hold  -304.4 ps
+   timing: FF  setup  -326.6 ps, TNS  -44734.8 ps, hold  -301.2 ps
+   eco: repair skipped, since the route has 16846 violations
+
+``make final-top handoff-top report-top`` then wrote the final database, its SPEF, the GDS (KLayout merge with the
+partition's GDS; the SRAMs stay LEF abstracts), the LEF, the Liberty views at SS, TT and FF and the SDC of both
+modes.
+
+.. image:: top_second_pass_layout.png
+
+.. image:: top_second_pass_congestion.png
+
+Own checks on the final views
+-----------------------------
+
+``make -j3 own-checks`` on both levels' final views (the partition of the previous budgets, as the top used it).
+The make stopped at the first failed target; every target had started by then and ran to its end.
+
+- Four-state reset: PASS on both levels (control outputs known in all 400 cycles after reset).
+- Scan shift: PASS on both levels; the top's twelve chains shift through 1,663 (4), 3,236 (4), 3,896 (3) and
+  3,893 flops.
+- Floorplan and chains on the final databases: PASS (pins, layers up to M7, partitions in R0 on the south edge,
+  SRAM orientation and channels, every channel at most 12 um, every top flop on a chain).
+- Clock and cell figures of each level at SS with its own parasitics:
+
+.. code-block:: text
+
+   amur_rlb, mode func, corner SS, database build/amur_rlb/final.odb
+   FAIL core_clk insertion 465.1 to 950.6 ps over 15613 sinks (at most 600)
+   FAIL core_clk skew 485.5 ps (at most 80)
+   PASS plane0_clk insertion 9.3 to 9.3 ps over 1 sinks (at most 350)
+   PASS hold buffers 1981, 202.2 um2, 1.55% of standard-cell area 13081.4 um2 (under 10%)
+   PASS SLVT 2617 of 76561 cells, 3.42% (at most 28%)
+   rlb_plane:
+   PASS core_clk insertion 152.3 to 160.6 ps over 3240 sinks (at most 600)
+   PASS core_clk skew 8.4 ps (at most 80)
+   PASS plane_clk insertion 130.1 to 143.5 ps over 1667 sinks (at most 350)
+   PASS plane_clk skew 13.4 ps (at most 80)
+   PASS hold buffers 219, 16.0 um2, 0.42% of standard-cell area 3764.7 um2 (under 8%)
+   PASS SLVT 138 of 22591 cells, 0.61% (at most 28%)
+
+  At the top each plane clock reaches only its partition's pin, so its figure there is the wire to that pin; the
+  plane trees are measured across levels below.
+
+- Flat timing of both levels' netlists and parasitics: FAIL at every corner and mode.
+
+===========  ==================  ==================  ============  ===================
+Corner/mode  core_clk setup      core_clk hold       plane hold    core_clk skew
+===========  ==================  ==================  ============  ===================
+SS func      -649.0 ps           -575.7 ps           -71.9 ps      485.5 ps (to 950.6)
+TT func      -501.0 ps           -466.3 ps           -47.1 ps      420.8 ps (to 786.2)
+FF func      -396.9 ps           -417.4 ps           -33.3 ps      389.8 ps (to 694.2)
+===========  ==================  ==================  ============  ===================
+
+  In func mode the plane clocks also miss setup by up to -798.5 ps (SS): the script reads the top's SDC alone,
+  without the partition's bounds on its clock crossings, so core-to-plane paths are timed as synchronous. In
+  shift mode it reports the skew across levels as infinite. Both are faults of the own check, listed as open. The
+  plane trees across levels span 74.8 to 86.8 ps at FF (12.0 ps of skew).

@@ -50,7 +50,7 @@ and the top has not yet been placed on it.
 | Core skew across levels | 100 ps | 389.8 to 485.5 ps (func), FAIL at every corner | own flat timing, `runs/top_second_pass.rst` |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists | own checks, `runs/top_second_pass.rst` |
 | Top channels | at most 12 um | 12 um | own floorplan check on the final database |
-| Static IR drop, partition / top | 1% / 2% | pass / IR_RESULT | `runs/plane_port_hold.rst`, top sign-off |
+| Static IR drop, partition / top | 1% / 2% | pass / fail, 3.40% at a descriptor SRAM | `runs/plane_port_hold.rst`, top sign-off |
 
 ## Open items
 
