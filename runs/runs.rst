@@ -37,6 +37,10 @@ amur_rlb   158967f  global route, stopped (pass 1)  -515.0    -519      -236.7  
 amur_rlb   158967f  clock tree, repair (pass 2)     -128.9    -0.32     +4.5 FF   not run   not run  13,186      top_first_cts.rst
 amur_rlb   158967f  global route, stopped (pass 2)  -402.3    -376      -370.9    149,800   not run  13,186      top_first_cts.rst
 amur_rlb   158967f  global route, stopped (pass 3)  -405.3    -375      -202.3    147,450   not run  13,124      top_first_cts.rst
+amur_rlb   158967f  clock tree, repair (pass 4)     -57.1     -0.54     -27.9 FF  not run   not run  13,081      top_second_pass.rst
+amur_rlb   158967f  global route (pass 4)           -447.3    -389      -276.1    25,240    not run  13,081      top_second_pass.rst
+amur_rlb   158967f  GDS, full sign-off (FAIL)       -640.8    -625      -304.4    25,240    16,846   13,081      top_second_pass.rst
+rlb_plane  158967f  GDS, full sign-off (PASS)       +7.3      0         +6.4 FF   0         0        3,816       plane_port_hold.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The top's rows of 158967f come after its clock tree, with propagated clocks; the global route rows are taken

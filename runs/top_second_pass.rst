@@ -188,3 +188,46 @@ FF func      -396.9 ps           -417.4 ps           -33.3 ps      389.8 ps (to 
   without the partition's bounds on its clock crossings, so core-to-plane paths are timed as synchronous. In
   shift mode it reports the skew across levels as infinite. Both are faults of the own check, listed as open. The
   plane trees across levels span 74.8 to 86.8 ps at FF (12.0 ps of skew).
+
+Sign-off
+--------
+
+``signoff run signoff/amur_rlb.toml --out build/signoff/amur_rlb -j 6 --record`` on the final database and GDS,
+both modes, every corner, 91 minutes:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 2006 s
+           fail shorts: 439 shorts: VDD to VSS to _01473_ to _02290_, ...
+   FAIL  electrical   0 of 13 items passed, 3046 s
+           fail slew/func/SS: 2037 pins over; worst fanout4516/A 1.159 ns (at most 0.32)
+   FAIL  slack        26 of 42 items passed, 3048 s
+           fail setup/func/SS: -0.6408 ns, u_crossbar.g_pairs.pair_select[0][0]_reg/QN to u_bank_0.u_ram/wd_in[236]
+           fail hold/func/SS: -0.30444 ns, u_release_out.g_slot[13].data[140]_reg/QN to cfg_data[141]_reg/SI
+   FAIL  drc          3 of 20 items passed, 3234 s
+   FAIL  clocks       5 of 10 items passed, 4527 s
+           fail port_skew/func/SS/core_clk: 0.10199 ns (at most 0.04265); 889 of 992 port registers over
+   FAIL  ir           0 of 2 items passed, 4715 s
+           fail drop/VDD: 3.4046 % (at most 2), 23.8 mV at u_descq_2.u_ram (237.334, 101.928)
+   FAIL  routing      4 of 41 items passed, 5431 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rlb_plane: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: bench_release_gbps=398.4 synth_cells=55686 die_area_um2=1.0008e+05 core_area_um2=98639 cell_area_um2=13081
+     wire_length_um=1.7692e+06 power_mw=124.56 period_ns=0.853 setup_slack_ns=-0.6408 hold_slack_ns=-0.30444
+     timed_endpoints=70510 exceptions=4 excepted_endpoints=96 max_delays_ns=0.853
+   SIGNOFF FAIL amur_rlb (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical, levels;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
+Passed: lock, size, design, structure, equiv, bench (19 of 19), crossings, coverage, grid, rtl, gatesim, placement,
+mutants, macros, power, parasitics, corners, exceptions, constrained, sdc and goals. Each miss stands in
+``signoff/pending`` with its figure and cause. The partition's own run of the same session is
+``runs/plane_port_hold.rst`` (SIGNOFF PASS, its new budgets); the partition that this top merged is the rebuild of
+the previous budgets, which is why ``levels`` fails.
+
+Next
+----
+
+The bank row's horizontal capacity (M6 alone over the SRAMs) decides the top: the floorplan has to give the long
+nets to the partitions' north pins and the clock nets a path that does not cross it, before the detailed route
+can run to the end, the antenna and ECO repairs can run, and the tree's routed spread can be judged. The top is
+then to be rebuilt on the partition of the new budgets.

@@ -20,15 +20,15 @@ The partition `rlb_plane` as signed off with its plane-side hold budgets counted
 Not signed off. The partition passes the full sign-off (SIGNOFF PASS, 26 checks) and the project's own checks on the
 RTL of 158967f, at which the RTL is frozen (coverage 99.6% of lines and 99.1% of branches). The top has been taken
 through clock trees, global route (overflow 25,240), two passes of detailed routing (16,846 violations left), fill,
-GDS and views, and signed off in full in both modes: SIGNOFF FAIL, with DRC, LVS (439 shorts), slack, electrical and
-the checks listed in `signoff/pending` missed (`runs/top_second_pass.rst`). That top was built on the partition of
+GDS and views, and signed off in full in both modes: SIGNOFF FAIL, 21 checks passed and routing, IR, DRC, LVS (439 shorts), slack,
+clocks, electrical and levels missed, each listed in `signoff/pending` (`runs/top_second_pass.rst`). That top was built on the partition of
 the previous budgets (sign-off `runs/plane_signoff_pass.rst`); the partition of HEAD holds its plane inputs itself,
 and the top has not yet been placed on it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `runs/plane_port_hold.rst`, bc4a16c |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (see `signoff/pending`) | `runs/top_second_pass.rst`, flow c49ae78 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, ir, drc, lvs, slack, clocks, electrical, levels failed | `runs/top_second_pass.rst`, flow c49ae78 |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, RTL 158967f |
 | Bench runs passing (sign-off `bench` on the top) | all | 19 of 19 items | top sign-off, `runs/top_second_pass.rst` |
 | Mutants caught, top / partition | 85% all, 70% control | pass on both | top and partition sign-off runs above |
