@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 38000
+cells = 56000
 
 [[timing.clock]]
 name = "core_clk"
@@ -54,3 +54,7 @@ macro_mw = { fakeram7_256x256 = 6.0, fakeram7_256x34 = 1.5 }
 [[goal]]
 figure = "bench_release_gbps"
 min = 396.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 110000.0
