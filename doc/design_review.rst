@@ -159,3 +159,15 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
      - None yet. The bench draws its latency arrangement from its own seed, so every start runs the workload that
        the goal is set on; the specification states the shortfall.
      - Bench ``workload`` at its seed; the other arrangements are not in a regular run
+   * - DR-22
+     - Found by the partition's unit bench (``runs/admit_unit_bench.rst``): a data packet of 94 bytes with a header
+       length of 19 passed admission without a decision event, and the bench, waiting for one before a plane reset,
+       stalled after about 4,000 packets. The interface named the decision events for data packets without saying
+       whether a bad header takes one, and the reference model decided such a packet like a good one, so it could
+       spill it and count it in ADMIT, SPILL or DROP.
+     - minor
+     - The specification states that only a data packet with a good header (type 0, length 20 to 4096) takes a
+       decision event, and that a bad header is discarded at its first cell and counted in ERROR. The model follows
+       it. The partition already behaved so, and its RTL is unchanged.
+     - Unit bench ``rlb_admit_tb`` in ``make test`` (one event for each data packet with a good header, none for
+       any other); reference model test of header lengths 18 and 4100

@@ -66,7 +66,8 @@ design: ``core_rst_n`` and ``plane0_rst_n`` to ``plane3_rst_n``.
   reset one edge earlier, at the third or fourth. ``rel_tvalid`` and ``spill_tvalid`` stay 0 and the ready inputs are
   ignored until the top has left reset. RESET_END likewise moves one plane cycle later when the plane-domain
   synchronizer resolves late.
-* "Reached the core side" above means that the packet's first cell passed the admission decision.
+* "Reached the core side" above means that the packet's first cell passed the admission decision, also when the
+  packet was discarded there for a bad header.
 
 Top ports
 ---------
@@ -169,11 +170,17 @@ Data, E set, PSN ahead of the window              Spilled, else dropped; reporte
 Data, E unset (``head_valid`` 0)                  Spilled, else dropped; reported ahead at its end if good
 Marker                                            Consumed; its number is reported at its end if good
 Configuration                                     Sent to the configuration unit as one cell
+Bad type, or header length outside 20 to 4096     Discarded: nothing written or spilled, no decision
 ================================================  =======================================================
 
 Behind, ahead and in the window are judged on d = (PSN - E) mod 2^24: in the window for d < 512, ahead for
 512 <= d < 2^23, behind for d >= 2^23. The partition uses its latest copy of E, which lags the head by at most 3 core
 cycles. A later E can only make admission milder, and the head's rule 1 catches a packet that became late.
+
+A data packet with a good header (type 0 and a header length of 20 to 4096) takes exactly one decision at its first
+cell, which the partition reports with one pulse of ``evt_admit``, ``evt_spill`` or ``evt_drop``. A packet whose
+header is bad takes no decision and pulses none of them. It is counted in ERROR like any other bad packet, through
+``evt_error`` at its end or at the plane reset that cuts it. Marker and configuration packets take no decision either.
 
 The release head releases packets in PSN order from whichever plane holds the next. A released packet leaves on the
 release stream byte for byte as it arrived, header and CRC included, in ceil(length/64) beats. Every beat but the
@@ -404,9 +411,9 @@ Port                    Dir    Meaning
 ``ahead_psn[23:0]``     out    Its PSN
 ``mark_valid``          out    One pulse at the end of a good marker packet
 ``mark_id[7:0]``        out    Its marker number
-``evt_admit``           out    Pulse: a data packet was admitted (at its first cell)
-``evt_spill``           out    Pulse: a data packet was sent to spill (at its first cell)
-``evt_drop``            out    Pulse: a data packet was dropped whole (at its first cell)
+``evt_admit``           out    Pulse: a data packet with a good header was admitted (at its first cell)
+``evt_spill``           out    Pulse: a data packet with a good header was sent to spill (at its first cell)
+``evt_drop``            out    Pulse: a data packet with a good header was dropped whole (at its first cell)
 ``evt_error``           out    Pulse: a bad packet ended
 ``scan_en``             in     Scan shift enable
 ``scan_in[1:0]``        in     Chain 0 plane domain, chain 1 core domain

@@ -622,7 +622,9 @@ class RlbModel:
 
         state = {"packet": packet, "decision": "discard", "start": plane.write, "late": False,
                  "mark": False, "report": False, "pending": False, "cut": False, "epoch": self.epoch}
-        if packet.kind == "data" and len(packet.data) >= 16:
+        # A bad header is discarded here, without a decision
+        header_good = MIN_LENGTH <= packet.header_length <= MAX_LENGTH
+        if packet.kind == "data" and len(packet.data) >= 16 and header_good:
             state.update(self.admission(time, packet))
         plane.current = state
         decision = state["decision"]

@@ -45,6 +45,17 @@ def test_bad_packet_never_released(reason):
     assert result.packets[2].fate.startswith("error")
 
 
+@pytest.mark.parametrize("header_length", [18, 4100])
+def test_bad_header_takes_no_decision(header_length):
+    print("a data packet of 256 B with header length %d is discarded at its first cell" % header_length)
+    data = m.append_crc(m.build_header(0, header_length, 1) + bytes(236))
+    entries = expect_zero() + [packet(0, 200.0, 0), (1, 600.0, data, "")]
+    result = run(entries)
+    assert result.counters["ERROR1"] == 1
+    assert result.counters["ADMIT1"] + result.counters["SPILL1"] + result.counters["DROP1"] == 0
+    assert not [record for record in result.spilled if record.packet.plane == 1]
+
+
 def test_bad_packet_never_sets_e():
     entries = [(1, 200.0, corrupt(m.build_packet(700, 256)), ""), packet(2, 400.0, 900)]
     result = run(entries)
