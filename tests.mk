@@ -4,16 +4,37 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 CI_DIR := build/ci
 
-.PHONY: test test-function test-model test-plane-flow test-early model unit
+.PHONY: test test-function test-unit test-model test-plane-flow test-early model
 
 # The test command of the README and of CI
-test: test-function test-model test-plane-flow test-early
+test: test-function test-unit test-model test-plane-flow test-early
 	@echo "test: every step passed"
 
 # Sign-off lock, design, bench, mutants and coverage on the top, which also tests the partition where it stands
 test-function:
 	signoff lock
 	signoff run signoff/amur_rlb.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/amur_rlb.function -j $(SIGNOFF_CORES)
+
+# Unit bench of the partition's admission with its packer and cell queue, from several seeds
+UNIT_DIR := $(CI_DIR)/unit
+ADMIT_SOURCES := tests/unit/rlb_admit_tb.sv rtl/plane/rlb_admit.sv rtl/plane/rlb_cell_pack.sv rtl/plane/rlb_cell_queue.sv
+ADMIT_SEEDS ?= 1 2 3 4 5 6 7 8
+
+test-unit:
+	@mkdir -p $(UNIT_DIR)
+	@echo "test-unit: building rlb_admit_tb"
+	verilator --binary --timing --assert -j 2 --top-module rlb_admit_tb -Mdir $(UNIT_DIR)/rlb_admit $(ADMIT_SOURCES) \
+	  > $(UNIT_DIR)/rlb_admit.build.log 2>&1 || { tail -20 $(UNIT_DIR)/rlb_admit.build.log; exit 1; }
+	@failed=0; for seed in $(ADMIT_SEEDS); do \
+	  log=$(UNIT_DIR)/rlb_admit.seed$$seed.log; \
+	  $(UNIT_DIR)/rlb_admit/Vrlb_admit_tb +verilator+seed+$$seed > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^PASS rlb_admit_tb$$" $$log && ! grep -q "^FAIL\|^ERROR\|%Error" $$log; then \
+	    echo "test-unit: rlb_admit_tb seed $$seed passed"; \
+	  else \
+	    grep "^ERROR\|^FAIL\|%Error" $$log | head -5; \
+	    echo "test-unit: rlb_admit_tb seed $$seed FAIL (exit $$status, $$log)"; failed=1; \
+	  fi; \
+	done; exit $$failed
 
 # The reference model and its trace checker
 test-model:

@@ -267,7 +267,10 @@ that reads E late, are model-checked in Murphi (``make model``). The self-checki
 the interface document alone. Its workload run drives all four planes at line rate, with plane latencies offset by up
 to 1 us and packets of 128 to 4096 bytes, and prints ``FIGURE release_gbps``, which must reach 396. Other runs cover
 resets alone and together, errors, spill, reservations, the stuck-E cases, markers and configuration. The partition
-is tested where it stands in the top (``dut.u_plane0``).
+is tested where it stands in the top (``dut.u_plane0``). Its admission unit is also tested alone, with the cell packer
+and the cell queue, by a unit bench (``tests/unit/rlb_admit_tb.sv``) that ``make test`` runs from eight seeds. That
+bench checks every decision against the inputs it saw, and checks that each data packet with a good header takes
+exactly one decision event and every other packet none.
 
 RTL freeze
 ----------

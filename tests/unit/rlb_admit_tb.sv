@@ -118,6 +118,8 @@ module rlb_admit_tb;
   int          spilled [$];
   int          decided_class [int];
   int          last_decided = 0;
+  int          finished_serial = 0;
+  int          sent_serial = 0;
   int          spill_index = 0;
   int          lengths [$];
   int          errors = 0;
@@ -433,12 +435,57 @@ module rlb_admit_tb;
     end
   end
 
-  // Note which packet the next decision belongs to
-  int decision_serial = 0;
+  // Note the packet whose last beat entered the packer last, until a cut or reset clears the packer
+  int beat_serial = 0;
 
   always @(posedge clk) begin
+    if (rst || plane_cut) begin
+      sent_serial <= 0;
+    end else if (beat_valid && beat_ready) begin
+      if (beat_first) begin
+        beat_serial <= int'(beat_data[95:64]);
+      end
+      if (beat_last) begin
+        sent_serial <= beat_first ? int'(beat_data[95:64]) : beat_serial;
+      end
+    end
+  end
+
+  // Note the packets whose first and last cells passed admission last
+  int   decision_serial = 0;
+  logic decision_due = 1'b0;
+  int   header_refusals = 0;
+
+  always @(posedge clk) begin
+    decision_due <= !rst && u_admit.step && u_admit.current_first;
     if (u_admit.step && u_admit.current_first) begin
       decision_serial <= int'(u_admit.current_data[95:64]);
+    end
+    if (u_admit.step && u_admit.current_last) begin
+      finished_serial <= u_admit.current_first ? int'(u_admit.current_data[95:64]) : decision_serial;
+    end
+  end
+
+  function automatic bit wants_decision(input int serial);
+    return packets[serial].kind == 0 && packets[serial].header_length >= 20 && packets[serial].header_length <= 4096;
+  endfunction
+
+  // Expect exactly one decision event for a data packet with a good header, and none for any other packet.
+  // A bad header (type code, or a length outside 20 to 4096) is discarded at its first cell without an event.
+  always @(posedge clk) begin
+    if (!rst) begin
+      int events;
+      events = int'(evt_admit) + int'(evt_spill) + int'(evt_drop);
+      if (!decision_due && events != 0) begin
+        fail("decision event without a first cell");
+      end else if (decision_due && !packets.exists(decision_serial)) begin
+        fail("first cell of an unknown packet");
+      end else if (decision_due && events != (wants_decision(decision_serial) ? 1 : 0)) begin
+        fail($sformatf("packet %0d of kind %0d and header length %0d took %0d decision events", decision_serial,
+                       packets[decision_serial].kind, packets[decision_serial].header_length, events));
+      end else if (decision_due && packets[decision_serial].kind == 0 && !wants_decision(decision_serial)) begin
+        header_refusals++;
+      end
     end
   end
 
@@ -641,28 +688,30 @@ module rlb_admit_tb;
   endtask
 
   // Cut a packet as a plane reset does, after its decision or at once. Only a
-  // packet whose first cell was decided counts as an error. A decision is
-  // reported a cycle after it is taken, so an early cut is judged two cycles
-  // after it starts, when no decision can follow. An early cut waits for the
-  // previous packet to pass, which it would cut as well.
+  // packet whose first cell passed admission counts as an error, with or
+  // without a decision event, because a bad header takes none. An early cut
+  // is judged two cycles after it starts, when no first cell can pass. An
+  // early cut waits until the last cell of the previous packet has passed,
+  // because the cut would clear that cell too from the packer or the
+  // admission register.
   task automatic cut_packet(input int serial, input bit early);
     bit was_write;
     beat_valid = 1'b0;
     if (early) begin
       repeat ($urandom_range(0, 3)) @(negedge clk);
-      while (u_admit.busy && last_decided != serial) begin
+      while (sent_serial != 0 && finished_serial != sent_serial && decision_serial != serial) begin
         @(negedge clk);
       end
       was_write = u_admit.packet_write;
       packets[serial].cut = 1'b1;
       plane_cut = 1'b1;
       repeat (2) @(negedge clk);
-      if (last_decided != serial && packets[serial].bad) begin
+      if (decision_serial != serial && packets[serial].bad) begin
         error_expected--;
-      end else if (last_decided == serial && !packets[serial].bad) begin
+      end else if (decision_serial == serial && !packets[serial].bad) begin
         error_expected++;
       end
-      if (last_decided != serial) begin
+      if (decision_serial != serial) begin
         early_cuts++;
       end
     end else begin
@@ -696,11 +745,13 @@ module rlb_admit_tb;
   endtask
 
   // Move E, the booking and the room inputs
+  logic hold_head = 1'b0;
+
   initial begin
     @(negedge clk);
     forever begin
       repeat ($urandom_range(50, 400)) @(negedge clk);
-      if (rst) begin
+      if (rst || hold_head) begin
         continue;
       end
       if ($urandom_range(9) == 0) begin
@@ -752,6 +803,12 @@ module rlb_admit_tb;
     int serial;
     int beats;
     $display("rlb_admit_tb: booking cut after a rewind");
+
+    // Hold a valid E through the test, so that both packets stay in the window
+    hold_head = 1'b1;
+    while (!head_valid) begin
+      @(negedge clk);
+    end
     resv_pages = 7'd12;
     spill_room = 1'b1;
     repeat (10) @(negedge clk);
@@ -780,9 +837,10 @@ module rlb_admit_tb;
     packets[serial].beats[0][47:24] = packets[serial].psn;
     send_packet(serial, -1);
     repeat (40) @(negedge clk);
-    if (decided_class[serial] != 0) begin
+    if (!decided_class.exists(serial) || decided_class[serial] != 0) begin
       fail("directed packet left the window");
     end
+    hold_head = 1'b0;
   endtask
 
   // Feed short packets at the plane rate through a model of the 8-beat FIFO
@@ -922,11 +980,15 @@ module rlb_admit_tb;
              requests, largest_held, refused_in_window);
     $display("rlb_admit_tb: %0d cuts, %0d of them rewinds, %0d before the first cell was decided", cuts, rewinds_seen,
              early_cuts);
+    $display("rlb_admit_tb: %0d data packets with a bad header passed admission without an event", header_refusals);
     if (error_events != error_expected) begin
       fail($sformatf("%0d error events, %0d expected", error_events, error_expected));
     end
     if (early_cuts == 0) begin
       fail("no packet was cut before its first cell was decided");
+    end
+    if (header_refusals == 0) begin
+      fail("no data packet with a bad header reached admission");
     end
     if (errors == 0) begin
       $display("PASS rlb_admit_tb");

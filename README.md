@@ -31,6 +31,7 @@ and the top has not yet been placed on it.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, ir, drc, lvs, slack, clocks, electrical, levels failed | `runs/top_second_pass.rst`, flow c49ae78 |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, RTL 158967f |
 | Bench runs passing (sign-off `bench` on the top) | all | 19 of 19 items | top sign-off, `runs/top_second_pass.rst` |
+| Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit`, 300 of 300 seeds once | `runs/admit_unit_bench.rst`, RTL 158967f |
 | Mutants caught, top / partition | 85% all, 70% control | pass on both | top and partition sign-off runs above |
 | RTL coverage, lines / branches | 90% | 99.6% / 99.1% | sign-off `coverage` on the top, RTL 158967f |
 | Partition cells at synthesis | 40,000 planned, at most 60,000 | 19,993 | partition sign-off `size` |
@@ -73,10 +74,6 @@ and the top has not yet been placed on it.
   are timed as synchronous. In shift mode it reports the skew across levels as infinite, since registers behind a
   clock gate whose test enable is held get no clock there. Both are faults of the own check, not yet mended.
 - RTL freeze is declared at 158967f, so further function changes go through an ECO patch.
-- The partition's unit bench (`tests/unit/rlb_admit_tb.sv`, outside `make test`) stalls after 4,000 of its 6,000
-  random packets with the eight-entry descriptor list: it waits for the decision of a packet with a bad header that
-  it cuts early, which the partition takes without an event. The bench's wait, not the partition, is the suspect; it
-  is not settled.
 - With some arrangements of the workload's plane latencies (spread 781 ns), an early or middle plane's long packet
   finds its reservation full and leaves on the spill port, and the release stream carries 393.9 to 395.5 Gb/s
   (DR-21). The bench draws its arrangement from its own seed, at which the goal is met.
@@ -96,7 +93,7 @@ Verilator, Icarus Verilog, Python 3 with pytest, the `signoff` command (the proj
 does not contain), and `rumur` for the Murphi models. `.ci/run` installs pytest if it is missing.
 
 Test command: `make test`. It runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` on the top (which also tests the
-partition where it stands, as `dut.u_plane0`), the reference model's tests, the partition's flow through global
+partition where it stands, as `dut.u_plane0`), the partition's admission unit bench from eight seeds (`make test-unit`, about 15 s), the reference model's tests, the partition's flow through global
 placement with the flow's own stops and the floorplan check, and `signoff run --early` on both levels. `.ci/run`
 calls it.
 
