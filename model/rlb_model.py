@@ -576,8 +576,10 @@ class RlbModel:
             for entry in list(plane.queue) + list(plane.path):
                 if entry.packet is not None and not entry.packet.fate.startswith("cut"):
                     entry.packet.fate = "lost"
-        for descriptor in list(self.late_queue) + list(self.release_queue):
+        for descriptor in self.late_queue:
             descriptor.packet.fate = "lost"
+        for entry in self.release_queue:
+            entry["packet"].fate = "lost"
         if self.release_current:
             self.release_current["packet"].fate = "lost"
         if self.late_source:
@@ -1266,15 +1268,18 @@ class RlbModel:
             high = self.counter_at(name, time + margin)
             values.update(range(low, high + 1) if high >= low else range(low, high + 0x10001))
             return {value & 0xFFFF for value in values}
-        for entry in self.register_log:
-            if time - margin <= entry[0] <= time + margin:
-                if address == REG_RESV_NOW:
-                    values.add(entry[1])
-                elif address == REG_MARKER:
-                    values.add(entry[4])
-                else:
-                    offset = entry[2][(address - REG_OFFSET) // 4]
-                    values.update(range(max(0, offset - margin), offset + margin + 1))
+
+        # Take the value held when the window opens and every change within it
+        held = [entry for entry in self.register_log if entry[0] < time - margin][-1:]
+        window = [entry for entry in self.register_log if time - margin <= entry[0] <= time + margin]
+        for entry in held + window:
+            if address == REG_RESV_NOW:
+                values.add(entry[1])
+            elif address == REG_MARKER:
+                values.add(entry[4])
+            else:
+                offset = entry[2][(address - REG_OFFSET) // 4]
+                values.update(range(max(0, offset - margin), offset + margin + 1))
         return values
 
 

@@ -182,6 +182,16 @@ def test_core_reset_clears_state():
     assert result.counters["RELEASED"] == 7
 
 
+def test_core_reset_loses_packets_waiting_for_release():
+    print("rel_tready is low, so four packets wait at the release port when the core is reset")
+    entries = expect_zero() + sprayed(0, 4, 200.0)
+    stimulus = [(0, "rel_tready", 0), (m.ns_to_cycle(1000.0), "reset", "core", m.ns_to_cycle(1030.0)),
+                (m.ns_to_cycle(1100.0), "rel_tready", 1)]
+    result = run(entries, stimulus=stimulus)
+    assert released_psns(result) == []
+    assert set(fates(result).values()) == {"lost"}
+
+
 def beats_of(data, start_valid=True):
     beats = []
     for offset in range(0, len(data), 16):

@@ -140,6 +140,14 @@ def test_counter_readback():
     assert [response_fields(record)["value"] for record in result.responses[1:]] == [1, 1, 1]
 
 
+def test_timed_register_read_long_after_its_last_change():
+    print("RESV_NOW has held its reset value for 2 us when it is read")
+    result = run([read(2000.0, m.REG_RESV_NOW, tag=1)])
+    accepted = result.responses[0].accepted_values
+    assert accepted[0] == "timed"
+    assert result.timed_values(accepted[1], accepted[2]) == {0x10101010}
+
+
 def test_missed_marker_on_the_earliest_plane_does_not_stop_rounds():
     print("plane 0 is earliest and misses marker 10; marker 11 must still complete a round")
     entries = [marker(p, 300.0 + 100.0 * p, 10) for p in (1, 2, 3)]
