@@ -1170,8 +1170,6 @@ class RlbModel:
     def finish_config(self, command, time):
         address = command["address"]
         result = self.read_register_raw(address) if self.readable(address) else 0
-        if command["status"] == STATUS_OPCODE:
-            result = 0
         response = bytearray(command["packet"].data[:28])
         response[20:24] = result.to_bytes(4, "little")
         response += bytes([command["status"], 0, 0, 0])

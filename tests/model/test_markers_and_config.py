@@ -100,7 +100,7 @@ def test_config_commands_and_responses():
     assert fields[1]["value"] == 0x2345 and fields[2]["value"] == 0x2345
     assert fields[3]["status"] == m.STATUS_ADDRESS
     assert fields[4]["status"] == m.STATUS_ADDRESS
-    assert fields[5]["status"] == m.STATUS_OPCODE
+    assert fields[5]["status"] == m.STATUS_OPCODE and fields[5]["value"] == 0xF
     assert fields[6]["status"] == m.STATUS_REFUSED and fields[7]["value"] == 0x10101010
     assert fields[8]["value"] == 0
     for record in result.responses:
