@@ -4,10 +4,10 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 CI_DIR := build/ci
 
-.PHONY: test test-function test-model test-plane-flow test-early model unit
+.PHONY: test test-function test-model test-trace test-plane-flow test-early model unit
 
 # The test command of the README and of CI
-test: test-function test-model test-plane-flow test-early
+test: test-function test-model test-trace test-plane-flow test-early
 	@echo "test: every step passed"
 
 # Sign-off lock, design, bench, mutants and coverage on the top, which also tests the partition where it stands
@@ -18,6 +18,25 @@ test-function:
 # The reference model and its trace checker
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+# Every bench run with its trace, each checked against the reference model
+# Compile the bench without optimisation: the build then takes under a minute instead of about four, and the slower
+# runs still finish in about half a minute on three cores. The SRAM and clock gate models are the unit benches' own.
+TRACE_DIR := build/trace
+TRACE_JOBS ?= 3
+TRACE_MODELS := tests/unit/fakeram7_256x256.sv tests/unit/fakeram7_256x34.sv tests/unit/ICGx1_ASAP7_75t_R.sv
+TRACE_SOURCES := $(shell $(PYTHON) scripts/bench_traces.py --sources)
+
+$(TRACE_DIR)/obj/amur_rlb_tb: design.json $(TRACE_MODELS) $(TRACE_SOURCES)
+	@mkdir -p $(TRACE_DIR)
+	@echo "test-trace: building the bench"
+	verilator --binary --timing --timescale 1ns/1ps --top-module amur_rlb_tb --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Wno-SIDEEFFECT \
+	  --Mdir $(TRACE_DIR)/obj -o amur_rlb_tb -j $(TRACE_JOBS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  $(TRACE_MODELS) $(TRACE_SOURCES) > $(TRACE_DIR)/build.log 2>&1 || (tail -20 $(TRACE_DIR)/build.log; exit 1)
+
+test-trace: $(TRACE_DIR)/obj/amur_rlb_tb
+	$(PYTHON) scripts/bench_traces.py --bench $< --out $(TRACE_DIR) -j $(TRACE_JOBS)
 
 # The partition from synthesis through global placement, with the flow's own stops and the floorplan check
 test-plane-flow: ci-plane

@@ -11,6 +11,7 @@ import rlb_model as m
 from helpers import packet, read, trace_lines, write
 
 CHECKER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model", "check_trace.py")
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")
 
 
 def scenario():
@@ -136,6 +137,17 @@ def test_bad_trace_fails_as_a_process(tmp_path, good_lines):
     done = subprocess.run([sys.executable, CHECKER, str(log)], capture_output=True, text=True)
     print(done.stdout)
     assert done.returncode == 1 and "FAIL" in done.stdout
+
+
+def test_bench_trace_case_passes():
+    print("the start of a bench trace of +test=equal256")
+    assert check_trace.main([os.path.join(CASES, "equal256_start.trace")]) == 0
+
+
+def test_bench_trace_with_a_late_release_fails(capsys):
+    print("the same trace with its sixth released packet sent three places later")
+    assert check_trace.main([os.path.join(CASES, "equal256_start_late_release.trace")]) == 1
+    assert "FAIL release 5: expected data PSN" in capsys.readouterr().out
 
 
 def test_timeout_race_accepts_either_order(tmp_path):

@@ -96,9 +96,12 @@ Verilator, Icarus Verilog, Python 3 with pytest, the `signoff` command (the proj
 does not contain), and `rumur` for the Murphi models. `.ci/run` installs pytest if it is missing.
 
 Test command: `make test`. It runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` on the top (which also tests the
-partition where it stands, as `dut.u_plane0`), the reference model's tests, the partition's flow through global
-placement with the flow's own stops and the floorplan check, and `signoff run --early` on both levels. `.ci/run`
-calls it.
+partition where it stands, as `dut.u_plane0`), the reference model's tests with the trace cases in `tests/cases/`,
+every bench run again with `+trace` and its trace checked against the reference model (`make test-trace`, 80 s on
+three cores), the partition's flow through global placement with the flow's own stops and the floorplan check, and
+`signoff run --early` on both levels. `.ci/run` calls it. Three of the twelve bench traces agree with the model. The
+other nine disagree and are listed in `signoff/pending` under `trace/`, so they are reported as misses and do not
+fail the step (`model/README.rst`).
 
 Other targets: `make model` (Murphi models, outside CI, about ten minutes), `make place-plane`, `make place-top`,
 `make groute-top` (a diagnostic global route of the placed top; its floorplan is chosen by `TOP_FLOORPLAN`),
