@@ -129,6 +129,7 @@ def parse_trace(lines):
 class ObservedResolver(model.NominalResolver):
     def __init__(self, trace):
         self.released = Counter(data for _, data in trace.releases)
+        self.answered = {(data[:20], data[24:28]) for _, data in trace.responses}
         self.whole = {}
         self.prefixes = []
         for tid, late, error, _, data in trace.spills:
@@ -163,6 +164,13 @@ class ObservedResolver(model.NominalResolver):
                     if option["decision"] == wanted:
                         return outcomes[index]
         return outcomes[0]
+
+    def dropped_at_reset_end(self, packet, nominal):
+        if packet.kind == "config":
+            return (packet.data[:20], packet.data[24:28]) not in self.answered
+        if packet.kind == "data":
+            return self.fate(packet)[0] == "absent"
+        return nominal
 
     def early_arrivals(self, candidates):
         chosen = [d for d in candidates if not d.mark and self.fate(d.packet)[0] == "released"]

@@ -30,6 +30,8 @@ MAX_RESPONSES = 2
 CUT_HOLD_CYCLES = 16
 DRAIN_CYCLES = 8
 MIN_TIMEOUT = 64
+RESET_END_CYCLES = round(16 * PLANE_PERIOD_NS / CORE_PERIOD_NS)
+RESET_END_DOUBT_CYCLES = 3
 
 TYPE_DATA = 0
 TYPE_MARKER = 1
@@ -337,6 +339,9 @@ class NominalResolver:
     def admission(self, packet, outcomes):
         return outcomes[0]
 
+    def dropped_at_reset_end(self, packet, nominal):
+        return nominal
+
     def early_arrivals(self, candidates):
         return []
 
@@ -563,9 +568,19 @@ class RlbModel:
             else:
                 self.plane_reset(int(domain[-1]), time, end)
 
-    def in_reset(self, plane, start_cycle, end_cycle):
+    def in_reset(self, packet):
+        start_cycle = self.first_beat_cycle(packet)
+        end_cycle = ns_to_cycle(packet.time_ns)
         for item in self.resets:
-            if item[2] in ("core", "plane%d" % plane) and item[0] <= end_cycle and item[3] >= start_cycle:
+            if item[2] not in ("core", "plane%d" % packet.plane) or item[0] > end_cycle:
+                continue
+
+            # The plane side accepts a first beat from RESET_END on, which its synchronizer may move by a cycle
+            accept_from = item[3] + RESET_END_CYCLES
+            if start_cycle < accept_from - RESET_END_DOUBT_CYCLES:
+                return item
+            if start_cycle <= accept_from + RESET_END_DOUBT_CYCLES and \
+                    self.resolver.dropped_at_reset_end(packet, start_cycle < accept_from):
                 return item
         return None
 
@@ -601,6 +616,7 @@ class RlbModel:
         packet = state["packet"]
         plane = self.planes[packet.plane]
         packet.fate = "cut"
+        self.count("ERROR%d" % packet.plane, time)
         if state["decision"] == "admit":
             plane.write = state["start"]
             plane.live = deque(entry for entry in plane.live if entry[0] != state["start"])
@@ -617,7 +633,7 @@ class RlbModel:
         plane = self.planes[p]
         # Drop a packet whose first cell meets a reset
         first_cell_beat = ns_to_cycle(packet.time_ns - (packet.beats - 1 - min(1, packet.beats - 1)) * PLANE_PERIOD_NS)
-        reset = self.in_reset(p, self.first_beat_cycle(packet), ns_to_cycle(packet.time_ns))
+        reset = self.in_reset(packet)
         if time < self.reset_until or (reset is not None and first_cell_beat >= reset[0]):
             packet.fate = "reset_dropped"
             return

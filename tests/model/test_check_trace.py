@@ -150,6 +150,20 @@ def test_bench_trace_with_a_late_release_fails(capsys):
     assert "FAIL release 5: expected data PSN" in capsys.readouterr().out
 
 
+@pytest.mark.parametrize("plane_cycles, shown, verdict", [
+    (16, "taken", 0), (16, "dropped", 0), (40, "taken", 0), (40, "dropped", 1), (8, "taken", 1)])
+def test_reset_end_race(tmp_path, plane_cycles, shown, verdict):
+    print("a 32 B packet starts %d plane cycles after plane 1's reset rises, and the trace shows it %s"
+          % (plane_cycles, shown))
+    reset = [(m.ns_to_cycle(400.0), "reset", "plane1", m.ns_to_cycle(430.0))]
+    late = packet(1, 430.0 + (plane_cycles + 1) * m.PLANE_PERIOD_NS, 0, 32)
+    entries = [write(10.0, m.REG_EXPECT, 0), late, packet(2, 900.0, 1)]
+    shown_entries = entries if shown == "taken" else [entry for entry in entries if entry is not late]
+    lines = trace_lines(entries, m.run_model(shown_entries, stimulus=[] if shown == "taken" else reset))
+    lines.insert(1, "TRACE CFG reset plane1 400.000 430.000")
+    assert run_checker(tmp_path, lines) == verdict
+
+
 def test_timeout_race_accepts_either_order(tmp_path):
     print("PSN 1 reaches the head a few cycles before the timeout in the design and after it in the model")
     base = [write(10.0, m.REG_EXPECT, 0), write(20.0, m.REG_TIMEOUT, 200)]

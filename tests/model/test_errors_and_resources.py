@@ -170,7 +170,18 @@ def test_plane_reset_cuts_packet_in_progress():
     result = run(entries, stimulus=reset)
     assert fates(result)[(2, 1)] == "cut"
     assert released_psns(result) == [0, 2]
+    assert result.counters["ERROR2"] == 1
     assert result.planes[2].write == result.packets[3].start_cell + result.packets[3].cells
+
+
+@pytest.mark.parametrize("plane_cycles, taken", [(8, False), (14, False), (19, True), (40, True)])
+def test_plane_side_accepts_from_reset_end(plane_cycles, taken):
+    print("a 32 B packet starts %d plane cycles after plane 1's reset rises" % plane_cycles)
+    first_ns = 430.0 + plane_cycles * m.PLANE_PERIOD_NS
+    entries = expect_zero() + [packet(1, first_ns + m.PLANE_PERIOD_NS, 0, 32), packet(2, 900.0, 1)]
+    reset = [(m.ns_to_cycle(400.0), "reset", "plane1", m.ns_to_cycle(430.0))]
+    result = run(entries, stimulus=reset)
+    assert released_psns(result) == ([0, 1] if taken else [1])
 
 
 def test_core_reset_clears_state():

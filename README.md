@@ -99,8 +99,8 @@ Test command: `make test`. It runs the sign-off checks `lock`, `design`, `bench`
 partition where it stands, as `dut.u_plane0`), the reference model's tests with the trace cases in `tests/cases/`,
 every bench run again with `+trace` and its trace checked against the reference model (`make test-trace`, 80 s on
 three cores), the partition's flow through global placement with the flow's own stops and the floorplan check, and
-`signoff run --early` on both levels. `.ci/run` calls it. Three of the twelve bench traces agree with the model. The
-other nine disagree and are listed in `signoff/pending` under `trace/`, so they are reported as misses and do not
+`signoff run --early` on both levels. `.ci/run` calls it. Four of the twelve bench traces agree with the model. The
+other eight disagree and are listed in `signoff/pending` under `trace/`, so they are reported as misses and do not
 fail the step (`model/README.rst`).
 
 Other targets: `make model` (Murphi models, outside CI, about ten minutes), `make place-plane`, `make place-top`,
