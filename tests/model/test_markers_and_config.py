@@ -100,7 +100,7 @@ def test_config_commands_and_responses():
     assert fields[1]["value"] == 0x2345 and fields[2]["value"] == 0x2345
     assert fields[3]["status"] == m.STATUS_ADDRESS
     assert fields[4]["status"] == m.STATUS_ADDRESS
-    assert fields[5]["status"] == m.STATUS_OPCODE
+    assert fields[5]["status"] == m.STATUS_OPCODE and fields[5]["value"] == 0xF
     assert fields[6]["status"] == m.STATUS_REFUSED and fields[7]["value"] == 0x10101010
     assert fields[8]["value"] == 0
     for record in result.responses:
@@ -138,6 +138,14 @@ def test_counter_readback():
     entries += [read(800.0, 0x0040 + 16, tag=1), read(830.0, 0x0044 + 16, tag=2), read(860.0, 0x0080, tag=3)]
     result = run(entries)
     assert [response_fields(record)["value"] for record in result.responses[1:]] == [1, 1, 1]
+
+
+def test_timed_register_read_long_after_its_last_change():
+    print("RESV_NOW has held its reset value for 2 us when it is read")
+    result = run([read(2000.0, m.REG_RESV_NOW, tag=1)])
+    accepted = result.responses[0].accepted_values
+    assert accepted[0] == "timed"
+    assert result.timed_values(accepted[1], accepted[2]) == {0x10101010}
 
 
 def test_missed_marker_on_the_earliest_plane_does_not_stop_rounds():
