@@ -48,3 +48,36 @@ check-outline:
 	LEVEL=rlb_plane ODB=$(FINAL_PLANE).odb $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/rlb_plane.outline.log 2>&1 || (grep "^FAIL\|ERROR" $(CHECK_DIR)/rlb_plane.outline.log; exit 1)
 	LEVEL=amur_rlb ODB=$(FINAL_TOP).odb $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/amur_rlb.outline.log 2>&1 || (grep "^FAIL\|ERROR" $(CHECK_DIR)/amur_rlb.outline.log; exit 1)
 	grep -h "^PASS\|^FAIL\|^INFO" $(CHECK_DIR)/rlb_plane.outline.log $(CHECK_DIR)/amur_rlb.outline.log
+
+# Per-level reports of hold buffers, clock insertion and skew at every corner, from the final views of run RUN
+# The views are read as they stand. Nothing is rebuilt, so that the reports describe the run that is named.
+REPORT_DIR := build/reports
+PLANE_BLOCK_DIR ?= build/rlb_plane/views
+
+.PHONY: level-reports
+level-reports:
+	@test -n "$(RUN)" || { echo "level-reports: FAIL, name the run whose views are read (RUN=...)"; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/*.txt $(REPORT_DIR)/*.rst $(REPORT_DIR)/*.sim.v
+	@echo "level-reports: netlists of both levels"
+	ODB=$(FINAL_PLANE).odb OUT=$(REPORT_DIR)/rlb_plane.sim.v $(OPENROAD) scripts/write_sim_netlist.tcl \
+	  > $(REPORT_DIR)/rlb_plane.sim.log 2>&1 || (tail -5 $(REPORT_DIR)/rlb_plane.sim.log; exit 1)
+	ODB=$(FINAL_TOP).odb OUT=$(REPORT_DIR)/amur_rlb.sim.v $(OPENROAD) scripts/write_sim_netlist.tcl \
+	  > $(REPORT_DIR)/amur_rlb.sim.log 2>&1 || (tail -5 $(REPORT_DIR)/amur_rlb.sim.log; exit 1)
+	@for corner in $(CORNERS); do \
+	  echo "level-reports: rlb_plane at $$corner"; \
+	  LEVEL=rlb_plane ODB=$(FINAL_PLANE).odb SPEF=$(FINAL_PLANE).spef CORNER=$$corner OUT=$(REPORT_DIR)/rlb_plane.$$corner.txt \
+	    $(OPENROAD) scripts/level_clocks.tcl > $(REPORT_DIR)/rlb_plane.$$corner.log 2>&1 \
+	    || { tail -5 $(REPORT_DIR)/rlb_plane.$$corner.log; exit 1; }; \
+	  echo "level-reports: amur_rlb at $$corner"; \
+	  LEVEL=amur_rlb ODB=$(FINAL_TOP).odb SPEF=$(FINAL_TOP).spef BLOCK_DIR=$(PLANE_BLOCK_DIR) CORNER=$$corner \
+	    OUT=$(REPORT_DIR)/amur_rlb.$$corner.txt \
+	    $(OPENROAD) scripts/level_clocks.tcl > $(REPORT_DIR)/amur_rlb.$$corner.log 2>&1 \
+	    || { tail -5 $(REPORT_DIR)/amur_rlb.$$corner.log; exit 1; }; \
+	  echo "level-reports: both levels flat at $$corner"; \
+	  CORNER=$$corner TOP_NETLIST=$(REPORT_DIR)/amur_rlb.sim.v TOP_SPEF=$(FINAL_TOP).spef \
+	    PLANE_NETLIST=$(REPORT_DIR)/rlb_plane.sim.v PLANE_SPEF=$(FINAL_PLANE).spef OUT=$(REPORT_DIR)/flat.$$corner.txt \
+	    sta -no_init -exit scripts/flat_clocks.tcl > $(REPORT_DIR)/flat.$$corner.log 2>&1 \
+	    || { tail -5 $(REPORT_DIR)/flat.$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/level_reports.py --run "$(RUN)" --dir $(REPORT_DIR)
