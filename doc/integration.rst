@@ -1,0 +1,350 @@
+Amur-RLB integration notes
+==========================
+
+Amur-RLB is delivered as one hard block, ``amur_rlb``, which holds four copies of the hardened plane partition
+``rlb_plane`` (``u_plane0`` to ``u_plane3``), eight 256x256 bank SRAMs and four 256x34 descriptor SRAMs. You place
+the top alone. The partitions are inside it and are not seen by your floorplan, but their clock trees and budgets
+reach the top's ports, so they appear in the figures below. ``make handoff-top`` writes the views that you read:
+GDS, LEF abstract, Liberty at SS, TT and FF, the netlist, SPEF and the SDC of modes ``func`` and ``shift``.
+
+The block is not signed off. The partition passes the full sign-off. The top has been taken to GDS once, on a global
+route that overflowed, and fails routing, DRC, LVS, IR drop, slack, clocks, electrical and levels. Where the top is
+not closed, this document gives the partition's figures and says which of the top's are still open. Every figure
+names the run record in ``runs/`` that made it. A figure that rests on the SRAMs' typical-only views is an estimate
+and is marked so.
+
+Outline and pins
+----------------
+
+=============  ===================  ==========  ===============  =================  =========================
+Level          Outline (um)         Area (um2)  Routing layers   Supply pins        Record
+=============  ===================  ==========  ===============  =================  =========================
+``amur_rlb``   442.314 x 226.26     100,078     M1 to M7         M7 straps          ``top_second_pass.rst``
+``rlb_plane``  101.034 x 68.04      6,874       M1 to M6         M6 straps          ``plane_port_hold.rst``
+=============  ===================  ==========  ===============  =================  =========================
+
+The core rows of both levels sit 1.08 um inside the outline. The top's abstract (``amur_rlb.lef``) blocks M1 to M7
+over the whole outline, so your routing can cross the block only on M8 and above. Every signal pin is on M5, on the
+die boundary, on the south or the north edge. The west and east edges have no pins. No halo has been set around
+the block, because the plane MACs are planned to abut the south edge and the host DMA the north edge. The margin
+inside the outline holds no cells, and the spacing that your cells need to it has not been checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 22 36
+
+   * - Ports
+     - Edge
+     - Position (um from the west edge)
+     - Note
+   * - ``planeP_*``, ``planeP_clk``, ``planeP_rst_n``, ``scan_in[P]``, ``scan_out[P]``
+     - South
+     - 40.2 to 54.5 for plane 0, then every 113.0 um
+     - Straight below each partition's own pins, in bit order. The MAC of plane P abuts here.
+   * - ``core_clk``, ``core_rst_n``, ``rel_*``, ``scan_en``, ``scan_in[11:8]``, ``scan_out[11:8]``
+     - North
+     - 192.8 to 249.5
+     - Middle of the edge. The host DMA abuts here.
+   * - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - North
+     - 71.1, 184.0, 297.0, 410.0
+     - Straight above each partition's core chain
+   * - ``spill_*``
+     - North
+     - 382.9 to 411.2
+     - North-east corner, toward the spill DMA
+
+The positions are those of the final database of ``runs/top_second_pass.rst``. Inside the top, the partitions stand
+in R0 along the south edge, 12 um apart, with their pins on their own south and north edges on M5. The bank row lies
+above them (y = 81.1 to 165.1 um), in MX, with the top's logic between and above. This floorplan is the one that
+failed global routing (see Known limits). The bank row has to change before the top can close, so you should
+expect the outline and the north pin positions to move before sign-off.
+
+Power
+-----
+
+Both supplies (``VDD`` and ``VSS``) enter on the top's M7 straps, which run north to south across the whole die as
+VDD and VSS pairs every 5.4 um (0.544 um wide, 0.192 um apart). The top's grid has rails on M1 and M2, straps on M5
+every 5.4 um, M6 straps every 21.6 um, and M5 straps over each SRAM joined to its M4 supply pins. The M7 straps land
+on each partition's M6 straps, which are the partition's own supply pins (13 per supply). There is one power domain
+and no switch.
+
+Your grid must feed the M7 straps from M8 straps. The IR analysis of the top assumes M8 straps every 54 um from
+y = 27 um, each landing on every M7 strap of its net, which gives 330 VDD and 328 VSS feed points at y = 27, 81,
+135 and 189 um. ``make feed-points`` writes that list from the top's grid into the ``[power]`` table of the top's
+sign-off configuration. If your M8 pitch or offset differs, change them in ``scripts/feed_points.tcl`` and run the
+top's IR analysis again, because the drop figures below were computed from these points alone.
+
+The 3% static drop of each rail is shared between the levels, since their drops add:
+
+=============  ======  ===============================================  ======================================
+Level          Share   Measured                                         Record
+=============  ======  ===============================================  ======================================
+``rlb_plane``  1%      Pass (0.27% on the first routed partition)       ``plane_port_hold.rst``,
+                                                                        ``plane_first_route.rst``
+``amur_rlb``   2%      Fail, 3.40% on VDD and 3.27% on VSS, worst at    ``top_second_pass.rst``
+                       ``u_descq_2.u_ram`` (237.3, 101.9 um). Estimate
+=============  ======  ===============================================  ======================================
+
+The partition's figure was taken with ideal supplies on its 13 M6 pins, so the top's drop comes on top of it. The
+top's analysis assumes 6 mW for each 256x256 SRAM and 1.5 mW for each 256x34 SRAM (54 mW in all), so its drop is an
+estimate. The sign-off power figure is 124.6 mW for the top (``runs/top_second_pass.rst``) and 12.9 mW for the
+partition (``runs/plane_port_hold.rst``).
+
+Clocks
+------
+
+=============================  ===========  ==========  ===================================================
+Root                           Period       Shift mode  Reaches
+=============================  ===========  ==========  ===================================================
+``core_clk`` (north edge)      853 ps       10 ns       Top registers, the 12 SRAM clock pins and each
+                                                        partition's ``core_clk`` pin
+``planeP_clk`` (south edge)    1280 ps      10 ns       ``u_planeP``'s ``plane_clk`` pin only
+=============================  ===========  ==========  ===================================================
+
+The plane clocks are forwarded by the MACs with their data, and are asynchronous to the core clock and to each
+other. Each plane clock port is wired straight to its partition's pin (9.3 ps at SS in ``runs/top_second_pass.rst``),
+so the whole plane tree lies in the partition. The core tree reaches each partition's ``core_clk`` pin early by the
+partition's own insertion, so that the registers of both levels meet.
+
+The limits are 600 ps of insertion and 80 ps of skew inside a level for ``core_clk``, 100 ps of skew across the
+levels, and 350 ps of insertion and 80 ps of skew for each plane clock. Insertion is counted from the clock port to
+register and SRAM clock pins.
+
+================================  ======  ====================  ==========  ==========================================
+Clock and sinks                   Corner  Insertion (ps)        Skew (ps)   Record
+================================  ======  ====================  ==========  ==========================================
+``core_clk``, partition           SS      152.3 to 160.6        8.4         ``plane_signoff_pass.rst``, own check
+``plane_clk``, partition          SS      130.1 to 143.5        13.4        ``plane_signoff_pass.rst``, own check
+``planeP_clk`` from the top port  FF      74.8 to 86.8          12.0        ``top_second_pass.rst``, flat timing
+``core_clk``, top registers       SS      459.5 to 562.4        102.8       ``top_second_pass.rst``, after the tree
+``core_clk``, top registers       FF      272.1 to 342.8        70.7        ``top_second_pass.rst``, after the tree
+``core_clk``, SRAM pins           SS      331.6 to 531.7                    ``top_second_pass.rst``, after the tree.
+                                                                            Estimate
+``core_clk``, both levels         SS      465.1 to 950.6        485.5       ``top_second_pass.rst``, routed, flat
+``core_clk``, both levels         TT      up to 786.2           420.8       ``top_second_pass.rst``, routed, flat
+``core_clk``, both levels         FF      up to 694.2           389.8       ``top_second_pass.rst``, routed, flat
+================================  ======  ====================  ==========  ==========================================
+
+The partition's figures are those of the partition that the recorded top was built on. The partition of HEAD
+(``runs/plane_port_hold.rst``) was rebuilt with its new plane-side budgets, and no own check of its clocks is
+recorded yet. The top's
+routed tree fails its limits, because clock nets detour through the overflowing bank row. The top's figures at TT,
+its SRAM pins at FF and the partition's own figures at TT and FF are not recorded yet. ``make level-reports
+RUN=...`` writes all of them, per level and across levels, from the final views of a run (see Per-level reports).
+
+Port budgets
+------------
+
+Every output leaves a register, and every input but ``rel_tready`` and ``spill_tready`` is registered before any
+logic. Budgets are in ps within the period of the named clock, in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 10 34
+
+   * - Ports
+     - Clock
+     - Min (ps)
+     - Max (ps)
+     - Counted from
+   * - ``planeP_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (inputs)
+     - ``planeP_clk``
+     - 60
+     - 512
+     - The plane clock's edge at the top's port
+   * - ``rel_t*`` outputs
+     - ``core_clk``
+     - 0
+     - 341
+     - Mean arrival of ``core_clk`` at the top's registers
+   * - ``rel_tready`` (input)
+     - ``core_clk``
+     - 60
+     - 341
+     - Same
+   * - ``spill_t*`` outputs
+     - ``core_clk``
+     - 0
+     - 470
+     - Same
+   * - ``spill_tready`` (input)
+     - ``core_clk``
+     - 60
+     - 470
+     - Same
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``planeP_clk``
+     - 40 in, 0 out
+     - 400
+     - The plane clock's edge at the port
+   * - ``scan_in[11:4]``, ``scan_out[11:4]``
+     - ``core_clk``
+     - 40 in, 0 out
+     - 400
+     - Mean arrival at the top's registers
+   * - ``core_rst_n``, ``planeP_rst_n``
+     - own clock
+     - no check
+     - 853
+     - A bound without clock latency
+
+The plane inputs are source-synchronous. The MAC launches them from the clock that it forwards on ``planeP_clk``, and
+they may change from 60 ps to 512 ps after that clock's edge at the port. The top has no register on a plane clock,
+so the budget counts from the port, and the partition holds its inputs against that edge, about 130 ps ahead of its
+own registers (``runs/plane_port_hold.rst``). The budgets apply at the top's ports, so any skew between a plane's
+data and its clock outside the block must fit within the MAC's 60 ps and 512 ps.
+
+The release and spill budgets count from the mean clock arrival at the top's registers (498.5 ps at SS after the tree
+in ``runs/top_second_pass.rst``). Your host DMA and spill DMA registers must be balanced to that arrival on the same
+core root. ``rel_tready`` has the same budget as the release outputs, since the host DMA is adjacent, and
+``spill_tready`` the same as the spill outputs. The resets are bounded to one core period from the port and have no
+hold check, because each is released by a synchronizer in its own domain.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released synchronously inside the block. They may be asserted
+and released in any order and may overlap in any way. No sequence is required, but the plane side of a partition
+waits for both of its resets.
+
+===================  ================  ===============================================  ===============================
+Reset                Minimum low time  Clears                                           Leaves reset
+===================  ================  ===============================================  ===============================
+``core_rst_n``       20.5 ns in        Every core-domain register of both levels. E is  Partition core side at the
+                     ``func``, 160 ns  unset, every page free, every queue empty,       3rd core edge after the rise,
+                     in ``shift``      counters 0, configuration registers at their     top at the 4th (a core edge
+                                       reset values. Holds every plane's input side     later if the synchronizer
+                                       in reset                                         resolves late)
+``planeP_rst_n``     20.5 ns in        Plane P's input side and its packet in           Plane side 16 plane cycles
+                     ``func``, 160 ns  progress, the partition's FIFO read side and     after the later of
+                     in ``shift``      cell packer. Pages, reservations and queued      ``planeP_rst_n`` and
+                                       descriptors are kept                             ``core_rst_n`` rises (17 if
+                                                                                        late)
+===================  ================  ===============================================  ===============================
+
+The minimum is 16 cycles of the slowest clock that the reset reaches, which is a plane clock for both. The release
+edges were checked in the RTL. The partition's core reset passes a two-stage synchronizer and the top's a three-stage
+one with one copy per unit (``rtl/lib/rlb_reset_sync.sv``). The plane side counts 12 plane edges after its
+synchronized reset falls and then passes two registers (``rtl/plane/rlb_plane.sv``).
+
+===================  ==========================================================================================
+Port                 First transfer accepted after reset
+===================  ==========================================================================================
+``planeP_t*``        A beat sampled at the 16th plane edge after the later of the two resets rises, if it starts a
+                     packet. A packet already under way then is dropped up to its ``tlast`` and not counted
+``rel_t*``           ``rel_tvalid`` is 0 from the first core edge of a core reset. ``rel_tready`` is ignored until
+                     the top leaves reset at the 4th core edge
+``spill_t*``         As the release port
+===================  ==========================================================================================
+
+Scan
+----
+
+Every register but those of the reset synchronizers is a scan flop. Each chain inverts, because the scan flops pass
+their scan input on through QN and every chain has an odd length. No chain crosses clocks, so no lockup latch is
+needed, and every chain can shift with all clocks at 100 MHz in phase.
+
+=========  ========================  ===========================  ==============  =========================
+Chains     Ports                     Shift clock                  Flops           Record
+=========  ========================  ===========================  ==============  =========================
+0 to 3     ``scan_in/out[P]``,       ``planeP_clk``               1,663 each      ``top_second_pass.rst``
+           south edge
+4 to 7     ``scan_in/out[4+P]``,     ``core_clk``                 3,236 each      ``top_second_pass.rst``
+           north edge
+8 to 11    ``scan_in/out[11:8]``,    ``core_clk``                 3,896 (three),  ``top_second_pass.rst``
+           north edge middle                                      3,893 (one)
+=========  ========================  ===========================  ==============  =========================
+
+The shift of every chain and the four-state reset pass on both levels' final netlists (own checks in
+``runs/top_second_pass.rst``). Mode ``shift`` runs every clock at 10 ns. ``scan_en`` is held at 1 by case analysis
+in ``constraints/amur_rlb.shift.sdc`` and at 0 in ``func``, so it is never timed. You must change it only while the
+clocks are stopped, and let it settle through its buffer tree in both levels before the first shift edge. The scan
+ports keep their ``func`` budgets in ``shift`` (40 ps least and 400 ps most at the inputs, 400 ps at the outputs,
+against each chain's clock). After the trees, before routing, shift mode met setup at SS by 556.6 ps and hold at FF
+by 9.5 ps (``runs/top_first_cts.rst``, pass 2). The routed top's shift-mode slack is part of its sign-off ``slack``
+check, which fails (26 of 42 items passed), and the record does not list the shift items.
+
+SRAM models
+-----------
+
+The SRAMs (``fakeram7_256x256`` and ``fakeram7_256x34``) have a typical view only, with an abstract LEF. The block's
+SDC gives them a 10% derate, twice that of the cells. Every figure that rests on them is an estimate:
+
+* the top's setup and hold at SRAM pins, among them the worst setup path (-640.8 ps at SS, into
+  ``u_bank_0.u_ram/wd_in``) and the crossbar's hold window at FF,
+* the clock arrival at the 12 SRAM clock pins, and the top's skew counted with them,
+* the top's IR drop and power, which take 6 mW and 1.5 mW per SRAM as given rather than from a model.
+
+The SRAMs also stay LEF abstracts in the top's GDS, so its DRC and LVS do not see inside them.
+
+The partition has no SRAM, and none of its figures rests on them.
+
+Per-level reports
+-----------------
+
+``make level-reports RUN=name`` reads the final views of both levels as they stand (``build/rlb_plane/final.*``,
+``build/amur_rlb/final.*`` and the partition's Liberty in ``build/rlb_plane/views``) and writes
+``build/reports/rlb_plane.rst`` and ``build/reports/amur_rlb.rst``. Each gives the hold buffers (count, area and share
+of the level's standard-cell area) and the least, mean and largest clock arrival and the skew of every clock at SS, TT
+and FF, within the level and across levels. The partition's report includes its registers as seen from the top's
+ports through each instance. The reports name the run and the commit. The target fails when a view is missing or a
+figure cannot be read. It rebuilds nothing, so you should run it only on views that belong to the named run.
+
+Known limits
+------------
+
+Each item below stands in ``signoff/pending`` or among the README's open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Limit
+     - Figure
+     - Record
+   * - Top global route overflows
+     - 25,240 after the tree, over the bank row
+     - ``top_second_pass.rst``
+   * - Top detailed route unfinished
+     - 16,846 violations, 439 shorts in LVS, 17 of 20 DRC items fail
+     - ``top_second_pass.rst``
+   * - Top setup and hold (SS, func)
+     - -640.8 ps setup, -304.4 ps hold, output hold -21.0 ps at FF on ``rel_tdata``. Estimate at SRAM pins
+     - ``top_second_pass.rst``
+   * - Top register skew
+     - 102.8 ps at SS after the tree (FF 70.7), routed 465.1 to 950.6 ps
+     - ``top_second_pass.rst``
+   * - Port registers about the mean
+     - 102.0 ps at SS against 42.7
+     - ``top_second_pass.rst``
+   * - Bank clocks against the partition registers
+     - -34.0 to 166.1 ps ahead, target 55 within 20. Estimate
+     - ``top_second_pass.rst``
+   * - Spill buffers' gating check
+     - -57.1 ps setup at SS after the tree
+     - ``top_second_pass.rst``
+   * - Slew and capacitance, top
+     - 2,037 pins over their slew limit at SS, 8 to 9 over their capacitance limit
+     - ``top_second_pass.rst``
+   * - Static IR drop, top
+     - 3.40% VDD, 3.27% VSS against 2%. Estimate
+     - ``top_second_pass.rst``
+   * - Core skew across levels
+     - 389.8 to 485.5 ps against 100, every corner
+     - ``top_second_pass.rst``
+   * - Plane input hold at the top
+     - -71.9 ps at SS until the top is rebuilt on the partition of ``plane_port_hold.rst``
+     - ``top_second_pass.rst``
+   * - Partition GDS of the top not judged by its own run
+     - The top merged the partition of the previous budgets, signed off on its first build
+     - ``top_second_pass.rst``
+   * - Own flat timing
+     - Times core-to-plane crossings as synchronous (-798.5 ps) and reports an infinite skew in ``shift``
+     - ``top_second_pass.rst``
+   * - Release rate with some latencies
+     - 393.9 to 395.5 Gb/s against 396 when a long packet finds its reservation full
+     - README, DR-21
+   * - Top size
+     - 55,702 cells against the size bar of 57,000
+     - ``top_pass4_groute.rst``

@@ -105,12 +105,13 @@ Other targets: `make model` (Murphi models, outside CI, about ten minutes), `mak
 `make final-plane` and `make handoff-plane` (the partition to GDS and its routed views), `make signoff-plane`,
 `make cts-top`, `make route-top`, `make final-top` and `make handoff-top` (the top from its clock trees to GDS and
 views), `make feed-points` (the supply feed points of the top's sign-off configuration, from its power grid),
-`make own-checks` (the project's own checks on both levels' final views), and `make signoff`, which rebuilds both
+`make own-checks` (the project's own checks on both levels' final views), `make level-reports RUN=name` (the
+per-level reports of hold buffers, clock insertion and skew at SS, TT and FF from both levels' final views), and `make signoff`, which rebuilds both
 levels to GDS, runs the sign-off command on each and then the own checks. Each flow stage reruns only when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | `plan.rst` (the specification with floorplan and clocking), `interface.rst` (ports, formats, registers, rules), `design_review.rst` |
+| `doc/` | `plan.rst` (the specification with floorplan and clocking), `interface.rst` (ports, formats, registers, rules), `design_review.rst`, `integration.rst` (placing the block in a chip) |
 | `rtl/` | SystemVerilog: `lib/` wrappers, `plane/` the partition, `top/` the top |
 | `tb/` | The self-checking top-level testbench |
 | `tests/` | Unit benches of the RTL units (`unit/`), gate-level benches (`netlist/`) and the reference model's tests (`model/`) |
@@ -118,5 +119,5 @@ levels to GDS, runs the sign-off command on each and then the own checks. Each f
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level settings |
 | `signoff/` | Sign-off configurations and the locked limits |
-| `scripts/` | The floorplan check and the own netlist checks |
+| `scripts/` | The floorplan check, the own netlist checks and the per-level report generator |
 | `runs/` | The table of runs (`runs.rst`) and a record of each run that decided something |
