@@ -12,7 +12,9 @@ own-checks: check-gate check-figures check-flat check-outline
 	@echo "own-checks: every check passed"
 
 # Netlists for simulation, physical-only cells left out
-$(CHECK_DIR)/%.sim.v: build/%/final.odb
+$(CHECK_DIR)/rlb_plane.sim.v: $(FINAL_PLANE).odb
+$(CHECK_DIR)/amur_rlb.sim.v: $(FINAL_TOP).odb
+$(CHECK_DIR)/rlb_plane.sim.v $(CHECK_DIR)/amur_rlb.sim.v:
 	@mkdir -p $(CHECK_DIR)
 	ODB=$< OUT=$@ $(OPENROAD) scripts/write_sim_netlist.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
 
@@ -33,14 +35,30 @@ check-figures:
 	cat $(CHECK_DIR)/rlb_plane.figures.txt $(CHECK_DIR)/amur_rlb.figures.txt
 
 # Flat timing of both levels' final netlists and parasitics, each corner and mode in a session of its own
-check-flat: $(CHECK_DIR)/amur_rlb.sim.v $(CHECK_DIR)/rlb_plane.sim.v
-	@failed=0; for corner in $(CORNERS); do for mode in $(MODES); do \
-	  CORNER=$$corner MODE=$$mode TOP_NETLIST=$(CHECK_DIR)/amur_rlb.sim.v TOP_SPEF=$(FINAL_TOP).spef \
-	    PLANE_NETLIST=$(CHECK_DIR)/rlb_plane.sim.v PLANE_SPEF=$(FINAL_PLANE).spef \
-	    REPORT=$(CHECK_DIR)/flat.$$corner.$$mode.txt sta -no_init -exit scripts/flat_timing.tcl \
-	    > $(CHECK_DIR)/flat.$$corner.$$mode.log 2>&1 || failed=1; \
-	  grep "flat_timing: " $(CHECK_DIR)/flat.$$corner.$$mode.log | tail -1 || { echo "flat_timing: $$corner $$mode gave no verdict"; failed=1; }; \
-	done; done; exit $$failed
+# A session takes three to six minutes and about 2.5 GB, so make -j3 check-flat runs three side by side. Each run keeps
+# its log, and check-flat fails on a FAIL verdict or a run that gave none.
+FLAT_RUNS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),flat-$(corner)-$(mode)))
+PLANE_VIEWS_DIR := build/rlb_plane/views
+.PHONY: $(FLAT_RUNS)
+
+check-flat: $(FLAT_RUNS)
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  log=$(CHECK_DIR)/$$(echo $$run | tr - .).log; \
+	  verdict=$$(grep -E "^flat_timing: (PASS|FAIL) [A-Z]+ [a-z]+," $$log 2>/dev/null | tail -1); \
+	  if [ -z "$$verdict" ]; then echo "flat_timing: FAIL $$run gave no verdict, see $$log"; failed=1; continue; fi; \
+	  echo "$$verdict"; \
+	  case "$$verdict" in "flat_timing: PASS"*) ;; *) failed=1 ;; esac; \
+	done; exit $$failed
+
+$(FLAT_RUNS): flat-%: $(CHECK_DIR)/amur_rlb.sim.v $(CHECK_DIR)/rlb_plane.sim.v
+	@echo "flat_timing: $(subst -, ,$*)"
+	@CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) \
+	  TOP_NETLIST=$(CHECK_DIR)/amur_rlb.sim.v TOP_SPEF=$(FINAL_TOP).spef \
+	  PLANE_NETLIST=$(CHECK_DIR)/rlb_plane.sim.v PLANE_SPEF=$(FINAL_PLANE).spef \
+	  PLANE_LIB=$(PLANE_VIEWS_DIR)/rlb_plane_$$(echo $(word 1,$(subst -, ,$*)) | tr A-Z a-z).lib \
+	  PLANE_SDC=constraints/rlb_plane.$(word 2,$(subst -, ,$*)).sdc \
+	  REPORT=$(CHECK_DIR)/flat.$(subst -,.,$*).txt sta -no_init -exit scripts/flat_timing.tcl \
+	  > $(CHECK_DIR)/flat.$(subst -,.,$*).log 2>&1 || true
 
 # Partition utilization and shape, the top's channels, pins, layers and chains on the final databases
 check-outline:

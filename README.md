@@ -47,7 +47,7 @@ and the top has not yet been placed on it.
 | Core insertion and skew, top registers (SS) | 600 ps, 80 ps | 459.5 to 562.4 ps, 102.8 ps after the tree (FF 70.7 ps); 465.1 to 950.6 ps, 485.5 ps routed | flow report, 81df34e; own check on the final views |
 | Bank clocks ahead of the partition registers (SS) | 55 ps, within 20 | -34.0 to 166.1 ps | flow report after the tree, 7b97897 |
 | Top global route overflow | 0 | 25,240 after the tree (21,101 before it) | `runs/top_second_pass.rst`, 0c6a966 |
-| Core skew across levels | 100 ps | 389.8 to 485.5 ps (func), FAIL at every corner | own flat timing, `runs/top_second_pass.rst` |
+| Core skew across levels | 100 ps | 389.8 (FF) to 485.5 ps (SS) in both modes, FAIL at every corner | own flat timing, `runs/own_checks.rst` |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists | own checks, `runs/top_second_pass.rst` |
 | Top channels | at most 12 um | 12 um | own floorplan check on the final database |
 | Static IR drop, partition / top | 1% / 2% | pass / fail, 3.40% at a descriptor SRAM | `runs/plane_port_hold.rst`, top sign-off |
@@ -68,10 +68,11 @@ and the top has not yet been placed on it.
   check misses setup by 57.1 ps after the tree.
 - The SRAM clock pins come -34.0 to 166.1 ps ahead of the partition registers (target 55 within 20): the hang's
   estimate of long wires is poor, and each round picks another tap.
-- The flat timing across levels (`scripts/flat_timing.tcl`) reports core-to-plane paths as failing by up to
-  -798.5 ps: it reads the top's SDC alone, without the partition's bounds on its clock crossings, so those paths
-  are timed as synchronous. In shift mode it reports the skew across levels as infinite, since registers behind a
-  clock gate whose test enable is held get no clock there. Both are faults of the own check, not yet mended.
+- The flat timing across levels (`scripts/flat_timing.tcl`) now reads each level's own constraints and applies the
+  partition's bounds on its clock crossings to each instance, and it times shift mode with the clock gates open.
+  On the routed top it fails at every corner and mode on the top's own figures (`runs/own_checks.rst`): core
+  insertion up to 950.6 ps with 485.5 ps of skew, setup -649.0 ps and hold -304.4 ps at SS, and -71.9 ps of hold
+  at the plane scan inputs. The crossings meet their bound with at least 342.8 ps to spare.
 - RTL freeze is declared at 158967f, so further function changes go through an ECO patch.
 - The partition's unit bench (`tests/unit/rlb_admit_tb.sv`, outside `make test`) stalls after 4,000 of its 6,000
   random packets with the eight-entry descriptor list: it waits for the decision of a packet with a bad header that
