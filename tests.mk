@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 CI_DIR := build/ci
 
-.PHONY: test test-function test-model test-plane-flow test-early model unit
+.PHONY: test test-function test-model test-plane-flow test-early model unit release-sweep
 
 # The test command of the README and of CI
 test: test-function test-model test-plane-flow test-early
@@ -30,3 +30,7 @@ test-early: ci-plane $(TOP_DIR)/synth.v
 # Murphi models of the release head, outside CI
 model:
 	bash model/murphi/run.sh
+
+# Release rate of the workload over plane-latency arrangements, outside CI (about five minutes on three cores)
+release-sweep:
+	$(PYTHON) scripts/release_sweep.py --random 90 --seeds 1,2 --jobs 3 --out build/release_sweep --csv runs/release_arrangements.csv

@@ -151,11 +151,15 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
      - Bench ``short`` (each plane alone with 20 to 32 B and 33 to 48 B packets, all admitted; then 20 to 128 B on
        all four planes)
    * - DR-21
-     - Found by gate-level runs from random starts: over the 24 arrangements of the workload's four plane latencies
-       (spread 781 ns), 5 spill one long packet of an early or middle plane, and release 393.9 to 395.5 Gb/s. The
-       reservation sizes (10 pages and a share of 24 by lead) leave an early plane about no margin beyond its lead's
-       data.
-     - major
-     - None yet. The bench draws its latency arrangement from its own seed, so every start runs the workload that
-       the goal is set on; the specification states the shortfall.
-     - Bench ``workload`` at its seed; the other arrangements are not in a regular run
+     - Found by gate-level runs from random starts, then measured over 152 arrangements within the 1 us skew at two
+       seeds (``make release-sweep``). An early plane holds its lead's data and about 11 pages more, not the 7 that
+       the plan counted, so the 64 pages hold leads that sum to at most about 1,920 core cycles. Beyond that an early
+       or middle plane's long packet finds its reservation full and spills. With leads spread evenly over 1 us, the
+       plan's sizing case, the release carries 377.6 to 399.3 Gb/s, and with three planes 1 us early 323.8 to 339.3.
+       Over all arrangements at seed 1 the lowest is 333.6 Gb/s and the median 396.6.
+     - critical
+     - None in the RTL, because no split of the 64 pages holds those leads (a weight offset of 16 cycles instead of
+       128 only moved the misses between arrangements). The plan and the interface document state the bound of about
+       1,920 cycles, and the goal stays 396 Gb/s. Holding leads up to 1 us on every plane needs a larger buffer or a
+       smaller margin per plane, which is a change of the architecture.
+     - ``make release-sweep`` (``runs/release_arrangements.rst``), which fails; bench ``workload`` at its seed

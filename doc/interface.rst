@@ -182,14 +182,14 @@ last has ``rel_tkeep`` all ones, the last has the low ((length - 1) mod 64) + 1 
 in ceil(length/32) transfers, with ``spill_tkeep`` set for the cell's bytes, ``spill_tid`` naming the source and
 ``spill_tlast`` on the last transfer.
 
-With four planes at line rate, packets of 128 to 4096 bytes and the bench's workload latencies, every packet is
-admitted and released in order, and the release stream carries at least 396 Gb/s. An early plane holds its lead's
-worth of data (12.5 KB per microsecond) and a few pages more. The reservation sizes leave an early plane little
-margin beyond that, so with some arrangements of latencies spread over less than 1 us an early or middle plane's long
-packet finds its reservation full and leaves on the spill port, and the release stream then carries 393 to 396 Gb/s
-(DR-21). From a packet's last cell in the
-partition output register to its first cell on the release port takes at most 11 core cycles when nothing else
-competes.
+With four planes at line rate and packets of 128 to 4096 bytes, every packet is admitted and released in order, so the
+release stream carries the offered rate, while the planes' leads on the latest plane sum to at most about 1,920 core
+cycles (1.64 us). That bound is measured, not proved. An early plane holds its lead's worth of data (12.5 KB per
+microsecond) and about eleven pages more, so larger leads can overfill the 64 pages. An early or middle plane's long
+packet then finds its reservation full and leaves on the spill port, and the release stream carries less (377.6 to
+399.3 Gb/s in the bench's workload with leads spread evenly over 1 us, against the goal of 396, DR-21). From a
+packet's last cell in the partition output register to its first cell on the release port takes at most 11 core cycles
+when nothing else competes.
 
 Release head
 ------------

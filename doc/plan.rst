@@ -67,19 +67,30 @@ needs room for one whole packet in flight (4096 bytes, 128 cells, up to 5 pages 
 The latest plane needs ten pages for itself with packets of up to 4096 bytes back to back. When a packet's first
 cell is admitted, the previous packet (up to five pages, the last one partly filled) has not been released yet, the
 spare is held, and the new packet will enter up to four more pages, each time taking the spare and asking for
-another. An early plane also holds its lead's worth of data, one partial page and the packet being written, so it
-needs its lead plus seven pages. The estimator gives each plane R(p) = 10 + floor(24 w(p) / W) pages, with w(p) its
-lead in cycles plus 128 and W the sum of the w(p), so the remaining 24 pages follow the leads and a few cycles of
-marker jitter move little. The table shows the result for leads spread evenly over 1 us.
+another. An early plane holds its lead's worth of data, one page per 96 core cycles of lead. Its packets also wait
+while the latest plane's packet in progress arrives, because a packet is released only after its last cell, and in
+that time the early plane takes in up to four pages more. It also holds its partly freed head page, the packet being
+admitted (up to four pages, counted at its first cell) and the spare, and the release then works off the backlog at
+two cells a cycle. An early plane therefore needs its lead plus about eleven pages, which the release-rate sweep
+confirms (``runs/release_arrangements.rst``). The estimator gives each plane R(p) = 10 + floor(24 w(p) / W) pages,
+with w(p) its lead in cycles plus 128 and W the sum of the w(p), so the remaining 24 pages follow the leads and a few
+cycles of marker jitter move little. The table shows the result for leads spread evenly over 1 us.
 
 =====  ===========  ====  =========================  ======
 Plane  Lead (cyc)   R     Needed                     Margin
 =====  ===========  ====  =========================  ======
-0      1,172        20    12.2 + 7 = 19.2            0.8
-1      781          17    8.1 + 7 = 15.1             1.9
-2      391          14    4.1 + 7 = 11.1             2.9
+0      1,172        20    12.2 + 11 = 23.2           -3.2
+1      781          17    8.1 + 11 = 19.1            -2.1
+2      391          14    4.1 + 11 = 15.1            -1.1
 3      0            11    10                         1
 =====  ===========  ====  =========================  ======
+
+Together the planes need about 43 pages plus one page per 96 core cycles of their summed leads, so the 64 pages hold
+the leads only while they sum to at most about 2,000 core cycles. The sweep puts the edge at about 1,920 cycles
+(1.64 us), for example one plane 1 us early and the others level, or two planes early by 1 us and 0.64 us. Leads
+spread evenly over 1 us sum to 2,344 cycles and need about 67 pages, and three planes 1 us early need about 80. No
+split of the buffer holds those, so beyond about 1,920 cycles an early plane's long packet can find its reservation
+full and leave on the spill port (DR-21).
 
 With equal leads every plane gets 16 pages. The bookings of all planes, spares included, never exceed 64 pages, so
 every page request is granted. A cut keeps the old booking counted until the plane's own report of the pages that it
@@ -265,9 +276,11 @@ Verification
 The interface document and a Python reference model come first. The release head's ordering rules, and the pipeline
 that reads E late, are model-checked in Murphi (``make model``). The self-checking top-level testbench is written from
 the interface document alone. Its workload run drives all four planes at line rate, with plane latencies offset by up
-to 1 us and packets of 128 to 4096 bytes, and prints ``FIGURE release_gbps``, which must reach 396. Other runs cover
-resets alone and together, errors, spill, reservations, the stuck-E cases, markers and configuration. The partition
-is tested where it stands in the top (``dut.u_plane0``).
+to 1 us and packets of 128 to 4096 bytes, and prints ``FIGURE release_gbps``, which must reach 396. The run draws its
+latencies from its seed, and ``+latencies`` sets them. ``make release-sweep`` runs the workload over 152 arrangements
+within 1 us at two seeds, outside CI, and fails while any of them is below the goal. Other runs cover resets alone and
+together, errors, spill, reservations, the stuck-E cases, markers and configuration. The partition is tested where it
+stands in the top (``dut.u_plane0``).
 
 RTL freeze
 ----------

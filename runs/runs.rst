@@ -41,11 +41,16 @@ amur_rlb   158967f  clock tree, repair (pass 4)     -57.1     -0.54     -27.9 FF
 amur_rlb   158967f  global route (pass 4)           -447.3    -389      -276.1    25,240    not run  13,081      top_second_pass.rst
 amur_rlb   158967f  GDS, full sign-off (FAIL)       -640.8    -625      -304.4    25,240    16,846   13,081      top_second_pass.rst
 rlb_plane  158967f  GDS, full sign-off (PASS)       +7.3      0         +6.4 FF   0         0        3,816       plane_port_hold.rst
+amur_rlb   158967f  RTL workload sweep (FAIL)       not run   not run   not run   not run   not run  not run     release_arrangements.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The top's rows of 158967f come after its clock tree, with propagated clocks; the global route rows are taken
 before the route stage's own repair, which was stopped. The partition's sign-off row is the sign-off command's
 figures on extracted wires.
+
+The sweep row of 158967f is ``make release-sweep``: the bench's workload on the RTL over 152 plane-latency
+arrangements within 1 us, at seeds 1 and 2. At seed 1 the release rate is 333.6 Gb/s at worst and 396.6 at the
+median, and 61 runs are below 396.
 
 The partition row of a5a9999 is ``make place-plane`` on that partition RTL (gap rule, reset count, copied read
 index, ``desc_pend_psn``): 20,569 cells, 54.9% of the core, ``plane_clk`` +326.3 ps, SLVT 0.1%. Its TNS was not kept.

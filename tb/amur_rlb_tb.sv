@@ -601,6 +601,7 @@ module amur_rlb_tb;
     int segment [4];
     longint bytes;
     real gbps;
+    string arrangement;
     next_psn = (1 << 24) - 150;
     reg_write(REG_TIMEOUT, 4000);
     start_traffic_base(next_psn);
@@ -610,6 +611,12 @@ module amur_rlb_tb;
     state.latency_beats[1] = state.ns_to_beats(1000.0);
     state.latency_beats[0] = state.ns_to_beats(state.rng.fraction() * 1000.0);
     state.latency_beats[3] = state.ns_to_beats(state.rng.fraction() * 1000.0);
+
+    // Take another arrangement from +latencies=L0,L1,L2,L3 (plane cycles), with the seed's packets
+    if ($value$plusargs("latencies=%s", arrangement))
+      if ($sscanf(arrangement, "%d,%d,%d,%d", state.latency_beats[0], state.latency_beats[1], state.latency_beats[2],
+                  state.latency_beats[3]) != 4)
+        state.fail($sformatf("+latencies=%s is not four plane-cycle counts", arrangement));
     latest = 0;
     for (int p = 0; p < 4; p++)
       if (state.latency_beats[p] > state.latency_beats[latest])

@@ -30,6 +30,7 @@ and the top has not yet been placed on it.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `runs/plane_port_hold.rst`, bc4a16c |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, ir, drc, lvs, slack, clocks, electrical, levels failed | `runs/top_second_pass.rst`, flow c49ae78 |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, RTL 158967f |
+| Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
 | Bench runs passing (sign-off `bench` on the top) | all | 19 of 19 items | top sign-off, `runs/top_second_pass.rst` |
 | Mutants caught, top / partition | 85% all, 70% control | pass on both | top and partition sign-off runs above |
 | RTL coverage, lines / branches | 90% | 99.6% / 99.1% | sign-off `coverage` on the top, RTL 158967f |
@@ -77,9 +78,12 @@ and the top has not yet been placed on it.
   random packets with the eight-entry descriptor list: it waits for the decision of a packet with a bad header that
   it cuts early, which the partition takes without an event. The bench's wait, not the partition, is the suspect; it
   is not settled.
-- With some arrangements of the workload's plane latencies (spread 781 ns), an early or middle plane's long packet
-  finds its reservation full and leaves on the spill port, and the release stream carries 393.9 to 395.5 Gb/s
-  (DR-21). The bench draws its arrangement from its own seed, at which the goal is met.
+- The 64 pages hold the workload's plane leads only while they sum to at most about 1,920 core cycles (DR-21,
+  `runs/release_arrangements.rst`). Beyond that, still within the 1 us skew, an early or middle plane's long packet
+  finds its reservation full and spills: over 152 arrangements at seed 1, `make release-sweep` gives 333.6 Gb/s at
+  worst and 396.6 at the median, with 61 below the goal. The bench's own arrangement at seed 1 (leads of 2,049
+  cycles) gives 398.4 Gb/s. With the packets of seed 2, the end point of the measured window moves the figure by up
+  to about 1%, and 20 runs that lose no packet measure 395.4 to 395.8 Gb/s.
 - The top is at 55,702 cells against the size bar of 57,000 (1.5 times the planned 38,000), 2.9 times the
   requirements' estimate of 19,000 for the top.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
@@ -105,7 +109,8 @@ Other targets: `make model` (Murphi models, outside CI, about ten minutes), `mak
 `make final-plane` and `make handoff-plane` (the partition to GDS and its routed views), `make signoff-plane`,
 `make cts-top`, `make route-top`, `make final-top` and `make handoff-top` (the top from its clock trees to GDS and
 views), `make feed-points` (the supply feed points of the top's sign-off configuration, from its power grid),
-`make own-checks` (the project's own checks on both levels' final views), and `make signoff`, which rebuilds both
+`make own-checks` (the project's own checks on both levels' final views), `make release-sweep` (the workload over
+152 plane-latency arrangements at two seeds, about five minutes), and `make signoff`, which rebuilds both
 levels to GDS, runs the sign-off command on each and then the own checks. Each flow stage reruns only when the content of its inputs changes.
 
 | Folder | Contents |
