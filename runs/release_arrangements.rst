@@ -90,10 +90,15 @@ end for latencies 0, 155, 535 and 399, from the same scratch probe). That moves 
 more than the 0.65% between the offered rate and the goal. The figure of one run therefore carries the spread of its
 end point as well as the design's rate.
 
+The 90 drawn arrangements were also run at seeds 3 and 4, on the same build and outside the CSV
+(``scripts/release_sweep.py --reuse --random 90 --seeds 3,4`` with an empty case file). None of the 114 runs with
+leads up to 1,920 cycles lost a packet, and the first losses came at 1,971 and 2,154 cycles. Of the 132 runs without a
+loss, 23 measured 394.61 to 395.84 Gb/s, so the spread of the end point shows at every seed but the first.
+
 Not run
 -------
 
-Only the RTL was run, not the synthesized or final netlists on which DR-21 was first seen. Seeds other than 1 and 2,
+Only the RTL was run, not the synthesized or final netlists on which DR-21 was first seen. Seeds other than 1 to 4,
 spreads above 1 us, and other packet mixes were not run. The sign-off ``lock``, ``mutants`` and ``coverage`` checks
 were not run, because the RTL is unchanged; ``design`` and ``bench`` were. The bound of 1,920 cycles rests on the
-drawn arrangements at two seeds, not on a proof.
+drawn arrangements at four seeds, not on a proof.

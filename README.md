@@ -82,8 +82,8 @@ and the top has not yet been placed on it.
   `runs/release_arrangements.rst`). Beyond that, still within the 1 us skew, an early or middle plane's long packet
   finds its reservation full and spills: over 152 arrangements at seed 1, `make release-sweep` gives 333.6 Gb/s at
   worst and 396.6 at the median, with 61 below the goal. The bench's own arrangement at seed 1 (leads of 2,049
-  cycles) gives 398.4 Gb/s. With the packets of seed 2, the end point of the measured window moves the figure by up
-  to about 1%, and 20 runs that lose no packet measure 395.4 to 395.8 Gb/s.
+  cycles) gives 398.4 Gb/s. With the packets of seeds 2 to 4, the end point of the measured window moves the figure
+  by up to about 1%, and 43 runs that lose no packet measure 394.6 to 395.8 Gb/s.
 - The top is at 55,702 cells against the size bar of 57,000 (1.5 times the planned 38,000), 2.9 times the
   requirements' estimate of 19,000 for the top.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
