@@ -7,6 +7,7 @@ include flow/finish.mk
 include flow/top.mk
 include tests.mk
 include checks.mk
+include flow/handoff.mk
 
 .PHONY: signoff
 

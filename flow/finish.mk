@@ -1,9 +1,8 @@
 # Partition from the clock tree to GDS, with its hand-off views
 
 PLANE_LATE := flow/open_corners.tcl flow/kit.tcl flow/checks.tcl flow/report_clocks.tcl $(PLANE_SET)/design.tcl
-PLANE_HANDOFF := $(PLANE_DIR)/views/rlb_plane.lef $(PLANE_DIR)/views/rlb_plane_ss.lib $(PLANE_DIR)/views/rlb_plane_tt.lib \
-  $(PLANE_DIR)/views/rlb_plane_ff.lib $(PLANE_DIR)/views/rlb_plane.v $(PLANE_DIR)/views/rlb_plane.spef \
-  $(PLANE_DIR)/views/rlb_plane.func.sdc $(PLANE_DIR)/views/rlb_plane.shift.sdc
+PLANE_HANDOFF := $(foreach view,gds lef v spef func.sdc shift.sdc,$(PLANE_DIR)/views/rlb_plane.$(view)) \
+  $(foreach corner,ss tt ff,$(PLANE_DIR)/views/rlb_plane_$(corner).lib)
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -99,29 +98,42 @@ report-plane: $(PLANE_DIR)/final.odb
 
 # Hand-off views from the routed design, one session a corner
 $(PLANE_DIR)/handoff.stamp: $(PLANE_DIR)/final.odb FORCE
-	+@$(STAMP) $@ $(OPENROAD_VERSION) $(PLANE_DIR)/final.odb $(PLANE_DIR)/final.spef $(PLANE_DIR)/final.v flow/rlb_plane/views.tcl flow/write_sdc.tcl $(FLOW_COMMON) $(PLANE_SET)/design.tcl $(PLANE_SDC)
+	+@$(STAMP) $@ $(OPENROAD_VERSION) $(PLANE_DIR)/final.odb $(PLANE_DIR)/final.spef flow/rlb_plane/views.tcl $(FLOW_COMMON) $(PLANE_SET)/design.tcl $(PLANE_SDC)
 
 $(PLANE_DIR)/views/rlb_plane.lef $(PLANE_DIR)/views/rlb_plane_ss.lib &: $(PLANE_DIR)/handoff.stamp
 	$(call openroad_stage,$(PLANE_ENV) CORNER=SS,flow/rlb_plane/views.tcl,$(PLANE_DIR)/handoff_ss)
 	grep "^views:" $(PLANE_DIR)/handoff_ss.log
+	@for view in $(PLANE_DIR)/views/rlb_plane.lef $(PLANE_DIR)/views/rlb_plane_ss.lib; do test -s $$view || { echo "views: $$view was not written"; exit 1; }; done
 
 $(PLANE_DIR)/views/rlb_plane_tt.lib: $(PLANE_DIR)/handoff.stamp
 	$(call openroad_stage,$(PLANE_ENV) CORNER=TT,flow/rlb_plane/views.tcl,$(PLANE_DIR)/handoff_tt)
 	grep "^views:" $(PLANE_DIR)/handoff_tt.log
+	@for view in $(PLANE_DIR)/views/rlb_plane_tt.lib; do test -s $$view || { echo "views: $$view was not written"; exit 1; }; done
 
 $(PLANE_DIR)/views/rlb_plane_ff.lib: $(PLANE_DIR)/handoff.stamp
 	$(call openroad_stage,$(PLANE_ENV) CORNER=FF,flow/rlb_plane/views.tcl,$(PLANE_DIR)/handoff_ff)
 	grep "^views:" $(PLANE_DIR)/handoff_ff.log
+	@for view in $(PLANE_DIR)/views/rlb_plane_ff.lib; do test -s $$view || { echo "views: $$view was not written"; exit 1; }; done
 
-$(PLANE_DIR)/views/rlb_plane.v $(PLANE_DIR)/views/rlb_plane.spef &: $(PLANE_DIR)/handoff.stamp
+# Stand-alone SDC of each mode, resolved against the routed trees at every corner
+$(PLANE_DIR)/handoff_sdc.stamp: $(PLANE_DIR)/final.odb FORCE
+	+@$(STAMP) $@ $(OPENROAD_VERSION) $(PLANE_DIR)/final.odb $(PLANE_DIR)/final.spef flow/handoff_sdc.tcl $(PLANE_LATE) \
+	  $(PLANE_SET)/cts.tcl $(PLANE_SET)/route.tcl $(PLANE_SET)/finish.tcl $(PLANE_SDC) constraints/rlb_plane.shift.sdc
+
+$(PLANE_DIR)/views/rlb_plane.func.sdc $(PLANE_DIR)/views/rlb_plane.shift.sdc &: $(PLANE_DIR)/handoff_sdc.stamp
+	$(call openroad_stage,$(PLANE_ENV) CORNERS="SS TT FF",flow/handoff_sdc.tcl,$(PLANE_DIR)/handoff_func_sdc)
+	$(call openroad_stage,$(PLANE_ENV) CORNERS="SS TT FF" SDC_FILE=constraints/rlb_plane.shift.sdc,flow/handoff_sdc.tcl,$(PLANE_DIR)/handoff_shift_sdc)
+	grep "^handoff_sdc:" $(PLANE_DIR)/handoff_func_sdc.log $(PLANE_DIR)/handoff_shift_sdc.log
+
+# Copies of the routed netlist, parasitics and GDS
+$(PLANE_DIR)/handoff_copy.stamp: $(PLANE_DIR)/final.v $(PLANE_DIR)/final.spef $(PLANE_DIR)/final.gds FORCE
+	+@$(STAMP) $@ $(PLANE_DIR)/final.v $(PLANE_DIR)/final.spef $(PLANE_DIR)/final.gds
+
+$(PLANE_DIR)/views/rlb_plane.v $(PLANE_DIR)/views/rlb_plane.spef $(PLANE_DIR)/views/rlb_plane.gds &: $(PLANE_DIR)/handoff_copy.stamp
 	@mkdir -p $(PLANE_DIR)/views
 	cp $(PLANE_DIR)/final.v $(PLANE_DIR)/views/rlb_plane.v
 	cp $(PLANE_DIR)/final.spef $(PLANE_DIR)/views/rlb_plane.spef
-
-$(PLANE_DIR)/views/rlb_plane.func.sdc $(PLANE_DIR)/views/rlb_plane.shift.sdc &: $(PLANE_DIR)/handoff.stamp
-	$(call openroad_stage,$(PLANE_ENV),flow/write_sdc.tcl,$(PLANE_DIR)/handoff_func_sdc)
-	$(call openroad_stage,$(PLANE_ENV) SDC_FILE=constraints/rlb_plane.shift.sdc,flow/write_sdc.tcl,$(PLANE_DIR)/handoff_shift_sdc)
-	grep "^views:" $(PLANE_DIR)/handoff_func_sdc.log $(PLANE_DIR)/handoff_shift_sdc.log
+	cp $(PLANE_DIR)/final.gds $(PLANE_DIR)/views/rlb_plane.gds
 
 # Sign-off of the partition, both modes and every corner
 signoff-plane: $(PLANE_DIR)/final.odb $(PLANE_DIR)/final.gds

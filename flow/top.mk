@@ -117,35 +117,45 @@ report-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef
 	$(call openroad_stage,$(TOP_ROUTE_ENV) CORNERS="SS TT FF" SDC_FILE=constraints/amur_rlb.shift.sdc,flow/amur_rlb/final_report.tcl,$(TOP_DIR)/final_shift)
 	grep "^report:\|^clock:\|^timing:\|^cells:" $(TOP_DIR)/final_func.log $(TOP_DIR)/final_shift.log
 
-# Top hand-off views: abstract and Liberty one session a corner, the SDC of each mode, and copies of the rest
+# Top hand-off views: abstract and Liberty one session a corner
 $(TOP_DIR)/handoff.stamp: $(TOP_DIR)/final.odb $(PLANE_ROUTED) FORCE
 	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(PLANE_ROUTED) flow/amur_rlb/views.tcl \
-	  flow/amur_rlb/handoff_sdc.tcl $(FLOW_COMMON) $(TOP_SET)/design.tcl $(TOP_SDC) constraints/amur_rlb.shift.sdc
+	  $(FLOW_COMMON) $(TOP_SET)/design.tcl $(TOP_SDC) constraints/amur_rlb.shift.sdc
 
 $(TOP_DIR)/views/amur_rlb.lef $(TOP_DIR)/views/amur_rlb_ss.lib &: $(TOP_DIR)/handoff.stamp
 	$(call openroad_stage,$(TOP_ROUTE_ENV) CORNER=SS,flow/amur_rlb/views.tcl,$(TOP_DIR)/handoff_ss)
 	grep "^views:" $(TOP_DIR)/handoff_ss.log
+	@for view in $(TOP_DIR)/views/amur_rlb.lef $(TOP_DIR)/views/amur_rlb_ss.lib; do test -s $$view || { echo "views: $$view was not written"; exit 1; }; done
 
 $(TOP_DIR)/views/amur_rlb_tt.lib: $(TOP_DIR)/handoff.stamp
 	$(call openroad_stage,$(TOP_ROUTE_ENV) CORNER=TT,flow/amur_rlb/views.tcl,$(TOP_DIR)/handoff_tt)
 	grep "^views:" $(TOP_DIR)/handoff_tt.log
+	@for view in $(TOP_DIR)/views/amur_rlb_tt.lib; do test -s $$view || { echo "views: $$view was not written"; exit 1; }; done
 
 $(TOP_DIR)/views/amur_rlb_ff.lib: $(TOP_DIR)/handoff.stamp
 	$(call openroad_stage,$(TOP_ROUTE_ENV) CORNER=FF,flow/amur_rlb/views.tcl,$(TOP_DIR)/handoff_ff)
 	grep "^views:" $(TOP_DIR)/handoff_ff.log
+	@for view in $(TOP_DIR)/views/amur_rlb_ff.lib; do test -s $$view || { echo "views: $$view was not written"; exit 1; }; done
 
-$(TOP_DIR)/views/amur_rlb.%.sdc: $(TOP_DIR)/handoff.stamp
-	$(call openroad_stage,$(TOP_ROUTE_ENV) SDC_FILE=constraints/amur_rlb.$*.sdc,flow/amur_rlb/handoff_sdc.tcl,$(TOP_DIR)/handoff_$*_sdc)
-	grep "^views:" $(TOP_DIR)/handoff_$*_sdc.log
+# Top stand-alone SDC of each mode, resolved against the routed trees at every corner
+$(TOP_DIR)/handoff_sdc.stamp: $(TOP_DIR)/final.odb $(PLANE_ROUTED) FORCE
+	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(PLANE_ROUTED) flow/handoff_sdc.tcl \
+	  $(TOP_ROUTE_COMMON) $(TOP_SET)/route.tcl $(TOP_SET)/finish.tcl $(TOP_BOTH_SDC)
 
-$(TOP_DIR)/views/amur_rlb.v $(TOP_DIR)/views/amur_rlb.spef &: $(TOP_DIR)/handoff.stamp
+$(TOP_DIR)/views/amur_rlb.func.sdc $(TOP_DIR)/views/amur_rlb.shift.sdc &: $(TOP_DIR)/handoff_sdc.stamp
+	$(call openroad_stage,$(TOP_ROUTE_ENV) CORNERS="SS TT FF",flow/handoff_sdc.tcl,$(TOP_DIR)/handoff_func_sdc)
+	$(call openroad_stage,$(TOP_ROUTE_ENV) CORNERS="SS TT FF" SDC_FILE=constraints/amur_rlb.shift.sdc,flow/handoff_sdc.tcl,$(TOP_DIR)/handoff_shift_sdc)
+	grep "^handoff_sdc:" $(TOP_DIR)/handoff_func_sdc.log $(TOP_DIR)/handoff_shift_sdc.log
+
+# Copies of the top's routed netlist, parasitics and GDS
+$(TOP_DIR)/handoff_copy.stamp: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds FORCE
+	+@$(STAMP) $@ $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/views/amur_rlb.v $(TOP_DIR)/views/amur_rlb.spef $(TOP_DIR)/views/amur_rlb.gds &: $(TOP_DIR)/handoff_copy.stamp
 	@mkdir -p $(TOP_DIR)/views
 	cp $(TOP_DIR)/final.v $(TOP_DIR)/views/amur_rlb.v
 	cp $(TOP_DIR)/final.spef $(TOP_DIR)/views/amur_rlb.spef
-
-$(TOP_DIR)/views/amur_rlb.gds: $(TOP_DIR)/final.gds
-	@mkdir -p $(TOP_DIR)/views
-	cp $(TOP_DIR)/final.gds $@
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/views/amur_rlb.gds
 
 # Supply feed points for the top's sign-off configuration, from its power grid
 .PHONY: feed-points

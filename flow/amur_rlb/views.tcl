@@ -7,6 +7,10 @@ read_spef $out/final.spef
 set views $out/views
 file mkdir $views
 
+# Keep this session's corner apart
+# The constraints may loop over the timer's corners in a global variable named corner, which open.tcl also sets.
+set view_corner [string tolower $corner]
+
 # Copy the constraints without set_driving_cell
 # write_timing_model counts a driving cell on the clock port into every arc, and the top's SDC sets one on every
 # input, so the views are timed from copies that leave it out.
@@ -32,12 +36,12 @@ close $file
 if {$drivers} { utl::error FLW 54 "$drivers inputs keep a driving cell in the constraints of the timing views" }
 
 # Write the abstract once, from the slow-corner session, with every routing layer it uses blocked
-if {$corner eq "SS"} {
+if {$view_corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
   puts "views: wrote $views/$top.lef"
 }
 
 # Write the timing model of this corner from the extracted wires
-set view $views/${top}_[string tolower $corner].lib
-write_timing_model -library_name ${top}_[string tolower $corner] -cell_name $top $view
+set view $views/${top}_$view_corner.lib
+write_timing_model -library_name ${top}_$view_corner -cell_name $top $view
 puts "views: wrote $view"

@@ -5,6 +5,10 @@ open_stage final
 source $platform/setRC.tcl
 read_spef $out/final.spef
 
+# Keep this session's corner apart
+# The constraints loop over the timer's corners in a global variable named corner, which open.tcl also sets.
+set view_corner [string tolower $corner]
+
 # Read the constraints without the input driver
 # write_timing_model counts a driving cell on the clock port into every arc, so the views are written without one.
 set timing_view 1
@@ -14,12 +18,12 @@ set views $out/views
 file mkdir $views
 
 # Write the abstract once, from the slow-corner session, with every routing layer it uses blocked
-if {$corner eq "SS"} {
+if {$view_corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/rlb_plane.lef
   puts "views: wrote $views/rlb_plane.lef"
 }
 
 # Write the timing model of this corner from the extracted wires
-set view $views/rlb_plane_[string tolower $corner].lib
-write_timing_model -library_name rlb_plane_[string tolower $corner] -cell_name rlb_plane $view
+set view $views/rlb_plane_$view_corner.lib
+write_timing_model -library_name rlb_plane_$view_corner -cell_name rlb_plane $view
 puts "views: wrote $view"

@@ -120,3 +120,51 @@ levels to GDS, runs the sign-off command on each and then the own checks. Each f
 | `signoff/` | Sign-off configurations and the locked limits |
 | `scripts/` | The floorplan check and the own netlist checks |
 | `runs/` | The table of runs (`runs.rst`) and a record of each run that decided something |
+
+## Hand-off views
+
+`make handoff` writes the views of both levels from their final databases (`build/<level>/final.odb` with its
+netlist, SPEF and GDS) as they stand. It never reruns a flow stage, so build the levels first with
+`make final-plane final-top` or `make signoff`. `make handoff-plane` and `make handoff-top` write one level's views
+and first bring its final database up to date. The views are built, not committed.
+
+| View | Make target | Partition, in `build/rlb_plane/views/` | Top, in `build/amur_rlb/views/` |
+|---|---|---|---|
+| GDS | `handoff`, `handoff-plane`, `handoff-top` | `rlb_plane.gds` | `amur_rlb.gds`, with the partition's GDS merged in |
+| LEF abstract with pins, obstructions and the VDD and VSS pins | `handoff`, `handoff-plane`, `handoff-top` | `rlb_plane.lef` | `amur_rlb.lef` |
+| Liberty at SS, TT and FF | `handoff`, `handoff-plane`, `handoff-top` | `rlb_plane_ss.lib`, `rlb_plane_tt.lib`, `rlb_plane_ff.lib` | `amur_rlb_ss.lib`, `amur_rlb_tt.lib`, `amur_rlb_ff.lib` |
+| Verilog netlist, scan chains stitched | `handoff`, `handoff-plane`, `handoff-top` | `rlb_plane.v` | `amur_rlb.v` |
+| SPEF | `handoff`, `handoff-plane`, `handoff-top` | `rlb_plane.spef` | `amur_rlb.spef` |
+| SDC, functional mode | `handoff`, `handoff-plane`, `handoff-top` | `rlb_plane.func.sdc` | `amur_rlb.func.sdc` |
+| SDC, scan shift mode | `handoff`, `handoff-plane`, `handoff-top` | `rlb_plane.shift.sdc` | `amur_rlb.shift.sdc` |
+| Load check logs | `handoff-check` | `build/checks/handoff/rlb_plane.*.log` | `build/checks/handoff/amur_rlb.*.log` |
+
+The kit has no layout for the SRAMs (`fakeram7_256x256`, `fakeram7_256x34`), only LEF and Liberty. Their cells
+in the top's GDS are therefore empty, and the kit's LEF abstracts stand for them. ASAP7 has one set of extraction
+rules, so each level has one SPEF, which serves all three corners. Each Liberty view is written in an OpenROAD
+session that has only its own corner loaded, because with several corners loaded the fast view gets the slow
+clock-to-output. The Liberty views are timed without the input driving cell, which `write_timing_model` would
+otherwise count into every arc. They list VDD and VSS as plain input pins, as `write_timing_model` writes them.
+The netlists hold every logic cell with the scan chains as stitched, and leave out the filler and tap cells,
+which are in the GDS alone.
+
+The SDC views stand alone. `flow/handoff_sdc.tcl` evaluates the files in `constraints/` on the routed database
+with SS, TT and FF loaded, and writes every constraint as the timer received it, with the comments that give its
+reason. Nothing is sourced, and every budget is a number. A port budget counts from the clock pin of the register
+that the constraints choose nearest the mean clock arrival, named by `-reference_pin`, so the SDC must be read
+with the routed netlist of its level. The partition's least input delay on the plane side takes the largest mean
+plane-clock insertion of the three corners. The sign-off command evaluates `constraints/` in one session a
+corner and so takes each corner's own insertion, which gives a larger least input delay at TT and FF.
+
+`make handoff-check` runs `scripts/handoff_check.sh`, which loads the views of each level and fails on any
+warning or error in a session's log:
+
+| Session | Tool | What it loads and checks |
+|---|---|---|
+| `LEVEL.func.sdc`, `LEVEL.shift.sdc` | OpenSTA | The netlist with the kit's, the SRAMs' and the partition's Liberty at SS, then the SDC. The constraints read back must equal those that the project's own files gave in the session that wrote the view. |
+| `LEVEL.netlist` | OpenROAD | The netlist linked on the kit's LEF and Liberty and, at the top, the partition's LEF and SS Liberty, whose pins must match. Then the functional SDC and the SPEF, which must annotate every driver of a loaded net (the clock tree's dummy loads drive none). |
+| `LEVEL.views` | OpenROAD | The level's LEF and its three Liberty views. The abstract must have a power and a ground pin and obstructions, and each Liberty the LEF's signal pins. The least clock-to-output must rise from FF through TT to SS. |
+| `LEVEL.gds` | KLayout | One top cell, no empty cell other than the SRAMs, and at the top the partition's layout under every instance. |
+
+The check reads the kit's SIMPLE libraries with warning STA-1212 (a timing group from an output port) silenced,
+as the flow does. It counts for every view of this project.
