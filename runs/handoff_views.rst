@@ -35,6 +35,7 @@ Load check
 
 .. code-block:: text
 
+   handoff_check: rlb_plane.netlist has 4899 scan flops and 2 scan inputs
    handoff_check: rlb_plane.netlist SPEF read, 23 drivers without parasitics, 23 of them drive nothing
    handoff_check: rlb_plane.netlist worst slack at SS in the functional mode, setup 7.3 ps, hold 28.1 ps
    handoff_check: amur_rlb.netlist has 4 instances of rlb_plane, 564 signal pins in LEF and Liberty alike
@@ -49,29 +50,30 @@ All ten sessions passed, and the four SDC views read back equal to the project's
 equals the routed figure that the README gives for each level (+7.3 and -640.8 ps). The drivers without
 parasitics are the outputs of the clock tree's dummy loads, which connect to no net.
 
-=====================================  =========================================================  ==========
-Step                                   Result                                                     Wall time
-=====================================  =========================================================  ==========
-``make handoff``, both levels          every view written                                         15 min 6 s
-Partition Liberty, one corner          ``rlb_plane_ss.lib`` and the abstract                      about 1 min
-Top Liberty, one corner                ``amur_rlb_ss.lib`` and the abstract                       about 2 min
-SDC of one mode, partition / top       every constraint resolved                                  1 / 3 min
-``handoff_check.sh``, ten sessions     pass                                                       about 2.5 min
-=====================================  =========================================================  ==========
+========================================  =====================================  ===========
+Step                                      Result                                 Wall time
+========================================  =====================================  ===========
+``make handoff``, both levels             every view written                     15 min 6 s
+Partition Liberty, one corner             ``rlb_plane_ss.lib`` and the abstract  about 1 min
+Top Liberty, one corner                   ``amur_rlb_ss.lib`` and the abstract   about 2 min
+SDC of one mode, partition / top          every constraint resolved              1 / 3 min
+``make handoff-check``, views up to date  pass in ten sessions                   2 min 31 s
+========================================  =====================================  ===========
 
 Each session of the check was also run once on a bad input, in a copy of the views under
 ``build/checks/handoff/bad`` (``VIEWS_ROOT``), and failed:
 
-====================  ==================================================  ==========================================
-Session               Bad input                                           Verdict
-====================  ==================================================  ==========================================
-``amur_rlb.func``     ``rel_tready`` spelt ``rel_tredy`` on two lines     FAIL: warning 366, two delays missing
-``amur_rlb.func``     one added ``set_load`` on ``spill_tvalidd``         FAIL: warning 366 alone, read-back equal
-``rlb_plane.func``    ``core_rst_n`` spelt ``core_rst_nn``                FAIL: warning 366, one delay missing
-``rlb_plane.views``   the SS Liberty renamed as the FF view               FAIL: clock-to-output out of corner order
-``amur_rlb.netlist``  partition LEF pin ``evt_drop`` spelt ``evt_dropp``  FAIL: ORD-2001, ORD-2002, pins differ
-``amur_rlb.gds``      the ``rlb_plane`` cell cleared in the top's GDS     FAIL: empty cell, partition layout missing
-====================  ==================================================  ==========================================
+=====================  ==================================================  ==========================================
+Session                Bad input                                           Verdict
+=====================  ==================================================  ==========================================
+``amur_rlb.func``      ``rel_tready`` spelt ``rel_tredy`` on two lines     FAIL: warning 366, two delays missing
+``amur_rlb.func``      one added ``set_load`` on ``spill_tvalidd``         FAIL: warning 366 alone, read-back equal
+``rlb_plane.func``     ``core_rst_n`` spelt ``core_rst_nn``                FAIL: warning 366, one delay missing
+``rlb_plane.views``    the SS Liberty renamed as the FF view               FAIL: clock-to-output out of corner order
+``amur_rlb.netlist``   partition LEF pin ``evt_drop`` spelt ``evt_dropp``  FAIL: ORD-2001, ORD-2002, pins differ
+``rlb_plane.netlist``  the SI pin of scan flop ``_34406_`` left open       FAIL: one scan pin open, STA-1651
+``amur_rlb.gds``       the ``rlb_plane`` cell cleared in the top's GDS     FAIL: empty cell, partition layout missing
+=====================  ==================================================  ==========================================
 
 Not checked
 -----------

@@ -27,6 +27,26 @@ link_design $level
 set block [ord::get_db_block]
 puts "handoff_check: $name linked [llength [$block getInsts]] instances"
 
+# Check that every scan flop has its scan input and enable connected
+set scan_flops 0
+set loose {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL"} continue
+  incr scan_flops
+  foreach pin_name {SI SE} {
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      lappend loose [$inst getName]/$pin_name
+    }
+  }
+}
+set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in*}]]
+puts "handoff_check: $name has $scan_flops scan flops and $chains scan inputs"
+if {$scan_flops == 0 || [llength $loose]} {
+  puts "handoff_check: $name FAIL, scan pins left open: [llength $loose] ([lrange $loose 0 4])"
+  set failed 1
+}
+
 # Check each partition instance against its abstract and timing view
 foreach block_name $black_boxes {
   set master [[ord::get_db] findMaster $block_name]

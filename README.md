@@ -162,7 +162,7 @@ warning or error in a session's log:
 | Session | Tool | What it loads and checks |
 |---|---|---|
 | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | OpenSTA | The netlist with the kit's, the SRAMs' and the partition's Liberty at SS, then the SDC. The constraints read back must equal those that the project's own files gave in the session that wrote the view. |
-| `LEVEL.netlist` | OpenROAD | The netlist linked on the kit's LEF and Liberty and, at the top, the partition's LEF and SS Liberty, whose pins must match. Then the functional SDC and the SPEF, which must annotate every driver of a loaded net (the clock tree's dummy loads drive none). |
+| `LEVEL.netlist` | OpenROAD | The netlist linked on the kit's LEF and Liberty and, at the top, the partition's LEF and SS Liberty, whose pins must match. Every scan flop must have its SI and SE connected. Then the functional SDC and the SPEF, which must annotate every driver of a loaded net (the clock tree's dummy loads drive none). |
 | `LEVEL.views` | OpenROAD | The level's LEF and its three Liberty views. The abstract must have a power and a ground pin and obstructions, and each Liberty the LEF's signal pins. The least clock-to-output must rise from FF through TT to SS. |
 | `LEVEL.gds` | KLayout | One top cell, no empty cell other than the SRAMs, and at the top the partition's layout under every instance. |
 
