@@ -34,3 +34,21 @@ Verdict                       SIGNOFF PASS            SIGNOFF PASS
 The first sign-off run of the new partition, before ``--record``, failed only the check ``record`` (wire length
 4.5% and power 2.1% above the figures recorded for the old budgets). The own checks (``make own-checks``) were not
 run on this partition, and the top has not yet been placed on its views.
+
+Sign-off against the revised limits
+-----------------------------------
+
+The locked limits changed at RTL freeze: the partition's planned size is now 20,000 cells (the size check allows 1.5
+times that), and its die area has a goal of at most 6,875 um2. The same build was signed off again against them
+with ``signoff run signoff/rlb_plane.toml -j 4 --record`` (about 37 minutes), after its hand-off views were written
+again (the view script had named every corner ``default`` since the port budgets loop over corners in a variable of
+the same name, so no LEF and no Liberty per corner had been written for this build).
+
+.. code-block:: text
+
+   PASS  size         ...
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... synth_cells=19993 die_area_um2=6874.4 ... setup_slack_ns=0.007299 hold_slack_ns=0.006447
+   SIGNOFF PASS rlb_plane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The figures are those of the first run, to the digit, so ``runs/signoff.csv`` did not change.
