@@ -46,9 +46,9 @@ the same name, so no LEF and no Liberty per corner had been written for this bui
 
 .. code-block:: text
 
-   PASS  size         ...
+   PASS  size         2 of 2 items passed, 28 s
    PASS  goals        1 of 1 items passed, 0 s
-   figures: ... synth_cells=19993 die_area_um2=6874.4 ... setup_slack_ns=0.007299 hold_slack_ns=0.006447
+   figures: synth_cells=19993 die_area_um2=6874.4 setup_slack_ns=0.007299 hold_slack_ns=0.006447 (among others)
    SIGNOFF PASS rlb_plane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 The figures are those of the first run, to the digit, so ``runs/signoff.csv`` did not change.
