@@ -1052,10 +1052,6 @@ module amur_rlb_tb;
       s = state.blank_slot(plane, 0, fault % 2 == 1 ? 4096 : state.rng.range(40, 2100));
       s.fault = fault;
       s.psn = psn_add(base, fault % 8);
-      // Keep the corrupted PSN behind E too. Once E has waited TIMEOUT, rule 4
-      // may jump to an admitted packet before its CRC is known.
-      if (fault == FAULT_PSN_CORRUPT)
-        s.psn = psn_add(base, -300);
       if (fault == FAULT_RUNT_ARRIVED || fault == FAULT_OVER_ARRIVED)
         s.length = 256;
       state.slots.push_back(s);
@@ -1698,6 +1694,57 @@ module amur_rlb_tb;
       state.emit_plan();
       final_checks($sformatf("stuck_e reset inside a packet %0d", rep));
     end
+
+    // Run the corrupted-header case in the same bench run
+    test_corrupt_jump();
+  endtask
+
+  // A corrupted header inside the window while E waits for a lost packet
+  task automatic test_corrupt_jump();
+    slot_t s;
+    frame f;
+    int first;
+    int late;
+    int missing;
+    reg_write(REG_TIMEOUT, 256);
+    start_traffic_base(100);
+    first = state.frames.size();
+    foreach (state.latency_beats[p])
+      state.latency_beats[p] = 0;
+
+    // Lose 100, and let plane 1 bring a 4096 B copy of 150 whose header reads 350
+    // The packet is admitted at 350 and is still arriving when the timeout expires, so rule 4 sees it as pending.
+    s = state.blank_slot(1, 0, 4096);
+    s.psn = 150;
+    s.fault = FAULT_PSN_CORRUPT;
+    state.slots.push_back(s);
+
+    // Send 101 after the bad packet has ended, then 102 to 349 on planes 0, 2 and 3
+    // 101 comes alone because the drain before its rule-4 jump turns away the packets that start during it.
+    state.plan_data(0, 320, 128, 1, 101);
+    for (int k = 0; k < 248; k++)
+      state.plan_data(k % 3 == 0 ? 0 : k % 3 + 1, 384 + 8 * (k / 3), 128, 1, 102 + k);
+    state.emit_plan();
+    state.note("corrupted header at 350 while E waits at 100");
+    settle(state.quiet_cycles());
+
+    // Check that 101 to 349 left in order on the release stream
+    late = 0;
+    missing = 0;
+    for (int psn = 101; psn <= 349; psn++)
+      foreach (state.psn_index[psn][j]) begin
+        f = state.frames[state.psn_index[psn][j]];
+        if (f.id < first)
+          continue;
+        if (f.outcome == OUT_SPILLED && f.out_late)
+          late++;
+        else if (f.outcome != OUT_RELEASED)
+          missing++;
+      end
+    if (late != 0 || missing != 0)
+      state.fail($sformatf("of PSN 101 to 349, %0d left as late and %0d more were not released", late, missing));
+    reg_check(REG_EXPECT, 32'h8000_0000 | 350, 32'h80FF_FFFF, "EXPECT after the corrupted header case");
+    final_checks("corrupt_jump");
   endtask
 
   // Registers, statuses, dropped commands and marker rounds
@@ -2143,6 +2190,7 @@ module amur_rlb_tb;
       "spill": test_spill();
       "reservation": test_reservation();
       "stuck_e": test_stuck_e();
+      "corrupt_jump": test_corrupt_jump();
       "config": test_config();
       "random": test_random();
       default: state.fail($sformatf("unknown test %s", state.test_name));
