@@ -159,3 +159,16 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
      - None yet. The bench draws its latency arrangement from its own seed, so every start runs the workload that
        the goal is set on; the specification states the shortfall.
      - Bench ``workload`` at its seed; the other arrangements are not in a regular run
+   * - DR-22
+     - Found by the bench run ``+test=corrupt_jump`` (also run at the end of ``stuck_e``) on the RTL frozen at
+       158967f: E = 100 is lost, and plane 1 brings a 4096 B packet whose header reads 350. The packet is admitted and
+       reported in ``desc_pend_psn``, the timeout expires, and rule 4 jumps E to 350. The packet then fails its CRC and
+       leaves no descriptor, and PSN 101 to 349, arriving on the other planes, leave as late (249 of 249). The
+       ``errors`` run, with its corrupted PSN inside the window, lost the next PSNs the same way.
+     - critical
+     - Rule 4 jumps only to a queue head, whose packet has passed its checks. It waits while a partition reports an
+       admitted packet at E or nearer than every queue head, at most one packet time (328 ns for 4096 B), and a jump
+       whose nearest PSN turns out at the end of the drain to be such a packet is dropped. The change is in the
+       release head alone and was made after the RTL freeze.
+     - Bench ``stuck_e`` (with ``corrupt_jump``) and ``errors``; release head unit bench; Murphi models; reference
+       model test

@@ -203,11 +203,17 @@ d = (PSN[9:0] - E[9:0]) mod 1024 is equal for d = 0, ahead for 0 < d < 512 and b
 2. A queue head equal to E is popped and E advances by one. A packet is released; a spill mark is only passed
    (MARKS_PASSED).
 3. If every enabled plane has a queue head and all lie ahead of E, E jumps to the nearest of them.
-4. If E has waited at least TIMEOUT core cycles since it last changed, the head drains (below) and E then jumps to the nearest
-   PSN, at or ahead of E, among the queue heads and the packets that partitions have admitted but not yet described
-   (``desc_pend`` with ``desc_pend_psn``). With none of those, it jumps to the nearest PSN reported ahead since E last
-   changed. A jump to an admitted packet still arriving makes E wait for it, and rule 2 releases it when its
-   descriptor arrives. While a partition reports a packet equal to E, rule 4 does not act.
+4. If E has waited at least TIMEOUT core cycles since it last changed, the head drains (below) and E then jumps to the
+   nearest queue head. Only a queue head is a target, because its packet has passed its checks. While a partition
+   reports a packet that it has admitted but not yet described (``desc_pend`` with ``desc_pend_psn``) at E or nearer
+   than every queue head, rule 4 does not act, and with no queue head it waits for any such packet. With no queue
+   head and no such packet, E jumps to the nearest PSN reported ahead since E last changed.
+
+A packet still arriving holds rule 4 until its descriptor arrives, and then rule 2 or rule 4 takes it, or until it
+fails its checks and leaves none. A packet's last beat comes at most 256 plane cycles (328 ns for 4096 B) after its
+first, so each such wait lasts about one packet time. The wait keeps a corrupted header from moving E. For example, with E = 100 lost and a
+packet whose header reads 350 still arriving on one plane, E stays at 100, the packet fails its CRC, and 101 to 349
+are released in order as they arrive on the other planes.
 
 Where several queues fit rule 1 in one cycle, the lowest plane goes first and the others wait. Where two queue heads
 both equal E, the lowest plane is released and the other becomes late. Nearest means the smallest d, and among equals
@@ -233,9 +239,10 @@ go through a drain:
    reports, and until every queue that holds a descriptor shows it at its head. For a configuration write, it also
    waits until every partition's ``desc_pend`` is 0 and the descriptor path into the queues is empty. Rules 1 to 3
    keep running during a rule-4 drain, and a change of E by them ends the drain without a jump.
-3. For a rule-4 jump: if a queue holds a descriptor or a partition reports an admitted packet, E jumps to the nearest
-   of those at or ahead of E; otherwise E takes the nearest PSN reported ahead, reports during the drain included, as
-   judged against the old E. For a configuration write: every queued descriptor is popped as late (rule 1, in plane
+3. For a rule-4 jump: if a queue holds a descriptor, E jumps to the nearest queue head, unless a partition now reports
+   an admitted packet nearer than that head, in which case E stays and rule 4 waits for that packet. With every queue
+   empty and no admitted packet reported, E takes the nearest PSN reported ahead, reports during the drain included,
+   as judged against the old E. For a configuration write: every queued descriptor is popped as late (rule 1, in plane
    order), and E then takes the written value.
 4. ``head_valid`` returns to 1 once E has its new value.
 

@@ -115,9 +115,14 @@ module rlb_release_head (
   logic [3:0]  pend_valid_q;
   logic [3:0]  plane_valid;
   logic [9:0]  plane_distance [4];
+  logic [3:0]  plane_pending;
   logic [1:0]  pair_valid;
   logic [9:0]  pair_distance [2];
+  logic [1:0]  pair_pending;
   logic [9:0]  jump_distance;
+  logic        jump_pending;
+  logic [3:0]  pend_first;
+  logic        pend_nearer;
 
   logic        rules_on;
   logic        rule_late;
@@ -242,7 +247,9 @@ module rlb_release_head (
 
   // Wait while a queue holds a descriptor that its head does not show yet
   assign hidden = (~queue_valid & ~queue_empty) != 4'd0;
-  assign short_target = queue_valid != 4'd0 || pend_ahead != 4'd0;
+
+  // Jump only to a queue head, whose packet has passed its checks
+  assign short_target = queue_valid != 4'd0;
 
   // Hold the rules for three cycles after E is loaded, while the copies of E
   // for the queues follow it and the queues judge their heads again
@@ -253,9 +260,10 @@ module rlb_release_head (
   assign rule_equal = rules_on && behind == 4'd0 && equal != 4'd0;
   assign rule_all_ahead = rules_on && behind == 4'd0 && equal == 4'd0 && queue_valid != 4'd0
                           && (queue_valid | ~plane_en) == 4'hf;
-  // E already waits for a packet still arriving when one equals it
+  // E already waits for a packet still arriving when one equals it or lies nearer than every queue head
   assign rule_timeout_short = rules_on && mode == MODE_NORMAL && behind == 4'd0 && equal == 4'd0
-                              && !rule_all_ahead && expired && !hidden && short_target && pend_equal == 4'd0;
+                              && !rule_all_ahead && expired && !hidden && short_target && pend_equal == 4'd0
+                              && !pend_nearer;
   // Every rule-4 jump drains first, so that a packet admitted just before it is seen
   assign start_drain = rule_timeout_short
                        || (mode == MODE_NORMAL && expected_set && !stale && !cfg_pending && expired
@@ -447,14 +455,37 @@ module rlb_release_head (
     pend_valid_q <= rule_all_ahead ? 4'd0 : pend_ahead;
   end
 
+  // Mark a packet still arriving that lies nearer than every queue head
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pend_first[p] = pend_valid_q[p];
+      for (int q = 0; q < 4; q++) begin
+        if (distance_valid_q[q] && distance_q[q] <= pend_distance_q[p]) begin
+          pend_first[p] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pend_nearer <= 1'b0;
+    end else begin
+      pend_nearer <= pend_first != 4'd0;
+    end
+  end
+
+  // Carry with the nearest PSN whether it is a packet still arriving
   always_ff @(posedge clk) begin
     if (mode == MODE_JUMP_QUAD) begin
       for (int p = 0; p < 4; p++) begin
         plane_valid[p] <= distance_valid_q[p] || pend_valid_q[p];
         if (distance_valid_q[p] && (!pend_valid_q[p] || distance_q[p] <= pend_distance_q[p])) begin
           plane_distance[p] <= distance_q[p];
+          plane_pending[p] <= 1'b0;
         end else begin
           plane_distance[p] <= pend_distance_q[p];
+          plane_pending[p] <= 1'b1;
         end
       end
     end
@@ -466,8 +497,10 @@ module rlb_release_head (
         pair_valid[k] <= plane_valid[2*k] || plane_valid[2*k+1];
         if (plane_valid[2*k] && (!plane_valid[2*k+1] || plane_distance[2*k] <= plane_distance[2*k+1])) begin
           pair_distance[k] <= plane_distance[2*k];
+          pair_pending[k] <= plane_pending[2*k];
         end else begin
           pair_distance[k] <= plane_distance[2*k+1];
+          pair_pending[k] <= plane_pending[2*k+1];
         end
       end
     end
@@ -477,8 +510,10 @@ module rlb_release_head (
     if (mode == MODE_JUMP_MIN) begin
       if (pair_valid[0] && (!pair_valid[1] || pair_distance[0] <= pair_distance[1])) begin
         jump_distance <= pair_distance[0];
+        jump_pending <= pair_pending[0];
       end else begin
         jump_distance <= pair_distance[1];
+        jump_pending <= pair_pending[1];
       end
     end
   end
@@ -494,7 +529,11 @@ module rlb_release_head (
 
   // Load E from one source at a time, none of which waits for rule 2
   assign load_best = mode == MODE_DRAIN && !cfg_pending && drain_done && !short_target && pend_none && best_valid;
-  assign load_jump = mode == MODE_JUMP_LOAD;
+  // Drop a rule-4 jump whose nearest PSN is a packet still arriving
+  // A packet admitted just before the drain can show up only at its end. E
+  // stays and waits for its descriptor, because the packet may yet fail its
+  // checks and leave none.
+  assign load_jump = mode == MODE_JUMP_LOAD && !jump_pending;
   assign load_config = mode == MODE_CFG_FLUSH && queue_empty == 4'hf && !flush_pop;
   assign load = first_report || load_best || load_jump || load_config;
 

@@ -385,25 +385,66 @@ module rlb_release_head_tb;
     expect_events("arriving packet first", '{"release p0 0", "release p1 300", "release p2 700"});
     expect_e("arriving packet first", 701);
 
-    // Rule 4 jumps to a packet still arriving when it is nearer than every queue head
+    // Rule 4 holds while a packet still arriving is nearer than every queue head
     desc_pend = 4'b1000;
     desc_pend_psn[30 +: 10] = 10'd750;
     settle(2);
     add(1, 800);
     settle(90);
-    expect_e("jump to an arriving packet", 750);
-    expect_events("jump to an arriving packet", '{});
+    expect_e("hold for an arriving packet", 701);
+    expect_events("hold for an arriving packet", '{});
+    if (!head_valid) begin
+      $display("FAIL hold for an arriving packet: drain started");
+      errors++;
+    end
     desc_pend = 4'd0;
     add(3, 750);
-    settle(90);
+    settle(200);
     expect_events("arriving packet released", '{"release p3 750", "release p1 800"});
     expect_e("arriving packet released", 801);
 
+    // A packet still arriving that fails its checks leaves no descriptor, and E jumps to the queue head
+    desc_pend = 4'b0010;
+    desc_pend_psn[10 +: 10] = 10'd1000;
+    settle(90);
+    expect_e("hold without a queue head", 801);
+    if (!head_valid) begin
+      $display("FAIL hold without a queue head: drain started");
+      errors++;
+    end
+    desc_pend = 4'd0;
+    settle(10);
+    expect_e("bad packet gone", 801);
+    add(2, 850);
+    settle(30);
+    expect_events("bad packet gone", '{"release p2 850"});
+    expect_e("bad packet gone", 851);
+
+    // A packet that shows up during the drain, nearer than the queue head, stops the jump
+    add(0, 900);
+    do begin
+      @(negedge clk);
+    end while (head_valid);
+    desc_pend = 4'b0100;
+    desc_pend_psn[20 +: 10] = 10'd860;
+    settle(30);
+    expect_e("jump dropped at the drain's end", 851);
+    if (!head_valid) begin
+      $display("FAIL jump dropped at the drain's end: admission not reopened");
+      errors++;
+    end
+    expect_events("jump dropped at the drain's end", '{});
+    desc_pend = 4'd0;
+    add(2, 860);
+    settle(200);
+    expect_events("arriving packet after the dropped jump", '{"release p2 860", "release p0 900"});
+    expect_e("arriving packet after the dropped jump", 901);
+
     // A report that lies behind E is dropped, so no long jump follows
-    psn = '{0, 0, 0, 790};
+    psn = '{0, 0, 0, 890};
     report_ahead(4'b1000, psn);
     settle(100);
-    expect_e("stale report", 801);
+    expect_e("stale report", 901);
     if (!head_valid) begin
       $display("FAIL stale report: drain started");
       errors++;
