@@ -171,6 +171,9 @@ class ObservedResolver(model.NominalResolver):
         latest = max(d.arrive for d in chosen)
         return [d for d in candidates if d in chosen or (d.mark and d.arrive <= latest)]
 
+    def early_starts(self, packets):
+        return [packet for packet in packets if self.fate(packet)[0] == "released"]
+
 
 def describe(data):
     if len(data) < 16:

@@ -340,6 +340,9 @@ class NominalResolver:
     def early_arrivals(self, candidates):
         return []
 
+    def early_starts(self, packets):
+        return []
+
 
 class PlaneState:
     def __init__(self):
@@ -823,11 +826,35 @@ class RlbModel:
             if candidates and self.apply_rules(time):
                 return
             nearest = self.nearest_queued()
+            if self.arriving_nearer(nearest):
+                return
+
+            # Offer packets whose first cell comes within the margin as already arriving
+            limit = WINDOW if nearest is None else short_distance(nearest.psn, self.e)
+            starting = [payload[0] for event_time, _, kind, payload in self.events
+                        if kind == "first" and event_time <= horizon and payload[0].kind == "data"
+                        and psn_distance(payload[0].psn, self.e) < limit]
+            if self.resolver.early_starts(starting):
+                return
             if nearest is not None:
                 self.set_e(self.full_psn(nearest), time)
             elif self.ahead_reports:
                 self.drain = {"kind": "jump", "start": time, "old": self.e}
                 self.update_head_valid(time)
+
+    # Find a packet in the window, still arriving or with its descriptor on the way, at E or nearer than the head
+    # A packet still arriving may yet fail its checks, so rule 4 waits for its descriptor rather than jump to it.
+    def arriving_nearer(self, nearest):
+        limit = WINDOW if nearest is None else short_distance(nearest.psn, self.e)
+        for plane in self.planes:
+            state = plane.current
+            if state and state["pending"] and not state["cut"] and not state.get("done"):
+                if short_distance(state["packet"].psn, self.e) < limit:
+                    return True
+            for descriptor in plane.path:
+                if short_distance(descriptor.psn, self.e) < limit:
+                    return True
+        return False
 
     def full_psn(self, descriptor):
         return (self.e + short_distance(descriptor.psn, self.e)) % PSN_MOD

@@ -107,13 +107,14 @@ def test_reservations_never_overbook():
 
 def test_late_1024_packet_from_buffer_is_whole():
     print("a late 1024 B packet read back from the buffer while all planes spill")
-    entries = expect_zero() + [write(20.0, m.REG_TIMEOUT, 64)]
-    entries += [packet(0, 200.0, 0), packet(1, 240.0 + 63 * m.PLANE_PERIOD_NS, 1, 1024), packet(2, 250.0, 2)]
-    entries += [packet(p, 400.0, 5000 + p, 1024) for p in range(4)]
+    queued = packet(1, 150.0, 5, 1024)
+    entries = expect_zero() + [queued, write(200.0, m.REG_EXPECT, 100)]
+    entries += [packet(p, 300.0, 5000 + p, 1024) for p in range(4)]
     result = run(entries)
     late = [record for record in result.spilled if record.tid == 4]
     assert len(late) == 1 and late[0].error == 0 and late[0].late == 1
-    assert late[0].data == entries[3][2]
+    assert late[0].data == queued[2]
+    assert len([record for record in result.spilled if record.tid < 4]) == 4
 
 
 def test_late_1024_packet_from_plane_is_whole():
@@ -144,13 +145,13 @@ def test_spill_tready_low_drops_whole_packets():
 
 
 def test_late_packet_cut_after_spill_timeout():
-    entries = expect_zero() + [write(20.0, m.REG_TIMEOUT, 64)]
-    entries += [packet(0, 200.0, 0), packet(1, 240.0 + 63 * m.PLANE_PERIOD_NS, 1, 1024), packet(2, 250.0, 2)]
-    result = run(entries, stimulus=[(420, "spill_tready", 0), (2000, "spill_tready", 1)])
+    entries = expect_zero() + [packet(0, 100.0, 0), packet(1, 150.0, 5, 1024), write(200.0, m.REG_EXPECT, 100)]
+    entries += [packet(2, 400.0, 100)]
+    result = run(entries, stimulus=[(250, "spill_tready", 0), (2000, "spill_tready", 1)])
     late = [record for record in result.spilled if record.tid == 4]
     assert len(late) == 1 and late[0].error == 1
     assert result.counters["SPILL_CUT"] == 1
-    assert released_psns(result) == [0, 2]
+    assert released_psns(result) == [0, 100]
 
 
 def test_descriptor_queue_full_spills_without_mark():

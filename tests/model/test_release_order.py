@@ -28,15 +28,51 @@ def test_released_bytes_and_beats():
     assert [record.data for record in result.released] == [entries[1][2], entries[2][2], entries[3][2]]
 
 
-def test_rule1_admitted_packet_becomes_late_at_the_head():
-    print("E jumps past a 4096 B packet while it arrives")
+def test_rule4_waits_for_admitted_packet_at_e():
+    print("the timeout expires while PSN 1 (4096 B) arrives and PSN 2 is queued")
     entries = expect_zero() + [write(20.0, m.REG_TIMEOUT, 64)]
     entries += [packet(0, 200.0, 0), packet(1, 556.0, 1, 4096), packet(2, 260.0, 2)]
     result = run(entries)
-    assert released_psns(result) == [0, 2]
-    assert spilled(result) == [(4, 1, 0, 1)]
-    assert result.spilled[0].data == entries[3][2]
-    assert result.counters["LATE_SPILLED"] == 1
+    assert released_psns(result) == [0, 1, 2]
+    assert result.spilled == []
+    assert [value for _, value in result.e_log] == [0, 1, 2, 3]
+
+
+def test_rule4_waits_for_nearer_packet_still_arriving():
+    print("E = 100 is lost, PSN 101 (4096 B) arrives on plane 0 and PSN 102 is queued on plane 1")
+    entries = [write(10.0, m.REG_EXPECT, 100), write(20.0, m.REG_TIMEOUT, 64)]
+    entries += [packet(0, 100.0 + 255 * m.PLANE_PERIOD_NS, 101, 4096), packet(1, 120.0, 102)]
+    result = run(entries)
+    assert released_psns(result) == [101, 102]
+    assert result.spilled == []
+
+
+def test_rule4_corrupted_header_does_not_move_e():
+    print("E = 100 is lost, and plane 1 brings a 4096 B packet whose header reads 350 and fails its CRC")
+    entries = [write(10.0, m.REG_EXPECT, 100), write(20.0, m.REG_TIMEOUT, 256)]
+    bad = bytearray(m.build_packet(150, 4096))
+    bad[3:6] = (350).to_bytes(3, "little")
+    entries += [(1, 60.0 + 255 * m.PLANE_PERIOD_NS, bytes(bad))]
+    entries += sprayed(101, 249, 900.0, gap_ns=12.0, planes=3)
+    entries = sorted(entries, key=lambda entry: entry[1])
+    result = run(entries)
+    assert released_psns(result) == list(range(101, 350))
+    assert result.spilled == []
+    assert result.counters["ERROR1"] == 1
+    assert [value for _, value in result.e_log][:2] == [100, 101]
+
+
+def test_rule4_bad_packet_nearer_than_queue_head_holds_the_jump():
+    print("E = 100 is lost, a bad packet at 150 still arrives when the timeout expires, and 200 is queued")
+    entries = [write(10.0, m.REG_EXPECT, 100), write(20.0, m.REG_TIMEOUT, 64)]
+    bad = bytearray(m.build_packet(150, 4096))
+    bad[100] ^= 0x01
+    bad_end = 60.0 + 255 * m.PLANE_PERIOD_NS
+    entries += [(1, bad_end, bytes(bad)), packet(2, 120.0, 200)]
+    result = run(entries)
+    assert released_psns(result) == [200]
+    jumped = [time for time, value in result.e_log if value == 200][0]
+    assert m.cycle_to_ns(jumped) > bad_end
 
 
 def test_rule1_packet_behind_e_at_admission():
@@ -177,13 +213,25 @@ def test_long_jump_waits_for_admitted_packet():
     assert fates(result)[(1, 1124)] == "spilled"
 
 
-def test_long_jump_admission_closed_during_drain():
+def test_rule4_wait_keeps_admission_open():
+    print("PSN 301 arrives while rule 4 waits for PSN 300 (4096 B), so it is admitted and released")
     entries = [write(10.0, m.REG_EXPECT, 100), write(20.0, m.REG_TIMEOUT, 300)]
     entries += [packet(0, 100.0 + 255 * m.PLANE_PERIOD_NS, 300, 4096), packet(1, 200.0, 1124)]
     entries += [packet(2, 400.0, 301)]
     result = run(entries)
-    assert fates(result)[(2, 301)] == "spilled"
-    assert (2, 0, 0, 301) in spilled(result)
+    assert released_psns(result) == [300, 301]
+    assert fates(result)[(1, 1124)] == "spilled"
+
+
+def test_long_jump_admission_closed_during_drain():
+    print("a packet whose first cell comes during the drain of a long jump is spilled")
+    entries = [write(10.0, m.REG_EXPECT, 100), write(20.0, m.REG_TIMEOUT, 64), packet(1, 300.0, 1124)]
+    jumped = [time for time, value in run(entries).e_log if value == 1124][0]
+    entries += [packet(2, m.cycle_to_ns(jumped - 2 - m.Timing().ingress_cycles), 1125, 32)]
+    result = run(sorted(entries, key=lambda entry: entry[1]))
+    assert [value for _, value in result.e_log][:2] == [100, 1124]
+    assert fates(result)[(2, 1125)] == "spilled"
+    assert (2, 0, 0, 1125) in spilled(result)
 
 
 def test_expect_write_drains_queued_descriptors_as_late():
