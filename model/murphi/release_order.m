@@ -14,6 +14,7 @@ const
 
   TIMEOUT_JUMP: true;
   USE_PENDING: true;
+  QUEUED_TARGETS: true;
   DRAIN_EVERY_JUMP: true;
   PATH_VISIBLE: true;
   DRAIN_LONG_JUMP: true;
@@ -81,6 +82,7 @@ var
   report: psn_t;
   released_any: boolean;
   last_released: psn_t;
+  e_jumped: boolean;
 
 -- Distances
 
@@ -181,6 +183,7 @@ begin
     undefine e_before;
   end;
   e := value;
+  e_jumped := false;
   report_held := false;
   undefine report;
 end;
@@ -319,6 +322,25 @@ begin
   return best;
 end;
 
+-- Distance of the rule-4 target: SHORT with none, 0 to wait. With queued
+-- targets only a queue head is a target, and a packet in flight at E or
+-- nearer than every queue head makes rule 4 wait for it.
+function timeout_target(): 0..SHORT;
+var
+  all: 0..SHORT;
+  queued: 0..SHORT;
+begin
+  all := nearest(USE_PENDING);
+  if !QUEUED_TARGETS then
+    return all;
+  end;
+  queued := nearest(false);
+  if all < queued then
+    return 0;
+  end;
+  return queued;
+end;
+
 function drained(): boolean;
 begin
   for p: plane_t do
@@ -398,6 +420,7 @@ begin
   undefine report;
   released_any := false;
   undefine last_released;
+  e_jumped := false;
 end;
 
 -- Sender sprays the next PSN onto a plane
@@ -539,6 +562,7 @@ ruleset p: plane_t; good: boolean do
   begin
     psn := part[p].psn;
     if !good then
+      assert !(e_jumped & e = psn) "E jumped to a packet that then failed its checks";
       bad_left := bad_left - 1;
       fate[psn] := DONE;
       view[psn] := UNSEEN;
@@ -638,19 +662,20 @@ begin
   set_e(e + nearest(false));
 end;
 
--- Rule 4: E has waited for the timeout. A nearest distance of 0 is a
--- packet at E still arriving, and E goes on waiting for it.
+-- Rule 4: E has waited for the timeout. A target distance of 0 is a
+-- packet still arriving that E goes on waiting for.
 
 rule "rule 4 timeout"
   TIMEOUT_JUMP & e_set & drain = OPEN & isundefined(e_before) & !rules_fit()
-  & ((nearest(USE_PENDING) > 0 & nearest(USE_PENDING) < SHORT) | (nearest(USE_PENDING) = SHORT & report_held))
+  & ((timeout_target() > 0 & timeout_target() < SHORT) | (timeout_target() = SHORT & report_held))
 ==>
 var
   d: 0..SHORT;
 begin
-  d := nearest(USE_PENDING);
+  d := timeout_target();
   if d < SHORT & !DRAIN_EVERY_JUMP then
     set_e(e + d);
+    e_jumped := true;
   elsif d < SHORT | DRAIN_LONG_JUMP then
     drain := CLOSING;
     drain_write := false;
@@ -697,10 +722,11 @@ var
   d: 0..SHORT;
 begin
   if e = drain_e then
-    d := nearest(USE_PENDING);
+    d := timeout_target();
     if d < SHORT then
       if d > 0 then
         set_e(e + d);
+        e_jumped := true;
       end;
     elsif report_held then
       set_e(report);

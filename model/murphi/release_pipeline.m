@@ -8,6 +8,7 @@ const
   LAST: 4;
   GAP: 3;
   LOSSES: 1;
+  BAD_PACKETS: 1;
   BROADCAST: 3;
   HOLD: 8;
   PREFETCH: 2;
@@ -15,6 +16,7 @@ const
   QUIET: 5;
 
   USE_PENDING: true;
+  QUEUED_TARGETS: true;
   DRAIN_EVERY_JUMP: true;
   DRAIN_LONG_JUMP: true;
   VALID_WITH_E: true;
@@ -30,7 +32,7 @@ type
   prefetch_t: 0..PREFETCH-1;
 
   verdict_t: enum { ADMIT, MARK, SPILL, REPORT };
-  action_t: 0..3;
+  action_t: 0..4;
   fate_t: enum { UNSENT, ARRIVING, QUEUED, DONE };
 
   entry_t: record
@@ -78,9 +80,11 @@ var
   plane: array [plane_t] of plane_state_t;
   next_psn: 0..LAST+1;
   losses_left: 0..LOSSES;
+  bad_left: 0..BAD_PACKETS;
   fate: array [psn_t] of fate_t;
 
   e: e_t;
+  e_jumped: boolean;
   head_valid: boolean;
   draining: boolean;
   drain_e: e_t;
@@ -180,6 +184,25 @@ begin
   return best;
 end;
 
+-- Distance of the rule-4 target: SHORT with none, 0 to wait. With queued
+-- targets only a prefetch head is a target, and a desc_pend_psn at E or
+-- nearer than every prefetch head makes rule 4 wait for it.
+function timeout_target(): 0..SHORT;
+var
+  all: 0..SHORT;
+  queued: 0..SHORT;
+begin
+  all := nearest(USE_PENDING);
+  if !QUEUED_TARGETS then
+    return all;
+  end;
+  queued := nearest(false);
+  if all < queued then
+    return 0;
+  end;
+  return queued;
+end;
+
 -- A queue whose memory holds descriptors while its prefetch is empty hides
 -- its head, so rule 4 waits for the read.
 function queue_hidden(): boolean;
@@ -262,8 +285,10 @@ begin
   end;
   next_psn := 0;
   losses_left := LOSSES;
+  bad_left := BAD_PACKETS;
   for n: psn_t do fate[n] := UNSENT; end;
   e := 0;
+  e_jumped := false;
   head_valid := true;
   draining := false;
   undefine drain_e;
@@ -313,12 +338,15 @@ begin
 end;
 
 -- One core cycle. Each plane idles, starts the packet on its wire (with or
--- without reservation room) or ends its packet.
+-- without reservation room) or ends its packet, good (3) or failing its
+-- checks (4).
 
 ruleset a0: action_t; a1: action_t; timeout: boolean do
   rule "cycle"
-    (a0 = 0 | (a0 = 3 & plane[0].busy) | (a0 != 3 & !plane[0].busy & plane[0].wire.valid))
-    & (a1 = 0 | (a1 = 3 & plane[1].busy) | (a1 != 3 & !plane[1].busy & plane[1].wire.valid))
+    (a0 = 0 | (a0 = 3 & plane[0].busy) | (a0 = 4 & plane[0].busy & bad_left > 0)
+     | (a0 < 3 & !plane[0].busy & plane[0].wire.valid))
+    & (a1 = 0 | (a1 = 3 & plane[1].busy) | (a1 = 4 & plane[1].busy & bad_left > 0 & a0 != 4)
+       | (a1 < 3 & !plane[1].busy & plane[1].wire.valid))
   ==>
   var
     action: array [plane_t] of action_t;
@@ -328,6 +356,7 @@ ruleset a0: action_t; a1: action_t; timeout: boolean do
     fit: boolean;
     all_ahead: boolean;
     new_e: e_t;
+    jumped: boolean;
     start_drain: boolean;
     acted: boolean;
     best: 0..SHORT;
@@ -343,6 +372,7 @@ ruleset a0: action_t; a1: action_t; timeout: boolean do
     old_e := e;
     old_valid := head_valid;
     new_e := e;
+    jumped := false;
     start_drain := false;
     acted := false;
     for p: plane_t do pop[p] := false; end;
@@ -393,9 +423,10 @@ ruleset a0: action_t; a1: action_t; timeout: boolean do
     -- Head: drain in progress
     if !fit & draining & drained() then
       if e = drain_e then
-        best := nearest(USE_PENDING);
+        best := timeout_target();
         if best < SHORT then
           new_e := e + best;
+          jumped := best > 0;
         elsif report_held then
           new_e := report;
         end;
@@ -407,9 +438,10 @@ ruleset a0: action_t; a1: action_t; timeout: boolean do
 
     -- Head: rule 4, which waits while a pending PSN equals E
     if !fit & !draining & timeout & quiet = QUIET & !queue_hidden() then
-      best := nearest(USE_PENDING);
+      best := timeout_target();
       if best < SHORT & best > 0 & !DRAIN_EVERY_JUMP then
         new_e := e + best;
+        jumped := true;
         acted := true;
       elsif (best < SHORT & best > 0) | (best = SHORT & report_held & DRAIN_LONG_JUMP) then
         start_drain := true;
@@ -511,6 +543,14 @@ ruleset a0: action_t; a1: action_t; timeout: boolean do
             plane[p].verdict := MARK;
           end;
         end;
+      elsif action[p] = 4 then
+        psn := plane[p].psn;
+        assert !(e_jumped & e = psn) "E jumped to a packet that then failed its checks";
+        bad_left := bad_left - 1;
+        fate[psn] := DONE;
+        plane[p].busy := false;
+        undefine plane[p].psn;
+        undefine plane[p].verdict;
       elsif action[p] = 3 then
         psn := plane[p].psn;
         switch plane[p].verdict
@@ -564,6 +604,9 @@ ruleset a0: action_t; a1: action_t; timeout: boolean do
       quiet := 0;
     elsif quiet < QUIET then
       quiet := quiet + 1;
+    end;
+    if new_e != e then
+      e_jumped := jumped;
     end;
     e := new_e;
     if start_drain then

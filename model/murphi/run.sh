@@ -106,6 +106,8 @@ check order_behind_report release_order "release out of PSN order" \
   START_SET=true CONFIG_WRITE=false BAD_PACKETS=0 REPORTS_AHEAD_ONLY=false
 check order_write_undrained release_order "$misread" \
   LAST=5 LOSSES=1 BAD_PACKETS=0 DRAIN_WRITE=false CHECK_LATE=false
+check order_pending_target release_order "E jumped to a packet that then failed its checks" \
+  START_SET=true CONFIG_WRITE=false LOSSES=1 QUEUED_TARGETS=false
 
 # Pipeline model, design with a drain before every rule-4 jump. The drain
 # covers both lags, so the timeout may expire in any cycle.
@@ -115,11 +117,16 @@ check pipeline release_pipeline pass QUIET=0
 check pipeline_undrained_jump release_pipeline "$misread" DRAIN_EVERY_JUMP=false CHECK_LATE=false
 
 # Pipeline model, each fix undone
-behind="admitted descriptors are never behind E"
+# A packet that E passed shows as a descriptor behind E or as a misread
+# desc_pend_psn at about the same depth, and the order of the threads decides
+# which is found first.
+behind="admitted descriptors are never behind E\|descriptor more than a window behind E"
 check pipeline_pending_ignored release_pipeline "$misread" QUIET=0 USE_PENDING=false CHECK_LATE=false
 check pipeline_valid_before_e release_pipeline "$behind" QUIET=0 VALID_WITH_E=false
 check pipeline_pend_early release_pipeline "$behind" QUIET=0 PEND_OVERLAP=false
 check pipeline_short_hold release_pipeline "$behind" QUIET=0 HOLD=2
+check pipeline_pending_target release_pipeline "E jumped to a packet that then failed its checks" \
+  QUIET=0 QUEUED_TARGETS=false
 
 if [ "$failures" -ne 0 ]; then
   echo "model: $failures check(s) failed"
