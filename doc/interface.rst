@@ -210,8 +210,8 @@ d = (PSN[9:0] - E[9:0]) mod 1024 is equal for d = 0, ahead for 0 < d < 512 and b
    head and no such packet, E jumps to the nearest PSN reported ahead since E last changed.
 
 A packet still arriving holds rule 4 until its descriptor arrives, and then rule 2 or rule 4 takes it, or until it
-fails its checks and leaves none. A packet's last beat comes at most 256 plane cycles (328 ns for 4096 B) after its
-first, so each such wait lasts about one packet time. The wait keeps a corrupted header from moving E. For example, with E = 100 lost and a
+fails its checks and leaves none. A packet of 4096 B takes 256 plane cycles (328 ns), so each such wait lasts at
+most about one packet time. The wait keeps a corrupted header from moving E. For example, with E = 100 lost and a
 packet whose header reads 350 still arriving on one plane, E stays at 100, the packet fails its CRC, and 101 to 349
 are released in order as they arrive on the other planes.
 

@@ -84,9 +84,10 @@ and the top has not yet been placed on it.
   requirements' estimate of 19,000 for the top.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
   five minutes); what they leave out is in `model/murphi/README.rst`.
-- The release head was changed after the RTL freeze (DR-22, bench run `corrupt_jump`): rule 4 no longer jumps to a
-  packet that is still arriving, so a corrupted header can't move E. Neither level has been synthesized or signed
-  off with that change; the partitions are untouched.
+- The release head was changed after the RTL freeze (DR-22, bench run `corrupt_jump`, `runs/corrupt_header_jump.rst`):
+  rule 4 no longer jumps to a packet that is still arriving, so a corrupted header can't move E. The sign-off's
+  bench, mutants and coverage checks pass with the change, but the top has not been synthesized or built with it.
+  The partitions are untouched.
 - The reference model has checked two bench traces by hand (`model/check_trace.py`); the check is not yet part of
   `make test`.
 
