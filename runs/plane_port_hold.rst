@@ -52,3 +52,14 @@ the same name, so no LEF and no Liberty per corner had been written for this bui
    SIGNOFF PASS rlb_plane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 The figures are those of the first run, to the digit, so ``runs/signoff.csv`` did not change.
+
+Release run
+-----------
+
+At commit c7e3432, the same build passed the release bars with ``signoff run signoff/rlb_plane.toml --release -j 4``
+(about 50 minutes), in which nothing may stand open and the recorded figures are compared:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rlb_plane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
