@@ -70,8 +70,9 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
      - The crossbar's clock window: the farthest pair has about 80 ps of setup slack at SS, the nearest pairs miss the
        SRAM's hold at FF by 32 ps on 2,048 bits at zero skew.
      - critical
-     - Bank clocks about 55 ps ahead of the partition output registers, recomputed from the placed design.
-     - Placed and routed timing of the top at SS and FF
+     - Revised by FP-2 and FP-3: the bank clocks are balanced with the level's registers or set late, never ahead,
+       and the near pairs take their hold from HB delay cells on the write data.
+     - SRAM pin slack at SS and FF in the flow's reports after the tree, after repair and on the final views
    * - DR-10
      - Hold buffers at the top came to 17 to 43% of its cell area against 10%.
      - critical
@@ -87,8 +88,10 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
      - 1,080 cell-bus wires cross the die's middle on M6 over the bank row, which keeps about 844 tracks after the stock
        power pairs and the router's layer adjustment.
      - major
-     - Few M6 power pairs over the bank row, at most about 850 bus wires there, the rest in the south channel.
-     - The top's first global route and its congestion map
+     - Superseded by the revised floorplan: the budget counted the cell buses alone, and the routed design carried
+       1,343 nets across the row at the cut through bank 2 against about 1,270 usable M6 tracks. No net runs east
+       and west over an SRAM now (FP-4).
+     - ``runs/top_second_pass.rst``; the revised floorplan's global route
    * - DR-13
      - A reservation cut booked a plane's free pages to another plane while the cut plane's admitted 4096 B packet
        still had to request them; the free list ran empty mid-packet.
@@ -188,3 +191,52 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
        release head alone and was made after the RTL freeze.
      - Bench ``stuck_e`` (with ``corrupt_jump``) and ``errors``; release head unit bench; Murphi models; reference
        model test
+
+Review of the revised top floorplan
+-----------------------------------
+
+The top's first routed pass failed on horizontal routing over the bank row, and the top floorplan was revised: bank
+row against the north edge, the top's logic in one band between the partitions and the banks, no net running east and
+west over an SRAM. Its budgets held the four faults below, each fixed before the floorplan was placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP-1
+     - The bank row's ten hard objects take 283.86 um of the die's 442.31 um. Eleven channels of at most 12 um hold
+       132 um, so at least 26 um must lie in a wider gap, which fails the channel target as drawn.
+     - serious
+     - The surplus is a placement region at the east end of the row, 38.9 um wide, beside the ``spill_*`` pins. The
+       channel is defined as a routing gap without cells, and a placement region is not one. Global placement is kept
+       out of the region, which drew the lane gates away from their channels (``runs/top_band_floorplan.rst``), so
+       the spill unit stands at the band's east end below it.
+     - Floorplan check (``scripts/check_floorplan.tcl``): channels at most 12 um and free of cells, every SRAM pin
+       edge on a channel, the placement region with rows
+   * - FP-2
+     - The farthest write pair grows by the band's height, to about 550 um, and loses its setup slack at zero skew.
+       In R0 the SRAM's write pins are the farther from the band.
+     - serious
+     - The SRAMs stand in MX, with write data, address, enables and clock nearest the band. Bank clocks are balanced
+       with the level's registers or set late, never ahead. Near-pair hold at FF is taken by HB delay cells on the
+       write data, inside the top's hold-buffer share.
+     - SRAM pin setup and hold slack at SS and FF in the placed window and after the tree
+   * - FP-3
+     - With the partitions' pins driven early by their own insertion, SRAM clock pins 55 ps ahead of the partition
+       registers would stand 35 to 75 ps ahead of the top's flops, and the level's skew would reach 75 to 95 ps.
+     - serious
+     - Covered by FP-2's fix: each SRAM pin hangs on a twin of its nearest leaf buffer and is clocked with that
+       leaf's registers.
+     - The level's core skew, registers and SRAM pins, after the tree and on the final views
+   * - FP-4
+     - The band's cut count left out the 256 nets of late-packet read data to the spill unit. With them and the
+       repair share the worst cut carries about 2,600 nets.
+     - minor
+     - The band is derived in the plan from the full count and set at 93 um, which keeps the die within the
+       110,000 um2 goal (109,392 um2).
+     - The cut count of the diagnostic global route and the first global route of the revised floorplan

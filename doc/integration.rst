@@ -19,7 +19,7 @@ Outline and pins
 =============  ===================  ==========  ===============  =================  =========================
 Level          Outline (um)         Area (um2)  Routing layers   Supply pins        Record
 =============  ===================  ==========  ===============  =================  =========================
-``amur_rlb``   442.314 x 226.26     100,078     M1 to M7         M7 straps          ``top_second_pass.rst``
+``amur_rlb``   442.314 x 247.32     109,393     M1 to M7         M7 straps          ``top_band_floorplan.rst``
 ``rlb_plane``  101.034 x 68.04      6,874       M1 to M6         M6 straps          ``plane_port_hold.rst``
 =============  ===================  ==========  ===============  =================  =========================
 
@@ -54,18 +54,21 @@ inside the outline holds no cells, and the spacing that your cells need to it ha
      - 382.9 to 411.2
      - North-east corner, toward the spill DMA
 
-The positions are those of the final database of ``runs/top_second_pass.rst``. Inside the top, the partitions stand
-in R0 along the south edge, 12 um apart, with their pins on their own south and north edges on M5. The bank row lies
-above them (y = 81.1 to 165.1 um), in MX, with the top's logic between and above. This floorplan is the one that
-failed global routing (see Known limits). The bank row has to change before the top can close, so you should
-expect the outline and the north pin positions to move before sign-off.
+The positions are those of the floorplan of ``runs/top_band_floorplan.rst``. Inside the top, the partitions stand in
+R0 along the south edge, 12 um apart, with their pins on their own south and north edges on M5. The top's logic
+fills a band of 93.12 um above them, and the bank row stands against the north edge (y = 162.2 to 246.2 um), in MX,
+each SRAM behind its own 12 um pin channel, with a 38.9 um placement region at its east end. Only north-south wires
+cross the bank row. This floorplan has been placed and globally routed but not yet routed in detail, so the outline
+is final but the figures of the routed top below still come from the earlier floorplan of
+``runs/top_second_pass.rst``.
 
 Power
 -----
 
 Both supplies (``VDD`` and ``VSS``) enter on the top's M7 straps, which run north to south across the whole die as
 VDD and VSS pairs every 5.4 um (0.544 um wide, 0.192 um apart). The top's grid has rails on M1 and M2, straps on M5
-every 5.4 um, M6 straps every 21.6 um, and M5 straps over each SRAM joined to its M4 supply pins. The M7 straps land
+every 5.4 um, M6 straps every 21.6 um, and over each SRAM M5 straps joined to its M4 supply pins and M6 pairs every
+5.4 um that reach the M7 straps. The M7 straps land
 on each partition's M6 straps, which are the partition's own supply pins (13 per supply). There is one power domain
 and no switch.
 

@@ -164,79 +164,99 @@ Crossbar clock window
 ~~~~~~~~~~~~~~~~~~~~~
 
 The crossbar is one register stage, from the partition output register through the bank's write select to the SRAM
-pins. The farthest pair (plane 3 to bank 0) has about 470 um of wire and an estimated 80 ps of setup slack at SS at
-zero skew. The nearest pairs (each plane to the two banks above it) have under 100 um and miss the SRAM's 55 ps hold
-at FF by about 32 ps at zero skew, on 2,048 bits. The bank clocks are therefore planned about 55 ps (within 20 ps)
-ahead of the partition output registers. The bank read path (about 240 ps clock to output, 200 ps of wire and 80 ps of
-select) can spare it. The offset is computed again from the placed design and set with the clock tree, and hold
-buffers cover only what the window cannot.
+pins. In the floorplan below the farthest pair (plane 3 to bank 0, and plane 0 to bank 7) runs about 400 um along the
+logic band and then up its pin channel to the SRAM's write pins, and at SS it has little or no setup slack at zero
+skew. The bank clocks are therefore balanced with the level's registers, or set late within the level's 80 ps where
+the placed window shows that the far pairs need it, and never ahead of them. The nearest pairs then take the SRAM's
+hold at FF (55 ps) from HB delay cells on the write data, inside the top's hold-buffer share. The bank read path
+(about 220 ps clock to output, the wire down the pin channel and the lane chain) has some 200 ps of slack and pays for
+a late bank clock. The flow reports the SRAM pins' arrival against the level's registers, and their setup and hold
+slack at SS and FF, after the tree, after repair and at the final report.
 
 Floorplan
 ---------
 
-A channel is any gap between two hard objects (partitions and SRAMs), and every channel is at most 12 um wide.
+A channel is a routing gap between two hard objects of one row (two partitions, or two SRAMs of the bank row), or
+between a hard object and the die's edge. A channel holds no standard cell and is at most 12 um wide. A placement
+region that holds a level's own cells, such as the top's logic band, is not a channel.
 
 ``rlb_plane`` is 3:2 wide, sized so that its routed cells fill 58% of the core, with routing on M1 to M6. Data flows
 from south to north. The plane pins and ``plane_clk`` are on the south edge in bit order, and the core-side buses with
 ``core_clk`` on the north edge. The plane domain fills the southern half, the FIFO lies across the middle, and the
 core logic and output registers lie along the north edge.
 
-``amur_rlb`` is built in bands from south to north, with routing on M1 to M7:
+``amur_rlb`` is built in three bands from south to north, with routing on M1 to M7, and no net runs east and west
+over an SRAM:
 
 ===============  ==========  =================================================================================
 Band             Height      Contents
 ===============  ==========  =================================================================================
-South            partition   ``u_plane0`` to ``u_plane3`` from west to east, all R0, 12 um apart
-Channel          12 um       Cell buses turning east and west
-Bank row         84 um       Banks 0 to 3, two columns of two stacked descriptor SRAMs, banks 4 to 7, all MX,
-                             each with a 12 um channel on its pin edge for its write select and address registers
-North            60 um       Head, read scheduler, release assembly, spill, skew estimator, configuration
+Partitions       68.04 um    ``u_plane0`` to ``u_plane3`` from west to east, all R0, 12 um apart
+Logic band       93.12 um    Every cell of the top. Along its south side, next to the partitions' north pins,
+                             each plane's page, descriptor and head registers. Under each pin channel, that bank's
+                             write select and address registers, fed by the four cell buses, which run east and
+                             west along the band. Along its north side, the read lane gates under each pin
+                             channel and the two lanes toward the middle, then the read scheduler, the release
+                             assembly and the ``rel_*`` output registers at the middle, and the spill unit at the
+                             east end.
+Bank row         84 um       Banks 0 to 3, two columns of two stacked descriptor SRAMs, banks 4 to 7, all MX, each
+                             behind its own 12 um pin channel on its west edge, against the die's north edge, and
+                             a placement region of 38.9 um at its east end.
 ===============  ==========  =================================================================================
 
-The plane ports sit on the die's south edge abutting each partition's pins. ``rel_*``, ``core_clk`` and
-``core_rst_n`` sit at the center of the north edge and ``spill_*`` at the north-east corner. Every pin of
-``fakeram7_256x256`` lies on one edge of the macro (its west edge in R0 and MX), so a bank cannot face its write pins
-south and its read pins north. Its write and read data both leave through the channel on its pin edge. Each bank's
-read data is gated there by a registered lane select and ORed into two 256-bit lanes that pass from bank to bank
-toward the middle of the row, where both lanes are registered, so only the two lanes run along the row. Each link
-of a lane is kept as a net of its own through synthesis, which would otherwise build each lane as one OR tree over all
-eight banks and draw every bank's read data along the row. The four cell
-buses (1,080 wires) all cross the middle of the die. They run east and west on M6 over the bank row, where the SRAMs
-block only M1 to M4. The row has 1,312 M6 tracks, and the power grid keeps only about 44 of them, so at most about 850
-bus wires use that M6, and the rest, with the descriptor buses, use M4 and M6 in the south channel.
+The plane ports sit on the die's south edge abutting each partition's pins. ``rel_*``, ``core_clk``, ``core_rst_n``
+and the scan ports sit at the middle of the north edge, and ``spill_*`` at the north-east corner. Only north-south
+wires cross the bank row, on M5 and M7 over the SRAMs or in the pin channels: ``rel_*`` and ``spill_*`` to their
+pins, and ``core_clk``, ``core_rst_n`` and the scan ports into the band. Each pin channel carries only its own SRAM's
+wires. Every pin of ``fakeram7_256x256`` lies on its west edge in MX, with the clock, address, enables and write data
+in the south half (up to 44.3 um above the row's edge) and the read data in the north half, so the write pins, whose
+path from the farthest plane has the least slack, are the nearer to the band.
 
-Soft placement blockages keep the top's logic out of the south channel, the gaps between the partitions and the read
-half of each pin channel during global placement, which is routability-driven. The lane gates then sit in the north
-band, and the lanes run east and west there. The die is 432.6 by 224.6 um. In this row the write data that banks 2k
-and 2k+1 share crosses bank 2k on M6.
+The ten hard objects of the bank row take 283.86 um of the core's 440.15 um. Ten pin channels take 120 um, and the
+other 38.9 um are a placement region at the east end (FP-1). The channels and the gaps between the partitions have no
+rows, so no cell, tap or end cap can stand in them. A hard placement blockage keeps global placement off the SRAMs
+and the channels, and global routing gives M6 no capacity over an SRAM, so every east-west wire runs in the band.
+Global placement is also kept out of the east region while it runs: as the only rows as high as the SRAMs' read pins,
+it drew the lane gates of banks 4 to 7 away from their channels, and their read data then ran east over the SRAMs.
+The spill unit therefore stands at the band's east end, and the legalizer and repair may use the region. A cell
+that global placement leaves over an SRAM is moved to the mouth of that SRAM's pin channel. Banks 2k and 2k+1 share
+one write select, and a net that joins both banks' write pins at one height would route straight across bank 2k, so
+a buffer in front of the pin of the bank nearer the middle gives each write data net one SRAM pin (the farther bank,
+whose write path is the longer, keeps the direct net).
 
-A paired bank row is the alternative floorplan (``TOP_FLOORPLAN=flow/amur_rlb/floorplan.tcl``). Banks 2k and 2k+1
-share one write select, so each pair turns its pin edges toward one shared 12 um channel: the west SRAM of a pair
-stands in R180 and the east one in MX, which keeps both banks' write pins in the south half of the pin edge and their
-read pins in the north half, and bit i of the pair's select reaches both banks' ``wd_in[i]`` at the same height. The
-pairs stand back to back, so the row has five pin channels and is about 344 um wide, and the north band is held at
-55 um. Soft placement blockages keep the top's logic out of the south channel, the gaps between the partitions and
-the read side of each pin channel during global placement. With the chained lanes and routability-driven placement its global route
-overflows by 31,167 against the single-bank row's 27,958, and it places 125 ps worse, so the single-bank row is the
-default.
+The band's height follows from the nets across its worst vertical cut. East of the middle it carries the four cell
+buses (1,080 nets), the two read lanes (512), the late-packet read data on its way to the spill unit (256), the
+descriptor, page, head, reservation and marker nets of planes 2 and 3 (about 310), and the repair buffers' share of
+the first build, about 2,600 nets in all. Against them stand the horizontal tracks of M4 (20.8 per um), M6 (15.6 per
+um, less the power pairs) and a third of M2, used to at most 70%, about 28.6 nets per um, which needs 91 um. The top's
+cells (11,100 um2 at the placed estimate) fill 25% of the band and the east region. The band is set at 93 um, and
+the core's height is rounded up to whole rows, which gives a band of 93.12 um and a die of 442.31 by 247.32 um
+(109,392 um2) against the limit of 110,000 um2, which allows a band of about 94 um (FP-4). A band of 90.4 um left the
+band's middle at 80 to 100% of its tracks at the first global routes (``runs/top_band_floorplan.rst``).
 
 Clock trees
 -----------
 
-The core clock enters at the north edge. It reaches each partition's ``core_clk`` pin early by the partition's own
-insertion delay, so that partition registers, top registers and SRAM clock pins meet within 80 ps inside a level and
-100 ps across levels, with at most 600 ps of insertion. The bank clocks run about 55 ps ahead of the partition output
-registers (see the crossbar window). Each plane clock goes straight from its south port into its partition, with at
-most 350 ps of insertion and 80 ps of skew.
+The core clock enters at the middle of the north edge, crosses the bank row once, and is distributed in the band. It
+reaches each partition's ``core_clk`` pin early by the partition's own insertion delay, so that partition registers,
+top registers and SRAM clock pins meet within 80 ps inside a level and 100 ps across levels, with at most 600 ps of
+insertion. The SRAM clock pins are taken off the tree while it is built, because the tree builder would put them on
+one macro tree with the partitions. Each is then hung on a twin of its nearest leaf buffer: a buffer of the same
+master on the same input net, standing beside the leaf and driving only the SRAM pin. The pin is then clocked with
+that leaf's registers, later only by its own short wire, and a setting adds buffers in series where the placed window
+asks for a late bank clock (FP-2, FP-3). Each plane clock goes straight from its south port into its partition, with
+at most 350 ps of insertion and 80 ps of skew.
 
 Power
 -----
 
 The partition's grid runs on M1 to M6 with its pins on M6. The top adds M5 straps over each SRAM, joined to its M4
-supply pins, and M7 straps across the die, joined to the partitions' M6 straps. The static drop limit of 3% is shared
-as 1% in the partition and 2% at the top, because the drops add. The SRAMs are taken at 6 mW each (256x256) and
-1.5 mW each (256x34), 54 mW in all. The top is fed at the points where the chip's grid would reach its M7 straps, not
-over their whole length.
+supply pins, M6 pairs over each SRAM every 5.4 um, and M7 straps across the die, joined to the SRAMs' M6 pairs and to
+the partitions' M6 straps. The M6 pairs over the SRAMs take tracks that no signal uses in this floorplan. With pairs
+every 21 um a descriptor SRAM, which draws its power on 8.9 um of width, dropped 3.4% behind the few M6 to M7 cuts.
+The static drop limit of 3% is shared as 1% in the partition and 2% at the top, because the drops add. The SRAMs are
+taken at 6 mW each (256x256) and 1.5 mW each (256x34), 54 mW in all. The top is fed at the points where the chip's
+grid would reach its M7 straps, not over their whole length.
 
 Test
 ----
@@ -256,19 +276,20 @@ Chains     Contents
 Sizes
 -----
 
-=============  ==================================  ======================================
-Level          Cells at synthesis                  SRAMs
-=============  ==================================  ======================================
-``rlb_plane``  19,993, placed four times           none
-``amur_rlb``   55,702                              8 x fakeram7_256x256, 4 x fakeram7_256x34
-Total          135,674
-=============  ==================================  ======================================
+=============  ==================================  ===========  ======================================
+Level          Cells at synthesis                  Planned      SRAMs
+=============  ==================================  ===========  ======================================
+``rlb_plane``  19,993, placed four times           20,000       none
+``amur_rlb``   55,702                              56,000       8 x fakeram7_256x256, 4 x fakeram7_256x34
+Total          135,674                             136,000
+=============  ==================================  ===========  ======================================
 
-The top's own count exceeds the requirements' estimate of 19,000 and the plan's 30,000. Its reorder buffer, spill
-queues, cell registers and output registers hold about 11,000 of its flip-flops, and the crossbar's write selects and
-the two read lane chains about 6,000 cells. The bank count N was meant to bring the total nearest 99,000 cells, but
-six banks give the same top count as eight (the bank pairs' shared write select needs eight), so N stays 8. The
-counts come from the synthesis record in the runs folder.
+The partition is on the requirements' estimate. The top's own count exceeds the requirements' estimate of 19,000.
+Its reorder buffer, spill queues, cell registers and output registers hold about 11,000 of its flip-flops, and the
+crossbar's write selects and the two read lane chains about 6,000 cells. At the first synthesis N = 6 gave no smaller
+top (the bank pairs' shared write select needs eight banks), so N stays 8 and the top's planned size is its count,
+about 56,000 cells. The sign-off's size check allows 1.5 times the planned count of each level. The counts come from
+the synthesis record in the runs folder.
 
 Verification
 ------------
@@ -289,13 +310,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at its state of commit 158967f (the fix of DR-20). At that RTL the partition passes the full
-sign-off, and the top's testbench reaches 99.6% of lines and 99.1% of branches with no exclusion. From here a change
-of function is made as an ECO: the frozen RTL and scripts stay as they are, the change is a patch in ``eco/`` that
-make applies to a copy, and a script edits the routed database. The die outlines at this RTL are the following.
+sign-off, and the top's testbench reaches 99.6% of lines and 99.1% of branches with no exclusion. From here the RTL
+changes only to fix a fault that a run has shown, and the change names that run in its commit and in the design
+review. The die outlines are goals of the sign-off (``die_area_um2``).
 
-=============  ===================  ==========  ============================================
-Level          Die (um)             Area (um2)  Basis
-=============  ===================  ==========  ============================================
-``rlb_plane``  101.034 x 68.04      6,874       3:2 core sized for 58% after routing
-``amur_rlb``   442.31 x 226.26      100,077     Bank row of single banks, 60 um north band
-=============  ===================  ==========  ============================================
+=============  ===================  ==========  ==========  ============================================
+Level          Die (um)             Area (um2)  Goal (um2)  Basis
+=============  ===================  ==========  ==========  ============================================
+``rlb_plane``  101.034 x 68.04      6,874       6,875       3:2 core sized for 58% after routing
+``amur_rlb``   442.31 x 247.32      109,392     110,000     Bank row against the north edge, 93 um band
+=============  ===================  ==========  ==========  ============================================

@@ -20,9 +20,6 @@ PLANE_SDC := constraints/rlb_plane.func.sdc constraints/rlb_plane.ports.sdc /opt
 TOP_SDC := constraints/amur_rlb.func.sdc constraints/amur_rlb.ports.sdc /opt/signoff/sdc.tcl
 PLANE_SET := flow/settings/rlb_plane
 TOP_SET := flow/settings/amur_rlb
-# One bank behind each pin channel, which meets the placed timing target, or floorplan.tcl for the paired bank row,
-# which halves the global route overflow but not yet the timing
-TOP_FLOORPLAN ?= flow/amur_rlb/floorplan_single.tcl
 PLANE_VIEWS := $(PLANE_DIR)/rlb_plane.lef $(PLANE_DIR)/rlb_plane_ss.lib
 
 .PHONY: synth-plane gplace-plane place-plane views-plane ci-plane synth-top place-top groute-top FORCE
@@ -115,10 +112,10 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 	grep -A3 "cells$$" $(TOP_DIR)/synth.stat | head -4
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(PLANE_VIEWS) FORCE
-	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/synth.v $(PLANE_VIEWS) $(TOP_FLOORPLAN) $(FLOW_COMMON) $(TOP_SET)/design.tcl $(TOP_SET)/floorplan.tcl $(TOP_SDC)
+	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/synth.v $(PLANE_VIEWS) flow/amur_rlb/floorplan.tcl $(FLOW_COMMON) $(TOP_SET)/design.tcl $(TOP_SET)/floorplan.tcl $(TOP_SDC)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.stamp
-	$(call openroad_stage,$(TOP_ENV),$(TOP_FLOORPLAN),$(TOP_DIR)/2_floorplan)
+	$(call openroad_stage,$(TOP_ENV),flow/amur_rlb/floorplan.tcl,$(TOP_DIR)/2_floorplan)
 	grep "^floorplan:\|^check:" $(TOP_DIR)/2_floorplan.log
 
 $(TOP_DIR)/scan.stamp: $(TOP_DIR)/2_floorplan.odb FORCE
@@ -143,14 +140,14 @@ $(TOP_DIR)/5_1_gplace.odb: $(TOP_DIR)/gplace.stamp
 	grep "^scan:\|^check:\|^timing:" $(TOP_DIR)/5_1_gplace.log
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/5_1_gplace.odb FORCE
-	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/5_1_gplace.odb flow/place.tcl flow/report_timing.tcl $(FLOW_COMMON) $(TOP_SET)/design.tcl $(TOP_SET)/place.tcl $(TOP_SDC)
+	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/5_1_gplace.odb flow/amur_rlb/place.tcl flow/report_timing.tcl $(FLOW_COMMON) $(TOP_SET)/design.tcl $(TOP_SET)/place.tcl $(TOP_SDC)
 
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/place.stamp
-	$(call openroad_stage,$(TOP_ENV),flow/place.tcl,$(TOP_DIR)/5_place)
+	$(call openroad_stage,$(TOP_ENV),flow/amur_rlb/place.tcl,$(TOP_DIR)/5_place)
 	grep "^check:\|^timing:" $(TOP_DIR)/5_place.log
 
 $(TOP_DIR)/groute.stamp: $(TOP_DIR)/5_place.odb FORCE
-	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/5_place.odb flow/amur_rlb/groute.tcl flow/report_timing.tcl $(FLOW_COMMON) $(TOP_SET)/design.tcl $(TOP_SET)/groute.tcl $(TOP_SDC)
+	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/5_place.odb flow/amur_rlb/groute.tcl flow/amur_rlb/route_setup.tcl flow/report_timing.tcl $(FLOW_COMMON) $(TOP_SET)/design.tcl $(TOP_SET)/groute.tcl $(TOP_SDC)
 
 $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/groute.stamp
 	$(call openroad_stage,$(TOP_ENV) QT_QPA_PLATFORM=offscreen,flow/amur_rlb/groute.tcl,$(TOP_DIR)/6_groute)

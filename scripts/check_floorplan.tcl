@@ -131,11 +131,15 @@ if {$::env(LEVEL) eq "rlb_plane"} {
 }
 
 # Hard objects, orientation and channels
+# A channel is a routing gap between two hard objects of one row, or between a hard object and the die's edge, and
+# holds no standard cell. Every channel is at most 12 um wide. A wider gap must be a placement region, with rows for
+# the top's cells. The logic band between the partition row and the bank row is such a region, not a channel.
 if {$::env(LEVEL) eq "amur_rlb"} {
   set hard {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend hard $inst }
   }
+  set ram_low 1e12
   foreach inst $hard {
     set name [plain [$inst getName]]
     set master [[$inst getMaster] getName]
@@ -144,55 +148,83 @@ if {$::env(LEVEL) eq "amur_rlb"} {
       judge [expr {[$inst getOrient] eq "R0" && [$box yMin] == [$core yMin]}] "$name in R0 on the south edge of the core"
       continue
     }
-    set orient [$inst getOrient]
-    judge [expr {$orient in {MX R180}}] "$name in MX or R180 ($orient)"
-
-    # The pin edge (west in MX, east in R180) must face a channel of about 12 um, to the next object or the core's edge
-    set east [expr {$orient eq "R180"}]
-    set gap [um [expr {$east ? [$core xMax] - [$box xMax] : [$box xMin] - [$core xMin]}]]
-    set neighbour 0
-    foreach other $hard {
-      set them [$other getBBox]
-      if {$other eq $inst || [$them yMax] <= [$box yMin] || [$them yMin] >= [$box yMax]} continue
-      if {$east && [$them xMin] >= [$box xMax]} {
-        set gap [expr {min($gap, [um [expr {[$them xMin] - [$box xMax]}]])}]
-        set neighbour 1
-      } elseif {!$east && [$them xMax] <= [$box xMin]} {
-        set gap [expr {min($gap, [um [expr {[$box xMin] - [$them xMax]}]])}]
-        set neighbour 1
-      }
-    }
-    judge [expr {$gap >= $channel - 0.1 && ($gap <= $channel + 0.01 || !$neighbour)}] [format "%s pin edge faces a %.2f um channel" $name $gap]
+    set ram_low [expr {min($ram_low, [$box yMin])}]
+    judge [expr {[$inst getOrient] eq "MX"}] "$name in MX ([$inst getOrient])"
   }
 
-  # Every gap between two hard objects is a channel of at most 12 um
-  set wide {}
+  # Gaps along each row, from the die's west edge to its east edge
+  proc row_gaps {insts} {
+    set spans [lsort -integer -index 0 [lmap inst $insts { list [[$inst getBBox] xMin] [[$inst getBBox] xMax] $inst }]]
+    set gaps {}
+    set x [$::die xMin]
+    set west ""
+    foreach span $spans {
+      lassign $span low high inst
+      if {$low > $x} { lappend gaps [list $x $low $west $inst] }
+      set x [expr {max($x, $high)}]
+      set west $inst
+    }
+    if {[$::die xMax] > $x} { lappend gaps [list $x [$::die xMax] $west ""] }
+    return $gaps
+  }
+  proc cells_in {x_low y_low x_high y_high} {
+    set found 0
+    foreach inst [$::block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} { incr found }
+    }
+    return $found
+  }
+  proc rows_in {x_low y_low x_high y_high} {
+    set width 0
+    foreach row [$::block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] < $y_low || [$box yMax] > $y_high} continue
+      set width [expr {$width + max(0, min([$box xMax], $x_high) - max([$box xMin], $x_low))}]
+    }
+    return $width
+  }
+  set planes {}
+  set rams {}
   foreach inst $hard {
-    set box [$inst getBBox]
-    foreach other $hard {
-      set them [$other getBBox]
-      if {$other eq $inst} continue
-      if {[$them xMin] >= [$box xMax] && [$them yMin] < [$box yMax] && [$them yMax] > [$box yMin]} {
-        set gap [um [expr {[$them xMin] - [$box xMax]}]]
-        set between 0
-        foreach third $hard {
-          set it [$third getBBox]
-          if {[$it xMin] >= [$box xMax] && [$it xMax] <= [$them xMin] && [$it yMin] < [$box yMax] && [$it yMax] > [$box yMin]} { set between 1 }
+    if {[[$inst getMaster] getName] eq "rlb_plane"} { lappend planes $inst } else { lappend rams $inst }
+  }
+  set row_top [tcl::mathfunc::max {*}[lmap inst $rams { [$inst getBBox] yMax }]]
+  judge [expr {[um [expr {[$core yMax] - $row_top}]] < 0.1}] [format "bank row against the core's north edge (%.3f um below it)" [um [expr {[$core yMax] - $row_top}]]]
+  set wide {}
+  set channels 0
+  set region 0.0
+  foreach row [list $planes $rams] {
+    set y_low [tcl::mathfunc::min {*}[lmap inst $row { [$inst getBBox] yMin }]]
+    set y_high [tcl::mathfunc::max {*}[lmap inst $row { [$inst getBBox] yMax }]]
+    foreach gap [row_gaps $row] {
+      lassign $gap x_low x_high west east
+      set width [um [expr {$x_high - $x_low}]]
+      set where "[expr {$west eq "" ? "die edge" : [plain [$west getName]]}] to [expr {$east eq "" ? "die edge" : [plain [$east getName]]}]"
+      if {$width <= $channel + 0.01} {
+        incr channels
+        set inside [cells_in $x_low $y_low $x_high $y_high]
+        if {$inside} { lappend wide "$where: $inside cells in a [format %.2f $width] um channel" }
+        # The pin edge of each SRAM, its west edge in MX, faces a channel of about 12 um
+        if {$east ne "" && [[$east getMaster] getName] ne "rlb_plane" && $width < $channel - 0.1} {
+          lappend wide "$where: pin channel [format %.2f $width] um"
         }
-        if {!$between && $gap > $channel + 0.01} { lappend wide "[plain [$inst getName]] to [plain [$other getName]] [format %.2f $gap]" }
+      } elseif {[rows_in $x_low $y_low $x_high $y_high] < 0.5 * ($x_high - $x_low) * (($y_high - $y_low) / (0.27 * $dbu))} {
+        lappend wide "$where: [format %.2f $width] um, wider than a channel and no placement region"
+      } else {
+        set region [expr {$region + $width}]
+        puts [format "INFO placement region of %.2f um in the row, %s" $width $where]
       }
-      if {[$them yMin] >= [$box yMax] && [$them xMin] < [$box xMax] && [$them xMax] > [$box xMin]} {
-        set gap [um [expr {[$them yMin] - [$box yMax]}]]
-        set between 0
-        foreach third $hard {
-          set it [$third getBBox]
-          if {[$it yMin] >= [$box yMax] && [$it yMax] <= [$them yMin] && [$it xMin] < [$box xMax] && [$it xMax] > [$box xMin]} { set between 1 }
-        }
-        if {!$between && $gap > $channel + 0.01} { lappend wide "[plain [$inst getName]] to [plain [$other getName]] [format %.2f $gap]" }
+      if {$east ne "" && [[$east getMaster] getName] ne "rlb_plane" && $width > $channel + 0.01} {
+        lappend wide "$where: the pin edge faces a [format %.2f $width] um gap"
       }
     }
   }
-  judge [expr {![llength $wide]}] "every channel at most $channel um ([llength $wide] wider[expr {[llength $wide] ? ": [lindex $wide 0]" : ""}])"
+  foreach fault $wide { puts "INFO channel fault: $fault" }
+  judge [expr {![llength $wide]}] "$channels channels, each at most $channel um and free of cells, SRAM pin edges on a channel ([llength $wide] faults[expr {[llength $wide] ? ": [lindex $wide 0]" : ""}])"
+  set band [um [expr {$ram_low - [tcl::mathfunc::max {*}[lmap inst $planes { [$inst getBBox] yMax }]]}]]
+  puts [format "INFO logic band %.2f um between the partition row and the bank row" $band]
 }
 
 # Scan chains

@@ -113,7 +113,17 @@ sources.VDD = [
   ["M7", 305.216, 189], ["M7", 310.616, 189], ["M7", 316.016, 189], ["M7", 321.416, 189], ["M7", 326.816, 189], ["M7", 332.216, 189], ["M7", 337.616, 189], ["M7", 343.016, 189],
   ["M7", 348.416, 189], ["M7", 353.816, 189], ["M7", 359.216, 189], ["M7", 364.616, 189], ["M7", 370.016, 189], ["M7", 375.416, 189], ["M7", 380.816, 189], ["M7", 386.216, 189],
   ["M7", 391.616, 189], ["M7", 397.016, 189], ["M7", 402.416, 189], ["M7", 407.816, 189], ["M7", 413.216, 189], ["M7", 418.616, 189], ["M7", 424.016, 189], ["M7", 429.416, 189],
-  ["M7", 434.816, 189], ["M7", 440.216, 189],
+  ["M7", 434.816, 189], ["M7", 440.216, 189], ["M7", 2.816, 243], ["M7", 8.216, 243], ["M7", 13.616, 243], ["M7", 19.016, 243], ["M7", 24.416, 243], ["M7", 29.816, 243],
+  ["M7", 35.216, 243], ["M7", 40.616, 243], ["M7", 46.016, 243], ["M7", 51.416, 243], ["M7", 56.816, 243], ["M7", 62.216, 243], ["M7", 67.616, 243], ["M7", 73.016, 243],
+  ["M7", 78.416, 243], ["M7", 83.816, 243], ["M7", 89.216, 243], ["M7", 94.616, 243], ["M7", 100.016, 243], ["M7", 105.416, 243], ["M7", 110.816, 243], ["M7", 116.216, 243],
+  ["M7", 121.616, 243], ["M7", 127.016, 243], ["M7", 132.416, 243], ["M7", 137.816, 243], ["M7", 143.216, 243], ["M7", 148.616, 243], ["M7", 154.016, 243], ["M7", 159.416, 243],
+  ["M7", 164.816, 243], ["M7", 170.216, 243], ["M7", 175.616, 243], ["M7", 181.016, 243], ["M7", 186.416, 243], ["M7", 191.816, 243], ["M7", 197.216, 243], ["M7", 202.616, 243],
+  ["M7", 208.016, 243], ["M7", 213.416, 243], ["M7", 218.816, 243], ["M7", 224.216, 243], ["M7", 229.616, 243], ["M7", 235.016, 243], ["M7", 240.416, 243], ["M7", 245.816, 243],
+  ["M7", 251.216, 243], ["M7", 256.616, 243], ["M7", 262.016, 243], ["M7", 267.416, 243], ["M7", 272.816, 243], ["M7", 278.216, 243], ["M7", 283.616, 243], ["M7", 289.016, 243],
+  ["M7", 294.416, 243], ["M7", 299.816, 243], ["M7", 305.216, 243], ["M7", 310.616, 243], ["M7", 316.016, 243], ["M7", 321.416, 243], ["M7", 326.816, 243], ["M7", 332.216, 243],
+  ["M7", 337.616, 243], ["M7", 343.016, 243], ["M7", 348.416, 243], ["M7", 353.816, 243], ["M7", 359.216, 243], ["M7", 364.616, 243], ["M7", 370.016, 243], ["M7", 375.416, 243],
+  ["M7", 380.816, 243], ["M7", 386.216, 243], ["M7", 391.616, 243], ["M7", 397.016, 243], ["M7", 402.416, 243], ["M7", 407.816, 243], ["M7", 413.216, 243], ["M7", 418.616, 243],
+  ["M7", 424.016, 243], ["M7", 429.416, 243], ["M7", 434.816, 243], ["M7", 440.216, 243],
 ]
 sources.VSS = [
   ["M7", 2.080, 27], ["M7", 7.480, 27], ["M7", 12.880, 27], ["M7", 18.280, 27], ["M7", 23.680, 27], ["M7", 29.080, 27], ["M7", 34.480, 27], ["M7", 39.880, 27],
@@ -157,6 +167,17 @@ sources.VSS = [
   ["M7", 315.280, 189], ["M7", 320.680, 189], ["M7", 326.080, 189], ["M7", 331.480, 189], ["M7", 336.880, 189], ["M7", 342.280, 189], ["M7", 347.680, 189], ["M7", 353.080, 189],
   ["M7", 358.480, 189], ["M7", 363.880, 189], ["M7", 369.280, 189], ["M7", 374.680, 189], ["M7", 380.080, 189], ["M7", 385.480, 189], ["M7", 390.880, 189], ["M7", 396.280, 189],
   ["M7", 401.680, 189], ["M7", 407.080, 189], ["M7", 412.480, 189], ["M7", 417.880, 189], ["M7", 423.280, 189], ["M7", 428.680, 189], ["M7", 434.080, 189], ["M7", 439.480, 189],
+  ["M7", 2.080, 243], ["M7", 7.480, 243], ["M7", 12.880, 243], ["M7", 18.280, 243], ["M7", 23.680, 243], ["M7", 29.080, 243], ["M7", 34.480, 243], ["M7", 39.880, 243],
+  ["M7", 45.280, 243], ["M7", 50.680, 243], ["M7", 56.080, 243], ["M7", 61.480, 243], ["M7", 66.880, 243], ["M7", 72.280, 243], ["M7", 77.680, 243], ["M7", 83.080, 243],
+  ["M7", 88.480, 243], ["M7", 93.880, 243], ["M7", 99.280, 243], ["M7", 104.680, 243], ["M7", 110.080, 243], ["M7", 115.480, 243], ["M7", 120.880, 243], ["M7", 126.280, 243],
+  ["M7", 131.680, 243], ["M7", 137.080, 243], ["M7", 142.480, 243], ["M7", 147.880, 243], ["M7", 153.280, 243], ["M7", 158.680, 243], ["M7", 164.080, 243], ["M7", 169.480, 243],
+  ["M7", 174.880, 243], ["M7", 180.280, 243], ["M7", 185.680, 243], ["M7", 191.080, 243], ["M7", 196.480, 243], ["M7", 201.880, 243], ["M7", 207.280, 243], ["M7", 212.680, 243],
+  ["M7", 218.080, 243], ["M7", 223.480, 243], ["M7", 228.880, 243], ["M7", 234.280, 243], ["M7", 239.680, 243], ["M7", 245.080, 243], ["M7", 250.480, 243], ["M7", 255.880, 243],
+  ["M7", 261.280, 243], ["M7", 266.680, 243], ["M7", 272.080, 243], ["M7", 277.480, 243], ["M7", 282.880, 243], ["M7", 288.280, 243], ["M7", 293.680, 243], ["M7", 299.080, 243],
+  ["M7", 304.480, 243], ["M7", 309.880, 243], ["M7", 315.280, 243], ["M7", 320.680, 243], ["M7", 326.080, 243], ["M7", 331.480, 243], ["M7", 336.880, 243], ["M7", 342.280, 243],
+  ["M7", 347.680, 243], ["M7", 353.080, 243], ["M7", 358.480, 243], ["M7", 363.880, 243], ["M7", 369.280, 243], ["M7", 374.680, 243], ["M7", 380.080, 243], ["M7", 385.480, 243],
+  ["M7", 390.880, 243], ["M7", 396.280, 243], ["M7", 401.680, 243], ["M7", 407.080, 243], ["M7", 412.480, 243], ["M7", 417.880, 243], ["M7", 423.280, 243], ["M7", 428.680, 243],
+  ["M7", 434.080, 243], ["M7", 439.480, 243],
 ]
 
 # Clock-domain crossings

@@ -160,6 +160,7 @@ proc balance_round {low high} {
     set grandparent_net [[$parent findITerm A] getNet]
     if {[llength [$grandparent_net getITerms]] > $balance_max_loads} continue
     set input [$branch findITerm A]
+    lappend ::balance_raises [list $input [$input getNet]]
     $input disconnect
     $input connect $grandparent_net
     incr raised
@@ -168,16 +169,35 @@ proc balance_round {low high} {
 }
 
 # Balance in rounds around the registers' mean arrival
-for {set round 1} {$round <= $balance_rounds} {incr round} {
+# A round whose raised branches widen the spread is taken back, since a raised branch can load its new net so much
+# that the leaves below it end later than before.
+set spread 1e9
+set ::balance_raises {}
+for {set round 1} {$round <= $balance_rounds + 1} {incr round} {
   update_arrivals
   set arrivals [dict values [leaf_arrivals]]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set now [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  if {$now > $spread && [llength $::balance_raises]} {
+    foreach raise $::balance_raises {
+      lassign $raise input net
+      $input disconnect
+      $input connect $net
+    }
+    puts [format "clock: balance round %d widened the spread to %.1f ps, its %d raised branches taken back" \
+      [expr {$round - 1}] $now [llength $::balance_raises]]
+    update_arrivals
+    break
+  }
+  set spread $now
+  if {$round > $balance_rounds} break
   set low [expr {$mean - $balance_window / 2.0}]
   set high [expr {$mean + $balance_window / 2.0}]
+  set ::balance_raises {}
   lassign [balance_round $low $high] raised lowered gates
   puts [format "clock: balance round %d, leaves %.1f to %.1f ps around %.1f, %d raised, %d delayed (%d at their clock gate)" \
     $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $raised $lowered $gates]
-  detailed_placement
+  detailed_placement -max_displacement $max_displacement
   if {$raised + $lowered == 0} break
 }
 update_arrivals

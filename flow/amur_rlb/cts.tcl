@@ -4,6 +4,7 @@ set stage cts
 source flow/open_corners.tcl
 source flow/checks.tcl
 source flow/report_clocks.tcl
+source flow/amur_rlb/report_sram.tcl
 open_stage 5_place
 source $platform/setRC.tcl
 read_sdc_strict $::env(SDC_FILE)
@@ -34,7 +35,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -repair_clock_nets
 report_cts -out_file $out/6_1_cts.rpt
 set_dont_use $repair_dont_use
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -102,124 +103,82 @@ proc partition_arrivals {} {
 # The SRAMs hang on the balanced tree, so that balancing moves no SRAM pin with a leaf's registers.
 source flow/amur_rlb/clock_balance.tcl
 
-# Core tree nets below a buffer, from the port down to the clock gates, with their driver's arrival and place
-set taps {}
+# Buffers of the core tree that no clock gate stands ahead of
+set free_buffers {}
 set pending [list [[$block findBTerm core_clk] getNet]]
 while {[llength $pending]} {
   set net [lindex $pending end]
   set pending [lrange $pending 0 end-1]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    if {[$iterm isOutputSignal]} {
-      set arrival [arrival_ps [iterm_name $iterm]]
-      if {[dict exists $arrival SS]} { lappend taps [list $net [dict get $arrival SS] {*}[iterm_xy $iterm]] }
-    } else {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} { lappend pending $output }
-    }
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    dict set free_buffers [$inst getName] 1
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} { lappend pending $output }
   }
 }
-puts "clock: [llength $taps] core tree nets to hang the SRAMs on"
 
-# Hang one SRAM pin through its own buffers on the tree net that comes nearest its target
-# The first buffer stands a tenth of the way from the tap to the pin, so that the tap's net gains little wire. A tap
-# that comes too early gets further buffers in series, up to bank_max_stages in all, spread evenly from there to
-# nine tenths of the way, so that none drives a long wire alone.
+# Leaf buffers among them: those that drive registers, with their place and their registers' mean arrival
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![dict exists $free_buffers [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set times {}
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF|ASYNC)} [[[$iterm getInst] getMaster] getName]]} continue
+    set arrival [arrival_ps [iterm_name $iterm]]
+    if {[dict exists $arrival SS]} { lappend times [dict get $arrival SS] }
+  }
+  if {![llength $times]} continue
+  lappend leaves [list $inst [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] {*}[iterm_xy [$inst findITerm Y]]]
+}
+puts "clock: [llength $leaves] register leaf buffers"
+
+# Hang each SRAM pin on a twin of its nearest leaf buffer
+# The twin stands beside the leaf, has the same master and input net, and drives only the SRAM pin, so the pin
+# is clocked with that leaf's registers, later by its own wire and by bank_late_stages buffers in series.
 set bank_count 0
-proc hang_bank {iterm target bias} {
-  global taps block dbu bank_buffer bank_reach bank_wire_delay bank_stage_delay bank_count bank_max_stages
+foreach item $bank_pins {
+  set iterm [lindex $item 0]
   lassign [iterm_xy $iterm] x y
   set best ""
-  foreach tap $taps {
-    lassign $tap net arrival tx ty
-    set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
-    if {$distance > $bank_reach} continue
-    set base [expr {$arrival + $bank_wire_delay * $distance + $bias}]
-    set stages [expr {max(1, min($bank_max_stages, round(($target - $base) / $bank_stage_delay)))}]
-    set estimate [expr {$base + $stages * $bank_stage_delay}]
-    set miss [expr {abs($estimate - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0] - 1.0 || ($miss < [lindex $best 0] + 1.0 && $stages < [lindex $best 6])} {
-      set best [list $miss $net $tx $ty $estimate $distance $stages]
-    }
+  foreach leaf $leaves {
+    lassign $leaf inst arrival lx ly
+    set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance {*}$leaf] }
   }
-  if {$best eq ""} { utl::error FLW 62 "no core tree net within $bank_reach um of [iterm_name $iterm]" }
-  lassign $best miss net tx ty estimate distance stages
-  puts [format "clock: %s on %s, tap at %.1f ps and %.1f um, %d buffers, estimate %.1f ps" [iterm_name $iterm] \
-    [$net getName] [expr {$estimate - $bias - $bank_wire_delay * $distance - $stages * $bank_stage_delay}] $distance \
-    $stages $estimate]
-  set cells {}
-  for {set stage 0} {$stage < $stages} {incr stage} {
+  lassign $best distance leaf arrival lx ly
+  if {$distance > $bank_reach} {
+    utl::error FLW 62 "no register leaf within $bank_reach um of [iterm_name $iterm] (nearest [format %.1f $distance] um)"
+  }
+  set net [[$leaf findITerm A] getNet]
+  set master [$leaf getMaster]
+  for {set stage 0} {$stage <= $bank_late_stages} {incr stage} {
     set name bankclk_[incr bank_count]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $bank_buffer] $name]
+    set inst [odb::dbInst_create $block [expr {$stage ? [[ord::get_db] findMaster $bank_buffer] : $master}] $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $output
-    set fraction [expr {$stages == 1 ? 0.1 : 0.1 + 0.8 * $stage / ($stages - 1)}]
-    $inst setLocation [expr {int($tx + $fraction * ($x - $tx))}] [expr {int($ty + $fraction * ($y - $ty))}]
+    set fraction [expr {$bank_late_stages ? double($stage) / ($bank_late_stages + 1) : 0.0}]
+    $inst setLocation [expr {int($lx + $fraction * ($x - $lx))}] [expr {int($ly + $fraction * ($y - $ly))}]
     $inst setPlacementStatus PLACED
-    lappend cells $inst $output
     set net $output
   }
   $iterm connect $net
-  return [list $cells $estimate]
+  puts [format "clock: %s on a twin of %s, %.1f um away, its registers at %.1f ps" [iterm_name $iterm] [$leaf getName] \
+    $distance $arrival]
 }
-
-# Take a hung SRAM pin off its buffers again
-proc unhang_bank {iterm hung} {
-  $iterm disconnect
-  foreach {inst output} [lindex $hung 0] {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
-}
-
-# Hang the SRAMs at the bank offset ahead of the partition registers, correcting the estimate each round
-set partitions [partition_arrivals]
-set target [expr {[dict get $partitions SS] - $bank_offset}]
-puts [format "clock: partition registers at %.1f ps at SS, SRAM target %.1f ps" [dict get $partitions SS] $target]
-set hung {}
-set biases {}
-foreach item $bank_pins {
-  set iterm [lindex $item 0]
-  dict set biases [iterm_name $iterm] 0.0
-}
-for {set round 1} {$round <= $bank_rounds} {incr round} {
-  foreach item $bank_pins {
-    set iterm [lindex $item 0]
-    set name [iterm_name $iterm]
-    if {[dict exists $hung $name]} {
-      if {[dict get $hung $name done]} continue
-      unhang_bank $iterm [dict get $hung $name cells]
-    }
-    dict set hung $name cells [hang_bank $iterm $target [dict get $biases $name]]
-    dict set hung $name done 0
-  }
-  detailed_placement
-  update_arrivals
-  set worst 0.0
-  foreach item $bank_pins {
-    set iterm [lindex $item 0]
-    set name [iterm_name $iterm]
-    set got [dict get [arrival_ps $name] SS]
-    set estimate [lindex [dict get $hung $name cells] 1]
-    set miss [expr {$got - $target}]
-    puts [format "clock: %s at %.1f ps, estimate %.1f" $name $got $estimate]
-    dict set biases $name [expr {[dict get $biases $name] + $got - $estimate}]
-    dict set hung $name done [expr {abs($miss) <= $bank_tolerance}]
-    set worst [expr {max($worst, abs($miss))}]
-  }
-  puts [format "clock: round %d, worst SRAM pin %.1f ps from its target" $round $worst]
-  if {$worst <= $bank_tolerance} break
-}
+detailed_placement -max_displacement $max_displacement
+update_arrivals
 
 # Restitch the top's scan chains in clock-arrival order
 source flow/scan_stitch.tcl
 source flow/amur_rlb/scan_restitch.tcl
 
 # Legalize and join the new cells to the supplies
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect
 check_supplies
@@ -232,11 +191,18 @@ foreach corner [dict keys $partitions] {
   set times [lmap item $bank_pins { dict get [arrival_ps [iterm_name [lindex $item 0]]] $corner }]
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
-  set mean [dict get $partitions $corner]
-  puts [format "clock: core_clk   %-3s %2d SRAM pins %6.1f to %6.1f ps, %5.1f to %5.1f ps ahead of the partition registers at %6.1f" \
-    $corner [llength $times] $low $high [expr {$mean - $high}] [expr {$mean - $low}] $mean]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]} continue
+    set arrival [arrival_ps [$inst getName]/CLK]
+    if {[dict exists $arrival $corner]} { lappend registers [dict get $arrival $corner] }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+  puts [format "clock: core_clk   %-3s %2d SRAM pins %6.1f to %6.1f ps, %+.1f to %+.1f ps from the top registers' mean %6.1f, partition registers at %6.1f" \
+    $corner [llength $times] $low $high [expr {$low - $mean}] [expr {$high - $mean}] $mean [dict get $partitions $corner]]
 }
 report_corner_slack
+report_sram_slack
 report_cell_shares
 
 save_stage 6_1_cts

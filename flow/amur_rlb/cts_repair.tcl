@@ -4,6 +4,7 @@ set stage cts
 source flow/open_corners.tcl
 source flow/checks.tcl
 source flow/report_clocks.tcl
+source flow/amur_rlb/report_sram.tcl
 open_stage 6_1_cts
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -98,7 +99,7 @@ set_dont_use $hold_cells
 read_sdc_strict $::env(SDC_FILE)
 
 # Legalize and join the new cells to the supplies
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
 global_connect
@@ -110,6 +111,7 @@ estimate_parasitics -placement
 report_clock_trees $clock_limits 0
 puts "timing: func mode"
 report_corner_slack
+report_sram_slack
 read_sdc_strict $::env(SHIFT_SDC_FILE)
 puts "timing: shift mode"
 report_corner_slack

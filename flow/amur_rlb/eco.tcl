@@ -62,6 +62,7 @@ foreach inst [$block getInsts] {
 
 # Repair in the gaps of the filler
 remove_fillers
+source flow/amur_rlb/route_setup.tcl
 global_route -start_incremental
 # Lift the mode's case analysis on scan_en while repairing slews and loads
 # Repair passes over a net held constant, and scan_en reaches every scan flop.
@@ -70,7 +71,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes 4 -repair_tns $repair_tns -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 report_corner_slack
 

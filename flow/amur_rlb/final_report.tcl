@@ -3,6 +3,7 @@
 set stage finish
 source flow/open_corners.tcl
 source flow/report_clocks.tcl
+source flow/amur_rlb/report_sram.tcl
 open_stage final
 source $platform/setRC.tcl
 set ::clock_tree_built 1
@@ -15,6 +16,7 @@ set mode [lindex [split [file tail $::env(SDC_FILE)] .] 1]
 puts "report: mode $mode"
 report_clock_trees $clock_limits 0
 report_corner_slack
+report_sram_slack
 report_cell_shares
 report_check_types -max_slew -max_capacitance -violators > $out/final_${mode}_electrical.rpt
 puts "report: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"

@@ -46,40 +46,38 @@ foreach inst [$block getInsts] {
 }
 set final_area [expr {($cell_area + $flops * (0.3645 - 0.2916)) * (1 + $repair_growth)}]
 
-# Lay out the bank row from west to east as pairs of columns that face one channel with their pin edges
-# Banks 2k and 2k+1 share one write select, so each pair takes it in the channel between them. The west column
-# of a pair stands in R180 and the east one in MX, which keeps the write data pins to the south and the read data
-# pins to the north in both. The descriptor queues pair up the same way in the middle of the row.
-set pairs {}
-for {set index 0} {$index < [llength $banks]} {incr index 2} {
-  lappend pairs [list [list [lindex $banks $index]] [list [lindex $banks [expr {$index + 1}]]]]
-}
-set pairs [linsert $pairs [expr {[llength $pairs] / 2}] [list [lrange $queues 0 1] [lrange $queues 2 3]]]
-proc column_width {column} { return [um [[[lindex $column 0] getMaster] getWidth]] }
+# Lay out the bank row from west to east, each SRAM behind its own pin channel on its west edge
+set row_objects {}
+set half [expr {[llength $banks] / 2}]
+foreach bank [lrange $banks 0 [expr {$half - 1}]] { lappend row_objects [list $bank] }
+lappend row_objects [lrange $queues 0 1] [lrange $queues 2 3]
+foreach bank [lrange $banks $half end] { lappend row_objects [list $bank] }
 set row_width 0.0
-foreach pair $pairs {
-  lassign $pair west east
-  set row_width [expr {$row_width + [column_width $west] + $channel + [column_width $east]}]
+foreach column $row_objects {
+  set row_width [expr {$row_width + $channel + [um [[[lindex $column 0] getMaster] getWidth]]}]
 }
 
-# Size the die from the wider band and the north band from the top's cells
+# Size the die: the partition row, the logic band and the bank row against the north edge
 set south_width [expr {4 * $plane_width + 3 * $channel}]
 set core_width [expr {ceil(max($south_width, $row_width) / 0.054) * 0.054}]
-set channel_area [expr {$core_width * $channel + 3 * $channel * $plane_height + ($core_width - $row_width) * $bank_height}]
-set north_height [expr {max($north_min, ($final_area / $top_utilization - $channel_area) / $core_width)}]
-set core_height [expr {$plane_height + $channel + $bank_height + $north_height}]
-set core_height [expr {ceil($core_height / 0.54) * 0.54}]
+set core_height [expr {ceil(($plane_height + $band_height + $bank_height) / 0.54) * 0.54}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: top cells %.0f um2 (%.0f um2 placed), north band %.1f um, die %.2f x %.2f um" \
-  $cell_area $final_area $north_height $die_width $die_height]
+set east_region [expr {$core_width + $core_margin - $row_width}]
+set band_area [expr {($core_height - $plane_height - $bank_height) * $core_width + $east_region * $bank_height}]
+puts [format "floorplan: top cells %.0f um2 (%.0f um2 placed), band %.1f um, east region %.1f um, die %.2f x %.2f um" \
+  $cell_area $final_area [expr {$core_height - $plane_height - $bank_height}] $east_region $die_width $die_height]
+puts [format "floorplan: placement regions %.0f um2, %.1f%% filled at the placed estimate" $band_area [expr {100 * $final_area / $band_area}]]
+if {$final_area > $top_utilization * $band_area} {
+  utl::error FLW 21 "the top's cells need more than [expr {round(100 * $top_utilization)}]% of the band"
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Place the partitions in the south band, 12 um apart, pins facing the die's south edge
+# Place the partitions in the south row, 12 um apart, pins facing the die's south edge
 # Each gap is set a track short of the channel, because place_macro rounds locations up to its grid.
 set gap [expr {$channel - 0.048}]
 set x [expr {$core_margin + ($core_width - $south_width) / 2}]
@@ -89,42 +87,68 @@ foreach plane $planes {
   set x [expr {$x + $plane_width + $gap}]
 }
 
-# Place the bank row, the pairs abutting back to back
-# The row is centred, so the free ends of the row (west and east of it) join the north band.
-set row_y [expr {$core_margin + $plane_height + $gap}]
-set row_x [expr {$core_margin + ($core_width - $row_width) / 2}]
-set x $row_x
-foreach pair $pairs {
-  lassign $pair west east
-  foreach column [list $west $east] orientation {R180 MX} {
-    set y $row_y
-    foreach inst $column {
-      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-      set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+# Place the bank row flush with the core's north edge, in MX
+# MX puts the clock, address, enables and write data in the south half of the pin edge, nearest the band.
+# The row is set a track below the core's edge, because place_macro rounds locations up to put the pins on track.
+# The first channel counts from the die's edge.
+set row_y [expr {$core_margin + $core_height - $bank_height - 0.048}]
+set x 0.0
+set channels {}
+foreach column $row_objects {
+  lappend channels [list $x [expr {$x + $gap}]]
+  set x [expr {$x + $gap}]
+  set y $row_y
+  foreach inst $column {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX
+    set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+  }
+  set x [expr {$x + [um [[[lindex $column 0] getMaster] getWidth]]}]
+}
+
+# Take the rows out of a channel, so that no cell, tap or end cap stands in it
+proc clear_rows {x_low y_low x_high y_high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x_low [expr {round($x_low * $dbu)}]
+  set x_high [expr {round($x_high * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y_low * $dbu || [$box yMin] >= $y_high * $dbu} continue
+    if {[$box xMax] <= $x_low || [$box xMin] >= $x_high} continue
+    set site [$row getSite]
+    set width [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_sites [expr {max(0, ($x_low - $origin_x) / $width)}]
+    set east_x [expr {$origin_x + (($x_high - $origin_x + $width - 1) / $width) * $width}]
+    set east_sites [expr {([$box xMax] - $east_x) / $width}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_sites $width
     }
-    set x [expr {$x + [column_width $column]}]
-    if {$orientation eq "R180"} { set x [expr {$x + $gap}] }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $origin_y $orient HORIZONTAL $east_sites $width
+    }
   }
 }
-set row_top [expr {$row_y + $bank_height}]
 
-# Keep global placement off the read side of each pin channel, which the read data of both banks leave through
-# The lower side stays open for the pair's write select, which drives both banks' write data pins across the channel.
-foreach pair $pairs {
-  lassign $pair west east
-  set x_low [um [[[lindex $west 0] getBBox] xMax]]
-  set x_high [um [[[lindex $east 0] getBBox] xMin]]
-  create_blockage -region [list $x_low [expr {$row_y + $write_side}] $x_high $row_top] -soft
+# Keep every cell out of the pin channels, which carry only their own SRAM's wires
+set core_top [expr {$core_margin + $core_height}]
+foreach span $channels {
+  lassign $span x_low x_high
+  clear_rows [expr {max($x_low, $core_margin)}] $row_y $x_high $core_top
 }
 
-# Keep global placement out of the south channel, which the partitions' buses cross, and out of the gaps
-# between the partitions, which only lead to the partitions' side edges where no pin is
-# The legalizer may still put repair buffers there. With partial blockages (-max_density) in the channels instead,
-# legalization had not ended after 30 minutes.
+# Keep global placement off the SRAMs and the channels
+# Global placement otherwise left logic that drives the north ports over the SRAMs, up to 80 um from any row.
+set row_east [um [[[lindex [lindex $row_objects end] 0] getBBox] xMax]]
+create_blockage -region [list $core_margin $row_y $row_east $core_top]
+
+# Keep every cell out of the gaps between the partitions, which lead only to their side edges
 set plane_top [expr {$core_margin + $plane_height}]
-create_blockage -region [list $core_margin $plane_top [expr {$core_margin + $core_width}] $row_y] -soft
 foreach west [lrange $planes 0 end-1] east [lrange $planes 1 end] {
-  create_blockage -region [list [um [[$west getBBox] xMax]] $core_margin [um [[$east getBBox] xMin]] $plane_top] -soft
+  clear_rows [um [[$west getBBox] xMax]] $core_margin [um [[$east getBBox] xMin]] $plane_top
 }
 
 # Put each plane's top ports right below the partition's pins

@@ -5,6 +5,7 @@ source flow/open_corners.tcl
 set_thread_count $route_threads
 source flow/checks.tcl
 source flow/report_clocks.tcl
+source flow/amur_rlb/report_sram.tcl
 open_stage 6_cts
 source $platform/setRC.tcl
 set ::clock_tree_built 1
@@ -106,10 +107,7 @@ foreach net [[ord::get_db_block] getNets] {
 puts "groute: non-default rule taken off $ndr_nets clock nets"
 
 # Route globally, going on through overflow
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/amur_rlb/route_setup.tcl
 pin_access
 set congestion_file $out/7_groute_congestion.rpt
 file delete -force $congestion_file
@@ -119,6 +117,7 @@ set overflow [report_overflow [utl::teeStringEnd] "after the first route"]
 if {$overflow > 0} { report_overflow_nets "after the first route" }
 estimate_parasitics -global_routing
 report_corner_slack
+report_sram_slack
 set report_stage 7_1_groute
 source flow/report_timing.tcl
 report_checks -path_delay min -format end -group_path_count 12
@@ -138,7 +137,7 @@ if {$overflow > 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes 4 -repair_tns $repair_tns -max_utilization $repair_max_utilization
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement $max_displacement
   check_placement -verbose
   utl::teeStringBegin
   global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion -verbose

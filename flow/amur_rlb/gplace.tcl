@@ -7,14 +7,85 @@ open_stage 4_pdn
 source $platform/setRC.tcl
 read_sdc_strict $::env(SDC_FILE)
 
+# Give each SRAM of a bank pair its own write data nets
+# Banks 2k and 2k+1 share one write select, and a net that joins both banks' write pins at one height took its
+# route straight across bank 2k, where no horizontal layer is free. A buffer in front of the pin of the bank nearer
+# the middle leaves each net one SRAM pin, and the farther bank, whose write path is the longer, none.
+set block [ord::get_db_block]
+set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set split_master [[ord::get_db] findMaster $split_buffer]
+set split 0
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fakeram7_256x256" && [string match wd_in* [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list [expr {abs($x - $middle)}] $iterm $x $y]
+    }
+  }
+  if {[llength $pins] < 2} continue
+  foreach pin [lrange [lsort -real -index 0 $pins] 0 end-1] {
+    lassign $pin distance iterm x y
+    set name wd_split_[incr split]
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {int($x) - 3000}] [expr {[[[$iterm getInst] getBBox] yMin] - 3000}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect
+puts "place: $split write data nets of the bank pairs split at the bank nearer the middle"
+
+# Keep global placement out of the spill region at the east end of the bank row while it runs
+# The region is the only place with rows as high as the SRAMs' read pins, and it drew the lane gates of banks 4 to
+# 7 away from their pin channels, so their read data ran east over the SRAMs. The legalizer and repair may use it.
+set core [$block getCoreArea]
+set row_east 0
+set row_low [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $ram_names} continue
+  set row_east [expr {max($row_east, [[$inst getBBox] xMax])}]
+  set row_low [expr {min($row_low, [[$inst getBBox] yMin])}]
+}
+set spill_blockage [odb::dbBlockage_create $block $row_east $row_low [$core xMax] [$core yMax]]
+
 # Place globally, spreading cells out of congested areas
-# The top's cells crowd the middle of the die, where every bus meets, while the wings of the north band stay empty.
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven
+odb::dbBlockage_destroy $spill_blockage
 check_macros
+
+# Move the cells left over the bank row to the mouth of the nearest pin channel, at the band's north edge
+# The lane gates follow the SRAMs' read pins up the pin channels, and the placer's density target lets some of them
+# stay on the hard blockage over the row, where no row is. A cell over an SRAM goes to the channel on its pin edge,
+# so that its wires to the SRAM leave down the channel and not across the SRAM.
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $ram_names} { lappend rams [$inst getBBox] }
+}
+set moved 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x < [$box xMin] || $x >= [$box xMax] || $y + [[$inst getMaster] getHeight] <= [$box yMin] || $y >= [$box yMax]} continue
+    foreach ram $rams {
+      if {$x >= [$ram xMin] && $x < [$ram xMax]} { set x [expr {[$ram xMin] - [[$inst getMaster] getWidth]}] }
+    }
+    $inst setLocation $x [expr {[$box yMin] - [[$inst getMaster] getHeight]}]
+    incr moved
+  }
+}
+puts "place: $moved cells moved off the bank row"
 check_supplies 0
 
 # Stitch the chains in placement order

@@ -6,10 +6,7 @@ source $platform/setRC.tcl
 read_sdc $::env(SDC_FILE)
 
 # Route globally
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/amur_rlb/route_setup.tcl
 file delete -force $out/6_groute_congestion.rpt
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $out/6_groute_congestion.rpt \
   -skip_large_fanout_nets $skip_fanout -allow_congestion -verbose
@@ -49,53 +46,40 @@ while {[llength $pending]} {
   }
 }
 
-# Count the nets that run east-west over the bank row, per layer, for the cell buses and for all nets
+# Count the nets whose route guides run east and west over an SRAM, per layer, for the cell buses and for all nets
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $ram_names} continue
+  set box [$inst getBBox]
+  lappend rams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set all_layers {}
 set bus_layers {}
+set over_rams {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set seen {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    if {[$box yMin] >= $row_high || [$box yMax] <= $row_low || [$box dx] <= [$box dy]} continue
-    dict set seen [[$guide getLayer] getName] 1
+    if {[$box dx] <= [$box dy]} continue
+    foreach ram $rams {
+      lassign $ram x0 y0 x1 y1
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+      dict set seen [[$guide getLayer] getName] 1
+    }
   }
   foreach layer [dict keys $seen] {
     dict incr all_layers $layer
     if {[dict exists $bus_nets [$net getName]]} { dict incr bus_layers $layer }
   }
+  if {[dict size $seen]} { lappend over_rams [string map {"\\" ""} [$net getName]] }
 }
 puts [format "groute: bank row %.1f to %.1f um; %d cell-bus nets" [expr {double($row_low) / $dbu}] [expr {double($row_high) / $dbu}] [dict size $bus_nets]]
-puts "groute: cell-bus nets east-west over the bank row by layer: [lsort -stride 2 $bus_layers]"
-puts "groute: all nets east-west over the bank row by layer: [lsort -stride 2 $all_layers]"
-
-# Count the cell-bus wires that cross the middle of each bank on M6, which is the track demand there
-set cuts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
-  set box [$inst getBBox]
-  dict set cuts [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}]
-}
-set worst_cut 0
-foreach {name cut} $cuts {
-  set crossing 0
-  foreach net_name [dict keys $bus_nets] {
-    foreach guide [[$block findNet $net_name] getGuides] {
-      set box [$guide getBox]
-      if {[[$guide getLayer] getName] ne "M6" || [$box yMin] >= $row_high || [$box yMax] <= $row_low} continue
-      if {[$box xMin] <= $cut && [$box xMax] > $cut} {
-        incr crossing
-        break
-      }
-    }
-  }
-  puts "groute: cell-bus wires on M6 across [string map {\\ ""} $name]: $crossing"
-  set worst_cut [expr {max($worst_cut, $crossing)}]
-}
-puts "groute: most cell-bus wires on M6 across one bank $worst_cut (limit $bank_row_m6_limit)"
+puts "groute: [llength $over_rams] nets run east and west over an SRAM[expr {[llength $over_rams] ? ", first [lrange $over_rams 0 9]" : ""}]"
+puts "groute: cell-bus nets east-west over an SRAM by layer: [lsort -stride 2 $bus_layers]"
+puts "groute: all nets east-west over an SRAM by layer: [lsort -stride 2 $all_layers]"
 
 # Share the reported overflow out over the nets of each congested cell, by kind of net and by band
-# The read data of the banks is counted apart, because the read select is to become a chain along the row.
 set kinds {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -129,7 +113,7 @@ if {[file exists $out/6_groute_congestion.rpt]} {
 }
 foreach {all srcs overflow y_low y_high} [regexp -all -inline {srcs:([^\n]*)\n\s*comment: capacity:\d+ usage:\d+ overflow:(\d+)\n\s*bbox = \([\d.]+, ([\d.]+)\) - \([\d.]+, ([\d.]+)\)} $text] {
   set y [expr {($y_low + $y_high) / 2 * $dbu}]
-  set band [expr {$y < $plane_top ? "partitions" : $y < $row_low ? "south channel" : $y < $row_high ? "bank row" : "north band"}]
+  set band [expr {$y < $plane_top ? "partitions" : $y < $row_low ? "logic band" : "bank row"}]
   dict set by_band $band [expr {[dict exists $by_band $band] ? [dict get $by_band $band] + $overflow : $overflow}]
   set names [lmap src $srcs {string map {"net:" "" "\\" ""} $src}]
   foreach name $names {
@@ -218,7 +202,7 @@ foreach net [$block getNets] {
     set box [$guide getBox]
     if {[$box dx] <= [$box dy]} continue
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set band [expr {$y < $plane_top ? "partitions" : $y < $row_low ? "south" : $y < $row_high ? "row" : "north"}]
+    set band [expr {$y < $plane_top ? "partitions" : $y < $row_low ? "band" : "row"}]
     foreach cut $cut_list {
       if {[$box xMin] < $cut && [$box xMax] > $cut} { dict set seen "[expr {$cut / $dbu}] $band $kind" 1 }
     }

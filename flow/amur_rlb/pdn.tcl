@@ -27,11 +27,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # 78 nm pitch, leave the cuts closer than the kit's V6 spacing rule allows.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Strap each SRAM on M5 over its M4 supply pins and reach the M7 straps through four M6 pairs
-# M5 and M7 both run north to south, so only M6 can join them.
+# Strap each SRAM on M5 over its M4 supply pins and reach the M7 straps through M6 pairs every 5.4 um
+# M5 and M7 both run north to south, so only M6 can join them. No signal runs east and west over the bank row, so
+# its M6 tracks go to the supplies. With pairs every 21 um, a descriptor SRAM, which draws its power on 8.9 um of
+# width, dropped 3.4% behind the few M6 to M7 cuts.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $ram_names -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 21.0 -offset 5.0
+add_pdn_stripe -grid sram -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}

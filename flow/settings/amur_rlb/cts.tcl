@@ -6,20 +6,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set sink_cluster_size 20
 set sink_cluster_diameter 40
 
-# Bank clocks ahead of the partition output registers, at SS, in ps
-set bank_offset 55.0
-set bank_tolerance 12.0
-set bank_rounds 4
-
-# SRAM clock buffer and its reach along the tree
-# The delays per um of wire and per buffer start the estimate of each SRAM pin's arrival, and each round
-# corrects them by what the pin got.
-set bank_buffer BUFx12_ASAP7_75t_L
-set bank_reach 200.0
-set bank_wire_delay 1.0
-set bank_stage_delay 20.0
-# Most buffers in series between a tap and an SRAM pin, so that an early tap near the pin can serve
-set bank_max_stages 6
+# SRAM clocks: farthest leaf buffer that an SRAM pin may be hung on, in um, and buffers in series behind the
+# leaf's twin, each of which sets the SRAM later than the leaf's registers
+set bank_reach 120.0
+set bank_late_stages 0
+set bank_buffer BUFx4_ASAP7_75t_L
 
 # Leaf balancing: the window around the mean leaf arrival at SS, the delay of one added stage, both in ps
 # The stock tree left leaves from 430 to 570 ps at SS, the gated ones early and a few far ones late.

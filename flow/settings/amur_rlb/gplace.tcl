@@ -1,6 +1,9 @@
 # amur_rlb global placement
 
-set place_density 0.60
+set place_density 0.50
+
+# Buffer that gives the nearer bank of a pair its own write data
+set split_buffer BUFx2_ASAP7_75t_R
 
 # Scan chains: scan in, scan out, clock port, slice, slices
 # The partitions' own chains (0 to 7) pass through the top as wired in the RTL.

@@ -1,8 +1,9 @@
 # amur_rlb global route
 
 # Capacity kept back per layer
-# M2 and M3 lose more to the cells' pins and rails, and M6 keeps most of its tracks for the cell buses.
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# M2 and M3 lose more to the cells' pins and rails. With 0.5 on M2 and 0.15 on M4 and M6 the band overflowed by 867
+# where these left 167 (runs/top_band_floorplan.rst, runs C and D).
+set layer_adjustments {M2 0.3 M3 0.3 M4 0.1 M5 0.15 M6 0.1 M7 0.15}
 # Each extra iteration of the router takes about 80 s on the top.
 set congestion_iterations 5
 
@@ -10,6 +11,3 @@ set congestion_iterations 5
 # Before the clock tree the clock nets reach every register as one net of up to 18,000 pins, which says nothing
 # of the final routing and takes most of the router's time.
 set skip_fanout 1000
-
-# Most cell-bus wires that may run east-west on M6 over the bank row
-set bank_row_m6_limit 850

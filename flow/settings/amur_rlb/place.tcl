@@ -9,3 +9,7 @@ set repair_tns 10
 # Largest share of the core that repair may fill, hard objects included
 # The partitions and SRAMs alone take 65% of the top's core.
 set repair_max_utilization 90
+
+# Largest move of legalization, in um along and across the rows
+# A cell left over the bank row is up to 84 um, 311 rows, from the band.
+set max_displacement {40 100}

@@ -1,0 +1,81 @@
+Top floorplan with the bank row against the north edge
+=====================================================
+
+The top's second pass (``runs/top_second_pass.rst``) could not route: the SRAMs block M1 to M4, so M6 was the only
+horizontal layer over the bank row, and the row carried 1,343 nets at the cut through bank 2 against about 1,270
+usable M6 tracks. The floorplan was redrawn as the plan now describes it: the partitions in the south row, one logic
+band of 90 to 93 um above them, and the bank row against the north edge, each SRAM in MX behind its own 12 um pin
+channel, with a 38.9 um placement region at the row's east end. The channels have no rows, a hard placement
+blockage covers the SRAMs and channels, and global routing gives M6 no capacity over an SRAM.
+
+Each floorplan idea was judged by the diagnostic global route of the placed design (``make groute-top``, scripts of
+``flow/amur_rlb/groute.tcl``, 4 threads), on the RTL of 158967f until run E, which has the rule-4 fix of DR-23. The
+figures are core setup at SS after placement repair, the router's total overflow, the overflow it reports in the
+bank row and in the band, and the nets whose route guides run east and west over an SRAM.
+
+===  ===========================================================  ========  =========  ========  =======  ========
+Run  Change                                                       Setup     Overflow   Bank row  Band     Nets over
+                                                                  (ps)                                    an SRAM
+===  ===========================================================  ========  =========  ========  =======  ========
+A    Band 90.4 um, density 0.60, cells left on the row moved      -110.0    102,601    24,931    2,402    5,397
+     straight down
+B    Band 93.1 um, density 0.50, each bank pair's write select,   -61.9     200,859    30,397    31,292   6,838
+     address logic and lane gates held in bit order under its
+     channels during global placement
+C    As A at band 93.1 um and density 0.50, cells left on an      -81.2     121,169    31,398    867      5,197
+     SRAM moved to the mouth of its pin channel
+D    C with layer adjustments 0.3 on M2 and 0.1 on M4 and M6      -81.2     110,596    32,369    167      5,043
+E    C with global placement kept out of the east region, on the  -137.6    14,243     11,861    1,380    5,113
+     RTL with the rule-4 fix
+F    E with each pair's write data split at the bank nearer the   -55.6     5,917      5,734     183      5,010
+     middle, layer adjustments of D
+G    F with the split buffers and each bank's read lane gates     pending   pending    pending   pending  pending
+     held under its pin channel during global placement
+===  ===========================================================  ========  =========  ========  =======  ========
+
+Run A left the band's middle at 80 to 100% of its tracks while its ends stayed at 30 to 60%, and the router pushed
+about a thousand nets east and west over the SRAMs, where it had no capacity. A count of the nets across the band at
+the die's middle gave 2,762, of which 249 were the write data of the bank pairs' selects: global placement had drawn
+each select toward the middle of its four cell buses, which come from the whole width of the die, and its 256 outputs
+then ran back to the banks. The 477 links of the two read lanes and 794 cell-bus nets made most of the rest.
+
+Run B held each bank pair's logic under its pin channels in bit order. It removed the stray write data but made the
+cell buses climb the whole band to every pair, and the band overflowed vertically (25,481). Two other attempts at
+the same aim failed before placement ended: fences (``dbRegion``) made the global placer diverge at its first
+iteration (GPL-0304), and timing-driven global placement had not finished its first repair after 17 minutes.
+
+Run C brought the band to 867 of overflow with the spread of density 0.50 and the 93 um band. Run D shows that lower
+layer adjustments take the band to 167 but leave the bank row as it was, so the adjustments stay. The bank row's
+overflow in C was read data: the lane gates of banks 4 to 7 stood in the east region, the only rows as high as the
+SRAMs' read pins, about 170 um east of bank 4's pins, and the router took their read data east over the SRAMs:
+
+.. code-block:: text
+
+   pin u_bank_4.u_ram/rd_out[0] fakeram7_256x256 at 234.536 246.156 out=1
+   pin _68667_/A1 AO21x2_ASAP7_75t_R at 405.202 242.071 out=0
+   guide M6 325.47 211.47 372.78 212.04
+   groute: reported overflow by net: read data 25565, top logic 4683, write data 1343, repair buffers 673
+
+Run E keeps global placement out of the east region, so that each lane gate stands below its bank's channel.
+In run E the band carried its load (1,380) and the bank row's overflow fell to 11,861, most of it write data
+(5,754) and read data (4,702). A bank pair's write data net joins both banks' write pins at the same height, and the
+router ran it straight across bank 2k to bank 2k+1. Run F gives the bank nearer the middle its own net behind a
+buffer, so each write data net has one SRAM pin, and takes the lower layer adjustments of run D. The overflow fell to
+5,917. What is left is again write and read data whose cells stand away from their channel: the split buffers of bank
+4 stood 35 to 41 um east of its pins, under bank 5's channel beside their pair's select, and the lane gates of bank 7
+stood 43 to 51 um west of its pins, between it and the next bank of the lane chain:
+
+.. code-block:: text
+
+   pin wd_split_403/Y BUFx2_ASAP7_75t_R at 275.451 158.355
+   pin u_bank_4.u_ram/wd_in[107] fakeram7_256x256 at 234.536 191.052
+   pin g_bank_7.u_bank_7.u_ram/rd_out[97] fakeram7_256x256 at 370.142 232.188
+   pin _67992_/A AND2x2_ASAP7_75t_L at 319.221 160.785
+
+Run G holds those cells, 5,120 of them, in a strip 24 um wide under the mouth of their channel while global
+placement runs, and frees them for legalization and repair after it.
+
+The floorplan check (``scripts/check_floorplan.tcl``) passes on the placed design of run F: 15 channels of at most
+12 um, each free of cells, every SRAM pin edge on a channel, and the 38.93 um placement region with rows. It failed
+on the first placement of this floorplan, whose channels still had rows: 504 taps and end caps stood in each gap
+between the partitions and 624 to 709 in each pin channel.

@@ -8,90 +8,93 @@ Four plane partitions (`rlb_plane`, hardened once) sit under the top (`amur_rlb`
 descriptor queues, the release head, the read scheduler, the spill unit, the skew estimator and the configuration
 unit. The core runs at 853 ps and the planes at 1280 ps.
 
-![The partition rlb_plane after routing and sign-off: 101.0 by 68.0 um](runs/plane_third_route_layout.png)
+![The top amur_rlb placed in its revised floorplan, with its global-route congestion: 442.3 by 247.3 um](runs/top_band_floorplan_congestion.png)
 
-The partition `rlb_plane` as signed off with its plane-side hold budgets counted from the port (RTL of 158967f,
-`runs/plane_port_hold.rst`). The top's layout after its first detailed route, as signed off (FAIL) in
-`runs/top_second_pass.rst`, is `runs/top_second_pass_layout.png`, and its congestion map
-`runs/top_second_pass_congestion.png`.
+The top `amur_rlb` as placed in its revised floorplan (run F of `runs/top_band_floorplan.rst`), with the congestion
+of its diagnostic global route: the four partitions along the south edge, the logic band above them, and the bank row
+against the north edge with each SRAM behind its own pin channel. The top is not signed off and has not been routed
+in this floorplan. The partition as signed off is `runs/plane_third_route_layout.png`.
 
 ## Status
 
-Not signed off. The partition passes the full sign-off (SIGNOFF PASS, 26 checks) and the project's own checks on the
-RTL of 158967f, at which the RTL is frozen (coverage 99.6% of lines and 99.1% of branches). The top has been taken
-through clock trees, global route (overflow 25,240), two passes of detailed routing (16,846 violations left), fill,
-GDS and views, and signed off in full in both modes: SIGNOFF FAIL, 21 checks passed and routing, IR, DRC, LVS (439 shorts), slack,
-clocks, electrical and levels missed, each listed in `signoff/pending` (`runs/top_second_pass.rst`). That top was built on the partition of
-the previous budgets (sign-off `runs/plane_signoff_pass.rst`); the partition of HEAD holds its plane inputs itself,
-and the top has not yet been placed on it.
+Not signed off. The partition passes the full sign-off against the revised limits and the release bars (SIGNOFF
+PASS, 28 checks, `runs/plane_port_hold.rst`). The top has been redrawn with the bank row against the north edge and
+all its logic in one band between the partitions and the banks, so that no net needs to run east and west over an
+SRAM. In that floorplan it has been placed, its clock trees built and repaired, and globally routed; the global route
+still overflows, so it has not been routed in detail. Its last full sign-off (SIGNOFF FAIL, 21 checks passed) is that
+of the earlier floorplan (`runs/top_second_pass.rst`), and its figures stand in the table below where no later run
+measured them. The RTL has changed twice after its freeze at 158967f, each time for a fault that a run showed: the
+admission bench's wait (DR-22, specification and bench only) and rule 4 of the release head (DR-23, top RTL).
+
+The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
+its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
+clock offsets, IR drop at the SRAMs) are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `runs/plane_port_hold.rst`, bc4a16c |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, ir, drc, lvs, slack, clocks, electrical, levels failed | `runs/top_second_pass.rst`, flow c49ae78 |
-| Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, RTL 158967f |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (release bars) | `runs/plane_port_hold.rst`, c7e3432 |
+| Top sign-off | SIGNOFF PASS | not run in the revised floorplan; SIGNOFF FAIL (21 passed) in the earlier one | `runs/top_second_pass.rst`, flow c49ae78 |
+| Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
-| Bench runs passing (sign-off `bench` on the top) | all | 19 of 19 items | top sign-off, `runs/top_second_pass.rst` |
-| Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit`, 300 of 300 seeds once | `runs/admit_unit_bench.rst`, RTL 158967f |
-| Mutants caught, top / partition | 85% all, 70% control | pass on both | top and partition sign-off runs above |
-| RTL coverage, lines / branches | 90% | 99.6% / 99.1% | sign-off `coverage` on the top, RTL 158967f |
-| Partition cells at synthesis | 40,000 planned, at most 60,000 | 19,993 | partition sign-off `size` |
-| Top cells at synthesis | 38,000 planned, at most 57,000 | 55,702 | `make place-top`, 158967f |
+| Bench runs passing (sign-off `bench`, the partition where it stands in the top) | all | 16 of 16 items | partition release run, c7e3432 |
+| Bench traces agreeing with the reference model | all | 4 of 12 (8 listed misses) | `make test-trace`, c7e3432 |
+| Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit`, 300 of 300 seeds once | `runs/admit_unit_bench.rst` |
+| Mutants caught, top / partition | 85% all, 70% control | pass on both | `runs/corrupt_header_jump.rst`; partition release run |
+| RTL coverage, lines / branches | 90% | pass (99.6% / 99.1% at 158967f) | sign-off `coverage`, `runs/corrupt_header_jump.rst` |
+| Partition cells at synthesis | 20,000 planned, at most 30,000 | 19,993 | partition sign-off `size` |
+| Top cells at synthesis | 56,000 planned, at most 84,000 | 55,945 | synthesis of run E, `runs/top_band_floorplan.rst` |
+| Die area, partition / top | at most 6,875 / 110,000 um2 | 6,874.4 / 109,393 um2 | partition sign-off `goals`; top floorplan |
 | Routed setup / hold, partition | slack at least 0 | +7.3 ps / +6.4 ps | `runs/plane_port_hold.rst` |
-| Routed setup / hold, top (SS func) | slack at least 0 | -640.8 ps / -304.4 ps | top sign-off, `runs/top_second_pass.rst` |
+| Top setup / hold after the tree and repair (SS func) | slack at least 0 | -120.9 ps / +16.5 ps (FF hold +1.1 ps) | run F, `runs/top_band_floorplan.rst` |
+| Top setup / hold, routed (SS func) | slack at least 0 | -640.8 ps / -304.4 ps (earlier floorplan) | `runs/top_second_pass.rst` |
+| SRAM pins after the tree and repair (SS / FF) | slack at least 0 | write setup +16.3 ps, read setup +11.8 ps / write hold +9.5 ps | run F, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
-| Top DRC and LVS | clean | fail: 16,846 router violations left, 439 shorts | `runs/top_second_pass.rst` |
+| Top DRC and LVS | clean | not routed in the revised floorplan | |
 | Partition aspect and utilization | 3:2, 58% | 1.501, 58.2% routed (58.6% with the new budgets, own check not rerun) | own check, `runs/plane_signoff_pass.rst` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 0.42% / 1.55% (1,981 buffers) | own check on the final views, `runs/top_second_pass.rst` |
-| SLVT share, partition / top | at most 28% | 0.61% / 3.42% | own check on the final views |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 1.70% (890) / 1.25% (1,600, after repair, run E) | `runs/plane_port_hold.rst`; `runs/top_band_floorplan.rst` |
+| SLVT share, partition / top | at most 28% | 0.5% / 1.4% after repair | partition sign-off run; run F |
 | Core insertion and skew, partition | 600 ps, 80 ps | 152.3 to 160.6 ps, 8.4 ps | own check, `runs/plane_signoff_pass.rst` |
 | Plane insertion and skew, partition | 350 ps, 80 ps | 130.1 to 143.5 ps, 13.4 ps | own check, `runs/plane_signoff_pass.rst` |
-| Core insertion and skew, top registers (SS) | 600 ps, 80 ps | 459.5 to 562.4 ps, 102.8 ps after the tree (FF 70.7 ps); 465.1 to 950.6 ps, 485.5 ps routed | flow report, 81df34e; own check on the final views |
-| Bank clocks ahead of the partition registers (SS) | 55 ps, within 20 | -34.0 to 166.1 ps | flow report after the tree, 7b97897 |
-| Top global route overflow | 0 | 25,240 after the tree (21,101 before it) | `runs/top_second_pass.rst`, 0c6a966 |
-| Core skew across levels | 100 ps | 389.8 (FF) to 485.5 ps (SS) in both modes, FAIL at every corner | own flat timing, `runs/own_checks.rst` |
-| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists | own checks, `runs/top_second_pass.rst` |
-| Top channels | at most 12 um | 12 um | own floorplan check on the final database |
-| Static IR drop, partition / top | 1% / 2% | pass / fail, 3.40% at a descriptor SRAM | `runs/plane_port_hold.rst`, top sign-off |
+| Core insertion and skew, top registers | 600 ps, 80 ps | 437.2 to 520.1 ps, 82.9 ps at SS; 256.2 to 325.8 ps, 69.6 ps at FF (after repair) | run F, `runs/top_band_floorplan.rst` |
+| SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | -4.5 to +70.2 ps after the tree | run F, estimate |
+| Top global route overflow | 0 | 5,917 placed (run F) | `runs/top_band_floorplan.rst` |
+| Nets routed east and west over an SRAM | none | 5,010 nets with such a guide (run F) | `runs/top_band_floorplan.rst` |
+| Core skew across levels | 100 ps | 389.8 (FF) to 485.5 ps (SS), earlier floorplan | own flat timing, `runs/own_checks.rst` |
+| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (earlier floorplan) | own checks, `runs/top_second_pass.rst` |
+| Top channels | at most 12 um, free of cells | 15 channels, 11.95 um, none with a cell | floorplan check on run F's placement |
+| Static IR drop, partition / top | 1% / 2% | pass / 3.40% at a descriptor SRAM in the earlier floorplan; the revised SRAM grid is not yet measured | `runs/plane_port_hold.rst`, `runs/top_second_pass.rst` |
 
 ## Open items
 
-- The top's global route overflows by 25,240 after its tree (`runs/top_second_pass.rst`): horizontal demand
-  across the bank row, where the SRAMs leave only M6 to horizontal wires, and long nets from the top's logic to
-  the partitions' north pins across it. Clock nets are among them, so the routed tree spans 465 to 951 ps at SS.
-  The detailed route was bounded to two passes and left 16,846 violations (439 shorts in LVS); the antenna repair
-  and the ECO's repair wait for a clean route and did not run. The floorplan of the bank row has to change before
-  the top can close.
-- Hold buffers on the plane inputs had caused the earlier overflow of about 147,000: the top's repair now keeps
-  the nets that join ports to partition pins alone. The partition now holds its plane inputs against the port's
-  edge (`runs/plane_port_hold.rst`, SIGNOFF PASS); the top has not been rebuilt on that partition, so the routed
-  top still misses hold there (-71.9 ps at SS in the flat timing).
-- The top's register tree spans 102.8 ps at SS after balancing (limit 80; FF 70.7 ps). The spill buffers' gating
-  check misses setup by 57.1 ps after the tree.
-- The SRAM clock pins come -34.0 to 166.1 ps ahead of the partition registers (target 55 within 20): the hang's
-  estimate of long wires is poor, and each round picks another tap.
-- The flat timing across levels (`scripts/flat_timing.tcl`) now reads each level's own constraints and applies the
-  partition's bounds on its clock crossings to each instance, and it times shift mode with the clock gates open.
-  On the routed top it fails at every corner and mode on the top's own figures (`runs/own_checks.rst`): core
-  insertion up to 950.6 ps with 485.5 ps of skew, setup -649.0 ps and hold -304.4 ps at SS, and -71.9 ps of hold
-  at the plane scan inputs. The crossings meet their bound with at least 342.8 ps to spare.
-- RTL freeze is declared at 158967f, so further function changes go through an ECO patch.
+- The top's global route in the revised floorplan overflows (5,917 at placement, run F): write and read data
+  whose cells stand away from their pin channel still take horizontal routes across the SRAMs, and 5,010 nets have a
+  guide running east and west over an SRAM. Holding those cells under their channels during global placement (run
+  G) is recorded in `runs/top_band_floorplan.rst`. No detailed route has been run in this floorplan.
+- Core skew at SS after the tree is 82.9 ps against 80 (FF 69.6 ps), and the SRAM clock pins hung on twins of
+  their nearest leaf buffers come up to 70.2 ps after the top registers' mean, where the nearest leaf is 54 to 73 um
+  away (bank 0 and the upper descriptor SRAMs).
+- Setup after the tree and repair misses by 120.9 ps at SS: the clock-gating checks of the release and spill output
+  gates, whose enables come straight from `rel_tready` and `spill_tready`, and the late-read select register of the
+  read scheduler, which drives every bank's address.
+- The plane clocks have no tree at the top, so the tree report lists them as failing; their insertion and skew
+  are measured across levels by the own flat timing only.
+- The top's static IR drop was 3.40% at a descriptor SRAM in the earlier floorplan. The revised grid puts M6 pairs
+  every 5.4 um over every SRAM, and `make feed-points` must be run again on it; the drop is not yet measured.
+- The flat timing across levels (`scripts/flat_timing.tcl`) reads each level's own constraints and times shift
+  mode with the clock gates open. Its last run is on the earlier floorplan's routed top, where it fails at every
+  corner and mode (`runs/own_checks.rst`).
 - The 64 pages hold the workload's plane leads only while they sum to at most about 1,920 core cycles (DR-21,
   `runs/release_arrangements.rst`). Beyond that, still within the 1 us skew, an early or middle plane's long packet
   finds its reservation full and spills: over 152 arrangements at seed 1, `make release-sweep` gives 333.6 Gb/s at
   worst and 396.6 at the median, with 61 below the goal. The bench's own arrangement at seed 1 (leads of 2,049
   cycles) gives 398.4 Gb/s. With the packets of seeds 2 to 4, the end point of the measured window moves the figure
   by up to about 1%, and 43 runs that lose no packet measure 394.6 to 395.8 Gb/s.
-- The top is at 55,702 cells against the size bar of 57,000 (1.5 times the planned 38,000), 2.9 times the
-  requirements' estimate of 19,000 for the top.
+- Eight of the twelve bench traces disagree with the reference model, each listed in `signoff/pending` under
+  `trace/` with its first disagreement.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
   five minutes); what they leave out is in `model/murphi/README.rst`.
-- The release head was changed after the RTL freeze (DR-23, bench run `corrupt_jump`, `runs/corrupt_header_jump.rst`):
-  rule 4 no longer jumps to a packet that is still arriving, so a corrupted header can't move E. The sign-off's
-  bench, mutants and coverage checks pass with the change, but the top has not been synthesized or built with it.
-  The partitions are untouched.
-- The reference model has checked two bench traces by hand (`model/check_trace.py`); the check is not yet part of
-  `make test`.
+- Release 1.0 waits for a routed top in the revised floorplan: the partition's release run passes, and the top's
+  has not been run.
 
 ## Using the repository
 
@@ -108,7 +111,7 @@ through global placement with the flow's own stops and the floorplan check, and 
 `signoff/pending` under `trace/`, so they are reported as misses and do not fail the step (`model/README.rst`).
 
 Other targets: `make model` (Murphi models, outside CI, about ten minutes), `make place-plane`, `make place-top`,
-`make groute-top` (a diagnostic global route of the placed top; its floorplan is chosen by `TOP_FLOORPLAN`),
+`make groute-top` (a diagnostic global route of the placed top),
 `make final-plane` and `make handoff-plane` (the partition to GDS and its routed views), `make signoff-plane`,
 `make cts-top`, `make route-top`, `make final-top` and `make handoff-top` (the top from its clock trees to GDS and
 views), `make feed-points` (the supply feed points of the top's sign-off configuration, from its power grid),
