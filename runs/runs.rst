@@ -42,6 +42,12 @@ amur_rlb   158967f  global route (pass 4)           -447.3    -389      -276.1  
 amur_rlb   158967f  GDS, full sign-off (FAIL)       -640.8    -625      -304.4    25,240    16,846   13,081      top_second_pass.rst
 rlb_plane  158967f  GDS, full sign-off (PASS)       +7.3      0         +6.4 FF   0         0        3,816       plane_port_hold.rst
 amur_rlb   158967f  RTL workload sweep (FAIL)       not run   not run   not run   not run   not run  not run     release_arrangements.rst
+amur_rlb   158967f  global route, band 90 um (A)    -110.0    not kept  not run   102,601   not run  12,445      top_band_floorplan.rst
+amur_rlb   158967f  global route, density 0.5 (C)   -81.2     not kept  not run   121,169   not run  12,604      top_band_floorplan.rst
+amur_rlb   c7e3432  global route, east region (E)   -137.6    not kept  not run   14,243    not run  12,173      top_band_floorplan.rst
+amur_rlb   c7e3432  global route, split data (F)    -55.6     not kept  not run   5,917     not run  12,247      top_band_floorplan.rst
+amur_rlb   c7e3432  clock tree, repair (F)          -120.9    -1.29     +1.1 FF   not run   not run  13,090      top_band_floorplan.rst
+amur_rlb   c7e3432  global route after tree (F)     -250.5    -69.9     -112.0    12,272    not run  13,090      top_band_floorplan.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The top's rows of 158967f come after its clock tree, with propagated clocks; the global route rows are taken

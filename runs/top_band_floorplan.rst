@@ -29,7 +29,7 @@ E    C with global placement kept out of the east region, on the  -137.6    14,2
      RTL with the rule-4 fix
 F    E with each pair's write data split at the bank nearer the   -55.6     5,917      5,734     183      5,010
      middle, layer adjustments of D
-G    F with the split buffers and each bank's read lane gates     pending   pending    pending   pending  pending
+G    F with the split buffers and each bank's read lane gates     -578.6    189,298    21,251    20,980   6,711
      held under its pin channel during global placement
 ===  ===========================================================  ========  =========  ========  =======  ========
 
@@ -72,8 +72,39 @@ stood 43 to 51 um west of its pins, between it and the next bank of the lane cha
    pin g_bank_7.u_bank_7.u_ram/rd_out[97] fakeram7_256x256 at 370.142 232.188
    pin _67992_/A AND2x2_ASAP7_75t_L at 319.221 160.785
 
-Run G holds those cells, 5,120 of them, in a strip 24 um wide under the mouth of their channel while global
-placement runs, and frees them for legalization and repair after it.
+Run G held those cells, 5,120 of them, in a strip 24 um wide under the mouth of their channel while global
+placement ran, and freed them for legalization and repair after it. The wall of held cells pushed the rest of the
+band apart: repair added 11,000 more cells, the late-read select of the read scheduler ran 1,301 um of wire, and
+the overflow rose to 189,298, so run F's placement stands.
+
+Run F was taken through the clock trees, their repair and the flow's global route (``make
+build/amur_rlb/7_groute.odb``, 8 threads for pin access and routing):
+
+=============================================  ============================  ============================
+Figure                                         After the tree and repair     Global route after the tree
+=============================================  ============================  ============================
+Core setup / hold, SS func                     -120.9 / +16.5 ps             -250.5 / -104.3 ps
+Core setup / hold, FF func                     +62.5 / +1.1 ps               -6.5 / -112.0 ps
+Shift mode hold, SS / FF                       +32.5 / +9.1 ps               not reported
+Core insertion and skew, SS                    437.2 to 520.1 ps, 82.9 ps    459.6 to 677.4 ps, 217.8 ps
+Core insertion and skew, FF                    256.2 to 325.8 ps, 69.6 ps    269.7 to 452.6 ps, 182.9 ps
+SRAM pins, SS: write setup, read setup         +16.3, +11.8 ps               -250.5, -97.9 ps
+SRAM pins, FF: write hold                      +9.5 ps                       -8.6 ps
+Hold buffers                                   1,648                         repair skipped
+Overflow                                       not routed                    12,272
+=============================================  ============================  ============================
+
+The flow's global route overflows by 12,272 after the tree (25,240 in the earlier floorplan), most of it again on
+edges of no capacity over the SRAMs: the read data of bank 4 (up to 70 units a net) and the split write data nets,
+whose cells stand away from their channel. Repair is skipped while the route overflows, and no detailed route was
+run. The core tree's clock nets, estimated on the global route, reach 677.4 ps at SS (600 ps allowed). The figures
+after the tree are from the flow's report of stage ``6_cts``; the SRAM clock pins came -4.5 to +70.2 ps from the
+top registers' mean at SS before repair (``6_1_cts``), the latest behind the twins of bank 0 and of the upper
+descriptor SRAMs, which drive 54 to 73 um of wire from their leaf. The congestion map of this route is
+``top_band_floorplan_cts_groute_congestion.png``; that of run F's placement is ``top_band_floorplan_congestion.png``.
+
+Not run in this floorplan: detailed routing, the antenna and ECO stages, the sign-off command, the own checks, the
+static IR drop of the revised SRAM grid.
 
 The floorplan check (``scripts/check_floorplan.tcl``) passes on the placed design of run F: 15 channels of at most
 12 um, each free of cells, every SRAM pin edge on a channel, and the 38.93 um placement region with rows. It failed
