@@ -57,7 +57,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Plane insertion and skew, partition | 350 ps, 80 ps | 130.1 to 143.5 ps, 13.4 ps | own check, `runs/plane_signoff_pass.rst` |
 | Core insertion and skew, top registers | 600 ps, 80 ps | 437.2 to 520.1 ps, 82.9 ps at SS; 256.2 to 325.8 ps, 69.6 ps at FF (after repair) | run F, `runs/top_band_floorplan.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | -4.5 to +70.2 ps after the tree | run F, estimate |
-| Top global route overflow | 0 | 5,917 placed (run F) | `runs/top_band_floorplan.rst` |
+| Top global route overflow | 0 | 5,917 placed, 12,272 after the tree (run F) | `runs/top_band_floorplan.rst` |
 | Nets routed east and west over an SRAM | none | 5,010 nets with such a guide (run F) | `runs/top_band_floorplan.rst` |
 | Core skew across levels | 100 ps | 389.8 (FF) to 485.5 ps (SS), earlier floorplan | own flat timing, `runs/own_checks.rst` |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (earlier floorplan) | own checks, `runs/top_second_pass.rst` |
@@ -66,10 +66,12 @@ clock offsets, IR drop at the SRAMs) are estimates.
 
 ## Open items
 
-- The top's global route in the revised floorplan overflows (5,917 at placement, run F): write and read data
-  whose cells stand away from their pin channel still take horizontal routes across the SRAMs, and 5,010 nets have a
-  guide running east and west over an SRAM. Holding those cells under their channels during global placement (run
-  G) is recorded in `runs/top_band_floorplan.rst`. No detailed route has been run in this floorplan.
+- The top's global route in the revised floorplan overflows (5,917 at placement and 12,272 after the tree, run F):
+  write and read data whose cells stand away from their pin channel still take horizontal routes across the SRAMs,
+  and 5,010 nets have a guide running east and west over an SRAM. Holding those cells under their channels during
+  global placement (run G) made it worse (189,298), as `runs/top_band_floorplan.rst` records. On the route after
+  the tree the clock nets reach 677.4 ps at SS, and setup misses by 250.5 ps. No detailed route has been run in
+  this floorplan.
 - Core skew at SS after the tree is 82.9 ps against 80 (FF 69.6 ps), and the SRAM clock pins hung on twins of
   their nearest leaf buffers come up to 70.2 ps after the top registers' mean, where the nearest leaf is 54 to 73 um
   away (bank 0 and the upper descriptor SRAMs).
