@@ -31,6 +31,8 @@ F    E with each pair's write data split at the bank nearer the   -55.6     5,91
      middle, layer adjustments of D
 G    F with the split buffers and each bank's read lane gates     -578.6    189,298    21,251    20,980   6,711
      held under its pin channel during global placement
+H    F with those cells moved under their channel after global    -37.4     6,104      5,688     416      5,112
+     placement, keeping their height
 ===  ===========================================================  ========  =========  ========  =======  ========
 
 Run A left the band's middle at 80 to 100% of its tracks while its ends stayed at 30 to 60%, and the router pushed
@@ -75,7 +77,11 @@ stood 43 to 51 um west of its pins, between it and the next bank of the lane cha
 Run G held those cells, 5,120 of them, in a strip 24 um wide under the mouth of their channel while global
 placement ran, and freed them for legalization and repair after it. The wall of held cells pushed the rest of the
 band apart: repair added 11,000 more cells, the late-read select of the read scheduler ran 1,301 um of wire, and
-the overflow rose to 189,298, so run F's placement stands.
+the overflow rose to 189,298. Run H moved the same cells along the band to their channel after global placement
+instead. It placed 18 ps better than F but left the overflow as it was (6,104): after legalization the split buffers
+of bank 4 still stood 5 um east of its channel, below the SRAM's edge, and the router took the short step across
+the SRAM's lowest row of routing cells rather than through the band's top row, where the wires of every channel
+turn along the band. The scripts keep run F's placement; run H's step is not in them.
 
 Run F was taken through the clock trees, their repair and the flow's global route (``make
 build/amur_rlb/7_groute.odb``, 8 threads for pin access and routing):
