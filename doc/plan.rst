@@ -222,7 +222,8 @@ The spill unit therefore stands at the band's east end, and the legalizer and re
 that global placement leaves over an SRAM is moved to the mouth of that SRAM's pin channel. Banks 2k and 2k+1 share
 one write select, and a net that joins both banks' write pins at one height would route straight across bank 2k, so
 a buffer in front of the pin of the bank nearer the middle gives each write data net one SRAM pin (the farther bank,
-whose write path is the longer, keeps the direct net).
+whose write path is the longer, keeps the direct net). A strip of 3 um at the band's north edge, under the whole bank
+row, has no rows, so that the wires of every pin channel turn along the band on tracks free of cells' pins.
 
 The band's height follows from the nets across its worst vertical cut. East of the middle it carries the four cell
 buses (1,080 nets), the two read lanes (512), the late-packet read data on its way to the spill unit (256), the

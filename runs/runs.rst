@@ -47,6 +47,7 @@ amur_rlb   158967f  global route, density 0.5 (C)   -81.2     not kept  not run 
 amur_rlb   c7e3432  global route, east region (E)   -137.6    not kept  not run   14,243    not run  12,173      top_band_floorplan.rst
 amur_rlb   c7e3432  global route, split data (F)    -55.6     not kept  not run   5,917     not run  12,247      top_band_floorplan.rst
 amur_rlb   c7e3432  global route, cells pulled (H)  -37.4     not kept  not run   6,104     not run  12,246      top_band_floorplan.rst
+amur_rlb   c7e3432  global route, edge strip (I)    -148.0    not kept  not run   2,367     not run  12,700      top_band_floorplan.rst
 amur_rlb   c7e3432  clock tree, repair (F)          -120.9    -1.29     +1.1 FF   not run   not run  13,090      top_band_floorplan.rst
 amur_rlb   c7e3432  global route after tree (F)     -250.5    -69.9     -112.0    12,272    not run  13,090      top_band_floorplan.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================

@@ -33,6 +33,7 @@ G    F with the split buffers and each bank's read lane gates     -578.6    189,
      held under its pin channel during global placement
 H    F with those cells moved under their channel after global    -37.4     6,104      5,688     416      5,112
      placement, keeping their height
+I    F with no rows in a 3 um strip at the band's north edge      -148.0    2,367      2,355     12       4,675
 ===  ===========================================================  ========  =========  ========  =======  ========
 
 Run A left the band's middle at 80 to 100% of its tracks while its ends stayed at 30 to 60%, and the router pushed
@@ -81,7 +82,13 @@ the overflow rose to 189,298. Run H moved the same cells along the band to their
 instead. It placed 18 ps better than F but left the overflow as it was (6,104): after legalization the split buffers
 of bank 4 still stood 5 um east of its channel, below the SRAM's edge, and the router took the short step across
 the SRAM's lowest row of routing cells rather than through the band's top row, where the wires of every channel
-turn along the band. The scripts keep run F's placement; run H's step is not in them.
+turn along the band. Run H's step is not in the scripts.
+
+Run I takes the rows out of a 3 um strip at the band's north edge, under the whole bank row, so that the wires of
+every pin channel have that strip's horizontal tracks to turn in without the cells' own pins and wires. The overflow
+fell to 2,367 (the band's own to 12), at a cost of 92 ps of placed setup against run F, since the lane gates and
+split buffers stand further from their pins. The scripts are run I's. Its clock trees and the route after them were
+not run, so the figures after the tree below are run F's, without the strip.
 
 Run F was taken through the clock trees, their repair and the flow's global route (``make
 build/amur_rlb/7_groute.odb``, 8 threads for pin access and routing):
@@ -107,7 +114,7 @@ run. The core tree's clock nets, estimated on the global route, reach 677.4 ps a
 after the tree are from the flow's report of stage ``6_cts``; the SRAM clock pins came -4.5 to +70.2 ps from the
 top registers' mean at SS before repair (``6_1_cts``), the latest behind the twins of bank 0 and of the upper
 descriptor SRAMs, which drive 54 to 73 um of wire from their leaf. The congestion map of this route is
-``top_band_floorplan_cts_groute_congestion.png``; that of run F's placement is ``top_band_floorplan_congestion.png``.
+``top_band_floorplan_cts_groute_congestion.png``; that of run I's placement is ``top_band_floorplan_congestion.png``.
 
 Not run in this floorplan: detailed routing, the antenna and ECO stages, the sign-off command, the own checks, the
 static IR drop of the revised SRAM grid.

@@ -145,6 +145,9 @@ foreach span $channels {
 set row_east [um [[[lindex [lindex $row_objects end] 0] getBBox] xMax]]
 create_blockage -region [list $core_margin $row_y $row_east $core_top]
 
+# Keep cells out of a strip at the band's north edge, where the wires of every pin channel turn along the band
+clear_rows $core_margin [expr {$row_y - $band_keepout}] $row_east $row_y
+
 # Keep every cell out of the gaps between the partitions, which lead only to their side edges
 set plane_top [expr {$core_margin + $plane_height}]
 foreach west [lrange $planes 0 end-1] east [lrange $planes 1 end] {

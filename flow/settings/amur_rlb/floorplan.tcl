@@ -11,6 +11,9 @@ set halo 1.08
 # against the horizontal tracks of M2, M4 and M6 at 70% use, as the plan derives.
 set band_height 93.0
 
+# Strip at the band's north edge kept free of cells, in um
+set band_keepout 3.0
+
 # Share of the placement regions that the top's cells may take at the placed estimate
 set repair_growth 0.12
 set top_utilization 0.55

@@ -10,7 +10,7 @@ unit. The core runs at 853 ps and the planes at 1280 ps.
 
 ![The top amur_rlb placed in its revised floorplan, with its global-route congestion: 442.3 by 247.3 um](runs/top_band_floorplan_congestion.png)
 
-The top `amur_rlb` as placed in its revised floorplan (run F of `runs/top_band_floorplan.rst`), with the congestion
+The top `amur_rlb` as placed in its revised floorplan (run I of `runs/top_band_floorplan.rst`), with the congestion
 of its diagnostic global route: the four partitions along the south edge, the logic band above them, and the bank row
 against the north edge with each SRAM behind its own pin channel. The top is not signed off and has not been routed
 in this floorplan. The partition as signed off is `runs/plane_third_route_layout.png`.
@@ -57,8 +57,8 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Plane insertion and skew, partition | 350 ps, 80 ps | 130.1 to 143.5 ps, 13.4 ps | own check, `runs/plane_signoff_pass.rst` |
 | Core insertion and skew, top registers | 600 ps, 80 ps | 437.2 to 520.1 ps, 82.9 ps at SS; 256.2 to 325.8 ps, 69.6 ps at FF (after repair) | run F, `runs/top_band_floorplan.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | -4.5 to +70.2 ps after the tree | run F, estimate |
-| Top global route overflow | 0 | 5,917 placed, 12,272 after the tree (run F) | `runs/top_band_floorplan.rst` |
-| Nets routed east and west over an SRAM | none | 5,010 nets with such a guide (run F) | `runs/top_band_floorplan.rst` |
+| Top global route overflow | 0 | 2,367 placed (run I); 12,272 after the tree (run F, without the band-edge strip) | `runs/top_band_floorplan.rst` |
+| Nets routed east and west over an SRAM | none | 4,675 nets with such a guide (run I) | `runs/top_band_floorplan.rst` |
 | Core skew across levels | 100 ps | 389.8 (FF) to 485.5 ps (SS), earlier floorplan | own flat timing, `runs/own_checks.rst` |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (earlier floorplan) | own checks, `runs/top_second_pass.rst` |
 | Top channels | at most 12 um, free of cells | 15 channels, 11.95 um, none with a cell | floorplan check on run F's placement |
@@ -66,12 +66,13 @@ clock offsets, IR drop at the SRAMs) are estimates.
 
 ## Open items
 
-- The top's global route in the revised floorplan overflows (5,917 at placement and 12,272 after the tree, run F):
-  write and read data whose cells stand away from their pin channel still take horizontal routes across the SRAMs,
-  and 5,010 nets have a guide running east and west over an SRAM. Holding those cells under their channels during
-  global placement (run G) made it worse (189,298), as `runs/top_band_floorplan.rst` records. On the route after
-  the tree the clock nets reach 677.4 ps at SS, and setup misses by 250.5 ps. No detailed route has been run in
-  this floorplan.
+- The top's global route in the revised floorplan overflows: 2,367 at placement with a 3 um strip without rows at
+  the band's north edge (run I, the scripts as they stand, placed setup -148.0 ps), and 12,272 after the tree in run
+  F, which had no strip. Write and read data whose cells stand away from their pin channel still take horizontal
+  routes across the SRAMs, and 4,675 nets have a guide running east and west over an SRAM. Holding those cells under
+  their channels during global placement (run G) made it worse (189,298), as `runs/top_band_floorplan.rst` records.
+  On run F's route after the tree the clock nets reach 677.4 ps at SS, and setup misses by 250.5 ps. The clock trees
+  of run I's placement and a detailed route in this floorplan have not been run.
 - Core skew at SS after the tree is 82.9 ps against 80 (FF 69.6 ps), and the SRAM clock pins hung on twins of
   their nearest leaf buffers come up to 70.2 ps after the top registers' mean, where the nearest leaf is 54 to 73 um
   away (bank 0 and the upper descriptor SRAMs).
