@@ -87,8 +87,12 @@ turn along the band. Run H's step is not in the scripts.
 Run I takes the rows out of a 3 um strip at the band's north edge, under the whole bank row, so that the wires of
 every pin channel have that strip's horizontal tracks to turn in without the cells' own pins and wires. The overflow
 fell to 2,367 (the band's own to 12), at a cost of 92 ps of placed setup against run F, since the lane gates and
-split buffers stand further from their pins. The scripts are run I's. Its clock trees and the route after them were
-not run, so the figures after the tree below are run F's, without the strip.
+split buffers stand further from their pins. The scripts are run I's. Its clock trees came out worse than run F's: before
+balancing the leaves spread from 415.8 to 582.0 ps at SS (F: 441.7 to 509.5), and after balancing and repair the
+top registers span 458.6 to 645.3 ps, 186.7 ps of skew (FF 124.7 ps), with setup -210.5 ps and hold -2.5 ps at SS
+(FF hold -7.9 ps), SRAM write setup -57.0 ps at SS and 1,894 hold buffers (1.41%). The strip moves the registers of
+the band's north edge further from the pin channels, and the tree reaches them later. The table below is run F's,
+without the strip.
 
 Run F was taken through the clock trees, their repair and the flow's global route (``make
 build/amur_rlb/7_groute.odb``, 8 threads for pin access and routing):

@@ -71,8 +71,9 @@ clock offsets, IR drop at the SRAMs) are estimates.
   F, which had no strip. Write and read data whose cells stand away from their pin channel still take horizontal
   routes across the SRAMs, and 4,675 nets have a guide running east and west over an SRAM. Holding those cells under
   their channels during global placement (run G) made it worse (189,298), as `runs/top_band_floorplan.rst` records.
-  On run F's route after the tree the clock nets reach 677.4 ps at SS, and setup misses by 250.5 ps. The clock trees
-  of run I's placement and a detailed route in this floorplan have not been run.
+  On run F's route after the tree the clock nets reach 677.4 ps at SS, and setup misses by 250.5 ps. Run I's clock
+  trees are worse than F's (skew 186.7 ps at SS after repair, setup -210.5 ps, hold -7.9 ps at FF), so the strip
+  trades the tree for the route; no detailed route has been run in this floorplan.
 - Core skew at SS after the tree is 82.9 ps against 80 (FF 69.6 ps), and the SRAM clock pins hung on twins of
   their nearest leaf buffers come up to 70.2 ps after the top registers' mean, where the nearest leaf is 54 to 73 um
   away (bank 0 and the upper descriptor SRAMs).
