@@ -55,7 +55,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | SLVT share, partition / top | at most 28% | 0.5% / 1.4% after repair | partition sign-off run; run F |
 | Core insertion and skew, partition | 600 ps, 80 ps | 152.3 to 160.6 ps, 8.4 ps | own check, `runs/plane_signoff_pass.rst` |
 | Plane insertion and skew, partition | 350 ps, 80 ps | 130.1 to 143.5 ps, 13.4 ps | own check, `runs/plane_signoff_pass.rst` |
-| Core insertion and skew, top registers | 600 ps, 80 ps | 437.2 to 520.1 ps, 82.9 ps at SS; 256.2 to 325.8 ps, 69.6 ps at FF (after repair) | run F, `runs/top_band_floorplan.rst` |
+| Core insertion and skew, top registers | 600 ps, 80 ps | 437.2 to 520.1 ps, 82.9 ps at SS; 256.2 to 325.8 ps, 69.6 ps at FF (after repair, run F); 186.7 ps at SS in run I, the scripts as landed | `runs/top_band_floorplan.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | -4.5 to +70.2 ps after the tree | run F, estimate |
 | Top global route overflow | 0 | 2,367 placed (run I); 12,272 after the tree (run F, without the band-edge strip) | `runs/top_band_floorplan.rst` |
 | Nets routed east and west over an SRAM | none | 4,675 nets with such a guide (run I) | `runs/top_band_floorplan.rst` |
