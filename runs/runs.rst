@@ -51,6 +51,7 @@ amur_rlb   c7e3432  global route, edge strip (I)    -148.0    not kept  not run 
 amur_rlb   c7e3432  clock tree, repair (F)          -120.9    -1.29     +1.1 FF   not run   not run  13,090      top_band_floorplan.rst
 amur_rlb   c7e3432  global route after tree (F)     -250.5    -69.9     -112.0    12,272    not run  13,090      top_band_floorplan.rst
 amur_rlb   c7e3432  clock tree, repair (I)          -210.5    -5.88     -7.9 FF   not run   not run  13,701      top_band_floorplan.rst
+amur_rlb   c7e3432  global route after tree (I)     -258.1    -24.2     -103.5    6,279     not run  13,701      top_band_floorplan.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The top's rows of 158967f come after its clock tree, with propagated clocks; the global route rows are taken

@@ -91,8 +91,9 @@ split buffers stand further from their pins. The scripts are run I's. Its clock 
 balancing the leaves spread from 415.8 to 582.0 ps at SS (F: 441.7 to 509.5), and after balancing and repair the
 top registers span 458.6 to 645.3 ps, 186.7 ps of skew (FF 124.7 ps), with setup -210.5 ps and hold -2.5 ps at SS
 (FF hold -7.9 ps), SRAM write setup -57.0 ps at SS and 1,894 hold buffers (1.41%). The strip moves the registers of
-the band's north edge further from the pin channels, and the tree reaches them later. The table below is run F's,
-without the strip.
+the band's north edge further from the pin channels, and the tree reaches them later. The flow's global route after
+run I's tree overflows by 6,279 (run F: 12,272), with setup -258.1 ps and hold -69.6 ps at SS, hold -103.5 ps at FF,
+and clock nets reaching 697.2 ps at SS on the route's wires. The table below is run F's, without the strip.
 
 Run F was taken through the clock trees, their repair and the flow's global route (``make
 build/amur_rlb/7_groute.odb``, 8 threads for pin access and routing):
@@ -117,8 +118,9 @@ whose cells stand away from their channel. Repair is skipped while the route ove
 run. The core tree's clock nets, estimated on the global route, reach 677.4 ps at SS (600 ps allowed). The figures
 after the tree are from the flow's report of stage ``6_cts``; the SRAM clock pins came -4.5 to +70.2 ps from the
 top registers' mean at SS before repair (``6_1_cts``), the latest behind the twins of bank 0 and of the upper
-descriptor SRAMs, which drive 54 to 73 um of wire from their leaf. The congestion map of this route is
-``top_band_floorplan_cts_groute_congestion.png``; that of run I's placement is ``top_band_floorplan_congestion.png``.
+descriptor SRAMs, which drive 54 to 73 um of wire from their leaf. The congestion map of the route after the tree is
+``top_band_floorplan_cts_groute_congestion.png`` (run I's, after its tree); that of run I's placement is
+``top_band_floorplan_congestion.png``.
 
 Not run in this floorplan: detailed routing, the antenna and ECO stages, the sign-off command, the own checks, the
 static IR drop of the revised SRAM grid.

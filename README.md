@@ -57,7 +57,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Plane insertion and skew, partition | 350 ps, 80 ps | 130.1 to 143.5 ps, 13.4 ps | own check, `runs/plane_signoff_pass.rst` |
 | Core insertion and skew, top registers | 600 ps, 80 ps | 437.2 to 520.1 ps, 82.9 ps at SS; 256.2 to 325.8 ps, 69.6 ps at FF (after repair, run F); 186.7 ps at SS in run I, the scripts as landed | `runs/top_band_floorplan.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | -4.5 to +70.2 ps after the tree | run F, estimate |
-| Top global route overflow | 0 | 2,367 placed (run I); 12,272 after the tree (run F, without the band-edge strip) | `runs/top_band_floorplan.rst` |
+| Top global route overflow | 0 | 2,367 placed and 6,279 after the tree (run I); 12,272 after the tree in run F, without the band-edge strip | `runs/top_band_floorplan.rst` |
 | Nets routed east and west over an SRAM | none | 4,675 nets with such a guide (run I) | `runs/top_band_floorplan.rst` |
 | Core skew across levels | 100 ps | 389.8 (FF) to 485.5 ps (SS), earlier floorplan | own flat timing, `runs/own_checks.rst` |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (earlier floorplan) | own checks, `runs/top_second_pass.rst` |
@@ -69,7 +69,8 @@ clock offsets, IR drop at the SRAMs) are estimates.
 - The top's global route in the revised floorplan overflows: 2,367 at placement with a 3 um strip without rows at
   the band's north edge (run I, the scripts as they stand, placed setup -148.0 ps), and 12,272 after the tree in run
   F, which had no strip. Write and read data whose cells stand away from their pin channel still take horizontal
-  routes across the SRAMs, and 4,675 nets have a guide running east and west over an SRAM. Holding those cells under
+  routes across the SRAMs, and 4,675 nets have a guide running east and west over an SRAM. After run I's tree the
+  route overflows by 6,279. Holding those cells under
   their channels during global placement (run G) made it worse (189,298), as `runs/top_band_floorplan.rst` records.
   On run F's route after the tree the clock nets reach 677.4 ps at SS, and setup misses by 250.5 ps. Run I's clock
   trees are worse than F's (skew 186.7 ps at SS after repair, setup -210.5 ps, hold -7.9 ps at FF), so the strip
