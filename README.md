@@ -70,12 +70,12 @@ clock offsets, IR drop at the SRAMs) are estimates.
   the band's north edge (run I, the scripts as they stand, placed setup -148.0 ps), and 12,272 after the tree in run
   F, which had no strip. Write and read data whose cells stand away from their pin channel still take horizontal
   routes across the SRAMs, and 4,675 nets have a guide running east and west over an SRAM. After run I's tree the
-  route overflows by 6,279. Holding those cells under
-  their channels during global placement (run G) made it worse (189,298), as `runs/top_band_floorplan.rst` records.
-  On run F's route after the tree the clock nets reach 677.4 ps at SS, and setup misses by 250.5 ps. Run I's clock
-  trees are worse than F's (skew 186.7 ps at SS after repair, setup -210.5 ps, hold -7.9 ps at FF), so the strip
-  trades the tree for the route; no detailed route has been run in this floorplan.
-- Core skew at SS after the tree is 82.9 ps against 80 (FF 69.6 ps), and the SRAM clock pins hung on twins of
+  route overflows by 6,279. Holding those cells under their channels during global placement (run G) made it worse
+  (189,298), as `runs/top_band_floorplan.rst` records. On run F's route after the tree the clock nets reach 677.4 ps
+  at SS, and setup misses by 250.5 ps. Run I's clock trees are worse than F's (skew 186.7 ps at SS after repair,
+  setup -210.5 ps, hold -7.9 ps at FF), so the strip trades the tree for the route; no detailed route has been run
+  in this floorplan.
+- Core skew at SS after the tree is 82.9 ps against 80 in run F (FF 69.6 ps; 186.7 ps in run I), and the SRAM clock pins hung on twins of
   their nearest leaf buffers come up to 70.2 ps after the top registers' mean, where the nearest leaf is 54 to 73 um
   away (bank 0 and the upper descriptor SRAMs).
 - Setup after the tree and repair misses by 120.9 ps at SS: the clock-gating checks of the release and spill output
