@@ -28,6 +28,65 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $bank_pins] SRAM clock pins taken off the tree"
 
+# Split each wide clock gate into clones of at most $gate_clone_size registers, grouped by place
+# A gate that drives 256 to 512 registers gets a tree of its own three stages deep, so its clock pin sits about
+# 250 ps ahead of the registers' mean, and its enable must arrive that much earlier: run I missed the gating check
+# by 258.1 ps on the release output gate, whose enable follows rel_tready within the port's budget. A clone beside
+# its group of registers is clocked a stage or less ahead of them. Each clone takes the gate's clock, enable and test
+# enable; the groups come from halving the registers' box along its longer side until each holds few enough.
+proc split_group {sinks size} {
+  if {[llength $sinks] <= $size} { return [list $sinks] }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size] [split_group [lrange $sorted $half end] $size]]
+}
+set clones 0
+set split_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lappend sinks [list $iterm [expr {round($x)}] [expr {round($y)}]]
+  }
+  if {[llength $sinks] <= $gate_clone_size} continue
+  set groups [split_group $sinks $gate_clone_size]
+  incr split_gates
+  set index 0
+  foreach group $groups {
+    set cx [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
+    if {$index == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+      foreach pin {CLK ENA SE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      set net [odb::dbNet_create $block "[$gclk getName]_clone$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $clone setLocation $cx $cy
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+puts "clock: $split_gates clock gates split into $clones more clones of at most $gate_clone_size registers"
+
 # Build the trees
 # The partitions' core_clk pins are macro sinks, reached early by the insertion that their timing views give.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \

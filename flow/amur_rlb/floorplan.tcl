@@ -197,7 +197,10 @@ foreach port [get_ports *] {
 }
 set middle [expr {$die_width / 2}]
 set_io_pin_constraint -region "top:[expr {$middle - 70}]-[expr {$middle + 70}]" -group -order -pin_names [lsort -dictionary $north_ports]
-set_io_pin_constraint -region "top:[expr {$die_width - 90}]-*" -group -order -pin_names [lsort -dictionary $spill_ports]
+# The spill pins stand over the placement region east of the bank row, which holds the spill unit and its output
+# registers. Over banks 6 and 7 their port buffers, which need a row, stood in that region and ran east and west along
+# the die's north margin over the SRAMs (run I: 2,617 units of overflow on spill_tdata alone).
+set_io_pin_constraint -region "top:[expr {$row_east + 1.0}]-[expr {$die_width - 1.0}]" -group -order -pin_names [lsort -dictionary $spill_ports]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Insert taps and end caps clear of the hard objects

@@ -40,9 +40,13 @@ foreach net [$block getNets] {
 global_connect
 puts "place: $split write data nets of the bank pairs split at the bank nearer the middle"
 
-# Keep global placement out of the spill region at the east end of the bank row while it runs
-# The region is the only place with rows as high as the SRAMs' read pins, and it drew the lane gates of banks 4 to
-# 7 away from their pin channels, so their read data ran east over the SRAMs. The legalizer and repair may use it.
+# Fence the spill unit into the placement region at the east end of the bank row while global placement runs
+# The plan puts the spill unit and its output registers there, beside the spill pins. Left open, the region drew
+# the lane gates of banks 4 to 7 away from their pin channels (their read data then ran east over the SRAMs);
+# blocked, it left the spill unit spread along the band's east end, 75 to 120 um from its output registers (run I:
+# -177.8 ps at global route). The fence takes the spill unit's registers, its output registers, and the cells whose
+# every signal pin joins only them; the rest of the design stays out. The fence is taken off after global
+# placement, so that the legalizer and repair may place any cell there.
 set core [$block getCoreArea]
 set row_east 0
 set row_low [$core yMax]
@@ -51,7 +55,48 @@ foreach inst [$block getInsts] {
   set row_east [expr {max($row_east, [[$inst getBBox] xMax])}]
   set row_low [expr {min($row_low, [[$inst getBBox] yMin])}]
 }
-set spill_blockage [odb::dbBlockage_create $block $row_east $row_low [$core xMax] [$core yMax]]
+set members {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_spill\.|spill_)} [$inst getName]] && ![[$inst getMaster] isBlock]} { dict set members [$inst getName] 1 }
+}
+set registers [dict size $members]
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $members [$inst getName]] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set inside 1
+    set signals 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      incr signals
+      foreach other [$net getITerms] {
+        set name [[$other getInst] getName]
+        if {$name ne [$inst getName] && ![dict exists $members $name]} { set inside 0; break }
+      }
+      if {!$inside} break
+      foreach bterm [$net getBTerms] {
+        if {![string match spill_* [$bterm getName]]} { set inside 0; break }
+      }
+      if {!$inside} break
+    }
+    if {$inside && $signals} { dict set members [$inst getName] 1; incr added }
+  }
+  if {!$added} break
+}
+set spill_region [odb::dbRegion_create $block spill_region]
+$spill_region setRegionType EXCLUSIVE
+odb::dbBox_create $spill_region $row_east $row_low [$core xMax] [$core yMax]
+set spill_group [odb::dbGroup_create $spill_region spill_group]
+set fenced_area 0.0
+foreach name [dict keys $members] {
+  set inst [$block findInst $name]
+  $spill_group addInst $inst
+  set fenced_area [expr {$fenced_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1.0e6}]
+}
+puts [format "place: %d spill cells (%d registers, %.0f um2) fenced into the east region, %.1f x %.1f um" \
+  [dict size $members] $registers $fenced_area [expr {([$core xMax] - $row_east) / 1000.0}] [expr {([$core yMax] - $row_low) / 1000.0}]]
 
 # Place globally, spreading cells out of congested areas
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
@@ -59,7 +104,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven
-odb::dbBlockage_destroy $spill_blockage
+foreach name [dict keys $members] { $spill_group removeInst [$block findInst $name] }
+odb::dbGroup_destroy $spill_group
+odb::dbRegion_destroy $spill_region
 check_macros
 
 # Move the cells left over the bank row to the mouth of the nearest pin channel, at the band's north edge

@@ -6,6 +6,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set sink_cluster_size 20
 set sink_cluster_diameter 40
 
+# Registers that one clock gate may drive; a wider gate is split into clones beside its registers (cts.tcl)
+set gate_clone_size 32
+
 # SRAM clocks: farthest leaf buffer that an SRAM pin may be hung on, in um, and buffers in series behind the
 # leaf's twin, each of which sets the SRAM later than the leaf's registers
 set bank_reach 120.0

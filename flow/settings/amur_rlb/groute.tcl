@@ -4,8 +4,12 @@
 # M2 and M3 lose more to the cells' pins and rails. With 0.5 on M2 and 0.15 on M4 and M6 the band overflowed by 867
 # where these left 167 (runs/top_band_floorplan.rst, runs C and D).
 set layer_adjustments {M2 0.3 M3 0.3 M4 0.1 M5 0.15 M6 0.1 M7 0.15}
-# Each extra iteration of the router takes about 80 s on the top.
-set congestion_iterations 5
+# Each extra iteration of the router takes about 80 s on the top. Five left overflow that more iterations may
+# resolve; the router stops at the first iteration without overflow.
+set congestion_iterations 20
+
+# Margin along each SRAM's pin edge where M6 keeps its capacity, in um (route_setup.tcl)
+set pin_escape 6.0
 
 # Nets left out of the global route
 # Before the clock tree the clock nets reach every register as one net of up to 18,000 pins, which says nothing
