@@ -40,9 +40,7 @@ foreach net [$block getNets] {
 global_connect
 puts "place: $split write data nets of the bank pairs split at the bank nearer the middle"
 
-# Keep global placement out of the spill region at the east end of the bank row while it runs
-# The region is the only place with rows as high as the SRAMs' read pins, and it drew the lane gates of banks 4 to
-# 7 away from their pin channels, so their read data ran east over the SRAMs. The legalizer and repair may use it.
+# Find the spill unit's region at the east end of the bank row
 set core [$block getCoreArea]
 set row_east 0
 set row_low [$core yMax]
@@ -51,82 +49,82 @@ foreach inst [$block getInsts] {
   set row_east [expr {max($row_east, [[$inst getBBox] xMax])}]
   set row_low [expr {min($row_low, [[$inst getBBox] yMin])}]
 }
-set spill_blockage [odb::dbBlockage_create $block $row_east $row_low [$core xMax] [$core yMax]]
 
-# Find the spill unit: its registers, its output registers, and the cells whose every signal pin joins only them
+# Find the spill unit's cells
+# Synthesis flattens the design, so the unit's gates have no name of it. The unit is taken as its registers and
+# output registers, with every gate whose inputs all come from the unit or whose loads all lie in it.
 set members {}
 foreach inst [$block getInsts] {
   if {[regexp {^(u_spill\.|spill_)} [$inst getName]] && ![[$inst getMaster] isBlock]} { dict set members [$inst getName] 1 }
 }
 set registers [dict size $members]
-for {set round 0} {$round < 4} {incr round} {
+proc in_unit {inst members} {
+  set inputs_inside 1
+  set loads_inside 1
+  set inputs 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} continue
+        incr loads
+        if {![dict exists $members [[$other getInst] getName]]} { set loads_inside 0 }
+      }
+      foreach bterm [$net getBTerms] { if {![string match spill_* [$bterm getName]]} { set loads_inside 0 } }
+    } else {
+      incr inputs
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![dict exists $members [[$driver getInst] getName]]} { set inputs_inside 0 }
+    }
+  }
+  return [expr {($inputs && $inputs_inside) || ($loads && $loads_inside)}]
+}
+for {set round 0} {$round < 12} {incr round} {
   set added 0
   foreach inst [$block getInsts] {
-    if {[dict exists $members [$inst getName]] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set inside 1
-    set signals 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      incr signals
-      foreach other [$net getITerms] {
-        set name [[$other getInst] getName]
-        if {$name ne [$inst getName] && ![dict exists $members $name]} { set inside 0; break }
-      }
-      if {!$inside} break
-      foreach bterm [$net getBTerms] {
-        if {![string match spill_* [$bterm getName]]} { set inside 0; break }
-      }
-      if {!$inside} break
+    if {[dict exists $members [$inst getName]] || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[regexp {^(DFF|SDF|ICG|TAP)} [[$inst getMaster] getName]]} continue
+    if {[in_unit $inst $members]} {
+      dict set members [$inst getName] 1
+      incr added
     }
-    if {$inside && $signals} { dict set members [$inst getName] 1; incr added }
   }
   if {!$added} break
 }
+
+# Fence the spill unit into the east region while global placement runs
+# The plan puts the spill unit and its output registers there, beside the spill pins. Left open, the region drew
+# the lane gates of banks 4 to 7 away from their pin channels (their read data then ran east over the SRAMs);
+# blocked, it left the spill unit spread along the band (run I: -177.8 ps at global route). Moved there after
+# global placement without its gates, it lost 550 ps. The fence stands a few sites clear of the bank row's
+# blockage, since the placer counts a blockage that touches a region as fixed area inside it (GPL-0305). It is
+# taken off after global placement, so that the legalizer and repair may place any cell there.
+set site [expr {4 * [[lindex [$block getRows] 0] getSpacing]}]
+set spill_region [odb::dbRegion_create $block spill_region]
+$spill_region setRegionType EXCLUSIVE
+odb::dbBox_create $spill_region [expr {$row_east + $site}] $row_low [$core xMax] [$core yMax]
+set spill_group [odb::dbGroup_create $spill_region spill_group]
+set fenced_area 0.0
+foreach name [dict keys $members] {
+  set inst [$block findInst $name]
+  $spill_group addInst $inst
+  set fenced_area [expr {$fenced_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1.0e6}]
+}
+puts [format "place: %d spill cells (%d registers, %.0f um2) fenced into the east region, %.1f x %.1f um" \
+  [dict size $members] $registers $fenced_area [expr {([$core xMax] - $row_east) / 1000.0}] [expr {([$core yMax] - $row_low) / 1000.0}]]
+
 # Place globally, spreading cells out of congested areas
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven
-odb::dbBlockage_destroy $spill_blockage
+foreach name [dict keys $members] { $spill_group removeInst [$block findInst $name] }
+odb::dbGroup_destroy $spill_group
+odb::dbRegion_destroy $spill_region
 check_macros
-
-# Move the spill unit into the east region, keeping its cells' places relative to each other
-# The plan puts the spill unit and its output registers there, beside the spill pins. Placed in the band, it spread
-# along the band's east end, 75 to 120 um from its output registers (run I: -177.8 ps at global route). A fence
-# for global placement stopped the placer (GPL-0305), which counted the bank row as fixed area inside the region.
-set xs {}
-set ys {}
-foreach name [dict keys $members] {
-  lassign [[$block findInst $name] getLocation] x y
-  lappend xs $x
-  lappend ys $y
-}
-# Map the middle 96% of the spread onto the region, so that a few outlying cells do not squeeze the rest
-set xs [lsort -integer $xs]
-set ys [lsort -integer $ys]
-set tail [expr {[llength $xs] / 50}]
-set x_low [lindex $xs $tail]
-set x_span [expr {max(1, [lindex $xs end-$tail] - $x_low)}]
-set y_low [lindex $ys $tail]
-set y_span [expr {max(1, [lindex $ys end-$tail] - $y_low)}]
-set edge [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set width [expr {[$core xMax] - $row_east - 3 * $edge}]
-set height [expr {[$core yMax] - $row_low - 3 * $edge}]
-set fenced_area 0.0
-foreach name [dict keys $members] {
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  set x [expr {min(1.0, max(0.0, ($x - $x_low) / double($x_span)))}]
-  set y [expr {min(1.0, max(0.0, ($y - $y_low) / double($y_span)))}]
-  $inst setLocation [expr {$row_east + $edge + round($x * $width)}] [expr {$row_low + $edge + round($y * $height)}]
-  set fenced_area [expr {$fenced_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1.0e6}]
-}
-puts [format "place: %d spill cells (%d registers, %.0f um2) moved from a %.1f x %.1f um spread into the east region, %.1f x %.1f um" \
-  [dict size $members] $registers $fenced_area [expr {$x_span / 1000.0}] [expr {$y_span / 1000.0}] \
-  [expr {([$core xMax] - $row_east) / 1000.0}] [expr {([$core yMax] - $row_low) / 1000.0}]]
 
 # Move the cells left over the bank row to the mouth of the nearest pin channel, at the band's north edge
 # The lane gates follow the SRAMs' read pins up the pin channels, and the placer's density target lets some of them
