@@ -12,7 +12,7 @@ set halo 1.08
 set band_height 93.0
 
 # Strip at the band's north edge kept free of cells, in um
-set band_keepout 0.0
+set band_keepout 3.0
 
 # Share of the placement regions that the top's cells may take at the placed estimate
 set repair_growth 0.12
