@@ -11,12 +11,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build rails on M1 and M2, straps on M5 and M7, and few M6 straps
-# M6 straps stand 21.6 um apart, so that most M6 tracks stay with the cell buses.
+# M6 pairs stand 10.8 um apart, from 5.2 um. At 21.6 um from 2.0 um the pair over the band's south edge fell on the
+# partitions and was left out, so the band's lowest 20 um hung on the M5 straps alone: the static drop estimated on
+# run I's trees was 4.29% on VDD there, and 1.52% with this pitch, for 3.3% of M6's routing capacity.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.2
 # M7 pairs stand 5.4 um apart, so that every SRAM's own M6 straps, 10.9 um long over a descriptor SRAM, cross both
 # supplies wherever the row falls.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 1.0
