@@ -195,8 +195,30 @@ foreach port [get_ports *] {
     lappend north_ports $name
   }
 }
+# The north ports stand over the SRAMs nearest the middle, clear of the pin channels and of each SRAM's pin-edge
+# margin, whose vertical tracks carry the SRAM's own wires. Spread evenly over the middle 140 um, they took channel
+# tracks from bank 4, and its read data overflowed across the SRAMs (run J2 placed).
 set middle [expr {$die_width / 2}]
-set_io_pin_constraint -region "top:[expr {$middle - 70}]-[expr {$middle + 70}]" -group -order -pin_names [lsort -dictionary $north_ports]
+set spans {}
+set span_total 0.0
+foreach column $row_objects {
+  set box [[lindex $column 0] getBBox]
+  set low [expr {[um [$box xMin]] + $pin_escape + 0.5}]
+  set high [expr {[um [$box xMax]] - 0.5}]
+  if {abs(($low + $high) / 2 - $middle) > 80 || $high - $low < 2.0} continue
+  lappend spans [list $low $high]
+  set span_total [expr {$span_total + $high - $low}]
+}
+set north_ports [lsort -dictionary $north_ports]
+set first 0
+foreach span $spans {
+  lassign $span low high
+  set count [expr {int(ceil([llength $north_ports] * ($high - $low) / $span_total))}]
+  set chunk [lrange $north_ports $first [expr {$first + $count - 1}]]
+  if {![llength $chunk]} continue
+  set_io_pin_constraint -region [format "top:%.3f-%.3f" $low $high] -group -order -pin_names $chunk
+  incr first $count
+}
 # The spill pins stand over the placement region east of the bank row, which holds the spill unit and its output
 # registers. Over banks 6 and 7 their port buffers, which need a row, stood in that region and ran east and west along
 # the die's north margin over the SRAMs (run I: 2,617 units of overflow on spill_tdata alone).
