@@ -61,6 +61,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven -timing_driven
+
+# Join the placer's own repair buffers to the supplies
+global_connect
 odb::dbBlockage_destroy $spill_blockage
 check_macros
 
