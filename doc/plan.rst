@@ -205,7 +205,9 @@ Bank row         84 um       Banks 0 to 3, two columns of two stacked descriptor
 ===============  ==========  =================================================================================
 
 The plane ports sit on the die's south edge abutting each partition's pins. ``rel_*``, ``core_clk``, ``core_rst_n``
-and the scan ports sit at the middle of the north edge, and ``spill_*`` at the north-east corner. Only north-south
+and the scan ports sit at the middle of the north edge, over banks 3, 4 and 5, clear of the pin channels and of each
+SRAM's pin-edge margin, whose vertical tracks belong to the SRAM's own wires. ``spill_*`` sit over the east region at
+the north-east corner, so that their port buffers stand beside them in the region's rows. Only north-south
 wires cross the bank row, on M5 and M7 over the SRAMs or in the pin channels: ``rel_*`` and ``spill_*`` to their
 pins, and ``core_clk``, ``core_rst_n`` and the scan ports into the band. Each pin channel carries only its own SRAM's
 wires. Every pin of ``fakeram7_256x256`` lies on its west edge in MX, with the clock, address, enables and write data
@@ -216,6 +218,9 @@ The ten hard objects of the bank row take 283.86 um of the core's 440.15 um. Ten
 other 38.9 um are a placement region at the east end (FP-1). The channels and the gaps between the partitions have no
 rows, so no cell, tap or end cap can stand in them. A hard placement blockage keeps global placement off the SRAMs
 and the channels, and global routing gives M6 no capacity over an SRAM, so every east-west wire runs in the band.
+The exception is a margin of 6 um along each SRAM's pin edge, where M6 keeps its capacity so that a pin's wire can
+step onto M5 or M7 over the SRAM's edge and run south there: a 256x256 SRAM has 525 signal pins, about what the
+vertical tracks of a 12 um channel hold.
 Global placement is also kept out of the east region while it runs: as the only rows as high as the SRAMs' read pins,
 it drew the lane gates of banks 4 to 7 away from their channels, and their read data then ran east over the SRAMs.
 The spill unit therefore stands at the band's east end, and the legalizer and repair may use the region. A cell
@@ -245,7 +250,9 @@ insertion. The SRAM clock pins are taken off the tree while it is built, because
 one macro tree with the partitions. Each is then hung on a twin of its nearest leaf buffer: a buffer of the same
 master on the same input net, standing beside the leaf and driving only the SRAM pin. The pin is then clocked with
 that leaf's registers, later only by its own short wire, and a setting adds buffers in series where the placed window
-asks for a late bank clock (FP-2, FP-3). Each plane clock goes straight from its south port into its partition, with
+asks for a late bank clock (FP-2, FP-3). A clock gate that drives more than 32 registers is split before the tree
+is built into clones of the same gate, each beside its group of registers and sharing the gate's enable and test
+enable, because the tree builder sets a gate ahead of its registers by its own delay and its branch's depth. Each plane clock goes straight from its south port into its partition, with
 at most 350 ps of insertion and 80 ps of skew.
 
 Power
@@ -253,7 +260,10 @@ Power
 
 The partition's grid runs on M1 to M6 with its pins on M6. The top adds M5 straps over each SRAM, joined to its M4
 supply pins, M6 pairs over each SRAM every 5.4 um, and M7 straps across the die, joined to the SRAMs' M6 pairs and to
-the partitions' M6 straps. The M6 pairs over the SRAMs take tracks that no signal uses in this floorplan. With pairs
+the partitions' M6 straps. In the band, rails on M1 and M2 are joined by M5 straps and M6 pairs every 10.8 um to the
+M7 straps. With the pairs 21.6 um apart, the pair over the band's south edge fell on the partitions and was left out,
+and the band's lowest 20 um, fed through the thin M5 straps alone, was estimated at 4.29% of drop
+(``runs/top_ir_estimate.rst``). The M6 pairs over the SRAMs take tracks that no signal uses in this floorplan. With pairs
 every 21 um a descriptor SRAM, which draws its power on 8.9 um of width, dropped 3.4% behind the few M6 to M7 cuts.
 The static drop limit of 3% is shared as 1% in the partition and 2% at the top, because the drops add. The SRAMs are
 taken at 6 mW each (256x256) and 1.5 mW each (256x34), 54 mW in all. The top is fed at the points where the chip's
