@@ -532,8 +532,9 @@ module rlb_spill (
 
   // Hold the output register while spill_tready is low
   // AXI needs spill_tready at the output register's load enable in the same cycle, so it reaches
-  // only the output clock gate, spill_tvalid and the skid flags. The queues and the arbiter work
-  // from registered state alone.
+  // only the output register's D select, spill_tvalid and the skid flags. The queues and the arbiter
+  // work from registered state alone. The hold is a select on D, not the clock gate, because a gate
+  // enable from spill_tready missed setup by up to 201 ps. The gate opens on registered state.
   assign has_data = skid_full[CONTROL] || queued;
   assign out_load = !spill_tvalid || spill_tready;
 
@@ -553,14 +554,16 @@ module rlb_spill (
 
   rlb_icg u_out_gate (
     .clk     (clk),
-    .en      (rst || (out_load && has_data)),
+    .en      (rst || has_data),
     .test_en (scan_en),
     .gclk    (out_clock)
   );
 
   for (genvar q = 0; q < HALVES; q++) begin : g_out_data
     always_ff @(posedge out_clock) begin
-      spill_tdata[128*q +: 128] <= skid_full[q] ? skid_data[128*q +: 128] : next_data[128*q +: 128];
+      if (out_load) begin
+        spill_tdata[128*q +: 128] <= skid_full[q] ? skid_data[128*q +: 128] : next_data[128*q +: 128];
+      end
     end
   end
 
@@ -570,12 +573,12 @@ module rlb_spill (
       spill_tlast <= 1'b0;
       spill_tid <= 3'd0;
       spill_tuser <= 2'd0;
-    end else if (skid_full[CONTROL]) begin
+    end else if (out_load && skid_full[CONTROL]) begin
       spill_tkeep <= skid_keep;
       spill_tlast <= skid_last;
       spill_tid <= skid_id;
       spill_tuser <= skid_user;
-    end else begin
+    end else if (out_load) begin
       spill_tkeep <= next_keep;
       spill_tlast <= next_last;
       spill_tid <= next_id;
