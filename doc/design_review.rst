@@ -191,6 +191,23 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
        release head alone and was made after the RTL freeze.
      - Bench ``stuck_e`` (with ``corrupt_jump``) and ``errors``; release head unit bench; Murphi models; reference
        model test
+   * - DR-24
+     - Found by run J2 after its clock trees (SS, 853 ps): ``rel_tready`` reached the enable of the ``rel_*`` output
+       register's clock gates (-281.7 ps at ``u_output_gate``, -247.7 ps at ``u_control_gate``) and ``spill_tready``
+       that of the ``spill_*`` gate (-200.5 ps). The tree sets a gate early by its own delay and its branch, about
+       150 ps, and the enable crosses 230 to 270 um of the band from the port within the 60 / 341 ps and
+       60 / 470 ps input budgets. ``rel_tready`` also advanced the reorder buffer's head, select copies,
+       ``slot_valid`` and ``rob_base`` (-100 to -170 ps at their D pins).
+     - major
+     - Both output registers hold their beat through a select on D, and their clock gates open on registered state
+       alone. The release output takes its next beat into a one-beat skid register whenever that register is
+       empty, so ``rel_tready`` reaches only the output register's D select, ``rel_tvalid`` and the skid flag. A
+       response that arrives while a packet's last beat is held may then follow the next packet (interface
+       document, release stream). The spill unit already had its skid registers. The change was made after the RTL
+       freeze.
+     - Release output unit bench (its response rule fails on a wait flag that ignores a stalled boundary); spill
+       unit bench; every bench run, ``FIGURE release_gbps`` of ``workload``; the top's timing after its next clock
+       tree
 
 Review of the revised top floorplan
 -----------------------------------

@@ -259,8 +259,12 @@ in its 8 to 12 cycles a trip to the spill port, and leaves their PSNs for a late
 Release stream
 --------------
 
-Configuration responses leave on the release stream between packets: a pending response goes first at every packet
-boundary. Whether a response leaves before or after a packet that finished arriving at the same time is free.
+Configuration responses leave on the release stream between packets. A response that is pending when the release
+output takes the first beat of a packet goes ahead of that packet. The output takes one beat into a skid register
+behind a beat that ``rel_tready`` holds, so a response that arrives while a packet's last beat waits at the port can
+follow the next packet as well. At the port this reads: a packet never starts while a response has been pending since
+the cycle before the beat ahead of it appeared, or, after an idle cycle, since the cycle before that. Whether a
+response leaves before or after a packet that finished arriving at the same time is free.
 
 Spill port
 ----------
@@ -467,7 +471,7 @@ Two planes, one bank, one cycle              Cannot happen: the rotation gives e
 Several head rules                           The first that fits, in the order 1, 2, 3, 4
 Rule 1 on several planes                     Lowest plane first, one pop a cycle
 Spill sources                                Round-robin by cell over the sources that hold a cell
-Configuration response and packets           The response goes at the next packet boundary
+Configuration response and packets           The response goes at the next boundary whose packet is not yet taken
 Configuration write of E and traffic         Drain, then E is set (see above)
 Reservation cut and an admitted packet       The packet keeps the pages it was admitted with
 Page requests of several planes              Each plane's grants come in order; order between planes is free

@@ -77,9 +77,19 @@ module rlb_release_out (
   logic         response_hold;
   logic         response_next;
   logic         response_beat;
-  logic         cell_beat;
+  logic         stage_room;
+  logic         cell_take;
+  logic         skid_full;
+  logic         skid_clock;
+  logic [511:0] skid_data;
+  logic [63:0]  skid_keep;
+  logic         skid_last;
+  logic [511:0] beat_data;
+  logic [63:0]  beat_keep;
+  logic         beat_last;
+  logic         beat_user;
   logic         output_load;
-  logic         output_enable;
+  logic         output_fill;
   logic         output_clock;
   logic         control_clock;
 
@@ -192,15 +202,14 @@ module rlb_release_out (
   // Choose the next beat from registered state
   // A waiting response stops the packets at their next boundary and is taken only into an empty
   // output register, so resp_take does not depend on rel_tready.
+  // The buffer advances whenever the skid register is empty, so rel_tready reaches none of its state.
   assign cell_ready = !response_wait && beat_ready;
-  assign output_load = !rel_tvalid || rel_tready;
+  assign stage_room = !skid_full;
+  assign cell_take = stage_room && cell_ready;
   assign response_beat = response_wait && !rel_tvalid;
-  assign cell_beat = output_load && cell_ready;
-  assign output_enable = response_beat || cell_beat;
   assign resp_take = response_beat;
 
-  // Form every pointer's next value for a load and for a hold
-  // rel_tready arrives late, so it only picks between the two through output_load.
+  // Form every pointer's next value for a take and for a hold
   // The wait stays set for the cycle after a take, in which the output register is full, so that
   // a second response that the configuration unit shows then still goes ahead of the next packet.
   // The configuration unit holds resp_data until resp_take, so the response needs no copy here.
@@ -208,7 +217,7 @@ module rlb_release_out (
   assign packet_step = cell_ready ? !low_last && !high_last : in_packet;
   assign response_step = response_beat || (resp_valid && !packet_step);
   assign response_hold = response_beat || (resp_valid && !in_packet);
-  assign response_next = output_load ? response_step : response_hold;
+  assign response_next = stage_room ? response_step : response_hold;
   assign base_step = cell_ready ? rob_base + 5'd2 : rob_base;
 
   always_comb begin
@@ -232,11 +241,11 @@ module rlb_release_out (
       release_done <= 4'd0;
       slot_valid <= 16'd0;
     end else begin
-      in_packet <= output_load ? packet_step : in_packet;
-      head_row <= output_load ? head_step : head_row;
-      rob_base <= output_load ? base_step : rob_base;
-      release_done <= output_load ? done_step : 4'd0;
-      slot_valid <= slot_load | (output_load ? valid_step : slot_valid);
+      in_packet <= stage_room ? packet_step : in_packet;
+      head_row <= stage_room ? head_step : head_row;
+      rob_base <= stage_room ? base_step : rob_base;
+      release_done <= stage_room ? done_step : 4'd0;
+      slot_valid <= slot_load | (stage_room ? valid_step : slot_valid);
     end
   end
 
@@ -245,7 +254,7 @@ module rlb_release_out (
   always_ff @(posedge clk) begin
     if (rst) begin
       head_control <= 8'd1;
-    end else if (output_load && cell_ready) begin
+    end else if (cell_take) begin
       head_control <= {head_control[6:0], head_control[7]};
     end
   end
@@ -284,7 +293,7 @@ module rlb_release_out (
       if (rst) begin
         low_copy[c] <= 8'd1;
       end else begin
-        low_copy[c] <= output_load ? low_step : low_hold;
+        low_copy[c] <= stage_room ? low_step : low_hold;
       end
     end
 
@@ -292,37 +301,64 @@ module rlb_release_out (
     always_ff @(posedge clk) begin
       if (rst) begin
         high_copy[c] <= 8'd1;
-      end else if (output_load) begin
+      end else if (stage_room) begin
         high_copy[c] <= high_step;
       end
     end
   end
 
-  // Drive the release port
+  // Keep a beat taken while the port is stalled
+  rlb_icg u_skid_gate (
+    .clk     (clk),
+    .en      (cell_take),
+    .test_en (scan_en),
+    .gclk    (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= {high_data, low_data};
+    skid_keep <= {high_keep, low_keep};
+    skid_last <= low_last || high_last;
+  end
+
+  // Pick the skid beat, a response or the buffer's beat
   // The upper half of a response beat carries whatever the buffer holds, because its tkeep is 0.
+  assign beat_data = skid_full ? skid_data : {high_data, low_data};
+  assign beat_keep = skid_full ? skid_keep : response_wait ? {32'd0, 32'hffff_ffff} : {high_keep, low_keep};
+  assign beat_last = skid_full ? skid_last : response_wait || low_last || high_last;
+  assign beat_user = !skid_full && response_wait;
+
+  // Drive the release port
+  // The output register holds its beat through a select on D, not through its clock gate, because
+  // a gate enable from rel_tready missed setup by up to 282 ps. The gates open on registered state.
+  assign output_load = !rel_tvalid || rel_tready;
+  assign output_fill = skid_full || response_beat || cell_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rel_tvalid <= 1'b0;
-    end else if (output_load) begin
-      rel_tvalid <= output_enable;
+      skid_full <= 1'b0;
+    end else begin
+      rel_tvalid <= output_load ? output_fill : rel_tvalid;
+      skid_full <= !output_load && (skid_full || cell_ready);
     end
   end
 
   rlb_icg u_output_gate (
     .clk     (clk),
-    .en      (output_enable),
+    .en      (output_fill),
     .test_en (scan_en),
     .gclk    (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    rel_tdata <= {high_data, low_data};
+    rel_tdata <= output_load ? beat_data : rel_tdata;
   end
 
   // Clear the port's control fields in reset through their own clock gate
   rlb_icg u_control_gate (
     .clk     (clk),
-    .en      (rst || output_enable),
+    .en      (rst || output_fill),
     .test_en (scan_en),
     .gclk    (control_clock)
   );
@@ -332,10 +368,18 @@ module rlb_release_out (
       rel_tkeep <= 64'd0;
       rel_tlast <= 1'b0;
       rel_tuser <= 1'b0;
-    end else begin
-      rel_tkeep <= response_wait ? {32'd0, 32'hffff_ffff} : {high_keep, low_keep};
-      rel_tlast <= response_wait || low_last || high_last;
-      rel_tuser <= response_wait;
+    end else if (output_load) begin
+      rel_tkeep <= beat_keep;
+      rel_tlast <= beat_last;
+      rel_tuser <= beat_user;
+    end
+  end
+
+  // Check that the skid register fills only behind a held beat
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!skid_full || rel_tvalid);
+      assert (!(skid_full && response_beat));
     end
   end
 

@@ -81,14 +81,14 @@ module rlb_release_out_tb;
   logic [1:0]   stalled_flags;
   bit           loaded = 1'b0;
   bit           load_boundary = 1'b1;
-  bit           valid_before = 1'b0;
-  bit           take_before = 1'b0;
-  bit           valid_last = 1'b0;
-  bit           take_last = 1'b0;
+  int           valid_run = 0;
+  int           valid_run_before = 0;
+  int           shown = 0;
 
   // Check the stream rules at the port
-  // A beat held with rel_tready low must not change. A packet may not start in a beat loaded while
-  // a response has been waiting since the cycle before.
+  // A beat held with rel_tready low must not change. A packet may not start while a response has been
+  // pending since the cycle before the port showed the beat ahead of it (or since the cycle before an
+  // empty port), because the output stage takes its next beat behind a held one.
   always @(posedge clk) begin
     if (!rst) begin
       if (stalled && (!rel_tvalid || rel_tdata != stalled_data || rel_tkeep != stalled_keep
@@ -98,7 +98,7 @@ module rlb_release_out_tb;
       end
       if (loaded && rel_tvalid) begin
         if (!rel_tuser[0]) begin
-          if (load_boundary && valid_before && !take_before) begin
+          if (load_boundary && valid_run_before >= (shown > 0 ? shown : 1)) begin
             $display("FAIL packet started ahead of a waiting response");
             errors++;
           end
@@ -109,11 +109,10 @@ module rlb_release_out_tb;
       stalled_data = rel_tdata;
       stalled_keep = rel_tkeep;
       stalled_flags = {rel_tlast, rel_tuser[0]};
+      shown = loaded ? int'(rel_tvalid) : shown + 1;
       loaded = !rel_tvalid || rel_tready;
-      valid_before = valid_last;
-      take_before = take_last;
-      valid_last = resp_valid;
-      take_last = resp_take;
+      valid_run_before = valid_run;
+      valid_run = resp_valid ? valid_run + 1 : 0;
     end
   end
 
