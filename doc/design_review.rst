@@ -191,6 +191,23 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
        release head alone and was made after the RTL freeze.
      - Bench ``stuck_e`` (with ``corrupt_jump``) and ``errors``; release head unit bench; Murphi models; reference
        model test
+   * - DR-24
+     - Found by the setup timing of run J2 after its clock trees (SS, 853 ps). One flop, ``issue_late_q`` of the read
+       scheduler, closed the late-read cursor loop (cursor step, bank compare, ``late_ready``, ``late_issue``) and
+       also selected the lane-1 row at the address pins of all eight banks, along 400 um of the bank row, as well as
+       the spill unit's credit count and the lane stage. Placement pulled it toward the banks and stretched the loop:
+       ``issue_late_q`` to ``buf_final`` -248.5 ps (9 levels, 15 buffers, 1,011 um of wire over a 282 um span), to
+       ``late_done`` -158.7 ps (11 levels), and to the SRAM address pins of bank 7 -170.2 ps, bank 6 -156.1 ps and
+       bank 5 -111.8 ps. Run I's global route showed the same paths (``late_active`` -103.0 ps over an 8.5 um span).
+     - major
+     - The late select is registered five times from ``late_issue``: once for the cursor loop, once for the lane
+       stage, once for the spill unit, and once for each half of the bank row (banks 0 to 3 and 4 to 7) together
+       with that half's own copy of the two lane-1 rows. Every copy is kept apart in synthesis, and each half's
+       address select reads only its own copies. Cycle behaviour is unchanged. The change was made after the RTL
+       freeze.
+     - Every bench run, whose ``+trace`` log was compared line for line with that of the RTL before the change and
+       found identical; the five select flops and four row copies in the synthesized netlist; the setup of these
+       paths at the top's next placement, which has not been run
 
 Review of the revised top floorplan
 -----------------------------------

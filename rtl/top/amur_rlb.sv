@@ -109,10 +109,13 @@ module amur_rlb #(
   logic [3:0]             evt_error_q;
 
   // Banks
+  // The lane-1 read rows are registered once for the west banks and once for the east banks.
+  localparam int ROW_COPIES = 2;
+
   logic [3:0]             write_plan;
   logic [N_BANKS*4-1:0]   write_owner;
   logic [2*N_BANKS-1:0]   read_bank;
-  logic [2*8-1:0]         read_row;
+  logic [ROW_COPIES*2*8-1:0] read_row;
   logic [N_BANKS-1:0]     ram_ce;
   logic [N_BANKS-1:0]     ram_we;
   logic [N_BANKS*8-1:0]   ram_addr;
@@ -433,7 +436,8 @@ module amur_rlb #(
 
   // Bank crossbar and banks
   rlb_crossbar #(
-    .N_BANKS (N_BANKS)
+    .N_BANKS    (N_BANKS),
+    .ROW_COPIES (ROW_COPIES)
   ) u_crossbar (
     .clk       (clk),
     .rst       (rst_crossbar),
@@ -676,7 +680,8 @@ module amur_rlb #(
 
   // Read scheduler
   rlb_read_sched #(
-    .N_BANKS (N_BANKS)
+    .N_BANKS    (N_BANKS),
+    .ROW_COPIES (ROW_COPIES)
   ) u_read_sched (
     .clk         (clk),
     .rst         (rst_read_sched),

@@ -1,6 +1,7 @@
 // Bank write crossbar and read select
 module rlb_crossbar #(
-  parameter int N_BANKS = 8
+  parameter int N_BANKS = 8,
+  parameter int ROW_COPIES = 1
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -13,7 +14,7 @@ module rlb_crossbar #(
   output logic [3:0]             write_plan,
   output logic [N_BANKS*4-1:0]   write_owner,
   input  logic [2*N_BANKS-1:0]   read_bank,
-  input  logic [2*8-1:0]         read_row,
+  input  logic [ROW_COPIES*2*8-1:0] read_row,
 
   output logic [N_BANKS-1:0]     ram_ce,
   output logic [N_BANKS-1:0]     ram_we,
@@ -27,6 +28,7 @@ module rlb_crossbar #(
   localparam int WEST = N_BANKS / 2;
   localparam int COPIES = 4;
   localparam int PART = 256 / COPIES;
+  localparam int COPY_BANKS = N_BANKS / ROW_COPIES;
 
   logic [3:0]         plan_q;
   logic [N_BANKS-1:0] own_next [4];
@@ -96,15 +98,19 @@ module rlb_crossbar #(
   end
 
   // Select the writing plane of each bank one cycle ahead
-  // A read comes on one of two lanes, each naming its bank one-hot and its row.
+  // A read comes on one of two lanes, each naming its bank one-hot and its row. Each group of
+  // COPY_BANKS banks takes the rows from its own copy in read_row.
   for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
+    localparam int ROW_BASE = 16 * (b / COPY_BANKS);
+
     logic [7:0]   write_row;
     logic [255:0] write_data;
     logic         read_en;
     logic [7:0]   read_address;
 
     assign read_en = read_bank[b] || read_bank[N_BANKS + b];
-    assign read_address = ({8{read_bank[b]}} & read_row[7:0]) | ({8{read_bank[N_BANKS + b]}} & read_row[15:8]);
+    assign read_address = ({8{read_bank[b]}} & read_row[ROW_BASE +: 8])
+                          | ({8{read_bank[N_BANKS + b]}} & read_row[ROW_BASE + 8 +: 8]);
 
     for (genvar p = 0; p < 4; p++) begin : g_owner
       assign select_d[b][p] = plan_q[p] && own_next[p][b];

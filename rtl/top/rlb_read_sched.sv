@@ -1,6 +1,7 @@
 // Bank read scheduler
 module rlb_read_sched #(
-  parameter int N_BANKS = 8
+  parameter int N_BANKS = 8,
+  parameter int ROW_COPIES = 1
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -25,7 +26,7 @@ module rlb_read_sched #(
   input  logic [N_BANKS*4-1:0] write_owner,
   input  logic [4:0]           rob_base,
   output logic [2*N_BANKS-1:0] read_bank,
-  output logic [2*8-1:0]       read_row,
+  output logic [ROW_COPIES*2*8-1:0] read_row,
 
   output logic [1:0]           issue_valid,
   output logic [2*4-1:0]       issue_slot,
@@ -50,6 +51,7 @@ module rlb_read_sched #(
   localparam int ROB_CELLS = 16;
   localparam int SIZE = 6;
   localparam int PAGE_CELLS = 4 * N_BANKS;
+  localparam int COPY_BANKS = N_BANKS / ROW_COPIES;
 
   typedef struct packed {
     logic [1:0]  plane;
@@ -250,6 +252,11 @@ module rlb_read_sched #(
 
   // Lane stages
   logic        issue_late_q;
+  logic        issue_late_data_q;
+  logic        issue_late_spill_q;
+  logic [ROW_COPIES-1:0] issue_late_select_q;
+  logic [ROW_COPIES*8-1:0] issue_late_row_q;
+  logic [ROW_COPIES*8-1:0] issue_second_row_q;
   logic        issue_valid_q [2];
   cell_t       issue_cell_q [2];
   banks_t      issue_bank_q [2];
@@ -613,7 +620,6 @@ module rlb_read_sched #(
     if (rst) begin
       issue_valid_q[0] <= 1'b0;
       issue_valid_q[1] <= 1'b0;
-      issue_late_q <= 1'b0;
       data_valid_q[0] <= 1'b0;
       data_valid_q[1] <= 1'b0;
       data_late_q <= 1'b0;
@@ -623,10 +629,9 @@ module rlb_read_sched #(
     end else begin
       issue_valid_q[0] <= first_valid;
       issue_valid_q[1] <= second_valid;
-      issue_late_q <= late_issue;
       data_valid_q[0] <= issue_valid_q[0];
       data_valid_q[1] <= issue_valid_q[1];
-      data_late_q <= issue_late_q;
+      data_late_q <= issue_late_data_q;
       land_valid_q[0] <= data_valid_q[0];
       land_valid_q[1] <= data_valid_q[1];
       late_flight <= late_issue ? flight_added : flight_kept;
@@ -641,17 +646,76 @@ module rlb_read_sched #(
     issue_late_cell_q <= late_cell;
     issue_late_bank_q <= cursor_bank;
     data_cell_q[0] <= issue_cell_q[0];
-    data_cell_q[1] <= issue_late_q ? issue_late_cell_q : issue_cell_q[1];
+    data_cell_q[1] <= issue_late_data_q ? issue_late_cell_q : issue_cell_q[1];
     land_cell_q[0] <= data_cell_q[0];
     land_cell_q[1] <= data_cell_q[1];
   end
 
-  // Name the banks and rows to read in the access cycle
-  assign read_bank[0 +: N_BANKS] = {N_BANKS{issue_valid_q[0]}} & issue_bank_q[0];
-  assign read_bank[N_BANKS +: N_BANKS] = ({N_BANKS{issue_valid_q[1]}} & issue_bank_q[1])
-                                         | ({N_BANKS{issue_late_q}} & issue_late_bank_q);
-  assign read_row[0 +: 8] = issue_cell_q[0].address[10:3];
-  assign read_row[8 +: 8] = issue_late_q ? issue_late_cell_q.address[10:3] : issue_cell_q[1].address[10:3];
+  // Register the late select for the cursor loop alone
+  // The copies below equal issue_late_q in every cycle and take the far and wide loads off the
+  // loop, which then closes within the scheduler. Every copy, this one too, is kept, because
+  // synthesis merges equal flops into any one of them that is not.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_late_q <= 1'b0;
+    end else begin
+      issue_late_q <= late_issue;
+    end
+  end
+
+  // Copy it for the data stage and the spill unit
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_late_data_q <= 1'b0;
+    end else begin
+      issue_late_data_q <= late_issue;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_late_spill_q <= 1'b0;
+    end else begin
+      issue_late_spill_q <= late_issue;
+    end
+  end
+
+  // Copy the late select and the lane-1 rows for each group of banks
+  // Every group's address select reads its own flops, which stand with the group's banks.
+  for (genvar g = 0; g < ROW_COPIES; g++) begin : g_row_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        issue_late_select_q[g] <= 1'b0;
+      end else begin
+        issue_late_select_q[g] <= late_issue;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      issue_late_row_q[8*g +: 8] <= cursor_address[10:3];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      issue_second_row_q[8*g +: 8] <= second_cell.address[10:3];
+    end
+
+    // Name the banks and rows to read in the access cycle
+    for (genvar b = g * COPY_BANKS; b < (g + 1) * COPY_BANKS; b++) begin : g_bank
+      assign read_bank[b] = issue_valid_q[0] && issue_bank_q[0][b];
+      assign read_bank[N_BANKS + b] = (issue_valid_q[1] && issue_bank_q[1][b])
+                                      || (issue_late_select_q[g] && issue_late_bank_q[b]);
+    end
+
+    assign read_row[16*g +: 8] = issue_cell_q[0].address[10:3];
+    assign read_row[16*g + 8 +: 8] = issue_late_select_q[g] ? issue_late_row_q[8*g +: 8]
+                                                              : issue_second_row_q[8*g +: 8];
+  end
 
   // Name each landing a cycle ahead of its data, which the crossbar registers once in the middle of the row
   for (genvar l = 0; l < 2; l++) begin : g_lane
@@ -665,7 +729,7 @@ module rlb_read_sched #(
   end
 
   // Hand late cells to the spill unit
-  assign buf_reserve = {1'b0, issue_late_q};
+  assign buf_reserve = {1'b0, issue_late_spill_q};
 
   always_ff @(posedge clk) begin
     if (rst) begin

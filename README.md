@@ -23,8 +23,9 @@ all its logic in one band between the partitions and the banks, so that no net n
 SRAM. In that floorplan it has been placed, its clock trees built and repaired, and globally routed; the global route
 still overflows, so it has not been routed in detail. Its last full sign-off (SIGNOFF FAIL, 21 checks passed) is that
 of the earlier floorplan (`runs/top_second_pass.rst`), and its figures stand in the table below where no later run
-measured them. The RTL has changed twice after its freeze at 158967f, each time for a fault that a run showed: the
-admission bench's wait (DR-22, specification and bench only) and rule 4 of the release head (DR-23, top RTL).
+measured them. The RTL has changed three times after its freeze at 158967f, each time for a fault that a run showed:
+the admission bench's wait (DR-22, specification and bench only), rule 4 of the release head (DR-23, top RTL) and
+the read scheduler's late select, now copied for each half of the bank row (DR-24, top RTL, run J2).
 
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
@@ -80,7 +81,8 @@ clock offsets, IR drop at the SRAMs) are estimates.
   away (bank 0 and the upper descriptor SRAMs).
 - Setup after the tree and repair misses by 120.9 ps at SS: the clock-gating checks of the release and spill output
   gates, whose enables come straight from `rel_tready` and `spill_tready`, and the late-read select register of the
-  read scheduler, which drives every bank's address.
+  read scheduler, which drove every bank's address. That register now has its own copies for the banks, the lane
+  stage and the spill unit (DR-24), and the top has not been placed since.
 - The plane clocks have no tree at the top, so the tree report lists them as failing; their insertion and skew
   are measured across levels by the own flat timing only.
 - The top's static IR drop was 3.40% at a descriptor SRAM in the earlier floorplan. The revised grid puts M6 pairs
