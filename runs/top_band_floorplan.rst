@@ -129,3 +129,68 @@ The floorplan check (``scripts/check_floorplan.tcl``) passes on the placed desig
 12 um, each free of cells, every SRAM pin edge on a channel, and the 38.93 um placement region with rows. It failed
 on the first placement of this floorplan, whose channels still had rows: 504 taps and end caps stood in each gap
 between the partitions and 624 to 709 in each pin channel.
+
+Runs J to K
+-----------
+
+Run I's global route after the tree overflowed by 6,279, and 5,963 of it lay on edges over the SRAMs, where M6 had
+no capacity. Three causes were read from its congestion report and route guides:
+
+.. code-block:: text
+
+   groute: overflow share after the first route: u_bank_4.rdata\[249\], SIGNAL, 3 pins, 57.0 (57.0 on edges of no capacity)
+   overflow by net kind: spill_tdata 2,617, bank read data 2,156, split write data 1,340, wire repeaters 1,262
+   port spill_tdata[8] at x 383.6 (over bank 7), its port buffer at (404.6, 244.9) in the east region
+
+- The ``spill_*`` pins stood over banks 6 and 7. Their port buffers need a row, so they stood in the east region, and
+  each port net ran west along the die's north margin over the SRAMs. The pins now stand over the east region.
+- A 256x256 SRAM has 525 signal pins, about what the vertical tracks of its 12 um pin channel hold, and the
+  channel's south half was full. M6 now keeps its capacity over the first 6 um of each SRAM's pin edge, so a pin's
+  wire can step onto M5 or M7 over the SRAM's edge. The count of nets east and west over an SRAM leaves that margin
+  out.
+- The router ran five rounds. It now runs up to 20 and stops at the first without overflow.
+
+The clock-gating checks on the ready ports (-258.1 ps at the release output gate in run I) come from the gate's
+clock pin, which the tree builder sets ahead of the gate's 256 to 512 registers by the gate's delay and its branch.
+A gate of more than 32 registers is now split into clones beside its registers (409 clones of 41 gates).
+
+Run J tried to put the spill unit into the east region, as the plan asks. A region fence for global placement
+stopped the placer at its first step (GPL-0305): it counted the bank row's blockage, and then every held cell under a
+blockage, as fixed area inside the region. The unit's registers moved there after global placement, without its
+unnamed gates, lost 550 ps (-749.6 ps placed). The spill unit stays where global placement puts it.
+
+Run J2 is run I with the changes above. Run J3 adds three more, each from J2's reports:
+
+- Placed by wire length alone, the read scheduler's late select and the logic behind it lay 200 um apart, with
+  single wire stages of 190 ps on the worst path (J2 placed: -393.8 ps). Global placement is now timing-driven. It
+  took 40 minutes at the top, against 5 without.
+- The north ports, spread evenly over the middle 140 um, took the vertical tracks of the pin channels of banks 3 to
+  5, and bank 4's read data overflowed across the SRAMs (J2: 1,252 of 3,712 over bank 4 after the tree). They now
+  stand over banks 3, 4 and 5, clear of the channels and of each SRAM's pin-edge margin.
+- The M6 supply pairs of the band stand 10.8 um apart from 5.2 um, for the static drop estimated on run I
+  (``runs/top_ir_estimate.rst``: 4.29% on VDD at the band's south edge, 1.52% with this grid).
+
+=====================================  ====================  ====================  ====================
+Figure                                 Run I                 Run J2                Run J3
+=====================================  ====================  ====================  ====================
+Placed setup, SS                       -148.0 ps             -393.8 ps             -170.8 ps
+Overflow, placed (diagnostic route)    2,367                 494                   3
+Nets east and west over an SRAM        4,675 (old count)     191                   13
+Core skew after tree and repair, SS    186.7 ps              120.7 ps              105.7 ps
+Core skew after tree and repair, FF    124.7 ps              68.8 ps               58.2 ps
+Setup after tree and repair, SS / FF   -210.5 / n.a. ps      -282.9 / -34.2 ps     -413.0 / -198.9 ps
+Hold after tree and repair, SS / FF    -2.5 / -7.9 ps        +11.4 / +5.9 ps       +9.4 / +7.4 ps
+Hold buffers                           1,894 (1.41%)         695 (0.49%)           see below
+Overflow after the tree                6,279                 3,712                 see below
+=====================================  ====================  ====================  ====================
+
+In J2 the tree builder's leaves spread over 84 ps before balancing (I: 166 ps), and repair widened the skew again.
+Its remaining overflow after the tree lies over the middle banks (1,252 over bank 4, 679 over bank 5) and in the band
+under them (534), on repair-buffer nets, bank 4's read data and the split write data of the pair 4 and 5. J2's
+setup after the tree is set by the ready ports: ``rel_tready`` to the release output gate's clones -281.7 ps, and
+``spill_tready`` to the spill output gate -200.5 ps, each crossing 230 to 370 um of the band from its port. In J3 the
+spill output gate leads (-413.0 ps): the ``spill_*`` pins moved to the north-east corner, and the spill output
+registers still spread over 300 um of the band.
+
+Those ready-port paths, and the read scheduler's late select, are faults of the RTL, found by run J2 (DR-24,
+DR-25). Run K takes the fixed RTL with run J3's flow.

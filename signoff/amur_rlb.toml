@@ -82,48 +82,48 @@ sources.VDD = [
   ["M7", 299.816, 27], ["M7", 305.216, 27], ["M7", 310.616, 27], ["M7", 316.016, 27], ["M7", 321.416, 27], ["M7", 326.816, 27], ["M7", 332.216, 27], ["M7", 337.616, 27],
   ["M7", 343.016, 27], ["M7", 348.416, 27], ["M7", 353.816, 27], ["M7", 359.216, 27], ["M7", 364.616, 27], ["M7", 370.016, 27], ["M7", 375.416, 27], ["M7", 380.816, 27],
   ["M7", 386.216, 27], ["M7", 391.616, 27], ["M7", 397.016, 27], ["M7", 402.416, 27], ["M7", 407.816, 27], ["M7", 413.216, 27], ["M7", 418.616, 27], ["M7", 424.016, 27],
-  ["M7", 429.416, 27], ["M7", 434.816, 27], ["M7", 440.216, 27], ["M7", 1.424, 81], ["M7", 2.816, 81], ["M7", 8.216, 81], ["M7", 13.616, 81], ["M7", 19.016, 81],
-  ["M7", 24.416, 81], ["M7", 29.816, 81], ["M7", 35.216, 81], ["M7", 40.616, 81], ["M7", 46.016, 81], ["M7", 51.416, 81], ["M7", 56.816, 81], ["M7", 62.216, 81],
-  ["M7", 67.616, 81], ["M7", 73.016, 81], ["M7", 78.416, 81], ["M7", 83.816, 81], ["M7", 89.216, 81], ["M7", 94.616, 81], ["M7", 100.016, 81], ["M7", 105.416, 81],
-  ["M7", 110.816, 81], ["M7", 116.216, 81], ["M7", 121.616, 81], ["M7", 127.016, 81], ["M7", 132.416, 81], ["M7", 137.816, 81], ["M7", 143.216, 81], ["M7", 148.616, 81],
-  ["M7", 154.016, 81], ["M7", 159.416, 81], ["M7", 164.816, 81], ["M7", 170.216, 81], ["M7", 175.616, 81], ["M7", 181.016, 81], ["M7", 186.416, 81], ["M7", 191.816, 81],
-  ["M7", 197.216, 81], ["M7", 202.616, 81], ["M7", 208.016, 81], ["M7", 213.416, 81], ["M7", 218.816, 81], ["M7", 224.216, 81], ["M7", 229.616, 81], ["M7", 235.016, 81],
-  ["M7", 240.416, 81], ["M7", 245.816, 81], ["M7", 251.216, 81], ["M7", 256.616, 81], ["M7", 262.016, 81], ["M7", 267.416, 81], ["M7", 272.816, 81], ["M7", 278.216, 81],
-  ["M7", 283.616, 81], ["M7", 289.016, 81], ["M7", 294.416, 81], ["M7", 299.816, 81], ["M7", 305.216, 81], ["M7", 310.616, 81], ["M7", 316.016, 81], ["M7", 321.416, 81],
-  ["M7", 326.816, 81], ["M7", 332.216, 81], ["M7", 337.616, 81], ["M7", 343.016, 81], ["M7", 348.416, 81], ["M7", 353.816, 81], ["M7", 359.216, 81], ["M7", 364.616, 81],
-  ["M7", 370.016, 81], ["M7", 375.416, 81], ["M7", 380.816, 81], ["M7", 386.216, 81], ["M7", 391.616, 81], ["M7", 397.016, 81], ["M7", 402.416, 81], ["M7", 407.816, 81],
-  ["M7", 413.216, 81], ["M7", 418.616, 81], ["M7", 424.016, 81], ["M7", 429.416, 81], ["M7", 434.816, 81], ["M7", 440.216, 81], ["M7", 2.816, 135], ["M7", 8.216, 135],
-  ["M7", 13.616, 135], ["M7", 19.016, 135], ["M7", 24.416, 135], ["M7", 29.816, 135], ["M7", 35.216, 135], ["M7", 40.616, 135], ["M7", 46.016, 135], ["M7", 51.416, 135],
-  ["M7", 56.816, 135], ["M7", 62.216, 135], ["M7", 67.616, 135], ["M7", 73.016, 135], ["M7", 78.416, 135], ["M7", 83.816, 135], ["M7", 89.216, 135], ["M7", 94.616, 135],
-  ["M7", 100.016, 135], ["M7", 105.416, 135], ["M7", 110.816, 135], ["M7", 116.216, 135], ["M7", 121.616, 135], ["M7", 127.016, 135], ["M7", 132.416, 135], ["M7", 137.816, 135],
-  ["M7", 143.216, 135], ["M7", 148.616, 135], ["M7", 154.016, 135], ["M7", 159.416, 135], ["M7", 164.816, 135], ["M7", 170.216, 135], ["M7", 175.616, 135], ["M7", 181.016, 135],
-  ["M7", 186.416, 135], ["M7", 191.816, 135], ["M7", 197.216, 135], ["M7", 202.616, 135], ["M7", 208.016, 135], ["M7", 213.416, 135], ["M7", 218.816, 135], ["M7", 224.216, 135],
-  ["M7", 229.616, 135], ["M7", 235.016, 135], ["M7", 240.416, 135], ["M7", 245.816, 135], ["M7", 251.216, 135], ["M7", 256.616, 135], ["M7", 262.016, 135], ["M7", 267.416, 135],
-  ["M7", 272.816, 135], ["M7", 278.216, 135], ["M7", 283.616, 135], ["M7", 289.016, 135], ["M7", 294.416, 135], ["M7", 299.816, 135], ["M7", 305.216, 135], ["M7", 310.616, 135],
-  ["M7", 316.016, 135], ["M7", 321.416, 135], ["M7", 326.816, 135], ["M7", 332.216, 135], ["M7", 337.616, 135], ["M7", 343.016, 135], ["M7", 348.416, 135], ["M7", 353.816, 135],
-  ["M7", 359.216, 135], ["M7", 364.616, 135], ["M7", 370.016, 135], ["M7", 375.416, 135], ["M7", 380.816, 135], ["M7", 386.216, 135], ["M7", 391.616, 135], ["M7", 397.016, 135],
-  ["M7", 402.416, 135], ["M7", 407.816, 135], ["M7", 413.216, 135], ["M7", 418.616, 135], ["M7", 424.016, 135], ["M7", 429.416, 135], ["M7", 434.816, 135], ["M7", 440.216, 135],
-  ["M7", 2.816, 189], ["M7", 8.216, 189], ["M7", 13.616, 189], ["M7", 19.016, 189], ["M7", 24.416, 189], ["M7", 29.816, 189], ["M7", 35.216, 189], ["M7", 40.616, 189],
-  ["M7", 46.016, 189], ["M7", 51.416, 189], ["M7", 56.816, 189], ["M7", 62.216, 189], ["M7", 67.616, 189], ["M7", 73.016, 189], ["M7", 78.416, 189], ["M7", 83.816, 189],
-  ["M7", 89.216, 189], ["M7", 94.616, 189], ["M7", 100.016, 189], ["M7", 105.416, 189], ["M7", 110.816, 189], ["M7", 116.216, 189], ["M7", 121.616, 189], ["M7", 127.016, 189],
-  ["M7", 132.416, 189], ["M7", 137.816, 189], ["M7", 143.216, 189], ["M7", 148.616, 189], ["M7", 154.016, 189], ["M7", 159.416, 189], ["M7", 164.816, 189], ["M7", 170.216, 189],
-  ["M7", 175.616, 189], ["M7", 181.016, 189], ["M7", 186.416, 189], ["M7", 191.816, 189], ["M7", 197.216, 189], ["M7", 202.616, 189], ["M7", 208.016, 189], ["M7", 213.416, 189],
-  ["M7", 218.816, 189], ["M7", 224.216, 189], ["M7", 229.616, 189], ["M7", 235.016, 189], ["M7", 240.416, 189], ["M7", 245.816, 189], ["M7", 251.216, 189], ["M7", 256.616, 189],
-  ["M7", 262.016, 189], ["M7", 267.416, 189], ["M7", 272.816, 189], ["M7", 278.216, 189], ["M7", 283.616, 189], ["M7", 289.016, 189], ["M7", 294.416, 189], ["M7", 299.816, 189],
-  ["M7", 305.216, 189], ["M7", 310.616, 189], ["M7", 316.016, 189], ["M7", 321.416, 189], ["M7", 326.816, 189], ["M7", 332.216, 189], ["M7", 337.616, 189], ["M7", 343.016, 189],
-  ["M7", 348.416, 189], ["M7", 353.816, 189], ["M7", 359.216, 189], ["M7", 364.616, 189], ["M7", 370.016, 189], ["M7", 375.416, 189], ["M7", 380.816, 189], ["M7", 386.216, 189],
-  ["M7", 391.616, 189], ["M7", 397.016, 189], ["M7", 402.416, 189], ["M7", 407.816, 189], ["M7", 413.216, 189], ["M7", 418.616, 189], ["M7", 424.016, 189], ["M7", 429.416, 189],
-  ["M7", 434.816, 189], ["M7", 440.216, 189], ["M7", 2.816, 243], ["M7", 8.216, 243], ["M7", 13.616, 243], ["M7", 19.016, 243], ["M7", 24.416, 243], ["M7", 29.816, 243],
-  ["M7", 35.216, 243], ["M7", 40.616, 243], ["M7", 46.016, 243], ["M7", 51.416, 243], ["M7", 56.816, 243], ["M7", 62.216, 243], ["M7", 67.616, 243], ["M7", 73.016, 243],
-  ["M7", 78.416, 243], ["M7", 83.816, 243], ["M7", 89.216, 243], ["M7", 94.616, 243], ["M7", 100.016, 243], ["M7", 105.416, 243], ["M7", 110.816, 243], ["M7", 116.216, 243],
-  ["M7", 121.616, 243], ["M7", 127.016, 243], ["M7", 132.416, 243], ["M7", 137.816, 243], ["M7", 143.216, 243], ["M7", 148.616, 243], ["M7", 154.016, 243], ["M7", 159.416, 243],
-  ["M7", 164.816, 243], ["M7", 170.216, 243], ["M7", 175.616, 243], ["M7", 181.016, 243], ["M7", 186.416, 243], ["M7", 191.816, 243], ["M7", 197.216, 243], ["M7", 202.616, 243],
-  ["M7", 208.016, 243], ["M7", 213.416, 243], ["M7", 218.816, 243], ["M7", 224.216, 243], ["M7", 229.616, 243], ["M7", 235.016, 243], ["M7", 240.416, 243], ["M7", 245.816, 243],
-  ["M7", 251.216, 243], ["M7", 256.616, 243], ["M7", 262.016, 243], ["M7", 267.416, 243], ["M7", 272.816, 243], ["M7", 278.216, 243], ["M7", 283.616, 243], ["M7", 289.016, 243],
-  ["M7", 294.416, 243], ["M7", 299.816, 243], ["M7", 305.216, 243], ["M7", 310.616, 243], ["M7", 316.016, 243], ["M7", 321.416, 243], ["M7", 326.816, 243], ["M7", 332.216, 243],
-  ["M7", 337.616, 243], ["M7", 343.016, 243], ["M7", 348.416, 243], ["M7", 353.816, 243], ["M7", 359.216, 243], ["M7", 364.616, 243], ["M7", 370.016, 243], ["M7", 375.416, 243],
-  ["M7", 380.816, 243], ["M7", 386.216, 243], ["M7", 391.616, 243], ["M7", 397.016, 243], ["M7", 402.416, 243], ["M7", 407.816, 243], ["M7", 413.216, 243], ["M7", 418.616, 243],
-  ["M7", 424.016, 243], ["M7", 429.416, 243], ["M7", 434.816, 243], ["M7", 440.216, 243],
+  ["M7", 429.416, 27], ["M7", 434.816, 27], ["M7", 440.216, 27], ["M7", 2.816, 81], ["M7", 8.216, 81], ["M7", 13.616, 81], ["M7", 19.016, 81], ["M7", 24.416, 81],
+  ["M7", 29.816, 81], ["M7", 35.216, 81], ["M7", 40.616, 81], ["M7", 46.016, 81], ["M7", 51.416, 81], ["M7", 56.816, 81], ["M7", 62.216, 81], ["M7", 67.616, 81],
+  ["M7", 73.016, 81], ["M7", 78.416, 81], ["M7", 83.816, 81], ["M7", 89.216, 81], ["M7", 94.616, 81], ["M7", 100.016, 81], ["M7", 105.416, 81], ["M7", 110.816, 81],
+  ["M7", 116.216, 81], ["M7", 121.616, 81], ["M7", 127.016, 81], ["M7", 132.416, 81], ["M7", 137.816, 81], ["M7", 143.216, 81], ["M7", 148.616, 81], ["M7", 154.016, 81],
+  ["M7", 159.416, 81], ["M7", 164.816, 81], ["M7", 170.216, 81], ["M7", 175.616, 81], ["M7", 181.016, 81], ["M7", 186.416, 81], ["M7", 191.816, 81], ["M7", 197.216, 81],
+  ["M7", 202.616, 81], ["M7", 208.016, 81], ["M7", 213.416, 81], ["M7", 218.816, 81], ["M7", 224.216, 81], ["M7", 229.616, 81], ["M7", 235.016, 81], ["M7", 240.416, 81],
+  ["M7", 245.816, 81], ["M7", 251.216, 81], ["M7", 256.616, 81], ["M7", 262.016, 81], ["M7", 267.416, 81], ["M7", 272.816, 81], ["M7", 278.216, 81], ["M7", 283.616, 81],
+  ["M7", 289.016, 81], ["M7", 294.416, 81], ["M7", 299.816, 81], ["M7", 305.216, 81], ["M7", 310.616, 81], ["M7", 316.016, 81], ["M7", 321.416, 81], ["M7", 326.816, 81],
+  ["M7", 332.216, 81], ["M7", 337.616, 81], ["M7", 343.016, 81], ["M7", 348.416, 81], ["M7", 353.816, 81], ["M7", 359.216, 81], ["M7", 364.616, 81], ["M7", 370.016, 81],
+  ["M7", 375.416, 81], ["M7", 380.816, 81], ["M7", 386.216, 81], ["M7", 391.616, 81], ["M7", 397.016, 81], ["M7", 402.416, 81], ["M7", 407.816, 81], ["M7", 413.216, 81],
+  ["M7", 418.616, 81], ["M7", 424.016, 81], ["M7", 429.416, 81], ["M7", 434.816, 81], ["M7", 440.216, 81], ["M7", 2.816, 135], ["M7", 8.216, 135], ["M7", 13.616, 135],
+  ["M7", 19.016, 135], ["M7", 24.416, 135], ["M7", 29.816, 135], ["M7", 35.216, 135], ["M7", 40.616, 135], ["M7", 46.016, 135], ["M7", 51.416, 135], ["M7", 56.816, 135],
+  ["M7", 62.216, 135], ["M7", 67.616, 135], ["M7", 73.016, 135], ["M7", 78.416, 135], ["M7", 83.816, 135], ["M7", 89.216, 135], ["M7", 94.616, 135], ["M7", 100.016, 135],
+  ["M7", 105.416, 135], ["M7", 110.816, 135], ["M7", 116.216, 135], ["M7", 121.616, 135], ["M7", 127.016, 135], ["M7", 132.416, 135], ["M7", 137.816, 135], ["M7", 143.216, 135],
+  ["M7", 148.616, 135], ["M7", 154.016, 135], ["M7", 159.416, 135], ["M7", 164.816, 135], ["M7", 170.216, 135], ["M7", 175.616, 135], ["M7", 181.016, 135], ["M7", 186.416, 135],
+  ["M7", 191.816, 135], ["M7", 197.216, 135], ["M7", 202.616, 135], ["M7", 208.016, 135], ["M7", 213.416, 135], ["M7", 218.816, 135], ["M7", 224.216, 135], ["M7", 229.616, 135],
+  ["M7", 235.016, 135], ["M7", 240.416, 135], ["M7", 245.816, 135], ["M7", 251.216, 135], ["M7", 256.616, 135], ["M7", 262.016, 135], ["M7", 267.416, 135], ["M7", 272.816, 135],
+  ["M7", 278.216, 135], ["M7", 283.616, 135], ["M7", 289.016, 135], ["M7", 294.416, 135], ["M7", 299.816, 135], ["M7", 305.216, 135], ["M7", 310.616, 135], ["M7", 316.016, 135],
+  ["M7", 321.416, 135], ["M7", 326.816, 135], ["M7", 332.216, 135], ["M7", 337.616, 135], ["M7", 343.016, 135], ["M7", 348.416, 135], ["M7", 353.816, 135], ["M7", 359.216, 135],
+  ["M7", 364.616, 135], ["M7", 370.016, 135], ["M7", 375.416, 135], ["M7", 380.816, 135], ["M7", 386.216, 135], ["M7", 391.616, 135], ["M7", 397.016, 135], ["M7", 402.416, 135],
+  ["M7", 407.816, 135], ["M7", 413.216, 135], ["M7", 418.616, 135], ["M7", 424.016, 135], ["M7", 429.416, 135], ["M7", 434.816, 135], ["M7", 440.216, 135], ["M7", 2.816, 189],
+  ["M7", 8.216, 189], ["M7", 13.616, 189], ["M7", 19.016, 189], ["M7", 24.416, 189], ["M7", 29.816, 189], ["M7", 35.216, 189], ["M7", 40.616, 189], ["M7", 46.016, 189],
+  ["M7", 51.416, 189], ["M7", 56.816, 189], ["M7", 62.216, 189], ["M7", 67.616, 189], ["M7", 73.016, 189], ["M7", 78.416, 189], ["M7", 83.816, 189], ["M7", 89.216, 189],
+  ["M7", 94.616, 189], ["M7", 100.016, 189], ["M7", 105.416, 189], ["M7", 110.816, 189], ["M7", 116.216, 189], ["M7", 121.616, 189], ["M7", 127.016, 189], ["M7", 132.416, 189],
+  ["M7", 137.816, 189], ["M7", 143.216, 189], ["M7", 148.616, 189], ["M7", 154.016, 189], ["M7", 159.416, 189], ["M7", 164.816, 189], ["M7", 170.216, 189], ["M7", 175.616, 189],
+  ["M7", 181.016, 189], ["M7", 186.416, 189], ["M7", 191.816, 189], ["M7", 197.216, 189], ["M7", 202.616, 189], ["M7", 208.016, 189], ["M7", 213.416, 189], ["M7", 218.816, 189],
+  ["M7", 224.216, 189], ["M7", 229.616, 189], ["M7", 235.016, 189], ["M7", 240.416, 189], ["M7", 245.816, 189], ["M7", 251.216, 189], ["M7", 256.616, 189], ["M7", 262.016, 189],
+  ["M7", 267.416, 189], ["M7", 272.816, 189], ["M7", 278.216, 189], ["M7", 283.616, 189], ["M7", 289.016, 189], ["M7", 294.416, 189], ["M7", 299.816, 189], ["M7", 305.216, 189],
+  ["M7", 310.616, 189], ["M7", 316.016, 189], ["M7", 321.416, 189], ["M7", 326.816, 189], ["M7", 332.216, 189], ["M7", 337.616, 189], ["M7", 343.016, 189], ["M7", 348.416, 189],
+  ["M7", 353.816, 189], ["M7", 359.216, 189], ["M7", 364.616, 189], ["M7", 370.016, 189], ["M7", 375.416, 189], ["M7", 380.816, 189], ["M7", 386.216, 189], ["M7", 391.616, 189],
+  ["M7", 397.016, 189], ["M7", 402.416, 189], ["M7", 407.816, 189], ["M7", 413.216, 189], ["M7", 418.616, 189], ["M7", 424.016, 189], ["M7", 429.416, 189], ["M7", 434.816, 189],
+  ["M7", 440.216, 189], ["M7", 2.816, 243], ["M7", 8.216, 243], ["M7", 13.616, 243], ["M7", 19.016, 243], ["M7", 24.416, 243], ["M7", 29.816, 243], ["M7", 35.216, 243],
+  ["M7", 40.616, 243], ["M7", 46.016, 243], ["M7", 51.416, 243], ["M7", 56.816, 243], ["M7", 62.216, 243], ["M7", 67.616, 243], ["M7", 73.016, 243], ["M7", 78.416, 243],
+  ["M7", 83.816, 243], ["M7", 89.216, 243], ["M7", 94.616, 243], ["M7", 100.016, 243], ["M7", 105.416, 243], ["M7", 110.816, 243], ["M7", 116.216, 243], ["M7", 121.616, 243],
+  ["M7", 127.016, 243], ["M7", 132.416, 243], ["M7", 137.816, 243], ["M7", 143.216, 243], ["M7", 148.616, 243], ["M7", 154.016, 243], ["M7", 159.416, 243], ["M7", 164.816, 243],
+  ["M7", 170.216, 243], ["M7", 175.616, 243], ["M7", 181.016, 243], ["M7", 186.416, 243], ["M7", 191.816, 243], ["M7", 197.216, 243], ["M7", 202.616, 243], ["M7", 208.016, 243],
+  ["M7", 213.416, 243], ["M7", 218.816, 243], ["M7", 224.216, 243], ["M7", 229.616, 243], ["M7", 235.016, 243], ["M7", 240.416, 243], ["M7", 245.816, 243], ["M7", 251.216, 243],
+  ["M7", 256.616, 243], ["M7", 262.016, 243], ["M7", 267.416, 243], ["M7", 272.816, 243], ["M7", 278.216, 243], ["M7", 283.616, 243], ["M7", 289.016, 243], ["M7", 294.416, 243],
+  ["M7", 299.816, 243], ["M7", 305.216, 243], ["M7", 310.616, 243], ["M7", 316.016, 243], ["M7", 321.416, 243], ["M7", 326.816, 243], ["M7", 332.216, 243], ["M7", 337.616, 243],
+  ["M7", 343.016, 243], ["M7", 348.416, 243], ["M7", 353.816, 243], ["M7", 359.216, 243], ["M7", 364.616, 243], ["M7", 370.016, 243], ["M7", 375.416, 243], ["M7", 380.816, 243],
+  ["M7", 386.216, 243], ["M7", 391.616, 243], ["M7", 397.016, 243], ["M7", 402.416, 243], ["M7", 407.816, 243], ["M7", 413.216, 243], ["M7", 418.616, 243], ["M7", 424.016, 243],
+  ["M7", 429.416, 243], ["M7", 434.816, 243], ["M7", 440.216, 243],
 ]
 sources.VSS = [
   ["M7", 2.080, 27], ["M7", 7.480, 27], ["M7", 12.880, 27], ["M7", 18.280, 27], ["M7", 23.680, 27], ["M7", 29.080, 27], ["M7", 34.480, 27], ["M7", 39.880, 27],
