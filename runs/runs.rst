@@ -52,6 +52,13 @@ amur_rlb   c7e3432  clock tree, repair (F)          -120.9    -1.29     +1.1 FF 
 amur_rlb   c7e3432  global route after tree (F)     -250.5    -69.9     -112.0    12,272    not run  13,090      top_band_floorplan.rst
 amur_rlb   c7e3432  clock tree, repair (I)          -210.5    -5.88     -7.9 FF   not run   not run  13,701      top_band_floorplan.rst
 amur_rlb   c7e3432  global route after tree (I)     -258.1    -24.2     -103.5    6,279     not run  13,701      top_band_floorplan.rst
+amur_rlb   c7e3432  global route, ports (J2)        -393.8    -50.4     not run   494       not run  13,101      top_band_floorplan.rst
+amur_rlb   c7e3432  clock tree, repair (J2)         -282.9    -24.7     +5.9 FF   not run   not run  14,536      top_band_floorplan.rst
+amur_rlb   c7e3432  global route after tree (J2)    -1,048.4  -296.8    -91.5     3,712     not run  14,536      top_band_floorplan.rst
+amur_rlb   c7e3432  global route, timing (J3)       -170.8    -85.8     not run   3         not run  11,397      top_band_floorplan.rst
+amur_rlb   c7e3432  clock tree, repair (J3)         -413.0    -19.7     +7.4 FF   not run   not run  12,907      top_band_floorplan.rst
+amur_rlb   c7e3432  global route after tree (J3)    -846.1    -155.8    -21.2     132       not run  12,907      top_band_floorplan.rst
+amur_rlb   982e183  placement, setup repair (K)     -161.9    -110.9    not run   not run   not run  11,708      top_band_floorplan.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The top's rows of 158967f come after its clock tree, with propagated clocks; the global route rows are taken

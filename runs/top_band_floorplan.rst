@@ -194,3 +194,11 @@ registers still spread over 300 um of the band.
 
 Those ready-port paths, and the read scheduler's late select, are faults of the RTL, found by run J2 (DR-24,
 DR-25). Run K takes the fixed RTL with run J3's flow.
+
+Run K is run J3's flow on the RTL with DR-24 and DR-25 (58,404 cells at synthesis). Placed, it misses setup by
+161.9 ps at SS (J3: 170.8 ps), and the ready ports now lead only through their D selects (``port -> top``, 767
+endpoints at -161.9 ps), no longer through a clock gate's enable. The read scheduler's own loop stays within
+143.2 ps. Its clock trees and global route had not finished when this record was written.
+
+The congestion map of run J3's global route after its tree is ``top_band_j3_groute_congestion.png``, drawn by
+``flow/amur_rlb/global_route.tcl``.

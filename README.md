@@ -8,24 +8,28 @@ Four plane partitions (`rlb_plane`, hardened once) sit under the top (`amur_rlb`
 descriptor queues, the release head, the read scheduler, the spill unit, the skew estimator and the configuration
 unit. The core runs at 853 ps and the planes at 1280 ps.
 
-![The top amur_rlb placed in its revised floorplan, with its global-route congestion: 442.3 by 247.3 um](runs/top_band_floorplan_congestion.png)
+![The top amur_rlb after its clock trees, with its global-route congestion: 442.3 by 247.3 um](runs/top_band_j3_groute_congestion.png)
 
-The top `amur_rlb` as placed in its revised floorplan (run I of `runs/top_band_floorplan.rst`), with the congestion
-of its diagnostic global route: the four partitions along the south edge, the logic band above them, and the bank row
-against the north edge with each SRAM behind its own pin channel. The top is not signed off and has not been routed
-in this floorplan. The partition as signed off is `runs/plane_third_route_layout.png`.
+The top `amur_rlb` after its clock trees in its revised floorplan (run J3 of `runs/top_band_floorplan.rst`), with
+the congestion of its global route, as `flow/amur_rlb/global_route.tcl` draws it: the four partitions along the south
+edge, the logic band above them, and the bank row against the north edge with each SRAM behind its own pin channel
+and the spill pins over the east region. The top is not signed off and has not been routed in detail in this
+floorplan. The partition as signed off is `runs/plane_third_route_layout.png`.
 
 ## Status
 
 Not signed off. The partition passes the full sign-off against the revised limits and the release bars (SIGNOFF
 PASS, 28 checks, `runs/plane_port_hold.rst`). The top has been redrawn with the bank row against the north edge and
 all its logic in one band between the partitions and the banks, so that no net needs to run east and west over an
-SRAM. In that floorplan it has been placed, its clock trees built and repaired, and globally routed; the global route
-still overflows, so it has not been routed in detail. Its last full sign-off (SIGNOFF FAIL, 21 checks passed) is that
+SRAM. In that floorplan it has been placed, its clock trees built and repaired, and globally routed. The global
+route after the tree still overflows (132 in run J3, from 6,279 in run I), and setup misses by hundreds of ps, so it
+has not been routed in detail. Its last full sign-off (SIGNOFF FAIL, 21 checks passed) is that
 of the earlier floorplan (`runs/top_second_pass.rst`), and its figures stand in the table below where no later run
-measured them. The RTL has changed three times after its freeze at 158967f, each time for a fault that a run showed:
-the admission bench's wait (DR-22, specification and bench only), rule 4 of the release head (DR-23, top RTL) and
-the read scheduler's late select, now copied for each half of the bank row (DR-25, top RTL, run J2).
+measured them. The RTL has changed four times after its freeze at 158967f, each time for a fault that a run showed:
+the admission bench's wait (DR-22, specification and bench only), rule 4 of the release head (DR-23, top RTL), the
+release and spill output stages, whose ready ports now reach only the output register's D select (DR-24, top RTL,
+run J2), and the read scheduler's late select, now copied for each half of the bank row (DR-25, top RTL, run J2).
+Runs I to J3 are on the RTL before DR-24 and DR-25; run K is the first on it.
 
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
@@ -43,50 +47,50 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Mutants caught, top / partition | 85% all, 70% control | pass on both | `runs/corrupt_header_jump.rst`; partition release run |
 | RTL coverage, lines / branches | 90% | pass (99.6% / 99.1% at 158967f) | sign-off `coverage`, `runs/corrupt_header_jump.rst` |
 | Partition cells at synthesis | 20,000 planned, at most 30,000 | 19,993 | partition sign-off `size` |
-| Top cells at synthesis | 56,000 planned, at most 84,000 | 55,945 | synthesis of run E, `runs/top_band_floorplan.rst` |
+| Top cells at synthesis | 56,000 planned, at most 84,000 | 58,404 | synthesis of run K (DR-24, DR-25), `runs/top_band_floorplan.rst` |
 | Die area, partition / top | at most 6,875 / 110,000 um2 | 6,874.4 / 109,393 um2 | partition sign-off `goals`; top floorplan |
 | Routed setup / hold, partition | slack at least 0 | +7.3 ps / +6.4 ps | `runs/plane_port_hold.rst` |
-| Top setup / hold after the tree and repair (SS func) | slack at least 0 | -120.9 ps / +16.5 ps (FF hold +1.1 ps) | run F, `runs/top_band_floorplan.rst` |
+| Top setup / hold after the tree and repair (SS func) | slack at least 0 | -413.0 ps / +9.4 ps (FF hold +7.4 ps), spill ready to its output gate; run F -120.9 / +16.5 ps | run J3, `runs/top_band_floorplan.rst`, RTL before DR-24 |
 | Top setup / hold, routed (SS func) | slack at least 0 | -640.8 ps / -304.4 ps (earlier floorplan) | `runs/top_second_pass.rst` |
-| SRAM pins after the tree and repair (SS / FF) | slack at least 0 | write setup +16.3 ps, read setup +11.8 ps / write hold +9.5 ps | run F, estimate |
+| SRAM pins after the tree and repair (SS / FF) | slack at least 0 | write setup -108.3 ps, read setup -138.5 ps / write hold +10.3 ps (run F: +16.3, +11.8 / +9.5 ps) | run J3, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
 | Top DRC and LVS | clean | not routed in the revised floorplan | |
 | Partition aspect and utilization | 3:2, 58% | 1.501, 58.2% routed (58.6% with the new budgets, own check not rerun) | own check, `runs/plane_signoff_pass.rst` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 1.70% (890) / 1.25% (1,600, after repair, run E) | `runs/plane_port_hold.rst`; `runs/top_band_floorplan.rst` |
-| SLVT share, partition / top | at most 28% | 0.5% / 1.4% after repair | partition sign-off run; run F |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 1.70% (890) / 0.60% (758, after the tree's repair, run J3) | `runs/plane_port_hold.rst`; `runs/top_band_floorplan.rst` |
+| SLVT share, partition / top | at most 28% | 0.5% / 4.5% after the tree's repair | partition sign-off run; run J3 |
 | Core insertion and skew, partition | 600 ps, 80 ps | 152.3 to 160.6 ps, 8.4 ps | own check, `runs/plane_signoff_pass.rst` |
 | Plane insertion and skew, partition | 350 ps, 80 ps | 130.1 to 143.5 ps, 13.4 ps | own check, `runs/plane_signoff_pass.rst` |
-| Core insertion and skew, top registers | 600 ps, 80 ps | 437.2 to 520.1 ps, 82.9 ps at SS; 256.2 to 325.8 ps, 69.6 ps at FF (after repair, run F); 186.7 ps at SS in run I, the scripts as landed | `runs/top_band_floorplan.rst` |
-| SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | -4.5 to +70.2 ps after the tree | run F, estimate |
-| Top global route overflow | 0 | 2,367 placed and 6,279 after the tree (run I); 12,272 after the tree in run F, without the band-edge strip | `runs/top_band_floorplan.rst` |
-| Nets routed east and west over an SRAM | none | 4,675 nets with such a guide (run I) | `runs/top_band_floorplan.rst` |
+| Core insertion and skew, top registers | 600 ps, 80 ps | 432.2 to 537.9 ps, 105.7 ps at SS; 276.0 to 334.2 ps, 58.2 ps at FF (after repair, run J3; 65.6 ps at SS before repair) | `runs/top_band_floorplan.rst` |
+| SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | +21.5 to +72.9 ps after the tree | run J3, estimate |
+| Top global route overflow | 0 | 3 placed and 132 after the tree (run J3); run I 2,367 and 6,279 | `runs/top_band_floorplan.rst` |
+| Nets routed east and west over an SRAM | none | 13 nets with such a guide beyond the 6 um pin-edge margin (run J3, placed) | `runs/top_band_floorplan.rst` |
 | Core skew across levels | 100 ps | 389.8 (FF) to 485.5 ps (SS), earlier floorplan | own flat timing, `runs/own_checks.rst` |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (earlier floorplan) | own checks, `runs/top_second_pass.rst` |
 | Top channels | at most 12 um, free of cells | 15 channels, 11.95 um, none with a cell | floorplan check on run F's placement |
-| Static IR drop, partition / top | 1% / 2% | pass / 3.40% at a descriptor SRAM in the earlier floorplan; the revised SRAM grid is not yet measured | `runs/plane_port_hold.rst`, `runs/top_second_pass.rst` |
+| Static IR drop, partition / top | 1% / 2% | pass / estimated 1.52% with the band's M6 pairs every 10.8 um (4.29% with the earlier 21.6 um); sign-off not run in this floorplan | `runs/plane_port_hold.rst`, `runs/top_ir_estimate.rst` |
 
 ## Open items
 
-- The top's global route in the revised floorplan overflows: 2,367 at placement with a 3 um strip without rows at
-  the band's north edge (run I, the scripts as they stand, placed setup -148.0 ps), and 12,272 after the tree in run
-  F, which had no strip. Write and read data whose cells stand away from their pin channel still take horizontal
-  routes across the SRAMs, and 4,675 nets have a guide running east and west over an SRAM. After run I's tree the
-  route overflows by 6,279. Holding those cells under their channels during global placement (run G) made it worse
-  (189,298), as `runs/top_band_floorplan.rst` records. On run F's route after the tree the clock nets reach 677.4 ps
-  at SS, and setup misses by 250.5 ps. Run I's clock trees are worse than F's (skew 186.7 ps at SS after repair,
-  setup -210.5 ps, hold -7.9 ps at FF), so the strip trades the tree for the route; no detailed route has been run
-  in this floorplan.
-- Core skew at SS after the tree is 82.9 ps against 80 in run F (FF 69.6 ps; 186.7 ps in run I), and the SRAM clock pins hung on twins of
-  their nearest leaf buffers come up to 70.2 ps after the top registers' mean, where the nearest leaf is 54 to 73 um
-  away (bank 0 and the upper descriptor SRAMs).
-- Setup after the tree and repair misses by 120.9 ps at SS: the clock-gating checks of the release and spill output
-  gates, whose enables come straight from `rel_tready` and `spill_tready`, and the late-read select register of the
-  read scheduler, which drove every bank's address. That register now has its own copies for the banks, the lane
-  stage and the spill unit (DR-25), and the top has not been placed since.
+- The top's global route after the tree overflows by 132 in run J3 (3 at placement), on repair-buffer nets and
+  read data of banks 4 to 6 that step over an SRAM outside the 6 um pin-edge margin. Run I overflowed by 6,279 after
+  the tree; spill pins over the east region, the pin-edge margin, the north ports kept off the pin channels and
+  timing-driven placement took it there (`runs/top_band_floorplan.rst`). No detailed route has been run in this
+  floorplan.
+- Setup misses after the tree: -413.0 ps at SS after repair in run J3, and -846.1 ps on its global route's wires, led
+  by the spill unit's lane selects, whose 256-bit AND-OR spreads over 300 um of the band with the entries near their
+  partitions (-846.1 ps, 873 um of wire over a 49 um span), then the farthest write pairs to banks 0 and 1 (-455.1 ps
+  on the route's wires) and the ready ports' clock gates. The ready ports and the read scheduler's late select are
+  fixed in the RTL (DR-24, DR-25) and first placed in run K (placed setup -161.9 ps, led by the ready ports' 767 D
+  selects); the spill unit's place is not. A fence that would keep it in the east region stopped the global placer
+  (GPL-0305).
+- Core skew at SS after the tree and repair is 105.7 ps in run J3 (65.6 ps before repair, FF 58.2 ps), against 80,
+  and the SRAM clock pins come up to 72.9 ps after the top registers' mean, where their nearest leaf is 31 to 52 um
+  away.
 - The plane clocks have no tree at the top, so the tree report lists them as failing; their insertion and skew
   are measured across levels by the own flat timing only.
-- The top's static IR drop was 3.40% at a descriptor SRAM in the earlier floorplan. The revised grid puts M6 pairs
-  every 5.4 um over every SRAM, and `make feed-points` must be run again on it; the drop is not yet measured.
+- The top's static IR drop is estimated at 1.52% on VDD with the band's M6 pairs every 10.8 um, from 4.29% with
+  the earlier 21.6 um pitch (`runs/top_ir_estimate.rst`, OpenROAD's analysis on run I's database at an activity of
+  0.1). The sign-off's `ir` check has not run in this floorplan.
 - The flat timing across levels (`scripts/flat_timing.tcl`) reads each level's own constraints and times shift
   mode with the clock gates open. Its last run is on the earlier floorplan's routed top, where it fails at every
   corner and mode (`runs/own_checks.rst`).
@@ -102,6 +106,8 @@ clock offsets, IR drop at the SRAMs) are estimates.
   five minutes); what they leave out is in `model/murphi/README.rst`.
 - Release 1.0 waits for a routed top in the revised floorplan: the partition's release run passes, and the top's
   has not been run.
+- Three surviving mutants (`rlb_config.sv:265`, `rlb_cell_pack.sv:54`, `rlb_skew_est.sv:519`) have no new test; the
+  sign-off's `mutants` check passes on the RTL of run K.
 
 ## Using the repository
 
