@@ -1,5 +1,5 @@
 Top floorplan with the bank row against the north edge
-=====================================================
+======================================================
 
 The top's second pass (``runs/top_second_pass.rst``) could not route: the SRAMs block M1 to M4, so M6 was the only
 horizontal layer over the bank row, and the row carried 1,343 nets at the cut through bank 2 against about 1,270
