@@ -198,7 +198,13 @@ DR-25). Run K takes the fixed RTL with run J3's flow.
 Run K is run J3's flow on the RTL with DR-24 and DR-25 (58,404 cells at synthesis). Placed, it misses setup by
 161.9 ps at SS (J3: 170.8 ps), and the ready ports now lead only through their D selects (``port -> top``, 767
 endpoints at -161.9 ps), no longer through a clock gate's enable. The read scheduler's own loop stays within
-143.2 ps. Its clock trees and global route had not finished when this record was written.
+143.2 ps. After its trees and their repair it misses setup by 210.9 ps at SS (J3: 413.0 ps), led by 100 and more
+paths from ``spill_tready`` to the spill output register's D selects (404 um of wire over a 130 um span), where the
+spill pins at the north-east corner meet a spill unit spread along the band; ``rel_tready`` is no longer among the
+worst hundred. Hold is +25.8 ps at SS and +7.4 ps at FF with 843 hold buffers (0.66% of the cell area), core skew
+91.0 ps at SS (before repair 90.7 ps) and 60.6 ps at FF, and the SRAM clock pins come +18.6 to +78.0 ps from the top
+registers' mean at SS. Its diagnostic global route at placement overflows by 4, with 16 nets east and west over an
+SRAM. Its global route after the tree had not finished when this record was written.
 
 The congestion map of run J3's global route after its tree is ``top_band_j3_groute_congestion.png``, drawn by
 ``flow/amur_rlb/global_route.tcl``.

@@ -50,17 +50,17 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Top cells at synthesis | 56,000 planned, at most 84,000 | 58,404 | synthesis of run K (DR-24, DR-25), `runs/top_band_floorplan.rst` |
 | Die area, partition / top | at most 6,875 / 110,000 um2 | 6,874.4 / 109,393 um2 | partition sign-off `goals`; top floorplan |
 | Routed setup / hold, partition | slack at least 0 | +7.3 ps / +6.4 ps | `runs/plane_port_hold.rst` |
-| Top setup / hold after the tree and repair (SS func) | slack at least 0 | -413.0 ps / +9.4 ps (FF hold +7.4 ps), spill ready to its output gate; run F -120.9 / +16.5 ps | run J3, `runs/top_band_floorplan.rst`, RTL before DR-24 |
+| Top setup / hold after the tree and repair (SS func) | slack at least 0 | -210.9 ps / +25.8 ps (FF hold +7.4 ps), spill_tready to the spill output register; run J3 on the earlier RTL -413.0 / +9.4 ps | run K, `runs/top_band_floorplan.rst` |
 | Top setup / hold, routed (SS func) | slack at least 0 | -640.8 ps / -304.4 ps (earlier floorplan) | `runs/top_second_pass.rst` |
 | SRAM pins after the tree and repair (SS / FF) | slack at least 0 | write setup -108.3 ps, read setup -138.5 ps / write hold +10.3 ps (run F: +16.3, +11.8 / +9.5 ps) | run J3, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
 | Top DRC and LVS | clean | not routed in the revised floorplan | |
 | Partition aspect and utilization | 3:2, 58% | 1.501, 58.2% routed (58.6% with the new budgets, own check not rerun) | own check, `runs/plane_signoff_pass.rst` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 1.70% (890) / 0.60% (758, after the tree's repair, run J3) | `runs/plane_port_hold.rst`; `runs/top_band_floorplan.rst` |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 1.70% (890) / 0.66% (843, after the tree's repair, run K) | `runs/plane_port_hold.rst`; `runs/top_band_floorplan.rst` |
 | SLVT share, partition / top | at most 28% | 0.5% / 4.5% after the tree's repair | partition sign-off run; run J3 |
 | Core insertion and skew, partition | 600 ps, 80 ps | 152.3 to 160.6 ps, 8.4 ps | own check, `runs/plane_signoff_pass.rst` |
 | Plane insertion and skew, partition | 350 ps, 80 ps | 130.1 to 143.5 ps, 13.4 ps | own check, `runs/plane_signoff_pass.rst` |
-| Core insertion and skew, top registers | 600 ps, 80 ps | 432.2 to 537.9 ps, 105.7 ps at SS; 276.0 to 334.2 ps, 58.2 ps at FF (after repair, run J3; 65.6 ps at SS before repair) | `runs/top_band_floorplan.rst` |
+| Core insertion and skew, top registers | 600 ps, 80 ps | 471.4 to 562.4 ps, 91.0 ps at SS; 288.3 to 348.8 ps, 60.6 ps at FF (after repair, run K; run J3 105.7 ps at SS) | `runs/top_band_floorplan.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | +21.5 to +72.9 ps after the tree | run J3, estimate |
 | Top global route overflow | 0 | 3 placed and 132 after the tree (run J3); run I 2,367 and 6,279 | `runs/top_band_floorplan.rst` |
 | Nets routed east and west over an SRAM | none | 13 nets with such a guide beyond the 6 um pin-edge margin (run J3, placed) | `runs/top_band_floorplan.rst` |
@@ -80,11 +80,12 @@ clock offsets, IR drop at the SRAMs) are estimates.
   by the spill unit's lane selects, whose 256-bit AND-OR spreads over 300 um of the band with the entries near their
   partitions (-846.1 ps, 873 um of wire over a 49 um span), then the farthest write pairs to banks 0 and 1 (-455.1 ps
   on the route's wires) and the ready ports' clock gates. The ready ports and the read scheduler's late select are
-  fixed in the RTL (DR-24, DR-25) and first placed in run K (placed setup -161.9 ps, led by the ready ports' 767 D
-  selects); the spill unit's place is not. A fence that would keep it in the east region stopped the global placer
+  fixed in the RTL (DR-24, DR-25) and first placed in run K, which misses by 210.9 ps after its tree and repair, led
+  by `spill_tready` to the spill output register's D selects across the spread spill unit; the spill unit's place is
+  not fixed. A fence that would keep it in the east region stopped the global placer
   (GPL-0305).
-- Core skew at SS after the tree and repair is 105.7 ps in run J3 (65.6 ps before repair, FF 58.2 ps), against 80,
-  and the SRAM clock pins come up to 72.9 ps after the top registers' mean, where their nearest leaf is 31 to 52 um
+- Core skew at SS after the tree and repair is 91.0 ps in run K (FF 60.6 ps; 105.7 ps in run J3), against 80,
+  and the SRAM clock pins come up to 78.0 ps after the top registers' mean, where their nearest leaf is 31 to 52 um
   away.
 - The plane clocks have no tree at the top, so the tree report lists them as failing; their insertion and skew
   are measured across levels by the own flat timing only.
