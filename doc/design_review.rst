@@ -225,6 +225,23 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
      - Every bench run, whose ``+trace`` log was compared line for line with that of the RTL before the change and
        found identical; the five select flops and four row copies in the synthesized netlist; the setup of these
        paths at the top's next placement, which has not been run
+   * - DR-26
+     - Found by run J3's global route after its clock trees (SS, 853 ps). Each data half of the spill unit selected
+       its 128 bits with one pair of one-hot flops (``lane_low``, ``lane_high``), and the AND-OR of every source's
+       entry data placed those flops' loads along 300 um of the band, where the entries stand near their own
+       partitions. ``lane_high[0][4]`` to ``spill_tdata[69]`` failed by 846.1 ps (3 levels, 7 buffers, 873 um of
+       wire over a 49 um span, fanout 10) and ``lane_low[0][0]`` to ``spill_tdata[29]`` by 722.6 ps. In all 223
+       endpoints from the spill unit to the top's registers failed, and 159 inside it (``skid_data``).
+     - major
+     - Each data half's select is registered once more for every 32-bit part of the half, eight copies in all, each
+       loaded from the lane's own next-value logic and driving only its part's AND-OR. The lane's select now closes
+       only its arbiter loop. Every select flop is kept apart in synthesis, and the selects are packed arrays, so
+       the flops are named ``lane_high[4]`` (lane 0, source 4) and ``part_high[39]`` from now on. Cycle behaviour
+       is unchanged. The change was made after the RTL freeze.
+     - Every bench run, whose ``+trace`` log was compared line for line with that of the RTL before the change and
+       found identical; spill unit bench with assertions, including one that each copy equals its lane's select
+       (seen to fail when one copy loads the low select); the 80 copies and 30 lane select flops in the
+       synthesized netlist; the setup of these paths at the top's next placement, which has not been run
 
 Review of the revised top floorplan
 -----------------------------------

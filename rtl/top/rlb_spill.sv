@@ -41,6 +41,8 @@ module rlb_spill (
   localparam int HALVES = 2;
   localparam int LANES = HALVES + 1;
   localparam int CONTROL = HALVES;
+  localparam int PARTS = 4;
+  localparam int PART = 128 / PARTS;
 
   // Source queues of two cells, the buffer last
   logic [255:0] entry_data [SOURCES][2];
@@ -89,8 +91,12 @@ module rlb_spill (
   // Lanes of the two data halves and the control lane
   logic [LANES-1:0] lane_take;
   logic [LANES-1:0] skid_full;
-  logic [SOURCES-1:0] lane_low [LANES];
-  logic [SOURCES-1:0] lane_high [LANES];
+  logic [LANES-1:0][SOURCES-1:0] lane_low;
+  logic [LANES-1:0][SOURCES-1:0] lane_high;
+  logic [SOURCES-1:0] lane_low_next [LANES];
+  logic [SOURCES-1:0] lane_high_next [LANES];
+  logic [HALVES-1:0][PARTS-1:0][SOURCES-1:0] part_low;
+  logic [HALVES-1:0][PARTS-1:0][SOURCES-1:0] part_high;
   logic [SOURCES-1:0] lane_grant [LANES];
   logic [SOURCES-1:0] lane_last [LANES];
   logic [LANES-1:0] skid_clock;
@@ -429,19 +435,46 @@ module rlb_spill (
     assign stepped_pointer = read_pointer ^ lane_grant[l];
     assign hold_grant = round_robin(request_kept, lane_last[l]);
     assign step_grant = round_robin(stepped_request, lane_grant[l]);
+    assign lane_low_next[l] = lane_take[l] ? step_grant & ~stepped_pointer : hold_grant & ~read_pointer;
+    assign lane_high_next[l] = lane_take[l] ? step_grant & stepped_pointer : hold_grant & read_pointer;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         lane_last[l] <= SOURCES'(1 << BUFFER);
-        lane_low[l] <= '0;
-        lane_high[l] <= '0;
       end else if (lane_take[l]) begin
         lane_last[l] <= lane_grant[l];
-        lane_low[l] <= step_grant & ~stepped_pointer;
-        lane_high[l] <= step_grant & stepped_pointer;
+      end
+    end
+
+    // Register the lane's select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_low[l] <= '0;
+        lane_high[l] <= '0;
       end else begin
-        lane_low[l] <= hold_grant & ~read_pointer;
-        lane_high[l] <= hold_grant & read_pointer;
+        lane_low[l] <= lane_low_next[l];
+        lane_high[l] <= lane_high_next[l];
+      end
+    end
+  end
+
+  // Copy each data half's select for every 32-bit part of the half
+  // The entries stand along the whole band, and one select flop for a half drove a buffer tree over
+  // all of it. Every copy and the lane's own select are kept as flops of their own, which synthesis
+  // would otherwise merge. The selects are packed arrays because Yosys reads an unpacked array of
+  // flops as a memory, whose flops it merges despite keep.
+  for (genvar q = 0; q < HALVES; q++) begin : g_part_select
+    for (genvar c = 0; c < PARTS; c++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          part_low[q][c] <= '0;
+          part_high[q][c] <= '0;
+        end else begin
+          part_low[q][c] <= lane_low_next[q];
+          part_high[q][c] <= lane_high_next[q];
+        end
       end
     end
   end
@@ -460,13 +493,16 @@ module rlb_spill (
     end
   end
 
-  // Select the granted head, half of the data by each lane
+  // Select the granted head, each part of the data by its own select copy
   always_comb begin
     next_data = '0;
     for (int q = 0; q < HALVES; q++) begin
-      for (int s = 0; s < SOURCES; s++) begin
-        next_data[128*q +: 128] = next_data[128*q +: 128] | ({128{lane_low[q][s]}} & entry_data[s][0][128*q +: 128])
-                                | ({128{lane_high[q][s]}} & entry_data[s][1][128*q +: 128]);
+      for (int c = 0; c < PARTS; c++) begin
+        for (int s = 0; s < SOURCES; s++) begin
+          next_data[128*q + PART*c +: PART] = next_data[128*q + PART*c +: PART]
+            | ({PART{part_low[q][c][s]}} & entry_data[s][0][128*q + PART*c +: PART])
+            | ({PART{part_high[q][c][s]}} & entry_data[s][1][128*q + PART*c +: PART]);
+        end
       end
     end
   end
@@ -594,6 +630,9 @@ module rlb_spill (
       for (int l = 0; l < HALVES; l++) begin
         assert (lane_low[l] == lane_low[CONTROL] && lane_high[l] == lane_high[CONTROL]);
         assert (lane_last[l] == lane_last[CONTROL] && skid_full[l] == skid_full[CONTROL]);
+        for (int c = 0; c < PARTS; c++) begin
+          assert (part_low[l][c] == lane_low[l] && part_high[l][c] == lane_high[l]);
+        end
       end
       assert (held == {1'b0, buffer_count} + {1'b0, outstanding} + {2'b0, close_pending});
       assert (!(buf_valid && buffer_count == 2'd2 && !pop[BUFFER]));
