@@ -25,11 +25,13 @@ SRAM. In that floorplan it has been placed, its clock trees built and repaired, 
 route after the tree still overflows (132 in run J3, from 6,279 in run I), and setup misses by hundreds of ps, so it
 has not been routed in detail. Its last full sign-off (SIGNOFF FAIL, 21 checks passed) is that
 of the earlier floorplan (`runs/top_second_pass.rst`), and its figures stand in the table below where no later run
-measured them. The RTL has changed four times after its freeze at 158967f, each time for a fault that a run showed:
+measured them. The RTL has changed five times after its freeze at 158967f, each time for a fault that a run showed:
 the admission bench's wait (DR-22, specification and bench only), rule 4 of the release head (DR-23, top RTL), the
 release and spill output stages, whose ready ports now reach only the output register's D select (DR-24, top RTL,
-run J2), and the read scheduler's late select, now copied for each half of the bank row (DR-25, top RTL, run J2).
-Runs I to J3 are on the RTL before DR-24 and DR-25; run K is the first on it.
+run J2), the read scheduler's late select, now copied for each half of the bank row (DR-25, top RTL, run J2), and the spill
+unit's data selects, now copied for every 32-bit part (DR-26, top RTL, run J3). Runs I to J3 are on the RTL before
+DR-24; run K is the first on DR-24 and DR-25, and no layout run has yet been made with DR-26 (58,474 cells at
+synthesis).
 
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
@@ -82,7 +84,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
   on the route's wires) and the ready ports' clock gates. The ready ports and the read scheduler's late select are
   fixed in the RTL (DR-24, DR-25) and first placed in run K, which misses by 210.9 ps after its tree and repair, led
   by `spill_tready` to the spill output register's D selects across the spread spill unit; the spill unit's place is
-  not fixed. A fence that would keep it in the east region stopped the global placer
+  not fixed. The spill unit's data selects now have a copy for every 32-bit part (DR-26), not yet placed. A fence that would keep it in the east region stopped the global placer
   (GPL-0305).
 - Core skew at SS after the tree and repair is 91.0 ps in run K (FF 60.6 ps; 105.7 ps in run J3), against 80,
   and the SRAM clock pins come up to 78.0 ps after the top registers' mean, where their nearest leaf is 31 to 52 um
