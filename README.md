@@ -84,8 +84,8 @@ clock offsets, IR drop at the SRAMs) are estimates.
   on the route's wires) and the ready ports' clock gates. The ready ports and the read scheduler's late select are
   fixed in the RTL (DR-24, DR-25) and first placed in run K, which misses by 210.9 ps after its tree and repair, led
   by `spill_tready` to the spill output register's D selects across the spread spill unit; the spill unit's place is
-  not fixed. The spill unit's data selects now have a copy for every 32-bit part (DR-26), not yet placed. A fence that would keep it in the east region stopped the global placer
-  (GPL-0305).
+  not fixed. The spill unit's data selects now have a copy for every 32-bit part (DR-26), not yet placed. A fence
+  that would keep the unit in the east region stopped the global placer (GPL-0305).
 - Core skew at SS after the tree and repair is 91.0 ps in run K (FF 60.6 ps; 105.7 ps in run J3), against 80,
   and the SRAM clock pins come up to 78.0 ps after the top registers' mean, where their nearest leaf is 31 to 52 um
   away.
