@@ -204,7 +204,11 @@ spill pins at the north-east corner meet a spill unit spread along the band; ``r
 worst hundred. Hold is +25.8 ps at SS and +7.4 ps at FF with 843 hold buffers (0.66% of the cell area), core skew
 91.0 ps at SS (before repair 90.7 ps) and 60.6 ps at FF, and the SRAM clock pins come +18.6 to +78.0 ps from the top
 registers' mean at SS. Its diagnostic global route at placement overflows by 4, with 16 nets east and west over an
-SRAM. Its global route after the tree had not finished when this record was written.
+SRAM. Its global route after the tree overflows by 21 (J3: 132), with setup -563.5 ps at SS and hold -6.3 ps at SS
+and -19.6 ps at FF on the route's wires, before any repair there. The worst paths now run from bank 7's read data to
+the read lane's registers at the middle (``g_bank_7.u_bank_7.u_ram/rd_out[5] -> buf_data[5]_reg/D``, 501 um of wire
+over a 219 um span), then the spill unit (-332.4 ps); on the route's wires the core tree reaches 480.9 to 584.0 ps at
+SS (103.1 ps of skew). Run K is on the RTL before DR-26.
 
 The congestion map of run J3's global route after its tree is ``top_band_j3_groute_congestion.png``, drawn by
 ``flow/amur_rlb/global_route.tcl``.

@@ -22,7 +22,7 @@ Not signed off. The partition passes the full sign-off against the revised limit
 PASS, 28 checks, `runs/plane_port_hold.rst`). The top has been redrawn with the bank row against the north edge and
 all its logic in one band between the partitions and the banks, so that no net needs to run east and west over an
 SRAM. In that floorplan it has been placed, its clock trees built and repaired, and globally routed. The global
-route after the tree still overflows (132 in run J3, from 6,279 in run I), and setup misses by hundreds of ps, so it
+route after the tree still overflows (21 in run K, from 6,279 in run I), and setup misses by hundreds of ps, so it
 has not been routed in detail. Its last full sign-off (SIGNOFF FAIL, 21 checks passed) is that
 of the earlier floorplan (`runs/top_second_pass.rst`), and its figures stand in the table below where no later run
 measured them. The RTL has changed five times after its freeze at 158967f, each time for a fault that a run showed:
@@ -64,7 +64,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Plane insertion and skew, partition | 350 ps, 80 ps | 130.1 to 143.5 ps, 13.4 ps | own check, `runs/plane_signoff_pass.rst` |
 | Core insertion and skew, top registers | 600 ps, 80 ps | 471.4 to 562.4 ps, 91.0 ps at SS; 288.3 to 348.8 ps, 60.6 ps at FF (after repair, run K; run J3 105.7 ps at SS) | `runs/top_band_floorplan.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | +21.5 to +72.9 ps after the tree | run J3, estimate |
-| Top global route overflow | 0 | 3 placed and 132 after the tree (run J3); run I 2,367 and 6,279 | `runs/top_band_floorplan.rst` |
+| Top global route overflow | 0 | 4 placed and 21 after the tree (run K); run J3 3 and 132, run I 2,367 and 6,279 | `runs/top_band_floorplan.rst` |
 | Nets routed east and west over an SRAM | none | 13 nets with such a guide beyond the 6 um pin-edge margin (run J3, placed) | `runs/top_band_floorplan.rst` |
 | Core skew across levels | 100 ps | 389.8 (FF) to 485.5 ps (SS), earlier floorplan | own flat timing, `runs/own_checks.rst` |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (earlier floorplan) | own checks, `runs/top_second_pass.rst` |
@@ -73,9 +73,9 @@ clock offsets, IR drop at the SRAMs) are estimates.
 
 ## Open items
 
-- The top's global route after the tree overflows by 132 in run J3 (3 at placement), on repair-buffer nets and
-  read data of banks 4 to 6 that step over an SRAM outside the 6 um pin-edge margin. Run I overflowed by 6,279 after
-  the tree; spill pins over the east region, the pin-edge margin, the north ports kept off the pin channels and
+- The top's global route after the tree overflows by 21 in run K (132 in run J3), on repair-buffer nets and read
+  data that step over an SRAM outside the 6 um pin-edge margin, and setup on its wires misses by 563.5 ps at SS, led
+  by bank 7's read data to the read lane at the middle. Run I overflowed by 6,279 after the tree; spill pins over the east region, the pin-edge margin, the north ports kept off the pin channels and
   timing-driven placement took it there (`runs/top_band_floorplan.rst`). No detailed route has been run in this
   floorplan.
 - Setup misses after the tree: -413.0 ps at SS after repair in run J3, and -846.1 ps on its global route's wires, led
