@@ -73,7 +73,20 @@ rlb_plane  3d74d9d  GDS, full sign-off (PASS)       +4.8      0         +6.5 FF 
 amur_rlb   3d74d9d  placement, far margin (L4)      -2.6      -0.01     not run   not run   not run  not kept    top_band_floorplan.rst
 amur_rlb   3d74d9d  clock tree, repair (L4)         -20.3     -0.55     +7.5 FF   not run   not run  13,012      top_band_floorplan.rst
 amur_rlb   3d74d9d  global route after tree (L4)    -696.4    -320.4    -196.4    302       not run  13,012      top_band_floorplan.rst
+amur_rlb   3d74d9d  placement, own selects (M*)     -1.1      -0.00     not run   327       not run  11,992      top_band_floorplan.rst
+amur_rlb   3d74d9d  clock tree, repair (M*)         -62.0     -9.94     +8.8 FF   not run   not run  13,365      top_band_floorplan.rst
+amur_rlb   3d74d9d  global route after tree (M*)    -1,289.5  -531.9    -104.2    1,115     not run  13,365      top_band_floorplan.rst
+amur_rlb   3d74d9d  placement, cones held (M2*)     -127.3    -4.04     not run   52,177    not run  12,440      top_band_floorplan.rst
+amur_rlb   3d74d9d  placement, release held (M3)    -123.5    -15.94    not run   4,187     not run  11,868      top_band_floorplan.rst
+amur_rlb   3d74d9d  clock tree, repair (M3)         -184.2    -10.28    +8.2 FF   not run   not run  13,222      top_band_floorplan.rst
+amur_rlb   3d74d9d  placement, cones lower (M4*)    -327.3    -5.99     not run   19,660    not run  12,703      top_band_floorplan.rst
+amur_rlb   3d74d9d  placement, pin buffers (M5)     -123.5    -19.67    not run   2,557     not run  11,941      top_band_floorplan.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
+
+The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial
+that was not kept. The placement overflows of runs M2 to M5 are a global route of the placement with three
+congestion rounds alone, by which run L4's placement overflows by 5,502 and run M's by 14,751; the other placement
+overflows are the full diagnostic route of twenty rounds.
 
 The top's rows of 158967f come after its clock tree, with propagated clocks; the global route rows are taken
 before the route stage's own repair, which was stopped. The partition's sign-off row is the sign-off command's

@@ -234,17 +234,17 @@ adds to the one before:
   repair may not touch. Timing-driven global placement's repair had removed every split buffer since run J3, and
   814 to 845 shared nets were found in runs J3 to L2.
 
-==================================  ==========  ==========  ==========  ==========
-Figure (SS)                         Run K       Run L       Run L2      Run L3
-==================================  ==========  ==========  ==========  ==========
-Setup after global placement        -720.4 ps   -601.6 ps   -466.8 ps   -540.0 ps
-Setup after placement and repair    -161.9 ps   -200.0 ps   -50.4 ps    -4.4 ps
-Setup after tree and repair         -210.9 ps   not run     -133.3 ps   -19.7 ps
-Core skew after tree, SS / FF       91.0 / 60.6 not run     65.2 / 44.5 65.3 / 52.3
-Overflow, placed (diagnostic)       4           not run     124         147
-Overflow, global route after tree   21          not run     not kept    313
-Setup on the global route's wires   -563.5 ps   not run     not kept    -819.1 ps
-==================================  ==========  ==========  ==========  ==========
+==================================  ===========  ==========  ===========  ==========
+Figure (SS)                         Run K        Run L       Run L2       Run L3
+==================================  ===========  ==========  ===========  ==========
+Setup after global placement        -720.4 ps    -601.6 ps   -466.8 ps    -540.0 ps
+Setup after placement and repair    -161.9 ps    -200.0 ps   -50.4 ps     -4.4 ps
+Setup after tree and repair         -210.9 ps    not run     -133.3 ps    -19.7 ps
+Core skew after tree, SS / FF       91.0 / 60.6  not run     65.2 / 44.5  65.3 / 52.3
+Overflow, placed (diagnostic)       4            not run     124          147
+Overflow, global route after tree   21           not run     not kept     313
+Setup on the global route's wires   -563.5 ps    not run     not kept     -819.1 ps
+==================================  ===========  ==========  ===========  ==========
 
 Run L's worst placed path was ``spill_tready`` through three gates ahead of each spill output register, which
 synthesis had merged with the register's hold (DR-27). Run L2's placed diagnostic global route overflows by 124,
@@ -316,3 +316,67 @@ route's wires setup misses by 696.4 ps at SS, write hold at the SRAM pins by 142
 reaches 560.8 to 827.0 ps at SS (266.2 ps of skew). The route's detours in the band's top rows, under the banks
 whose pins, lane gates, write split buffers and release output registers meet there, are the cause to work next;
 the margins of M6 over the SRAMs only move the overflow.
+Runs M and M2
+-------------
+
+Run L4's global route after the tree left 80 nets on edges of no capacity over the bank row. Traced to their drivers
+(``7_groute_congestion.rpt`` read back into the routed database), 52 carried write data and 5 bank addresses. Banks 2k
+and 2k+1 share one write select, so each of its 256 nets joins both banks' write pins: the selects of banks 4 and 5
+stood anywhere from 228 to 278 um, under either bank's pin edge, and bank 4's write data left from under bank 5 and
+the other way round, about 45 um along the band's top rows. The same held for the addresses: bank 6's address gates
+stood at 100 um, 225 um west of its pins.
+
+Run M gave each bank its own write select in the RTL (60,913 cells at synthesis, 2,143 more), on a branch, with the
+flow of run L4 and the write split buffers dropped. The bench, coverage and mutants passed on it, and the 12 bench
+traces came out as before (9 agree, the same three listed misses). Placed, it missed setup by 1.1 ps at SS, but global
+placement drew the final gates of each bank's select along the cell buses toward the sending partitions: their median
+stood 80.9 um east of bank 0's pin edge and 53.9 um west of bank 7's, and buffers carried the nets to the pins. Its
+diagnostic global route of the placement overflowed by 327 (bank row 310, band 17; 238 units on write data), with 142
+nets east and west over an SRAM, against 147 units for run L3's placement. After the tree and repair it missed setup by
+60.1 ps at SS (``rel_tready`` to the release output registers, 12 buffers over 260 um), with the core tree at 511.7
+to 578.2 ps at SS (66.5 ps of skew) and 1,344 hold buffers (1.02%). Its global route after the tree overflowed by
+1,115, with setup -1,289.5 ps on the route's wires; the run was stopped there.
+
+Run M2 held each bank's write select and address cone (the gates whose loads all lie in it or on the SRAM's inputs,
+550 or 551 a bank) in the rows right below the bank's lane gates, in the same 24 um window, while global placement
+ran. Placed it missed setup by 127.3 ps (``spill_tready``, whose gates the held cones pushed away). The cones drew
+every cell bus into the band's top rows: a global route of the placement with three congestion rounds overflowed by
+52,177 (band 29,540, over the whole band's length), against 14,751 for run M and 5,502 for run L4 with the same three
+rounds. The diagnostic route was stopped in its fourteenth round.
+
+Neither run is kept. The shared select's nets across a pair are one cause of run L4's overflow, but a select of each
+bank, placed freely or at its channel, costs more of the band's top rows than it frees, because the four cell buses
+then run to eight places there instead of four in the band's middle.
+
+Runs M3 to M5
+-------------
+
+Each of these placements was also routed globally with three congestion rounds alone (``global_route
+-congestion_iterations 3`` with the route stage's layer and region settings), which takes about eight minutes, so
+that placements can be set side by side before the full route of twenty rounds; run L4's placement gives 5,502 there
+(5,222 in the bank row), run M's 14,751 and run M2's 52,177.
+
+Run M3 keeps the shared write select of run L4 and holds the release output registers while global placement runs.
+In run L4's placement 206 of the 578 stood more than 40 um from their pins, 93.6 to 394.1 um along the band and 20 um
+below its top, so their wires ran along the band's top rows to the pins over banks 3 to 5, and ``rel_tready``, which
+selects all of their D inputs, spread over 280 um. In run M3 each output port's register, the cells between it and
+its pin, and the cell that drives its D input (1,737 cells) stand in the band's top rows within 0.5 um of the span of
+pins that the port belongs to, at half density, and are movable again afterwards. Its three-round route overflowed
+by 4,187 (3,739 in the bank row), 2,889 of it at 240 to 260 um, over bank 4: the nets that carry bank 5's write data
+from the split buffer at bank 4's pin edge, 45 um along the band's top rows to bank 5's pins, and the write data
+nets of bank 4 that the placer's own buffers had split off, driven from under bank 5. Placed, it missed setup by
+123.5 ps at SS (TNS -15.9 ns), on plane 3's cell addresses to the addresses of banks 4 to 7, whose gates stood up to
+200 um from the banks (700 to 800 um of wire over spans of 100 to 240 um).
+
+Run M5 is run M3 with a held buffer at every SRAM write data pin (2,048), each at the mouth of its own pin channel,
+so that the select's net ends at two buffers in the band and every write data wire climbs its own channel. Its
+three-round route overflowed by 2,557 (2,064 in the bank row): 1,342 at 240 to 260 um, now on the read lane links
+from bank 5's lane gates to bank 4's, on bank 5's addresses (driven from 194 to 211 um) and on the release output
+registers' own nets, which run between the two banks' lane gates in the same top rows; and 539 at 300 to 320 um on
+the release outputs over bank 5. Placed, it misses setup by 123.5 ps at SS as run M3, on the same address paths.
+
+After its tree and repair, run M3 misses setup by 184.2 ps at SS (TNS -10.3 ns), on the same address paths from plane
+3 to banks 6 and 7 (784.5 um of wire over a 100.9 um span), with hold +22.9 ps at SS and +8.2 ps at FF, 1,205 hold
+buffers (0.92% of the cell area) and a core tree of 492.7 to 572.7 ps at SS (80.1 ps of skew; FF 293.8 to 347.0 ps,
+53.2 ps). The release hold moved the address gates, which no hold keeps near their banks, and run L4's
+``rel_tready`` paths are no longer the worst.
