@@ -79,6 +79,7 @@ amur_rlb   3d74d9d  global route after tree (M*)    -1,289.5  -531.9    -104.2  
 amur_rlb   3d74d9d  placement, cones held (M2*)     -127.3    -4.04     not run   52,177    not run  12,440      top_band_floorplan.rst
 amur_rlb   3d74d9d  placement, release held (M3)    -123.5    -15.94    not run   4,187     not run  11,868      top_band_floorplan.rst
 amur_rlb   3d74d9d  clock tree, repair (M3)         -184.2    -10.28    +8.2 FF   not run   not run  13,222      top_band_floorplan.rst
+amur_rlb   3d74d9d  global route after tree (M3)    -1,138.2  -519.0    -187.2    5,911     not run  13,222      top_band_floorplan.rst
 amur_rlb   3d74d9d  placement, cones lower (M4*)    -327.3    -5.99     not run   19,660    not run  12,703      top_band_floorplan.rst
 amur_rlb   3d74d9d  placement, pin buffers (M5)     -123.5    -19.67    not run   2,557     not run  11,941      top_band_floorplan.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================

@@ -380,3 +380,13 @@ After its tree and repair, run M3 misses setup by 184.2 ps at SS (TNS -10.3 ns),
 buffers (0.92% of the cell area) and a core tree of 492.7 to 572.7 ps at SS (80.1 ps of skew; FF 293.8 to 347.0 ps,
 53.2 ps). The release hold moved the address gates, which no hold keeps near their banks, and run L4's
 ``rel_tready`` paths are no longer the worst.
+
+Run M3's global route after the tree, with the full twenty rounds, overflowed by 5,911 (largest 22 horizontal and
+24 vertical on one edge), against 302 for run L4, with setup -1,138.2 ps at SS and hold -187.2 ps on the route's
+wires. The three-round route of the placement had ranked run M3 ahead of run L4 (4,187 against 5,502), so that
+figure does not predict the full route after the tree, and run M5, whose route after the tree was still running when
+this record was written, is judged only by it. Neither flow change is kept: the flow stays that of run L4. Run M5's
+remaining overflow points at the next causes: the read lane links from bank 5's lane gates to bank 4's, which share
+the band's top rows with the held release registers; the address gates, which no hold keeps near their banks; and
+the strings of fan-out-1 rebuffer cells that repair leaves on ``rel_tready`` (four in a row, about 60 ps, in run M).
+

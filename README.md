@@ -87,6 +87,14 @@ clock offsets, IR drop at the SRAMs) are estimates.
   and 5, where the north ports share the vertical tracks over the SRAMs, is not yet addressed, and the band's middle
   runs at 88 to 94% of its tracks against the plan's 70% (`runs/top_band_floorplan.rst`). No detailed route has been
   run in this floorplan.
+- Runs M to M5 (3d74d9d, `runs/top_band_floorplan.rst`) traced run L4's overflow to its nets: the bank pairs' shared
+  write select, whose nets join both banks' write pins 45 um apart along the band's top rows, and address gates that
+  stand up to 225 um from their banks. A write select for each bank (run M, a trial RTL not kept) made the route
+  after the tree worse (1,115). Holding the release output registers under their pins (run M3) and a held buffer at
+  every SRAM write data pin (run M5) cut a three-round global route of the placement from 5,502 (run L4) to 4,187
+  and 2,557, but run M3's full route after its tree overflows by 5,911 (L4 302), with setup -1,138.2 ps on the
+  route's wires, and setup after the tree misses by about 185 ps at SS on plane 3's cell addresses to banks 4 to 7.
+  The three-round figure did not predict the full route, and neither change was kept; main's flow is run L4's.
 - Setup after the tree and repair misses by 19.7 ps at SS in run L3 (-210.9 ps in run K), on `rel_tready` to the
   release output registers farthest from its pin. The spill output cells and each bank's read lane gates are held
   beside their pins during global placement, the wide gates in both ready ports' cones are cloned beside their loads
