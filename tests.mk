@@ -4,7 +4,8 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 CI_DIR := build/ci
 
-.PHONY: test test-function test-unit test-unit-admit test-unit-spill test-model test-trace test-plane-flow test-early model unit release-sweep
+.PHONY: test test-function test-unit test-unit-admit test-unit-spill test-unit-cell-pack test-unit-cell-queue test-unit-crc32 \
+  test-unit-config test-unit-crossbar test-unit-desc-queue test-unit-page-alloc test-unit-release-out test-model test-trace test-plane-flow test-early model unit release-sweep
 
 # The test command of the README and of CI
 test: test-function test-unit test-model test-trace test-plane-flow test-early
@@ -16,13 +17,23 @@ test-function:
 	signoff run signoff/amur_rlb.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/amur_rlb.function -j $(SIGNOFF_CORES)
 
 # Unit benches, each built once and run from several seeds
-# The admission bench takes Verilator's seed, the spill bench its own +seed. Both are built with --assert, so that
-# the RTL's own assertions stop a run.
+# Most benches take Verilator's seed, the spill and configuration benches their own +seed. All are built with
+# --assert, so that the RTL's own assertions stop a run.
 UNIT_DIR := $(CI_DIR)/unit
 ADMIT_SOURCES := tests/unit/rlb_admit_tb.sv rtl/plane/rlb_admit.sv rtl/plane/rlb_cell_pack.sv rtl/plane/rlb_cell_queue.sv
 ADMIT_SEEDS ?= 1 2 3 4 5 6 7 8
 SPILL_SOURCES := tests/unit/rlb_spill_tb.sv rtl/top/rlb_spill.sv rtl/lib/rlb_icg.sv tests/unit/ICGx1_ASAP7_75t_R.sv
 SPILL_SEEDS ?= 1 2 3 4
+UNIT_SEEDS ?= 1 2 3 4
+CELL_PACK_SOURCES := tests/unit/rlb_cell_pack_tb.sv rtl/plane/rlb_cell_pack.sv
+CELL_QUEUE_SOURCES := tests/unit/rlb_cell_queue_tb.sv rtl/plane/rlb_cell_queue.sv
+CRC32_SOURCES := tests/unit/rlb_crc32_tb.sv rtl/plane/rlb_crc32.sv
+CONFIG_SOURCES := tests/unit/rlb_config_tb.sv rtl/top/rlb_config.sv rtl/lib/rlb_icg.sv tests/unit/ICGx1_ASAP7_75t_R.sv
+CROSSBAR_SOURCES := tests/unit/rlb_crossbar_tb.sv rtl/top/rlb_crossbar.sv
+DESC_QUEUE_SOURCES := tests/unit/rlb_desc_queue_tb.sv rtl/top/rlb_desc_queue.sv tests/unit/fakeram7_256x34.sv
+PAGE_ALLOC_SOURCES := tests/unit/rlb_page_alloc_tb.sv rtl/top/rlb_page_alloc.sv
+RELEASE_OUT_SOURCES := tests/unit/rlb_release_out_tb.sv rtl/top/rlb_release_out.sv rtl/lib/rlb_icg.sv \
+  tests/unit/ICGx1_ASAP7_75t_R.sv
 
 # Build bench $(1) from sources $(2), then run it with plusarg $(3) and each seed of $(4)
 define unit_bench
@@ -42,7 +53,8 @@ define unit_bench
 	done; exit $$failed
 endef
 
-test-unit: test-unit-admit test-unit-spill
+test-unit: test-unit-admit test-unit-spill test-unit-cell-pack test-unit-cell-queue test-unit-crc32 test-unit-config \
+  test-unit-crossbar test-unit-desc-queue test-unit-page-alloc test-unit-release-out
 
 # The partition's admission with its packer and cell queue
 test-unit-admit:
@@ -51,6 +63,38 @@ test-unit-admit:
 # The top's spill unit, whose assertions check the copies of its data selects
 test-unit-spill:
 	$(call unit_bench,rlb_spill_tb,$(SPILL_SOURCES),+seed=,$(SPILL_SEEDS))
+
+# The partition's cell packer, with plane resets in mid-packet
+test-unit-cell-pack:
+	$(call unit_bench,rlb_cell_pack_tb,$(CELL_PACK_SOURCES),+verilator+seed+,$(UNIT_SEEDS))
+
+# The partition's cell queue against its bank slots
+test-unit-cell-queue:
+	$(call unit_bench,rlb_cell_queue_tb,$(CELL_QUEUE_SOURCES),+verilator+seed+,$(UNIT_SEEDS))
+
+# The transport CRC-32 over random packets and tkeep
+test-unit-crc32:
+	$(call unit_bench,rlb_crc32_tb,$(CRC32_SOURCES),+verilator+seed+,$(UNIT_SEEDS))
+
+# The configuration unit's registers, counters and responses
+test-unit-config:
+	$(call unit_bench,rlb_config_tb,$(CONFIG_SOURCES),+seed=,$(UNIT_SEEDS))
+
+# The bank crossbar's write rotation and read lanes
+test-unit-crossbar:
+	$(call unit_bench,rlb_crossbar_tb,$(CROSSBAR_SOURCES),+verilator+seed+,$(UNIT_SEEDS))
+
+# The descriptor queue with its prefetch and bypass
+test-unit-desc-queue:
+	$(call unit_bench,rlb_desc_queue_tb,$(DESC_QUEUE_SOURCES),+verilator+seed+,$(UNIT_SEEDS))
+
+# The page allocator's grants, chains and booking
+test-unit-page-alloc:
+	$(call unit_bench,rlb_page_alloc_tb,$(PAGE_ALLOC_SOURCES),+verilator+seed+,$(UNIT_SEEDS))
+
+# The release output's reorder buffer, beats and responses
+test-unit-release-out:
+	$(call unit_bench,rlb_release_out_tb,$(RELEASE_OUT_SOURCES),+verilator+seed+,$(UNIT_SEEDS))
 
 # The reference model and its trace checker
 test-model:

@@ -108,7 +108,8 @@ module rlb_cell_pack_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS rlb_cell_pack_tb: %0d packets, %0d cells, %0d resets", packets_sent, cells_seen, cuts);
+      $display("%0d packets, %0d cells, %0d resets", packets_sent, cells_seen, cuts);
+      $display("PASS rlb_cell_pack_tb");
     end else begin
       $display("FAIL rlb_cell_pack_tb: %0d errors", errors);
     end

@@ -116,8 +116,8 @@ module rlb_cell_queue_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS rlb_cell_queue_tb: %0d cells, %0d bank writes planned, longest stay %0d cycles",
-               sent, plan_count, longest_wait);
+      $display("%0d cells, %0d bank writes planned, longest stay %0d cycles", sent, plan_count, longest_wait);
+      $display("PASS rlb_cell_queue_tb");
     end else begin
       $display("FAIL rlb_cell_queue_tb: %0d errors", errors);
     end

@@ -197,7 +197,7 @@ module rlb_crc32_tb;
     end
     $display("packets checked %0d (%0d good, %0d bad), failures %0d", checked, good_seen, bad_seen, failed);
     if (failed == 0 && checked > PACKETS) begin
-      $display("PASS");
+      $display("PASS rlb_crc32_tb");
     end else begin
       $display("FAIL");
     end

@@ -172,7 +172,7 @@ module rlb_crossbar_tb;
 
     $display("%0d writes and %0d reads checked", writes, reads);
     if (errors == 0) begin
-      $display("PASS");
+      $display("PASS rlb_crossbar_tb");
     end else begin
       $display("FAIL %0d errors", errors);
     end

@@ -200,7 +200,7 @@ module rlb_desc_queue_tb;
     end
     $display("%0d descriptors in, %0d out", sent + 1, taken);
     if (errors == 0) begin
-      $display("PASS");
+      $display("PASS rlb_desc_queue_tb");
     end else begin
       $display("FAIL %0d errors", errors);
     end

@@ -285,7 +285,7 @@ module rlb_page_alloc_tb;
     $display("booking done");
 
     if (errors == 0) begin
-      $display("PASS");
+      $display("PASS rlb_page_alloc_tb");
     end else begin
       $display("FAIL %0d errors", errors);
     end

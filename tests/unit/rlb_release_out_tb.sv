@@ -287,7 +287,7 @@ module rlb_release_out_tb;
     end
     $display("%0d cells and %0d responses checked", next_out, responses_seen);
     if (errors == 0) begin
-      $display("PASS");
+      $display("PASS rlb_release_out_tb");
     end else begin
       $display("FAIL %0d errors", errors);
     end
