@@ -5,7 +5,8 @@ SIGNOFF_CORES ?= 8
 CI_DIR := build/ci
 
 .PHONY: test test-function test-unit test-unit-admit test-unit-spill test-unit-cell-pack test-unit-cell-queue test-unit-crc32 \
-  test-unit-config test-unit-crossbar test-unit-desc-queue test-unit-page-alloc test-unit-release-out test-model test-trace test-plane-flow test-early model unit release-sweep
+  test-unit-config test-unit-crossbar test-unit-desc-queue test-unit-page-alloc test-unit-release-out \
+  test-unit-release-head test-unit-skew-est test-unit-plane test-model test-trace test-plane-flow test-early model unit release-sweep
 
 # The test command of the README and of CI
 test: test-function test-unit test-model test-trace test-plane-flow test-early
@@ -34,6 +35,11 @@ DESC_QUEUE_SOURCES := tests/unit/rlb_desc_queue_tb.sv rtl/top/rlb_desc_queue.sv 
 PAGE_ALLOC_SOURCES := tests/unit/rlb_page_alloc_tb.sv rtl/top/rlb_page_alloc.sv
 RELEASE_OUT_SOURCES := tests/unit/rlb_release_out_tb.sv rtl/top/rlb_release_out.sv rtl/lib/rlb_icg.sv \
   tests/unit/ICGx1_ASAP7_75t_R.sv
+RELEASE_HEAD_SOURCES := tests/unit/rlb_release_head_tb.sv rtl/top/rlb_release_head.sv
+SKEW_EST_SOURCES := tests/unit/rlb_skew_est_tb.sv rtl/top/rlb_skew_est.sv rtl/lib/rlb_icg.sv tests/unit/ICGx1_ASAP7_75t_R.sv
+PLANE_SOURCES := tests/unit/rlb_plane_tb.sv rtl/plane/rlb_plane.sv rtl/plane/rlb_rx_input.sv rtl/plane/rlb_crc32.sv \
+  rtl/plane/rlb_parse.sv rtl/plane/rlb_cdc_fifo.sv rtl/plane/rlb_cell_pack.sv rtl/plane/rlb_admit.sv \
+  rtl/plane/rlb_cell_queue.sv rtl/lib/rlb_reset_sync.sv rtl/lib/rlb_sync2.sv
 
 # Build bench $(1) from sources $(2), then run it with plusarg $(3) and each seed of $(4)
 define unit_bench
@@ -54,7 +60,8 @@ define unit_bench
 endef
 
 test-unit: test-unit-admit test-unit-spill test-unit-cell-pack test-unit-cell-queue test-unit-crc32 test-unit-config \
-  test-unit-crossbar test-unit-desc-queue test-unit-page-alloc test-unit-release-out
+  test-unit-crossbar test-unit-desc-queue test-unit-page-alloc test-unit-release-out test-unit-release-head \
+  test-unit-skew-est test-unit-plane
 
 # The partition's admission with its packer and cell queue
 test-unit-admit:
@@ -95,6 +102,18 @@ test-unit-page-alloc:
 # The release output's reorder buffer, beats and responses
 test-unit-release-out:
 	$(call unit_bench,rlb_release_out_tb,$(RELEASE_OUT_SOURCES),+verilator+seed+,$(UNIT_SEEDS))
+
+# The release head's rules, drains and jumps, which the bench drives as fixed cases, so one seed
+test-unit-release-head:
+	$(call unit_bench,rlb_release_head_tb,$(RELEASE_HEAD_SOURCES),+verilator+seed+,1)
+
+# The skew estimator's marker rounds and reservation sizes
+test-unit-skew-est:
+	$(call unit_bench,rlb_skew_est_tb,$(SKEW_EST_SOURCES),+seed=,$(UNIT_SEEDS))
+
+# The partition's input side, with resets released at every clock phase
+test-unit-plane:
+	$(call unit_bench,rlb_plane_tb,$(PLANE_SOURCES),+verilator+seed+,$(UNIT_SEEDS))
 
 # The reference model and its trace checker
 test-model:

@@ -1,5 +1,7 @@
 // Plane partition input-side testbench
 `timescale 1ps/1ps
+// Allow delays held in variables, which set the clock phases and reset lengths
+/* verilator lint_off ZERODLY */
 module rlb_plane_tb;
 
   localparam int PLANE_HALF = 640;
@@ -257,8 +259,11 @@ module rlb_plane_tb;
     for (int i = 0; i < 4; i++) begin
       bytes.push_back(crc[8*i +: 8]);
     end
+    // Pick the byte once, because an index with a side effect may be evaluated again for the write
     if (kind == 3) begin
-      bytes[$urandom_range(0, length - 1)] ^= 8'(1 << $urandom_range(0, 7));
+      int place;
+      place = $urandom_range(0, length - 1);
+      bytes[place] ^= 8'(1 << $urandom_range(0, 7));
     end
 
     beats = (length + 15) / 16;
@@ -374,7 +379,7 @@ module rlb_plane_tb;
     if (length < 20 || length > 4096) begin
       return 1'b1;
     end
-    type_code = int'(bytes[0] & 8'h0F);
+    type_code = int'(bytes[0][3:0]);
     header_length = int'(bytes[1]) + 256 * int'(bytes[2]);
     if (header_length != length || type_code > 2 || (type_code == 2 && length != 32)) begin
       return 1'b1;
@@ -610,7 +615,7 @@ module rlb_plane_tb;
       starts_before = aligned_starts;
       seed_beats = beats_seen;
       @(posedge plane_clk);
-      rise = $time + plane_phase + hold;
+      rise = $time + longint'(plane_phase) + longint'(hold);
       now_phase = int'((rise - core_rise_time) % 853);
       core_stretch = (now_phase - core_phase + 853) % 853;
       #(plane_phase);
@@ -635,7 +640,7 @@ module rlb_plane_tb;
         plane_rst_n = 1'b1;
         core_rst_n = 1'b1;
       end
-      if ((($time - core_rise_time) % 853) != core_phase) begin
+      if ((($time - core_rise_time) % 853) != longint'(core_phase)) begin
         fail($sformatf("sweep %0d: reset rose at core phase %0d ps, planned %0d", sweep, ($time - core_rise_time) % 853,
                        core_phase));
       end
@@ -731,7 +736,7 @@ module rlb_plane_tb;
     $display("packets out %0d (%0d good), beats out %0d, first-cycle starts %0d",
              packets_seen, good_seen, beats_seen, aligned_starts);
     if (failures == 0) begin
-      $display("PASS");
+      $display("PASS rlb_plane_tb");
     end else begin
       $display("FAIL (%0d)", failures);
     end

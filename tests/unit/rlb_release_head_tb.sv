@@ -354,13 +354,13 @@ module rlb_release_head_tb;
     e_write = 1'b0;
     settle(20);
     events.delete();
-    add(0, 24'h0003fe);
-    add(1, 24'h0003ff);
-    add(2, 24'h000400);
-    add(3, 24'h0001fe);
+    add(0, 'h3fe);
+    add(1, 'h3ff);
+    add(2, 'h400);
+    add(3, 'h1fe);
     settle(10);
     expect_events("wrap", '{"late p3 510", "release p0 1022", "release p1 1023", "release p2 1024"});
-    expect_e("wrap", 24'h000401);
+    expect_e("wrap", 'h401);
 
     // Rule 4 waits for a packet admitted at E and still arriving, ahead of queued 300 and 700
     @(negedge clk);
@@ -451,7 +451,7 @@ module rlb_release_head_tb;
     end
 
     if (errors == 0) begin
-      $display("PASS");
+      $display("PASS rlb_release_head_tb");
     end else begin
       $display("FAIL %0d errors", errors);
     end

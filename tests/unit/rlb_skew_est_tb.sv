@@ -321,7 +321,9 @@ module rlb_skew_est_tb;
 
     $display("phase back-to-back rounds");
     for (int round = 0; round < 200; round++) begin
-      skew = '{$urandom_range(3), $urandom_range(3), $urandom_range(3), $urandom_range(3)};
+      foreach (skew[p]) begin
+        skew[p] = $urandom_range(3);
+      end
       marker_round(8'(round), skew, 4'hF);
     end
     settle_and_compare("back-to-back rounds");
@@ -329,7 +331,9 @@ module rlb_skew_est_tb;
     $display("phase rounds a few cycles apart");
     for (int gap = 0; gap < 45; gap++) begin
       for (int round = 0; round < 3; round++) begin
-        skew = '{$urandom_range(2), $urandom_range(2), $urandom_range(2), $urandom_range(2)};
+        foreach (skew[p]) begin
+          skew[p] = $urandom_range(2);
+        end
         marker_round(8'(round + 3 * gap), skew, 4'hF);
         idle(gap);
       end
