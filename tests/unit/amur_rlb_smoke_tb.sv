@@ -7,9 +7,9 @@ module amur_rlb_smoke_tb;
   localparam int PLANE_HALF = 640;
 
   logic         core_clk = 1'b0;
-  logic         core_rst_n = 1'b0;
+  logic         core_rst_n = 1'b1;
   logic [3:0]   plane_clk = 4'd0;
-  logic [3:0]   plane_rst_n = 4'd0;
+  logic [3:0]   plane_rst_n = 4'hf;
   logic [127:0] tdata [4];
   logic [15:0]  tkeep [4];
   logic [3:0]   tlast = 4'd0;
@@ -74,6 +74,15 @@ module amur_rlb_smoke_tb;
     .scan_in       (12'd0),
     .scan_out      (scan_out)
   );
+
+  // Assert every reset 1 ps after the start, ahead of the first clock edge
+  // A simulated synchronizer acts on the falling edge, where a power-on reset acts by its level, so a reset held low
+  // from time 0 would leave the top's reset copies low until the first clock edge.
+  initial begin
+    #1;
+    core_rst_n = 1'b0;
+    plane_rst_n = 4'd0;
+  end
 
   // Clocks
   always #(CORE_HALF) core_clk = ~core_clk;
@@ -143,21 +152,26 @@ module amur_rlb_smoke_tb;
     return data;
   endfunction
 
+  // Drive each beat 1 ps after the plane edge
+  // A nonblocking assignment in a task runs as a blocking one in Verilator, so a beat driven at the edge itself
+  // would race the input register.
   task automatic send(input int plane, input packet_t data);
     int beats;
     beats = (data.size() + 15) / 16;
     for (int b = 0; b < beats; b++) begin
       @(posedge plane_clk[plane]);
-      tvalid[plane] <= 1'b1;
-      tlast[plane] <= b == beats - 1;
+      #1;
+      tvalid[plane] = 1'b1;
+      tlast[plane] = b == beats - 1;
       for (int i = 0; i < 16; i++) begin
-        tdata[plane][8*i +: 8] <= (16*b + i < data.size()) ? data[16*b + i] : 8'hxx;
-        tkeep[plane][i] <= 16*b + i < data.size();
+        tdata[plane][8*i +: 8] = (16*b + i < data.size()) ? data[16*b + i] : 8'hxx;
+        tkeep[plane][i] = 16*b + i < data.size();
       end
     end
     @(posedge plane_clk[plane]);
-    tvalid[plane] <= 1'b0;
-    tlast[plane] <= 1'b0;
+    #1;
+    tvalid[plane] = 1'b0;
+    tlast[plane] = 1'b0;
   endtask
 
   // Packets after an EXPECT write start at this PSN
@@ -367,8 +381,8 @@ module amur_rlb_smoke_tb;
     initial begin
       wait (start);
       if (p == 0) begin
-        send(0, make_config(16'h0000, 32'hcafe_0000));
-        send(0, make_config(16'h0018, 32'hcafe_0001));
+        send(0, make_config('h0000, 'hcafe_0000));
+        send(0, make_config('h0018, 'hcafe_0001));
         repeat (skew) @(posedge plane_clk[p]);
       end
       for (int k = 0; k < send_count[p]; k++) begin
@@ -453,7 +467,7 @@ module amur_rlb_smoke_tb;
       wait (phase_done == 4'hf);
       repeat (3000) @(posedge core_clk);
       $display("writing EXPECT");
-      send(0, make_config(16'h0008, 32'hcafe_0002, 1, SECOND_BASE));
+      send(0, make_config('h0008, 'hcafe_0002, 1, SECOND_BASE));
       repeat (200) @(posedge core_clk);
       second_start = 1'b1;
     end
@@ -477,7 +491,7 @@ module amur_rlb_smoke_tb;
              real'(release_byte_count) * 8.0 / (real'(last_release - first_release + 1) * 0.853),
              peak_rate);
     if (errors == 0) begin
-      $display("PASS");
+      $display("PASS amur_rlb_smoke_tb");
     end else begin
       $display("FAIL %0d errors", errors);
     end
