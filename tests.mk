@@ -6,7 +6,7 @@ CI_DIR := build/ci
 
 .PHONY: test test-function test-unit test-unit-admit test-unit-spill test-unit-cell-pack test-unit-cell-queue test-unit-crc32 \
   test-unit-config test-unit-crossbar test-unit-desc-queue test-unit-page-alloc test-unit-release-out \
-  test-unit-release-head test-unit-skew-est test-unit-plane test-unit-smoke test-model test-trace test-plane-flow test-early model unit release-sweep
+  test-unit-release-head test-unit-skew-est test-unit-plane test-unit-smoke test-unit-read-sched test-model test-trace test-plane-flow test-early model unit release-sweep
 
 # The test command of the README and of CI
 test: test-function test-unit test-model test-trace test-plane-flow test-early
@@ -40,6 +40,8 @@ SKEW_EST_SOURCES := tests/unit/rlb_skew_est_tb.sv rtl/top/rlb_skew_est.sv rtl/li
 PLANE_SOURCES := tests/unit/rlb_plane_tb.sv rtl/plane/rlb_plane.sv rtl/plane/rlb_rx_input.sv rtl/plane/rlb_crc32.sv \
   rtl/plane/rlb_parse.sv rtl/plane/rlb_cdc_fifo.sv rtl/plane/rlb_cell_pack.sv rtl/plane/rlb_admit.sv \
   rtl/plane/rlb_cell_queue.sv rtl/lib/rlb_reset_sync.sv rtl/lib/rlb_sync2.sv
+READ_SCHED_SOURCES := tests/unit/rlb_read_sched_tb.sv rtl/top/rlb_read_sched.sv
+READ_SCHED_SEEDS ?= 1 2 3 4
 SMOKE_SOURCES := tests/unit/amur_rlb_smoke_tb.sv $(wildcard rtl/plane/*.sv rtl/top/*.sv rtl/lib/*.sv) \
   tests/unit/fakeram7_256x256.sv tests/unit/fakeram7_256x34.sv tests/unit/ICGx1_ASAP7_75t_R.sv
 
@@ -63,7 +65,7 @@ endef
 
 test-unit: test-unit-admit test-unit-spill test-unit-cell-pack test-unit-cell-queue test-unit-crc32 test-unit-config \
   test-unit-crossbar test-unit-desc-queue test-unit-page-alloc test-unit-release-out test-unit-release-head \
-  test-unit-skew-est test-unit-plane test-unit-smoke
+  test-unit-skew-est test-unit-plane test-unit-read-sched test-unit-smoke
 
 # The partition's admission with its packer and cell queue
 test-unit-admit:
@@ -116,6 +118,10 @@ test-unit-skew-est:
 # The partition's input side, with resets released at every clock phase
 test-unit-plane:
 	$(call unit_bench,rlb_plane_tb,$(PLANE_SOURCES),+verilator+seed+,$(UNIT_SEEDS))
+
+# The top's read scheduler: release order, reorder room, free banks, the late queue of four and the spill credit
+test-unit-read-sched:
+	$(call unit_bench,rlb_read_sched_tb,$(READ_SCHED_SOURCES),+seed=,$(READ_SCHED_SEEDS))
 
 # The whole top on short traffic, in each of the bench's tests
 # Every call runs Verilator again, which finds its output unchanged, so the model is compiled once.
