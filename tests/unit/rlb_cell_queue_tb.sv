@@ -56,6 +56,9 @@ module rlb_cell_queue_tb;
   int     longest_wait = 0;
   int     push_cycle [$];
   int     plan_count = 0;
+  int     full_cycles = 0;
+  int     last_out = 0;
+  int     queued_behind = 0;
 
   // Push cells: runs of bank writes at consecutive banks, spill and configuration
   initial begin
@@ -111,12 +114,15 @@ module rlb_cell_queue_tb;
       $display("ERROR: %0d plans without a bank write", plan_at.size());
       errors++;
     end
-    if (longest_wait > N_BANKS + 16) begin
+    // Bound the stay by four cells in order, each leaving within one rotation of the one ahead, and the plan two
+    // cycles ahead of the output register
+    if (longest_wait > 4 * N_BANKS + 3) begin
       $display("ERROR: a cell waited %0d cycles", longest_wait);
       errors++;
     end
     if (errors == 0) begin
-      $display("%0d cells, %0d bank writes planned, longest stay %0d cycles", sent, plan_count, longest_wait);
+      $display("%0d cells, %0d bank writes planned, longest stay %0d cycles, full %0d cycles, %0d queued behind another",
+               sent, plan_count, longest_wait, full_cycles, queued_behind);
       $display("PASS rlb_cell_queue_tb");
     end else begin
       $display("FAIL rlb_cell_queue_tb: %0d errors", errors);
@@ -134,6 +140,16 @@ module rlb_cell_queue_tb;
       if (cell_kind == 2'd0 && cell_last) begin
         $display("ERROR: cell_last while idle at cycle %0d", cycle);
         errors++;
+      end
+
+      // Check that the queue takes cells until it holds four
+      // A cell leaves the count here a cycle after its place is freed, so three counted cells can hold four places.
+      if (!q_ready && pushed - sent < 3) begin
+        $display("ERROR: q_ready low with %0d cells held at cycle %0d", pushed - sent, cycle);
+        errors++;
+      end
+      if (!q_ready) begin
+        full_cycles++;
       end
       if (cell_kind == 2'd1) begin
         if (plan_at.size() == 0 || plan_at[0] != cycle) begin
@@ -155,6 +171,7 @@ module rlb_cell_queue_tb;
       if (cell_kind != 2'd0) begin
         entry_t want;
         int waited;
+        int pushed_at;
         sent++;
         if (expected.size() == 0) begin
           $display("ERROR: unexpected cell at cycle %0d", cycle);
@@ -164,10 +181,22 @@ module rlb_cell_queue_tb;
           // pop_front takes the last element of a queue of wide packed values.
           want = expected[0];
           expected.delete(0);
-          waited = cycle - push_cycle.pop_front();
+          pushed_at = push_cycle.pop_front();
+          waited = cycle - pushed_at;
           if (waited > longest_wait) begin
             longest_wait = waited;
           end
+
+          // Check that a cell already queued when the cell ahead committed leaves within one rotation of it
+          // The cell ahead committed three cycles before it left, and a push is stored a cycle after it is offered.
+          if (pushed_at + 4 < last_out && cycle - last_out > N_BANKS) begin
+            $display("ERROR: cell %0d left %0d cycles after the cell ahead of it", sent, cycle - last_out);
+            errors++;
+          end
+          if (pushed_at + 4 < last_out) begin
+            queued_behind++;
+          end
+          last_out = cycle;
           if (cell_kind !== want.kind || cell_last !== want.last || cell_aux !== want.aux
               || cell_data !== want.data) begin
             $display("ERROR: cell %0d differs at cycle %0d: kind %0d/%0d aux %h/%h",
