@@ -3,6 +3,7 @@
 module rlb_page_alloc_tb;
 
   localparam int PAGE_CELLS = 32;
+  localparam int RAISE_WAIT = 3 + 2 * 4 + 1;
 
   logic           clk = 1'b0;
   logic           rst = 1'b1;
@@ -270,14 +271,16 @@ module rlb_page_alloc_tb;
       $display("FAIL raise: plane 1 raised to %0d while plane 0 still holds 16", resv_pages[13:7]);
       errors++;
     end
+
+    // Wait for the report's register, the count, the room and one turn of each plane, a turn every second cycle
     resv_held[6:0] = 7'd10;
-    repeat (10) @(negedge clk);
+    repeat (RAISE_WAIT) @(negedge clk);
     if (resv_pages[13:7] != 7'd22) begin
       $display("FAIL raise: plane 1 booked %0d, expected 22 while plane 0 holds 10", resv_pages[13:7]);
       errors++;
     end
     resv_held[6:0] = 7'd3;
-    repeat (10) @(negedge clk);
+    repeat (RAISE_WAIT) @(negedge clk);
     if (resv_pages[13:7] != 7'd28) begin
       $display("FAIL raise: plane 1 booked %0d, expected 28", resv_pages[13:7]);
       errors++;
