@@ -105,6 +105,10 @@ module amur_rlb_smoke_tb;
   int           buffer_late = 0;
   packet_t      packets [MAX_PACKETS];
   int           seen [MAX_PACKETS];
+  int           spill_cuts [MAX_PACKETS];
+  int           missing = 0;
+  int           dropped = 0;
+  int           late_freed = 0;
   int           plane_of [MAX_PACKETS];
   int           release_cells [$];
   longint       first_release = 0;
@@ -120,6 +124,12 @@ module amur_rlb_smoke_tb;
   int           latency_max = 0;
 
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  // Count packets dropped whole by the partitions and late packets freed by the head
+  always @(posedge core_clk) begin
+    dropped += $countones(dut.evt_drop);
+    late_freed += int'(dut.evt_late_freed);
+  end
 
   function automatic logic [31:0] crc32(input packet_t data, input int count);
     logic [31:0] crc;
@@ -329,8 +339,15 @@ module amur_rlb_smoke_tb;
         for (int i = 0; i < spill_count[source]; i++) begin
           data.push_back(spill_store[source][i]);
         end
-        if (spill_tuser[1] && cut_test) begin
+        // Accept a cut packet from a plane source, whose queue overflows when the planes together spill more than
+        // the port's one cell a cycle, as four planes at line rate do while E is unset
+        if (spill_tuser[1] && (cut_test || source < 4)) begin
+          int index;
           cut_packets++;
+          index = data.size() >= 6 ? index_of(packet_psn(data)) : -1;
+          if (index >= 0 && index < packet_count) begin
+            spill_cuts[index]++;
+          end
           $display("spilled packet from source %0d cut", source);
         end else if (spill_tuser[1]) begin
           $display("FAIL spill: errored packet from source %0d", source);
@@ -433,6 +450,7 @@ module amur_rlb_smoke_tb;
       length = rate_test ? 128 + ($urandom % 3969) : 20 + ($urandom % 300);
       packets[i] = make_packet(psn_of(i), length);
       seen[i] = 0;
+      spill_cuts[i] = 0;
       plane = 0;
       for (int p = 1; p < 4; p++) begin
         if (busy[p] < busy[plane]) plane = p;
@@ -474,14 +492,22 @@ module amur_rlb_smoke_tb;
     wait (sent == 4'hf);
     $display("all packets sent");
     repeat (4000) @(posedge core_clk);
+    // Account for every copy sent: left the block whole, cut on spill, dropped whole by its partition for want of
+    // spill room, or freed by the head with the late queue full
+    missing = 0;
     for (int i = 0; i < packet_count; i++) begin
-      // A late copy may be freed when the late queue is full
-      if (cut_test ? (seen[i] > copies[i] || (i >= 60 && seen[i] == 0)) : seen[i] != copies[i]) begin
-        $display("FAIL PSN %0d left the block %0d times", i, seen[i]);
+      if (cut_test ? (seen[i] > copies[i] || (i >= 60 && seen[i] == 0)) : seen[i] + spill_cuts[i] > copies[i]) begin
+        $display("FAIL PSN %0d left the block %0d times, cut on spill %0d times", i, seen[i], spill_cuts[i]);
         errors++;
       end
+      missing += copies[i] - seen[i] - spill_cuts[i];
     end
-    $display("late packets read back from the buffer: %0d, spilled packets cut: %0d", buffer_late, cut_packets);
+    if (!cut_test && missing != dropped + late_freed) begin
+      $display("FAIL %0d copies missing, %0d dropped and %0d late packets freed", missing, dropped, late_freed);
+      errors++;
+    end
+    $display("late packets read back from the buffer: %0d, spilled packets cut: %0d, dropped %0d, late freed %0d",
+             buffer_late, cut_packets, dropped, late_freed);
     if (responses != (expect_test ? 3 : 2)) begin
       $display("FAIL %0d configuration responses", responses);
       errors++;
