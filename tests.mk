@@ -18,8 +18,8 @@ test-function:
 	signoff run signoff/amur_rlb.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/amur_rlb.function -j $(SIGNOFF_CORES)
 
 # Unit benches, each built once and run from several seeds
-# Most benches take Verilator's seed, the spill and configuration benches their own +seed. All are built with
-# --assert, so that the RTL's own assertions stop a run.
+# Most benches take Verilator's seed, the spill, configuration, skew estimator and read scheduler benches their own
+# +seed. All are built with --assert, so that the RTL's own assertions stop a run.
 UNIT_DIR := $(CI_DIR)/unit
 ADMIT_SOURCES := tests/unit/rlb_admit_tb.sv rtl/plane/rlb_admit.sv rtl/plane/rlb_cell_pack.sv rtl/plane/rlb_cell_queue.sv
 ADMIT_SEEDS ?= 1 2 3 4 5 6 7 8

@@ -51,6 +51,8 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Bench traces agreeing with the reference model | all | 9 of 12 (3 listed misses), no assertion firing | `make test-trace` with `--assert`, RTL 3d74d9d, model and checker of 5816326 |
 | Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit`, 300 of 300 seeds once | `runs/admit_unit_bench.rst` |
 | Spill unit bench (`rlb_spill_tb`) | every seed passes | 4 of 4 seeds in `make test-unit` | `make test-unit`, 33f69f8 |
+| Read scheduler unit bench (`rlb_read_sched_tb`) | every seed passes; at least 1.33 reads a cycle | 4 of 4 seeds in `make test-unit`, 40 of 40 once; 1.98 cells a cycle with every plane writing (seed 1) | `runs/unit_benches.rst` |
+| Other unit benches in `tests/unit` (twelve, the smoke bench in five tests) | every seed passes | 61 of 61 runs in `make test-unit` | `runs/unit_benches.rst` |
 | Mutants caught, top / partition | 85% all, 70% control | top 96.7% (29 of 30) and 100% (20 of 20) at RTL 3d74d9d, as at a2d1083 and 53e4d48; partition pass before DR-29 | `make test-function`; `runs/surviving_mutants.rst`; partition release run |
 | RTL coverage, lines / branches | 90% | pass (99.6% / 99.2% at RTL 3d74d9d; 99.6% / 99.1% at 158967f) | sign-off `coverage` in `make test-function`; `runs/corrupt_header_jump.rst` |
 | Partition cells at synthesis | 20,000 planned, at most 30,000 | 19,998 (DR-29) | partition sign-off `size` |
@@ -144,8 +146,9 @@ Verilator, Icarus Verilog, Python 3 with pytest, the `signoff` command (the proj
 does not contain), and `rumur` for the Murphi models. `.ci/run` installs pytest if it is missing.
 
 Test command: `make test`. It runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` on the top (which also tests the
-partition where it stands, as `dut.u_plane0`), the unit benches of the partition's admission, from eight seeds, and of
-the top's spill unit with its select copy assertions, from four (`make test-unit`, about 25 s), the reference model's
+partition where it stands, as `dut.u_plane0`), the unit benches in `tests/unit`, among them the
+partition's admission from eight seeds and the top's spill unit and read scheduler from four (`make test-unit`, about
+3 minutes with the builds, `runs/unit_benches.rst`), the reference model's
 tests with the trace cases in `tests/cases/`, every bench run again with `+trace` and its trace checked against the
 reference model (`make test-trace`, 80 s on three cores), the partition's flow through global placement with the
 flow's own stops and the floorplan check, and `signoff run --early` on both levels. `.ci/run` calls it. Nine of the
