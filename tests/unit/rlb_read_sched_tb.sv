@@ -225,7 +225,6 @@ module rlb_read_sched_tb;
     int cut_cycle;
     bit done_seen;
     int done_expect_cycle;
-    int first_reserve_cycle;
     int last_end_cycle;
   } late_packet_t;
 
@@ -437,7 +436,6 @@ module rlb_read_sched_tb;
     record.cut_cycle = -1;
     record.done_seen = 1'b0;
     record.done_expect_cycle = -1;
-    record.first_reserve_cycle = -1;
     record.last_end_cycle = -1;
     late_packets.push_back(record);
   endfunction
@@ -720,11 +718,8 @@ module rlb_read_sched_tb;
         read.address = address;
         read.last = late_packets[current].reserved == late_packets[current].cells - 1;
         read.bytes = read.last ? (late_packets[current].length & 31) : 31;
-        if (late_packets[current].reserved == 0) begin
-          late_packets[current].first_reserve_cycle = now;
-          if (late_gap_open && !late_gap_seen) begin
-            fail("buf_active stayed high from one late packet to the next");
-          end
+        if (late_packets[current].reserved == 0 && late_gap_open && !late_gap_seen) begin
+          fail("buf_active stayed high from one late packet to the next");
         end
         if (!access_valid[now % 4][1] || access_bank[now % 4][1] != address % N
             || access_row[now % 4][1] != address / N) begin
@@ -949,7 +944,8 @@ module rlb_read_sched_tb;
       if (rq_pop != quiet_rq_pop || issue_valid != quiet_issue_valid || lane_valid != quiet_lane_valid
           || read_bank[N-1:0] != quiet_read_bank[N-1:0]
           || quiet_read_bank[2*N-1:N] != '0 && read_bank[2*N-1:N] != quiet_read_bank[2*N-1:N]
-          || quiet_buf_valid || quiet_buf_reserve != 2'd0 || quiet_late_done != 4'd0) begin
+          || quiet_buf_valid || quiet_buf_reserve != 2'd0 || quiet_late_done != 4'd0 || quiet_buf_active
+          || !quiet_late_room) begin
         fail($sformatf("release reads differ from those without late packets: rq_pop %b/%b banks %b/%b", rq_pop,
                        quiet_rq_pop, read_bank, quiet_read_bank));
       end
