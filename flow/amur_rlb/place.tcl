@@ -129,24 +129,25 @@ foreach depth [lsort -integer -decreasing [dict keys $levels]] {
 puts "place: $ready_moved narrower gates in the ready ports' cones moved beside their loads"
 global_connect
 
-# Give each SRAM of a bank pair its own write data nets again, and hold the buffers
+# Give every SRAM write data pin a buffer of its own at the mouth of its pin channel, and hold the net to the pin
 # Timing-driven global placement takes out the buffers that split each pair's write data nets, and in run L2 the
-# nets joining both banks' write pins at one height overflowed across the SRAMs (write data 91 of 124 placed).
-# With the net from each buffer to its pin held, the buffers stay through every later repair.
-set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+# nets joining both banks' write pins at one height overflowed across the SRAMs (write data 91 of 124 placed). With
+# a buffer only at the bank nearer the middle, each pair's net still ran from that buffer, in the band's top rows,
+# 45 um to the farther bank's pin, and the global route turned these nets onto M6 over the nearer SRAM (run M3
+# placed: most of the 2,889 units of overflow at 240 to 260 um, over bank 4, on the nets of bank 5's write data). The
+# same held for pins that the placer's own buffers had already split off, driven from under the other bank. With a
+# buffer at every pin, each net from the select ends at two buffers in the band, which the router may join at any
+# height, and every write data wire climbs its own channel. The net from each buffer to its pin is held, so the
+# buffers stay through every later repair.
 set split_master [[ord::get_db] findMaster $split_buffer]
 set split 0
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "fakeram7_256x256" && [string match wd_in* [[$iterm getMTerm] getName]]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend pins [list [expr {abs($x - $middle)}] $iterm $x $y]
-    }
-  }
-  if {[llength $pins] < 2} continue
-  foreach pin [lrange [lsort -real -index 0 $pins] 0 end-1] {
-    lassign $pin distance iterm x y
+foreach ram [$block getInsts] {
+  if {[[$ram getMaster] getName] ne "fakeram7_256x256"} continue
+  set ram_low [[$ram getBBox] yMin]
+  foreach iterm [$ram getITerms] {
+    if {![string match wd_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
     set name wd_hold_[incr split]
     set buffer [odb::dbInst_create $block $split_master $name]
     set output [odb::dbNet_create $block ${name}_net]
@@ -154,13 +155,13 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $output
     [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {int($x) - 3000}] [expr {[[[$iterm getInst] getBBox] yMin] - 3000}]
+    $buffer setLocation [expr {int($x) - 3000}] [expr {$ram_low - 3000}]
     $buffer setPlacementStatus PLACED
     $output setDoNotTouch 1
   }
 }
 global_connect
-puts "place: $split write data nets of the bank pairs split again at the bank nearer the middle, buffers held"
+puts "place: $split write data pins given a held buffer at their pin channels"
 
 # Repair wires, slews, loads and fanout
 # The fanout limit makes the repair build buffer trees, because slew repair alone strings the buffers of a wide
