@@ -87,13 +87,51 @@ module rlb_crossbar #(
       end
     end
 
-    always_comb begin
-      for (int k = 0; k < 4; k++) begin
-        pair_data[k] = 256'd0;
-        for (int p = 0; p < 4; p++) begin
-          pair_data[k] = pair_data[k] | ({256{pair_select[k][p]}} & cell_data[256*p +: 256]);
+    // Merge the planes' cells toward each pair, from both ends of the partition row
+    // Pair k stands over partition k. Each plane's term is taken in at the partition that sends it, and every link
+    // is kept as a net of its own, so that each pair's data runs along the band once, toward the pair. Merged in
+    // one tree, the last gate of a pair stood up to 240 um from its banks, and the write data of all pairs ran
+    // across the middle of the band.
+    for (genvar k = 0; k < 4; k++) begin : g_pair
+      logic [255:0] term [4];
+      logic [255:0] west;
+      logic [255:0] east;
+
+      for (genvar p = 0; p < 4; p++) begin : g_term
+        assign term[p] = {256{pair_select[k][p]}} & cell_data[256*p +: 256];
+      end
+
+      for (genvar p = 0; p < k; p++) begin : g_west
+        (* keep *) logic [255:0] link;
+        if (p == 0) begin : g_first
+          assign link = term[p];
+        end else begin : g_next
+          assign link = g_west[p - 1].link | term[p];
         end
       end
+
+      for (genvar p = 3; p > k; p--) begin : g_east
+        (* keep *) logic [255:0] link;
+        if (p == 3) begin : g_first
+          assign link = term[p];
+        end else begin : g_next
+          assign link = g_east[p + 1].link | term[p];
+        end
+      end
+
+      if (k > 0) begin : g_from_west
+        assign west = g_west[k - 1].link;
+      end else begin : g_no_west
+        assign west = 256'd0;
+      end
+
+      if (k < 3) begin : g_from_east
+        assign east = g_east[k + 1].link;
+      end else begin : g_no_east
+        assign east = 256'd0;
+      end
+
+      assign pair_data[k] = west | term[k] | east;
     end
   end
 
@@ -124,13 +162,48 @@ module rlb_crossbar #(
       end
     end
 
-    // Merge the owner's cell onto the bank pins
-    always_comb begin
-      write_row = 8'd0;
-      for (int p = 0; p < 4; p++) begin
-        write_row = write_row | ({8{select_q[b][p]}} & cell_aux[11*p+3 +: 8]);
+    // Merge the owner's row onto the bank pins, from both ends of the partition row
+    // The bank stands over partition LOCAL, and each link is kept, as for the write data of the pairs.
+    localparam int LOCAL = b * 4 / N_BANKS;
+    logic [7:0] row_term [4];
+    logic [7:0] row_west;
+    logic [7:0] row_east;
+
+    for (genvar p = 0; p < 4; p++) begin : g_row_term
+      assign row_term[p] = {8{select_q[b][p]}} & cell_aux[11*p+3 +: 8];
+    end
+
+    for (genvar p = 0; p < LOCAL; p++) begin : g_row_west
+      (* keep *) logic [7:0] link;
+      if (p == 0) begin : g_first
+        assign link = row_term[p];
+      end else begin : g_next
+        assign link = g_row_west[p - 1].link | row_term[p];
       end
     end
+
+    for (genvar p = 3; p > LOCAL; p--) begin : g_row_east
+      (* keep *) logic [7:0] link;
+      if (p == 3) begin : g_first
+        assign link = row_term[p];
+      end else begin : g_next
+        assign link = g_row_east[p + 1].link | row_term[p];
+      end
+    end
+
+    if (LOCAL > 0) begin : g_row_from_west
+      assign row_west = g_row_west[LOCAL - 1].link;
+    end else begin : g_row_no_west
+      assign row_west = 8'd0;
+    end
+
+    if (LOCAL < 3) begin : g_row_from_east
+      assign row_east = g_row_east[LOCAL + 1].link;
+    end else begin : g_row_no_east
+      assign row_east = 8'd0;
+    end
+
+    assign write_row = row_west | row_term[LOCAL] | row_east;
 
     // With eight banks, banks 2k and 2k+1 have the same owner in turn and are never written in
     // one cycle, so they share one select of the write data.
