@@ -291,6 +291,21 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
        on the old RTL, and fires in none after the fix; ``make test-trace``, now built with ``--assert``, in which
        the other 11 traces are identical line for line and ``reservation`` still disagrees on the order of raises
        (``signoff/pending``); the partition's timing, which has not been run on this RTL
+   * - DR-30
+     - Found by run N1's placement (``runs/top_band_floorplan.rst``): each pair's write select merged the four
+       planes' cells in one tree, and global placement drew its last gates toward the middle of the band. For banks 0
+       and 1, whose pins stand at 12 and 57 um, the median last gate stood at 180 um and the farthest at 289 um; for
+       banks 6 and 7 at 285 um, 40 to 85 um west of their pins. After the tree, 3,822 nets crossed the band at
+       240 um (518 of them write data to SRAM pins and about 850 the selects' own gates), against the plan's 2,600,
+       the band from 220 to 280 um ran at 91 to 95% of its tracks, and the global route overflowed by 360.
+     - major
+     - Pair k stands over partition k. Its write data and each bank's row address are merged from both ends of the
+       partition row toward that partition, each plane's term where its cells leave the partition, and every link is
+       kept as a net of its own, as the read lanes are. The logic is unchanged. The change was made after the RTL
+       freeze.
+     - The 12 bench runs with ``+trace``, whose logs are identical line for line to those of the RTL before the
+       change, apart from the simulator's run-time lines; the crossbar unit bench; the sign-off's ``bench`` and
+       ``coverage`` checks; run N2's placement and global routes
 
 Review of the revised top floorplan
 -----------------------------------

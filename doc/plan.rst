@@ -193,9 +193,9 @@ Band             Height      Contents
 ===============  ==========  =================================================================================
 Partitions       68.04 um    ``u_plane0`` to ``u_plane3`` from west to east, all R0, 12 um apart
 Logic band       93.12 um    Every cell of the top. Along its south side, next to the partitions' north pins,
-                             each plane's page, descriptor and head registers. Under each pin channel, that bank's
-                             write select and address registers, fed by the four cell buses, which run east and
-                             west along the band. Along its north side, the read lane gates under each pin
+                             each plane's page, descriptor and head registers, and each plane's terms of the
+                             bank pairs' write selects. The selects' links run east and west along the band
+                             toward each pair. Along its north side, the read lane gates under each pin
                              channel and the two lanes toward the middle, then the read scheduler, the release
                              assembly and the ``rel_*`` output registers at the middle, and the spill unit at the
                              east end.
@@ -229,11 +229,13 @@ the exception: they are held in the region's rows nearest the ``spill_*`` pins w
 ``spill_tready``'s cone with more than 16 loads is cloned beside each group of 16, and each narrower one moves beside
 its loads. The gates that take each bank's read data are held in the band's top rows under the mouth of its pin
 channel, 24 um wide, while global placement runs. A cell that global placement leaves over an SRAM is moved to the
-mouth of that SRAM's pin channel. Banks 2k and 2k+1 share one write select, and a net that joins both banks' write
-pins at one height would route straight across bank 2k, so a buffer in front of the pin of the bank nearer the middle
-gives each write data net one SRAM pin (the farther bank, whose write path is the longer, keeps the direct net).
-Timing-driven global placement takes these buffers out again, so the placement stage puts them back and holds the net
-from each buffer to its pin through every later repair. A strip of 3 um at the band's north edge, under the whole bank
+mouth of that SRAM's pin channel. Banks 2k and 2k+1 share one write select, and pair k stands over partition k. The
+select merges the planes' cells from both ends of the partition row toward that partition, each plane's term where
+its cells leave the partition, and each link is a net of its own (DR-30), so that each pair's data crosses every cut
+of the band once. The bank's row address is merged the same way. Every SRAM write data pin gets a buffer of its own
+at the mouth of its pin channel after global placement, so that each select net ends at two buffers in the band and
+every write data wire climbs its own channel, and the net from each buffer to its pin is held through every later
+repair. A strip of 3 um at the band's north edge, under the whole bank
 row, has no rows, so that the wires of every pin channel turn along the band on tracks free of cells' pins.
 
 The band's height follows from the nets across its worst vertical cut. East of the middle it carries the four cell
