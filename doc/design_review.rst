@@ -293,19 +293,20 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
        (``signoff/pending``); the partition's timing, which has not been run on this RTL
    * - DR-30
      - Found by run N1's placement (``runs/top_band_floorplan.rst``): each pair's write select merged the four
-       planes' cells in one tree, and global placement drew its last gates toward the middle of the band. For banks 0
-       and 1, whose pins stand at 12 and 57 um, the median last gate stood at 180 um and the farthest at 289 um; for
-       banks 6 and 7 at 285 um, 40 to 85 um west of their pins. After the tree, 3,822 nets crossed the band at
-       240 um (518 of them write data to SRAM pins and about 850 the selects' own gates), against the plan's 2,600,
-       the band from 220 to 280 um ran at 91 to 95% of its tracks, and the global route overflowed by 360.
+       planes' cells in one tree, and global placement put each bit's tree where the planes' cells meet. For banks 0
+       and 1, whose pins stand at 12 and 57 um, the last gate stood at a median of 180 um and up to 289 um, so their
+       write data ran back along the band's middle. The global route after the tree overflowed by 360, with setup
+       -1,216.7 ps at SS on its wires.
      - major
      - Pair k stands over partition k. Its write data and each bank's row address are merged from both ends of the
-       partition row toward that partition, each plane's term where its cells leave the partition, and every link is
-       kept as a net of its own, as the read lanes are. The logic is unchanged. The change was made after the RTL
-       freeze.
+       partition row toward that partition, and every link is kept as a net of its own, as the read lanes are. The
+       logic is unchanged. The change was made after the RTL freeze. In run N2 the last gates of banks 0 and 1 stand
+       at a median of 79 um; those of the other pairs still stand with each bit's merged select near plane 2's pins,
+       and the band's cut at 240 um still carries 3,822 nets (FP-4).
      - The 12 bench runs with ``+trace``, whose logs are identical line for line to those of the RTL before the
-       change, apart from the simulator's run-time lines; the crossbar unit bench; the sign-off's ``bench`` and
-       ``coverage`` checks; run N2's placement and global routes
+       change, apart from the simulator's run-time lines; the crossbar unit bench; the sign-off's ``bench``,
+       ``coverage`` and ``mutants`` checks; run N2's global route after the tree (overflow 269, setup -671.4 ps at
+       SS on its wires)
 
 Review of the revised top floorplan
 -----------------------------------
@@ -350,8 +351,11 @@ west over an SRAM. Its budgets held the four faults below, each fixed before the
      - The level's core skew, registers and SRAM pins, after the tree and on the final views
    * - FP-4
      - The band's cut count left out the 256 nets of late-packet read data to the spill unit. With them and the
-       repair share the worst cut carries about 2,600 nets.
-     - minor
+       repair share the worst cut carries about 2,600 nets. Runs N1 and N2 count 3,822 nets across the band at
+       240 um after the tree, since the count also left out the spill unit's copy of every plane's cells (four times
+       256 bits to the east end) and the release output logic.
+     - serious
      - The band is derived in the plan from the full count and set at 93 um, which keeps the die within the
-       110,000 um2 goal (109,392 um2).
-     - The cut count of the diagnostic global route and the first global route of the revised floorplan
+       110,000 um2 goal (109,392 um2). At the measured count it needs about 134 um at 70% of its tracks, which the
+       goal does not allow. Not fixed: the global route after the tree overflows by 269 in run N2.
+     - The cut count of the placed design after the tree and the global route after the tree (runs N1 and N2)

@@ -248,6 +248,14 @@ the core's height is rounded up to whole rows, which gives a band of 93.12 um an
 (109,392 um2) against the limit of 110,000 um2, which allows a band of about 94 um (FP-4). A band of 90.4 um left the
 band's middle at 80 to 100% of its tracks at the first global routes (``runs/top_band_floorplan.rst``).
 
+The count above is short. After the tree, runs N1 and N2 carry 3,822 nets across the band at 240 um, against 2,976
+at 160 um and 3,175 to 3,334 at the middle (``runs/top_band_floorplan.rst``). The count left out the spill unit's
+registered copy of every plane's cells, four times 256 bits from the partitions to the spill unit at the east end,
+and the release output logic, which spreads over 120 to 350 um of the band. At 28.6 nets per um the measured count
+needs a band of about 134 um, and the die-area goal allows about 94 um, so at 93 um the band's middle runs at 90 to
+95% of its tracks and the global route after the tree overflows (269 units in run N2). The band's height, or the
+nets that cross its middle, is an open item of the plan.
+
 Clock trees
 -----------
 

@@ -82,6 +82,12 @@ amur_rlb   3d74d9d  clock tree, repair (M3)         -184.2    -10.28    +8.2 FF 
 amur_rlb   3d74d9d  global route after tree (M3)    -1,138.2  -519.0    -187.2    5,911     not run  13,222      top_band_floorplan.rst
 amur_rlb   3d74d9d  placement, cones lower (M4*)    -327.3    -5.99     not run   19,660    not run  12,703      top_band_floorplan.rst
 amur_rlb   3d74d9d  placement, pin buffers (M5)     -123.5    -19.67    not run   2,557     not run  11,941      top_band_floorplan.rst
+amur_rlb   3d74d9d  placement, pin buffers (N1)     -3.0      -0.04     not run   46        not run  11,745      top_band_floorplan.rst
+amur_rlb   3d74d9d  clock tree, repair (N1)         -20.3     -0.54     +7.5 FF   not run   not run  13,098      top_band_floorplan.rst
+amur_rlb   3d74d9d  global route after tree (N1)    -1,216.7  -374.8    -219.6    360       not run  13,098      top_band_floorplan.rst
+amur_rlb   3016ef9  placement, DR-30 (N2)           -26.6     -0.09     not run   not run   not run  11,983      top_band_floorplan.rst
+amur_rlb   3016ef9  clock tree, repair (N2)         -55.2     -0.06     +7.5 FF   not run   not run  13,277      top_band_floorplan.rst
+amur_rlb   3016ef9  global route after tree (N2)    -671.4    -413.6    -197.0    269       not run  13,277      top_band_floorplan.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

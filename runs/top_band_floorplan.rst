@@ -390,3 +390,66 @@ remaining overflow points at the next causes: the read lane links from bank 5's 
 the band's top rows with the held release registers; the address gates, which no hold keeps near their banks; and
 the strings of fan-out-1 rebuffer cells that repair leaves on ``rel_tready`` (four in a row, about 60 ps, in run M).
 
+
+Runs N1 and N2
+--------------
+
+Run N1 is run L4 with a held buffer at every SRAM write data pin (2,048, each at the mouth of its own pin channel),
+restarted from run L4's global placement. Placed it misses setup by 3.0 ps at SS. Its diagnostic global route of the
+placement overflows by 46, all of it one unit at a time on edges just past the SRAMs' 8 um pin-edge margins (47
+nets east and west over an SRAM, M6 46 and M4 1), against 147 for run L3's placement. After the tree and repair
+it stands where run L4 stood (setup -19.7 ps at SS on ``rel_tready``, hold +23.8 ps at SS and +7.5 ps at FF, 1,613
+hold buffers, core tree 527.0 to 587.4 ps at SS, 60.4 ps of skew). Its global route after the tree overflows by
+360 (M6 166, M4 119), with setup -1,216.7 ps at SS on the route's wires::
+
+  groute: OVERFLOW 360 after the first route (largest 6 horizontal, 6 vertical)
+  clock: core_clk   SS  16284 sinks, insertion  587.5 to  886.3 ps, mean  721.6, skew 298.9 ps
+
+The diagnostic route leaves out the clock nets, which the route after the tree carries, so the two figures do not
+compare. Averaged over the band's height, the route after the tree uses 30 to 40% of the tracks at the band's ends and
+91 to 95% from 220 to 280 um, the same profile as run L4's. Every overflow lies there: 110 units on the band's own
+edges and the rest on detours over banks 4 and 5. Counted from the pins of the placed nets after the tree, the
+band's vertical cuts carry 2,976 nets at 160 um, 3,334 at the middle and 3,822 at 240 um, against the plan's 2,600.
+
+The last gate of each pair's write select stood far from the pair: for banks 0 and 1, whose pins stand at 12 and
+57 um, at a median of 180 um and up to 289 um, and for banks 6 and 7 at 285 um. The select merged the four planes'
+cells in one tree, and global placement put each bit's tree where the planes' cells meet. DR-30 merges each
+pair's write data, and each bank's row address, from both ends of the partition row toward the partition that the
+pair stands over, with every link a kept net, as the read lanes are. Run N2 is built from synthesis on that RTL
+(61,157 cells, 2,387 more than run L4) with run N1's flow. The 12 bench runs with ``+trace`` log the same lines as on
+the RTL before (apart from the simulator's run-time lines), and the sign-off's ``bench``, ``coverage`` and
+``mutants`` checks and every unit bench pass.
+
+=====================================  ===============  ===============  ===============
+Figure (SS unless named)               Run L4           Run N1           Run N2
+=====================================  ===============  ===============  ===============
+Setup placed                           -2.6 ps          -3.0 ps          -26.6 ps
+Setup after tree and repair            -19.7 ps         -19.7 ps         -54.9 ps
+Hold after tree, SS / FF               +23.8 / +7.5     +23.8 / +7.5     +25.0 / +7.5
+Hold buffers after tree                1,612 (1.26%)    1,613 (1.25%)    1,228 (0.94%)
+Core tree after repair, SS             527.0 to 587.4   527.0 to 587.4   488.4 to 551.1
+Core skew after repair, SS / FF        60.4 / 48.2      60.4 / 48.2      62.7 / 58.9
+SRAM write setup / FF write hold       -4.5 / +10.0     -4.4 / +10.0     +8.6 / +10.9
+Overflow, placed (diagnostic)          not run          46               not run
+Overflow, global route after tree      302              360              269
+Setup on the route's wires             -696.4 ps        -1,216.7 ps      -671.4 ps
+Core tree on the route's wires         560.8 to 827.0   587.5 to 886.3   528.3 to 811.3
+=====================================  ===============  ===============  ===============
+
+In run N2 the last gates of banks 0 and 1 stand at a median of 79 um, but those of the other three pairs still stand
+with each bit's merged select near plane 2's pins (medians 262, 271 and 291 um), where the spill unit's registered
+copy of each plane's cells also leaves for the east end. The cut at 240 um still carries 3,822 nets (lanes 614, the
+rest mostly buffered long nets of 30 to 120 um), the band from 220 to 280 um still runs at 90 to 95%, and the route
+overflows by 269 (M4 118, M6 103, M2 42): 128 units on the band's own edges from 220 to 280 um, 102 over bank 4,
+mostly on the read lane links from bank 5's gates to bank 4's, and the rest over banks 2, 5 and 6
+(``top_band_n2_groute_congestion.png``). Setup after the
+tree misses by 54.9 ps at SS on one ``rel_tready`` path (eight buffers, 368.6 um of wire over a 148.4 um span; TNS
+-63.0 ps).
+
+The plan's count of the worst cut left out the spill unit's copy of every plane's cells (``src_data``, four times
+256 bits from the partitions to the spill unit at the east end) and the release output logic, which spreads over
+120 to 350 um of the band. With them the cut at 240 um carries about ten nets for each of the 256 data bits (four
+for the pairs' write data, two read lanes, the late-packet read data, the planes' cells to the spill unit and the
+release data), 3,822 in all with the repair buffers, which needs a band of about 134 um at the plan's 28.6 nets per um (70% of
+the tracks); the die-area goal of 110,000 um2 allows 94 um. Run N2's flow and RTL are kept, as the lowest overflow and the best setup
+on the route's wires so far; the band's height is the open cause.

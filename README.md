@@ -8,9 +8,9 @@ Four plane partitions (`rlb_plane`, hardened once) sit under the top (`amur_rlb`
 descriptor queues, the release head, the read scheduler, the spill unit, the skew estimator and the configuration
 unit. The core runs at 853 ps and the planes at 1280 ps.
 
-![The top amur_rlb after its clock trees, with its global-route congestion: 442.3 by 247.3 um](runs/top_band_l3_groute_congestion.png)
+![The top amur_rlb after its clock trees, with its global-route congestion: 442.3 by 247.3 um](runs/top_band_n2_groute_congestion.png)
 
-The top `amur_rlb` after its clock trees in its revised floorplan (run L3 of `runs/top_band_floorplan.rst`, 5c0a398), with
+The top `amur_rlb` after its clock trees in its revised floorplan (run N2 of `runs/top_band_floorplan.rst`, 3016ef9), with
 the congestion of its global route, as `flow/amur_rlb/global_route.tcl` draws it: the four partitions along the south
 edge, the logic band above them, and the bank row against the north edge with each SRAM behind its own pin channel
 and the spill pins over the east region. The top is not signed off and has not been routed in detail in this
@@ -22,20 +22,23 @@ Not signed off. The partition passes the full sign-off against the revised limit
 PASS, 27 checks, setup +4.8 ps and hold +6.5 ps, rebuilt from a clean build folder at 967fcf8). The top has been redrawn with
 the bank row against the north edge and all its logic in one band between the partitions and the banks, so that no
 net needs to run east and west over an SRAM. In that floorplan it has been placed, its clock trees built and
-repaired, and globally routed. Run L3 (5c0a398) is the first to come near every target after its tree and repair
-(setup -19.7 ps at SS, hold +8.3 ps at FF, core skew 65.3 ps), but its global route after the tree overflows by 313
-over banks 4 and 5, and the router's detours there cost 800 ps of setup and spread the tree, so the top has not been
-routed in detail. Its last full sign-off (SIGNOFF FAIL, 21 checks passed) is that of the earlier floorplan
+repaired, and globally routed. Run N2 (3016ef9) has the lowest overflow so far: after its tree and repair it misses
+setup by 54.9 ps at SS on one `rel_tready` path (hold +7.5 ps at FF, core skew 62.7 ps), but its global route after
+the tree overflows by 269 in the band's middle and over bank 4, and the router's detours there cost 670 ps of setup
+and spread the tree, so the top has not been routed in detail. The band's middle carries 3,822 nets across its
+busiest cut against the plan's 2,600, which at 93 um runs it at 90 to 95% of its tracks; the die-area goal allows
+no taller band (`runs/top_band_floorplan.rst`, runs N1 and N2). Its last full sign-off (SIGNOFF FAIL, 21 checks passed) is that of the earlier floorplan
 (`runs/top_second_pass.rst`), and its figures stand in the table below where no later run measured them.
 
-The RTL has changed eight times after its freeze at 158967f, each time for a fault that a run showed: the admission
+The RTL has changed nine times after its freeze at 158967f, each time for a fault that a run showed: the admission
 bench's wait (DR-22, specification and bench only), rule 4 of the release head (DR-23, top RTL), the release and
 spill output stages, whose ready ports now reach only the output register's D select (DR-24, top RTL, run J2), the
 read scheduler's late select, copied for each half of the bank row (DR-25, top RTL, run J2), the spill unit's data
 selects, copied for every 32-bit part (DR-26, top RTL, run J3), the spill output register's hold, kept apart from its
 data select (DR-27, top RTL, run L), the read scheduler's late room, which took a fifth late packet (DR-28, top RTL,
 bench trace `stuck_e`, a2d1083), and the admission's held-page count, which dipped by one page for a cycle (DR-29,
-partition RTL, bench trace `reservation`, 3d74d9d). Run L3 is on the RTL with DR-27 and before DR-28 and DR-29.
+partition RTL, bench trace `reservation`, 3d74d9d), and the pairs' write selects, merged from both ends of the
+partition row toward each pair (DR-30, top RTL, run N1, 3016ef9). Run N2 is on the RTL with DR-30.
 
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
@@ -56,23 +59,23 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Mutants caught, top / partition | 85% all, 70% control | top 96.7% (29 of 30) and 100% (20 of 20) at RTL 3d74d9d, as at a2d1083 and 53e4d48; partition pass before DR-29 | `make test-function`; `runs/surviving_mutants.rst`; partition release run |
 | RTL coverage, lines / branches | 90% | pass (99.6% / 99.2% at RTL 3d74d9d; 99.6% / 99.1% at 158967f) | sign-off `coverage` in `make test-function`; `runs/corrupt_header_jump.rst` |
 | Partition cells at synthesis | 20,000 planned, at most 30,000 | 19,998 (DR-29) | partition sign-off `size` |
-| Top cells at synthesis | 56,000 planned, at most 84,000 | 58,813 (58,770 with DR-28) | synthesis of run L3 (DR-27), `runs/top_band_floorplan.rst` |
+| Top cells at synthesis | 56,000 planned, at most 84,000 | 61,157 (DR-30; 58,770 before) | synthesis of run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
 | Die area, partition / top | at most 6,875 / 110,000 um2 | 6,874.4 / 109,393 um2 | partition sign-off `goals`; top floorplan |
 | Routed setup / hold, partition | slack at least 0 | +4.8 ps / +6.5 ps (DR-29; +7.3 / +6.4 ps before) | partition sign-off at 967fcf8, `runs/signoff.csv` |
-| Top setup / hold after the tree and repair (SS func) | slack at least 0 | -19.7 ps / +24.8 ps (FF hold +8.3 ps), `rel_tready` to the release output registers; run K -210.9 / +25.8 ps | run L3 at 5c0a398, `runs/top_band_floorplan.rst` |
+| Top setup / hold after the tree and repair (SS func) | slack at least 0 | -54.9 ps / +25.0 ps (FF hold +7.5 ps), one `rel_tready` path to a release output register (TNS -63.0 ps); run L4 -19.7 / +23.8 ps | run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
 | Top setup / hold, routed (SS func) | slack at least 0 | -640.8 ps / -304.4 ps (earlier floorplan) | `runs/top_second_pass.rst` |
-| SRAM pins after the tree and repair (SS / FF) | slack at least 0 | write setup -12.5 ps, read setup +17.9 ps / write hold +9.9 ps | run L3 at 5c0a398, estimate |
+| SRAM pins after the tree and repair (SS / FF) | slack at least 0 | write setup +8.6 ps, read setup +34.7 ps / write hold +10.9 ps | run N2 at 3016ef9, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
 | Top DRC and LVS | clean | not routed in the revised floorplan | |
 | Partition aspect and utilization | 3:2, 58% | 1.501, 58.2% routed (58.6% with the new budgets, own check not rerun) | own check, `runs/plane_signoff_pass.rst` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 1.70% (890) / 0.97% (1,228, after the tree's repair, run L3) | `runs/plane_port_hold.rst`; `runs/top_band_floorplan.rst` |
-| SLVT share, partition / top | at most 28% | 0.5% / 2.9% after the tree's repair | partition sign-off run; run L3 at 5c0a398 |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 1.70% (890) / 0.94% (1,228, after the tree's repair, run N2) | `runs/plane_port_hold.rst`; `runs/top_band_floorplan.rst` |
+| SLVT share, partition / top | at most 28% | 0.5% / 2.4% after the tree's repair | partition sign-off run; run N2 at 3016ef9 |
 | Core insertion and skew, partition | 600 ps, 80 ps | 152.3 to 160.6 ps, 8.4 ps | own check, `runs/plane_signoff_pass.rst` |
 | Plane insertion and skew, partition | 350 ps, 80 ps | 130.1 to 143.5 ps, 13.4 ps | own check, `runs/plane_signoff_pass.rst` |
-| Core insertion and skew, top registers | 600 ps, 80 ps | 480.9 to 546.2 ps, 65.3 ps at SS; 288.5 to 340.9 ps, 52.3 ps at FF after repair; 517.6 to 690.2 ps, 172.6 ps at SS on the global route's wires | run L3 at 5c0a398, `runs/top_band_floorplan.rst` |
-| SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | -14.0 to +28.7 ps after the tree | run L3 at 5c0a398, estimate |
-| Top global route overflow | 0 | 147 placed and 313 after the tree (run L3 at 5c0a398); run K 4 and 21, run I 2,367 and 6,279 | `runs/top_band_floorplan.rst` |
-| Nets routed east and west over an SRAM | none | 149 nets with such a guide beyond the 8 um pin-edge margin (run L3, placed; run J3 13 beyond 6 um) | `runs/top_band_floorplan.rst` |
+| Core insertion and skew, top registers | 600 ps, 80 ps | 488.4 to 551.1 ps, 62.7 ps at SS; 296.1 to 355.0 ps, 58.9 ps at FF after repair; 528.3 to 811.3 ps, 283.0 ps at SS on the global route's wires | run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
+| SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | -20.2 to +29.2 ps after the tree | run N2 at 3016ef9, estimate |
+| Top global route overflow | 0 | 269 after the tree (run N2 at 3016ef9); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run K 4 and 21 | `runs/top_band_floorplan.rst` |
+| Nets routed east and west over an SRAM | none | 47 nets with such a guide beyond the 8 um pin-edge margin (run N1, placed); after the tree 135 units of overflow over the SRAMs (run N2) | `runs/top_band_floorplan.rst` |
 | Core skew across levels | 100 ps | 389.8 (FF) to 485.5 ps (SS), earlier floorplan | own flat timing, `runs/own_checks.rst` |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (earlier floorplan) | own checks, `runs/top_second_pass.rst` |
 | Top channels | at most 12 um, free of cells | 15 channels, 11.95 um, none with a cell | floorplan check on run F's placement |
@@ -80,32 +83,29 @@ clock offsets, IR drop at the SRAMs) are estimates.
 
 ## Open items
 
-- The top's global route after the tree overflows by 313 in run L3 (21 in run K), every unit on edges of no
-  capacity over banks 3 to 6 and mostly just past bank 4's pin-edge margin and inside its far edge, beside bank 5's
-  pin channel. With the overflow the router detours: setup on the route's wires misses by 819.1 ps at SS, and the
-  core tree reaches 690.2 ps with 172.6 ps of skew on those wires. A margin of M6 capacity along each SRAM's far
-  edge cut the overflow to 192 in a route trial on run L3's tree, but run L4, built with it on the RTL with DR-28 and
-  DR-29, overflows by 302 after its tree, with setup -696.4 ps and a tree of 266.2 ps of skew on the route's wires. The overflow past the pin-edge margins of banks 4
-  and 5, where the north ports share the vertical tracks over the SRAMs, is not yet addressed, and the band's middle
-  runs at 88 to 94% of its tracks against the plan's 70% (`runs/top_band_floorplan.rst`). No detailed route has been
-  run in this floorplan.
-- Runs M to M5 (3d74d9d, `runs/top_band_floorplan.rst`) traced run L4's overflow to its nets: the bank pairs' shared
-  write select, whose nets join both banks' write pins 45 um apart along the band's top rows, and address gates that
-  stand up to 225 um from their banks. A write select for each bank (run M, a trial RTL not kept) made the route
-  after the tree worse (1,115). Holding the release output registers under their pins (run M3) and a held buffer at
-  every SRAM write data pin (run M5) cut a three-round global route of the placement from 5,502 (run L4) to 4,187
-  and 2,557, but run M3's full route after its tree overflows by 5,911 (L4 302), with setup -1,138.2 ps on the
-  route's wires, and setup after the tree misses by about 185 ps at SS on plane 3's cell addresses to banks 4 to 7.
-  The three-round figure did not predict the full route, and neither change was kept; main's flow is run L4's.
-- Setup after the tree and repair misses by 19.7 ps at SS in run L3 (-210.9 ps in run K), on `rel_tready` to the
-  release output registers farthest from its pin. The spill output cells and each bank's read lane gates are held
+- The top's global route after the tree overflows by 269 in run N2 (3016ef9; run L4 302, run N1 360), 128 units on
+  the band's own edges from 220 to 280 um and the rest on detours over banks 2 and 4 to 6, mostly the read lane links
+  from bank 5's gates to bank 4's. Averaged over its height the band runs at 90 to 95% of its tracks from 220 to 280
+  um and at 30 to 40% at its ends. Its cut at 240 um carries 3,822 nets after the tree against the plan's 2,600: the
+  plan's count left out the spill unit's copy of every plane's cells (four times 256 bits to the east end) and the
+  release output logic. At 70% of the tracks that count needs a band of about 134 um, and the die-area goal of
+  110,000 um2 allows about 94 (FP-4, `doc/plan.rst`). With the overflow the router detours: setup on the route's
+  wires misses by 671.4 ps at SS and the core tree reaches 811.3 ps with 283.0 ps of skew on those wires. No
+  detailed route has been run in this floorplan.
+- Runs M to M5 (3d74d9d) traced run L4's overflow to the bank pairs' shared write select and to address gates far
+  from their banks. A write select for each bank (run M) and held release registers (run M3) made the route after
+  the tree worse (1,115 and 5,911) and were not kept. Run N1's held buffer at every SRAM write pin and run N2's write
+  data merged toward each pair from both ends of the partition row (DR-30) are kept; main's flow is run N2's
+  (`runs/top_band_floorplan.rst`).
+- Setup after the tree and repair misses by 54.9 ps at SS in run N2 (19.7 ps in runs L3 and L4, 210.9 ps in run K), on `rel_tready` to the
+  release output registers farthest from its pin (in run N2 one path, eight buffers over 368.6 um of wire). The spill output cells and each bank's read lane gates are held
   beside their pins during global placement, the wide gates in both ready ports' cones are cloned beside their loads
   (DR-27 keeps the spill output register's hold apart from its data select), and the write-data split buffers that
   placement repair had removed are put back. A fence that would keep the spill unit in the east region stopped the
   global placer (GPL-0305).
-- Core skew at SS after the tree and repair is 65.3 ps in run L3 (FF 52.3 ps), within 80, with insertion up to
-  546.2 ps, and the SRAM clock pins come -14.0 to +28.7 ps from the top registers' mean; these hold only on the
-  placement estimate, since the global route's detours spread the tree to 172.6 ps.
+- Core skew at SS after the tree and repair is 62.7 ps in run N2 (FF 58.9 ps), within 80, with insertion up to
+  551.1 ps, and the SRAM clock pins come -20.2 to +29.2 ps from the top registers' mean; these hold only on the
+  placement estimate, since the global route's detours spread the tree to 283.0 ps.
 - The plane clocks have no tree at the top, so the tree report lists them as failing; their insertion and skew
   are measured across levels by the own flat timing only.
 - The top's static IR drop is estimated at 1.52% on VDD with the band's M6 pairs every 10.8 um, from 4.29% with
