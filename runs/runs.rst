@@ -88,6 +88,9 @@ amur_rlb   3d74d9d  global route after tree (N1)    -1,216.7  -374.8    -219.6  
 amur_rlb   3016ef9  placement, DR-30 (N2)           -26.6     -0.09     not run   not run   not run  11,983      top_band_floorplan.rst
 amur_rlb   3016ef9  clock tree, repair (N2)         -55.2     -0.06     +7.5 FF   not run   not run  13,277      top_band_floorplan.rst
 amur_rlb   3016ef9  global route after tree (N2)    -671.4    -413.6    -197.0    269       not run  13,277      top_band_floorplan.rst
+amur_rlb   3016ef9  placement, density 0.40 (N3)    -6.2      not kept  not run   not run   not run  12,006      top_band_floorplan.rst
+amur_rlb   3016ef9  clock tree, repair (N3)         -56.7     -0.16     +5.6 FF   not run   not run  13,343      top_band_floorplan.rst
+amur_rlb   3016ef9  global route after tree (N3)    -476.1    -154.5    -53.2     560       not run  13,343      top_band_floorplan.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

@@ -453,3 +453,15 @@ for the pairs' write data, two read lanes, the late-packet read data, the planes
 release data), 3,822 in all with the repair buffers, which needs a band of about 134 um at the plan's 28.6 nets per um (70% of
 the tracks); the die-area goal of 110,000 um2 allows 94 um. Run N2's flow and RTL are kept, as the lowest overflow and the best setup
 on the route's wires so far; the band's height is the open cause.
+
+Run N3
+------
+
+Run N3 is run N2 with a global placement density of 0.40 in place of 0.50, to spread the release, spill and
+crossbar logic out of the band's middle, where 770 of the nets across the cut at 240 um were shorter than 30 um.
+It was not kept. Placed it misses setup by 6.2 ps at SS, and after the tree and repair by 56.4 ps (TNS -158.6 ps),
+with hold +5.6 ps at FF, a core tree of 513.4 to 575.4 ps at SS (61.9 ps of skew; FF 38.8 ps) and 1,270 hold buffers. The cut at 240 um
+still carries 3,768 nets (658 shorter than 30 um), and the spread-out placement asks 4% more of the route: the
+global route after the tree uses 36.3% of the tracks (run N2 34.9%) and overflows by 560. On the route's wires
+setup misses by 476.1 ps and the core tree spans 558.4 to 703.0 ps at SS, both less than in run N2, but the
+overflow decides. A lower density does not lower the count of nets across the middle, which is the cause.

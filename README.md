@@ -95,8 +95,8 @@ clock offsets, IR drop at the SRAMs) are estimates.
 - Runs M to M5 (3d74d9d) traced run L4's overflow to the bank pairs' shared write select and to address gates far
   from their banks. A write select for each bank (run M) and held release registers (run M3) made the route after
   the tree worse (1,115 and 5,911) and were not kept. Run N1's held buffer at every SRAM write pin and run N2's write
-  data merged toward each pair from both ends of the partition row (DR-30) are kept; main's flow is run N2's
-  (`runs/top_band_floorplan.rst`).
+  data merged toward each pair from both ends of the partition row (DR-30) are kept; main's flow is run N2's.
+  A lower placement density (run N3) spread the logic but raised the overflow to 560 (`runs/top_band_floorplan.rst`).
 - Setup after the tree and repair misses by 54.9 ps at SS in run N2 (19.7 ps in runs L3 and L4, 210.9 ps in run K), on `rel_tready` to the
   release output registers farthest from its pin (in run N2 one path, eight buffers over 368.6 um of wire). The spill output cells and each bank's read lane gates are held
   beside their pins during global placement, the wide gates in both ready ports' cones are cloned beside their loads
