@@ -45,6 +45,10 @@ design: ``core_rst_n`` and ``plane0_rst_n`` to ``plane3_rst_n``.
   admitted, its cells are rewound and no descriptor is written; if it was being spilled, its last spill transfer is
   marked as errored. Pages, reservations and queued descriptors are kept. The plane side stays in reset after
   ``planeP_rst_n`` rises until the core side acknowledges, through a synchronizer, that its own reset has ended.
+  The synchronized copy is asserted at once, so the core side loses every beat that has not yet passed admission. A
+  packet whose last beat arrived before the reset is therefore still cut if its last cell had not passed admission,
+  which a cell reaches 9 to 11 core cycles after its last beat at the plane input. A packet whose first cell had not
+  passed admission is dropped.
 * A core reset resets every core-domain register of both levels. E becomes unset, every page is free, every queue is
   empty, counters are zero and the configuration registers take their reset values. Through synchronized copies it also
   holds every plane's input side in reset, so no plane accepts a beat until both of its resets have ended.

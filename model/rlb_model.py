@@ -538,8 +538,7 @@ class RlbModel:
         for packet in self.packets:
             self.schedule(self.cell_time(packet, 0), "first", packet)
         for item in self.stimulus:
-            delay = 0 if item[1] != "reset" or item[2] == "core" else self.timing.ingress_cycles
-            self.schedule(item[0] + delay, "stimulus", item)
+            self.schedule(item[0], "stimulus", item)
         self.rel_ready = History(True)
         self.spill_ready = History(True)
         for item in self.stimulus:
@@ -624,11 +623,15 @@ class RlbModel:
             else:
                 self.plane_reset(int(domain[-1]), time, end)
 
+    # A plane reset reaches the core side at once, so it also takes a packet whose first cell is still on its way
     def in_reset(self, packet):
         start_cycle = self.first_beat_cycle(packet)
         end_cycle = ns_to_cycle(packet.time_ns)
+        first_cell = self.cell_time(packet, 0)
         for item in self.resets:
-            if item[2] not in ("core", "plane%d" % packet.plane) or item[0] > end_cycle:
+            if item[2] == "core" and item[0] > end_cycle:
+                continue
+            if item[2] != "core" and (item[2] != "plane%d" % packet.plane or item[0] >= first_cell):
                 continue
 
             # The plane side accepts a first beat from RESET_END on, which its synchronizer may move by a cycle
@@ -692,6 +695,8 @@ class RlbModel:
         # Drop a packet whose first cell meets a reset
         first_cell_beat = ns_to_cycle(packet.time_ns - (packet.beats - 1 - min(1, packet.beats - 1)) * PLANE_PERIOD_NS)
         reset = self.in_reset(packet)
+        if reset is not None and reset[2] != "core":
+            first_cell_beat = time
         if time < self.reset_until or (reset is not None and first_cell_beat >= reset[0]):
             packet.fate = "reset_dropped"
             return

@@ -199,6 +199,28 @@ def test_plane_reset_cuts_packet_in_progress():
     assert result.planes[2].write == result.packets[3].start_cell + result.packets[3].cells
 
 
+def test_plane_reset_cuts_packet_still_crossing_to_the_core_side():
+    print("plane 2's 512 B packet ends 1 ns before its reset, while its last cells still cross the FIFO")
+    entries = expect_zero() + [packet(0, 200.0, 0), packet(2, 499.0, 1, 512), packet(2, 900.0, 2)]
+    reset = [(m.ns_to_cycle(500.0), "reset", "plane2", m.ns_to_cycle(530.0))]
+    result = run(entries, stimulus=reset)
+    assert fates(result)[(2, 1)] == "cut"
+    assert released_psns(result) == [0, 2]
+    assert result.counters["ADMIT2"] == 2
+    assert result.counters["ERROR2"] == 1
+
+
+def test_plane_reset_drops_packet_before_its_first_cell_reaches_the_core_side():
+    print("plane 2's 64 B packet ends 1 ns before its reset, before its first cell reaches admission")
+    entries = expect_zero() + [packet(0, 200.0, 0), packet(2, 499.0, 1, 64), packet(2, 900.0, 2)]
+    reset = [(m.ns_to_cycle(500.0), "reset", "plane2", m.ns_to_cycle(530.0))]
+    result = run(entries, stimulus=reset)
+    assert fates(result)[(2, 1)] == "reset_dropped"
+    assert released_psns(result) == [0, 2]
+    assert result.counters["ADMIT2"] == 1
+    assert result.counters["ERROR2"] == 0
+
+
 @pytest.mark.parametrize("plane_cycles, taken", [(8, False), (14, False), (19, True), (40, True)])
 def test_plane_side_accepts_from_reset_end(plane_cycles, taken):
     print("a 32 B packet starts %d plane cycles after plane 1's reset rises" % plane_cycles)
