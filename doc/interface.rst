@@ -287,8 +287,9 @@ transfers of different sources interleave and each source's cells keep their ord
 * The buffer source reads a late packet's cells only into free places of its own queue, so ``spill_tready`` low only
   delays it. Only when ``spill_tready`` has stayed low for SPILL_TIMEOUT consecutive cycles while the source holds a
   packet in progress does it end that packet with an errored ``tlast`` transfer, whose ``tkeep`` is 0, and free the
-  rest of its cells (SPILL_CUT). The data of that closing transfer is undefined. A new SPILL_TIMEOUT value applies to the cut at most two cycles after the register
-  takes it.
+  rest of its cells (SPILL_CUT). The data of that closing transfer is undefined. How many cells leave before it
+  depends on how far the read had gone when the stall began, which release reads can hold back. A new
+  SPILL_TIMEOUT value applies to the cut at most two cycles after the register takes it.
 * Late reads never delay release reads.
 * ``spill_tuser[0]`` is 1 on every transfer of a late packet (late at admission or by rule 1). ``spill_tuser[1]`` is 1
   only on the last transfer of a packet that was bad or was cut.
@@ -480,6 +481,11 @@ Bank write and bank read, one bank           Cannot happen: reads avoid banks wr
 Two planes, one bank, one cycle              Cannot happen: the rotation gives each bank one owner per cycle
 Several head rules                           The first that fits, in the order 1, 2, 3, 4
 Rule 1 on several planes                     Lowest plane first, one pop a cycle
+Copies of one PSN on several planes          The copy that reaches its queue head first while it equals E is
+                                             released and the others leave as late, the lowest plane first in one
+                                             cycle. The time from a last beat to the queue varies with the clock
+                                             phases and the wait for a bank slot, so between copies whose last
+                                             beats arrive within 8 core cycles of each other the choice is free.
 Spill sources                                Round-robin by cell over the sources that hold a cell
 Configuration response and packets           The response goes at the next boundary whose packet is not yet taken
 Configuration write of E and traffic         Drain, then E is set (see above)

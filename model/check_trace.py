@@ -188,6 +188,12 @@ class ObservedResolver(model.NominalResolver):
     def response_before_stall(self, data, fall):
         return self.response_cycles.get((data[:20], data[24:28]), fall) < fall
 
+    def equal_copy(self, candidates):
+        for descriptor in candidates:
+            if not descriptor.mark and self.released.get(descriptor.packet.data):
+                return descriptor
+        return candidates[0]
+
 
 def describe(data):
     if len(data) < 16:
@@ -269,6 +275,11 @@ def check(trace, timing=None, verbose=True):
                 return True
             return record.contested and len(data) % CELL_BYTES == 0 and \
                 any(with_holes(kept[:len(data) - extra], data) for extra in range(model.BEAT_BYTES + 1))
+        # The read's progress when spill_tready fell sets where a late packet is cut, and release reads delay it
+        if record.stall_cut and error:
+            cells = len(data) // CELL_BYTES
+            return len(data) % CELL_BYTES == 0 and record.packet.data.startswith(data) and \
+                cells <= len(record.data) // CELL_BYTES + timing.margin_cycles
         if record.contested and data == record.packet.written_bytes and error == int(not record.packet.good):
             return True
         if record.contested and error:

@@ -313,6 +313,7 @@ class SpillRecord:
     time_ns: float
     packet: object = None
     contested: bool = False
+    stall_cut: bool = False
 
 
 @dataclass
@@ -359,6 +360,12 @@ class NominalResolver:
 
     def response_before_stall(self, data, fall):
         return False
+
+    def equal_copy(self, candidates):
+        return candidates[0]
+
+    def raise_first(self, time, options):
+        return options[0]
 
 
 class PlaneState:
@@ -435,6 +442,7 @@ class RlbModel:
         self.timing = timing or Timing()
         self.contested_packets = set()
         self.cut_packets = set()
+        self.stall_cut_packets = set()
         self.resolver = resolver or NominalResolver()
         self.packets = list(packets)
         self.stimulus = sorted(stimulus, key=lambda item: item[0])
@@ -477,6 +485,7 @@ class RlbModel:
         self.release_queue = deque()
         self.release_current = None
         self.release_response = None
+        self.release_reads = 0
         self.pending_responses = deque()
         self.spill_rr = 0
         self.spill_assembly = {}
@@ -563,6 +572,7 @@ class RlbModel:
             self.head_step(time)
             self.booking_step(time)
             self.release_step(time)
+            self.release_read_step(time)
             self.spill_step(time)
             self.record(time)
             self.check_invariants(time)
@@ -1000,6 +1010,8 @@ class RlbModel:
         # Rule 2
         for p, head in heads:
             if short_distance(head.psn, self.e) == 0:
+                head = self.equal_copy(head, time)
+                p = head.plane
                 self.planes[p].pop()
                 if head.mark:
                     self.count("MARKS_PASSED", time)
@@ -1015,6 +1027,26 @@ class RlbModel:
             self.all_ahead_jump = (self.full_psn(self.planes[best].head()), time + self.timing.jump_cycles)
             return True
         return False
+
+    # Copies of E whose descriptors arrive within the margin of each other may reach the head in either order
+    def equal_copy(self, nominal, time):
+        margin = self.timing.margin_cycles
+        candidates = [nominal]
+        for p, plane in enumerate(self.planes):
+            entries = [plane.head()] if plane.head() is not None else []
+            if not plane.queue and plane.path:
+                entries = [plane.path[0]]
+            for entry in entries:
+                if entry is not nominal and short_distance(entry.psn, self.e) == 0 and \
+                        abs(entry.arrive - nominal.arrive) <= margin and entry.arrive <= time + margin:
+                    candidates.append(entry)
+        chosen = self.resolver.equal_copy(candidates) if len(candidates) > 1 else nominal
+        plane = self.planes[chosen.plane]
+        if plane.head() is not chosen:
+            plane.path.remove(chosen)
+            plane.queue.append(chosen)
+            plane.shown += 1
+        return chosen
 
     def end_drain(self, time):
         self.drain = None
@@ -1089,7 +1121,7 @@ class RlbModel:
         descriptor.packet.fate = "released"
         self.release_queue.append({"packet": descriptor.packet, "ready": time + self.timing.release_start_cycles,
                                    "beats": math.ceil(len(descriptor.packet.data) / RELEASE_BEAT_BYTES),
-                                   "sent": 0})
+                                   "sent": 0, "read": 0, "read_from": time + 1})
         self.count("RELEASED", time)
 
     # Release port
@@ -1125,6 +1157,23 @@ class RlbModel:
             plane = self.planes[packet.plane]
             plane.free_cells(packet.start_cell)
             self.release_current = None
+
+    # Read released cells, two a cycle in release order, while the read path has room for them
+    # Late reads take only the lanes that these reads leave free.
+    def release_read_step(self, time):
+        self.release_reads = 0
+        entries = ([self.release_current] if self.release_current else []) + list(self.release_queue)
+        waiting = sum(entry["read"] - min(entry["read"], 2 * entry["sent"]) for entry in entries)
+        for entry in entries:
+            if entry["read_from"] > time:
+                break
+            cells = entry["packet"].cells
+            while entry["read"] < cells and self.release_reads < 2 and waiting < 2 * READ_PATH_BEATS:
+                entry["read"] += 1
+                waiting += 1
+                self.release_reads += 1
+            if entry["read"] < cells:
+                break
 
     # A response that is ready within the margin after rel_tready falls may have left in the cycle before the fall
     def response_before_stall(self, time):
@@ -1191,7 +1240,7 @@ class RlbModel:
             descriptor = self.late_queue.popleft()
             source = self.late_source = {"packet": descriptor.packet, "read": 0, "queue": deque(),
                                          "ready": time + self.timing.late_read_cycles, "done": False}
-        if source is not None and not source["done"] and source["ready"] <= time:
+        if source is not None and not source["done"] and source["ready"] <= time and self.release_reads < 2:
             packet = source["packet"]
             if len(source["queue"]) < SPILL_QUEUE_CELLS and source["read"] < packet.cells:
                 index = source["read"]
@@ -1219,6 +1268,7 @@ class RlbModel:
             source["cut"] = True
             self.planes[packet.plane].free_cells(packet.start_cell)
             self.cut_packets.add(packet.index)
+            self.stall_cut_packets.add(packet.index)
             self.count("SPILL_CUT", time)
 
         # Mark the plane packets that wait while spill_tready is low or another source waits
@@ -1266,7 +1316,8 @@ class RlbModel:
             assembly["contested"] = True
         if cell.last:
             record = SpillRecord(tid, int(cell.late), int(cell.error), bytes(assembly["data"]), cycle_to_ns(time),
-                                 cell.packet, assembly["contested"])
+                                 cell.packet, assembly["contested"],
+                                 tid == BUFFER_SOURCE and cell.packet.index in self.stall_cut_packets)
             self.spilled.append(record)
             del self.spill_assembly[tid]
 

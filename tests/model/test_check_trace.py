@@ -213,3 +213,54 @@ def test_spilled_tkeep_fault_with_holes(observed, verdict):
         "17 bytes": kept[:70] + bytes(17) + kept[70:],
     }[observed]
     assert check_trace.with_holes(kept, shown) == verdict
+
+
+@pytest.mark.parametrize("apart, verdict", [(2, 0), (6, 0), (12, 1)])
+def test_copies_of_one_psn_race(tmp_path, apart, verdict):
+    print("two copies of PSN 1 end %d core cycles apart, and the trace releases the later one" % apart)
+    base = [write(10.0, m.REG_EXPECT, 0), packet(0, 200.0, 0), packet(3, 600.0, 2)]
+    first = (1, 400.0, m.build_packet(1, 512, seed=1))
+    later = (2, 400.0 + apart * m.CORE_PERIOD_NS, m.build_packet(1, 512, seed=2))
+    entries = sorted(base + [first, later], key=lambda entry: entry[1])
+    nominal = m.run_model(entries)
+    assert [record.packet.plane for record in nominal.released] == [0, 1, 3]
+    swapped = (2, 400.0 - 2 * m.CORE_PERIOD_NS, later[2])
+    design = m.run_model(sorted(base + [first, swapped], key=lambda entry: entry[1]))
+    assert [record.packet.plane for record in design.released] == [0, 2, 3]
+    assert run_checker(tmp_path, trace_lines(entries, design, shift_ns=20.0)) == verdict
+
+
+@pytest.fixture(scope="module")
+def stalled_late_read():
+    base = [write(10.0, m.REG_EXPECT, 0), write(20.0, m.REG_SPILL_TIMEOUT, 100, tag=1), packet(0, 200.0, 0)]
+    released = (1, 700.0, m.build_packet(1, 4096, seed=1))
+    late = (2, 700.0 + 30 * m.CORE_PERIOD_NS, m.build_packet(1, 4096, seed=2))
+    entries = sorted(base + [released, late, packet(3, 1500.0, 2)], key=lambda entry: entry[1])
+    free = m.run_model(entries)
+    first = m.ns_to_cycle(free.spilled[0].time_ns) - 127
+    fall = first + 5
+    stimulus = [(fall, "spill_tready", 0), (fall + 300, "spill_tready", 1)]
+    result = m.run_model(entries, stimulus=stimulus)
+    assert [(r.tid, r.late, r.error, r.stall_cut) for r in result.spilled] == [(4, 1, 1, True)]
+    lines = trace_lines(entries, result)
+    lines[1:1] = ["TRACE CFG spill_tready %.3f 0" % m.cycle_to_ns(fall),
+                  "TRACE CFG spill_tready %.3f 1" % m.cycle_to_ns(fall + 300)]
+    return lines, late[2], len(result.spilled[0].data) // m.CELL_BYTES
+
+
+@pytest.mark.parametrize("shown, verdict", [("model", 0), ("2 cells", 0), ("margin more", 0),
+                                            ("margin and one more", 1), ("whole", 1), ("no error bit", 1)])
+def test_late_packet_cut_by_a_stall(tmp_path, stalled_late_read, shown, verdict):
+    lines, data, cells = stalled_late_read
+    print("a late 4096 B packet is cut by a stall beyond SPILL_TIMEOUT after %d cells in the model, "
+          "and the trace shows: %s" % (cells, shown))
+    margin = m.Timing().margin_cycles
+    index = [i for i, line in enumerate(lines) if line.startswith("TRACE SPILL 4")][0]
+    fields = lines[index].split()
+    kept = {"model": cells, "2 cells": 2, "margin more": cells + margin, "margin and one more": cells + margin + 1,
+            "whole": 128, "no error bit": cells}[shown]
+    fields[4] = "0" if shown in ("whole", "no error bit") else "1"
+    fields[6] = data[:kept * m.CELL_BYTES].hex()
+    lines = list(lines)
+    lines[index] = " ".join(fields)
+    assert run_checker(tmp_path, lines) == verdict

@@ -149,6 +149,18 @@ def test_late_1024_packet_from_plane_is_whole():
     assert result.spilled[0].data == entries[-1][2]
 
 
+def test_late_read_waits_for_release_reads():
+    print("the late copy of PSN 1 waits while the released copy's 128 cells take both read lanes")
+    entries = expect_zero() + [packet(0, 200.0, 0), (1, 700.0, m.build_packet(1, 4096, seed=1))]
+    entries += [(2, 700.0 + 30 * m.CORE_PERIOD_NS, m.build_packet(1, 4096, seed=2)), packet(3, 1500.0, 2)]
+    result = run(entries)
+    late = [record for record in result.spilled if record.tid == 4]
+    assert len(late) == 1 and late[0].error == 0 and late[0].packet.plane == 2
+    popped = m.ns_to_cycle(700.0) + m.Timing().ingress_cycles + m.Timing().descriptor_cycles
+    first_late_cell = m.ns_to_cycle(late[0].time_ns) - 127
+    assert first_late_cell >= popped + 64
+
+
 def test_spill_cut_when_every_plane_spills():
     print("four planes spill 4096 B packets at line rate into one cell a cycle")
     entries = [packet(p, 400.0 + 255 * m.PLANE_PERIOD_NS, 5000 + 10 * p, 4096) for p in range(4)]
