@@ -491,4 +491,9 @@ Configuration response and packets           The response goes at the next bound
 Configuration write of E and traffic         Drain, then E is set (see above)
 Reservation cut and an admitted packet       The packet keeps the pages it was admitted with
 Page requests of several planes              Each plane's grants come in order; order between planes is free
+Raises of several planes, too few pages      Each raise takes what its plane's turn finds uncovered, up to the
+                                             target, in the rotation 0, 1, 2, 3. Which raised plane's turn comes
+                                             first is free, so the pages can go in any rotation of that order
+                                             (with planes 1, 2 and 3 raised: 1, 2, 3 or 2, 3, 1 or 3, 1, 2, but
+                                             never 1, 3, 2).
 ===========================================  ===========================================================================

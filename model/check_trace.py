@@ -133,6 +133,10 @@ class ObservedResolver(model.NominalResolver):
         self.response_cycles = {}
         for time_ns, data in trace.responses:
             self.response_cycles.setdefault((data[:20], data[24:28]), model.ns_to_cycle(time_ns))
+        self.resv_reads = []
+        for time_ns, data in trace.responses:
+            if data[16] == 0 and int.from_bytes(data[18:20], "little") == model.REG_RESV_NOW:
+                self.resv_reads.append((model.ns_to_cycle(time_ns), int.from_bytes(data[20:24], "little") & 0x7F7F7F7F))
         self.whole = {}
         self.prefixes = []
         for tid, late, error, _, data in trace.spills:
@@ -187,6 +191,17 @@ class ObservedResolver(model.NominalResolver):
 
     def response_before_stall(self, data, fall):
         return self.response_cycles.get((data[:20], data[24:28]), fall) < fall
+
+    # Take the split of a contested raise that the next read of RESV_NOW shows
+    def raise_first(self, time, options):
+        for cycle, value in self.resv_reads:
+            if cycle < time:
+                continue
+            for option in options:
+                if sum(pages << (8 * p) for p, pages in enumerate(option[1])) == value:
+                    return option
+            break
+        return options[0]
 
     def equal_copy(self, candidates):
         for descriptor in candidates:

@@ -494,6 +494,8 @@ class RlbModel:
         self.incoming_reports = []
         self.epoch = getattr(self, "epoch", 0) + 1
         self.held_history = [History(2) for _ in range(PLANES)]
+        self.raise_shift = 0
+        self.raise_settled = time
         self.target_changes = []
         self.resv_history = [History(16) for _ in range(PLANES)]
         self.desc_history = [History(0) for _ in range(PLANES)]
@@ -1346,7 +1348,9 @@ class RlbModel:
                         plane.count = max(plane.resv, held)
 
         # Raise the plane whose turn it is, one plane every second cycle, as far as the uncovered pages allow
-        turn = (time - self.reset_until - TOP_RESET_CYCLES) % (2 * PLANES)
+        turn = (time - self.reset_until - TOP_RESET_CYCLES + self.raise_shift) % (2 * PLANES)
+        if turn % 2 == 0 and time >= self.raise_settled:
+            turn = self.contested_raise(time, turn, counts)
         if turn % 2 == 0:
             plane = self.planes[turn // 2]
             room = PAGES - sum(count for index, count in enumerate(counts) if index != turn // 2)
@@ -1354,6 +1358,31 @@ class RlbModel:
                 plane.resv = min(plane.target, room)
                 plane.count = max(plane.count, plane.resv)
         self.log_register(time)
+
+    # Raises that share too few uncovered pages: the plane served first depends on where the rotation stands when
+    # the pages come free, so any raised plane may go first, and the others follow in rotation order.
+    def contested_raise(self, time, turn, counts):
+        wanting = [p for p, plane in enumerate(self.planes)
+                   if plane.target > plane.resv and PAGES - sum(counts) + counts[p] > plane.resv]
+        uncovered = PAGES - sum(counts)
+        if len(wanting) < 2 or sum(self.planes[p].target - counts[p] for p in wanting) <= uncovered:
+            return turn
+        order = [(turn // 2 + step) % PLANES for step in range(PLANES)]
+        options = []
+        for first in sorted(wanting, key=order.index):
+            resv = [plane.resv for plane in self.planes]
+            booked = list(counts)
+            for step in range(PLANES):
+                p = (first + step) % PLANES
+                room = PAGES - sum(booked) + booked[p]
+                if p in wanting and room > resv[p]:
+                    resv[p] = min(self.planes[p].target, room)
+                    booked[p] = max(booked[p], resv[p])
+            options.append((first, tuple(resv)))
+        first = self.resolver.raise_first(time, options)[0]
+        self.raise_shift = (self.raise_shift + 2 * first - turn) % (2 * PLANES)
+        self.raise_settled = time + 2 * PLANES
+        return 2 * first
 
     def set_targets(self, targets):
         for plane, target in zip(self.planes, targets):

@@ -264,3 +264,37 @@ def test_late_packet_cut_by_a_stall(tmp_path, stalled_late_read, shown, verdict)
     lines = list(lines)
     lines[index] = " ".join(fields)
     assert run_checker(tmp_path, lines) == verdict
+
+
+class RaiseFirst(m.NominalResolver):
+    def __init__(self, index):
+        self.index = index
+
+    def raise_first(self, time, options):
+        return options[self.index]
+
+
+def contested_raise():
+    entries = [write(10.0, m.REG_EXPECT, 0), write(20.0, m.REG_TIMEOUT, 0xFFFF, tag=1)]
+    entries += [packet(0, 100.0 + 330.0 * k + 255 * m.PLANE_PERIOD_NS, 1 + k, 4096) for k in range(2)]
+    entries += [write(1200.0, m.REG_RESV_FIXED, 0x14141404, tag=2), write(1220.0, m.REG_CTRL, 0x1F, tag=3),
+                read(1800.0, m.REG_RESV_NOW, tag=4)]
+    return sorted(entries, key=lambda entry: entry[1])
+
+
+@pytest.mark.parametrize("first, shown, verdict", [
+    (0, (20, 19, 16), 0), (1, (16, 20, 19), 0), (2, (19, 16, 20), 0), (0, (20, 16, 19), 1), (0, (18, 18, 18), 1)])
+def test_contested_raise_order(tmp_path, first, shown, verdict):
+    print("plane 0 keeps 9 pages after a cut to 4, planes 1 to 3 want 20 each out of 57, and RESV_NOW shows %s"
+          % (shown,))
+    entries = contested_raise()
+    result = m.run_model(entries, resolver=RaiseFirst(first))
+    lines = trace_lines(entries, result)
+    index = [i for i, line in enumerate(lines) if line.startswith("TRACE CFG response")][-1]
+    fields = lines[index].split()
+    data = bytearray.fromhex(fields[4])
+    assert int.from_bytes(data[18:20], "little") == m.REG_RESV_NOW
+    data[20:24] = bytes([4]) + bytes(shown)
+    fields[4] = data.hex()
+    lines[index] = " ".join(fields)
+    assert run_checker(tmp_path, lines) == verdict
