@@ -51,7 +51,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
 | Bench runs passing (sign-off `bench`, the partition where it stands in the top) | all | 16 of 16 items | partition release run, c7e3432 |
-| Bench traces agreeing with the reference model | all | 9 of 12 (3 listed misses), no assertion firing | `make test-trace` with `--assert`, RTL 3d74d9d, model and checker of 5816326 |
+| Bench traces agreeing with the reference model | all | 12 of 12, no assertion firing | `make test-trace` with `--assert`, RTL 3016ef9, model and checker of 372d833, `runs/bench_trace_races.rst` |
 | Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit`, 300 of 300 seeds once | `runs/admit_unit_bench.rst` |
 | Spill unit bench (`rlb_spill_tb`) | every seed passes | 4 of 4 seeds in `make test-unit` | `make test-unit`, 33f69f8 |
 | Read scheduler unit bench (`rlb_read_sched_tb`) | every seed passes; at least 1.33 reads a cycle | 4 of 4 seeds in `make test-unit`, 40 of 40 once; 1.98 cells a cycle with every plane writing (seed 1) | `runs/unit_benches.rst` |
@@ -120,13 +120,12 @@ clock offsets, IR drop at the SRAMs) are estimates.
   worst and 396.6 at the median, with 61 below the goal. The bench's own arrangement at seed 1 (leads of 2,049
   cycles) gives 398.4 Gb/s. With the packets of seeds 2 to 4, the end point of the measured window moves the figure
   by up to about 1%, and 43 runs that lose no packet measure 394.6 to 395.8 Gb/s.
-- Three of the twelve bench traces disagree with the reference model, each listed in `signoff/pending` under
-  `trace/` with its first disagreement. In `test=reservation` three of the eight admitted trials of the cut sweep
-  raise planes 2 and 3 in another order than the model (25 and 17 pages against 21 and 21, 58 in all either way),
-  which the checker does not yet take as free. The partition's one-cycle dip of `resv_held` that gave plane 3 a
-  page too many is fixed (DR-29). The row of `test=plane_reset` gives its cause, and `test=spill` is not fully
-  diagnosed. `test=stuck_e` agrees with the model since the read scheduler's late room was
-  fixed at a2d1083 (DR-28).
+- The twelve bench traces agree with the reference model. The last three misses were the model's and the
+  checker's (`runs/bench_trace_races.rst`): a plane reset reaches the core side at once, late reads wait for release
+  reads, and the specification now says that the plane served first by raises that share too few pages, and the
+  copy released of two copies of one PSN that end within 8 core cycles, are free. The checker takes no race for a
+  first cell that reaches admission in the cycle of a plane reset, which shows only in ADMIT, SPILL or DROP and
+  ERROR.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
   five minutes); what they leave out is in `model/murphi/README.rst`.
 - Release 1.0 waits for a routed top in the revised floorplan: the partition's release run passes, and the top's
@@ -151,9 +150,9 @@ partition's admission from eight seeds and the top's spill unit and read schedul
 3 minutes with the builds, `runs/unit_benches.rst`), the reference model's
 tests with the trace cases in `tests/cases/`, every bench run again with `+trace` and its trace checked against the
 reference model (`make test-trace`, 80 s on three cores), the partition's flow through global placement with the
-flow's own stops and the floorplan check, and `signoff run --early` on both levels. `.ci/run` calls it. Nine of the
-twelve bench traces agree with the model. The other three disagree and are listed in `signoff/pending` under
-`trace/`, so they are reported as misses and do not fail the step (`model/README.rst`).
+flow's own stops and the floorplan check, and `signoff run --early` on both levels. `.ci/run` calls it. All twelve
+bench traces agree with the model. A run that disagrees fails the step unless `signoff/pending` lists it under
+`trace/` (`model/README.rst`).
 
 Other targets: `make model` (Murphi models, outside CI, about ten minutes), `make place-plane`, `make place-top`,
 `make groute-top` (a diagnostic global route of the placed top),
