@@ -45,6 +45,10 @@ design: ``core_rst_n`` and ``plane0_rst_n`` to ``plane3_rst_n``.
   admitted, its cells are rewound and no descriptor is written; if it was being spilled, its last spill transfer is
   marked as errored. Pages, reservations and queued descriptors are kept. The plane side stays in reset after
   ``planeP_rst_n`` rises until the core side acknowledges, through a synchronizer, that its own reset has ended.
+  The synchronized copy is asserted at once, so the core side loses every beat that has not yet passed admission. A
+  packet whose last beat arrived before the reset is therefore still cut if its last cell had not passed admission,
+  which a cell reaches 9 to 11 core cycles after its last beat at the plane input. A packet whose first cell had not
+  passed admission is dropped.
 * A core reset resets every core-domain register of both levels. E becomes unset, every page is free, every queue is
   empty, counters are zero and the configuration registers take their reset values. Through synchronized copies it also
   holds every plane's input side in reset, so no plane accepts a beat until both of its resets have ended.
@@ -283,8 +287,9 @@ transfers of different sources interleave and each source's cells keep their ord
 * The buffer source reads a late packet's cells only into free places of its own queue, so ``spill_tready`` low only
   delays it. Only when ``spill_tready`` has stayed low for SPILL_TIMEOUT consecutive cycles while the source holds a
   packet in progress does it end that packet with an errored ``tlast`` transfer, whose ``tkeep`` is 0, and free the
-  rest of its cells (SPILL_CUT). The data of that closing transfer is undefined. A new SPILL_TIMEOUT value applies to the cut at most two cycles after the register
-  takes it.
+  rest of its cells (SPILL_CUT). The data of that closing transfer is undefined. How many cells leave before it
+  depends on how far the read had gone when the stall began, which release reads can hold back. A new
+  SPILL_TIMEOUT value applies to the cut at most two cycles after the register takes it.
 * Late reads never delay release reads.
 * ``spill_tuser[0]`` is 1 on every transfer of a late packet (late at admission or by rule 1). ``spill_tuser[1]`` is 1
   only on the last transfer of a packet that was bad or was cut.
@@ -476,9 +481,19 @@ Bank write and bank read, one bank           Cannot happen: reads avoid banks wr
 Two planes, one bank, one cycle              Cannot happen: the rotation gives each bank one owner per cycle
 Several head rules                           The first that fits, in the order 1, 2, 3, 4
 Rule 1 on several planes                     Lowest plane first, one pop a cycle
+Copies of one PSN on several planes          The copy that reaches its queue head first while it equals E is
+                                             released and the others leave as late, the lowest plane first in one
+                                             cycle. The time from a last beat to the queue varies with the clock
+                                             phases and the wait for a bank slot, so between copies whose last
+                                             beats arrive within 8 core cycles of each other the choice is free.
 Spill sources                                Round-robin by cell over the sources that hold a cell
 Configuration response and packets           The response goes at the next boundary whose packet is not yet taken
 Configuration write of E and traffic         Drain, then E is set (see above)
 Reservation cut and an admitted packet       The packet keeps the pages it was admitted with
 Page requests of several planes              Each plane's grants come in order; order between planes is free
+Raises of several planes, too few pages      Each raise takes what its plane's turn finds uncovered, up to the
+                                             target, in the rotation 0, 1, 2, 3. Which raised plane's turn comes
+                                             first is free, so the pages can go in any rotation of that order
+                                             (with planes 1, 2 and 3 raised: 1, 2, 3 or 2, 3, 1 or 3, 1, 2, but
+                                             never 1, 3, 2).
 ===========================================  ===========================================================================

@@ -313,6 +313,7 @@ class SpillRecord:
     time_ns: float
     packet: object = None
     contested: bool = False
+    stall_cut: bool = False
 
 
 @dataclass
@@ -359,6 +360,12 @@ class NominalResolver:
 
     def response_before_stall(self, data, fall):
         return False
+
+    def equal_copy(self, candidates):
+        return candidates[0]
+
+    def raise_first(self, time, options):
+        return options[0]
 
 
 class PlaneState:
@@ -435,6 +442,7 @@ class RlbModel:
         self.timing = timing or Timing()
         self.contested_packets = set()
         self.cut_packets = set()
+        self.stall_cut_packets = set()
         self.resolver = resolver or NominalResolver()
         self.packets = list(packets)
         self.stimulus = sorted(stimulus, key=lambda item: item[0])
@@ -477,6 +485,7 @@ class RlbModel:
         self.release_queue = deque()
         self.release_current = None
         self.release_response = None
+        self.release_reads = 0
         self.pending_responses = deque()
         self.spill_rr = 0
         self.spill_assembly = {}
@@ -485,6 +494,8 @@ class RlbModel:
         self.incoming_reports = []
         self.epoch = getattr(self, "epoch", 0) + 1
         self.held_history = [History(2) for _ in range(PLANES)]
+        self.raise_shift = 0
+        self.raise_settled = time
         self.target_changes = []
         self.resv_history = [History(16) for _ in range(PLANES)]
         self.desc_history = [History(0) for _ in range(PLANES)]
@@ -538,8 +549,7 @@ class RlbModel:
         for packet in self.packets:
             self.schedule(self.cell_time(packet, 0), "first", packet)
         for item in self.stimulus:
-            delay = 0 if item[1] != "reset" or item[2] == "core" else self.timing.ingress_cycles
-            self.schedule(item[0] + delay, "stimulus", item)
+            self.schedule(item[0], "stimulus", item)
         self.rel_ready = History(True)
         self.spill_ready = History(True)
         for item in self.stimulus:
@@ -564,6 +574,7 @@ class RlbModel:
             self.head_step(time)
             self.booking_step(time)
             self.release_step(time)
+            self.release_read_step(time)
             self.spill_step(time)
             self.record(time)
             self.check_invariants(time)
@@ -624,11 +635,15 @@ class RlbModel:
             else:
                 self.plane_reset(int(domain[-1]), time, end)
 
+    # A plane reset reaches the core side at once, so it also takes a packet whose first cell is still on its way
     def in_reset(self, packet):
         start_cycle = self.first_beat_cycle(packet)
         end_cycle = ns_to_cycle(packet.time_ns)
+        first_cell = self.cell_time(packet, 0)
         for item in self.resets:
-            if item[2] not in ("core", "plane%d" % packet.plane) or item[0] > end_cycle:
+            if item[2] == "core" and item[0] > end_cycle:
+                continue
+            if item[2] != "core" and (item[2] != "plane%d" % packet.plane or item[0] >= first_cell):
                 continue
 
             # The plane side accepts a first beat from RESET_END on, which its synchronizer may move by a cycle
@@ -692,6 +707,8 @@ class RlbModel:
         # Drop a packet whose first cell meets a reset
         first_cell_beat = ns_to_cycle(packet.time_ns - (packet.beats - 1 - min(1, packet.beats - 1)) * PLANE_PERIOD_NS)
         reset = self.in_reset(packet)
+        if reset is not None and reset[2] != "core":
+            first_cell_beat = time
         if time < self.reset_until or (reset is not None and first_cell_beat >= reset[0]):
             packet.fate = "reset_dropped"
             return
@@ -995,6 +1012,8 @@ class RlbModel:
         # Rule 2
         for p, head in heads:
             if short_distance(head.psn, self.e) == 0:
+                head = self.equal_copy(head, time)
+                p = head.plane
                 self.planes[p].pop()
                 if head.mark:
                     self.count("MARKS_PASSED", time)
@@ -1010,6 +1029,26 @@ class RlbModel:
             self.all_ahead_jump = (self.full_psn(self.planes[best].head()), time + self.timing.jump_cycles)
             return True
         return False
+
+    # Copies of E whose descriptors arrive within the margin of each other may reach the head in either order
+    def equal_copy(self, nominal, time):
+        margin = self.timing.margin_cycles
+        candidates = [nominal]
+        for p, plane in enumerate(self.planes):
+            entries = [plane.head()] if plane.head() is not None else []
+            if not plane.queue and plane.path:
+                entries = [plane.path[0]]
+            for entry in entries:
+                if entry is not nominal and short_distance(entry.psn, self.e) == 0 and \
+                        abs(entry.arrive - nominal.arrive) <= margin and entry.arrive <= time + margin:
+                    candidates.append(entry)
+        chosen = self.resolver.equal_copy(candidates) if len(candidates) > 1 else nominal
+        plane = self.planes[chosen.plane]
+        if plane.head() is not chosen:
+            plane.path.remove(chosen)
+            plane.queue.append(chosen)
+            plane.shown += 1
+        return chosen
 
     def end_drain(self, time):
         self.drain = None
@@ -1084,7 +1123,7 @@ class RlbModel:
         descriptor.packet.fate = "released"
         self.release_queue.append({"packet": descriptor.packet, "ready": time + self.timing.release_start_cycles,
                                    "beats": math.ceil(len(descriptor.packet.data) / RELEASE_BEAT_BYTES),
-                                   "sent": 0})
+                                   "sent": 0, "read": 0, "read_from": time + 1})
         self.count("RELEASED", time)
 
     # Release port
@@ -1120,6 +1159,23 @@ class RlbModel:
             plane = self.planes[packet.plane]
             plane.free_cells(packet.start_cell)
             self.release_current = None
+
+    # Read released cells, two a cycle in release order, while the read path has room for them
+    # Late reads take only the lanes that these reads leave free.
+    def release_read_step(self, time):
+        self.release_reads = 0
+        entries = ([self.release_current] if self.release_current else []) + list(self.release_queue)
+        waiting = sum(entry["read"] - min(entry["read"], 2 * entry["sent"]) for entry in entries)
+        for entry in entries:
+            if entry["read_from"] > time:
+                break
+            cells = entry["packet"].cells
+            while entry["read"] < cells and self.release_reads < 2 and waiting < 2 * READ_PATH_BEATS:
+                entry["read"] += 1
+                waiting += 1
+                self.release_reads += 1
+            if entry["read"] < cells:
+                break
 
     # A response that is ready within the margin after rel_tready falls may have left in the cycle before the fall
     def response_before_stall(self, time):
@@ -1186,7 +1242,7 @@ class RlbModel:
             descriptor = self.late_queue.popleft()
             source = self.late_source = {"packet": descriptor.packet, "read": 0, "queue": deque(),
                                          "ready": time + self.timing.late_read_cycles, "done": False}
-        if source is not None and not source["done"] and source["ready"] <= time:
+        if source is not None and not source["done"] and source["ready"] <= time and self.release_reads < 2:
             packet = source["packet"]
             if len(source["queue"]) < SPILL_QUEUE_CELLS and source["read"] < packet.cells:
                 index = source["read"]
@@ -1214,6 +1270,7 @@ class RlbModel:
             source["cut"] = True
             self.planes[packet.plane].free_cells(packet.start_cell)
             self.cut_packets.add(packet.index)
+            self.stall_cut_packets.add(packet.index)
             self.count("SPILL_CUT", time)
 
         # Mark the plane packets that wait while spill_tready is low or another source waits
@@ -1261,7 +1318,8 @@ class RlbModel:
             assembly["contested"] = True
         if cell.last:
             record = SpillRecord(tid, int(cell.late), int(cell.error), bytes(assembly["data"]), cycle_to_ns(time),
-                                 cell.packet, assembly["contested"])
+                                 cell.packet, assembly["contested"],
+                                 tid == BUFFER_SOURCE and cell.packet.index in self.stall_cut_packets)
             self.spilled.append(record)
             del self.spill_assembly[tid]
 
@@ -1290,7 +1348,9 @@ class RlbModel:
                         plane.count = max(plane.resv, held)
 
         # Raise the plane whose turn it is, one plane every second cycle, as far as the uncovered pages allow
-        turn = (time - self.reset_until - TOP_RESET_CYCLES) % (2 * PLANES)
+        turn = (time - self.reset_until - TOP_RESET_CYCLES + self.raise_shift) % (2 * PLANES)
+        if turn % 2 == 0 and time >= self.raise_settled:
+            turn = self.contested_raise(time, turn, counts)
         if turn % 2 == 0:
             plane = self.planes[turn // 2]
             room = PAGES - sum(count for index, count in enumerate(counts) if index != turn // 2)
@@ -1298,6 +1358,31 @@ class RlbModel:
                 plane.resv = min(plane.target, room)
                 plane.count = max(plane.count, plane.resv)
         self.log_register(time)
+
+    # Raises that share too few uncovered pages: the plane served first depends on where the rotation stands when
+    # the pages come free, so any raised plane may go first, and the others follow in rotation order.
+    def contested_raise(self, time, turn, counts):
+        wanting = [p for p, plane in enumerate(self.planes)
+                   if plane.target > plane.resv and PAGES - sum(counts) + counts[p] > plane.resv]
+        uncovered = PAGES - sum(counts)
+        if len(wanting) < 2 or sum(self.planes[p].target - counts[p] for p in wanting) <= uncovered:
+            return turn
+        order = [(turn // 2 + step) % PLANES for step in range(PLANES)]
+        options = []
+        for first in sorted(wanting, key=order.index):
+            resv = [plane.resv for plane in self.planes]
+            booked = list(counts)
+            for step in range(PLANES):
+                p = (first + step) % PLANES
+                room = PAGES - sum(booked) + booked[p]
+                if p in wanting and room > resv[p]:
+                    resv[p] = min(self.planes[p].target, room)
+                    booked[p] = max(booked[p], resv[p])
+            options.append((first, tuple(resv)))
+        first = self.resolver.raise_first(time, options)[0]
+        self.raise_shift = (self.raise_shift + 2 * first - turn) % (2 * PLANES)
+        self.raise_settled = time + 2 * PLANES
+        return 2 * first
 
     def set_targets(self, targets):
         for plane, target in zip(self.planes, targets):

@@ -149,6 +149,18 @@ def test_late_1024_packet_from_plane_is_whole():
     assert result.spilled[0].data == entries[-1][2]
 
 
+def test_late_read_waits_for_release_reads():
+    print("the late copy of PSN 1 waits while the released copy's 128 cells take both read lanes")
+    entries = expect_zero() + [packet(0, 200.0, 0), (1, 700.0, m.build_packet(1, 4096, seed=1))]
+    entries += [(2, 700.0 + 30 * m.CORE_PERIOD_NS, m.build_packet(1, 4096, seed=2)), packet(3, 1500.0, 2)]
+    result = run(entries)
+    late = [record for record in result.spilled if record.tid == 4]
+    assert len(late) == 1 and late[0].error == 0 and late[0].packet.plane == 2
+    popped = m.ns_to_cycle(700.0) + m.Timing().ingress_cycles + m.Timing().descriptor_cycles
+    first_late_cell = m.ns_to_cycle(late[0].time_ns) - 127
+    assert first_late_cell >= popped + 64
+
+
 def test_spill_cut_when_every_plane_spills():
     print("four planes spill 4096 B packets at line rate into one cell a cycle")
     entries = [packet(p, 400.0 + 255 * m.PLANE_PERIOD_NS, 5000 + 10 * p, 4096) for p in range(4)]
@@ -197,6 +209,28 @@ def test_plane_reset_cuts_packet_in_progress():
     assert released_psns(result) == [0, 2]
     assert result.counters["ERROR2"] == 1
     assert result.planes[2].write == result.packets[3].start_cell + result.packets[3].cells
+
+
+def test_plane_reset_cuts_packet_still_crossing_to_the_core_side():
+    print("plane 2's 512 B packet ends 1 ns before its reset, while its last cells still cross the FIFO")
+    entries = expect_zero() + [packet(0, 200.0, 0), packet(2, 499.0, 1, 512), packet(2, 900.0, 2)]
+    reset = [(m.ns_to_cycle(500.0), "reset", "plane2", m.ns_to_cycle(530.0))]
+    result = run(entries, stimulus=reset)
+    assert fates(result)[(2, 1)] == "cut"
+    assert released_psns(result) == [0, 2]
+    assert result.counters["ADMIT2"] == 2
+    assert result.counters["ERROR2"] == 1
+
+
+def test_plane_reset_drops_packet_before_its_first_cell_reaches_the_core_side():
+    print("plane 2's 64 B packet ends 1 ns before its reset, before its first cell reaches admission")
+    entries = expect_zero() + [packet(0, 200.0, 0), packet(2, 499.0, 1, 64), packet(2, 900.0, 2)]
+    reset = [(m.ns_to_cycle(500.0), "reset", "plane2", m.ns_to_cycle(530.0))]
+    result = run(entries, stimulus=reset)
+    assert fates(result)[(2, 1)] == "reset_dropped"
+    assert released_psns(result) == [0, 2]
+    assert result.counters["ADMIT2"] == 1
+    assert result.counters["ERROR2"] == 0
 
 
 @pytest.mark.parametrize("plane_cycles, taken", [(8, False), (14, False), (19, True), (40, True)])
