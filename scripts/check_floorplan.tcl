@@ -110,7 +110,9 @@ if {$::env(LEVEL) eq "rlb_plane"} {
   judge [expr {![llength $misplaced]}] "plane pins south, core-side pins north ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ", [lindex $misplaced 0]" : ""}])"
   judge [in_order [lmap bit [lsort -integer [lmap port [get_ports rx_tdata*] {regsub {.*\[(\d+)\]} [get_full_name $port] {\1}}]] {string cat rx_tdata\[ $bit \]}]] "rx_tdata in bit order"
 } else {
-  set middle [um [expr {[$die xMin] + [$die dx] / 2}]]
+  # Span the release pins may take: over banks 3, 4 and 5
+  set release_west [um [[[$block findInst u_bank_3.u_ram] getBBox] xMin]]
+  set release_east [um [[[$block findInst u_bank_5.u_ram] getBBox] xMax]]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[regexp {^plane\d_} $name]} {
@@ -121,10 +123,10 @@ if {$::env(LEVEL) eq "rlb_plane"} {
       continue
     }
     if {[side_of $name] ne $want} { lappend misplaced $name }
-    if {[regexp {^(rel_|core_clk)} $name] && abs([pin_x $name] - $middle) > 80} { lappend misplaced $name }
+    if {[regexp {^(rel_|core_clk)} $name] && ([pin_x $name] < $release_west || [pin_x $name] > $release_east)} { lappend misplaced $name }
     if {[regexp {^spill_} $name] && [pin_x $name] < [um [$die xMax]] - 100} { lappend misplaced $name }
   }
-  judge [expr {![llength $misplaced]}] "plane ports south, release and core clock at the north middle, spill at the north-east ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ", [lindex $misplaced 0]" : ""}])"
+  judge [expr {![llength $misplaced]}] "plane ports south, release and core clock north over banks 3 to 5, spill at the north-east ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ", [lindex $misplaced 0]" : ""}])"
   foreach plane {0 1 2 3} {
     judge [in_order [lmap bit [lsort -integer [lmap port [get_ports plane${plane}_tdata*] {regsub {.*\[(\d+)\]} [get_full_name $port] {\1}}]] {string cat plane${plane}_tdata\[ $bit \]}]] "plane${plane}_tdata in bit order"
   }
