@@ -57,12 +57,14 @@ proc ::handoff::record {command arguments frame} {
   lappend records [list $file $line [join $words " "]]
 }
 
-# Write an argument as SDC text: objects as queries by name, numbers rounded to the write_sdc precision
+# Write an argument as SDC text: objects as queries by name, numbers to 1e-6
+# At the write_sdc precision of four places, a value that lies on a rounding boundary (-66.04385 ps for the
+# partition's plane inputs) came out a unit lower than the timer's own copy of it.
 proc ::handoff::word {value} {
   set type [object_type $value]
   if {$type ne ""} { return [query $type $value] }
   if {[string is double -strict $value] && ![string is integer -strict $value]} {
-    set text [string trimright [string trimright [format %.4f $value] 0] .]
+    set text [string trimright [string trimright [format %.6f $value] 0] .]
     if {$text eq "-0"} { set text 0 }
     return $text
   }
