@@ -36,7 +36,8 @@ check-figures:
 
 # Flat timing of both levels' final netlists and parasitics, each corner and mode in a session of its own
 # A session takes three to six minutes and about 2.5 GB, so make -j3 check-flat runs three side by side. Each run keeps
-# its log, and check-flat fails on a FAIL verdict or a run that gave none.
+# its log, and check-flat fails on a FAIL verdict or a run that gave none. Each run unpacks the kit's Liberty into a
+# folder of its own, because two runs of one corner side by side renamed each other's files.
 FLAT_RUNS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),flat-$(corner)-$(mode)))
 PLANE_VIEWS_DIR := build/rlb_plane/views
 .PHONY: $(FLAT_RUNS)
@@ -57,7 +58,7 @@ $(FLAT_RUNS): flat-%: $(CHECK_DIR)/amur_rlb.sim.v $(CHECK_DIR)/rlb_plane.sim.v
 	  PLANE_NETLIST=$(CHECK_DIR)/rlb_plane.sim.v PLANE_SPEF=$(FINAL_PLANE).spef \
 	  PLANE_LIB=$(PLANE_VIEWS_DIR)/rlb_plane_$$(echo $(word 1,$(subst -, ,$*)) | tr A-Z a-z).lib \
 	  PLANE_SDC=constraints/rlb_plane.$(word 2,$(subst -, ,$*)).sdc \
-	  REPORT=$(CHECK_DIR)/flat.$(subst -,.,$*).txt sta -no_init -exit scripts/flat_timing.tcl \
+	  KIT_DIR=build/flat/$* REPORT=$(CHECK_DIR)/flat.$(subst -,.,$*).txt sta -no_init -exit scripts/flat_timing.tcl \
 	  > $(CHECK_DIR)/flat.$(subst -,.,$*).log 2>&1 || true
 
 # Partition utilization and shape, the top's channels, pins, layers and chains on the final databases

@@ -357,5 +357,8 @@ west over an SRAM. Its budgets held the four faults below, each fixed before the
      - serious
      - The band is derived in the plan from the full count and set at 93 um, which keeps the die within the
        110,000 um2 goal (109,392 um2). At the measured count it needs about 134 um at 70% of its tracks, which the
-       goal does not allow. Not fixed: the global route after the tree overflows by 269 in run N2.
-     - The cut count of the placed design after the tree and the global route after the tree (runs N1 and N2)
+       goal does not allow. Not fixed: the global route after the tree overflows by 269 in run N2, and its
+       detailed route (run R1) leaves 27,484 violations, more than half of them at the mouths of the pin channels
+       of banks 1 to 6, where each SRAM's wires turn from the channel onto the band's busy horizontal tracks.
+     - The cut count of the placed design after the tree and the global route after the tree (runs N1 and N2),
+       the detailed route of run R1 (``runs/top_release_route.rst``)

@@ -43,24 +43,23 @@ inside the outline holds no cells, and the spacing that your cells need to it ha
      - Straight below each partition's own pins, in bit order. The MAC of plane P abuts here.
    * - ``core_clk``, ``core_rst_n``, ``rel_*``, ``scan_en``, ``scan_in[11:8]``, ``scan_out[11:8]``
      - North
-     - 192.8 to 249.5
-     - Middle of the edge. The host DMA abuts here.
+     - 161.4 to 312.5
+     - Over banks 3, 4 and 5, in the middle of the edge. The host DMA abuts here.
    * - ``scan_in[7:4]``, ``scan_out[7:4]``
      - North
      - 71.1, 184.0, 297.0, 410.0
      - Straight above each partition's core chain
    * - ``spill_*``
      - North
-     - 382.9 to 411.2
+     - 408.7 to 437.1
      - North-east corner, toward the spill DMA
 
 The positions are those of the floorplan of ``runs/top_band_floorplan.rst``. Inside the top, the partitions stand in
 R0 along the south edge, 12 um apart, with their pins on their own south and north edges on M5. The top's logic
 fills a band of 93.12 um above them, and the bank row stands against the north edge (y = 162.2 to 246.2 um), in MX,
 each SRAM behind its own 12 um pin channel, with a 38.9 um placement region at its east end. Only north-south wires
-cross the bank row. This floorplan has been placed and globally routed but not yet routed in detail, so the outline
-is final but the figures of the routed top below still come from the earlier floorplan of
-``runs/top_second_pass.rst``.
+cross the bank row. The routed figures below are those of release 1.0 (run R1, ``runs/top_release_route.rst``),
+whose detailed route is unfinished, so the top's timing and clock figures are not yet those of a clean layout.
 
 Power
 -----
@@ -85,13 +84,13 @@ Level          Share   Measured                                         Record
 =============  ======  ===============================================  ======================================
 ``rlb_plane``  1%      Pass (0.27% on the first routed partition)       ``plane_port_hold.rst``,
                                                                         ``plane_first_route.rst``
-``amur_rlb``   2%      Fail, 3.40% on VDD and 3.27% on VSS, worst at    ``top_second_pass.rst``
-                       ``u_descq_2.u_ram`` (237.3, 101.9 um). Estimate
+``amur_rlb``   2%      Pass, 1.81% on VDD and 1.65% on VSS, worst at    ``top_release_route.rst``
+                       ``u_descq_1.u_ram`` (197.2, 225.0 um). Estimate
 =============  ======  ===============================================  ======================================
 
 The partition's figure was taken with ideal supplies on its 13 M6 pins, so the top's drop comes on top of it. The
 top's analysis assumes 6 mW for each 256x256 SRAM and 1.5 mW for each 256x34 SRAM (54 mW in all), so its drop is an
-estimate. The sign-off power figure is 124.6 mW for the top (``runs/top_second_pass.rst``) and 12.9 mW for the
+estimate. The sign-off power figure is 182.9 mW for the top (``runs/top_release_route.rst``) and 12.9 mW for the
 partition (``runs/plane_port_hold.rst``).
 
 Clocks
@@ -106,7 +105,7 @@ Root                           Period       Shift mode  Reaches
 =============================  ===========  ==========  ===================================================
 
 The plane clocks are forwarded by the MACs with their data, and are asynchronous to the core clock and to each
-other. Each plane clock port is wired straight to its partition's pin (9.3 ps at SS in ``runs/top_second_pass.rst``),
+other. Each plane clock port is wired straight to its partition's pin (10.3 ps at SS in run R1),
 so the whole plane tree lies in the partition. The core tree reaches each partition's ``core_clk`` pin early by the
 partition's own insertion, so that the registers of both levels meet.
 
@@ -117,24 +116,23 @@ register and SRAM clock pins.
 ================================  ======  ====================  ==========  ==========================================
 Clock and sinks                   Corner  Insertion (ps)        Skew (ps)   Record
 ================================  ======  ====================  ==========  ==========================================
-``core_clk``, partition           SS      152.3 to 160.6        8.4         ``plane_signoff_pass.rst``, own check
-``plane_clk``, partition          SS      130.1 to 143.5        13.4        ``plane_signoff_pass.rst``, own check
-``planeP_clk`` from the top port  FF      74.8 to 86.8          12.0        ``top_second_pass.rst``, flat timing
-``core_clk``, top registers       SS      459.5 to 562.4        102.8       ``top_second_pass.rst``, after the tree
-``core_clk``, top registers       FF      272.1 to 342.8        70.7        ``top_second_pass.rst``, after the tree
-``core_clk``, SRAM pins           SS      331.6 to 531.7                    ``top_second_pass.rst``, after the tree.
+``core_clk``, partition           SS      118.7 to 163.5        44.8        ``level_report_rlb_plane.rst``
+``plane_clk``, partition          SS      130.3 to 143.6        13.3        ``level_report_rlb_plane.rst``
+``planeP_clk`` from the top port  SS      130.7 to 144.0        13.3        ``level_report_amur_rlb.rst``
+``planeP_clk`` from the top port  FF      73.8 to 85.8          12.0        flat timing of run R1
+``core_clk``, top registers       SS      558.7 to 872.7        314.0       ``level_report_amur_rlb.rst``
+``core_clk``, top registers       TT      414.8 to 690.9        276.1       ``level_report_amur_rlb.rst``
+``core_clk``, top registers       FF      335.0 to 586.1        251.0       ``level_report_amur_rlb.rst``
+``core_clk``, SRAM pins           SS      562.8 to 644.4        81.5        ``level_report_amur_rlb.rst``.
                                                                             Estimate
-``core_clk``, both levels         SS      465.1 to 950.6        485.5       ``top_second_pass.rst``, routed, flat
-``core_clk``, both levels         TT      up to 786.2           420.8       ``top_second_pass.rst``, routed, flat
-``core_clk``, both levels         FF      up to 694.2           389.8       ``top_second_pass.rst``, routed, flat
+``core_clk``, both levels         SS      558.7 to 885.9        327.2       ``level_report_amur_rlb.rst``
+``core_clk``, both levels         TT      up to 702.8           288.0       ``level_report_amur_rlb.rst``
+``core_clk``, both levels         FF      up to 596.3           261.3       flat timing of run R1
 ================================  ======  ====================  ==========  ==========================================
 
-The partition's figures are those of the partition that the recorded top was built on. The partition of HEAD
-(``runs/plane_port_hold.rst``) was rebuilt with its new plane-side budgets, and no own check of its clocks is
-recorded yet. The top's
-routed tree fails its limits, because clock nets detour through the overflowing bank row. The top's figures at TT,
-its SRAM pins at FF and the partition's own figures at TT and FF are not recorded yet. ``make level-reports
-RUN=...`` writes all of them, per level and across levels, from the final views of a run (see Per-level reports).
+The top's routed tree fails its limits, because clock nets detour where the route overflows. The per-level
+reports of run R1 (``runs/level_report_rlb_plane.rst`` and ``runs/level_report_amur_rlb.rst``) give every figure at
+SS, TT and FF, per level and across levels, and ``make level-reports RUN=...`` writes them for any run.
 
 Port budgets
 ------------
@@ -198,8 +196,8 @@ so the budget counts from the port, and the partition holds its inputs against t
 own registers (``runs/plane_port_hold.rst``). The budgets apply at the top's ports, so any skew between a plane's
 data and its clock outside the block must fit within the MAC's 60 ps and 512 ps.
 
-The release and spill budgets count from the mean clock arrival at the top's registers (498.5 ps at SS after the tree
-in ``runs/top_second_pass.rst``). Your host DMA and spill DMA registers must be balanced to that arrival on the same
+The release and spill budgets count from the mean clock arrival at the top's registers (719.9 ps at SS in run R1,
+whose tree the unfinished route spreads). Your host DMA and spill DMA registers must be balanced to that arrival on the same
 core root. ``rel_tready`` has the same budget as the release outputs, since the host DMA is adjacent, and
 ``spill_tready`` the same as the spill outputs. The resets are bounded to one core period from the port and have no
 hold check, because each is released by a synchronizer in its own domain.
@@ -251,16 +249,16 @@ needed, and every chain can shift with all clocks at 100 MHz in phase.
 =========  ========================  ===========================  ==============  =========================
 Chains     Ports                     Shift clock                  Flops           Record
 =========  ========================  ===========================  ==============  =========================
-0 to 3     ``scan_in/out[P]``,       ``planeP_clk``               1,663 each      ``top_second_pass.rst``
+0 to 3     ``scan_in/out[P]``,       ``planeP_clk``               1,663 each      ``top_release_route.rst``
            south edge
-4 to 7     ``scan_in/out[4+P]``,     ``core_clk``                 3,236 each      ``top_second_pass.rst``
+4 to 7     ``scan_in/out[4+P]``,     ``core_clk``                 3,237 each      ``top_release_route.rst``
            north edge
-8 to 11    ``scan_in/out[11:8]``,    ``core_clk``                 3,896 (three),  ``top_second_pass.rst``
-           north edge middle                                      3,893 (one)
+8 to 11    ``scan_in/out[11:8]``,    ``core_clk``                 4,067 each      ``top_release_route.rst``
+           north edge middle
 =========  ========================  ===========================  ==============  =========================
 
-The shift of every chain and the four-state reset pass on both levels' final netlists (own checks in
-``runs/top_second_pass.rst``). Mode ``shift`` runs every clock at 10 ns. ``scan_en`` is held at 1 by case analysis
+The shift of every chain and the four-state reset pass on both levels' final netlists (own checks of run R1).
+Mode ``shift`` runs every clock at 10 ns. ``scan_en`` is held at 1 by case analysis
 in ``constraints/amur_rlb.shift.sdc`` and at 0 in ``func``, so it is never timed. You must change it only while the
 clocks are stopped, and let it settle through its buffer tree in both levels before the first shift edge. The scan
 ports keep their ``func`` budgets in ``shift`` (40 ps least and 400 ps most at the inputs, 400 ps at the outputs,
@@ -307,47 +305,33 @@ Each item below stands in ``signoff/pending`` or among the README's open items.
      - Figure
      - Record
    * - Top global route overflows
-     - 25,240 after the tree, over the bank row
-     - ``top_second_pass.rst``
+     - 269 after the tree, in the band's middle (run N2, best of five runs)
+     - ``top_band_floorplan.rst``
    * - Top detailed route unfinished
-     - 16,846 violations, 439 shorts in LVS, 17 of 20 DRC items fail
-     - ``top_second_pass.rst``
-   * - Top setup and hold (SS, func)
-     - -640.8 ps setup, -304.4 ps hold, output hold -21.0 ps at FF on ``rel_tdata``. Estimate at SRAM pins
-     - ``top_second_pass.rst``
+     - 27,484 violations, 1,309 shorts in LVS, 17 of 20 DRC items fail, most at the pin channels' mouths
+     - ``top_release_route.rst``
+   * - Top setup and hold
+     - SS -701.4 ps setup, -201.8 ps hold; TT -522.0 / -190.1; FF -413.9 / -185.4; output hold -2.3 ps at FF on
+       ``spill_tvalid``. Estimate at SRAM pins
+     - ``top_release_route.rst``
    * - Top register skew
-     - 102.8 ps at SS after the tree (FF 70.7), routed 465.1 to 950.6 ps
-     - ``top_second_pass.rst``
+     - 314.0 ps at SS (558.7 to 872.7 ps), 62.7 ps after the tree on the placement estimate (run N2)
+     - ``top_release_route.rst``
    * - Port registers about the mean
-     - 102.0 ps at SS against 42.7
-     - ``top_second_pass.rst``
-   * - Bank clocks against the partition registers
-     - -34.0 to 166.1 ps ahead, target 55 within 20. Estimate
-     - ``top_second_pass.rst``
-   * - Spill buffers' gating check
-     - -57.1 ps setup at SS after the tree
-     - ``top_second_pass.rst``
+     - 146.7 ps at SS against 42.7
+     - ``top_release_route.rst``
+   * - Bank clocks against the top registers' mean
+     - 75.5 to 157.1 ps before the mean at SS, against the level's 80 ps. Estimate
+     - ``top_release_route.rst``
    * - Slew and capacitance, top
-     - 2,037 pins over their slew limit at SS, 8 to 9 over their capacitance limit
-     - ``top_second_pass.rst``
-   * - Static IR drop, top
-     - 3.40% VDD, 3.27% VSS against 2%. Estimate
-     - ``top_second_pass.rst``
+     - 1,217 pins over their slew limit at SS, 8 over their capacitance limit
+     - ``top_release_route.rst``
    * - Core skew across levels
-     - 389.8 to 485.5 ps against 100, every corner
-     - ``top_second_pass.rst``
-   * - Plane input hold at the top
-     - -71.9 ps at SS until the top is rebuilt on the partition of ``plane_port_hold.rst``
-     - ``top_second_pass.rst``
-   * - Partition GDS of the top not judged by its own run
-     - The top merged the partition of the previous budgets, signed off on its first build
-     - ``top_second_pass.rst``
-   * - Own flat timing
-     - Times core-to-plane crossings as synchronous (-798.5 ps) and reports an infinite skew in ``shift``
-     - ``top_second_pass.rst``
+     - 261.3 to 327.2 ps against 100, every corner
+     - ``top_release_route.rst``
+   * - Final netlist against the RTL
+     - 1,561 registers unmatched by name; equivalence with the synthesized netlist passes
+     - ``top_release_route.rst``
    * - Release rate with some latencies
-     - 393.9 to 395.5 Gb/s against 396 when a long packet finds its reservation full
-     - README, DR-21
-   * - Top size
-     - 55,702 cells against the size bar of 57,000
-     - ``top_pass4_groute.rst``
+     - 333.6 Gb/s at worst over 152 arrangements within 1 us, 61 below 396
+     - ``release_arrangements.rst``

@@ -91,6 +91,9 @@ amur_rlb   3016ef9  global route after tree (N2)    -671.4    -413.6    -197.0  
 amur_rlb   3016ef9  placement, density 0.40 (N3)    -6.2      not kept  not run   not run   not run  12,006      top_band_floorplan.rst
 amur_rlb   3016ef9  clock tree, repair (N3)         -56.7     -0.16     +5.6 FF   not run   not run  13,343      top_band_floorplan.rst
 amur_rlb   3016ef9  global route after tree (N3)    -476.1    -154.5    -53.2     560       not run  13,343      top_band_floorplan.rst
+rlb_plane  3d74d9d  release sign-off (PASS, R1)     +4.8      0         +6.5 FF   0         0        3,817       top_release_route.rst
+amur_rlb   3016ef9  detailed route, 2 passes (R1)   -701.4    -593.5    -201.8    269       27,484   13,277      top_release_route.rst
+amur_rlb   3016ef9  release sign-off (FAIL, R1)     -701.4    -582.3    -201.8    269       27,484   13,277      top_release_route.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

@@ -8,27 +8,31 @@ Four plane partitions (`rlb_plane`, hardened once) sit under the top (`amur_rlb`
 descriptor queues, the release head, the read scheduler, the spill unit, the skew estimator and the configuration
 unit. The core runs at 853 ps and the planes at 1280 ps.
 
-![The top amur_rlb after its clock trees, with its global-route congestion: 442.3 by 247.3 um](runs/top_band_n2_groute_congestion.png)
+![The top amur_rlb as routed for release 1.0: 442.3 by 247.3 um](runs/top_release_route_layout.png)
 
-The top `amur_rlb` after its clock trees in its revised floorplan (run N2 of `runs/top_band_floorplan.rst`, 3016ef9), with
-the congestion of its global route, as `flow/amur_rlb/global_route.tcl` draws it: the four partitions along the south
-edge, the logic band above them, and the bank row against the north edge with each SRAM behind its own pin channel
-and the spill pins over the east region. The top is not signed off and has not been routed in detail in this
-floorplan. The partition as signed off is `runs/plane_third_route_layout.png`.
+The top `amur_rlb` of release 1.0 (run R1 of `runs/top_release_route.rst`, RTL 3016ef9), as its
+final stage draws it: the four partitions along the south edge, the logic band above them, and the bank row against
+the north edge with each SRAM behind its own pin channel and the spill pins over the east region. Its detailed
+route is unfinished (27,484 violations), so the top is not signed off. The partition as signed off is
+`runs/plane_third_route_layout.png`.
 
 ## Status
 
-Not signed off. The partition passes the full sign-off against the revised limits on the RTL with DR-29 (SIGNOFF
-PASS, 27 checks, setup +4.8 ps and hold +6.5 ps, rebuilt from a clean build folder at 967fcf8). The top has been redrawn with
-the bank row against the north edge and all its logic in one band between the partitions and the banks, so that no
-net needs to run east and west over an SRAM. In that floorplan it has been placed, its clock trees built and
-repaired, and globally routed. Run N2 (3016ef9) has the lowest overflow so far: after its tree and repair it misses
-setup by 54.9 ps at SS on one `rel_tready` path (hold +7.5 ps at FF, core skew 62.7 ps), but its global route after
-the tree overflows by 269 in the band's middle and over bank 4, and the router's detours there cost 670 ps of setup
-and spread the tree, so the top has not been routed in detail. The band's middle carries 3,822 nets across its
-busiest cut against the plan's 2,600, which at 93 um runs it at 90 to 95% of its tracks; the die-area goal allows
-no taller band (`runs/top_band_floorplan.rst`, runs N1 and N2). Its last full sign-off (SIGNOFF FAIL, 21 checks passed) is that of the earlier floorplan
-(`runs/top_second_pass.rst`), and its figures stand in the table below where no later run measured them.
+Not signed off. Release 1.0 (see Release 1.0 below) is built from the best routed database so far, as the
+specification's rule for a target that three well-founded attempts have missed asks. The partition passes the full
+sign-off and its release run against the revised limits on the RTL with DR-29 (SIGNOFF PASS, 28 checks, setup
++4.8 ps and hold +6.5 ps, release run R1 at 447acca). The top has been redrawn with the bank row against the north
+edge and all its logic in one band between the partitions and the banks, so that no net needs to run east and west
+over an SRAM. In that floorplan five runs (L3, L4, N1, N2, N3) missed a global route without overflow after the
+tree; the lowest is run N2's 269 (3016ef9). The band's middle carries 3,822 nets across its busiest cut against the
+plan's 2,600, which at 93 um runs it at 90 to 95% of its tracks, and the die-area goal allows no taller band
+(`runs/top_band_floorplan.rst`). Run R1 routed run N2 in detail, bounded to two passes, and took it through fill,
+ECO, final database, GDS, views and sign-off (`runs/top_release_route.rst`). Its route leaves 27,484 violations, more
+than half of them at the mouths of the pin channels of banks 1 to 6, where each SRAM's wires turn from its channel
+onto the band's busy horizontal tracks. The top's release run gives SIGNOFF FAIL with 20 checks passed, among them function, equivalence with
+its synthesized netlist, gate-level simulation, crossings, constraints, the power grid and the static IR drop (1.81%
+on VDD and 1.65% on VSS against 2%), and fails on the route, timing, clocks, electrical limits, the `rtl` check's
+register names and the record of the earlier floorplan's figures.
 
 The RTL has changed nine times after its freeze at 158967f, each time for a fault that a run showed: the admission
 bench's wait (DR-22, specification and bench only), rule 4 of the release head (DR-23, top RTL), the release and
@@ -46,8 +50,8 @@ clock offsets, IR drop at the SRAMs) are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, on the RTL with DR-29 | `make final-plane handoff-plane` and `signoff run ... --record` at 967fcf8 (partition RTL 3d74d9d), `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | not run in the revised floorplan; SIGNOFF FAIL (21 passed) in the earlier one | `runs/top_second_pass.rst`, flow c49ae78 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, release run (record compared), on the RTL with DR-29 | `signoff run signoff/rlb_plane.toml --release`, run R1 at 447acca (partition RTL 3d74d9d), `runs/top_release_route.rst`, `runs/signoff.csv` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed (release run) | `signoff run signoff/amur_rlb.toml --release`, run R1, `runs/top_release_route.rst` |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
 | Bench runs passing (sign-off `bench`, the partition where it stands in the top) | all | 16 of 16 items | partition release run, c7e3432 |
@@ -63,23 +67,23 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Die area, partition / top | at most 6,875 / 110,000 um2 | 6,874.4 / 109,393 um2 | partition sign-off `goals`; top floorplan |
 | Routed setup / hold, partition | slack at least 0 | +4.8 ps / +6.5 ps (DR-29; +7.3 / +6.4 ps before) | partition sign-off at 967fcf8, `runs/signoff.csv` |
 | Top setup / hold after the tree and repair (SS func) | slack at least 0 | -54.9 ps / +25.0 ps (FF hold +7.5 ps), one `rel_tready` path to a release output register (TNS -63.0 ps); run L4 -19.7 / +23.8 ps | run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
-| Top setup / hold, routed (SS func) | slack at least 0 | -640.8 ps / -304.4 ps (earlier floorplan) | `runs/top_second_pass.rst` |
-| SRAM pins after the tree and repair (SS / FF) | slack at least 0 | write setup +8.6 ps, read setup +34.7 ps / write hold +10.9 ps | run N2 at 3016ef9, estimate |
+| Top setup / hold, routed (func) | slack at least 0 | SS -701.4 / -201.8 ps, TT -522.0 / -190.1 ps, FF -413.9 / -185.4 ps, unrepaired (the route has violations) | sign-off `slack`, run R1, `runs/top_release_route.rst` |
+| SRAM pins after the tree and repair (SS / FF) | slack at least 0 | write setup +8.6 ps, read setup +34.7 ps / write hold +10.9 ps (run N2); routed: write setup -701.4 ps, read setup -534.8 ps / write hold -22.7 ps (run R1) | run N2 at 3016ef9 and run R1, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
-| Top DRC and LVS | clean | not routed in the revised floorplan | |
+| Top DRC and LVS | clean | DRC 3 of 20 rule items pass; LVS 1,309 shorts | sign-off `drc`, `lvs`, run R1 |
 | Partition aspect and utilization | 3:2, 58% | 1.501, 58.2% routed (58.6% with the new budgets, own check not rerun) | own check, `runs/plane_signoff_pass.rst` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 1.70% (890) / 0.94% (1,228, after the tree's repair, run N2) | `runs/plane_port_hold.rst`; `runs/top_band_floorplan.rst` |
-| SLVT share, partition / top | at most 28% | 0.5% / 2.4% after the tree's repair | partition sign-off run; run N2 at 3016ef9 |
-| Core insertion and skew, partition | 600 ps, 80 ps | 152.3 to 160.6 ps, 8.4 ps | own check, `runs/plane_signoff_pass.rst` |
-| Plane insertion and skew, partition | 350 ps, 80 ps | 130.1 to 143.5 ps, 13.4 ps | own check, `runs/plane_signoff_pass.rst` |
-| Core insertion and skew, top registers | 600 ps, 80 ps | 488.4 to 551.1 ps, 62.7 ps at SS; 296.1 to 355.0 ps, 58.9 ps at FF after repair; 528.3 to 811.3 ps, 283.0 ps at SS on the global route's wires | run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
-| SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | -20.2 to +29.2 ps after the tree | run N2 at 3016ef9, estimate |
-| Top global route overflow | 0 | 269 after the tree (run N2 at 3016ef9); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run K 4 and 21 | `runs/top_band_floorplan.rst` |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 1.72% (902) / 0.94% (1,228, unrepaired route) | own check and level reports, run R1 |
+| SLVT share, partition / top | at most 28% | 0.45% / 2.39% | own check, run R1 |
+| Core insertion and skew, partition | 600 ps, 80 ps | 118.7 to 163.5 ps, 44.8 ps (SS) | own check, run R1, `runs/level_report_rlb_plane.rst` |
+| Plane insertion and skew, partition and across levels | 350 ps, 80 ps | 130.3 to 143.6 ps, 13.3 ps (SS); from the top's ports 130.7 to 144.0 ps, 13.3 ps | own check and flat timing, run R1 |
+| Core insertion and skew, top registers | 600 ps, 80 ps | routed: 558.7 to 872.7 ps, 314.0 ps at SS; 335.0 to 586.1 ps, 251.0 ps at FF; after the tree 488.4 to 551.1 ps, 62.7 ps at SS (run N2) | level reports, run R1, `runs/level_report_amur_rlb.rst`; `runs/top_band_floorplan.rst` |
+| SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | routed: 75.5 to 157.1 ps before the mean (run R1); -20.2 to +29.2 ps after the tree (run N2) | level reports, run R1; run N2; estimate |
+| Top global route overflow | 0 | 269 after the tree (run N2 at 3016ef9, the best of five); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run N3 560 | `runs/top_band_floorplan.rst` |
 | Nets routed east and west over an SRAM | none | 47 nets with such a guide beyond the 8 um pin-edge margin (run N1, placed); after the tree 135 units of overflow over the SRAMs (run N2) | `runs/top_band_floorplan.rst` |
-| Core skew across levels | 100 ps | 389.8 (FF) to 485.5 ps (SS), earlier floorplan | own flat timing, `runs/own_checks.rst` |
-| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (earlier floorplan) | own checks, `runs/top_second_pass.rst` |
-| Top channels | at most 12 um, free of cells | 15 channels, 11.95 um, none with a cell | floorplan check on run F's placement |
-| Static IR drop, partition / top | 1% / 2% | pass / estimated 1.52% with the band's M6 pairs every 10.8 um (4.29% with the earlier 21.6 um); sign-off not run in this floorplan | `runs/plane_port_hold.rst`, `runs/top_ir_estimate.rst` |
+| Core skew across levels | 100 ps | 327.2 ps (SS), 288.0 (TT), 261.3 (FF) | own flat timing and level reports, run R1 |
+| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (12 top chains of 1,663 to 4,067 flops) | own checks, run R1 |
+| Top channels, pins and layers | at most 12 um, free of cells; pin sides | 15 channels, at most 12.0 um, none with a cell; every pin on its side | floorplan check on run R1's final database |
+| Static IR drop, partition / top | 1% / 2% | pass / pass, 1.81% on VDD at `u_descq_1.u_ram`, 1.65% on VSS (estimate: SRAM power as given) | sign-off `ir`, run R1 |
 
 ## Open items
 
@@ -89,9 +93,18 @@ clock offsets, IR drop at the SRAMs) are estimates.
   um and at 30 to 40% at its ends. Its cut at 240 um carries 3,822 nets after the tree against the plan's 2,600: the
   plan's count left out the spill unit's copy of every plane's cells (four times 256 bits to the east end) and the
   release output logic. At 70% of the tracks that count needs a band of about 134 um, and the die-area goal of
-  110,000 um2 allows about 94 (FP-4, `doc/plan.rst`). With the overflow the router detours: setup on the route's
-  wires misses by 671.4 ps at SS and the core tree reaches 811.3 ps with 283.0 ps of skew on those wires. No
-  detailed route has been run in this floorplan.
+  110,000 um2 allows about 94 (FP-4, `doc/plan.rst`). Five runs missed a global route without overflow, so the
+  release went on from run N2's global route (run R1).
+- Run R1's detailed route, bounded to two passes, leaves 27,484 violations (`runs/top_release_route.rst`): 14,955
+  of them within 6 um of the mouths of the pin channels of banks 1 to 6, where each SRAM's wires turn from its
+  channel onto the band's horizontal tracks beside the held write buffers and lane gates, and 6,119 in the band's
+  middle. The global route, at layer adjustments of 0.1 on M4 and M6, did not show the mouths. The ECO's repair
+  waits for a clean route, so the routed top misses setup by 701.4 ps and hold by 201.8 ps at SS, its core tree
+  spans 558.7 to 872.7 ps (314.0 ps of skew), and LVS finds 1,309 shorts. Spreading the held cells along each
+  SRAM's south edge, so that the turn takes the SRAM's width, has not been run.
+- The top's final netlist fails the sign-off's `rtl` check by register names: synthesis flattens unpacked arrays
+  under other indices, so 1,561 registers stay unmatched and 26 pair with the wrong bits. Its `equiv` against the
+  synthesized netlist and `gatesim` pass. Keeping the registers' names in synthesis has not been run.
 - Runs M to M5 (3d74d9d) traced run L4's overflow to the bank pairs' shared write select and to address gates far
   from their banks. A write select for each bank (run M) and held release registers (run M3) made the route after
   the tree worse (1,115 and 5,911) and were not kept. Run N1's held buffer at every SRAM write pin and run N2's write
@@ -104,16 +117,13 @@ clock offsets, IR drop at the SRAMs) are estimates.
   placement repair had removed are put back. A fence that would keep the spill unit in the east region stopped the
   global placer (GPL-0305).
 - Core skew at SS after the tree and repair is 62.7 ps in run N2 (FF 58.9 ps), within 80, with insertion up to
-  551.1 ps, and the SRAM clock pins come -20.2 to +29.2 ps from the top registers' mean; these hold only on the
-  placement estimate, since the global route's detours spread the tree to 283.0 ps.
+  551.1 ps, and the SRAM clock pins come -20.2 to +29.2 ps from the top registers' mean. On run R1's route the
+  detours spread the tree to 314.0 ps and the SRAM pins stand 75.5 to 157.1 ps before the registers' mean.
 - The plane clocks have no tree at the top, so the tree report lists them as failing; their insertion and skew
   are measured across levels by the own flat timing only.
-- The top's static IR drop is estimated at 1.52% on VDD with the band's M6 pairs every 10.8 um, from 4.29% with
-  the earlier 21.6 um pitch (`runs/top_ir_estimate.rst`, OpenROAD's analysis on run I's database at an activity of
-  0.1). The sign-off's `ir` check has not run in this floorplan.
 - The flat timing across levels (`scripts/flat_timing.tcl`) reads each level's own constraints and times shift
-  mode with the clock gates open. Its last run is on the earlier floorplan's routed top, where it fails at every
-  corner and mode (`runs/own_checks.rst`).
+  mode with the clock gates open. On run R1's final views it fails at every corner and mode on the top's core tree
+  and paths (skew across levels 327.2 ps at SS), and passes the plane clocks (130.7 to 144.0 ps, 13.3 ps at SS).
 - The 64 pages hold the workload's plane leads only while they sum to at most about 1,920 core cycles (DR-21,
   `runs/release_arrangements.rst`). Beyond that, still within the 1 us skew, an early or middle plane's long packet
   finds its reservation full and spills: over 152 arrangements at seed 1, `make release-sweep` gives 333.6 Gb/s at
@@ -125,11 +135,10 @@ clock offsets, IR drop at the SRAMs) are estimates.
   reads, and the specification now says that the plane served first by raises that share too few pages, and the
   copy released of two copies of one PSN that end within 8 core cycles, are free. The checker takes no race for a
   first cell that reaches admission in the cycle of a plane reset, which shows only in ADMIT, SPILL or DROP and
-  ERROR.
+  ERROR. It accepts a stalled late packet cut up to 8 cells past the model's cut, a margin that was not derived
+  from the read path.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
   five minutes); what they leave out is in `model/murphi/README.rst`.
-- Release 1.0 waits for a routed top in the revised floorplan: the partition's release run passes, and the top's
-  has not been run.
 - One mutant survives the sign-off's `mutants` check (29 of 30 caught at 53e4d48, a2d1083 and 3d74d9d): `rlb_cell_pack.sv:54`, a packer
   that leaves reset holding a cell, which admission discards without a trace at any port under the specification's
   resets, so it has no test (`runs/surviving_mutants.rst`). The survivors at `rlb_config.sv:265` and
@@ -137,6 +146,32 @@ clock offsets, IR drop at the SRAMs) are estimates.
 - The specification does not say which targets apply when fixed reservations end (CTRL[4] back to 0). The RTL
   returns to the targets last booked while CTRL[4] was 0, and the reference model to those of the last round, so
   neither reading is tested (`runs/surviving_mutants.rst`).
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. It is not signed off. Its layout is run R1 (`runs/top_release_route.rst`): the RTL of
+3016ef9 with the partition RTL of 3d74d9d, the top taken to GDS with the flow of 447acca, the hand-off views written
+with that of 05858b3. The commits after 447acca change the hand-off SDC writer, the own checks and the records, and
+no flow stage.
+
+| Level | Command | Verdict |
+|---|---|---|
+| `rlb_plane` | `signoff run signoff/rlb_plane.toml --release` | SIGNOFF PASS, 28 passed |
+| `amur_rlb` | `signoff run signoff/amur_rlb.toml --release` | SIGNOFF FAIL, 20 passed; failed: rtl, routing, ir (a pending row it no longer needed), drc, lvs, slack, clocks, electrical, levels (likewise), record |
+
+The top's misses stand in `signoff/pending` and under Open items above: the unfinished detailed route (DRC, LVS
+and routing), setup and hold, slew and capacitance, the clock tree's insertion and skew, the port registers' spread
+and the `rtl` check's register names. The partition's sign-off, the top's function, equivalence with its synthesized
+netlist, gate-level simulation, coverage, mutants, crossings, constraints, power grid, static IR drop, the size and
+die-area goals, and the own reset and scan simulations pass. The per-level reports of hold buffers, clock insertion
+and skew of this run are `runs/level_report_rlb_plane.rst` and `runs/level_report_amur_rlb.rst`.
+
+To rebuild every result from a clean checkout, make `build/` an empty folder (or a link to one) and run
+`make signoff`. It synthesizes and lays out both levels to GDS, writes their views, runs the sign-off command on
+each level and then the own checks. By the stage times of these runs it takes about seven hours on 8 cores. `make handoff handoff-check` then writes
+and loads the hand-off views, and `make level-reports RUN=name` writes the per-level reports. In run R1 the top was
+taken on from run N2's global route in a copy of its build folder, whose stage inputs had the same content, so the
+stages before the detailed route were not run again for this release.
 
 ## Using the repository
 
