@@ -94,6 +94,7 @@ amur_rlb   3016ef9  global route after tree (N3)    -476.1    -154.5    -53.2   
 rlb_plane  3d74d9d  release sign-off (PASS, R1)     +4.8      0         +6.5 FF   0         0        3,817       top_release_route.rst
 amur_rlb   3016ef9  detailed route, 2 passes (R1)   -701.4    -593.5    -201.8    269       27,484   13,277      top_release_route.rst
 amur_rlb   3016ef9  release sign-off (FAIL, R1)     -701.4    -582.3    -201.8    269       27,484   13,277      top_release_route.rst
+amur_rlb   3016ef9  global route, adjustments (G1)  -1,104.1  -1,077.4  -409.8    52,221    not run  13,277      top_release_route.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

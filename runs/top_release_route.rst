@@ -51,6 +51,27 @@ The two causes are therefore the same shortage of horizontal tracks, made local 
 held buffers and lane gates along each SRAM's south edge, so that the turn from the channel takes the width of the
 SRAM instead of the channel's 12 um, is the layout change that this route points to. It has not been run.
 
+Global route at the partition's layer adjustments (run G1)
+-----------------------------------------------------------
+
+To see whether the global route had judged the band against tracks that the detailed router can use, run N2's
+database after the tree was routed globally again with the partition's layer adjustments (M2 0.5, M3 0.3, M4,
+M5 and M6 0.2, M7 0.15), with which the partition routes clean. It was not kept:
+
+.. code-block:: text
+
+   M2             1050686        488375           46.48%             9 /  1 / 18584
+   M4             1571024        813606           51.79%            12 /  1 / 14751
+   M6             1349641        525039           38.90%            11 /  1 / 10091
+   Total          8903277       3872311           43.49%            35 / 26 / 52221
+   timing: SS  setup -1104.1 ps, TNS -1077439.4 ps, hold  -409.8 ps
+
+The overflow rises from 269 to 52,221, and the whole band from about 60 to 360 um runs over its tracks
+(``top_release_g1_groute_congestion.png``). Judged at the adjustments that the partition needed, the band is short
+of horizontal tracks across most of its length, not at the middle alone, which agrees with the detailed route's
+count. The band-height derivation of the plan takes 70% of the raw tracks, and the global route of runs L3 to N3
+was judged at 90% on M4 and M6. Later floorplan ideas should be judged at these adjustments.
+
 Fill, ECO and final database
 ----------------------------
 

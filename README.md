@@ -101,7 +101,10 @@ clock offsets, IR drop at the SRAMs) are estimates.
   middle. The global route, at layer adjustments of 0.1 on M4 and M6, did not show the mouths. The ECO's repair
   waits for a clean route, so the routed top misses setup by 701.4 ps and hold by 201.8 ps at SS, its core tree
   spans 558.7 to 872.7 ps (314.0 ps of skew), and LVS finds 1,309 shorts. Spreading the held cells along each
-  SRAM's south edge, so that the turn takes the SRAM's width, has not been run.
+  SRAM's south edge, so that the turn takes the SRAM's width, has not been run. Routed globally again at the
+  partition's layer adjustments (0.2 on M4 to M6, 0.5 on M2), run N2's database overflows by 52,221 over most of
+  the band's length (run G1), so the global routes of runs L3 to N3, at 0.1 on M4 and M6, understated the
+  shortage, and later floorplan ideas should be judged at the partition's adjustments.
 - The top's final netlist fails the sign-off's `rtl` check by register names: synthesis flattens unpacked arrays
   under other indices, so 1,561 registers stay unmatched and 26 pair with the wrong bits. Its `equiv` against the
   synthesized netlist and `gatesim` pass. Keeping the registers' names in synthesis has not been run.
