@@ -361,4 +361,5 @@ west over an SRAM. Its budgets held the four faults below, each fixed before the
        detailed route (run R1) leaves 27,484 violations, more than half of them at the mouths of the pin channels
        of banks 1 to 6, where each SRAM's wires turn from the channel onto the band's busy horizontal tracks.
      - The cut count of the placed design after the tree and the global route after the tree (runs N1 and N2),
-       the detailed route of run R1 (``runs/top_release_route.rst``)
+       the detailed route of run R1 and the global route at the partition's layer adjustments of run G1
+       (``runs/top_release_route.rst``)
