@@ -161,6 +161,11 @@ input budget of -66.04385 ps came out as -66.0438 in the view and -66.0439 in th
 carry six places, and both levels' SDC read back equal. The per-level reports of this run are
 ``level_report_rlb_plane.rst`` and ``level_report_amur_rlb.rst``.
 
-Not run: a rebuild from a clean checkout (the stages up to the global route are run N2's, with the same inputs),
+The partition was also rebuilt from a clean clone of 09279a2 into an empty build folder (``make handoff-plane``,
+then ``scripts/handoff_check.sh rlb_plane``, about 30 minutes). Its detailed route ended with no violation, every
+view loaded, and its netlist, abstract and SS and FF Liberty are byte for byte those of this release. Its SPEF
+differs only in the date line. The GDS was not compared beyond that.
+
+Not run: a rebuild of the top from a clean checkout (the stages up to the global route are run N2's, with the same inputs),
 the ECO's repair (it waits for a clean route), the antenna repair (the kit's LEF has no antenna rules) and any
 floorplan change for the channel mouths.

@@ -174,7 +174,9 @@ To rebuild every result from a clean checkout, make `build/` an empty folder (or
 each level and then the own checks. By the stage times of these runs it takes about seven hours on 8 cores. `make handoff handoff-check` then writes
 and loads the hand-off views, and `make level-reports RUN=name` writes the per-level reports. In run R1 the top was
 taken on from run N2's global route in a copy of its build folder, whose stage inputs had the same content, so the
-stages before the detailed route were not run again for this release.
+stages before the detailed route were not run again for this release, and the top has not been rebuilt from a
+clean checkout. The partition has: from a clean clone its views load and its netlist, abstract and Liberty equal
+those of the release (`runs/top_release_route.rst`).
 
 ## Using the repository
 
