@@ -133,7 +133,10 @@ The static IR drop passes for the first time at the top: 1.81% on VDD (12.7 mV a
 VSS, against 2.0%, with the grid of M6 pairs every 5.4 um over the SRAMs and in the band (3.40% in the earlier
 floorplan). It rests on the SRAM power that the specification gives, so it is an estimate. ``levels`` now finds the
 partition's GDS judged by the partition's own passing run. Both rows were removed from ``signoff/pending``. The
-``record`` check compares with the top's figures of the earlier floorplan, the only top run recorded so far.
+``record`` check compared with the top's figures of the earlier floorplan, the only top run recorded until then.
+A second run, ``signoff run signoff/amur_rlb.toml --record``, wrote run R1's figures into ``runs/signoff.csv``
+(SIGNOFF FAIL, 21 passed, the same checks open, and ``levels`` failing only on the pending row it no longer
+needed, which the run had read before the row was removed).
 
 The ``rtl`` check compares the final netlist with the RTL register by register. Its list of unproved points has
 1,561 registers left unmatched, 285 RTL registers without a partner by name, and 26 registers and 79 SRAM inputs

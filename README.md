@@ -32,7 +32,8 @@ than half of them at the mouths of the pin channels of banks 1 to 6, where each 
 onto the band's busy horizontal tracks. The top's release run gives SIGNOFF FAIL with 20 checks passed, among them function, equivalence with
 its synthesized netlist, gate-level simulation, crossings, constraints, the power grid and the static IR drop (1.81%
 on VDD and 1.65% on VSS against 2%), and fails on the route, timing, clocks, electrical limits, the `rtl` check's
-register names and the record of the earlier floorplan's figures.
+register names and the record, which then held the earlier floorplan's figures. A run with `--record` on run R1
+(SIGNOFF FAIL, 21 passed) has since written run R1's figures into `runs/signoff.csv`.
 
 The RTL has changed nine times after its freeze at 158967f, each time for a fault that a run showed: the admission
 bench's wait (DR-22, specification and bench only), rule 4 of the release head (DR-23, top RTL), the release and
