@@ -45,11 +45,32 @@ foreach name $keep_hierarchy {
   setattr -mod -set keep_hierarchy 1 $name
 }
 
+# Map arrays a word at a time and keep every register where the level asks for it
+# Port merging otherwise widens an array of four 12-bit words into two 24-bit rows, and register merging folds the
+# RTL's deliberate register copies into one, so the netlist's registers no longer pair with the RTL's by name.
+if {$keep_register_names} {
+  yosys proc
+  yosys flatten
+  yosys memory -nowiden -nosat -nordff
+  yosys setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffsr} {t:$aldff}
+}
+
 # Coarse synthesis
 synth -top $top -flatten -run :fine
 
 # Fine synthesis and flop naming
-synth -top $top -run fine:check
+# With -keepdc a register whose next state is constant stays a register, as in the RTL.
+if {$keep_register_names} {
+  opt -fast -full -keepdc
+  memory_map
+  opt -full -keepdc
+  techmap
+  opt -fast -keepdc
+  abc
+  opt -fast -keepdc
+} else {
+  synth -top $top -run fine:check
+}
 opt_clean -purge
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
