@@ -12,6 +12,11 @@ import rlb_model as model  # noqa: E402
 
 CELL_BYTES = model.CELL_BYTES
 
+# At a stall cut the design holds at most 4 late cells that the port has not taken: the buffer source's 2 places,
+# which also count its reads in flight through the bank and the crossbar lane register, the skid register and the
+# spill output register.
+STALL_CUT_CELLS = 4
+
 
 class TraceError(Exception):
     pass
@@ -294,7 +299,7 @@ def check(trace, timing=None, verbose=True):
         if record.stall_cut and error:
             cells = len(data) // CELL_BYTES
             return len(data) % CELL_BYTES == 0 and record.packet.data.startswith(data) and \
-                cells <= len(record.data) // CELL_BYTES + timing.margin_cycles
+                cells <= len(record.data) // CELL_BYTES + STALL_CUT_CELLS
         if record.contested and data == record.packet.written_bytes and error == int(not record.packet.good):
             return True
         if record.contested and error:

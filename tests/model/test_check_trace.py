@@ -248,16 +248,15 @@ def stalled_late_read():
     return lines, late[2], len(result.spilled[0].data) // m.CELL_BYTES
 
 
-@pytest.mark.parametrize("shown, verdict", [("model", 0), ("2 cells", 0), ("margin more", 0),
-                                            ("margin and one more", 1), ("whole", 1), ("no error bit", 1)])
+@pytest.mark.parametrize("shown, verdict", [("model", 0), ("2 cells", 0), ("4 cells more", 0),
+                                            ("5 cells more", 1), ("whole", 1), ("no error bit", 1)])
 def test_late_packet_cut_by_a_stall(tmp_path, stalled_late_read, shown, verdict):
     lines, data, cells = stalled_late_read
     print("a late 4096 B packet is cut by a stall beyond SPILL_TIMEOUT after %d cells in the model, "
           "and the trace shows: %s" % (cells, shown))
-    margin = m.Timing().margin_cycles
     index = [i for i, line in enumerate(lines) if line.startswith("TRACE SPILL 4")][0]
     fields = lines[index].split()
-    kept = {"model": cells, "2 cells": 2, "margin more": cells + margin, "margin and one more": cells + margin + 1,
+    kept = {"model": cells, "2 cells": 2, "4 cells more": cells + 4, "5 cells more": cells + 5,
             "whole": 128, "no error bit": cells}[shown]
     fields[4] = "0" if shown in ("whole", "no error bit") else "1"
     fields[6] = data[:kept * m.CELL_BYTES].hex()
