@@ -70,7 +70,51 @@ gives late reads only the cycles in which the release reads take fewer than two 
 13 cells. The rest of the gap is the read path's latency from issue to port (5 cycles in the design), which the
 interface leaves free, and it now says that the cells that leave before the closing transfer depend on how far the
 read had gone. The checker accepts a late packet that the model cut after a stall at any cell, with the error bit,
-up to the margin (8 cells) beyond the model's cut, and never whole or without the error bit.
+up to 4 cells beyond the model's cut, and never whole or without the error bit.
+
+The 4 cells replace a chosen margin of 8 and are the late cells that the design can hold between the bank read and
+the spill output register, not yet taken by the port, when the spill unit decides to cut. The interface lets the
+buffer source read only into free places of its 2-cell queue. ``rlb_spill`` counts a read against its credit
+(``buf_credit``) from the cycle after its issue, and ``rlb_read_sched`` issues only while the credit exceeds the read
+of the cycle before, so the reads in flight and the queued cells together never exceed 2. Behind the queue the port
+holds one cell in its skid register and one in its output register while ``spill_tready`` is low. No cell leaves
+during the stall, so the count does not depend on when the cut is decided within it, nor on the two cycles that a new
+SPILL_TIMEOUT may take. The closing transfer has ``tkeep`` 0, so it adds no bytes to the trace.
+
+===========================================================  ===========  ==================================
+Stage of a late read                                         Cycle after  Late cells at most
+                                                             its issue
+===========================================================  ===========  ==================================
+Issue registers and bank access (``rlb_read_sched``)         1            counted in the queue's 2
+SRAM read data, crossbar lane register (``buf_valid``)        2 to 3       counted in the queue's 2
+Buffer source queue of 2 (``rlb_spill``)                     4            2, with the reads in flight
+Skid register                                                5            1
+Output register (``spill_t*``)                               5            1
+Total                                                                     4
+===========================================================  ===========  ==================================
+
+The cut in the spill run reaches the bound. A second build of the bench with a ``bind`` module, which is not kept,
+counted the late cells in these stages every core cycle. It gave, for the spill run and for ``test=random`` at seed
+4:
+
+::
+
+   PROBE cut at 10157.097: 4 late cells between issue and the output register (2 in the source)
+   PROBE end: 1 cuts, 4476 cycles of spill_tready low, at most 4 late cells in the path, 2 in the source, ...
+   PROBE end: 0 cuts, 4584 cycles of spill_tready low, at most 4 late cells in the path, 2 in the source, ...
+
+The ``core_reset`` run and ``test=random`` at seeds 1 to 3 held at most 2 late cells in these stages.
+
+The model's cut already counts the cells in its own 2-cell queue, but that queue can hold fewer at the cut (with a
+short SPILL_TIMEOUT, or while release reads take both lanes), so the bound does not subtract them. It does take it
+that the design has sent no more of the packet than the model when the stall begins. The model reads up to one cell
+a cycle from two cycles after the pop. In the design each of the two credits comes back five cycles after the read
+that took it (issue, bank, lane register, queue, pop), so the design reads at most two cells in five cycles. The
+spill run agrees (the design cut after 6 cells, the model after 13), but the model's release reads do not follow the
+design's cycle for cycle, so the premise is not proven.
+
+With the bound at 4 (bd45261, RTL and bench as above), ``make test-model test-trace`` gives 128 passed and ``12
+passed, 0 listed misses, 0 failed`` in 35 s on three cores with the bench already built.
 
 reservation
 -----------
@@ -105,21 +149,24 @@ Checks seen to fail
 Each checker change has cases in ``tests/model/test_check_trace.py`` that must fail, and they do:
 
 * ``test_copies_of_one_psn_race``: the later of two copies released when they end 12 core cycles apart.
-* ``test_late_packet_cut_by_a_stall``: a stalled late packet shown cut 9 cells past the model's cut, whole, or
-  without the error bit.
+* ``test_late_packet_cut_by_a_stall``: a stalled late packet shown cut 5 cells past the model's cut, whole, or
+  without the error bit. With the margin of 8 (checker of c48325f) the case 5 cells past passes, and the test fails.
 * ``test_contested_raise_order``: planes 1, 2 and 3 raised out of 57 pages with RESV_NOW showing 20, 16 and 19 pages
   (the order 1, 3, 2) or 18 each. The three rotations pass.
 
-The bench logs were also edited by hand and checked:
+The bench logs were also edited and checked:
 
 ::
 
    $ python3 model/check_trace.py reservation_split_23_19.log     # response 42 set to 0x13171002
    check_trace: FAIL response 42: register value 0x13171002 outside [286855170]
-   $ python3 model/check_trace.py spill_cut_22.log                # PSN 1488247 shown cut after 22 cells
-   check_trace: FAIL spill tid 4 1: expected data PSN 1488247, 416 bytes, observed data PSN 1488247, 704 bytes
-   $ python3 model/check_trace.py spill_cut_21.log                # after 21 cells, the margin past 13
+   $ python3 model/check_trace.py spill_cut_18.log                # PSN 1488247 shown cut after 18 cells
+   check_trace: FAIL spill tid 4 1: expected data PSN 1488247, 416 bytes, observed data PSN 1488247, 576 bytes
+   $ python3 model/check_trace.py spill_cut_17.log                # after 17 cells, 4 past the model's 13
    check_trace: PASS
+
+The two spill logs are the spill run's log of bd45261 with the transfer line of PSN 1488247 edited, checked with the
+checker of bd45261. With the checker of c48325f, whose margin was 8 cells, ``spill_cut_18.log`` passes.
 
 The new model tests of the plane reset (``test_plane_reset_cuts_packet_still_crossing_to_the_core_side``,
 ``test_plane_reset_drops_packet_before_its_first_cell_reaches_the_core_side``) and of the late read
@@ -130,5 +177,10 @@ Not settled
 
 A first cell that reaches admission within a cycle or so of a plane reset's first core edge can pass or miss the
 decision in the design. That changes ADMIT, SPILL or DROP and ERROR by one and nothing at the ports, and the checker
-takes no race for it, so such a trace will fail on a counter read. The stall cut's tolerance is the margin in
-cells, not a bound derived from the read path.
+takes no race for it, so such a trace will fail on a counter read. The stall cut's bound of 4 cells rests on the
+premise that the design has sent no more of the late packet than the model when the stall begins (see spill).
+
+At SPILL_TIMEOUT 0 the model cuts a late packet after its first cell even while ``spill_tready`` stays high, because
+it compares a low count of 0 with 0 (the self-test's stalled case at SPILL_TIMEOUT 0 without the stall gives a cut
+after 1 cell). ``rlb_spill`` takes 0 as 1 and cuts only on the first low cycle. The interface does not say which is
+meant, and no bench run writes 0, so no trace shows the difference.

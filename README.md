@@ -139,8 +139,9 @@ clock offsets, IR drop at the SRAMs) are estimates.
   reads, and the specification now says that the plane served first by raises that share too few pages, and the
   copy released of two copies of one PSN that end within 8 core cycles, are free. The checker takes no race for a
   first cell that reaches admission in the cycle of a plane reset, which shows only in ADMIT, SPILL or DROP and
-  ERROR. It accepts a stalled late packet cut up to 8 cells past the model's cut, a margin that was not derived
-  from the read path.
+  ERROR. It accepts a stalled late packet cut up to 4 cells past the model's cut, which is what the buffer source's
+  two places and the spill port's skid and output registers hold, provided that the design has not sent more of the
+  packet than the model when the stall begins (not proven).
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
   five minutes); what they leave out is in `model/murphi/README.rst`.
 - One mutant survives the sign-off's `mutants` check (29 of 30 caught at 53e4d48, a2d1083 and 3d74d9d): `rlb_cell_pack.sv:54`, a packer
