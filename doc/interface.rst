@@ -370,6 +370,10 @@ keep a few cycles of marker jitter from moving the whole shared part to one plan
 
 and a disabled plane's target is 10. An early plane waits longest for the others, so it gets the larger share, and
 equal offsets give 16 pages each. With CTRL[4] set the targets are RESV_FIXED. Targets after a core reset are 16 each.
+A round that completes while CTRL[4] is 1 sets MARKER and OFFSETp but no targets, so when CTRL[4] returns to 0 the
+targets are those of the last round completed while it was 0, or 16 each if no such round has completed since the core
+reset. If CTRL[4] changes while a round's targets are still being computed, up to 161 core cycles after the report that
+completes the round, whether that round sets the targets is free.
 
 MARKER changes within 11 core cycles of the report that completes a round, OFFSETp within 41 and the targets within
 101. A round that completes while the previous round's targets are being computed waits for them, so its offsets can

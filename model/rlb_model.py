@@ -479,6 +479,7 @@ class RlbModel:
         }
         self.marker_value = 0
         self.offsets = [0] * PLANES
+        self.estimated = [16] * PLANES
         self.round = None
         self.late_queue = deque()
         self.late_source = None
@@ -1416,12 +1417,14 @@ class RlbModel:
             if plane in enabled:
                 self.offsets[plane] = (times[plane] - earliest) & 0xFFFF
         self.marker_value = (1 << 31) | self.round["number"]
-        weights = {plane: min(latest - times[plane], 4095) + 128 for plane in enabled}
-        total = sum(weights.values())
-        self.estimated = [(10 + (24 * weights[plane]) // total if total else 16) if plane in enabled else 10
-                          for plane in range(PLANES)]
         self.round = None
+
+        # Keep the earlier targets when the round completes under fixed reservations
         if not (self.registers[REG_CTRL] >> 4) & 1:
+            weights = {plane: min(latest - times[plane], 4095) + 128 for plane in enabled}
+            total = sum(weights.values())
+            self.estimated = [(10 + (24 * weights[plane]) // total if total else 16) if plane in enabled else 10
+                              for plane in range(PLANES)]
             busy = any(change > time - TARGET_CYCLES for change, _ in self.target_changes)
             self.target_changes.append((time, TARGET_WAIT_CYCLES if busy else TARGET_CYCLES))
             self.set_targets(self.estimated)
@@ -1524,10 +1527,8 @@ class RlbModel:
     def apply_reservation_mode(self):
         if (self.registers[REG_CTRL] >> 4) & 1:
             self.set_targets(self.fixed_targets())
-        elif hasattr(self, "estimated"):
-            self.set_targets(self.estimated)
         else:
-            self.set_targets([16] * PLANES)
+            self.set_targets(self.estimated)
 
     # Counters at a time, for readback with timing freedom
 

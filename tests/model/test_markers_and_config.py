@@ -74,6 +74,33 @@ def test_fixed_reservations_override_estimate():
     assert resv_now(result) == [0x18, 0x10, 0x10, 0x08]
 
 
+def test_round_under_fixed_reservations_sets_no_targets():
+    print("round 1 books its targets, round 2 completes under CTRL[4], then CTRL[4] returns to 0")
+    first_ns = [1300.0, 300.0, 300.0, 300.0]
+    second_ns = [3000.0, 3400.0, 3200.0, 3600.0]
+    entries = [marker(p, first_ns[p], 1) for p in range(4)]
+    entries += [write(2000.0, m.REG_RESV_FIXED, 0x08101018, tag=1), write(2100.0, m.REG_CTRL, 0x1F, tag=2)]
+    entries += [marker(p, second_ns[p], 2) for p in range(4)]
+    entries += [write(5000.0, m.REG_CTRL, 0x0F, tag=3)]
+    result = run(entries)
+    first = targets([m.ns_to_cycle(t) for t in first_ns])
+    second = targets([m.ns_to_cycle(t) for t in second_ns])
+    assert first != second
+    assert result.marker_value == (1 << 31) | 2
+    assert result.offsets == [m.ns_to_cycle(t) - m.ns_to_cycle(3000.0) for t in second_ns]
+    assert resv_now(result) == first
+
+
+def test_targets_after_core_reset_ignore_earlier_rounds():
+    print("a round books its targets, a core reset follows, then CTRL[4] goes to 1 and back to 0")
+    arrival_ns = [1300.0, 300.0, 300.0, 300.0]
+    entries = [marker(p, arrival_ns[p], 1) for p in range(4)]
+    entries += [write(3000.0, m.REG_CTRL, 0x1F, tag=1), write(3100.0, m.REG_CTRL, 0x0F, tag=2)]
+    reset = [(m.ns_to_cycle(2000.0), "reset", "core", m.ns_to_cycle(2030.0))]
+    result = run(entries, stimulus=reset)
+    assert resv_now(result) == [16, 16, 16, 16]
+
+
 def response_fields(record):
     data = record.data
     return {"value": int.from_bytes(data[20:24], "little"), "status": data[28],
