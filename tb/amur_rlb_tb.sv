@@ -539,6 +539,9 @@ module amur_rlb_tb;
   endtask
 
   // Expected offsets and reservations of the last complete marker round
+  // The round's own targets are kept in round_estimate. With CTRL[4] set, RESV_NOW must hold RESV_FIXED instead.
+  bit [31:0] round_estimate;
+
   task automatic check_marker_round(int marker_id, int ids [4], bit [3:0] enabled);
     bit [31:0] value;
     real first;
@@ -573,10 +576,17 @@ module amur_rlb_tb;
     want = 0;
     for (int p = 0; p < 4; p++)
       want[8*p +: 7] = !enabled[p] ? 7'd10 : total == 0 ? 7'd16 : 7'(10 + 24 * weight[p] / total);
+    round_estimate = want;
     repeat (400) @(posedge core_clk);
-    reg_check(REG_RESV_NOW, want, 32'h7F7F_7F7F, "RESV_NOW after the marker round");
-    state.note($sformatf("marker round %0d: offsets %0d %0d %0d %0d, reservations 0x%08h", marker_id, offset[0], offset[1],
-                   offset[2], offset[3], want));
+    if (state.model_ctrl[4]) begin
+      reg_check(REG_RESV_NOW, state.model_resv_fixed, 32'h7F7F_7F7F, "RESV_NOW after a marker round under CTRL[4]");
+      state.note($sformatf("marker round %0d: offsets %0d %0d %0d %0d, reservations 0x%08h (fixed, estimate 0x%08h)",
+                     marker_id, offset[0], offset[1], offset[2], offset[3], state.model_resv_fixed, want));
+    end else begin
+      reg_check(REG_RESV_NOW, want, 32'h7F7F_7F7F, "RESV_NOW after the marker round");
+      state.note($sformatf("marker round %0d: offsets %0d %0d %0d %0d, reservations 0x%08h", marker_id, offset[0],
+                     offset[1], offset[2], offset[3], want));
+    end
   endtask
 
   task automatic start_traffic_base(int psn);
@@ -2063,6 +2073,35 @@ module amur_rlb_tb;
     end
     state.note($sformatf("repeated round: %0d reads of RESV_NOW between 0x%08h and 0x%08h", polls.size(), resv_before,
                          value));
+
+    // Marker round under fixed reservations
+    // The round's arrivals would give 20, 14, 17 and 11 pages. It completes while CTRL[4] is 1, so it sets no targets,
+    // and when CTRL[4] returns to 0 the targets are again those of the round before it.
+    state.note("marker round under fixed reservations");
+    resv_before = value;
+    reg_write(REG_RESV_FIXED, 32'h0810_0C18);
+    reg_write(REG_CTRL, 32'h0000_001F);
+    repeat (300) @(posedge core_clk);
+    reg_check(REG_RESV_NOW, 32'h0810_0C18, 32'h7F7F_7F7F, "RESV_NOW with fixed reservations before the round");
+    delay = '{0, 400, 200, 600};
+    for (int p = 0; p < 4; p++)
+      state.plan_marker(p, state.ns_to_beats(delay[p]), 23);
+    state.emit_plan();
+    for (int p = 0; p < 4; p++)
+      ids[p] = state.plane_frames[p][$];
+    settle(200);
+    check_marker_round(23, ids, 4'hF);
+    if ((round_estimate & 32'h7F7F_7F7F) == (resv_before & 32'h7F7F_7F7F))
+      state.fail($sformatf("marker round 23 gives the targets 0x%08h of the round before it, so it cannot tell them apart",
+                           round_estimate));
+    reg_write(REG_CTRL, 32'h0000_000F);
+    repeat (300) @(posedge core_clk);
+    reg_read(REG_RESV_NOW, value);
+    if ((value & 32'h7F7F_7F7F) != (resv_before & 32'h7F7F_7F7F))
+      state.fail($sformatf("RESV_NOW reads 0x%08h after CTRL[4] returns to 0, expected 0x%08h of the last round booked while it was 0 (round 23 would give 0x%08h)",
+                           value, resv_before, round_estimate));
+    state.note($sformatf("after fixed reservations: RESV_NOW 0x%08h, round 23 would give 0x%08h", value,
+                         round_estimate));
     final_checks("config");
   endtask
 
