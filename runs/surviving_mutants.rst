@@ -104,12 +104,62 @@ Fixed reservations
 ------------------
 
 A first bench check for mutant 29 ran two rounds while CTRL[4] was 1 and expected the targets of reset (16 each)
-after CTRL[4] returned to 0. The RTL passes it, because it books a round's targets only when CTRL[4] is 0 at the
-booking, and the mutant fails it. The reference model keeps the last round's targets in either mode and applies
-them when CTRL[4] returns to 0, and ``make test-trace`` reported the read as 0x1010_1010 against the model's
-0x0B0B_1414. ``doc/interface.rst`` says that a round sets the targets "unless CTRL[4] is 1", but not which targets
-apply when fixed reservations end, so the check was not kept. The specification should settle it, and the RTL or
-the model should then follow.
+after CTRL[4] returned to 0. The RTL passed it and the mutant failed it, but ``make test-trace`` reported the read
+as 0x1010_1010 against the model's 0x0B0B_1414, and the specification did not say which targets apply when fixed
+reservations end, so the check was not kept then.
+
+The specification now says it (``doc/interface.rst``, reservations and the skew estimator): a round that completes
+while CTRL[4] is 1 sets MARKER and OFFSETp but no targets, so when CTRL[4] returns to 0 the targets are those of the
+last round completed while it was 0, or 16 each if none has completed since the core reset. This is the literal
+reading of "unless CTRL[4] is 1", and it is what the RTL does. In ``rlb_skew_est.sv``, ``computed`` takes a round's
+shares only in the ``BOOK`` cycle with ``fixed_en`` low and is 16 after reset, and ``target`` selects ``resv_fixed``
+or ``computed`` in every cycle. ``BOOK`` comes up to 161 cycles after the report that completes the round, so a
+CTRL[4] change in that time may go either way, and the specification leaves that case free. The RTL is unchanged.
+
+The reference model used the last round's targets in either mode and kept them across a core reset. Since d2b78bc
+it takes a round's targets only when CTRL[4] is 0 at the completing report, and a core reset sets them to 16 again.
+It takes no choice for a CTRL[4] change while the targets are computed, and no bench run writes CTRL[4] then, so that
+free case is neither modelled nor tested. Two model tests cover the rule (a round under fixed reservations between
+a booked round and the return to 0, and a core reset between a booked round and CTRL[4] set and cleared). Both fail
+on the model before d2b78bc::
+
+    E       assert [20, 14, 17, 11] == [10, 17, 17, 17]
+    E       assert [10, 17, 17, 17] == [16, 16, 16, 16]
+
+Since 84b0bf2 the ``config`` run ends with round 23 under fixed reservations (RESV_FIXED 0x0810_0C18), after rounds
+19 and 21 have booked 12, 12, 12 and 27 pages (0x1B0C_0C0C). Its markers arrive on planes 1 to 3 at 400, 200 and
+600 ns behind plane 0, which would give 20, 14, 17 and 11 pages (0x0B11_0E14). The bench checks MARKER and OFFSETp,
+RESV_NOW equal to RESV_FIXED after the round, and RESV_NOW at 0x1B0C_0C0C 300 cycles after CTRL[4] returns to 0. The
+CTRL[4] writes are at least 400 cycles away from the round's last report.
+
+The check was seen failing on the other reading in two ways. A copy of the RTL outside the repository with
+``pass == BOOK`` in place of ``pass == BOOK && !fixed_en`` books every round, as the old model did. The bench, built
+as ``make test-trace`` builds it, fails on it::
+
+    $ obj_other/amur_rlb_tb +test=config +trace +period_ns=0.853
+    BENCH FAIL [29962.905 ns, core cycle 35126] RESV_NOW reads 0x0b110e14 after CTRL[4] returns to 0, expected 0x1b0c0c0c of the last round booked while it was 0 (round 23 would give 0x0b110e14)
+    BENCH FAIL
+
+The trace of the RTL's own run fails against the model before d2b78bc at that read (185667092 is 0x0B11_0E14)::
+
+    $ python3 model/check_trace.py test=config.log
+    check_trace: FAIL response 242: register value 0x1b0c0c0c outside [185667092]
+    check_trace: FAIL, 1 disagreements
+
+======================================  ==============  ===================================================
+Build                                   ``config``      ``config`` trace, model of 84b0bf2 / before d2b78bc
+======================================  ==============  ===================================================
+RTL of 84b0bf2 (3016ef9)                BENCH PASS      PASS / FAIL at response 242
+RTL copy that books every round         BENCH FAIL      FAIL at response 242 / PASS
+======================================  ==============  ===================================================
+
+At 84b0bf2 ``make test-model`` passed 130 tests, ``make test-trace`` passed all twelve runs, each ending in BENCH
+PASS, and ``signoff run signoff/amur_rlb.toml --only design,bench`` passed both checks (bench 19 of 19 items, 317 s
+with 4 jobs, ``bench_release_gbps`` 398.4). ``signoff run signoff/amur_rlb.toml --only mutants`` passed with 29 of
+30 caught and 20 of 20 in control logic (595 s with 4 jobs). Its only survivor is the packer at
+``rlb_cell_pack.sv:54`` below, and the ``config`` run catches the mutant at ``rlb_skew_est.sv:519`` as before. The
+``config`` run now simulates 34.3 us against 33 us. Not run on this change: coverage, gate-level simulation and the
+other sign-off checks.
 
 Result
 ------

@@ -147,9 +147,12 @@ clock offsets, IR drop at the SRAMs) are estimates.
   that leaves reset holding a cell, which admission discards without a trace at any port under the specification's
   resets, so it has no test (`runs/surviving_mutants.rst`). The survivors at `rlb_config.sv:265` and
   `rlb_skew_est.sv:519` are caught by the `config` run since 53e4d48.
-- The specification does not say which targets apply when fixed reservations end (CTRL[4] back to 0). The RTL
-  returns to the targets last booked while CTRL[4] was 0, and the reference model to those of the last round, so
-  neither reading is tested (`runs/surviving_mutants.rst`).
+- Fixed reservations: a marker round that completes while CTRL[4] is 1 sets no targets, so when CTRL[4] returns to 0
+  the targets are those of the last round completed while it was 0 (16 each after a core reset). The specification
+  now says so, the reference model follows it (d2b78bc), and the `config` run checks it with a round whose offsets
+  would give other targets (84b0bf2, `runs/surviving_mutants.rst`). Whether a round sets its targets when CTRL[4]
+  changes while they are computed (up to 161 cycles after the report that completes it) is free in the specification.
+  The model does not offer that choice, and no run tests it.
 
 ## Release 1.0
 
