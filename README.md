@@ -56,7 +56,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
 | Bench runs passing (sign-off `bench`, the partition where it stands in the top) | all | 16 of 16 items | partition release run, c7e3432 |
-| Bench traces agreeing with the reference model | all | 12 of 12, no assertion firing | `make test-trace` with `--assert`, RTL 3016ef9, model and checker of 372d833, `runs/bench_trace_races.rst` |
+| Bench traces agreeing with the reference model | all | 12 of 12, no assertion firing | `make test-trace` with `--assert` at 210c836 (RTL 3016ef9), `runs/bench_trace_races.rst` |
 | Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit`, 300 of 300 seeds once | `runs/admit_unit_bench.rst` |
 | Spill unit bench (`rlb_spill_tb`) | every seed passes | 4 of 4 seeds in `make test-unit` | `make test-unit`, 33f69f8 |
 | Read scheduler unit bench (`rlb_read_sched_tb`) | every seed passes; at least 1.33 reads a cycle | 4 of 4 seeds in `make test-unit`, 40 of 40 once; 1.98 cells a cycle with every plane writing (seed 1) | `runs/unit_benches.rst` |
