@@ -289,7 +289,8 @@ transfers of different sources interleave and each source's cells keep their ord
   packet in progress does it end that packet with an errored ``tlast`` transfer, whose ``tkeep`` is 0, and free the
   rest of its cells (SPILL_CUT). The data of that closing transfer is undefined. How many cells leave before it
   depends on how far the read had gone when the stall began, which release reads can hold back. A new
-  SPILL_TIMEOUT value applies to the cut at most two cycles after the register takes it.
+  SPILL_TIMEOUT value applies to the cut at most two cycles after the register takes it, and a SPILL_TIMEOUT of 0 acts
+  as 1, so a packet is cut on the first cycle of a stall and never while ``spill_tready`` is high.
 * Late reads never delay release reads.
 * ``spill_tuser[0]`` is 1 on every transfer of a late packet (late at admission or by rule 1). ``spill_tuser[1]`` is 1
   only on the last transfer of a packet that was bad or was cut.

@@ -1257,7 +1257,7 @@ class RlbModel:
 
         # Cut a late packet held too long
         self.spill_low_cycles = 0 if ready else time - max(self.spill_ready.since(time), self.reset_until) + 1
-        spill_timeout = self.registers[REG_SPILL_TIMEOUT] & 0xFFFF
+        spill_timeout = max(self.registers[REG_SPILL_TIMEOUT] & 0xFFFF, 1)
         if source is not None and source["read"] > 0 and not source["done"] and self.spill_low_cycles >= spill_timeout:
             packet = source["packet"]
             if source["queue"]:

@@ -180,7 +180,8 @@ decision in the design. That changes ADMIT, SPILL or DROP and ERROR by one and n
 takes no race for it, so such a trace will fail on a counter read. The stall cut's bound of 4 cells rests on the
 premise that the design has sent no more of the late packet than the model when the stall begins (see spill).
 
-At SPILL_TIMEOUT 0 the model cuts a late packet after its first cell even while ``spill_tready`` stays high, because
-it compares a low count of 0 with 0 (the self-test's stalled case at SPILL_TIMEOUT 0 without the stall gives a cut
-after 1 cell). ``rlb_spill`` takes 0 as 1 and cuts only on the first low cycle. The interface does not say which is
-meant, and no bench run writes 0, so no trace shows the difference.
+At SPILL_TIMEOUT 0 the model cut a late packet after its first cell even while ``spill_tready`` stayed high, because
+it compared a low count of 0 with 0, while ``rlb_spill`` takes 0 as 1 and cuts only on the first low cycle. The
+interface now says that 0 acts as 1, and the model follows it. The model test
+``test_zero_spill_timeout_cuts_only_on_a_stall`` failed on the old model (the packet came out cut, with the error
+bit) and passes on the new one. No bench run writes 0, so no trace covers it.

@@ -190,6 +190,16 @@ def test_late_packet_cut_after_spill_timeout():
     assert released_psns(result) == [0, 100]
 
 
+def test_zero_spill_timeout_cuts_only_on_a_stall():
+    print("SPILL_TIMEOUT 0 with spill_tready high leaves a late 1024 B packet whole")
+    entries = expect_zero() + [write(20.0, m.REG_SPILL_TIMEOUT, 0)]
+    entries += [packet(0, 100.0, 0), packet(1, 150.0, 5, 1024), write(200.0, m.REG_EXPECT, 100)]
+    result = run(entries)
+    late = [record for record in result.spilled if record.tid == 4]
+    assert len(late) == 1 and late[0].error == 0
+    assert result.counters["SPILL_CUT"] == 0
+
+
 def test_descriptor_queue_full_spills_without_mark():
     print("E waits on a lost PSN while plane 1 queues 253 descriptors")
     entries = expect_zero() + [write(20.0, m.REG_TIMEOUT, 0xFFFF)]
