@@ -45,9 +45,11 @@ foreach name $keep_hierarchy {
   setattr -mod -set keep_hierarchy 1 $name
 }
 
-# Map arrays a word at a time and keep every register where the level asks for it
+# Map arrays a word at a time and keep registers apart where the level asks for it
 # Port merging otherwise widens an array of four 12-bit words into two 24-bit rows, and register merging folds the
 # RTL's deliberate register copies into one, so the netlist's registers no longer pair with the RTL's by name.
+# The keep attribute goes once the optimisations have run, so that registers that nothing reads are still removed:
+# kept, they join a scan chain and no longer look dead to the comparison with the RTL.
 if {$keep_register_names} {
   yosys proc
   yosys flatten
@@ -68,6 +70,7 @@ if {$keep_register_names} {
   opt -fast -keepdc
   abc
   opt -fast -keepdc
+  setattr -unset keep
 } else {
   synth -top $top -run fine:check
 }
