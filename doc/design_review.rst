@@ -360,6 +360,8 @@ west over an SRAM. Its budgets held the four faults below, each fixed before the
        goal does not allow. Not fixed: the global route after the tree overflows by 269 in run N2, and its
        detailed route (run R1) leaves 27,484 violations, more than half of them at the mouths of the pin channels
        of banks 1 to 6, where each SRAM's wires turn from the channel onto the band's busy horizontal tracks.
+       A band of 140 um (130,172 um2) overflows by 8 at the top's layer adjustments, which the goal does not
+       allow either. The spill unit's copies, held at the band's east end, left the cut at 240 um unchanged.
      - The cut count of the placed design after the tree and the global route after the tree (runs N1 and N2),
        the detailed route of run R1 and the global route at the partition's layer adjustments of run G1
-       (``runs/top_release_route.rst``)
+       (``runs/top_release_route.rst``), and runs D1, D2 and S1 (``runs/top_band_height.rst``)

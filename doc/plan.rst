@@ -253,8 +253,11 @@ at 160 um and 3,175 to 3,334 at the middle (``runs/top_band_floorplan.rst``). Th
 registered copy of every plane's cells, four times 256 bits from the partitions to the spill unit at the east end,
 and the release output logic, which spreads over 120 to 350 um of the band. At 28.6 nets per um the measured count
 needs a band of about 134 um, and the die-area goal allows about 94 um, so at 93 um the band's middle runs at 90 to
-95% of its tracks and the global route after the tree overflows (269 units in run N2). The band's height, or the
-nets that cross its middle, is an open item of the plan.
+95% of its tracks and the global route after the tree overflows (269 units in run N2). A band of 140 um, with a
+die of 130,172 um2, overflows by 8 at the top's layer adjustments and by 1,661 at the partition's, most of it at the
+mouths of the pin channels (``runs/top_band_height.rst``). The spill unit's copies of the planes' cells do not add
+to the middle's count: held at the band's east end, they left the cut at 240 um unchanged. The band's height, or
+the nets that cross its middle, is an open item of the plan.
 
 Clock trees
 -----------

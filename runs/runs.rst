@@ -95,6 +95,13 @@ rlb_plane  3d74d9d  release sign-off (PASS, R1)     +4.8      0         +6.5 FF 
 amur_rlb   3016ef9  detailed route, 2 passes (R1)   -701.4    -593.5    -201.8    269       27,484   13,277      top_release_route.rst
 amur_rlb   3016ef9  release sign-off (FAIL, R1)     -701.4    -582.3    -201.8    269       27,484   13,277      top_release_route.rst
 amur_rlb   3016ef9  global route, adjustments (G1)  -1,104.1  -1,077.4  -409.8    52,221    not run  13,277      top_release_route.rst
+amur_rlb   4cd39a2  placement, register names (R2)  -55.6     -0.07     not run   not run   not run  12,111      top_register_names.rst
+amur_rlb   4cd39a2  clock tree, repair (R2)         -43.0     -0.04     +8.6 FF   not run   not run  13,451      top_register_names.rst
+amur_rlb   4cd39a2  global route after tree (R2)    -550.9    -130.1    -50.5     238       not run  13,451      top_register_names.rst
+amur_rlb   4cd39a2  placement, spill east (S1)      -167.8    -111.0    not run   not run   not run  12,757      top_band_height.rst
+amur_rlb   c48325f  clock tree, band 140 um (D1)    -58.1     -27.4     +8.5 FF   not run   not run  13,521      top_band_height.rst
+amur_rlb   c48325f  global route, band 140 um (D1)  -925.3    -619.1    -191.6    1,661     not run  13,521      top_band_height.rst
+amur_rlb   c48325f  global route, band 140 um (D2)  -175.7    -57.7     +5.0      8         not run  13,521      top_band_height.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

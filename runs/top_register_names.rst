@@ -1,0 +1,74 @@
+Register names through the top's synthesis (runs R2 and R3)
+=============================================================
+
+The sign-off's ``rtl`` check compares the top's final netlist with the RTL register by register, pairing registers
+by name. On run R1 it failed after 1,902 s:
+
+.. code-block:: text
+
+   fail registers: 1587 of 16185 registers' next states differ from the RTL: u_read_sched.late_length_q[1][0], ...
+   note: 285 registers of the RTL have no partner: u_crossbar.select_copy[1][30], ...
+   note: 147 registers of the final netlist have no partner: _92862_, _92863_, issue_valid[0], ...
+
+Cause
+-----
+
+Two steps of Yosys's coarse synthesis moved the registers away from their RTL names. Memory port merging widened
+small unpacked arrays, so ``late_length_q``, four words of 12 bits in the RTL, came out as two rows of 24 bits, and
+``late_length_q[0][12]`` of the netlist is bit 0 of the RTL's second word. Register merging folded the RTL's
+deliberate copies (``u_crossbar.select_copy``, the read scheduler's row copies) into one register each. With names
+that point at the wrong bits, the check pairs registers that differ.
+
+Fix
+---
+
+For the top only (``keep_register_names`` in its synthesis settings), synthesis now maps arrays to registers a word
+at a time before coarse synthesis (``memory -nowiden -nosat -nordff``), marks every register ``keep`` so that no
+optimisation merges two of them, and runs the fine steps with ``-keepdc``, so that a register whose next state is
+constant (``u_release_out.skid_keep[0]``) stays a register as in the RTL. The mark is removed before the last clean,
+so that registers that nothing reads are still removed. The partition's synthesis is unchanged: its netlist is
+byte-identical to the signed-off one.
+
+Each step was judged with ``signoff run --only rtl`` on a scratch configuration that points ``files.odb`` at a
+database read from the synthesized netlist (scratch files, not kept):
+
+====================================================  ======  =============  ======  ======  ==========
+Synthesis                                             Result  Registers      Flops   Cells   Area (um2)
+                                                              that differ
+====================================================  ======  =============  ======  ======  ==========
+Run R1 (c48325f), final netlist                       FAIL    1,587          16,284  61,157  9,387
+Arrays a word at a time                               FAIL    258            16,284  61,034  9,380
+And every register kept                               FAIL    1              16,528  61,578  9,479
+And ``-keepdc`` (4cd39a2)                             PASS    0              16,534  61,562  9,481
+And the mark removed before the last clean (9989611)  PASS    0              16,417  56,439  9,189
+====================================================  ======  =============  ======  ======  ==========
+
+The cells and areas are Yosys's count before layout. The check took 52 to 67 s on each passing netlist, against
+1,902 s for the failing one.
+
+Run R2 (4cd39a2) laid the second-last synthesis out to global route. On its globally routed database the ``rtl``
+check failed on three registers and the ``equiv`` check against the synthesized netlist passed:
+
+.. code-block:: text
+
+   fail registers: 3 of 16424 registers' next states differ from the RTL: u_skew_est.same_as[1], u_skew_est.same_as[2], u_skew_est.same_as[3]
+   note: 3 registers of the RTL have no partner: u_skew_est.same_as[2][2], u_skew_est.same_as[2][1], u_skew_est.same_as[2][3]
+   note: 99 registers of the final netlist have no partner: u_read_sched.data_cell_q[0][10]_reg, ...
+
+The 99 are among the 117 registers that the last synthesis removes as unread (the diagonal and lower half of
+``same_as``, unused bits of the read scheduler's cell words). Kept by the mark, they were swapped for scan flops and stitched into the chains, where
+each drives the next flop's scan input and so no longer looks unread. Two runs of the check gave the same result.
+The last synthesis therefore drops the mark before the clean that removes unread registers.
+
+Run R2 after the tree and at global route, against run N2 with the old synthesis:
+
+==========================================  ==========  ==========
+Figure                                      N2          R2
+==========================================  ==========  ==========
+SS setup after tree and repair (ps)         -55.2       -43.0
+Global-route overflow after the tree        269         238
+SS setup at global route (ps)               -671.4      -550.9
+Standard-cell area after the tree (um2)     13,277.0    13,450.9
+==========================================  ==========  ==========
+
+Run R2 was stopped at global route: the overflow left its detailed route no better than run R1's.

@@ -95,7 +95,11 @@ clock offsets, IR drop at the SRAMs) are estimates.
   plan's count left out the spill unit's copy of every plane's cells (four times 256 bits to the east end) and the
   release output logic. At 70% of the tracks that count needs a band of about 134 um, and the die-area goal of
   110,000 um2 allows about 94 (FP-4, `doc/plan.rst`). Five runs missed a global route without overflow, so the
-  release went on from run N2's global route (run R1).
+  release went on from run N2's global route (run R1). A band of 140 um (die 442.31 by 294.30 um, 130,172 um2,
+  18.3% over the goal) overflows by 8 at the top's layer adjustments (run D2) and by 1,661 at the partition's (run
+  D1, against 52,221 at 93 um), the rest at the mouths of the pin channels and the SRAMs' pin edges. Holding the
+  spill unit's data registers at the band's east end (run S1) left the cut at 240 um unchanged (3,550 nets) and was
+  not kept (`runs/top_band_height.rst`).
 - Run R1's detailed route, bounded to two passes, leaves 27,484 violations (`runs/top_release_route.rst`): 14,955
   of them within 6 um of the mouths of the pin channels of banks 1 to 6, where each SRAM's wires turn from its
   channel onto the band's horizontal tracks beside the held write buffers and lane gates, and 6,119 in the band's
