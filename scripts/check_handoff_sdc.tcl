@@ -35,16 +35,17 @@ if {![file exists $project]} {
   exit 1
 }
 
-# Drop repeated lines before comparing
+# Drop repeated lines and compare in sorted order
 # write_sdc repeats a derate on a library cell for each corner's copy of its library, and the session that wrote
-# the view had three corners loaded.
+# the view had three corners loaded. It also lists those derates in an order that changes from session to session,
+# and every other line names its own objects, so the order carries nothing.
 set texts {}
 foreach file [list $project $readback] {
   set channel [open $file]
   set seen {}
   foreach line [split [read $channel] \n] { if {![dict exists $seen $line]} { dict set seen $line 1 } }
   close $channel
-  lappend texts [dict keys $seen]
+  lappend texts [lsort [dict keys $seen]]
 }
 lassign $texts expected found
 if {$expected ne $found} {
