@@ -182,10 +182,12 @@ To rebuild every result from a clean checkout, make `build/` an empty folder (or
 `make signoff`. It synthesizes and lays out both levels to GDS, writes their views, runs the sign-off command on
 each level and then the own checks. By the stage times of these runs it takes about seven hours on 8 cores. `make handoff handoff-check` then writes
 and loads the hand-off views, and `make level-reports RUN=name` writes the per-level reports. In run R1 the top was
-taken on from run N2's global route in a copy of its build folder, whose stage inputs had the same content, so the
-stages before the detailed route were not run again for this release, and the top has not been rebuilt from a
-clean checkout. The partition has: from a clean clone its views load and its netlist, abstract and Liberty equal
-those of the release (`runs/top_release_route.rst`).
+taken on from run N2's global route in a copy of its build folder. Both levels were then rebuilt from a clean clone
+of `v1.0` into an empty build folder (`make final-plane handoff-plane`, then `make final-top handoff-top`, 3 h 20 min
+on this machine, run C1 in `runs/clean_rebuild.rst`): the top's final database is byte-identical to run R1's, every
+view of both levels equals the release's (the GDS and SPEF apart from their date records), and every view loads
+with `scripts/handoff_check.sh` as fixed in 701001b, whose SDC comparison had taken the order of the derates that
+`write_sdc` lists, which changes from session to session, for a difference.
 
 ## Using the repository
 
