@@ -35,6 +35,12 @@ on VDD and 1.65% on VSS against 2%), and fails on the route, timing, clocks, ele
 register names and the record, which then held the earlier floorplan's figures. A run with `--record` on run R1
 (SIGNOFF FAIL, 21 passed) has since written run R1's figures into `runs/signoff.csv`.
 
+Since release 1.0, both levels have been rebuilt from a clean checkout of `v1.0` with identical views (run C1,
+`runs/clean_rebuild.rst`). The top's synthesis now keeps the RTL's register names and copies (9989611), so its
+synthesized netlist passes the sign-off's `rtl` check, which run R1's netlist fails; no final database of the new
+synthesis exists yet (`runs/top_register_names.rst`). A band of 140 um overflows by 8 after the tree at the top's
+layer adjustments, for a die of 130,172 um2 against the goal of 110,000 (run D2, `runs/top_band_height.rst`).
+
 The RTL has changed nine times after its freeze at 158967f, each time for a fault that a run showed: the admission
 bench's wait (DR-22, specification and bench only), rule 4 of the release head (DR-23, top RTL), the release and
 spill output stages, whose ready ports now reach only the output register's D select (DR-24, top RTL, run J2), the
@@ -79,7 +85,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Plane insertion and skew, partition and across levels | 350 ps, 80 ps | 130.3 to 143.6 ps, 13.3 ps (SS); from the top's ports 130.7 to 144.0 ps, 13.3 ps | own check and flat timing, run R1 |
 | Core insertion and skew, top registers | 600 ps, 80 ps | routed: 558.7 to 872.7 ps, 314.0 ps at SS; 335.0 to 586.1 ps, 251.0 ps at FF; after the tree 488.4 to 551.1 ps, 62.7 ps at SS (run N2) | level reports, run R1, `runs/level_report_amur_rlb.rst`; `runs/top_band_floorplan.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | routed: 75.5 to 157.1 ps before the mean (run R1); -20.2 to +29.2 ps after the tree (run N2) | level reports, run R1; run N2; estimate |
-| Top global route overflow | 0 | 269 after the tree (run N2 at 3016ef9, the best of five); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run N3 560 | `runs/top_band_floorplan.rst` |
+| Top global route overflow | 0 | 269 after the tree (run N2 at 3016ef9, the best of five); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run N3 560; run R2 238 (4cd39a2); a band of 140 um outside the die-area goal 8 (run D2) | `runs/top_band_floorplan.rst`, `runs/top_register_names.rst`, `runs/top_band_height.rst` |
 | Nets routed east and west over an SRAM | none | 47 nets with such a guide beyond the 8 um pin-edge margin (run N1, placed); after the tree 135 units of overflow over the SRAMs (run N2) | `runs/top_band_floorplan.rst` |
 | Core skew across levels | 100 ps | 327.2 ps (SS), 288.0 (TT), 261.3 (FF) | own flat timing and level reports, run R1 |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (12 top chains of 1,663 to 4,067 flops) | own checks, run R1 |
@@ -183,7 +189,7 @@ To rebuild every result from a clean checkout, make `build/` an empty folder (or
 each level and then the own checks. By the stage times of these runs it takes about seven hours on 8 cores. `make handoff handoff-check` then writes
 and loads the hand-off views, and `make level-reports RUN=name` writes the per-level reports. In run R1 the top was
 taken on from run N2's global route in a copy of its build folder. Both levels were then rebuilt from a clean clone
-of `v1.0` into an empty build folder (`make final-plane handoff-plane`, then `make final-top handoff-top`, 3 h 20 min
+of `v1.0` into an empty build folder (`make final-plane handoff-plane`, then `make final-top handoff-top`, 3 h 17 min
 on this machine, run C1 in `runs/clean_rebuild.rst`): the top's final database is byte-identical to run R1's, every
 view of both levels equals the release's (the GDS and SPEF apart from their date records), and every view loads
 with `scripts/handoff_check.sh` as fixed in 701001b, whose SDC comparison had taken the order of the derates that
