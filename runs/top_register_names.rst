@@ -72,3 +72,11 @@ Standard-cell area after the tree (um2)     13,277.0    13,450.9
 ==========================================  ==========  ==========
 
 Run R2 was stopped at global route: the overflow left its detailed route no better than run R1's.
+
+Run R3 (9989611) took the last synthesis through floorplan, scan replacement and global placement with its chain
+stitching. On that database both checks pass:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 28 s
+   PASS  rtl          6 of 6 items passed, 87 s

@@ -116,9 +116,12 @@ clock offsets, IR drop at the SRAMs) are estimates.
   partition's layer adjustments (0.2 on M4 to M6, 0.5 on M2), run N2's database overflows by 52,221 over most of
   the band's length (run G1), so the global routes of runs L3 to N3, at 0.1 on M4 and M6, understated the
   shortage, and later floorplan ideas should be judged at the partition's adjustments.
-- The top's final netlist fails the sign-off's `rtl` check by register names: synthesis flattens unpacked arrays
-  under other indices, so 1,561 registers stay unmatched and 26 pair with the wrong bits. Its `equiv` against the
-  synthesized netlist and `gatesim` pass. Keeping the registers' names in synthesis has not been run.
+- Run R1's final netlist fails the sign-off's `rtl` check by register names: its synthesis widened small arrays
+  and merged the RTL's register copies, so 1,561 registers stay unmatched and 1,587 pair with the wrong bits. Its
+  `equiv` against the synthesized netlist and `gatesim` pass. The top's synthesis now maps arrays a word at a time
+  and keeps registers apart (9989611): the check passes on the synthesized netlist and on run R3's netlist after
+  scan stitching and global placement, but no final database of that synthesis has been built
+  (`runs/top_register_names.rst`).
 - Runs M to M5 (3d74d9d) traced run L4's overflow to the bank pairs' shared write select and to address gates far
   from their banks. A write select for each bank (run M) and held release registers (run M3) made the route after
   the tree worse (1,115 and 5,911) and were not kept. Run N1's held buffer at every SRAM write pin and run N2's write
