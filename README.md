@@ -117,7 +117,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
   the band's length (run G1), so the global routes of runs L3 to N3, at 0.1 on M4 and M6, understated the
   shortage, and later floorplan ideas should be judged at the partition's adjustments.
 - Run R1's final netlist fails the sign-off's `rtl` check by register names: its synthesis widened small arrays
-  and merged the RTL's register copies, so 1,561 registers stay unmatched and 1,587 pair with the wrong bits. Its
+  and merged the RTL's register copies, so 1,561 registers stay unmatched and 1,587 differ. Its
   `equiv` against the synthesized netlist and `gatesim` pass. The top's synthesis now maps arrays a word at a time
   and keeps registers apart (9989611): the check passes on the synthesized netlist and on run R3's netlist after
   scan stitching and global placement, but no final database of that synthesis has been built
