@@ -102,6 +102,7 @@ amur_rlb   4cd39a2  placement, spill east (S1)      -167.8    -111.0    not run 
 amur_rlb   c48325f  clock tree, band 140 um (D1)    -58.1     -27.4     +8.5 FF   not run   not run  13,521      top_band_height.rst
 amur_rlb   c48325f  global route, band 140 um (D1)  -925.3    -619.1    -191.6    1,661     not run  13,521      top_band_height.rst
 amur_rlb   c48325f  global route, band 140 um (D2)  -175.7    -57.7     +5.0      8         not run  13,521      top_band_height.rst
+amur_rlb   c48325f  detailed route, band 140 (D2)   not run   not run   not run   8         23,737   13,521      top_band_height.rst
 amur_rlb   c48325f  views, clean checkout (C1)      -701.4    -593.5    -201.8    269       27,484   13,277      clean_rebuild.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 

@@ -82,6 +82,33 @@ What this shows
 The band's height, not the spill unit's place, is what the global route follows. At 140 um the band holds its
 nets at the top's adjustments, which run N2 at 93 um did not, and at the partition's adjustments the shortage moves
 from the band's length to the channel mouths and the SRAMs' pin edges. Both need a die of about 130,000 um2 against
-the goal of 110,000 um2, so the band stays at 93 um on main, and the choice between the die-area goal and an
-architecture with fewer nets across the band stays open. Run D2 is being routed in detail to see whether the
-mouths route at the top's adjustments; its result is added below when it ends.
+the goal of 110,000 um2, so the band stays at 93 um, and the choice between the die-area goal and an architecture
+with fewer nets across the band stays open.
+
+Detailed route of run D2
+------------------------
+
+Run D2's global route was routed in detail with the release flow's two passes, as run R1's was:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 55246.
+   [INFO DRT-0199]   Number of violations = 25234.
+   droute: 23737 violations left after the passes up to 1
+
+==========================================  ==============  ==============
+Detailed route, two passes                  R1 (band 93)    D2 (band 140)
+==========================================  ==============  ==============
+Violations after the first pass             78,279          55,246
+Violations left                             27,484          23,737
+Shorts                                      6,507           5,283
+In the 20 um below the bank row (share)     17,147 (62%)    not binned so
+From 9 um below to 11 um above its edge     not binned so   17,064 (72%)
+==========================================  ==============  ==============
+
+The wider band takes the violations in the band's body from about 10,000 to about 6,700, but those at the mouths of
+the pin channels stay at about 17,000 (M2 to M5, end-of-line keep-out, shorts and spacing), where each SRAM's 525
+signal wires leave its 12 um channel and turn onto the band's tracks beside the held write buffers and lane gates.
+The global route does not see them: run D2's overflows by 8. So a taller band alone does not close the route. The
+mouths need their own fix (the turn spread over each SRAM's width, or more room between the channel and the first
+rows of cells), judged by a detailed route, since the global route misses them.

@@ -39,7 +39,9 @@ Since release 1.0, both levels have been rebuilt from a clean checkout of `v1.0`
 `runs/clean_rebuild.rst`). The top's synthesis now keeps the RTL's register names and copies (9989611), so its
 synthesized netlist passes the sign-off's `rtl` check, which run R1's netlist fails; no final database of the new
 synthesis exists yet (`runs/top_register_names.rst`). A band of 140 um overflows by 8 after the tree at the top's
-layer adjustments, for a die of 130,172 um2 against the goal of 110,000 (run D2, `runs/top_band_height.rst`).
+layer adjustments, for a die of 130,172 um2 against the goal of 110,000 (run D2, `runs/top_band_height.rst`), but
+its two-pass detailed route still leaves 23,737 violations, 72% of them at the mouths of the pin channels, which
+the global route does not show.
 
 The RTL has changed nine times after its freeze at 158967f, each time for a fault that a run showed: the admission
 bench's wait (DR-22, specification and bench only), rule 4 of the release head (DR-23, top RTL), the release and
@@ -105,7 +107,8 @@ clock offsets, IR drop at the SRAMs) are estimates.
   18.3% over the goal) overflows by 8 at the top's layer adjustments (run D2) and by 1,661 at the partition's (run
   D1, against 52,221 at 93 um), the rest at the mouths of the pin channels and the SRAMs' pin edges. Holding the
   spill unit's data registers at the band's east end (run S1) left the cut at 240 um unchanged (3,550 nets) and was
-  not kept (`runs/top_band_height.rst`).
+  not kept (`runs/top_band_height.rst`). Run D2's detailed route (two passes) leaves 23,737 violations against run
+  R1's 27,484, 17,064 of them at the mouths of the pin channels, so the mouths need a fix of their own.
 - Run R1's detailed route, bounded to two passes, leaves 27,484 violations (`runs/top_release_route.rst`): 14,955
   of them within 6 um of the mouths of the pin channels of banks 1 to 6, where each SRAM's wires turn from its
   channel onto the band's horizontal tracks beside the held write buffers and lane gates, and 6,119 in the band's
