@@ -48,8 +48,9 @@ foreach name $keep_hierarchy {
 # Map arrays a word at a time and keep registers apart where the level asks for it
 # Port merging otherwise widens an array of four 12-bit words into two 24-bit rows, and register merging folds the
 # RTL's deliberate register copies into one, so the netlist's registers no longer pair with the RTL's by name.
-# The keep attribute goes once the optimisations have run, so that registers that nothing reads are still removed:
-# kept, they join a scan chain and no longer look dead to the comparison with the RTL.
+# The registers' keep attribute goes once the optimisations have run, so that registers that nothing reads are still
+# removed: kept, they join a scan chain and no longer look dead to the comparison with the RTL. The RTL's own keep
+# on the crossbar's lane links must stay, or the read lanes collapse into gates that take three banks' data.
 if {$keep_register_names} {
   yosys proc
   yosys flatten
@@ -70,7 +71,7 @@ if {$keep_register_names} {
   opt -fast -keepdc
   abc
   opt -fast -keepdc
-  setattr -unset keep
+  setattr -unset keep {t:$_*DFF*}
 } else {
   synth -top $top -run fine:check
 }
