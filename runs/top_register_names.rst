@@ -25,8 +25,9 @@ Fix
 For the top only (``keep_register_names`` in its synthesis settings), synthesis now maps arrays to registers a word
 at a time before coarse synthesis (``memory -nowiden -nosat -nordff``), marks every register ``keep`` so that no
 optimisation merges two of them, and runs the fine steps with ``-keepdc``, so that a register whose next state is
-constant (``u_release_out.skid_keep[0]``) stays a register as in the RTL. The mark is removed before the last clean,
-so that registers that nothing reads are still removed. The partition's synthesis is unchanged: its netlist is
+constant (``u_release_out.skid_keep[0]``) stays a register as in the RTL. The mark is taken off the registers
+before the last clean, so that registers that nothing reads are still removed, while the RTL's own keep on the
+crossbar's lane links stays. The partition's synthesis is unchanged: its netlist is
 byte-identical to the signed-off one.
 
 Each step was judged with ``signoff run --only rtl`` on a scratch configuration that points ``files.odb`` at a
@@ -40,7 +41,8 @@ Run R1 (c48325f), final netlist                       FAIL    1,587          16,
 Arrays a word at a time                               FAIL    258            16,284  61,034  9,380
 And every register kept                               FAIL    1              16,528  61,578  9,479
 And ``-keepdc`` (4cd39a2)                             PASS    0              16,534  61,562  9,481
-And the mark removed before the last clean (9989611)  PASS    0              16,417  56,439  9,189
+Mark removed before the last clean (9989611)          PASS    0              16,417  56,439  9,189
+And the lane links' own keep left on (c25a4b6)        PASS    0              16,417  61,321  9,435
 ====================================================  ======  =============  ======  ======  ==========
 
 The cells and areas are Yosys's count before layout. The check took 52 to 67 s on each passing netlist, against
@@ -73,10 +75,26 @@ Standard-cell area after the tree (um2)     13,277.0    13,450.9
 
 Run R2 was stopped at global route: the overflow left its detailed route no better than run R1's.
 
-Run R3 (9989611) took the last synthesis through floorplan, scan replacement and global placement with its chain
+Run R3 (9989611) took that synthesis through floorplan, scan replacement and global placement with its chain
 stitching. On that database both checks pass:
 
 .. code-block:: text
 
    PASS  equiv        6 of 6 items passed, 28 s
    PASS  rtl          6 of 6 items passed, 87 s
+
+Its layout was worse, though. The flow holds each bank's read lane gates at the mouth of its pin channel, and run
+R3 found 1,608 of them where runs R1 and R2 had 4,096:
+
+.. code-block:: text
+
+   R2: place: 4096 read lane gates held at their pin channels
+   R3: place: 1608 read lane gates held at their pin channels
+   R3: timing:   core_clk     setup   -420.0 ps      (after placement and repair; R2 -55.6)
+   R3: clock: core_clk   SS  16417 sinks, insertion  574.4 to  688.2 ps, mean  602.2, skew 113.9 ps
+
+9989611 had taken the keep attribute off every object, and with it the RTL's own keep on the crossbar's lane link
+nets, so ABC merged the lane chains into AO222 gates that take the read data of three banks. The attribute now
+comes off the registers alone (c25a4b6). Each SRAM read output again feeds the chain's AND2 and AO21 gates (4,096
+loads in all), and the synthesized netlist keeps 16,417 flops, 61,321 cells and 9,435 um2. The rtl check passes on
+it (6 of 6 items, 75 s). Run R3 was stopped in its global route.

@@ -36,7 +36,7 @@ register names and the record, which then held the earlier floorplan's figures. 
 (SIGNOFF FAIL, 21 passed) has since written run R1's figures into `runs/signoff.csv`.
 
 Since release 1.0, both levels have been rebuilt from a clean checkout of `v1.0` with identical views (run C1,
-`runs/clean_rebuild.rst`). The top's synthesis now keeps the RTL's register names and copies (9989611), so its
+`runs/clean_rebuild.rst`). The top's synthesis now keeps the RTL's register names and copies (c25a4b6), so its
 synthesized netlist passes the sign-off's `rtl` check, which run R1's netlist fails; no final database of the new
 synthesis exists yet (`runs/top_register_names.rst`). A band of 140 um overflows by 8 after the tree at the top's
 layer adjustments, for a die of 130,172 um2 against the goal of 110,000 (run D2, `runs/top_band_height.rst`), but
@@ -122,9 +122,9 @@ clock offsets, IR drop at the SRAMs) are estimates.
 - Run R1's final netlist fails the sign-off's `rtl` check by register names: its synthesis widened small arrays
   and merged the RTL's register copies, so 1,561 registers stay unmatched and 1,587 differ. Its
   `equiv` against the synthesized netlist and `gatesim` pass. The top's synthesis now maps arrays a word at a time
-  and keeps registers apart (9989611): the check passes on the synthesized netlist and on run R3's netlist after
-  scan stitching and global placement, but no final database of that synthesis has been built
-  (`runs/top_register_names.rst`).
+  and keeps registers apart (c25a4b6): the check passes on its synthesized netlist, and passed on run R3's netlist
+  of the previous version (9989611) after scan stitching and global placement, but no final database of the new
+  synthesis has been built (`runs/top_register_names.rst`).
 - Runs M to M5 (3d74d9d) traced run L4's overflow to the bank pairs' shared write select and to address gates far
   from their banks. A write select for each bank (run M) and held release registers (run M3) made the route after
   the tree worse (1,115 and 5,911) and were not kept. Run N1's held buffer at every SRAM write pin and run N2's write
