@@ -98,3 +98,15 @@ nets, so ABC merged the lane chains into AO222 gates that take the read data of 
 comes off the registers alone (c25a4b6). Each SRAM read output again feeds the chain's AND2 and AO21 gates (4,096
 loads in all), and the synthesized netlist keeps 16,417 flops, 61,321 cells and 9,435 um2. The rtl check passes on
 it (6 of 6 items, 75 s). Run R3 was stopped in its global route.
+
+Run R4 (c25a4b6) lays the fixed synthesis out in run R3's build folder. Global placement holds 4,096 lane gates
+again, and after placement and repair setup is -20.6 ps at SS (TNS -0.05 ns, 12,054.5 um2 of cells), against run
+R2's -55.6 ps. On its database after scan stitching and global placement both checks pass:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 26 s
+   PASS  rtl          6 of 6 items passed, 76 s
+
+Run R4 goes on through the tree, global and detailed route and the final database; those stages had not ended
+when this record was written, and the rtl check has not been run on a final database of this synthesis.

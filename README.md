@@ -122,8 +122,8 @@ clock offsets, IR drop at the SRAMs) are estimates.
 - Run R1's final netlist fails the sign-off's `rtl` check by register names: its synthesis widened small arrays
   and merged the RTL's register copies, so 1,561 registers stay unmatched and 1,587 differ. Its
   `equiv` against the synthesized netlist and `gatesim` pass. The top's synthesis now maps arrays a word at a time
-  and keeps registers apart (c25a4b6): the check passes on its synthesized netlist, and passed on run R3's netlist
-  of the previous version (9989611) after scan stitching and global placement, but no final database of the new
+  and keeps registers apart (c25a4b6): the check passes on its synthesized netlist and on run R4's netlist after
+  scan stitching and global placement, whose setup after placement is -20.6 ps, but no final database of the new
   synthesis has been built (`runs/top_register_names.rst`).
 - Runs M to M5 (3d74d9d) traced run L4's overflow to the bank pairs' shared write select and to address gates far
   from their banks. A write select for each bank (run M) and held release registers (run M3) made the route after
