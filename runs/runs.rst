@@ -106,6 +106,7 @@ amur_rlb   c48325f  detailed route, band 140 (D2)   not run   not run   not run 
 amur_rlb   9989611  placement, merged lanes (R3)    -420.0    -137.4    not run   not run   not run  not kept    top_register_names.rst
 amur_rlb   9989611  clock tree, repair (R3)         -467.9    -118.8    +8.5 FF   not run   not run  not kept    top_register_names.rst
 amur_rlb   c25a4b6  placement, register names (R4)  -20.6     -0.05     not run   not run   not run  12,055      top_register_names.rst
+amur_rlb   c25a4b6  clock tree, repair (R4)         -28.3     -0.07     +7.0 FF   not run   not run  13,395      top_register_names.rst
 amur_rlb   c48325f  views, clean checkout (C1)      -701.4    -593.5    -201.8    269       27,484   13,277      clean_rebuild.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 

@@ -108,5 +108,8 @@ R2's -55.6 ps. On its database after scan stitching and global placement both ch
    PASS  equiv        6 of 6 items passed, 26 s
    PASS  rtl          6 of 6 items passed, 76 s
 
-Run R4 goes on through the tree, global and detailed route and the final database; those stages had not ended
-when this record was written, and the rtl check has not been run on a final database of this synthesis.
+After the tree and its repair, run R4 stands at -28.3 ps of setup at SS (TNS -0.07 ns), with the core tree at 515.6
+to 579.5 ps of insertion and 63.9 ps of skew at SS (56.0 ps at FF), against run R2's -43.0 ps.
+
+Run R4 goes on through the global and detailed route and the final database; those stages had not ended when this
+record was written, and the rtl check has not been run on a final database of this synthesis.
