@@ -233,9 +233,13 @@ mouth of that SRAM's pin channel. Banks 2k and 2k+1 share one write select, and 
 select merges the planes' cells from both ends of the partition row toward that partition, each plane's term where
 its cells leave the partition, and each link is a net of its own (DR-30), so that each pair's data crosses every cut
 of the band once. The bank's row address is merged the same way. Every SRAM write data pin gets a buffer of its own
-at the mouth of its pin channel after global placement, so that each select net ends at two buffers in the band and
-every write data wire climbs its own channel, and the net from each buffer to its pin is held through every later
-repair. A strip of 3 um at the band's north edge, under the whole bank
+below its pin channel after global placement, so that each select net ends at two buffers in the band and every
+write data wire climbs its own channel, and the net from each buffer to its pin is held through every later repair.
+After global placement each bank's 256 write buffers and 512 lane gates are spread over the band's top rows across
+the bank's pitch (its channel and its SRAM, 45.25 um) centred on the channel, the buffers first, each cell with 4
+free sites on either side, which every later legalization keeps. Set at one point and in the 24 um window, they had
+left about 770 cells in 24 by 8 um under each mouth, where each SRAM's 525 signal wires leave the channel, and run
+D2's detailed route left 17,064 of its 23,737 violations there (``runs/top_band_height.rst``). A strip of 3 um at the band's north edge, under the whole bank
 row, has no rows, so that the wires of every pin channel turn along the band on tracks free of cells' pins.
 
 The band's height follows from the nets across its worst vertical cut. East of the middle it carries the four cell

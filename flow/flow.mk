@@ -141,7 +141,7 @@ $(TOP_DIR)/5_1_gplace.odb: $(TOP_DIR)/gplace.stamp
 	grep "^scan:\|^check:\|^timing:" $(TOP_DIR)/5_1_gplace.log
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/5_1_gplace.odb FORCE
-	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/5_1_gplace.odb flow/amur_rlb/place.tcl flow/report_timing.tcl $(FLOW_COMMON) $(TOP_SET)/design.tcl $(TOP_SET)/place.tcl $(TOP_SDC)
+	+@$(STAMP) $@ $(OPENROAD_VERSION) $(TOP_DIR)/5_1_gplace.odb flow/amur_rlb/place.tcl flow/amur_rlb/mouth.tcl flow/report_timing.tcl $(FLOW_COMMON) $(TOP_SET)/design.tcl $(TOP_SET)/place.tcl $(TOP_SDC)
 
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/place.stamp
 	$(call openroad_stage,$(TOP_ENV),flow/amur_rlb/place.tcl,$(TOP_DIR)/5_place)

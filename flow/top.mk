@@ -2,7 +2,7 @@
 # The top reads the partition's routed views, whose clock pins carry the partition's own insertion.
 TOP_VIEWS := $(PLANE_DIR)/views/rlb_plane.lef $(PLANE_DIR)/views/rlb_plane_ss.lib $(PLANE_DIR)/views/rlb_plane_tt.lib \
   $(PLANE_DIR)/views/rlb_plane_ff.lib
-TOP_LATE := flow/open_corners.tcl flow/kit.tcl flow/checks.tcl flow/report_clocks.tcl flow/amur_rlb/report_sram.tcl $(TOP_SET)/design.tcl \
+TOP_LATE := flow/open_corners.tcl flow/kit.tcl flow/checks.tcl flow/report_clocks.tcl flow/amur_rlb/report_sram.tcl flow/amur_rlb/mouth.tcl $(TOP_SET)/design.tcl \
   $(TOP_SET)/place.tcl $(TOP_VIEWS)
 TOP_LATE_ENV := LEVEL=amur_rlb BUILD_DIR=$(TOP_DIR) BLOCK_DIR=$(PLANE_DIR)/views SDC_FILE=constraints/amur_rlb.func.sdc \
   SHIFT_SDC_FILE=constraints/amur_rlb.shift.sdc
@@ -35,7 +35,7 @@ $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/cts_repair.stamp
 PLANE_ROUTED := $(PLANE_DIR)/views/rlb_plane.lef $(PLANE_DIR)/views/rlb_plane_ss.lib $(PLANE_DIR)/views/rlb_plane_tt.lib \
   $(PLANE_DIR)/views/rlb_plane_ff.lib
 TOP_ROUTE_ENV := LEVEL=amur_rlb BUILD_DIR=$(TOP_DIR) BLOCK_DIR=$(PLANE_DIR)/views SDC_FILE=constraints/amur_rlb.func.sdc
-TOP_ROUTE_COMMON := flow/amur_rlb/route_setup.tcl flow/amur_rlb/report_sram.tcl flow/open_corners.tcl flow/kit.tcl flow/checks.tcl flow/report_clocks.tcl $(TOP_SET)/design.tcl \
+TOP_ROUTE_COMMON := flow/amur_rlb/route_setup.tcl flow/amur_rlb/report_sram.tcl flow/amur_rlb/mouth.tcl flow/open_corners.tcl flow/kit.tcl flow/checks.tcl flow/report_clocks.tcl $(TOP_SET)/design.tcl \
   $(TOP_SET)/floorplan.tcl $(TOP_SET)/place.tcl $(TOP_SET)/groute.tcl $(wildcard $(TOP_SET)/cts.tcl)
 TOP_HANDOFF := $(foreach view,gds lef v spef func.sdc shift.sdc,$(TOP_DIR)/views/amur_rlb.$(view)) \
   $(foreach corner,ss tt ff,$(TOP_DIR)/views/amur_rlb_$(corner).lib)

@@ -6,6 +6,8 @@ source flow/checks.tcl
 source flow/report_clocks.tcl
 source flow/amur_rlb/report_sram.tcl
 open_stage 5_place
+source flow/amur_rlb/mouth.tcl
+pad_mouth_cells $mouth_padding
 source $platform/setRC.tcl
 read_sdc_strict $::env(SDC_FILE)
 set block [ord::get_db_block]

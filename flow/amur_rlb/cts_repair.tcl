@@ -6,6 +6,8 @@ source flow/checks.tcl
 source flow/report_clocks.tcl
 source flow/amur_rlb/report_sram.tcl
 open_stage 6_1_cts
+source flow/amur_rlb/mouth.tcl
+pad_mouth_cells $mouth_padding
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 

@@ -9,8 +9,9 @@ source flow/settings/amur_rlb/droute.tcl
 # Route in detail on the global route's guides, dropping an earlier run's report
 file delete -force $out/8_droute_drc.rpt
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+# The router writes its markers after every pass, so that a long route shows where they stand as it goes.
 detailed_route \
-  -droute_end_iter $droute_passes -output_drc $out/8_droute_drc.rpt -verbose 1
+  -droute_end_iter $droute_passes -output_drc $out/8_droute_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # Count what the router left
 set violations 0

@@ -6,6 +6,8 @@ set_thread_count $route_threads
 source flow/checks.tcl
 source flow/report_clocks.tcl
 open_stage 10_fill
+source flow/amur_rlb/mouth.tcl
+pad_mouth_cells $mouth_padding
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
@@ -103,6 +105,7 @@ if {[file exists $out/11_eco_drc.rpt]} {
   close $report
 }
 puts "eco: $violations routing violations left"
+set_placement_padding -left 0 -right 0 -instances [get_cells [lmap cell [mouth_cells] { $cell getName }]]
 filler_placement $filler_cells
 check_placement -verbose
 global_connect

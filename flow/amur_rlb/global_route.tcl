@@ -7,6 +7,8 @@ source flow/checks.tcl
 source flow/report_clocks.tcl
 source flow/amur_rlb/report_sram.tcl
 open_stage 6_cts
+source flow/amur_rlb/mouth.tcl
+pad_mouth_cells $mouth_padding
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)

@@ -129,7 +129,7 @@ foreach depth [lsort -integer -decreasing [dict keys $levels]] {
 puts "place: $ready_moved narrower gates in the ready ports' cones moved beside their loads"
 global_connect
 
-# Give every SRAM write data pin a buffer of its own at the mouth of its pin channel, and hold the net to the pin
+# Give every SRAM write data pin a buffer of its own below its pin channel, and hold the net to the pin
 # Timing-driven global placement takes out the buffers that split each pair's write data nets, and in run L2 the
 # nets joining both banks' write pins at one height overflowed across the SRAMs (write data 91 of 124 placed). With
 # a buffer only at the bank nearer the middle, each pair's net still ran from that buffer, in the band's top rows,
@@ -139,15 +139,45 @@ global_connect
 # buffer at every pin, each net from the select ends at two buffers in the band, which the router may join at any
 # height, and every write data wire climbs its own channel. The net from each buffer to its pin is held, so the
 # buffers stay through every later repair.
+# The buffers and the lane gates of a bank take the band's top rows over the bank's pitch (channel and SRAM) centred
+# on its channel, the buffers first, each cell with $mouth_padding free sites on either side. Set at one point beside
+# the channel and legalized, the buffers had stood in a wedge of about 6 by 2.5 um at full density under the channel's
+# mouth, beside the lane gates at half density in a 24 um window, and run D2's detailed route left 17,064 of its
+# 23,737 violations in those rows (runs/top_band_height.rst). Global placement still holds the lane gates in the
+# window, so that it draws the logic behind them as before.
 set split_master [[ord::get_db] findMaster $split_buffer]
+set band_rows {}
+set ram_low [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match fakeram* [[$inst getMaster] getName]]} {
+    set ram_low [expr {min($ram_low, [[$inst getBBox] yMin])}]
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $ram_low} { lappend band_rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth]] }
+}
+set band_rows [lsort -integer -decreasing -index 0 $band_rows]
+set dbu [$block getDbUnitsPerMicron]
 set split 0
+set spread 0
 foreach ram [$block getInsts] {
   if {[[$ram getMaster] getName] ne "fakeram7_256x256"} continue
-  set ram_low [[$ram getBBox] yMin]
+  set centre [expr {[[$ram getBBox] xMin] - round($lane_channel / 2.0 * $dbu)}]
+  set pitch [expr {[[$ram getBBox] xMax] - [[$ram getBBox] xMin] + round($lane_channel * $dbu)}]
+  set low [expr {$centre - $pitch / 2}]
+  set high [expr {$centre + $pitch / 2}]
+  set writes {}
+  set reads {}
   foreach iterm [$ram getITerms] {
-    if {![string match wd_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[string match wd_in* [[$iterm getMTerm] getName]]} { lappend writes $iterm }
+    if {[string match rd_out* [[$iterm getMTerm] getName]]} { lappend reads $iterm }
+  }
+  set by_name {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}}
+  set cells {}
+  foreach iterm [lsort -dictionary -command $by_name $writes] {
     set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
     set name wd_hold_[incr split]
     set buffer [odb::dbInst_create $block $split_master $name]
     set output [odb::dbNet_create $block ${name}_net]
@@ -155,13 +185,36 @@ foreach ram [$block getInsts] {
     $iterm disconnect
     $iterm connect $output
     [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {int($x) - 3000}] [expr {$ram_low - 3000}]
-    $buffer setPlacementStatus PLACED
     $output setDoNotTouch 1
+    lappend cells $buffer
   }
+  foreach iterm [lsort -dictionary -command $by_name $reads] {
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$load ne $iterm && ![[$inst getMaster] isBlock] && ![$inst isFixed]} { lappend cells $inst }
+    }
+  }
+  foreach row $band_rows {
+    lassign $row y row_low_x row_high_x site
+    set x [expr {$row_low_x + max(0, ($low - $row_low_x + $site - 1) / $site) * $site}]
+    while {[llength $cells]} {
+      set inst [lindex $cells 0]
+      set width [[$inst getMaster] getWidth]
+      if {$x + $width + $mouth_padding * $site > min($high, $row_high_x)} break
+      $inst setLocation [expr {$x + $mouth_padding * $site}] $y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + $width + 2 * $mouth_padding * $site}]
+      set cells [lrange $cells 1 end]
+      incr spread
+    }
+    if {![llength $cells]} break
+  }
+  if {[llength $cells]} { utl::error FLW 44 "[llength $cells] mouth cells of [$ram getName] found no row" }
 }
 global_connect
-puts "place: $split write data pins given a held buffer at their pin channels"
+source flow/amur_rlb/mouth.tcl
+pad_mouth_cells $mouth_padding
+puts "place: $split write data pins given a held buffer, $spread cells spread over the banks' mouths"
 
 # Repair wires, slews, loads and fanout
 # The fanout limit makes the repair build buffer trees, because slew repair alone strings the buffers of a wide
