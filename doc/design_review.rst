@@ -362,6 +362,10 @@ west over an SRAM. Its budgets held the four faults below, each fixed before the
        of banks 1 to 6, where each SRAM's wires turn from the channel onto the band's busy horizontal tracks.
        A band of 140 um (130,172 um2) overflows by 8 at the top's layer adjustments, which the goal does not
        allow either. The spill unit's copies, held at the band's east end, left the cut at 240 um unchanged.
+       With the mouths' cells spread over each bank's pitch (ebbc095), the two-pass detailed route leaves 21,493
+       violations at 93 um, most of them in the band's middle, and 12,485 at 140 um, where all 24 passes
+       leave 2 (run E5).
      - The cut count of the placed design after the tree and the global route after the tree (runs N1 and N2),
        the detailed route of run R1 and the global route at the partition's layer adjustments of run G1
-       (``runs/top_release_route.rst``), and runs D1, D2 and S1 (``runs/top_band_height.rst``)
+       (``runs/top_release_route.rst``), runs D1, D2 and S1 (``runs/top_band_height.rst``), and runs E3 and E5
+       (``runs/top_channel_mouths.rst``)

@@ -260,8 +260,10 @@ needs a band of about 134 um, and the die-area goal allows about 94 um, so at 93
 95% of its tracks and the global route after the tree overflows (269 units in run N2). A band of 140 um, with a
 die of 130,172 um2, overflows by 8 at the top's layer adjustments and by 1,661 at the partition's, most of it at the
 mouths of the pin channels (``runs/top_band_height.rst``). The spill unit's copies of the planes' cells do not add
-to the middle's count: held at the band's east end, they left the cut at 240 um unchanged. The band's height, or
-the nets that cross its middle, is an open item of the plan.
+to the middle's count: held at the band's east end, they left the cut at 240 um unchanged. With the mouths' cells spread (above), the
+two-pass detailed route leaves 21,493 violations at 93 um, most in the band's middle, and 12,485 at 140 um,
+where all 24 passes leave 2 (``runs/top_channel_mouths.rst``). The band's height, or the nets that cross its middle, is an open item of the
+plan.
 
 Clock trees
 -----------

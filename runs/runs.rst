@@ -108,6 +108,17 @@ amur_rlb   9989611  clock tree, repair (R3)         -467.9    -118.8    +8.5 FF 
 amur_rlb   c25a4b6  placement, register names (R4)  -20.6     -0.05     not run   not run   not run  12,055      top_register_names.rst
 amur_rlb   c25a4b6  clock tree, repair (R4)         -28.3     -0.07     +7.0 FF   not run   not run  13,395      top_register_names.rst
 amur_rlb   c48325f  views, clean checkout (C1)      -701.4    -593.5    -201.8    269       27,484   13,277      clean_rebuild.rst
+amur_rlb   97c059f  placement, mouths held (E1)     -883.2    -250.3    not run   not run   not run  13,539      top_channel_mouths.rst
+amur_rlb   97c059f  placement, mouths held (E2)     -277.9    -72.3     not run   not run   not run  12,447      top_channel_mouths.rst
+amur_rlb   ebbc095  placement, mouths spread (E3)   -20.6     -0.04     not run   not run   not run  12,053      top_channel_mouths.rst
+amur_rlb   ebbc095  clock tree, repair (E3)         -28.3     -0.52     +7.0 FF   not run   not run  13,398      top_channel_mouths.rst
+amur_rlb   ebbc095  global route (E3)               -757.4    -517.6    -265.9    278       not run  13,398      top_channel_mouths.rst
+amur_rlb   ebbc095  detailed route, 3 passes (E3)   not run   not run   not run   278       20,693   13,398      top_channel_mouths.rst
+amur_rlb   ebbc095  placement, band 140 (E4)        -992.6    -2,272.7  not run   not run   not run  18,238      top_channel_mouths.rst
+amur_rlb   ebbc095  placement, band 140 (E5)        -190.4    -0.52     not run   not run   not run  11,966      top_channel_mouths.rst
+amur_rlb   ebbc095  clock tree, band 140 (E5)       -178.0    -14.7     +8.7 FF   not run   not run  13,405      top_channel_mouths.rst
+amur_rlb   ebbc095  global route, band 140 (E5)     -316.9    -53.3     +9.4      4         not run  13,405      top_channel_mouths.rst
+amur_rlb   ebbc095  detailed route, 24 passes (E5)  not run   not run   not run   4         2        13,405      top_channel_mouths.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

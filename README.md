@@ -43,6 +43,17 @@ layer adjustments, for a die of 130,172 um2 against the goal of 110,000 (run D2,
 its two-pass detailed route still leaves 23,737 violations, 72% of them at the mouths of the pin channels, which
 the global route does not show.
 
+The mouths now have a fix of their own (ebbc095, `runs/top_channel_mouths.rst`): after global placement each
+bank's 256 held write buffers and 512 read lane gates are spread over the band's top rows across the bank's pitch,
+each with 4 free sites on either side, where they had stood in a wedge and a 24 um window under the channel. On the
+floorplan of main (band 93 um, run E3) the two-pass detailed route leaves 21,493 violations against run R1's
+27,484, 5,494 at the mouths against 15,223; the rest stand mostly in the band's middle, where the global route
+overflows by 278 (the run was stopped after three passes, at 20,693). At a band of 140 um (run E5, not on main, with
+the partition's layer adjustments in global placement) the global route overflows by 4, two passes leave 12,485
+against run D2's 23,737, and the full route of 24 passes leaves 2 violations, both where the stacked descriptor
+SRAMs abut. That is the top's first nearly clean route; it is over the die-area goal (130,172 um2), and it has not
+been taken through the ECO and final stages. Whether the band of 93 um routes with all 24 passes is not yet known.
+
 The RTL has changed nine times after its freeze at 158967f, each time for a fault that a run showed: the admission
 bench's wait (DR-22, specification and bench only), rule 4 of the release head (DR-23, top RTL), the release and
 spill output stages, whose ready ports now reach only the output register's D select (DR-24, top RTL, run J2), the
@@ -108,14 +119,19 @@ clock offsets, IR drop at the SRAMs) are estimates.
   D1, against 52,221 at 93 um), the rest at the mouths of the pin channels and the SRAMs' pin edges. Holding the
   spill unit's data registers at the band's east end (run S1) left the cut at 240 um unchanged (3,550 nets) and was
   not kept (`runs/top_band_height.rst`). Run D2's detailed route (two passes) leaves 23,737 violations against run
-  R1's 27,484, 17,064 of them at the mouths of the pin channels, so the mouths need a fix of their own.
+  R1's 27,484, 17,064 of them at the mouths of the pin channels, so the mouths need a fix of their own. The fix of
+  ebbc095 takes the mouths' share to about 5,500 at either band after two passes (runs E3 and E5,
+  `runs/top_channel_mouths.rst`); at 93 um about 16,000 of run E3's 21,493 violations after two passes stand
+  elsewhere, most in the band's middle, and at 140 um all 24 passes leave 2 (run E5). Next: the full route of run
+  E3's global route at 93 um, and a gap of a few M4 tracks between the stacked descriptor SRAMs, whose abutment
+  holds run E5's last 2 violations; neither has been run.
 - Run R1's detailed route, bounded to two passes, leaves 27,484 violations (`runs/top_release_route.rst`): 14,955
   of them within 6 um of the mouths of the pin channels of banks 1 to 6, where each SRAM's wires turn from its
   channel onto the band's horizontal tracks beside the held write buffers and lane gates, and 6,119 in the band's
   middle. The global route, at layer adjustments of 0.1 on M4 and M6, did not show the mouths. The ECO's repair
   waits for a clean route, so the routed top misses setup by 701.4 ps and hold by 201.8 ps at SS, its core tree
-  spans 558.7 to 872.7 ps (314.0 ps of skew), and LVS finds 1,309 shorts. Spreading the held cells along each
-  SRAM's south edge, so that the turn takes the SRAM's width, has not been run. Routed globally again at the
+  spans 558.7 to 872.7 ps (314.0 ps of skew), and LVS finds 1,309 shorts. Spreading the held cells over each
+  bank's pitch (ebbc095) took the mouths' share from 15,223 to 5,494 on this floorplan (run E3). Routed globally again at the
   partition's layer adjustments (0.2 on M4 to M6, 0.5 on M2), run N2's database overflows by 52,221 over most of
   the band's length (run G1), so the global routes of runs L3 to N3, at 0.1 on M4 and M6, understated the
   shortage, and later floorplan ideas should be judged at the partition's adjustments.
