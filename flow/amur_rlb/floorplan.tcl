@@ -97,10 +97,13 @@ set channels {}
 foreach column $row_objects {
   lappend channels [list $x [expr {$x + $gap}]]
   set x [expr {$x + $gap}]
+  # A column of two stacked objects keeps its upper one flush with the row's top and sets the lower one the queue
+  # gap lower, so that the lower one's topmost pin wire keeps its spacing to the upper one's obstruction.
   set y $row_y
+  if {[llength $column] > 1} { set y [expr {$row_y - $queue_gap}] }
   foreach inst $column {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX
-    set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+    set y [expr {$y + [um [[$inst getMaster] getHeight]] + $queue_gap}]
   }
   set x [expr {$x + [um [[[lindex $column 0] getMaster] getWidth]]}]
 }

@@ -125,11 +125,11 @@ source flow/report_timing.tcl
 report_checks -path_delay min -format end -group_path_count 12
 
 # Repair with the routed wire estimate, then route the changes
-# With overflow the estimate takes the detours of nets, clock nets among them, through blocked edges, which the
-# detailed router will not draw: repair then buffers misses that are not there, so it waits for the ECO stage's
-# extracted wires.
-if {$overflow > 0} {
-  puts "groute: repair skipped, since the route overflows; the ECO stage repairs on the extracted wires"
+# With much overflow the estimate takes the detours of nets, clock nets among them, through blocked edges, which
+# the detailed router will not draw: repair then buffers misses that are not there, so it waits for the ECO stage's
+# extracted wires. An overflow of a few edges moves few nets, and the estimate of the rest stands.
+if {$overflow > $repair_overflow_limit} {
+  puts "groute: repair skipped, since the route overflows by more than $repair_overflow_limit; the ECO stage repairs on the extracted wires"
 } else {
   # Lift the mode's case analysis on scan_en while repairing slews and loads
   # Repair passes over a net held constant, and scan_en reaches every scan flop.

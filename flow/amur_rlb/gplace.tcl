@@ -170,7 +170,7 @@ puts "place: $lane_held read lane gates held at their pin channels"
 # Placed by wire length alone, the read scheduler's late-read flag and the logic behind it lay 200 um apart, with
 # single wire stages of 190 ps on the worst path (run J2 placed: -393.8 ps).
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $place_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven -timing_driven

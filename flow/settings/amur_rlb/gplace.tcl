@@ -2,6 +2,12 @@
 
 set place_density 0.50
 
+# Capacity kept back per layer while global placement estimates congestion
+# At the global route's own adjustments the band of 140 um placed at -992.6 ps (run E4); at the partition's, with
+# M7 as the global route keeps it, it placed at -190.4 ps and its global route overflowed by 4 (run E5). The global
+# route stages keep their own adjustments (groute.tcl).
+set place_layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.15}
+
 # Read lane gates: the SRAM whose read outputs they take, its pin channel's width and the width of rows that they
 # take, centred on the channel, in um
 set bank_master fakeram7_256x256

@@ -8,6 +8,12 @@ set layer_adjustments {M2 0.3 M3 0.3 M4 0.1 M5 0.15 M6 0.1 M7 0.15}
 # resolve; the router stops at the first iteration without overflow.
 set congestion_iterations 20
 
+# Largest overflow of the first global route at which the stage still repairs timing on its estimate
+# Run E5's global route overflowed by 4 and, unrepaired, went to the detailed route at -316.9 ps of setup at SS;
+# the ECO stage's repair on a routed top reroutes every net it touches. Runs that overflowed by hundreds (N2, E3)
+# stay unrepaired here.
+set repair_overflow_limit 20
+
 # Margin along each SRAM's pin edge where M6 keeps its capacity, in um (route_setup.tcl)
 # At 6 um, run K's global route after the tree overflowed by 21, every one on M6 6.0 to 7.2 um inside bank 4's pin
 # edge, where its read data stepped past the margin to reach free vertical tracks over the SRAM.
