@@ -121,8 +121,14 @@ proc balance_round {low high} {
     set net [$block findNet $name]
     set loads {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+      if {[$iterm isOutputSignal]} continue
+      # A net of the tree's upper levels can drive registers and buffers of the levels below: only the registers
+      # move behind the chain, since their arrivals are the ones measured. With every load moved, run F1's chain
+      # of three stages on such a net delayed a whole branch, whose far leaves were already the latest, to 720 ps.
+      if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+      lappend loads $iterm
     }
+    if {![llength $loads]} continue
     foreach iterm $loads { $iterm disconnect }
     set output [delay_chain $net $stages [$leaf_buffer getLocation]]
     foreach iterm $loads { $iterm connect $output }
