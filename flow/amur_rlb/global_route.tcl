@@ -137,7 +137,11 @@ if {$overflow > $repair_overflow_limit} {
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes 4 -repair_tns $repair_tns -max_utilization $repair_max_utilization
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
+  # Hold waits for the ECO stage's extracted wires
+  # On run F2's global route the estimate put 4,739 endpoints 58 ps short of hold at SS, where the tree stage's
+  # estimate had left every one met (+26.2 ps at SS, +8.3 at FF); its hold repair ran for over 25 minutes without
+  # ending and was stopped.
+  report_corner_slack
   global_route -start_incremental
   detailed_placement -max_displacement $max_displacement
   check_placement -verbose
