@@ -37,22 +37,50 @@ if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
   exit
 }
 
-# Repair waits for a clean route
-# With violations left, the extracted wires are not yet the final ones, and routing the repair's nets again would
-# route every violation again as well.
+# Repair waits for a nearly clean route
+# With many violations left, the extracted wires are not yet the final ones, and routing the repair's nets again
+# would route every violation again as well. A few markers left after the full route are routed again with the
+# repair: the nets that they name lose their wires and get new ones with the repair's own nets.
 set route_violations 0
+set route_report ""
 foreach name {8_droute_drc.rpt 9_antenna_drc.rpt} {
   if {![file exists $out/$name]} continue
   set report [open $out/$name]
   set route_violations [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
+  set route_report $out/$name
 }
-if {$route_violations > 0} {
+if {$route_violations > $eco_marker_limit} {
   puts "eco: repair skipped, since the route has $route_violations violations"
   check_endpoints
   report_cell_shares
   save_stage 11_eco
   exit
+}
+
+# Signal nets that the route's markers name
+proc marker_nets {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  set block [ord::get_db_block]
+  foreach {all srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach src [regexp -all -inline {\S+} $srcs] {
+      if {![string match net:* $src]} continue
+      set net [$block findNet [string range $src 4 end]]
+      if {$net eq "NULL"} { utl::error FLW 60 "marker net [string range $src 4 end] of $path is not in the design" }
+      if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+set markers {}
+if {$route_violations > 0} {
+  set markers [marker_nets $route_report]
+  if {![dict size $markers]} { utl::error FLW 61 "the route's $route_violations markers name no signal net" }
+  puts "eco: $route_violations markers left by the route, [dict size $markers] signal nets named by them routed again: [join [dict keys $markers] {, }]"
 }
 
 # Note each cell's master and place, to find the nets that the repair touches
@@ -88,6 +116,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
   }
 }
+foreach name [dict keys $markers] { dict set touched $name [dict get $markers $name] }
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -9,3 +9,7 @@ foreach flavour {R L SL} { lappend filler_cells FILLER_ASAP7_75t_$flavour FILLER
 # The technology LEF gives none, so extraction would count every via as a short.
 set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}
 
+
+# Most markers that the full detailed route may leave for the ECO stage to route again with its repair
+# Run F2's 24 passes left 2 (a short and a spacing at bank 4's mouth), and the repair had waited for none.
+set eco_marker_limit 20
