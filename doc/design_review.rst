@@ -364,8 +364,11 @@ west over an SRAM. Its budgets held the four faults below, each fixed before the
        allow either. The spill unit's copies, held at the band's east end, left the cut at 240 um unchanged.
        With the mouths' cells spread over each bank's pitch (ebbc095), the two-pass detailed route leaves 21,493
        violations at 93 um, most of them in the band's middle, and 12,485 at 140 um, where all 24 passes
-       leave 2 (run E5).
+       leave 2 (run E5). After three well-founded attempts at 93 um the band is set at 140 um (9170353), with
+       the lower descriptor SRAM of each column four M4 tracks below the upper one; the die (130,172 um2) misses
+       the die-area goal, which stays a listed miss of the sign-off. Run F2's global route after the tree
+       overflows by 8, and by 13 after its setup repair.
      - The cut count of the placed design after the tree and the global route after the tree (runs N1 and N2),
        the detailed route of run R1 and the global route at the partition's layer adjustments of run G1
-       (``runs/top_release_route.rst``), runs D1, D2 and S1 (``runs/top_band_height.rst``), and runs E3 and E5
-       (``runs/top_channel_mouths.rst``)
+       (``runs/top_release_route.rst``), runs D1, D2 and S1 (``runs/top_band_height.rst``), runs E3 and E5
+       (``runs/top_channel_mouths.rst``), and run F2 (``runs/top_band_140.rst``)

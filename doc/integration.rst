@@ -19,7 +19,7 @@ Outline and pins
 =============  ===================  ==========  ===============  =================  =========================
 Level          Outline (um)         Area (um2)  Routing layers   Supply pins        Record
 =============  ===================  ==========  ===============  =================  =========================
-``amur_rlb``   442.314 x 247.32     109,393     M1 to M7         M7 straps          ``top_band_floorplan.rst``
+``amur_rlb``   442.314 x 294.30     130,172     M1 to M7         M7 straps          ``top_band_140.rst``
 ``rlb_plane``  101.034 x 68.04      6,874       M1 to M6         M6 straps          ``plane_port_hold.rst``
 =============  ===================  ==========  ===============  =================  =========================
 
@@ -54,9 +54,9 @@ inside the outline holds no cells, and the spacing that your cells need to it ha
      - 408.7 to 437.1
      - North-east corner, toward the spill DMA
 
-The positions are those of the floorplan of ``runs/top_band_floorplan.rst``. Inside the top, the partitions stand in
+The positions are those of the floorplan of ``runs/top_band_140.rst``. Inside the top, the partitions stand in
 R0 along the south edge, 12 um apart, with their pins on their own south and north edges on M5. The top's logic
-fills a band of 93.12 um above them, and the bank row stands against the north edge (y = 162.2 to 246.2 um), in MX,
+fills a band of 140.1 um above them, and the bank row stands against the north edge (y = 209.2 to 293.2 um), in MX,
 each SRAM behind its own 12 um pin channel, with a 38.9 um placement region at its east end. Only north-south wires
 cross the bank row. The routed figures below are those of release 1.0 (run R1, ``runs/top_release_route.rst``),
 whose detailed route is unfinished, so the top's timing and clock figures are not yet those of a clean layout.

@@ -192,7 +192,7 @@ over an SRAM:
 Band             Height      Contents
 ===============  ==========  =================================================================================
 Partitions       68.04 um    ``u_plane0`` to ``u_plane3`` from west to east, all R0, 12 um apart
-Logic band       93.12 um    Every cell of the top. Along its south side, next to the partitions' north pins,
+Logic band       140.1 um    Every cell of the top. Along its south side, next to the partitions' north pins,
                              each plane's page, descriptor and head registers, and each plane's terms of the
                              bank pairs' write selects. The selects' links run east and west along the band
                              toward each pair. Along its north side, the read lane gates under each pin
@@ -201,7 +201,8 @@ Logic band       93.12 um    Every cell of the top. Along its south side, next t
                              east end.
 Bank row         84 um       Banks 0 to 3, two columns of two stacked descriptor SRAMs, banks 4 to 7, all MX, each
                              behind its own 12 um pin channel on its west edge, against the die's north edge, and
-                             a placement region of 38.9 um at its east end.
+                             a placement region of 38.9 um at its east end. The lower SRAM of each column stands
+                             0.192 um (four M4 tracks) below the upper one.
 ===============  ==========  =================================================================================
 
 The plane ports sit on the die's south edge abutting each partition's pins. ``rel_*``, ``core_clk``, ``core_rst_n``
@@ -247,9 +248,9 @@ buses (1,080 nets), the two read lanes (512), the late-packet read data on its w
 descriptor, page, head, reservation and marker nets of planes 2 and 3 (about 310), and the repair buffers' share of
 the first build, about 2,600 nets in all. Against them stand the horizontal tracks of M4 (20.8 per um), M6 (15.6 per
 um, less the power pairs) and a third of M2, used to at most 70%, about 28.6 nets per um, which needs 91 um. The top's
-cells (11,100 um2 at the placed estimate) fill 25% of the band and the east region. The band is set at 93 um, and
-the core's height is rounded up to whole rows, which gives a band of 93.12 um and a die of 442.31 by 247.32 um
-(109,392 um2) against the limit of 110,000 um2, which allows a band of about 94 um (FP-4). A band of 90.4 um left the
+cells (11,100 um2 at the placed estimate) fill 25% of the band and the east region. The band was first set at 93 um,
+which gives a die of 442.31 by 247.32 um (109,392 um2) against the goal of 110,000 um2, which allows a band of about
+94 um (FP-4). A band of 90.4 um left the
 band's middle at 80 to 100% of its tracks at the first global routes (``runs/top_band_floorplan.rst``).
 
 The count above is short. After the tree, runs N1 and N2 carry 3,822 nets across the band at 240 um, against 2,976
@@ -262,8 +263,19 @@ die of 130,172 um2, overflows by 8 at the top's layer adjustments and by 1,661 a
 mouths of the pin channels (``runs/top_band_height.rst``). The spill unit's copies of the planes' cells do not add
 to the middle's count: held at the band's east end, they left the cut at 240 um unchanged. With the mouths' cells spread (above), the
 two-pass detailed route leaves 21,493 violations at 93 um, most in the band's middle, and 12,485 at 140 um,
-where all 24 passes leave 2 (``runs/top_channel_mouths.rst``). The band's height, or the nets that cross its middle, is an open item of the
-plan.
+where all 24 passes leave 2 (``runs/top_channel_mouths.rst``).
+
+At 93 um no run reached a global route without overflow after the tree (269 at best in run N2, 278 in run E3 with
+the mouths' cells spread), and the detailed route stalled: run R1's two passes left 27,484 violations, run E3's three
+left 20,693, most in the band's middle. The band is therefore set at 140 um, the height that the measured count needs
+at 70% of its tracks with some margin, and the core is rounded up to whole rows: a band of 140.1 um (139.9 um under the lower descriptor SRAMs) and a die of
+442.31 by 294.30 um (130,172 um2), 18.3% over the die-area goal. That goal is missed and stays a listed miss of the
+sign-off; the other way to meet it, fewer nets across the band's middle, would change the block's buses and is not
+planned. At 140 um global placement weighs congestion at the partition's layer adjustments (M2 0.5, M3 0.3, M4 to M6
+0.2, M7 0.15), at which it placed at -190.4 ps (run E5), where the global route's own adjustments placed at -992.6 ps
+(run E4); the cause of that difference has not been found. The two descriptor SRAMs of each column, stacked abutting,
+left the lower one's topmost read pin wire too close to the upper one's M4 obstruction, which was the only fault left
+by run E5's full detailed route; the lower SRAM now stands four M4 tracks lower, in the band's free strip.
 
 Clock trees
 -----------
@@ -362,5 +374,5 @@ review. The die outlines are goals of the sign-off (``die_area_um2``).
 Level          Die (um)             Area (um2)  Goal (um2)  Basis
 =============  ===================  ==========  ==========  ============================================
 ``rlb_plane``  101.034 x 68.04      6,874       6,875       3:2 core sized for 58% after routing
-``amur_rlb``   442.31 x 247.32      109,392     110,000     Bank row against the north edge, 93 um band
+``amur_rlb``   442.31 x 294.30      130,172     110,000     Bank row against the north edge, 140 um band (missed)
 =============  ===================  ==========  ==========  ============================================

@@ -119,6 +119,12 @@ amur_rlb   ebbc095  placement, band 140 (E5)        -190.4    -0.52     not run 
 amur_rlb   ebbc095  clock tree, band 140 (E5)       -178.0    -14.7     +8.7 FF   not run   not run  13,405      top_channel_mouths.rst
 amur_rlb   ebbc095  global route, band 140 (E5)     -316.9    -53.3     +9.4      4         not run  13,405      top_channel_mouths.rst
 amur_rlb   ebbc095  detailed route, 24 passes (E5)  not run   not run   not run   4         2        13,405      top_channel_mouths.rst
+amur_rlb   3016ef9  placement, band 140 (F1, F2)    -60.6     not kept  not run   not run   not run  11,958      top_band_140.rst
+amur_rlb   3016ef9  clock tree, balance fault (F1)  -85.8     -6.03     +7.5 FF   not run   not run  13,503      top_band_140.rst
+amur_rlb   3016ef9  clock tree, repair (F2)         -86.3     -5.13     +8.3 FF   not run   not run  13,515      top_band_140.rst
+amur_rlb   3016ef9  global route, repaired (F2)     -271.4    -84.5     -45.6 FF  13        not run  13,561      top_band_140.rst
+amur_rlb   3016ef9  detailed route, 24 passes (F2)  not run   not run   not run   13        2        13,561      top_band_140.rst
+amur_rlb   3016ef9  clock tree, rel_tready (H1)     -52.4     -12.36    +7.0 FF   not run   not run  13,499      top_band_140.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

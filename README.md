@@ -51,8 +51,24 @@ floorplan of main (band 93 um, run E3) the two-pass detailed route leaves 21,493
 overflows by 278 (the run was stopped after three passes, at 20,693). At a band of 140 um (run E5, not on main, with
 the partition's layer adjustments in global placement) the global route overflows by 4, two passes leave 12,485
 against run D2's 23,737, and the full route of 24 passes leaves 2 violations, both where the stacked descriptor
-SRAMs abut. That is the top's first nearly clean route; it is over the die-area goal (130,172 um2), and it has not
-been taken through the ECO and final stages. Whether the band of 93 um routes with all 24 passes is not yet known.
+SRAMs abut.
+
+Main now builds the top at a band of 140 um (9170353, `runs/top_band_140.rst`): at 93 um no run reached a global
+route without overflow after the tree and the detailed route stalled near 20,700 violations (run E3), so after three
+well-founded attempts the die-area goal of 110,000 um2 is a listed miss (130,172 um2, `signoff/pending`). The lower
+descriptor SRAM of each column stands four M4 tracks below the upper one, global placement weighs congestion at the
+partition's layer adjustments, the route runs all 24 passes, and the global route stage repairs setup on a small
+overflow. Run F2, built from an empty folder on a new machine with the partition signed off in the same run
+(SIGNOFF PASS, 27 checks, `--record`), fixed a fault of the tree's balance step that had moved a whole branch
+behind a delay chain (run F1, 159.2 ps of skew; 5c9d262): after the tree its core registers span 560.8 to 606.5 ps
+at SS (45.7 ps of skew; FF 57.7 ps), setup is -86.3 ps at SS on `rel_tready` paths and hold +26.2 ps (FF +8.3).
+Its global route overflows by 8, and by 13 after a setup repair that takes the worst slack from -246.3 to -124.4
+ps at SS; the estimate after the incremental route reads -271.4 ps, led by bank 7's read data and plane 0's write
+data to banks 4 to 7. The 24-pass detailed route (2 h, 30.8 GB at its peak, 8 threads) ends with 2 violations, an
+M2 short and an M3 spacing 7 um below bank 4's mouth (46,522 after the first pass, 13,575, 11,576, 1,937 ... 3, 2,
+2), and the queues' abutment is clean. The ECO stage now routes the nets that such markers name again with its
+repair (899d62f); the repaired, routed top has not yet been taken through final, views and sign-off. Run H1 (not
+on main) puts `rel_tready` amid the release pins: after the tree its worst slack is -52.4 ps against -86.3.
 
 The RTL has changed nine times after its freeze at 158967f, each time for a fault that a run showed: the admission
 bench's wait (DR-22, specification and bench only), rule 4 of the release head (DR-23, top RTL), the release and
@@ -70,7 +86,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, release run (record compared), on the RTL with DR-29 | `signoff run signoff/rlb_plane.toml --release`, run R1 at 447acca (partition RTL 3d74d9d), `runs/top_release_route.rst`, `runs/signoff.csv` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, release run (record compared), on the RTL with DR-29; rebuilt on a new machine and run with `--record` at 5c9d262: SIGNOFF PASS, 27 passed, the same figures | `signoff run signoff/rlb_plane.toml --release`, run R1 at 447acca (partition RTL 3d74d9d), `runs/top_release_route.rst`, `runs/signoff.csv` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed (release run) | `signoff run signoff/amur_rlb.toml --release`, run R1, `runs/top_release_route.rst` |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
@@ -84,21 +100,22 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | RTL coverage, lines / branches | 90% | pass (99.6% / 99.2% at RTL 3d74d9d; 99.6% / 99.1% at 158967f) | sign-off `coverage` in `make test-function`; `runs/corrupt_header_jump.rst` |
 | Partition cells at synthesis | 20,000 planned, at most 30,000 | 19,998 (DR-29) | partition sign-off `size` |
 | Top cells at synthesis | 56,000 planned, at most 84,000 | 61,157 (DR-30; 58,770 before) | synthesis of run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
-| Die area, partition / top | at most 6,875 / 110,000 um2 | 6,874.4 / 109,393 um2 | partition sign-off `goals`; top floorplan |
+| Die area, partition / top | at most 6,875 / 110,000 um2 | 6,874.4 / 130,172 um2 (top missed, listed; 109,393 at the band of 93 um) | partition sign-off `goals`; top floorplan of run F2 at 9170353, `runs/top_band_140.rst` |
 | Routed setup / hold, partition | slack at least 0 | +4.8 ps / +6.5 ps (DR-29; +7.3 / +6.4 ps before) | partition sign-off at 967fcf8, `runs/signoff.csv` |
-| Top setup / hold after the tree and repair (SS func) | slack at least 0 | -54.9 ps / +25.0 ps (FF hold +7.5 ps), one `rel_tready` path to a release output register (TNS -63.0 ps); run L4 -19.7 / +23.8 ps | run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
+| Top setup / hold after the tree and repair (SS func) | slack at least 0 | -86.3 ps / +26.2 ps (FF hold +8.3 ps), `rel_tready` to the release output registers, band 140 um (run F2 at 5c9d262, `runs/top_band_140.rst`); earlier at 93 um -54.9 ps / +25.0 ps (FF hold +7.5 ps), one `rel_tready` path to a release output register (TNS -63.0 ps); run L4 -19.7 / +23.8 ps | run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
 | Top setup / hold, routed (func) | slack at least 0 | SS -701.4 / -201.8 ps, TT -522.0 / -190.1 ps, FF -413.9 / -185.4 ps, unrepaired (the route has violations) | sign-off `slack`, run R1, `runs/top_release_route.rst` |
 | SRAM pins after the tree and repair (SS / FF) | slack at least 0 | write setup +8.6 ps, read setup +34.7 ps / write hold +10.9 ps (run N2); routed: write setup -701.4 ps, read setup -534.8 ps / write hold -22.7 ps (run R1) | run N2 at 3016ef9 and run R1, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
+| Top detailed route | no violation | 2 after the full 24 passes, band 140 um (run F2 at 53447b9; ECO of 899d62f not yet run); 27,484 after two passes at 93 um (run R1) | `runs/top_band_140.rst`, `runs/top_release_route.rst` |
 | Top DRC and LVS | clean | DRC 3 of 20 rule items pass; LVS 1,309 shorts | sign-off `drc`, `lvs`, run R1 |
 | Partition aspect and utilization | 3:2, 58% | 1.501, 58.2% routed (58.6% with the new budgets, own check not rerun) | own check, `runs/plane_signoff_pass.rst` |
 | Hold buffers, partition / top | under 8% / 10% of cell area | 1.72% (902) / 0.94% (1,228, unrepaired route) | own check and level reports, run R1 |
 | SLVT share, partition / top | at most 28% | 0.45% / 2.39% | own check, run R1 |
 | Core insertion and skew, partition | 600 ps, 80 ps | 118.7 to 163.5 ps, 44.8 ps (SS) | own check, run R1, `runs/level_report_rlb_plane.rst` |
 | Plane insertion and skew, partition and across levels | 350 ps, 80 ps | 130.3 to 143.6 ps, 13.3 ps (SS); from the top's ports 130.7 to 144.0 ps, 13.3 ps | own check and flat timing, run R1 |
-| Core insertion and skew, top registers | 600 ps, 80 ps | routed: 558.7 to 872.7 ps, 314.0 ps at SS; 335.0 to 586.1 ps, 251.0 ps at FF; after the tree 488.4 to 551.1 ps, 62.7 ps at SS (run N2) | level reports, run R1, `runs/level_report_amur_rlb.rst`; `runs/top_band_floorplan.rst` |
+| Core insertion and skew, top registers | 600 ps, 80 ps | after the tree 560.8 to 606.5 ps, 45.7 ps at SS, 339.8 to 397.5 ps, 57.7 ps at FF (run F2, 5c9d262, `runs/top_band_140.rst`); routed in run R1: 558.7 to 872.7 ps, 314.0 ps at SS; 335.0 to 586.1 ps, 251.0 ps at FF; after the tree 488.4 to 551.1 ps, 62.7 ps at SS (run N2) | level reports, run R1, `runs/level_report_amur_rlb.rst`; `runs/top_band_floorplan.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | routed: 75.5 to 157.1 ps before the mean (run R1); -20.2 to +29.2 ps after the tree (run N2) | level reports, run R1; run N2; estimate |
-| Top global route overflow | 0 | 269 after the tree (run N2 at 3016ef9, the best of five); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run N3 560; run R2 238 (4cd39a2); a band of 140 um outside the die-area goal 8 (run D2) | `runs/top_band_floorplan.rst`, `runs/top_register_names.rst`, `runs/top_band_height.rst` |
+| Top global route overflow | 0 | band 140 um: 8 after the tree, 13 after setup repair (run F2 at 53447b9, `runs/top_band_140.rst`); band 93 um: 269 after the tree (run N2 at 3016ef9, the best of five); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run N3 560; run R2 238 (4cd39a2); a band of 140 um outside the die-area goal 8 (run D2) | `runs/top_band_floorplan.rst`, `runs/top_register_names.rst`, `runs/top_band_height.rst` |
 | Nets routed east and west over an SRAM | none | 47 nets with such a guide beyond the 8 um pin-edge margin (run N1, placed); after the tree 135 units of overflow over the SRAMs (run N2) | `runs/top_band_floorplan.rst` |
 | Core skew across levels | 100 ps | 327.2 ps (SS), 288.0 (TT), 261.3 (FF) | own flat timing and level reports, run R1 |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (12 top chains of 1,663 to 4,067 flops) | own checks, run R1 |
@@ -107,24 +124,21 @@ clock offsets, IR drop at the SRAMs) are estimates.
 
 ## Open items
 
-- The top's global route after the tree overflows by 269 in run N2 (3016ef9; run L4 302, run N1 360), 128 units on
-  the band's own edges from 220 to 280 um and the rest on detours over banks 2 and 4 to 6, mostly the read lane links
-  from bank 5's gates to bank 4's. Averaged over its height the band runs at 90 to 95% of its tracks from 220 to 280
-  um and at 30 to 40% at its ends. Its cut at 240 um carries 3,822 nets after the tree against the plan's 2,600: the
-  plan's count left out the spill unit's copy of every plane's cells (four times 256 bits to the east end) and the
-  release output logic. At 70% of the tracks that count needs a band of about 134 um, and the die-area goal of
-  110,000 um2 allows about 94 (FP-4, `doc/plan.rst`). Five runs missed a global route without overflow, so the
-  release went on from run N2's global route (run R1). A band of 140 um (die 442.31 by 294.30 um, 130,172 um2,
-  18.3% over the goal) overflows by 8 at the top's layer adjustments (run D2) and by 1,661 at the partition's (run
-  D1, against 52,221 at 93 um), the rest at the mouths of the pin channels and the SRAMs' pin edges. Holding the
-  spill unit's data registers at the band's east end (run S1) left the cut at 240 um unchanged (3,550 nets) and was
-  not kept (`runs/top_band_height.rst`). Run D2's detailed route (two passes) leaves 23,737 violations against run
-  R1's 27,484, 17,064 of them at the mouths of the pin channels, so the mouths need a fix of their own. The fix of
-  ebbc095 takes the mouths' share to about 5,500 at either band after two passes (runs E3 and E5,
-  `runs/top_channel_mouths.rst`); at 93 um about 16,000 of run E3's 21,493 violations after two passes stand
-  elsewhere, most in the band's middle, and at 140 um all 24 passes leave 2 (run E5). Next: the full route of run
-  E3's global route at 93 um, and a gap of a few M4 tracks between the stacked descriptor SRAMs, whose abutment
-  holds run E5's last 2 violations; neither has been run.
+- The die-area goal is missed: the top's band is 140 um for a die of 130,172 um2 against 110,000 (9170353). The
+  band's busiest cut carries about 3,800 nets after the tree against the plan's 2,600, which need about 134 um at 70%
+  of the tracks (FP-4, `doc/plan.rst`). At 93 um five runs (L3, L4, N1, N2, N3) missed a global route without
+  overflow after the tree (269 at best, run N2), run R1's two-pass detailed route left 27,484 violations and run
+  E3's three passes, with the mouths' cells spread, 20,693 (`runs/top_band_floorplan.rst`,
+  `runs/top_release_route.rst`, `runs/top_channel_mouths.rst`). At 140 um run F2's global route overflows by 8 and
+  its full detailed route leaves 2 violations (`runs/top_band_140.rst`). Fewer nets across the band's middle would
+  change the block's buses and are not planned.
+- Run F2's routed top is not yet repaired or signed off: its ECO stage, which routes the 2 markers' nets again with
+  the repair (899d62f), its final database, views and sign-off have not run. Before repair the global route's
+  estimate misses setup by 271.4 ps at SS (bank 7's read data to `buf_data[211]_reg`, plane 0's write data to banks
+  4 to 7 over 330 to 470 um) and hold by 45.6 ps at FF, where the tree stage had left hold met (+8.3 ps). Hold
+  repair waits for the ECO's extracted wires, since on the global route's estimate it ran over 25 minutes.
+- Core insertion after run F2's tree reaches 606.5 ps at SS against the limit of 600 ps: the stock tree's latest
+  leaves (626.3 ps before balancing) set the balance's anchor, and the balance only adds delay.
 - Run R1's detailed route, bounded to two passes, leaves 27,484 violations (`runs/top_release_route.rst`): 14,955
   of them within 6 um of the mouths of the pin channels of banks 1 to 6, where each SRAM's wires turn from its
   channel onto the band's horizontal tracks beside the held write buffers and lane gates, and 6,119 in the band's
