@@ -124,6 +124,7 @@ amur_rlb   3016ef9  clock tree, balance fault (F1)  -85.8     -6.03     +7.5 FF 
 amur_rlb   3016ef9  clock tree, repair (F2)         -86.3     -5.13     +8.3 FF   not run   not run  13,515      top_band_140.rst
 amur_rlb   3016ef9  global route, repaired (F2)     -271.4    -84.5     -45.6 FF  13        not run  13,561      top_band_140.rst
 amur_rlb   3016ef9  detailed route, 24 passes (F2)  not run   not run   not run   13        2        13,561      top_band_140.rst
+amur_rlb   3016ef9  ECO repair, stopped (F2)        -201.7    -160.2    +10.0 FF  13        2        not kept    top_band_140.rst
 amur_rlb   3016ef9  clock tree, rel_tready (H1)     -52.4     -12.36    +7.0 FF   not run   not run  13,499      top_band_140.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 

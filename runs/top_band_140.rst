@@ -153,3 +153,28 @@ The descriptor SRAMs' abutment, which held run E5's last 2, is clean with the ga
 7 um below the bank row, 2 to 4.5 um east of bank 4's west edge, in the spread rows of its mouth. The antenna check
 found no net over the ratio. The ECO stage had waited for a route without markers; from 899d62f it routes the signal
 nets that up to 20 markers name again, together with its repair's nets.
+
+Run F2's ECO (899d62f), stopped
+-------------------------------
+
+The ECO stage read the filled route's extracted wires at SS, TT and FF, named the 3 signal nets of the 2 markers,
+and repaired:
+
+.. code-block:: text
+
+   before:  SS setup -396.9 ps, TNS -184029.2 ps, hold -65.2 ps; FF setup -45.6 ps, hold -63.3 ps; 384 slew pins
+   eco: 2 markers left by the route, 3 signal nets named by them routed again: net36349, net26745, net36149
+   repair_design: 306 slew violations, 121 buffers in 305 nets, 88 cells resized
+   repair_timing -setup: 3,164 endpoints, -201.7 ps left (rel_tdata[193]_reg/D), 1,038 cells resized
+   repair_timing -hold: 5,206 endpoints, 6,311 hold buffers (+0.7% of the area), hold +10.0 ps
+   after:   SS setup -201.7 ps, TNS -160201.0 ps, hold 25.5 ps; FF setup -15.7 ps, hold 10.0 ps; 69 slew pins
+   eco: 17005 nets rerouted
+
+On the extracted wires hold at SS and FF misses by 65.2 and 63.3 ps, as the global route's estimate had said (58.0
+and 59.3 ps) and the tree stage's placement estimate had not (+26.2 and +8.3 ps): the estimate that the tree and its
+repair are judged on understates the routed clock wires' spread. The repair's 6,311 hold buffers and resized cells
+left 17,005 nets to route again. The incremental global route of those nets (``global_route -end_incremental
+-allow_congestion``, on one thread) had printed nothing after 60 minutes, and the stage was stopped there with the
+session, so run F2 has no ECO database, final database, GDS, views or sign-off. The next runs should judge hold on
+the global route's estimate after the tree, or route the clock nets before the tree's repair, so that hold is
+repaired before the detailed route, and bound the incremental route's congestion rounds.

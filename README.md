@@ -67,8 +67,11 @@ ps at SS; the estimate after the incremental route reads -271.4 ps, led by bank 
 data to banks 4 to 7. The 24-pass detailed route (2 h, 30.8 GB at its peak, 8 threads) ends with 2 violations, an
 M2 short and an M3 spacing 7 um below bank 4's mouth (46,522 after the first pass, 13,575, 11,576, 1,937 ... 3, 2,
 2), and the queues' abutment is clean. The ECO stage now routes the nets that such markers name again with its
-repair (899d62f); the repaired, routed top has not yet been taken through final, views and sign-off. Run H1 (not
-on main) puts `rel_tready` amid the release pins: after the tree its worst slack is -52.4 ps against -86.3.
+repair (899d62f). On the extracted wires it found setup -396.9 ps and hold -65.2 ps at SS (FF -63.3 ps) and
+repaired to -201.7 ps and +25.5 ps (FF +10.0 ps) with 6,311 hold buffers, but the incremental global route of the
+17,005 nets that the repair touched had not ended after 60 minutes and was stopped, so the repaired top has no
+final database, views or sign-off yet. Run H1 (not on main) puts `rel_tready` amid the release pins: after the tree
+its worst slack is -52.4 ps against -86.3.
 
 The RTL has changed nine times after its freeze at 158967f, each time for a fault that a run showed: the admission
 bench's wait (DR-22, specification and bench only), rule 4 of the release head (DR-23, top RTL), the release and
@@ -106,7 +109,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Top setup / hold, routed (func) | slack at least 0 | SS -701.4 / -201.8 ps, TT -522.0 / -190.1 ps, FF -413.9 / -185.4 ps, unrepaired (the route has violations) | sign-off `slack`, run R1, `runs/top_release_route.rst` |
 | SRAM pins after the tree and repair (SS / FF) | slack at least 0 | write setup +8.6 ps, read setup +34.7 ps / write hold +10.9 ps (run N2); routed: write setup -701.4 ps, read setup -534.8 ps / write hold -22.7 ps (run R1) | run N2 at 3016ef9 and run R1, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
-| Top detailed route | no violation | 2 after the full 24 passes, band 140 um (run F2 at 53447b9; ECO of 899d62f not yet run); 27,484 after two passes at 93 um (run R1) | `runs/top_band_140.rst`, `runs/top_release_route.rst` |
+| Top detailed route | no violation | 2 after the full 24 passes, band 140 um (run F2 at 53447b9; the ECO of 899d62f was stopped in its incremental route); 27,484 after two passes at 93 um (run R1) | `runs/top_band_140.rst`, `runs/top_release_route.rst` |
 | Top DRC and LVS | clean | DRC 3 of 20 rule items pass; LVS 1,309 shorts | sign-off `drc`, `lvs`, run R1 |
 | Partition aspect and utilization | 3:2, 58% | 1.501, 58.2% routed (58.6% with the new budgets, own check not rerun) | own check, `runs/plane_signoff_pass.rst` |
 | Hold buffers, partition / top | under 8% / 10% of cell area | 1.72% (902) / 0.94% (1,228, unrepaired route) | own check and level reports, run R1 |
@@ -132,11 +135,12 @@ clock offsets, IR drop at the SRAMs) are estimates.
   `runs/top_release_route.rst`, `runs/top_channel_mouths.rst`). At 140 um run F2's global route overflows by 8 and
   its full detailed route leaves 2 violations (`runs/top_band_140.rst`). Fewer nets across the band's middle would
   change the block's buses and are not planned.
-- Run F2's routed top is not yet repaired or signed off: its ECO stage, which routes the 2 markers' nets again with
-  the repair (899d62f), its final database, views and sign-off have not run. Before repair the global route's
-  estimate misses setup by 271.4 ps at SS (bank 7's read data to `buf_data[211]_reg`, plane 0's write data to banks
-  4 to 7 over 330 to 470 um) and hold by 45.6 ps at FF, where the tree stage had left hold met (+8.3 ps). Hold
-  repair waits for the ECO's extracted wires, since on the global route's estimate it ran over 25 minutes.
+- Run F2's routed top is not repaired or signed off. Its ECO stage (899d62f) repaired setup from -396.9 to -201.7 ps
+  at SS (`rel_tready` and the far write and read paths: bank 7's read data, plane 0's write data to banks 4 to 7
+  over 330 to 470 um) and hold from -65.2 to +25.5 ps (FF -63.3 to +10.0 ps, 6,311 hold buffers), and its
+  incremental global route of the 17,005 touched nets had not ended after 60 minutes and was stopped. The tree
+  stage's placement estimate had left hold met (+26.2 ps at SS, +8.3 at FF), so hold needs repair before the
+  detailed route, on the global route's estimate, which agreed with the extracted wires within 7 ps.
 - Core insertion after run F2's tree reaches 606.5 ps at SS against the limit of 600 ps: the stock tree's latest
   leaves (626.3 ps before balancing) set the balance's anchor, and the balance only adds delay.
 - Run R1's detailed route, bounded to two passes, leaves 27,484 violations (`runs/top_release_route.rst`): 14,955
