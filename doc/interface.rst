@@ -35,7 +35,9 @@ Clock                             func period  shift period  Domain
 ================================  ===========  ============  ================================================
 
 The plane clocks are asynchronous to the core clock and to each other. In mode ``shift``, ``scan_en`` is 1, every
-clock runs at 100 MHz and the scan chains shift. In mode ``func``, ``scan_en`` is 0.
+clock runs at 100 MHz and the scan chains shift. In mode ``func``, ``scan_en`` is 0. A plane clock may stop once its
+reset has ended, with the plane disabled in CTRL. It must run through every reset that reaches it, the core reset
+included.
 
 Each domain has an active-low reset, asserted asynchronously and released synchronously to its own clock inside the
 design: ``core_rst_n`` and ``plane0_rst_n`` to ``plane3_rst_n``.
@@ -128,7 +130,7 @@ flags                      [7:4]         Message flags (bit 4 first of message, 
 length                     [23:8]        Packet length in bytes, header and CRC included
 PSN                        [47:24]       24-bit packet sequence number
 marker number              [55:48]       Marker packets only
-reserved                   [63:56]
+reserved                   [63:56]       Ignored
 message number             [95:64]       Carried, not used
 message offset             [127:96]      Carried, not used
 =========================  ============  ========================================================================
@@ -146,14 +148,16 @@ A packet is bad, and is discarded, if any of these holds:
 * runt: fewer than 20 bytes arrived, or the header length is below 20.
 * oversize: more than 4096 bytes arrived, or the header length is above 4096.
 * length mismatch: the bytes that arrived differ from the header length.
-* tkeep: a beat other than the last has a zero in ``tkeep``, or the last beat's ``tkeep`` is not contiguous from bit 0.
+* tkeep: a beat other than the last has a zero in ``tkeep``, or the last beat's ``tkeep`` is zero or not contiguous
+  from bit 0.
 * gap: ``tvalid`` fell inside the packet. The beats so far are ended as a bad packet, and the rest of the packet is
   dropped up to and including its ``tlast`` beat.
 * type: the type code is not 0, 1 or 2, or a configuration packet is not exactly 32 bytes.
 
 Bad packets are counted in the plane's ERROR counter. An admitted bad packet is rewound and leaves no descriptor. A bad
-packet being spilled ends with a spill transfer that has ``tlast`` and the error bit. No ahead report, spill mark,
-marker report or configuration command comes from a bad packet.
+packet being spilled ends with a spill transfer that has ``tlast`` and the error bit. A spilled bad packet that runs
+past its header length sends the cells of its header length, then its last cell as the errored ``tlast`` transfer with
+``spill_tkeep`` 0x1. No ahead report, spill mark, marker report or configuration command comes from a bad packet.
 
 Normal operation
 ----------------
@@ -195,12 +199,12 @@ in ceil(length/32) transfers, with ``spill_tkeep`` set for the cell's bytes, ``s
 
 With four planes at line rate and packets of 128 to 4096 bytes, every packet is admitted and released in order, so the
 release stream carries the offered rate, while the planes' leads on the latest plane sum to at most about 1,920 core
-cycles (1.64 us). That bound is measured, not proved. An early plane holds its lead's worth of data (12.5 KB per
-microsecond) and about eleven pages more, so larger leads can overfill the 64 pages. An early or middle plane's long
-packet then finds its reservation full and leaves on the spill port, and the release stream carries less (377.6 to
-399.3 Gb/s in the bench's workload with leads spread evenly over 1 us, against the goal of 396, DR-21). From a
-packet's last cell in the partition output register to its first cell on the release port takes at most 11 core cycles
-when nothing else competes.
+cycles (1.64 us), for N = 8 (Reservations and the skew estimator gives N = 6 and 7). That bound is measured, not proved.
+An early plane holds its lead's worth of data (12.5 KB per microsecond) and about eleven pages more, so larger leads can
+overfill the 64 pages. An early or middle plane's long packet then finds its reservation full and leaves on the spill
+port, and the release stream carries less (377.6 to 399.3 Gb/s in the bench's workload with leads spread evenly over 1
+us, against the goal of 396, DR-21). From a packet's last cell in the partition output register to its first cell on the
+release port takes at most 11 core cycles when nothing else competes.
 
 Release head
 ------------
@@ -301,10 +305,11 @@ Configuration
 A configuration packet (type 2, exactly 32 bytes) carries one command in bytes 16 to 27. Only plane 0's are executed.
 Those on other planes are dropped and counted (CFG_DROPPED). The configuration unit holds two responses that the release
 output has not yet taken; a packet that arrives while it holds two is dropped and counted too. The release output takes
-a response into its empty output register at a packet boundary, so with ``rel_tready`` held low three commands in a row are
-answered (two waiting and one in the output register) and later ones are dropped until a response leaves. Because a
-response is taken only into an empty output register, each response can leave the release stream idle for up to two
-cycles while ``rel_tready`` is high.
+a response into its empty output register at a packet boundary, so with ``rel_tready`` held low three commands in a row
+are answered (two waiting and one in the output register) and later ones are dropped until a response leaves. Behind a
+packet beat that ``rel_tready`` holds, the two waiting commands are answered and later ones are dropped until a response
+leaves. Because a response is taken only into an empty output register, each response can leave the release stream idle
+for up to two cycles while ``rel_tready`` is high.
 
 ===========  ======================================================================
 Bytes        Field
@@ -316,10 +321,12 @@ Bytes        Field
 24-27        Tag, returned unchanged
 ===========  ======================================================================
 
-The response is one 512-bit beat with ``rel_tuser[0]`` 1, ``rel_tlast`` 1 and ``rel_tkeep`` 0x0000_0000_FFFF_FFFF.
-Bytes 0 to 27 repeat the request with bytes 20 to 23 replaced by the register's value after the command. Byte 28 is the
+The response is one 512-bit beat with ``rel_tuser[0]`` 1, ``rel_tlast`` 1 and ``rel_tkeep`` 0x0000_0000_FFFF_FFFF. Bytes
+0 to 27 repeat the request with bytes 20 to 23 replaced by the register's value after the command. Byte 28 is the
 status: 0 done, 1 unknown address or a write to a read-only register, 2 unknown opcode, 3 write refused (a reservation
-total above 64). Bytes 29 to 31 are 0. A write whose status is not 0 changes nothing.
+total above 64). Bytes 29 to 31 are 0. A write whose status is not 0 changes nothing. A command behind a write of EXPECT
+does not wait for its drain, so a read of EXPECT during the drain returns the E before the write. An unknown opcode
+takes status 2 at any address, and a response to an unknown address carries 0 in bytes 20 to 23.
 
 ==========  ===============  ======  ==============  ============================================================
 Address     Name             Access  Reset           Contents
@@ -345,9 +352,10 @@ Address     Name             Access  Reset           Contents
 0x0094      MARKS_PASSED     RO      0               Spill marks passed in order
 ==========  ===============  ======  ==============  ============================================================
 
-Counters are 16 bits wide, read in [15:0], and wrap. The plane enable leaves a disabled plane's traffic as it is, and
-only takes it out of rule 3 and out of marker collection, so disable only a plane that carries no traffic: rule 3 may
-jump past its packets, which then leave as late.
+Counters are 16 bits wide, read in [15:0], and wrap. Bits that the table does not name read 0, and writes to them are
+ignored, so the RESV_FIXED total counts bits [8p+6:8p] alone. The plane enable leaves a disabled plane's traffic as it
+is, and only takes it out of rule 3 and out of marker collection, so disable only a plane that carries no traffic: rule
+3 may jump past its packets, which then leave as late.
 
 Reservations and the skew estimator
 -----------------------------------
@@ -355,19 +363,16 @@ Reservations and the skew estimator
 A plane may hold only as many pages as are booked to it. The buffer has 64 pages; each plane holds its current page
 and one spare at all times, and asks for a new spare as it enters a new page.
 
-The skew estimator stamps each marker report on arrival, counting core cycles from the start of the round (saturating
-at 65,535). The first report after a completed round starts a round for that marker number. A report of a newer number
-(1 to 127 ahead, modulo 256) from any plane abandons the round and starts one for the new number, so a plane that
-missed a marker cannot stop later rounds. A first report of the round's number from a plane records its arrival. Other
-reports are ignored, and so are those of disabled planes. Reports of one cycle are taken in plane order. When every enabled plane has
-reported the round's number, OFFSETp = t_p - min t, and, unless CTRL[4] is 1, each enabled plane's target becomes
+The skew estimator stamps each marker report on arrival, counting core cycles from the start of the round (saturating at
+65,535). After a core reset the first report starts a round. The first report after a completed round starts a round for
+that marker number. A report of a newer number (1 to 127 ahead, modulo 256) from any plane abandons the round and starts
+one for the new number, so a plane that missed a marker cannot stop later rounds. A first report of the round's number
+from a plane records its arrival. Other reports are ignored, and so are those of disabled planes. Reports of one cycle
+are taken in plane order. A CTRL write that disables the last plane that a round waits for completes the round, and
+OFFSETp of a disabled plane reads 0. When every enabled plane has reported the round's number, OFFSETp = t_p - min t,
+and, unless CTRL[4] is 1, each enabled plane's target becomes
 
     R(p) = 10 + floor(24 * w(p) / W),  w(p) = min(max t - t_p, 4095) + 128,  W = sum of w over enabled planes
-
-Ten pages cover the latest plane's own needs with packets of up to 4096 bytes back to back: the spare and the five
-pages of the previous packet until it is released, and the four new pages of the packet being written. The other 24
-pages follow the leads, since an early plane also holds its lead's worth of data. The 128 cycles added to each lead
-keep a few cycles of marker jitter from moving the whole shared part to one plane.
 
 and a disabled plane's target is 10. An early plane waits longest for the others, so it gets the larger share, and
 equal offsets give 16 pages each. With CTRL[4] set the targets are RESV_FIXED. Targets after a core reset are 16 each.
@@ -375,6 +380,13 @@ A round that completes while CTRL[4] is 1 sets MARKER and OFFSETp but no targets
 targets are those of the last round completed while it was 0, or 16 each if no such round has completed since the core
 reset. If CTRL[4] changes while a round's targets are still being computed, up to 161 core cycles after the report that
 completes the round, whether that round sets the targets is free.
+
+Ten pages cover the latest plane's own needs with packets of up to 4096 bytes back to back: the spare and the five pages
+of the previous packet until it is released, and the four new pages of the packet being written. The other 24 pages
+follow the leads, since an early plane also holds its lead's worth of data. The 128 cycles added to each lead keep a few
+cycles of marker jitter from moving the whole shared part to one plane. These figures are for N = 8. At N = 6 and 7 the
+latest plane needs 13 and 12 pages for back-to-back 4096 B packets, so its long packets can spill whenever the planes'
+latencies differ.
 
 MARKER changes within 11 core cycles of the report that completes a round, OFFSETp within 41 and the targets within
 101. A round that completes while the previous round's targets are being computed waits for them, so its offsets can
