@@ -124,7 +124,7 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets rerouted"
 
 # Route the changes and fill again
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations -verbose
 detailed_route \
   -droute_end_iter $droute_end_iteration -output_drc $out/11_eco_drc.rpt -verbose 1
 set violations 0

@@ -13,3 +13,8 @@ set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}
 # Most markers that the full detailed route may leave for the ECO stage to route again with its repair
 # Run F2's 24 passes left 2 (a short and a spacing at bank 4's mouth), and the repair had waited for none.
 set eco_marker_limit 20
+
+# Congestion rounds of the ECO's incremental global route
+# Run F2's ECO, with the router's default rounds, printed nothing for 60 minutes over 17,005 changed nets. The
+# detailed route that follows clears a few overflowed edges.
+set eco_congestion_iterations 5
