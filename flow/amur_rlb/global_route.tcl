@@ -138,36 +138,22 @@ if {$overflow > $repair_overflow_limit} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes 4 -repair_tns $repair_tns -max_utilization $repair_max_utilization
   report_corner_slack
-  global_route -start_incremental
-  detailed_placement -max_displacement $max_displacement
-  check_placement -verbose
-  utl::teeStringBegin
-  global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion -verbose
-  set overflow [report_overflow [utl::teeStringEnd] "after setup repair"]
-  if {$overflow > 0} { report_overflow_nets "after setup repair" }
 
-  # Repair hold on a fixed copy of the routed estimate
+  # Repair hold on the same estimate, before the detailed route
   # Run F2's hold on this estimate (-58 ps at SS) matched the extracted wires (-65.2) and not the tree stage's
-  # (+26.2), so hold is repaired here, before the detailed route, and the ECO stage has little left to route again.
-  # With the live estimate, which routes each changed net again, the repair ran for over 25 minutes without ending.
-  # The estimate is written one file a corner, with the corner's name before the extension.
-  file delete -force {*}[glob -nocomplain $out/7_groute_estimate*.spef]
-  estimate_parasitics -global_routing -spef_file $out/7_groute_estimate.spef
-  foreach corner $corners {
-    set estimate_spef $out/7_groute_estimate_$corner.spef
-    if {![file exists $estimate_spef]} { utl::error FLW 53 "the router's estimate was not written to $estimate_spef" }
-    read_spef -corner $corner $estimate_spef
-  }
-  report_corner_slack
-  global_route -start_incremental
+  # (+26.2), so the ECO stage has little left to route again. The repair routes each net that it changes again; on
+  # run F2, with 4,739 endpoints short, it had not ended after 25 minutes.
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
+  report_corner_slack
+
+  # Legalize and route what the repairs moved
+  global_route -start_incremental
   detailed_placement -max_displacement $max_displacement
   check_placement -verbose
-  report_corner_slack
   utl::teeStringBegin
   global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion -verbose
-  set overflow [report_overflow [utl::teeStringEnd] "after hold repair"]
-  if {$overflow > 0} { report_overflow_nets "after hold repair" }
+  set overflow [report_overflow [utl::teeStringEnd] "after repair"]
+  if {$overflow > 0} { report_overflow_nets "after repair" }
 }
 global_connect
 check_supplies
