@@ -92,11 +92,11 @@
     "plusargs": [
       "+test=workload",
       "+test=equal256",
-      "+test=short",
-      "+test=plane_reset",
+      "+test=short,banks",
+      "+test=plane_reset,reset_spill",
       "+test=core_reset",
       "+test=errors",
-      "+test=spill",
+      "+test=spill,late_stall,late_load",
       "+test=reservation",
       "+test=stuck_e",
       "+test=config",

@@ -4,12 +4,13 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 CI_DIR := build/ci
 
-.PHONY: test test-function test-unit test-unit-admit test-unit-spill test-unit-cell-pack test-unit-cell-queue test-unit-crc32 \
+.PHONY: test-plane-params test test-function test-unit test-unit-admit test-unit-spill test-unit-cell-pack test-unit-cell-queue test-unit-crc32 \
   test-unit-config test-unit-crossbar test-unit-desc-queue test-unit-page-alloc test-unit-release-out \
-  test-unit-release-head test-unit-skew-est test-unit-plane test-unit-smoke test-unit-read-sched test-model test-trace test-plane-flow test-early model unit release-sweep
+  test-unit-release-head test-unit-skew-est test-unit-plane test-unit-smoke test-unit-read-sched test-model test-trace test-banks \
+  test-plane-flow test-early model unit release-sweep
 
 # The test command of the README and of CI
-test: test-function test-unit test-model test-trace test-plane-flow test-early
+test: test-function test-unit test-model test-trace test-banks test-plane-flow test-early test-plane-params
 	@echo "test: every step passed"
 
 # Sign-off lock, design, bench, mutants and coverage on the top, which also tests the partition where it stands
@@ -161,6 +162,35 @@ $(TRACE_DIR)/obj/amur_rlb_tb: design.json $(TRACE_MODELS) $(TRACE_SOURCES)
 test-trace: $(TRACE_DIR)/obj/amur_rlb_tb
 	$(PYTHON) scripts/bench_traces.py --bench $< --out $(TRACE_DIR) -j $(TRACE_JOBS)
 
+# The top at 6 and 7 banks, through the bank test and a few short tests of the bench
+# The sign-off builds the bench at the default of 8 banks, which it may not override, so this step builds it with
+# RLB_BENCH_BANKS defined and the count set by -GN_BANKS. It uses the unit benches' SRAM and clock gate models, as
+# test-trace does, and --assert, so that the RTL's own assertions stop a run.
+BANKS_DIR := $(CI_DIR)/banks
+BANKS_COUNTS ?= 6 7
+BANKS_RUNS ?= banks short plane_reset spill random
+BANKS_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+$(BANKS_DIR)/%/obj/amur_rlb_tb: design.json $(TRACE_MODELS) $(TRACE_SOURCES)
+	@mkdir -p $(BANKS_DIR)/$*
+	@echo "test-banks: building the bench at N_BANKS = $*"
+	verilator --binary --timing --assert --timescale 1ns/1ps --top-module amur_rlb_tb --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Wno-SIDEEFFECT -GN_BANKS=$* +define+RLB_BENCH_BANKS \
+	  --Mdir $(BANKS_DIR)/$*/obj -o amur_rlb_tb -j $(TRACE_JOBS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  $(TRACE_MODELS) $(TRACE_SOURCES) > $(BANKS_DIR)/$*/build.log 2>&1 || (tail -20 $(BANKS_DIR)/$*/build.log; exit 1)
+
+test-banks: $(foreach count,$(BANKS_COUNTS),$(BANKS_DIR)/$(count)/obj/amur_rlb_tb)
+	@failed=0; for count in $(BANKS_COUNTS); do for run in $(BANKS_RUNS); do \
+	  log=$(BANKS_DIR)/$$count/$$run.log; \
+	  $(BANKS_DIR)/$$count/obj/amur_rlb_tb +test=$$run +period_ns=$(BANKS_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	    echo "test-banks: N_BANKS $$count test=$$run passed"; \
+	  else \
+	    grep "BENCH FAIL\|%Error" $$log | head -3; \
+	    echo "test-banks: N_BANKS $$count test=$$run FAIL (exit $$status, $$log)"; failed=1; \
+	  fi; \
+	done; done; exit $$failed
+
 # The partition from synthesis through global placement, with the flow's own stops and the floorplan check
 test-plane-flow: ci-plane
 
@@ -176,3 +206,9 @@ model:
 # Release rate of the workload over plane-latency arrangements, outside CI (about five minutes on three cores)
 release-sweep:
 	$(PYTHON) scripts/release_sweep.py --random 90 --seeds 1,2 --jobs 3 --out build/release_sweep --csv runs/release_arrangements.csv
+
+# The partition's bench is the top, which passes its own N_BANKS to the partitions, and the sign-off counts that as an
+# override by the bench. This step holds the top's default to the partition's, so the partition that the top's bench
+# exercises at the default is the one that is laid out.
+test-plane-params:
+	$(PYTHON) scripts/check_plane_params.py

@@ -60,9 +60,10 @@ set_output_delay {*}$core_arrival -max 400 [get_ports {scan_out[1]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[1]}]
 
 # Resets
-# Both resets assert asynchronously and are released by their own reset synchronisers. Each is clocked by its own
-# domain at zero delay so that its endpoints count as constrained, and then gets a bound of one core period in place
-# of a budget, and no hold check.
+# Both resets assert asynchronously and are released by their own reset synchronisers. The assertion reaches only
+# registers that the reset then holds for many cycles and, for admission's copy of the plane cut, the first stage of
+# a synchroniser, so only its arrival within a cycle matters. Each is clocked by its own domain at zero delay so that
+# its endpoints count as constrained, and then gets a bound of one core period in place of a budget, and no hold check.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock plane_clk [get_ports plane_rst_n]
 set reset_ports [get_ports {core_rst_n plane_rst_n}]

@@ -7,6 +7,9 @@ the top alone. The partitions are inside it and are not seen by your floorplan, 
 reach the top's ports, so they appear in the figures below. ``make handoff-top`` writes the views that you read:
 GDS, LEF abstract, Liberty at SS, TT and FF, the netlist, SPEF and the SDC of modes ``func`` and ``shift``.
 
+The bank count is the top's parameter ``N_BANKS``, which the top passes to every partition. The partition is hardened
+at 8 banks only, so a top built with 6 or 7 banks needs a partition built, laid out and signed off with that count.
+
 The block is not signed off. The partition passes the full sign-off. The top has been taken to GDS once, on a global
 route that overflowed, and fails routing, DRC, LVS, IR drop, slack, clocks, electrical and levels. Where the top is
 not closed, this document gives the partition's figures and says which of the top's are still open. Every figure

@@ -44,13 +44,17 @@ design: ``core_rst_n`` and ``plane0_rst_n`` to ``plane3_rst_n``.
 
 * A plane reset alone resets that plane's input side, drops its packet in progress, and through a synchronized copy
   resets the partition's FIFO read side and cell packer in the core domain. A packet cut by it is discarded: if it was
-  admitted, its cells are rewound and no descriptor is written; if it was being spilled, its last spill transfer is
-  marked as errored. Pages, reservations and queued descriptors are kept. The plane side stays in reset after
-  ``planeP_rst_n`` rises until the core side acknowledges, through a synchronizer, that its own reset has ended.
-  The synchronized copy is asserted at once, so the core side loses every beat that has not yet passed admission. A
-  packet whose last beat arrived before the reset is therefore still cut if its last cell had not passed admission,
-  which a cell reaches 9 to 11 core cycles after its last beat at the plane input. A packet whose first cell had not
-  passed admission is dropped.
+  admitted, its cells are rewound and no descriptor is written; if it was being spilled, it ends with an errored closing
+  transfer whose ``spill_tkeep`` is 0, is counted in ERROR and not in SPILL_CUT, and sends before it the cells that had
+  left the cell packer when the reset fell, so their number can vary by one with the clock phases. Pages, reservations
+  and queued descriptors are kept. The plane side stays in reset after ``planeP_rst_n`` rises until the core side
+  acknowledges, through a synchronizer, that its own reset has ended. The synchronized copy is asserted at once, so the
+  FIFO read side and the cell packer lose every beat that they hold. Admission takes the cut through two more core clock
+  stages, at the second core clock edge after the fall, or the third when its synchronizer resolves late, and until then
+  it goes on with the cells that had left the packer. A packet whose last beat arrived before the reset is therefore
+  still cut if its last cell had not passed admission by then, which is the case when the reset falls less than 7 to 9
+  core cycles after its last beat at the plane input, or 6 to 8 when the synchronizer resolves late. A packet whose
+  first cell had not passed admission by then is dropped.
 * A core reset resets every core-domain register of both levels. E becomes unset, every page is free, every queue is
   empty, counters are zero and the configuration registers take their reset values. Through synchronized copies it also
   holds every plane's input side in reset, so no plane accepts a beat until both of its resets have ended.
@@ -156,8 +160,9 @@ A packet is bad, and is discarded, if any of these holds:
 
 Bad packets are counted in the plane's ERROR counter. An admitted bad packet is rewound and leaves no descriptor. A bad
 packet being spilled ends with a spill transfer that has ``tlast`` and the error bit. A spilled bad packet that runs
-past its header length sends the cells of its header length, then its last cell as the errored ``tlast`` transfer with
-``spill_tkeep`` 0x1. No ahead report, spill mark, marker report or configuration command comes from a bad packet.
+past its header length sends the cells of its header length, then an errored ``tlast`` transfer that carries no byte
+(``spill_tkeep`` 0), and the cells past that length are dropped. No ahead report, spill mark, marker report or
+configuration command comes from a bad packet.
 
 Normal operation
 ----------------
@@ -215,8 +220,11 @@ d = (PSN[9:0] - E[9:0]) mod 1024 is equal for d = 0, ahead for 0 < d < 512 and b
 
 1. A queue head behind E is late. It is popped. Its cells go to the spill port with ``spill_tid`` 4 and the late bit
    if fewer than 4 late packets are held at the pop, and are freed otherwise (LATE_FREED). A late packet is held from
-   its pop until its last cell has been read from the buffer into the spill unit, so the packet being read counts
-   among the 4, and its cells that wait for the spill port do not.
+   its pop until its last cell has been read from the buffer into the spill unit, or until the buffer source drops it
+   after a stall (see Spill port), so the packet being read counts among the 4, and its cells that wait for the spill
+   port do not. How many are still held at a pop depends on how far their reads have gone, which release reads hold
+   back, so whether a late packet popped while others are being read is spilled or freed is free. While the buffer
+   source drops late packets, every late packet is freed at its pop.
 2. A queue head equal to E is popped and E advances by one. A packet is released; a spill mark is only passed
    (MARKS_PASSED).
 3. If every enabled plane has a queue head and all lie ahead of E, E jumps to the nearest of them.
@@ -235,6 +243,14 @@ are released in order as they arrive on the other planes.
 Where several queues fit rule 1 in one cycle, the lowest plane goes first and the others wait. Where two queue heads
 both equal E, the lowest plane is released and the other becomes late. Nearest means the smallest d, and among equals
 the lowest plane.
+
+The top frees a plane's cells in the order in which the plane wrote them. A popped packet's cells are ready to be
+freed once its last cell has been read for release, once it is no longer held as late, or at once when rule 1 frees
+it, and they are freed when every earlier packet of the plane is ready too. A held late packet therefore keeps every
+later page of its plane as well. While ``spill_tready`` stays low, no late packet is held for more than
+SPILL_TIMEOUT + 8 core cycles after the later of its pop and the fall of ``spill_tready``. At most 8 popped packets
+of a plane wait for their cells to be freed. While 7 or more wait, rules 1 and 2 pass over that plane's queue head
+and go on with the other planes, so its late head waits, and its head equal to E holds rule 2.
 
 E is unset after a core reset, and ``head_valid`` is 0 to the partitions. The first ahead report sets E to its PSN,
 taking the lowest plane among reports of one cycle. A configuration write of EXPECT also sets E.
@@ -289,12 +305,14 @@ transfers of different sources interleave and each source's cells keep their ord
   error bit, the cell that found no room and all later cells are dropped, and SPILL_CUT counts one. A packet whose first
   cell finds no room (``spill_room`` arrives a few cycles late) is dropped whole without a transfer.
 * The buffer source reads a late packet's cells only into free places of its own queue, so ``spill_tready`` low only
-  delays it. Only when ``spill_tready`` has stayed low for SPILL_TIMEOUT consecutive cycles while the source holds a
-  packet in progress does it end that packet with an errored ``tlast`` transfer, whose ``tkeep`` is 0, and free the
-  rest of its cells (SPILL_CUT). The data of that closing transfer is undefined. How many cells leave before it
-  depends on how far the read had gone when the stall began, which release reads can hold back. A new
-  SPILL_TIMEOUT value applies to the cut at most two cycles after the register takes it, and a SPILL_TIMEOUT of 0 acts
-  as 1, so a packet is cut on the first cycle of a stall and never while ``spill_tready`` is high.
+  delays it. Only when ``spill_tready`` has stayed low for SPILL_TIMEOUT consecutive cycles while late packets are
+  held does the source drop every one of them. The packet being read, if at least one of its cells has been read,
+  ends with an errored ``tlast`` transfer, whose ``tkeep`` is 0, and the rest of its cells are freed (SPILL_CUT).
+  Every other held packet is freed without a transfer (LATE_FREED), and until ``spill_tready`` is next high, rule 1
+  frees every late packet at its pop. The data of the closing transfer is undefined. How many cells leave before it
+  depends on how far the read had gone when the stall began, which release reads can hold back. A new SPILL_TIMEOUT
+  value applies at most two cycles after the register takes it, and a SPILL_TIMEOUT of 0 acts as 1, so late packets
+  are dropped on the first cycle of a stall and never while ``spill_tready`` is high.
 * Late reads never delay release reads.
 * ``spill_tuser[0]`` is 1 on every transfer of a late packet (late at admission or by rule 1). ``spill_tuser[1]`` is 1
   only on the last transfer of a packet that was bad or was cut.
@@ -335,7 +353,7 @@ Address     Name             Access  Reset           Contents
 0x0004      CTRL             RW      0x0000_000F     [3:0] plane enable; [4] fixed reservations
 0x0008      EXPECT           RW      0               [23:0] E; [31] E set (read only). A write drains, then sets E
 0x000C      TIMEOUT          RW      2048            [15:0] rule-4 wait in core cycles; values below 64 act as 64
-0x0010      SPILL_TIMEOUT    RW      256             [15:0] cycles of ``spill_tready`` low before a late packet is cut
+0x0010      SPILL_TIMEOUT    RW      256             [15:0] cycles of ``spill_tready`` low before held late packets drop
 0x0014      RESV_FIXED       RW      0x1010_1010     Pages per plane p at [8p+6:8p], used when CTRL[4] is 1
 0x0018      RESV_NOW         RO      0x1010_1010     Pages booked to plane p now, same layout
 0x001C      MARKER           RO      0               [7:0] last marker number seen on every enabled plane; [31] valid
@@ -345,8 +363,8 @@ Address     Name             Access  Reset           Contents
 0x0048+16p  DROPp            RO      0               Packets dropped whole by plane p for lack of room
 0x004C+16p  ERRORp           RO      0               Bad packets on plane p
 0x0080      RELEASED         RO      0               Packets released
-0x0084      LATE_SPILLED     RO      0               Late packets read from the buffer to spill
-0x0088      LATE_FREED       RO      0               Late packets freed without spill room
+0x0084      LATE_SPILLED     RO      0               Late packets read from the buffer to spill, at the first cell read
+0x0088      LATE_FREED       RO      0               Late packets freed without a transfer, at the pop or when dropped
 0x008C      SPILL_CUT        RO      0               Spilled packets cut short
 0x0090      CFG_DROPPED      RO      0               Configuration packets dropped
 0x0094      MARKS_PASSED     RO      0               Spill marks passed in order
@@ -427,7 +445,7 @@ Port                    Dir    Meaning
 ``cell_kind[1:0]``      out    0 idle, 1 bank write, 2 spill, 3 configuration
 ``cell_last``           out    Last cell of the packet
 ``cell_aux[10:0]``      out    Bank write: cell address {row, bank}. Spill and configuration: [4:0] bytes - 1 in the cell,
-                               [5] error (with ``cell_last``), [6] late
+                               [5] error (with ``cell_last``), [6] late, [7] no byte (a closing cell, with [4:0] 0)
 ``cell_data[255:0]``    out    Cell bytes 0 to 31 (packet bytes 32k to 32k+31)
 ``cell_plan``           out    1 in cycle t if ``cell_*`` carries a bank write in cycle t+2
 ``desc_valid``          out    One descriptor in this cycle
@@ -497,7 +515,7 @@ Meeting                                      Outcome
 Bank write and bank read, one bank           Cannot happen: reads avoid banks written in that cycle
 Two planes, one bank, one cycle              Cannot happen: the rotation gives each bank one owner per cycle
 Several head rules                           The first that fits, in the order 1, 2, 3, 4
-Rule 1 on several planes                     Lowest plane first, one pop a cycle
+Rule 1 on several planes                     Lowest plane first that may pop, one pop a cycle
 Copies of one PSN on several planes          The copy that reaches its queue head first while it equals E is
                                              released and the others leave as late, the lowest plane first in one
                                              cycle. The time from a last beat to the queue varies with the clock

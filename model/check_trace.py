@@ -2,6 +2,7 @@
 # Amur-RLB trace check against the reference model
 
 import argparse
+import itertools
 import os
 import sys
 from collections import Counter, defaultdict
@@ -16,6 +17,11 @@ CELL_BYTES = model.CELL_BYTES
 # which also count its reads in flight through the bank and the crossbar lane register, the skid register and the
 # spill output register.
 STALL_CUT_CELLS = 4
+MAX_CUT_FLIPS = 4
+
+# A plane cut passes the cells that had left the packer, and the clock phases move a beat's way there by a cycle, which
+# moves the last cell before the closing transfer by one.
+PLANE_CUT_CELLS = 1
 
 
 class TraceError(Exception):
@@ -132,7 +138,9 @@ def parse_trace(lines):
 
 
 class ObservedResolver(model.NominalResolver):
-    def __init__(self, trace):
+    def __init__(self, trace, cut_flips=()):
+        self.cut_flips = set(cut_flips)
+        self.open_races = []
         self.released = Counter(data for _, data in trace.releases)
         self.answered = {(data[:20], data[24:28]) for _, data in trace.responses}
         self.response_cycles = {}
@@ -142,6 +150,13 @@ class ObservedResolver(model.NominalResolver):
         for time_ns, data in trace.responses:
             if data[16] == 0 and int.from_bytes(data[18:20], "little") == model.REG_RESV_NOW:
                 self.resv_reads.append((model.ns_to_cycle(time_ns), int.from_bytes(data[20:24], "little") & 0x7F7F7F7F))
+        self.buffer_ends = {}
+        self.buffer_cuts = []
+        for tid, _, error, time_ns, data in trace.spills:
+            if tid == model.BUFFER_SOURCE:
+                self.buffer_ends.setdefault(data, model.ns_to_cycle(time_ns))
+                if error:
+                    self.buffer_cuts.append((data, model.ns_to_cycle(time_ns)))
         self.whole = {}
         self.prefixes = []
         for tid, late, error, _, data in trace.spills:
@@ -184,6 +199,33 @@ class ObservedResolver(model.NominalResolver):
             return self.fate(packet)[0] == "absent"
         return nominal
 
+    # Take a first cell at a plane cut as passed if any of its packet left, else as the flips say
+    def passed_plane_cut(self, packet, nominal):
+        if self.left(packet):
+            return True
+        return self.flipped(("first", packet.index), nominal)
+
+    # Take a last cell at a plane cut as passed if its packet left whole, as cut if it left cut, else as the flips say
+    def ended_before_plane_cut(self, packet, nominal):
+        fate = self.fate(packet)
+        if fate[0] == "released":
+            return True
+        if fate[0] == "spill" and (fate[1] == model.BUFFER_SOURCE or not fate[3]):
+            return True
+        if fate[0] == "spill" and (packet.good or packet.written_bytes not in self.whole):
+            return False
+        return self.flipped(("last", packet.index), nominal)
+
+    def flipped(self, race, nominal):
+        if race not in self.open_races:
+            self.open_races.append(race)
+        return nominal != (race in self.cut_flips)
+
+    def left(self, packet):
+        if self.released.get(packet.data) or packet.data in self.whole:
+            return True
+        return any(data and tid == packet.plane and packet.data.startswith(data) for data, tid, _ in self.prefixes)
+
     def early_arrivals(self, candidates):
         chosen = [d for d in candidates if not d.mark and self.fate(d.packet)[0] == "released"]
         if not chosen:
@@ -207,6 +249,22 @@ class ObservedResolver(model.NominalResolver):
                     return option
             break
         return options[0]
+
+    def buffer_end(self, packet):
+        if packet.data in self.buffer_ends:
+            return self.buffer_ends[packet.data]
+        for data, cycle in self.buffer_cuts:
+            if packet.data.startswith(data):
+                return cycle
+        return None
+
+    # Hold a late packet that the trace spills from the buffer, and free one only while four held packets may still
+    # be read, which those whose last transfer left before the pop are not
+    def late_hold(self, packet, nominal, since, held):
+        if self.buffer_end(packet) is not None:
+            return True
+        reading = [other for other in held if self.buffer_end(other) is None or self.buffer_end(other) >= since]
+        return len(reading) < model.LATE_QUEUE_PACKETS
 
     def equal_copy(self, candidates):
         for descriptor in candidates:
@@ -252,18 +310,11 @@ def compare_sequence(name, expected, observed, due_cycle, match, failures):
             return
 
 
-def check(trace, timing=None, verbose=True):
-    def say(text):
-        if verbose:
-            print("check_trace: " + text, flush=True)
-
-    timing = timing or model.Timing()
-    say("%d inputs, %d releases, %d spills, %d responses" % (len(trace.inputs), len(trace.releases),
-                                                              len(trace.spills), len(trace.responses)))
+def compare(trace, timing, cut_flips):
     packets = model.model_packets(trace.inputs)
-    result = model.RlbModel(packets, timing, ObservedResolver(trace), trace.stimulus).run()
-    say("model released %d, spilled %d, answered %d" % (len(result.released), len(result.spilled),
-                                                        len(result.responses)))
+    resolver = ObservedResolver(trace, cut_flips)
+    result = model.RlbModel(packets, timing, resolver, trace.stimulus).run()
+    result.open_races = resolver.open_races
 
     failures = ["model invariant at cycle %d: %s" % violation for violation in result.violations[:5]]
     due = model.ns_to_cycle(trace.end_ns) - 4 * timing.margin_cycles
@@ -300,6 +351,11 @@ def check(trace, timing=None, verbose=True):
             cells = len(data) // CELL_BYTES
             return len(data) % CELL_BYTES == 0 and record.packet.data.startswith(data) and \
                 cells <= len(record.data) // CELL_BYTES + STALL_CUT_CELLS
+        if record.packet.index in result.plane_cut_packets and error and record.tid != model.BUFFER_SOURCE:
+            written = record.packet.written_bytes
+            cells = -(-len(data) // CELL_BYTES)
+            return written.startswith(data) and (len(data) % CELL_BYTES == 0 or data == written) and \
+                abs(cells - len(record.data) // CELL_BYTES) <= PLANE_CUT_CELLS
         if record.contested and data == record.packet.written_bytes and error == int(not record.packet.good):
             return True
         if record.contested and error:
@@ -310,11 +366,14 @@ def check(trace, timing=None, verbose=True):
         compare_sequence("spill tid %d" % tid, expected[tid], observed[tid], due, spill_match, failures)
 
     # Note the contested packets that the model cut and the design did not, or the other way round
+    # A plane cut counts in ERROR and not in SPILL_CUT.
     cut_changes = []
     for tid in range(model.PLANES + 1):
         for record, item in zip(expected[tid], observed[tid]):
             if not spill_match(record, item):
                 break
+            if record.packet.index in result.plane_cut_packets:
+                continue
             time_ns, data, _, error = item
             model_cut = record.packet.index in result.cut_packets
             design_cut = bool(error) and len(data) < len(record.packet.written_bytes)
@@ -350,6 +409,35 @@ def check(trace, timing=None, verbose=True):
         if model.ns_to_cycle(record.time_ns) <= due:
             failures.append("response %d: missing" % len(responses))
             break
+
+    return failures, result
+
+
+def check(trace, timing=None, verbose=True):
+    def say(text):
+        if verbose:
+            print("check_trace: " + text, flush=True)
+
+    timing = timing or model.Timing()
+    say("%d inputs, %d releases, %d spills, %d responses" % (len(trace.inputs), len(trace.releases),
+                                                              len(trace.spills), len(trace.responses)))
+    failures, result = compare(trace, timing, ())
+
+    # Try the other outcome of first and last cells at a plane cut that the ports do not show, a few at a time
+    races = result.open_races
+    if failures and races:
+        for count in range(1, min(len(races), MAX_CUT_FLIPS) + 1):
+            for flips in itertools.combinations(races, count):
+                trial, trial_result = compare(trace, timing, flips)
+                if not trial:
+                    say("cells at a plane cut taken the other way: %s" % ", ".join("%s cell of packet %d" % race
+                                                                               for race in flips))
+                    failures, result = trial, trial_result
+                    break
+            if not failures:
+                break
+    say("model released %d, spilled %d, answered %d" % (len(result.released), len(result.spilled),
+                                                        len(result.responses)))
 
     for failure in failures:
         say("FAIL " + failure)

@@ -34,6 +34,9 @@ MAX_LENGTH = 4096
 CONFIG_LENGTH = 32
 MAX_RESPONSES = 2
 CUT_HOLD_CYCLES = 16
+ADMIT_CUT_CYCLES = 2
+PLANE_CUT_EARLY_CYCLES = 1
+PLANE_CUT_LATE_CYCLES = 2
 TOP_RESET_CYCLES = 4
 MIN_TIMEOUT = 64
 RESET_END_CYCLES = round(16 * PLANE_PERIOD_NS / CORE_PERIOD_NS)
@@ -145,6 +148,7 @@ class Packet:
     fate: str = ""
     fate_detail: str = ""
     start_cell: int = 0
+    cut_after_first: bool = False
 
     def __post_init__(self):
         self.parse()
@@ -352,6 +356,12 @@ class NominalResolver:
     def dropped_at_reset_end(self, packet, nominal):
         return nominal
 
+    def passed_plane_cut(self, packet, nominal):
+        return nominal
+
+    def ended_before_plane_cut(self, packet, nominal):
+        return nominal
+
     def early_arrivals(self, candidates):
         return []
 
@@ -366,6 +376,9 @@ class NominalResolver:
 
     def raise_first(self, time, options):
         return options[0]
+
+    def late_hold(self, packet, nominal, since, held):
+        return nominal
 
 
 class PlaneState:
@@ -443,6 +456,7 @@ class RlbModel:
         self.contested_packets = set()
         self.cut_packets = set()
         self.stall_cut_packets = set()
+        self.plane_cut_packets = set()
         self.resolver = resolver or NominalResolver()
         self.packets = list(packets)
         self.stimulus = sorted(stimulus, key=lambda item: item[0])
@@ -483,6 +497,7 @@ class RlbModel:
         self.round = None
         self.late_queue = deque()
         self.late_source = None
+        self.late_held = deque(maxlen=2 * LATE_QUEUE_PACKETS)
         self.release_queue = deque()
         self.release_current = None
         self.release_response = None
@@ -490,7 +505,8 @@ class RlbModel:
         self.pending_responses = deque()
         self.spill_rr = 0
         self.spill_assembly = {}
-        self.spill_low_cycles = 0
+        self.late_low_cycles = 0
+        self.late_dropping = False
         self.reset_until = time
         self.incoming_reports = []
         self.epoch = getattr(self, "epoch", 0) + 1
@@ -550,7 +566,7 @@ class RlbModel:
         for packet in self.packets:
             self.schedule(self.cell_time(packet, 0), "first", packet)
         for item in self.stimulus:
-            self.schedule(item[0], "stimulus", item)
+            self.schedule(self.cut_cycle(item), "stimulus", item)
         self.rel_ready = History(True)
         self.spill_ready = History(True)
         for item in self.stimulus:
@@ -636,7 +652,13 @@ class RlbModel:
             else:
                 self.plane_reset(int(domain[-1]), time, end)
 
-    # A plane reset reaches the core side at once, so it also takes a packet whose first cell is still on its way
+    # Admission takes a plane reset two cycles after the FIFO read side and the packer, which lose their beats at once
+    def cut_cycle(self, item):
+        if item[1] == "reset" and item[2] != "core":
+            return item[0] + ADMIT_CUT_CYCLES
+        return item[0]
+
+    # A plane reset also takes a packet whose first cell is still on its way
     def in_reset(self, packet):
         start_cycle = self.first_beat_cycle(packet)
         end_cycle = ns_to_cycle(packet.time_ns)
@@ -644,8 +666,18 @@ class RlbModel:
         for item in self.resets:
             if item[2] == "core" and item[0] > end_cycle:
                 continue
-            if item[2] != "core" and (item[2] != "plane%d" % packet.plane or item[0] >= first_cell):
+            if item[2] != "core" and item[2] != "plane%d" % packet.plane:
                 continue
+
+            # A first cell near the cut may or may not pass, since its latency varies with the clocks
+            if item[2] != "core":
+                cut = self.cut_cycle(item)
+                if -PLANE_CUT_EARLY_CYCLES <= first_cell - cut <= PLANE_CUT_LATE_CYCLES:
+                    if self.resolver.passed_plane_cut(packet, first_cell <= cut):
+                        packet.cut_after_first = first_cell > cut
+                        continue
+                elif first_cell <= cut:
+                    continue
 
             # The plane side accepts a first beat from RESET_END on, which its synchronizer may move by a cycle
             accept_from = item[3] + RESET_END_CYCLES
@@ -680,9 +712,28 @@ class RlbModel:
     def plane_reset(self, p, time, end):
         plane = self.planes[p]
         current = plane.current
+        if current is not None and self.last_cell_passes(current["packet"], current["end"] - time):
+            return
         if current is not None:
             self.cut_packet(current, time)
         plane.current = None
+
+    # Ask whether a last cell this many cycles after a plane cut has passed admission
+    # The cut comes 7 to 9 core cycles after a last beat, or 6 to 8 when its synchronizer resolves late, which at the
+    # model's latencies puts a last cell from one cycle before the cut to two after it in either outcome. A packet's
+    # only cell has passed with its first.
+    def last_cell_passes(self, packet, offset):
+        if not -PLANE_CUT_EARLY_CYCLES <= offset <= PLANE_CUT_LATE_CYCLES:
+            return offset < 0
+        if packet.cells == 1:
+            return True
+        return self.resolver.ended_before_plane_cut(packet, offset < 0)
+
+    def cut_ahead(self, packet, time):
+        for item in self.resets:
+            if item[2] == "plane%d" % packet.plane and 0 < self.cut_cycle(item) - time <= PLANE_CUT_EARLY_CYCLES:
+                return not self.last_cell_passes(packet, time - self.cut_cycle(item))
+        return False
 
     def cut_packet(self, state, time):
         packet = state["packet"]
@@ -696,6 +747,7 @@ class RlbModel:
             plane.live = deque(entry for entry in plane.live if entry[0] != state["start"])
         elif state["decision"] == "spill":
             self.close_spill(packet, state, time, error=True)
+            self.plane_cut_packets.add(packet.index)
         if state["pending"]:
             plane.pending -= 1
         state["cut"] = True
@@ -743,6 +795,16 @@ class RlbModel:
                 self.schedule(cell_time, "spill_cell", state, index)
         state["end"] = self.cell_time(packet, packet.cells - 1)
         self.schedule(state["end"], "end", state)
+
+        # Cut a packet whose first cell passed just ahead of a plane cut that the model placed earlier
+        if packet.cut_after_first:
+            self.schedule(time + 1, "late_plane_cut", state)
+
+    def on_late_plane_cut(self, time, state):
+        plane = self.planes[state["packet"].plane]
+        if plane.current is state and not self.stale(state) and not state.get("done"):
+            self.cut_packet(state, time)
+            plane.current = None
 
     def stale(self, state):
         if state["epoch"] == self.epoch:
@@ -821,6 +883,12 @@ class RlbModel:
         p = packet.plane
         plane = self.planes[p]
         if self.stale(state) or state["cut"] or state.get("done"):
+            return
+
+        # Cut a packet that ends just ahead of a plane cut that the design took earlier
+        if self.cut_ahead(packet, time):
+            self.cut_packet(state, time)
+            plane.current = None
             return
         plane.current = None
         if state["pending"]:
@@ -1111,14 +1179,24 @@ class RlbModel:
             return
         packet = descriptor.packet
         reading = self.late_source is not None and not self.late_source["done"]
-        if len(self.late_queue) + int(reading) < LATE_QUEUE_PACKETS:
+        hold = not self.late_dropping and len(self.late_queue) + int(reading) < LATE_QUEUE_PACKETS
+
+        # Late reads take only the lanes that release reads leave, and rules 1 and 2 may pass over a plane whose
+        # popped packets wait, so how many late packets are held at a pop is free
+        if not self.late_dropping:
+            hold = self.resolver.late_hold(packet, hold, time - self.timing.margin_cycles, list(self.late_held))
+        if hold:
             packet.fate = "late_spilled"
             self.late_queue.append(descriptor)
-            self.count("LATE_SPILLED", time)
+            self.late_held.append(packet)
         else:
-            packet.fate = "late_freed"
-            plane.free_cells(packet.start_cell)
-            self.count("LATE_FREED", time)
+            self.free_late(packet, time)
+
+    # Free a late packet without a transfer
+    def free_late(self, packet, time):
+        packet.fate = "late_freed"
+        self.planes[packet.plane].free_cells(packet.start_cell)
+        self.count("LATE_FREED", time)
 
     def release(self, descriptor, time):
         descriptor.packet.fate = "released"
@@ -1219,25 +1297,23 @@ class RlbModel:
         self.cut_packets.add(packet.index)
         self.count("SPILL_CUT", time)
 
+    # Close a spilled packet with a transfer that carries no byte
     def close_spill(self, packet, state, time, error):
         plane = self.planes[packet.plane]
         if state.get("closed"):
             return
         state["closed"] = True
-        if plane.spill_queue and plane.spill_queue[-1].packet is packet:
-            plane.spill_queue[-1].last = True
-            plane.spill_queue[-1].error = error
-        else:
-            index = max((cell.index for cell in plane.spill_queue if cell.packet is packet), default=-1) + 1
-            data = packet.written_bytes[index * CELL_BYTES:(index + 1) * CELL_BYTES] or packet.data[:CELL_BYTES]
-            plane.spill_close = SpillCell(packet, index, data, True, error, state["late"])
+        index = max((cell.index for cell in plane.spill_queue if cell.packet is packet), default=-1) + 1
+        plane.spill_close = SpillCell(packet, index, b"", True, error, state["late"])
 
     def spill_step(self, time):
         if time < self.reset_until:
             return
         ready = self.spill_ready.at(time)
 
-        # Read late packets into the buffer source
+        # Read late packets into the buffer source, counting each at its first read
+        if ready:
+            self.late_dropping = False
         source = self.late_source
         if source is None and self.late_queue:
             descriptor = self.late_queue.popleft()
@@ -1251,28 +1327,44 @@ class RlbModel:
                 last = index == packet.cells - 1
                 source["queue"].append(SpillCell(packet, index, data, last, False, True))
                 source["read"] += 1
+                if index == 0:
+                    self.count("LATE_SPILLED", time)
                 if last:
                     source["done"] = True
                     self.planes[packet.plane].free_cells(packet.start_cell)
 
-        # Cut a late packet held too long
-        self.spill_low_cycles = 0 if ready else time - max(self.spill_ready.since(time), self.reset_until) + 1
+        # Drop every late packet held too long: cut the one being read and free the others
+        # Until spill_tready is high again, rule 1 frees late packets at their pop.
+        reading = source is not None and not source["done"]
+        if ready or self.late_dropping or not (reading or self.late_queue):
+            self.late_low_cycles = 0
+        else:
+            self.late_low_cycles += 1
         spill_timeout = max(self.registers[REG_SPILL_TIMEOUT] & 0xFFFF, 1)
-        if source is not None and source["read"] > 0 and not source["done"] and self.spill_low_cycles >= spill_timeout:
-            packet = source["packet"]
-            if source["queue"]:
-                source["queue"][-1].last = True
-                source["queue"][-1].error = True
-            else:
-                index = source["read"]
-                data = packet.data[index * CELL_BYTES:(index + 1) * CELL_BYTES]
-                source["queue"].append(SpillCell(packet, index, data, True, True, True))
-            source["done"] = True
-            source["cut"] = True
-            self.planes[packet.plane].free_cells(packet.start_cell)
-            self.cut_packets.add(packet.index)
-            self.stall_cut_packets.add(packet.index)
-            self.count("SPILL_CUT", time)
+        if self.late_low_cycles >= spill_timeout:
+            self.late_low_cycles = 0
+            self.late_dropping = True
+            self.late_held.clear()
+            while self.late_queue:
+                self.free_late(self.late_queue.popleft().packet, time)
+            if reading and source["read"] == 0:
+                self.free_late(source["packet"], time)
+                source = self.late_source = None
+            elif reading:
+                packet = source["packet"]
+                if source["queue"]:
+                    source["queue"][-1].last = True
+                    source["queue"][-1].error = True
+                else:
+                    index = source["read"]
+                    data = packet.data[index * CELL_BYTES:(index + 1) * CELL_BYTES]
+                    source["queue"].append(SpillCell(packet, index, data, True, True, True))
+                source["done"] = True
+                source["cut"] = True
+                self.planes[packet.plane].free_cells(packet.start_cell)
+                self.cut_packets.add(packet.index)
+                self.stall_cut_packets.add(packet.index)
+                self.count("SPILL_CUT", time)
 
         # Mark the plane packets that wait while spill_tready is low or another source waits
         if self.spill_contested(time):

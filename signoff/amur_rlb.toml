@@ -204,4 +204,4 @@ reason = "in shift core_rst_n still reaches only the top's reset synchronizer, w
 scheme = "other"
 from = ["core_rst_n", "plane*_rst_n"]
 to = ["u_plane*.core_rst_n", "u_plane*.plane_rst_n"]
-reason = "each partition takes core_rst_n and its own plane reset only into reset synchronizers, one clocked by core_clk and one by its plane clock for each reset, which assert at once and release two edges after the rise; the partition's own crossing check verifies them as resets"
+reason = "each partition takes core_rst_n and its own plane reset only into reset synchronizers, one clocked by core_clk and one by its plane clock for each reset and a second core_clk one for the plane reset that admission takes through two more stages, which assert at once and release two edges after the rise; the partition's own crossing check verifies them as resets"

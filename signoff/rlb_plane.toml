@@ -64,15 +64,23 @@ scheme = "reset"
 modes = ["func"]
 from = ["plane_rst_n"]
 to = ["u_plane_reset.meta_reg", "plane_rst_reg", "u_plane_cut.meta_reg", "plane_cut_reg"]
-reason = "plane_rst_n is asynchronous and reaches only the two reset synchronizers, one clocked by plane_clk and one by core_clk for the FIFO read side, which assert at once and release two edges after the rise in their own clock"
+reason = "plane_rst_n sets two reset synchronizers at once and each releases two edges after the rise in its own clock: plane_rst_reg resets the plane side, and plane_cut_reg resets only the FIFO read side, its write pointer synchronizer, the acknowledgment and the cell packer, which it holds for at least the minimum reset length, so a register that takes the assertion one edge late is reset at the next edge; of these only the packer's cell valid, a single bit over whole fields, reaches admission"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["plane_rst_n"]
+to = ["u_admit_reset.meta_reg", "admit_reset_reg"]
+stages = 4
+reason = "admission takes the plane cut into its packet state, so its copy is a reset synchronizer of its own whose output is sampled only by the two-flop synchronizer u_admit_sync (u_admit_sync.meta_reg, admit_cut_reg); admission sees the cut assert on a core_clk edge, two or three edges after the fall, and release two edges after the synchronizer does"
 
 # Shift mode has no reset bypass, and the reset synchronizers stay out of the chains
 [[crossing]]
 scheme = "reset"
 modes = ["shift"]
 from = ["core_rst_n", "plane_rst_n"]
-to = ["u_core_reset.meta_reg", "core_rst_reg", "u_core_hold.meta_reg", "core_hold_reg", "u_plane_reset.meta_reg", "plane_rst_reg", "u_plane_cut.meta_reg", "plane_cut_reg"]
-reason = "in shift the raw resets still reach only the four reset synchronizers, which are plain flops outside the scan chains, so the tester releases every domain through the same two stages as in func"
+to = ["u_core_reset.meta_reg", "core_rst_reg", "u_core_hold.meta_reg", "core_hold_reg", "u_plane_reset.meta_reg", "plane_rst_reg", "u_plane_cut.meta_reg", "plane_cut_reg", "u_admit_reset.meta_reg", "admit_reset_reg"]
+reason = "in shift the raw resets still reach only the five reset synchronizers, which are plain flops outside the scan chains, so the tester releases every domain through the same two stages as in func"
 
 # FIFO pointers
 [[crossing]]

@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module amur_rlb_tb;
+module amur_rlb_tb #(
+  parameter int N_BANKS = 8
+);
   import rlb_tb_pkg::*;
 
   bench state;
@@ -34,7 +36,15 @@ module amur_rlb_tb;
   logic [11:0] scan_in;
   logic [11:0] scan_out;
 
+  // Pass the bank count only in builds that define RLB_BENCH_BANKS, because the sign-off bench must leave the design's
+  // parameters at their defaults
+`ifdef RLB_BENCH_BANKS
+  amur_rlb #(
+    .N_BANKS (N_BANKS)
+  ) dut (
+`else
   amur_rlb dut (
+`endif
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .plane0_clk    (plane_clk[0]),
@@ -82,11 +92,14 @@ module amur_rlb_tb;
   bit judging;
   int next_psn;
   real watchdog_ns;
+  real watchdog_end;
   // Stop a run that hangs
+  // Each test of a run moves the deadline on by its own allowance.
   initial begin
     #1;
-    wait (watchdog_ns > 0);
-    #(watchdog_ns);
+    wait (watchdog_end > 0);
+    while ($realtime < watchdog_end)
+      #(watchdog_end - $realtime);
     state.fail($sformatf("watchdog: %s still running after %0.0f ns", state.test_name, watchdog_ns));
     state.finish_run();
   end
@@ -324,6 +337,8 @@ module amur_rlb_tb;
                            spill_tlast != spill_hold_last || spill_tid != spill_hold_tid ||
                            spill_tuser != spill_hold_user))
           state.fail("spill stream changed while spill_tvalid waited for spill_tready");
+        if (spill_tready && state.spill_low_run > 0)
+          state.last_low_run = state.spill_low_run;
         state.spill_low_run = spill_tready ? 0 : state.spill_low_run + 1;
         if (state.sp_active[4] && state.spill_low_run > state.sp_low_max[4])
           state.sp_low_max[4] = state.spill_low_run;
@@ -337,7 +352,9 @@ module amur_rlb_tb;
         spill_hold_user = spill_tuser;
       end
     end
-    core_low_before = core_rst_n == 0;
+    // Take an edge at the very time of the fall as before the reset, since which of the two the design sees first is
+    // a race of the simulator
+    core_low_before = core_rst_n == 0 && $realtime > core_low_since;
     if (core_rst_n == 0) begin
       core_low_before_release = 1;
       rel_offered = 0;
@@ -388,6 +405,7 @@ module amur_rlb_tb;
     int sum_sure;
     int admit_sum;
     int drop_sum;
+    int spill_unseen;
     int low;
     int high;
     settle(state.quiet_cycles());
@@ -518,14 +536,17 @@ module amur_rlb_tb;
     low = state.epoch_released + state.epoch_late_spilled + int'(late_freed[15:0]);
     if (admit_sum < low || admit_sum > low + sum_bad_typed + sum_hit + sum_sure)
       state.fail($sformatf("ADMIT total %0d, released + late + LATE_FREED = %0d", admit_sum, low));
-    // A packet that the partition sent to spill and whose first cell then
-    // found no room leaves nothing; the specification names no counter for
-    // it, so DROP and SPILL_CUT are both taken.
-    if (drop_sum + int'(late_freed[15:0]) + int'(spill_cut[15:0]) < none_good + cut_good ||
+    // Allow the packets that a partition sent to spill and that left no transfer
+    // A plane source drops a packet whose first cell finds no room whole, and only SPILLp counts it.
+    spill_unseen = 0;
+    for (int p = 0; p < 4; p++)
+      if (int'(spilled[p][15:0]) > spill_typed[p])
+        spill_unseen += int'(spilled[p][15:0]) - spill_typed[p];
+    if (drop_sum + int'(late_freed[15:0]) + int'(spill_cut[15:0]) + spill_unseen < none_good + cut_good ||
         drop_sum + int'(late_freed[15:0]) > none_good + sum_bad_typed + sum_hit + sum_sure)
-      state.fail($sformatf("%0d good data frames never left and %0d were cut, but DROP total %0d + LATE_FREED %0d + SPILL_CUT %0d = %0d",
-                     none_good, cut_good, drop_sum, late_freed[15:0], spill_cut[15:0],
-                     drop_sum + int'(late_freed[15:0]) + int'(spill_cut[15:0])));
+      state.fail($sformatf("%0d good data frames never left and %0d were cut, but DROP total %0d + LATE_FREED %0d + SPILL_CUT %0d + spilled without a transfer %0d = %0d",
+                     none_good, cut_good, drop_sum, late_freed[15:0], spill_cut[15:0], spill_unseen,
+                     drop_sum + int'(late_freed[15:0]) + int'(spill_cut[15:0]) + spill_unseen));
     if (int'(spill_cut[15:0]) < cut_good || int'(spill_cut[15:0]) > cut_good + none_good + bad_spilled + sum_hit + sum_sure)
       state.fail($sformatf("SPILL_CUT is %0d, good packets seen cut %0d", spill_cut[15:0], cut_good));
     if (int'(cfg_dropped[15:0]) != cfg_other + state.cfg_overflow_drops)
@@ -2176,10 +2197,583 @@ module amur_rlb_tb;
     final_checks("random");
   endtask
 
+  // Core cycles from time from to time to, rounded up
+  function automatic int cycles_between(real from, real to);
+    return int'($ceil((to - from) / state.core_period));
+  endfunction
+
+  longint stall_from;
+
+  // Queue PSN base + 1 to base + count on planes 0 and 1 in turn, each with a copy of the same PSN and length on plane
+  // 2 when copies is set, behind E = base. Then send base on plane 3, with spill_tready held low from just before it
+  // when stall is set, and wait up to limit core cycles from its last beat for the release of them all. cycles is the
+  // time from that last beat to the end of the release of base + count, or -1 if the release did not end in time.
+  task automatic late_round(int base, int lengths [$], bit copies, bit stall, int limit, output int cycles,
+                            output int originals [$], output int copy_ids [$]);
+    int position [4];
+    int count;
+    int waited;
+    bit done;
+    frame gate;
+    frame last;
+    slot_t s;
+    count = lengths.size();
+    originals.delete();
+    copy_ids.delete();
+    reg_write(REG_EXPECT, base);
+    position = '{0, 0, 0, 0};
+    for (int k = 0; k < count; k++) begin
+      s = state.blank_slot(k % 2, position[k % 2], lengths[k]);
+      s.psn = psn_add(base, 1 + k);
+      s.expect_release = 1;
+      s.mark = 100 + k;
+      state.slots.push_back(s);
+      position[k % 2] += state.beats_for(lengths[k]) + 2;
+      if (copies) begin
+        s = state.blank_slot(2, position[2], lengths[k]);
+        s.psn = psn_add(base, 1 + k);
+        s.mark = 200 + k;
+        state.slots.push_back(s);
+        position[2] += state.beats_for(lengths[k]) + 2;
+      end
+    end
+    state.emit_plan();
+    for (int k = 0; k < count; k++) begin
+      originals.push_back(state.marked_frame[100 + k]);
+      if (copies)
+        copy_ids.push_back(state.marked_frame[200 + k]);
+    end
+    wait_queues();
+    repeat (100) @(posedge core_clk);
+
+    // Check that everything waits for base
+    foreach (originals[k])
+      if (state.frames[originals[k]].outcome != OUT_NONE)
+        state.fail($sformatf("%s left (outcome %0d) while E waited at PSN %0d", state.frames[originals[k]].describe(),
+                             state.frames[originals[k]].outcome, base));
+
+    // Send base, behind a stall of the spill port if asked
+    if (stall) begin
+      spill_ready_pct = 0;
+      repeat (2) @(posedge core_clk);
+      stall_from = state.core_cycle;
+    end
+    s = state.blank_slot(3, 0, 64);
+    s.psn = base;
+    s.expect_release = 1;
+    s.mark = 99;
+    state.slots.push_back(s);
+    state.emit_plan();
+    gate = state.frames[state.marked_frame[99]];
+    waited = 0;
+    while (gate.t_last == 0 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    // Wait for the release of base and every original
+    waited = 0;
+    done = 0;
+    while (!done && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      done = gate.outcome == OUT_RELEASED;
+      foreach (originals[k])
+        if (state.frames[originals[k]].outcome != OUT_RELEASED)
+          done = 0;
+    end
+    last = state.frames[originals[count - 1]];
+    cycles = done ? cycles_between(gate.t_last, last.t_rel_last) : -1;
+  endtask
+
+  // Report the originals of a round that were not released
+  function automatic void report_unreleased(string label, int base, int originals [$], int limit);
+    int released;
+    int first;
+    released = 0;
+    first = -1;
+    foreach (originals[k])
+      if (state.frames[originals[k]].outcome == OUT_RELEASED)
+        released++;
+      else if (first < 0)
+        first = originals[k];
+    if (first >= 0)
+      state.fail($sformatf("%s: %0d of %0d packets after PSN %0d released within %0d core cycles of its last beat; %s was not (outcome %0d)",
+                           label, released, originals.size(), base, limit, state.frames[first].describe(),
+                           state.frames[first].outcome));
+  endfunction
+
+  // Read the late packet counters: LATE_SPILLED, LATE_FREED and SPILL_CUT
+  task automatic read_late_counters(output int counts [3]);
+    bit [31:0] value;
+    reg_read(REG_LATE_SPILLED, value);
+    counts[0] = int'(value[15:0]);
+    reg_read(REG_LATE_FREED, value);
+    counts[1] = int'(value[15:0]);
+    reg_read(REG_SPILL_CUT, value);
+    counts[2] = int'(value[15:0]);
+  endtask
+
+  // Every copy became late: it left whole on spill from the buffer with the late bit, was cut with an errored closing
+  // transfer, or was freed, and the counters add up to the copies. With the spill port stalled through every pop,
+  // at most four copies can be held, so at most four leave on spill and the others are freed at their pop.
+  task automatic check_late_copies(string label, int copy_ids [$], int start_counts [3], bit stalled, int first_frame);
+    int after [3];
+    int spilled;
+    int freed;
+    int cut;
+    int whole;
+    int cut_seen;
+    int none;
+    int plane_cut;
+    int plane_lost;
+    read_late_counters(after);
+    spilled = (after[0] - start_counts[0]) & 16'hFFFF;
+    freed = (after[1] - start_counts[1]) & 16'hFFFF;
+    cut = (after[2] - start_counts[2]) & 16'hFFFF;
+    whole = 0;
+    cut_seen = 0;
+    none = 0;
+    foreach (copy_ids[k]) begin
+      frame f;
+      f = state.frames[copy_ids[k]];
+      if (f.outcome == OUT_SPILLED && f.out_source == 4 && f.out_late)
+        whole++;
+      else if (f.outcome == OUT_CUT && f.out_source == 4)
+        cut_seen++;
+      else if (f.outcome == OUT_NONE)
+        none++;
+      else
+        state.fail($sformatf("%s: %s left with outcome %0d from source %0d, but it is a copy that E passed, so it is late",
+                             label, f.describe(), f.outcome, f.out_source));
+    end
+
+    // Count the other packets of the round that a plane's spill source cut or that never left, since SPILL_CUT
+    // counts the first and may count the second
+    plane_cut = 0;
+    plane_lost = 0;
+    for (int id = first_frame; id < state.frames.size(); id++)
+      if (state.frames[id].kind == TYPE_DATA && !(state.frames[id].id inside {copy_ids})) begin
+        plane_cut += state.frames[id].outcome == OUT_CUT && state.frames[id].out_source < 4;
+        plane_lost += state.frames[id].outcome == OUT_NONE;
+      end
+    state.note($sformatf("%s: %0d copies spilled whole, %0d cut, %0d freed; LATE_SPILLED +%0d, LATE_FREED +%0d, SPILL_CUT +%0d",
+                         label, whole, cut_seen, none, spilled, freed, cut));
+    if (spilled != whole + cut_seen)
+      state.fail($sformatf("%s: LATE_SPILLED rose by %0d, but %0d late copies left on spill", label, spilled,
+                           whole + cut_seen));
+    if (freed + cut < cut_seen + none + plane_cut || freed + cut > cut_seen + none + plane_cut + plane_lost)
+      state.fail($sformatf("%s: LATE_FREED + SPILL_CUT rose by %0d, but %0d copies were cut and %0d freed (%0d other packets cut on a plane source)",
+                           label, freed + cut, cut_seen, none, plane_cut));
+    if (stalled && whole + cut_seen > 4)
+      state.fail($sformatf("%s: %0d late copies left on spill, but with spill_tready low at most 4 can be held", label,
+                           whole + cut_seen));
+    if (stalled && freed < copy_ids.size() - 4)
+      state.fail($sformatf("%s: LATE_FREED rose by %0d, but at most 4 of the %0d copies can be held, so at least %0d are freed at their pop",
+                           label, freed, copy_ids.size(), copy_ids.size() - 4));
+  endtask
+
+  // Late copies on a plane while the release runs, with the spill port free and then stalled. Rule 1 pops one late
+  // packet a cycle ahead of rule 2, and late reads never delay release reads, so the copies may cost the release one
+  // head cycle each. The bound adds 64 core cycles, the beats of one 4096 B packet, for the read scheduler's choice
+  // and the bank slots.
+  task automatic test_late_stall();
+    int lengths [$];
+    int originals [$];
+    int copy_ids [$];
+    int start_counts [3];
+    int plain;
+    int timed;
+    int bound;
+    int base;
+    int count;
+    int first_frame;
+    longint burst_from;
+    reg_write(REG_TIMEOUT, 65535);
+    reg_write(REG_SPILL_TIMEOUT, 256);
+    reg_write(REG_RESV_FIXED, 32'h041C_1010);
+    reg_write(REG_CTRL, 32'h0000_001F);
+    rel_ready_pct = 100;
+    spill_ready_pct = 100;
+    foreach (state.latency_beats[p])
+      state.latency_beats[p] = 0;
+    base = state.rng.range(0, PSN_MASK);
+
+    // Time the release of 20 packets of 200 to 1000 B, without copies and then with late copies on plane 2
+    count = 20;
+    for (int k = 0; k < count; k++)
+      lengths.push_back(state.rng.range(200, 1000));
+    late_round(base, lengths, 0, 0, 3000, plain, originals, copy_ids);
+    if (plain < 0)
+      report_unreleased("release without copies", base, originals, 3000);
+    state.note($sformatf("%0d packets without copies released in %0d core cycles", count, plain));
+    bound = plain + count + 64;
+    read_late_counters(start_counts);
+    first_frame = state.frames.size();
+    base = psn_add(base, 100);
+    late_round(base, lengths, 1, 0, 3000, timed, originals, copy_ids);
+    state.note($sformatf("%0d packets with late copies on plane 2 released in %0d core cycles (bound %0d)", count,
+                         timed, bound));
+    if (timed < 0)
+      report_unreleased("release beside late copies", base, originals, 3000);
+    else if (timed > bound)
+      state.fail($sformatf("late copies slow the release: %0d packets took %0d core cycles, %0d without the copies (bound %0d)",
+                           count, timed, plain, bound));
+    settle(300);
+    check_late_copies("late copies with spill_tready high", copy_ids, start_counts, 0, first_frame);
+
+    // With spill_tready low from just before the first PSN: the release must not stop, and no plane may keep its
+    // pages held for the length of the stall. Sixteen packets of 200 to 700 B leave every pop well inside the first
+    // SPILL_TIMEOUT of the stall.
+    count = 16;
+    lengths.delete();
+    for (int k = 0; k < count; k++)
+      lengths.push_back(state.rng.range(200, 700));
+    base = psn_add(base, 100);
+    late_round(base, lengths, 0, 0, 3000, plain, originals, copy_ids);
+    if (plain < 0)
+      report_unreleased("release without copies", base, originals, 3000);
+    bound = plain + count + 64;
+    read_late_counters(start_counts);
+    first_frame = state.frames.size();
+    base = psn_add(base, 100);
+    late_round(base, lengths, 1, 1, bound, timed, originals, copy_ids);
+    state.note($sformatf("%0d packets with late copies and spill_tready low released in %0d core cycles (bound %0d, %0d without copies)",
+                         count, timed, bound, plain));
+    if (timed < 0)
+      report_unreleased("release beside late copies with spill_tready low", base, originals, bound);
+    reg_check(REG_EXPECT, 32'h8000_0000 | psn_add(base, count + 1), 32'h80FF_FFFF, "EXPECT while spill_tready is low");
+
+    // Send 24 pages of 1024 B packets on plane 2, booked 28, once the stall has lasted four times SPILL_TIMEOUT.
+    // They are released as they arrive, but pages are freed in chain order, so if the copies' pages stay held for
+    // the stall the booking fills and the later packets spill or drop.
+    while (state.core_cycle - stall_from < 1024)
+      @(posedge core_clk);
+    burst_from = state.core_cycle;
+    for (int k = 0; k < 24; k++)
+      state.plan_data(2, 66 * k, 1024, 1, psn_add(base, count + 1 + k));
+    state.emit_plan();
+    state.note($sformatf("24 packets of 1024 B on plane 2, %0d core cycles into the stall", burst_from - stall_from));
+    wait_queues();
+    repeat (100) @(posedge core_clk);
+    for (int k = 0; k < 24; k++) begin
+      frame f;
+      f = state.frames[state.plane_frames[2][state.plane_frames[2].size() - 24 + k]];
+      if (f.outcome != OUT_RELEASED) begin
+        state.fail($sformatf("%s, sent %0d core cycles into the stall of spill_tready, was not released (outcome %0d, source %0d)",
+                             f.describe(), burst_from - stall_from, f.outcome, f.out_source));
+        break;
+      end
+    end
+    state.note($sformatf("spill_tready rises after %0d core cycles", state.core_cycle - stall_from));
+    spill_ready_pct = 100;
+    settle(300);
+    check_late_copies("late copies with spill_tready low", copy_ids, start_counts, 1, first_frame);
+
+    next_psn = psn_add(base, count + 25);
+    reg_write(REG_CTRL, 32'h0000_000F);
+    reg_write(REG_RESV_FIXED, 32'h1010_1010);
+    reg_write(REG_TIMEOUT, 2048);
+    final_checks("late_stall");
+  endtask
+
+  // Four planes at 90% of line rate, 5% of the PSNs sent twice, and the spill port stalled for 17,500 core cycles in
+  // the middle. Every PSN must still be released once, and the release must go on through the stall.
+  task automatic test_late_load();
+    int base;
+    int total;
+    int free_at [4];
+    int span;
+    int first_frame;
+    int pairs;
+    int missing;
+    int first_missing;
+    int released_before;
+    int released_in_stall;
+    longint last_change;
+    int last_count;
+    bit stopped;
+    reg_write(REG_TIMEOUT, 2048);
+    reg_write(REG_SPILL_TIMEOUT, 256);
+    reg_write(REG_RESV_FIXED, 32'h1010_1010);
+    reg_write(REG_CTRL, 32'h0000_001F);
+    spill_ready_pct = 100;
+    rel_ready_pct = 100;
+    base = state.rng.range(0, PSN_MASK);
+    start_traffic_base(base);
+
+    // Spread the plane latencies over 200 plane cycles, which is 300 core cycles
+    for (int p = 0; p < 4; p++)
+      state.latency_beats[p] = state.rng.range(0, 200);
+    first_frame = state.frames.size();
+
+    // Give each PSN to the plane that frees first, and send 5% again on the next free plane
+    free_at = '{0, 0, 0, 0};
+    total = 1200;
+    pairs = 0;
+    for (int k = 0; k < total; k++) begin
+      slot_t s;
+      int p;
+      int length;
+      int count;
+      int start;
+      p = 0;
+      for (int q = 1; q < 4; q++)
+        if (free_at[q] < free_at[p])
+          p = q;
+      length = state.rng.range(128, 2048);
+      count = state.beats_for(length);
+      start = free_at[p];
+      s = state.blank_slot(p, state.latency_beats[p] + start, length);
+      s.psn = psn_add(base, k);
+      free_at[p] = start + count + state.rng.range(0, 2 * count / 9);
+      if (state.rng.chance(5)) begin
+        slot_t copy;
+        int q;
+        int copy_start;
+        q = p == 0 ? 1 : 0;
+        for (int r = 0; r < 4; r++)
+          if (r != p && free_at[r] < free_at[q])
+            q = r;
+        copy_start = free_at[q] > start ? free_at[q] : start;
+        copy = state.blank_slot(q, state.latency_beats[q] + copy_start, length);
+        copy.psn = s.psn;
+        state.slots.push_back(copy);
+        free_at[q] = copy_start + count + state.rng.range(0, 2 * count / 9);
+        pairs++;
+      end else
+        s.expect_release = 1;
+      state.slots.push_back(s);
+    end
+    span = 0;
+    foreach (free_at[p])
+      if (free_at[p] + state.latency_beats[p] > span)
+        span = free_at[p] + state.latency_beats[p];
+    next_psn = psn_add(base, total);
+    state.emit_plan();
+    state.note($sformatf("%0d PSNs over four planes at 90%% of line rate, %0d of them twice, latencies %0d %0d %0d %0d plane cycles",
+                         total, pairs, state.latency_beats[0], state.latency_beats[1], state.latency_beats[2],
+                         state.latency_beats[3]));
+
+    // Stall the spill port from 30% of the traffic on
+    repeat (int'(0.3 * span * PLANE_PERIOD / state.core_period)) @(posedge core_clk);
+    spill_ready_pct = 0;
+    stall_from = state.core_cycle;
+    released_before = state.epoch_released;
+    last_change = state.core_cycle;
+    last_count = state.epoch_released;
+    stopped = 0;
+    state.note("spill_tready low for 17,500 core cycles");
+    while (state.core_cycle - stall_from < 17500) begin
+      @(posedge core_clk);
+      if (state.epoch_released != last_count) begin
+        last_count = state.epoch_released;
+        last_change = state.core_cycle;
+      end
+      if (!stopped && state.core_cycle - last_change > 2000 && !state.queues_empty()) begin
+        stopped = 1;
+        state.fail($sformatf("the release stopped: nothing released for 2000 core cycles, %0d core cycles into the stall of spill_tready, after PSN %0d",
+                             state.core_cycle - stall_from, state.last_psn));
+      end
+    end
+    released_in_stall = state.epoch_released - released_before;
+    spill_ready_pct = 100;
+    state.note($sformatf("%0d packets released while spill_tready was low", released_in_stall));
+    wait_queues();
+    settle(state.quiet_cycles());
+
+    // Check that every PSN was released once
+    missing = 0;
+    first_missing = -1;
+    for (int k = 0; k < total; k++) begin
+      int psn;
+      int released;
+      psn = psn_add(base, k);
+      released = 0;
+      if (state.psn_index.exists(psn))
+        foreach (state.psn_index[psn][j])
+          if (state.psn_index[psn][j] >= first_frame && state.frames[state.psn_index[psn][j]].outcome == OUT_RELEASED)
+            released++;
+      if (released == 0) begin
+        missing++;
+        if (first_missing < 0)
+          first_missing = psn;
+      end
+    end
+    state.note($sformatf("late_load: %0d of %0d PSNs released", total - missing, total));
+    if (missing != 0)
+      state.fail($sformatf("%0d of %0d PSNs were never released after a stall of spill_tready, the first PSN %0d",
+                           missing, total, first_missing));
+    reg_write(REG_CTRL, 32'h0000_000F);
+    final_checks("late_load");
+  endtask
+
+  // A 64 B packet equal to E, four times on each plane, released within 36 core cycles of its last beat. Admission
+  // takes up to 11, the wait for the bank slot up to N - 1, the release path 11, and the cell queue, the partition's
+  // output register and the bench's sampling of the port about 5 more. Then a few more packets over all planes.
+  task automatic test_banks();
+    int bound;
+    bound = 36;
+    rel_ready_pct = 100;
+    spill_ready_pct = 100;
+    foreach (state.latency_beats[p])
+      state.latency_beats[p] = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      int p;
+      int base;
+      int waited;
+      int cycles;
+      frame f;
+      p = trial % 4;
+      base = state.rng.range(0, PSN_MASK);
+      reg_write(REG_EXPECT, base);
+      state.plan_data(p, state.rng.range(0, 7), 64, 1, base);
+      state.emit_plan();
+      f = state.frames[state.plane_frames[p][$]];
+      waited = 0;
+      while (f.t_last == 0 && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      waited = 0;
+      while (f.outcome != OUT_RELEASED && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+
+      // Stop at the first miss, since configuration may no longer be answered
+      if (f.outcome != OUT_RELEASED) begin
+        state.fail($sformatf("%s, equal to E, was not released within 200 core cycles of its last beat (N_BANKS %0d, outcome %0d)",
+                             f.describe(), N_BANKS, f.outcome));
+        state.finish_run();
+      end
+      cycles = cycles_between(f.t_last, f.t_rel_last);
+      state.note($sformatf("plane %0d: 64 B packet released %0d core cycles after its last beat (N_BANKS %0d)", p,
+                           cycles, N_BANKS));
+      if (cycles > bound)
+        state.fail($sformatf("%s was released %0d core cycles after its last beat, more than %0d (N_BANKS %0d)",
+                             f.describe(), cycles, bound, N_BANKS));
+      repeat (20) @(posedge core_clk);
+    end
+
+    // Packets of 64 to 2048 B on all planes
+    next_psn = state.rng.range(0, PSN_MASK);
+    start_traffic_base(next_psn);
+    for (int p = 0; p < 4; p++)
+      void'(state.fill_random(p, 0, 300, 64, 2048, 80, 1));
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    final_checks("banks");
+  endtask
+
+  // A 179 B packet ahead of the window is being spilled on its plane's source when that plane's reset cuts it, 10 to
+  // 16 plane cycles after its first beat. The cells before the cut must arrive byte for byte, and the closing
+  // transfer, errored with spill_tlast, must carry no byte under spill_tkeep.
+  task automatic test_reset_spill();
+    int base;
+    base = state.rng.range(0, PSN_MASK);
+
+    // Hold rule 4 off, so that a packet spilled whole, whose ahead report could move E, leaves the later ones ahead
+    reg_write(REG_TIMEOUT, 65535);
+    start_traffic_base(base);
+    foreach (state.latency_beats[p])
+      state.latency_beats[p] = 0;
+    rel_ready_pct = 100;
+    spill_ready_pct = 100;
+    for (int p = 0; p < 4; p++)
+      for (int point = 10; point <= 16; point++) begin
+        slot_t s;
+        frame f;
+        real phase;
+        real after_last;
+        s = state.blank_slot(p, 0, 179);
+        s.psn = psn_add(base, 'h40_0000 + 16 * p + point);
+        s.expect_ahead = 1;
+        s.mark = 90;
+        state.slots.push_back(s);
+
+        // The action of beat point + 1 starts as that beat is driven, one plane cycle before it is sampled
+        phase = 0.05 + 0.4 * state.rng.fraction();
+        state.plan_action(p, point + 1, ACT_PLANE, phase);
+        state.emit_plan();
+        f = state.frames[state.marked_frame[90]];
+        wait_queues();
+        repeat (100) @(posedge core_clk);
+        state.note($sformatf("plane %0d reset %0.2f plane cycles after the first beat: %0d spill transfers, the last with tkeep 0x%08h",
+                             p, point + phase, f.spill_transfers, f.close_keep));
+        // Allow a whole packet where the reset may miss its last cell
+        // A reset that falls 7 to 9 core cycles after the last beat, or 6 to 8 when admission's synchronizer resolves
+        // late, may come after the last cell has passed admission. The last of the 12 beats is beat 11, and half a core
+        // cycle covers the sampling of the reset.
+        after_last = (point + phase - 11.0) * PLANE_PERIOD / state.core_period;
+        if (f.outcome == OUT_SPILLED && f.out_source == p && after_last >= 5.5)
+          state.note($sformatf("%s, reset %0.2f core cycles after its last beat, spilled whole", f.describe(), after_last));
+        else if (f.outcome != OUT_CUT || f.out_source != p)
+          state.fail($sformatf("%s, cut by a plane reset %0.2f plane cycles after its first beat, did not end on spill source %0d with an errored last transfer (outcome %0d, source %0d)",
+                               f.describe(), point + phase, p, f.outcome, f.out_source));
+        else begin
+          if (f.spill_transfers < 2)
+            state.fail($sformatf("%s, cut %0.2f plane cycles after its first beat, sent no cell before its closing transfer",
+                                 f.describe(), point + phase));
+          if (f.close_keep != 0)
+            state.fail($sformatf("%s, cut by a plane reset %0.2f plane cycles after its first beat: its closing transfer has spill_tkeep 0x%08h, not 0",
+                                 f.describe(), point + phase, f.close_keep));
+          if (f.close_user[0])
+            state.fail($sformatf("%s: its closing transfer has the late bit", f.describe()));
+        end
+      end
+    next_psn = psn_add(base, 1);
+
+    // Restore TIMEOUT before the counters, since the wait for quiet traffic is twice TIMEOUT
+    reg_write(REG_TIMEOUT, 2048);
+    final_checks("reset_spill");
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "equal256": test_equal256();
+      "short": test_short();
+      "plane_reset": test_plane_reset();
+      "core_reset": test_core_reset();
+      "errors": test_errors();
+      "spill": test_spill();
+      "reservation": test_reservation();
+      "stuck_e": test_stuck_e();
+      "corrupt_jump": test_corrupt_jump();
+      "config": test_config();
+      "random": test_random();
+      "late_stall": test_late_stall();
+      "late_load": test_late_load();
+      "banks": test_banks();
+      "reset_spill": test_reset_spill();
+      default: state.fail($sformatf("unknown test %s", state.test_name));
+    endcase
+  endtask
+
   // Start
+
+  // Seed the bench's generator from the seed and one test's name
+  function automatic prng test_rng(string name);
+    prng rng;
+    rng = new(64'(state.seed) * 64'd1000003 + 64'(name.len()) * 64'd7919 + 64'(name[0]));
+    return rng;
+  endfunction
+
+  function automatic real test_allowance(string name);
+    case (name)
+      "workload": return 40000;
+      "random": return 60000;
+      "reservation": return 120000;
+      "late_load": return 90000;
+      default: return 50000;
+    endcase
+  endfunction
 
   initial begin
     real period_ns;
+    string run_tests;
+    string tests [$];
     state = new();
     state.errors = 0;
     state.finished = 0;
@@ -2188,6 +2782,7 @@ module amur_rlb_tb;
     state.epoch = 0;
     state.core_resets = 0;
     watchdog_ns = 0;
+    watchdog_end = 0;
     state.last_activity = 0;
     state.rel_beat_count = 0;
     state.order_valid = 0;
@@ -2200,6 +2795,8 @@ module amur_rlb_tb;
     state.cfg_last_serial = -1;
     state.cfg_overflow_drops = 0;
     state.spill_low_run = 0;
+    state.last_low_run = 0;
+    state.late_low_before = 0;
     rel_hold = 0;
     spill_hold = 0;
     core_low_before = 0;
@@ -2222,15 +2819,26 @@ module amur_rlb_tb;
     end
     state.model_reset();
 
-    if (!$value$plusargs("test=%s", state.test_name))
-      state.test_name = "workload";
+    // Take one test or a list of tests, run in turn
+    if (!$value$plusargs("test=%s", run_tests))
+      run_tests = "workload";
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= run_tests.len(); i++)
+        if (i == run_tests.len() || run_tests[i] == ",") begin
+          tests.push_back(run_tests.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+    state.test_name = tests[0];
     if (!$value$plusargs("seed=%d", state.seed))
       state.seed = 1;
     state.trace_on = $test$plusargs("trace");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.853;
     state.core_period = period_ns;
-    state.rng = new(64'(state.seed) * 64'd1000003 + 64'(state.test_name.len()) * 64'd7919 + 64'(state.test_name[0]));
+    state.rng = test_rng(state.test_name);
     state.noise = new(64'(state.seed) + 64'd77);
 
     // Give every reset a falling edge before the first clock edge
@@ -2264,8 +2872,8 @@ module amur_rlb_tb;
       $display("TRACE CFG rel_tready 0.000 0");
       $display("TRACE CFG spill_tready 0.000 0");
     end
-    $display("%s seed %0d: core period %0.3f ns, plane periods %0.7f %0.7f %0.7f %0.7f ns", state.test_name, state.seed,
-             state.core_period, state.plane_period[0], state.plane_period[1], state.plane_period[2], state.plane_period[3]);
+    $display("%s seed %0d, %0d banks: core period %0.3f ns, plane periods %0.7f %0.7f %0.7f %0.7f ns", run_tests,
+             state.seed, N_BANKS, state.core_period, state.plane_period[0], state.plane_period[1], state.plane_period[2], state.plane_period[3]);
     fork
       run_core_clock();
       run_plane_clock(0);
@@ -2274,12 +2882,14 @@ module amur_rlb_tb;
       run_plane_clock(3);
     join_none
 
-    case (state.test_name)
-      "workload": watchdog_ns = 40000;
-      "random": watchdog_ns = 60000;
-      "reservation": watchdog_ns = 120000;
-      default: watchdog_ns = 50000;
-    endcase
+    watchdog_ns = test_allowance(tests[0]);
+    watchdog_end = watchdog_ns;
+
+    // Refuse a bank count that this build does not pass to the design
+`ifndef RLB_BENCH_BANKS
+    if (N_BANKS != 8)
+      state.fail($sformatf("N_BANKS is %0d, but this build passes no bank count to the design", N_BANKS));
+`endif
 
     // Power-on reset, then let every reset synchronizer settle
     #(40.0 + state.rng.fraction() * 3.0);
@@ -2298,21 +2908,17 @@ module amur_rlb_tb;
     judging = 1;
     repeat (60) @(posedge core_clk);
 
-    case (state.test_name)
-      "workload": test_workload();
-      "equal256": test_equal256();
-      "short": test_short();
-      "plane_reset": test_plane_reset();
-      "core_reset": test_core_reset();
-      "errors": test_errors();
-      "spill": test_spill();
-      "reservation": test_reservation();
-      "stuck_e": test_stuck_e();
-      "corrupt_jump": test_corrupt_jump();
-      "config": test_config();
-      "random": test_random();
-      default: state.fail($sformatf("unknown test %s", state.test_name));
-    endcase
+    foreach (tests[k]) begin
+      state.test_name = tests[k];
+      if (k > 0) begin
+        state.note($sformatf("%s: start", tests[k]));
+        state.rng = test_rng(tests[k]);
+        watchdog_ns = test_allowance(tests[k]);
+        watchdog_end = $realtime + watchdog_ns;
+      end
+      run_test(tests[k]);
+    end
+    state.test_name = run_tests;
     state.finish_run();
   end
 

@@ -213,6 +213,9 @@ package rlb_tb_pkg;
     real t_rel_first;
     real t_rel_last;
     bit dropped_by_gap_rule;
+    int spill_transfers;
+    bit [31:0] close_keep;
+    bit [1:0] close_user;
 
     function new(int id, int plane);
       this.id = id;
@@ -236,6 +239,9 @@ package rlb_tb_pkg;
       t_rel_first = 0;
       t_rel_last = 0;
       dropped_by_gap_rule = 0;
+      spill_transfers = 0;
+      close_keep = 0;
+      close_user = 0;
     endfunction
 
     function int beats();
@@ -944,6 +950,8 @@ package rlb_tb_pkg;
     int sp_cell [5];
     bit sp_late [5];
     int sp_low_max [5];
+    int last_low_run;
+    int late_low_before;
     int sp_last_id [4];
     int epoch_released;
     int epoch_late_spilled;
@@ -1191,6 +1199,8 @@ package rlb_tb_pkg;
         sp_cell[source] = 0;
         sp_late[source] = late;
         sp_low_max[source] = 0;
+        if (source == 4)
+          late_low_before = last_low_run;
         sp_frame[source] = id;
         if (id < 0) begin
           fail($sformatf("spill transfer from source %0d (PSN field %0d, tkeep 0x%08h) starts no packet that was sent",
@@ -1259,6 +1269,16 @@ package rlb_tb_pkg;
           fail($sformatf("%s is ahead of E but spilled with the late bit", f.describe()));
       end
       sp_cell[source]++;
+
+      // Keep the count and the closing transfer for the tests that judge a cut
+      if (sp_frame[source] >= 0) begin
+        f = frames[sp_frame[source]];
+        f.spill_transfers++;
+        if (spill_tlast) begin
+          f.close_keep = spill_tkeep;
+          f.close_user = spill_tuser;
+        end
+      end
       if (spill_tlast && trace_on)
         $display("TRACE SPILL %0d %0d %0d %0.3f %s", source, late, error, $realtime, sp_hex[source]);
       if (spill_tlast) begin
@@ -1267,9 +1287,13 @@ package rlb_tb_pkg;
           f.outcome = !f.good ? OUT_BAD : error ? OUT_CUT : OUT_SPILLED;
           if (source < 4)
             sp_last_id[source] = f.id;
-          if (source == 4 && error && sp_low_max[4] < int'(model_spill_timeout[15:0]) - 2)
+          // A late packet popped during a stall can be cut before any of its transfers leaves, so the stall just
+          // before its first transfer counts as well
+          if (source == 4 && error && sp_low_max[4] < int'(model_spill_timeout[15:0]) - 2 &&
+              late_low_before < int'(model_spill_timeout[15:0]) - 2)
             fail($sformatf("%s: late packet cut after only %0d cycles of spill_tready low (SPILL_TIMEOUT %0d)",
-                           f.describe(), sp_low_max[4], model_spill_timeout[15:0]));
+                           f.describe(), sp_low_max[4] > late_low_before ? sp_low_max[4] : late_low_before,
+                           model_spill_timeout[15:0]));
           if (source == 4 && !error && sp_low_max[4] >= int'(model_spill_timeout[15:0]) + 8 &&
               sp_cell[4] + 3 <= (f.data.size() + 31) / 32)
             fail($sformatf("%s: late packet not cut after %0d cycles of spill_tready low", f.describe(),

@@ -12,6 +12,8 @@ module rlb_reset_sync #(
   // A single output keeps the two-stage form, and copies add a third stage
   if (COPIES == 1) begin : g_single
     // Assert at once, release on the second clock edge
+    // The flops are kept, because two synchronizers of one reset in one clock domain would otherwise merge.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         meta <= 1'b1;

@@ -342,7 +342,7 @@ module rlb_admit #(
       q_valid <= 1'b1;
       q_kind <= KIND_SPILL;
       q_last <= 1'b1;
-      q_aux <= {4'd0, packet_late, 1'b1, 5'd0};
+      q_aux <= {3'd0, 1'b1, packet_late, 1'b1, 5'd0};
     end else if (step && push_cell) begin
       q_valid <= 1'b1;
       q_kind <= write_cell ? KIND_BANK : spill_cell ? KIND_SPILL : KIND_CONFIG;
@@ -350,7 +350,8 @@ module rlb_admit #(
       if (write_cell) begin
         q_aux <= cell_address;
       end else begin
-        q_aux <= {4'd0, mode_spill && (current_first ? late : packet_late), bad_end,
+        // Send the last cell of an overlong packet without bytes, because they lie past the header length
+        q_aux <= {3'd0, !in_length, mode_spill && (current_first ? late : packet_late), bad_end,
                   in_length ? current_cell_end : 5'd0};
       end
     end else if (q_ready) begin

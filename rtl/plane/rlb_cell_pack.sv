@@ -50,21 +50,25 @@ module rlb_cell_pack (
   end
 
   // Load the output register
+  // Only cell_valid takes the reset. A plane cut asserts asynchronously, so at its first edge each flop may take the
+  // reset or the load, and admission sees the cut two cycles later. The fields always load, so that a valid cell is
+  // whole: a cleared error flag would pass a bad packet.
   always_ff @(posedge clk) begin
     if (rst) begin
       cell_valid <= 1'b0;
-      cell_first <= 1'b0;
-      cell_last <= 1'b0;
-      cell_bytes <= 6'd0;
-      cell_bad <= 1'b0;
     end else if (complete) begin
       cell_valid <= 1'b1;
+    end else if (cell_ready) begin
+      cell_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete) begin
       cell_first <= half_valid ? half_first : beat_first;
       cell_last <= beat_last;
       cell_bytes <= half_valid ? 6'd16 + {1'b0, beat_bytes} : {1'b0, beat_bytes};
       cell_bad <= beat_last && beat_bad;
-    end else if (cell_ready) begin
-      cell_valid <= 1'b0;
     end
   end
 

@@ -57,6 +57,8 @@ module rlb_plane #(
   // Resets
   logic         core_rst;
   logic         plane_cut;
+  logic         admit_reset;
+  logic         admit_cut;
   logic         read_rst;
   logic         read_ready_ack;
   logic         plane_rst;
@@ -130,6 +132,25 @@ module rlb_plane #(
   );
 
   assign read_rst = core_rst || plane_cut;
+
+  // Give admission a copy of the cut that asserts on a core_clk edge
+  // plane_cut asserts at once, which suits only logic that it holds in reset for many cycles. Admission takes the
+  // cut into its packet state, so its copy has a reset synchronizer of its own and two more stages, and the first of
+  // those is the only load of the asynchronous stage.
+  rlb_reset_sync u_admit_reset (
+    .clk   (core_clk),
+    .rst_n (plane_rst_n),
+    .rst   (admit_reset)
+  );
+
+  rlb_sync2 #(
+    .WIDTH (1)
+  ) u_admit_sync (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (admit_reset),
+    .q   (admit_cut)
+  );
 
   always_ff @(posedge core_clk) begin
     if (read_rst) begin
@@ -292,7 +313,7 @@ module rlb_plane #(
   ) u_admit (
     .clk         (core_clk),
     .rst         (core_rst),
-    .plane_cut   (plane_cut),
+    .plane_cut   (admit_cut),
     .cell_valid  (pack_valid),
     .cell_data   (pack_data),
     .cell_first  (pack_first),

@@ -154,7 +154,7 @@ module amur_rlb #(
   logic [1:0]             order_plane;
   logic [1:0]             order_stream;
   logic [7:0]             order_cells;
-  logic                   order_room;
+  logic [3:0]             order_room;
   logic [3:0]             release_done;
   logic [2*6-1:0]         lookup_page;
   logic [2*6-1:0]         lookup_next;
@@ -167,6 +167,7 @@ module amur_rlb #(
   logic [3:0]             src_last;
   logic [3:0]             src_error;
   logic [3:0]             src_late;
+  logic [3:0]             src_null;
   logic [1:0]             buf_reserve;
   logic                   buf_final;
   logic [1:0]             buf_credit;
@@ -175,7 +176,9 @@ module amur_rlb #(
   logic [4:0]             buf_bytes;
   logic                   buf_last;
   logic                   buf_cut;
+  logic                   buf_drop;
   logic                   buf_active;
+  logic                   buf_held;
   logic                   evt_spill_cut;
   logic                   evt_spill_cut_near;
 
@@ -204,10 +207,11 @@ module amur_rlb #(
   logic                   evt_released;
   logic                   evt_late_spilled;
   logic                   evt_late_freed;
+  logic                   evt_held_freed;
   logic                   evt_marks_passed;
   logic                   evt_released_near;
   logic                   evt_late_spilled_near;
-  logic                   evt_late_freed_near;
+  logic [1:0]             evt_late_freed_near;
   logic                   evt_marks_passed_near;
   logic                   resp_valid;
   logic [255:0]           resp_data;
@@ -225,7 +229,9 @@ module amur_rlb #(
   );
 
   // Plane partitions
-  rlb_plane u_plane0 (
+  rlb_plane #(
+    .N_BANKS (N_BANKS)
+  ) u_plane0 (
     .plane_clk     (plane0_clk),
     .plane_rst_n   (plane0_rst_n),
     .rx_tdata      (plane0_tdata),
@@ -267,7 +273,9 @@ module amur_rlb #(
     .scan_out      ({scan_out[4], scan_out[0]})
   );
 
-  rlb_plane u_plane1 (
+  rlb_plane #(
+    .N_BANKS (N_BANKS)
+  ) u_plane1 (
     .plane_clk     (plane1_clk),
     .plane_rst_n   (plane1_rst_n),
     .rx_tdata      (plane1_tdata),
@@ -309,7 +317,9 @@ module amur_rlb #(
     .scan_out      ({scan_out[5], scan_out[1]})
   );
 
-  rlb_plane u_plane2 (
+  rlb_plane #(
+    .N_BANKS (N_BANKS)
+  ) u_plane2 (
     .plane_clk     (plane2_clk),
     .plane_rst_n   (plane2_rst_n),
     .rx_tdata      (plane2_tdata),
@@ -351,7 +361,9 @@ module amur_rlb #(
     .scan_out      ({scan_out[6], scan_out[2]})
   );
 
-  rlb_plane u_plane3 (
+  rlb_plane #(
+    .N_BANKS (N_BANKS)
+  ) u_plane3 (
     .plane_clk     (plane3_clk),
     .plane_rst_n   (plane3_rst_n),
     .rx_tdata      (plane3_tdata),
@@ -649,7 +661,6 @@ module amur_rlb #(
     .order_cells      (order_cells),
     .order_room       (order_room),
     .evt_released     (evt_released),
-    .evt_late_spilled (evt_late_spilled),
     .evt_late_freed   (evt_late_freed),
     .evt_marks_passed (evt_marks_passed)
   );
@@ -683,43 +694,47 @@ module amur_rlb #(
     .N_BANKS    (N_BANKS),
     .ROW_COPIES (ROW_COPIES)
   ) u_read_sched (
-    .clk         (clk),
-    .rst         (rst_read_sched),
-    .rq_valid    (rq_valid),
-    .rq_plane    (rq_plane),
-    .rq_start    (rq_start),
-    .rq_length   (rq_length),
-    .rq_pop      (rq_pop),
-    .late_push   (late_push),
-    .late_plane  (late_plane),
-    .late_start  (late_start),
-    .late_length (late_length),
-    .late_room   (late_room),
-    .late_done   (late_done),
-    .lookup_page (lookup_page),
-    .lookup_next (lookup_next),
-    .write_plan  (write_plan),
-    .write_owner (write_owner),
-    .rob_base    (rob_base),
-    .read_bank   (read_bank),
-    .read_row    (read_row),
-    .issue_valid (issue_valid),
-    .issue_slot  (issue_slot),
-    .lane_valid  (lane_valid),
-    .lane_seq    (lane_seq),
-    .lane_last   (lane_last),
-    .lane_bytes  (lane_bytes),
-    .lane_plane  (lane_plane),
-    .late_data   (lane_data[511:256]),
-    .buf_reserve (buf_reserve),
-    .buf_final   (buf_final),
-    .buf_credit  (buf_credit),
-    .buf_valid   (buf_valid),
-    .buf_data    (buf_data),
-    .buf_bytes   (buf_bytes),
-    .buf_last    (buf_last),
-    .buf_cut     (buf_cut),
-    .buf_active  (buf_active)
+    .clk              (clk),
+    .rst              (rst_read_sched),
+    .rq_valid         (rq_valid),
+    .rq_plane         (rq_plane),
+    .rq_start         (rq_start),
+    .rq_length        (rq_length),
+    .rq_pop           (rq_pop),
+    .late_push        (late_push),
+    .late_plane       (late_plane),
+    .late_start       (late_start),
+    .late_length      (late_length),
+    .late_room        (late_room),
+    .late_done        (late_done),
+    .evt_late_spilled (evt_late_spilled),
+    .evt_late_freed   (evt_held_freed),
+    .lookup_page      (lookup_page),
+    .lookup_next      (lookup_next),
+    .write_plan       (write_plan),
+    .write_owner      (write_owner),
+    .rob_base         (rob_base),
+    .read_bank        (read_bank),
+    .read_row         (read_row),
+    .issue_valid      (issue_valid),
+    .issue_slot       (issue_slot),
+    .lane_valid       (lane_valid),
+    .lane_seq         (lane_seq),
+    .lane_last        (lane_last),
+    .lane_bytes       (lane_bytes),
+    .lane_plane       (lane_plane),
+    .late_data        (lane_data[511:256]),
+    .buf_reserve      (buf_reserve),
+    .buf_final        (buf_final),
+    .buf_credit       (buf_credit),
+    .buf_valid        (buf_valid),
+    .buf_data         (buf_data),
+    .buf_bytes        (buf_bytes),
+    .buf_last         (buf_last),
+    .buf_cut          (buf_cut),
+    .buf_drop         (buf_drop),
+    .buf_active       (buf_active),
+    .buf_held         (buf_held)
   );
 
   // Release output
@@ -764,6 +779,7 @@ module amur_rlb #(
     .src_last  (src_last),
     .src_error (src_error),
     .src_late  (src_late),
+    .src_null  (src_null),
     .cfg_valid (cfg_valid),
     .cfg_plane (cfg_plane),
     .cfg_data  (cfg_data),
@@ -781,6 +797,7 @@ module amur_rlb #(
     .src_last      (src_last),
     .src_error     (src_error),
     .src_late      (src_late),
+    .src_null      (src_null),
     .spill_room    (spill_room),
     .buf_reserve   (buf_reserve),
     .buf_final     (buf_final),
@@ -790,7 +807,9 @@ module amur_rlb #(
     .buf_bytes     (buf_bytes),
     .buf_last      (buf_last),
     .buf_cut       (buf_cut),
+    .buf_drop      (buf_drop),
     .buf_active    (buf_active),
+    .buf_held      (buf_held),
     .spill_timeout (spill_timeout),
     .spill_tdata   (spill_tdata),
     .spill_tkeep   (spill_tkeep),
@@ -802,19 +821,20 @@ module amur_rlb #(
     .evt_spill_cut (evt_spill_cut)
   );
 
-  // Carry the head's and the cut events to the configuration unit in flops next to it
+  // Carry the events to the configuration unit in flops next to it
+  // The head and the late reader can each free a late packet in one cycle.
   always_ff @(posedge clk) begin
     if (rst_config) begin
       evt_spill_cut_near <= 1'b0;
       evt_released_near <= 1'b0;
       evt_late_spilled_near <= 1'b0;
-      evt_late_freed_near <= 1'b0;
+      evt_late_freed_near <= 2'd0;
       evt_marks_passed_near <= 1'b0;
     end else begin
       evt_spill_cut_near <= evt_spill_cut;
       evt_released_near <= evt_released;
       evt_late_spilled_near <= evt_late_spilled;
-      evt_late_freed_near <= evt_late_freed;
+      evt_late_freed_near <= {1'b0, evt_late_freed} + {1'b0, evt_held_freed};
       evt_marks_passed_near <= evt_marks_passed;
     end
   end

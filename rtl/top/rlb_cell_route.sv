@@ -16,6 +16,7 @@ module rlb_cell_route (
   output logic [3:0]       src_last,
   output logic [3:0]       src_error,
   output logic [3:0]       src_late,
+  output logic [3:0]       src_null,
 
   output logic             cfg_valid,
   output logic [1:0]       cfg_plane,
@@ -68,6 +69,7 @@ module rlb_cell_route (
         src_last[p] <= cell_last[p];
         src_error[p] <= cell_aux[11*p+5];
         src_late[p] <= cell_aux[11*p+6];
+        src_null[p] <= cell_aux[11*p+7];
       end
     end
   end

@@ -34,7 +34,7 @@ module rlb_config (
   input  logic [3:0]    evt_error,
   input  logic          evt_released,
   input  logic          evt_late_spilled,
-  input  logic          evt_late_freed,
+  input  logic [1:0]    evt_late_freed,
   input  logic [1:0]    evt_spill_cut,
   input  logic          evt_marks_passed,
 
@@ -456,7 +456,7 @@ module rlb_config (
     end
     count_step[16] = {1'b0, evt_released};
     count_step[17] = {1'b0, evt_late_spilled};
-    count_step[18] = {1'b0, evt_late_freed};
+    count_step[18] = evt_late_freed;
     count_step[SPILL_CUT_COUNTER] = evt_spill_cut;
     count_step[20] = {1'b0, drop};
     count_step[21] = {1'b0, evt_marks_passed};

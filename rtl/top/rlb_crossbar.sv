@@ -28,7 +28,7 @@ module rlb_crossbar #(
   localparam int WEST = N_BANKS / 2;
   localparam int COPIES = 4;
   localparam int PART = 256 / COPIES;
-  localparam int COPY_BANKS = N_BANKS / ROW_COPIES;
+  localparam int COPY_BANKS = (N_BANKS + ROW_COPIES - 1) / ROW_COPIES;
 
   logic [3:0]         plan_q;
   logic [N_BANKS-1:0] own_next [4];
@@ -137,7 +137,7 @@ module rlb_crossbar #(
 
   // Select the writing plane of each bank one cycle ahead
   // A read comes on one of two lanes, each naming its bank one-hot and its row. Each group of
-  // COPY_BANKS banks takes the rows from its own copy in read_row.
+  // COPY_BANKS banks takes the rows from its own copy in read_row, the last group holding the rest with seven banks.
   for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
     localparam int ROW_BASE = 16 * (b / COPY_BANKS);
 

@@ -17,7 +17,7 @@ module rlb_page_alloc #(
   input  logic [1:0]      order_plane,
   input  logic [1:0]      order_stream,
   input  logic [7:0]      order_cells,
-  output logic            order_room,
+  output logic [3:0]      order_room,
   input  logic [3:0]      release_done,
   input  logic [3:0]      late_done,
   output logic [4*2-1:0]  free_cells,
@@ -322,8 +322,11 @@ module rlb_page_alloc #(
   end
 
   // Leave a place for the event that the head registered last cycle
-  assign order_room = order_count[0] < 4'd7 && order_count[1] < 4'd7
-                      && order_count[2] < 4'd7 && order_count[3] < 4'd7;
+  // Room is kept per plane, so that a late packet waiting for the spill port
+  // stops only the pops of its own plane.
+  for (genvar p = 0; p < 4; p++) begin : g_room
+    assign order_room[p] = order_count[p] < 4'd7;
+  end
 
   // Credit whole packets in chain order and report two cells a cycle
   // Free one page a cycle and hold back the reports of other planes that would end one

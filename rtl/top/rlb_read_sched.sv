@@ -18,6 +18,8 @@ module rlb_read_sched #(
   input  logic [11:0]          late_length,
   output logic                 late_room,
   output logic [3:0]           late_done,
+  output logic                 evt_late_spilled,
+  output logic                 evt_late_freed,
 
   output logic [2*6-1:0]       lookup_page,
   input  logic [2*6-1:0]       lookup_next,
@@ -45,13 +47,15 @@ module rlb_read_sched #(
   output logic [4:0]           buf_bytes,
   output logic                 buf_last,
   input  logic                 buf_cut,
-  output logic                 buf_active
+  input  logic                 buf_drop,
+  output logic                 buf_active,
+  output logic                 buf_held
 );
 
   localparam int ROB_CELLS = 16;
   localparam int SIZE = 6;
   localparam int PAGE_CELLS = 4 * N_BANKS;
-  localparam int COPY_BANKS = N_BANKS / ROW_COPIES;
+  localparam int COPY_BANKS = (N_BANKS + ROW_COPIES - 1) / ROW_COPIES;
 
   typedef struct packed {
     logic [1:0]  plane;
@@ -242,6 +246,9 @@ module rlb_read_sched #(
   logic [4:0]  late_low;
   logic [1:0]  late_flight;
   logic        late_load;
+  logic        late_discard;
+  logic        late_take;
+  logic        late_started;
   logic        late_crossing;
   logic [10:0] cursor_address;
   banks_t      cursor_bank;
@@ -528,9 +535,14 @@ module rlb_read_sched #(
   // registered in the cycle before is not yet counted, so it takes a place through late_push. Both room
   // flags are registered from next-state values formed from registers, which leaves one select on the
   // head's release path.
-  assign late_load = !late_active && late_flight == 2'd0 && late_count != 3'd0;
+  // While the spill unit drops late packets after a stall, the queued ones leave one a cycle without a
+  // read and the head frees new ones at their pop. The room flags follow the drop a cycle late, so that
+  // it reaches no further than these flops, and a packet pushed in that cycle leaves with the queued ones.
+  assign late_load = !late_active && late_flight == 2'd0 && late_count != 3'd0 && !buf_drop;
+  assign late_discard = !late_active && late_count != 3'd0 && buf_drop;
+  assign late_take = late_load || late_discard;
   assign late_reading = late_active || late_flight != 2'd0;
-  assign count_next = late_count + {2'd0, late_push} - {2'd0, late_load};
+  assign count_next = late_count + {2'd0, late_push} - {2'd0, late_take};
   assign reading_next = late_load || (late_active && !buf_cut) || flight_kept != 2'd0;
   assign held_next = {1'b0, count_next} + {3'd0, reading_next};
 
@@ -539,21 +551,21 @@ module rlb_read_sched #(
       room_one <= 1'b1;
       room_two <= 1'b1;
     end else begin
-      room_one <= held_next < 4'd4;
-      room_two <= held_next < 4'd3;
+      room_one <= held_next < 4'd4 && !buf_drop;
+      room_two <= held_next < 4'd3 && !buf_drop;
     end
   end
 
   assign late_room = late_push ? room_two : room_one;
 
-  // Shift the queue down as the oldest packet is loaded, so that it always sits in place 0
+  // Shift the queue down as the oldest packet leaves, so that it always sits in place 0
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (late_push && late_count - {2'd0, late_load} == 3'(i)) begin
+      if (late_push && late_count - {2'd0, late_take} == 3'(i)) begin
         late_plane_q[i] <= late_plane;
         late_start_q[i] <= late_start;
         late_length_q[i] <= late_length;
-      end else if (late_load && i < 3) begin
+      end else if (late_take && i < 3) begin
         late_plane_q[i] <= late_plane_q[(i + 1) % 4];
         late_start_q[i] <= late_start_q[(i + 1) % 4];
         late_length_q[i] <= late_length_q[(i + 1) % 4];
@@ -607,7 +619,27 @@ module rlb_read_sched #(
       late_done <= 4'd0;
     end else begin
       late_active <= late_load || (late_active && !late_ending);
-      late_done <= late_ending ? 4'd1 << late_cursor_plane : 4'd0;
+      if (late_ending) begin
+        late_done <= 4'd1 << late_cursor_plane;
+      end else if (late_discard) begin
+        late_done <= 4'd1 << late_plane_q[0];
+      end else begin
+        late_done <= 4'd0;
+      end
+    end
+  end
+
+  // Count a late packet as spilled at its first read, and as freed when it is dropped before one
+  // A packet cut before its first read leaves no transfer, as the spill unit withdraws its closing transfer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_started <= 1'b0;
+      evt_late_spilled <= 1'b0;
+      evt_late_freed <= 1'b0;
+    end else begin
+      late_started <= !late_load && (late_started || late_issue);
+      evt_late_spilled <= late_issue && !late_started;
+      evt_late_freed <= late_discard || (late_active && buf_cut && !late_started);
     end
   end
 
@@ -730,7 +762,7 @@ module rlb_read_sched #(
     end
 
     // Name the banks and rows to read in the access cycle
-    for (genvar b = g * COPY_BANKS; b < (g + 1) * COPY_BANKS; b++) begin : g_bank
+    for (genvar b = g * COPY_BANKS; b < (g + 1) * COPY_BANKS && b < N_BANKS; b++) begin : g_bank
       assign read_bank[b] = issue_valid_q[0] && issue_bank_q[0][b];
       assign read_bank[N_BANKS + b] = (issue_valid_q[1] && issue_bank_q[1][b])
                                       || (issue_late_select_q[g] && issue_late_bank_q[b]);
@@ -777,12 +809,13 @@ module rlb_read_sched #(
   assign buf_data = late_data;
 
   assign buf_active = late_reading;
+  assign buf_held = late_active || late_count != 3'd0;
 
   // Check the room flags against the count that they stand for
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (room_one == ({1'b0, late_count} + {3'd0, late_reading} < 4'd4));
-      assert (room_two == ({1'b0, late_count} + {3'd0, late_reading} < 4'd3));
+      assert (room_one == ({1'b0, late_count} + {3'd0, late_reading} < 4'd4 && !$past(buf_drop)));
+      assert (room_two == ({1'b0, late_count} + {3'd0, late_reading} < 4'd3 && !$past(buf_drop)));
       assert ({1'b0, late_count} + {3'd0, late_reading} + {3'd0, late_push} <= 4'd4);
     end
   end

@@ -46,10 +46,9 @@ module rlb_release_head (
   output logic [1:0]      order_plane,
   output logic [1:0]      order_stream,
   output logic [7:0]      order_cells,
-  input  logic            order_room,
+  input  logic [3:0]      order_room,
 
   output logic            evt_released,
-  output logic            evt_late_spilled,
   output logic            evt_late_freed,
   output logic            evt_marks_passed
 );
@@ -125,6 +124,8 @@ module rlb_release_head (
   logic        pend_nearer;
 
   logic        rules_on;
+  logic [3:0]  late_fit;
+  logic        equal_fit;
   logic        rule_late;
   logic        rule_equal;
   logic        rule_all_ahead;
@@ -133,6 +134,7 @@ module rlb_release_head (
   logic        start_drain;
   logic        flush_mode;
   logic        flush_pop;
+  logic [3:0]  flush_fit;
   logic [3:0]  late_pick;
   logic [3:0]  equal_pick;
   logic [3:0]  flush_pick;
@@ -254,10 +256,15 @@ module rlb_release_head (
   // Hold the rules for three cycles after E is loaded, while the copies of E
   // for the queues follow it and the queues judge their heads again
   assign stale = stale_count != 2'd0;
-  assign stall = rq_count[2] || !order_room;
+  assign stall = rq_count[2];
   assign rules_on = expected_set && !stale && !stall && !cfg_pending && (mode == MODE_NORMAL || mode == MODE_DRAIN);
-  assign rule_late = rules_on && behind != 4'd0;
-  assign rule_equal = rules_on && behind == 4'd0 && equal != 4'd0;
+
+  // Pass over a plane whose consumption order list is full
+  // Its late head waits while the other planes go on, and its head equal to E holds rule 2.
+  assign late_fit = behind & order_room;
+  assign equal_fit = (equal_pick & order_room) != 4'd0;
+  assign rule_late = rules_on && late_fit != 4'd0;
+  assign rule_equal = rules_on && late_fit == 4'd0 && equal_fit;
   assign rule_all_ahead = rules_on && behind == 4'd0 && equal == 4'd0 && queue_valid != 4'd0
                           && (queue_valid | ~plane_en) == 4'hf;
   // E already waits for a packet still arriving when one equals it or lies nearer than every queue head
@@ -269,13 +276,14 @@ module rlb_release_head (
                        || (mode == MODE_NORMAL && expected_set && !stale && !cfg_pending && expired
                            && queue_empty == 4'hf && pend_none && best_valid);
   assign flush_mode = mode == MODE_CFG_FLUSH;
-  assign flush_pop = flush_mode && !stall && queue_valid != 4'd0;
+  assign flush_fit = queue_valid & order_room;
+  assign flush_pop = flush_mode && !stall && flush_fit != 4'd0;
 
   // Pick the lowest plane that fits
   always_comb begin
-    late_pick = behind & ~(behind - 4'd1);
+    late_pick = late_fit & ~(late_fit - 4'd1);
     equal_pick = equal & ~(equal - 4'd1);
-    flush_pick = queue_valid & ~(queue_valid - 4'd1);
+    flush_pick = flush_fit & ~(flush_fit - 4'd1);
     if (rule_late) begin
       pop = late_pick;
     end else if (rule_equal) begin
@@ -291,7 +299,7 @@ module rlb_release_head (
   always_comb begin
     if (flush_mode) begin
       data_pick = flush_pick;
-    end else if (behind != 4'd0) begin
+    end else if (late_fit != 4'd0) begin
       data_pick = late_pick;
     end else begin
       data_pick = equal_pick;
@@ -780,12 +788,10 @@ module rlb_release_head (
   always_ff @(posedge clk) begin
     if (rst) begin
       evt_released <= 1'b0;
-      evt_late_spilled <= 1'b0;
       evt_late_freed <= 1'b0;
       evt_marks_passed <= 1'b0;
     end else begin
       evt_released <= release_pop;
-      evt_late_spilled <= late_push;
       evt_late_freed <= late_pop && !popped_mark && !late_room;
       evt_marks_passed <= rule_equal && popped_mark;
     end

@@ -11,6 +11,7 @@ module rlb_spill (
   input  logic [3:0]     src_last,
   input  logic [3:0]     src_error,
   input  logic [3:0]     src_late,
+  input  logic [3:0]     src_null,
   output logic [3:0]     spill_room,
 
   input  logic [1:0]     buf_reserve,
@@ -21,7 +22,9 @@ module rlb_spill (
   input  logic [4:0]     buf_bytes,
   input  logic           buf_last,
   output logic           buf_cut,
+  output logic           buf_drop,
   input  logic           buf_active,
+  input  logic           buf_held,
 
   input  logic [15:0]    spill_timeout,
 
@@ -72,12 +75,14 @@ module rlb_spill (
   logic [1:0]   outstanding;
   logic [2:0]   held;
   logic         close_pending;
+  logic         close_new;
   logic [1:0]   close_wait;
   logic [15:0]  low_count;
   logic [15:0]  low_limit;
   logic         low_reach;
   logic         ready_seen;
   logic         final_seen;
+  logic         read_seen;
 
   // Arbiter
   logic [SOURCES-1:0] request;
@@ -196,6 +201,7 @@ module rlb_spill (
       logic         error;
       logic         late;
       logic         cut;
+      logic         empty;
 
       always_ff @(posedge plane_clock[p][e]) begin
         data <= src_data[256*p +: 256];
@@ -208,6 +214,7 @@ module rlb_spill (
           error <= src_error[p];
           late <= src_late[p];
           cut <= 1'b0;
+          empty <= src_null[p];
         end else if (plane_overwrite[p] && plane_write_pointer[p] != 1'(e)) begin
           last <= 1'b1;
           error <= 1'b1;
@@ -221,7 +228,7 @@ module rlb_spill (
       assign entry_error[p][e] = error;
       assign entry_late[p][e] = late;
       assign entry_cut[p][e] = cut;
-      assign entry_null[p][e] = 1'b0;
+      assign entry_null[p][e] = empty;
     end
   end
 
@@ -244,6 +251,7 @@ module rlb_spill (
   // Buffer source control
   logic         buffer_room;
   logic         close_ready;
+  logic         close_cut;
   logic         close_push;
   logic         buffer_push;
   logic         cut_now;
@@ -251,6 +259,7 @@ module rlb_spill (
   logic [1:0]   outstanding_next;
   logic [1:0][2:0] held_base;
   logic         cancel_open;
+  logic         cancel_idle;
   logic [2:0]   held_next;
   logic [1:0][2:0][2:0] held_open;
   logic [1:0][2:0][2:0] held_final;
@@ -261,27 +270,33 @@ module rlb_spill (
   logic         cut_cancel;
 
   assign buffer_room = !buffer_count[1] || pop[BUFFER];
-  assign close_ready = close_pending && !buf_cut && close_wait == 2'd0 && !buf_valid;
+  assign close_ready = close_pending && !close_new && close_wait == 2'd0 && !buf_valid;
   assign close_push = close_ready && buffer_room;
   assign buffer_push = buf_valid || close_push;
   assign outstanding_next = outstanding + buf_reserve - {1'b0, buf_valid};
 
-  // Note that every read of the packet has been issued
+  // Note that the packet's first and last reads have been issued
   assign final_read = buf_reserve != 2'd0 && buf_final;
 
   always_ff @(posedge clk) begin
     if (rst || !buf_active) begin
       final_seen <= 1'b0;
-    end else if (final_read) begin
-      final_seen <= 1'b1;
+      read_seen <= 1'b0;
+    end else begin
+      if (final_read) begin
+        final_seen <= 1'b1;
+      end
+      if (buf_reserve != 2'd0) begin
+        read_seen <= 1'b1;
+      end
     end
   end
 
-  // Count cycles of spill_tready low while a late packet is read
+  // Count cycles of spill_tready low while late packets are held
   // The compare with SPILL_TIMEOUT is made a cycle ahead, against a limit two below it that is
   // registered in the cycle before, so a new value applies two cycles late. A SPILL_TIMEOUT of 0
   // acts as 1, so the cut comes on the first low cycle.
-  assign low_run = !ready_seen && buf_active && !final_seen && !close_pending && !buf_cut;
+  assign low_run = !ready_seen && buf_held && !buf_drop && !buf_cut;
   assign cut_now = low_run && low_reach;
 
   always_ff @(posedge clk) begin
@@ -304,19 +319,27 @@ module rlb_spill (
     end
   end
 
+  // Drop every late packet held at the cut, and the late packets that come until spill_tready is high
+  // again, so that none keeps its cells for the length of the stall
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_seen <= 1'b0;
       buf_cut <= 1'b0;
+      buf_drop <= 1'b0;
     end else begin
       ready_seen <= spill_tready;
       buf_cut <= cut_now;
+      buf_drop <= cut_now || (buf_drop && !ready_seen);
     end
   end
 
-  // Withdraw a cut whose packet had its last read issued by the cut cycle,
-  // since its cells all reach the queue and nothing is lost
-  assign cut_cancel = buf_cut && (final_seen || final_read);
+  // Give the packet being read a closing transfer, unless one still waits
+  // A packet loaded while a closing transfer waits has no credit, so it is dropped before its first read.
+  assign close_cut = cut_now && !close_pending;
+
+  // Withdraw a cut whose packet had its last read issued by the cut cycle, since its cells all reach
+  // the queue and nothing is lost, or had no read issued, since the packet is then freed without a transfer
+  assign cut_cancel = close_new && (final_seen || final_read || (!read_seen && buf_reserve == 2'd0));
 
   // Place the closing transfer after every cell read before the cut
   // Reads issued in the cycle of buf_cut still belong to the cut packet,
@@ -324,13 +347,15 @@ module rlb_spill (
   always_ff @(posedge clk) begin
     if (rst) begin
       close_pending <= 1'b0;
+      close_new <= 1'b0;
       close_wait <= 2'd0;
     end else begin
-      close_pending <= cut_now || (close_pending && !close_push && !cut_cancel);
-      if (cut_now) begin
+      close_pending <= close_cut || (close_pending && !close_push && !cut_cancel);
+      close_new <= close_cut;
+      if (close_cut) begin
         close_wait <= outstanding_next;
       end else if (close_pending) begin
-        close_wait <= close_wait + (buf_cut ? buf_reserve : 2'd0) - {1'b0, buf_valid};
+        close_wait <= close_wait + (close_new ? buf_reserve : 2'd0) - {1'b0, buf_valid};
       end
     end
   end
@@ -339,14 +364,15 @@ module rlb_spill (
   // The places held are kept as one sum, formed for each read count and final flag ahead of the
   // reader's signals, which then only select. Both sums are formed with and without a cut, because
   // the cut follows spill_tready through the timeout compare and arrives last.
-  assign cancel_open = buf_cut && final_seen;
+  assign cancel_open = close_new && final_seen;
+  assign cancel_idle = close_new && (final_seen || !read_seen);
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       held_base[c] = held + 3'(c) - {2'b0, pop[BUFFER]};
       for (int r = 0; r < 3; r++) begin
-        held_open[c][r] = held_base[c] + 3'(r) - {2'b0, cancel_open};
-        held_final[c][r] = held_base[c] + 3'(r) - {2'b0, buf_cut};
+        held_open[c][r] = held_base[c] + 3'(r) - {2'b0, r == 0 ? cancel_idle : cancel_open};
+        held_final[c][r] = held_base[c] + 3'(r) - {2'b0, close_new};
       end
       if (buf_reserve == 2'd0) begin
         held_choice[c] = held_open[c][0];
@@ -357,8 +383,8 @@ module rlb_spill (
       end
       credit_choice[c] = credit_of(held_choice[c]);
     end
-    held_next = held_choice[cut_now];
-    credit_next = credit_choice[cut_now];
+    held_next = held_choice[close_cut];
+    credit_next = credit_choice[close_cut];
   end
 
   always_ff @(posedge clk) begin
@@ -648,6 +674,7 @@ module rlb_spill (
         end
       end
       assert (held == {1'b0, buffer_count} + {1'b0, outstanding} + {2'b0, close_pending});
+      assert (!(close_pending && !close_new && buf_reserve != 2'd0));
       assert (!(buf_valid && buffer_count == 2'd2 && !pop[BUFFER]));
       assert ({1'b0, outstanding} + {1'b0, buf_reserve} >= {2'b0, buf_valid});
     end

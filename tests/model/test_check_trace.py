@@ -265,6 +265,75 @@ def test_late_packet_cut_by_a_stall(tmp_path, stalled_late_read, shown, verdict)
     assert run_checker(tmp_path, lines) == verdict
 
 
+class HoldWhenFree(m.NominalResolver):
+    def late_hold(self, packet, nominal, since, held):
+        return True
+
+
+def buffer_spills(lines):
+    return {m.Packet(0, 0, 0.0, bytes.fromhex(line.split()[6])).psn: index
+            for index, line in enumerate(lines) if line.startswith("TRACE SPILL 4")}
+
+
+# Twelve PSNs on planes 0 and 1, each with a copy on plane 2, wait behind PSN 0, so the copies pop as late between
+# the releases
+def late_copies():
+    entries = [write(10.0, m.REG_EXPECT, 0)]
+    ends = [100.0, 100.0, 100.0]
+    for k in range(12):
+        length = 200 + (k * 397) % 800
+        gap_ns = (-(-length // m.BEAT_BYTES) + 2) * m.PLANE_PERIOD_NS
+        for plane, seed in ((k % 2, 1), (2, 2)):
+            ends[plane] += gap_ns
+            entries.append((plane, ends[plane], m.build_packet(1 + k, length, seed=seed)))
+    entries.append(packet(3, max(ends) + 200.0, 0, 64))
+    return sorted(entries, key=lambda entry: entry[1])
+
+
+@pytest.fixture(scope="module")
+def late_copy_runs():
+    entries = late_copies()
+    nominal = m.run_model(entries)
+    every = m.run_model(entries, resolver=HoldWhenFree())
+    assert [(r.tid, r.packet.psn) for r in nominal.spilled] == [(4, 1), (4, 2), (4, 3), (4, 4)]
+    assert [r.packet.psn for r in every.spilled] == list(range(1, 13))
+    return entries, nominal, every
+
+
+@pytest.mark.parametrize("shown, verdict", [
+    ("model", 0), ("every copy", 0), ("every copy but 7", 0), ("model without 3", 1)])
+def test_late_copies_held_or_freed(tmp_path, late_copy_runs, shown, verdict):
+    entries, nominal, every = late_copy_runs
+    print("late copies pop while the originals are released, the model spills 1 to 4 and frees the rest, and the "
+          "trace shows: %s" % shown)
+    lines = trace_lines(entries, nominal if shown.startswith("model") else every)
+    if shown == "every copy but 7":
+        del lines[buffer_spills(lines)[7]]
+    elif shown == "model without 3":
+        del lines[buffer_spills(lines)[3]]
+    assert run_checker(tmp_path, lines) == verdict
+
+
+@pytest.mark.parametrize("shown, verdict", [("model", 0), ("fifth spilled", 1)])
+def test_late_packets_popped_in_a_long_stall(tmp_path, shown, verdict):
+    print("six late 1024 B packets pop in a stall of spill_tready that lasts past the drop, which cuts the first "
+          "and frees the others, and the trace shows: %s" % shown)
+    entries = [write(10.0, m.REG_EXPECT, 0)] + [packet(1, 150.0 + 100.0 * k, 5 + k, 1024) for k in range(6)]
+    entries += [write(800.0, m.REG_EXPECT, 100), packet(0, 1500.0, 100), packet(0, 3600.0, 101)]
+    entries.sort(key=lambda entry: entry[1])
+    result = m.run_model(entries, stimulus=[(250, "spill_tready", 0), (4000, "spill_tready", 1)])
+    assert [(r.tid, r.packet.psn, r.error) for r in result.spilled] == [(4, 5, 1)]
+    lines = trace_lines(entries, result)
+    lines[1:1] = ["TRACE CFG spill_tready %.3f 0" % m.cycle_to_ns(250),
+                  "TRACE CFG spill_tready %.3f 1" % m.cycle_to_ns(4000)]
+    if shown == "fifth spilled":
+        index = buffer_spills(lines)[5]
+        fifth = [data for _, _, data in entries if m.Packet(1, 0, 0.0, data).psn == 9][0]
+        time_ns = float(lines[index].split()[5]) + 100.0
+        lines.insert(index + 1, "TRACE SPILL 4 1 0 %.3f %s" % (time_ns, fifth.hex()))
+    assert run_checker(tmp_path, lines) == verdict
+
+
 class RaiseFirst(m.NominalResolver):
     def __init__(self, index):
         self.index = index
@@ -296,4 +365,86 @@ def test_contested_raise_order(tmp_path, first, shown, verdict):
     data[20:24] = bytes([4]) + bytes(shown)
     fields[4] = data.hex()
     lines[index] = " ".join(fields)
+    assert run_checker(tmp_path, lines) == verdict
+
+
+@pytest.mark.parametrize("offset, shown, verdict", [
+    (0, "passed", 0), (0, "dropped", 0), (1, "passed", 0), (2, "passed", 0), (-1, "dropped", 0), (3, "passed", 1),
+    (-2, "dropped", 1), (-3, "dropped", 1)])
+def test_plane_cut_race_at_the_first_cell(tmp_path, offset, shown, verdict):
+    print("a 512 B packet's first cell reaches admission %d cycles after plane 2's cut, and the trace shows it %s"
+          % (offset, shown))
+    end_ns = 800.0
+    first_cell = m.ns_to_cycle(end_ns - 30 * m.PLANE_PERIOD_NS) + m.Timing().ingress_cycles
+    reset = first_cell - offset - m.ADMIT_CUT_CYCLES
+    entries = [write(10.0, m.REG_EXPECT, 0), packet(2, end_ns, 0, 512),
+               read(1200.0, m.REG_PLANE_COUNTERS + 32, tag=1), read(1240.0, m.REG_PLANE_COUNTERS + 44, tag=2)]
+    moved = reset + (5 if shown == "passed" else -5)
+    design = m.run_model(entries, stimulus=[(moved, "reset", "plane2", moved + 30)])
+    lines = trace_lines(entries, design)
+    lines.insert(1, "TRACE CFG reset plane2 %.3f %.3f" % (m.cycle_to_ns(reset), m.cycle_to_ns(reset + 30)))
+    assert run_checker(tmp_path, lines) == verdict
+
+
+@pytest.mark.parametrize("offset, shown, verdict", [
+    (0, "passed", 0), (0, "cut", 0), (2, "passed", 0), (-1, "cut", 0), (3, "passed", 1), (-2, "cut", 1)])
+def test_plane_cut_race_at_the_last_cell(tmp_path, offset, shown, verdict):
+    print("a 512 B packet's last cell reaches admission %d cycles after plane 2's cut, and the trace shows it %s"
+          % (offset, shown))
+    end_ns = 800.0
+    last_cell = m.ns_to_cycle(end_ns) + m.Timing().ingress_cycles
+    reset = last_cell - offset - m.ADMIT_CUT_CYCLES
+    entries = [write(10.0, m.REG_EXPECT, 0), packet(2, end_ns, 0, 512),
+               read(1200.0, m.REG_PLANE_COUNTERS + 44, tag=1), read(1240.0, m.REG_GLOBAL_COUNTERS, tag=2)]
+    moved = reset + (5 if shown == "passed" else -5)
+    design = m.run_model(entries, stimulus=[(moved, "reset", "plane2", moved + 30)])
+    assert len(design.released) == (1 if shown == "passed" else 0)
+    lines = trace_lines(entries, design)
+    lines.insert(1, "TRACE CFG reset plane2 %.3f %.3f" % (m.cycle_to_ns(reset), m.cycle_to_ns(reset + 30)))
+    assert run_checker(tmp_path, lines) == verdict
+
+
+# A 512 B packet ahead of the window is being spilled on plane 2 when that plane's reset cuts it
+@pytest.fixture(scope="module")
+def plane_cut_spill():
+    reset = m.ns_to_cycle(480.0)
+    entries = [write(10.0, m.REG_EXPECT, 0), packet(2, 500.0, 5000, 512),
+               read(1200.0, m.REG_PLANE_COUNTERS + 44, tag=1), read(1240.0, m.REG_GLOBAL_COUNTERS + 12, tag=2)]
+    result = m.run_model(entries, stimulus=[(reset, "reset", "plane2", reset + 30)])
+    lines = trace_lines(entries, result)
+    lines.insert(1, "TRACE CFG reset plane2 %.3f %.3f" % (m.cycle_to_ns(reset), m.cycle_to_ns(reset + 30)))
+    return entries[1][2], lines
+
+
+@pytest.mark.parametrize("shown, verdict", [
+    ("model", 0), ("1 cell more", 0), ("1 cell fewer", 0), ("2 cells more", 1), ("closing cell with bytes", 1),
+    ("no error bit", 1), ("SPILL_CUT 1", 1)])
+def test_spilled_packet_cut_by_a_plane_reset(tmp_path, plane_cut_spill, shown, verdict):
+    print("plane 2's spilled packet is cut by its reset, and the trace shows %s" % shown)
+    data, lines = plane_cut_spill
+    lines = list(lines)
+    index = [i for i, line in enumerate(lines) if line.startswith("TRACE SPILL 2")][0]
+    fields = lines[index].split()
+    sent = bytes.fromhex(fields[6])
+    assert fields[4] == "1" and 2 * m.CELL_BYTES <= len(sent) < len(data) and data.startswith(sent)
+    if shown == "1 cell more":
+        sent = data[:len(sent) + m.CELL_BYTES]
+    elif shown == "1 cell fewer":
+        sent = data[:len(sent) - m.CELL_BYTES]
+    elif shown == "2 cells more":
+        sent = data[:len(sent) + 2 * m.CELL_BYTES]
+    elif shown == "closing cell with bytes":
+        sent = sent + data[:m.CELL_BYTES]
+    elif shown == "no error bit":
+        fields[4] = "0"
+    fields[6] = sent.hex()
+    lines[index] = " ".join(fields)
+    if shown == "SPILL_CUT 1":
+        index = [i for i, line in enumerate(lines) if line.startswith("TRACE CFG response")][-1]
+        fields = lines[index].split()
+        response = bytearray.fromhex(fields[4])
+        assert int.from_bytes(response[18:20], "little") == m.REG_GLOBAL_COUNTERS + 12
+        response[20] = 1
+        fields[4] = response.hex()
+        lines[index] = " ".join(fields)
     assert run_checker(tmp_path, lines) == verdict

@@ -190,6 +190,22 @@ def test_late_packet_cut_after_spill_timeout():
     assert released_psns(result) == [0, 100]
 
 
+def test_long_stall_drops_every_held_late_packet():
+    print("six late 1024 B packets popped in a stall: four held, the one being read cut, the other three freed")
+    entries = expect_zero() + [packet(1, 150.0 + 100.0 * k, 5 + k, 1024) for k in range(6)]
+    entries += [write(800.0, m.REG_EXPECT, 100)]
+    entries += [packet(0, 1500.0, 100), packet(3, 1500.0, 100)]
+    entries += [packet(0, 3600.0, 101), packet(3, 3600.0, 101)]
+    result = run(entries, stimulus=[(250, "spill_tready", 0), (4000, "spill_tready", 1)])
+    late = [record for record in result.spilled if record.tid == 4]
+    assert [(record.packet.psn, record.error) for record in late] == [(5, 1), (101, 0)]
+    assert released_psns(result) == [100, 101]
+    assert result.counters["LATE_SPILLED"] == 2
+    assert result.counters["LATE_FREED"] == 6
+    assert result.counters["SPILL_CUT"] == 1
+    assert fates(result)[(3, 100)] == "late_freed"
+
+
 def test_zero_spill_timeout_cuts_only_on_a_stall():
     print("SPILL_TIMEOUT 0 with spill_tready high leaves a late 1024 B packet whole")
     entries = expect_zero() + [write(20.0, m.REG_SPILL_TIMEOUT, 0)]
@@ -241,6 +257,19 @@ def test_plane_reset_drops_packet_before_its_first_cell_reaches_the_core_side():
     assert released_psns(result) == [0, 2]
     assert result.counters["ADMIT2"] == 1
     assert result.counters["ERROR2"] == 0
+
+
+def test_plane_reset_closes_spilled_packet_with_no_byte():
+    print("plane 2's 512 B packet ahead of the window is being spilled when plane 2 is reset")
+    entries = expect_zero() + [packet(0, 200.0, 0), packet(2, 500.0, 5000, 512)]
+    reset = [(m.ns_to_cycle(480.0), "reset", "plane2", m.ns_to_cycle(510.0))]
+    result = run(entries, stimulus=reset)
+    record = [record for record in result.spilled if record.packet.psn == 5000][0]
+    assert (record.tid, record.late, record.error) == (2, 0, 1)
+    assert 0 < len(record.data) < 512 and len(record.data) % m.CELL_BYTES == 0
+    assert record.packet.data.startswith(record.data)
+    assert result.counters["ERROR2"] == 1
+    assert result.counters["SPILL_CUT"] == 0
 
 
 @pytest.mark.parametrize("plane_cycles, taken", [(8, False), (14, False), (19, True), (40, True)])

@@ -28,7 +28,7 @@ module rlb_config_tb;
   logic [3:0]    evt_error = '0;
   logic          evt_released = 1'b0;
   logic          evt_late_spilled = 1'b0;
-  logic          evt_late_freed = 1'b0;
+  logic [1:0]    evt_late_freed = '0;
   logic [1:0]    evt_spill_cut = '0;
   logic          evt_marks_passed = 1'b0;
   logic          resp_valid;
@@ -255,7 +255,7 @@ module rlb_config_tb;
       end
       evt_released = $urandom_range(99) < event_rate;
       evt_late_spilled = $urandom_range(99) < event_rate;
-      evt_late_freed = $urandom_range(99) < event_rate;
+      evt_late_freed = 2'($urandom_range(99) < event_rate) + 2'($urandom_range(99) < event_rate);
       evt_spill_cut = 2'($urandom_range(3));
       if ($urandom_range(99) >= event_rate) begin
         evt_spill_cut = 2'd0;
@@ -273,7 +273,7 @@ module rlb_config_tb;
       evt_error = '0;
       evt_released = 1'b0;
       evt_late_spilled = 1'b0;
-      evt_late_freed = 1'b0;
+      evt_late_freed = 2'd0;
       evt_spill_cut = '0;
       evt_marks_passed = 1'b0;
     end

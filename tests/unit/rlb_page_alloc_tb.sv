@@ -17,7 +17,7 @@ module rlb_page_alloc_tb;
   logic [1:0]     order_plane = 2'd0;
   logic [1:0]     order_stream = 2'd0;
   logic [7:0]     order_cells = 8'd0;
-  logic           order_room;
+  logic [3:0]     order_room;
   logic [3:0]     release_done = 4'd0;
   logic [3:0]     late_done = 4'd0;
   logic [4*2-1:0] free_cells;
@@ -160,7 +160,7 @@ module rlb_page_alloc_tb;
       p = $urandom % 4;
 
       // Write a packet into the plane's pages when they have room
-      if (order_room && ($urandom % 3) == 0) begin
+      if (order_room[p] && ($urandom % 3) == 0) begin
         int cells;
         int stream;
         cells = 1 + ($urandom % 40);

@@ -62,6 +62,9 @@ module rlb_read_sched_tb;
   logic [4:0]           buf_bytes;
   logic                 buf_last;
   logic                 buf_active;
+  logic                 buf_held;
+  logic                 evt_late_spilled;
+  logic                 evt_late_freed;
 
   // Outputs of the instance without late packets
   logic                 quiet_rq_pop;
@@ -90,43 +93,47 @@ module rlb_read_sched_tb;
     .N_BANKS    (N),
     .ROW_COPIES (ROW_COPIES)
   ) dut (
-    .clk         (clk),
-    .rst         (rst),
-    .rq_valid    (rq_valid),
-    .rq_plane    (rq_plane),
-    .rq_start    (rq_start),
-    .rq_length   (rq_length),
-    .rq_pop      (rq_pop),
-    .late_push   (late_push),
-    .late_plane  (late_plane),
-    .late_start  (late_start),
-    .late_length (late_length),
-    .late_room   (late_room),
-    .late_done   (late_done),
-    .lookup_page (lookup_page),
-    .lookup_next (lookup_next),
-    .write_plan  (write_plan),
-    .write_owner (write_owner),
-    .rob_base    (rob_base),
-    .read_bank   (read_bank),
-    .read_row    (read_row),
-    .issue_valid (issue_valid),
-    .issue_slot  (issue_slot),
-    .lane_valid  (lane_valid),
-    .lane_seq    (lane_seq),
-    .lane_last   (lane_last),
-    .lane_bytes  (lane_bytes),
-    .lane_plane  (lane_plane),
-    .late_data   (late_data),
-    .buf_reserve (buf_reserve),
-    .buf_final   (buf_final),
-    .buf_credit  (buf_credit),
-    .buf_valid   (buf_valid),
-    .buf_data    (buf_data),
-    .buf_bytes   (buf_bytes),
-    .buf_last    (buf_last),
-    .buf_cut     (buf_cut),
-    .buf_active  (buf_active)
+    .clk              (clk),
+    .rst              (rst),
+    .rq_valid         (rq_valid),
+    .rq_plane         (rq_plane),
+    .rq_start         (rq_start),
+    .rq_length        (rq_length),
+    .rq_pop           (rq_pop),
+    .late_push        (late_push),
+    .late_plane       (late_plane),
+    .late_start       (late_start),
+    .late_length      (late_length),
+    .late_room        (late_room),
+    .late_done        (late_done),
+    .evt_late_spilled (evt_late_spilled),
+    .evt_late_freed   (evt_late_freed),
+    .lookup_page      (lookup_page),
+    .lookup_next      (lookup_next),
+    .write_plan       (write_plan),
+    .write_owner      (write_owner),
+    .rob_base         (rob_base),
+    .read_bank        (read_bank),
+    .read_row         (read_row),
+    .issue_valid      (issue_valid),
+    .issue_slot       (issue_slot),
+    .lane_valid       (lane_valid),
+    .lane_seq         (lane_seq),
+    .lane_last        (lane_last),
+    .lane_bytes       (lane_bytes),
+    .lane_plane       (lane_plane),
+    .late_data        (late_data),
+    .buf_reserve      (buf_reserve),
+    .buf_final        (buf_final),
+    .buf_credit       (buf_credit),
+    .buf_valid        (buf_valid),
+    .buf_data         (buf_data),
+    .buf_bytes        (buf_bytes),
+    .buf_last         (buf_last),
+    .buf_cut          (buf_cut),
+    .buf_drop         (1'b0),
+    .buf_active       (buf_active),
+    .buf_held         (buf_held)
   );
 
   // A second instance sees the same release traffic and no late packet, so its release reads are those that late
@@ -135,43 +142,47 @@ module rlb_read_sched_tb;
     .N_BANKS    (N),
     .ROW_COPIES (ROW_COPIES)
   ) quiet (
-    .clk         (clk),
-    .rst         (rst),
-    .rq_valid    (rq_valid),
-    .rq_plane    (rq_plane),
-    .rq_start    (rq_start),
-    .rq_length   (rq_length),
-    .rq_pop      (quiet_rq_pop),
-    .late_push   (1'b0),
-    .late_plane  (2'd0),
-    .late_start  (11'd0),
-    .late_length (12'd0),
-    .late_room   (quiet_late_room),
-    .late_done   (quiet_late_done),
-    .lookup_page (quiet_lookup_page),
-    .lookup_next (quiet_lookup_next),
-    .write_plan  (write_plan),
-    .write_owner (write_owner),
-    .rob_base    (rob_base),
-    .read_bank   (quiet_read_bank),
-    .read_row    (quiet_read_row),
-    .issue_valid (quiet_issue_valid),
-    .issue_slot  (quiet_issue_slot),
-    .lane_valid  (quiet_lane_valid),
-    .lane_seq    (quiet_lane_seq),
-    .lane_last   (quiet_lane_last),
-    .lane_bytes  (quiet_lane_bytes),
-    .lane_plane  (quiet_lane_plane),
-    .late_data   (256'd0),
-    .buf_reserve (quiet_buf_reserve),
-    .buf_final   (quiet_buf_final),
-    .buf_credit  (2'd0),
-    .buf_valid   (quiet_buf_valid),
-    .buf_data    (quiet_buf_data),
-    .buf_bytes   (quiet_buf_bytes),
-    .buf_last    (quiet_buf_last),
-    .buf_cut     (1'b0),
-    .buf_active  (quiet_buf_active)
+    .clk              (clk),
+    .rst              (rst),
+    .rq_valid         (rq_valid),
+    .rq_plane         (rq_plane),
+    .rq_start         (rq_start),
+    .rq_length        (rq_length),
+    .rq_pop           (quiet_rq_pop),
+    .late_push        (1'b0),
+    .late_plane       (2'd0),
+    .late_start       (11'd0),
+    .late_length      (12'd0),
+    .late_room        (quiet_late_room),
+    .late_done        (quiet_late_done),
+    .evt_late_spilled (),
+    .evt_late_freed   (),
+    .lookup_page      (quiet_lookup_page),
+    .lookup_next      (quiet_lookup_next),
+    .write_plan       (write_plan),
+    .write_owner      (write_owner),
+    .rob_base         (rob_base),
+    .read_bank        (quiet_read_bank),
+    .read_row         (quiet_read_row),
+    .issue_valid      (quiet_issue_valid),
+    .issue_slot       (quiet_issue_slot),
+    .lane_valid       (quiet_lane_valid),
+    .lane_seq         (quiet_lane_seq),
+    .lane_last        (quiet_lane_last),
+    .lane_bytes       (quiet_lane_bytes),
+    .lane_plane       (quiet_lane_plane),
+    .late_data        (256'd0),
+    .buf_reserve      (quiet_buf_reserve),
+    .buf_final        (quiet_buf_final),
+    .buf_credit       (2'd0),
+    .buf_valid        (quiet_buf_valid),
+    .buf_data         (quiet_buf_data),
+    .buf_bytes        (quiet_buf_bytes),
+    .buf_last         (quiet_buf_last),
+    .buf_cut          (1'b0),
+    .buf_drop         (1'b0),
+    .buf_active       (quiet_buf_active),
+    .buf_held         ()
   );
 
   // Page chains
@@ -303,6 +314,7 @@ module rlb_read_sched_tb;
   int             late_packets_spilled;
   int             late_packets_freed;
   int             late_packets_cut;
+  int             late_unread_cut;
   int             late_room_low_cycles;
   int             held_full_cycles;
   int             held_reading_cycles;
@@ -730,6 +742,9 @@ module rlb_read_sched_tb;
         if (buf_final != read.last) begin
           fail($sformatf("buf_final %b on late cell %0d of %0d", buf_final, read.index, late_packets[current].cells));
         end
+        if (evt_late_spilled != (read.index == 0)) begin
+          fail($sformatf("evt_late_spilled %b on late cell %0d of packet %0d", evt_late_spilled, read.index, current));
+        end
         late_packets[current].reserved++;
         if (read.last) begin
           late_packets[current].final_reserved = 1'b1;
@@ -740,6 +755,9 @@ module rlb_read_sched_tb;
       end
     end else if (buf_final) begin
       fail("buf_final without a late read");
+    end
+    if (!buf_reserve[0] && evt_late_spilled) begin
+      fail("evt_late_spilled without a late read");
     end
 
     // Each late read lands two cycles after its access, with the cell's own data
@@ -763,6 +781,9 @@ module rlb_read_sched_tb;
     end
 
     // Each late packet ends with one late_done for its plane, in the cycle of its last read or after its cut
+    if (late_done == 4'd0 && evt_late_freed) begin
+      fail("evt_late_freed with no late packet ended");
+    end
     if (late_done != 4'd0) begin
       int ended;
       ended = -1;
@@ -778,6 +799,14 @@ module rlb_read_sched_tb;
         if (late_done != 4'(1 << late_packets[ended].plane) || late_packets[ended].done_expect_cycle != now) begin
           fail($sformatf("late_done %b in cycle %0d, expected plane %0d in cycle %0d", late_done, now,
                          late_packets[ended].plane, late_packets[ended].done_expect_cycle));
+        end
+        // A packet cut before its first read is freed without a transfer
+        if (evt_late_freed != (late_packets[ended].cut && late_packets[ended].reserved == 0)) begin
+          fail($sformatf("evt_late_freed %b as late packet %0d ends after %0d reads", evt_late_freed, ended,
+                         late_packets[ended].reserved));
+        end
+        if (late_packets[ended].cut && late_packets[ended].reserved == 0) begin
+          late_unread_cut++;
         end
         late_packets[ended].done_seen = 1'b1;
       end
@@ -1188,8 +1217,9 @@ module rlb_read_sched_tb;
 
     $display("%0d release cells and %0d late cells checked, %0d page crossings, %0d cycles compared", release_cells_landed,
              late_cells_landed, page_crossings, compares);
-    $display("late packets: %0d spilled, %0d freed, %0d cut; late_room low %0d cycles, four held %0d cycles",
-             late_packets_spilled, late_packets_freed, late_packets_cut, late_room_low_cycles, held_full_cycles);
+    $display("late packets: %0d spilled, %0d freed, %0d cut (%0d before a read); late_room low %0d cycles, four held %0d cycles",
+             late_packets_spilled, late_packets_freed, late_packets_cut, late_unread_cut, late_room_low_cycles,
+             held_full_cycles);
     $display("four held with one being read %0d cycles; a push on its way making three %0d and four %0d cycles",
              held_reading_cycles, push_room_cycles, push_full_cycles);
     $display("FIGURE oldest_cell_wait_max %0d", oldest_wait_max);

@@ -36,12 +36,12 @@ module rlb_release_head_tb;
   logic [10:0]     late_start;
   logic [11:0]     late_length;
   logic            late_room = 1'b1;
+  logic [3:0]      order_room = 4'hf;
   logic            order_valid;
   logic [1:0]      order_plane;
   logic [1:0]      order_stream;
   logic [7:0]      order_cells;
   logic            evt_released;
-  logic            evt_late_spilled;
   logic            evt_late_freed;
   logic            evt_marks_passed;
 
@@ -85,9 +85,8 @@ module rlb_release_head_tb;
     .order_plane      (order_plane),
     .order_stream     (order_stream),
     .order_cells      (order_cells),
-    .order_room       (1'b1),
+    .order_room       (order_room),
     .evt_released     (evt_released),
-    .evt_late_spilled (evt_late_spilled),
     .evt_late_freed   (evt_late_freed),
     .evt_marks_passed (evt_marks_passed)
   );
@@ -268,6 +267,25 @@ module rlb_release_head_tb;
     settle(4);
     late_room = 1'b1;
     expect_events("late freed", '{"freed"});
+
+    // A plane without order room is passed over: its late head waits and another plane's head equal to E goes
+    order_room = 4'b1011;
+    add(2, 1001);
+    add(0, 1005);
+    settle(6);
+    expect_events("late head without order room", '{"release p0 1005"});
+    order_room = 4'hf;
+    settle(4);
+    expect_events("late head after order room returns", '{"late p2 1001"});
+
+    // A head equal to E on a plane without order room holds rule 2 until room returns
+    order_room = 4'b1110;
+    add(0, 1006);
+    settle(6);
+    expect_events("equal head without order room", '{});
+    order_room = 4'hf;
+    settle(4);
+    expect_events("equal head after order room returns", '{"release p0 1006"});
 
     // Rule 3 jumps to the nearest head, the lowest plane among equals
     add(0, 1010);

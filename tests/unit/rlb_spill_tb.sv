@@ -14,6 +14,7 @@ module rlb_spill_tb;
   logic [3:0]     src_last;
   logic [3:0]     src_error;
   logic [3:0]     src_late;
+  logic [3:0]     src_null = '0;
   logic [3:0]     spill_room;
   logic [1:0]     buf_reserve;
   logic           buf_final;
@@ -23,7 +24,9 @@ module rlb_spill_tb;
   logic [4:0]     buf_bytes;
   logic           buf_last;
   logic           buf_cut;
+  logic           buf_drop;
   logic           buf_active;
+  logic           buf_held;
   logic [15:0]    spill_timeout;
   logic [255:0]   spill_tdata;
   logic [31:0]    spill_tkeep;
@@ -55,6 +58,7 @@ module rlb_spill_tb;
   int     buffer_length [MAX_PACKETS];
   int     buffer_reads [MAX_PACKETS];
   logic   buffer_was_cut [MAX_PACKETS];
+  logic   buffer_freed [MAX_PACKETS];
   logic [4:0] buffer_tail_bytes [MAX_PACKETS];
   int     buffer_started;
   int     buffer_checked;
@@ -80,6 +84,11 @@ module rlb_spill_tb;
   int     dropped_count [4];
   int     buffer_open_index;
   int     buffer_null_closes;
+  int     buffer_freed_count;
+  int     drop_cycles;
+  logic   drop_before;
+  logic   ready_one_before;
+  logic   ready_two_before;
   int     cut_events;
   int     transfers;
   logic   hold_valid;
@@ -131,6 +140,7 @@ module rlb_spill_tb;
     buffer_busy = 1'b0;
     buffer_open_index = 0;
     buffer_null_closes = 0;
+    buffer_freed_count = 0;
     cut_events = 0;
     transfers = 0;
     arrival_time.delete();
@@ -217,15 +227,17 @@ module rlb_spill_tb;
       end
       reads_in_cut_cycle += reads;
       buf_reserve = 2'(reads);
-      // Reads that complete the packet in the cut cycle withdraw the cut
+      // Reads that complete the packet in the cut cycle withdraw the cut, and a packet with no read leaves nothing
       buf_final = buffer_reads[buffer_started - 1] == buffer_length[buffer_started - 1];
       buffer_was_cut[buffer_started - 1] = !buf_final;
+      buffer_freed[buffer_started - 1] = buffer_reads[buffer_started - 1] == 0;
       buffer_busy = 1'b0;
     end else if (!rst) begin
-      if (buffer_enable && !buffer_busy && buffer_started < MAX_PACKETS && $urandom_range(3) == 0) begin
+      if (buffer_enable && !buffer_busy && !buf_drop && buffer_started < MAX_PACKETS && $urandom_range(3) == 0) begin
         buffer_length[buffer_started] = $urandom_range(1, 8);
         buffer_reads[buffer_started] = 0;
         buffer_was_cut[buffer_started] = 1'b0;
+        buffer_freed[buffer_started] = 1'b0;
         buffer_tail_bytes[buffer_started] = 5'($urandom_range(31));
         buffer_started++;
         buffer_busy = 1'b1;
@@ -252,6 +264,7 @@ module rlb_spill_tb;
       end
     end
     buf_active = buffer_busy;
+    buf_held = buffer_busy;
 
     // Shape spill_tready
     case (ready_mode)
@@ -291,6 +304,18 @@ module rlb_spill_tb;
         fail("output changed while spill_tready was low");
       end
       hold_valid = spill_tvalid && !spill_tready;
+
+      // The buffer source drops late packets from the cycle of a cut until spill_tready has been seen high
+      if (buf_drop && !drop_before && !buf_cut) begin
+        fail("buf_drop rose without a cut");
+      end
+      if (buf_drop && ready_two_before) begin
+        fail("buf_drop high two cycles after spill_tready was high");
+      end
+      drop_cycles += int'(buf_drop);
+      drop_before = buf_drop;
+      ready_two_before = ready_one_before;
+      ready_one_before = spill_tready;
       hold_data = spill_tdata;
       hold_keep = spill_tkeep;
       hold_last = spill_tlast;
@@ -384,8 +409,17 @@ module rlb_spill_tb;
     end
   endtask
 
+  // Pass over the buffer packets that were dropped before their first read
+  task automatic skip_freed();
+    while (buffer_open_index == 0 && buffer_checked < buffer_started && buffer_freed[buffer_checked]) begin
+      buffer_checked++;
+      buffer_freed_count++;
+    end
+  endtask
+
   task automatic check_buffer_transfer();
     int packet;
+    skip_freed();
     packet = buffer_checked;
     if (spill_tuser[0] !== 1'b1) begin
       fail("buffer transfer without the late bit");
@@ -465,6 +499,7 @@ module rlb_spill_tb;
         fail($sformatf("plane %0d packet %0d never closed", p, open_packet[p]));
       end
     end
+    skip_freed();
     if (buffer_checked != buffer_started) begin
       fail($sformatf("buffer packets read %0d, seen %0d", buffer_started, buffer_checked));
     end
@@ -477,8 +512,8 @@ module rlb_spill_tb;
     if (spill_room != 4'hF || buf_credit != 2'd2) begin
       fail("room or credit not restored after drain");
     end
-    $display("  transfers %0d, plane packets intact %0d, cut %0d, dropped %0d, buffer packets %0d, buffer cuts %0d",
-             transfers, total_intact, total_cut, total_dropped, buffer_started, buffer_null_closes);
+    $display("  transfers %0d, plane packets intact %0d, cut %0d, dropped %0d, buffer packets %0d, buffer cuts %0d, freed %0d",
+             transfers, total_intact, total_cut, total_dropped, buffer_started, buffer_null_closes, buffer_freed_count);
     clear_scoreboard();
   endtask
 
@@ -541,6 +576,10 @@ module rlb_spill_tb;
     expected_last_grant = 4;
     rotation_checks = 0;
     reads_in_cut_cycle = 0;
+    drop_cycles = 0;
+    drop_before = 1'b0;
+    ready_one_before = 1'b0;
+    ready_two_before = 1'b0;
     hold_valid = 1'b0;
     plane_gap = 0;
     for (int p = 0; p < 4; p++) begin
@@ -593,9 +632,10 @@ module rlb_spill_tb;
     expected_last_grant = 4;
     run_phase("after reset", 4000, 30, 0, 4'b1111, 1'b1, 1, 30, 1'b0);
 
-    $display("grants checked %0d, reads issued in a cut cycle %0d", rotation_checks, reads_in_cut_cycle);
-    if (rotation_checks == 0 || reads_in_cut_cycle == 0) begin
-      fail("round-robin or cut-cycle reads not exercised");
+    $display("grants checked %0d, reads issued in a cut cycle %0d, cycles dropping late packets %0d", rotation_checks,
+             reads_in_cut_cycle, drop_cycles);
+    if (rotation_checks == 0 || reads_in_cut_cycle == 0 || drop_cycles == 0) begin
+      fail("round-robin, cut-cycle reads or dropping not exercised");
     end
     if (errors == 0) begin
       $display("PASS rlb_spill_tb");

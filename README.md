@@ -83,6 +83,14 @@ bench trace `stuck_e`, a2d1083), and the admission's held-page count, which dipp
 partition RTL, bench trace `reservation`, 3d74d9d), and the pairs' write selects, merged from both ends of the
 partition row toward each pair (DR-30, top RTL, run N1, 3016ef9). Run N2 is on the RTL with DR-30.
 
+Four later faults of the RTL were mended in one change (`runs/spill_stall_and_plane_cut.rst`): late packets that
+waited for a stalled spill port stopped the release head and held their plane's pages (top RTL), the top did not
+pass N_BANKS to the partitions, so 6 and 7 banks hung (top RTL), admission took the plane reset's asynchronous
+assertion into its next-state logic (partition RTL, now through a synchronizer of its own), and a plane-reset close
+of a spilled packet carried a stale byte (partition RTL). Each has a test that fails before the change: the bench
+runs `late_stall`, `late_load`, `reset_spill` and `banks` (`make test-banks` at 6 and 7 banks) and the partition's
+sign-off `crossings`.
+
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
 clock offsets, IR drop at the SRAMs) are estimates.
@@ -187,11 +195,24 @@ clock offsets, IR drop at the SRAMs) are estimates.
 - The twelve bench traces agree with the reference model. The last three misses were the model's and the
   checker's (`runs/bench_trace_races.rst`): a plane reset reaches the core side at once, late reads wait for release
   reads, and the specification now says that the plane served first by raises that share too few pages, and the
-  copy released of two copies of one PSN that end within 8 core cycles, are free. The checker takes no race for a
-  first cell that reaches admission in the cycle of a plane reset, which shows only in ADMIT, SPILL or DROP and
-  ERROR. It accepts a stalled late packet cut up to 4 cells past the model's cut, which is what the buffer source's
+  copy released of two copies of one PSN that end within 8 core cycles, are free. A first cell that reaches admission
+  within a cycle of a plane cut is taken either way, and the checker takes no race for a packet's last cell there. It
+  accepts a stalled late packet cut up to 4 cells past the model's cut, which is what the buffer source's
   two places and the spill port's skid and output registers hold, provided that the design has not sent more of the
   packet than the model when the stall begins (not proven).
+- The bench traces at seeds 2 to 8 disagree with the reference model in most runs; the listed runs (seed 1) agree.
+  The model's plane spill source sends an errored one-cell transfer where a packet's first cell finds no room and
+  closes a cut packet on the cell that found none, where the specification drops them, and the runs of f382744 show
+  the same disagreements. The bench itself passes at seeds 1 to 8 apart from the workload's release rate (DR-21).
+  The checker takes whether a late packet popped while others are read is held from the trace, so it no longer
+  checks the limit of four held late packets while `spill_tready` is high; the read scheduler's unit bench checks it
+  every cycle (`runs/spill_stall_and_plane_cut.rst`).
+- A long late packet still holds its own plane while `spill_tready` is high: a plane's pops stop after 7 wait for
+  their cells to be freed, so a 4 KB late copy ahead of 40 small packets on one plane delays their release from 94
+  to 409 core cycles (scratch driver). A longer order list or a faster buffer source would shorten it.
+- At the plane cut, the cell packer's valid flag and the FIFO's read valid are single flops that take the
+  asynchronous assertion and can go metastable, with about a cycle to settle before admission reads them; the
+  fields that they qualify load without reset, so a cell is whole whichever value they settle to.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
   five minutes); what they leave out is in `model/murphi/README.rst`.
 - One mutant survives the sign-off's `mutants` check (29 of 30 caught at 53e4d48, a2d1083 and 3d74d9d): `rlb_cell_pack.sv:54`, a packer
@@ -249,7 +270,9 @@ tests with the trace cases in `tests/cases/`, every bench run again with `+trace
 reference model (`make test-trace`, 80 s on three cores), the partition's flow through global placement with the
 flow's own stops and the floorplan check, and `signoff run --early` on both levels. `.ci/run` calls it. All twelve
 bench traces agree with the model. A run that disagrees fails the step unless `signoff/pending` lists it under
-`trace/` (`model/README.rst`).
+`trace/` (`model/README.rst`). `make test-banks` builds the bench at 6 and 7 banks and runs its bank test and four
+short runs there, and `make test-plane-params` holds the top's N_BANKS default to the partition's (see the tool row
+`rlb_plane:design:bench/parameters` in `signoff/pending`).
 
 Other targets: `make model` (Murphi models, outside CI, about ten minutes), `make place-plane`, `make place-top`,
 `make groute-top` (a diagnostic global route of the placed top),
