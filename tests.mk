@@ -207,8 +207,9 @@ model:
 release-sweep:
 	$(PYTHON) scripts/release_sweep.py --random 90 --seeds 1,2 --jobs 3 --out build/release_sweep --csv runs/release_arrangements.csv
 
-# The partition's bench is the top, which passes its own N_BANKS to the partitions, and the sign-off counts that as an
-# override by the bench. This step holds the top's default to the partition's, so the partition that the top's bench
-# exercises at the default is the one that is laid out.
+# The partition is tested in its place with the top at its default bank count, from a copy of the top's RTL whose
+# partitions take no parameter, as their netlist takes none. This step checks that the copy is current and that the
+# top's N_BANKS default is the partition's.
 test-plane-params:
 	$(PYTHON) scripts/check_plane_params.py
+	$(PYTHON) scripts/plane_bench_top.py --check

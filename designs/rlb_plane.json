@@ -41,7 +41,7 @@
   "bench": {
     "top": "amur_rlb_tb",
     "files": [
-      "rtl/top/amur_rlb.sv",
+      "tb/amur_rlb_plane_bench.sv",
       "rtl/top/rlb_bank_ram.sv",
       "rtl/top/rlb_cell_route.sv",
       "rtl/top/rlb_config.sv",
@@ -63,11 +63,11 @@
     "plusargs": [
       "+test=workload",
       "+test=equal256",
-      "+test=short",
-      "+test=plane_reset",
+      "+test=short,banks",
+      "+test=plane_reset,reset_spill",
       "+test=core_reset",
       "+test=errors",
-      "+test=spill",
+      "+test=spill,late_stall,late_load",
       "+test=reservation",
       "+test=stuck_e",
       "+test=config",

@@ -66,9 +66,14 @@ Bank count
 The top instantiated the partitions without a parameter, so they kept N_BANKS = 8 while the top stepped the bank
 slots over N banks. The four instances now take the top's N_BANKS. At N = 7 the crossbar and the read scheduler sized
 their row-copy groups as N / 2 rounded down, so bank 6 was never read; both now round up. The partition is hardened
-at N = 8 only. The partition's sign-off reads the top's RTL as its bench and counts the four parameter lines as
-overrides by the bench (``rlb_plane:design:bench/parameters`` in ``signoff/pending``, a tool row), and ``make
-test-plane-params`` holds the top's default to the partition's.
+at N = 8 only. Its sign-off tests it in its place, in the top's bench, and the first sign-off of the change failed
+there: ``design`` counted the four parameter lines as overrides by the bench, and ``gatesim``, ``power`` and ``ir``
+could not build the bench (``%Error-PINNOTFOUND: rtl/top/amur_rlb.sv:233:6: Parameter not found: 'N_BANKS'``),
+since the partition's netlist has no parameter. The sign-off's method for levels instantiates a hardened block with
+no parameter override. The partition's bench now reads ``tb/amur_rlb_plane_bench.sv``, the top's RTL with the
+partitions instantiated without a parameter, which ``scripts/plane_bench_top.py`` writes, and ``make
+test-plane-params`` fails unless that copy is current and the top's N_BANKS default equals the partition's (seen to
+fail on a copy edited by hand and on a top default of 6). The partition's bench runs are now the top's twelve.
 
 Plane cut
 ---------

@@ -271,8 +271,10 @@ reference model (`make test-trace`, 80 s on three cores), the partition's flow t
 flow's own stops and the floorplan check, and `signoff run --early` on both levels. `.ci/run` calls it. All twelve
 bench traces agree with the model. A run that disagrees fails the step unless `signoff/pending` lists it under
 `trace/` (`model/README.rst`). `make test-banks` builds the bench at 6 and 7 banks and runs its bank test and four
-short runs there, and `make test-plane-params` holds the top's N_BANKS default to the partition's (see the tool row
-`rlb_plane:design:bench/parameters` in `signoff/pending`).
+short runs there. The partition is tested in its place with the top at its default bank count, from
+`tb/amur_rlb_plane_bench.sv`, a copy of the top's RTL whose partitions take no parameter (the sign-off's method for
+levels instantiates a hardened block without one, and its netlist has none), which `scripts/plane_bench_top.py`
+writes; `make test-plane-params` checks that the copy is current and that the two N_BANKS defaults agree.
 
 Other targets: `make model` (Murphi models, outside CI, about ten minutes), `make place-plane`, `make place-top`,
 `make groute-top` (a diagnostic global route of the placed top),
