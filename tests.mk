@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 CI_DIR := build/ci
 
-.PHONY: test-plane-params test test-function test-unit test-unit-admit test-unit-spill test-unit-cell-pack test-unit-cell-queue test-unit-crc32 \
+.PHONY: test-plane-params test-rewinds test test-function test-unit test-unit-admit test-unit-spill test-unit-cell-pack test-unit-cell-queue test-unit-crc32 \
   test-unit-config test-unit-crossbar test-unit-desc-queue test-unit-page-alloc test-unit-release-out \
   test-unit-release-head test-unit-skew-est test-unit-plane test-unit-smoke test-unit-read-sched test-model test-trace test-banks \
   test-plane-flow test-early model unit release-sweep
@@ -213,3 +213,11 @@ release-sweep:
 test-plane-params:
 	$(PYTHON) scripts/check_plane_params.py
 	$(PYTHON) scripts/plane_bench_top.py --check
+
+# Bad packets back to back that overflow a plane's input FIFO, a listed miss outside CI (signoff/pending, bench_rewinds)
+# The run stops on the FIFO's own assertion, so this target fails until the partition holds such a run.
+test-rewinds: $(TRACE_DIR)/obj/amur_rlb_tb
+	$< +test=rewinds +rewind_count=3 +period_ns=$(BANKS_PERIOD_NS) > $(TRACE_DIR)/rewinds.log 2>&1; status=$$?; \
+	  grep "BENCH\|%Error" $(TRACE_DIR)/rewinds.log | head -5; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $(TRACE_DIR)/rewinds.log; then echo "test-rewinds: passed"; \
+	  else echo "test-rewinds: FAIL (exit $$status, $(TRACE_DIR)/rewinds.log)"; exit 1; fi

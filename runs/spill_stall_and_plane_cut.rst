@@ -104,3 +104,12 @@ over every run found three bench faults, fixed (a watchdog, a packet dropped who
 count, a core reset that fell on a clock edge), and trace disagreements at seeds other than the listed ones, which
 the runs of f382744 show too: the model's plane spill source sends a closing transfer where a first cell finds no
 room and closes a cut packet on the cell that found none. Those stand as open items of the model.
+
+The sign-off's ``mutants`` check on the change catches enough (PASS) and leaves one survivor, the cell packer's first
+flag reloaded in every cycle (``rlb_cell_pack.sv:67``), which differs only while a cell waits in the packer for
+admission. A probe counted no such cycle with a differing flag in the listed runs. A test that makes cells wait,
+``rewinds`` (admitted CRC-bad packets of 33 to 48 B back to back, then good ones), found a fault of its own instead:
+three such packets on plane 1 overflow the plane's input FIFO (``rlb_cdc_fifo.sv:68`` at 685 ns, seed 1), and the
+RTL of f382744 stops at the same place. Each rewind sends the next first cell to the rewound packet's bank, whose
+write slot comes every 8 core cycles. The test stays in the bench, outside the sign-off runs, as ``make
+test-rewinds``, and the fault stands as ``bench_rewinds`` in ``signoff/pending``.

@@ -2729,6 +2729,59 @@ module amur_rlb_tb #(
     final_checks("reset_spill");
   endtask
 
+  // Admitted packets of 33 to 48 B that fail their CRC, back to back on each plane alone. Each bad packet returns the
+  // write position to its first cell, so the first cells of the run all wait for one bank's slot, eight cycles apart,
+  // while a new one comes every three plane cycles. The cell queue fills, and admission then holds a cell in the cell
+  // packer while the next beat, of the other packet half, waits behind it. Good packets follow at line rate and must
+  // all be released.
+  task automatic test_rewinds();
+    int count;
+    if (!$value$plusargs("rewind_count=%d", count))
+      count = 14;
+    next_psn = state.rng.range(0, PSN_MASK);
+    start_traffic_base(next_psn);
+    foreach (state.latency_beats[p])
+      state.latency_beats[p] = 0;
+    for (int p = 0; p < 4; p++) begin
+      bit [31:0] admit_old;
+      bit [31:0] admit_new;
+      bit [31:0] error_old;
+      bit [31:0] error_new;
+      int position;
+      reg_read(REG_ADMIT + 16 * p, admit_old);
+      reg_read(REG_ERROR + 16 * p, error_old);
+
+      // Queue bad packets in the window, then good ones
+      position = 0;
+      for (int k = 0; k < count; k++) begin
+        slot_t s;
+        s = state.blank_slot(p, position, state.rng.range(33, 48));
+        s.fault = FAULT_CRC_PAYLOAD;
+        s.psn = psn_add(next_psn, k % 8);
+        state.slots.push_back(s);
+        position += 3;
+      end
+      for (int k = 0; k < 24; k++) begin
+        state.plan_data(p, position, state.rng.range(33, 48), 1);
+        position += 3;
+      end
+      next_psn = state.assign_psns(next_psn);
+      state.emit_plan();
+      state.note($sformatf("%0d bad then 24 good packets of 33 to 48 B back to back on plane %0d", count, p));
+      settle(300);
+
+      // Check that every packet took its decision and every bad one ended as an error
+      reg_read(REG_ADMIT + 16 * p, admit_new);
+      reg_read(REG_ERROR + 16 * p, error_new);
+      state.note($sformatf("plane %0d: ADMIT%0d +%0d, ERROR%0d +%0d", p, p, 16'(admit_new - admit_old), p,
+                           16'(error_new - error_old)));
+      if (16'(admit_new - admit_old) != 16'(count + 24) || 16'(error_new - error_old) != 16'(count))
+        state.fail($sformatf("plane %0d admitted %0d of %0d packets and counted %0d of %0d errors", p,
+                             16'(admit_new - admit_old), count + 24, 16'(error_new - error_old), count));
+    end
+    final_checks("rewinds");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2747,6 +2800,7 @@ module amur_rlb_tb #(
       "late_load": test_late_load();
       "banks": test_banks();
       "reset_spill": test_reset_spill();
+      "rewinds": test_rewinds();
       default: state.fail($sformatf("unknown test %s", state.test_name));
     endcase
   endtask

@@ -207,6 +207,14 @@ clock offsets, IR drop at the SRAMs) are estimates.
   The checker takes whether a late packet popped while others are read is held from the trace, so it no longer
   checks the limit of four held late packets while `spill_tready` is high; the read scheduler's unit bench checks it
   every cycle (`runs/spill_stall_and_plane_cut.rst`).
+- Admitted packets of 33 to 48 B that fail their CRC, sent back to back at line rate on one plane, overflow the
+  plane's input FIFO (`make test-rewinds`: three such packets on plane 1 stop the bench on the FIFO's assertion at
+  685 ns; `signoff/pending` row `bench_rewinds`). Each rewind sends the next packet's first cell to the bank of the
+  rewound one, whose write slot comes every 8 core cycles, so the cell queue and the packer back up. The RTL before
+  the change of a73b59b fails the same way. The bench test `rewinds` is in no sign-off run while it fails, and it is
+  also the test that would catch the packer mutant that survives the sign-off's `mutants` check
+  (`rlb_cell_pack.sv:67`, the first flag reloaded while a cell waits for admission): no listed run holds a cell in
+  the packer with a differing flag.
 - A long late packet still holds its own plane while `spill_tready` is high: a plane's pops stop after 7 wait for
   their cells to be freed, so a 4 KB late copy ahead of 40 small packets on one plane delays their release from 94
   to 409 core cycles (scratch driver). A longer order list or a faster buffer source would shorten it.
@@ -283,7 +291,8 @@ Other targets: `make model` (Murphi models, outside CI, about ten minutes), `mak
 views), `make feed-points` (the supply feed points of the top's sign-off configuration, from its power grid),
 `make own-checks` (the project's own checks on both levels' final views), `make level-reports RUN=name` (the
 per-level reports of hold buffers, clock insertion and skew at SS, TT and FF from both levels' final views),
-`make release-sweep` (the workload over 152 plane-latency arrangements at two seeds, about five minutes), and
+`make release-sweep` (the workload over 152 plane-latency arrangements at two seeds, about five minutes),
+`make test-rewinds` (the listed miss `bench_rewinds`, which fails), and
 `make signoff`, which rebuilds both
 levels to GDS, runs the sign-off command on each and then the own checks. Each flow stage reruns only when the content of its inputs changes.
 
