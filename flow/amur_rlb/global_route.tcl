@@ -137,16 +137,11 @@ if {$overflow > $repair_overflow_limit} {
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes 4 -repair_tns $repair_tns -max_utilization $repair_max_utilization
+  # Hold waits for the ECO stage's extracted wires
+  # On run F2's global route the estimate put 4,739 endpoints 58 ps short of hold at SS, where the tree stage's
+  # estimate had left every one met (+26.2 ps at SS, +8.3 at FF). A hold repair here on the live estimate ran for over
+  # 25 minutes in run F2 and an hour in run T1 without ending, and one on a SPEF copy of it changed nothing (run S2).
   report_corner_slack
-
-  # Repair hold on the same estimate, before the detailed route
-  # Run F2's hold on this estimate (-58 ps at SS) matched the extracted wires (-65.2) and not the tree stage's
-  # (+26.2), so the ECO stage has little left to route again. The repair routes each net that it changes again; on
-  # run F2, with 4,739 endpoints short, it had not ended after 25 minutes.
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
-  report_corner_slack
-
-  # Legalize and route what the repairs moved
   global_route -start_incremental
   detailed_placement -max_displacement $max_displacement
   check_placement -verbose

@@ -1,0 +1,54 @@
+Top on the mended RTL: hold before the detailed route
+=====================================================
+
+Run F2 found hold on the global route's estimate (-58 ps at SS) where the tree stage's placement estimate had left it
+met, and its ECO stage, which repaired hold on the extracted wires, stopped in the incremental route of the 17,005
+nets that its repair had touched (``runs/top_band_140.rst``). These runs move the hold repair to the global route
+stage. Run S2 is the RTL of f382744 (run F2's) with the flow of eb5a43b, and run T1 the RTL of a73b59b (the four
+mends of ``runs/spill_stall_and_plane_cut.rst``) with the flow of 7ab3815, each from an empty build folder, with
+four threads and eight for routing.
+
+Run S2: a fixed copy of the estimate
+------------------------------------
+
+Run S2 repeats run F2 to the tree exactly (setup -86.3 ps and hold +26.2 ps at SS, FF +8.3 ps). Its global route
+overflowed by 7, and by 9 after the setup repair (-251.1 to -112.4 ps at SS on the repair's own estimate). The stage
+then wrote the router's estimate to SPEF (one file a corner), read it back and repaired hold on it, so that the
+repair would not route each changed net again:
+
+.. code-block:: text
+
+   timing: SS  setup  -278.3 ps, TNS  -35813.8 ps, hold   -13.2 ps
+   timing: FF  setup   -91.3 ps, TNS     -91.3 ps, hold   -36.1 ps
+   [INFO RSZ-0046] Found 969 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -36.070 | -976.809 | u_release_out.skid_data[355]_reg/D
+   [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 0%
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The repair ended at once with nothing changed, and the incremental route that followed, begun before the repair,
+stopped on GRT-0232 although the stage allows congestion. The cause of either was not found. 7ab3815 then repaired
+hold on the live estimate right after setup, and legalized and routed both repairs' changes in one incremental
+route, in the stock flow's order (run T1 below).
+
+Run T1
+------
+
+==============================  ==============================  ==============================
+Figure (SS unless named)        Run F2 (RTL f382744)            Run T1 (RTL a73b59b)
+==============================  ==============================  ==============================
+Top cells at synthesis          61,157                          61,402
+Setup after placement           -60.6 ps                        -178.1 ps
+After the tree: setup / hold    -86.3 / +26.2 ps (FF +8.3)      -64.1 / +16.6 ps (FF +8.8)
+Core insertion, skew            560.8-606.5 ps, 45.7 ps         546.8-634.5 ps, 87.7 ps
+Global route overflow           8                               4
+Setup after the setup repair    -124.4 ps                       -94.6 ps
+Hold on the route's estimate    -58.0 ps (FF -59.3)             -29.2 ps (FF -33.4, 3,377 ends)
+==============================  ==============================  ==============================
+
+Run T1's stage repaired hold on the live estimate after its setup repair. It found 3,377 endpoints short (-33.4 ps
+at FF) and printed no pass after that in 62 minutes at about 1.5 cores, so it was stopped, as run F2's had been
+after 25 minutes on 4,739 endpoints. The stage repairs setup alone again, with its comment naming these runs.
+
+Run T2 takes run T1's tree database (the same file) through that stage and on, by the stages' own commands in a
+build folder of its own (the make recipes' commands, so that the partition's build, shared with run T1, is not
+touched). Its detailed route runs all 24 passes on 8 threads; the antenna, fill, ECO and final stages follow.

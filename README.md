@@ -91,29 +91,39 @@ of a spilled packet carried a stale byte (partition RTL). Each has a test that f
 runs `late_stall`, `late_load`, `reset_spill` and `banks` (`make test-banks` at 6 and 7 banks) and the partition's
 sign-off `crossings`.
 
+On this RTL the partition was laid out again and signed off with `--record` at c4b2123: SIGNOFF PASS, 26 checks
+passed (setup +10.5 ps, hold +7.0 ps, static IR drop 0.24%), with `lock` not applicable in the worktree of that run
+(`signoff lock` passes in the project). The top was laid out again from synthesis (runs T1 and T2,
+`runs/top_mends_route.rst`): after the tree setup is -64.1 ps and hold +16.6 ps at SS, the global route overflows by
+4 and its setup repair leaves -94.6 ps; a hold repair on the live estimate (run T1) ran for an hour without finishing
+a pass and was stopped, and run T2, the same database with setup repaired alone, was in its detailed route at the
+last commit of this work. The top has no final database, GDS or sign-off on this RTL yet, so the top's sign-off
+figures below are still run R1's.
+
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
 clock offsets, IR drop at the SRAMs) are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, release run (record compared), on the RTL with DR-29; rebuilt on a new machine and run with `--record` at 5c9d262: SIGNOFF PASS, 27 passed, the same figures | `signoff run signoff/rlb_plane.toml --release`, run R1 at 447acca (partition RTL 3d74d9d), `runs/top_release_route.rst`, `runs/signoff.csv` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed, with `--record`, on the RTL of a73b59b (lock not applicable in that worktree); before the change: release run SIGNOFF PASS, 28 passed (run R1 at 447acca, partition RTL 3d74d9d) | `signoff run signoff/rlb_plane.toml --record` at c4b2123, run T1's partition, `runs/spill_stall_and_plane_cut.rst`, `runs/signoff.csv` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed (release run) | `signoff run signoff/amur_rlb.toml --release`, run R1, `runs/top_release_route.rst` |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
-| Bench runs passing (sign-off `bench`, the partition where it stands in the top) | all | 16 of 16 items | partition release run, c7e3432 |
-| Bench traces agreeing with the reference model | all | 12 of 12, no assertion firing | `make test-trace` with `--assert` at 210c836 (RTL 3016ef9), `runs/bench_trace_races.rst` |
+| Bench runs passing (sign-off `bench`) | all | top 19 of 19 items, partition 16 of 16 items (the twelve runs with the tests `late_stall`, `late_load`, `reset_spill` and `banks`) | top: `signoff run --only design,bench,mutants,coverage` at the RTL of a73b59b; partition: sign-off at c4b2123 |
+| Bench at 6 and 7 banks (`make test-banks`) | every run passes | 10 of 10 | `make test` at a73b59b |
+| Bench traces agreeing with the reference model | all | 12 of 12, no assertion firing (seed 1, the listed runs; seeds 2 to 8 disagree in most runs, see Open items) | `make test-trace` with `--assert` at a73b59b, `runs/spill_stall_and_plane_cut.rst` |
 | Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit`, 300 of 300 seeds once | `runs/admit_unit_bench.rst` |
 | Spill unit bench (`rlb_spill_tb`) | every seed passes | 4 of 4 seeds in `make test-unit` | `make test-unit`, 33f69f8 |
 | Read scheduler unit bench (`rlb_read_sched_tb`) | every seed passes; at least 1.33 reads a cycle | 4 of 4 seeds in `make test-unit`, 40 of 40 once; 1.98 cells a cycle with every plane writing (seed 1) | `runs/unit_benches.rst` |
 | Other unit benches in `tests/unit` (twelve, the smoke bench in five tests) | every seed passes | 61 of 61 runs in `make test-unit` | `runs/unit_benches.rst` |
-| Mutants caught, top / partition | 85% all, 70% control | top 96.7% (29 of 30) and 100% (20 of 20) at RTL 3d74d9d, as at a2d1083 and 53e4d48; partition pass before DR-29 | `make test-function`; `runs/surviving_mutants.rst`; partition release run |
-| RTL coverage, lines / branches | 90% | pass (99.6% / 99.2% at RTL 3d74d9d; 99.6% / 99.1% at 158967f) | sign-off `coverage` in `make test-function`; `runs/corrupt_header_jump.rst` |
-| Partition cells at synthesis | 20,000 planned, at most 30,000 | 19,998 (DR-29) | partition sign-off `size` |
-| Top cells at synthesis | 56,000 planned, at most 84,000 | 61,157 (DR-30; 58,770 before) | synthesis of run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
+| Mutants caught, top / partition | 85% all, 70% control | top 96.7% (29 of 30) and 100% (20 of 20); partition 96.7% (29 of 30) and 95% (19 of 20), at the RTL of a73b59b | `make test-function`; partition sign-off at c4b2123 |
+| RTL coverage, lines / branches | 90% | top 99.8% / 99.4%, partition 100% / 99.2%, at the RTL of a73b59b | sign-off `coverage` in `make test-function`; partition sign-off at c4b2123 |
+| Partition cells at synthesis | 20,000 planned, at most 30,000 | 19,939 (RTL of a73b59b) | partition sign-off `size` at c4b2123 |
+| Top cells at synthesis | 56,000 planned, at most 84,000 | 61,402 (RTL of a73b59b; 61,157 before) | synthesis of run T1, `runs/top_mends_route.rst` |
 | Die area, partition / top | at most 6,875 / 110,000 um2 | 6,874.4 / 130,172 um2 (top missed, listed; 109,393 at the band of 93 um) | partition sign-off `goals`; top floorplan of run F2 at 9170353, `runs/top_band_140.rst` |
-| Routed setup / hold, partition | slack at least 0 | +4.8 ps / +6.5 ps (DR-29; +7.3 / +6.4 ps before) | partition sign-off at 967fcf8, `runs/signoff.csv` |
-| Top setup / hold after the tree and repair (SS func) | slack at least 0 | -86.3 ps / +26.2 ps (FF hold +8.3 ps), `rel_tready` to the release output registers, band 140 um (run F2 at 5c9d262, `runs/top_band_140.rst`); earlier at 93 um -54.9 ps / +25.0 ps (FF hold +7.5 ps), one `rel_tready` path to a release output register (TNS -63.0 ps); run L4 -19.7 / +23.8 ps | run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
+| Routed setup / hold, partition | slack at least 0 | +10.5 ps / +7.0 ps (RTL of a73b59b; +4.8 / +6.5 ps before) | partition sign-off at c4b2123, `runs/signoff.csv` |
+| Top setup / hold after the tree and repair (SS func) | slack at least 0 | -64.1 ps / +16.6 ps (FF hold +8.8 ps), RTL of a73b59b (run T1, `runs/top_mends_route.rst`); before: -86.3 ps / +26.2 ps (FF hold +8.3 ps), `rel_tready` to the release output registers, band 140 um (run F2 at 5c9d262, `runs/top_band_140.rst`); earlier at 93 um -54.9 ps / +25.0 ps (FF hold +7.5 ps), one `rel_tready` path to a release output register (TNS -63.0 ps); run L4 -19.7 / +23.8 ps | run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
 | Top setup / hold, routed (func) | slack at least 0 | SS -701.4 / -201.8 ps, TT -522.0 / -190.1 ps, FF -413.9 / -185.4 ps, unrepaired (the route has violations) | sign-off `slack`, run R1, `runs/top_release_route.rst` |
 | SRAM pins after the tree and repair (SS / FF) | slack at least 0 | write setup +8.6 ps, read setup +34.7 ps / write hold +10.9 ps (run N2); routed: write setup -701.4 ps, read setup -534.8 ps / write hold -22.7 ps (run R1) | run N2 at 3016ef9 and run R1, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
@@ -124,9 +134,9 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | SLVT share, partition / top | at most 28% | 0.45% / 2.39% | own check, run R1 |
 | Core insertion and skew, partition | 600 ps, 80 ps | 118.7 to 163.5 ps, 44.8 ps (SS) | own check, run R1, `runs/level_report_rlb_plane.rst` |
 | Plane insertion and skew, partition and across levels | 350 ps, 80 ps | 130.3 to 143.6 ps, 13.3 ps (SS); from the top's ports 130.7 to 144.0 ps, 13.3 ps | own check and flat timing, run R1 |
-| Core insertion and skew, top registers | 600 ps, 80 ps | after the tree 560.8 to 606.5 ps, 45.7 ps at SS, 339.8 to 397.5 ps, 57.7 ps at FF (run F2, 5c9d262, `runs/top_band_140.rst`); routed in run R1: 558.7 to 872.7 ps, 314.0 ps at SS; 335.0 to 586.1 ps, 251.0 ps at FF; after the tree 488.4 to 551.1 ps, 62.7 ps at SS (run N2) | level reports, run R1, `runs/level_report_amur_rlb.rst`; `runs/top_band_floorplan.rst` |
+| Core insertion and skew, top registers | 600 ps, 80 ps | after the tree 546.8 to 634.5 ps, 87.7 ps at SS, 329.7 to 380.4 ps, 50.7 ps at FF (run T1, RTL of a73b59b, `runs/top_mends_route.rst`); before: after the tree 560.8 to 606.5 ps, 45.7 ps at SS, 339.8 to 397.5 ps, 57.7 ps at FF (run F2, 5c9d262, `runs/top_band_140.rst`); routed in run R1: 558.7 to 872.7 ps, 314.0 ps at SS; 335.0 to 586.1 ps, 251.0 ps at FF; after the tree 488.4 to 551.1 ps, 62.7 ps at SS (run N2) | level reports, run R1, `runs/level_report_amur_rlb.rst`; `runs/top_band_floorplan.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | routed: 75.5 to 157.1 ps before the mean (run R1); -20.2 to +29.2 ps after the tree (run N2) | level reports, run R1; run N2; estimate |
-| Top global route overflow | 0 | band 140 um: 8 after the tree, 13 after setup repair (run F2 at 53447b9, `runs/top_band_140.rst`); band 93 um: 269 after the tree (run N2 at 3016ef9, the best of five); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run N3 560; run R2 238 (4cd39a2); a band of 140 um outside the die-area goal 8 (run D2) | `runs/top_band_floorplan.rst`, `runs/top_register_names.rst`, `runs/top_band_height.rst` |
+| Top global route overflow | 0 | band 140 um: 4 after the tree (run T1, RTL of a73b59b, `runs/top_mends_route.rst`); 8 after the tree, 13 after setup repair (run F2 at 53447b9, `runs/top_band_140.rst`); band 93 um: 269 after the tree (run N2 at 3016ef9, the best of five); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run N3 560; run R2 238 (4cd39a2); a band of 140 um outside the die-area goal 8 (run D2) | `runs/top_band_floorplan.rst`, `runs/top_register_names.rst`, `runs/top_band_height.rst` |
 | Nets routed east and west over an SRAM | none | 47 nets with such a guide beyond the 8 um pin-edge margin (run N1, placed); after the tree 135 units of overflow over the SRAMs (run N2) | `runs/top_band_floorplan.rst` |
 | Core skew across levels | 100 ps | 327.2 ps (SS), 288.0 (TT), 261.3 (FF) | own flat timing and level reports, run R1 |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (12 top chains of 1,663 to 4,067 flops) | own checks, run R1 |
@@ -148,7 +158,12 @@ clock offsets, IR drop at the SRAMs) are estimates.
   over 330 to 470 um) and hold from -65.2 to +25.5 ps (FF -63.3 to +10.0 ps, 6,311 hold buffers), and its
   incremental global route of the 17,005 touched nets had not ended after 60 minutes and was stopped. The tree
   stage's placement estimate had left hold met (+26.2 ps at SS, +8.3 at FF), so hold needs repair before the
-  detailed route, on the global route's estimate, which agreed with the extracted wires within 7 ps.
+  detailed route, on the global route's estimate, which agreed with the extracted wires within 7 ps. Two ways of
+  doing that failed (`runs/top_mends_route.rst`): on a SPEF copy of the estimate the repair changed nothing and the
+  incremental route after it stopped on GRT-0232 (run S2), and on the live estimate it ran for an hour on 3,377
+  endpoints without finishing a pass (run T1). The global route stage again repairs setup alone, and run T2 goes
+  on from run T1's tree that way and leaves hold to the ECO stage, whose incremental route now takes at most 5
+  congestion rounds.
 - Core insertion after run F2's tree reaches 606.5 ps at SS against the limit of 600 ps: the stock tree's latest
   leaves (626.3 ps before balancing) set the balance's anchor, and the balance only adds delay.
 - Run R1's detailed route, bounded to two passes, leaves 27,484 violations (`runs/top_release_route.rst`): 14,955
@@ -223,10 +238,11 @@ clock offsets, IR drop at the SRAMs) are estimates.
   fields that they qualify load without reset, so a cell is whole whichever value they settle to.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
   five minutes); what they leave out is in `model/murphi/README.rst`.
-- One mutant survives the sign-off's `mutants` check (29 of 30 caught at 53e4d48, a2d1083 and 3d74d9d): `rlb_cell_pack.sv:54`, a packer
-  that leaves reset holding a cell, which admission discards without a trace at any port under the specification's
-  resets, so it has no test (`runs/surviving_mutants.rst`). The survivors at `rlb_config.sv:265` and
-  `rlb_skew_est.sv:519` are caught by the `config` run since 53e4d48.
+- The sign-off's `mutants` check passes at both levels on the RTL of a73b59b and leaves survivors that want better
+  tests: at the top `rlb_cell_pack.sv:67` (see the `rewinds` item above), and in the partition's own draw
+  `rlb_admit.sv:336` (the reset value of the output register's valid flag inverted) and `rlb_reset_sync.sv:17`
+  (`u_plane_cut.meta` never reset). The earlier survivor `rlb_cell_pack.sv:54` (`runs/surviving_mutants.rst`) was
+  analysed with the packer's fields reset, which they no longer are.
 - Fixed reservations: a marker round that completes while CTRL[4] is 1 sets no targets, so when CTRL[4] returns to 0
   the targets are those of the last round completed while it was 0 (16 each after a core reset). The specification
   now says so, the reference model follows it (d2b78bc), and the `config` run checks it with a round whose offsets
