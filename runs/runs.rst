@@ -126,6 +126,11 @@ amur_rlb   3016ef9  global route, repaired (F2)     -271.4    -84.5     -45.6 FF
 amur_rlb   3016ef9  detailed route, 24 passes (F2)  not run   not run   not run   13        2        13,561      top_band_140.rst
 amur_rlb   3016ef9  ECO repair, stopped (F2)        -201.7    -160.2    +10.0 FF  13        2        not kept    top_band_140.rst
 amur_rlb   3016ef9  clock tree, rel_tready (H1)     -52.4     -12.36    +7.0 FF   not run   not run  13,499      top_band_140.rst
+amur_rlb   3016ef9  global route, SPEF hold (S2)    -278.3    -35.8     -36.1 FF  9         not run  13,515      top_mends_route.rst
+rlb_plane  a73b59b  GDS, full sign-off (PASS)       +10.5     0         +7.0      0         0        3,839       spill_stall_and_plane_cut.rst
+amur_rlb   a73b59b  placement (T1)                  -178.1    not kept  not run   not run   not run  11,997      top_mends_route.rst
+amur_rlb   a73b59b  clock tree, repair (T1)         -64.1     -11.78    +8.8 FF   not run   not run  13,427      top_mends_route.rst
+amur_rlb   a73b59b  global route, hold stop (T1)    -94.6     -68.7     -33.4 FF  4         not run  not kept    top_mends_route.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

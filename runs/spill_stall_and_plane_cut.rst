@@ -7,28 +7,28 @@ f382744) and passes after it. The bench runs below are ``signoff run signoff/amu
 ``make test-banks`` (Verilator 5.046); the figures of the cases come from a scratch driver at the ports that was not
 kept.
 
-====================================  ====================  ===============================================  ===========
-Fault                                 Test                  Before                                           After
-====================================  ====================  ===============================================  ===========
-Late packets waiting for a stalled    bench ``late_stall``  20 packets took 547 core cycles beside late      PASS
-spill port stop the release head      (cases a and b)       copies, 202 without them; with ``spill_tready``
-                                                            low 8 of 16 released, EXPECT stuck at x+9, 9
-                                                            late copies left on spill
-                                      bench ``late_load``   nothing released for 2,000 core cycles 3,512     PASS
-                                      (case c)              into the stall; 550 of 1,200 PSNs never
-                                                            released
-N_BANKS not passed to the partitions  ``make test-banks``   N = 6: a 64 B packet equal to E not released     PASS at 6
-                                      (``banks`` and four   within 200 core cycles; other runs stop on the   and 7
-                                      short runs at N = 6   CDC FIFO assertion (``rlb_cdc_fifo.sv:68``)
+====================================  ======================  ===============================================  ===========
+Fault                                 Test                    Before                                           After
+====================================  ======================  ===============================================  ===========
+Late packets waiting for a stalled    bench ``late_stall``    20 packets took 547 core cycles beside late      PASS
+spill port stop the release head      (cases a and b)         copies, 202 without them; with ``spill_tready``
+                                                              low 8 of 16 released, EXPECT stuck at x+9, 9
+                                                              late copies left on spill
+                                      bench ``late_load``     nothing released for 2,000 core cycles 3,512     PASS
+                                      (case c)                into the stall; 550 of 1,200 PSNs never
+                                                              released
+N_BANKS not passed to the partitions  ``make test-banks``     N = 6: a 64 B packet equal to E not released     PASS at 6
+                                      (``banks`` and four     within 200 core cycles; other runs stop on the   and 7
+                                      short runs at N = 6     CDC FIFO assertion (``rlb_cdc_fifo.sv:68``)
                                       and 7)
-Plane reset asserted asynchronously   sign-off              the entry naming admission's own synchronizer:   PASS 12/12
-into admission's next-state logic     ``crossings`` of      no match; with four stages on the chain that
-                                      ``rlb_plane``         admission used: ``plane_cut_reg`` feeds 1,342
-                                                            loads
-A plane-reset close of a spilled      bench ``reset_spill`` ``spill_tkeep`` 0x00000001 on the closing        PASS
-packet carries a stale byte           (7 reset points on    transfer at every point and plane, a wrong
-                                      each plane)           byte at three of them
-====================================  ====================  ===============================================  ===========
+Plane reset asserted asynchronously   sign-off                the entry naming admission's own synchronizer:   PASS 12/12
+into admission's next-state logic     ``crossings`` of        no match; with four stages on the chain that
+                                      ``rlb_plane``           admission used: ``plane_cut_reg`` feeds 1,342
+                                                              loads
+A plane-reset close of a spilled      bench ``reset_spill``   ``spill_tkeep`` 0x00000001 on the closing        PASS
+packet carries a stale byte           (7 reset points on      transfer at every point and plane, a wrong
+                                      each plane)             byte at three of them
+====================================  ======================  ===============================================  ===========
 
 Release head and spill stall
 ----------------------------
@@ -113,3 +113,22 @@ three such packets on plane 1 overflow the plane's input FIFO (``rlb_cdc_fifo.sv
 RTL of f382744 stops at the same place. Each rewind sends the next first cell to the rewound packet's bank, whose
 write slot comes every 8 core cycles. The test stays in the bench, outside the sign-off runs, as ``make
 test-rewinds``, and the fault stands as ``bench_rewinds`` in ``signoff/pending``.
+
+Layout and sign-off
+-------------------
+
+The partition was built again from synthesis on the RTL of a73b59b (``make final-plane handoff-plane``, 33 minutes)
+and signed off with ``--record`` at c4b2123:
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed      drop/VSS 0.24171 % (at most 1)
+   PASS  mutants      2 of 2 items passed      29 of 30 caught, control 19 of 20
+   figures: synth_cells=19939 cell_area_um2=3839.4 power_mw=13.046 setup_slack_ns=0.010498 hold_slack_ns=0.007034
+   SIGNOFF PASS rlb_plane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+``lock`` was not applicable because that run's worktree had no locked limits beside it; ``signoff lock`` passes in
+the project. The core tree spans 158.2 to 169.3 ps at SS after the tree (11.1 ps of skew). The own checks on the
+partition's final views were not run. The top's layout on this RTL is ``top_mends_route.rst``.
