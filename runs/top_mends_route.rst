@@ -51,4 +51,21 @@ after 25 minutes on 4,739 endpoints. The stage repairs setup alone again, with i
 
 Run T2 takes run T1's tree database (the same file) through that stage and on, by the stages' own commands in a
 build folder of its own (the make recipes' commands, so that the partition's build, shared with run T1, is not
-touched). Its detailed route runs all 24 passes on 8 threads; the antenna, fill, ECO and final stages follow.
+touched). Its global route, with setup repaired alone:
+
+.. code-block:: text
+
+   groute: OVERFLOW 4 after the first route (largest 1 horizontal, 0 vertical)
+   timing: SS  setup   -94.6 ps, TNS  -68652.2 ps, hold   -29.2 ps      (after the setup repair)
+   groute: OVERFLOW 12 after repair (largest 1 horizontal, 0 vertical)
+   clock: core_clk   SS  16435 sinks, insertion  566.7 to  691.0 ps, mean  613.7, skew 124.4 ps
+   clock: core_clk   FF  16435 sinks, insertion  340.8 to  431.3 ps, mean  377.8, skew  90.5 ps
+   timing: SS  setup  -268.3 ps, TNS -111735.9 ps, hold   -20.8 ps      (estimate after the incremental route)
+   timing: FF  setup   -29.1 ps, TNS   -1460.4 ps, hold   -30.3 ps
+
+The overflow is again on the 2-pin nets from the held write buffers to their SRAM pins and on a few SRAM read data
+nets, on edges of no capacity. On the route's estimate the core tree spreads from the tree stage's 87.7 ps to 124.4
+ps of skew at SS, as in run F2, and the worst setup paths return to the far read and write pairs. The stage's last
+reports stopped on a script that was edited while it ran (comments only), after it had written
+``7_groute.odb``. The detailed route started at 21:59 on 8 threads, with all 24 passes; the antenna, fill, ECO and
+final stages follow. Its results are not in this record.
