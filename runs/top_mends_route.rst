@@ -65,7 +65,10 @@ touched). Its global route, with setup repaired alone:
 
 The overflow is again on the 2-pin nets from the held write buffers to their SRAM pins and on a few SRAM read data
 nets, on edges of no capacity. On the route's estimate the core tree spreads from the tree stage's 87.7 ps to 124.4
-ps of skew at SS, as in run F2, and the worst setup paths return to the far read and write pairs. The stage's last
+ps of skew at SS, as in run F2. The worst setup paths are bank 7's read data to its
+lane register (-268.3 ps, 321.5 um of wire over a 320.4 um span) and ``rel_tready`` to the release data registers
+(-210 to -225 ps, seven to nine buffers over 290 to 530 um of wire), ``top_mends_t2_groute_congestion.png`` is the
+stage's congestion map. The stage's last
 reports stopped on a script that was edited while it ran (comments only), after it had written
 ``7_groute.odb``. The detailed route started at 21:59 on 8 threads, with all 24 passes; the antenna, fill, ECO and
 final stages follow. Its results are not in this record.
