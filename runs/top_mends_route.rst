@@ -72,3 +72,15 @@ stage's congestion map. The stage's last
 reports stopped on a script that was edited while it ran (comments only), after it had written
 ``7_groute.odb``. The detailed route started at 21:59 on 8 threads, with all 24 passes; the antenna, fill, ECO and
 final stages follow. Its results are not in this record.
+
+Clock balance (run T3, diagnostic)
+----------------------------------
+
+Run T1's core tree came out at 87.7 ps of skew at SS with its latest register at 634.5 ps, against run F2's 45.7 ps.
+Its balance log shows round 1 (13 branches raised, 410 leaves delayed) taking the registers from 511.3-611.7 ps to
+547.3-637.4 ps: the spread narrowed, so the raises stood, but the latest register moved 25.7 ps later. Run T3 (not
+on main) took the tree stage again from run T1's placement with a round's raises also taken back when the latest
+register moves later than the first round's by half a stage. The balance then ended at 551.7-611.7 ps, yet the
+stage's own report still gives 550.7-636.9 ps at SS (86.2 ps) and 70.6 ps at FF (run T1 49.2): the latest sink at
+about 637 ps is not among the registers that the balance measures, or it moves after the balance. Which sink it is
+was not found in this session, and the change was not kept.
