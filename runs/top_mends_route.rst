@@ -82,5 +82,7 @@ Its balance log shows round 1 (13 branches raised, 410 leaves delayed) taking th
 on main) took the tree stage again from run T1's placement with a round's raises also taken back when the latest
 register moves later than the first round's by half a stage. The balance then ended at 551.7-611.7 ps, yet the
 stage's own report still gives 550.7-636.9 ps at SS (86.2 ps) and 70.6 ps at FF (run T1 49.2): the latest sink at
-about 637 ps is not among the registers that the balance measures, or it moves after the balance. Which sink it is
-was not found in this session, and the change was not kept.
+about 637 ps is not among the registers that the balance measures, or it moves after the balance. After the
+balance the stage hangs each SRAM clock pin on a twin of a register leaf buffer and puts two stages in front of each
+partition's clock pin, and either loads the nets above some register leaves; that is the next thing to check. Which
+sink it is was not found in this session, and the change was not kept.
