@@ -165,7 +165,11 @@ clock offsets, IR drop at the SRAMs) are estimates.
   on from run T1's tree that way and leaves hold to the ECO stage, whose incremental route now takes at most 5
   congestion rounds.
 - Core insertion after run F2's tree reaches 606.5 ps at SS against the limit of 600 ps: the stock tree's latest
-  leaves (626.3 ps before balancing) set the balance's anchor, and the balance only adds delay.
+  leaves (626.3 ps before balancing) set the balance's anchor, and the balance only adds delay. On the mended RTL
+  (run T1) the tree ends at 546.8 to 634.5 ps, 87.7 ps of skew at SS, over both limits. With its raises taken back
+  (run T3, not kept) the balance leaves the registers at 551.7 to 611.7 ps, yet the stage still reports a sink at
+  636.9 ps, so a step after the balance (the SRAM pins' twin buffers or the stages before the partitions' clock
+  pins) is the suspect (`runs/top_mends_route.rst`).
 - Run R1's detailed route, bounded to two passes, leaves 27,484 violations (`runs/top_release_route.rst`): 14,955
   of them within 6 um of the mouths of the pin channels of banks 1 to 6, where each SRAM's wires turn from its
   channel onto the band's horizontal tracks beside the held write buffers and lane gates, and 6,119 in the band's
