@@ -70,8 +70,9 @@ lane register (-268.3 ps, 321.5 um of wire over a 320.4 um span) and ``rel_tread
 (-210 to -225 ps, seven to nine buffers over 290 to 530 um of wire), ``top_mends_t2_groute_congestion.png`` is the
 stage's congestion map. The stage's last
 reports stopped on a script that was edited while it ran (comments only), after it had written
-``7_groute.odb``. The detailed route started at 21:59 on 8 threads, with all 24 passes; the antenna, fill, ECO and
-final stages follow. Its results are not in this record.
+``7_groute.odb``. The detailed route started at 21:59 on 8 threads, with all 24 passes, and at 23:29 had run five
+(violations after each: 46,770, 13,957, 11,502, 2,010, 1,149, against run F2's 46,522, 13,575, 11,576, 1,937 and
+1,116). The work of this record ended there, which stopped the run, so run T2 has no routed database.
 
 Clock balance (run T3, diagnostic)
 ----------------------------------

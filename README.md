@@ -96,8 +96,8 @@ passed (setup +10.5 ps, hold +7.0 ps, static IR drop 0.24%), with `lock` not app
 (`signoff lock` passes in the project). The top was laid out again from synthesis (runs T1 and T2,
 `runs/top_mends_route.rst`): after the tree setup is -64.1 ps and hold +16.6 ps at SS, the global route overflows by
 4 and its setup repair leaves -94.6 ps; a hold repair on the live estimate (run T1) ran for an hour without finishing
-a pass and was stopped, and run T2, the same database with setup repaired alone, was in its detailed route at the
-last commit of this work. The top has no final database, GDS or sign-off on this RTL yet, so the top's sign-off
+a pass and was stopped, and run T2, the same database with setup repaired alone, had run five of its 24 detailed
+route passes (1,149 violations left, as run F2 at that pass) when this work ended and stopped it. The top has no final database, GDS or sign-off on this RTL yet, so the top's sign-off
 figures below are still run R1's.
 
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
