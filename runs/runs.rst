@@ -132,6 +132,7 @@ amur_rlb   a73b59b  placement (T1)                  -178.1    not kept  not run 
 amur_rlb   a73b59b  clock tree, repair (T1)         -64.1     -11.78    +8.8 FF   not run   not run  13,427      top_mends_route.rst
 amur_rlb   a73b59b  global route, hold stop (T1)    -94.6     -68.7     -33.4 FF  4         not run  not kept    top_mends_route.rst
 amur_rlb   a73b59b  global route, repaired (T2)     -268.3    -111.7    -30.3 FF  12        not run  13,475      top_mends_route.rst
+amur_rlb   a73b59b  detailed route, 5 passes (T2)   not run   not run   not run   12        1,149    13,475      top_mends_route.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial
