@@ -85,5 +85,17 @@ register moves later than the first round's by half a stage. The balance then en
 stage's own report still gives 550.7-636.9 ps at SS (86.2 ps) and 70.6 ps at FF (run T1 49.2): the latest sink at
 about 637 ps is not among the registers that the balance measures, or it moves after the balance. After the
 balance the stage hangs each SRAM clock pin on a twin of a register leaf buffer and puts two stages in front of each
-partition's clock pin, and either loads the nets above some register leaves; that is the next thing to check. Which
-sink it is was not found in this session, and the change was not kept.
+partition's clock pin, and either loads the nets above some register leaves; that is the next thing to check. The
+change was not kept.
+
+Run T3's tree database, read again with the stage's own estimate (clock wires on M5, placement parasitics, SS), names
+the late sinks. The 22 registers after 612 ps are all below one level-5 buffer, ``clkbuf_5_10_0_core_clk_regs``,
+whose leaves ``clkbuf_leaf_31``, ``_30`` and ``_3`` clock the crossbar's ``select_copy`` registers (628.3 to 636.9
+ps), ``lane_data[104]`` and ``buf_data[118]``; the next register comes at 611.5 ps, where the balance left the
+latest. Leaves 31 and 30 are those whose twins were to clock banks 0 and 1 (their registers at 610.3 and 604.3 ps),
+and the stage's step "2 SRAM pins hung one level up the tree" moved those two twins (``bankclk_3`` and
+``bankclk_4``, BUFx8) onto the net ahead of the leaves' own driver, ``clknet_3_2_1_core_clk_regs``, which feeds
+``clkbuf_5_8_0`` to ``clkbuf_5_11_0``. Two more BUFx8 inputs and their wires toward the SRAMs on that net make every
+register under it later, and the three leaves under ``clkbuf_5_10_0`` come out 18 to 25 ps after the balance's
+latest. The lifted twins need a driver that no register leaf shares, or a balance after they are hung; neither has
+been tried. The diagnosis script was run outside the repository on run T3's database.
