@@ -622,7 +622,12 @@ module amur_rlb_tb #(
   // input FIFO could make. The second of two descriptors waiting in a
   // partition ends at most seven cells behind the first one's last cell, so
   // bit 8 of its length field is 0, and a later send target for it delays it
-  // only until a last cell already queued has left.
+  // only until a last cell already queued has left. A push register that
+  // left a core reset valid would send one idle cell, which changes only
+  // cell_data while cell_kind is idle, before any plane can deliver a beat. A
+  // plane cut released one core edge early finds the FIFO empty and its
+  // write side still in reset, and the plane side's count, not the
+  // acknowledgment, sets RESET_END.
 
   // Four planes at line rate with skewed latencies; measures the release rate
   task automatic test_workload();
@@ -2782,6 +2787,66 @@ module amur_rlb_tb #(
     final_checks("rewinds");
   endtask
 
+  // One admitted bad packet at a time among good packets of 33 to 48 B at line rate. Its rewind sends the next
+  // first cell to the bad packet's first bank, up to a whole slot rotation away, so the cell queue fills for a few
+  // cycles and cells wait in the cell packer, first cells among them. The gap before each bad packet steps through
+  // the slot phases, and the good packets behind it let the backlog drain before the next one.
+  task automatic test_rewind_wait();
+    int rounds;
+    int good;
+    bit [31:0] admit_old [4];
+    bit [31:0] error_old [4];
+    rounds = 8;
+    good = 6;
+    reg_write(REG_TIMEOUT, 512);
+    next_psn = state.rng.range(0, PSN_MASK);
+    start_traffic_base(next_psn);
+    foreach (state.latency_beats[p])
+      state.latency_beats[p] = 0;
+    for (int p = 0; p < 4; p++) begin
+      reg_read(REG_ADMIT + 16 * p, admit_old[p]);
+      reg_read(REG_ERROR + 16 * p, error_old[p]);
+    end
+
+    // Plan the rounds on all four planes, each bad packet ahead of every good one but in the window
+    for (int p = 0; p < 4; p++) begin
+      int position;
+      position = p;
+      for (int round = 0; round < rounds; round++) begin
+        slot_t s;
+        s = state.blank_slot(p, position, state.rng.range(33, 48));
+        s.fault = FAULT_CRC_PAYLOAD;
+        s.psn = psn_add(next_psn, 400 + rounds * p + round);
+        state.slots.push_back(s);
+        position += 3;
+        for (int k = 0; k < good; k++) begin
+          state.plan_data(p, position, state.rng.range(33, 48), 1);
+          position += 3;
+        end
+        position += 20 + (round + 3 * p) % 8;
+      end
+    end
+    next_psn = state.assign_psns(next_psn);
+    state.emit_plan();
+    state.note($sformatf("%0d rounds of one bad and %0d good packets of 33 to 48 B on all four planes", rounds, good));
+    settle(300);
+
+    // Check that every packet took its decision and every bad one ended as an error
+    for (int p = 0; p < 4; p++) begin
+      bit [31:0] admit_new;
+      bit [31:0] error_new;
+      reg_read(REG_ADMIT + 16 * p, admit_new);
+      reg_read(REG_ERROR + 16 * p, error_new);
+      state.note($sformatf("plane %0d: ADMIT%0d +%0d, ERROR%0d +%0d", p, p, 16'(admit_new - admit_old[p]), p,
+                           16'(error_new - error_old[p])));
+      if (16'(admit_new - admit_old[p]) != 16'(rounds * (good + 1)) || 16'(error_new - error_old[p]) != 16'(rounds))
+        state.fail($sformatf("plane %0d admitted %0d of %0d packets and counted %0d of %0d errors", p,
+                             16'(admit_new - admit_old[p]), rounds * (good + 1), 16'(error_new - error_old[p]),
+                             rounds));
+    end
+    final_checks("rewind_wait");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2801,6 +2866,7 @@ module amur_rlb_tb #(
       "banks": test_banks();
       "reset_spill": test_reset_spill();
       "rewinds": test_rewinds();
+      "rewind_wait": test_rewind_wait();
       default: state.fail($sformatf("unknown test %s", state.test_name));
     endcase
   endtask

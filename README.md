@@ -110,7 +110,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed (release run) | `signoff run signoff/amur_rlb.toml --release`, run R1, `runs/top_release_route.rst` |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
-| Bench runs passing (sign-off `bench`) | all | top 19 of 19 items, partition 16 of 16 items (the twelve runs with the tests `late_stall`, `late_load`, `reset_spill` and `banks`) | top: `signoff run --only design,bench,mutants,coverage` at the RTL of a73b59b; partition: sign-off at c4b2123 |
+| Bench runs passing (sign-off `bench`) | all | top 19 of 19 items, partition 16 of 16 items (the twelve runs with the tests `late_stall`, `late_load`, `reset_spill`, `banks` and `rewind_wait`) | top: `signoff run --only design,bench,mutants,coverage` at the RTL of a73b59b; partition: `signoff run --only design,bench` with `rewind_wait`, `runs/packer_wait_and_reset_mutants.rst` |
 | Bench at 6 and 7 banks (`make test-banks`) | every run passes | 10 of 10 | `make test` at a73b59b |
 | Bench traces agreeing with the reference model | all | 12 of 12, no assertion firing (seed 1, the listed runs; seeds 2 to 8 disagree in most runs, see Open items) | `make test-trace` with `--assert` at a73b59b, `runs/spill_stall_and_plane_cut.rst` |
 | Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit`, 300 of 300 seeds once | `runs/admit_unit_bench.rst` |
@@ -230,10 +230,10 @@ clock offsets, IR drop at the SRAMs) are estimates.
   plane's input FIFO (`make test-rewinds`: three such packets on plane 1 stop the bench on the FIFO's assertion at
   685 ns; `signoff/pending` row `bench_rewinds`). Each rewind sends the next packet's first cell to the bank of the
   rewound one, whose write slot comes every 8 core cycles, so the cell queue and the packer back up. The RTL before
-  the change of a73b59b fails the same way. The bench test `rewinds` is in no sign-off run while it fails, and it is
-  also the test that would catch the packer mutant that survives the sign-off's `mutants` check
-  (`rlb_cell_pack.sv:67`, the first flag reloaded while a cell waits for admission): no listed run holds a cell in
-  the packer with a differing flag.
+  the change of a73b59b fails the same way. The bench test `rewinds` is in no sign-off run while it fails. One bad
+  packet at a time among good ones stays clear of the fault (the FIFO fills to at most 5 of its 8 entries) and still
+  makes cells wait in the packer, which the test `rewind_wait` in the run `errors,rewind_wait` uses
+  (`runs/packer_wait_and_reset_mutants.rst`).
 - A long late packet still holds its own plane while `spill_tready` is high: a plane's pops stop after 7 wait for
   their cells to be freed, so a 4 KB late copy ahead of 40 small packets on one plane delays their release from 94
   to 409 core cycles (scratch driver). A longer order list or a faster buffer source would shorten it.
@@ -242,11 +242,14 @@ clock offsets, IR drop at the SRAMs) are estimates.
   fields that they qualify load without reset, so a cell is whole whichever value they settle to.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
   five minutes); what they leave out is in `model/murphi/README.rst`.
-- The sign-off's `mutants` check passes at both levels on the RTL of a73b59b and leaves survivors that want better
-  tests: at the top `rlb_cell_pack.sv:67` (see the `rewinds` item above), and in the partition's own draw
-  `rlb_admit.sv:336` (the reset value of the output register's valid flag inverted) and `rlb_reset_sync.sv:17`
-  (`u_plane_cut.meta` never reset). The earlier survivor `rlb_cell_pack.sv:54` (`runs/surviving_mutants.rst`) was
-  analysed with the packer's fields reset, which they no longer are.
+- The sign-off's `mutants` check passes at both levels on the RTL of a73b59b and leaves three survivors
+  (`runs/packer_wait_and_reset_mutants.rst`). The top's `rlb_cell_pack.sv:67` (the first flag reloaded while a cell
+  waits for admission) fails the new test `rewind_wait` in the run `errors,rewind_wait` on a copy of the RTL; the
+  sign-off's `mutants` check has not been run on it. The partition's `rlb_admit.sv:336` (the push register's valid
+  flag set in reset) changes only `cell_data` while `cell_kind` is idle, and `rlb_reset_sync.sv:17`
+  (`u_plane_cut.meta` never reset) releases the plane cut one core edge early into an empty FIFO, so no port that the
+  interface defines shows either, and both stay survivors. The earlier survivor `rlb_cell_pack.sv:54`
+  (`runs/surviving_mutants.rst`) was analysed with the packer's fields reset, which they no longer are.
 - Fixed reservations: a marker round that completes while CTRL[4] is 1 sets no targets, so when CTRL[4] returns to 0
   the targets are those of the last round completed while it was 0 (16 each after a core reset). The specification
   now says so, the reference model follows it (d2b78bc), and the `config` run checks it with a round whose offsets
