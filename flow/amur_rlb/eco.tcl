@@ -37,6 +37,15 @@ if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
   exit
 }
 
+# Leave the repair out where the settings say so
+if {!$eco_repair} {
+  puts "eco: repair left out by the settings"
+  check_endpoints
+  report_cell_shares
+  save_stage 11_eco
+  exit
+}
+
 # Repair waits for a nearly clean route
 # With many violations left, the extracted wires are not yet the final ones, and routing the repair's nets again
 # would route every violation again as well. A few markers left after the full route are routed again with the

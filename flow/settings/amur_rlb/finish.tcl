@@ -18,3 +18,9 @@ set eco_marker_limit 20
 # Run F2's ECO, with the router's default rounds, printed nothing for 60 minutes over 17,005 changed nets. The
 # detailed route that follows clears a few overflowed edges.
 set eco_congestion_iterations 5
+
+# Repair on the extracted wires
+# Run T2's ECO repaired setup to -237.7 ps and hold to +21.0 ps at SS (FF +10.0 ps) with 3,130 hold buffers, but the
+# incremental global route of the 8,416 nets that it touched printed nothing for over 40 minutes. The top is taken
+# to its final database without the repair until that route is bounded.
+set eco_repair 0
