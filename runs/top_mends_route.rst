@@ -99,3 +99,55 @@ and the stage's step "2 SRAM pins hung one level up the tree" moved those two tw
 register under it later, and the three leaves under ``clkbuf_5_10_0`` come out 18 to 25 ps after the balance's
 latest. The lifted twins need a driver that no register leaf shares, or a balance after they are hung; neither has
 been tried. The diagnosis script was run outside the repository on run T3's database.
+
+Run T2: full route and final database
+-------------------------------------
+
+The next session took run T2 on from its global-route database, in the same build folder, with ``make final-top
+handoff-top report-top`` at ada9555, whose flow is the one that run T2 had run by hand. The detailed route repeated
+the first five passes exactly and ended clean after fifteen (2 h 12 min on 8 threads, 30.6 GB at its peak):
+
+.. code-block:: text
+
+   violations after each pass, from the first
+   46770 13957 11502 2010 1149 751 521 357 295 184 94 54 50 50 0
+   droute: 0 violations left after the passes up to 23
+   antenna: no net over the ratio after 0 rounds
+
+Run F2 had needed all 24 passes and kept 2 violations, at bank 4's mouth. Wire length is 2,029,634 um with 1,331,362
+vias.
+
+The ECO stage read the filled route's extracted wires and repaired as run F2's had:
+
+.. code-block:: text
+
+   before:  SS setup -404.7 ps, TNS -172850.4 ps, hold -68.6 ps; FF setup -27.7 ps, hold -64.8 ps; 390 slew pins
+   repair_timing -hold: 3,376 endpoints, 3,130 hold buffers
+   after:   SS setup -237.7 ps, hold +21.0 ps; FF setup -34.1 ps, hold +10.0 ps; 64 slew pins
+   eco: 11162 nets rerouted
+   [INFO GRT-0009] rerouting 8416 nets.
+
+The incremental global route of those nets, bounded to 5 congestion rounds since eb5a43b, wrote nothing more from
+02:43 to 03:40, when it was stopped (a stack sample showed it in FastRoute's maze route, called from the incremental
+update). The bound of five rounds did not end it in 57 minutes; whether the bound reaches the incremental update at all, or the time goes into a single maze route, was not found. With the
+session's landing time in view, 4d17c24 leaves the repair out by a setting (``eco_repair`` in the top's finish
+settings), and the top went from its clean route to the final database, GDS, views and reports unrepaired. The
+run is in a copy of the build folder at 4d17c24, so ``make final-top`` from main rebuilds it.
+
+Routed figures (``make report-top``, func):
+
+.. code-block:: text
+
+   clock: core_clk   SS  16435 sinks, insertion  540.8 to  692.9 ps, mean  608.8, skew 152.1 ps
+   clock: core_clk   FF  16435 sinks, insertion  323.0 to  424.3 ps, mean  376.7, skew 101.3 ps
+   timing: SS  setup  -404.7 ps, TNS -172850.4 ps, hold   -68.6 ps
+   timing: TT  setup  -127.9 ps, TNS  -13503.0 ps, hold   -67.6 ps
+   timing: FF  setup   -27.7 ps, TNS    -628.0 ps, hold   -64.8 ps
+   timing: SS  SRAM pins: write setup -198.5 ps, write hold 31.8 ps, read setup -404.7 ps
+   cells: 83604 cells, 13474.8 um2; 1616 hold buffers, 163.1 um2, 1.21% of the area; SLVT 4.6% of the cells
+
+The worst setup path is bank 7's read data to the read buffer (``buf_data[6]``), as on the global route's estimate,
+and the worst hold paths end at the release output registers (``u_release_out.g_slot[4].data[117]`` from
+``u_read_sched.late_start_q``, -64.8 ps at FF). The routed core tree spreads over 152.1 ps at SS, against 87.7 ps
+after the tree and 124.4 ps on the global route's estimate. ``top_mends_t2_final_layout.png`` is the final stage's
+picture.

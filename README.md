@@ -106,11 +106,11 @@ clock offsets, IR drop at the SRAMs) are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed, with `--record`, on the RTL of a73b59b (lock not applicable in that worktree); before the change: release run SIGNOFF PASS, 28 passed (run R1 at 447acca, partition RTL 3d74d9d) | `signoff run signoff/rlb_plane.toml --record` at c4b2123, run T1's partition, `runs/spill_stall_and_plane_cut.rst`, `runs/signoff.csv` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with `--record`, on the RTL of a73b59b and the bench of ec1b44a (the same layout and figures as at c4b2123, where 26 passed with `lock` not applicable); before the change: release run SIGNOFF PASS, 28 passed (run R1 at 447acca, partition RTL 3d74d9d) | `signoff run signoff/rlb_plane.toml --record` at ec1b44a, run T1's partition, `runs/spill_stall_and_plane_cut.rst`, `runs/signoff.csv` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed (release run) | `signoff run signoff/amur_rlb.toml --release`, run R1, `runs/top_release_route.rst` |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
-| Bench runs passing (sign-off `bench`) | all | top 19 of 19 items, partition 16 of 16 items (the twelve runs with the tests `late_stall`, `late_load`, `reset_spill`, `banks` and `rewind_wait`) | top: `signoff run --only design,bench,mutants,coverage` at the RTL of a73b59b; partition: `signoff run --only design,bench` with `rewind_wait`, `runs/packer_wait_and_reset_mutants.rst` |
+| Bench runs passing (sign-off `bench`) | all | top 19 of 19 items, partition 16 of 16 items (the twelve runs with the tests `late_stall`, `late_load`, `reset_spill`, `banks` and `rewind_wait`) | top: sign-off of run T2 at 4d17c24; partition: sign-off at ec1b44a |
 | Bench at 6 and 7 banks (`make test-banks`) | every run passes | 10 of 10 | `make test` at a73b59b |
 | Bench traces agreeing with the reference model | all | 12 of 12, no assertion firing (seed 1, the listed runs; seeds 2 to 8 disagree in most runs, see Open items) | `make test-trace` with `--assert` at a73b59b, `runs/spill_stall_and_plane_cut.rst` |
 | Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit`, 300 of 300 seeds once | `runs/admit_unit_bench.rst` |
