@@ -133,6 +133,10 @@ amur_rlb   a73b59b  clock tree, repair (T1)         -64.1     -11.78    +8.8 FF 
 amur_rlb   a73b59b  global route, hold stop (T1)    -94.6     -68.7     -33.4 FF  4         not run  not kept    top_mends_route.rst
 amur_rlb   a73b59b  global route, repaired (T2)     -268.3    -111.7    -30.3 FF  12        not run  13,475      top_mends_route.rst
 amur_rlb   a73b59b  detailed route, 5 passes (T2)   not run   not run   not run   12        1,149    13,475      top_mends_route.rst
+amur_rlb   a73b59b  detailed route, 15 passes (T2)  not run   not run   not run   12        0        13,475      top_mends_route.rst
+amur_rlb   a73b59b  ECO repair, stopped (T2)        -237.7    -158.3    +10.0 FF  12        0        not kept    top_mends_route.rst
+amur_rlb   a73b59b  final, unrepaired (T2)          -404.7    -172.9    -68.6     12        0        13,475      top_mends_route.rst
+rlb_plane  a73b59b  sign-off at ec1b44a (PASS)      +10.5     0         +7.0      0         0        3,839       packer_wait_and_reset_mutants.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

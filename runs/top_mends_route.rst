@@ -151,3 +151,35 @@ and the worst hold paths end at the release output registers (``u_release_out.g_
 ``u_read_sched.late_start_q``, -64.8 ps at FF). The routed core tree spreads over 152.1 ps at SS, against 87.7 ps
 after the tree and 124.4 ps on the global route's estimate. ``top_mends_t2_final_layout.png`` is the final stage's
 picture.
+
+Run T2: sign-off
+----------------
+
+``signoff run signoff/amur_rlb.toml -j 10`` on run T2's final database and GDS at 4d17c24 (with the bench of
+ec1b44a), started at 03:29. When this work landed, after about 2 h 20 min, these checks had ended:
+
+.. code-block:: text
+
+   PASS lock, size, design, structure, equiv, bench (19 of 19), coverage, grid, gatesim (24 of 24), mutants,
+        parasitics, corners, placement, crossings, exceptions, constrained, sdc, power, macros
+   OPEN electrical  390 slew pins at SS (633.5 ps against 320), 1 over its capacitance limit
+   OPEN slack       setup -404.7 ps SS, -127.9 TT, -10.5 FF (rd_out[6] of bank 7 to buf_data[6]);
+                    hold -68.6 ps SS, -64.8 FF (late_start_q to u_release_out.g_slot[4].data[117]/SI)
+   OPEN clocks      port register 53.6 ps off the mean (42.7 allowed); 18 clock pins over 60 ps of slew at TT
+   FAIL rtl, drc, lvs   each only because its pending row from run R1 named nothing that fails
+   FAIL ir          drop 7.66% on VDD at u_descq_1.u_ram, 11.2% on VSS at u_descq_3.u_ram (at most 2%)
+   N/A  frozen, rebuilt, antenna
+
+The ``routing`` check and those after it (levels, goals, record) had not ended. The mutants check caught 30 of 30
+mutants in all and 20 of 20 in control logic; the packer's ``rlb_cell_pack.sv:67``, which survived before, is now
+caught by ``errors,rewind_wait``. The rows ``amur_rlb:rtl``, ``amur_rlb:drc`` and ``amur_rlb:lvs`` are removed from
+``signoff/pending``, and the others are rewritten on run T2's figures. The static drop is the first that the
+sign-off has measured on the band-140 floorplan, whose descriptor SRAMs stand stacked in two columns, against run
+R1's 1.81% and 1.65% at 93 um; its cause has not been looked into.
+
+Own checks on run T2 (``make own-checks`` parts): ``check-gate`` passes (reset at both levels, the top's 12 chains of
+1,663 to 4,105 flops shift), the floorplan check passes (15 channels, pin sides, bank orientation), and
+``check-figures`` fails on core insertion 502.1 to 739.3 ps and skew 237.2 ps at SS over the registers, SRAM and
+partition pins (hold buffers 1.21%, SLVT 4.65% pass). The flat timing across levels gives core insertion 574.2 to
+739.3 ps at SS (165.1 ps; TT 126.9, FF 107.3) with the plane clocks at 152.3 to 165.5 ps (13.2 ps), and fails on the
+top's own paths as the level does; its FF shift corner had not ended.

@@ -8,13 +8,13 @@ Four plane partitions (`rlb_plane`, hardened once) sit under the top (`amur_rlb`
 descriptor queues, the release head, the read scheduler, the spill unit, the skew estimator and the configuration
 unit. The core runs at 853 ps and the planes at 1280 ps.
 
-![The top amur_rlb as routed for release 1.0: 442.3 by 247.3 um](runs/top_release_route_layout.png)
+![The top amur_rlb of run T2: 442.3 by 294.3 um](runs/top_mends_t2_final_layout.png)
 
-The top `amur_rlb` of release 1.0 (run R1 of `runs/top_release_route.rst`, RTL 3016ef9), as its
-final stage draws it: the four partitions along the south edge, the logic band above them, and the bank row against
-the north edge with each SRAM behind its own pin channel and the spill pins over the east region. Its detailed
-route is unfinished (27,484 violations), so the top is not signed off. The partition as signed off is
-`runs/plane_third_route_layout.png`.
+The top `amur_rlb` of run T2 (`runs/top_mends_route.rst`, RTL a73b59b, flow 4d17c24), as its final stage draws it:
+the four partitions along the south edge, the logic band of 140 um above them, and the bank row against the north
+edge with each SRAM behind its own pin channel. Its detailed route is clean, but its timing is not repaired, so the
+top is not signed off. Release 1.0's top is `runs/top_release_route_layout.png` (run R1), and the partition as
+signed off is `runs/plane_third_route_layout.png`.
 
 ## Status
 
@@ -91,14 +91,19 @@ of a spilled packet carried a stale byte (partition RTL). Each has a test that f
 runs `late_stall`, `late_load`, `reset_spill` and `banks` (`make test-banks` at 6 and 7 banks) and the partition's
 sign-off `crossings`.
 
-On this RTL the partition was laid out again and signed off with `--record` at c4b2123: SIGNOFF PASS, 26 checks
-passed (setup +10.5 ps, hold +7.0 ps, static IR drop 0.24%), with `lock` not applicable in the worktree of that run
-(`signoff lock` passes in the project). The top was laid out again from synthesis (runs T1 and T2,
-`runs/top_mends_route.rst`): after the tree setup is -64.1 ps and hold +16.6 ps at SS, the global route overflows by
-4 and its setup repair leaves -94.6 ps; a hold repair on the live estimate (run T1) ran for an hour without finishing
-a pass and was stopped, and run T2, the same database with setup repaired alone, had run five of its 24 detailed
-route passes (1,149 violations left, as run F2 at that pass) when this work ended and stopped it. The top has no final database, GDS or sign-off on this RTL yet, so the top's sign-off
-figures below are still run R1's.
+On this RTL the partition was laid out again and signed off with `--record`, and again at ec1b44a with the bench
+test `rewind_wait` added: SIGNOFF PASS, 27 checks passed (setup +10.5 ps, hold +7.0 ps, static IR drop 0.24%). The
+top was laid out again from synthesis (runs T1 and T2, `runs/top_mends_route.rst`). After the tree setup is -64.1
+ps and hold +16.6 ps at SS, and the global route overflows by 4. Run T2's full detailed route ends with no
+violation after 15 passes (2 h 12 min on 8 threads), and the antenna check finds no net over the ratio. Its ECO
+repaired setup to -237.7 ps and hold to +21.0 ps at SS (FF +10.0 ps, 3,130 hold buffers), but the incremental
+global route of the 8,416 nets that the repair touched wrote nothing for 57 minutes and was stopped. The top's ECO
+now leaves the repair out by a setting (4d17c24), so the final database, GDS and views of run T2 are the clean
+route unrepaired: setup -404.7 ps and hold -68.6 ps at SS (FF -27.7 and -64.8 ps), core skew 152.1 ps at SS. The
+top's sign-off on it had not ended when this work landed (its `routing` check and those after it were still
+running after two hours). Every function check that it ran passes (bench 19 of 19, mutants 100% and 100%, coverage,
+equivalence, gate-level simulation, crossings, `rtl`), as do DRC and LVS; it misses on slack, electrical limits,
+clocks and static IR drop (7.66% on VDD, 11.2% on VSS, not yet explained), which stand in `signoff/pending`.
 
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
@@ -107,7 +112,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with `--record`, on the RTL of a73b59b and the bench of ec1b44a (the same layout and figures as at c4b2123, where 26 passed with `lock` not applicable); before the change: release run SIGNOFF PASS, 28 passed (run R1 at 447acca, partition RTL 3d74d9d) | `signoff run signoff/rlb_plane.toml --record` at ec1b44a, run T1's partition, `runs/spill_stall_and_plane_cut.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed (release run) | `signoff run signoff/amur_rlb.toml --release`, run R1, `runs/top_release_route.rst` |
+| Top sign-off | SIGNOFF PASS | not passed: of the 26 checks that had ended when this work landed (3 more not applicable), 19 pass (lock, size, design, structure, equivalence, bench, coverage, grid, gate-level simulation, mutants, parasitics, corners, placement, crossings, exceptions, constraints, SDC, power, macros); `slack`, `electrical` and `clocks` are open under their rows, `ir` fails (listed since), and `rtl`, `drc` and `lvs` failed only on their stale pending rows, since removed; `routing` and the checks after it had not ended (release run R1 before: SIGNOFF FAIL, 20 passed) | `signoff run signoff/amur_rlb.toml` on run T2 at 4d17c24, `runs/top_mends_route.rst` |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
 | Bench runs passing (sign-off `bench`) | all | top 19 of 19 items, partition 16 of 16 items (the twelve runs with the tests `late_stall`, `late_load`, `reset_spill`, `banks` and `rewind_wait`) | top: sign-off of run T2 at 4d17c24; partition: sign-off at ec1b44a |
@@ -117,31 +122,31 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Spill unit bench (`rlb_spill_tb`) | every seed passes | 4 of 4 seeds in `make test-unit` | `make test-unit`, 33f69f8 |
 | Read scheduler unit bench (`rlb_read_sched_tb`) | every seed passes; at least 1.33 reads a cycle | 4 of 4 seeds in `make test-unit`, 40 of 40 once; 1.98 cells a cycle with every plane writing (seed 1) | `runs/unit_benches.rst` |
 | Other unit benches in `tests/unit` (twelve, the smoke bench in five tests) | every seed passes | 61 of 61 runs in `make test-unit` | `runs/unit_benches.rst` |
-| Mutants caught, top / partition | 85% all, 70% control | top 96.7% (29 of 30) and 100% (20 of 20); partition 96.7% (29 of 30) and 95% (19 of 20), at the RTL of a73b59b | `make test-function`; partition sign-off at c4b2123 |
+| Mutants caught, top / partition | 85% all, 70% control | top 100% (30 of 30, 3 more shown equivalent) and 100% (20 of 20), with `rewind_wait`; partition 96.7% (29 of 30) and 95% (19 of 20) | top: sign-off of run T2 at 4d17c24; partition: sign-off at ec1b44a, `runs/packer_wait_and_reset_mutants.rst` |
 | RTL coverage, lines / branches | 90% | top 99.8% / 99.4%, partition 100% / 99.2%, at the RTL of a73b59b | sign-off `coverage` in `make test-function`; partition sign-off at c4b2123 |
 | Partition cells at synthesis | 20,000 planned, at most 30,000 | 19,939 (RTL of a73b59b) | partition sign-off `size` at c4b2123 |
 | Top cells at synthesis | 56,000 planned, at most 84,000 | 61,402 (RTL of a73b59b; 61,157 before) | synthesis of run T1, `runs/top_mends_route.rst` |
 | Die area, partition / top | at most 6,875 / 110,000 um2 | 6,874.4 / 130,172 um2 (top missed, listed; 109,393 at the band of 93 um) | partition sign-off `goals`; top floorplan of run F2 at 9170353, `runs/top_band_140.rst` |
 | Routed setup / hold, partition | slack at least 0 | +10.5 ps / +7.0 ps (RTL of a73b59b; +4.8 / +6.5 ps before) | partition sign-off at c4b2123, `runs/signoff.csv` |
 | Top setup / hold after the tree and repair (SS func) | slack at least 0 | -64.1 ps / +16.6 ps (FF hold +8.8 ps), RTL of a73b59b (run T1, `runs/top_mends_route.rst`); before: -86.3 ps / +26.2 ps (FF hold +8.3 ps), `rel_tready` to the release output registers, band 140 um (run F2 at 5c9d262, `runs/top_band_140.rst`); earlier at 93 um -54.9 ps / +25.0 ps (FF hold +7.5 ps), one `rel_tready` path to a release output register (TNS -63.0 ps); run L4 -19.7 / +23.8 ps | run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
-| Top setup / hold, routed (func) | slack at least 0 | SS -701.4 / -201.8 ps, TT -522.0 / -190.1 ps, FF -413.9 / -185.4 ps, unrepaired (the route has violations) | sign-off `slack`, run R1, `runs/top_release_route.rst` |
-| SRAM pins after the tree and repair (SS / FF) | slack at least 0 | write setup +8.6 ps, read setup +34.7 ps / write hold +10.9 ps (run N2); routed: write setup -701.4 ps, read setup -534.8 ps / write hold -22.7 ps (run R1) | run N2 at 3016ef9 and run R1, estimate |
+| Top setup / hold, routed (func) | slack at least 0 | SS -404.7 / -68.6 ps, TT -127.9 / -67.6 ps, FF -10.5 / -64.8 ps, clean route, unrepaired (run T2; its stopped ECO had reached -237.7 / +21.0 ps at SS); run R1 before: SS -701.4 / -201.8 ps | sign-off `slack`, run T2 at 4d17c24, `runs/top_mends_route.rst` |
+| SRAM pins, routed (SS / FF) | slack at least 0 | run T2, unrepaired: write setup -198.5 ps, read setup -404.7 ps / write hold +31.8 ps at SS, -31.5 ps at FF; run N2 after the tree: write setup +8.6 ps, read setup +34.7 ps, write hold +10.9 ps | `make report-top` of run T2; run N2 at 3016ef9, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
-| Top detailed route | no violation | 2 after the full 24 passes, band 140 um (run F2 at 53447b9; the ECO of 899d62f was stopped in its incremental route); 27,484 after two passes at 93 um (run R1) | `runs/top_band_140.rst`, `runs/top_release_route.rst` |
-| Top DRC and LVS | clean | DRC 3 of 20 rule items pass; LVS 1,309 shorts | sign-off `drc`, `lvs`, run R1 |
+| Top detailed route | no violation | 0 after 15 passes (run T2, RTL of a73b59b, 2 h 12 min); 2 after 24 passes (run F2 at 53447b9); 27,484 after two passes at 93 um (run R1) | `runs/top_mends_route.rst`, `runs/top_band_140.rst`, `runs/top_release_route.rst` |
+| Top DRC and LVS | clean | pass / pass (run T2; run R1 before: DRC 3 of 20 rule items, LVS 1,309 shorts) | sign-off `drc`, `lvs`, run T2 at 4d17c24 |
 | Partition aspect and utilization | 3:2, 58% | 1.501, 58.2% routed (58.6% with the new budgets, own check not rerun) | own check, `runs/plane_signoff_pass.rst` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 1.72% (902) / 0.94% (1,228, unrepaired route) | own check and level reports, run R1 |
-| SLVT share, partition / top | at most 28% | 0.45% / 2.39% | own check, run R1 |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 1.72% (902) / 1.21% (1,616, unrepaired) | own check, run R1's partition; own check `check-figures`, run T2 |
+| SLVT share, partition / top | at most 28% | 0.45% / 4.65% | own check, run T2 |
 | Core insertion and skew, partition | 600 ps, 80 ps | 118.7 to 163.5 ps, 44.8 ps (SS) | own check, run R1, `runs/level_report_rlb_plane.rst` |
-| Plane insertion and skew, partition and across levels | 350 ps, 80 ps | 130.3 to 143.6 ps, 13.3 ps (SS); from the top's ports 130.7 to 144.0 ps, 13.3 ps | own check and flat timing, run R1 |
-| Core insertion and skew, top registers | 600 ps, 80 ps | after the tree 546.8 to 634.5 ps, 87.7 ps at SS, 329.7 to 380.4 ps, 50.7 ps at FF (run T1, RTL of a73b59b, `runs/top_mends_route.rst`); before: after the tree 560.8 to 606.5 ps, 45.7 ps at SS, 339.8 to 397.5 ps, 57.7 ps at FF (run F2, 5c9d262, `runs/top_band_140.rst`); routed in run R1: 558.7 to 872.7 ps, 314.0 ps at SS; 335.0 to 586.1 ps, 251.0 ps at FF; after the tree 488.4 to 551.1 ps, 62.7 ps at SS (run N2) | level reports, run R1, `runs/level_report_amur_rlb.rst`; `runs/top_band_floorplan.rst` |
+| Plane insertion and skew, partition and across levels | 350 ps, 80 ps | 130.3 to 143.6 ps, 13.3 ps (SS); from the top's ports 152.3 to 165.5 ps, 13.2 ps (run T2; run R1 130.7 to 144.0 ps) | own check and flat timing, run R1 |
+| Core insertion and skew, top registers | 600 ps, 80 ps | routed in run T2 (RTL of a73b59b, unrepaired): 540.8 to 692.9 ps, 152.1 ps at SS; 323.0 to 424.3 ps, 101.3 ps at FF; with the SRAM and partition pins 502.1 to 739.3 ps at SS (own check); after run T1's tree 546.8 to 634.5 ps, 87.7 ps at SS, 329.7 to 380.4 ps, 50.7 ps at FF (`runs/top_mends_route.rst`); before: after the tree 560.8 to 606.5 ps, 45.7 ps at SS (run F2, 5c9d262, `runs/top_band_140.rst`); routed in run R1: 558.7 to 872.7 ps, 314.0 ps at SS | `make report-top` and `check-figures`, run T2 at 4d17c24; level reports, run R1, `runs/level_report_amur_rlb.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | routed: 75.5 to 157.1 ps before the mean (run R1); -20.2 to +29.2 ps after the tree (run N2) | level reports, run R1; run N2; estimate |
 | Top global route overflow | 0 | band 140 um: 4 after the tree (run T1, RTL of a73b59b, `runs/top_mends_route.rst`); 8 after the tree, 13 after setup repair (run F2 at 53447b9, `runs/top_band_140.rst`); band 93 um: 269 after the tree (run N2 at 3016ef9, the best of five); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run N3 560; run R2 238 (4cd39a2); a band of 140 um outside the die-area goal 8 (run D2) | `runs/top_band_floorplan.rst`, `runs/top_register_names.rst`, `runs/top_band_height.rst` |
 | Nets routed east and west over an SRAM | none | 47 nets with such a guide beyond the 8 um pin-edge margin (run N1, placed); after the tree 135 units of overflow over the SRAMs (run N2) | `runs/top_band_floorplan.rst` |
-| Core skew across levels | 100 ps | 327.2 ps (SS), 288.0 (TT), 261.3 (FF) | own flat timing and level reports, run R1 |
-| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (12 top chains of 1,663 to 4,067 flops) | own checks, run R1 |
-| Top channels, pins and layers | at most 12 um, free of cells; pin sides | 15 channels, at most 12.0 um, none with a cell; every pin on its side | floorplan check on run R1's final database |
-| Static IR drop, partition / top | 1% / 2% | pass / pass, 1.81% on VDD at `u_descq_1.u_ram`, 1.65% on VSS (estimate: SRAM power as given) | sign-off `ir`, run R1 |
+| Core skew across levels | 100 ps | 165.1 ps (SS), 126.9 (TT), 107.3 (FF) on run T2's unrepaired route; run R1 327.2 ps (SS) | own flat timing, run T2 at 4d17c24 |
+| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (run T2's top: 12 chains of 1,663 to 4,105 flops) | own check `check-gate`, run T2 at 4d17c24 |
+| Top channels, pins and layers | at most 12 um, free of cells; pin sides | 15 channels, at most 12.0 um, none with a cell; every pin on its side | floorplan check (`scripts/check_floorplan.tcl`) on run T2's final database |
+| Static IR drop, partition / top | 1% / 2% | 0.24% / 7.66% on VDD at `u_descq_1.u_ram` and 11.2% on VSS at `u_descq_3.u_ram` (run T2, listed; run R1 at 93 um: 1.81% and 1.65%) (estimate: SRAM power as given) | sign-off `ir`, partition at ec1b44a, top run T2 at 4d17c24 |
 
 ## Open items
 
@@ -153,23 +158,22 @@ clock offsets, IR drop at the SRAMs) are estimates.
   `runs/top_release_route.rst`, `runs/top_channel_mouths.rst`). At 140 um run F2's global route overflows by 8 and
   its full detailed route leaves 2 violations (`runs/top_band_140.rst`). Fewer nets across the band's middle would
   change the block's buses and are not planned.
-- Run F2's routed top is not repaired or signed off. Its ECO stage (899d62f) repaired setup from -396.9 to -201.7 ps
-  at SS (`rel_tready` and the far write and read paths: bank 7's read data, plane 0's write data to banks 4 to 7
-  over 330 to 470 um) and hold from -65.2 to +25.5 ps (FF -63.3 to +10.0 ps, 6,311 hold buffers), and its
-  incremental global route of the 17,005 touched nets had not ended after 60 minutes and was stopped. The tree
-  stage's placement estimate had left hold met (+26.2 ps at SS, +8.3 at FF), so hold needs repair before the
-  detailed route, on the global route's estimate, which agreed with the extracted wires within 7 ps. Two ways of
-  doing that failed (`runs/top_mends_route.rst`): on a SPEF copy of the estimate the repair changed nothing and the
-  incremental route after it stopped on GRT-0232 (run S2), and on the live estimate it ran for an hour on 3,377
-  endpoints without finishing a pass (run T1). The global route stage again repairs setup alone, and run T2 goes
-  on from run T1's tree that way and leaves hold to the ECO stage, whose incremental route now takes at most 5
-  congestion rounds.
-- Core insertion after run F2's tree reaches 606.5 ps at SS against the limit of 600 ps: the stock tree's latest
-  leaves (626.3 ps before balancing) set the balance's anchor, and the balance only adds delay. On the mended RTL
-  (run T1) the tree ends at 546.8 to 634.5 ps, 87.7 ps of skew at SS, over both limits. With its raises taken back
-  (run T3, not kept) the balance leaves the registers at 551.7 to 611.7 ps, yet the stage still reports a sink at
-  636.9 ps, so a step after the balance (the SRAM pins' twin buffers or the stages before the partitions' clock
-  pins) is the suspect (`runs/top_mends_route.rst`).
+- The top's routed timing is not repaired. Run T2's ECO (RTL of a73b59b) repaired setup from -404.7 to -237.7 ps
+  at SS (bank 7's read data, `rel_tready` to the release data registers) and hold from -68.6 to +21.0 ps (FF -64.8 to
+  +10.0 ps, 3,130 hold buffers), but the incremental global route of the 8,416 nets that the repair touched wrote
+  nothing for 57 minutes, as run F2's had for 60 minutes on 17,005 nets, although its congestion rounds are now
+  bounded to 5 (`runs/top_mends_route.rst`). The top's ECO leaves the repair out by a setting (`eco_repair` in the
+  top's finish settings, 4d17c24), so run T2's final database is its clean route unrepaired, and sign-off fails on
+  slack, electrical limits and clocks. Hold before the detailed route failed twice (run S2 on a SPEF copy of the
+  estimate, run T1 on the live estimate). A repair whose nets are routed in detail without the incremental global
+  route, or fewer touched nets (hold alone, with margin taken after the tree), are untried.
+- Core insertion after run T1's tree is 546.8 to 634.5 ps at SS (87.7 ps), over both limits, and the route spreads
+  it to 540.8 to 692.9 ps (152.1 ps, run T2). In run T1 the balance's first round raised 13 branches and moved the
+  latest register from 611.7 to 637.4 ps. With those raises taken back (run T3, not kept) the registers end at 551.7
+  to 611.7 ps, but the two SRAM twins that the stage then hangs one level up the tree go onto the net ahead of the
+  leaves' own driver (`clknet_3_2_1_core_clk_regs`) and make the 22 registers under `clkbuf_5_10_0` 18 to 25 ps
+  later (628.3 to 636.9 ps). The twins need a driver that no register leaf shares, or a balance after they are hung
+  (`runs/top_mends_route.rst`).
 - Run R1's detailed route, bounded to two passes, leaves 27,484 violations (`runs/top_release_route.rst`): 14,955
   of them within 6 um of the mouths of the pin channels of banks 1 to 6, where each SRAM's wires turn from its
   channel onto the band's horizontal tracks beside the held write buffers and lane gates, and 6,119 in the band's
@@ -180,12 +184,9 @@ clock offsets, IR drop at the SRAMs) are estimates.
   partition's layer adjustments (0.2 on M4 to M6, 0.5 on M2), run N2's database overflows by 52,221 over most of
   the band's length (run G1), so the global routes of runs L3 to N3, at 0.1 on M4 and M6, understated the
   shortage, and later floorplan ideas should be judged at the partition's adjustments.
-- Run R1's final netlist fails the sign-off's `rtl` check by register names: its synthesis widened small arrays
-  and merged the RTL's register copies, so 1,561 registers stay unmatched and 1,587 differ. Its
-  `equiv` against the synthesized netlist and `gatesim` pass. The top's synthesis now maps arrays a word at a time
-  and keeps registers apart (c25a4b6): the check passes on its synthesized netlist and on run R4's netlist after
-  scan stitching and global placement, whose setup after placement is -20.6 ps, but no final database of the new
-  synthesis has been built (`runs/top_register_names.rst`).
+- The sign-off's `rtl` check passes on run T2's final netlist, whose synthesis keeps the RTL's register names and
+  copies (c25a4b6). Run R1's final netlist had failed it by register names (1,561 registers unmatched), since its
+  synthesis widened small arrays and merged the RTL's register copies (`runs/top_register_names.rst`).
 - Runs M to M5 (3d74d9d) traced run L4's overflow to the bank pairs' shared write select and to address gates far
   from their banks. A write select for each bank (run M) and held release registers (run M3) made the route after
   the tree worse (1,115 and 5,911) and were not kept. Run N1's held buffer at every SRAM write pin and run N2's write
