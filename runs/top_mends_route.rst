@@ -182,4 +182,6 @@ Own checks on run T2 (``make own-checks`` parts): ``check-gate`` passes (reset a
 ``check-figures`` fails on core insertion 502.1 to 739.3 ps and skew 237.2 ps at SS over the registers, SRAM and
 partition pins (hold buffers 1.21%, SLVT 4.65% pass). The flat timing across levels gives core insertion 574.2 to
 739.3 ps at SS (165.1 ps; TT 126.9, FF 107.3) with the plane clocks at 152.3 to 165.5 ps (13.2 ps), and fails on the
-top's own paths as the level does; its FF shift corner had not ended.
+top's own paths as the level does, at every corner and mode. The own floorplan check passes the top and fails the
+partition of run T1 (layout of c4b2123) on its routed utilization, 59.3% against 58% with a point allowed, now
+listed as ``own_plane_utilization``.

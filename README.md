@@ -134,7 +134,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
 | Top detailed route | no violation | 0 after 15 passes (run T2, RTL of a73b59b, 2 h 12 min); 2 after 24 passes (run F2 at 53447b9); 27,484 after two passes at 93 um (run R1) | `runs/top_mends_route.rst`, `runs/top_band_140.rst`, `runs/top_release_route.rst` |
 | Top DRC and LVS | clean | pass / pass (run T2; run R1 before: DRC 3 of 20 rule items, LVS 1,309 shorts) | sign-off `drc`, `lvs`, run T2 at 4d17c24 |
-| Partition aspect and utilization | 3:2, 58% | 1.501, 58.2% routed (58.6% with the new budgets, own check not rerun) | own check, `runs/plane_signoff_pass.rst` |
+| Partition aspect and utilization | 3:2, 58% | 1.501, 59.3% routed on the mended RTL, over the 1 point allowed (listed); 58.2% before | own floorplan check on run T1's partition (layout of c4b2123), run with run T2's checks |
 | Hold buffers, partition / top | under 8% / 10% of cell area | 1.72% (902) / 1.21% (1,616, unrepaired) | own check, run R1's partition; own check `check-figures`, run T2 |
 | SLVT share, partition / top | at most 28% | 0.45% / 4.65% | own check, run T2 |
 | Core insertion and skew, partition | 600 ps, 80 ps | 118.7 to 163.5 ps, 44.8 ps (SS) | own check, run R1, `runs/level_report_rlb_plane.rst` |
