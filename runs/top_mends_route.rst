@@ -156,7 +156,7 @@ Run T2: sign-off
 ----------------
 
 ``signoff run signoff/amur_rlb.toml -j 10`` on run T2's final database and GDS at 4d17c24 (with the bench of
-ec1b44a), started at 03:29. When this work landed, after about 2 h 20 min, these checks had ended:
+ec1b44a), 03:29 to 05:59:
 
 .. code-block:: text
 
@@ -166,13 +166,18 @@ ec1b44a), started at 03:29. When this work landed, after about 2 h 20 min, these
    OPEN slack       setup -404.7 ps SS, -127.9 TT, -10.5 FF (rd_out[6] of bank 7 to buf_data[6]);
                     hold -68.6 ps SS, -64.8 FF (late_start_q to u_release_out.g_slot[4].data[117]/SI)
    OPEN clocks      port register 53.6 ps off the mean (42.7 allowed); 18 clock pins over 60 ps of slew at TT
-   FAIL rtl, drc, lvs   each only because its pending row from run R1 named nothing that fails
+   OPEN goals       die area 130,172 um2 against 110,000
+   FAIL rtl, drc, lvs, routing   each only because its pending row from run R1 named nothing that fails
    FAIL ir          drop 7.66% on VDD at u_descq_1.u_ram, 11.2% on VSS at u_descq_3.u_ram (at most 2%)
-   N/A  frozen, rebuilt, antenna
+   FAIL levels      rlb_plane: no run of its own has judged this GDS
+   FAIL record      run R1's figures in signoff.csv (setup -701.4 ps recorded, -404.7 measured, and five more)
+   SIGNOFF FAIL amur_rlb (not signed off): 19 passed
 
-The ``routing`` check and those after it (levels, goals, record) had not ended. The mutants check caught 30 of 30
+``levels`` failed because the partition's own sign-off of this GDS (at ec1b44a) ran in another build folder, and
+``record`` because the run was made without ``--record``; ``make signoff`` runs both levels in one folder and records
+the partition, so neither was looked into further. The mutants check caught 30 of 30
 mutants in all and 20 of 20 in control logic; the packer's ``rlb_cell_pack.sv:67``, which survived before, is now
-caught by ``errors,rewind_wait``. The rows ``amur_rlb:rtl``, ``amur_rlb:drc`` and ``amur_rlb:lvs`` are removed from
+caught by ``errors,rewind_wait``. The rows ``amur_rlb:rtl``, ``amur_rlb:drc``, ``amur_rlb:lvs`` and ``amur_rlb:routing`` are removed from
 ``signoff/pending``, and the others are rewritten on run T2's figures. The static drop is the first that the
 sign-off has measured on the band-140 floorplan, whose descriptor SRAMs stand stacked in two columns, against run
 R1's 1.81% and 1.65% at 93 um; its cause has not been looked into.

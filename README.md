@@ -100,10 +100,11 @@ repaired setup to -237.7 ps and hold to +21.0 ps at SS (FF +10.0 ps, 3,130 hold 
 global route of the 8,416 nets that the repair touched wrote nothing for 57 minutes and was stopped. The top's ECO
 now leaves the repair out by a setting (4d17c24), so the final database, GDS and views of run T2 are the clean
 route unrepaired: setup -404.7 ps and hold -68.6 ps at SS (FF -27.7 and -64.8 ps), core skew 152.1 ps at SS. The
-top's sign-off on it had not ended when this work landed (its `routing` check and those after it were still
-running after two hours). Every function check that it ran passes (bench 19 of 19, mutants 100% and 100%, coverage,
-equivalence, gate-level simulation, crossings, `rtl`), as do DRC and LVS; it misses on slack, electrical limits,
-clocks and static IR drop (7.66% on VDD, 11.2% on VSS, not yet explained), which stand in `signoff/pending`.
+top's sign-off on it gives SIGNOFF FAIL with 19 checks passed. Every function check passes (bench 19 of 19,
+mutants 100% and 100%, coverage, equivalence, gate-level simulation, crossings, `rtl`), as do DRC, LVS and the
+routing rules; it misses on slack, electrical limits, clocks and static IR drop (7.66% on VDD, 11.2% on VSS, not
+yet explained), which stand in `signoff/pending`. Its `levels` check failed because the partition's own sign-off
+ran in another build folder, and `record` because the top's figures in `runs/signoff.csv` are still run R1's.
 
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
@@ -112,7 +113,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with `--record`, on the RTL of a73b59b and the bench of ec1b44a (the same layout and figures as at c4b2123, where 26 passed with `lock` not applicable); before the change: release run SIGNOFF PASS, 28 passed (run R1 at 447acca, partition RTL 3d74d9d) | `signoff run signoff/rlb_plane.toml --record` at ec1b44a, run T1's partition, `runs/spill_stall_and_plane_cut.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | not passed: of the 26 checks that had ended when this work landed (3 more not applicable), 19 pass (lock, size, design, structure, equivalence, bench, coverage, grid, gate-level simulation, mutants, parasitics, corners, placement, crossings, exceptions, constraints, SDC, power, macros); `slack`, `electrical` and `clocks` are open under their rows, `ir` fails (listed since), and `rtl`, `drc` and `lvs` failed only on their stale pending rows, since removed; `routing` and the checks after it had not ended (release run R1 before: SIGNOFF FAIL, 20 passed) | `signoff run signoff/amur_rlb.toml` on run T2 at 4d17c24, `runs/top_mends_route.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 passed (function, equivalence, gate-level simulation, crossings, constraints, power and more); open under their rows: slack, clocks, electrical, goals; failed: ir (listed since), levels (the partition's own run was in another build folder), record (run R1's figures), and rtl, drc, lvs and routing only on their stale pending rows, since removed (release run R1 before: SIGNOFF FAIL, 20 passed) | `signoff run signoff/amur_rlb.toml` on run T2 at 4d17c24, `runs/top_mends_route.rst` |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
 | Bench runs passing (sign-off `bench`) | all | top 19 of 19 items, partition 16 of 16 items (the twelve runs with the tests `late_stall`, `late_load`, `reset_spill`, `banks` and `rewind_wait`) | top: sign-off of run T2 at 4d17c24; partition: sign-off at ec1b44a |
