@@ -96,6 +96,7 @@
       "+test=plane_reset,reset_spill",
       "+test=core_reset",
       "+test=errors,rewind_wait",
+      "+test=rewinds",
       "+test=spill,late_stall,late_load",
       "+test=reservation",
       "+test=stuck_e",

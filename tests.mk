@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 CI_DIR := build/ci
 
-.PHONY: test-plane-params test-rewinds test test-function test-unit test-unit-admit test-unit-spill test-unit-cell-pack test-unit-cell-queue test-unit-crc32 \
+.PHONY: test-plane-params test test-function test-unit test-unit-admit test-unit-spill test-unit-cell-pack test-unit-cell-queue test-unit-crc32 \
   test-unit-config test-unit-crossbar test-unit-desc-queue test-unit-page-alloc test-unit-release-out \
   test-unit-release-head test-unit-skew-est test-unit-plane test-unit-smoke test-unit-read-sched test-model test-trace test-banks \
   test-plane-flow test-early model unit release-sweep
@@ -168,7 +168,7 @@ test-trace: $(TRACE_DIR)/obj/amur_rlb_tb
 # test-trace does, and --assert, so that the RTL's own assertions stop a run.
 BANKS_DIR := $(CI_DIR)/banks
 BANKS_COUNTS ?= 6 7
-BANKS_RUNS ?= banks short plane_reset spill random
+BANKS_RUNS ?= banks short plane_reset spill random rewinds
 BANKS_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 $(BANKS_DIR)/%/obj/amur_rlb_tb: design.json $(TRACE_MODELS) $(TRACE_SOURCES)
@@ -214,10 +214,3 @@ test-plane-params:
 	$(PYTHON) scripts/check_plane_params.py
 	$(PYTHON) scripts/plane_bench_top.py --check
 
-# Bad packets back to back that overflow a plane's input FIFO, a listed miss outside CI (signoff/pending, bench_rewinds)
-# The run stops on the FIFO's own assertion, so this target fails until the partition holds such a run.
-test-rewinds: $(TRACE_DIR)/obj/amur_rlb_tb
-	$< +test=rewinds +rewind_count=3 +period_ns=$(BANKS_PERIOD_NS) > $(TRACE_DIR)/rewinds.log 2>&1; status=$$?; \
-	  grep "BENCH\|%Error" $(TRACE_DIR)/rewinds.log | head -5; \
-	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $(TRACE_DIR)/rewinds.log; then echo "test-rewinds: passed"; \
-	  else echo "test-rewinds: FAIL (exit $$status, $(TRACE_DIR)/rewinds.log)"; exit 1; fi

@@ -307,6 +307,22 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
        change, apart from the simulator's run-time lines; the crossbar unit bench; the sign-off's ``bench``,
        ``coverage`` and ``mutants`` checks; run N2's global route after the tree (overflow 269, setup -671.4 ps at
        SS on its wires)
+   * - DR-31
+     - Found by a bench run after the top was laid out: eleven admitted 40 B packets with a bad CRC, back to back on
+       plane 1, then a good 256 B packet. Each rewind sends the next packet's first cell to the bank whose slot the
+       bad packet's first cell has just taken, a rotation (8 cycles) later, while such a packet arrives in 4.5 core
+       cycles. The cell queue and the packer backed up, the FIFO overflowed during the eleventh packet, and with the
+       FIFO's assertion off the good packet was released with bytes other than those sent. Bursts of bad packets of 33 to 80 B, with a bad CRC, a tkeep hole
+       or a header shorter than the packet, and bad 2-cell packets between good 1-cell ones did the same. The plan
+       counted the queue against one slot wait only.
+     - critical
+     - Admission lets a packet's first and second cells move on only when the packer holds the next cell, and sends
+       them to the cell queue held while the packet may still end bad by its third cell. The queue commits no held
+       cell, admission releases them once the packet is known to end good or to have four cells or more, and
+       cancels them at a rewind. A packet that ends bad within three cells takes no bank slot. The change is in the
+       partition alone and was made after the top was laid out.
+     - Bench ``rewinds`` (six bursts, each of which overflows the FIFO on the RTL before the change), also at 6 and
+       7 banks (``make test-banks``); cell queue unit bench (held runs released and cancelled); admission unit bench
 
 Review of the revised top floorplan
 -----------------------------------

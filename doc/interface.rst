@@ -44,17 +44,19 @@ design: ``core_rst_n`` and ``plane0_rst_n`` to ``plane3_rst_n``.
 
 * A plane reset alone resets that plane's input side, drops its packet in progress, and through a synchronized copy
   resets the partition's FIFO read side and cell packer in the core domain. A packet cut by it is discarded: if it was
-  admitted, its cells are rewound and no descriptor is written; if it was being spilled, it ends with an errored closing
-  transfer whose ``spill_tkeep`` is 0, is counted in ERROR and not in SPILL_CUT, and sends before it the cells that had
-  left the cell packer when the reset fell, so their number can vary by one with the clock phases. Pages, reservations
-  and queued descriptors are kept. The plane side stays in reset after ``planeP_rst_n`` rises until the core side
-  acknowledges, through a synchronizer, that its own reset has ended. The synchronized copy is asserted at once, so the
-  FIFO read side and the cell packer lose every beat that they hold. Admission takes the cut through two more core clock
-  stages, at the second core clock edge after the fall, or the third when its synchronizer resolves late, and until then
-  it goes on with the cells that had left the packer. A packet whose last beat arrived before the reset is therefore
-  still cut if its last cell had not passed admission by then, which is the case when the reset falls less than 7 to 9
-  core cycles after its last beat at the plane input, or 6 to 8 when the synchronizer resolves late. A packet whose
-  first cell had not passed admission by then is dropped.
+  admitted, its cells are rewound and no descriptor is written; if it was being spilled, it ends with an errored
+  closing transfer whose ``spill_tkeep`` is 0, is counted in ERROR and not in SPILL_CUT, and sends before it the cells
+  that had left the cell packer when the reset fell, apart from a second cell that still waited in admission for the
+  third, so their number can vary by one with the clock phases. Pages, reservations and queued descriptors are kept.
+  The plane side stays in reset after ``planeP_rst_n`` rises until the core side acknowledges, through a synchronizer,
+  that its own reset has ended. The synchronized copy is asserted at once, so the FIFO read side and the cell packer
+  lose every beat that they hold. Admission takes the cut through two more core clock stages, at the second core clock
+  edge after the fall, or the third when its synchronizer resolves late, and until then it goes on with the cells that
+  had left the packer. A packet's first or second cell that still waits for the packer's next cell goes no further,
+  since the packer has lost that cell. A packet whose last beat arrived before the reset is therefore still cut if its
+  last cell had not passed admission by then, which is the case when the reset falls less than 7 to 9 core cycles
+  after its last beat at the plane input, or 6 to 8 when the synchronizer resolves late. A packet whose first cell had
+  not passed admission by then is dropped, also when that cell was waiting for the second.
 * A core reset resets every core-domain register of both levels. E becomes unset, every page is free, every queue is
   empty, counters are zero and the configuration registers take their reset values. Through synchronized copies it also
   holds every plane's input side in reset, so no plane accepts a beat until both of its resets have ended.
@@ -168,7 +170,8 @@ Normal operation
 ----------------
 
 Each plane delivers its packets in PSN order, with its own latency. The partition checks a packet as it arrives and
-decides at its first cell, from the header's length and PSN, where it goes:
+decides at its first cell, from the header's length and PSN, where it goes. It takes the decision once the packet's
+second cell, if it has one, has also reached the core side:
 
 ================================================  =======================================================
 Case at the first cell                            Outcome
@@ -495,7 +498,8 @@ bank 0 of its spare page, which becomes current. The top links each page granted
 the reader follows the same chain. A packet never writes more cells than its header length needs
 (ceil(length/32)). When an admitted packet turns out bad, the write position returns to its first cell, and the pages
 it entered are written again, in the same order, before a new spare is used. Until then those pages stay held by the
-plane and count against its reservation.
+plane and count against its reservation. A packet that turns out bad within its first three cells leaves none of them
+on ``cell_*``, so it takes no bank slot. A longer one may have written cells before it turns out bad.
 
 Descriptors
 ~~~~~~~~~~~

@@ -108,12 +108,24 @@ Unit                Clock      Function
 ``rlb_cdc_fifo``    both       8-entry asynchronous FIFO of beats with status, Gray pointers, 2-flop synchronizers
 ``rlb_cell_pack``   core       Two beats per cell, a packet starting at a new cell
 ``rlb_admit``       core       Window, reservation and descriptor checks, cell addresses, page requests
-``rlb_cell_queue``  core       4-cell queue in front of the output register, waiting for the bank slot
+``rlb_cell_queue``  core       4-cell queue in front of the output register, waiting for the bank slot and for
+                               admission to release held cells
 ==================  =========  ==================================================================================
 
 The core side reads one beat per core cycle whenever the FIFO holds one. Beats arrive at 2/3 of a beat per core cycle,
 so the FIFO stays nearly empty. The longest wait for a bank slot is N - 1 = 7 cycles, in which at most three cells
 arrive, so the 4-cell queue never stops the FIFO in normal operation.
+
+An admitted packet that turns out bad is rewound: its write position returns to its first cell, so the next packet's
+first cell goes to the same bank. Had the bad packet's first cell taken that bank's slot, the next one would come a
+whole rotation (N cycles) later. A bad packet of two or three cells arrives in 3 to 6 beats, 4.5 to 9 core cycles,
+and a burst of them would then fill the FIFO, which has no backpressure to the MAC. Admission therefore lets a
+packet's first and second cells move on only when the packer already holds the packet's next cell, and sends them to
+the cell queue held while the packet may still end bad by its third cell. The queue commits no held cell. Admission
+releases the held cells when the packet is known to end good or to have four cells or more, which take at least
+7 beats (10.5 core cycles, more than a rotation at N = 8), and cancels them when it rewinds the packet. A packet that
+ends bad within three cells therefore takes no bank slot, and the look at the next cell adds about two core cycles
+before the first cell's decision.
 
 Top ``amur_rlb``
 ----------------

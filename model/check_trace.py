@@ -17,7 +17,14 @@ CELL_BYTES = model.CELL_BYTES
 # which also count its reads in flight through the bank and the crossbar lane register, the skid register and the
 # spill output register.
 STALL_CUT_CELLS = 4
-MAX_CUT_FLIPS = 4
+MAX_FLIPS = 4
+
+RACES = {
+    "first": "first cell of packet %d at a plane cut",
+    "last": "last cell of packet %d at a plane cut",
+    "unseen": "rule 4 at E = %d after a first cell that the head did not see yet",
+    "early": "rule 4 at E = %d before a first cell that it did not wait for",
+}
 
 # A plane cut passes the cells that had left the packer, and the clock phases move a beat's way there by a cycle, which
 # moves the last cell before the closing transfer by one.
@@ -233,8 +240,16 @@ class ObservedResolver(model.NominalResolver):
         latest = max(d.arrive for d in chosen)
         return [d for d in candidates if d in chosen or (d.mark and d.arrive <= latest)]
 
-    def early_starts(self, packets):
-        return [packet for packet in packets if self.fate(packet)[0] == "released"]
+    # Take a first cell just before rule 4 as not yet seen by the head only as the flips say
+    def unseen_starts(self, expected, packets):
+        return self.flipped(("unseen", expected), False)
+
+    # Take a first cell just after rule 4 as already arriving if its packet was released, unless the flips say not
+    def early_starts(self, expected, packets):
+        released = [packet for packet in packets if self.fate(packet)[0] == "released"]
+        if released and self.flipped(("early", expected), True):
+            return released
+        return []
 
     def response_before_stall(self, data, fall):
         return self.response_cycles.get((data[:20], data[24:28]), fall) < fall
@@ -423,15 +438,14 @@ def check(trace, timing=None, verbose=True):
                                                               len(trace.spills), len(trace.responses)))
     failures, result = compare(trace, timing, ())
 
-    # Try the other outcome of first and last cells at a plane cut that the ports do not show, a few at a time
+    # Try the other outcome of the races that the ports do not show, a few at a time
     races = result.open_races
     if failures and races:
-        for count in range(1, min(len(races), MAX_CUT_FLIPS) + 1):
+        for count in range(1, min(len(races), MAX_FLIPS) + 1):
             for flips in itertools.combinations(races, count):
                 trial, trial_result = compare(trace, timing, flips)
                 if not trial:
-                    say("cells at a plane cut taken the other way: %s" % ", ".join("%s cell of packet %d" % race
-                                                                               for race in flips))
+                    say("races taken the other way: %s" % ", ".join(RACES[race[0]] % race[1] for race in flips))
                     failures, result = trial, trial_result
                     break
             if not failures:

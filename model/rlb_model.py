@@ -35,6 +35,8 @@ CONFIG_LENGTH = 32
 MAX_RESPONSES = 2
 CUT_HOLD_CYCLES = 16
 ADMIT_CUT_CYCLES = 2
+LOOK_AHEAD_CYCLES = 1
+PEND_REPORT_CYCLES = 4
 PLANE_CUT_EARLY_CYCLES = 1
 PLANE_CUT_LATE_CYCLES = 2
 TOP_RESET_CYCLES = 4
@@ -365,7 +367,10 @@ class NominalResolver:
     def early_arrivals(self, candidates):
         return []
 
-    def early_starts(self, packets):
+    def unseen_starts(self, expected, packets):
+        return False
+
+    def early_starts(self, expected, packets):
         return []
 
     def response_before_stall(self, data, fall):
@@ -554,10 +559,22 @@ class RlbModel:
 
     # Packet timeline
 
+    # The beat that a cell waits for at admission
+    # A packet's first two cells step only once the packer's output register holds the next cell, unless they are
+    # the last, so they wait for the next cell's beat and step a cycle before that cell would reach admission.
+    def looks_ahead(self, packet, index):
+        return index <= 1 and 2 * index + 1 < packet.beats - 1
+
+    def cell_beat(self, packet, index):
+        if self.looks_ahead(packet, index):
+            index += 1
+        return min(2 * index + 1, packet.beats - 1)
+
     def cell_time(self, packet, index):
-        beat = min(2 * index + 1, packet.beats - 1)
+        beat = self.cell_beat(packet, index)
         beat_ns = packet.time_ns - (packet.beats - 1 - beat) * PLANE_PERIOD_NS
-        return ns_to_cycle(beat_ns) + self.timing.ingress_cycles
+        ahead = LOOK_AHEAD_CYCLES if self.looks_ahead(packet, index) else 0
+        return ns_to_cycle(beat_ns) + self.timing.ingress_cycles - ahead
 
     def first_beat_cycle(self, packet):
         return ns_to_cycle(packet.time_ns - (packet.beats - 1) * PLANE_PERIOD_NS)
@@ -670,8 +687,12 @@ class RlbModel:
                 continue
 
             # A first cell near the cut may or may not pass, since its latency varies with the clocks
+            # A first cell that looks ahead loses its next cell with the packer, so it must step a cycle before the
+            # reset's first edge, ahead of admission's own cut.
             if item[2] != "core":
                 cut = self.cut_cycle(item)
+                if self.looks_ahead(packet, 0):
+                    cut = item[0] - LOOK_AHEAD_CYCLES
                 if -PLANE_CUT_EARLY_CYCLES <= first_cell - cut <= PLANE_CUT_LATE_CYCLES:
                     if self.resolver.passed_plane_cut(packet, first_cell <= cut):
                         packet.cut_after_first = first_cell > cut
@@ -758,16 +779,19 @@ class RlbModel:
         p = packet.plane
         plane = self.planes[p]
         # Drop a packet whose first cell meets a reset
-        first_cell_beat = ns_to_cycle(packet.time_ns - (packet.beats - 1 - min(1, packet.beats - 1)) * PLANE_PERIOD_NS)
+        # A plane reset that the first cell did not pass drops it, also when a first cell that looks ahead comes a
+        # cycle before the reset's first edge.
+        first_cell_beat = ns_to_cycle(packet.time_ns - (packet.beats - 1 - self.cell_beat(packet, 0)) * PLANE_PERIOD_NS)
         reset = self.in_reset(packet)
         if reset is not None and reset[2] != "core":
-            first_cell_beat = time
+            first_cell_beat = max(time, reset[0])
         if time < self.reset_until or (reset is not None and first_cell_beat >= reset[0]):
             packet.fate = "reset_dropped"
             return
 
         state = {"packet": packet, "decision": "discard", "start": plane.write, "late": False,
-                 "mark": False, "report": False, "pending": False, "cut": False, "epoch": self.epoch}
+                 "mark": False, "report": False, "pending": False, "cut": False, "epoch": self.epoch,
+                 "first": time}
         # A bad header is discarded here, without a decision
         header_good = MIN_LENGTH <= packet.header_length <= MAX_LENGTH
         if packet.kind == "data" and len(packet.data) >= 16 and header_good:
@@ -845,6 +869,14 @@ class RlbModel:
         for room in self.spill_room_history[p].between(time - margin, time):
             if room not in spill_rooms:
                 spill_rooms.append(room)
+
+        # Take either room just behind a spilled packet whose cells met other sources at the port
+        # The queue's fill then depends on the cycles in which the port took each source, which the model's cell
+        # times place only to a cycle or two.
+        previous = plane.spill_packet
+        if previous is not None and previous["packet"].index in self.contested_packets and \
+                previous["end"] >= time - margin and (not spill_rooms[0]) not in spill_rooms:
+            spill_rooms.append(not spill_rooms[0])
 
         outcomes = []
         for head in heads:
@@ -1010,7 +1042,14 @@ class RlbModel:
             if candidates and self.apply_rules(time):
                 return
             nearest = self.nearest_queued()
-            if self.arriving_nearer(nearest) or self.queue_hidden():
+            racing = waited <= self.timing.margin_cycles
+            reported = time - PEND_REPORT_CYCLES if racing else None
+            if self.arriving_nearer(nearest, reported) or self.queue_hidden():
+                return
+
+            # Offer packets whose first cell came too recently for the head to see them as not yet arriving
+            recent = self.arriving_since(nearest, reported) if racing else []
+            if recent and not self.resolver.unseen_starts(self.e, recent):
                 return
 
             # Offer packets whose first cell comes within the margin as already arriving
@@ -1018,7 +1057,7 @@ class RlbModel:
             starting = [payload[0] for event_time, _, kind, payload in self.events
                         if kind == "first" and event_time <= horizon and payload[0].kind == "data"
                         and psn_distance(payload[0].psn, self.e) < limit]
-            if self.resolver.early_starts(starting):
+            if self.resolver.early_starts(self.e, starting):
                 return
             if (nearest is not None and not self.release_full()) or (nearest is None and self.ahead_reports):
                 self.drain = {"kind": "jump", "start": time, "old": self.e}
@@ -1026,17 +1065,28 @@ class RlbModel:
 
     # Find a packet in the window, still arriving or with its descriptor on the way, at E or nearer than the head
     # A packet still arriving may yet fail its checks, so rule 4 waits for its descriptor rather than jump to it.
-    def arriving_nearer(self, nearest):
+    # With a time given, only a packet whose first cell came before it counts as still arriving.
+    def arriving_nearer(self, nearest, reported=None):
         limit = WINDOW if nearest is None else short_distance(nearest.psn, self.e)
+        for state in self.arriving(limit):
+            if reported is None or state["first"] < reported:
+                return True
         for plane in self.planes:
-            state = plane.current
-            if state and state["pending"] and not state["cut"] and not state.get("done"):
-                if short_distance(state["packet"].psn, self.e) < limit:
-                    return True
             for descriptor in plane.path:
                 if short_distance(descriptor.psn, self.e) < limit:
                     return True
         return False
+
+    def arriving(self, limit):
+        for plane in self.planes:
+            state = plane.current
+            if state and state["pending"] and not state["cut"] and not state.get("done"):
+                if short_distance(state["packet"].psn, self.e) < limit:
+                    yield state
+
+    def arriving_since(self, nearest, reported):
+        limit = WINDOW if nearest is None else short_distance(nearest.psn, self.e)
+        return [state["packet"] for state in self.arriving(limit) if state["first"] >= reported]
 
     def full_psn(self, descriptor):
         return (self.e + short_distance(descriptor.psn, self.e)) % PSN_MOD

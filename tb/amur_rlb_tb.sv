@@ -2734,63 +2734,116 @@ module amur_rlb_tb #(
     final_checks("reset_spill");
   endtask
 
-  // Admitted packets of 33 to 48 B that fail their CRC, back to back on each plane alone. Each bad packet returns the
-  // write position to its first cell, so the first cells of the run all wait for one bank's slot, eight cycles apart,
-  // while a new one comes every three plane cycles. The cell queue fills, and admission then holds a cell in the cell
-  // packer while the next beat, of the other packet half, waits behind it. Good packets follow at line rate and must
-  // all be released.
+  // Admitted bad packets back to back on one plane alone at line rate, then good packets, all in the window. Every
+  // bad packet must be discarded and counted in ERRORp, and every good one released whole.
+  task automatic rewind_case(int p, int count, int shortest, int longest, int fault, int mix, int good_shortest,
+                             int good_longest, int good, int first_good = 0);
+    bit [31:0] admit_old;
+    bit [31:0] admit_new;
+    bit [31:0] error_old;
+    bit [31:0] error_new;
+    int position;
+    int admitted;
+    reg_read(REG_ADMIT + 16 * p, admit_old);
+    reg_read(REG_ERROR + 16 * p, error_old);
+
+    // Queue the bad packets, each followed by mix good ones, then the good ones left
+    // A bad packet takes the PSN of the good packet that follows it.
+    position = 0;
+    for (int k = 0; k < count; k++) begin
+      slot_t s;
+      int length;
+      length = state.rng.range(shortest, longest);
+      s = state.blank_slot(p, position, length);
+      s.fault = fault;
+      s.psn = next_psn;
+      state.slots.push_back(s);
+      position += (length + 15) / 16;
+      for (int j = 0; j < mix; j++) begin
+        length = state.rng.range(good_shortest, good_longest);
+        state.plan_data(p, position, length, 1, next_psn);
+        next_psn = psn_add(next_psn, 1);
+        position += (length + 15) / 16;
+      end
+    end
+    for (int k = 0; k < good; k++) begin
+      int length;
+      length = k == 0 && first_good != 0 ? first_good : state.rng.range(good_shortest, good_longest);
+      state.plan_data(p, position, length, 1, next_psn);
+      next_psn = psn_add(next_psn, 1);
+      position += (length + 15) / 16;
+    end
+    state.emit_plan();
+    state.note($sformatf("plane %0d: %0d bad packets of %0d to %0d B (fault %0d), each followed by %0d good, then %0d good of %0d to %0d B%s",
+                         p, count, shortest, longest, fault, mix, good, good_shortest, good_longest,
+                         first_good != 0 ? $sformatf(", the first of %0d B", first_good) : ""));
+    settle(300);
+
+    // Check that every packet took its decision and every bad one ended as an error
+    reg_read(REG_ADMIT + 16 * p, admit_new);
+    reg_read(REG_ERROR + 16 * p, error_new);
+    admitted = count * (mix + 1) + good;
+    state.note($sformatf("plane %0d: ADMIT%0d +%0d, ERROR%0d +%0d", p, p, 16'(admit_new - admit_old), p,
+                         16'(error_new - error_old)));
+    if (16'(admit_new - admit_old) != 16'(admitted) || 16'(error_new - error_old) != 16'(count))
+      state.fail($sformatf("plane %0d admitted %0d of %0d packets and counted %0d of %0d errors", p,
+                           16'(admit_new - admit_old), admitted, 16'(error_new - error_old), count));
+  endtask
+
+  // Bursts of admitted bad packets of two or three cells at line rate, alone or each followed by a one-cell good
+  // packet. Such a packet arrives in less time than a bank slot rotation, so a burst overflows the plane's input FIFO
+  // if each rewind costs the first bank a rotation. The first case is eleven 40 B packets with a bad CRC ahead of a
+  // good 256 B packet. One burst on one plane of the sizes, fault and counts that plusargs give replaces the cases,
+  // and +rewind_case picks one case.
   task automatic test_rewinds();
     int count;
-    if (!$value$plusargs("rewind_count=%d", count))
-      count = 14;
     next_psn = state.rng.range(0, PSN_MASK);
     start_traffic_base(next_psn);
     foreach (state.latency_beats[p])
       state.latency_beats[p] = 0;
-    for (int p = 0; p < 4; p++) begin
-      bit [31:0] admit_old;
-      bit [31:0] admit_new;
-      bit [31:0] error_old;
-      bit [31:0] error_new;
-      int position;
-      reg_read(REG_ADMIT + 16 * p, admit_old);
-      reg_read(REG_ERROR + 16 * p, error_old);
-
-      // Queue bad packets in the window, then good ones
-      position = 0;
-      for (int k = 0; k < count; k++) begin
-        slot_t s;
-        s = state.blank_slot(p, position, state.rng.range(33, 48));
-        s.fault = FAULT_CRC_PAYLOAD;
-        s.psn = psn_add(next_psn, k % 8);
-        state.slots.push_back(s);
-        position += 3;
-      end
-      for (int k = 0; k < 24; k++) begin
-        state.plan_data(p, position, state.rng.range(33, 48), 1);
-        position += 3;
-      end
-      next_psn = state.assign_psns(next_psn);
-      state.emit_plan();
-      state.note($sformatf("%0d bad then 24 good packets of 33 to 48 B back to back on plane %0d", count, p));
-      settle(300);
-
-      // Check that every packet took its decision and every bad one ended as an error
-      reg_read(REG_ADMIT + 16 * p, admit_new);
-      reg_read(REG_ERROR + 16 * p, error_new);
-      state.note($sformatf("plane %0d: ADMIT%0d +%0d, ERROR%0d +%0d", p, p, 16'(admit_new - admit_old), p,
-                           16'(error_new - error_old)));
-      if (16'(admit_new - admit_old) != 16'(count + 24) || 16'(error_new - error_old) != 16'(count))
-        state.fail($sformatf("plane %0d admitted %0d of %0d packets and counted %0d of %0d errors", p,
-                             16'(admit_new - admit_old), count + 24, 16'(error_new - error_old), count));
+    if ($value$plusargs("rewind_count=%d", count)) begin
+      int plane;
+      int shortest;
+      int longest;
+      int fault;
+      int mix;
+      int good;
+      if (!$value$plusargs("rewind_plane=%d", plane))
+        plane = 0;
+      if (!$value$plusargs("rewind_min=%d", shortest))
+        shortest = 33;
+      if (!$value$plusargs("rewind_max=%d", longest))
+        longest = 48;
+      if (!$value$plusargs("rewind_fault=%d", fault))
+        fault = FAULT_CRC_PAYLOAD;
+      if (!$value$plusargs("rewind_mix=%d", mix))
+        mix = 0;
+      if (!$value$plusargs("rewind_good=%d", good))
+        good = 8;
+      rewind_case(plane, count, shortest, longest, fault, mix, 20, 64, good);
+    end else begin
+      int only;
+      if (!$value$plusargs("rewind_case=%d", only))
+        only = 0;
+      if (only == 0 || only == 1)
+        rewind_case(1, 11, 40, 40, FAULT_CRC_PAYLOAD, 0, 33, 48, 8, 256);
+      if (only == 0 || only == 2)
+        rewind_case(0, 40, 33, 64, FAULT_CRC_PAYLOAD, 0, 33, 48, 8);
+      if (only == 0 || only == 3)
+        rewind_case(2, 40, 33, 64, FAULT_KEEP_HOLE, 0, 33, 48, 8);
+      if (only == 0 || only == 4)
+        rewind_case(3, 48, 65, 80, FAULT_CRC_PAYLOAD, 0, 33, 48, 8);
+      if (only == 0 || only == 5)
+        rewind_case(0, 48, 33, 48, FAULT_CRC_PAYLOAD, 1, 20, 32, 8);
+      if (only == 0 || only == 6)
+        rewind_case(1, 40, 40, 96, FAULT_LONGER, 0, 33, 48, 8);
     end
     final_checks("rewinds");
   endtask
 
-  // One admitted bad packet at a time among good packets of 33 to 48 B at line rate. Its rewind sends the next
-  // first cell to the bad packet's first bank, up to a whole slot rotation away, so the cell queue fills for a few
-  // cycles and cells wait in the cell packer, first cells among them. The gap before each bad packet steps through
-  // the slot phases, and the good packets behind it let the backlog drain before the next one.
+  // One admitted bad packet at a time among good packets of 33 to 48 B at line rate, on all four planes at once. The
+  // good packets behind each bad one start at its first bank, and the gap before the next bad packet steps through
+  // the slot phases.
   task automatic test_rewind_wait();
     int rounds;
     int good;

@@ -19,7 +19,10 @@ module rlb_admit #(
   output logic         q_last,
   output logic [10:0]  q_aux,
   output logic [255:0] q_data,
+  output logic         q_hold,
   input  logic         q_ready,
+  output logic         q_release,
+  output logic         q_cancel,
   input  logic         last_sent,
 
   input  logic         desc_free,
@@ -267,6 +270,11 @@ module rlb_admit #(
   logic         spill_cell;
   logic         config_cell;
   logic         push_cell;
+  logic         hold_cell;
+  logic [7:0]   cell_index;
+  logic         look_ahead;
+  logic         next_in_length;
+  logic         next_ends_bad;
   logic         page_full;
   logic         list_empty;
   logic         enter_page;
@@ -301,6 +309,17 @@ module rlb_admit #(
   assign spill_cell = mode_spill && (in_length || current_last);
   assign config_cell = current_first && header_type == TYPE_CONFIG && good_end;
   assign push_cell = write_cell || spill_cell || config_cell;
+
+  // Look at the next cell of the packet before the first two cells move on
+  // A packet that ends bad by its third cell is rewound, and a cell of it that the queue commits would send the next
+  // packet's first cell to the same bank a whole slot rotation later, longer than such a packet takes to arrive. The
+  // first two cells therefore step only when the packer holds the next one, and go to the queue held while the
+  // packet may still end bad by its third cell. A longer packet takes more plane cycles than a rotation.
+  assign cell_index = current_first ? 8'd0 : packet_index;
+  assign look_ahead = !current_last && cell_index <= 8'd1;
+  assign next_in_length = (current_first ? current_final_cell : packet_final_cell) >= 7'(cell_index + 8'd1);
+  assign next_ends_bad = cell_last && (cell_bad || !next_in_length);
+  assign hold_cell = write_cell && look_ahead && (next_ends_bad || (current_first && !cell_last));
   assign enter_page = write_cell && page_full;
   assign request_page = enter_page && pages_ahead == 4'd1;
 
@@ -308,6 +327,7 @@ module rlb_admit #(
   // The page wait holds every cell, not only writes, to keep it shallow.
   assign step = current_valid && !plane_cut && (current_first || busy)
                 && out_free
+                && (!look_ahead || cell_valid)
                 && !(page_full && list_empty)
                 && !(current_first && requested_recent != 3'b000);
   assign consume = step || (current_valid && !current_first && !busy);
@@ -332,21 +352,26 @@ module rlb_admit #(
   assign cell_address = enter_page ? {page_next, 2'd0, 3'd0} : {write_page, write_row, write_bank};
 
   // Load the push register
+  // A rewind empties it, since a cell that still waits here at a plane cut belongs to the cut packet and the queue
+  // cancels only the held cells that it has taken.
   always_ff @(posedge clk) begin
     if (rst) begin
       q_valid <= 1'b0;
       q_kind <= 2'd0;
       q_last <= 1'b0;
       q_aux <= 11'd0;
+      q_hold <= 1'b0;
     end else if (cut_close) begin
       q_valid <= 1'b1;
       q_kind <= KIND_SPILL;
       q_last <= 1'b1;
       q_aux <= {3'd0, 1'b1, packet_late, 1'b1, 5'd0};
+      q_hold <= 1'b0;
     end else if (step && push_cell) begin
       q_valid <= 1'b1;
       q_kind <= write_cell ? KIND_BANK : spill_cell ? KIND_SPILL : KIND_CONFIG;
       q_last <= current_last;
+      q_hold <= hold_cell;
       if (write_cell) begin
         q_aux <= cell_address;
       end else begin
@@ -354,8 +379,19 @@ module rlb_admit #(
         q_aux <= {3'd0, !in_length, mode_spill && (current_first ? late : packet_late), bad_end,
                   in_length ? current_cell_end : 5'd0};
       end
-    end else if (q_ready) begin
+    end else if (q_ready || rewind) begin
       q_valid <= 1'b0;
+    end
+  end
+
+  // Release held cells when the packet is known to be good or long, and cancel them when it is rewound
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      q_release <= 1'b0;
+      q_cancel <= 1'b0;
+    end else begin
+      q_release <= step && write_cell && !hold_cell;
+      q_cancel <= rewind;
     end
   end
 

@@ -10,7 +10,10 @@ module rlb_cell_queue #(
   input  logic         q_last,
   input  logic [10:0]  q_aux,
   input  logic [255:0] q_data,
+  input  logic         q_hold,
   output logic         q_ready,
+  input  logic         q_release,
+  input  logic         q_cancel,
 
   input  logic [2:0]   slot_q,
 
@@ -41,6 +44,8 @@ module rlb_cell_queue #(
   logic         send;
   logic [1:0]   commit_kind;
   logic [2:0]   commit_bank;
+  logic         holding;
+  logic [2:0]   hold_pointer;
 
   assign q_ready = (write_pointer ^ read_pointer) != 3'b100;
   assign push = q_valid && q_ready;
@@ -58,8 +63,27 @@ module rlb_cell_queue #(
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= 3'd0;
+    end else if (q_cancel && holding) begin
+      write_pointer <= hold_pointer;
     end else if (push) begin
       write_pointer <= write_pointer + 3'd1;
+    end
+  end
+
+  // Hold the cells that admission marks until it releases or cancels them
+  // A rewound packet whose cells were committed sends the next packet's first cell to the same bank a whole slot
+  // rotation later. Held cells are always the youngest, and a release or any push without the hold flag frees them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holding <= 1'b0;
+      hold_pointer <= 3'd0;
+    end else if (q_cancel || q_release) begin
+      holding <= 1'b0;
+    end else if (push) begin
+      holding <= q_hold;
+      if (q_hold && !holding) begin
+        hold_pointer <= write_pointer;
+      end
     end
   end
 
@@ -70,6 +94,7 @@ module rlb_cell_queue #(
   assign commit_kind = entry_kind[commit_pointer[1:0]];
   assign commit_bank = entry_aux[commit_pointer[1:0]][2:0];
   assign commit = (commit_pointer != write_pointer)
+                  && (!(holding && commit_pointer == hold_pointer) || q_release)
                   && (commit_kind != KIND_BANK || commit_bank == next_bank);
 
   always_ff @(posedge clk) begin
@@ -131,6 +156,14 @@ module rlb_cell_queue #(
       if (send) begin
         cell_data[64*k +: 64] <= entry_data[read_select[k]][64*k +: 64];
       end
+    end
+  end
+
+  // Check that a cancel never meets a push, nor a release a held push
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(q_cancel && push));
+      assert (!(q_release && push && q_hold));
     end
   end
 

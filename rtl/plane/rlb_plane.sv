@@ -105,7 +105,10 @@ module rlb_plane #(
   logic         q_last;
   logic [10:0]  q_aux;
   logic [255:0] q_data;
+  logic         q_hold;
   logic         q_ready;
+  logic         q_release;
+  logic         q_cancel;
 
   // Registered core-side inputs
   logic         desc_free_q;
@@ -326,7 +329,10 @@ module rlb_plane #(
     .q_last      (q_last),
     .q_aux       (q_aux),
     .q_data      (q_data),
+    .q_hold      (q_hold),
     .q_ready     (q_ready),
+    .q_release   (q_release),
+    .q_cancel    (q_cancel),
     .last_sent   (cell_last),
     .desc_free   (desc_free_q),
     .page_valid  (page_valid_q),
@@ -362,7 +368,10 @@ module rlb_plane #(
     .q_last    (q_last),
     .q_aux     (q_aux),
     .q_data    (q_data),
+    .q_hold    (q_hold),
     .q_ready   (q_ready),
+    .q_release (q_release),
+    .q_cancel  (q_cancel),
     .slot_q    (slot_bank_q),
     .cell_kind (cell_kind),
     .cell_last (cell_last),

@@ -8,7 +8,7 @@ import pytest
 
 import check_trace
 import rlb_model as m
-from helpers import packet, read, trace_lines, write
+from helpers import packet, read, spilled, trace_lines, write
 
 CHECKER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model", "check_trace.py")
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")
@@ -372,11 +372,13 @@ def test_contested_raise_order(tmp_path, first, shown, verdict):
     (0, "passed", 0), (0, "dropped", 0), (1, "passed", 0), (2, "passed", 0), (-1, "dropped", 0), (3, "passed", 1),
     (-2, "dropped", 1), (-3, "dropped", 1)])
 def test_plane_cut_race_at_the_first_cell(tmp_path, offset, shown, verdict):
-    print("a 512 B packet's first cell reaches admission %d cycles after plane 2's cut, and the trace shows it %s"
-          % (offset, shown))
+    print("a 512 B packet's first cell steps %d cycles after the last one before plane 2's reset, and the trace "
+          "shows it %s" % (offset, shown))
     end_ns = 800.0
-    first_cell = m.ns_to_cycle(end_ns - 30 * m.PLANE_PERIOD_NS) + m.Timing().ingress_cycles
-    reset = first_cell - offset - m.ADMIT_CUT_CYCLES
+    # The first cell steps a cycle before the second, whose last beat is beat 3 of 32, would reach admission. The
+    # reset takes the second cell from the packer, so the first must step a cycle before the reset's first edge.
+    first_cell = m.ns_to_cycle(end_ns - 28 * m.PLANE_PERIOD_NS) + m.Timing().ingress_cycles - m.LOOK_AHEAD_CYCLES
+    reset = first_cell - offset + m.LOOK_AHEAD_CYCLES
     entries = [write(10.0, m.REG_EXPECT, 0), packet(2, end_ns, 0, 512),
                read(1200.0, m.REG_PLANE_COUNTERS + 32, tag=1), read(1240.0, m.REG_PLANE_COUNTERS + 44, tag=2)]
     moved = reset + (5 if shown == "passed" else -5)
@@ -447,4 +449,67 @@ def test_spilled_packet_cut_by_a_plane_reset(tmp_path, plane_cut_spill, shown, v
         response[20] = 1
         fields[4] = response.hex()
         lines[index] = " ".join(fields)
+    assert run_checker(tmp_path, lines) == verdict
+
+
+# E = 100 is lost, PSN 101 waits in plane 1's queue, and PSN 100 arrives on plane 0 around the timeout
+def timeout_race(offset, drained, monkeypatch):
+    entries = [write(10.0, m.REG_EXPECT, 100), write(20.0, m.REG_TIMEOUT, 300), packet(1, 200.0, 101)]
+    jumped = [time for time, value in m.run_model(entries).e_log if value == 101][0]
+    timeout = jumped - m.Timing().drain_cycles - m.Timing().jump_cycles
+
+    # Place PSN 100's first cell, which waits for beat 3, and PSN 102's only cell inside the drain
+    first_cell = timeout + offset
+    beat = m.cycle_to_ns(first_cell - m.Timing().ingress_cycles + m.LOOK_AHEAD_CYCLES)
+    entries += [packet(0, beat + 28 * m.PLANE_PERIOD_NS, 100, 512)]
+    entries += [packet(2, m.cycle_to_ns(timeout + 14 - m.Timing().ingress_cycles), 102, 32)]
+    entries = sorted(entries, key=lambda entry: entry[1])
+
+    # Let the design's run drain or wait, whatever the offset
+    class Design(m.NominalResolver):
+        def unseen_starts(self, expected, packets):
+            return drained
+
+        def early_starts(self, expected, packets):
+            return [] if drained else packets
+
+    monkeypatch.setattr(m, "PEND_REPORT_CYCLES", 20)
+    design = m.run_model(entries, resolver=Design())
+    monkeypatch.undo()
+    assert [record.packet.psn for record in design.released][:2] == [100, 101]
+    assert (102 in [record.packet.psn for record in design.spilled]) == drained
+    return trace_lines(entries, design)
+
+
+@pytest.mark.parametrize("offset, shown, verdict", [
+    (-2, "drained", 0), (-2, "waited", 0), (-4, "drained", 0), (-5, "drained", 1), (-6, "waited", 0),
+    (2, "drained", 0), (2, "waited", 0)])
+def test_timeout_race_with_a_first_cell(tmp_path, monkeypatch, offset, shown, verdict):
+    print("PSN 100's first cell comes %d cycles after rule 4 fires on E = 100, and the trace shows that the head %s"
+          % (offset, shown))
+    lines = timeout_race(offset, shown == "drained", monkeypatch)
+    assert run_checker(tmp_path, lines) == verdict
+
+
+# Plane 1 spills PSN 5001 and then PSN 5003, while plane 0 spills PSN 5000 alongside it or stays idle
+def spill_room_race(contested, gap_ns):
+    following = packet(1, 400.0 + gap_ns + 16 * m.PLANE_PERIOD_NS, 5003, 256)
+    entries = [write(10.0, m.REG_EXPECT, 0), packet(1, 400.0, 5001, 1024), following]
+    if contested:
+        entries += [packet(0, 402.0, 5000, 1024)]
+    entries = sorted(entries, key=lambda entry: entry[1])
+    result = m.run_model(entries)
+    assert [psn for _, _, _, psn in spilled(result) if psn == 5003] == [5003]
+    assert (result.packets[1].index in result.contested_packets) == contested
+    return trace_lines(entries, result), following[2]
+
+
+@pytest.mark.parametrize("contested, gap_ns, shown, verdict", [
+    (True, 0.0, "spilled", 0), (True, 0.0, "dropped", 0), (False, 0.0, "dropped", 1), (True, 30.0, "dropped", 1)])
+def test_spill_room_race_behind_a_contested_packet(tmp_path, contested, gap_ns, shown, verdict):
+    print("PSN 5003 starts %.0f ns after PSN 5001 on plane 1, which %s the port, and the trace shows it %s"
+          % (gap_ns, "shared" if contested else "had to itself", shown))
+    lines, data = spill_room_race(contested, gap_ns)
+    if shown == "dropped":
+        lines = [line for line in lines if not (line.startswith("TRACE SPILL") and line.endswith(data.hex()))]
     assert run_checker(tmp_path, lines) == verdict

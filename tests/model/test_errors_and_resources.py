@@ -346,3 +346,22 @@ def test_crc_matches_ieee_reference():
     data = m.build_packet(3, 64)
     assert zlib.crc32(data[:-4]) == int.from_bytes(data[-4:], "little")
     assert m.Packet(0, 0, 0.0, data).good
+
+
+def test_first_two_cells_wait_for_the_next_cell():
+    print("the first two cells of a packet step a cycle before its next cell would reach admission")
+    model = m.RlbModel([], m.Timing())
+    ingress = m.Timing().ingress_cycles
+
+    def beat(index, beats):
+        return m.ns_to_cycle(800.0 - (beats - 1 - index) * m.PLANE_PERIOD_NS)
+
+    cells = {}
+    for length in (512, 64, 32):
+        item = m.model_packets([packet(2, 800.0, 0, length)])[0]
+        cells[length] = [model.cell_time(item, index) for index in range(min(item.cells, 4))]
+    print(cells)
+    assert cells[512] == [beat(3, 32) + ingress - 1, beat(5, 32) + ingress - 1, beat(5, 32) + ingress,
+                          beat(7, 32) + ingress]
+    assert cells[64] == [beat(3, 4) + ingress - 1, beat(3, 4) + ingress]
+    assert cells[32] == [beat(1, 2) + ingress]

@@ -34,7 +34,10 @@ module rlb_admit_tb;
   logic         q_last;
   logic [10:0]  q_aux;
   logic [255:0] q_data;
+  logic         q_hold;
   logic         q_ready;
+  logic         q_release;
+  logic         q_cancel;
 
   // Partition side
   logic         desc_free = 1'b1;
@@ -75,7 +78,7 @@ module rlb_admit_tb;
   rlb_admit #(.N_BANKS(N_BANKS)) u_admit (
     .clk, .rst, .plane_cut,
     .cell_valid, .cell_data, .cell_first, .cell_last, .cell_bytes, .cell_bad, .cell_ready,
-    .q_valid, .q_kind, .q_last, .q_aux, .q_data, .q_ready, .last_sent(out_last),
+    .q_valid, .q_kind, .q_last, .q_aux, .q_data, .q_hold, .q_ready, .q_release, .q_cancel, .last_sent(out_last),
     .desc_free, .page_valid, .page_id, .free_cells, .resv_pages, .head_psn, .head_valid, .spill_room,
     .desc_valid, .desc_data, .desc_pend, .desc_pend_psn, .page_req, .resv_held, .ahead_valid, .ahead_psn,
     .mark_valid, .mark_id, .evt_admit, .evt_spill, .evt_drop, .evt_error
@@ -83,7 +86,7 @@ module rlb_admit_tb;
 
   rlb_cell_queue #(.N_BANKS(N_BANKS)) u_queue (
     .clk, .rst,
-    .q_valid, .q_kind, .q_last, .q_aux, .q_data, .q_ready,
+    .q_valid, .q_kind, .q_last, .q_aux, .q_data, .q_hold, .q_ready, .q_release, .q_cancel,
     .slot_q,
     .cell_kind(out_kind), .cell_last(out_last), .cell_aux(out_aux), .cell_data(out_data),
     .cell_plan(out_plan)
@@ -698,9 +701,15 @@ module rlb_admit_tb;
     bit was_write;
     beat_valid = 1'b0;
     if (early) begin
+      int waited;
       repeat ($urandom_range(0, 3)) @(negedge clk);
-      while (sent_serial != 0 && finished_serial != sent_serial && decision_serial != serial) begin
+
+      // Wait for the decision, but not for long: a first cell steps only when the next cell of its packet is in the
+      // packer, and this one may never come
+      waited = 0;
+      while (sent_serial != 0 && finished_serial != sent_serial && decision_serial != serial && waited < 40) begin
         @(negedge clk);
+        waited++;
       end
       was_write = u_admit.packet_write;
       packets[serial].cut = 1'b1;
@@ -936,9 +945,10 @@ module rlb_admit_tb;
         rst = 1'b0;
         continue;
       end
-      if (packets[serial].kind == 0 && beats >= 3 && packets[serial].header_length >= 20
+      // Cut after the decision only where the first cell can step, which needs the second cell whole
+      if (packets[serial].kind == 0 && beats >= 5 && packets[serial].header_length >= 20
           && packets[serial].header_length <= 4096 && $urandom_range(30) == 0) begin
-        send_packet(serial, $urandom_range(2, beats - 1));
+        send_packet(serial, $urandom_range(4, beats - 1));
       end else if (packets[serial].kind == 0 && beats >= 2 && $urandom_range(30) == 0) begin
         send_packet(serial, $urandom_range(1, beats - 1 < 4 ? beats - 1 : 4), 1'b1);
       end else begin

@@ -13,7 +13,10 @@ module rlb_cell_queue_tb;
   logic         q_last = 1'b0;
   logic [10:0]  q_aux = 11'd0;
   logic [255:0] q_data = '0;
+  logic         q_hold = 1'b0;
   logic         q_ready;
+  logic         q_release = 1'b0;
+  logic         q_cancel = 1'b0;
   logic [2:0]   slot_q;
   logic [1:0]   cell_kind;
   logic         cell_last;
@@ -59,12 +62,18 @@ module rlb_cell_queue_tb;
   int     full_cycles = 0;
   int     last_out = 0;
   int     queued_behind = 0;
+  int     held_runs = 0;
+  int     cancelled_cells = 0;
 
   // Push cells: runs of bank writes at consecutive banks, spill and configuration
+  // A run of bank writes is a packet. Its first three cells are held unless they end it, and a bad packet pushes no
+  // last cell and is cancelled a few cycles after its last push: its cells leave only when it had more than three.
   initial begin
     int next_bank;
     int run;
     int kind;
+    bit bad;
+    int start_bank;
     repeat (3) @(negedge clk);
     rst = 1'b0;
     $display("rlb_cell_queue_tb: pushing %0d cells at N_BANKS %0d", CELLS, N_BANKS);
@@ -75,10 +84,12 @@ module rlb_cell_queue_tb;
       if ($urandom_range(3) == 0) begin
         next_bank = $urandom_range(N_BANKS - 1);
       end
-      for (int i = 0; i < run && pushed < CELLS; i++) begin
+      bad = kind == 1 && $urandom_range(2) == 0;
+      start_bank = next_bank;
+      for (int i = 0; i < run; i++) begin
         entry_t entry;
         entry.kind = 2'(kind);
-        entry.last = i == run - 1;
+        entry.last = i == run - 1 && !bad;
         entry.data = {8{$urandom}};
         if (kind == 1) begin
           entry.aux = {8'($urandom), 3'(next_bank)};
@@ -92,16 +103,45 @@ module rlb_cell_queue_tb;
         q_last = entry.last;
         q_aux = entry.aux;
         q_data = entry.data;
+        q_hold = kind == 1 && i < 3 && !entry.last;
         while (!q_ready) begin
           @(negedge clk);
+        end
+
+        // Count the stay of held cells from the push that releases them
+        if (kind == 1 && i == 3 || entry.last && kind == 1) begin
+          for (int k = 1; k <= (i < 3 ? i : 3); k++) begin
+            push_cycle[push_cycle.size() - k] = cycle;
+          end
         end
         expected.push_back(entry);
         push_cycle.push_back(cycle);
         pushed++;
         @(negedge clk);
         q_valid = 1'b0;
+        q_hold = 1'b0;
         if (pushed % 5000 == 0) begin
           $display("rlb_cell_queue_tb: %0d cells pushed, %0d sent", pushed, sent);
+        end
+      end
+
+      // Cancel a bad packet, whose cells are all held when it has three or fewer
+      if (bad) begin
+        int cells;
+        cells = run < 4 ? run : 0;
+        repeat ($urandom_range(2)) @(negedge clk);
+        q_cancel = 1'b1;
+        @(negedge clk);
+        q_cancel = 1'b0;
+        for (int k = 0; k < cells; k++) begin
+          expected.delete(expected.size() - 1);
+          void'(push_cycle.pop_back());
+        end
+        pushed -= cells;
+        cancelled_cells += cells;
+        held_runs++;
+        if (cells != 0) begin
+          next_bank = start_bank;
         end
       end
     end
@@ -123,6 +163,7 @@ module rlb_cell_queue_tb;
     if (errors == 0) begin
       $display("%0d cells, %0d bank writes planned, longest stay %0d cycles, full %0d cycles, %0d queued behind another",
                sent, plan_count, longest_wait, full_cycles, queued_behind);
+      $display("%0d bad packets, %0d cells cancelled", held_runs, cancelled_cells);
       $display("PASS rlb_cell_queue_tb");
     end else begin
       $display("FAIL rlb_cell_queue_tb: %0d errors", errors);

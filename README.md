@@ -228,14 +228,6 @@ clock offsets, IR drop at the SRAMs) are estimates.
   The checker takes whether a late packet popped while others are read is held from the trace, so it no longer
   checks the limit of four held late packets while `spill_tready` is high; the read scheduler's unit bench checks it
   every cycle (`runs/spill_stall_and_plane_cut.rst`).
-- Admitted packets of 33 to 48 B that fail their CRC, sent back to back at line rate on one plane, overflow the
-  plane's input FIFO (`make test-rewinds`: three such packets on plane 1 stop the bench on the FIFO's assertion at
-  685 ns; `signoff/pending` row `bench_rewinds`). Each rewind sends the next packet's first cell to the bank of the
-  rewound one, whose write slot comes every 8 core cycles, so the cell queue and the packer back up. The RTL before
-  the change of a73b59b fails the same way. The bench test `rewinds` is in no sign-off run while it fails. One bad
-  packet at a time among good ones stays clear of the fault (the FIFO fills to at most 5 of its 8 entries) and still
-  makes cells wait in the packer, which the test `rewind_wait` in the run `errors,rewind_wait` uses
-  (`runs/packer_wait_and_reset_mutants.rst`).
 - A long late packet still holds its own plane while `spill_tready` is high: a plane's pops stop after 7 wait for
   their cells to be freed, so a 4 KB late copy ahead of 40 small packets on one plane delays their release from 94
   to 409 core cycles (scratch driver). A longer order list or a faster buffer source would shorten it.
@@ -303,7 +295,7 @@ tests with the trace cases in `tests/cases/`, every bench run again with `+trace
 reference model (`make test-trace`, 80 s on three cores), the partition's flow through global placement with the
 flow's own stops and the floorplan check, and `signoff run --early` on both levels. `.ci/run` calls it. All twelve
 bench traces agree with the model. A run that disagrees fails the step unless `signoff/pending` lists it under
-`trace/` (`model/README.rst`). `make test-banks` builds the bench at 6 and 7 banks and runs its bank test and four
+`trace/` (`model/README.rst`). `make test-banks` builds the bench at 6 and 7 banks and runs its bank test and five
 short runs there. The partition is tested in its place with the top at its default bank count, from
 `tb/amur_rlb_plane_bench.sv`, a copy of the top's RTL whose partitions take no parameter (the sign-off's method for
 levels instantiates a hardened block without one, and its netlist has none), which `scripts/plane_bench_top.py`
@@ -317,8 +309,7 @@ views), `make feed-points` (the supply feed points of the top's sign-off configu
 `make own-checks` (the project's own checks on both levels' final views), `make level-reports RUN=name` (the
 per-level reports of hold buffers, clock insertion and skew at SS, TT and FF from both levels' final views),
 `make release-sweep` (the workload over 152 plane-latency arrangements at two seeds, about five minutes),
-`make test-rewinds` (the listed miss `bench_rewinds`, which fails), and
-`make signoff`, which rebuilds both
+and `make signoff`, which rebuilds both
 levels to GDS, runs the sign-off command on each and then the own checks. Each flow stage reruns only when the content of its inputs changes.
 
 | Folder | Contents |
