@@ -66,8 +66,7 @@
       "+test=short,banks",
       "+test=plane_reset,reset_spill",
       "+test=core_reset",
-      "+test=errors,rewind_wait",
-      "+test=rewinds",
+      "+test=errors,rewind_wait,rewinds",
       "+test=spill,late_stall,late_load",
       "+test=reservation",
       "+test=stuck_e",

@@ -51,7 +51,8 @@ Tests
 
 The bench test ``rewinds`` now runs six bursts, each on one plane alone and all in the window, and checks that every
 bad packet is counted in ERRORp, that ADMITp counts every packet, and that every good packet is released whole. It is
-a run of the sign-off bench at both levels (``+test=rewinds``) and of ``make test-banks`` at 6 and 7 banks.
+part of the sign-off bench's run ``+test=errors,rewind_wait,rewinds`` at both levels (the bench keeps its twelve
+runs, the most that the sign-off takes) and a run of ``make test-banks`` at 6 and 7 banks.
 
 ====  =====  ==========================================  =====================  ============  ============
 Case  Plane  Bad packets                                 Then                   a73b59b       This RTL
