@@ -10,11 +10,12 @@ GDS, LEF abstract, Liberty at SS, TT and FF, the netlist, SPEF and the SDC of mo
 The bank count is the top's parameter ``N_BANKS``, which the top passes to every partition. The partition is hardened
 at 8 banks only, so a top built with 6 or 7 banks needs a partition built, laid out and signed off with that count.
 
-The block is not signed off. The partition passes the full sign-off. The top has been taken to GDS once, on a global
-route that overflowed, and fails routing, DRC, LVS, IR drop, slack, clocks, electrical and levels. Where the top is
-not closed, this document gives the partition's figures and says which of the top's are still open. Every figure
-names the run record in ``runs/`` that made it. A figure that rests on the SRAMs' typical-only views is an estimate
-and is marked so.
+The block is not signed off. The partition passes the full sign-off (run R3, ``runs/rewind_hold.rst``). The top's
+latest layout (run T2, ``runs/top_mends_route.rst``, signed off with run R3's partition as run T4) has a clean
+detailed route and passes DRC, LVS and the routing rules, but its timing is not repaired, and it fails slack,
+clocks, electrical limits and IR drop. Where the top is not closed, this document gives the partition's figures and
+says which of the top's are still open. Every figure names the run record in ``runs/`` that made it. A figure that
+rests on the SRAMs' typical-only views is an estimate and is marked so.
 
 Outline and pins
 ----------------

@@ -89,3 +89,106 @@ and the spilled packet sent one cell before its close instead of two. No data is
 now states both outcomes (a first cell that waits is dropped with its packet, a second cell that waits is not sent),
 and the reference model follows it, so the ``plane_reset`` and ``reset_spill`` traces check it. The bench's own
 ``reset_spill`` test resets only at beats 10 to 16 and does not reach these points.
+
+Partition run R3
+----------------
+
+The partition was laid out again on this RTL by ``make final-plane handoff-plane`` (run R3, RTL of 576686c, built
+from its content-identical parent 63000fd, 4 threads, about 37 minutes) and signed off with ``--record`` at 59eb227
+in one build folder with the top's run T4 below. Its abstract is byte for byte that of run T1's partition.
+
+=================================  =========================  =========================
+Figure                             Before (ec1b44a)           Run R3
+=================================  =========================  =========================
+Sign-off                           PASS, 27 passed            PASS, 27 passed
+Cells at synthesis                 19,939                     20,239
+Cell area, routed utilization      3,839.4 um2, 59.3%         3,855.5 um2, 59.6%
+Setup, SS func                     +10.5 ps                   +5.7 ps
+Hold, FF / TT                      +7.0 / +14.2 ps            +6.8 / +13.9 ps
+Static IR drop                     0.24%                      0.26%
+Power (bench workload)             13.05 mW                   13.01 mW
+Branch coverage                    99.6%                      99.6%
+Mutants caught, all / control      96.7% / 95%                86.7% / 95%
+=================================  =========================  =========================
+
+The flow's own reports: after the tree setup +10.4 ps and hold +30.0 ps at SS (FF hold +8.7 ps), 23,714 cells;
+the ECO found nothing to repair (SS setup +7.5 ps, hold +25.9 ps, FF hold +6.8 ps), and the antenna check no net
+over the ratio. The own checks on the final views: core insertion 154.1 to 163.0 ps (8.9 ps of skew), plane
+insertion 149.4 to 169.6 ps (20.2 ps), 1,147 hold buffers (2.17% of the cell area), SLVT 0.84%; both scan chains
+shift (1,663 and 3,245 flops) and no control output is unknown after reset. The floorplan check fails the routed
+utilization, 59.6% against the plan's 58% with 1 point allowed (listed as ``own_plane_utilization``, 59.3% before).
+The layout is ``runs/plane_r3_final_layout.png``.
+
+Mutants
+-------
+
+The partition's ``mutants`` check drew 30 mutants and 20 control mutants on this RTL and caught 26 (2 more proved
+equivalent) and 19. The survivors:
+
+=====================================  ===================================================  ========================
+Place                                  Change                                               Why no test catches it
+=====================================  ===================================================  ========================
+``rlb_cell_queue.sv:140``              bit 3 of ``cell_aux``'s reset value set              ``cell_aux`` changes only
+                                                                                            while ``cell_kind`` is
+                                                                                            idle, where the
+                                                                                            interface gives it no
+                                                                                            meaning
+``rlb_admit.sv:358``                   ``q_valid`` set in reset (``rlb_admit.sv:336``       as before, only
+                                       before this change)                                  ``cell_data`` changes
+                                                                                            while ``cell_kind`` is
+                                                                                            idle
+``rlb_admit.sv:321``                   ``next_in_length`` taken as 1                        same behaviour: the
+                                                                                            parser flags every last
+                                                                                            beat whose count or
+                                                                                            ``tkeep`` differs from
+                                                                                            the header, so a last
+                                                                                            cell past the header
+                                                                                            length carries its bad
+                                                                                            flag already
+``rlb_admit.sv:322``                   ``!cell_last`` taken as 1 in ``hold_cell``           same data and order: the
+                                                                                            first cell is held until
+                                                                                            the good last cell
+                                                                                            steps, whose release
+                                                                                            pulse lets it commit in
+                                                                                            the cycle in which it
+                                                                                            could commit unheld,
+                                                                                            unless the last cell
+                                                                                            waits for a page grant
+``rlb_reset_sync.sv:17`` (control)     ``u_plane_cut.meta`` never reset                     as before, the plane cut
+                                                                                            ends one core edge
+                                                                                            early into an empty FIFO
+=====================================  ===================================================  ========================
+
+The arguments for the two new survivors in ``rlb_admit`` were reasoned from the RTL and not run as mutants by hand.
+
+Top with the new partition (run T4)
+-----------------------------------
+
+The partition's abstract did not change, so run T2's routed top database stands as it was placed and routed. In a
+copy of run T2's build folder with run R3's partition, ``make -o build/amur_rlb/final.odb -o
+build/amur_rlb/final.def -o build/amur_rlb/final.v -o build/amur_rlb/final.spef final-plane handoff-plane
+handoff-top report-top`` at 59eb227 merged run R3's GDS into the top's GDS (KLayout: no orphan cell) and wrote the
+top's views and reports again against run R3's views. Nothing of the top's placement or wiring was redone. This is
+run T4. A top that ``make`` rebuilds from main is laid out anew against run R3's views; that run has not been made.
+
+The top's figures are those of run T2 but for the partition's port timing: setup -404.7 ps and hold -68.6 ps at SS
+(TNS -174.9 ns against -172.9), FF hold -64.8 ps, SRAM write setup -210.8 ps at SS against -198.5, core insertion
+540.8 to 692.9 ps at SS.
+
+The top's sign-off at 59eb227 on run T4 gives SIGNOFF FAIL with 23 checks passed: function (bench 19 of 19, mutants
+100% and 100%, coverage, gate-level simulation), equivalence, ``rtl``, crossings, constraints, power, routing, DRC
+and LVS among them. Open under their rows are ``ir`` (7.66% on VDD, 11.2% on VSS, as run T2), ``slack``,
+``clocks``, ``electrical`` and the die-area goal. ``levels`` failed: the partition's sign-off ran beside the top's
+and had not ended when the top's began, and ``signoff run signoff/amur_rlb.toml --only levels`` afterwards passes
+(``rlb_plane`` judged by its own run on the same GDS and RTL). ``record`` fails because ``runs/signoff.csv`` still
+holds run R1's top figures; the top has not been signed off with ``--record`` since.
+
+The own checks on run T4's final views: the gate-level reset and the shift of all 12 top chains (1,663 to 4,105
+flops) and both partition chains pass; the top's floorplan check passes; the level figures fail on the top's core
+insertion (502.3 to 739.3 ps with SRAM and partition pins) and skew (237.1 ps), as on run T2; the flat timing fails
+at every corner and mode on the top's core tree and paths (skew across levels 165.1 ps at SS) and passes the plane
+clocks (149.8 to 170.0 ps, 20.2 ps at SS). ``make own-checks`` stops its floorplan check at the partition's routed
+utilization, so the top's was run by hand, after ``make build/rlb_plane/rlb_plane.lef`` wrote the placed abstract
+that it reads (the same as the routed one).
+
+A local ``.ci/run`` on a clean clone of 59eb227 passed (``test: every step passed``).

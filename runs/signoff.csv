@@ -14,16 +14,16 @@ amur_rlb,synth_cells,61141
 amur_rlb,timed_endpoints,74140
 amur_rlb,wire_length_um,1.98701e+06
 rlb_plane,bench_release_gbps,398.4
-rlb_plane,cell_area_um2,3839.4
+rlb_plane,cell_area_um2,3855.52
 rlb_plane,core_area_um2,6513.82
 rlb_plane,die_area_um2,6874.35
 rlb_plane,excepted_endpoints,644
 rlb_plane,exceptions,8
-rlb_plane,hold_slack_ns,0.007034
+rlb_plane,hold_slack_ns,0.006759
 rlb_plane,max_delays_ns,0.853
 rlb_plane,period_ns,0.853
-rlb_plane,power_mw,13.0463
-rlb_plane,setup_slack_ns,0.010498
-rlb_plane,synth_cells,19939
-rlb_plane,timed_endpoints,20368
-rlb_plane,wire_length_um,132053
+rlb_plane,power_mw,13.0123
+rlb_plane,setup_slack_ns,0.005679
+rlb_plane,synth_cells,20239
+rlb_plane,timed_endpoints,20392
+rlb_plane,wire_length_um,130147

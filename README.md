@@ -14,7 +14,7 @@ The top `amur_rlb` of run T2 (`runs/top_mends_route.rst`, RTL a73b59b, flow 4d17
 the four partitions along the south edge, the logic band of 140 um above them, and the bank row against the north
 edge with each SRAM behind its own pin channel. Its detailed route is clean, but its timing is not repaired, so the
 top is not signed off. Release 1.0's top is `runs/top_release_route_layout.png` (run R1), and the partition as
-signed off is `runs/plane_third_route_layout.png`.
+signed off now is `runs/plane_r3_final_layout.png` (run R3, `runs/rewind_hold.rst`).
 
 ## Status
 
@@ -106,48 +106,65 @@ routing rules; it misses on slack, electrical limits, clocks and static IR drop 
 yet explained), which stand in `signoff/pending`. Its `levels` check failed because the partition's own sign-off
 ran in another build folder, and `record` because the top's figures in `runs/signoff.csv` are still run R1's.
 
+A later fault of the partition RTL is mended (DR-31, `runs/rewind_hold.rst`, 576686c): admitted bad packets of 33
+to 80 B, back to back at line rate on one plane, overflowed its input FIFO, because each rewind sent the next packet's
+first cell to a bank whose slot the bad packet's first cell had just taken, a whole rotation later. Admission now lets
+a packet's first two cells move on only with the next cell in the packer and sends them held to the cell queue while
+the packet may still end bad by its third cell, so such a packet takes no bank slot, and the first cell's decision
+comes about two core cycles later. The bench test `rewinds` (six bursts, each of which overflows the FIFO on the old
+RTL) runs in the sign-off's bench at both levels and at 6 and 7 banks. The partition was laid out again on this RTL
+(run R3) and signed off with `--record`: SIGNOFF PASS, 27 checks passed (setup +5.7 ps, hold +6.8 ps, static IR drop
+0.26%). Its abstract is the same, byte for byte, as that of the partition that run T2's top was placed and routed
+against, so the top's sign-off ran on run T2's routed database with run R3's partition merged into its GDS and its
+views (run T4): SIGNOFF FAIL, 23 checks passed, among them function, equivalence, gate-level simulation, crossings,
+DRC, LVS and routing; open under their rows are slack, clocks, electrical limits, IR drop and the die-area goal, as on
+run T2. Its `levels` check failed only because the partition's sign-off, run beside it, had not ended when the top's
+began; run afterwards alone (`--only levels`) it passes. Its `record` check fails because `runs/signoff.csv` still
+holds run R1's top figures. A top rebuilt by `make` from main is laid out anew against run R3's views, which has
+not been run.
+
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
 clock offsets, IR drop at the SRAMs) are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with `--record`, on the RTL of a73b59b and the bench of ec1b44a (the same layout and figures as at c4b2123, where 26 passed with `lock` not applicable); before the change: release run SIGNOFF PASS, 28 passed (run R1 at 447acca, partition RTL 3d74d9d) | `signoff run signoff/rlb_plane.toml --record` at ec1b44a, run T1's partition, `runs/spill_stall_and_plane_cut.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 passed (function, equivalence, gate-level simulation, crossings, constraints, power and more); open under their rows: slack, clocks, electrical, goals; failed: ir (listed since), levels (the partition's own run was in another build folder), record (run R1's figures), and rtl, drc, lvs and routing only on their stale pending rows, since removed (release run R1 before: SIGNOFF FAIL, 20 passed) | `signoff run signoff/amur_rlb.toml` on run T2 at 4d17c24, `runs/top_mends_route.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with `--record`, on the RTL of 576686c (run R3); before: SIGNOFF PASS, 27 passed, RTL of a73b59b and bench of ec1b44a (run T1's partition); release run SIGNOFF PASS, 28 passed (run R1 at 447acca) | `signoff run signoff/rlb_plane.toml --record` at 59eb227, run R3, `runs/rewind_hold.rst`, `runs/signoff.csv` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed (function, equivalence, gate-level simulation, crossings, constraints, power, routing, DRC, LVS and more); open under their rows: ir, slack, clocks, electrical, goals; failed: levels (the partition's sign-off was still running when the top's began; `--only levels` afterwards passes), record (run R1's top figures in `runs/signoff.csv`); run T2 before: SIGNOFF FAIL, 19 passed | `signoff run signoff/amur_rlb.toml` at 59eb227 on run T4 (run T2's route with run R3's partition), `runs/rewind_hold.rst` |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
-| Bench runs passing (sign-off `bench`) | all | top 19 of 19 items, partition 16 of 16 items (the twelve runs with the tests `late_stall`, `late_load`, `reset_spill`, `banks` and `rewind_wait`) | top: sign-off of run T2 at 4d17c24; partition: sign-off at ec1b44a |
-| Bench at 6 and 7 banks (`make test-banks`) | every run passes | 10 of 10 | `make test` at a73b59b |
-| Bench traces agreeing with the reference model | all | 12 of 12, no assertion firing (seed 1, the listed runs; seeds 2 to 8 disagree in most runs, see Open items) | `make test-trace` with `--assert` at a73b59b, `runs/spill_stall_and_plane_cut.rst` |
-| Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit`, 300 of 300 seeds once | `runs/admit_unit_bench.rst` |
+| Bench runs passing (sign-off `bench`) | all | top 19 of 19 items, partition 16 of 16 items (the twelve runs, with the test `rewinds` in the run `errors,rewind_wait,rewinds`) | sign-offs of runs T4 and R3 at 59eb227 |
+| Bench at 6 and 7 banks (`make test-banks`) | every run passes | 12 of 12 (with `rewinds`) | `make test` at 59eb227 |
+| Bench traces agreeing with the reference model | all | 12 of 12, no assertion firing (seed 1, the listed runs; seeds 2 to 8 disagree in most runs, see Open items) | `make test-trace` with `--assert` at 59eb227, `model/README.rst` |
+| Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit` at 59eb227; 300 of 300 seeds once on earlier RTL | `runs/admit_unit_bench.rst` |
 | Spill unit bench (`rlb_spill_tb`) | every seed passes | 4 of 4 seeds in `make test-unit` | `make test-unit`, 33f69f8 |
 | Read scheduler unit bench (`rlb_read_sched_tb`) | every seed passes; at least 1.33 reads a cycle | 4 of 4 seeds in `make test-unit`, 40 of 40 once; 1.98 cells a cycle with every plane writing (seed 1) | `runs/unit_benches.rst` |
 | Other unit benches in `tests/unit` (twelve, the smoke bench in five tests) | every seed passes | 61 of 61 runs in `make test-unit` | `runs/unit_benches.rst` |
-| Mutants caught, top / partition | 85% all, 70% control | top 100% (30 of 30, 3 more shown equivalent) and 100% (20 of 20), with `rewind_wait`; partition 96.7% (29 of 30) and 95% (19 of 20) | top: sign-off of run T2 at 4d17c24; partition: sign-off at ec1b44a, `runs/packer_wait_and_reset_mutants.rst` |
-| RTL coverage, lines / branches | 90% | top 99.8% / 99.4%, partition 100% / 99.2%, at the RTL of a73b59b | sign-off `coverage` in `make test-function`; partition sign-off at c4b2123 |
-| Partition cells at synthesis | 20,000 planned, at most 30,000 | 19,939 (RTL of a73b59b) | partition sign-off `size` at c4b2123 |
+| Mutants caught, top / partition | 85% all, 70% control | top 100% (30 of 30, 3 more shown equivalent) and 100% (20 of 20); partition 86.7% (26 of 30, 2 more shown equivalent) and 95% (19 of 20) | sign-offs of runs T4 and R3 at 59eb227, `runs/rewind_hold.rst` |
+| RTL coverage, lines / branches | 90% | top 99.8% / 99.5%, partition 100% / 99.6%, at the RTL of 576686c | sign-offs of runs T4 and R3 at 59eb227 |
+| Partition cells at synthesis | 20,000 planned, at most 30,000 | 20,239 (RTL of 576686c; 19,939 before) | partition sign-off `size`, run R3 |
 | Top cells at synthesis | 56,000 planned, at most 84,000 | 61,402 (RTL of a73b59b; 61,157 before) | synthesis of run T1, `runs/top_mends_route.rst` |
 | Die area, partition / top | at most 6,875 / 110,000 um2 | 6,874.4 / 130,172 um2 (top missed, listed; 109,393 at the band of 93 um) | partition sign-off `goals`; top floorplan of run F2 at 9170353, `runs/top_band_140.rst` |
-| Routed setup / hold, partition | slack at least 0 | +10.5 ps / +7.0 ps (RTL of a73b59b; +4.8 / +6.5 ps before) | partition sign-off at c4b2123, `runs/signoff.csv` |
+| Routed setup / hold, partition | slack at least 0 | +5.7 ps / +6.8 ps (run R3, RTL of 576686c; +10.5 / +7.0 ps before) | partition sign-off of run R3, `runs/signoff.csv` |
 | Top setup / hold after the tree and repair (SS func) | slack at least 0 | -64.1 ps / +16.6 ps (FF hold +8.8 ps), RTL of a73b59b (run T1, `runs/top_mends_route.rst`); before: -86.3 ps / +26.2 ps (FF hold +8.3 ps), `rel_tready` to the release output registers, band 140 um (run F2 at 5c9d262, `runs/top_band_140.rst`); earlier at 93 um -54.9 ps / +25.0 ps (FF hold +7.5 ps), one `rel_tready` path to a release output register (TNS -63.0 ps); run L4 -19.7 / +23.8 ps | run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
-| Top setup / hold, routed (func) | slack at least 0 | SS -404.7 / -68.6 ps, TT -127.9 / -67.6 ps, FF -10.5 / -64.8 ps, clean route, unrepaired (run T2; its stopped ECO had reached -237.7 / +21.0 ps at SS); run R1 before: SS -701.4 / -201.8 ps | sign-off `slack`, run T2 at 4d17c24, `runs/top_mends_route.rst` |
-| SRAM pins, routed (SS / FF) | slack at least 0 | run T2, unrepaired: write setup -198.5 ps, read setup -404.7 ps / write hold +31.8 ps at SS, -31.5 ps at FF; run N2 after the tree: write setup +8.6 ps, read setup +34.7 ps, write hold +10.9 ps | `make report-top` of run T2; run N2 at 3016ef9, estimate |
+| Top setup / hold, routed (func) | slack at least 0 | SS -404.7 / -68.6 ps, TT -127.9 / -67.6 ps, FF -10.5 / -64.8 ps, clean route, unrepaired (runs T2 and T4; run T2's stopped ECO had reached -237.7 / +21.0 ps at SS); run R1 before: SS -701.4 / -201.8 ps | sign-off `slack`, run T2 at 4d17c24 and run T4 at 59eb227, `runs/top_mends_route.rst` |
+| SRAM pins, routed (SS / FF) | slack at least 0 | run T4, unrepaired: write setup -210.8 ps, read setup -404.7 ps / write hold +31.8 ps at SS, -31.5 ps at FF (run T2 write setup -198.5 ps); run N2 after the tree: write setup +8.6 ps, read setup +34.7 ps, write hold +10.9 ps | `make report-top` of runs T4 and T2; run N2 at 3016ef9, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
 | Top detailed route | no violation | 0 after 15 passes (run T2, RTL of a73b59b, 2 h 12 min); 2 after 24 passes (run F2 at 53447b9); 27,484 after two passes at 93 um (run R1) | `runs/top_mends_route.rst`, `runs/top_band_140.rst`, `runs/top_release_route.rst` |
-| Top DRC and LVS | clean | pass / pass (run T2; run R1 before: DRC 3 of 20 rule items, LVS 1,309 shorts) | sign-off `drc`, `lvs`, run T2 at 4d17c24 |
-| Partition aspect and utilization | 3:2, 58% | 1.501, 59.3% routed on the mended RTL, over the 1 point allowed (listed); 58.2% before | own floorplan check on run T1's partition (layout of c4b2123), run with run T2's checks |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 1.72% (902) / 1.21% (1,616, unrepaired) | own check, run R1's partition; own check `check-figures`, run T2 |
-| SLVT share, partition / top | at most 28% | 0.45% / 4.65% | own check, run T2 |
-| Core insertion and skew, partition | 600 ps, 80 ps | 118.7 to 163.5 ps, 44.8 ps (SS) | own check, run R1, `runs/level_report_rlb_plane.rst` |
-| Plane insertion and skew, partition and across levels | 350 ps, 80 ps | 130.3 to 143.6 ps, 13.3 ps (SS); from the top's ports 152.3 to 165.5 ps, 13.2 ps (run T2; run R1 130.7 to 144.0 ps) | own check and flat timing, run R1 |
+| Top DRC and LVS | clean | pass / pass (runs T4 and T2; run R1 before: DRC 3 of 20 rule items, LVS 1,309 shorts) | sign-off `drc`, `lvs`, run T4 at 59eb227 |
+| Partition aspect and utilization | 3:2, 58% | 1.501, 59.6% routed (run R3), over the 1 point allowed (listed); 59.3% on run T1's partition, 58.2% before that | own floorplan check on run R3 |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 2.17% (1,147) / 1.21% (1,616, unrepaired) | own check `check-figures`, runs R3 and T4 |
+| SLVT share, partition / top | at most 28% | 0.84% / 4.65% | own check, runs R3 and T4 |
+| Core insertion and skew, partition | 600 ps, 80 ps | 154.1 to 163.0 ps, 8.9 ps (SS) | own check `check-figures`, run R3 |
+| Plane insertion and skew, partition and across levels | 350 ps, 80 ps | 149.4 to 169.6 ps, 20.2 ps (SS, run R3); from the top's ports 149.8 to 170.0 ps, 20.2 ps (SS, run T4; run T2 152.3 to 165.5 ps, 13.2 ps) | own check and flat timing, runs R3 and T4 |
 | Core insertion and skew, top registers | 600 ps, 80 ps | routed in run T2 (RTL of a73b59b, unrepaired): 540.8 to 692.9 ps, 152.1 ps at SS; 323.0 to 424.3 ps, 101.3 ps at FF; with the SRAM and partition pins 502.1 to 739.3 ps at SS (own check); after run T1's tree 546.8 to 634.5 ps, 87.7 ps at SS, 329.7 to 380.4 ps, 50.7 ps at FF (`runs/top_mends_route.rst`); before: after the tree 560.8 to 606.5 ps, 45.7 ps at SS (run F2, 5c9d262, `runs/top_band_140.rst`); routed in run R1: 558.7 to 872.7 ps, 314.0 ps at SS | `make report-top` and `check-figures`, run T2 at 4d17c24; level reports, run R1, `runs/level_report_amur_rlb.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | routed: 75.5 to 157.1 ps before the mean (run R1); -20.2 to +29.2 ps after the tree (run N2) | level reports, run R1; run N2; estimate |
 | Top global route overflow | 0 | band 140 um: 4 after the tree (run T1, RTL of a73b59b, `runs/top_mends_route.rst`); 8 after the tree, 13 after setup repair (run F2 at 53447b9, `runs/top_band_140.rst`); band 93 um: 269 after the tree (run N2 at 3016ef9, the best of five); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run N3 560; run R2 238 (4cd39a2); a band of 140 um outside the die-area goal 8 (run D2) | `runs/top_band_floorplan.rst`, `runs/top_register_names.rst`, `runs/top_band_height.rst` |
 | Nets routed east and west over an SRAM | none | 47 nets with such a guide beyond the 8 um pin-edge margin (run N1, placed); after the tree 135 units of overflow over the SRAMs (run N2) | `runs/top_band_floorplan.rst` |
-| Core skew across levels | 100 ps | 165.1 ps (SS), 126.9 (TT), 107.3 (FF) on run T2's unrepaired route; run R1 327.2 ps (SS) | own flat timing, run T2 at 4d17c24 |
-| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (run T2's top: 12 chains of 1,663 to 4,105 flops) | own check `check-gate`, run T2 at 4d17c24 |
+| Core skew across levels | 100 ps | 165.1 ps (SS), 126.9 (TT), 107.3 (FF) on run T2's unrepaired route, the same with run R3's partition (run T4); run R1 327.2 ps (SS) | own flat timing, runs T2 and T4 |
+| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (run T4's top: 12 chains of 1,663 to 4,105 flops; partition run R3: 1,663 and 3,245) | own check `check-gate`, run T4 at 59eb227 |
 | Top channels, pins and layers | at most 12 um, free of cells; pin sides | 15 channels, at most 12.0 um, none with a cell; every pin on its side | floorplan check (`scripts/check_floorplan.tcl`) on run T2's final database |
-| Static IR drop, partition / top | 1% / 2% | 0.24% / 7.66% on VDD at `u_descq_1.u_ram` and 11.2% on VSS at `u_descq_3.u_ram` (run T2, listed; run R1 at 93 um: 1.81% and 1.65%) (estimate: SRAM power as given) | sign-off `ir`, partition at ec1b44a, top run T2 at 4d17c24 |
+| Static IR drop, partition / top | 1% / 2% | 0.26% (run R3) / 7.66% on VDD at `u_descq_1.u_ram` and 11.2% on VSS at `u_descq_3.u_ram` (runs T4 and T2, listed; run R1 at 93 um: 1.81% and 1.65%) (estimate: SRAM power as given) | sign-off `ir`, runs R3 and T4 at 59eb227 |
 
 ## Open items
 
@@ -236,14 +253,17 @@ clock offsets, IR drop at the SRAMs) are estimates.
   fields that they qualify load without reset, so a cell is whole whichever value they settle to.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
   five minutes); what they leave out is in `model/murphi/README.rst`.
-- The sign-off's `mutants` check passes at both levels on the RTL of a73b59b and leaves three survivors
-  (`runs/packer_wait_and_reset_mutants.rst`). The top's `rlb_cell_pack.sv:67` (the first flag reloaded while a cell
-  waits for admission) fails the new test `rewind_wait` in the run `errors,rewind_wait` on a copy of the RTL; the
-  sign-off's `mutants` check has not been run on it. The partition's `rlb_admit.sv:336` (the push register's valid
-  flag set in reset) changes only `cell_data` while `cell_kind` is idle, and `rlb_reset_sync.sv:17`
-  (`u_plane_cut.meta` never reset) releases the plane cut one core edge early into an empty FIFO, so no port that the
-  interface defines shows either, and both stay survivors. The earlier survivor `rlb_cell_pack.sv:54`
-  (`runs/surviving_mutants.rst`) was analysed with the packer's fields reset, which they no longer are.
+- The sign-off's `mutants` check passes at both levels on the RTL of 576686c (`runs/rewind_hold.rst`). The top's
+  draw leaves no survivor. The partition's leaves five: `rlb_admit.sv:358` (the push register's valid flag set in
+  reset, `rlb_admit.sv:336` before) and `rlb_cell_queue.sv:140` (a bit of `cell_aux` set in reset) change the
+  partition's outputs only while `cell_kind` is idle, `rlb_reset_sync.sv:17` (`u_plane_cut.meta` never reset)
+  releases the plane cut one core edge early into an empty FIFO, and `rlb_admit.sv:321` and `rlb_admit.sv:322`
+  weaken the new hold in cases where the parser's bad flag or the release pulse already gives the same data, order
+  and timing (reasoned from the RTL, not run by hand). The packer mutant `rlb_cell_pack.sv:67`, which `rewind_wait`
+  caught on the RTL of a73b59b, survives it on this RTL and fails the runs `short,banks` and
+  `spill,late_stall,late_load` on a copy (`runs/packer_wait_and_reset_mutants.rst`). The earlier survivor
+  `rlb_cell_pack.sv:54` (`runs/surviving_mutants.rst`) was analysed with the packer's fields reset, which they no
+  longer are.
 - Fixed reservations: a marker round that completes while CTRL[4] is 1 sets no targets, so when CTRL[4] returns to 0
   the targets are those of the last round completed while it was 0 (16 each after a core reset). The specification
   now says so, the reference model follows it (d2b78bc), and the `config` run checks it with a round whose offsets
