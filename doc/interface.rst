@@ -162,9 +162,10 @@ A packet is bad, and is discarded, if any of these holds:
 
 Bad packets are counted in the plane's ERROR counter. An admitted bad packet is rewound and leaves no descriptor. A bad
 packet being spilled ends with a spill transfer that has ``tlast`` and the error bit. A spilled bad packet that runs
-past its header length sends the cells of its header length, then an errored ``tlast`` transfer that carries no byte
-(``spill_tkeep`` 0), and the cells past that length are dropped. No ahead report, spill mark, marker report or
-configuration command comes from a bad packet.
+past its header length sends the cells that its header length spans, each with every byte that arrived in it, and
+drops the cells after them. If more cells arrived, an errored ``tlast`` transfer that carries no byte (``spill_tkeep``
+0) ends it, and otherwise the last of its cells is the errored ``tlast`` transfer. No ahead report, spill mark, marker
+report or configuration command comes from a bad packet.
 
 Normal operation
 ----------------
