@@ -70,14 +70,15 @@ Power
 
 Both supplies (``VDD`` and ``VSS``) enter on the top's M7 straps, which run north to south across the whole die as
 VDD and VSS pairs every 5.4 um (0.544 um wide, 0.192 um apart). The top's grid has rails on M1 and M2, straps on M5
-every 5.4 um, M6 straps every 21.6 um, and over each SRAM M5 straps joined to its M4 supply pins and M6 pairs every
-5.4 um that reach the M7 straps. The M7 straps land
+every 5.4 um, M6 pairs every 10.8 um, and over each SRAM M5 straps joined to its M4 supply pins and M6 pairs every
+5.4 um that reach the M7 straps. Between banks 3 and 4 the descriptor SRAMs' M6 pairs run on as bridges across both
+columns, and two more M7 pairs stand between the grid's own there. The M7 straps land
 on each partition's M6 straps, which are the partition's own supply pins (13 per supply). There is one power domain
 and no switch.
 
 Your grid must feed the M7 straps from M8 straps. The IR analysis of the top assumes M8 straps every 54 um from
-y = 27 um, each landing on every M7 strap of its net, which gives 330 VDD and 328 VSS feed points at y = 27, 81,
-135 and 189 um. ``make feed-points`` writes that list from the top's grid into the ``[power]`` table of the top's
+y = 27 um, each landing on every M7 strap of its net, which gives 411 VDD and 410 VSS feed points at y = 27, 81,
+135, 189 and 243 um. ``make feed-points`` writes that list from the top's grid into the ``[power]`` table of the top's
 sign-off configuration. If your M8 pitch or offset differs, change them in ``scripts/feed_points.tcl`` and run the
 top's IR analysis again, because the drop figures below were computed from these points alone.
 
@@ -86,15 +87,16 @@ The 3% static drop of each rail is shared between the levels, since their drops 
 =============  ======  ===============================================  ======================================
 Level          Share   Measured                                         Record
 =============  ======  ===============================================  ======================================
-``rlb_plane``  1%      Pass (0.27% on the first routed partition)       ``plane_port_hold.rst``,
-                                                                        ``plane_first_route.rst``
-``amur_rlb``   2%      Pass, 1.81% on VDD and 1.65% on VSS, worst at    ``top_release_route.rst``
-                       ``u_descq_1.u_ram`` (197.2, 225.0 um). Estimate
+``rlb_plane``  1%      Pass (0.26%, run R3)                             ``rewind_hold.rst``
+``amur_rlb``   2%      Fail, 7.66% on VDD and 11.2% on VSS at the       ``queue_supply.rst``
+                       descriptor SRAMs (run T4). With their bridges
+                       1.36% and 1.63% by the project's own analysis
+                       of run T4's database, not yet laid out
 =============  ======  ===============================================  ======================================
 
 The partition's figure was taken with ideal supplies on its 13 M6 pins, so the top's drop comes on top of it. The
-top's analysis assumes 6 mW for each 256x256 SRAM and 1.5 mW for each 256x34 SRAM (54 mW in all), so its drop is an
-estimate. The sign-off power figure is 182.9 mW for the top (``runs/top_release_route.rst``) and 12.9 mW for the
+sign-off adds 6 mW to each 256x256 SRAM and 1.5 mW to each 256x34 SRAM on top of the 3.3 mW that each fakeram view
+gives at the workload's clock, so the SRAMs' share of the drop is an estimate. The sign-off power figure is 182.9 mW for the top (``runs/top_release_route.rst``) and 12.9 mW for the
 partition (``runs/plane_port_hold.rst``).
 
 Clocks

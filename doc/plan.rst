@@ -322,6 +322,9 @@ M7 straps. With the pairs 21.6 um apart, the pair over the band's south edge fel
 and the band's lowest 20 um, fed through the thin M5 straps alone, was estimated at 4.29% of drop
 (``runs/top_ir_estimate.rst``). The M6 pairs over the SRAMs take tracks that no signal uses in this floorplan. With pairs
 every 21 um a descriptor SRAM, which draws its power on 8.9 um of width, dropped 3.4% behind the few M6 to M7 cuts.
+Its own M6 pairs cross only one M7 strap of each net, so the four descriptor SRAMs' pairs are continued as bridges
+across both columns and the pin channels beside them, from bank 3 to bank 4, and two more M7 straps of each net stand
+between the grid's own over that span (``runs/queue_supply.rst``).
 The static drop limit of 3% is shared as 1% in the partition and 2% at the top, because the drops add. The SRAMs are
 taken at 6 mW each (256x256) and 1.5 mW each (256x34), 54 mW in all. The top is fed at the points where the chip's
 grid would reach its M7 straps, not over their whole length.

@@ -139,6 +139,7 @@ amur_rlb   a73b59b  final, unrepaired (T2)          -404.7    -172.9    -68.6   
 rlb_plane  a73b59b  sign-off at ec1b44a (PASS)      +10.5     0         +7.0      0         0        3,839       packer_wait_and_reset_mutants.rst
 rlb_plane  576686c  sign-off 59eb227 (PASS, R3)     +5.7      0         +6.8      0         0        3,856       rewind_hold.rst
 amur_rlb   576686c  final, R3 partition (T4)        -404.7    -174.9    -68.6     12        0        13,475      rewind_hold.rst
+amur_rlb   576686c  global route, bridges (T4)      not run   not run   not run   5         not run  13,475      queue_supply.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

@@ -102,8 +102,8 @@ now leaves the repair out by a setting (4d17c24), so the final database, GDS and
 route unrepaired: setup -404.7 ps and hold -68.6 ps at SS (FF -27.7 and -64.8 ps), core skew 152.1 ps at SS. The
 top's sign-off on it gives SIGNOFF FAIL with 19 checks passed. Every function check passes (bench 19 of 19,
 mutants 100% and 100%, coverage, equivalence, gate-level simulation, crossings, `rtl`), as do DRC, LVS and the
-routing rules; it misses on slack, electrical limits, clocks and static IR drop (7.66% on VDD, 11.2% on VSS, not
-yet explained), which stand in `signoff/pending`. Its `levels` check failed because the partition's own sign-off
+routing rules; it misses on slack, electrical limits, clocks and static IR drop (7.66% on VDD, 11.2% on VSS, at the
+descriptor SRAMs, see below), which stand in `signoff/pending`. Its `levels` check failed because the partition's own sign-off
 ran in another build folder, and `record` because the top's figures in `runs/signoff.csv` are still run R1's.
 
 A later fault of the partition RTL is mended (DR-31, `runs/rewind_hold.rst`, 576686c): admitted bad packets of 33
@@ -122,6 +122,15 @@ run T2. Its `levels` check failed only because the partition's sign-off, run bes
 began; run afterwards alone (`--only levels`) it passes. Its `record` check fails because `runs/signoff.csv` still
 holds run R1's top figures. A top rebuilt by `make` from main is laid out anew against run R3's views, which has
 not been run.
+
+The top's static drop miss lies at the four descriptor SRAMs alone (`runs/queue_supply.rst`): each one's own M6 pairs
+cross a single M7 strap of each net, so the upper SRAM of each column sent its 6.8 mA 10 to 30 um down one strap to
+the nearest feed row, while the banks dropped about 5 mV. The grid stage now continues those pairs as bridges from
+bank 3 to bank 4, across both columns and their pin channels, with two more M7 straps of each net between the grid's
+own there. On run T4's routed database with the bridges drawn, the project's own static analysis
+(`scripts/ir_queues.tcl`, which gives the sign-off's figures within 0.2 mV without them) finds 9.5 mV (1.36%) on VDD
+and 11.4 mV (1.63%) on VSS, against 2%. A diagnostic global route after the tree overflows by 5 with them and 4
+without. The top has not yet been laid out on this grid, so the shapes have not been through DRC, LVS or sign-off.
 
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
@@ -164,10 +173,13 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Core skew across levels | 100 ps | 165.1 ps (SS), 126.9 (TT), 107.3 (FF) on run T2's unrepaired route, the same with run R3's partition (run T4); run R1 327.2 ps (SS) | own flat timing, runs T2 and T4 |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (run T4's top: 12 chains of 1,663 to 4,105 flops; partition run R3: 1,663 and 3,245) | own check `check-gate`, run T4 at 59eb227 |
 | Top channels, pins and layers | at most 12 um, free of cells; pin sides | 15 channels, at most 12.0 um, none with a cell; every pin on its side | floorplan check (`scripts/check_floorplan.tcl`) on run T2's final database |
-| Static IR drop, partition / top | 1% / 2% | 0.26% (run R3) / 7.66% on VDD at `u_descq_1.u_ram` and 11.2% on VSS at `u_descq_3.u_ram` (runs T4 and T2, listed; run R1 at 93 um: 1.81% and 1.65%) (estimate: SRAM power as given) | sign-off `ir`, runs R3 and T4 at 59eb227 |
+| Static IR drop, partition / top | 1% / 2% | 0.26% (run R3) / 7.66% on VDD at `u_descq_1.u_ram` and 11.2% on VSS at `u_descq_3.u_ram` (runs T4 and T2, listed; run R1 at 93 um: 1.81% and 1.65%); with the descriptor SRAMs' bridges drawn on run T4's database 1.36% and 1.63% (own analysis, not laid out) (estimate: SRAM power as given) | sign-off `ir`, runs R3 and T4 at 59eb227; `scripts/ir_queues.tcl` on run T4, `runs/queue_supply.rst` |
 
 ## Open items
 
+- The descriptor SRAMs' supply bridges (`runs/queue_supply.rst`) are drawn by the grid stage, but no top has been laid
+  out on them, so their DRC, LVS and the sign-off's drop figure are not known. The estimate of 1.36% and 1.63% was
+  made on run T4's routed database with the sign-off's instance powers of that run.
 - The die-area goal is missed: the top's band is 140 um for a die of 130,172 um2 against 110,000 (9170353). The
   band's busiest cut carries about 3,800 nets after the tree against the plan's 2,600, which need about 134 um at 70%
   of the tracks (FP-4, `doc/plan.rst`). At 93 um five runs (L3, L4, N1, N2, N3) missed a global route without
