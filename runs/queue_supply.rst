@@ -69,6 +69,30 @@ Worst terminal         53.5 mV, 7.64%  9.5 mV, 1.36%   78.4 mV, 11.2%   11.4 mV,
 A diagnostic global route of run T4's database after its clock trees, with the bridges and straps drawn, overflows
 by 5 against 4 without them, and takes 0.8% of M6's and 2.5% of M7's routing resources.
 
+Run B1 then laid the top out again on the new grid, from run T4's scan database (the netlist of run T2) through
+placement, the clock trees and the global route, with the stages of main at ee0ffd8. The grid changes the
+placer's congestion estimate, so placement differs from run T2's, although nothing else changed:
+
+=====================================  ====================  ====================
+Stage (SS, func)                       Run T2                Run B1
+=====================================  ====================  ====================
+Global placement, worst setup          -450.4 ps             -657.4 ps
+Placement with repair, worst setup     -178.1 ps             -67.8 ps
+After the trees, setup / hold          -64.1 / +16.6 ps      -104.2 / +24.4 ps
+After the trees, FF hold               +8.8 ps               +8.5 ps
+Core insertion after the trees         546.8 to 634.5 ps     578.5 to 634.8 ps
+Core skew after the trees              87.7 ps               56.3 ps
+Global route, first pass overflow      4                     12
+Global route after repair, overflow    12                    13
+Global route after repair, setup/hold  -268.3 / -20.8 ps     -237.4 / -15.2 ps
+=====================================  ====================  ====================
+
+Every unit of overflow in run B1 stands on M6 at the edge of a bank's pin margin, where global routing gives M6 no
+capacity over the SRAM (banks 3, 4 and 6, at x = 155.6, 242.8 to 243.9, 258.8 and 333.5 um), as in run T2. None
+lies over the descriptor columns or their channels. The congestion map after the global route's repair is
+``queue_supply_b1_groute_congestion.png``. Run B1 was stopped there, so no route, GDS or sign-off of the new grid
+exists yet.
+
 Not checked
 -----------
 

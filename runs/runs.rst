@@ -140,6 +140,9 @@ rlb_plane  a73b59b  sign-off at ec1b44a (PASS)      +10.5     0         +7.0    
 rlb_plane  576686c  sign-off 59eb227 (PASS, R3)     +5.7      0         +6.8      0         0        3,856       rewind_hold.rst
 amur_rlb   576686c  final, R3 partition (T4)        -404.7    -174.9    -68.6     12        0        13,475      rewind_hold.rst
 amur_rlb   576686c  global route, bridges (T4)      not run   not run   not run   5         not run  13,475      queue_supply.rst
+amur_rlb   a73b59b  placement, bridges (B1)         -67.8     not kept  not run   not run   not run  11,989      queue_supply.rst
+amur_rlb   a73b59b  clock tree, repair (B1)         -104.2    -38.2     +8.5 FF   not run   not run  13,675      queue_supply.rst
+amur_rlb   a73b59b  global route (B1)               -237.4    -91.9     -15.2     13        not run  13,730      queue_supply.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

@@ -130,7 +130,10 @@ bank 3 to bank 4, across both columns and their pin channels, with two more M7 s
 own there. On run T4's routed database with the bridges drawn, the project's own static analysis
 (`scripts/ir_queues.tcl`, which gives the sign-off's figures within 0.2 mV without them) finds 9.5 mV (1.36%) on VDD
 and 11.4 mV (1.63%) on VSS, against 2%. A diagnostic global route after the tree overflows by 5 with them and 4
-without. The top has not yet been laid out on this grid, so the shapes have not been through DRC, LVS or sign-off.
+without. Run B1 then laid the top out again on this grid from run T4's scan database, through the global route:
+after the tree setup is -104.2 ps and hold +24.4 ps at SS (FF +8.5 ps), with core skew of 56.3 ps, and the global
+route overflows by 13 after its repair (run T2: 12), every unit at a bank's pin margin as before. Run B1 was stopped
+there, so the new shapes have not been through a detailed route, DRC, LVS or sign-off.
 
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
@@ -168,7 +171,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Plane insertion and skew, partition and across levels | 350 ps, 80 ps | 149.4 to 169.6 ps, 20.2 ps (SS, run R3); from the top's ports 149.8 to 170.0 ps, 20.2 ps (SS, run T4; run T2 152.3 to 165.5 ps, 13.2 ps) | own check and flat timing, runs R3 and T4 |
 | Core insertion and skew, top registers | 600 ps, 80 ps | routed in run T2 (RTL of a73b59b, unrepaired): 540.8 to 692.9 ps, 152.1 ps at SS; 323.0 to 424.3 ps, 101.3 ps at FF; with the SRAM and partition pins 502.1 to 739.3 ps at SS (own check); after run T1's tree 546.8 to 634.5 ps, 87.7 ps at SS, 329.7 to 380.4 ps, 50.7 ps at FF (`runs/top_mends_route.rst`); before: after the tree 560.8 to 606.5 ps, 45.7 ps at SS (run F2, 5c9d262, `runs/top_band_140.rst`); routed in run R1: 558.7 to 872.7 ps, 314.0 ps at SS | `make report-top` and `check-figures`, run T2 at 4d17c24; level reports, run R1, `runs/level_report_amur_rlb.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | routed: 75.5 to 157.1 ps before the mean (run R1); -20.2 to +29.2 ps after the tree (run N2) | level reports, run R1; run N2; estimate |
-| Top global route overflow | 0 | band 140 um: 4 after the tree (run T1, RTL of a73b59b, `runs/top_mends_route.rst`); 8 after the tree, 13 after setup repair (run F2 at 53447b9, `runs/top_band_140.rst`); band 93 um: 269 after the tree (run N2 at 3016ef9, the best of five); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run N3 560; run R2 238 (4cd39a2); a band of 140 um outside the die-area goal 8 (run D2) | `runs/top_band_floorplan.rst`, `runs/top_register_names.rst`, `runs/top_band_height.rst` |
+| Top global route overflow | 0 | band 140 um: 12 after the tree and 13 after repair with the descriptor SRAMs' bridges (run B1, `runs/queue_supply.rst`); 4 after the tree (run T1, RTL of a73b59b, `runs/top_mends_route.rst`); 8 after the tree, 13 after setup repair (run F2 at 53447b9, `runs/top_band_140.rst`); band 93 um: 269 after the tree (run N2 at 3016ef9, the best of five); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run N3 560; run R2 238 (4cd39a2); a band of 140 um outside the die-area goal 8 (run D2) | `runs/top_band_floorplan.rst`, `runs/top_register_names.rst`, `runs/top_band_height.rst` |
 | Nets routed east and west over an SRAM | none | 47 nets with such a guide beyond the 8 um pin-edge margin (run N1, placed); after the tree 135 units of overflow over the SRAMs (run N2) | `runs/top_band_floorplan.rst` |
 | Core skew across levels | 100 ps | 165.1 ps (SS), 126.9 (TT), 107.3 (FF) on run T2's unrepaired route, the same with run R3's partition (run T4); run R1 327.2 ps (SS) | own flat timing, runs T2 and T4 |
 | Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (run T4's top: 12 chains of 1,663 to 4,105 flops; partition run R3: 1,663 and 3,245) | own check `check-gate`, run T4 at 59eb227 |
@@ -177,8 +180,9 @@ clock offsets, IR drop at the SRAMs) are estimates.
 
 ## Open items
 
-- The descriptor SRAMs' supply bridges (`runs/queue_supply.rst`) are drawn by the grid stage, but no top has been laid
-  out on them, so their DRC, LVS and the sign-off's drop figure are not known. The estimate of 1.36% and 1.63% was
+- The descriptor SRAMs' supply bridges (`runs/queue_supply.rst`) are drawn by the grid stage, but no top has been
+  routed in detail on them (run B1 stopped at the global route), so their DRC, LVS and the sign-off's drop figure are
+  not known. The estimate of 1.36% and 1.63% was
   made on run T4's routed database with the sign-off's instance powers of that run.
 - The die-area goal is missed: the top's band is 140 um for a die of 130,172 um2 against 110,000 (9170353). The
   band's busiest cut carries about 3,800 nets after the tree against the plan's 2,600, which need about 134 um at 70%
