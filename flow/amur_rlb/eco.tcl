@@ -102,7 +102,6 @@ foreach inst [$block getInsts] {
 # Repair in the gaps of the filler
 remove_fillers
 source flow/amur_rlb/route_setup.tcl
-global_route -start_incremental
 # Lift the mode's case analysis on scan_en while repairing slews and loads
 # Repair passes over a net held constant, and scan_en reaches every scan flop.
 unset_case_analysis [get_ports scan_en]
@@ -126,16 +125,28 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name [dict keys $markers] { dict set touched $name [dict get $markers $name] }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [dict size $touched] nets on new, resized or moved cells"
 
-# Route the changes and fill again
-global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations -verbose
+# Unroute every net
+# Routed again in detail around the wires that stayed, the changed nets left 74,099 violations after the first pass
+# (46,770 for the whole design routed afresh), and the third pass stopped on a register's scan-enable pin that had
+# no access point (DRT-1231). Routed afresh from new guides, the router takes its own access points for every pin.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr unrouted
+}
+puts "eco: $unrouted nets unrouted"
+
+# Route the design again and fill
+# The incremental global route of the changed nets alone, from a database loaded in this session, wrote nothing for
+# 57 minutes in run T2.
+global_route -congestion_iterations $congestion_iterations -allow_congestion -skip_large_fanout_nets $skip_fanout -verbose
 detailed_route \
-  -droute_end_iter $droute_end_iteration -output_drc $out/11_eco_drc.rpt -verbose 1
+  -droute_end_iter $eco_droute_passes -output_drc $out/11_eco_drc.rpt -verbose 1
 set violations 0
 if {[file exists $out/11_eco_drc.rpt]} {
   set report [open $out/11_eco_drc.rpt]

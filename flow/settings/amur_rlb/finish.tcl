@@ -14,13 +14,12 @@ set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}
 # Run F2's 24 passes left 2 (a short and a spacing at bank 4's mouth), and the repair had waited for none.
 set eco_marker_limit 20
 
-# Congestion rounds of the ECO's incremental global route
-# Run F2's ECO, with the router's default rounds, printed nothing for 60 minutes over 17,005 changed nets. The
-# detailed route that follows clears a few overflowed edges.
-set eco_congestion_iterations 5
-
 # Repair on the extracted wires
-# Run T2's ECO repaired setup to -237.7 ps and hold to +21.0 ps at SS (FF +10.0 ps) with 3,130 hold buffers, but the
-# incremental global route of the 8,416 nets that it touched printed nothing for over 40 minutes. The top is taken
-# to its final database without the repair until that route is bounded.
+# After the repair the stage routes the whole design again. In run E1 that took 2 h 20 min and left 2 shorts, which
+# the stage does not yet route again, and the extracted slack was -290.7 ps setup and -13.5 ps hold, against
+# -404.7 and -68.6 ps unrepaired (runs/top_eco_reroute.rst). The top is taken to its final database without the
+# repair until the stage clears its own route's markers.
 set eco_repair 0
+
+# Detailed routing passes of the ECO, as many as the detailed route stage's
+set eco_droute_passes 23

@@ -103,7 +103,9 @@ route unrepaired: setup -404.7 ps and hold -68.6 ps at SS (FF -27.7 and -64.8 ps
 top's sign-off on it gives SIGNOFF FAIL with 19 checks passed. Every function check passes (bench 19 of 19,
 mutants 100% and 100%, coverage, equivalence, gate-level simulation, crossings, `rtl`), as do DRC, LVS and the
 routing rules; it misses on slack, electrical limits, clocks and static IR drop (7.66% on VDD, 11.2% on VSS, at the
-descriptor SRAMs, see below), which stand in `signoff/pending`. Its `levels` check failed because the partition's own sign-off
+descriptor SRAMs, see below), which stand in `signoff/pending`. The ECO's repair now reaches a routed database
+(run E1, `runs/top_eco_reroute.rst`): -290.7 ps setup and -13.5 ps hold at worst on the extracted wires of its fresh
+route, which leaves 2 shorts, so main still builds the top without the repair. Its `levels` check failed because the partition's own sign-off
 ran in another build folder, and `record` because the top's figures in `runs/signoff.csv` are still run R1's.
 
 A later fault of the partition RTL is mended (DR-31, `runs/rewind_hold.rst`, 576686c): admitted bad packets of 33
@@ -159,10 +161,10 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Die area, partition / top | at most 6,875 / 110,000 um2 | 6,874.4 / 130,172 um2 (top missed, listed; 109,393 at the band of 93 um) | partition sign-off `goals`; top floorplan of run F2 at 9170353, `runs/top_band_140.rst` |
 | Routed setup / hold, partition | slack at least 0 | +5.7 ps / +6.8 ps (run R3, RTL of 576686c; +10.5 / +7.0 ps before) | partition sign-off of run R3, `runs/signoff.csv` |
 | Top setup / hold after the tree and repair (SS func) | slack at least 0 | -64.1 ps / +16.6 ps (FF hold +8.8 ps), RTL of a73b59b (run T1, `runs/top_mends_route.rst`); before: -86.3 ps / +26.2 ps (FF hold +8.3 ps), `rel_tready` to the release output registers, band 140 um (run F2 at 5c9d262, `runs/top_band_140.rst`); earlier at 93 um -54.9 ps / +25.0 ps (FF hold +7.5 ps), one `rel_tready` path to a release output register (TNS -63.0 ps); run L4 -19.7 / +23.8 ps | run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
-| Top setup / hold, routed (func) | slack at least 0 | SS -404.7 / -68.6 ps, TT -127.9 / -67.6 ps, FF -10.5 / -64.8 ps, clean route, unrepaired (runs T2 and T4; run T2's stopped ECO had reached -237.7 / +21.0 ps at SS); run R1 before: SS -701.4 / -201.8 ps | sign-off `slack`, run T2 at 4d17c24 and run T4 at 59eb227, `runs/top_mends_route.rst` |
+| Top setup / hold, routed (func) | slack at least 0 | repaired and routed afresh (run E1, own report): SS -290.7 / -9.0 ps, TT -62.6 / -10.2 ps, FF +18.9 / -13.5 ps, 2 shorts left, not on main; SS -404.7 / -68.6 ps, TT -127.9 / -67.6 ps, FF -10.5 / -64.8 ps, clean route, unrepaired (runs T2 and T4; run T2's stopped ECO had reached -237.7 / +21.0 ps at SS); run R1 before: SS -701.4 / -201.8 ps | sign-off `slack`, run T2 at 4d17c24 and run T4 at 59eb227, `runs/top_mends_route.rst` |
 | SRAM pins, routed (SS / FF) | slack at least 0 | run T4, unrepaired: write setup -210.8 ps, read setup -404.7 ps / write hold +31.8 ps at SS, -31.5 ps at FF (run T2 write setup -198.5 ps); run N2 after the tree: write setup +8.6 ps, read setup +34.7 ps, write hold +10.9 ps | `make report-top` of runs T4 and T2; run N2 at 3016ef9, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
-| Top detailed route | no violation | 0 after 15 passes (run T2, RTL of a73b59b, 2 h 12 min); 2 after 24 passes (run F2 at 53447b9); 27,484 after two passes at 93 um (run R1) | `runs/top_mends_route.rst`, `runs/top_band_140.rst`, `runs/top_release_route.rst` |
+| Top detailed route | no violation | 2 M3 shorts after 24 passes of the ECO's fresh route of the repaired top (run E1, `runs/top_eco_reroute.rst`, 1 h 54 min); 0 after 15 passes (run T2, RTL of a73b59b, 2 h 12 min); 2 after 24 passes (run F2 at 53447b9); 27,484 after two passes at 93 um (run R1) | `runs/top_mends_route.rst`, `runs/top_band_140.rst`, `runs/top_release_route.rst` |
 | Top DRC and LVS | clean | pass / pass (runs T4 and T2; run R1 before: DRC 3 of 20 rule items, LVS 1,309 shorts) | sign-off `drc`, `lvs`, run T4 at 59eb227 |
 | Partition aspect and utilization | 3:2, 58% | 1.501, 59.6% routed (run R3), over the 1 point allowed (listed); 59.3% on run T1's partition, 58.2% before that | own floorplan check on run R3 |
 | Hold buffers, partition / top | under 8% / 10% of cell area | 2.17% (1,147) / 1.21% (1,616, unrepaired) | own check `check-figures`, runs R3 and T4 |
@@ -192,15 +194,16 @@ clock offsets, IR drop at the SRAMs) are estimates.
   `runs/top_release_route.rst`, `runs/top_channel_mouths.rst`). At 140 um run F2's global route overflows by 8 and
   its full detailed route leaves 2 violations (`runs/top_band_140.rst`). Fewer nets across the band's middle would
   change the block's buses and are not planned.
-- The top's routed timing is not repaired. Run T2's ECO (RTL of a73b59b) repaired setup from -404.7 to -237.7 ps
-  at SS (bank 7's read data, `rel_tready` to the release data registers) and hold from -68.6 to +21.0 ps (FF -64.8 to
-  +10.0 ps, 3,130 hold buffers), but the incremental global route of the 8,416 nets that the repair touched wrote
-  nothing for 57 minutes, as run F2's had for 60 minutes on 17,005 nets, although its congestion rounds are now
-  bounded to 5 (`runs/top_mends_route.rst`). The top's ECO leaves the repair out by a setting (`eco_repair` in the
-  top's finish settings, 4d17c24), so run T2's final database is its clean route unrepaired, and sign-off fails on
-  slack, electrical limits and clocks. Hold before the detailed route failed twice (run S2 on a SPEF copy of the
-  estimate, run T1 on the live estimate). A repair whose nets are routed in detail without the incremental global
-  route, or fewer touched nets (hold alone, with margin taken after the tree), are untried.
+- The top's routed timing is not repaired on main. Run T2's ECO repaired setup from -404.7 to -237.7 ps at SS and
+  hold from -68.6 to +21.0 ps (FF +10.0 ps), but the incremental global route of the touched nets never ended
+  (`runs/top_mends_route.rst`). Run E1 took the same repair through a route that ends (`runs/top_eco_reroute.rst`):
+  routed again around the old wires, the changed nets left 74,099 violations after one pass and the route stopped
+  on a pin without access point (DRT-1231), so the stage now unroutes every net after the repair and routes the
+  design afresh (2 h 20 min for the stage). That route leaves 2 M3 shorts to a VDD rail at the band's north edge,
+  and on its extracted wires setup is -290.7 ps and hold -9.0 ps at SS (FF -13.5 ps), with 403 pins over their
+  slew limit, since the new route takes part of the repair back. The repair stays out on main (`eco_repair 0`)
+  until the stage routes its own leftover markers again and repairs a second round on the new wires. Hold before
+  the detailed route failed twice (run S2 on a SPEF copy of the estimate, run T1 on the live estimate).
 - Core insertion after run T1's tree is 546.8 to 634.5 ps at SS (87.7 ps), over both limits, and the route spreads
   it to 540.8 to 692.9 ps (152.1 ps, run T2). In run T1 the balance's first round raised 13 branches and moved the
   latest register from 611.7 to 637.4 ps. With those raises taken back (run T3, not kept) the registers end at 551.7
