@@ -103,10 +103,11 @@ route unrepaired: setup -404.7 ps and hold -68.6 ps at SS (FF -27.7 and -64.8 ps
 top's sign-off on it gives SIGNOFF FAIL with 19 checks passed. Every function check passes (bench 19 of 19,
 mutants 100% and 100%, coverage, equivalence, gate-level simulation, crossings, `rtl`), as do DRC, LVS and the
 routing rules; it misses on slack, electrical limits, clocks and static IR drop (7.66% on VDD, 11.2% on VSS, at the
-descriptor SRAMs, see below), which stand in `signoff/pending`. The ECO's repair now reaches a routed database
-(run E1, `runs/top_eco_reroute.rst`): -290.7 ps setup and -13.5 ps hold at worst on the extracted wires of its fresh
-route, which leaves 2 shorts, so main still builds the top without the repair. Its `levels` check failed because the partition's own sign-off
-ran in another build folder, and `record` because the top's figures in `runs/signoff.csv` are still run R1's.
+descriptor SRAMs, see below), which stand in `signoff/pending`. Its `levels` check failed because the partition's
+own sign-off ran in another build folder, and `record` because the top's figures in `runs/signoff.csv` are still run
+R1's. The ECO's repair now reaches a routed database (run E1, `runs/top_eco_reroute.rst`): -290.7 ps setup and
+-13.5 ps hold at worst on the extracted wires of its fresh route, which leaves 2 shorts, so main still builds the top
+without the repair.
 
 A later fault of the partition RTL is mended (DR-31, `runs/rewind_hold.rst`, 576686c): admitted bad packets of 33
 to 80 B, back to back at line rate on one plane, overflowed its input FIFO, because each rewind sent the next packet's
