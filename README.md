@@ -362,7 +362,7 @@ levels to GDS, runs the sign-off command on each and then the own checks. Each f
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level settings |
 | `signoff/` | Sign-off configurations and the locked limits |
-| `scripts/` | The floorplan check, the own netlist checks and the per-level report generator |
+| `scripts/` | The floorplan check, the own netlist checks, the per-level report generator and the top's static drop analyses |
 | `runs/` | The table of runs (`runs.rst`) and a record of each run that decided something |
 
 ## Hand-off views
