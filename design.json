@@ -94,6 +94,7 @@
       "+test=equal256",
       "+test=short,banks",
       "+test=plane_reset,reset_spill",
+      "+test=reset_tail",
       "+test=core_reset",
       "+test=errors,rewind_wait,rewinds",
       "+test=spill,late_stall,late_load",

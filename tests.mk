@@ -168,7 +168,7 @@ test-trace: $(TRACE_DIR)/obj/amur_rlb_tb
 # test-trace does, and --assert, so that the RTL's own assertions stop a run.
 BANKS_DIR := $(CI_DIR)/banks
 BANKS_COUNTS ?= 6 7
-BANKS_RUNS ?= banks short plane_reset spill random rewinds
+BANKS_RUNS ?= banks short plane_reset reset_tail spill random rewinds
 BANKS_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 $(BANKS_DIR)/%/obj/amur_rlb_tb: design.json $(TRACE_MODELS) $(TRACE_SOURCES)

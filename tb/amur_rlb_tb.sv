@@ -2734,6 +2734,99 @@ module amur_rlb_tb #(
     final_checks("reset_spill");
   endtask
 
+  // A good in-window packet of six cells (161 to 187 B) alone on one plane, and a plane reset 9.0 to 10.4 core cycles
+  // after its last beat at the plane input, at minimum length. Every packet must be released whole: a reset that
+  // falls 9 core cycles or more after the last beat comes after the last cell has passed admission. The packets step
+  // through the four planes, the byte counts, the reset's point in the plane cycle and the core cycle at which each
+  // packet starts, so that its first cell meets its bank's slot at every distance.
+  task automatic test_reset_tail();
+    int base;
+    int trials;
+    int ids [$];
+    real after [$];
+    int released;
+    int shortest;
+    int longest;
+    int lead;
+    int follow;
+    int psn;
+    base = state.rng.range(0, PSN_MASK);
+    psn = base;
+    if (!$value$plusargs("tail_follow=%d", follow))
+      follow = 1;
+    if (!$value$plusargs("tail_trials=%d", trials))
+      trials = 96;
+    // A probe may move the reset earlier to find where the cuts end; the test itself runs at the default
+    if (!$value$plusargs("tail_lead=%d", lead))
+      lead = 7;
+    if (!$value$plusargs("tail_min=%d", shortest))
+      shortest = 161;
+    if (!$value$plusargs("tail_max=%d", longest))
+      longest = 187;
+
+    // Hold rule 4 off, so that the window stays on the next packet through each reset
+    reg_write(REG_TIMEOUT, 65535);
+    start_traffic_base(base);
+    foreach (state.latency_beats[p])
+      state.latency_beats[p] = 0;
+    rel_ready_pct = 100;
+    spill_ready_pct = 100;
+    for (int trial = 0; trial < trials; trial++) begin
+      slot_t s;
+      int p;
+      int length;
+      real phase;
+      int start;
+      p = trial % 4;
+      length = shortest + (7 * trial) % (longest - shortest + 1);
+      start = 0;
+
+      // Every other packet follows one of 33 to 512 B on the same plane without a gap
+      if (trial % 2 == 1 && follow) begin
+        int ahead;
+        ahead = state.rng.range(33, 512);
+        state.plan_data(p, 0, ahead, 1, psn);
+        psn = psn_add(psn, 1);
+        start = state.beats_for(ahead);
+      end
+      s = state.blank_slot(p, start, length);
+      s.psn = psn;
+      psn = psn_add(psn, 1);
+      s.mark = 91;
+      state.slots.push_back(s);
+
+      // The action of beat point + 1 starts as that beat is driven, one plane cycle before it is sampled, so the
+      // action of beat last + lead starts lead - 1 plane cycles and the phase after the edge that samples the last beat
+      phase = 0.02 + 0.96 * state.rng.fraction();
+      state.plan_action(p, start + state.beats_for(length) - 1 + lead, ACT_PLANE, phase);
+      state.emit_plan();
+      ids.push_back(state.marked_frame[91]);
+      after.push_back((lead - 1 + phase) * state.plane_period[p] / state.core_period);
+      wait_queues();
+      repeat (100 + state.rng.range(0, 2 * N_BANKS)) @(posedge core_clk);
+    end
+    next_psn = psn;
+    reg_write(REG_TIMEOUT, 2048);
+    final_checks("reset_tail");
+
+    // Check each packet against the reset that followed it
+    released = 0;
+    foreach (ids[k]) begin
+      frame f;
+      f = state.frames[ids[k]];
+      if (after[k] < 9.0)
+        state.fail($sformatf("%s: its reset came %0.2f core cycles after its last beat, not 9 or more", f.describe(),
+                             after[k]));
+      if (f.outcome == OUT_RELEASED)
+        released++;
+      else
+        state.fail($sformatf("%s, last beat at %0.3f ns, reset %0.2f core cycles after it, was not released (outcome %0d)",
+                             f.describe(), f.t_last, after[k], f.outcome));
+    end
+    state.note($sformatf("reset_tail: %0d of %0d packets released with a plane reset 9.0 to 10.4 core cycles after their last beat",
+                         released, ids.size()));
+  endtask
+
   // Admitted bad packets back to back on one plane alone at line rate, then good packets, all in the window. Every
   // bad packet must be discarded and counted in ERRORp, and every good one released whole.
   task automatic rewind_case(int p, int count, int shortest, int longest, int fault, int mix, int good_shortest,
@@ -2918,6 +3011,7 @@ module amur_rlb_tb #(
       "late_load": test_late_load();
       "banks": test_banks();
       "reset_spill": test_reset_spill();
+      "reset_tail": test_reset_tail();
       "rewinds": test_rewinds();
       "rewind_wait": test_rewind_wait();
       default: state.fail($sformatf("unknown test %s", state.test_name));

@@ -26,6 +26,16 @@ set core_height [expr {ceil(sqrt($core_area / $aspect) / (2 * $row)) * 2 * $row}
 set core_width [expr {ceil($core_height * $aspect / $site) * $site}]
 puts [format "floorplan: %d cells, %.1f um2, %d flops; core %.3f x %.3f um for %.1f um2 at %.0f%%" \
   [llength [$block getInsts]] $cell_area $flops $core_width $core_height $final_area [expr {100 * $final_utilization}]]
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  set fill [expr {$final_area / ($core_width * $core_height)}]
+  puts [format "floorplan: fixed core %.3f x %.3f um, %.1f%% filled at the placed estimate" $core_width $core_height \
+    [expr {100 * $fill}]]
+  if {$fill > $max_fill} {
+    utl::error FLW 22 [format "the fixed core would be %.1f%% filled, above %.0f%%" [expr {100 * $fill}] \
+      [expr {100 * $max_fill}]]
+  }
+}
 
 # Lay out the die and rows
 set die_width [expr {$core_width + 2 * $core_margin}]

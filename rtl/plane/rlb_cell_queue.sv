@@ -27,16 +27,34 @@ module rlb_cell_queue #(
   localparam logic [1:0] KIND_IDLE = 2'd0;
   localparam logic [1:0] KIND_BANK = 2'd1;
 
-  logic [1:0]   entry_kind [4];
-  logic         entry_last [4];
-  logic [10:0]  entry_aux [4];
-  logic [255:0] entry_data [4];
+  // A packet's first cell, held until the packer holds its third, can see its bank's slot pass and then wait a whole
+  // rotation after the release, while the cells behind it arrive at line rate. Five places hold them all, so that they
+  // do not keep the packet's last cell waiting in admission.
+  localparam int DEPTH = 5;
+  localparam int IW = $clog2(DEPTH);
 
-  // Pointers carry a wrap bit so that full and empty differ
-  logic [2:0]   write_pointer;
-  logic [2:0]   commit_pointer;
-  logic [2:0]   read_pointer;
-  logic [3:0][1:0] read_select;
+  logic [1:0]   entry_kind [DEPTH];
+  logic         entry_last [DEPTH];
+  logic [10:0]  entry_aux [DEPTH];
+  logic [255:0] entry_data [DEPTH];
+
+  // Pointers count to 2 * DEPTH, so that full and empty differ; the index is the count modulo DEPTH
+  function automatic logic [IW:0] step_pointer(logic [IW:0] pointer);
+    return (pointer == (IW+1)'(2 * DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  function automatic logic [IW-1:0] index(logic [IW:0] pointer);
+    return (pointer >= (IW+1)'(DEPTH)) ? IW'(pointer - (IW+1)'(DEPTH)) : IW'(pointer);
+  endfunction
+
+  function automatic logic [IW-1:0] step_index(logic [IW-1:0] value);
+    return (value == IW'(DEPTH - 1)) ? '0 : value + 1'b1;
+  endfunction
+
+  logic [IW:0]  write_pointer;
+  logic [IW:0]  commit_pointer;
+  logic [IW:0]  read_pointer;
+  logic [3:0][IW-1:0] read_select;
   logic [1:0]   commit_stage;
   logic [2:0]   next_bank;
   logic         push;
@@ -45,28 +63,28 @@ module rlb_cell_queue #(
   logic [1:0]   commit_kind;
   logic [2:0]   commit_bank;
   logic         holding;
-  logic [2:0]   hold_pointer;
+  logic [IW:0]  hold_pointer;
 
-  assign q_ready = (write_pointer ^ read_pointer) != 3'b100;
+  assign q_ready = index(write_pointer) != index(read_pointer) || write_pointer == read_pointer;
   assign push = q_valid && q_ready;
 
   // Store pushed cells
   always_ff @(posedge clk) begin
     if (push) begin
-      entry_kind[write_pointer[1:0]] <= q_kind;
-      entry_last[write_pointer[1:0]] <= q_last;
-      entry_aux[write_pointer[1:0]] <= q_aux;
-      entry_data[write_pointer[1:0]] <= q_data;
+      entry_kind[index(write_pointer)] <= q_kind;
+      entry_last[index(write_pointer)] <= q_last;
+      entry_aux[index(write_pointer)] <= q_aux;
+      entry_data[index(write_pointer)] <= q_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 3'd0;
+      write_pointer <= '0;
     end else if (q_cancel && holding) begin
       write_pointer <= hold_pointer;
     end else if (push) begin
-      write_pointer <= write_pointer + 3'd1;
+      write_pointer <= step_pointer(write_pointer);
     end
   end
 
@@ -76,7 +94,7 @@ module rlb_cell_queue #(
   always_ff @(posedge clk) begin
     if (rst) begin
       holding <= 1'b0;
-      hold_pointer <= 3'd0;
+      hold_pointer <= '0;
     end else if (q_cancel || q_release) begin
       holding <= 1'b0;
     end else if (push) begin
@@ -91,20 +109,20 @@ module rlb_cell_queue #(
   assign next_bank = (slot_q == 3'(N_BANKS - 1)) ? 3'd0 : slot_q + 3'd1;
 
   // Commit the oldest waiting cell when its slot comes round
-  assign commit_kind = entry_kind[commit_pointer[1:0]];
-  assign commit_bank = entry_aux[commit_pointer[1:0]][2:0];
+  assign commit_kind = entry_kind[index(commit_pointer)];
+  assign commit_bank = entry_aux[index(commit_pointer)][2:0];
   assign commit = (commit_pointer != write_pointer)
                   && (!(holding && commit_pointer == hold_pointer) || q_release)
                   && (commit_kind != KIND_BANK || commit_bank == next_bank);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      commit_pointer <= 3'd0;
+      commit_pointer <= '0;
       commit_stage <= 2'b00;
       cell_plan <= 1'b0;
     end else begin
       if (commit) begin
-        commit_pointer <= commit_pointer + 3'd1;
+        commit_pointer <= step_pointer(commit_pointer);
       end
       commit_stage <= {commit_stage[0], commit};
       cell_plan <= commit && commit_kind == KIND_BANK;
@@ -116,9 +134,9 @@ module rlb_cell_queue #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pointer <= 3'd0;
+      read_pointer <= '0;
     end else if (send) begin
-      read_pointer <= read_pointer + 3'd1;
+      read_pointer <= step_pointer(read_pointer);
     end
   end
 
@@ -128,9 +146,9 @@ module rlb_cell_queue #(
   for (genvar k = 0; k < 4; k++) begin : g_select
     always_ff @(posedge clk) begin
       if (rst) begin
-        read_select[k] <= 2'd0;
+        read_select[k] <= '0;
       end else if (send) begin
-        read_select[k] <= read_select[k] + 2'd1;
+        read_select[k] <= step_index(read_select[k]);
       end
     end
   end

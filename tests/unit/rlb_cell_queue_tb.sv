@@ -5,6 +5,7 @@ module rlb_cell_queue_tb;
   localparam int CELLS = 20000;
   localparam int PLANE = 1;
   localparam int OFFSET = PLANE * N_BANKS / 4;
+  localparam int PLACES = 5;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -154,9 +155,9 @@ module rlb_cell_queue_tb;
       $display("ERROR: %0d plans without a bank write", plan_at.size());
       errors++;
     end
-    // Bound the stay by four cells in order, each leaving within one rotation of the one ahead, and the plan two
+    // Bound the stay by five cells in order, each leaving within one rotation of the one ahead, and the plan two
     // cycles ahead of the output register
-    if (longest_wait > 4 * N_BANKS + 3) begin
+    if (longest_wait > PLACES * N_BANKS + 3) begin
       $display("ERROR: a cell waited %0d cycles", longest_wait);
       errors++;
     end
@@ -183,9 +184,10 @@ module rlb_cell_queue_tb;
         errors++;
       end
 
-      // Check that the queue takes cells until it holds four
-      // A cell leaves the count here a cycle after its place is freed, so three counted cells can hold four places.
-      if (!q_ready && pushed - sent < 3) begin
+      // Check that the queue takes cells until it holds five
+      // A cell leaves the count here when it reaches the output register, in the cycle after its place is freed, and
+      // the queue takes a cell in the cycle that a place is freed, so it is full only with five counted cells.
+      if (!q_ready && pushed - sent < PLACES) begin
         $display("ERROR: q_ready low with %0d cells held at cycle %0d", pushed - sent, cycle);
         errors++;
       end
