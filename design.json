@@ -93,8 +93,7 @@
       "+test=workload",
       "+test=equal256",
       "+test=short,banks",
-      "+test=plane_reset,reset_spill",
-      "+test=reset_tail",
+      "+test=plane_reset,reset_spill,reset_tail",
       "+test=core_reset",
       "+test=errors,rewind_wait,rewinds",
       "+test=spill,late_stall,late_load",

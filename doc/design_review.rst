@@ -323,6 +323,21 @@ second review of the plan added DR-13 to DR-16, and the Murphi models of the rel
        partition alone and was made after the top was laid out.
      - Bench ``rewinds`` (six bursts, each of which overflows the FIFO on the RTL before the change), also at 6 and
        7 banks (``make test-banks``); cell queue unit bench (held runs released and cancelled); admission unit bench
+   * - DR-32
+     - Found by a bench run after the partition and the top were laid out with DR-31: a good in-window packet of
+       161 to 187 B (six cells) alone on a plane, and a plane reset 9.0 to 10.5 core cycles after its last beat, which
+       the interface says leaves the packet complete. The held first cell can see its bank's slot pass before its
+       release and then waits a whole rotation; the cells behind it filled the 4-cell queue and the push register,
+       and admission kept the last cell until the cut reached it, so the packet was counted in ERROR and not
+       released. DR-31's change had counted the queue against one slot wait per cell.
+     - major
+     - The cell queue has five places, which take every cell that arrives at line rate while the first one waits.
+       The hold, its release and its cancel are unchanged, so a packet that ends bad within three cells still takes
+       no bank slot. The partition keeps the core that the top is drawn around. The change is in the partition alone
+       and was made after the top was laid out.
+     - Bench ``reset_tail`` (96 packets of 161 to 187 B, alone or right behind another, each with a plane reset 9.0
+       to 10.4 core cycles after its last beat; fails on the RTL before the change at 7 and 8 banks), also at 6 and
+       7 banks (``make test-banks``); bench ``rewinds``; cell queue unit bench (full only with five cells held)
 
 Review of the revised top floorplan
 -----------------------------------

@@ -108,13 +108,16 @@ Unit                Clock      Function
 ``rlb_cdc_fifo``    both       8-entry asynchronous FIFO of beats with status, Gray pointers, 2-flop synchronizers
 ``rlb_cell_pack``   core       Two beats per cell, a packet starting at a new cell
 ``rlb_admit``       core       Window, reservation and descriptor checks, cell addresses, page requests
-``rlb_cell_queue``  core       4-cell queue in front of the output register, waiting for the bank slot and for
+``rlb_cell_queue``  core       5-cell queue in front of the output register, waiting for the bank slot and for
                                admission to release held cells
 ==================  =========  ==================================================================================
 
 The core side reads one beat per core cycle whenever the FIFO holds one. Beats arrive at 2/3 of a beat per core cycle,
-so the FIFO stays nearly empty. The longest wait for a bank slot is N - 1 = 7 cycles, in which at most three cells
-arrive, so the 4-cell queue never stops the FIFO in normal operation.
+so the FIFO stays nearly empty. A cell that is not held waits at most N - 1 = 7 cycles for its bank slot, in which
+at most three cells arrive. A packet's held first cell (below) can see its slot pass before its release and then
+wait a whole rotation after it, while the packet's next four cells arrive at line rate; the queue's five places take
+them all, so that in normal operation the queue stops neither the FIFO nor a packet's last cell in admission (bench
+test ``reset_tail``).
 
 An admitted packet that turns out bad is rewound: its write position returns to its first cell, so the next packet's
 first cell goes to the same bank. Had the bad packet's first cell taken that bank's slot, the next one would come a
