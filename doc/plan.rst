@@ -195,10 +195,12 @@ A channel is a routing gap between two hard objects of one row (two partitions, 
 between a hard object and the die's edge. A channel holds no standard cell and is at most 12 um wide. A placement
 region that holds a level's own cells, such as the top's logic band, is not a channel.
 
-``rlb_plane`` is 3:2 wide, sized so that its routed cells fill 58% of the core, with routing on M1 to M6. Data flows
-from south to north. The plane pins and ``plane_clk`` are on the south edge in bit order, and the core-side buses with
-``core_clk`` on the north edge. The plane domain fills the southern half, the FIFO lies across the middle, and the
-core logic and output registers lie along the north edge.
+``rlb_plane`` is 3:2 wide, with a core of 98.874 by 65.880 um and routing on M1 to M6. The core was sized so that
+the routed cells fill 58% of it, and it is kept as the RTL changes, since the top is drawn around it; the floorplan
+stops if the placed estimate would fill more than 62% of it. Data flows from south to north. The plane pins and
+``plane_clk`` are on the south edge in bit order, and the core-side buses with ``core_clk`` on the north edge. The
+plane domain fills the southern half, the FIFO lies across the middle, and the core logic and output registers lie
+along the north edge.
 
 ``amur_rlb`` is built in three bands from south to north, with routing on M1 to M7, and no net runs east and west
 over an SRAM:
@@ -391,6 +393,6 @@ review. The die outlines are goals of the sign-off (``die_area_um2``).
 =============  ===================  ==========  ==========  ============================================
 Level          Die (um)             Area (um2)  Goal (um2)  Basis
 =============  ===================  ==========  ==========  ============================================
-``rlb_plane``  101.034 x 68.04      6,874       6,875       3:2 core sized for 58% after routing
+``rlb_plane``  101.034 x 68.04      6,874       6,875       3:2 core sized for 58% after routing, then kept
 ``amur_rlb``   442.31 x 294.30      130,172     110,000     Bank row against the north edge, 140 um band (missed)
 =============  ===================  ==========  ==========  ============================================

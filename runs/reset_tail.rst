@@ -1,0 +1,97 @@
+A plane reset after a packet's last beat, and the cell queue's fifth place
+=========================================================================
+
+The interface specification (Interface, clocks, modes and resets) says that a packet whose last beat arrived before a
+plane reset is still cut only if its last cell had not passed admission, which is the case when the reset falls less
+than 7 to 9 core cycles after its last beat at the plane input. A reset 9 core cycles or more after a good in-window
+packet's last beat therefore leaves the packet complete. On the RTL of 576686c (DR-31) it did not: a good packet of
+168 B on plane 2, alone, with ``plane2_rst_n`` asserted 9.38 core cycles (8.0 ns) after the plane edge that took its
+last beat, was counted in ERROR2 and never released.
+
+Cause
+-----
+
+Admission lets a packet's first cell step only when the packer holds the second, and pushes it held when the packet
+has three cells or more. The second cell steps when the packer holds the third, and the release follows a cycle later,
+registered. A held cell's bank slot can come round while it is held, and the cell then waits a whole rotation (N core
+cycles) after the release. The cells behind it filled the 4-place cell queue and admission's push register, and the
+packet's last cell waited in admission until the cut reached it, so the packet was rewound.
+
+A trace of plane 2's admission (A) and cell queue (Q) on the RTL of 576686c at N = 8, for a 175 B packet (six cells)
+with a reset 10.12 core cycles after its last beat at 447.2 ns (bench run ``+test=reset_tail +seed=1``, with display
+lines added to a scratch copy of the two modules; ``nb`` is the bank whose slot the queue can take, ``cbank`` the
+oldest cell's bank, idle cycles left out)::
+
+    A u_admit 445.692 cv=1 first=1 idx=0 last=0 cell_valid=1 step=1 hold=1 cut=0 out_free=1 qv=0
+    Q u_cell_queue 446.545 nb=6 push=1 qh=1 rel=0 wp=0 cp=0 rp=0 holding=0 commit=0 cbank=0 ready=1 send=0
+    A u_admit 448.251 cv=1 first=0 idx=1 last=0 cell_valid=1 step=1 hold=0 cut=0 out_free=1 qv=0
+    Q u_cell_queue 448.251 nb=0 push=0 qh=1 rel=0 wp=1 cp=0 rp=0 holding=1 commit=0 cbank=0 ready=1 send=0
+    Q u_cell_queue 449.104 nb=1 push=1 qh=0 rel=1 wp=1 cp=0 rp=0 holding=1 commit=0 cbank=0 ready=1 send=0
+    Q u_cell_queue 453.370 nb=6 push=0 qh=0 rel=0 wp=4 cp=0 rp=0 holding=0 commit=0 cbank=0 ready=0 send=0
+    Q u_cell_queue 455.075 nb=0 push=0 qh=0 rel=1 wp=4 cp=0 rp=0 holding=0 commit=1 cbank=0 ready=0 send=0
+    A u_admit 455.928 cv=1 first=0 idx=5 last=1 cell_valid=0 step=0 hold=0 cut=0 out_free=0 qv=1
+    A u_admit 457.634 cv=1 first=0 idx=5 last=1 cell_valid=0 step=0 hold=0 cut=1 out_free=1 qv=1
+
+The first cell's slot (bank 0) comes in the cycle that the second cell steps (448.251 ns), the release reaches the
+queue a cycle later, and the cell commits a rotation later (455.075 ns). From 453.370 ns the queue is full with cells
+0 to 3, cell 4 waits in the push register, and the last cell waits in admission with no room until the cut reaches it
+at 457.634 ns.
+
+Releasing in the step's own cycle does not remove this. A trial with the release taken combinationally from the step
+(not kept) still cut 6 of 384 packets of 161 to 187 B at N = 8 (seeds 1 to 4): there the slot passed one cycle before
+the second cell's step, while the packer was still assembling the third cell, which a release cannot precede. A packet
+that may end bad by its third cell must not take a bank slot (DR-31), so the first cell cannot commit before the third
+cell is in the packer, and the wait of up to a rotation after that stays.
+
+Mend
+----
+
+The cell queue has five places (``rlb_cell_queue``, ``DEPTH``), enough for the cells that arrive at line rate while
+the first one waits, so they no longer keep the packet's last cell in admission. The hold, its registered release and
+its cancel are unchanged, so a packet that ends bad within three cells still takes no bank slot (bench ``rewinds``
+passes). Pointers count to twice the depth, and each quarter's read select counts modulo the depth.
+
+Probes of the bench test ``reset_tail`` (96 packets a run, seeds 1 to 8, 768 packets a row) on the RTL before the
+mend, on a 6-place queue and on the 5-place queue that was kept, all with the registered release. A row with the
+reset one plane cycle earlier (``+tail_lead=6``, 7.5 to 9.0 core cycles after the last beat) finds where the cuts
+end; the kept test resets 9.0 to 10.4 core cycles after the last beat::
+
+    RTL               N   bytes      reset 9.0 to 10.4: cut   reset 7.5 to 9.0: latest cut
+    576686c           8   161-187    55 of 768, up to 10.45   not run
+    576686c           8   33-1024    3 of 768, up to 9.75     not run
+    576686c           7   161-187    22 of 768, up to 9.92    not run
+    576686c           7   33-1024    2 of 768, up to 9.75     not run
+    6 places          8   161-187    0 of 768                 8.34
+    5 places (kept)   8   161-187    0 of 768                 8.34
+    5 places (kept)   8   33-1024    0 of 768                 8.34
+    5 places (kept)   7   161-187    0 of 768                 8.39
+    5 places (kept)   7   33-1024    0 of 768                 8.34
+    5 places (kept)   6   161-187    0 of 768                 8.44
+    5 places (kept)   6   33-1024    0 of 768                 8.34
+
+Every other packet of a run follows one of 33 to 512 B on the same plane without a gap. The bench's scratch builds of
+these probes are the ``make test-banks`` build at the bank count shown, outside the repository.
+
+Tests
+-----
+
+The bench test ``reset_tail`` sends 96 good in-window packets of 161 to 187 B (six cells) over the four planes in
+turn, every other one right behind a packet of 33 to 512 B, each followed by a plane reset at minimum length 9.0 to
+10.4 core cycles after its last beat at the plane input (6 plane cycles plus 0.02 to 0.98 of one after the edge that
+takes it), and a start at a varying core cycle. It fails when a packet is not released, and when the bench's own
+timing put a reset earlier than 9 core cycles. It runs in the sign-off's bench run
+``+test=plane_reset,reset_spill,reset_tail`` at both levels and in ``make test-banks`` at 6 and 7 banks. On the RTL of
+576686c it fails at 8 banks (seed 1: 3 of 96 packets cut, 9.41 to 10.12 core cycles after their last beat); on the
+mended RTL it passes at 6, 7 and 8 banks.
+
+The cell queue's unit bench now checks that the queue is full only with five cells held; with four places it fails
+(11 errors at the first seed). ``make test-trace`` agrees with the reference model on all twelve runs, the new one
+included, and ``make test-banks`` passes every run at 6 and 7 banks.
+
+The partition's core
+--------------------
+
+The partition's floorplan sized its core from the synthesized area at 58%, which for this RTL (5,184 flops, 276
+more) asks for 101.250 by 67.500 um where the top is drawn around 98.874 by 65.880 um. The floorplan now keeps that
+core (``core_size``) and stops if the placed estimate would fill more than 62% of it; this RTL fills 60.5%. The 565
+pin shapes at the floorplan are the same as run T4's partition's.
