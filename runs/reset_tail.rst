@@ -95,3 +95,34 @@ The partition's floorplan sized its core from the synthesized area at 58%, which
 more) asks for 101.250 by 67.500 um where the top is drawn around 98.874 by 65.880 um. The floorplan now keeps that
 core (``core_size``) and stops if the placed estimate would fill more than 62% of it; this RTL fills 60.5%. The 565
 pin shapes at the floorplan are the same as run T4's partition's.
+
+Partition run V1
+----------------
+
+The partition was laid out again from synthesis on this RTL (394f21f, flow of main, 4 threads) and signed off with
+``--record`` at bd1bf7c (``signoff run signoff/rlb_plane.toml --record``): SIGNOFF PASS, 27 checks passed. Its
+abstract is the same, byte for byte, as that of run R3's partition, against which run B1's top was placed and routed.
+
+================================  ==========================  ==========================
+Figure                            Run R3 (576686c)            Run V1 (this RTL)
+================================  ==========================  ==========================
+Cells at synthesis                20,239                      20,529
+Flops at the floorplan            4,908                       5,184
+Core (um)                         98.874 x 65.880             98.874 x 65.880 (kept)
+Cell area (sign-off)              3,855.5 um2                 4,047.1 um2 (24,239 cells)
+Cell area over the core           59.2%                       62.1%
+After the tree (SS setup / hold)  not in this record          +8.2 / +29.2 ps (FF hold +9.4 ps)
+Global route (SS setup)           not in this record          -0.5 ps
+Detailed route                    0 violations                0 violations; the ECO found nothing to repair
+Sign-off setup (SS func)          +5.7 ps                     +2.6 ps
+Sign-off hold (worst, FF func)    +6.8 ps                     +8.1 ps
+Static IR drop                    0.26%                       0.265% (1.86 mV)
+Power (sign-off workload)         13.0 mW                     13.6 mW
+Mutants caught, all / control     86.7% / 95%                 90% (27 of 30, 2 more shown equivalent) / 95%
+Coverage, lines / branches        100% / 99.6%                100% / 99.6%
+================================  ==========================  ==========================
+
+The four mutants that survive are among those listed before (``rlb_admit.sv:358``, ``:321``, ``:322`` and the
+control draw's ``rlb_reset_sync.sv:17``); the earlier ``rlb_cell_queue.sv`` survivor, a bit of ``cell_aux`` set in
+reset, was not drawn this time. The partition's layout as its final stage draws it is
+``runs/plane_v1_final_layout.png``.

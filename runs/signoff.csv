@@ -14,16 +14,16 @@ amur_rlb,synth_cells,61141
 amur_rlb,timed_endpoints,74140
 amur_rlb,wire_length_um,1.98701e+06
 rlb_plane,bench_release_gbps,398.4
-rlb_plane,cell_area_um2,3855.52
+rlb_plane,cell_area_um2,4047.06
 rlb_plane,core_area_um2,6513.82
 rlb_plane,die_area_um2,6874.35
 rlb_plane,excepted_endpoints,644
 rlb_plane,exceptions,8
-rlb_plane,hold_slack_ns,0.006759
+rlb_plane,hold_slack_ns,0.008051
 rlb_plane,max_delays_ns,0.853
 rlb_plane,period_ns,0.853
-rlb_plane,power_mw,13.0123
-rlb_plane,setup_slack_ns,0.005679
-rlb_plane,synth_cells,20239
-rlb_plane,timed_endpoints,20392
-rlb_plane,wire_length_um,130147
+rlb_plane,power_mw,13.6026
+rlb_plane,setup_slack_ns,0.002566
+rlb_plane,synth_cells,20529
+rlb_plane,timed_endpoints,21496
+rlb_plane,wire_length_um,139218
