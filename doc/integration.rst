@@ -10,10 +10,10 @@ GDS, LEF abstract, Liberty at SS, TT and FF, the netlist, SPEF and the SDC of mo
 The bank count is the top's parameter ``N_BANKS``, which the top passes to every partition. The partition is hardened
 at 8 banks only, so a top built with 6 or 7 banks needs a partition built, laid out and signed off with that count.
 
-The block is not signed off. The partition passes the full sign-off (run R3, ``runs/rewind_hold.rst``). The top's
-latest layout (run T2, ``runs/top_mends_route.rst``, signed off with run R3's partition as run T4) has a clean
-detailed route and passes DRC, LVS and the routing rules, but its timing is not repaired, and it fails slack,
-clocks, electrical limits and IR drop. Where the top is not closed, this document gives the partition's figures and
+The block is not signed off. The partition passes the full sign-off (run V1, ``runs/reset_tail.rst``). The top's
+latest layout (run B2, ``runs/reset_tail.rst``, with run V1's partition and the descriptor SRAMs' supply bridges)
+passes DRC, LVS and the static IR drop, but its detailed route leaves 2 spacing markers, its timing is not repaired,
+and it fails slack, clocks and electrical limits. Where the top is not closed, this document gives the partition's figures and
 says which of the top's are still open. Every figure names the run record in ``runs/`` that made it. A figure that
 rests on the SRAMs' typical-only views is an estimate and is marked so.
 
@@ -87,17 +87,16 @@ The 3% static drop of each rail is shared between the levels, since their drops 
 =============  ======  ===============================================  ======================================
 Level          Share   Measured                                         Record
 =============  ======  ===============================================  ======================================
-``rlb_plane``  1%      Pass (0.26%, run R3)                             ``rewind_hold.rst``
-``amur_rlb``   2%      Fail, 7.66% on VDD and 11.2% on VSS at the       ``queue_supply.rst``
-                       descriptor SRAMs (run T4). With their bridges
-                       1.36% and 1.63% by the project's own analysis
-                       of run T4's database, not yet laid out
+``rlb_plane``  1%      Pass (0.265%, run V1)                            ``reset_tail.rst``
+``amur_rlb``   2%      Pass, 1.41% on VDD and 1.62% on VSS with the     ``reset_tail.rst``,
+                       descriptor SRAMs' bridges (run B2); without      ``queue_supply.rst``
+                       them 7.66% and 11.2% (run T4)
 =============  ======  ===============================================  ======================================
 
 The partition's figure was taken with ideal supplies on its 13 M6 pins, so the top's drop comes on top of it. The
 sign-off adds 6 mW to each 256x256 SRAM and 1.5 mW to each 256x34 SRAM on top of the 3.3 mW that each fakeram view
-gives at the workload's clock, so the SRAMs' share of the drop is an estimate. The sign-off power figure is 182.9 mW for the top (``runs/top_release_route.rst``) and 12.9 mW for the
-partition (``runs/plane_port_hold.rst``).
+gives at the workload's clock, so the SRAMs' share of the drop is an estimate. The sign-off power figure is 194.3 mW for the top, its four partitions included (run B2), and 13.6 mW for
+the partition (run V1, ``runs/reset_tail.rst``).
 
 Clocks
 ------
@@ -122,8 +121,8 @@ register and SRAM clock pins.
 ================================  ======  ====================  ==========  ==========================================
 Clock and sinks                   Corner  Insertion (ps)        Skew (ps)   Record
 ================================  ======  ====================  ==========  ==========================================
-``core_clk``, partition           SS      118.7 to 163.5        44.8        ``level_report_rlb_plane.rst``
-``plane_clk``, partition          SS      130.3 to 143.6        13.3        ``level_report_rlb_plane.rst``
+``core_clk``, partition           SS      154.8 to 165.1        10.3        ``reset_tail.rst`` (run V1)
+``plane_clk``, partition          SS      148.7 to 164.2        15.5        ``reset_tail.rst`` (run V1)
 ``planeP_clk`` from the top port  SS      130.7 to 144.0        13.3        ``level_report_amur_rlb.rst``
 ``planeP_clk`` from the top port  FF      73.8 to 85.8          12.0        flat timing of run R1
 ``core_clk``, top registers       SS      558.7 to 872.7        314.0       ``level_report_amur_rlb.rst``

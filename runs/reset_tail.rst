@@ -126,3 +126,54 @@ The four mutants that survive are among those listed before (``rlb_admit.sv:358`
 control draw's ``rlb_reset_sync.sv:17``); the earlier ``rlb_cell_queue.sv`` survivor, a bit of ``cell_aux`` set in
 reset, was not drawn this time. The partition's layout as its final stage draws it is
 ``runs/plane_v1_final_layout.png``.
+
+Top run B2
+----------
+
+Run B1 (``runs/queue_supply.rst``) had laid the top out on the grid with the descriptor SRAMs' supply bridges from
+run T4's scan database through the global route, against run R3's partition views. Since run V1's abstract is the same
+as run R3's, run B2 took run B1's global route on: the detailed route (24 passes, 1 h 41 min on 8 threads, 30.8 GB at
+its peak; 48,919 violations after the first pass, 13,909 after the second, 131 after the twelfth and 2 after the
+last), the antenna check
+(no net over the ratio), fill, extraction, the ECO stage with the repair off, the final database, GDS, views and
+reports against run V1's partition, with the flow of main. Its synthesized netlist is byte for byte that of a new
+synthesis of the top at this RTL.
+
+The route leaves 2 markers, an M3 spacing between ``net24879`` and a VDD strap at (147.418, 198.990) and
+(147.418, 199.530) um. The ECO stage routes markers again only with its repair, so they stand in the final database.
+A trial on the filled database (not kept, 4 threads) unrouted that net and routed it again incrementally: the detailed
+route stopped at its first pass on a pin without access point (DRT-1231,
+``u_release_out.g_slot[14].data[173]_reg/SE``), and with that pin's net unrouted as well it passed the pin access but
+was stopped at 40% of its first pass (18 violations open, 32 GB) to leave memory for the sign-off.
+
+The top's sign-off at bd1bf7c, after run V1's (``signoff run signoff/amur_rlb.toml --record``, 10 jobs, 1 h 54 min):
+SIGNOFF FAIL, 23 checks passed. Failed: ``routing`` (the 2 markers) and ``ir``, whose drop items both pass and which
+failed only on the pending row of the drop miss, now removed. Open under their rows: slack, clocks, electrical and the
+die-area goal. ``levels`` passes, since run V1's sign-off had judged the partition's GDS first, and ``record`` wrote
+the top's figures into ``runs/signoff.csv``.
+
+===================================  =====================================  =====================================
+Figure                               Run T4 (run T2's route, no bridges)    Run B2 (run B1's route, bridges)
+===================================  =====================================  =====================================
+Static IR drop, VDD / VSS            7.66% / 11.2% (partitions at 0 mW)     1.41% (9.88 mV) / 1.62% (11.4 mV)
+Power (sign-off workload)            132.9 mW (partitions at 0 mW)          194.3 mW
+Setup, SS / TT / FF func             -404.7 / -127.9 / -10.5 ps             -306.0 / -67.0 / +34.6 ps
+Hold, SS / TT / FF func              -68.6 / -67.6 / -64.8 ps               -80.4 / -72.4 / -68.6 ps
+Slew, pins over at SS / TT / FF      390 / 89 / 65                          341 / 61 / 40
+Port registers off the mean (SS)     1 of 882                               62 of 882
+Core insertion, top registers (SS)   540.8 to 692.9 ps (run T2)             565.4 to 767.5 ps (own check)
+Core skew across levels (SS)         165.1 ps                               145.6 ps (TT 119.2, FF 101.1)
+Routing markers                      0                                      2
+DRC, LVS                             pass, pass                             pass (270 of 1,350 windows), pass
+Cell area                            13,475 um2                             13,730 um2
+===================================  =====================================  =====================================
+
+The worst setup path runs from ``u_crossbar.select_copy[1][2]`` to ``buf_data[156]`` at SS, and the worst hold path
+from ``u_descq_0.input_data[20]`` to the scan input of ``u_release_out.g_slot[10].data[100]``; nothing is repaired
+after the tree and global route. The own checks on run B2 and run V1 (``make own-checks`` with the final databases
+held): gate-level reset and scan shift pass at both levels (top chains of 1,663 to 4,105 flops, partition 1,663 and
+3,521); the partition's figures pass (core 154.8 to 165.1 ps, 10.3 ps of skew; plane 148.7 to 164.2 ps, 15.5 ps;
+hold buffers 2.03%; SLVT 1.69%) and its outline check fails on the routed utilization of 62.5% against the plan's
+58%; the top's figures fail on core insertion and skew; the flat timing fails at every corner and mode on the top's
+core tree and paths and passes the plane clocks (149.1 to 164.6 ps, 15.5 ps at SS). The top's outline check did not
+run, since the make recipe stopped at the partition's. The top's layout is ``runs/top_b2_final_layout.png``.

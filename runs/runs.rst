@@ -145,6 +145,7 @@ amur_rlb   a73b59b  clock tree, repair (B1)         -104.2    -38.2     +8.5 FF 
 amur_rlb   a73b59b  global route (B1)               -237.4    -91.9     -15.2     13        not run  13,730      queue_supply.rst
 amur_rlb   a73b59b  ECO, routed afresh (E1)         -290.7    -132.7    -9.0      7         2        13,721      top_eco_reroute.rst
 rlb_plane  394f21f  sign-off bd1bf7c (PASS, V1)     +2.6      0         +8.1      0         0        4,047       reset_tail.rst
+amur_rlb   a73b59b  final, bridges, V1 plane (B2)   -306.0    -241.4    -80.4     13        2        13,730      reset_tail.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

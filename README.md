@@ -8,13 +8,14 @@ Four plane partitions (`rlb_plane`, hardened once) sit under the top (`amur_rlb`
 descriptor queues, the release head, the read scheduler, the spill unit, the skew estimator and the configuration
 unit. The core runs at 853 ps and the planes at 1280 ps.
 
-![The top amur_rlb of run T2: 442.3 by 294.3 um](runs/top_mends_t2_final_layout.png)
+![The top amur_rlb of run B2: 442.3 by 294.3 um](runs/top_b2_final_layout.png)
 
-The top `amur_rlb` of run T2 (`runs/top_mends_route.rst`, RTL a73b59b, flow 4d17c24), as its final stage draws it:
-the four partitions along the south edge, the logic band of 140 um above them, and the bank row against the north
-edge with each SRAM behind its own pin channel. Its detailed route is clean, but its timing is not repaired, so the
-top is not signed off. Release 1.0's top is `runs/top_release_route_layout.png` (run R1), and the partition as
-signed off now is `runs/plane_r3_final_layout.png` (run R3, `runs/rewind_hold.rst`).
+The top `amur_rlb` of run B2 (`runs/reset_tail.rst`, top RTL a73b59b, the top flow of main at bd1bf7c), as
+its final stage draws it: the four partitions along the south edge, the logic band of 140 um above them, and the bank
+row against the north edge with each SRAM behind its own pin channel and the descriptor SRAMs' supply bridges between
+banks 3 and 4. Its detailed route leaves 2 markers, and its timing is not repaired, so the top is not signed off.
+Release 1.0's top is `runs/top_release_route_layout.png` (run R1), and the partition as signed off now is
+`runs/plane_v1_final_layout.png` (run V1, `runs/reset_tail.rst`).
 
 ## Status
 
@@ -126,7 +127,7 @@ began; run afterwards alone (`--only levels`) it passes. Its `record` check fail
 holds run R1's top figures. A top rebuilt by `make` from main is laid out anew against run R3's views, which has
 not been run.
 
-The top's static drop miss lies at the four descriptor SRAMs alone (`runs/queue_supply.rst`): each one's own M6 pairs
+The top's static drop miss of runs T2 and T4 lay at the four descriptor SRAMs alone (`runs/queue_supply.rst`): each one's own M6 pairs
 cross a single M7 strap of each net, so the upper SRAM of each column sent its 6.8 mA 10 to 30 um down one strap to
 the nearest feed row, while the banks dropped about 5 mV. The grid stage now continues those pairs as bridges from
 bank 3 to bank 4, across both columns and their pin channels, with two more M7 straps of each net between the grid's
@@ -136,7 +137,30 @@ and 11.4 mV (1.63%) on VSS, against 2%. A diagnostic global route after the tree
 without. Run B1 then laid the top out again on this grid from run T4's scan database, through the global route:
 after the tree setup is -104.2 ps and hold +24.4 ps at SS (FF +8.5 ps), with core skew of 56.3 ps, and the global
 route overflows by 13 after its repair (run T2: 12), every unit at a bank's pin margin as before. Run B1 was stopped
-there, so the new shapes have not been through a detailed route, DRC, LVS or sign-off.
+there; run B2 below took it on from the detailed route.
+
+A later fault of the partition RTL, which DR-31's hold brought, is mended (DR-32, `runs/reset_tail.rst`, 394f21f): a
+plane reset 9 to 10.45 core cycles after a good in-window packet's last beat still cut the packet, where the interface
+says that 9 or more leave it complete. The packet's held first cell could see its bank's slot pass before its release
+and then wait a whole rotation, while the cells behind it filled the 4-place cell queue and kept the last cell in
+admission. The cell queue now has five places; the hold, its release and its cancel are unchanged, so bad packets of
+up to three cells still take no bank slot. The bench test `reset_tail` (96 packets of 161 to 187 B, alone or right
+behind another, each with a reset 9.0 to 10.4 core cycles after its last beat) fails on the RTL before the change at
+7 and 8 banks and passes at 6, 7 and 8; it runs in the sign-off's bench at both levels and in `make test-banks`. The
+partition keeps the core of 98.874 by 65.880 um that the top is drawn around, now 62.1% filled, and was laid out again
+and signed off with `--record` (run V1): SIGNOFF PASS, 27 checks passed (setup +2.6 ps, hold +8.1 ps, static IR drop
+0.265%). Its abstract is byte for byte run R3's, so run B1's top, placed, clocked and routed globally against run
+R3's views on the bridged grid, was routed in detail (24 passes, 1 h 41 min on 8 threads) and finished against run
+V1's partition (run B2). Its route leaves 2 markers, an M3 spacing of one net to a VDD strap at (147.42, 199.0) and
+(147.42, 199.5) um, which the stage does not route again while the repair is off. The top's sign-off of run B2 gives
+SIGNOFF FAIL with 23 checks passed, among them function (bench 19 of 19, mutants, coverage), equivalence, gate-level
+simulation, crossings, DRC, LVS, the power grid and `levels`; it fails on `routing` (those 2 markers) and on `ir` only
+because the drop's pending row was still listed, and is open on slack, clocks, electrical limits and the die-area goal. The static IR drop, with run V1's partition signed off first, is 1.41% on VDD and 1.62% on VSS
+against 2% (run T4: 7.66% and 11.2%), so the bridges mend it and its pending row goes. DRC (on the deck's draw of
+270 of 1,350 windows) and LVS pass. Unrepaired, setup misses by 306.0 ps at SS (`u_crossbar.select_copy` to
+`buf_data`) and hold by 80.4 ps at SS (68.6 ps at FF), with 341 pins over their slew limit at SS; core insertion is
+565.4 to 767.5 ps at SS, 202.2 ps of skew (own check), and 62 of 882 port registers stand over 42.7 ps from the
+mean. A top built by `make` from main is placed and clocked against run V1's views, which has not been run.
 
 The `signoff` command installed on the flow machine is the project's sign-off and a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Figures that rest on the SRAMs' typical-only views (SRAM pin timing, bank
@@ -144,49 +168,55 @@ clock offsets, IR drop at the SRAMs) are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with `--record`, on the RTL of 576686c (run R3); before: SIGNOFF PASS, 27 passed, RTL of a73b59b and bench of ec1b44a (run T1's partition); release run SIGNOFF PASS, 28 passed (run R1 at 447acca) | `signoff run signoff/rlb_plane.toml --record` at 59eb227, run R3, `runs/rewind_hold.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed (function, equivalence, gate-level simulation, crossings, constraints, power, routing, DRC, LVS and more); open under their rows: ir, slack, clocks, electrical, goals; failed: levels (the partition's sign-off was still running when the top's began; `--only levels` afterwards passes), record (run R1's top figures in `runs/signoff.csv`); run T2 before: SIGNOFF FAIL, 19 passed | `signoff run signoff/amur_rlb.toml` at 59eb227 on run T4 (run T2's route with run R3's partition), `runs/rewind_hold.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with `--record`, on the RTL of 394f21f with the five-place cell queue (run V1); before: SIGNOFF PASS, 27 passed, RTL of 576686c (run R3); release run SIGNOFF PASS, 28 passed (run R1 at 447acca) | `signoff run signoff/rlb_plane.toml --record` at bd1bf7c, run V1, `runs/reset_tail.rst`, `runs/signoff.csv` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed (function, equivalence, gate-level simulation, crossings, constraints, power, grid, DRC on 270 of 1,350 windows, LVS, levels and more); failed: routing (2 M3 spacing markers, listed), ir (passes at 1.41% and 1.62%; failed only on its pending row, since removed); open under their rows: slack, clocks, electrical, goals; run T4 before: SIGNOFF FAIL, 23 passed | `signoff run signoff/amur_rlb.toml --record` at bd1bf7c on run B2 (run B1's global route, routed in detail and finished with run V1's partition), `runs/reset_tail.rst` |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
-| Bench runs passing (sign-off `bench`) | all | top 19 of 19 items, partition 16 of 16 items (the twelve runs, with the test `rewinds` in the run `errors,rewind_wait,rewinds`) | sign-offs of runs T4 and R3 at 59eb227 |
-| Bench at 6 and 7 banks (`make test-banks`) | every run passes | 12 of 12 (with `rewinds`) | `make test` at 59eb227 |
-| Bench traces agreeing with the reference model | all | 12 of 12, no assertion firing (seed 1, the listed runs; seeds 2 to 8 disagree in most runs, see Open items) | `make test-trace` with `--assert` at 59eb227, `model/README.rst` |
-| Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit` at 59eb227; 300 of 300 seeds once on earlier RTL | `runs/admit_unit_bench.rst` |
+| Bench runs passing (sign-off `bench`) | all | top 19 of 19 items, partition 16 of 16 items (the twelve runs, with the test `reset_tail` in the run `plane_reset,reset_spill,reset_tail`) | sign-offs of runs B2 and V1 at bd1bf7c |
+| Bench at 6 and 7 banks (`make test-banks`) | every run passes | 14 of 14 (with `rewinds` and `reset_tail`) | `make test-banks` at 394f21f |
+| Bench traces agreeing with the reference model | all | 12 of 12, no assertion firing (seed 1, the listed runs; seeds 2 to 8 disagree in most runs, see Open items) | `make test-trace` with `--assert` at 394f21f, `model/README.rst` |
+| Admission unit bench (`rlb_admit_tb`) | every seed passes | 8 of 8 seeds in `make test-unit` at bd1bf7c; 300 of 300 seeds once on earlier RTL | `runs/admit_unit_bench.rst` |
 | Spill unit bench (`rlb_spill_tb`) | every seed passes | 4 of 4 seeds in `make test-unit` | `make test-unit`, 33f69f8 |
 | Read scheduler unit bench (`rlb_read_sched_tb`) | every seed passes; at least 1.33 reads a cycle | 4 of 4 seeds in `make test-unit`, 40 of 40 once; 1.98 cells a cycle with every plane writing (seed 1) | `runs/unit_benches.rst` |
 | Other unit benches in `tests/unit` (twelve, the smoke bench in five tests) | every seed passes | 61 of 61 runs in `make test-unit` | `runs/unit_benches.rst` |
-| Mutants caught, top / partition | 85% all, 70% control | top 100% (30 of 30, 3 more shown equivalent) and 100% (20 of 20); partition 86.7% (26 of 30, 2 more shown equivalent) and 95% (19 of 20) | sign-offs of runs T4 and R3 at 59eb227, `runs/rewind_hold.rst` |
-| RTL coverage, lines / branches | 90% | top 99.8% / 99.5%, partition 100% / 99.6%, at the RTL of 576686c | sign-offs of runs T4 and R3 at 59eb227 |
-| Partition cells at synthesis | 20,000 planned, at most 30,000 | 20,239 (RTL of 576686c; 19,939 before) | partition sign-off `size`, run R3 |
+| Mutants caught, top / partition | 85% all, 70% control | top 100% (30 of 30, 3 more shown equivalent) and 100% (20 of 20); partition 90% (27 of 30, 2 more shown equivalent) and 95% (19 of 20) | sign-offs of runs B2 and V1 at bd1bf7c, `runs/reset_tail.rst` |
+| RTL coverage, lines / branches | 90% | top 99.8% / 99.5%, partition 100% / 99.6%, at the RTL of 394f21f | sign-offs of runs B2 and V1 at bd1bf7c |
+| Partition cells at synthesis | 20,000 planned, at most 30,000 | 20,529 (RTL of 394f21f; 20,239 before) | partition sign-off `size`, run V1 |
 | Top cells at synthesis | 56,000 planned, at most 84,000 | 61,402 (RTL of a73b59b; 61,157 before) | synthesis of run T1, `runs/top_mends_route.rst` |
 | Die area, partition / top | at most 6,875 / 110,000 um2 | 6,874.4 / 130,172 um2 (top missed, listed; 109,393 at the band of 93 um) | partition sign-off `goals`; top floorplan of run F2 at 9170353, `runs/top_band_140.rst` |
-| Routed setup / hold, partition | slack at least 0 | +5.7 ps / +6.8 ps (run R3, RTL of 576686c; +10.5 / +7.0 ps before) | partition sign-off of run R3, `runs/signoff.csv` |
+| Routed setup / hold, partition | slack at least 0 | +2.6 ps / +8.1 ps (run V1, RTL of 394f21f; +5.7 / +6.8 ps before) | partition sign-off of run V1, `runs/signoff.csv` |
 | Top setup / hold after the tree and repair (SS func) | slack at least 0 | -64.1 ps / +16.6 ps (FF hold +8.8 ps), RTL of a73b59b (run T1, `runs/top_mends_route.rst`); before: -86.3 ps / +26.2 ps (FF hold +8.3 ps), `rel_tready` to the release output registers, band 140 um (run F2 at 5c9d262, `runs/top_band_140.rst`); earlier at 93 um -54.9 ps / +25.0 ps (FF hold +7.5 ps), one `rel_tready` path to a release output register (TNS -63.0 ps); run L4 -19.7 / +23.8 ps | run N2 at 3016ef9, `runs/top_band_floorplan.rst` |
-| Top setup / hold, routed (func) | slack at least 0 | repaired and routed afresh (run E1, own report): SS -290.7 / -9.0 ps, TT -62.6 / -10.2 ps, FF +18.9 / -13.5 ps, 2 shorts left, not on main; SS -404.7 / -68.6 ps, TT -127.9 / -67.6 ps, FF -10.5 / -64.8 ps, clean route, unrepaired (runs T2 and T4; run T2's stopped ECO had reached -237.7 / +21.0 ps at SS); run R1 before: SS -701.4 / -201.8 ps | sign-off `slack`, run T2 at 4d17c24 and run T4 at 59eb227, `runs/top_mends_route.rst` |
+| Top setup / hold, routed (func) | slack at least 0 | clean-route top on the bridged grid, unrepaired (run B2): SS -306.0 / -80.4 ps, TT -67.0 / -72.4 ps, FF +34.6 / -68.6 ps; repaired and routed afresh (run E1, own report): SS -290.7 / -9.0 ps, TT -62.6 / -10.2 ps, FF +18.9 / -13.5 ps, 2 shorts left, not on main; SS -404.7 / -68.6 ps, TT -127.9 / -67.6 ps, FF -10.5 / -64.8 ps, clean route, unrepaired (runs T2 and T4; run T2's stopped ECO had reached -237.7 / +21.0 ps at SS); run R1 before: SS -701.4 / -201.8 ps | sign-off `slack`, run B2 at bd1bf7c, `runs/reset_tail.rst`; run T2 at 4d17c24 and run T4 at 59eb227, `runs/top_mends_route.rst` |
 | SRAM pins, routed (SS / FF) | slack at least 0 | run T4, unrepaired: write setup -210.8 ps, read setup -404.7 ps / write hold +31.8 ps at SS, -31.5 ps at FF (run T2 write setup -198.5 ps); run N2 after the tree: write setup +8.6 ps, read setup +34.7 ps, write hold +10.9 ps | `make report-top` of runs T4 and T2; run N2 at 3016ef9, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
-| Top detailed route | no violation | 2 M3 shorts after 24 passes of the ECO's fresh route of the repaired top (run E1, `runs/top_eco_reroute.rst`, 1 h 54 min); 0 after 15 passes (run T2, RTL of a73b59b, 2 h 12 min); 2 after 24 passes (run F2 at 53447b9); 27,484 after two passes at 93 um (run R1) | `runs/top_mends_route.rst`, `runs/top_band_140.rst`, `runs/top_release_route.rst` |
-| Top DRC and LVS | clean | pass / pass (runs T4 and T2; run R1 before: DRC 3 of 20 rule items, LVS 1,309 shorts) | sign-off `drc`, `lvs`, run T4 at 59eb227 |
-| Partition aspect and utilization | 3:2, 58% | 1.501, 59.6% routed (run R3), over the 1 point allowed (listed); 59.3% on run T1's partition, 58.2% before that | own floorplan check on run R3 |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 2.17% (1,147) / 1.21% (1,616, unrepaired) | own check `check-figures`, runs R3 and T4 |
-| SLVT share, partition / top | at most 28% | 0.84% / 4.65% | own check, runs R3 and T4 |
-| Core insertion and skew, partition | 600 ps, 80 ps | 154.1 to 163.0 ps, 8.9 ps (SS) | own check `check-figures`, run R3 |
-| Plane insertion and skew, partition and across levels | 350 ps, 80 ps | 149.4 to 169.6 ps, 20.2 ps (SS, run R3); from the top's ports 149.8 to 170.0 ps, 20.2 ps (SS, run T4; run T2 152.3 to 165.5 ps, 13.2 ps) | own check and flat timing, runs R3 and T4 |
-| Core insertion and skew, top registers | 600 ps, 80 ps | routed in run T2 (RTL of a73b59b, unrepaired): 540.8 to 692.9 ps, 152.1 ps at SS; 323.0 to 424.3 ps, 101.3 ps at FF; with the SRAM and partition pins 502.1 to 739.3 ps at SS (own check); after run T1's tree 546.8 to 634.5 ps, 87.7 ps at SS, 329.7 to 380.4 ps, 50.7 ps at FF (`runs/top_mends_route.rst`); before: after the tree 560.8 to 606.5 ps, 45.7 ps at SS (run F2, 5c9d262, `runs/top_band_140.rst`); routed in run R1: 558.7 to 872.7 ps, 314.0 ps at SS | `make report-top` and `check-figures`, run T2 at 4d17c24; level reports, run R1, `runs/level_report_amur_rlb.rst` |
+| Top detailed route | no violation | 2 M3 spacing markers after 24 passes (run B2 on run B1's global route, 1 h 41 min, listed); 2 M3 shorts after 24 passes of the ECO's fresh route of the repaired top (run E1, `runs/top_eco_reroute.rst`, 1 h 54 min); 0 after 15 passes (run T2, RTL of a73b59b, 2 h 12 min); 2 after 24 passes (run F2 at 53447b9); 27,484 after two passes at 93 um (run R1) | `runs/top_mends_route.rst`, `runs/top_band_140.rst`, `runs/top_release_route.rst` |
+| Top DRC and LVS | clean | pass (on the deck's draw of 270 of 1,350 windows) / pass (run B2; runs T4 and T2 before; run R1 before: DRC 3 of 20 rule items, LVS 1,309 shorts) | sign-off `drc`, `lvs`, run B2 at bd1bf7c, run T4 at 59eb227 |
+| Partition aspect and utilization | 3:2, 58% | 1.501, 62.5% routed (run V1, core kept since run R3), over the 1 point allowed (listed); 59.6% in run R3 | own floorplan check on run V1 |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 2.03% (1,129) / 1.31% (1,765, unrepaired) | own check `check-figures`, runs V1 and B2 |
+| SLVT share, partition / top | at most 28% | 1.69% / 4.66% | own check, runs V1 and B2 |
+| Core insertion and skew, partition | 600 ps, 80 ps | 154.8 to 165.1 ps, 10.3 ps (SS) | own check `check-figures`, run V1 |
+| Plane insertion and skew, partition and across levels | 350 ps, 80 ps | 148.7 to 164.2 ps, 15.5 ps (SS, run V1); from the top's ports 149.1 to 164.6 ps, 15.5 ps (SS, run B2; run T4 149.8 to 170.0 ps, 20.2 ps) | own check and flat timing, runs V1 and B2 |
+| Core insertion and skew, top registers | 600 ps, 80 ps | routed in run B2 (unrepaired): 565.4 to 767.5 ps, 202.2 ps at SS (own check); routed in run T2 (RTL of a73b59b, unrepaired): 540.8 to 692.9 ps, 152.1 ps at SS; 323.0 to 424.3 ps, 101.3 ps at FF; with the SRAM and partition pins 502.1 to 739.3 ps at SS (own check); after run T1's tree 546.8 to 634.5 ps, 87.7 ps at SS, 329.7 to 380.4 ps, 50.7 ps at FF (`runs/top_mends_route.rst`); before: after the tree 560.8 to 606.5 ps, 45.7 ps at SS (run F2, 5c9d262, `runs/top_band_140.rst`); routed in run R1: 558.7 to 872.7 ps, 314.0 ps at SS | `check-figures`, run B2; `make report-top` and `check-figures`, run T2 at 4d17c24; level reports, run R1, `runs/level_report_amur_rlb.rst` |
 | SRAM clock pins against the top registers' mean (SS) | within the level's 80 ps | routed: 75.5 to 157.1 ps before the mean (run R1); -20.2 to +29.2 ps after the tree (run N2) | level reports, run R1; run N2; estimate |
 | Top global route overflow | 0 | band 140 um: 12 after the tree and 13 after repair with the descriptor SRAMs' bridges (run B1, `runs/queue_supply.rst`); 4 after the tree (run T1, RTL of a73b59b, `runs/top_mends_route.rst`); 8 after the tree, 13 after setup repair (run F2 at 53447b9, `runs/top_band_140.rst`); band 93 um: 269 after the tree (run N2 at 3016ef9, the best of five); run N1 46 placed and 360 after the tree, run L4 302, run L3 147 and 313, run N3 560; run R2 238 (4cd39a2); a band of 140 um outside the die-area goal 8 (run D2) | `runs/top_band_floorplan.rst`, `runs/top_register_names.rst`, `runs/top_band_height.rst` |
 | Nets routed east and west over an SRAM | none | 47 nets with such a guide beyond the 8 um pin-edge margin (run N1, placed); after the tree 135 units of overflow over the SRAMs (run N2) | `runs/top_band_floorplan.rst` |
-| Core skew across levels | 100 ps | 165.1 ps (SS), 126.9 (TT), 107.3 (FF) on run T2's unrepaired route, the same with run R3's partition (run T4); run R1 327.2 ps (SS) | own flat timing, runs T2 and T4 |
-| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (run T4's top: 12 chains of 1,663 to 4,105 flops; partition run R3: 1,663 and 3,245) | own check `check-gate`, run T4 at 59eb227 |
+| Core skew across levels | 100 ps | 145.6 ps (SS), 119.2 (TT), 101.1 (FF) on run B2's unrepaired route with run V1's partition; runs T2 and T4 165.1 ps (SS); run R1 327.2 ps (SS) | own flat timing, run B2 |
+| Four-state reset and scan shift on netlists | no unknown control output; every chain shifts | pass on both levels' final netlists (run B2's top: 12 chains of 1,663 to 4,105 flops; partition run V1: 1,663 and 3,521) | own check `check-gate`, run B2 at bd1bf7c |
 | Top channels, pins and layers | at most 12 um, free of cells; pin sides | 15 channels, at most 12.0 um, none with a cell; every pin on its side | floorplan check (`scripts/check_floorplan.tcl`) on run T2's final database |
-| Static IR drop, partition / top | 1% / 2% | 0.26% (run R3) / 7.66% on VDD at `u_descq_1.u_ram` and 11.2% on VSS at `u_descq_3.u_ram` (runs T4 and T2, listed; run R1 at 93 um: 1.81% and 1.65%); with the descriptor SRAMs' bridges drawn on run T4's database 1.36% and 1.63% (own analysis, not laid out) (estimate: SRAM power as given) | sign-off `ir`, runs R3 and T4 at 59eb227; `scripts/ir_queues.tcl` on run T4, `runs/queue_supply.rst` |
+| Static IR drop, partition / top | 1% / 2% | 0.265% (run V1) / 1.41% on VDD and 1.62% on VSS with the descriptor SRAMs' bridges (run B2; runs T4 and T2 without them: 7.66% and 11.2%) (estimate: SRAM power as given) | sign-off `ir`, runs V1 and B2 at bd1bf7c, `runs/queue_supply.rst` |
 
 ## Open items
 
-- The descriptor SRAMs' supply bridges (`runs/queue_supply.rst`) are drawn by the grid stage, but no top has been
-  routed in detail on them (run B1 stopped at the global route), so their DRC, LVS and the sign-off's drop figure are
-  not known. The estimate of 1.36% and 1.63% was
-  made on run T4's routed database with the sign-off's instance powers of that run.
+- Run B2's detailed route leaves 2 M3 spacing markers between one net (`net24879`) and a VDD strap at (147.42, 199.0)
+  and (147.42, 199.5) um, which the sign-off's routing rules find (listed). The ECO stage routes a route's markers
+  again only with its repair, which stays off on main. A trial on run B2's filled database that unrouted that net and
+  routed it again incrementally stopped on a pin without access point (DRT-1231,
+  `u_release_out.g_slot[14].data[173]_reg/SE`); with that pin's net unrouted too it passed the pin access and was
+  stopped at 40% of its first pass (18 violations open, 32 GB) to leave memory for the sign-off
+  (`runs/reset_tail.rst`). The stage needs such a reroute of the markers' nets with the repair off.
+- Run B2 reuses run B1's placement, tree and global route, which were made against run R3's partition views; its
+  detailed route and later stages used run V1's, whose abstract is the same. A top laid out by `make` from main,
+  against run V1's views from its placement on, has not been run.
 - The die-area goal is missed: the top's band is 140 um for a die of 130,172 um2 against 110,000 (9170353). The
   band's busiest cut carries about 3,800 nets after the tree against the plan's 2,600, which need about 134 um at 70%
   of the tracks (FP-4, `doc/plan.rst`). At 93 um five runs (L3, L4, N1, N2, N3) missed a global route without
@@ -273,14 +303,15 @@ clock offsets, IR drop at the SRAMs) are estimates.
   fields that they qualify load without reset, so a cell is whole whichever value they settle to.
 - The Murphi models run at two planes and a window of two, not at four planes (a four-plane model did not finish in
   five minutes); what they leave out is in `model/murphi/README.rst`.
-- The sign-off's `mutants` check passes at both levels on the RTL of 576686c (`runs/rewind_hold.rst`). The top's
-  draw leaves no survivor. The partition's leaves five: `rlb_admit.sv:358` (the push register's valid flag set in
-  reset, `rlb_admit.sv:336` before) and `rlb_cell_queue.sv:140` (a bit of `cell_aux` set in reset) change the
-  partition's outputs only while `cell_kind` is idle, `rlb_reset_sync.sv:17` (`u_plane_cut.meta` never reset)
-  releases the plane cut one core edge early into an empty FIFO, and `rlb_admit.sv:321` and `rlb_admit.sv:322`
-  weaken the new hold in cases where the parser's bad flag or the release pulse already gives the same data, order
-  and timing (reasoned from the RTL, not run by hand). The packer mutant `rlb_cell_pack.sv:67`, which `rewind_wait`
-  caught on the RTL of a73b59b, survives it on this RTL and fails the runs `short,banks` and
+- The sign-off's `mutants` check passes at both levels on the RTL of 394f21f (`runs/reset_tail.rst`). The top's
+  draw leaves no survivor. The partition's leaves four: `rlb_admit.sv:358` (the push register's valid flag set in
+  reset, `rlb_admit.sv:336` before) changes the partition's outputs only while `cell_kind` is idle,
+  `rlb_reset_sync.sv:17` (`u_plane_cut.meta` never reset) releases the plane cut one core edge early into an empty
+  FIFO, and `rlb_admit.sv:321` and `rlb_admit.sv:322` weaken the hold in cases where the parser's bad flag or the
+  release pulse already gives the same data, order and timing (reasoned from the RTL, not run by hand). The draw on
+  the RTL of 576686c also left a bit of `cell_aux` set in reset in `rlb_cell_queue.sv`, which changes the outputs only
+  while `cell_kind` is idle and was not drawn this time. The packer mutant `rlb_cell_pack.sv:67`, which `rewind_wait`
+  caught on the RTL of a73b59b, survived it on the RTL of 576686c and fails the runs `short,banks` and
   `spill,late_stall,late_load` on a copy (`runs/packer_wait_and_reset_mutants.rst`). The earlier survivor
   `rlb_cell_pack.sv:54` (`runs/surviving_mutants.rst`) was analysed with the packer's fields reset, which they no
   longer are.
