@@ -2734,11 +2734,12 @@ module amur_rlb_tb #(
     final_checks("reset_spill");
   endtask
 
-  // A good in-window packet of six cells (161 to 187 B) alone on one plane, and a plane reset 9.0 to 10.4 core cycles
-  // after its last beat at the plane input, at minimum length. Every packet must be released whole: a reset that
-  // falls 9 core cycles or more after the last beat comes after the last cell has passed admission. The packets step
-  // through the four planes, the byte counts, the reset's point in the plane cycle and the core cycle at which each
-  // packet starts, so that its first cell meets its bank's slot at every distance.
+  // A good in-window packet of six cells (161 to 187 B) on one plane, alone or right behind a packet of 33 to 512 B,
+  // and a plane reset 9.0 to 10.4 core cycles after its last beat at the plane input, at minimum length. Every such
+  // packet must be released whole: a reset that falls 9 core cycles or more after the last beat comes after the last
+  // cell has passed admission. The packets step through the four planes, the byte counts, the reset's point in the
+  // plane cycle and the core cycle at which each packet starts, so that its first cell meets its bank's slot at every
+  // distance.
   task automatic test_reset_tail();
     int base;
     int trials;
