@@ -146,6 +146,10 @@ amur_rlb   a73b59b  global route (B1)               -237.4    -91.9     -15.2   
 amur_rlb   a73b59b  ECO, routed afresh (E1)         -290.7    -132.7    -9.0      7         2        13,721      top_eco_reroute.rst
 rlb_plane  394f21f  sign-off bd1bf7c (PASS, V1)     +2.6      0         +8.1      0         0        4,047       reset_tail.rst
 amur_rlb   a73b59b  final, bridges, V1 plane (B2)   -306.0    -241.4    -80.4     13        2        13,730      reset_tail.rst
+rlb_plane  394f21f  sign-off 221a9b4 (PASS, K1)     +2.6      0         +8.1      0         0        4,047       clean_make_k1.rst
+amur_rlb   a73b59b  clock tree, repair (K1)         -71.4     -15.9     +11.2     not run   not run  13,521      clean_make_k1.rst
+amur_rlb   a73b59b  global route (K1)               -328.5    -185.0    -86.7     22        not run  13,521      clean_make_k1.rst
+amur_rlb   a73b59b  droute pass 2, lost (K1)        not run   not run   not run   22        14,376   13,521      clean_make_k1.rst
 =========  =======  ==============================  ========  ========  ========  ========  =======  ==========  =======================
 
 The runs marked with an asterisk (M, M2 and M4) are on the RTL of 3d74d9d with each bank's own write select, a trial

@@ -169,7 +169,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with `--record`, on the RTL of 394f21f with the five-place cell queue (run V1); before: SIGNOFF PASS, 27 passed, RTL of 576686c (run R3); release run SIGNOFF PASS, 28 passed (run R1 at 447acca) | `signoff run signoff/rlb_plane.toml --record` at bd1bf7c, run V1, `runs/reset_tail.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed (function, equivalence, gate-level simulation, crossings, constraints, power, grid, DRC on 270 of 1,350 windows, LVS, levels and more); failed: routing (2 M3 spacing markers, listed), ir (passes at 1.41% and 1.62%; failed only on its pending row, since removed); open under their rows: slack, clocks, electrical, goals; run T4 before: SIGNOFF FAIL, 23 passed | `signoff run signoff/amur_rlb.toml --record` at bd1bf7c on run B2 (run B1's global route, routed in detail and finished with run V1's partition), `runs/reset_tail.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed (function, equivalence, gate-level simulation, crossings, constraints, power, grid, DRC on 270 of 1,350 windows, LVS, levels and more); failed: routing (2 M3 spacing markers, listed), ir (passes at 1.41% and 1.62%; failed only on its pending row, since removed); open under their rows: slack, clocks, electrical, goals; run T4 before: SIGNOFF FAIL, 23 passed. The top that `make` lays out from main differs from run B2: `make signoff` on a clean checkout of 221a9b4, not run on this machine, fails its `lvs` (2 shorts) and `record` (setup -353.9 ps, hold -54.0 ps, 189.5 mW against run B2's record), both listed; run K1 of that flow here was lost in its detailed route (`runs/clean_make_k1.rst`) | `signoff run signoff/amur_rlb.toml --record` at bd1bf7c on run B2 (run B1's global route, routed in detail and finished with run V1's partition), `runs/reset_tail.rst` |
 | Release throughput (bench `workload`) | at least 396 Gb/s | 398.4 Gb/s (seed 1) | sign-off `bench`, c7e3432 |
 | Release throughput over 152 latency arrangements within 1 us | at least 396 Gb/s | lowest 333.6, median 396.6 (seed 1), 61 below | `make release-sweep`, `runs/release_arrangements.rst`, RTL 158967f |
 | Bench runs passing (sign-off `bench`) | all | top 19 of 19 items, partition 16 of 16 items (the twelve runs, with the test `reset_tail` in the run `plane_reset,reset_spill,reset_tail`) | sign-offs of runs B2 and V1 at bd1bf7c |
@@ -190,7 +190,7 @@ clock offsets, IR drop at the SRAMs) are estimates.
 | SRAM pins, routed (SS / FF) | slack at least 0 | run T4, unrepaired: write setup -210.8 ps, read setup -404.7 ps / write hold +31.8 ps at SS, -31.5 ps at FF (run T2 write setup -198.5 ps); run N2 after the tree: write setup +8.6 ps, read setup +34.7 ps, write hold +10.9 ps | `make report-top` of runs T4 and T2; run N2 at 3016ef9, estimate |
 | Partition DRC and LVS | clean | pass | `runs/plane_port_hold.rst` |
 | Top detailed route | no violation | 2 M3 spacing markers after 24 passes (run B2 on run B1's global route, 1 h 41 min, listed); 2 M3 shorts after 24 passes of the ECO's fresh route of the repaired top (run E1, `runs/top_eco_reroute.rst`, 1 h 54 min); 0 after 15 passes (run T2, RTL of a73b59b, 2 h 12 min); 2 after 24 passes (run F2 at 53447b9); 27,484 after two passes at 93 um (run R1) | `runs/top_mends_route.rst`, `runs/top_band_140.rst`, `runs/top_release_route.rst` |
-| Top DRC and LVS | clean | pass (on the deck's draw of 270 of 1,350 windows) / pass (run B2; runs T4 and T2 before; run R1 before: DRC 3 of 20 rule items, LVS 1,309 shorts) | sign-off `drc`, `lvs`, run B2 at bd1bf7c, run T4 at 59eb227 |
+| Top DRC and LVS | clean | pass (on the deck's draw of 270 of 1,350 windows) / pass (run B2; runs T4 and T2 before; run R1 before: DRC 3 of 20 rule items, LVS 1,309 shorts); the top that `make` lays out from main: LVS 2 shorts (`make signoff` on a clean checkout of 221a9b4, not run on this machine; listed, `runs/clean_make_k1.rst`) | sign-off `drc`, `lvs`, run B2 at bd1bf7c, run T4 at 59eb227 |
 | Partition aspect and utilization | 3:2, 58% | 1.501, 62.5% routed (run V1, core kept since run R3), over the 1 point allowed (listed); 59.6% in run R3 | own floorplan check on run V1 |
 | Hold buffers, partition / top | under 8% / 10% of cell area | 2.03% (1,129) / 1.31% (1,765, unrepaired) | own check `check-figures`, runs V1 and B2 |
 | SLVT share, partition / top | at most 28% | 1.69% / 4.66% | own check, runs V1 and B2 |
@@ -216,7 +216,14 @@ clock offsets, IR drop at the SRAMs) are estimates.
   (`runs/reset_tail.rst`). The stage needs such a reroute of the markers' nets with the repair off.
 - Run B2 reuses run B1's placement, tree and global route, which were made against run R3's partition views; its
   detailed route and later stages used run V1's, whose abstract is the same. A top laid out by `make` from main,
-  against run V1's views from its placement on, has not been run.
+  against run V1's views from its placement on, has not been carried to sign-off on this machine: run K1
+  (`runs/clean_make_k1.rst`) placed, clocked and routed it globally (overflow 22, so the route's setup repair was
+  skipped; setup -328.5 ps at SS) and was lost in the third pass of its detailed route, whose first two passes took
+  about an hour each (48,414 and 14,376 violations). `make signoff` on a clean checkout of 221a9b4, not run on this
+  machine, fails that top's `lvs` on 2 shorts (`net33566` to `net33595`, `net25061` to `net25110`) and its `record`
+  on setup -353.9 ps, hold -54.0 ps and 189.5 mW against run B2's -306.0 ps, -80.4 ps and 194.3 mW; both are listed
+  (`amur_rlb:lvs`, `amur_rlb:record`). The shorts are not yet traced, and the record waits for a full run of `make`
+  whose top sign-off runs with `--record`.
 - The die-area goal is missed: the top's band is 140 um for a die of 130,172 um2 against 110,000 (9170353). The
   band's busiest cut carries about 3,800 nets after the tree against the plan's 2,600, which need about 134 um at 70%
   of the tracks (FP-4, `doc/plan.rst`). At 93 um five runs (L3, L4, N1, N2, N3) missed a global route without
