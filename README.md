@@ -350,7 +350,7 @@ and skew of this run are `runs/level_report_rlb_plane.rst` and `runs/level_repor
 
 To rebuild every result from a clean checkout, make `build/` an empty folder (or a link to one) and run
 `make signoff`. It synthesizes and lays out both levels to GDS, writes their views, runs the sign-off command on
-each level and then the own checks. By the stage times of these runs it takes about seven hours on 8 cores. `make handoff handoff-check` then writes
+each level and then the own checks. By the stage times of these runs it takes about seven hours on 8 cores; in run K1 the top's detailed route took about an hour a pass for its first two of 24 passes, so a run from a clean checkout takes longer (`runs/clean_make_k1.rst`). `make handoff handoff-check` then writes
 and loads the hand-off views, and `make level-reports RUN=name` writes the per-level reports. In run R1 the top was
 taken on from run N2's global route in a copy of its build folder. Both levels were then rebuilt from a clean clone
 of `v1.0` into an empty build folder (`make final-plane handoff-plane`, then `make final-top handoff-top`, 3 h 17 min
